@@ -1,0 +1,693 @@
+=========================
+Nolana-ULRX specification
+=========================
+
+Design
+======
+
+Nolana-ULRX is the uplink receiver for one beam of the regenerative NB-IoT
+base station on a LEO IoT satellite. The front end delivers four 180 kHz
+carriers as interleaved 12-bit I/Q samples at 1.92 Msps per carrier. On each
+carrier the receiver demodulates up to 32 single-tone users on the 48
+subcarriers of 3.75 kHz spacing. It tracks the residual Doppler of every user
+with a second-order loop, combines the repetitions of every resource unit and
+passes soft bits to the decoder.
+
+The block is built in IHP SG13G2. The core clock runs at 115.2 MHz, which is
+60 cycles per sample. The top level ``nolana_ulrx`` contains its own logic and
+four hardened copies of one carrier partition ``carrier_rx``.
+
+The behaviour seen at the ports and registers, with the arithmetic of the
+receive path, is specified in the Nolana-ULRX interface specification. The
+design review records the faults found in this plan and how each was settled.
+
+Hierarchy and names
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Estimate
+     - SRAMs
+   * - partition
+     - ``carrier_rx``
+     - ``u_carrier0`` to ``u_carrier3``, one for each carrier tag
+     - 17,000 cells
+     - one 64x64 (state), three 512x64 (repetition)
+   * - top
+     - ``nolana_ulrx``
+     - the block
+     - 14,000 cells of its own
+     - two two-port 512x32 (soft-bit buffer)
+
+The cell counts are planning estimates. The synthesized counts are measured
+in the run records. The sign-off configuration of each level carries the
+module name, and its limits are kept in ``signoff/carrier_rx.limits.toml``
+and ``signoff/nolana_ulrx.limits.toml``.
+
+The modes are ``func`` and ``shift``. In every SDC a clock is named after its
+port (``core_clk``, ``axi_clk``, ``dfe_clk``, ``dec_clk``, ``scan_clk``).
+Kit macros and cells that need special handling are instantiated only inside
+wrappers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Kit macro or cell
+     - Use
+   * - ``sram_64x64``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - state SRAM
+   * - ``sram_512x64``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - repetition SRAMs
+   * - ``sram_2p_512x32``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - soft-bit SRAMs
+   * - ``clock_gate``
+     - ``sg13g2_slgcp_1``
+     - clock gates, test enable from ``scan_en``
+   * - ``clock_mux``
+     - ``sg13g2_mux2_2``
+     - scan clock selection at each tree root
+   * - ``reset_sync``
+     - two flip-flops
+     - asynchronous assertion, synchronous release, held released in test mode
+   * - ``bit_sync``
+     - two flip-flops
+     - single-bit and Gray-code crossings
+
+The BIST pins of the SRAMs are tied inactive inside the wrappers. Every SRAM
+read takes one cycle and is captured at once by flip-flops placed beside the
+macro pins.
+
+The block length ``BLOCK_LEN`` is the sizing parameter of the partition. It is
+the number of samples that the lane processes for one user before moving to
+the next, and it must divide the 512-sample symbol body. The accepted values
+are 8, 16 and 32, and the design uses 16. The top instantiates the partition
+without a parameter override.
+
+Data flow
+=========
+
+Frame structure
+---------------
+
+Every figure below follows from the 1.92 Msps sample rate and the 60 core
+cycles per sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Samples
+     - Core cycles
+     - Derivation
+   * - symbol
+     - 528
+     - 31,680
+     - 16 cyclic-prefix samples and a 512-sample body
+   * - slot (2 ms)
+     - 3,840
+     - 230,400
+     - 7 x 528 = 3,696, followed by a 144-sample guard
+   * - frame (10 ms)
+     - 19,200
+     - 1,152,000
+     - 5 slots, frames numbered 0 to 1023
+   * - resource unit (format 1)
+     - 61,440
+     - 3,686,400
+     - 16 slots, one DMRS symbol per slot (symbol 4), 96 data symbols
+
+Top level
+---------
+
+The top logic sits along a central spine, in data-flow order from west to
+east.
+
+#. ``fe_ingress`` registers the ``fe_*`` inputs on ``dfe_clk`` and writes each
+   valid sample into a 16-entry asynchronous FIFO with Gray-coded pointers,
+   read on ``core_clk``. The front end has no backpressure. A sample that
+   finds the FIFO full is dropped and counted.
+#. ``carrier_gain`` applies the gain register of the sample's carrier in one
+   shared pipelined multiplier, rounds and saturates the result to 12 bits.
+#. ``symbol_timer``, one per carrier, counts symbols, slots and frames in core
+   time from values loaded by software. The symbol strobe ``fe_symbol_start``
+   only corrects the timer phase within a window of four samples. The timer
+   removes the cyclic prefix and the guard and tags every body sample with its
+   index, symbol, slot and frame. A symbol whose body does not contain exactly
+   512 received samples is padded or cut to 512 and tagged invalid. The body
+   samples of carrier c are sent to ``u_carrier<c>`` only, on its ``smp_*``
+   port.
+#. ``axi_slave`` on ``axi_clk``, ``axi_bridge`` and ``reg_block`` on
+   ``core_clk`` implement the AXI4-Lite registers and the interrupt. The
+   bridge is the only crossing between the two synchronous clocks.
+   ``reg_block`` reaches the partition registers over a request and
+   acknowledge bus (``cfg_*``).
+#. ``sym_arbiter`` selects among the partitions' ``sym_*`` streams in round
+   robin, one resource-unit packet at a time. It grants a packet only when the
+   soft-bit buffer can take the whole packet.
+#. ``soft_demapper`` turns each packet into LLRs. A π/2-BPSK symbol gives one
+   LLR and a π/4-QPSK symbol gives two. A per-user shift compensates the
+   number of repetitions combined, and a per-carrier scale sets the LLR
+   range. The 8-bit saturated LLRs are packed four to a 32-bit word behind a
+   header word.
+#. ``softbit_buffer`` is a 1,024-word FIFO in the two two-port SRAMs, written
+   on port A at ``core_clk`` and read on port B at ``dec_clk``. The write
+   pointer reaches the read side only at the end of a packet, so the read side
+   only ever sees whole packets. A four-entry output stage, refilled from
+   registered SRAM reads, drives ``dec_valid``, ``dec_data`` and ``dec_last``
+   from flip-flops at one word per ``dec_clk`` cycle. ``dec_ready`` feeds only
+   this stage.
+
+Partition
+---------
+
+The partition processes one carrier in sample order.
+
+#. ``sample_buffer`` holds two halves of ``BLOCK_LEN`` samples of 24 bits in
+   flip-flops. One half fills while the lane reads the other.
+#. ``rotator_lane`` walks the users that are on air block by block. For each
+   user it loads the NCO phase, frequency and partial integrals from the
+   state SRAM, then takes one sample per cycle through a 24-bit phase
+   accumulator, a quarter-wave sine table, a complex mixer and a 22-bit
+   integrate-and-dump adder. The phase add and the integrator add with its
+   load multiplexer are single-cycle recurrences. The next user's state is
+   read during the current user's block, so consecutive users follow each
+   other without an idle cycle.
+
+   In the first block of a symbol the phase is first advanced across the
+   cyclic prefix by 16 times the frequency word. In the first symbol of a slot
+   it is also advanced across the 144-sample guard, by the residual frequency
+   only (the frequency word less the nominal word of the user's subcarrier).
+   The standard's phase term counts symbols and leaves out the guard
+   (3GPP TS 36.211, NPUSCH baseband signal generation). An invalid symbol is
+   walked like a valid one, so the phase advances by its samples, and its
+   result is marked invalid.
+#. ``loop_engine`` is shared in time by all users and runs once per symbol for
+   every user on air, after the symbol's last block pass. It reads the dumped
+   integral and removes the π/2 or π/4 rotation according to the standard's
+   symbol counter, which also counts DMRS symbols. It measures the phase error
+   against the DMRS reference, or against the hard decision on a data symbol,
+   and updates phase and frequency with shift gains set by register. At a
+   user's first valid DMRS symbol the phase is corrected by the whole
+   measured angle, and no decision-directed update is made before that
+   symbol. A user can be set to track on DMRS symbols only. No update is made
+   on an invalid symbol. Data symbols are passed on to the combiner.
+#. ``user_scheduler`` holds the per-user configuration (active, subcarrier,
+   modulation, RNTI, resource units, repetitions, start frame and slot, first
+   accumulator slot, LLR shift, tracking mode) and the progress counters. It
+   tells the lane which users to walk and tells the engine and the combiner
+   the kind of each symbol, its data index, resource unit, repetition and
+   redundancy version. It refuses and flags an activation whose accumulator
+   slots overlap those of another active user or run past the 32 slots of a
+   carrier. After every 128 slots that a user has sent, the user is suspended
+   for 20 slots, because the standard postpones a transmission by 40 ms after
+   every 256 ms of it (3GPP TS 36.211, NPUSCH mapping to physical resources),
+   and 256 ms and 40 ms are 128 and 20 slots of 2 ms. During the suspension the counters,
+   scrambler and loop are held and the phase advances by the residual
+   frequency only.
+#. ``rep_combiner`` descrambles every data symbol with the user's Gold
+   sequence. The sequence is seeded again at the first slot of every
+   repetition from the RNTI, cell identity, frame and slot, because every
+   one-tone NPUSCH repetition is scrambled afresh (3GPP TS 36.211, NPUSCH
+   scrambling). The combiner then adds the symbol with saturation to 16-bit
+   I/Q into the accumulator slot of its resource unit and redundancy version,
+   or writes it on the first repetition that uses the slot. An invalid symbol
+   is written as zero on a first repetition and skipped on later ones. After
+   the last repetition of a codeword every slot of the user is queued and
+   read out as a packet of 96 symbols on ``sym_*``. A user with N resource
+   units uses N slots without repetition and 2N slots with repetition (one per
+   resource unit and redundancy version), out of 32 per carrier.
+#. ``state_arbiter`` owns the single port of the state SRAM, and ``cfg_slice``
+   terminates the ``cfg_*`` port. ``cfg_slice`` is the only logic of the
+   partition on the ungated clock.
+
+Memory maps
+-----------
+
+The state SRAM has 64 words of 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - u (0 to 31)
+     - [23:0], [47:24], [63:48]
+     - NCO phase, frequency word, zero
+   * - 32 + u
+     - [21:0], [43:22], [63:44]
+     - I integral, Q integral, zero
+
+The scrambler state is not stored. It is recomputed for every symbol from the
+seed of the current repetition. Every write is made under the bit mask of the
+fields that it changes, so the lane's phase write-back leaves the frequency
+untouched.
+
+The three repetition SRAMs hold 32 accumulator slots of 96 data symbols at
+32 bits ({Q[15:0], I[15:0]}). Data symbol d of slot a is held in SRAM d / 32
+at word address {a[4:0], d[4:1]}, in the lower half of the 64-bit word for
+even d and in the upper half for odd d. Each SRAM thus holds 32 data symbols
+of every slot in 32 x 16 = 512 words.
+
+Schedule and throughput
+=======================
+
+A block of ``BLOCK_LEN`` samples spans 60 x ``BLOCK_LEN`` core cycles. The lane
+takes one user-sample per cycle, so a pass over 32 users takes
+32 x ``BLOCK_LEN`` cycles.
+
+The last block of a symbol fills at body sample 511, and its pass ends
+32 x ``BLOCK_LEN`` cycles later. The first block of the next symbol fills
+16 + ``BLOCK_LEN`` samples after body sample 511. The time between the end of
+the last pass of one symbol and the start of the first pass of the next is
+therefore 60 x (16 + ``BLOCK_LEN``) - 32 x ``BLOCK_LEN`` = 960 + 28 x
+``BLOCK_LEN`` cycles. The loop engine must update all 32 users within the
+first 960 cycles of this gap, with at most three state SRAM accesses per user
+(read the integrals, read the phase and frequency, write the phase and
+frequency). The lane's first pass of a symbol waits until the engine has
+finished.
+
+.. list-table:: Derived schedule budgets
+   :header-rows: 1
+
+   * - Item
+     - ``BLOCK_LEN`` = 8
+     - 16 (design)
+     - 32
+   * - block span, 60 x ``BLOCK_LEN``
+     - 480
+     - 960
+     - 1,920
+   * - lane pass for 32 users, 32 x ``BLOCK_LEN``
+     - 256
+     - 512
+     - 1,024
+   * - lane load
+     - 53%
+     - 53%
+     - 53%
+   * - gap between symbols, 960 + 28 x ``BLOCK_LEN``
+     - 1,184
+     - 1,408
+     - 1,856
+   * - engine budget for 32 users
+     - 960
+     - 960
+     - 960
+
+The engine budget of 960 cycles for 32 users leaves 30 cycles per user, in
+which it makes 3 of the 96 state SRAM accesses of a symbol. During the body
+the lane makes two reads and two writes per user and block, which is
+128 accesses per block span.
+
+The figures of the readout follow from the packet length of 97 beats (a
+header and 96 symbols).
+
+.. list-table:: Derived readout budgets
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - readout of all slots of the block
+     - 12,416 cycles
+     - 4 partitions x 32 slots x (96 + 1) beats, less than one symbol of
+       31,680 cycles
+   * - earliest overwrite of a queued slot
+     - 40,320 cycles
+     - the guard of 144 x 60 = 8,640 cycles and the first symbol of the next
+       slot, 31,680 cycles, pass before the user's next codeword writes
+   * - packet at the decoder
+     - 25 or 49 words
+     - header and 96 LLRs (24 words, π/2-BPSK) or 192 LLRs (48 words,
+       π/4-QPSK)
+   * - demapper output rate
+     - 57.6 M words/s at most
+     - 49 words per 97 beats is at most half a word per core cycle
+   * - decoder drain rate
+     - 100 M words/s
+     - one word per ``dec_clk`` cycle while ``dec_ready`` is high
+   * - soft-bit buffer
+     - 1,024 words
+     - 20 π/4-QPSK packets (980 words) or 40 π/2-BPSK packets (1,000 words)
+
+A two-entry output stage with its three-cycle refill would drain two words in
+three cycles, 67 M words/s, so the stage has four entries.
+
+Because the arbiter grants a packet only when the soft-bit buffer has room for
+all of it, a slow decoder holds packets in the accumulators rather than
+losing them. With 128 π/4-QPSK packets queued together (6,272 words) and a
+decoder that takes 25 M words/s, sending all of them takes
+6,272 / 25 M words/s = 251 us, or 28,900 core cycles, which is within the
+40,320 cycles for which the accumulators remain valid. A queued packet is
+dropped and counted only when the user's next codeword writes its slot.
+
+Throughput is measured by performance counters read over AXI. Each lane
+counts the cycles from the first to the last user-sample of every block pass,
+with any bubbles, and the user-samples that it took. The sustained workload
+run (four carriers of 32 users) prints ``FIGURE lane_cycles_per_ksample N``,
+the worst carrier's 1,000 x cycles / user-samples, which must not exceed
+1,000. The same run requires that no pass overran its buffer half and that
+the ingress drop, soft-bit drop and overrun counts stay at zero. A pass has
+overrun when it has not ended 60 x ``BLOCK_LEN`` cycles after its half filled,
+or when a half fills while it is still being read. The overrun bit is sticky.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``core_clk``
+     - 8.680 ns (115.2 MHz)
+     - payload clock unit
+     - partitions, gain, timers, registers, demapper, soft-bit write side
+   * - ``axi_clk``
+     - 17.360 ns (57.6 MHz)
+     - same unit, ``core_clk`` / 2, rising edges aligned at the pins
+     - ``axi_slave``, AXI half of ``axi_bridge``
+   * - ``dfe_clk``
+     - 32.552 ns (30.72 MHz)
+     - front end, asynchronous
+     - ``fe_ingress`` write side
+   * - ``dec_clk``
+     - 10.000 ns (100 MHz)
+     - decoder, asynchronous
+     - ``softbit_buffer`` read side and output stage
+   * - ``scan_clk``
+     - 40.0 ns (25 MHz)
+     - tester, shift only
+     - every register in ``shift``
+
+``axi_clk`` and ``core_clk`` are timed together in the SDC, without clock
+groups. Every crossing between an asynchronous clock and ``core_clk`` follows
+one of the schemes below and is bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``fe_ingress``, ``dfe_clk`` to ``core_clk``
+     - Gray-coded pointers through two-stage ``bit_sync``, FIFO words read
+       only when qualified by the synchronized pointer
+   * - ``softbit_buffer``, ``core_clk`` to ``dec_clk`` and back
+     - committed pointers passed by request and acknowledge into a register of
+       the receiving side, SRAM words read only below that pointer
+   * - ``axi_bridge``, ``axi_clk`` and ``core_clk``
+     - requests and responses passed as toggles, timed synchronously
+   * - partner-domain reset clears
+     - asserted on the receiving domain's clock through its ``reset_sync``
+   * - status bits to ``reg_block``
+     - ``bit_sync``, sticky or counted at the source
+
+Resets
+------
+
+Every domain has its own active-low reset input (``core_rst_n``,
+``axi_rst_n``, ``dfe_rst_n``, ``dec_rst_n``). Each is asserted asynchronously
+and released through a ``reset_sync`` clocked in its own domain. While the
+logic behind a port is in reset, the port accepts no transfer. A reset of one
+domain alone clears the shared FIFO or bridge on both sides. The clear reaches
+the partner domain on the partner's clock, and the FIFO or bridge outputs seen
+by the partner are masked before the cleared pointer or toggle arrives. The
+symbol timers keep the symbol and slot count while samples are missing. The
+outcome of each reset alone and the minimum length of each reset are given in
+the Nolana-ULRX interface specification, section Resets.
+
+Modes
+-----
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, a
+``clock_mux`` at the root of each of the four functional trees selects
+``scan_clk``, and every ``reset_sync`` is held released. The partition has no
+``scan_clk`` port, so its shift SDC creates ``scan_clk`` on its ``core_clk``
+port.
+
+The scan flip-flops' D and SCD timing checks apply in both modes, so each
+mode's SDC bounds the other mode's paths. In ``func`` the asynchronous bounds
+are written from clock to clock. In ``shift`` the functional crossings between
+tree branches are either repaired for hold or listed with a written reason.
+
+Clock gating
+------------
+
+Every clock gate is a ``clock_gate`` with its test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open while
+   * - partition clock entry
+     - any user is active, a pass, engine update, combine or readout is
+       pending, or a configuration access runs
+   * - state SRAM group
+     - the state SRAM is accessed
+   * - repetition SRAM group
+     - a repetition SRAM is accessed
+   * - top demapper
+     - a packet is demapped
+   * - each soft-bit SRAM port
+     - the port is accessed
+   * - register banks
+     - written (inserted by synthesis clock gating)
+
+Gated and ungated sinks branch from different points of the tree. The paths
+between them, the 2:1 crossing, every SRAM input and clock pin and the shift
+paths between partitions are the hold-critical paths of the design.
+
+SRAM hold and capture
+---------------------
+
+The SRAM input hold requirement binds at the slow corner, where the kit's
+Liberty gives about 1.0 ns on DIN and BM and 0.85 ns on ADDR (0.41 ns and
+0.34 ns at the fast corner), while the setup requirement at those pins is
+negative. Every SRAM clock pin is therefore fed from a higher point of the
+tree than the registers that drive it, about 0.4 ns early at the slow corner.
+Each DIN, BM and ADDR pin that still misses hold gets one
+``sg13g2_dlygate4sd3_1`` in its band. Every SRAM read is captured at once by
+flip-flops beside the macro pins.
+
+``axi_clk`` gets a trunk built of the same buffer types as the ``core_clk``
+tree, so that its latency at ``axi_bridge`` matches that of ``core_clk``
+within 0.1 ns at both corners. The remaining hold misses on the bridge, about
+0.2 ns at the fast corner from 5% OCV on two unshared trees, are repaired at
+the bridge.
+
+Floorplan
+=========
+
+Macro sizes
+-----------
+
+The macro sizes are those of the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48
+     - 191.34
+     - 150,102
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48
+     - 64.36
+     - 50,489
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49
+     - 219.77
+     - 150,650
+
+Partition floorplan
+-------------------
+
+The partition outline is about 1,490 by 1,000 um, with both dimensions on
+the routing pitch grid so that the pins of the mirrored copies stay on track.
+The four SRAMs stand in one column on the outer side of the partition, in two
+pairs whose pins face each other across a 70 um band. Repetition SRAM 0 (R0)
+is placed over repetition SRAM 1 (MX), and repetition SRAM 2 (R0) over the
+state SRAM (MX). The halo on the pin side of an SRAM is at most 10 um, so each
+band holds the read capture flip-flops, the write and address registers and
+the delay cells of both SRAMs. The lane, engine and scheduler fill the inner
+column and the strip along the spine edge.
+
+.. list-table:: Partition floorplan arithmetic
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - SRAM column height
+     - 638.38 um
+     - 3 x 191.34 + 64.36
+   * - with the two bands
+     - 778.38 um
+     - 638.38 + 2 x 70, leaving 221.62 um of the 1,000 um height for the
+       outer halos and the space between the pairs
+   * - inner column width
+     - about 700 um
+     - 1,490 - 784.48 less the halos
+   * - core area
+     - 1,490,000 um2
+     - 1,490 x 1,000
+   * - SRAM area
+     - 500,796 um2 (33.6%)
+     - 784.48 x 638.38
+   * - standard cells at 53% utilization
+     - 288,904 um2
+     - 0.53 x 1,490,000 - 500,796
+   * - growth from scan, tree and repair
+     - about 6 points
+     - 30% of the cell area, 86,700 um2 of 1,490,000 um2
+
+Utilization of the partition is (cells + SRAMs) / core area. It is 53% at
+the first floorplan. Every signal pin and the clock pin lie in the inner
+150 um of the spine edge, on Metal2 and Metal4, which keeps them clear of the
+soft-bit SRAMs at the east end of the spine.
+
+Top floorplan
+-------------
+
+The top outline is a rectangle of about 3,100 by 2,370 um, a ratio of 1.31.
+The partitions form a 2 x 2 array around a central spine of 330 um between
+the rows. Between the two columns of partitions an 80 um logic column runs
+above and below the spine. A plain channel of 40 um could not carry the
+116 AXI, ``irq`` and ``idle`` nets over 1,000 um, so the upper column holds
+``axi_slave``, the AXI port registers and their repeaters. The lower column
+holds the clock multiplexers, the reset synchronizers and the scan port
+registers.
+
+.. list-table:: Top floorplan arithmetic
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - width
+     - 3,100 um
+     - 2 x 1,490 + 80 + 2 x 20 (two partitions, the logic column, the core
+       margins)
+   * - height
+     - 2,370 um
+     - 2 x 1,000 + 330 + 2 x 20 (two partitions, the spine, the core margins)
+   * - spine height
+     - 330 um
+     - 30 um routing strip + 219.77 um soft-bit SRAM + 80 um pin band =
+       329.77 um
+   * - soft-bit SRAM row
+     - 1,370.98 um
+     - 2 x 685.49, side by side at the east end of the spine
+   * - core area less the partitions
+     - 1,169,800 um2
+     - 3,060 x 2,330 - 4 x 1,490,000
+   * - soft-bit SRAM area
+     - 301,300 um2
+     - 2 x 685.49 x 219.77
+
+Utilization of the top is (own cells + own SRAMs) / (core area less the
+partitions). It is set to 53% by the spine height where the SRAM band allows
+it, and otherwise recorded in the run records with its reason.
+
+The upper-left partition (``u_carrier0``) is placed R0, the upper-right
+(``u_carrier1``) MY, the lower-left (``u_carrier2``) MX and the lower-right
+(``u_carrier3``) R180. Every partition's pins and logic thus face the spine
+and the centre line. The spine holds the top logic in data-flow order.
+``fe_ingress`` is at the west end beside the ``fe_*`` pins, the gain, timers,
+registers and arbiter are at the centre and the demapper is east of them.
+The two soft-bit SRAMs stand side by side at the east end beside the
+``dec_*`` pins, with their pins facing south into the 80 um band and the
+30 um routing strip above them under the upper-right partition's edge. The
+AXI, ``irq`` and ``idle`` pins are on the north edge across the top of the
+upper logic column. The clock, reset and scan pins are on the south edge
+across the bottom of the lower column, and their trunks run up to the centre
+of the spine.
+
+Power grid and IR drop
+======================
+
+In the partition, Metal5 stripes cross the SRAMs' Metal4 supply pins, and
+TopMetal1 stripes form the partition's supply pins. At the top, Metal5 and
+TopMetal1 run in the spine and the logic columns, and TopMetal2 covers the
+whole block and connects to the partitions' TopMetal1. Signals use Metal1 to
+Metal5 at both levels.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The partition is allowed 1.5% and the top 1.5%.
+
+Scan
+====
+
+Each partition has six chains and the top has six. Chip chain k runs from
+``scan_in[k]`` through the top's segment k and then through the partitions'
+segments k in the order upper-left, upper-right, lower-right, lower-left
+(``u_carrier0``, ``u_carrier1``, ``u_carrier3``, ``u_carrier2``) to
+``scan_out[k]``. A lockup latch (``sg13g2_dllrq_1``) ends every chain segment
+that leaves a partition or changes clock tree branch. In a partition it
+drives ``scan_out`` directly, and the shift SDC times that port against the
+falling edge. Chains are stitched by location after the first global
+placement.
+
+``core_rst_n`` and ``scan_en`` enter the partition unregistered. A registered
+``scan_en`` would sit behind the closed entry gate that it must open.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, slow corner (1.08 V, 125 C)
+     - 8.680 ns period less 0.261 ns uncertainty (3%), 5% OCV. The placed
+       WNS of the first trial must be no worse than -0.434 ns (5% of the period).
+   * - SRAM read, slow corner
+     - about 6.5 ns (512x64), 5.2 ns (64x64) and 6.6 ns (two-port)
+       clock to output at real slew and load, 5% more with OCV, captured at
+       once
+   * - hold
+     - 50 ps uncertainty at the slow and fast corners in both modes
+   * - hold buffers
+     - under 10% of the standard-cell area at each level. The SRAM input
+       delay cells take about 9,000 um2 per partition and 3,000 um2 at the top.
+   * - partition data ports
+     - 60% of the period outside (5.208 ns) and 40% inside (3.472 ns)
+   * - ``core_clk`` skew
+     - 0.6 ns within a partition and 0.8 ns across the block, over register
+       clock pins. SRAM clock pins are reported separately with their
+       intended advance.
+   * - ``core_clk`` insertion delay
+     - 2.7 ns within a partition and 5.1 ns from the pin, planned at 2.2 ns
+       and 3.8 ns
+   * - idle power
+     - standard cells at most 15% of full load, with partitions and SRAM
+       groups gated
+   * - utilization
+     - 53% at the first floorplan of each level, as defined above
+   * - static IR drop
+     - 1.5% per level, 3% per rail in total
+   * - throughput
+     - ``lane_cycles_per_ksample`` at most 1,000
+
+The measured figures against these budgets are given in the run records.
