@@ -1,0 +1,222 @@
+import numpy as np
+import pytest
+
+from model.carrier import CarrierRx, header_fields
+from model.demapper import demap, unpack
+from model.signal import User, expected_signs, schedule, transmit, ucfg0, user_registers
+from model.top import NolanaUlrx
+
+CELL_ID = 17
+
+
+def configure(rx, users, first_slots, cell_id=CELL_ID, known_offset=True):
+    rx.write(0x004, cell_id)
+    for index, (user, first) in enumerate(zip(users, first_slots)):
+        for offset, value in user_registers(user, index, first, known_offset=known_offset):
+            rx.write(offset, value)
+
+
+def run_carrier(rx, stream):
+    for body, symbol, slot, frame in stream.bodies():
+        rx.symbol(body, symbol, slot, frame)
+
+
+def llr_values(packet, scale=0x40):
+    header, symbols = packet
+    return unpack(demap(0, header, symbols, scale)[1:])
+
+
+def wrong_signs(values, signs):
+    return [n for n, (value, sign) in enumerate(zip(values, signs)) if value * sign <= 0]
+
+
+@pytest.mark.parametrize("modulation", [0, 1])
+def test_clean_user_decodes(modulation):
+    user = User(subcarrier=9, modulation=modulation, rnti=0x2A5C, seed=4 + modulation)
+    stream = transmit([user], cell_id=CELL_ID, n_slots=16)
+    rx = CarrierRx()
+    configure(rx, [user], [6])
+    run_carrier(rx, stream)
+
+    assert len(rx.packets) == 1
+    header = header_fields(rx.packets[0][0])
+    assert header == {"user": 0, "ru": 0, "rv": 0, "modulation": modulation, "combined": 1,
+                      "shift": 0, "invalid": 0, "saturated": 0}
+    values = llr_values(rx.packets[0])
+    assert len(values) == 96 * (1 + modulation)
+    assert wrong_signs(values, expected_signs(user)[(0, 0)]) == []
+    assert rx.idle and not rx.users[0].active
+
+
+def test_half_turn_user_acquires_at_first_dmrs():
+    user = User(subcarrier=30, modulation=0, rnti=77, seed=9, phase=0.5)
+    stream = transmit([user], cell_id=CELL_ID, n_slots=16)
+    rx = CarrierRx()
+    configure(rx, [user], [0], known_offset=False)
+    run_carrier(rx, stream)
+
+    # the four data symbols ahead of the first DMRS are taken before any correction
+    wrong = wrong_signs(llr_values(rx.packets[0]), expected_signs(user)[(0, 0)])
+    assert wrong == [0, 1, 2, 3]
+
+
+def test_half_turn_user_locks_inverted_with_partial_first_correction():
+    user = User(subcarrier=30, modulation=0, rnti=77, seed=9, phase=0.5)
+    stream = transmit([user], cell_id=CELL_ID, n_slots=16)
+    rx = CarrierRx()
+    configure(rx, [user], [0], known_offset=False)
+    # marked acquired, the first DMRS applies only a kp-shifted share of its error
+    rx.users[0].acquired = True
+    run_carrier(rx, stream)
+    wrong = wrong_signs(llr_values(rx.packets[0]), expected_signs(user)[(0, 0)])
+    assert len(wrong) > 80
+
+
+def test_two_resource_units_two_repetitions():
+    user = User(subcarrier=40, modulation=1, rnti=0x1111, n_ru=2, repetitions=2, seed=21,
+                frequency=150.0, phase=0.2, start_frame=1, start_slot=3)
+    stream = transmit([user], cell_id=CELL_ID, frame=1, slot=2, n_slots=65)
+    rx = CarrierRx()
+    configure(rx, [user], [10])
+    run_carrier(rx, stream)
+
+    assert len(rx.packets) == 4
+    signs = expected_signs(user)
+    order = []
+    for packet in rx.packets:
+        header = header_fields(packet[0])
+        order.append((header["ru"], header["rv"]))
+        assert header["combined"] == 1
+        assert header["invalid"] == 0
+        assert wrong_signs(llr_values(packet), signs[(header["ru"], header["rv"])]) == []
+    assert order == [(0, 0), (0, 1), (1, 0), (1, 1)]
+
+
+def test_repetitions_add_up():
+    user = User(subcarrier=12, modulation=0, rnti=5, repetitions=4, seed=2)
+    stream = transmit([user], cell_id=CELL_ID, n_slots=64)
+    rx = CarrierRx()
+    configure(rx, [user], [0])
+    run_carrier(rx, stream)
+
+    assert [header_fields(h)["combined"] for h, _ in rx.packets] == [2, 2]
+    for header, symbols in rx.packets:
+        magnitude = np.mean([abs(i) + abs(q) for i, q in symbols])
+        assert 2 * 2896 * 0.95 < magnitude < 2 * 2896 * 1.05
+
+
+def test_overlapping_activation_is_refused():
+    rx = CarrierRx()
+    wide = User(subcarrier=3, n_ru=2, repetitions=2)
+    narrow = User(subcarrier=5)
+    rx.write(0x400, ucfg0(wide, 4))
+    assert rx.read(0x400) & 1
+
+    rx.write(0x410, ucfg0(narrow, 7))
+    assert not rx.read(0x410) & 1
+    assert rx.read(0x008) & 4
+    assert rx.refused_events == 1
+
+    rx.write(0x008, 4)
+    assert not rx.read(0x008) & 4
+    rx.write(0x410, ucfg0(narrow, 31))
+    assert rx.read(0x410) & 1
+    rx.write(0x420, ucfg0(wide, 29))
+    assert not rx.read(0x420) & 1
+    assert rx.refused_events == 2
+
+
+def test_ul_gap_suspends_and_decodes():
+    user = User(subcarrier=20, modulation=0, rnti=300, seed=12, frequency=-400.0, phase=0.3)
+    stream = transmit([user], cell_id=CELL_ID, n_slots=24, gap_period=2, gap_length=1)
+    assert [g for g, _, _ in schedule(user, 0, 0, 24, 2, 1)] == [
+        0, 1, 3, 4, 6, 7, 9, 10, 12, 13, 15, 16, 18, 19, 21, 22]
+
+    rx = CarrierRx()
+    rx.write(0x014, 2 | (1 << 8))
+    configure(rx, [user], [3])
+    finished_at = None
+    for n, (body, symbol, slot, frame) in enumerate(stream.bodies()):
+        rx.symbol(body, symbol, slot, frame)
+        if symbol == 0 and n // 7 in (2, 5, 8):
+            assert rx.users[0].suspended
+        if rx.packets and finished_at is None:
+            finished_at = n // 7
+    assert finished_at == 22
+    assert wrong_signs(llr_values(rx.packets[0]), expected_signs(user)[(0, 0)]) == []
+
+
+def test_top_path_with_early_strobe():
+    users = [User(subcarrier=2 + 5 * u, modulation=u & 1, rnti=40 + u, seed=u, frequency=30.0 * u,
+                  start_frame=8, start_slot=1) for u in range(2)]
+    stream = transmit(users, cell_id=CELL_ID, frame=8, slot=0, n_slots=17)
+
+    # strobe of slot 2, symbol 2 one sample early: symbol 1 of that slot gets padded
+    start = stream.start.copy()
+    moved = 2 * 3840 + 2 * 528
+    start[moved] = False
+    start[moved - 1] = True
+
+    top = NolanaUlrx()
+    top.axi_write(0x0004, 0x4)
+    top.axi_write(0x0140, 0x2000)
+    top.axi_write(0x0144, 0x20)
+    top.axi_write(0xA004, CELL_ID)
+    for index, user in enumerate(users):
+        for offset, value in user_registers(user, index, 2 * index, llr_shift=1):
+            top.axi_write(0xA000 + offset, value)
+    top.axi_write(0x0148, (1 << 31) | 8)
+    top.fe_stream(2, stream.i // 2, stream.q // 2, start)
+
+    assert top.axi_read(0x001C) == 0
+    packets = top.dec_packets[2]
+    assert [len(words) for words in packets] == [25, 49]
+    for index, words in enumerate(packets):
+        assert (words[0] >> 2) & 0x1F == index
+        assert words[0] & 3 == 2
+        assert (words[0] >> 24) & 1
+        values = unpack(words[1:])
+        signs = expected_signs(users[index])[(0, 0)]
+        zeroed = [6 + 1] if index == 0 else [14, 15]
+        assert [n for n, value in enumerate(values) if value == 0] == zeroed
+        assert wrong_signs(values, signs) == zeroed
+    assert top.irq_status & 0x4
+
+
+def test_full_carrier_of_users():
+    users = [User(subcarrier=(3 * u) // 2, modulation=u & 1, rnti=1000 + u, seed=50 + u,
+                  phase=0.37 * u, frequency=12.5 * (u - 16), start_frame=2, start_slot=4)
+             for u in range(32)]
+    stream = transmit(users, cell_id=CELL_ID, frame=2, slot=3, n_slots=17)
+    rx = CarrierRx()
+    configure(rx, users, range(32))
+    run_carrier(rx, stream)
+
+    assert [header_fields(h)["user"] for h, _ in rx.packets] == list(range(32))
+    for header, symbols in rx.packets:
+        user = users[header_fields(header)["user"]]
+        assert wrong_signs(llr_values((header, symbols)), expected_signs(user)[(0, 0)]) == []
+    assert rx.lane_samples == 32 * 16 * 7 * 512
+
+
+def test_queued_packet_dropped_when_slot_is_rewritten():
+    first = User(subcarrier=8, seed=1)
+    second = User(subcarrier=16, seed=2, start_frame=3, start_slot=1)
+    stream = transmit([first, second], cell_id=CELL_ID, n_slots=17)
+    rx = CarrierRx()
+    rx.auto_readout = False
+    configure(rx, [first], [5])
+    bodies = list(stream.bodies())
+    for body, symbol, slot, frame in bodies[:16 * 7]:
+        rx.symbol(body, symbol, slot, frame)
+    assert len(rx.queue) == 1 and not rx.idle
+
+    for offset, value in user_registers(second, 1, 5):
+        rx.write(offset, value)
+    for body, symbol, slot, frame in bodies[16 * 7:]:
+        rx.symbol(body, symbol, slot, frame)
+    assert rx.queue == [] and rx.packets == []
+    assert rx.drop_events == 1
+    assert (rx.read(0x008) >> 8) & 0xFF == 1
+    rx.write(0x008, 0)
+    assert (rx.read(0x008) >> 8) & 0xFF == 0
