@@ -90,3 +90,8 @@ def test_cordic_axes():
     assert abs(signed24(cordic(0, 1 << 20) - (1 << 22))) <= ANGLES[-1]
     assert abs(signed24(cordic(-(1 << 20), 0) - (1 << 23))) <= ANGLES[-1]
     assert abs(signed24(cordic(0, -(1 << 20)) + (1 << 22))) <= ANGLES[-1]
+
+
+def test_sine_table_matches_rom_generator():
+    from model import gen_sine_rom
+    assert list(SINE_TABLE) == gen_sine_rom.table()
