@@ -335,7 +335,8 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
      - CTRL
      - RW
      - [3:0] timer enable per carrier (0). Samples of a disabled carrier are
-       discarded after the gain.
+       discarded ahead of its symbol timer, which neither starts nor
+       advances.
    * - 0x0008
      - STATUS
      - RO
@@ -376,7 +377,7 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
      - TIMER_LOAD
      - WO, reads 0
      - [9:0] frame, [12:10] slot, [31] arm. A write with [31] = 0 disarms
-       the timer.
+       and stops the timer.
    * - 0x010C + 0x20 x c
      - TIMER_STATUS
      - RO
@@ -466,8 +467,8 @@ write UPHASE and UFREQ before it activates a user.
 A write to UCFG0 with [0] = 1 activates an inactive user. The activation is
 refused when the user's accumulator slots (N slots for M = 1, otherwise 2N,
 from the first accumulator slot) run past slot 31 or overlap those of
-another active user. A refused user stays inactive, PSTATUS[2] is set and
-``sts_refused`` pulses. Writes to UCFG0 and UCFG1 of an active user are
+another active user. A refused user stays inactive with the other UCFG0
+fields stored, PSTATUS[2] is set and ``sts_refused`` pulses. Writes to UCFG0 and UCFG1 of an active user are
 ignored, except a write to UCFG0 with [0] = 0, which stops the user at the
 next symbol boundary without any packet for the codeword under way.
 
@@ -494,12 +495,16 @@ is 5 slots, and frames count from 0 to 1023. The timer is disarmed after
 reset. A write to TIMER_LOAD with [31] = 1 arms it, and the next sample of
 that carrier with ``fe_symbol_start`` set becomes cyclic-prefix sample 0 of
 symbol 0 of the loaded slot and frame. From then on every sample advances
-the position by one. Body samples are sent to the partition with their
+the position by one, and the armed bit stays set. A load while the timer runs
+takes effect at the next strobe in the same way, and the symbol body that it
+cuts short is not delivered. Body samples are sent to the partition with their
 index, symbol, slot and frame, and cyclic-prefix and guard samples are
 discarded.
 
 While the timer runs, a strobe on a sample at position p is compared with
-the nearest symbol start, d = p - start.
+the nearest symbol start, d = p - start. The start of the next slot counts
+as a symbol start, and padding or a strobe error that falls in the guard tags
+no symbol.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +536,7 @@ Rotator lane
 
 The sine table has 256 entries of 12 bits,
 ``T[i] = round(2047 * sin(2π (i + 0.5) / 1024))`` for i = 0 to 255, rounded
-to the nearest integer (values 2 to 2047). For a 24-bit phase p, the index is
+to the nearest integer (values 6 to 2047). For a 24-bit phase p, the index is
 idx = p[23:14], with quadrant q = idx[9:8] and address a = idx[7:0].
 
 .. list-table::
@@ -645,8 +650,10 @@ its start frame and start slot. Its transmitted slot t counts 0, 1 and on.
 Repetition r = t / (16N), resource unit i = (t / 16) mod N, slot in the
 resource unit j = t mod 16, and the data index in the resource unit is
 d = 6j + symbol for symbols 0 to 3 and 6j + symbol - 1 for symbols 5 and 6.
-The codeword takes 16 x N x M slots. After the last one the user becomes
-inactive, ``sts_done`` pulses and its slots are queued for readout.
+The codeword takes 16 x N x M slots. It ends with the engine run of
+symbol 6 of the last slot, when the user becomes inactive, ``sts_done``
+pulses and its slots are queued for readout. The slot counter t and slots_tx
+are the same counter.
 
 After every GP transmitted slots, if the transmission is not finished, the
 user is suspended for GL slots. A suspended user is not on air and its slot
@@ -668,8 +675,11 @@ a = first + 2i + rv for M > 1, where rv is 0 for an even repetition index
 and 1 for an odd one. The first repetition that uses a slot (repetition 0 for
 rv 0, repetition 1 for rv 1) writes s, or 0 for an invalid symbol. Later
 repetitions skip an invalid symbol and otherwise store sat16(acc + s) per
-component. Each slot keeps two flags from its first write: an invalid symbol
-was seen, and a saturation occurred in the scaling, a negation or an add.
+component. Each slot keeps two flags, cleared when the first repetition
+writes data symbol 0 of the slot: an invalid data symbol was seen, and a
+saturation occurred in the scaling, a negation or an add. An invalid DMRS
+symbol only suppresses its loop update. Data symbols ahead of a user's first
+DMRS are combined without phase correction.
 
 Gold sequence
 -------------
@@ -699,7 +709,8 @@ the carrier's scale g = LLR_SCALE[c] (unsigned, 64 = 1.0):
    * - π/4-QPSK
      - two, ``sat8(((I >>> sh) x g) >>> 6)`` then ``sat8(((Q >>> sh) x g) >>> 6)``
 
-The LLRs are packed four to a 32-bit word, the first in bits [7:0].
+The LLRs are packed four to a 32-bit word, the first in bits [7:0]. The
+scale in force is the one held when the packet leaves its partition.
 
 Packet formats
 ==============
@@ -830,7 +841,7 @@ Concurrent requests
        whole 49-word packet and the demapper is free. The packet waits in
        its accumulator slot. It is dropped, counted in PSTATUS[15:8] and
        signalled on ``sts_drop`` only when the user's next codeword writes
-       the slot before the packet is read.
+       the slot (a first write or an add) before the packet is read.
    * - packet arriving at a full soft-bit buffer
      - The buffer checks the room at the header. A packet that does not fit
        whole is dropped, counted in SB_DROPS and flagged in IRQ_STATUS[13].
