@@ -1,0 +1,323 @@
+=========================
+Nolana-ULRX design review
+=========================
+
+The architecture plan was reviewed before any design work, against the
+requirements and the kit's SRAM and cell views. The review worked concrete
+cases through the plan and recomputed its budgets, and only faults shown by a
+failing case were kept. The findings fall into ordinary operation (O),
+limits, errors and mode changes (L), budgets (B) and minor points (m). The
+plan was fixed as stated below and no requirement was eased. The fixed plan
+was reviewed a second time, which gave the cases R2-1 to R2-5. The
+Nolana-ULRX specification and the Nolana-ULRX interface specification
+contain every fix.
+
+A covering test names the testbench and its run, or the sign-off or project
+check that measures the figure. Results are kept in the run records.
+
+Serious findings
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - O1
+     - The NCO crossed the 144-sample guard with the full frequency word. The
+       standard's one-tone phase term counts only symbols, so a user on
+       subcarrier k jumped by (2k - 47) x 50.6 degrees at the first symbol of
+       a slot (152 degrees for k = 25), enough to flip π/2-BPSK decisions
+       until the next DMRS.
+     - The guard advance uses the residual frequency only (frequency word
+       less the nominal word of the subcarrier), and the subcarrier is part
+       of the user configuration.
+     - Partition bench runs over several slot boundaries with users on many
+       subcarriers, compared exactly with the model. Model test of clean
+       π/2-BPSK and π/4-QPSK users.
+   * - O2
+     - Repetitions were added without descrambling. Every one-tone NPUSCH
+       repetition is scrambled afresh and the redundancy version alternates,
+       so 128 repetitions gave no combining gain.
+     - Each data symbol is descrambled with the Gold sequence seeded again
+       at the first slot of every repetition, and only symbols of one
+       resource unit and redundancy version share an accumulator slot.
+     - Partition bench runs with 4 or more repetitions in both modulations
+       against the model. Model test of the combining gain.
+   * - O3
+     - Each user had room for one resource unit. With 2 resource units and
+       2 repetitions, the first repetition of unit 1 overwrote the partial
+       sums of unit 0.
+     - Software assigns accumulator slots per resource unit and redundancy
+       version, 32 per carrier. The scheduler refuses and flags an
+       activation that overlaps another user or runs past slot 31.
+     - Partition bench run with 2 resource units and 2 repetitions, and a
+       run with an overlapping activation that must be refused. Model tests
+       of both cases.
+   * - L1
+     - A configuration write to a user's frequency that arrived between the
+       engine's read and write-back of that user, or between the lane's
+       prefetch and write-back, was lost.
+     - One lock per user covers every read-modify-write by any agent. Other
+       accesses to the user stall, and a configuration write that meets an
+       update is applied after it.
+     - Partition bench runs that write a user's phase and frequency during
+       its loop update and during its block pass, and check the result.
+   * - L2
+     - After a front-end reset alone, or a strobe one sample early, the
+       symbol timer lost the symbol and slot count and took a DMRS as data.
+       A short symbol body never closed the sample buffer, and skipped first
+       repetitions left stale accumulator contents.
+     - The timer counts in core time and corrects its phase from the strobe
+       within a window. A body other than 512 samples is padded or cut and
+       tagged invalid. The lane carries the phase over it, the engine skips
+       it and the combiner writes zero on a first repetition.
+     - Top bench runs with ``dfe_rst_n`` alone in mid-slot, a strobe moved
+       by one sample and dropped samples. Model test of an early strobe.
+   * - L3
+     - A reset of ``axi_rst_n`` or ``core_rst_n`` alone put the toggles of
+       the 2:1 bridge out of step. The result was a write from reset-valued
+       registers, a response without a request, or every later response one
+       transaction late.
+     - Both halves of ``axi_bridge`` reset from either reset. The AXI ready
+       signals stay low during a core reset, an outstanding request is
+       answered with SLVERR and a late partition acknowledge is ignored.
+     - Top bench reset runs with each of the two resets alone during writes
+       and reads, and an access in the first cycle after each reset ends.
+   * - L4
+     - A reset of the decoder side or the core side alone cut a soft-bit
+       packet. The decoder saw a tail without a header ending in
+       ``dec_last``, or ``dec_valid`` withdrawn within a packet.
+     - The write pointer is passed at packet ends only. A write-side clear
+       reaches the read side at its next packet boundary. A read-side clear
+       makes the write side drop the rest of its packet (counted) and resume
+       at the next header.
+     - Top bench reset runs with ``dec_rst_n`` alone and ``core_rst_n`` alone
+       during a packet, checking the packet framing at the decoder port.
+   * - L5
+     - Registering ``core_rst_n``, ``scan_en`` and ``scan_out`` at the
+       partition boundary broke shift. The registered ``scan_en`` sat behind
+       the closed entry gate that it has to open, and the scan outputs
+       missed a 60% budget by about 4.5 ns at 40 ns.
+     - Only ``smp_*``, ``cfg_*``, ``sym_*`` and ``sts_*`` are registered at
+       the boundary. ``core_rst_n`` and ``scan_en`` enter unregistered, and
+       ``scan_out`` is driven by the lockup latch and timed against the
+       falling edge.
+     - Scan shift simulation through every chain on the final netlist,
+       starting from an idle partition with its clock gated. Sign-off timing
+       in ``shift``.
+   * - B1
+     - The SRAM input hold was sized at the fast corner. The kit's Liberty
+       gives about 1.0 ns on DIN and BM and 0.85 ns on ADDR at the slow
+       corner, so a 0.2 ns clock advance missed hold on about 545 pins per
+       partition and 164 at the top.
+     - The slow corner sets the hold margin. SRAM clocks arrive about 0.4 ns
+       early at the slow corner and every DIN, BM and ADDR pin that still
+       misses gets one delay cell, about 9,000 um2 per partition. Setup at
+       these pins is negative, so the delay costs no setup.
+     - Sign-off hold at both corners. Hold-buffer area script at each level.
+   * - B2
+     - The SRAM clock advance, counted in a skew limit taken over every
+       sink, added to the register spread and exceeded 0.6 ns.
+     - Skew is taken over register clock pins, as the sign-off command
+       counts it. SRAM clock pins are reported separately with their
+       intended advance.
+     - Skew and insertion script, within a partition and across the block.
+   * - B3
+     - The 116 AXI, ``irq`` and ``idle`` nets could not run 1,000 um along a
+       40 um channel. They need 80% of its vertical tracks before repeaters
+       and more than 100% with the kit's recommended layer adjustments.
+     - The gap between the upper partitions is an 80 um logic column that
+       holds ``axi_slave``, its port registers and repeaters. The lower gap
+       is a matching column for the clock multiplexers, reset synchronizers
+       and scan registers.
+     - Top global route without overflow. Floorplan check in CI.
+   * - B4
+     - The two soft-bit SRAMs and their band filled the spine beneath the
+       pin edge of the upper-right partition and left no room for its pins.
+     - Every partition pin lies in the inner 150 um of its spine edge, on
+       Metal2 and Metal4, and the spine keeps a 30 um routing strip under
+       the upper-right partition.
+     - Pin placement script with the window checked in CI. Top global route.
+   * - B5
+     - The top's 53% utilization did not follow from the outline. The area
+       left by the partitions gives 43% to 47% with the estimated top cells.
+     - Utilization is defined per level. The top's figure is set by the
+       spine height from the synthesized area, as near 53% as the SRAM band
+       allows, and otherwise recorded with its reason.
+     - Utilization script at the first floorplan of each level.
+
+Minor findings
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run
+   * - m1
+     - A two-entry decoder output stage with a three-cycle refill drains at
+       most 67 M words/s instead of 100 M words/s.
+     - Four entries.
+     - Top bench run with ``dec_ready`` held high, one word per ``dec_clk``
+       cycle.
+   * - m2
+     - The throughput figure could pass while a late pass overran its
+       buffer half.
+     - A sticky overrun bit. The sustained workload also requires zero
+       ingress, soft-bit and overrun counts.
+     - Sustained workload run of the top bench.
+   * - m3
+     - One LLR scale per carrier cannot serve users with 1 and 128
+       repetitions at once, 21 dB apart.
+     - A per-user shift for the number of repetitions combined.
+     - Top bench runs against the model with mixed repetition counts.
+   * - m4
+     - The π/2 and π/4 rotations must follow the standard's symbol counter,
+       which includes DMRS symbols.
+     - Stated for the engine and the demapper.
+     - Partition bench runs in both modulations against the model.
+   * - m5
+     - Decision-directed tracking fails at the low SNR at which many
+       repetitions are used.
+     - A per-user DMRS-only tracking mode.
+     - Partition bench run with DMRS-only users against the model.
+   * - m6
+     - The readout figure left out the header beats (12,416 cycles, not
+       12,288).
+     - Corrected. It is still below one symbol of 31,680 cycles.
+     - Derived in the Nolana-ULRX specification, section Schedule and
+       throughput.
+   * - m7
+     - The SRAM read delays were taken from the lightest table entries.
+     - 6.5, 5.2 and 6.6 ns at real slew and load.
+     - Sign-off setup at the slow corner.
+   * - m8
+     - The partition's shift SDC cannot name its clock after a port that
+       the partition does not have.
+     - ``scan_clk`` is created on the partition's ``core_clk`` port.
+     - Sign-off timing of the partition in ``shift``.
+   * - m9
+     - The D and SCD checks of scan flip-flops hold in both modes, so each
+       mode must time the other mode's paths between trees.
+     - Asynchronous bounds from clock to clock in ``func``. Functional
+       crossings in ``shift`` repaired or listed with a reason.
+     - Sign-off timing in both modes.
+   * - m10
+     - A FIFO clear passed through a bit synchronizer can arrive after the
+       pointer jump that it should precede.
+     - Clears go through the partner's ``reset_sync``, and each minimum
+       reset length covers three cycles of the slowest partner clock.
+     - Top bench reset runs at the minimum reset lengths.
+   * - m11
+     - The 2:1 crossing sees 5% OCV on two unshared trees, about 0.2 ns at
+       the fast corner.
+     - A trunk for ``axi_clk`` of the same buffer types as the ``core_clk``
+       tree, and the remaining bridge hold repaired at the bridge.
+     - Sign-off hold at the fast corner.
+   * - m12
+     - The growth from scan, tree and repair was given as 15 points of
+       utilization.
+     - About 30% of the cell area, about 6 points.
+     - Utilization script after routing.
+   * - m13
+     - The platform's 40 um macro halo leaves no rows in a 60 um band.
+     - Halo at most 10 um on the pin side, and 70 um bands.
+     - Floorplan check in CI.
+   * - m14
+     - A partition width off the routing pitch puts the pins of mirrored
+       copies off track.
+     - Outlines on the pitch grid.
+     - Floorplan check in CI.
+   * - m15
+     - The SRAMs' fast view is characterized at -55 C and the cells' at
+       -40 C.
+     - No change. The fast corner uses the kit's only fast SRAM view, and
+       the difference is noted.
+     - None.
+   * - m16
+     - The AXI and decoder output minimum delays were thought to need hold
+       cells.
+     - No change. An output ``-min`` of 0.8 or 0.5 ns is an external
+       minimum delay, which loosens the output hold check.
+     - None.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - R2-1
+     - The tracking loop had no acquisition and could lock with every bit
+       inverted. A π/2-BPSK user starting 180 degrees off with a phase gain
+       of 1/4 gets 45 degrees of correction at its DMRS, and six decision
+       updates pull it back. About half of the π/2-BPSK users start on the
+       wrong side, and with DMRS-only tracking five of 16 slots pass before
+       the error falls under 45 degrees.
+     - At a user's first valid DMRS symbol the phase is corrected by the
+       whole measured angle, and no decision-directed update is made before
+       it.
+     - Partition bench, run ``phase_acquire``. Model tests of a user half a
+       turn off that acquires at its first DMRS, and of the inverted lock
+       that a partial first correction gives.
+   * - R2-2
+     - Long transmissions lost alignment at the uplink gap. The standard
+       postpones a transmission by 40 ms after every 256 ms (3GPP TS 36.211,
+       NPUSCH mapping to physical resources). A user with 3 resource units
+       and 4 repetitions sends 192 slots and is silent for 20 slots after
+       slot 128, while the scheduler counted on, and the combiner added noise
+       and descrambled at the wrong position.
+     - The user is suspended for 20 slots after every 128 slots sent. Its
+       counters, scrambler and loop are held and the phase advances by the
+       residual frequency only.
+     - Partition bench, run ``ul_gap``. Model test of the uplink gap.
+   * - R2-3
+     - A slow decoder lost packets that the accumulators could have held.
+       128 π/4-QPSK packets of 49 words end together (6,272 words) and are
+       read out in 12,416 cycles. A decoder taking 25 M words/s accepts
+       about 2,700 words in that time and the buffer holds 1,024, so about
+       50 packets were dropped, although sending all of them takes
+       28,900 core cycles of the 40,320 for which the accumulators stay
+       valid.
+     - The arbiter grants a packet only when the soft-bit buffer has room
+       for all of it. A waiting packet is dropped and counted only when its
+       accumulator slot is written by the next codeword.
+     - Top bench, run ``slow_decoder``. Partition bench, run
+       ``readout_drop``. Model test of the drop rule.
+   * - R2-4
+     - A core reset could leave the decoder stuck in a packet. With 11-bit
+       pointers and a packet that spans pointer values 2,020 to 20, a core
+       reset while word 2,030 is read clears the write pointer to 0, and the
+       read side finds the FIFO empty at 0, before ``dec_last``. The
+       published pointer also jumps by 25 or 49, which changes several Gray
+       bits at once.
+     - The committed pointer is passed by request and acknowledge into a
+       read-side register that a core reset leaves unchanged until the
+       packet under way ends. No new packet is written until the read side
+       has acknowledged the clear.
+     - Top bench, runs ``softbit_full`` and the ``core_rst_n`` reset run
+       during a wrapping packet.
+   * - R2-5
+     - A reset of one domain changed signals of running logic in another
+       domain asynchronously. ``dfe_rst_n`` cleared the core-side read
+       pointer at once, so the FIFO's empty flag, tag and strobe changed
+       within the setup window of the running ``carrier_gain`` and
+       ``symbol_timer``. ``axi_rst_n`` did the same to ``reg_block`` through
+       the bridge. ``reset_sync`` protected the release only.
+     - The partner-domain clear is asserted on that domain's clock, and the
+       FIFO or bridge outputs are masked before the cleared pointer or
+       toggle arrives. The minimum reset lengths cover this.
+     - Top bench reset runs of ``dfe_rst_n`` and ``axi_rst_n`` alone, at the
+       minimum length, in each cycle of a transfer between clocks.
