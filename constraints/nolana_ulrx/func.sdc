@@ -1,0 +1,100 @@
+create_clock -name core_clk -period 8.680 [get_ports core_clk]
+create_clock -name axi_clk -period 17.360 [get_ports axi_clk]
+create_clock -name dfe_clk -period 32.552 [get_ports dfe_clk]
+create_clock -name dec_clk -period 10.000 [get_ports dec_clk]
+set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.521 [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.977 [get_clocks dfe_clk]
+set_clock_uncertainty -setup 0.300 [get_clocks dec_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks {core_clk axi_clk dfe_clk dec_clk}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+# test_mode 0 puts the functional clock through each of the four clock muxes and lets every reset synchronizer act
+set_case_analysis 0 [get_ports test_mode]
+# scan_en 0 has every scan flop take D and leaves the clock gates to their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set axi [at_mean_arrival axi_clk]
+set dfe [at_mean_arrival dfe_clk]
+set dec [at_mean_arrival dec_clk]
+
+# front end, west
+set_input_delay {*}$dfe -max 14.6 [get_ports fe_*]
+set_input_delay {*}$dfe -min 1.0 [get_ports fe_*]
+
+# axi, north
+set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$axi -max 6.9 $axi_in
+set_input_delay {*}$axi -min 0.8 $axi_in
+set_output_delay {*}$axi -max 6.9 $axi_out
+set_output_delay {*}$axi -min 0.8 $axi_out
+
+# status, north
+set_output_delay {*}$core -max 4.3 [get_ports {irq idle}]
+set_output_delay {*}$core -min 0.0 [get_ports {irq idle}]
+
+# decoder, east
+set_output_delay {*}$dec -max 5.0 [get_ports {dec_valid dec_data[*] dec_last}]
+set_output_delay {*}$dec -min 0.5 [get_ports {dec_valid dec_data[*] dec_last}]
+set_input_delay {*}$dec -max 4.5 [get_ports dec_ready]
+set_input_delay {*}$dec -min 0.5 [get_ports dec_ready]
+
+# scan ports
+# the tester drives scan_in for the first flop of the top's segment; scan_out comes from the last
+# partition's lockup latch, which opens on the falling edge, so it is captured on the next rising edge
+# with 40% of the half period left outside after the partition's 40% and the wire's 20%
+set_input_delay {*}$core -max 5.208 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.000 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 1.736 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.000 [get_ports {scan_out[*]}]
+
+# resets
+set resets [get_ports {core_rst_n axi_rst_n dfe_rst_n dec_rst_n}]
+# the resets assert asynchronously and release through a reset synchronizer in each domain that they clear;
+# the bound keeps an assertion within a core cycle of reaching every domain
+set_max_delay 8.680 -from $resets
+# no hold check on pins that follow no clock
+set_false_path -hold -from $resets
+
+# front end into core
+# Gray write pointer of the ingress FIFO into two-stage synchronizers, the FIFO words that the synchronized
+# pointer qualifies, and the front-end clear into the core-side reset synchronizer; one core period keeps
+# the pointer bits within a read cycle of each other and the words settled before they are read
+set_max_delay 8.680 -ignore_clock_latency -from [get_clocks dfe_clk] -to [get_clocks core_clk]
+# unrelated clocks: no hold check
+set_false_path -hold -from [get_clocks dfe_clk] -to [get_clocks core_clk]
+
+# core into front end
+# Gray read pointer back into two-stage synchronizers and the core clear into the dfe-side reset
+# synchronizer, bounded by one core period like the write pointer
+set_max_delay 8.680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dfe_clk]
+# unrelated clocks: no hold check
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dfe_clk]
+
+# core into decoder
+# the soft-bit buffer's committed write pointer, held in its register while a request toggle crosses
+# through a synchronizer, the toggle itself and the core clear; one core period has the held pointer
+# settled long before the synchronized request samples it
+set_max_delay 8.680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dec_clk]
+# unrelated clocks: no hold check
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dec_clk]
+
+# decoder into core
+# the read pointer, held while the acknowledge toggle crosses back through a synchronizer, the toggle,
+# the synchronized status and the decoder-side clear, bounded like the write pointer
+set_max_delay 8.680 -ignore_clock_latency -from [get_clocks dec_clk] -to [get_clocks core_clk]
+# unrelated clocks: no hold check
+set_false_path -hold -from [get_clocks dec_clk] -to [get_clocks core_clk]

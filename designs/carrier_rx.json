@@ -1,0 +1,74 @@
+{
+  "top": "carrier_rx",
+  "files": [
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/sram_64x64.sv",
+    "rtl/lib/sram_512x64.sv",
+    "rtl/carrier/nco_sine_rom.sv",
+    "rtl/carrier/sample_buffer.sv",
+    "rtl/carrier/rotator_lane.sv",
+    "rtl/carrier/state_arbiter.sv",
+    "rtl/carrier/loop_engine.sv",
+    "rtl/carrier/user_scheduler.sv",
+    "rtl/carrier/rep_combiner.sv",
+    "rtl/carrier/cfg_slice.sv",
+    "rtl/carrier/carrier_rx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "carrier_rx_tb",
+    "files": [
+      "tb/carrier_rx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=data_bpsk_qpsk",
+      "+test=phase_acquire",
+      "+test=reps",
+      "+test=invalid_symbol",
+      "+test=ul_gap",
+      "+test=refuse",
+      "+test=lock",
+      "+test=readout_drop",
+      "+test=throughput",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/carrier.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/carrier_rx/config.mk",
+    "sdc": [
+      "constraints/carrier_rx/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_cycles_per_ksample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

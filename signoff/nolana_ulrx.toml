@@ -1,0 +1,79 @@
+include = "signoff/nolana_ulrx.limits.toml"
+design = "designs/nolana_ulrx.json"
+
+# axi_clk is core_clk halved in the same unit, edges aligned at the pins
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/nolana_ulrx/1_2_yosys.v"
+def = "build/nolana_ulrx/6_final.def"
+gds = "build/nolana_ulrx/6_final.gds"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nolana_ulrx/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nolana_ulrx/shift.sdc"]
+
+# memories and the partition
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "carrier_rx"
+lef = "build/carrier_rx/carrier_rx.lef"
+gds = "build/carrier_rx/6_final.gds"
+lib = { slow = "build/carrier_rx/carrier_rx_slow.lib", typical = "build/carrier_rx/carrier_rx_typ.lib", fast = "build/carrier_rx/carrier_rx_fast.lib" }
+
+# crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n", "dfe_rst_n", "dec_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and releases through a reset synchronizer of every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n", "dfe_rst_n", "dec_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds every reset synchronizer's output released while shifting, so the raw resets reach only its first stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_ingress.wr_gray", "u_fe_ingress.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit change a word, through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe_ingress.fifo_mem"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the ports stand in the RTL, outputs tied low"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "a lockup latch ends every scan segment that leaves the top's logic, so the next segment sees the data half a period late"
+
+# power
+
+[power]
+workload = "test=workload"
