@@ -248,3 +248,12 @@ def expected_signs(user):
             bits = codeword[rv][ru * user.bits_per_ru:(ru + 1) * user.bits_per_ru]
             result[(ru, rv)] = [1 - 2 * int(b) for b in bits]
     return result
+
+
+def front_end_order(streams):
+    # one sample of each carrier in turn, as the front end interleaves them
+    columns = [(s.i.tolist(), s.q.tolist(), s.start.tolist()) for s in streams]
+    length = min(len(column[0]) for column in columns)
+    for n in range(length):
+        for carrier, (i, q, start) in enumerate(columns):
+            yield carrier, i[n], q[n], start[n]

@@ -220,3 +220,61 @@ def test_queued_packet_dropped_when_slot_is_rewritten():
     assert (rx.read(0x008) >> 8) & 0xFF == 1
     rx.write(0x008, 0)
     assert (rx.read(0x008) >> 8) & 0xFF == 0
+
+
+def timer_run(edit=None, pause=None):
+    user = User(subcarrier=33, modulation=0, rnti=4, seed=8)
+    stream = transmit([user], cell_id=CELL_ID, n_slots=16)
+    i, q, start = stream.i, stream.q, stream.start.copy()
+    if edit is not None:
+        i, q, start = edit(i, q, start)
+    top = NolanaUlrx()
+    top.axi_write(0x0004, 0x1)
+    top.axi_write(0x8004, CELL_ID)
+    for offset, value in user_registers(user, 0, 0):
+        top.axi_write(0x8000 + offset, value)
+    top.axi_write(0x0108, 1 << 31)
+    for n in range(len(i)):
+        if pause is not None and n == pause[0]:
+            top.idle_cycles(0, pause[1])
+        top.fe(0, int(i[n]), int(q[n]), bool(start[n]))
+    values = unpack(top.dec_packets[0][0][1:])
+    return top, values, expected_signs(user)[(0, 0)]
+
+
+SYMBOL_3_SLOT_1 = 3840 + 3 * 528
+
+
+def test_late_strobe_costs_only_prefix():
+    # two extra samples ahead of symbol 3 of slot 1 make its strobe two samples late
+    def delay(i, q, start):
+        return (np.insert(i, SYMBOL_3_SLOT_1, [0, 0]), np.insert(q, SYMBOL_3_SLOT_1, [0, 0]),
+                np.insert(start, SYMBOL_3_SLOT_1, [False, False]))
+
+    top, values, signs = timer_run(delay)
+    assert top.axi_read(0x001C) == 0
+    assert not (top.dec_packets[0][0][0] >> 24) & 1
+    assert wrong_signs(values, signs) == []
+
+
+def test_strobe_outside_window_is_an_error():
+    def move(i, q, start):
+        start[SYMBOL_3_SLOT_1] = False
+        start[SYMBOL_3_SLOT_1 + 6] = True
+        return i, q, start
+
+    top, values, signs = timer_run(move)
+    assert top.axi_read(0x001C) == 1
+    assert (top.dec_packets[0][0][0] >> 24) & 1
+    assert wrong_signs(values, signs) == [6 + 3]
+    assert values[9] == 0
+    top.axi_write(0x001C, 0)
+    assert top.axi_read(0x001C) == 0
+
+
+def test_watchdog_pads_and_flags():
+    # 200 idle cycles insert two zero samples into symbol 1 of slot 5
+    top, values, signs = timer_run(pause=(5 * 3840 + 600, 200))
+    assert (top.dec_packets[0][0][0] >> 24) & 1
+    assert wrong_signs(values, signs) == [5 * 6 + 1]
+    assert top.axi_read(0x010C) & (1 << 17)
