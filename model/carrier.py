@@ -135,7 +135,7 @@ class CarrierRx:
         self.lane_samples = 0
         self.users = [User() for _ in range(USERS)]
 
-        # state SRAM contents are undefined after power-up; the model starts them at zero
+        # the state SRAM powers up undefined, and the model starts it at zero
         self.phase = np.zeros(USERS, dtype=np.int64)
         self.frequency = np.zeros(USERS, dtype=np.int64)
         self.integral_i = np.zeros(USERS, dtype=np.int64)

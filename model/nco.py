@@ -47,7 +47,7 @@ def mix(xi, xq, phase):
 
 
 def integrate_symbol(samples, phase, frequency):
-    # samples is (512, 2); phase and frequency are per-user arrays, phase already past the prefix
+    # phase is taken after the prefix advance, one entry a user
     phase = np.asarray(phase, dtype=np.int64)
     frequency = np.asarray(frequency, dtype=np.int64)
     n = np.arange(samples.shape[0], dtype=np.int64)

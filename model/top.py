@@ -172,7 +172,7 @@ class NolanaUlrx:
             self.fe(carrier, i[n], q[n], start[n])
 
     def idle_cycles(self, carrier, cycles):
-        # watchdog: no sample of this carrier for this many core cycles
+        # watchdog after a pause of this many core cycles
         if cycles >= WATCHDOG_FIRST:
             self.timers[carrier].pad(1 + (cycles - WATCHDOG_FIRST) // WATCHDOG_REPEAT)
 
