@@ -2,9 +2,9 @@ include = "signoff/carrier_rx.limits.toml"
 design = "designs/carrier_rx.json"
 
 [files]
-synth = "build/carrier_rx/1_2_yosys.v"
-def = "build/carrier_rx/6_final.def"
-gds = "build/carrier_rx/6_final.gds"
+synth = "build/carrier_rx/synth/carrier_rx.v"
+def = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/6_final.def"
+gds = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/6_final.gds"
 
 # modes
 
@@ -34,8 +34,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [[allow]]
 what = "latch"
-names = ["*lockup*"]
-reason = "a lockup latch ends every scan segment that leaves the partition, so the next segment sees the data half a period late"
+names = ["scan_lockup_*"]
+reason = "a lockup latch ends every scan chain and sits wherever a chain changes clock net, so the next flop takes the data half a period later"
 
 # power
 

@@ -5,9 +5,9 @@ design = "designs/nolana_ulrx.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/nolana_ulrx/1_2_yosys.v"
-def = "build/nolana_ulrx/6_final.def"
-gds = "build/nolana_ulrx/6_final.gds"
+synth = "build/nolana_ulrx/synth/nolana_ulrx.v"
+def = "build/nolana_ulrx/results/ihp-sg13g2/nolana_ulrx/base/6_final.def"
+gds = "build/nolana_ulrx/results/ihp-sg13g2/nolana_ulrx/base/6_final.gds"
 
 # modes
 
@@ -32,9 +32,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "carrier_rx"
-lef = "build/carrier_rx/carrier_rx.lef"
-gds = "build/carrier_rx/6_final.gds"
-lib = { slow = "build/carrier_rx/carrier_rx_slow.lib", typical = "build/carrier_rx/carrier_rx_typ.lib", fast = "build/carrier_rx/carrier_rx_fast.lib" }
+lef = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/carrier_rx.lef"
+gds = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/6_final.gds"
+lib = { slow = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/carrier_rx_slow.lib", typical = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/carrier_rx_typ.lib", fast = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/carrier_rx_fast.lib" }
 
 # crossings
 
@@ -70,8 +70,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [[allow]]
 what = "latch"
-names = ["*lockup*"]
-reason = "a lockup latch ends every scan segment that leaves the top's logic, so the next segment sees the data half a period late"
+names = ["scan_lockup_*"]
+reason = "a lockup latch ends every scan chain and sits wherever a chain changes clock net, so the next flop takes the data half a period later"
 
 # power
 
