@@ -177,6 +177,17 @@ block's registers.
      - ``dec_clk``
      - 4.5 / 0.5 ns
      -
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - ``scan_clk``
+     - 24.0 / 0 ns
+     - 8.0 / 0 ns
+
+In ``shift`` every register runs on ``scan_clk`` and the tester holds the
+functional pins, so they take 60% of the 40 ns period outside (24 ns in and
+out). ``scan_out`` comes from the lockup latch of the last partition segment,
+which opens on the falling edge, so it keeps 40% of the 20 ns half period
+outside (8.0 ns). The reset pins are bounded by one ``core_clk`` period
+(8.680 ns) to every first synchronizer stage and have no hold check.
 
 Partition ports
 ===============
@@ -190,8 +201,32 @@ input and output delay of 0.6 x 8.680 = 5.208 ns and leaves
 a minimum delay of 0. ``core_rst_n`` enters unregistered (it is already
 synchronized by the top) and is checked by recovery and removal against
 ``core_clk`` with the same 5.208 ns input delay. ``scan_en`` enters
-unregistered. It is held at 0 by case analysis in ``func`` and timed against
-``scan_clk`` in ``shift``.
+unregistered with the same budget, and it is held at 0 in ``func`` and at 1
+in ``shift`` by case analysis. In ``shift`` the same 60% and 40% split
+applies to the 40 ns scan period (an input and output delay of 24 ns).
+
+A scan hop between partitions starts at a lockup latch that opens on the
+falling edge, so it has the half period up to the next rising edge. Each
+partition keeps 40% of that half period at its end of the hop and the wire
+between them 20%. ``scan_in`` therefore has an input delay of 60% of the half
+period, counted from the falling edge, and ``scan_out`` an output delay of
+60% of it.
+
+.. list-table:: Partition scan port delays
+   :header-rows: 1
+
+   * - Mode
+     - Half period
+     - ``scan_in`` input delay (from the falling edge)
+     - ``scan_out`` output delay
+   * - ``func``
+     - 4.340 ns
+     - 2.604 ns
+     - 2.604 ns
+   * - ``shift``
+     - 20.0 ns
+     - 12.0 ns
+     - 12.0 ns
 
 .. list-table::
    :header-rows: 1

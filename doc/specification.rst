@@ -45,8 +45,9 @@ Hierarchy and names
 
 The cell counts are planning estimates. The synthesized counts are measured
 in the run records. The sign-off configuration of each level carries the
-module name, and its limits are kept in ``signoff/carrier_rx.limits.toml``
-and ``signoff/nolana_ulrx.limits.toml``.
+module name (``signoff/carrier_rx.toml``, ``signoff/nolana_ulrx.toml``) and
+includes the level's limits (``signoff/carrier_rx.limits.toml``,
+``signoff/nolana_ulrx.limits.toml``).
 
 The modes are ``func`` and ``shift``. In every SDC a clock is named after its
 port (``core_clk``, ``axi_clk``, ``dfe_clk``, ``dec_clk``, ``scan_clk``).
