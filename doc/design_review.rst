@@ -216,7 +216,7 @@ Minor findings
        reset length covers three cycles of the slowest partner clock.
      - Top bench reset runs at the minimum reset lengths.
    * - m11
-     - The 2:1 crossing sees 5% OCV on two unshared trees, about 0.2 ns at
+     - The 2:1 crossing sees 5% OCV on two separate trees, about 0.2 ns at
        the fast corner.
      - A trunk for ``axi_clk`` of the same buffer types as the ``core_clk``
        tree, and the remaining bridge hold repaired at the bridge.

@@ -905,7 +905,7 @@ Every reset is asserted asynchronously and released through the
 ``reset_sync`` of its own domain. While the logic behind a port is in reset,
 the port accepts no transfer: ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` stay low, ``dec_valid`` stays low and front-end samples are
-discarded. When a reset of one domain clears logic shared with another
+discarded. When a reset of one domain clears logic that it has in common with another
 domain, the clear is asserted in the partner domain on the partner's clock,
 and the FIFO or bridge outputs seen by the partner are masked before the
 cleared pointer or toggle arrives.

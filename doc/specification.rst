@@ -136,7 +136,7 @@ east.
    read on ``core_clk``. The front end has no backpressure. A sample that
    finds the FIFO full is dropped and counted.
 #. ``carrier_gain`` applies the gain register of the sample's carrier in one
-   shared pipelined multiplier, rounds and saturates the result to 12 bits.
+   common pipelined multiplier, rounds and saturates the result to 12 bits.
 #. ``symbol_timer``, one per carrier, counts symbols, slots and frames in core
    time from values loaded by software. The symbol strobe ``fe_symbol_start``
    only corrects the timer phase within a window of four samples. The timer
@@ -190,8 +190,8 @@ The partition processes one carrier in sample order.
    (3GPP TS 36.211, NPUSCH baseband signal generation). An invalid symbol is
    walked like a valid one, so the phase advances by its samples, and its
    result is marked invalid.
-#. ``loop_engine`` is shared in time by all users and runs once per symbol for
-   every user on air, after the symbol's last block pass. It reads the dumped
+#. ``loop_engine`` runs once per symbol for every user on air, one user
+   after another, after the symbol's last block pass. It reads the dumped
    integral and removes the π/2 or π/4 rotation according to the standard's
    symbol counter, which also counts DMRS symbols. It measures the phase error
    against the DMRS reference, or against the hard decision on a data symbol,
@@ -425,8 +425,8 @@ Every domain has its own active-low reset input (``core_rst_n``,
 ``axi_rst_n``, ``dfe_rst_n``, ``dec_rst_n``). Each is asserted asynchronously
 and released through a ``reset_sync`` clocked in its own domain. While the
 logic behind a port is in reset, the port accepts no transfer. A reset of one
-domain alone clears the shared FIFO or bridge on both sides. The clear reaches
-the partner domain on the partner's clock, and the FIFO or bridge outputs seen
+domain alone clears the FIFO or bridge that crosses to it on both sides. The
+clear reaches the partner domain on the partner's clock, and the FIFO or bridge outputs seen
 by the partner are masked before the cleared pointer or toggle arrives. The
 symbol timers keep the symbol and slot count while samples are missing. The
 outcome of each reset alone and the minimum length of each reset are given in
@@ -489,7 +489,7 @@ flip-flops beside the macro pins.
 ``axi_clk`` gets a trunk built of the same buffer types as the ``core_clk``
 tree, so that its latency at ``axi_bridge`` matches that of ``core_clk``
 within 0.1 ns at both corners. The remaining hold misses on the bridge, about
-0.2 ns at the fast corner from 5% OCV on two unshared trees, are repaired at
+0.2 ns at the fast corner from 5% OCV on two separate trees, are repaired at
 the bridge.
 
 Floorplan
@@ -633,7 +633,7 @@ TopMetal1 run in the spine and the logic columns, and TopMetal2 covers the
 whole block and connects to the partitions' TopMetal1. Signals use Metal1 to
 Metal5 at both levels.
 
-The static IR-drop limit of 3% per rail is shared between the levels, because
+The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add. The partition is allowed 1.5% and the top 1.5%.
 
 Scan
