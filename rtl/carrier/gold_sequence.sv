@@ -1,0 +1,146 @@
+module gold_sequence (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        start,
+    input  logic [31:0] user_mask,
+    input  logic [2:0]  symbol,
+    input  logic [8:0]  cell_id,
+    output logic        busy,
+
+    output logic [4:0]  user,
+    input  logic [15:0] user_rnti,
+    input  logic        user_frame_odd,
+    input  logic [1:0]  user_slot_pair,
+    input  logic [3:0]  user_unit,
+    input  logic [3:0]  user_slot,
+    input  logic        user_mod,
+
+    input  logic [4:0]  lookup_user,
+    output logic [1:0]  lookup_bits
+);
+
+  localparam int STEP = 28;
+  localparam logic [11:0] OFFSET = 12'd1600;
+
+  function automatic logic [4:0] lowest_user(input logic [31:0] mask);
+    lowest_user = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (mask[i]) begin
+        lowest_user = 5'(i);
+      end
+    end
+  endfunction
+
+  // 28 new bits follow from the 31 held, without chaining
+  function automatic logic [30:0] advance_x1(input logic [30:0] w);
+    logic [30:0] n;
+    for (int i = 0; i < 3; i++) begin
+      n[i] = w[STEP + i];
+    end
+    for (int k = 0; k < STEP; k++) begin
+      n[k + 3] = w[k + 3] ^ w[k];
+    end
+    return n;
+  endfunction
+
+  function automatic logic [30:0] advance_x2(input logic [30:0] w);
+    logic [30:0] n;
+    for (int i = 0; i < 3; i++) begin
+      n[i] = w[STEP + i];
+    end
+    for (int k = 0; k < STEP; k++) begin
+      n[k + 3] = w[k + 3] ^ w[k + 2] ^ w[k + 1] ^ w[k];
+    end
+    return n;
+  endfunction
+
+  typedef enum logic [1:0] {
+    IDLE,
+    FIND,
+    SEED,
+    STEP_BITS
+  } state_t;
+
+  state_t      state;
+  logic [31:0] left;
+  logic [30:0] x1;
+  logic [30:0] x2;
+  logic [11:0] distance;
+  logic [1:0]  bits [32];
+  logic [2:0]  symbol_in_slot;
+
+  logic [2:0]  data_symbol;
+  logic [6:0]  data_index;
+  logic [9:0]  position;
+  logic [11:0] target;
+  logic [4:0]  tap;
+  logic [30:0] sequence_bits;
+
+  assign data_symbol = symbol_in_slot < 3'd4 ? symbol_in_slot : symbol_in_slot - 3'd1;
+  assign data_index = 7'(({3'd0, user_slot} << 2) + ({3'd0, user_slot} << 1)) +
+                      7'(data_symbol);
+  assign position = 10'(({6'd0, user_unit} << 6) + ({6'd0, user_unit} << 5)) + 10'(data_index);
+  assign target = OFFSET + (user_mod ? {1'b0, position, 1'b0} : {2'd0, position});
+  assign tap = distance[4:0];
+  assign sequence_bits = x1 ^ x2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      left <= '0;
+      user <= '0;
+      symbol_in_slot <= '0;
+      for (int u = 0; u < 32; u++) begin
+        bits[u] <= '0;
+      end
+    end else begin
+      unique case (state)
+        IDLE: begin
+          if (start) begin
+            left <= user_mask;
+            symbol_in_slot <= symbol;
+            state <= FIND;
+          end
+        end
+        FIND: begin
+          if (|left) begin
+            user <= lowest_user(left);
+            left <= left & ~(32'd1 << lowest_user(left));
+            state <= SEED;
+          end else begin
+            state <= IDLE;
+          end
+        end
+        SEED: begin
+          state <= STEP_BITS;
+        end
+        STEP_BITS: begin
+          if (distance <= 12'd29) begin
+            bits[user] <= {sequence_bits[tap + 5'd1], sequence_bits[tap]};
+            state <= FIND;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SEED) begin
+      x1 <= 31'd1;
+      x2 <= {1'b0, user_rnti, user_frame_odd, 2'd0, user_slot_pair, cell_id};
+      distance <= target;
+    end else if (state == STEP_BITS && distance > 12'd29) begin
+      x1 <= advance_x1(x1);
+      x2 <= advance_x2(x2);
+      distance <= distance - 12'(STEP);
+    end
+  end
+
+  assign lookup_bits = bits[lookup_user];
+  assign busy = state != IDLE;
+
+endmodule
