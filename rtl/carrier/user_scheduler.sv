@@ -1,0 +1,295 @@
+module user_scheduler (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        config_write,
+    input  logic [4:0]  config_user,
+    input  logic        config_word,
+    input  logic [28:0] config_wdata,
+    output logic [31:0] config_rdata,
+    output logic        refused,
+    input  logic [7:0]  gap_period,
+    input  logic [7:0]  gap_length,
+
+    input  logic        symbol_start,
+    input  logic        symbol_end,
+    input  logic        symbol_open,
+    input  logic [2:0]  symbol,
+    input  logic [2:0]  slot,
+    input  logic [9:0]  frame,
+    output logic [31:0] onair_mask,
+    output logic [31:0] suspended_mask,
+    output logic [31:0] finish_mask,
+    output logic [31:0] stop_mask,
+    output logic        any_active,
+
+    input  logic        acquire,
+    input  logic [4:0]  acquire_user,
+    input  logic        release_slot,
+    input  logic [4:0]  release_index,
+
+    input  logic [4:0]  lane_user,
+    output logic [5:0]  lane_subcarrier,
+
+    input  logic [4:0]  view_user,
+    output logic [5:0]  view_subcarrier,
+    output logic        view_mod,
+    output logic        view_dmrs_only,
+    output logic        view_acquired,
+    output logic [3:0]  view_slot,
+    output logic [3:0]  view_unit,
+    output logic [6:0]  view_repetition,
+    output logic [2:0]  view_units_code,
+    output logic [2:0]  view_reps,
+    output logic [4:0]  view_first,
+    output logic [3:0]  view_shift,
+
+    input  logic [4:0]  gold_user,
+    output logic [15:0] gold_rnti,
+    output logic        gold_frame_odd,
+    output logic [1:0]  gold_slot_pair,
+    output logic [3:0]  gold_unit,
+    output logic [3:0]  gold_slot,
+    output logic        gold_mod
+);
+
+  function automatic logic [3:0] unit_count(input logic [2:0] code);
+    unique case (code)
+      3'd6: unit_count = 4'd8;
+      3'd7: unit_count = 4'd10;
+      default: unit_count = 4'(code) + 4'd1;
+    endcase
+  endfunction
+
+  // configuration
+  logic        active [32];
+  logic [5:0]  subcarrier [32];
+  logic        mod [32];
+  logic        dmrs_only [32];
+  logic [2:0]  units_code [32];
+  logic [2:0]  reps_code [32];
+  logic [4:0]  first [32];
+  logic [3:0]  shift [32];
+  logic [15:0] rnti [32];
+  logic [9:0]  start_frame [32];
+  logic [2:0]  start_slot [32];
+
+  // progress
+  logic        started [32];
+  logic        suspended [32];
+  logic        stopping [32];
+  logic        acquired [32];
+  logic [3:0]  slot_in_unit [32];
+  logic [3:0]  unit [32];
+  logic [6:0]  repetition [32];
+  logic [7:0]  since_gap [32];
+  logic [7:0]  gap_left [32];
+  logic        frame_odd [32];
+  logic [1:0]  slot_pair [32];
+  logic [31:0] occupied;
+
+  // activation check
+  logic [4:0]  slots_needed;
+  logic [5:0]  range_end;
+  logic [31:0] range_mask;
+  logic        fits;
+  logic [3:0]  request_units;
+
+  assign request_units = unit_count(config_wdata[11:9]);
+  assign slots_needed = config_wdata[14:12] == 3'd0 ? {1'b0, request_units} : {request_units, 1'b0};
+  assign range_end = {1'b0, config_wdata[19:15]} + {1'b0, slots_needed};
+  assign range_mask = ((32'd1 << slots_needed) - 32'd1) << config_wdata[19:15];
+  assign fits = range_end <= 6'd32 && (range_mask & occupied) == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+      occupied <= '0;
+      onair_mask <= '0;
+      suspended_mask <= '0;
+      finish_mask <= '0;
+      stop_mask <= '0;
+      for (int u = 0; u < 32; u++) begin
+        active[u] <= 1'b0;
+        subcarrier[u] <= '0;
+        mod[u] <= 1'b0;
+        dmrs_only[u] <= 1'b0;
+        units_code[u] <= '0;
+        reps_code[u] <= '0;
+        first[u] <= '0;
+        shift[u] <= '0;
+        rnti[u] <= '0;
+        start_frame[u] <= '0;
+        start_slot[u] <= '0;
+        started[u] <= 1'b0;
+        suspended[u] <= 1'b0;
+        stopping[u] <= 1'b0;
+        acquired[u] <= 1'b0;
+        slot_in_unit[u] <= '0;
+        unit[u] <= '0;
+        repetition[u] <= '0;
+        since_gap[u] <= '0;
+        gap_left[u] <= '0;
+        frame_odd[u] <= 1'b0;
+        slot_pair[u] <= '0;
+      end
+    end else begin
+      refused <= 1'b0;
+      finish_mask <= '0;
+      stop_mask <= '0;
+
+      // configuration writes
+      if (config_write) begin
+        if (!active[config_user]) begin
+          if (config_word) begin
+            rnti[config_user] <= config_wdata[15:0];
+            start_frame[config_user] <= config_wdata[25:16];
+            start_slot[config_user] <= config_wdata[28:26];
+          end else begin
+            subcarrier[config_user] <= config_wdata[6:1];
+            mod[config_user] <= config_wdata[7];
+            dmrs_only[config_user] <= config_wdata[8];
+            units_code[config_user] <= config_wdata[11:9];
+            reps_code[config_user] <= config_wdata[14:12];
+            first[config_user] <= config_wdata[19:15];
+            shift[config_user] <= config_wdata[23:20];
+            if (config_wdata[0]) begin
+              if (fits) begin
+                active[config_user] <= 1'b1;
+                started[config_user] <= 1'b0;
+                stopping[config_user] <= 1'b0;
+                occupied <= occupied | range_mask;
+              end else begin
+                refused <= 1'b1;
+              end
+            end
+          end
+        end else if (!config_word && !config_wdata[0]) begin
+          stopping[config_user] <= 1'b1;
+        end
+      end
+
+      if (release_slot) begin
+        occupied[release_index] <= 1'b0;
+      end
+
+      if (acquire) begin
+        acquired[acquire_user] <= 1'b1;
+      end
+
+      for (int u = 0; u < 32; u++) begin
+        // stop at a symbol boundary
+        if (stopping[u] && (!symbol_open || symbol_end)) begin
+          stopping[u] <= 1'b0;
+          active[u] <= 1'b0;
+          started[u] <= 1'b0;
+          stop_mask[u] <= 1'b1;
+        end
+
+        // symbol start
+        else if (symbol_start && active[u]) begin
+          if (!started[u] && symbol == 3'd0 && frame == start_frame[u] && slot == start_slot[u]) begin
+            started[u] <= 1'b1;
+            suspended[u] <= 1'b0;
+            acquired[u] <= 1'b0;
+            slot_in_unit[u] <= '0;
+            unit[u] <= '0;
+            repetition[u] <= '0;
+            since_gap[u] <= '0;
+            frame_odd[u] <= frame[0];
+            slot_pair[u] <= slot[2:1];
+          end else if (started[u] && !suspended[u] && symbol == 3'd0 &&
+                       slot_in_unit[u] == '0 && unit[u] == '0) begin
+            frame_odd[u] <= frame[0];
+            slot_pair[u] <= slot[2:1];
+          end
+        end
+
+        // slot end
+        else if (symbol_end && active[u] && started[u] && symbol == 3'd6) begin
+          if (suspended[u]) begin
+            gap_left[u] <= gap_left[u] - 1'b1;
+            if (gap_left[u] == 8'd1) begin
+              suspended[u] <= 1'b0;
+            end
+          end else begin
+            slot_in_unit[u] <= slot_in_unit[u] + 1'b1;
+            if (slot_in_unit[u] == 4'd15) begin
+              if (unit[u] == unit_count(units_code[u]) - 4'd1) begin
+                unit[u] <= '0;
+                repetition[u] <= repetition[u] + 1'b1;
+              end else begin
+                unit[u] <= unit[u] + 1'b1;
+              end
+            end
+            if (slot_in_unit[u] == 4'd15 && unit[u] == unit_count(units_code[u]) - 4'd1 &&
+                {1'b0, repetition[u]} == (8'd1 << reps_code[u]) - 8'd1) begin
+              active[u] <= 1'b0;
+              started[u] <= 1'b0;
+              finish_mask[u] <= 1'b1;
+            end else if (gap_period != '0 && since_gap[u] + 8'd1 == gap_period) begin
+              since_gap[u] <= '0;
+              if (gap_length != '0) begin
+                suspended[u] <= 1'b1;
+                gap_left[u] <= gap_length;
+              end
+            end else begin
+              since_gap[u] <= since_gap[u] + 1'b1;
+            end
+          end
+        end
+      end
+
+      // on-air list for the symbol
+      if (symbol_start) begin
+        for (int u = 0; u < 32; u++) begin
+          onair_mask[u] <= active[u] && !stopping[u] &&
+                           ((started[u] && !suspended[u]) ||
+                            (!started[u] && symbol == 3'd0 && frame == start_frame[u] && slot == start_slot[u]));
+          suspended_mask[u] <= active[u] && started[u] && suspended[u];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    any_active = 1'b0;
+    for (int u = 0; u < 32; u++) begin
+      any_active = any_active | active[u];
+    end
+  end
+
+  // configuration read
+  always_comb begin
+    if (config_word) begin
+      config_rdata = {3'd0, start_slot[config_user], start_frame[config_user], rnti[config_user]};
+    end else begin
+      config_rdata = {8'd0, shift[config_user], first[config_user], reps_code[config_user],
+                      units_code[config_user], dmrs_only[config_user], mod[config_user],
+                      subcarrier[config_user], active[config_user]};
+    end
+  end
+
+  // views
+  assign lane_subcarrier = subcarrier[lane_user];
+
+  assign view_subcarrier = subcarrier[view_user];
+  assign view_mod = mod[view_user];
+  assign view_dmrs_only = dmrs_only[view_user];
+  assign view_acquired = acquired[view_user];
+  assign view_slot = slot_in_unit[view_user];
+  assign view_unit = unit[view_user];
+  assign view_repetition = repetition[view_user];
+  assign view_units_code = units_code[view_user];
+  assign view_reps = reps_code[view_user];
+  assign view_first = first[view_user];
+  assign view_shift = shift[view_user];
+
+  assign gold_rnti = rnti[gold_user];
+  assign gold_frame_odd = frame_odd[gold_user];
+  assign gold_slot_pair = slot_pair[gold_user];
+  assign gold_unit = unit[gold_user];
+  assign gold_slot = slot_in_unit[gold_user];
+  assign gold_mod = mod[gold_user];
+
+endmodule
