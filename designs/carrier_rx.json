@@ -2,16 +2,21 @@
   "top": "carrier_rx",
   "files": [
     "rtl/lib/clock_gate.sv",
-    "rtl/lib/sram_64x64.sv",
     "rtl/lib/sram_512x64.sv",
-    "rtl/carrier/nco_sine_rom.sv",
-    "rtl/carrier/sample_buffer.sv",
-    "rtl/carrier/rotator_lane.sv",
-    "rtl/carrier/state_arbiter.sv",
-    "rtl/carrier/loop_engine.sv",
-    "rtl/carrier/user_scheduler.sv",
-    "rtl/carrier/rep_combiner.sv",
+    "rtl/lib/sram_64x64.sv",
+    "rtl/carrier/carrier_regs.sv",
     "rtl/carrier/cfg_slice.sv",
+    "rtl/carrier/gold_sequence.sv",
+    "rtl/carrier/lane_monitor.sv",
+    "rtl/carrier/loop_engine.sv",
+    "rtl/carrier/packet_queue.sv",
+    "rtl/carrier/pass_sequencer.sv",
+    "rtl/carrier/rep_combiner.sv",
+    "rtl/carrier/nco_sine_rom.sv",
+    "rtl/carrier/rotator_lane.sv",
+    "rtl/carrier/sample_buffer.sv",
+    "rtl/carrier/state_arbiter.sv",
+    "rtl/carrier/user_scheduler.sv",
     "rtl/carrier/carrier_rx.sv"
   ],
   "inc": [],
