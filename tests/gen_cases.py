@@ -430,6 +430,7 @@ def main():
     pool.save()
     gap_pool.save()
     only = sys.argv[1:]
+    top_cases(pool, only)
     cases = [
         ("data_bpsk_qpsk", case_data, pool), ("phase_acquire", case_phase_acquire, pool),
         ("reps", case_reps, pool), ("invalid_symbol", case_invalid, pool),
@@ -440,6 +441,450 @@ def main():
     for name, function, source in cases:
         if not only or name in only:
             function(source)
+
+
+
+# top-level cases
+
+T_END, T_WRITE, T_READ, T_STREAM, T_WAIT_SAMPLE, T_WAIT_PACKETS, T_READY, T_WAIT_NS = range(8)
+T_RESET, T_WAIT_DEC, T_LANE_FIGURE, T_TIME_FIGURE, T_EXPECT_MODE, T_HEADER = range(8, 14)
+T_LOSS_CHECK, T_IDLE_CHECK, T_SWEEP, T_TIMER_CHECK, T_WRITE_READ, T_STREAM_STOP = range(14, 20)
+T_READ_EITHER = 0x14
+CORE, AXI, DFE, DEC = 1, 2, 4, 8
+MINIMUM_PS = {CORE: 97700, AXI: 52100, DFE: 97700, DEC: 30000}
+
+ID_REG, CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE = 0x0000, 0x0004, 0x0008, 0x000C, 0x0010
+FE_DROPS, SB_DROPS, TIMER_ERRORS = 0x0014, 0x0018, 0x001C
+
+
+def carrier_register(c, offset):
+    return 0x0100 + 0x20 * c + offset
+
+
+def partition_register(c, offset):
+    return 0x8000 + 0x1000 * c + offset
+
+
+class TopCase:
+    def __init__(self, name, shared=0):
+        self.name = name
+        self.shared = shared
+        self.model = NolanaUlrx(16)
+        self.ops = []
+        self.streamed = 0
+        self.carriers = []
+        self.watchdog_ns = 200000.0
+
+    def op(self, code, a=0, b=0, c=0, d=0):
+        self.ops.append("%02x%06x%08x%08x%08x" % (code, a & 0xFFFFFF, b & ANY, c & ANY, d & ANY))
+
+    def write(self, addr, value, strobe=0xF):
+        response = self.model.axi_write(addr, value, strobe)
+        self.op(T_WRITE, 0, addr, value, (strobe << 4) | response)
+        self.watchdog_ns += 1000
+
+    def read(self, addr, mask=ANY):
+        value, response = self.model.axi_read_resp(addr)
+        self.op(T_READ, response, addr, value, mask)
+        self.watchdog_ns += 1000
+
+    def read_value(self, addr, value, mask=ANY, response=0):
+        self.op(T_READ, response, addr, value, mask)
+        self.watchdog_ns += 1000
+
+    def configure(self, c, user, index, first_slot, llr_shift=0, known_offset=True):
+        for offset, value in user_registers(user, index, first_slot, llr_shift, False,
+                                            known_offset):
+            self.write(partition_register(c, offset), value)
+
+    def arm(self, carriers):
+        for c in carriers:
+            self.write(carrier_register(c, 0x8), 1 << 31)
+        mask = sum(1 << c for c in carriers)
+        self.write(CTRL, mask)
+
+    def stream(self, pool, carriers, samples, spacing, dfe_ns):
+        self.carriers = sorted(carriers)
+        self.pool = pool
+        self.stream_total = samples
+        self.streamed = 0
+        self.op(T_STREAM, sum(1 << c for c in carriers), samples, 0, spacing)
+        self.dfe_word_ns = spacing * dfe_ns
+        self.watchdog_ns += samples * len(carriers) * self.dfe_word_ns
+
+    def advance(self, to_sample, wait=True):
+        # the model takes the samples in the order of the bench's round robin
+        length = len(self.pool.i)
+        for n in range(self.streamed, min(to_sample, self.stream_total)):
+            i = int(self.pool.i[n % length])
+            q = int(self.pool.q[n % length])
+            start = (n % SLOT_SAMPLES) < 7 * SYMBOL_SAMPLES and (n % SLOT_SAMPLES) % SYMBOL_SAMPLES == 0
+            for c in self.carriers:
+                self.model.fe(c, i, q, start)
+        self.streamed = max(self.streamed, min(to_sample, self.stream_total))
+        if wait:
+            self.op(T_WAIT_SAMPLE, to_sample)
+
+    def expected_lines(self):
+        words = []
+        for c in range(4):
+            for packet in self.model.dec_packets[c]:
+                words.extend(packet)
+        return ["%08x" % w for w in words]
+
+    def finish(self, expected_words=None):
+        self.op(T_END)
+        if expected_words is None:
+            lines = self.expected_lines()
+            expected_words = len(lines)
+            if lines:
+                write_lines("nolana_ulrx_%s.expect" % self.name, lines)
+        header = "%02x%06x%08x%08x%08x" % (T_HEADER, int(2 * self.watchdog_ns / 8.68) // 1024 + 64,
+                                           expected_words, self.shared, 0)
+        write_lines("nolana_ulrx_%s.ops" % self.name, [header] + self.ops)
+        print("nolana_ulrx %-14s %3d expected words, watchdog %.0f us" % (self.name, expected_words,
+                                                                            2 * self.watchdog_ns / 1000))
+
+
+LIGHT = {
+    0: [(1, 0, 0, True, 0), (2, 7, 1, True, 1), (3, 31, 2, True, 0)],
+    1: [(0, 2, 0, False, 0), (4, 9, 1, False, 2), (1, 20, 2, True, 0)],
+    2: [(2, 5, 0, True, 0), (3, 6, 1, True, 1), (1, 11, 2, True, 3)],
+    3: [(3, 1, 0, True, 0), (4, 4, 1, True, 0), (2, 30, 2, True, 2)],
+}
+LIGHT_GAIN = {1: (0x0C00, 0x30), 3: (0x1800, 0x7F)}
+LIGHT_DFE_NS = 10.85
+HEAVY_USERS = 8
+HEAVY_DFE_NS = 21.7
+
+
+def setup_light(case):
+    for c in range(4):
+        case.write(partition_register(c, CELL), CELL_ID)
+        if c in LIGHT_GAIN:
+            case.write(carrier_register(c, 0x0), LIGHT_GAIN[c][0])
+            case.write(carrier_register(c, 0x4), LIGHT_GAIN[c][1])
+        for pool_user, index, first, known, shift in LIGHT[c]:
+            case.configure(c, POOL_USERS[pool_user], index, first, shift, known)
+    case.arm(range(4))
+
+
+def heavy_user(c, k):
+    source = POOL_USERS[(c + k) % 5]
+    return User(subcarrier=(source.subcarrier + 6 * k) % 48, modulation=1, rnti=source.rnti + k,
+                phase=source.phase, frequency=source.frequency)
+
+
+def setup_heavy(case):
+    for c in range(4):
+        case.write(partition_register(c, CELL), CELL_ID)
+        for k in range(HEAVY_USERS):
+            case.configure(c, heavy_user(c, k), 3 * k + c % 2, 2 * k, 1)
+    case.arm(range(4))
+
+
+def shared_expectation(pool, name, setup, dfe_ns):
+    case = TopCase(name)
+    setup(case)
+    case.stream(pool, range(4), 16 * SLOT_SAMPLES, 1, dfe_ns)
+    case.advance(16 * SLOT_SAMPLES)
+    lines = case.expected_lines()
+    write_lines("nolana_ulrx_%s.expect" % name, lines)
+    return len(lines)
+
+
+def top_data(pool, light_words):
+    case = TopCase("data", shared=1)
+    setup_light(case)
+    case.write(IRQ_ENABLE, 0xF)
+    case.stream(pool, range(4), 16 * SLOT_SAMPLES, 1, LIGHT_DFE_NS)
+    case.advance(16 * SLOT_SAMPLES)
+    case.op(T_WAIT_PACKETS, 400)
+    for c in range(4):
+        case.read(partition_register(c, PSTATUS), 0xFF06)
+    case.read(IRQ_STATUS, 0x7FFF)
+    case.read(FE_DROPS)
+    case.read(SB_DROPS)
+    case.read(TIMER_ERRORS)
+    case.write(IRQ_STATUS, 0xF)
+    case.read(IRQ_STATUS, 0xF)
+    case.finish(light_words)
+
+
+def top_workload(pool):
+    case = TopCase("workload")
+    for c in range(4):
+        case.write(partition_register(c, CELL), CELL_ID)
+        for u in range(32):
+            source = POOL_USERS[u % 5]
+            user = User(subcarrier=(source.subcarrier + 3 * u + c) % 48, modulation=u & 1,
+                        rnti=source.rnti + u, phase=source.phase, frequency=source.frequency)
+            case.configure(c, user, u, u, 0)
+        case.write(partition_register(c, LANE_CYCLES), 0)
+    case.arm(range(4))
+    samples = WORKLOAD_SAMPLES
+    case.stream(pool, range(4), samples, 4, 32.552)
+    case.advance(samples)
+    case.op(T_LANE_FIGURE, 0xF)
+    case.read(STATUS, 0xF0)
+    case.read(FE_DROPS)
+    case.read(SB_DROPS)
+    case.read(TIMER_ERRORS)
+    for c in range(4):
+        case.read(partition_register(c, PSTATUS), 0xFF06)
+    case.finish(0)
+
+
+WORKLOAD_SAMPLES = 2 * SYMBOL_SAMPLES + 200
+
+
+def top_idle(pool):
+    case = TopCase("idle")
+    case.arm(range(4))
+    case.stream(pool, range(4), 2 * SYMBOL_SAMPLES, 4, 32.552)
+    case.advance(200)
+    case.op(T_IDLE_CHECK, 1)
+    case.op(T_TIME_FIGURE, 0)
+    case.advance(2 * SYMBOL_SAMPLES - 10)
+    case.op(T_TIME_FIGURE, 1)
+    case.op(T_IDLE_CHECK, 1)
+    case.read(STATUS)
+    case.finish(0)
+
+
+def top_regs(pool):
+    case = TopCase("regs")
+
+    # reset values
+    for addr in (ID_REG, CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE, FE_DROPS, SB_DROPS, TIMER_ERRORS):
+        case.read(addr)
+    for c in range(4):
+        for offset in (0x0, 0x4, 0x8, 0xC):
+            case.read(carrier_register(c, offset))
+        for offset in (PCTRL, CELL, PSTATUS, LANE_CYCLES, LANE_SAMPLES, UL_GAP, 0x400, 0x404):
+            case.read(partition_register(c, offset))
+
+    # read-write fields and byte strobes
+    case.write(IRQ_ENABLE, 0xFFFFFFFF)
+    case.read(IRQ_ENABLE)
+    case.write(IRQ_ENABLE, 0x00000000, strobe=0x2)
+    case.read(IRQ_ENABLE)
+    case.write(carrier_register(2, 0x0), 0xABCD1234, strobe=0x1)
+    case.read(carrier_register(2, 0x0))
+    case.write(carrier_register(1, 0x4), 0x000000C5)
+    case.read(carrier_register(1, 0x4))
+    case.write(CTRL, 0xFFFFFFF0)
+    case.read(CTRL)
+    case.write(partition_register(3, PCTRL), 0xFFFFFFFF, strobe=0x1)
+    case.read(partition_register(3, PCTRL))
+    case.write(partition_register(1, UL_GAP), 0x0000FFFF)
+    case.read(partition_register(1, UL_GAP))
+    case.write(partition_register(2, 0x400 + 16 * 31 + 8), 0x00ABCDEF)
+    case.read(partition_register(2, 0x400 + 16 * 31 + 8))
+    case.write(partition_register(0, 0x020), 0x12345678)
+    case.read(partition_register(0, 0x020))
+
+    # read-only registers ignore writes
+    for addr in (ID_REG, STATUS):
+        case.write(addr, 0)
+        case.read(addr)
+    case.write(carrier_register(0, 0xC), 0xFFFFFFFF)
+    case.read(carrier_register(0, 0xC))
+
+    # unmapped addresses
+    for addr in (0x0020, 0x00FC, 0x0110, 0x0180, 0x4000, 0x7FFC):
+        case.read(addr)
+        case.write(addr, 0xFFFFFFFF)
+    case.read(IRQ_ENABLE)
+
+    # write and read pending together: the write goes first
+    case.model.axi_write(carrier_register(3, 0x0), 0x00002345)
+    case.op(T_WRITE_READ, 0, carrier_register(3, 0x0), 0x00002345)
+    case.read(carrier_register(3, 0x0))
+
+    # refused activation raises IRQ_STATUS[4 + c] and irq
+    case.write(IRQ_ENABLE, 0x7FFF)
+    late = dict(start_frame=1000, start_slot=0)
+    case.configure(1, User(subcarrier=1, n_ru=4, **late), 0, 0)
+    case.configure(1, User(subcarrier=2, **late), 1, 2)
+    case.op(T_WAIT_NS, 2000)
+    case.read(IRQ_STATUS)
+    case.read(partition_register(1, PSTATUS), 0x7)
+    case.write(IRQ_STATUS, 0x20)
+    case.read(IRQ_STATUS)
+    case.write(IRQ_STATUS, 0x20, strobe=0x2)
+    case.read(IRQ_STATUS)
+    case.write(IRQ_STATUS, 0x20, strobe=0x1)
+    case.read(IRQ_STATUS)
+    case.write(partition_register(1, PSTATUS), 0x4)
+    case.read(partition_register(1, PSTATUS), 0x7)
+    case.write(partition_register(1, 0x400), 0)
+    case.finish(0)
+
+
+def top_slow_decoder(pool, heavy_words):
+    case = TopCase("slow_decoder", shared=2)
+    setup_heavy(case)
+
+    # a short stall first, so that the buffer fills and the arbiter must wait for room
+    case.op(T_READY, 2)
+    case.stream(pool, range(4), 16 * SLOT_SAMPLES, 1, HEAVY_DFE_NS)
+    case.advance(16 * SLOT_SAMPLES)
+    case.op(T_WAIT_NS, 15000)
+    case.op(T_READY, 1)
+    case.op(T_WAIT_PACKETS, 600)
+    case.read(SB_DROPS)
+    for c in range(4):
+        case.read(partition_register(c, PSTATUS), 0xFF06)
+    case.finish(heavy_words)
+
+
+def top_softbit_full(pool, heavy_words):
+    case = TopCase("softbit_full", shared=2)
+    setup_heavy(case)
+    case.op(T_READY, 2)
+    total = 17 * SLOT_SAMPLES + SYMBOL_SAMPLES + 600
+    case.stream(pool, range(4), total, 1, HEAVY_DFE_NS)
+    case.op(T_WAIT_SAMPLE, 15 * SLOT_SAMPLES + 7 * SYMBOL_SAMPLES + 40)
+
+    # each user's next codeword writes its slots at frame 3 slot 2
+    for c in range(4):
+        for k in range(HEAVY_USERS):
+            user = heavy_user(c, k)
+            user.start_frame, user.start_slot = 3, 2
+            index = 3 * k + c % 2
+            registers = user_registers(user, index, 2 * k, 1)
+            for offset, value in (registers[0], registers[3]):
+                case.op(T_WRITE, 0, partition_register(c, offset), value, 0xF0)
+                case.watchdog_ns += 1000
+    case.op(T_WAIT_SAMPLE, total)
+    case.op(T_READY, 0)
+    case.op(T_WAIT_NS, 40000)
+    case.op(T_EXPECT_MODE, 1)
+    case.op(T_LOSS_CHECK)
+    case.watchdog_ns += total * 4 * HEAVY_DFE_NS
+    case.finish(heavy_words)
+
+
+def top_reset_core(pool, heavy_words, light_words):
+    case = TopCase("reset_core")
+    setup_heavy(case)
+    case.op(T_READY, 1)
+    case.op(T_EXPECT_MODE, 2)
+    case.stream(pool, range(4), 16 * SLOT_SAMPLES + 400, 1, HEAVY_DFE_NS)
+
+    # packet 20 holds the buffer's address wrap at its word 44
+    case.op(T_WAIT_DEC, 20, 30)
+    case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
+    case.op(T_WAIT_NS, 20000)
+    case.op(T_STREAM_STOP)
+    case.model = NolanaUlrx(16)
+    case.read(CTRL)
+    case.read(carrier_register(2, 0x0))
+    case.read(carrier_register(1, 0xC))
+    case.read(partition_register(0, PCTRL))
+    case.read(partition_register(3, 0x400))
+
+    # second position: the word after a header
+    case.op(T_READY, 0)
+    setup_light(case)
+    case.stream(pool, range(4), 16 * SLOT_SAMPLES + 400, 1, HEAVY_DFE_NS)
+    case.op(T_WAIT_DEC, 23, 1)
+    case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
+    case.op(T_WAIT_NS, 20000)
+    case.op(T_STREAM_STOP)
+    case.read(CTRL)
+    case.read(IRQ_STATUS)
+    case.watchdog_ns += 2 * 16 * SLOT_SAMPLES * 4 * HEAVY_DFE_NS
+    case.finish(heavy_words + light_words)
+
+
+def top_reset_alone(pool, name, which):
+    case = TopCase(name)
+    setup_light(case)
+    case.write(IRQ_ENABLE, 0x1234)
+    dfe_ns = 32.552 if which == DFE else LIGHT_DFE_NS
+    spacing = 4 if which == DFE else 1
+    samples = 3 * SYMBOL_SAMPLES + 100
+    case.stream(pool, range(4), samples, spacing, dfe_ns)
+    for position in (300, 1100):
+        case.advance(position)
+        case.op(T_RESET, which, MINIMUM_PS[which], 1)
+        case.advance(position + 300)
+        for c in range(4):
+            case.op(T_TIMER_CHECK, c, 0)
+        case.read(IRQ_ENABLE)
+        case.read(carrier_register(1, 0x0))
+        case.read(carrier_register(3, 0x4))
+        case.read(partition_register(2, CELL))
+        case.read(partition_register(0, 0x400 + 16 * 7 + 4))
+        case.read(TIMER_ERRORS)
+        case.write(carrier_register(2, 0x0), 0x0FF0 + position)
+        case.read(carrier_register(2, 0x0))
+    case.advance(samples, wait=True)
+    case.finish(0)
+
+
+def top_reset_dec(pool, light_words):
+    case = TopCase("reset_dec", shared=1)
+    setup_light(case)
+    case.op(T_EXPECT_MODE, 2)
+    case.op(T_READY, 1)
+    case.stream(pool, range(4), 16 * SLOT_SAMPLES, 1, LIGHT_DFE_NS)
+    case.op(T_WAIT_DEC, 2, 5)
+    case.op(T_RESET, DEC, MINIMUM_PS[DEC], 1)
+    case.op(T_WAIT_DEC, 5, 0)
+    case.op(T_RESET, DEC, MINIMUM_PS[DEC], 1)
+    case.op(T_READY, 0)
+    case.op(T_WAIT_NS, 60000)
+    case.read(IRQ_ENABLE)
+    case.watchdog_ns += 16 * SLOT_SAMPLES * 4 * LIGHT_DFE_NS
+    case.finish(light_words)
+
+
+def top_reset_min(pool):
+    case = TopCase("reset_min")
+    case.arm(range(4))
+    case.stream(pool, range(4), 4 * SYMBOL_SAMPLES, 4, 32.552)
+    for which in (AXI, CORE, DFE, DEC):
+        case.op(T_SWEEP, which, 24, 8680)
+        case.watchdog_ns += 24 * 2000
+    case.op(T_RESET, CORE | AXI | DFE | DEC, MINIMUM_PS[CORE], 1)
+    case.op(T_WAIT_NS, 2000)
+    case.model = NolanaUlrx(16)
+    for addr in (CTRL, IRQ_ENABLE, IRQ_STATUS, carrier_register(0, 0x0), carrier_register(3, 0xC),
+                 partition_register(1, PCTRL), partition_register(2, UL_GAP)):
+        case.read(addr)
+    case.op(T_IDLE_CHECK, 1)
+    case.write(IRQ_ENABLE, 0x4321)
+    case.read(IRQ_ENABLE)
+    case.finish(0)
+
+
+def top_cases(pool, only):
+    light_words = shared_expectation(pool, "light", setup_light, LIGHT_DFE_NS)
+    heavy_words = shared_expectation(pool, "heavy", setup_heavy, HEAVY_DFE_NS)
+    lines = []
+    for name in ("heavy", "light"):
+        with open(os.path.join(CASES, "nolana_ulrx_%s.expect" % name)) as handle:
+            lines += [line.strip() for line in handle if not line.startswith("//")]
+    write_lines("nolana_ulrx_reset_core.expect", lines)
+    jobs = [
+        ("workload", lambda: top_workload(pool)),
+        ("data", lambda: top_data(pool, light_words)),
+        ("idle", lambda: top_idle(pool)),
+        ("regs", lambda: top_regs(pool)),
+        ("slow_decoder", lambda: top_slow_decoder(pool, heavy_words)),
+        ("softbit_full", lambda: top_softbit_full(pool, heavy_words)),
+        ("reset_core", lambda: top_reset_core(pool, heavy_words, light_words)),
+        ("reset_axi", lambda: top_reset_alone(pool, "reset_axi", AXI)),
+        ("reset_dfe", lambda: top_reset_alone(pool, "reset_dfe", DFE)),
+        ("reset_dec", lambda: top_reset_dec(pool, light_words)),
+        ("reset_min", lambda: top_reset_min(pool)),
+    ]
+    for name, job in jobs:
+        if not only or name in only:
+            job()
 
 
 if __name__ == "__main__":
