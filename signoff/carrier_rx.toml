@@ -16,6 +16,46 @@ sdc = ["constraints/carrier_rx/func.sdc"]
 name = "shift"
 sdc = ["constraints/carrier_rx/shift.sdc"]
 
+# port budgets
+# the data ports and the reset have 60% of the period outside; a scan hop has the half period from a
+# lockup latch's opening edge, of which each partition keeps 40%
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.604]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.604]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.208]
+output_ns = [0.0, 5.208]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # memories
 
 [[macro]]
