@@ -1,0 +1,145 @@
+# tools behind the flow; everything else reaches them through these variables
+SYNTHESIS := gatesyn
+LAYOUT := $(shell command -v laypnr)
+EQUIVALENCE := eqcheck
+VIEWER := openroad
+STAGE := tools/stage.sh
+SIGNOFF_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# carrier_rx
+CARRIER_BUILD := build/carrier_rx
+CARRIER_KEYS := $(CARRIER_BUILD)/keys
+CARRIER_SYNTH := $(CARRIER_BUILD)/synth
+CARRIER_NETLIST := $(CARRIER_SYNTH)/carrier_rx.v
+CARRIER_OUTLINE := $(CARRIER_BUILD)/outline.mk
+CARRIER_RESULTS := $(CARRIER_BUILD)/results/ihp-sg13g2/carrier_rx/base
+CARRIER_LOGS := $(CARRIER_BUILD)/logs/ihp-sg13g2/carrier_rx/base
+CARRIER_REPORTS := $(CARRIER_BUILD)/reports/ihp-sg13g2/carrier_rx/base
+CARRIER_CONFIG := flow/carrier_rx/config.mk
+CARRIER_SETTINGS := $(CARRIER_CONFIG) $(CARRIER_OUTLINE)
+CARRIER_MACRO_LIBS := $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                      $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+ORFS_CARRIER = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(CARRIER_CONFIG)) WORK_HOME=$(abspath $(CARRIER_BUILD)) \
+  CARRIER_NETLIST=$(abspath $(CARRIER_NETLIST)) CARRIER_SDC=$(abspath $(CARRIER_SDC)) \
+  CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE)) \
+  OPENROAD_EXE=$(LAYOUT) NUM_CORES=4
+
+# synthesis, with the design at inner stages kept for the equivalence check
+$(CARRIER_BUILD)/files.f: $(CARRIER_FILES)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(abspath $(CARRIER_FILES)) > $@
+
+.PHONY: carrier-synth
+carrier-synth: $(CARRIER_BUILD)/files.f
+	@$(STAGE) $(CARRIER_KEYS)/synth $(CARRIER_FILES) $(CARRIER_SDC) tools/synth.tcl -- \
+	  env SYNTH_TOP=carrier_rx SYNTH_FILES=$(CARRIER_BUILD)/files.f SYNTH_SDC=$(CARRIER_SDC) \
+	  SYNTH_OUT=$(CARRIER_SYNTH) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_RESETS=core_rst_n SYNTH_MACRO_LIBS="$(CARRIER_MACRO_LIBS)" \
+	  sh -c '$(SYNTHESIS) tools/synth.tcl > $(CARRIER_SYNTH).log 2>&1 || { tail -20 $(CARRIER_SYNTH).log; exit 1; }'
+	@grep -E 'FLOW-040' $(CARRIER_SYNTH).log
+
+.PHONY: carrier-outline
+carrier-outline: carrier-synth
+	@$(STAGE) $(CARRIER_KEYS)/outline $(CARRIER_SYNTH)/area.rpt flow/carrier_rx/outline.py -- \
+	  python3 flow/carrier_rx/outline.py $(CARRIER_SYNTH)/area.rpt $(CARRIER_OUTLINE)
+
+# layout stages, each redone only when its inputs' content changed
+define carrier_stage
+.PHONY: carrier-$(1)
+carrier-$(1): $(2)
+	@$(STAGE) $(CARRIER_KEYS)/$(1) $(CARRIER_SETTINGS) $(3) -- $$(ORFS_CARRIER) $(foreach step,$(4),do-$(step))
+endef
+# the netlist enters the flow in place of the flow's own synthesis
+.PHONY: carrier-1_synth
+carrier-1_synth: carrier-outline
+	@$(STAGE) $(CARRIER_KEYS)/1_synth $(CARRIER_SETTINGS) $(CARRIER_NETLIST) $(CARRIER_SDC) -- sh -c '\
+	  mkdir -p $(CARRIER_RESULTS) && cp $(CARRIER_NETLIST) $(CARRIER_RESULTS)/1_2_yosys.v && \
+	  cp $(CARRIER_SDC) $(CARRIER_RESULTS)/1_2_yosys.sdc && $(ORFS_CARRIER) do-1_synth'
+$(eval $(call carrier_stage,2_1_floorplan,carrier-1_synth,$(CARRIER_RESULTS)/1_synth.odb flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/carrier_rx/pins.tcl,2_1_floorplan))
+$(eval $(call carrier_stage,2_2_floorplan_macro,carrier-2_1_floorplan,$(CARRIER_RESULTS)/2_1_floorplan.odb flow/carrier_rx/macros.tcl,2_2_floorplan_macro))
+$(eval $(call carrier_stage,2_3_floorplan_tapcell,carrier-2_2_floorplan_macro,$(CARRIER_RESULTS)/2_2_floorplan_macro.odb,2_3_floorplan_tapcell))
+$(eval $(call carrier_stage,2_4_floorplan_pdn,carrier-2_3_floorplan_tapcell,$(CARRIER_RESULTS)/2_3_floorplan_tapcell.odb flow/carrier_rx/pdn.tcl,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc))
+$(eval $(call carrier_stage,3_1_place_gp_skip_io,carrier-2_4_floorplan_pdn,$(CARRIER_RESULTS)/2_floorplan.odb,3_1_place_gp_skip_io 3_2_place_iop))
+$(eval $(call carrier_stage,3_3_place_gp,carrier-3_1_place_gp_skip_io,$(CARRIER_RESULTS)/3_2_place_iop.odb flow/common/scan_stitch.tcl,3_3_place_gp))
+$(eval $(call carrier_stage,3_4_place_resized,carrier-3_3_place_gp,$(CARRIER_RESULTS)/3_3_place_gp.odb,3_4_place_resized))
+$(eval $(call carrier_stage,3_5_place_dp,carrier-3_4_place_resized,$(CARRIER_RESULTS)/3_4_place_resized.odb,3_5_place_dp 3_place 3_place.sdc))
+
+CARRIER_PLACED := $(CARRIER_RESULTS)/3_place.odb
+CARRIER_VIEWS := $(CARRIER_BUILD)/placed
+CARRIER_ABSTRACT := $(CARRIER_BUILD)/abstract
+CARRIER_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CARRIER_MACRO_LIBS)
+CARRIER_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                     $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+CARRIER_LEFS := $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+.PHONY: carrier-place
+carrier-place: carrier-3_5_place_dp
+
+# placed DEF and netlist, for the early sign-off run and the equivalence check
+.PHONY: carrier-views
+carrier-views: carrier-place
+	@$(STAGE) $(CARRIER_KEYS)/views $(CARRIER_PLACED) flow/common/write_views.tcl -- sh -c '\
+	  mkdir -p $(CARRIER_VIEWS) && VIEW_DB=$(CARRIER_PLACED) VIEW_DEF=$(CARRIER_VIEWS)/carrier_rx.def \
+	  VIEW_NETLIST=$(CARRIER_VIEWS)/carrier_rx.v $(LAYOUT) -exit flow/common/write_views.tcl > $(CARRIER_VIEWS)/views.log 2>&1'
+
+# fails on an unconstrained endpoint, an sdc object that is not found, an illegal
+# macro or cell, or an unconnected supply
+.PHONY: carrier-check
+carrier-check: carrier-place
+	@mkdir -p $(CARRIER_VIEWS)
+	@CHECK_DB=$(CARRIER_PLACED) CHECK_SDC=$(CARRIER_SDC) SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" \
+	  FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" $(LAYOUT) -exit flow/common/check_placed.tcl \
+	  > $(CARRIER_VIEWS)/check.log 2>&1 || { grep FAULT $(CARRIER_VIEWS)/check.log; exit 1; }
+	@if grep -E 'STA-[0-9]+.* not found' $(CARRIER_VIEWS)/check.log; then \
+	  echo "FAULT: constraints that match nothing"; exit 1; fi
+	@if grep -A3 'unconstrained endpoints' $(CARRIER_VIEWS)/check.log; then \
+	  echo "FAULT: unconstrained endpoints"; exit 1; fi
+	@tail -1 $(CARRIER_VIEWS)/check.log
+
+.PHONY: carrier-timing
+carrier-timing: carrier-place
+	@mkdir -p $(CARRIER_VIEWS)
+	@REPORT_DB=$(CARRIER_PLACED) REPORT_SDC=$(CARRIER_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" \
+	  $(LAYOUT) -exit flow/common/report_timing.tcl > $(CARRIER_VIEWS)/timing.rpt 2>&1
+	@grep -E '^(wns|tns)' $(CARRIER_VIEWS)/timing.rpt
+
+.PHONY: carrier-floorplan-check
+carrier-floorplan-check: carrier-views
+	@python3 scripts/check_floorplan.py $(CARRIER_VIEWS)/carrier_rx.def --config $(CARRIER_CONFIG) \
+	  --outline $(CARRIER_OUTLINE) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CARRIER_LEFS)
+
+.PHONY: carrier-eqcheck
+carrier-eqcheck: carrier-views
+	@$(STAGE) $(CARRIER_KEYS)/eqcheck $(CARRIER_VIEWS)/carrier_rx.v $(CARRIER_FILES) tools/eqcheck.sh -- \
+	  tools/eqcheck.sh $(CARRIER_BUILD)/eqcheck carrier_rx $(CARRIER_VIEWS)/carrier_rx.v \
+	  $(CARRIER_BUILD)/files.f $(CARRIER_SYNTH)/stages $(CARRIER_SLOW_LIBS)
+
+# abstract for the top: one LEF and a Liberty view a corner, each corner in a session of its own
+.PHONY: carrier-abstract
+carrier-abstract: carrier-place
+	@mkdir -p $(CARRIER_ABSTRACT)
+	@grep -v set_driving_cell $(CARRIER_SDC) > $(CARRIER_ABSTRACT)/carrier_rx.sdc
+	@ABSTRACT_DB=$(CARRIER_PLACED) ABSTRACT_SDC=$(CARRIER_ABSTRACT)/carrier_rx.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ABSTRACT_LIBS="$(CARRIER_SLOW_LIBS)" ABSTRACT_NAME=carrier_rx_slow ABSTRACT_LIB=$(CARRIER_ABSTRACT)/carrier_rx_slow.lib \
+	  ABSTRACT_LEF=$(CARRIER_ABSTRACT)/carrier_rx.lef $(LAYOUT) -exit flow/common/abstract.tcl > $(CARRIER_ABSTRACT)/slow.log 2>&1
+	@ABSTRACT_DB=$(CARRIER_PLACED) ABSTRACT_SDC=$(CARRIER_ABSTRACT)/carrier_rx.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ABSTRACT_LIBS="$(CARRIER_FAST_LIBS)" ABSTRACT_NAME=carrier_rx_fast ABSTRACT_LIB=$(CARRIER_ABSTRACT)/carrier_rx_fast.lib \
+	  $(LAYOUT) -exit flow/common/abstract.tcl > $(CARRIER_ABSTRACT)/fast.log 2>&1
+	@ls $(CARRIER_ABSTRACT)/carrier_rx.lef $(CARRIER_ABSTRACT)/carrier_rx_slow.lib $(CARRIER_ABSTRACT)/carrier_rx_fast.lib
+
+# the router draws no picture: the viewer takes the placed DEF
+.PHONY: carrier-image
+carrier-image: carrier-views
+	@mkdir -p $(CARRIER_BUILD)/runtime
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(CARRIER_BUILD)/runtime) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IMAGE_LEFS="$(CARRIER_LEFS)" IMAGE_DEF=$(CARRIER_VIEWS)/carrier_rx.def IMAGE_PNG=$(abspath $(CARRIER_VIEWS)/carrier_rx.png) \
+	  $(VIEWER) -exit flow/common/save_image.tcl > $(CARRIER_VIEWS)/image.log 2>&1
+	@ls $(CARRIER_VIEWS)/carrier_rx.png
+
+.PHONY: ci-flow
+ci-flow: carrier-check carrier-timing carrier-floorplan-check carrier-eqcheck
