@@ -12,8 +12,9 @@ was reviewed a second time, which gave the cases R2-1 to R2-5. The
 Nolana-ULRX specification and the Nolana-ULRX interface specification
 contain every fix.
 
-A covering test names the testbench and its run, or the sign-off or project
-check that measures the figure. Results are kept in the run records.
+A covering test names the testbench and its run (the ``+test=`` argument),
+or the sign-off or project check that measures the figure. Where no test
+covers a finding, the table says so. Results are kept in the run records.
 
 Serious findings
 ================
@@ -35,9 +36,9 @@ Serious findings
      - The guard advance uses the residual frequency only (frequency word
        less the nominal word of the subcarrier), and the subcarrier is part
        of the user configuration.
-     - Partition bench runs over several slot boundaries with users on many
-       subcarriers, compared exactly with the model. Model test of clean
-       π/2-BPSK and π/4-QPSK users.
+     - Partition bench, run ``test=data_bpsk_qpsk`` (four users on
+       different subcarriers over 16 slots, every beat compared with the
+       model). Top bench, run ``test=data``.
    * - O2
      - Repetitions were added without descrambling. Every one-tone NPUSCH
        repetition is scrambled afresh and the redundancy version alternates,
@@ -45,8 +46,9 @@ Serious findings
      - Each data symbol is descrambled with the Gold sequence seeded again
        at the first slot of every repetition, and only symbols of one
        resource unit and redundancy version share an accumulator slot.
-     - Partition bench runs with 4 or more repetitions in both modulations
-       against the model. Model test of the combining gain.
+     - Partition bench, run ``test=reps`` (2 and 4 repetitions in both
+       modulations, every beat compared with the model). Model test of the
+       combining gain.
    * - O3
      - Each user had room for one resource unit. With 2 resource units and
        2 repetitions, the first repetition of unit 1 overwrote the partial
@@ -54,9 +56,9 @@ Serious findings
      - Software assigns accumulator slots per resource unit and redundancy
        version, 32 per carrier. The scheduler refuses and flags an
        activation that overlaps another user or runs past slot 31.
-     - Partition bench run with 2 resource units and 2 repetitions, and a
-       run with an overlapping activation that must be refused. Model tests
-       of both cases.
+     - Partition bench, runs ``test=reps`` (2 resource units with
+       2 repetitions) and ``test=refuse`` (overlapping and oversized
+       activations, and reuse of a stopped user's slots).
    * - L1
      - A configuration write to a user's frequency that arrived between the
        engine's read and write-back of that user, or between the lane's
@@ -64,8 +66,9 @@ Serious findings
      - One lock per user covers every read-modify-write by any agent. Other
        accesses to the user stall, and a configuration write that meets an
        update is applied after it.
-     - Partition bench runs that write a user's phase and frequency during
-       its loop update and during its block pass, and check the result.
+     - Partition bench, run ``test=lock`` (phase and frequency written
+       during the engine update and during the block pass of the user, with
+       the result read back).
    * - L2
      - After a front-end reset alone, or a strobe one sample early, the
        symbol timer lost the symbol and slot count and took a DMRS as data.
@@ -75,8 +78,11 @@ Serious findings
        within a window. A body other than 512 samples is padded or cut and
        tagged invalid. The lane carries the phase over it, the engine skips
        it and the combiner writes zero on a first repetition.
-     - Top bench runs with ``dfe_rst_n`` alone in mid-slot, a strobe moved
-       by one sample and dropped samples. Model test of an early strobe.
+     - Top bench, run ``test=reset_dfe`` (``dfe_rst_n`` alone twice in
+       mid-slot, timer position checked after each). Partition bench, run
+       ``test=invalid_symbol``. The strobe window and the watchdog are
+       tested in the model only. No bench run moves a strobe or drops
+       samples at the top.
    * - L3
      - A reset of ``axi_rst_n`` or ``core_rst_n`` alone put the toggles of
        the 2:1 bridge out of step. The result was a write from reset-valued
@@ -85,8 +91,10 @@ Serious findings
      - Both halves of ``axi_bridge`` reset from either reset. The AXI ready
        signals stay low during a core reset, an outstanding request is
        answered with SLVERR and a late partition acknowledge is ignored.
-     - Top bench reset runs with each of the two resets alone during writes
-       and reads, and an access in the first cycle after each reset ends.
+     - Top bench, runs ``test=reset_axi`` and ``test=reset_core`` (each
+       reset alone, with an AXI read outstanding, and an access in the first
+       cycle after the reset ends) and ``test=reset_min`` (each reset
+       asserted in each core cycle of an AXI write).
    * - L4
      - A reset of the decoder side or the core side alone cut a soft-bit
        packet. The decoder saw a tail without a header ending in
@@ -95,8 +103,9 @@ Serious findings
        reaches the read side at its next packet boundary. A read-side clear
        makes the write side drop the rest of its packet (counted) and resume
        at the next header.
-     - Top bench reset runs with ``dec_rst_n`` alone and ``core_rst_n`` alone
-       during a packet, checking the packet framing at the decoder port.
+     - Top bench, runs ``test=reset_dec`` and ``test=reset_core`` (each
+       reset alone within a packet, with header, length and ``dec_last`` of
+       every packet checked at the decoder port).
    * - L5
      - Registering ``core_rst_n``, ``scan_en`` and ``scan_out`` at the
        partition boundary broke shift. The registered ``scan_en`` sat behind
@@ -165,29 +174,33 @@ Minor findings
      - A two-entry decoder output stage with a three-cycle refill drains at
        most 67 M words/s instead of 100 M words/s.
      - Four entries.
-     - Top bench run with ``dec_ready`` held high, one word per ``dec_clk``
-       cycle.
+     - Not measured. The top bench drains with ``dec_ready`` held high in
+       several runs but does not check the rate.
    * - m2
      - The throughput figure could pass while a late pass overran its
        buffer half.
      - A sticky overrun bit. The sustained workload also requires zero
        ingress, soft-bit and overrun counts.
-     - Sustained workload run of the top bench.
+     - Top bench, run ``test=workload`` (overrun bits, FE_DROPS, SB_DROPS
+       and PSTATUS read at the end). Partition bench, run
+       ``test=throughput``.
    * - m3
      - One LLR scale per carrier cannot serve users with 1 and 128
        repetitions at once, 21 dB apart.
      - A per-user shift for the number of repetitions combined.
-     - Top bench runs against the model with mixed repetition counts.
+     - Partition bench, run ``test=data_bpsk_qpsk`` (LLR shifts 0 to 3 in
+       the headers). Top bench, run ``test=data`` (shifts 0 to 3 and two
+       carriers with their own gain and scale, compared with the model).
    * - m4
      - The π/2 and π/4 rotations must follow the standard's symbol counter,
        which includes DMRS symbols.
      - Stated for the engine and the demapper.
-     - Partition bench runs in both modulations against the model.
+     - Partition bench, runs ``test=data_bpsk_qpsk`` and ``test=reps``.
    * - m5
      - Decision-directed tracking fails at the low SNR at which many
        repetitions are used.
      - A per-user DMRS-only tracking mode.
-     - Partition bench run with DMRS-only users against the model.
+     - Not covered. No bench case sets DMRS-only tracking.
    * - m6
      - The readout figure left out the header beats (12,416 cycles, not
        12,288).
@@ -214,7 +227,8 @@ Minor findings
        pointer jump that it should precede.
      - Clears go through the partner's ``reset_sync``, and each minimum
        reset length covers three cycles of the slowest partner clock.
-     - Top bench reset runs at the minimum reset lengths.
+     - Top bench, run ``test=reset_min`` and every reset run, which hold
+       each reset for exactly its minimum length.
    * - m11
      - The 2:1 crossing sees 5% OCV on two separate trees, about 0.2 ns at
        the fast corner.
@@ -269,9 +283,11 @@ Second review
      - At a user's first valid DMRS symbol the phase is corrected by the
        whole measured angle, and no decision-directed update is made before
        it.
-     - Partition bench, run ``phase_acquire``. Model tests of a user half a
-       turn off that acquires at its first DMRS, and of the inverted lock
-       that a partial first correction gives.
+     - Partition bench, run ``test=phase_acquire`` (two users with unknown
+       start phase, every data symbol after the first DMRS checked for its
+       sign). Model tests of a user half a turn off that acquires at its
+       first DMRS, and of the inverted lock that a partial first correction
+       gives.
    * - R2-2
      - Long transmissions lost alignment at the uplink gap. The standard
        postpones a transmission by 40 ms after every 256 ms (3GPP TS 36.211,
@@ -282,7 +298,8 @@ Second review
      - The user is suspended for 20 slots after every 128 slots sent. Its
        counters, scrambler and loop are held and the phase advances by the
        residual frequency only.
-     - Partition bench, run ``ul_gap``. Model test of the uplink gap.
+     - Partition bench, run ``test=ul_gap`` (two users across the gap,
+       every beat compared with the model). Model test of the uplink gap.
    * - R2-3
      - A slow decoder lost packets that the accumulators could have held.
        128 π/4-QPSK packets of 49 words end together (6,272 words) and are
@@ -294,8 +311,11 @@ Second review
      - The arbiter grants a packet only when the soft-bit buffer has room
        for all of it. A waiting packet is dropped and counted only when its
        accumulator slot is written by the next codeword.
-     - Top bench, run ``slow_decoder``. Partition bench, run
-       ``readout_drop``. Model test of the drop rule.
+     - Top bench, runs ``test=slow_decoder`` (decoder at a quarter of the
+       word rate after a stall, no packet may be lost) and
+       ``test=softbit_full`` (next codewords overwrite queued slots while the
+       decoder stalls, every missing packet must be counted). Partition
+       bench, run ``test=readout_drop``. Model test of the drop rule.
    * - R2-4
      - A core reset could leave the decoder stuck in a packet. With 11-bit
        pointers and a packet that spans pointer values 2,020 to 20, a core
@@ -307,8 +327,9 @@ Second review
        read-side register that a core reset leaves unchanged until the
        packet under way ends. No new packet is written until the read side
        has acknowledged the clear.
-     - Top bench, runs ``softbit_full`` and the ``core_rst_n`` reset run
-       during a wrapping packet.
+     - Top bench, run ``test=reset_core`` (a core reset within the packet
+       that holds the buffer's address wrap, and one on the word after a
+       header).
    * - R2-5
      - A reset of one domain changed signals of running logic in another
        domain asynchronously. ``dfe_rst_n`` cleared the core-side read
@@ -319,5 +340,6 @@ Second review
      - The partner-domain clear is asserted on that domain's clock, and the
        FIFO or bridge outputs are masked before the cleared pointer or
        toggle arrives. The minimum reset lengths cover this.
-     - Top bench reset runs of ``dfe_rst_n`` and ``axi_rst_n`` alone, at the
-       minimum length, in each cycle of a transfer between clocks.
+     - Top bench, runs ``test=reset_dfe``, ``test=reset_axi`` and
+       ``test=reset_min`` (each reset at its minimum length, asserted in each
+       core cycle of an AXI write, then all four together).
