@@ -1,0 +1,48 @@
+# plain flops become their scan twins before the power grid exists, since the
+# stock scan_replace crashes on this kit once the grid is built; each keeps its
+# name and place, SE goes to scan_en now and SI is stitched after placement
+set twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set enable [[$block findBTerm scan_en] getNet]
+if {$enable eq "NULL"} {
+  utl::error FLW 30 "scan_en has no net"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set plain [[$inst getMaster] getName]
+  if {![dict exists $twins $plain]} continue
+  set master [$db findMaster [dict get $twins $plain]]
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  odb::dbInst_destroy $inst
+
+  set scan [odb::dbInst_create $block $master $name]
+  foreach {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SCE] connect $enable
+  $scan setOrient $orient
+  $scan setLocation {*}$location
+  if {$status ne "NONE"} {
+    $scan setPlacementStatus $status
+  }
+  incr swapped
+}
+puts "scan swap: $swapped flops replaced by scan flops"
