@@ -836,11 +836,13 @@ Handshakes
        UPHASE or UFREQ is acknowledged after the user's lock is free.
    * - ``sym_*``
      - ``sym_req`` is high while a packet is queued. ``sym_grant`` is a
-       one-cycle pulse. The first beat follows the grant after a fixed
-       number of cycles, and ``sym_valid`` is then high for 97 consecutive
-       cycles, with no backpressure. ``sym_req`` is low while the packet is
-       sent and rises again if another packet is queued. A grant when
-       nothing is queued is ignored.
+       one-cycle pulse. If the clock edge n samples ``sym_grant`` high,
+       ``sym_req`` is low from edge n + 2, and the header beat is driven
+       from edge n + 5. ``sym_valid`` is then high for 97 consecutive
+       cycles, with no backpressure, and ``sym_last`` marks beat 96.
+       ``sym_req`` rises again after the packet if another one is queued.
+       The arbiter must not grant again before ``sym_last``. A grant when
+       no request is raised is ignored.
    * - ``dec_*``
      - A word is transferred on a ``dec_clk`` edge with ``dec_valid`` and
        ``dec_ready`` both high. Once ``dec_valid`` is high, it stays high and
@@ -863,8 +865,11 @@ Concurrent requests
        read-modify-write holds it, the lane from its prefetch read to its
        write-back. Every other access to that user stalls until the lock is
        released. A configuration write that meets an update is applied after
-       the update, so the written value stands. Accesses to different users
-       proceed in any order within the schedule budgets.
+       the update, so the written value stands. The port is granted in fixed
+       priority, lane first, then engine, then configuration, and a
+       configuration access also waits while the engine has a request
+       pending. The lane never waits, because the schedule keeps the engine
+       and the lane on different users.
    * - AXI write and read pending in the same cycle
      - The write is served first, then the read.
    * - interrupt event and W1C of the same IRQ_STATUS bit in the same cycle
