@@ -1,6 +1,9 @@
 include = "signoff/nolana_ulrx.limits.toml"
 design = "designs/nolana_ulrx.json"
 
+[vars]
+partition_views = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base"
+
 # axi_clk is core_clk halved in the same unit, edges aligned at the pins
 related_clocks = [["core_clk", "axi_clk"]]
 
@@ -19,6 +22,37 @@ sdc = ["constraints/nolana_ulrx/func.sdc"]
 name = "shift"
 sdc = ["constraints/nolana_ulrx/shift.sdc"]
 
+# port budgets beyond the specification's
+# the tester's scan pins, and every port in shift, where the tester holds the functional pins and
+# 60% of the scan period lies outside; scan_out has 40% of the half period after the last partition's
+# lockup latch opens
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.208]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.736]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # memories and the partition
 
 [[macro]]
@@ -34,7 +68,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "carrier_rx"
 lef = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/carrier_rx.lef"
 gds = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/6_final.gds"
-lib = { slow = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/carrier_rx_slow.lib", typical = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/carrier_rx_typ.lib", fast = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/carrier_rx_fast.lib" }
+lib = { slow = "$partition_views/carrier_rx_slow.lib", typical = "$partition_views/carrier_rx_typ.lib", fast = "$partition_views/carrier_rx_fast.lib" }
 
 # crossings
 
