@@ -523,15 +523,24 @@ The macro sizes are those of the kit's LEF views.
 Partition floorplan
 -------------------
 
-The partition outline is about 1,490 by 1,000 um, with both dimensions on
-the routing pitch grid so that the pins of the mirrored copies stay on track.
-The four SRAMs stand in one column on the outer side of the partition, in two
-pairs whose pins face each other across a 70 um band. Repetition SRAM 0 (R0)
-is placed over repetition SRAM 1 (MX), and repetition SRAM 2 (R0) over the
-state SRAM (MX). The halo on the pin side of an SRAM is at most 10 um, so each
-band holds the read capture flip-flops, the write and address registers and
-the delay cells of both SRAMs. The lane, engine and scheduler fill the inner
-column and the strip along the spine edge.
+The partition is drawn in the orientation of the upper-left copy (R0), with
+the spine edge to the south and the centre line to the east. Its core is
+sized from the synthesized area (cells and SRAMs) for 53% utilization, with
+a width-to-height ratio of 1.49, and is never smaller than the SRAM column
+and the logic beside and below it need. The plan's estimate gives an outline
+of about 1,490 by 1,000 um. The die adds a margin of 21 sites (10.08 um) at
+each side and 3 rows (11.34 um) at the top and bottom, and both dimensions
+lie on the site and row grid so that the pins of the mirrored copies stay on
+track. The outline is fixed at RTL freeze.
+
+The four SRAMs stand in one column against the west (outer) edge, starting
+at the north edge of the core. Their pins face each other in pairs across
+70 um bands: repetition SRAM 0 (R0) over repetition SRAM 1 (MX), then
+repetition SRAM 2 (R0) over the state SRAM (MX). The backs of the two pairs
+are 4 um apart. The keep-out is 10 um on the pin side of an SRAM and 2 um on
+its other sides, so each band holds the read capture flip-flops, the write
+and address registers and the delay cells of both SRAMs. The lane, engine
+and scheduler fill the inner column and the strip along the spine edge.
 
 .. list-table:: Partition floorplan arithmetic
    :header-rows: 1
@@ -539,17 +548,20 @@ column and the strip along the spine edge.
    * - Item
      - Figure
      - Derivation
-   * - SRAM column height
+   * - SRAM heights
      - 638.38 um
      - 3 x 191.34 + 64.36
-   * - with the two bands
-     - 778.38 um
-     - 638.38 + 2 x 70, leaving 221.62 um of the 1,000 um height for the
-       outer halos and the space between the pairs
-   * - inner column width
-     - about 700 um
-     - 1,490 - 784.48 less the halos
-   * - core area
+   * - SRAM column
+     - 782.38 um
+     - 638.38 + 2 x 70 (bands) + 4 (between the backs)
+   * - minimum core height
+     - 935.94 um
+     - 638.38 + 2 x 70 + 2 x 3.78 (two rows allowed between the backs)
+       + 150 (strip along the spine edge)
+   * - minimum core width
+     - 1,284.48 um
+     - 784.48 (SRAM width) + 500 (inner column)
+   * - core area at the planned outline
      - 1,490,000 um2
      - 1,490 x 1,000
    * - SRAM area
@@ -563,9 +575,11 @@ column and the strip along the spine edge.
      - 30% of the cell area, 86,700 um2 of 1,490,000 um2
 
 Utilization of the partition is (cells + SRAMs) / core area. It is 53% at
-the first floorplan. Every signal pin and the clock pin lie in the inner
-150 um of the spine edge, on Metal2 and Metal4, which keeps them clear of the
-soft-bit SRAMs at the east end of the spine.
+the first floorplan, and the outline that results is recorded in the run
+records. Every signal pin and the clock pin lie in the inner 150 um of the
+spine edge, which keeps them clear of the soft-bit SRAMs at the east end of
+the spine. Pins are placed in pairs, one on Metal2 and one on Metal4 a track
+to the east.
 
 Top floorplan
 -------------
