@@ -874,8 +874,9 @@ Concurrent requests
      - The write is served first, then the read.
    * - interrupt event and W1C of the same IRQ_STATUS bit in the same cycle
      - The bit stays set.
-   * - event and write-clear of a counter in the same cycle
-     - The order is free. The counter reads either 0 or 1 afterwards.
+   * - event and write-clear of FE_DROPS, SB_DROPS or TIMER_ERRORS in the
+       same cycle
+     - The event is kept, so the counter reads 1 afterwards.
    * - packet waiting and soft-bit buffer without room
      - ``sym_arbiter`` grants a packet only when the buffer has room for a
        whole 49-word packet and the demapper is free. The packet waits in
@@ -895,10 +896,14 @@ Concurrent requests
        can meet the updates of the symbol under way in either order, so
        software changes these registers while the partition is idle.
    * - packets of several carriers
-     - ``sym_arbiter`` grants the four partitions in round robin, one packet
-       at a time. The order of packets across carriers is free, and each
-       packet is identified by its header. Within a carrier the order is
-       that of the queue.
+     - ``sym_arbiter`` grants one packet at a time, in round robin starting
+       from the partition after the one served last (partition 0 first after
+       a core reset). It waits three cycles after ``sym_last`` before the
+       next grant, and gives up a grant that brings no packet within
+       64 cycles. The order of packets across carriers depends on when each
+       partition raises its request and is free, so the decoder must sort
+       packets by their headers. Within a carrier the order is that of the
+       queue.
    * - full ingress FIFO
      - The sample is dropped and counted in FE_DROPS, and the symbol timer
        watchdog pads the missing samples.
@@ -930,7 +935,8 @@ cleared pointer or toggle arrives.
      - Both halves of ``axi_bridge`` are reset, the core half on
        ``core_clk`` with its outputs to ``reg_block`` masked. An access that
        was under way is abandoned, and ``reg_block`` ignores a late
-       ``cfg_ack`` from it.
+       ``cfg_ack`` from it. The partition of an abandoned access takes no new
+       request until that acknowledge has arrived.
    * - ``core_rst_n``
      - All core-domain logic is reset: the partitions, registers, gain,
        timers (disarmed), arbiter, demapper and the soft-bit write side. The
