@@ -205,6 +205,7 @@ def case_data(pool):
     for index, pool_user, first in placement:
         case.configure(POOL_USERS[pool_user], index, first, llr_shift=pool_user)
     case.slots(0, 16)
+    case.op(DRAIN, 20000)
     case.read(PSTATUS, 0xFF07)
     for index, pool_user, _ in placement:
         check_decoded(case, index, POOL_USERS[pool_user])
@@ -306,10 +307,12 @@ def case_refuse(pool):
 
 def case_lock(pool):
     case = PartitionCase("lock", pool, users_on_air=4)
+    case.gap = 1200
+    case.op(PACE, case.pace, case.gap)
     case.write(CELL, CELL_ID)
 
-    # shifts of 31 leave only 0 or -1 of the loop update, so a lost write shows
-    case.write(PCTRL, 31 | (31 << 8))
+    # shifts of 20 leave at most 8 of the loop update, so a lost write shows
+    case.write(PCTRL, 20 | (20 << 8))
     users = [(0, 1), (1, 2), (2, 3), (3, 0)]
     for index, pool_user in users:
         case.configure(POOL_USERS[pool_user], index, index)
