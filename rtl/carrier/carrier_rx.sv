@@ -248,7 +248,9 @@ module carrier_rx #(
   logic [31:0] suspended_mask;
   logic        lane_start;
   logic        lane_slot_first;
-  logic        lane_done;
+  logic        lane_busy;
+  logic        lane_samples_done;
+  logic        span_start;
   logic        gold_start;
   logic [31:0] gold_mask;
   logic        gold_busy;
@@ -275,7 +277,8 @@ module carrier_rx #(
       .onair_mask     (onair_mask),
       .lane_start     (lane_start),
       .lane_slot_first(lane_slot_first),
-      .lane_done      (lane_done),
+      .lane_samples_done(lane_samples_done),
+      .lane_busy      (lane_busy),
       .gold_start     (gold_start),
       .gold_mask      (gold_mask),
       .gold_busy      (gold_busy),
@@ -366,7 +369,6 @@ module carrier_rx #(
   );
 
   // rotator lane
-  logic        lane_busy;
   logic        sample_active;
   logic        lane_mem_req;
   logic        lane_mem_we;
@@ -387,7 +389,8 @@ module carrier_rx #(
       .pass_slot_first    (lane_slot_first),
       .onair_mask         (onair_mask),
       .busy               (lane_busy),
-      .pass_done          (lane_done),
+      .samples_done       (lane_samples_done),
+      .span_start         (span_start),
       .sample_active      (sample_active),
       .sample_half        (read_half),
       .sample_index       (read_index),
@@ -408,7 +411,7 @@ module carrier_rx #(
       .clk          (clk),
       .rst_n        (core_rst_n),
       .clear        (counters_clear),
-      .pass_start   (lane_start),
+      .span_start   (span_start),
       .sample_active(sample_active),
       .lane_cycles  (lane_cycles),
       .lane_samples (lane_samples)

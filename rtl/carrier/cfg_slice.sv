@@ -32,11 +32,13 @@ module cfg_slice (
 );
 
   logic req_in;
+  logic waking;
 
   // port registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_in <= 1'b0;
+      waking <= 1'b1;
       request_we <= 1'b0;
       request_addr <= '0;
       request_wdata <= '0;
@@ -50,6 +52,7 @@ module cfg_slice (
       sts_overrun <= 1'b0;
     end else begin
       req_in <= cfg_req;
+      waking <= 1'b0;
       if (cfg_req) begin
         request_we <= cfg_we;
         request_addr <= cfg_addr;
@@ -66,7 +69,8 @@ module cfg_slice (
     end
   end
 
-  // the entry gate opens a cycle ahead of the access
-  assign clock_enable = core_busy || req_in || request;
+  // the entry gate opens a cycle ahead of the access, and stays open through reset so that
+  // simulators which start from a held reset apply it to the gated registers too
+  assign clock_enable = core_busy || req_in || request || waking;
 
 endmodule

@@ -2,7 +2,7 @@ module lane_monitor (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        clear,
-    input  logic        pass_start,
+    input  logic        span_start,
     input  logic        sample_active,
     output logic [31:0] lane_cycles,
     output logic [31:0] lane_samples
@@ -19,10 +19,7 @@ module lane_monitor (
       lane_cycles <= '0;
       lane_samples <= '0;
     end else begin
-      if (pass_start) begin
-        seen <= 1'b0;
-        gap <= '0;
-      end else if (sample_active) begin
+      if (sample_active) begin
         seen <= 1'b1;
         gap <= '0;
       end else if (seen && gap != '1) begin
@@ -33,7 +30,7 @@ module lane_monitor (
         lane_cycles <= '0;
         lane_samples <= '0;
       end else if (sample_active) begin
-        lane_cycles <= lane_cycles + 32'd1 + (seen ? 32'(gap) : 32'd0);
+        lane_cycles <= lane_cycles + 32'd1 + (seen && !span_start ? 32'(gap) : 32'd0);
         lane_samples <= lane_samples + 32'd1;
       end
     end

@@ -165,6 +165,11 @@ module loop_engine (
   logic [23:0] frequency_update;
   logic [23:0] residual;
   logic [23:0] nominal;
+  logic signed [23:0] phase_step;
+  logic signed [23:0] frequency_step;
+
+  assign phase_step = error >>> kp;
+  assign frequency_step = error >>> kf;
 
   assign nominal = {10'(({4'd0, user_subcarrier} << 1) - 10'd47), 14'd0};
   assign residual = frequency - nominal;
@@ -177,8 +182,8 @@ module loop_engine (
     end else if (update_acquire) begin
       phase_update = phase + error;
     end else if (update_loop) begin
-      phase_update = phase + (error >>> kp);
-      frequency_update = frequency + (error >>> kf);
+      phase_update = phase + phase_step;
+      frequency_update = frequency + frequency_step;
     end
   end
 

@@ -80,6 +80,7 @@ module packet_queue (
   logic        push;
   logic        pop;
   logic [4:0]  head;
+  logic        start_send;
 
   assign pending = pending_finish | pending_stop;
   assign push_slot = user_first + walk_index;
@@ -88,7 +89,8 @@ module packet_queue (
   assign push_combined = user_reps == 3'd0 ? 7'd1 : 7'd1 << (user_reps - 3'd1);
   assign push = walk == WALK_PUSH && walk_finish && count != 6'd32;
   assign head = entries[read_pointer];
-  assign pop = (read == READ_IDLE && count != '0 && !queued[head]) || (read == READ_REQUEST && grant);
+  assign start_send = read == READ_REQUEST && grant && queued[head] && !(slot_write && slot_write_index == head);
+  assign pop = (read == READ_IDLE && count != '0 && !queued[head]) || start_send;
 
   // retire walk
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,7 +162,7 @@ module packet_queue (
       send_start <= 1'b0;
       drop <= 1'b0;
 
-      if (slot_write && queued[slot_write_index] && !(read == READ_REQUEST && head == slot_write_index)) begin
+      if (slot_write && queued[slot_write_index]) begin
         queued[slot_write_index] <= 1'b0;
         drop <= 1'b1;
       end
@@ -186,7 +188,10 @@ module packet_queue (
           end
         end
         READ_REQUEST: begin
-          if (grant) begin
+          if (!queued[head] || (slot_write && slot_write_index == head)) begin
+            request <= 1'b0;
+            read <= READ_IDLE;
+          end else if (grant) begin
             request <= 1'b0;
             queued[head] <= 1'b0;
             send_start <= 1'b1;

@@ -17,7 +17,8 @@ module pass_sequencer (
 
     output logic        lane_start,
     output logic        lane_slot_first,
-    input  logic        lane_done,
+    input  logic        lane_samples_done,
+    input  logic        lane_busy,
 
     output logic        gold_start,
     output logic [31:0] gold_mask,
@@ -35,7 +36,9 @@ module pass_sequencer (
   typedef enum logic [2:0] {
     IDLE,
     LIST,
+    START,
     PASS,
+    LANE_END,
     GOLD,
     ENGINE,
     RETIRE
@@ -58,7 +61,6 @@ module pass_sequencer (
       lane_start <= 1'b0;
       lane_slot_first <= 1'b0;
       gold_start <= 1'b0;
-      gold_mask <= '0;
       engine_start <= 1'b0;
       engine_symbol <= '0;
       engine_invalid <= 1'b0;
@@ -87,8 +89,7 @@ module pass_sequencer (
                 state <= LIST;
               end
             end else if (symbol_open) begin
-              lane_start <= 1'b1;
-              state <= PASS;
+              state <= START;
             end else begin
               block_release <= 1'b1;
             end
@@ -96,17 +97,31 @@ module pass_sequencer (
         end
         LIST: begin
           gold_start <= 1'b1;
-          gold_mask <= symbol == 3'd4 ? '0 : onair_mask;
-          lane_start <= 1'b1;
           lane_slot_first <= symbol == 3'd0;
-          state <= PASS;
+          state <= START;
         end
-        PASS: begin
-          if (lane_done) begin
+        START: begin
+          if (onair_mask == '0) begin
             block_release <= 1'b1;
             engine_symbol <= symbol;
             engine_invalid <= block_invalid;
-            state <= last_block ? GOLD : IDLE;
+            state <= last_block ? LANE_END : IDLE;
+          end else begin
+            lane_start <= 1'b1;
+            state <= PASS;
+          end
+        end
+        PASS: begin
+          if (lane_samples_done) begin
+            block_release <= 1'b1;
+            engine_symbol <= symbol;
+            engine_invalid <= block_invalid;
+            state <= last_block ? LANE_END : IDLE;
+          end
+        end
+        LANE_END: begin
+          if (!lane_busy) begin
+            state <= GOLD;
           end
         end
         GOLD: begin
@@ -137,6 +152,9 @@ module pass_sequencer (
       endcase
     end
   end
+
+  // the on-air list is read a cycle after the symbol start, once the scheduler has made it
+  assign gold_mask = symbol == 3'd4 ? '0 : onair_mask;
 
   assign busy = state != IDLE || symbol_start || symbol_end || lane_start || gold_start ||
                 engine_start || block_release;

@@ -221,7 +221,7 @@ module rep_combiner (
             leading <= item_index == '0;
             value_i <= item_invalid ? '0 : flipped_i[15:0];
             value_q <= item_invalid ? '0 : flipped_q[15:0];
-            clamped <= !item_invalid && (scaled_i[16] || scaled_q[16] || flipped_i[16] || flipped_q[16]);
+            clamped <= scaled_i[16] || scaled_q[16] || flipped_i[16] || flipped_q[16];
             state <= DECIDE;
           end
         end
@@ -237,6 +237,7 @@ module rep_combiner (
             state <= WRITE;
           end else if (invalid) begin
             inv_seen[slot] <= 1'b1;
+            sat_seen[slot] <= sat_seen[slot] | clamped;
             state <= IDLE;
           end else begin
             sat_seen[slot] <= sat_seen[slot] | clamped;

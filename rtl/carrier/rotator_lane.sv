@@ -10,8 +10,9 @@ module rotator_lane #(
     input  logic                         pass_slot_first,
     input  logic [31:0]                  onair_mask,
     output logic                         busy,
-    output logic                         pass_done,
+    output logic                         samples_done,
     output logic                         sample_active,
+    output logic                         span_start,
 
     output logic                         sample_half,
     output logic [$clog2(BLOCK_LEN)-1:0] sample_index,
@@ -58,10 +59,21 @@ module rotator_lane #(
   logic            slot_end;
   logic [IW-1:0]   slot_last;
   logic [4:0]      pick_user;
+  logic            queued;
+  logic [31:0]     queued_mask;
+  logic            queued_half;
+  logic            queued_block0;
+  logic            queued_slot_first;
+  logic            fresh;
+  logic            take_queued;
+  logic [31:0]     pick_mask;
 
   assign slot_last = cur_valid ? IW'(BLOCK_LEN - 1) : IW'(EDGE_LEN - 1);
   assign slot_end = running && (offset == slot_last);
-  assign pick_user = lowest_user(remaining);
+  // a pass that arrives before the last user's slot ends shares the epilogue as its prologue
+  assign take_queued = remaining == '0 && queued;
+  assign pick_mask = take_queued ? queued_mask : remaining;
+  assign pick_user = lowest_user(pick_mask);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,9 +89,25 @@ module rotator_lane #(
       half <= 1'b0;
       block0 <= 1'b0;
       slot_first <= 1'b0;
-      pass_done <= 1'b0;
+      samples_done <= 1'b0;
+      queued <= 1'b0;
+      queued_mask <= '0;
+      queued_half <= 1'b0;
+      queued_block0 <= 1'b0;
+      queued_slot_first <= 1'b0;
+      fresh <= 1'b0;
     end else begin
-      pass_done <= 1'b0;
+      samples_done <= running && cur_valid && !next_valid && offset == IW'(BLOCK_LEN - 4);
+      if (pass_start && running) begin
+        queued <= 1'b1;
+        queued_mask <= onair_mask;
+        queued_half <= pass_half;
+        queued_block0 <= pass_block0;
+        queued_slot_first <= pass_slot_first;
+      end
+      if (running && cur_valid && offset == '0) begin
+        fresh <= 1'b0;
+      end
       if (pass_start && !running) begin
         running <= 1'b1;
         remaining <= onair_mask & ~(32'd1 << lowest_user(onair_mask));
@@ -91,18 +119,25 @@ module rotator_lane #(
         half <= pass_half;
         block0 <= pass_block0;
         slot_first <= pass_slot_first;
+        fresh <= 1'b1;
       end else if (slot_end) begin
         offset <= '0;
         prev_valid <= cur_valid;
         prev_user <= cur_user;
         cur_valid <= next_valid;
         cur_user <= next_user;
-        next_valid <= |remaining;
+        next_valid <= |pick_mask;
         next_user <= pick_user;
-        remaining <= remaining & ~(32'd1 << pick_user);
-        if (!cur_valid && !next_valid) begin
+        remaining <= pick_mask & ~(32'd1 << pick_user);
+        if (take_queued) begin
+          queued <= 1'b0;
+          half <= queued_half;
+          block0 <= queued_block0;
+          slot_first <= queued_slot_first;
+          fresh <= 1'b1;
+        end
+        if (!cur_valid && !next_valid && !take_queued) begin
           running <= 1'b0;
-          pass_done <= 1'b1;
         end
       end else if (running) begin
         offset <= offset + 1'b1;
@@ -222,6 +257,7 @@ module rotator_lane #(
 
   assign stream = running && cur_valid;
   assign sample_active = stream;
+  assign span_start = stream && fresh;
   assign sample_half = half;
   assign sample_index = offset;
   assign quadrant = phase[23:22];
