@@ -314,6 +314,7 @@ module nolana_ulrx (
   // symbol arbitration
   logic [3:0] sym_grant;
   logic [1:0] sym_current;
+  logic       sym_header;
 
   sym_arbiter u_sym_arbiter (
     .core_clk     (core_clk_root),
@@ -324,7 +325,8 @@ module nolana_ulrx (
     .room         (sb_room),
     .demapper_idle(demapper_idle),
     .sym_grant    (sym_grant),
-    .current      (sym_current)
+    .current      (sym_current),
+    .header_next  (sym_header)
   );
 
   // partitions, one per carrier tag
@@ -552,6 +554,7 @@ module nolana_ulrx (
     .core_rst_n(core_reset_n),
     .scan_en   (scan_en),
     .in_valid  (port_sym_valid[sym_current]),
+    .in_header (sym_header),
     .in_data   (port_sym_data[32 * sym_current +: 32]),
     .in_last   (port_sym_last[sym_current]),
     .in_carrier(sym_current),

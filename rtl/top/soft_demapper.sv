@@ -3,6 +3,7 @@ module soft_demapper (
   input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        in_valid,
+  input  logic        in_header,
   input  logic [31:0] in_data,
   input  logic        in_last,
   input  logic [1:0]  in_carrier,
@@ -27,7 +28,6 @@ module soft_demapper (
 
   logic        gclk;
   logic        busy;
-  logic        expect_header;
   logic [3:0]  packet_shift;
   logic        packet_mod;
   logic [7:0]  packet_scale;
@@ -60,10 +60,9 @@ module soft_demapper (
   assign busy = s1_valid || s2_valid || s3_valid || s4_valid || out_valid;
   assign idle = !busy;
 
-  // the gate also opens in reset, so that the gated registers take it in a simulator that starts in reset
   clock_gate u_gate (
     .clk        (core_clk),
-    .enable     (in_valid || busy || !core_rst_n),
+    .enable     (in_valid || busy),
     .test_enable(scan_en),
     .gclk       (gclk)
   );
@@ -71,7 +70,6 @@ module soft_demapper (
   // beat register and packet header
   always_ff @(posedge gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      expect_header <= 1'b1;
       s1_valid <= 1'b0;
       s1_header <= 1'b0;
       s1_last <= 1'b0;
@@ -83,14 +81,11 @@ module soft_demapper (
       header_word <= '0;
     end else begin
       s1_valid <= in_valid;
-      s1_header <= in_valid && expect_header;
+      s1_header <= in_valid && in_header;
       s1_last <= in_valid && in_last;
       s1_i <= in_data[15:0];
       s1_q <= in_data[31:16];
-      if (in_valid) begin
-        expect_header <= in_last;
-      end
-      if (in_valid && expect_header) begin
+      if (in_valid && in_header) begin
         packet_shift <= in_data[21:18];
         packet_mod <= in_data[10];
         packet_scale <= llr_scale[8 * in_carrier +: 8];

@@ -7,7 +7,8 @@ module sym_arbiter (
   input  logic       room,
   input  logic       demapper_idle,
   output logic [3:0] sym_grant,
-  output logic [1:0] current
+  output logic [1:0] current,
+  output logic       header_next
 );
 
   logic       busy;
@@ -17,6 +18,9 @@ module sym_arbiter (
   logic [1:0] last_served;
   logic       pick_any;
   logic [1:0] pick;
+
+  // the first beat after a grant is the packet header
+  assign header_next = busy && !started;
 
   // round robin from the partition after the last one served
   always_comb begin
