@@ -95,7 +95,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=data",
+      "+test=idle",
+      "+test=regs",
+      "+test=slow_decoder",
+      "+test=softbit_full",
+      "+test=reset_axi",
+      "+test=reset_core",
+      "+test=reset_dec",
+      "+test=reset_dfe",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/specification.rst",
@@ -103,7 +113,8 @@
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "carrier_rx"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

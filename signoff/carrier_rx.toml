@@ -80,4 +80,4 @@ reason = "a lockup latch ends every scan chain and sits wherever a chain changes
 # power
 
 [power]
-workload = "test=workload"
+workload = "test=throughput"

@@ -86,13 +86,18 @@ reason = "test_mode holds every reset synchronizer's output released while shift
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fe_ingress.wr_gray", "u_fe_ingress.rd_gray"]
-reason = "Gray-coded FIFO pointers, one bit change a word, through two-stage synchronizers"
+from = ["u_fe_ingress.write_gray", "u_fe_ingress.read_gray", "u_softbit_buffer.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing a step, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_ingress.write_hold", "u_fe_ingress.read_up", "u_fe_ingress.drop_toggle", "u_softbit_buffer.read_link", "u_softbit_buffer.read_down", "u_softbit_buffer.write_up", "u_softbit_buffer.u_commit.request", "u_softbit_buffer.u_commit.request_seen"]
+reason = "single-bit levels and toggles of the clear, drop, link and commit handshakes, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fe_ingress.fifo_mem"]
-reason = "FIFO words, read only below the synchronized write pointer"
+from = ["u_fe_ingress.fifo_mem", "u_softbit_buffer.u_commit.held_value"]
+reason = "ingress FIFO words, read only below the synchronized Gray write pointer, and the committed soft-bit pointer, held while its request toggle is synchronized"
 
 # scan
 
