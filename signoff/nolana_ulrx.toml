@@ -22,6 +22,38 @@ sdc = ["constraints/nolana_ulrx/func.sdc"]
 name = "shift"
 sdc = ["constraints/nolana_ulrx/shift.sdc"]
 
+# functional clocks in shift
+# created on their ports there too, and stopped at the clock muxes by case analysis; the limits
+# are those of func, and a clock that reaches no register is not judged
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 8.680
+uncertainty_ns = [0.050, 0.261]
+optional = true
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["shift"]
+period_ns = 17.360
+uncertainty_ns = [0.050, 0.521]
+optional = true
+
+[[timing.clock]]
+name = "dfe_clk"
+modes = ["shift"]
+period_ns = 32.552
+uncertainty_ns = [0.050, 0.977]
+optional = true
+
+[[timing.clock]]
+name = "dec_clk"
+modes = ["shift"]
+period_ns = 10.000
+uncertainty_ns = [0.050, 0.300]
+optional = true
+
 # port budgets beyond the specification's
 # the tester's scan pins, and every port in shift, where the tester holds the functional pins and
 # 60% of the scan period lies outside; scan_out has 40% of the half period after the last partition's
