@@ -1,6 +1,7 @@
 module packet_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic [31:0] finish_mask,
     input  logic [31:0] stop_mask,
@@ -154,10 +155,6 @@ module packet_queue (
       send_slot <= '0;
       send_header <= '0;
       drop <= 1'b0;
-      for (int e = 0; e < 32; e++) begin
-        entries[e] <= '0;
-        header[e] <= '0;
-      end
     end else begin
       send_start <= 1'b0;
       drop <= 1'b0;
@@ -168,10 +165,8 @@ module packet_queue (
       end
 
       if (push) begin
-        entries[write_pointer] <= push_slot;
         write_pointer <= write_pointer + 1'b1;
         queued[push_slot] <= 1'b1;
-        header[push_slot] <= {user_shift, push_combined, user_mod, push_rv, push_unit, user};
       end
 
       if (pop) begin
@@ -210,6 +205,40 @@ module packet_queue (
         end
       endcase
     end
+  end
+
+  // entry and header words, each behind its own clock gate
+  for (genvar e = 0; e < 32; e++) begin : g_word
+    logic entry_clk;
+    logic header_clk;
+
+    clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (push && write_pointer == 5'(e)),
+        .test_enable(test_enable),
+        .gclk       (entry_clk)
+    );
+
+    clock_gate u_header_gate (
+        .clk        (clk),
+        .enable     (push && push_slot == 5'(e)),
+        .test_enable(test_enable),
+        .gclk       (header_clk)
+    );
+
+    logic [4:0]  entry;
+    logic [21:0] header_word;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_slot;
+    end
+
+    always_ff @(posedge header_clk) begin
+      header_word <= {user_shift, push_combined, user_mod, push_rv, push_unit, user};
+    end
+
+    assign entries[e] = entry;
+    assign header[e] = header_word;
   end
 
   assign retire_busy = walk != WALK_IDLE || (|pending) || (|finish_mask) || (|stop_mask);

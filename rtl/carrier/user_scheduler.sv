@@ -1,6 +1,7 @@
 module user_scheduler (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        config_write,
     input  logic [4:0]  config_user,
@@ -88,6 +89,56 @@ module user_scheduler (
   logic [1:0]  slot_pair [32];
   logic [31:0] occupied;
 
+  // configuration words of the inactive users, each behind its own clock gate
+  for (genvar u = 0; u < 32; u++) begin : g_user
+    logic word0_clk;
+    logic word1_clk;
+
+    clock_gate u_word0_gate (
+        .clk        (clk),
+        .enable     (config_write && config_user == 5'(u) && !active[u] && !config_word),
+        .test_enable(test_enable),
+        .gclk       (word0_clk)
+    );
+
+    clock_gate u_word1_gate (
+        .clk        (clk),
+        .enable     (config_write && config_user == 5'(u) && !active[u] && config_word),
+        .test_enable(test_enable),
+        .gclk       (word1_clk)
+    );
+
+    logic [23:1] word0;
+    logic [28:0] word1;
+
+    always_ff @(posedge word0_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word0 <= '0;
+      end else begin
+        word0 <= config_wdata[23:1];
+      end
+    end
+
+    always_ff @(posedge word1_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word1 <= '0;
+      end else begin
+        word1 <= config_wdata[28:0];
+      end
+    end
+
+    assign subcarrier[u] = word0[6:1];
+    assign mod[u] = word0[7];
+    assign dmrs_only[u] = word0[8];
+    assign units_code[u] = word0[11:9];
+    assign reps_code[u] = word0[14:12];
+    assign first[u] = word0[19:15];
+    assign shift[u] = word0[23:20];
+    assign rnti[u] = word1[15:0];
+    assign start_frame[u] = word1[25:16];
+    assign start_slot[u] = word1[28:26];
+  end
+
   // activation check
   logic [4:0]  slots_needed;
   logic [5:0]  range_end;
@@ -111,16 +162,6 @@ module user_scheduler (
       stop_mask <= '0;
       for (int u = 0; u < 32; u++) begin
         active[u] <= 1'b0;
-        subcarrier[u] <= '0;
-        mod[u] <= 1'b0;
-        dmrs_only[u] <= 1'b0;
-        units_code[u] <= '0;
-        reps_code[u] <= '0;
-        first[u] <= '0;
-        shift[u] <= '0;
-        rnti[u] <= '0;
-        start_frame[u] <= '0;
-        start_slot[u] <= '0;
         started[u] <= 1'b0;
         suspended[u] <= 1'b0;
         stopping[u] <= 1'b0;
@@ -141,18 +182,7 @@ module user_scheduler (
       // configuration writes
       if (config_write) begin
         if (!active[config_user]) begin
-          if (config_word) begin
-            rnti[config_user] <= config_wdata[15:0];
-            start_frame[config_user] <= config_wdata[25:16];
-            start_slot[config_user] <= config_wdata[28:26];
-          end else begin
-            subcarrier[config_user] <= config_wdata[6:1];
-            mod[config_user] <= config_wdata[7];
-            dmrs_only[config_user] <= config_wdata[8];
-            units_code[config_user] <= config_wdata[11:9];
-            reps_code[config_user] <= config_wdata[14:12];
-            first[config_user] <= config_wdata[19:15];
-            shift[config_user] <= config_wdata[23:20];
+          if (!config_word) begin
             if (config_wdata[0]) begin
               if (fits) begin
                 active[config_user] <= 1'b1;
