@@ -28,14 +28,45 @@ module axi_bridge (
   logic resp_toggle;
   logic resp_seen;
   logic core_wait;
+  logic core_up;
+  logic core_alive;
+  logic axi_alive;
+  logic axi_up;
 
   // either reset takes both halves down, synchronously in each
-  bit_sync u_run_sync (
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_alive <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      axi_alive <= 1'b0;
+    end else begin
+      axi_alive <= 1'b1;
+    end
+  end
+
+  bit_sync u_core_up_sync (
     .clk  (axi_clk),
     .rst_n(1'b1),
-    .d    (axi_rst_n && core_rst_n),
-    .q    (axi_run)
+    .d    (core_alive),
+    .q    (core_up)
   );
+
+  bit_sync u_axi_up_sync (
+    .clk  (axi_clk),
+    .rst_n(1'b1),
+    .d    (axi_alive),
+    .q    (axi_up)
+  );
+
+  always_ff @(posedge axi_clk) begin
+    axi_run <= core_up && axi_up;
+  end
 
   // the core half stays down after its own reset until the axi half has gone down too
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -77,6 +77,8 @@ module nolana_ulrx (
   );
 
   // domain resets
+  // core_rst_n and axi_rst_n must stay low for 3 axi_clk cycles, dfe_rst_n for 3 dfe_clk cycles and
+  // dec_rst_n for 3 dec_clk cycles, so that the far side of every crossing sees them
   logic core_reset_n;
   logic axi_reset_n;
   logic dfe_reset_n;
