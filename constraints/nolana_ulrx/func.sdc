@@ -63,38 +63,38 @@ set_output_delay {*}$core -min 0.000 [get_ports {scan_out[*]}]
 
 # resets
 set resets [get_ports {core_rst_n axi_rst_n dfe_rst_n dec_rst_n}]
-# the resets assert asynchronously and release through a reset synchronizer in each domain that they clear;
-# the bound keeps an assertion within a core cycle of reaching every domain
+# each reset asserts asynchronously and releases through its own domain's reset synchronizer;
+# the bound keeps an assertion within a core cycle of the pin
 set_max_delay 8.680 -from $resets
 # no hold check on pins that follow no clock
 set_false_path -hold -from $resets
 
 # front end into core
-# Gray write pointer of the ingress FIFO into two-stage synchronizers, the FIFO words that the synchronized
-# pointer qualifies, and the front-end clear into the core-side reset synchronizer; one core period keeps
-# the pointer bits within a read cycle of each other and the words settled before they are read
+# Gray write pointer of the ingress FIFO, the clear and drop levels, each bit through a two-stage
+# synchronizer, and the FIFO words that the synchronized pointer qualifies; one core period keeps the
+# pointer bits within a read cycle of each other and a word settled before it is read
 set_max_delay 8.680 -ignore_clock_latency -from [get_clocks dfe_clk] -to [get_clocks core_clk]
 # unrelated clocks: no hold check
 set_false_path -hold -from [get_clocks dfe_clk] -to [get_clocks core_clk]
 
 # core into front end
-# Gray read pointer back into two-stage synchronizers and the core clear into the dfe-side reset
-# synchronizer, bounded by one core period like the write pointer
+# Gray read pointer and the clear acknowledge through two-stage synchronizers, bounded by one core
+# period like the write pointer
 set_max_delay 8.680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dfe_clk]
 # unrelated clocks: no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dfe_clk]
 
 # core into decoder
-# the soft-bit buffer's committed write pointer, held in its register while a request toggle crosses
-# through a synchronizer, the toggle itself and the core clear; one core period has the held pointer
-# settled long before the synchronized request samples it
+# the soft-bit buffer's committed pointer, held while its request toggle crosses a two-stage
+# synchronizer, the toggle and the link level; one core period has the held pointer settled long
+# before the synchronized request lets the read side take it
 set_max_delay 8.680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dec_clk]
 # unrelated clocks: no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dec_clk]
 
 # decoder into core
-# the read pointer, held while the acknowledge toggle crosses back through a synchronizer, the toggle,
-# the synchronized status and the decoder-side clear, bounded like the write pointer
+# Gray read pointer, link levels and the commit acknowledge, each bit through a two-stage
+# synchronizer, bounded by one core period like the write pointer
 set_max_delay 8.680 -ignore_clock_latency -from [get_clocks dec_clk] -to [get_clocks core_clk]
 # unrelated clocks: no hold check
 set_false_path -hold -from [get_clocks dec_clk] -to [get_clocks core_clk]
