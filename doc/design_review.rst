@@ -225,7 +225,9 @@ Minor findings
    * - m10
      - A FIFO clear passed through a bit synchronizer can arrive after the
        pointer jump that it should precede.
-     - Clears go through the partner's ``reset_sync``, and each minimum
+     - Each clear is passed as a level through a synchronizer and
+       acknowledged. The partner clears its own pointers on its own clock,
+       and the FIFO reopens only when both sides have cleared. Each minimum
        reset length covers three cycles of the slowest partner clock.
      - Top bench, run ``test=reset_min`` and every reset run, which hold
        each reset for exactly its minimum length.

@@ -712,7 +712,8 @@ rv 0, repetition 1 for rv 1) writes s, or 0 for an invalid symbol. Later
 repetitions skip an invalid symbol and otherwise store sat16(acc + s) per
 component. Each slot keeps two flags, cleared when the first repetition
 writes data symbol 0 of the slot: an invalid data symbol was seen, and a
-saturation occurred in the scaling, a negation or an add. An invalid DMRS
+saturation occurred in the scaling, a negation or an add of any data symbol,
+valid or not. An invalid DMRS
 symbol only suppresses its loop update. Data symbols ahead of a user's first
 DMRS are combined without phase correction.
 
@@ -841,8 +842,9 @@ Handshakes
        from edge n + 5. ``sym_valid`` is then high for 97 consecutive
        cycles, with no backpressure, and ``sym_last`` marks beat 96.
        ``sym_req`` rises again after the packet if another one is queued.
-       The arbiter must not grant again before ``sym_last``. A grant when
-       no request is raised is ignored.
+       The arbiter must not grant again before ``sym_last``. ``sym_req``
+       also falls without a grant when the waiting packet is dropped. A
+       grant when no request is raised is ignored.
    * - ``dec_*``
      - A word is transferred on a ``dec_clk`` edge with ``dec_valid`` and
        ``dec_ready`` both high. Once ``dec_valid`` is high, it stays high and
@@ -879,10 +881,13 @@ Concurrent requests
      - The event is kept, so the counter reads 1 afterwards.
    * - packet waiting and soft-bit buffer without room
      - ``sym_arbiter`` grants a packet only when the buffer has room for a
-       whole 49-word packet and the demapper is free. The packet waits in
+       49-word packet, whatever the modulation, no packet is being written
+       and the demapper is free. The packet waits in
        its accumulator slot. It is dropped, counted in PSTATUS[15:8] and
        signalled on ``sts_drop`` only when the user's next codeword writes
-       the slot (a first write or an add) before the packet is read.
+       the slot (a first write or an add) before the packet is read. This
+       also applies to the packet whose request is raised, which then
+       withdraws ``sym_req`` without a grant.
    * - packet arriving at a full soft-bit buffer
      - The buffer checks the room at the header. A packet that does not fit
        whole is dropped, counted in SB_DROPS and flagged in IRQ_STATUS[13].
@@ -915,10 +920,16 @@ Every reset is asserted asynchronously and released through the
 ``reset_sync`` of its own domain. While the logic behind a port is in reset,
 the port accepts no transfer: ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` stay low, ``dec_valid`` stays low and front-end samples are
-discarded. When a reset of one domain clears logic that it has in common with another
-domain, the clear is asserted in the partner domain on the partner's clock,
-and the FIFO or bridge outputs seen by the partner are masked before the
-cleared pointer or toggle arrives.
+discarded.
+
+A reset of one domain alone also clears the ingress FIFO, the AXI bridge or
+the soft-bit buffer that it has in common with another domain. The domain in
+reset holds its own half cleared and signals this as a level through a
+synchronizer. The partner domain then masks the outputs of the crossing,
+clears its own half on its own clock and answers the same way, and the
+crossing reopens only when both halves have been cleared and are up again.
+A reset therefore never changes a signal of a running domain
+asynchronously.
 
 .. list-table::
    :header-rows: 1
@@ -929,8 +940,10 @@ cleared pointer or toggle arrives.
    * - ``dfe_rst_n``
      - The ingress FIFO is cleared on both sides. The core side is cleared
        on ``core_clk`` and its outputs to ``carrier_gain`` and the symbol
-       timers are masked. The timers keep counting, the watchdog pads the
-       missing samples and the affected symbols are tagged invalid.
+       timers are masked. Samples that arrive while the FIFO is closed are
+       discarded without being counted in FE_DROPS. The timers keep
+       counting, the watchdog pads the missing samples and the affected
+       symbols are tagged invalid.
    * - ``axi_rst_n``
      - Both halves of ``axi_bridge`` are reset, the core half on
        ``core_clk`` with its outputs to ``reg_block`` masked. An access that
@@ -942,9 +955,10 @@ cleared pointer or toggle arrives.
        timers (disarmed), arbiter, demapper and the soft-bit write side. The
        AXI ready signals stay low, and a request outstanding when the reset
        arrives is answered with SLVERR. The soft-bit read side finishes the
-       packet under way, ending it with ``dec_last``, and then sees the
-       buffer empty. No new packet is written until the read side has
-       acknowledged the clear.
+       packet under way, ending it with ``dec_last``, and then clears. The
+       packets that were committed but not yet started are discarded. No new
+       packet is written until the read side has acknowledged the clear, and
+       a packet that arrives before that is dropped whole.
    * - ``dec_rst_n``
      - The soft-bit read side and output stage are cleared. The write side
        drops the rest of the packet under way, counts it in SB_DROPS and

@@ -413,8 +413,9 @@ one of the schemes below and is bounded by ``set_max_delay
        the receiving side, SRAM words read only below that pointer
    * - ``axi_bridge``, ``axi_clk`` and ``core_clk``
      - requests and responses passed as toggles, timed synchronously
-   * - partner-domain reset clears
-     - asserted on the receiving domain's clock through its ``reset_sync``
+   * - clears after a reset of one side
+     - a level through ``bit_sync`` into the partner domain, which clears its
+       own half on its own clock and answers the same way
    * - status bits to ``reg_block``
      - ``bit_sync``, sticky or counted at the source
 
@@ -425,10 +426,13 @@ Every domain has its own active-low reset input (``core_rst_n``,
 ``axi_rst_n``, ``dfe_rst_n``, ``dec_rst_n``). Each is asserted asynchronously
 and released through a ``reset_sync`` clocked in its own domain. While the
 logic behind a port is in reset, the port accepts no transfer. A reset of one
-domain alone clears the FIFO or bridge that crosses to it on both sides. The
-clear reaches the partner domain on the partner's clock, and the FIFO or bridge outputs seen
-by the partner are masked before the cleared pointer or toggle arrives. The
-symbol timers keep the symbol and slot count while samples are missing. The
+domain alone clears the FIFO or bridge that crosses to it on both sides, by a
+clear handshake. The partner domain learns of the reset through a
+synchronizer, masks what it receives from the crossing and clears its own
+half on its own clock, so no running logic is changed asynchronously by
+another domain's reset. The crossing reopens only when both halves have been
+cleared. The symbol timers keep the symbol and slot count while samples are
+missing. The
 outcome of each reset alone and the minimum length of each reset are given in
 the Nolana-ULRX interface specification, section Resets.
 
