@@ -405,19 +405,23 @@ one of the schemes below and is bounded by ``set_max_delay
 
    * - Crossing
      - Scheme
-   * - ``fe_ingress``, ``dfe_clk`` to ``core_clk``
-     - Gray-coded pointers through two-stage ``bit_sync``, FIFO words read
-       only when qualified by the synchronized pointer
-   * - ``softbit_buffer``, ``core_clk`` to ``dec_clk`` and back
-     - committed pointers passed by request and acknowledge into a register of
-       the receiving side, SRAM words read only below that pointer
+   * - ``fe_ingress``, ``dfe_clk`` and ``core_clk``
+     - Gray-coded pointers both ways through two-stage ``bit_sync``, FIFO
+       words read only when qualified by the synchronized write pointer,
+       drop events as a toggle
+   * - ``softbit_buffer``, ``core_clk`` to ``dec_clk``
+     - the committed write pointer, held while a request toggle crosses and
+       taken into a read-side register, SRAM words read only below it
+   * - ``softbit_buffer``, ``dec_clk`` to ``core_clk``
+     - the Gray-coded read pointer and the acknowledge through two-stage
+       ``bit_sync``
    * - ``axi_bridge``, ``axi_clk`` and ``core_clk``
      - requests and responses passed as toggles, timed synchronously
    * - clears after a reset of one side
      - a level through ``bit_sync`` into the partner domain, which clears its
        own half on its own clock and answers the same way
-   * - status bits to ``reg_block``
-     - ``bit_sync``, sticky or counted at the source
+   * - link and clear levels of the FIFOs and the bridge
+     - two-stage ``bit_sync`` in the receiving domain
 
 Resets
 ------
