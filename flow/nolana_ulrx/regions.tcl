@@ -1,0 +1,110 @@
+# regions are closed to all other cells, and they hold only the named registers
+# and cells of their modules, so each is sized from its members' area and leaves
+# rows beside it for their unnamed logic, port buffers and repeaters
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set density $::env(TOP_REGION_DENSITY)
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# the placed partitions and srams bound the spine, the columns and the pin band
+set upper_left [[$block findInst u_carrier0] getBBox]
+set upper_right [[$block findInst u_carrier1] getBBox]
+set lower_left [[$block findInst u_carrier2] getBBox]
+set spine_y0 [$lower_left yMax]
+set spine_y1 [$upper_left yMin]
+set spine_h [expr {$spine_y1 - $spine_y0}]
+set column_x0 [$upper_left xMax]
+set column_x1 [$upper_right xMin]
+set column_w [expr {$column_x1 - $column_x0}]
+set spine_mid [expr {($column_x0 + $column_x1) / 2}]
+set sram_x0 [$core xMax]
+set sram_y0 $spine_y1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SOFTBIT_SRAM_CELL)} {
+    set sram_x0 [expr {min($sram_x0, [[$inst getBBox] xMin])}]
+    set sram_y0 [expr {min($sram_y0, [[$inst getBBox] yMin])}]
+  }
+}
+
+proc members {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc area_of {insts} {
+  set area 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  return $area
+}
+
+proc fence {name insts x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$insts eq ""} {
+    utl::warn FLW 10 "region $name: no instance matches"
+    return
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0)}] [expr {round($y0)}] [expr {round($x1)}] [expr {round($y1)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  set fill [expr {[area_of $insts] / (($x1 - $x0) * double($y1 - $y0))}]
+  utl::info FLW 11 [format "region %s: %d instances, %.0f x %.0f um at (%.0f, %.0f), %.0f%% full" $name \
+    [llength $insts] [expr {($x1 - $x0) / $dbu}] [expr {($y1 - $y0) / $dbu}] [expr {$x0 / $dbu}] \
+    [expr {$y0 / $dbu}] [expr {100 * $fill}]]
+}
+
+# upper logic column: axi_slave below a strip for the port buffers
+set insts [members $::env(TOP_NORTH_COLUMN)]
+set top [expr {[$core yMax] - [um 30]}]
+set height [expr {max([um 40], [area_of $insts] / $density / $column_w)}]
+fence north_column $insts $column_x0 [expr {$top - $height}] $column_x1 $top
+
+# lower logic column: clock muxes and reset synchronizers by the south pins
+set insts [members $::env(TOP_SOUTH_COLUMN)]
+set bottom [expr {[$core yMin] + [um 30]}]
+set height [expr {max([um 20], [area_of $insts] / $density / $column_w)}]
+fence south_column $insts $column_x0 $bottom $column_x1 [expr {$bottom + $height}]
+
+# spine, west end: fe_ingress by the fe_* pins
+set insts [members $::env(TOP_SPINE_INGRESS)]
+set west [expr {[$core xMin] + [um 20]}]
+set width [expr {[area_of $insts] / $density / $spine_h}]
+fence spine_ingress $insts $west $spine_y0 [expr {$west + $width}] $spine_y1
+
+# spine, centre: gain, timers, registers and arbiter about the centre line
+set insts [members $::env(TOP_SPINE_CENTRE)]
+set width [expr {[area_of $insts] / $density / $spine_h}]
+set centre_x1 [expr {$spine_mid + $width / 2}]
+fence spine_centre $insts [expr {$spine_mid - $width / 2}] $spine_y0 $centre_x1 $spine_y1
+
+# spine, east of the centre: the demapper, short of the sram row
+set insts [members $::env(TOP_SPINE_DEMAPPER)]
+set width [expr {[area_of $insts] / $density / $spine_h}]
+set demapper_x0 [expr {min($centre_x1 + [um 20], $sram_x0 - $width)}]
+fence spine_demapper $insts $demapper_x0 $spine_y0 [expr {$demapper_x0 + $width}] $spine_y1
+
+# pin band: the soft-bit buffer's registers along the sram pins, clear of the dec_* port buffers
+set insts [members $::env(TOP_SPINE_BUFFER)]
+set east [expr {[$core xMax] - [um 20]}]
+set height [expr {min($sram_y0 - $spine_y0, [area_of $insts] / $density / ($east - $sram_x0))}]
+fence pin_band $insts $sram_x0 [expr {$sram_y0 - $height}] $east $sram_y0

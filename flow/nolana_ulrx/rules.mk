@@ -1,0 +1,121 @@
+# nolana_ulrx: synthesis with the partitions as black boxes, floorplan and placement
+TOP_FILES ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC ?= constraints/nolana_ulrx/flow.sdc
+TOP_BUILD := build/nolana_ulrx
+TOP_KEYS := $(TOP_BUILD)/keys
+TOP_SYNTH := $(TOP_BUILD)/synth
+TOP_NETLIST := $(TOP_SYNTH)/nolana_ulrx.v
+TOP_OUTLINE := $(TOP_BUILD)/outline.mk
+TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/nolana_ulrx/base
+TOP_REPORTS := $(TOP_BUILD)/reports/ihp-sg13g2/nolana_ulrx/base
+TOP_CONFIG := flow/nolana_ulrx/config.mk
+TOP_SETTINGS := $(TOP_CONFIG) $(TOP_OUTLINE)
+TOP_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# the partition's abstract, written by its own flow from the placed stage
+TOP_PARTITION_VIEWS ?= $(CARRIER_ABSTRACT)
+TOP_PARTITION_LEF = $(TOP_PARTITION_VIEWS)/carrier_rx.lef
+TOP_PARTITION_SLOW = $(TOP_PARTITION_VIEWS)/carrier_rx_slow.lib
+TOP_PARTITION_FAST = $(TOP_PARTITION_VIEWS)/carrier_rx_fast.lib
+TOP_VIEWS = $(TOP_PARTITION_LEF) $(TOP_PARTITION_SLOW) $(TOP_PARTITION_FAST)
+TOP_MACRO_LIBS = $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(abspath $(TOP_PARTITION_SLOW))
+
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
+  TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+  TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) PARTITION_LEF=$(abspath $(TOP_PARTITION_LEF)) \
+  PARTITION_SLOW_LIB=$(abspath $(TOP_PARTITION_SLOW)) PARTITION_FAST_LIB=$(abspath $(TOP_PARTITION_FAST)) \
+  OPENROAD_EXE=$(LAYOUT) NUM_CORES=4
+
+# synthesis; the partition RTL stays out, so carrier_rx comes from its timing view
+$(TOP_BUILD)/files.f: $(TOP_FILES)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(abspath $(TOP_FILES)) > $@
+
+.PHONY: nolana_ulrx-synth
+nolana_ulrx-synth: $(TOP_BUILD)/files.f
+	@$(STAGE) $(TOP_KEYS)/synth $(TOP_FILES) $(TOP_SDC) $(TOP_PARTITION_SLOW) tools/synth.tcl -- \
+	  env SYNTH_TOP=nolana_ulrx SYNTH_FILES=$(TOP_BUILD)/files.f SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_OUT=$(TOP_SYNTH) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  sh -c '$(SYNTHESIS) tools/synth.tcl > $(TOP_SYNTH).log 2>&1 || { tail -20 $(TOP_SYNTH).log; exit 1; }'
+
+.PHONY: nolana_ulrx-outline
+nolana_ulrx-outline: nolana_ulrx-synth
+	@$(STAGE) $(TOP_KEYS)/outline $(TOP_NETLIST) $(TOP_PARTITION_LEF) flow/nolana_ulrx/outline.py -- \
+	  python3 flow/nolana_ulrx/outline.py $(TOP_NETLIST) $(TOP_OUTLINE) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(TOP_PARTITION_LEF) \
+	  --lef $(SRAM_VIEWS)/lef/$(TOP_SRAM).lef
+
+# layout stages, each redone only when its inputs' content changed
+define top_stage
+.PHONY: nolana_ulrx-$(1)
+nolana_ulrx-$(1): $(2)
+	@$(STAGE) $(TOP_KEYS)/$(1) $(TOP_SETTINGS) $(3) -- $$(ORFS_TOP) $(foreach step,$(4),do-$(step))
+endef
+# the netlist enters the flow in place of the flow's own synthesis
+.PHONY: nolana_ulrx-1_synth
+nolana_ulrx-1_synth: nolana_ulrx-outline
+	@$(STAGE) $(TOP_KEYS)/1_synth $(TOP_SETTINGS) $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) -- sh -c '\
+	  mkdir -p $(TOP_RESULTS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
+	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(ORFS_TOP) do-1_synth'
+$(eval $(call top_stage,2_1_floorplan,nolana_ulrx-1_synth,$(TOP_RESULTS)/1_synth.odb flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/nolana_ulrx/pins.tcl,2_1_floorplan))
+$(eval $(call top_stage,2_2_floorplan_macro,nolana_ulrx-2_1_floorplan,$(TOP_RESULTS)/2_1_floorplan.odb flow/nolana_ulrx/macro_place.tcl flow/nolana_ulrx/regions.tcl,2_2_floorplan_macro))
+$(eval $(call top_stage,2_3_floorplan_tapcell,nolana_ulrx-2_2_floorplan_macro,$(TOP_RESULTS)/2_2_floorplan_macro.odb flow/nolana_ulrx/tapcell.tcl,2_3_floorplan_tapcell))
+$(eval $(call top_stage,2_4_floorplan_pdn,nolana_ulrx-2_3_floorplan_tapcell,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/nolana_ulrx/pdn.tcl,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc))
+$(eval $(call top_stage,3_1_place_gp_skip_io,nolana_ulrx-2_4_floorplan_pdn,$(TOP_RESULTS)/2_floorplan.odb flow/nolana_ulrx/scan_stitch.tcl,3_1_place_gp_skip_io 3_2_place_iop))
+$(eval $(call top_stage,3_3_place_gp,nolana_ulrx-3_1_place_gp_skip_io,$(TOP_RESULTS)/3_2_place_iop.odb,3_3_place_gp))
+$(eval $(call top_stage,3_4_place_resized,nolana_ulrx-3_3_place_gp,$(TOP_RESULTS)/3_3_place_gp.odb,3_4_place_resized))
+$(eval $(call top_stage,3_5_place_dp,nolana_ulrx-3_4_place_resized,$(TOP_RESULTS)/3_4_place_resized.odb,3_5_place_dp 3_place 3_place.sdc))
+$(eval $(call top_stage,3_6_place_repair_timing,nolana_ulrx-3_5_place_dp,$(TOP_RESULTS)/3_place.odb,3_6_place_repair_timing))
+
+.PHONY: nolana_ulrx-floorplan nolana_ulrx-place
+nolana_ulrx-floorplan: nolana_ulrx-2_4_floorplan_pdn
+nolana_ulrx-place: nolana_ulrx-3_6_place_repair_timing
+
+TOP_PLACED := $(TOP_RESULTS)/3_6_place_repair_timing.odb
+TOP_VIEWS_DIR := $(TOP_BUILD)/placed
+TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(TOP_PARTITION_SLOW)
+TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(TOP_PARTITION_FAST)
+TOP_LEFS = $(SRAM_VIEWS)/lef/$(TOP_SRAM).lef $(TOP_PARTITION_LEF)
+
+# placed DEF and netlist, for the early sign-off run and the picture
+.PHONY: nolana_ulrx-def
+nolana_ulrx-def: nolana_ulrx-place
+	@$(STAGE) $(TOP_KEYS)/views $(TOP_PLACED) flow/common/write_views.tcl -- sh -c '\
+	  mkdir -p $(TOP_VIEWS_DIR) && VIEW_DB=$(TOP_PLACED) VIEW_DEF=$(TOP_VIEWS_DIR)/nolana_ulrx.def \
+	  VIEW_NETLIST=$(TOP_VIEWS_DIR)/nolana_ulrx.v $(LAYOUT) -exit flow/common/write_views.tcl > $(TOP_VIEWS_DIR)/views.log 2>&1'
+
+# fails on an unconstrained endpoint, an sdc object that is not found, an illegal
+# macro or cell, or an unconnected supply
+.PHONY: nolana_ulrx-check
+nolana_ulrx-check: nolana_ulrx-place
+	@mkdir -p $(TOP_VIEWS_DIR)
+	@CHECK_DB=$(TOP_PLACED) CHECK_SDC=$(TOP_SDC) SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" \
+	  FAST_LIB_FILES="$(TOP_FAST_LIBS)" $(LAYOUT) -exit flow/common/check_placed.tcl \
+	  > $(TOP_VIEWS_DIR)/check.log 2>&1 || { grep FAULT $(TOP_VIEWS_DIR)/check.log; exit 1; }
+	@if grep -E 'STA-[0-9]+.* not found' $(TOP_VIEWS_DIR)/check.log; then \
+	  echo "FAULT: constraints that match nothing"; exit 1; fi
+	@if grep -A3 'unconstrained endpoints' $(TOP_VIEWS_DIR)/check.log; then \
+	  echo "FAULT: unconstrained endpoints"; exit 1; fi
+	@tail -1 $(TOP_VIEWS_DIR)/check.log
+
+# slack at the slow corner, the worst paths, and the global route's overflow
+.PHONY: nolana_ulrx-timing
+nolana_ulrx-timing: nolana_ulrx-place
+	@mkdir -p $(TOP_VIEWS_DIR)
+	@REPORT_DB=$(TOP_PLACED) REPORT_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+	  $(LAYOUT) -exit flow/nolana_ulrx/report.tcl > $(TOP_VIEWS_DIR)/timing.rpt 2>&1
+	@grep -E '^(wns|tns|overflow|utilization|cells)' $(TOP_VIEWS_DIR)/timing.rpt
+
+# the router draws no picture: the viewer takes the placed DEF
+.PHONY: nolana_ulrx-image
+nolana_ulrx-image: nolana_ulrx-def
+	@mkdir -p $(TOP_BUILD)/runtime
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(TOP_BUILD)/runtime) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IMAGE_LEFS="$(abspath $(TOP_LEFS))" IMAGE_DEF=$(TOP_VIEWS_DIR)/nolana_ulrx.def \
+	  IMAGE_PNG=$(abspath $(TOP_VIEWS_DIR)/nolana_ulrx.png) \
+	  $(VIEWER) -exit flow/nolana_ulrx/image.tcl > $(TOP_VIEWS_DIR)/image.log 2>&1
+	@ls $(TOP_VIEWS_DIR)/nolana_ulrx.png

@@ -1,0 +1,109 @@
+# the top's segment of chip chain k runs from scan_in[k] through the top's own
+# flops to u_carrier0's scan_in[k]; the partitions are already chained in the
+# netlist. Flops are taken by clock net, so that a chain changes clock as seldom
+# as possible, and in a serpentine through each net's flops. A lockup latch sits
+# at every change of clock net and ends each segment at the partition's pin.
+set chain_count [llength [get_ports scan_in*]]
+set no_end_patterns {*_sync*}
+set first_partition u_carrier0
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::scan_latch_master [$db findMaster sg13g2_dllrq_1]
+set ::scan_tie_master [$db findMaster sg13g2_tiehi]
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc add_lockup {block name flop} {
+  set latch [odb::dbInst_create $block $::scan_latch_master $name]
+  set tie [odb::dbInst_create $block $::scan_tie_master ${name}_tie]
+  set high [odb::dbNet_create $block ${name}_high]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm D] connect [output_net $block $flop Q]
+  foreach inst [list $latch $tie] {
+    $inst setLocation {*}[$flop getLocation]
+    $inst setPlacementStatus PLACED
+  }
+  return $latch
+}
+
+# flops by clock net, each net's flops in a serpentine of 100 um columns
+set by_clock [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / (100 * $dbu)}]
+  set y [expr {$column % 2 ? -[$box yMin] : [$box yMin]}]
+  dict lappend by_clock [[$inst findITerm CLK] getNet] [list $inst $column $y]
+}
+set ordered {}
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $by_clock]] {
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 [dict get $by_clock $net]]] {
+    lappend ordered [lindex $entry 0]
+  }
+}
+set total [llength $ordered]
+if {$total < $chain_count} {
+  utl::error FLW 40 "only $total scan flops for $chain_count chains"
+}
+
+set partition [$block findInst $first_partition]
+set latches 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set chain [lrange $ordered [expr {$k * $total / $chain_count}] [expr {($k + 1) * $total / $chain_count - 1}]]
+
+  # no segment ends on a synchronizer's first stage
+  set tail [expr {[llength $chain] - 1}]
+  while {$tail > 0 && [string match [lindex $no_end_patterns 0] [[lindex $chain $tail] getName]]} {
+    incr tail -1
+  }
+  if {$tail != [llength $chain] - 1} {
+    set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+  }
+
+  # the port's net now feeds the first flop, and the last latch feeds the partition
+  set entry [$partition findITerm "scan_in\[$k\]"]
+  set source [$entry getNet]
+  if {$source eq "NULL"} {
+    utl::error FLW 41 "$first_partition/scan_in\[$k\] is unconnected"
+  }
+  $entry disconnect
+
+  set previous ""
+  set segment 0
+  foreach flop $chain {
+    if {$previous ne ""} {
+      if {[[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+        set latch [add_lockup $block "scan_lockup_${k}_$segment" $previous]
+        set source [output_net $block $latch Q]
+        incr segment
+        incr latches
+      } else {
+        set source [output_net $block $previous Q]
+      }
+    }
+    set si [$flop findITerm SCD]
+    if {[$si getNet] ne "NULL"} { $si disconnect }
+    $si connect $source
+    set previous $flop
+  }
+
+  set latch [add_lockup $block "scan_lockup_${k}_$segment" $previous]
+  $entry connect [output_net $block $latch Q]
+  incr latches
+  puts "scan chain $k: [llength $chain] flops, [expr {$segment + 1}] lockup latches"
+}
+puts "scan stitch: $total flops in $chain_count chains, $latches lockup latches"
+
+global_connect
