@@ -2,7 +2,7 @@ include = "signoff/nolana_ulrx.limits.toml"
 design = "designs/nolana_ulrx.json"
 
 [vars]
-partition_views = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base"
+partition_views = "build/carrier_rx/abstract"
 
 # axi_clk is core_clk halved in the same unit, edges aligned at the pins
 related_clocks = [["core_clk", "axi_clk"]]
@@ -98,7 +98,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "carrier_rx"
-lef = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/carrier_rx.lef"
+lef = "$partition_views/carrier_rx.lef"
 gds = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/6_final.gds"
 lib = { slow = "$partition_views/carrier_rx_slow.lib", typical = "$partition_views/carrier_rx_typ.lib", fast = "$partition_views/carrier_rx_fast.lib" }
 
