@@ -5,10 +5,10 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells, macros, pins and the grid's top layers; signal nets hidden
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal2" visible true
-gui::set_display_controls "Misc/Regions" visible true
-save_image -resolution 2.0 $::env(IMAGE_PNG)
+# cells, macros and regions; nets, tracks and the grid hidden
+save_image -resolution 1.5 \
+  -display_option {Nets/* false} \
+  -display_option {Layers/* false} \
+  -display_option {Tracks/* false} \
+  -display_option {Misc/Regions true} \
+  $::env(IMAGE_PNG)
