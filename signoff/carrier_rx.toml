@@ -77,6 +77,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch ends every scan chain and sits wherever a chain changes clock net, so the next flop takes the data half a period later"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no partition register has a field above bit 28, the top of UCFG1's start slot"
+
 # power
 
 [power]

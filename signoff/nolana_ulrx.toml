@@ -1,11 +1,11 @@
 include = "signoff/nolana_ulrx.limits.toml"
 design = "designs/nolana_ulrx.json"
 
-[vars]
-partition_views = "build/carrier_rx/abstract"
-
 # axi_clk is core_clk halved in the same unit, edges aligned at the pins
 related_clocks = [["core_clk", "axi_clk"]]
+
+[vars]
+partition_views = "build/carrier_rx/abstract"
 
 [files]
 synth = "build/nolana_ulrx/synth/nolana_ulrx.v"
@@ -130,6 +130,11 @@ reason = "single-bit levels and toggles of the clear, drop, link and commit hand
 scheme = "qualified"
 from = ["u_fe_ingress.fifo_mem", "u_softbit_buffer.u_commit.held_value"]
 reason = "ingress FIFO words, read only below the synchronized Gray write pointer, and the committed soft-bit pointer, held while its request toggle is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["u_carrier2.scan_out"]
+reason = "scan data from the last partition's lockup latch; it is read only while shifting, when scan_clk times every stage of the chain"
 
 # scan
 
