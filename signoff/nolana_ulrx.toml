@@ -23,8 +23,7 @@ name = "shift"
 sdc = ["constraints/nolana_ulrx/shift.sdc"]
 
 # functional clocks in shift
-# created on their ports there too, and stopped at the clock muxes by case analysis; the limits
-# are those of func, and a clock that reaches no register is not judged
+# created on their ports there too and stopped at the clock muxes by case analysis; they keep their func limits
 
 [[timing.clock]]
 name = "core_clk"
@@ -54,10 +53,8 @@ period_ns = 10.000
 uncertainty_ns = [0.050, 0.300]
 optional = true
 
-# port budgets beyond the specification's
-# the tester's scan pins, and every port in shift, where the tester holds the functional pins and
-# 60% of the scan period lies outside; scan_out has 40% of the half period after the last partition's
-# lockup latch opens
+# scan and shift port budgets
+# 60% of the period outside; scan_out keeps 40% of the half period after the last lockup latch opens
 
 [[timing.port]]
 name = "scan_in*"
@@ -108,7 +105,7 @@ lib = { slow = "$partition_views/carrier_rx_slow.lib", typical = "$partition_vie
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n", "dfe_rst_n", "dec_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and releases through a reset synchronizer of every domain that it clears"
+reason = "each reset asserts asynchronously and releases through the reset synchronizer of its own domain"
 
 [[crossing]]
 scheme = "other"
