@@ -9,7 +9,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # test enable
-# scan_en stays 0 in functional operation: every scan flop takes D and the clock gates follow their enables.
+# scan_en stays 0 in functional operation: every scan flop takes D and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads

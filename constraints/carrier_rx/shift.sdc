@@ -10,7 +10,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # test enable
-# scan_en stays 1 through the shift: every scan flop takes its scan input and every clock gate is held open.
+# scan_en stays 1 through the shift: every scan flop takes its scan input and every clock gate is held open
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

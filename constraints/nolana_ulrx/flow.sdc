@@ -47,9 +47,10 @@ set_input_delay {*}$dec -max 4.5 [get_ports dec_ready]
 set_input_delay {*}$dec -min 0.5 [get_ports dec_ready]
 
 # test controls
-# test_mode and scan_en are left free, so that the functional trees and repair also serve the shift
-set_input_delay {*}$core -max 5.208 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core -min 0.000 [get_ports {test_mode scan_en}]
+# test_mode and scan_en are left free, so that the functional trees and repair also serve the shift;
+# test_mode selects the clocks and moves only between tests, so it takes no delay
+set_input_delay {*}$core -max 5.208 [get_ports scan_en]
+set_input_delay {*}$core -min 0.000 [get_ports scan_en]
 
 # scan ports
 # the tester drives scan_in for the first flop of the top's segment; scan_out comes from the last
