@@ -260,6 +260,7 @@ module carrier_rx #(
   logic        engine_invalid;
   logic        engine_done;
   logic        retire_busy;
+  logic        scheduler_busy;
   logic        sequencer_busy;
 
   pass_sequencer u_sequencer (
@@ -288,6 +289,7 @@ module carrier_rx #(
       .engine_invalid (engine_invalid),
       .engine_done    (engine_done),
       .retire_busy    (retire_busy),
+      .scheduler_busy (scheduler_busy),
       .busy           (sequencer_busy)
   );
 
@@ -343,6 +345,7 @@ module carrier_rx #(
       .finish_mask    (finish_mask),
       .stop_mask      (stop_mask),
       .any_active     (any_active),
+      .busy           (scheduler_busy),
       .acquire        (acquire),
       .acquire_user   (acquire_user),
       .release_slot   (release_slot),
@@ -361,6 +364,7 @@ module carrier_rx #(
       .view_reps      (view_reps),
       .view_first     (view_first),
       .view_shift     (view_shift),
+      .gold_select    (gold_busy),
       .gold_user      (gold_user),
       .gold_rnti      (gold_rnti),
       .gold_frame_odd (gold_frame_odd),
@@ -570,6 +574,7 @@ module carrier_rx #(
       .test_enable     (scan_en),
       .finish_mask     (finish_mask),
       .stop_mask       (stop_mask),
+      .hold            (scheduler_busy || gold_busy || engine_busy),
       .user            (queue_user),
       .user_mod        (view_mod),
       .user_units_code (view_units_code),
@@ -623,7 +628,7 @@ module carrier_rx #(
   // activity
   logic work_pending;
 
-  assign work_pending = any_active || buffer_busy || sequencer_busy || lane_busy || gold_busy ||
+  assign work_pending = any_active || scheduler_busy || buffer_busy || sequencer_busy || lane_busy || gold_busy ||
                         engine_busy || combiner_busy || queue_busy || arbiter_busy ||
                         refused_event || acquire;
   assign idle = !work_pending;

@@ -5,6 +5,7 @@ module packet_queue (
 
     input  logic [31:0] finish_mask,
     input  logic [31:0] stop_mask,
+    input  logic        hold,
     output logic [4:0]  user,
     input  logic        user_mod,
     input  logic [2:0]  user_units_code,
@@ -113,7 +114,7 @@ module packet_queue (
       pending_stop <= pending_stop | stop_mask;
       unique case (walk)
         WALK_IDLE: begin
-          if (|pending) begin
+          if (|pending && !hold) begin
             user <= lowest_user(pending);
             walk <= WALK_LOAD;
           end

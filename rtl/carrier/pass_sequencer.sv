@@ -30,6 +30,7 @@ module pass_sequencer (
     input  logic        engine_done,
 
     input  logic        retire_busy,
+    input  logic        scheduler_busy,
     output logic        busy
 );
 
@@ -82,7 +83,7 @@ module pass_sequencer (
           end else if (block_ready && !block_release) begin
             last_block <= block_last;
             if (block_first) begin
-              if (!symbol_open) begin
+              if (!symbol_open && !retire_busy) begin
                 symbol <= block_symbol;
                 symbol_open <= 1'b1;
                 symbol_start <= 1'b1;
@@ -139,7 +140,7 @@ module pass_sequencer (
         end
         RETIRE: begin
           retire_wait <= retire_wait + 1'b1;
-          if (retire_wait == 2'd3 && !retire_busy) begin
+          if (retire_wait == 2'd3 && !retire_busy && !scheduler_busy) begin
             symbol_open <= 1'b0;
             state <= IDLE;
           end else if (retire_wait == 2'd3) begin

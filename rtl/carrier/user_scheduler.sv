@@ -23,6 +23,7 @@ module user_scheduler (
     output logic [31:0] finish_mask,
     output logic [31:0] stop_mask,
     output logic        any_active,
+    output logic        busy,
 
     input  logic        acquire,
     input  logic [4:0]  acquire_user,
@@ -45,6 +46,7 @@ module user_scheduler (
     output logic [4:0]  view_first,
     output logic [3:0]  view_shift,
 
+    input  logic        gold_select,
     input  logic [4:0]  gold_user,
     output logic [15:0] gold_rnti,
     output logic        gold_frame_odd,
@@ -83,8 +85,7 @@ module user_scheduler (
   logic [3:0]  slot_in_unit [32];
   logic [3:0]  unit [32];
   logic [6:0]  repetition [32];
-  logic [7:0]  since_gap [32];
-  logic [7:0]  gap_left [32];
+  logic [7:0]  gap_count [32];
   logic        frame_odd [32];
   logic [1:0]  slot_pair [32];
   logic [31:0] occupied;
@@ -152,6 +153,119 @@ module user_scheduler (
   assign range_mask = ((32'd1 << slots_needed) - 32'd1) << config_wdata[19:15];
   assign fits = range_end <= 6'd32 && (range_mask & occupied) == '0;
 
+  // one read port serves the slot end walk, the Gold unit, the engine and the readout queue,
+  // which never run at the same time
+  logic        walking;
+  logic [4:0]  walk_user;
+  logic [4:0]  shared_user;
+
+  assign shared_user = walking ? walk_user : gold_select ? gold_user : view_user;
+
+  // slot end walk, one user a cycle
+  logic [2:0]  current_symbol;
+  logic        walk_active;
+  logic        walk_started;
+  logic        walk_stopping;
+  logic        walk_suspended;
+  logic [3:0]  walk_slot;
+  logic [3:0]  walk_unit;
+  logic [6:0]  walk_repetition;
+  logic [7:0]  walk_gap;
+  logic [3:0]  walk_units;
+  logic        walk_unit_last;
+  logic        walk_finished;
+  logic        walk_slot_end;
+  logic        bank_write;
+  logic        next_suspended;
+  logic [3:0]  next_slot;
+  logic [3:0]  next_unit;
+  logic [6:0]  next_repetition;
+  logic [7:0]  next_gap;
+
+  assign walk_active = active[shared_user];
+  assign walk_started = started[shared_user];
+  assign walk_stopping = stopping[shared_user];
+  assign walk_suspended = suspended[shared_user];
+  assign walk_slot = slot_in_unit[shared_user];
+  assign walk_unit = unit[shared_user];
+  assign walk_repetition = repetition[shared_user];
+  assign walk_gap = gap_count[shared_user];
+  assign walk_units = unit_count(units_code[shared_user]);
+  assign walk_unit_last = walk_slot == 4'd15 && walk_unit == walk_units - 4'd1;
+  assign walk_finished = walk_unit_last && {1'b0, walk_repetition} == (8'd1 << reps_code[shared_user]) - 8'd1;
+  assign walk_slot_end = walking && walk_active && walk_started && !walk_stopping && current_symbol == 3'd6;
+
+  always_comb begin
+    bank_write = walk_slot_end;
+    next_suspended = walk_suspended;
+    next_slot = walk_slot;
+    next_unit = walk_unit;
+    next_repetition = walk_repetition;
+    next_gap = walk_gap;
+    if (walk_suspended) begin
+      next_gap = walk_gap - 1'b1;
+      if (walk_gap == 8'd1) begin
+        next_suspended = 1'b0;
+      end
+    end else begin
+      next_slot = walk_slot + 1'b1;
+      if (walk_unit_last) begin
+        next_unit = '0;
+        next_repetition = walk_repetition + 1'b1;
+      end else if (walk_slot == 4'd15) begin
+        next_unit = walk_unit + 1'b1;
+      end
+      if (gap_period != '0 && walk_gap + 8'd1 == gap_period) begin
+        next_gap = '0;
+        if (gap_length != '0) begin
+          next_suspended = 1'b1;
+          next_gap = gap_length;
+        end
+      end else begin
+        next_gap = walk_gap + 1'b1;
+      end
+    end
+  end
+
+  // start of transmission
+  logic [31:0] starting;
+
+  always_comb begin
+    for (int u = 0; u < 32; u++) begin
+      starting[u] = symbol_start && active[u] && !started[u] && !stopping[u] && symbol == 3'd0 &&
+                    frame == start_frame[u] && slot == start_slot[u];
+    end
+  end
+
+  // slot counters of each user, behind a clock gate written by the walk or the start
+  for (genvar u = 0; u < 32; u++) begin : g_counters
+    logic        counter_clk;
+    logic [23:0] counters;
+
+    clock_gate u_counter_gate (
+        .clk        (clk),
+        .enable     (starting[u] || (bank_write && walk_user == 5'(u))),
+        .test_enable(test_enable),
+        .gclk       (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counters <= '0;
+      end else if (walking) begin
+        counters <= {next_suspended, next_slot, next_unit, next_repetition, next_gap};
+      end else begin
+        counters <= '0;
+      end
+    end
+
+    assign suspended[u] = counters[23];
+    assign slot_in_unit[u] = counters[22:19];
+    assign unit[u] = counters[18:15];
+    assign repetition[u] = counters[14:8];
+    assign gap_count[u] = counters[7:0];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refused <= 1'b0;
@@ -160,17 +274,14 @@ module user_scheduler (
       suspended_mask <= '0;
       finish_mask <= '0;
       stop_mask <= '0;
+      walking <= 1'b0;
+      walk_user <= '0;
+      current_symbol <= '0;
       for (int u = 0; u < 32; u++) begin
         active[u] <= 1'b0;
         started[u] <= 1'b0;
-        suspended[u] <= 1'b0;
         stopping[u] <= 1'b0;
         acquired[u] <= 1'b0;
-        slot_in_unit[u] <= '0;
-        unit[u] <= '0;
-        repetition[u] <= '0;
-        since_gap[u] <= '0;
-        gap_left[u] <= '0;
         frame_odd[u] <= 1'b0;
         slot_pair[u] <= '0;
       end
@@ -180,21 +291,19 @@ module user_scheduler (
       stop_mask <= '0;
 
       // configuration writes
-      if (config_write) begin
+      if (config_write && !config_word) begin
         if (!active[config_user]) begin
-          if (!config_word) begin
-            if (config_wdata[0]) begin
-              if (fits) begin
-                active[config_user] <= 1'b1;
-                started[config_user] <= 1'b0;
-                stopping[config_user] <= 1'b0;
-                occupied <= occupied | range_mask;
-              end else begin
-                refused <= 1'b1;
-              end
+          if (config_wdata[0]) begin
+            if (fits) begin
+              active[config_user] <= 1'b1;
+              started[config_user] <= 1'b0;
+              stopping[config_user] <= 1'b0;
+              occupied <= occupied | range_mask;
+            end else begin
+              refused <= 1'b1;
             end
           end
-        end else if (!config_word && !config_wdata[0]) begin
+        end else if (!config_wdata[0]) begin
           stopping[config_user] <= 1'b1;
         end
       end
@@ -207,80 +316,59 @@ module user_scheduler (
         acquired[acquire_user] <= 1'b1;
       end
 
+      // a stop outside a symbol applies at once, inside one at its end
       for (int u = 0; u < 32; u++) begin
-        // stop at a symbol boundary
-        if (stopping[u] && (!symbol_open || symbol_end)) begin
+        if (stopping[u] && !symbol_open && !walking) begin
           stopping[u] <= 1'b0;
           active[u] <= 1'b0;
           started[u] <= 1'b0;
           stop_mask[u] <= 1'b1;
         end
+      end
 
-        // symbol start
-        else if (symbol_start && active[u]) begin
-          if (!started[u] && symbol == 3'd0 && frame == start_frame[u] && slot == start_slot[u]) begin
+      // symbol start
+      if (symbol_start) begin
+        current_symbol <= symbol;
+        for (int u = 0; u < 32; u++) begin
+          if (starting[u]) begin
             started[u] <= 1'b1;
-            suspended[u] <= 1'b0;
             acquired[u] <= 1'b0;
-            slot_in_unit[u] <= '0;
-            unit[u] <= '0;
-            repetition[u] <= '0;
-            since_gap[u] <= '0;
             frame_odd[u] <= frame[0];
             slot_pair[u] <= slot[2:1];
-          end else if (started[u] && !suspended[u] && symbol == 3'd0 &&
+          end else if (active[u] && started[u] && !suspended[u] && symbol == 3'd0 &&
                        slot_in_unit[u] == '0 && unit[u] == '0) begin
             frame_odd[u] <= frame[0];
             slot_pair[u] <= slot[2:1];
           end
-        end
-
-        // slot end
-        else if (symbol_end && active[u] && started[u] && symbol == 3'd6) begin
-          if (suspended[u]) begin
-            gap_left[u] <= gap_left[u] - 1'b1;
-            if (gap_left[u] == 8'd1) begin
-              suspended[u] <= 1'b0;
-            end
-          end else begin
-            slot_in_unit[u] <= slot_in_unit[u] + 1'b1;
-            if (slot_in_unit[u] == 4'd15) begin
-              if (unit[u] == unit_count(units_code[u]) - 4'd1) begin
-                unit[u] <= '0;
-                repetition[u] <= repetition[u] + 1'b1;
-              end else begin
-                unit[u] <= unit[u] + 1'b1;
-              end
-            end
-            if (slot_in_unit[u] == 4'd15 && unit[u] == unit_count(units_code[u]) - 4'd1 &&
-                {1'b0, repetition[u]} == (8'd1 << reps_code[u]) - 8'd1) begin
-              active[u] <= 1'b0;
-              started[u] <= 1'b0;
-              finish_mask[u] <= 1'b1;
-            end else if (gap_period != '0 && since_gap[u] + 8'd1 == gap_period) begin
-              since_gap[u] <= '0;
-              if (gap_length != '0) begin
-                suspended[u] <= 1'b1;
-                gap_left[u] <= gap_length;
-              end
-            end else begin
-              since_gap[u] <= since_gap[u] + 1'b1;
-            end
-          end
+          onair_mask[u] <= starting[u] || (active[u] && started[u] && !stopping[u] && !suspended[u]);
+          suspended_mask[u] <= active[u] && started[u] && !stopping[u] && suspended[u];
         end
       end
 
-      // on-air list for the symbol
-      if (symbol_start) begin
-        for (int u = 0; u < 32; u++) begin
-          onair_mask[u] <= active[u] && !stopping[u] &&
-                           ((started[u] && !suspended[u]) ||
-                            (!started[u] && symbol == 3'd0 && frame == start_frame[u] && slot == start_slot[u]));
-          suspended_mask[u] <= active[u] && started[u] && suspended[u];
+      // symbol end
+      if (symbol_end) begin
+        walking <= 1'b1;
+        walk_user <= '0;
+      end else if (walking) begin
+        walk_user <= walk_user + 1'b1;
+        if (walk_user == 5'd31) begin
+          walking <= 1'b0;
+        end
+        if (walk_active && walk_stopping) begin
+          stopping[walk_user] <= 1'b0;
+          active[walk_user] <= 1'b0;
+          started[walk_user] <= 1'b0;
+          stop_mask[walk_user] <= 1'b1;
+        end else if (walk_slot_end && !walk_suspended && walk_finished) begin
+          active[walk_user] <= 1'b0;
+          started[walk_user] <= 1'b0;
+          finish_mask[walk_user] <= 1'b1;
         end
       end
     end
   end
+
+  assign busy = walking;
 
   always_comb begin
     any_active = 1'b0;
@@ -303,23 +391,23 @@ module user_scheduler (
   // views
   assign lane_subcarrier = subcarrier[lane_user];
 
-  assign view_subcarrier = subcarrier[view_user];
-  assign view_mod = mod[view_user];
-  assign view_dmrs_only = dmrs_only[view_user];
-  assign view_acquired = acquired[view_user];
-  assign view_slot = slot_in_unit[view_user];
-  assign view_unit = unit[view_user];
-  assign view_repetition = repetition[view_user];
-  assign view_units_code = units_code[view_user];
-  assign view_reps = reps_code[view_user];
-  assign view_first = first[view_user];
-  assign view_shift = shift[view_user];
+  assign view_subcarrier = subcarrier[shared_user];
+  assign view_mod = mod[shared_user];
+  assign view_dmrs_only = dmrs_only[shared_user];
+  assign view_acquired = acquired[shared_user];
+  assign view_slot = slot_in_unit[shared_user];
+  assign view_unit = unit[shared_user];
+  assign view_repetition = repetition[shared_user];
+  assign view_units_code = units_code[shared_user];
+  assign view_reps = reps_code[shared_user];
+  assign view_first = first[shared_user];
+  assign view_shift = shift[shared_user];
 
-  assign gold_rnti = rnti[gold_user];
-  assign gold_frame_odd = frame_odd[gold_user];
-  assign gold_slot_pair = slot_pair[gold_user];
-  assign gold_unit = unit[gold_user];
-  assign gold_slot = slot_in_unit[gold_user];
-  assign gold_mod = mod[gold_user];
+  assign gold_rnti = rnti[shared_user];
+  assign gold_frame_odd = frame_odd[shared_user];
+  assign gold_slot_pair = slot_pair[shared_user];
+  assign gold_unit = unit[shared_user];
+  assign gold_slot = slot_in_unit[shared_user];
+  assign gold_mod = mod[shared_user];
 
 endmodule
