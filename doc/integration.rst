@@ -40,9 +40,9 @@ Every view of the top level includes the partitions.
      - ``carrier_rx``, ``nolana_ulrx``, ``func`` and ``shift``
      - the constraints under which the block was signed off
 
-The outline of ``nolana_ulrx`` is about 3,100 by 2,370 um, and that of
-``carrier_rx`` about 1,490 by 1,000 um. The exact figures are those of the
-LEF views.
+The outline of ``nolana_ulrx`` is about 3,100 by 2,380 um, and that of
+``carrier_rx`` about 1,490 by 1,000 um. Both are sized from the synthesized
+area, so the exact figures are those of the LEF views and the run records.
 
 Pins
 ====
@@ -153,12 +153,14 @@ the falling edge of ``scan_clk``.
 Power
 =====
 
-The block has one supply, ``VDD`` and ``VSS``. The supply pins are the
-TopMetal2 stripes of ``nolana_ulrx``, which cover the whole block. The SRAM
-array and periphery supplies are joined to ``VDD`` inside the block. Timing
+The block has one supply, ``VDD`` and ``VSS``. The supply pins of
+``nolana_ulrx`` are its core ring (5 um wide on TopMetal1 and TopMetal2) and
+its TopMetal1 and TopMetal2 stripes (2.2 um wide at a 75.6 um pitch), which
+cover the whole block. The SRAM array and periphery supplies are joined to
+``VDD`` inside the block. Timing
 is signed off with the slow corner at 1.08 V and 125 C.
 
-The block's static IR-drop limit is 3% per rail, counted from its TopMetal2
+The block's static IR-drop limit is 3% per rail, counted from its supply
 pins, with 1.5% in the partitions and 1.5% in the top. The drop of the chip
 grid up to these pins is outside this figure. Idle power, with no active user
 and no register traffic, is at most 15% of the full-load standard-cell power,

@@ -592,59 +592,69 @@ to the east.
 Top floorplan
 -------------
 
-The top outline is a rectangle of about 3,100 by 2,370 um, a ratio of 1.31.
-The partitions form a 2 x 2 array around a central spine of 330 um between
-the rows. Between the two columns of partitions an 80 um logic column runs
-above and below the spine. A plain channel of 40 um could not carry the
-116 AXI, ``irq`` and ``idle`` nets over 1,000 um, so the upper column holds
-``axi_slave``, the AXI port registers and their repeaters. The lower column
-holds the clock multiplexers, the reset synchronizers and the scan port
-registers.
+The top core is two partitions wide plus the logic column between them, and
+two partitions high plus the spine between the rows. The logic column is
+80.16 um (167 sites) wide. A plain channel of 40 um could not carry the
+116 AXI, ``irq`` and ``idle`` nets over 1,000 um, so the part of the column
+above the spine holds ``axi_slave``, the AXI port registers and their
+repeaters, and the part below it holds the clock multiplexers, the reset
+synchronizers and the scan port registers. The spine height is chosen so that
+(own cells + own SRAMs) / (core area less the partitions) is 53%, but it is
+never lower than the soft-bit SRAM row needs. The die adds a margin of
+42 sites (20.16 um) at each side and 6 rows (22.68 um) at the top and bottom.
 
-.. list-table:: Top floorplan arithmetic
+.. list-table:: Top floorplan arithmetic at the planned partition size
    :header-rows: 1
 
    * - Item
      - Figure
      - Derivation
+   * - spine height, lower bound
+     - 329.77 um
+     - 30 (routing strip) + 219.77 (soft-bit SRAM) + 80 (pin band)
    * - width
-     - 3,100 um
-     - 2 x 1,490 + 80 + 2 x 20 (two partitions, the logic column, the core
-       margins)
+     - 3,100.48 um
+     - 2 x 1,490 + 80.16 + 2 x 20.16
+   * - core height
+     - 2,332.26 um
+     - 2 x 1,000 + 329.77 = 2,329.77, rounded up to 617 rows of 3.78 um, so
+       the spine becomes 332.26 um
    * - height
-     - 2,370 um
-     - 2 x 1,000 + 330 + 2 x 20 (two partitions, the spine, the core margins)
-   * - spine height
-     - 330 um
-     - 30 um routing strip + 219.77 um soft-bit SRAM + 80 um pin band =
-       329.77 um
+     - 2,377.62 um
+     - 2,332.26 + 2 x 22.68
+   * - aspect ratio
+     - 1.30
+     - 3,100.48 / 2,377.62
    * - soft-bit SRAM row
-     - 1,370.98 um
-     - 2 x 685.49, side by side at the east end of the spine
+     - 1,381.06 um
+     - 2 x 685.49 + 10.08 between the two SRAMs
    * - core area less the partitions
-     - 1,169,800 um2
-     - 3,060 x 2,330 - 4 x 1,490,000
+     - 1,177,089 um2
+     - 3,060.16 x 2,332.26 - 4 x 1,490 x 1,000
    * - soft-bit SRAM area
      - 301,300 um2
      - 2 x 685.49 x 219.77
 
-Utilization of the top is (own cells + own SRAMs) / (core area less the
-partitions). It is set to 53% by the spine height where the SRAM band allows
-it, and otherwise recorded in the run records with its reason.
+The outline that results from the synthesized netlists, and the utilization
+that the spine gives, are recorded in the run records. Where the SRAM row
+bounds the spine, the utilization is below 53% and the reason is recorded
+with it.
 
 The upper-left partition (``u_carrier0``) is placed R0, the upper-right
 (``u_carrier1``) MY, the lower-left (``u_carrier2``) MX and the lower-right
-(``u_carrier3``) R180. Every partition's pins and logic thus face the spine
-and the centre line. The spine holds the top logic in data-flow order.
-``fe_ingress`` is at the west end beside the ``fe_*`` pins, the gain, timers,
-registers and arbiter are at the centre and the demapper is east of them.
-The two soft-bit SRAMs stand side by side at the east end beside the
-``dec_*`` pins, with their pins facing south into the 80 um band and the
-30 um routing strip above them under the upper-right partition's edge. The
-AXI, ``irq`` and ``idle`` pins are on the north edge across the top of the
-upper logic column. The clock, reset and scan pins are on the south edge
-across the bottom of the lower column, and their trunks run up to the centre
-of the spine.
+(``u_carrier3``) R180, so that every partition's pins and logic face the
+spine and the centre line. The spine holds the top logic in data-flow order,
+each group in its own region: ``fe_ingress`` at the west end beside the
+``fe_*`` pins, the gain, timers, registers and arbiter about the centre line,
+and the demapper east of them, short of the SRAM row. The two soft-bit SRAMs
+stand side by side (R0) against the east edge of the core, with their pins
+facing south into the pin band. Their tops lie 30 um below the upper
+partitions, which leaves a routing strip under the pin edge of the
+upper-right partition. The AXI, ``irq`` and ``idle`` pins are on the north
+edge across the top of the upper logic column. The clock, reset and scan
+pins are on the south edge across the bottom of the lower column, and their
+trunks run up to the centre of the spine. The ``fe_*`` pins are on the west
+edge and the ``dec_*`` pins on the east edge, both within the spine.
 
 Power grid and IR drop
 ======================
