@@ -477,6 +477,7 @@ class TopCase:
         self.streamed = 0
         self.carriers = []
         self.watchdog_ns = 200000.0
+        self.scan_clock = False
 
     def op(self, code, a=0, b=0, c=0, d=0):
         self.ops.append("%02x%06x%08x%08x%08x" % (code, a & 0xFFFFFF, b & ANY, c & ANY, d & ANY))
@@ -543,7 +544,7 @@ class TopCase:
             if lines:
                 write_lines("nolana_ulrx_%s.expect" % self.name, lines)
         header = "%02x%06x%08x%08x%08x" % (T_HEADER, int(2 * self.watchdog_ns / 8.68) // 1024 + 64,
-                                           expected_words, self.shared, 0)
+                                           expected_words, self.shared, int(self.scan_clock))
         write_lines("nolana_ulrx_%s.ops" % self.name, [header] + self.ops)
         print("nolana_ulrx %-14s %3d expected words, watchdog %.0f us" % (self.name, expected_words,
                                                                             2 * self.watchdog_ns / 1000))
@@ -557,6 +558,21 @@ LIGHT = {
 }
 LIGHT_GAIN = {1: (0x0C00, 0x30), 3: (0x1800, 0x7F)}
 LIGHT_DFE_NS = 10.85
+SMALL = {
+    0: [(2, 5, 0, True, 1)],
+    2: [(1, 30, 1, True, 3)],
+}
+SMALL_DFE_NS = 13.02
+
+
+def setup_small(case):
+    for c in SMALL:
+        case.write(partition_register(c, CELL), CELL_ID)
+        for pool_user, index, first, known, shift in SMALL[c]:
+            case.configure(c, POOL_USERS[pool_user], index, first, shift, known)
+    case.write(carrier_register(2, 0x0), 0x0C00)
+    case.write(carrier_register(2, 0x4), 0x50)
+    case.arm(SMALL)
 HEAVY_USERS = 8
 HEAVY_DFE_NS = 21.7
 
@@ -596,22 +612,36 @@ def shared_expectation(pool, name, setup, dfe_ns):
     return len(lines)
 
 
-def top_data(pool, light_words):
-    case = TopCase("data", shared=1)
-    setup_light(case)
-    case.write(IRQ_ENABLE, 0xF)
-    case.stream(pool, range(4), 16 * SLOT_SAMPLES, 1, LIGHT_DFE_NS)
-    case.advance(16 * SLOT_SAMPLES)
-    case.op(T_WAIT_PACKETS, 400)
-    for c in range(4):
+def top_data(pool):
+    case = TopCase("data")
+    setup_small(case)
+    case.write(IRQ_ENABLE, 0x5)
+    case.op(T_READY, 1)
+    case.stream(pool, SMALL, 16 * SLOT_SAMPLES, 1, SMALL_DFE_NS)
+    case.advance(16 * SLOT_SAMPLES, wait=False)
+    case.op(T_WAIT_DEC, 0, 5)
+    for c in SMALL:
         case.read(partition_register(c, PSTATUS), 0xFF06)
     case.read(IRQ_STATUS, 0x7FFF)
     case.read(FE_DROPS)
     case.read(SB_DROPS)
     case.read(TIMER_ERRORS)
-    case.write(IRQ_STATUS, 0xF)
-    case.read(IRQ_STATUS, 0xF)
-    case.finish(light_words)
+    case.write(IRQ_STATUS, 0x1)
+    case.read(IRQ_STATUS, 0x7FFF)
+
+    # a core reset while the decoder reads the second packet, which must still end whole
+    case.op(T_WAIT_DEC, 1, 10)
+    case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
+    case.op(T_WAIT_PACKETS, 100)
+    case.op(T_STREAM_STOP)
+    lines = case.expected_lines()
+    write_lines("nolana_ulrx_data.expect", lines)
+    case.model = NolanaUlrx(16)
+    for addr in (CTRL, IRQ_STATUS, IRQ_ENABLE, carrier_register(2, 0x0), carrier_register(2, 0x4),
+                 carrier_register(0, 0xC), partition_register(0, 0x400 + 16 * 5),
+                 partition_register(2, PCTRL), STATUS):
+        case.read(addr)
+    case.finish(len(lines))
 
 
 def top_workload(pool):
@@ -622,7 +652,9 @@ def top_workload(pool):
             source = POOL_USERS[u % 5]
             user = User(subcarrier=(source.subcarrier + 3 * u + c) % 48, modulation=u & 1,
                         rnti=source.rnti + u, phase=source.phase, frequency=source.frequency)
-            case.configure(c, user, u, u, 0)
+            registers = user_registers(user, u, u)
+            for offset, value in (registers[2], registers[3]):
+                case.write(partition_register(c, offset), value)
         case.write(partition_register(c, LANE_CYCLES), 0)
     case.arm(range(4))
     samples = WORKLOAD_SAMPLES
@@ -638,17 +670,18 @@ def top_workload(pool):
     case.finish(0)
 
 
-WORKLOAD_SAMPLES = 2 * SYMBOL_SAMPLES + 200
+WORKLOAD_SAMPLES = SYMBOL_SAMPLES + 120
 
 
 def top_idle(pool):
     case = TopCase("idle")
+    case.scan_clock = True
     case.arm(range(4))
-    case.stream(pool, range(4), 2 * SYMBOL_SAMPLES, 4, 32.552)
-    case.advance(200)
+    case.stream(pool, range(4), 640, 4, 32.552)
+    case.advance(100)
     case.op(T_IDLE_CHECK, 1)
     case.op(T_TIME_FIGURE, 0)
-    case.advance(2 * SYMBOL_SAMPLES - 10)
+    case.advance(630)
     case.op(T_TIME_FIGURE, 1)
     case.op(T_IDLE_CHECK, 1)
     case.read(STATUS)
@@ -806,15 +839,14 @@ def top_reset_alone(pool, name, which):
     case = TopCase(name)
     setup_light(case)
     case.write(IRQ_ENABLE, 0x1234)
-    dfe_ns = 32.552 if which == DFE else LIGHT_DFE_NS
-    spacing = 4 if which == DFE else 1
+    carriers = (0, 3) if which == DFE else range(4)
     samples = 3 * SYMBOL_SAMPLES + 100
-    case.stream(pool, range(4), samples, spacing, dfe_ns)
+    case.stream(pool, carriers, samples, 4 if which == DFE else 1, LIGHT_DFE_NS)
     for position in (300, 1100):
         case.advance(position)
         case.op(T_RESET, which, MINIMUM_PS[which], 1)
         case.advance(position + 300)
-        for c in range(4):
+        for c in carriers:
             case.op(T_TIMER_CHECK, c, 0)
         case.read(IRQ_ENABLE)
         case.read(carrier_register(1, 0x0))
@@ -874,7 +906,7 @@ def top_cases(pool, only):
     write_lines("nolana_ulrx_reset_core.expect", lines)
     jobs = [
         ("workload", lambda: top_workload(pool)),
-        ("data", lambda: top_data(pool, light_words)),
+        ("data", lambda: top_data(pool)),
         ("idle", lambda: top_idle(pool)),
         ("regs", lambda: top_regs(pool)),
         ("slow_decoder", lambda: top_slow_decoder(pool, heavy_words)),
