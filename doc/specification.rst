@@ -659,11 +659,42 @@ edge and the ``dec_*`` pins on the east edge, both within the spine.
 Power grid and IR drop
 ======================
 
-In the partition, Metal5 stripes cross the SRAMs' Metal4 supply pins, and
-TopMetal1 stripes form the partition's supply pins. At the top, Metal5 and
-TopMetal1 run in the spine and the logic columns, and TopMetal2 covers the
-whole block and connects to the partitions' TopMetal1. Signals use Metal1 to
-Metal5 at both levels.
+The block has one supply (``VDD``, ``VSS``), and the SRAM array supply is
+joined to ``VDD``. Signals use Metal1 to Metal5 at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Use
+   * - partition
+     - Metal1
+     - cell rails, 0.44 um
+   * - partition
+     - Metal5
+     - stripes of 2.0 um at a 12.6 um pitch across the SRAMs' Metal4 supply
+       pins
+   * - partition
+     - TopMetal1
+     - stripes of 3.2 um at a 50.16 um pitch over the whole partition, which
+       are its supply pins
+   * - top
+     - Metal1
+     - cell rails, 0.44 um
+   * - top
+     - Metal5
+     - stripes of 2.0 um at a 75.6 um pitch in the spine and the logic
+       columns, each over a rail of its own net, and stripes at a 15.12 um
+       pitch across the soft-bit SRAMs' Metal4 supply pins
+   * - top
+     - TopMetal1
+     - core ring of 5 um and stripes of 2.2 um at a 75.6 um pitch
+   * - top
+     - TopMetal2
+     - core ring of 5 um and stripes of 2.2 um at a 75.6 um pitch over the
+       whole block, joined to the partitions' TopMetal1 and forming the
+       block's supply pins with the TopMetal1 ring
 
 The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add. The partition is allowed 1.5% and the top 1.5%.
