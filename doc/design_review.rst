@@ -14,7 +14,9 @@ contain every fix.
 
 A covering test names the testbench and its run (the ``+test=`` argument),
 or the sign-off or project check that measures the figure. Where no test
-covers a finding, the table says so. Results are kept in the run records.
+covers a finding, the table says so. Results are kept in the run records,
+and a run that fails is listed with its failing case in ``tb/pending`` until
+it passes.
 
 Serious findings
 ================
@@ -103,9 +105,9 @@ Serious findings
        reaches the read side at its next packet boundary. A read-side clear
        makes the write side drop the rest of its packet (counted) and resume
        at the next header.
-     - Top bench, runs ``test=reset_dec`` and ``test=reset_core`` (each
-       reset alone within a packet, with header, length and ``dec_last`` of
-       every packet checked at the decoder port).
+     - Top bench, runs ``test=reset_dec``, ``test=reset_core`` and
+       ``test=data`` (each reset alone within a packet, with header, length
+       and ``dec_last`` of every packet checked at the decoder port).
    * - L5
      - Registering ``core_rst_n``, ``scan_en`` and ``scan_out`` at the
        partition boundary broke shift. The registered ``scan_en`` sat behind
@@ -189,8 +191,9 @@ Minor findings
        repetitions at once, 21 dB apart.
      - A per-user shift for the number of repetitions combined.
      - Partition bench, run ``test=data_bpsk_qpsk`` (LLR shifts 0 to 3 in
-       the headers). Top bench, run ``test=data`` (shifts 0 to 3 and two
-       carriers with their own gain and scale, compared with the model).
+       the headers). Top bench, run ``test=data`` (two carriers with LLR
+       shifts 1 and 3, one of them with its own gain and scale, every word
+       compared with the model).
    * - m4
      - The π/2 and π/4 rotations must follow the standard's symbol counter,
        which includes DMRS symbols.
@@ -329,9 +332,10 @@ Second review
        read-side register that a core reset leaves unchanged until the
        packet under way ends. No new packet is written until the read side
        has acknowledged the clear.
-     - Top bench, run ``test=reset_core`` (a core reset within the packet
+     - Top bench, runs ``test=reset_core`` (a core reset within the packet
        that holds the buffer's address wrap, and one on the word after a
-       header).
+       header) and ``test=data`` (a core reset while the decoder reads a
+       packet, which must still end whole).
    * - R2-5
      - A reset of one domain changed signals of running logic in another
        domain asynchronously. ``dfe_rst_n`` cleared the core-side read

@@ -693,8 +693,10 @@ joined to ``VDD``. Signals use Metal1 to Metal5 at both levels.
    * - top
      - TopMetal2
      - core ring of 5 um and stripes of 2.2 um at a 75.6 um pitch over the
-       whole block, joined to the partitions' TopMetal1 and forming the
-       block's supply pins with the TopMetal1 ring
+       whole block, joined to the partitions' TopMetal1
+
+The TopMetal1 and TopMetal2 rings and stripes of the top are the block's
+supply pins.
 
 The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add. The partition is allowed 1.5% and the top 1.5%.
