@@ -18,7 +18,8 @@ Phase is held in 24-bit units, where 2^24 is one turn.
 Top ports
 =========
 
-Every output of ``nolana_ulrx`` is driven directly by a flip-flop. The AXI
+Every functional output of ``nolana_ulrx`` is driven directly by a
+flip-flop, and ``scan_out`` by the lockup latch that ends its chain. The AXI
 port has no AWPROT or ARPROT, so the north side carries 114 AXI nets and
 ``irq`` and ``idle``.
 

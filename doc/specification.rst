@@ -19,7 +19,8 @@ four hardened copies of one carrier partition ``carrier_rx``.
 
 The behaviour seen at the ports and registers, with the arithmetic of the
 receive path, is specified in the Nolana-ULRX interface specification. The
-design review records the faults found in this plan and how each was settled.
+Nolana-ULRX design review records the faults found in this plan and how each
+was settled.
 
 Hierarchy and names
 ===================
@@ -209,10 +210,10 @@ The partition processes one carrier in sample order.
    slots overlap those of another active user or run past the 32 slots of a
    carrier. After every 128 slots that a user has sent, the user is suspended
    for 20 slots, because the standard postpones a transmission by 40 ms after
-   every 256 ms of it (3GPP TS 36.211, NPUSCH mapping to physical resources),
-   and 256 ms and 40 ms are 128 and 20 slots of 2 ms. During the suspension the counters,
-   scrambler and loop are held and the phase advances by the residual
-   frequency only.
+   every 256 ms of it (3GPP TS 36.211, NPUSCH mapping to physical
+   resources), and 256 ms and 40 ms are 128 and 20 slots of 2 ms. During the
+   suspension the counters, scrambler and loop are held and the phase
+   advances by the residual frequency only.
 #. ``rep_combiner`` descrambles every data symbol with the user's Gold
    sequence. The sequence is seeded again at the first slot of every
    repetition from the RNTI, cell identity, frame and slot, because every
@@ -307,7 +308,7 @@ finished.
 The engine budget of 960 cycles for 32 users leaves 30 cycles per user, in
 which it makes 3 of the 96 state SRAM accesses of a symbol. During the body
 the lane makes two reads and two writes per user and block, which is
-128 accesses per block span.
+128 accesses in a block span of 960 cycles at the design's block length.
 
 The figures of the readout follow from the packet length of 97 beats (a
 header and 96 symbols).
@@ -354,7 +355,8 @@ dropped and counted only when the user's next codeword writes its slot.
 Throughput is measured by performance counters read over AXI. Each lane
 counts the cycles from the first to the last user-sample of every block pass,
 with any bubbles, and the user-samples that it took. The sustained workload
-run (four carriers of 32 users) prints ``FIGURE lane_cycles_per_ksample N``,
+run of the top bench (``test=workload``, four carriers of 32 users) prints
+``FIGURE lane_cycles_per_ksample N``,
 the worst carrier's 1,000 x cycles / user-samples, which must not exceed
 1,000. The same run requires that no pass overran its buffer half and that
 the ingress drop, soft-bit drop and overrun counts stay at zero. A pass has
@@ -417,11 +419,9 @@ one of the schemes below and is bounded by ``set_max_delay
        ``bit_sync``
    * - ``axi_bridge``, ``axi_clk`` and ``core_clk``
      - requests and responses passed as toggles, timed synchronously
-   * - clears after a reset of one side
-     - a level through ``bit_sync`` into the partner domain, which clears its
-       own half on its own clock and answers the same way
-   * - link and clear levels of the FIFOs and the bridge
-     - two-stage ``bit_sync`` in the receiving domain
+   * - clears after a reset of one side, in all three crossings
+     - a level through a two-stage ``bit_sync`` into the partner domain,
+       which clears its own half on its own clock and answers the same way
 
 Resets
 ------
@@ -436,9 +436,8 @@ synchronizer, masks what it receives from the crossing and clears its own
 half on its own clock, so no running logic is changed asynchronously by
 another domain's reset. The crossing reopens only when both halves have been
 cleared. The symbol timers keep the symbol and slot count while samples are
-missing. The
-outcome of each reset alone and the minimum length of each reset are given in
-the Nolana-ULRX interface specification, section Resets.
+missing. The outcome of each reset alone and the minimum length of each reset
+are given in the Nolana-ULRX interface specification, section Resets.
 
 Modes
 -----
