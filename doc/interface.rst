@@ -425,9 +425,11 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
      - partition registers below, at offset 0x000 to 0xFFF
 
 A read of an unmapped address returns 0 with SLVERR (``rresp`` = 2), and a
-write to one is ignored and answered with SLVERR. Writes to read-only top
-registers are ignored with OKAY. ``s_axi_wstrb`` applies per byte to the
-read-write top registers. Partition registers are always written as whole
+write to one is ignored and answered with SLVERR. An address that is not
+word aligned is unmapped. Writes to read-only top registers are ignored with
+OKAY. ``s_axi_wstrb`` applies per byte to the read-write top registers and to
+IRQ_STATUS. TIMER_LOAD takes a write only when all four byte strobes are
+set. Partition registers are always written as whole
 words and ignore ``s_axi_wstrb``. Every address in the partition windows is
 answered with OKAY.
 
