@@ -32,8 +32,8 @@ module carrier_regs (
     output logic        mem_req,
     output logic        mem_we,
     output logic [5:0]  mem_addr,
-    output logic [63:0] mem_din,
-    output logic [63:0] mem_bm,
+    output logic [47:0] mem_din,
+    output logic [2:0]  mem_fields,
     input  logic        mem_grant,
     input  logic        mem_rvalid,
     input  logic [47:0] mem_rdata
@@ -83,8 +83,8 @@ module carrier_regs (
   assign mem_req = state == ACCESS;
   assign mem_we = request_we;
   assign mem_addr = {1'b0, user_index};
-  assign mem_din = {16'd0, request_wdata[23:0], request_wdata[23:0]};
-  assign mem_bm = frequency_word ? {16'd0, 24'hFFFFFF, 24'd0} : {40'd0, 24'hFFFFFF};
+  assign mem_din = {request_wdata[23:0], request_wdata[23:0]};
+  assign mem_fields = frequency_word ? 3'b110 : 3'b001;
 
   logic start;
 

@@ -150,8 +150,8 @@ module carrier_rx #(
   logic        config_mem_req;
   logic        config_mem_we;
   logic [5:0]  config_mem_addr;
-  logic [63:0] config_mem_din;
-  logic [63:0] config_mem_bm;
+  logic [47:0] config_mem_din;
+  logic [2:0]  config_mem_fields;
   logic        config_mem_grant;
   logic        config_mem_rvalid;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -188,7 +188,7 @@ module carrier_rx #(
       .mem_we        (config_mem_we),
       .mem_addr      (config_mem_addr),
       .mem_din       (config_mem_din),
-      .mem_bm        (config_mem_bm),
+      .mem_fields        (config_mem_fields),
       .mem_grant     (config_mem_grant),
       .mem_rvalid    (config_mem_rvalid),
       .mem_rdata     (mem_rdata[47:0])
@@ -379,8 +379,8 @@ module carrier_rx #(
   logic        lane_mem_req;
   logic        lane_mem_we;
   logic [5:0]  lane_mem_addr;
-  logic [63:0] lane_mem_din;
-  logic [63:0] lane_mem_bm;
+  logic [47:0] lane_mem_din;
+  logic [2:0]  lane_mem_fields;
   logic        lane_mem_lock;
   logic        lane_mem_unlock;
 
@@ -407,7 +407,7 @@ module carrier_rx #(
       .mem_we             (lane_mem_we),
       .mem_addr           (lane_mem_addr),
       .mem_din            (lane_mem_din),
-      .mem_bm             (lane_mem_bm),
+      .mem_fields             (lane_mem_fields),
       .mem_lock           (lane_mem_lock),
       .mem_unlock         (lane_mem_unlock),
       .mem_rdata          (mem_rdata[47:0])
@@ -451,8 +451,8 @@ module carrier_rx #(
   logic        engine_mem_req;
   logic        engine_mem_we;
   logic [5:0]  engine_mem_addr;
-  logic [63:0] engine_mem_din;
-  logic [63:0] engine_mem_bm;
+  logic [47:0] engine_mem_din;
+  logic [2:0]  engine_mem_fields;
   logic        engine_mem_lock;
   logic        engine_mem_unlock;
   logic        engine_mem_grant;
@@ -501,7 +501,7 @@ module carrier_rx #(
       .mem_we         (engine_mem_we),
       .mem_addr       (engine_mem_addr),
       .mem_din        (engine_mem_din),
-      .mem_bm         (engine_mem_bm),
+      .mem_fields         (engine_mem_fields),
       .mem_lock       (engine_mem_lock),
       .mem_unlock     (engine_mem_unlock),
       .mem_grant      (engine_mem_grant),
@@ -533,14 +533,14 @@ module carrier_rx #(
       .lane_we      (lane_mem_we),
       .lane_addr    (lane_mem_addr),
       .lane_din     (lane_mem_din),
-      .lane_bm      (lane_mem_bm),
+      .lane_fields  (lane_mem_fields),
       .lane_lock    (lane_mem_lock),
       .lane_unlock  (lane_mem_unlock),
       .engine_req   (engine_mem_req),
       .engine_we    (engine_mem_we),
       .engine_addr  (engine_mem_addr),
       .engine_din   (engine_mem_din),
-      .engine_bm    (engine_mem_bm),
+      .engine_fields(engine_mem_fields),
       .engine_lock  (engine_mem_lock),
       .engine_unlock(engine_mem_unlock),
       .engine_grant (engine_mem_grant),
@@ -549,7 +549,7 @@ module carrier_rx #(
       .config_we    (config_mem_we),
       .config_addr  (config_mem_addr),
       .config_din   (config_mem_din),
-      .config_bm    (config_mem_bm),
+      .config_fields(config_mem_fields),
       .config_grant (config_mem_grant),
       .config_rvalid(config_mem_rvalid),
       .rdata        (mem_rdata),

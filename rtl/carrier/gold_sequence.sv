@@ -55,9 +55,10 @@ module gold_sequence (
     return n;
   endfunction
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     FIND,
+    LOAD,
     SEED,
     STEP_BITS
   } state_t;
@@ -71,6 +72,12 @@ module gold_sequence (
   logic [2:0]  symbol_in_slot;
 
   logic [2:0]  data_symbol;
+  logic [15:0] seed_rnti;
+  logic        seed_frame_odd;
+  logic [1:0]  seed_slot_pair;
+  logic [3:0]  seed_unit;
+  logic [3:0]  seed_slot;
+  logic        seed_mod;
   logic [6:0]  data_index;
   logic [9:0]  position;
   logic [11:0] target;
@@ -78,10 +85,10 @@ module gold_sequence (
   logic [30:0] sequence_bits;
 
   assign data_symbol = symbol_in_slot < 3'd4 ? symbol_in_slot : symbol_in_slot - 3'd1;
-  assign data_index = 7'(({3'd0, user_slot} << 2) + ({3'd0, user_slot} << 1)) +
+  assign data_index = 7'(({3'd0, seed_slot} << 2) + ({3'd0, seed_slot} << 1)) +
                       7'(data_symbol);
-  assign position = 10'(({6'd0, user_unit} << 6) + ({6'd0, user_unit} << 5)) + 10'(data_index);
-  assign target = OFFSET + (user_mod ? {1'b0, position, 1'b0} : {2'd0, position});
+  assign position = 10'(({6'd0, seed_unit} << 6) + ({6'd0, seed_unit} << 5)) + 10'(data_index);
+  assign target = OFFSET + (seed_mod ? {1'b0, position, 1'b0} : {2'd0, position});
   assign tap = distance[4:0];
   assign sequence_bits = x1 ^ x2;
 
@@ -107,10 +114,13 @@ module gold_sequence (
           if (|left) begin
             user <= lowest_user(left);
             left <= left & ~(32'd1 << lowest_user(left));
-            state <= SEED;
+            state <= LOAD;
           end else begin
             state <= IDLE;
           end
+        end
+        LOAD: begin
+          state <= SEED;
         end
         SEED: begin
           state <= STEP_BITS;
@@ -129,9 +139,17 @@ module gold_sequence (
   end
 
   always_ff @(posedge clk) begin
+    if (state == LOAD) begin
+      seed_rnti <= user_rnti;
+      seed_frame_odd <= user_frame_odd;
+      seed_slot_pair <= user_slot_pair;
+      seed_unit <= user_unit;
+      seed_slot <= user_slot;
+      seed_mod <= user_mod;
+    end
     if (state == SEED) begin
       x1 <= 31'd1;
-      x2 <= {1'b0, user_rnti, user_frame_odd, 2'd0, user_slot_pair, cell_id};
+      x2 <= {1'b0, seed_rnti, seed_frame_odd, 2'd0, seed_slot_pair, cell_id};
       distance <= target;
     end else if (state == STEP_BITS && distance > 12'd29) begin
       x1 <= advance_x1(x1);

@@ -30,8 +30,8 @@ module loop_engine (
     output logic        mem_req,
     output logic        mem_we,
     output logic [5:0]  mem_addr,
-    output logic [63:0] mem_din,
-    output logic [63:0] mem_bm,
+    output logic [47:0] mem_din,
+    output logic [2:0]  mem_fields,
     output logic        mem_lock,
     output logic        mem_unlock,
     input  logic        mem_grant,
@@ -94,6 +94,7 @@ module loop_engine (
     ROTATE_INIT,
     ROTATE,
     ERROR,
+    UPDATE,
     WRITE,
     FINISH
   } state_t;
@@ -115,6 +116,8 @@ module loop_engine (
   logic signed [22:0] diff_qp;
   logic [23:0]        phase;
   logic [23:0]        frequency;
+  logic [23:0]        phase_write;
+  logic [23:0]        frequency_write;
   logic signed [25:0] x;
   logic signed [25:0] y;
   logic [23:0]        theta;
@@ -192,8 +195,8 @@ module loop_engine (
     mem_req = 1'b0;
     mem_we = 1'b0;
     mem_addr = {1'b0, user};
-    mem_din = {16'd0, frequency_update, phase_update};
-    mem_bm = {16'd0, 48'hFFFF_FFFF_FFFF};
+    mem_din = {frequency_write, phase_write};
+    mem_fields = 3'b111;
     mem_lock = 1'b0;
     mem_unlock = 1'b0;
     unique case (state)
@@ -243,7 +246,12 @@ module loop_engine (
       if (item_valid && item_ready) begin
         item_valid <= 1'b0;
       end
-      if (item_send) begin
+      if (state == UPDATE) begin
+      phase_write <= phase_update;
+      frequency_write <= frequency_update;
+    end
+
+    if (item_send) begin
         item_valid <= 1'b1;
       end
       unique case (state)
@@ -288,7 +296,7 @@ module loop_engine (
           if (mem_rvalid) begin
             reads_left <= reads_left - 1'b1;
             if (reads_left == 2'd1) begin
-              state <= on_air ? ROTATE_INIT : WRITE;
+              state <= on_air ? ROTATE_INIT : UPDATE;
             end
           end
         end
@@ -303,6 +311,9 @@ module loop_engine (
           end
         end
         ERROR: begin
+          state <= UPDATE;
+        end
+        UPDATE: begin
           state <= WRITE;
         end
         WRITE: begin

@@ -118,8 +118,8 @@ module rep_combiner (
   logic [2:0]  mem_en;
   logic        mem_we;
   logic [8:0]  mem_addr;
-  logic [63:0] mem_din;
-  logic [63:0] mem_bm;
+  logic [31:0] mem_din;
+  logic        mem_upper;
   logic        mem_clk;
   logic [63:0] mem_dout [3];
   logic [63:0] captured [3];
@@ -146,7 +146,7 @@ module rep_combiner (
       mem_we <= 1'b0;
       mem_addr <= '0;
       mem_din <= '0;
-      mem_bm <= '0;
+      mem_upper <= 1'b0;
     end else begin
       mem_en <= '0;
       if (send_read) begin
@@ -157,8 +157,8 @@ module rep_combiner (
         mem_en[bank] <= 1'b1;
         mem_we <= combine_write;
         mem_addr <= {slot, word};
-        mem_din <= {value_q, value_i, value_q, value_i};
-        mem_bm <= upper ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
+        mem_din <= {value_q, value_i};
+        mem_upper <= upper;
       end
     end
   end
@@ -177,8 +177,8 @@ module rep_combiner (
         .wen (mem_we),
         .ren (!mem_we),
         .addr(mem_addr),
-        .din (mem_din),
-        .bm  (mem_bm),
+        .din ({mem_din, mem_din}),
+        .bm  ({{32{mem_upper}}, {32{!mem_upper}}}),
         .dout(mem_dout[b])
     );
 

@@ -24,8 +24,8 @@ module rotator_lane #(
     output logic                         mem_req,
     output logic                         mem_we,
     output logic [5:0]                   mem_addr,
-    output logic [63:0]                  mem_din,
-    output logic [63:0]                  mem_bm,
+    output logic [47:0]                  mem_din,
+    output logic [2:0]                   mem_fields,
     output logic                         mem_lock,
     output logic                         mem_unlock,
     input  logic [47:0]                  mem_rdata
@@ -158,7 +158,7 @@ module rotator_lane #(
     mem_we = 1'b0;
     mem_addr = '0;
     mem_din = '0;
-    mem_bm = '0;
+    mem_fields = '0;
     mem_lock = 1'b0;
     mem_unlock = 1'b0;
     if (running) begin
@@ -168,8 +168,8 @@ module rotator_lane #(
             mem_req = 1'b1;
             mem_we = 1'b1;
             mem_addr = {1'b0, prev_user};
-            mem_din = {40'd0, writeback_phase};
-            mem_bm = {40'd0, 24'hFFFFFF};
+            mem_din = {24'd0, writeback_phase};
+            mem_fields = 3'b001;
           end
         end
         IW'(1): begin
@@ -190,8 +190,8 @@ module rotator_lane #(
             mem_req = 1'b1;
             mem_we = 1'b1;
             mem_addr = {1'b1, prev_user};
-            mem_din = {20'd0, acc_q, acc_i};
-            mem_bm = {20'd0, 44'hFFF_FFFF_FFFF};
+            mem_din = {4'd0, acc_q, acc_i};
+            mem_fields = 3'b011;
             mem_unlock = 1'b1;
           end
         end

@@ -6,16 +6,16 @@ module state_arbiter (
     input  logic        lane_req,
     input  logic        lane_we,
     input  logic [5:0]  lane_addr,
-    input  logic [63:0] lane_din,
-    input  logic [63:0] lane_bm,
+    input  logic [47:0] lane_din,
+    input  logic [2:0]  lane_fields,
     input  logic        lane_lock,
     input  logic        lane_unlock,
 
     input  logic        engine_req,
     input  logic        engine_we,
     input  logic [5:0]  engine_addr,
-    input  logic [63:0] engine_din,
-    input  logic [63:0] engine_bm,
+    input  logic [47:0] engine_din,
+    input  logic [2:0]  engine_fields,
     input  logic        engine_lock,
     input  logic        engine_unlock,
     output logic        engine_grant,
@@ -24,8 +24,8 @@ module state_arbiter (
     input  logic        config_req,
     input  logic        config_we,
     input  logic [5:0]  config_addr,
-    input  logic [63:0] config_din,
-    input  logic [63:0] config_bm,
+    input  logic [47:0] config_din,
+    input  logic [2:0]  config_fields,
     output logic        config_grant,
     output logic        config_rvalid,
 
@@ -58,8 +58,10 @@ module state_arbiter (
   logic        mem_en;
   logic        mem_we;
   logic [5:0]  mem_addr;
-  logic [63:0] mem_din;
-  logic [63:0] mem_bm;
+  logic [47:0] mem_din;
+  logic        mem_phase;
+  logic        mem_integral;
+  logic        mem_frequency;
   logic [2:0]  read_lane;
   logic [2:0]  read_engine;
   logic [2:0]  read_config;
@@ -70,7 +72,9 @@ module state_arbiter (
       mem_we <= 1'b0;
       mem_addr <= '0;
       mem_din <= '0;
-      mem_bm <= '0;
+      mem_phase <= 1'b0;
+      mem_integral <= 1'b0;
+      mem_frequency <= 1'b0;
       read_lane <= '0;
       read_engine <= '0;
       read_config <= '0;
@@ -85,17 +89,23 @@ module state_arbiter (
         mem_we <= lane_we;
         mem_addr <= lane_addr;
         mem_din <= lane_din;
-        mem_bm <= lane_bm;
+        mem_phase <= lane_fields[0];
+        mem_integral <= lane_fields[1];
+        mem_frequency <= lane_fields[2];
       end else if (engine_grant) begin
         mem_we <= engine_we;
         mem_addr <= engine_addr;
         mem_din <= engine_din;
-        mem_bm <= engine_bm;
+        mem_phase <= engine_fields[0];
+        mem_integral <= engine_fields[1];
+        mem_frequency <= engine_fields[2];
       end else if (config_grant) begin
         mem_we <= config_we;
         mem_addr <= config_addr;
         mem_din <= config_din;
-        mem_bm <= config_bm;
+        mem_phase <= config_fields[0];
+        mem_integral <= config_fields[1];
+        mem_frequency <= config_fields[2];
       end
 
       if (lane_req && lane_lock) begin
@@ -112,6 +122,11 @@ module state_arbiter (
       end
     end
   end
+
+  // write mask from the three field groups that the clients write
+  logic [63:0] mem_bm;
+
+  assign mem_bm = {16'd0, {4{mem_frequency}}, {20{mem_integral}}, {24{mem_phase}}};
 
   // state memory and its gate
   logic        mem_clk;
@@ -130,7 +145,7 @@ module state_arbiter (
       .wen (mem_we),
       .ren (!mem_we),
       .addr(mem_addr),
-      .din (mem_din),
+      .din ({16'd0, mem_din}),
       .bm  (mem_bm),
       .dout(mem_dout)
   );
@@ -138,6 +153,13 @@ module state_arbiter (
   // read capture beside the macro
   always_ff @(posedge clk) begin
     rdata <= mem_dout;
+  end
+
+  // the lane is never stalled, so it must never meet a lock that the engine holds
+  always_ff @(posedge clk) begin
+    if (rst_n && lane_req && lane_lock) begin
+      assert (!engine_locks[lane_addr[4:0]]);
+    end
   end
 
   assign engine_rvalid = read_engine[2];
