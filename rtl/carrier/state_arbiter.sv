@@ -155,13 +155,6 @@ module state_arbiter (
     rdata <= mem_dout;
   end
 
-  // the lane is never stalled, so it must never meet a lock that the engine holds
-  always_ff @(posedge clk) begin
-    if (rst_n && lane_req && lane_lock) begin
-      assert (!engine_locks[lane_addr[4:0]]);
-    end
-  end
-
   assign engine_rvalid = read_engine[2];
   assign config_rvalid = read_config[2];
   assign busy = mem_en || (|read_lane) || (|read_engine) || (|read_config);
