@@ -44,17 +44,43 @@ puts "tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] n
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
-# worst paths: start, end, slack, logic levels
-foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set levels 0
+# worst paths: start, end, slack, cells on the path and how many of them buffer or invert
+proc path_line {path_end} {
+  set cells 0
+  set buffers 0
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-      incr levels
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    incr cells
+    if {[regexp {_(buf|inv|dlygate)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr buffers
     }
   }
-  puts [format "path %s -> %s slack %.3f levels %d" [get_full_name [get_property $path_end startpoint]] \
-    [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $levels]
+  format "%s -> %s slack %.3f levels %d (%d buffers)" [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells $buffers
+}
+
+# test controls and scan stitching apart from the functional paths: both are left free in this sdc
+set functional {}
+set test {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  if {[string match scan_lockup_* $start] || [regexp {^(test_mode|scan_en|scan_in)} $start]} {
+    lappend test $path_end
+  } else {
+    lappend functional $path_end
+  }
+}
+set functional [lsort -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $functional]
+set test [lsort -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $test]
+if {$functional ne ""} {
+  puts "functional wns [format %.3f [get_property [lindex $functional 0] slack]] ns"
+}
+foreach path_end [lrange $functional 0 19] {
+  puts "path [path_line $path_end]"
+}
+foreach path_end [lrange $test 0 9] {
+  puts "test path [path_line $path_end]"
 }
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
 

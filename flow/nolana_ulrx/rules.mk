@@ -36,7 +36,8 @@ $(TOP_BUILD)/files.f: $(TOP_FILES)
 nolana_ulrx-synth: $(TOP_BUILD)/files.f
 	@$(STAGE) $(TOP_KEYS)/synth $(TOP_FILES) $(TOP_SDC) $(TOP_PARTITION_SLOW) tools/synth.tcl -- \
 	  env SYNTH_TOP=nolana_ulrx SYNTH_FILES=$(TOP_BUILD)/files.f SYNTH_SDC=$(TOP_SDC) \
-	  SYNTH_OUT=$(TOP_SYNTH) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  SYNTH_OUT=$(TOP_SYNTH) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  SYNTH_RESETS="core_rst_n axi_rst_n dfe_rst_n dec_rst_n" \
 	  sh -c '$(SYNTHESIS) tools/synth.tcl > $(TOP_SYNTH).log 2>&1 || { tail -20 $(TOP_SYNTH).log; exit 1; }'
 
 .PHONY: nolana_ulrx-outline
@@ -108,7 +109,7 @@ nolana_ulrx-timing: nolana_ulrx-place
 	@REPORT_DB=$(TOP_PLACED) REPORT_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
 	  $(LAYOUT) -exit flow/nolana_ulrx/report.tcl > $(TOP_VIEWS_DIR)/timing.rpt 2>&1
-	@grep -E '^(wns|tns|overflow|utilization|cells)' $(TOP_VIEWS_DIR)/timing.rpt
+	@grep -E '^(wns|tns|functional wns|utilization|cells)' $(TOP_VIEWS_DIR)/timing.rpt
 
 # the router draws no picture: the viewer takes the placed DEF
 .PHONY: nolana_ulrx-image
