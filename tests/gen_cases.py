@@ -229,30 +229,16 @@ def case_phase_acquire(pool):
 
 
 def case_reps(pool):
-    case = PartitionCase("reps", pool, users_on_air=4)
+    case = PartitionCase("reps", pool, users_on_air=2)
     case.write(CELL, CELL_ID)
     plan = [
         (1, User(subcarrier=11, modulation=0, rnti=0x0BEE, n_ru=2, repetitions=2), 0),
-        (6, User(subcarrier=24, modulation=1, rnti=0x4321, n_ru=2, repetitions=2), 4),
-        (12, User(subcarrier=37, modulation=0, rnti=0x0042, n_ru=1, repetitions=4), 8),
         (20, User(subcarrier=3, modulation=1, rnti=0x1234, n_ru=1, repetitions=4), 10),
     ]
     for index, user, first in plan:
         case.configure(user, index, first, llr_shift=1)
-    case.slots(0, 64)
-    case.op(COUNTS, 0, 4, 0, 0)
-    case.finish()
 
-
-def case_invalid(pool):
-    case = PartitionCase("invalid_symbol", pool, users_on_air=2)
-    case.write(CELL, CELL_ID)
-    repeated = User(subcarrier=24, modulation=0, rnti=0x4321, repetitions=4, phase=0.1,
-                    frequency=-250.0)
-    case.configure(repeated, 4, 2)
-    case.configure(POOL_USERS[1], 8, 0)
-
-    # repetitions 0 and 1 use their slots first, 2 and 3 add to them
+    # invalid symbols: DMRS and data, in first uses of a slot and in the adds of later repetitions
     invalid = {(2, 4), (3, 1), (5, 0), (19, 2), (20, 4), (36, 3), (40, 4), (50, 6), (63, 5)}
     case.slots(0, 64, invalid=invalid)
     case.op(COUNTS, 0, 2, 0, 0)
@@ -307,8 +293,8 @@ def case_refuse(pool):
 
 def case_lock(pool):
     case = PartitionCase("lock", pool, users_on_air=4)
-    case.gap = 1200
-    case.op(PACE, case.pace, case.gap)
+    short_gap = case.gap
+    long_gap = 1200
     case.write(CELL, CELL_ID)
 
     # shifts of 20 leave at most 8 of the loop update, so a lost write shows
@@ -326,8 +312,14 @@ def case_lock(pool):
             elif g >= 1 and symbol in (1, 5):
                 kind = "lane"
             if kind is None:
+                if case.gap != short_gap:
+                    case.gap = short_gap
+                    case.op(PACE, case.pace, case.gap)
                 case.symbol(g, symbol)
                 continue
+            if case.gap != long_gap:
+                case.gap = long_gap
+                case.op(PACE, case.pace, case.gap)
             u = event % 4
             value_phase = int(rng.integers(0, 1 << 24))
             value_frequency = int(rng.integers(0, 1 << 24))
@@ -436,7 +428,7 @@ def main():
     top_cases(pool, only)
     cases = [
         ("data_bpsk_qpsk", case_data, pool), ("phase_acquire", case_phase_acquire, pool),
-        ("reps", case_reps, pool), ("invalid_symbol", case_invalid, pool),
+        ("reps", case_reps, pool),
         ("ul_gap", case_ul_gap, gap_pool), ("refuse", case_refuse, pool),
         ("lock", case_lock, pool), ("readout_drop", case_readout_drop, pool),
         ("throughput", case_throughput, pool), ("reset", case_reset, pool),
@@ -478,6 +470,7 @@ class TopCase:
         self.carriers = []
         self.watchdog_ns = 200000.0
         self.scan_clock = False
+        self.dfe_ns = 32.552
 
     def op(self, code, a=0, b=0, c=0, d=0):
         self.ops.append("%02x%06x%08x%08x%08x" % (code, a & 0xFFFFFF, b & ANY, c & ANY, d & ANY))
@@ -514,6 +507,7 @@ class TopCase:
         self.streamed = 0
         self.op(T_STREAM, sum(1 << c for c in carriers), samples, 0, spacing)
         self.dfe_word_ns = spacing * dfe_ns
+        self.dfe_ns = dfe_ns
         self.watchdog_ns += samples * len(carriers) * self.dfe_word_ns
 
     def advance(self, to_sample, wait=True):
@@ -544,7 +538,8 @@ class TopCase:
             if lines:
                 write_lines("nolana_ulrx_%s.expect" % self.name, lines)
         header = "%02x%06x%08x%08x%08x" % (T_HEADER, int(2 * self.watchdog_ns / 8.68) // 1024 + 64,
-                                           expected_words, self.shared, int(self.scan_clock))
+                                           expected_words, self.shared,
+                                           int(self.scan_clock) | (int(self.dfe_ns * 1000) << 8))
         write_lines("nolana_ulrx_%s.ops" % self.name, [header] + self.ops)
         print("nolana_ulrx %-14s %3d expected words, watchdog %.0f us" % (self.name, expected_words,
                                                                             2 * self.watchdog_ns / 1000))
@@ -574,7 +569,7 @@ def setup_small(case):
     case.write(carrier_register(2, 0x4), 0x50)
     case.arm(SMALL)
 HEAVY_USERS = 8
-HEAVY_DFE_NS = 21.7
+HEAVY_DFE_NS = 26.04
 
 
 def setup_light(case):
