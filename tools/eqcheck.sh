@@ -1,10 +1,11 @@
 #!/bin/sh
-# usage: eqcheck.sh WORK TOP NETLIST FILE_LIST STAGES LIB..
-# proves a placed netlist with stitched scan equal to the rtl with scan_en held at 0;
-# scan_out goes from both sides, since the rtl ties it low until stitching
+# usage: eqcheck.sh WORK TOP PLACED_NETLIST SYNTH_NETLIST FILE_LIST STAGES LIB..
+# proves the placed netlist equal to the rtl in two steps that chain: the
+# synthesized netlist against the rtl, then the placed netlist against the
+# synthesized one, register by register, with scan_en held at 0
 set -e
-work=$1 top=$2 netlist=$3 file_list=$4 stages=$5
-shift 5
+work=$1 top=$2 placed=$3 synth=$4 file_list=$5 stages=$6
+shift 6
 
 # the checker refuses a path through a link, and inputs in its own folder
 mkdir -p "$work"
@@ -13,54 +14,81 @@ rm -rf "$work/in"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
 
-python3 - "$netlist" "$work/in/net.v" <<'PY'
+# scan_out is tied low in the rtl until stitching: it goes from every side,
+# and with it the lockup latches and their ties, which then drive nothing
+strip_scan() {
+  python3 - "$1" "$2" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, sep, body = text.partition(";")
 head = re.sub(r"\s*scan_out,", "", head)
-head = re.sub(r",\s*scan_out\)", ")", head)
-body = re.sub(r"^\s*output\s+\[5:0\]\s+scan_out;", " wire [5:0] scan_out;", body, count=1, flags=re.M)
-if "scan_out" in head or "wire [5:0] scan_out;" not in body:
-    sys.exit("eqcheck.sh: scan_out not found as expected in the netlist")
+head = re.sub(r",\s*scan_out\s*\)", ")", head)
+body, count = re.subn(r"^\s*output\s+\[5:0\]\s+scan_out;", " wire [5:0] scan_out;", body, count=1, flags=re.M)
+if count != 1 or "scan_out" in head:
+    sys.exit(f"eqcheck.sh: scan_out not found as expected in {sys.argv[1]}")
+body = re.sub(r"^\s*sg13g2_(dllrq_1|tiehi)\s+scan_lockup_\d+(_tie)?\s*\(.*?\);\n", "", body, flags=re.M | re.S)
 open(sys.argv[2], "w").write(head + sep + body)
 PY
+}
+strip_scan "$synth" "$work/in/synth.v"
+strip_scan "$placed" "$work/in/placed.v"
 
 libs=""
 for lib in "$@"; do
   libs="$libs --lib $lib"
 done
-gatesyn ref --top "$top" $libs --remove-port scan_out --findings "$work/in/findings.txt" \
+gatesyn ref --top "$top" $libs --unit-per-file --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" $(grep -v '^#' "$file_list") > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 lib_list=$(printf "'%s', " "$@" | sed 's/, $//')
-cat > "$work/job.yaml" <<YAML
+
+# rtl against synthesis: registers free, since one that resets to 1 is stored
+# inverted behind a clearing flop; x in the reference (reads past an array's
+# end, listed in findings.txt) may take any value
+cat > "$work/rtl.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$lib_list]
-mode: replace
-golden_x: free
+mode: settled
+golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk']
 constants: {scan_en: 0}
-reset: {core_rst_n: 0}
-reset_cycles: 2
-unset_registers: chosen_after_reset
 control_rule: off
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 900
-report_json: 'report.json'
+budget_wall_s: 600
+report_json: 'rtl.json'
+YAML
+
+# synthesis against layout: every register keeps its name through scan and repair
+cat > "$work/layout.yaml" <<YAML
+input_paths:
+  - ['in/synth.v']
+  - ['in/placed.v']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$lib_list]
+registers: paired
+clock: ['core_clk']
+constants: {scan_en: 0}
+control_rule: off
+threads: 4
+budget_wall_s: 300
+report_json: 'layout.json'
 YAML
 
 cd "$work"
-status=0
-eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
-tail -5 eqcheck.log
-if [ $status -ne 0 ]; then
-  echo "equivalence: FAILED (exit $status, see $work/eqcheck.log)"
-  exit 1
-fi
-echo "equivalence: proved"
+for job in rtl layout; do
+  status=0
+  eqcheck --config $job.yaml > $job.log 2>&1 || status=$?
+  grep Verdict $job.log | sed 's/.*Verdict/Verdict/' | cut -c1-200
+  if [ $status -ne 0 ]; then
+    echo "equivalence ($job): FAILED (exit $status, see $work/$job.log)"
+    exit 1
+  fi
+done
+echo "equivalence: proved, rtl to synthesis to layout"

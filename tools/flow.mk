@@ -1,7 +1,6 @@
 # tools behind the flow; everything else reaches them through these variables
 SYNTHESIS := gatesyn
 LAYOUT := $(shell command -v laypnr)
-EQUIVALENCE := eqcheck
 VIEWER := openroad
 STAGE := tools/stage.sh
 SIGNOFF_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
@@ -28,17 +27,20 @@ ORFS_CARRIER = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE)) \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=4
 
-# synthesis, with the design at inner stages kept for the equivalence check
-$(CARRIER_BUILD)/files.f: $(CARRIER_FILES)
-	@mkdir -p $(dir $@)
-	@printf '%s\n' $(abspath $(CARRIER_FILES)) > $@
+# synthesis from a copy of the sources, so that the reference of the equivalence
+# check is written from exactly what was synthesized
+CARRIER_SOURCES := $(CARRIER_BUILD)/sources
 
 .PHONY: carrier-synth
-carrier-synth: $(CARRIER_BUILD)/files.f
-	@$(STAGE) $(CARRIER_KEYS)/synth $(CARRIER_FILES) $(CARRIER_SDC) tools/synth.tcl -- \
-	  env SYNTH_TOP=carrier_rx SYNTH_FILES=$(CARRIER_BUILD)/files.f SYNTH_SDC=$(CARRIER_SDC) \
-	  SYNTH_OUT=$(CARRIER_SYNTH) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_RESETS=core_rst_n SYNTH_MACRO_LIBS="$(CARRIER_MACRO_LIBS)" \
-	  sh -c '$(SYNTHESIS) tools/synth.tcl > $(CARRIER_SYNTH).log 2>&1 || { tail -20 $(CARRIER_SYNTH).log; exit 1; }'
+carrier-synth:
+	@$(STAGE) $(CARRIER_KEYS)/synth $(CARRIER_FILES) $(CARRIER_SDC) tools/synth.tcl -- sh -c '\
+	  rm -rf $(CARRIER_SOURCES) && mkdir -p $(CARRIER_SOURCES) && \
+	  for file in $(CARRIER_FILES); do mkdir -p $(CARRIER_SOURCES)/$$(dirname $$file) && \
+	  cp $$file $(CARRIER_SOURCES)/$$file && echo $(abspath $(CARRIER_SOURCES))/$$file; done > $(CARRIER_BUILD)/files.f && \
+	  SYNTH_TOP=carrier_rx SYNTH_FILES=$(CARRIER_BUILD)/files.f SYNTH_SDC=$(CARRIER_SDC) \
+	  SYNTH_OUT=$(CARRIER_SYNTH) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_RESETS=core_rst_n \
+	  SYNTH_MACRO_LIBS="$(CARRIER_MACRO_LIBS)" $(SYNTHESIS) tools/synth.tcl > $(CARRIER_SYNTH).log 2>&1 || \
+	  { tail -20 $(CARRIER_SYNTH).log; exit 1; }'
 	@grep -E 'FLOW-040' $(CARRIER_SYNTH).log
 
 .PHONY: carrier-outline
@@ -64,7 +66,7 @@ $(eval $(call carrier_stage,2_3_floorplan_tapcell,carrier-2_2_floorplan_macro,$(
 $(eval $(call carrier_stage,2_4_floorplan_pdn,carrier-2_3_floorplan_tapcell,$(CARRIER_RESULTS)/2_3_floorplan_tapcell.odb flow/carrier_rx/pdn.tcl,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc))
 $(eval $(call carrier_stage,3_1_place_gp_skip_io,carrier-2_4_floorplan_pdn,$(CARRIER_RESULTS)/2_floorplan.odb,3_1_place_gp_skip_io 3_2_place_iop))
 $(eval $(call carrier_stage,3_3_place_gp,carrier-3_1_place_gp_skip_io,$(CARRIER_RESULTS)/3_2_place_iop.odb flow/common/scan_stitch.tcl,3_3_place_gp))
-$(eval $(call carrier_stage,3_4_place_resized,carrier-3_3_place_gp,$(CARRIER_RESULTS)/3_3_place_gp.odb,3_4_place_resized))
+$(eval $(call carrier_stage,3_4_place_resized,carrier-3_3_place_gp,$(CARRIER_RESULTS)/3_3_place_gp.odb flow/common/repair_setup.tcl,3_4_place_resized))
 $(eval $(call carrier_stage,3_5_place_dp,carrier-3_4_place_resized,$(CARRIER_RESULTS)/3_4_place_resized.odb,3_5_place_dp 3_place 3_place.sdc))
 
 CARRIER_PLACED := $(CARRIER_RESULTS)/3_place.odb
@@ -115,8 +117,8 @@ carrier-floorplan-check: carrier-views
 
 .PHONY: carrier-eqcheck
 carrier-eqcheck: carrier-views
-	@$(STAGE) $(CARRIER_KEYS)/eqcheck $(CARRIER_VIEWS)/carrier_rx.v $(CARRIER_FILES) tools/eqcheck.sh -- \
-	  tools/eqcheck.sh $(CARRIER_BUILD)/eqcheck carrier_rx $(CARRIER_VIEWS)/carrier_rx.v \
+	@$(STAGE) $(CARRIER_KEYS)/eqcheck $(CARRIER_VIEWS)/carrier_rx.v $(CARRIER_NETLIST) $(CARRIER_SOURCES) tools/eqcheck.sh -- \
+	  tools/eqcheck.sh $(CARRIER_BUILD)/eqcheck carrier_rx $(CARRIER_VIEWS)/carrier_rx.v $(CARRIER_NETLIST) \
 	  $(CARRIER_BUILD)/files.f $(CARRIER_SYNTH)/stages $(CARRIER_SLOW_LIBS)
 
 # abstract for the top: one LEF and a Liberty view a corner, each corner in a session of its own
