@@ -24,7 +24,7 @@ CHAINS = 6
 GROWTH_POINTS = 10.0
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 LOCKUP = "sg13g2_dllrq_1"
-PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)")
+PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)_")
 
 
 def read_lef_sizes(paths):
@@ -211,32 +211,45 @@ def main():
             sinks[name].append((component, pin))
     flops = {name for name, (master, _, _, _) in components.items() if SCAN_FLOP.match(master)}
     chained = set()
+
+    def next_in_chain(net):
+        # the scan input behind a net, through any buffers that repair added
+        queue = [net]
+        visited = set()
+        while queue:
+            current = queue.pop(0)
+            if current in visited:
+                continue
+            visited.add(current)
+            for component, pin in sinks[current]:
+                master = components.get(component, ("",))[0]
+                if pin == "SCD" and component in flops:
+                    return component, False
+                if master == LOCKUP and pin == "D":
+                    return component, True
+            for component, pin in sinks[current]:
+                master = components.get(component, ("",))[0]
+                if PASS_THROUGH.match(master) and pin == "A":
+                    queue.append(net_of_pin.get((component, "Y" if "_inv_" in master else "X")))
+        return None, False
+
     for k in range(CHAINS):
         net = net_of_pin.get(("PIN", f"scan_in[{k}]"))
         length = 0
         end = None
-        seen = set()
-        while net and net not in seen:
-            seen.add(net)
-            step = None
-            through = None
-            for component, pin in sinks[net]:
-                master = components.get(component, ("",))[0]
-                if pin == "SCD" and component in flops:
-                    step = (component, "Q")
-                    chained.add(component)
-                    length += 1
-                    break
-                if master == LOCKUP and pin == "D":
-                    step = (component, "Q")
-                    end = component
-                    break
-                if PASS_THROUGH.match(master) and pin == "A":
-                    through = (component, "X")
-            step = step or through
-            if not step or end:
+        while net:
+            component, is_latch = next_in_chain(net)
+            if component is None:
                 break
-            net = net_of_pin.get(step)
+            if is_latch:
+                end = component
+                break
+            if component in chained:
+                faults.append(f"scan chain {k} runs into {component} twice")
+                break
+            chained.add(component)
+            length += 1
+            net = net_of_pin.get((component, "Q"))
         if end is None:
             faults.append(f"scan chain {k} does not reach a lockup latch")
             continue

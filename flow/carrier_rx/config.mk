@@ -40,6 +40,7 @@ export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW)/repair_setup.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

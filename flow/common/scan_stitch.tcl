@@ -1,7 +1,8 @@
 # chains are stitched by location after the first global placement. The flops are
 # split into sectors of a fan around the scan pins, and each chain runs out along
 # one half of its sector and back along the other, so that it starts and ends by
-# its pins. A lockup latch ends every chain. Inside a chain the flops of one clock
+# its pins. A lockup latch ends every chain and drives scan_out with no buffer, so
+# it and the port nets are kept from repair. Inside a chain the flops of one clock
 # net stay together, and the few steps between branches of the tree are left to
 # hold repair, which sees them because the flow leaves scan_en free.
 set chain_count [llength [get_ports scan_in*]]
@@ -156,8 +157,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
   set output [port_net $block "scan_out\[$k\]"]
   free_net $output
-  set latch [add_lockup $block "scan_lockup_$k" $previous [$previous getLocation]]
+  # the latch stands by its port, so that it drives scan_out over a short wire
+  set pin_box [[$block findBTerm "scan_out\[$k\]"] getBBox]
+  set latch [add_lockup $block "scan_lockup_$k" $previous [list [$pin_box xMin] [[$block getCoreArea] yMin]]]
   [$latch findITerm Q] connect $output
+  $output setDoNotTouch 1
+  [port_net $block "scan_in\[$k\]"] setDoNotTouch 1
+  $latch setDoNotTouch 1
   incr latches
   puts "scan chain $k: [llength $chain] flops, $crossings changes of clock net"
 }

@@ -1,0 +1,4 @@
+# setup repair on the placed netlist, ahead of legalization; the reset tree to
+# thousands of flops otherwise misses recovery before the clock tree exists
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_last_gasp
