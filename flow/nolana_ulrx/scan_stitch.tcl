@@ -1,8 +1,7 @@
 # the top's segment of chip chain k runs from scan_in[k] through the top's own
 # flops to u_carrier0's scan_in[k]; the partitions are already chained in the
-# netlist. Flops are taken by clock net, so that a chain changes clock as seldom
-# as possible, and in a serpentine through each net's flops. A lockup latch sits
-# at every change of clock net and ends each segment at the partition's pin.
+# netlist. A lockup latch sits at every change of clock net and ends each
+# segment at the partition's pin.
 set chain_count [llength [get_ports scan_in*]]
 set no_end_patterns {*_sync*}
 set first_partition u_carrier0
@@ -38,30 +37,71 @@ proc add_lockup {block name flop} {
   return $latch
 }
 
-# flops by clock net, each net's flops in a serpentine of 100 um columns
-set by_clock [dict create]
+# flops by clock, core_clk and axi_clk together since they are related; each
+# chain keeps to one family, so that no shift path runs between asynchronous clocks
+set families [dict create]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / (100 * $dbu)}]
-  set y [expr {$column % 2 ? -[$box yMin] : [$box yMin]}]
-  dict lappend by_clock [[$inst findITerm CLK] getNet] [list $inst $column $y]
+  set clocks [lsort [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]]
+  set family [expr {[lindex $clocks 0] in {core_clk axi_clk} ? "core_clk" : [lindex $clocks 0]}]
+  dict lappend families $family $inst
 }
-set ordered {}
-foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $by_clock]] {
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 [dict get $by_clock $net]]] {
-    lappend ordered [lindex $entry 0]
-  }
+set total 0
+dict for {family insts} $families {
+  incr total [llength $insts]
 }
-set total [llength $ordered]
 if {$total < $chain_count} {
   utl::error FLW 40 "only $total scan flops for $chain_count chains"
+}
+
+# chains shared out by size, at least one a family, by largest remainder
+set shares [dict create]
+set given 0
+set remainders {}
+dict for {family insts} $families {
+  set exact [expr {double($chain_count) * [llength $insts] / $total}]
+  set share [expr {max(1, int($exact))}]
+  dict set shares $family $share
+  incr given $share
+  lappend remainders [list $family [expr {$exact - int($exact)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$given >= $chain_count} break
+  dict incr shares [lindex $entry 0]
+  incr given
+}
+if {$given != $chain_count} {
+  utl::error FLW 42 "[dict size $families] clock families do not fit $chain_count chains"
+}
+
+# within a family, flops by clock net, each net's flops in a serpentine of 100 um columns
+set chains {}
+dict for {family insts} $families {
+  set by_net [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set column [expr {[$box xMin] / (100 * $dbu)}]
+    set y [expr {$column % 2 ? -[$box yMin] : [$box yMin]}]
+    dict lappend by_net [[$inst findITerm CLK] getNet] [list $inst $column $y]
+  }
+  set ordered {}
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $by_net]] {
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 [dict get $by_net $net]]] {
+      lappend ordered [lindex $entry 0]
+    }
+  }
+  set count [dict get $shares $family]
+  set size [llength $ordered]
+  for {set part 0} {$part < $count} {incr part} {
+    lappend chains [lrange $ordered [expr {$part * $size / $count}] [expr {($part + 1) * $size / $count - 1}]]
+  }
+  puts "scan family $family: $size flops in $count chains"
 }
 
 set partition [$block findInst $first_partition]
 set latches 0
 for {set k 0} {$k < $chain_count} {incr k} {
-  set chain [lrange $ordered [expr {$k * $total / $chain_count}] [expr {($k + 1) * $total / $chain_count - 1}]]
+  set chain [lindex $chains $k]
 
   # no segment ends on a synchronizer's first stage
   set tail [expr {[llength $chain] - 1}]
