@@ -22,10 +22,12 @@ def render():
         ");",
         "",
         "  always_comb begin",
-        "    unique case (address)",
+        "    case (address)",
     ]
-    for index, value in enumerate(table()):
+    values = table()
+    for index, value in enumerate(values[:-1]):
         lines.append(f"      8'd{index}: magnitude = 11'd{value};")
+    lines.append(f"      default: magnitude = 11'd{values[-1]};")
     lines += [
         "    endcase",
         "  end",

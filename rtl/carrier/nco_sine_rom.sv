@@ -5,7 +5,7 @@ module nco_sine_rom (
 );
 
   always_comb begin
-    unique case (address)
+    case (address)
       8'd0: magnitude = 11'd6;
       8'd1: magnitude = 11'd19;
       8'd2: magnitude = 11'd31;
@@ -261,7 +261,7 @@ module nco_sine_rom (
       8'd252: magnitude = 11'd2047;
       8'd253: magnitude = 11'd2047;
       8'd254: magnitude = 11'd2047;
-      8'd255: magnitude = 11'd2047;
+      default: magnitude = 11'd2047;
     endcase
   end
 

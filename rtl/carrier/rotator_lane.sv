@@ -228,6 +228,7 @@ module rotator_lane #(
   end
 
   // phase recurrence
+  logic        stream;
   logic [23:0] phase;
   logic [23:0] frequency;
   logic [23:0] phase_next;
@@ -247,7 +248,6 @@ module rotator_lane #(
   end
 
   // stage 0 sample read and table lookup
-  logic       stream;
   logic [1:0] quadrant;
   logic [7:0] angle;
   logic [7:0] sine_address;
