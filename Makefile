@@ -2,3 +2,9 @@ CARRIER_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 CARRIER_SDC ?= constraints/carrier_rx/flow.sdc
 
 include tools/flow.mk
+-include flow/nolana_ulrx/rules.mk
+
+# early sign-off of the placed partition: constraints and taps, ideal clocks
+.PHONY: carrier-early
+carrier-early: carrier-views
+	signoff run signoff/carrier_rx.toml --early $(CARRIER_VIEWS)/carrier_rx.def
