@@ -3,8 +3,8 @@
 # one half of its sector and back along the other, so that it starts and ends by
 # its pins. A lockup latch ends every chain and drives scan_out with no buffer, so
 # it and the port nets are kept from repair. Inside a chain the flops of one clock
-# net stay together, and the few steps between branches of the tree are left to
-# hold repair, which sees them because the flow leaves scan_en free.
+# net stay together; the steps between gated branches get no latch and are left
+# to hold repair, which sees them because the flow leaves scan_en free.
 set chain_count [llength [get_ports scan_in*]]
 set no_end_patterns [expr {[info exists ::env(SCAN_NO_CHAIN_END)] ? $::env(SCAN_NO_CHAIN_END) : {*_sync*}}]
 
