@@ -48,8 +48,8 @@ Serious findings
      - Each data symbol is descrambled with the Gold sequence seeded again
        at the first slot of every repetition, and only symbols of one
        resource unit and redundancy version share an accumulator slot.
-     - Partition bench, run ``test=reps`` (2 and 4 repetitions in both
-       modulations, every beat compared with the model). Model test of the
+     - Partition bench, run ``test=reps`` (2 repetitions of π/2-BPSK and
+       4 of π/4-QPSK, every beat compared with the model). Model test of the
        combining gain.
    * - O3
      - Each user had room for one resource unit. With 2 resource units and
@@ -82,7 +82,8 @@ Serious findings
        it and the combiner writes zero on a first repetition.
      - Top bench, run ``test=reset_dfe`` (``dfe_rst_n`` alone twice in
        mid-slot, timer position checked after each). Partition bench, run
-       ``test=invalid_symbol``. The strobe window and the watchdog are
+       ``test=reps`` (invalid DMRS and data symbols in first writes and in
+       later adds). The strobe window and the watchdog are
        tested in the model only. No bench run moves a strobe or drops
        samples at the top.
    * - L3

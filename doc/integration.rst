@@ -49,7 +49,9 @@ Pins
 
 The pin order of each level is set by its pin placement script
 (``flow/nolana_ulrx/pins.tcl`` and ``flow/carrier_rx/pins.tcl``) and
-appears in the LEF view. The sides are fixed by the data flow.
+appears in the LEF view. The partition's order is tabulated in the
+carrier_rx layout notes, section Pins. The sides of the top are fixed by the
+data flow.
 
 .. list-table::
    :header-rows: 1
