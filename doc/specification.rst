@@ -707,11 +707,20 @@ Each partition has six chains and the top has six. Chip chain k runs from
 ``scan_in[k]`` through the top's segment k and then through the partitions'
 segments k in the order upper-left, upper-right, lower-right, lower-left
 (``u_carrier0``, ``u_carrier1``, ``u_carrier3``, ``u_carrier2``) to
-``scan_out[k]``. A lockup latch (``sg13g2_dllrq_1``) ends every chain segment
-that leaves a partition or changes clock tree branch. In a partition it
-drives ``scan_out`` directly, and the shift SDC times that port against the
-falling edge. Chains are stitched by location after the first global
-placement.
+``scan_out[k]``. Chains are stitched by location after the first global
+placement, and no chain ends on a synchronizer flip-flop.
+
+In a partition, the flip-flops are divided into six sectors around the scan
+pins, and each chain runs out and back within its sector. Every partition
+segment ends on a lockup latch (``sg13g2_dllrq_1``) that drives ``scan_out``
+directly, and the shift SDC times that port against the falling edge. Steps
+between the gated branches of one clock inside a partition chain have no
+latch and are repaired for hold. At the top, each chain keeps to one clock
+family (``core_clk`` with ``axi_clk``, ``dfe_clk`` or ``dec_clk``), so that
+no shift path runs between clocks that are asynchronous in ``func``, and the
+chains are shared out among the families by size. A lockup latch sits at
+every change of clock net in a top segment and ends the segment at the pin
+of ``u_carrier0``.
 
 ``core_rst_n`` and ``scan_en`` enter the partition unregistered. A registered
 ``scan_en`` would sit behind the closed entry gate that it must open.
