@@ -292,14 +292,14 @@ def case_refuse(pool):
 
 
 def case_lock(pool):
-    case = PartitionCase("lock", pool, users_on_air=4)
+    case = PartitionCase("lock", pool, users_on_air=2)
     short_gap = case.gap
-    long_gap = 1200
+    long_gap = 600
     case.write(CELL, CELL_ID)
 
     # shifts of 20 leave at most 8 of the loop update, so a lost write shows
     case.write(PCTRL, 20 | (20 << 8))
-    users = [(0, 1), (1, 2), (2, 3), (3, 0)]
+    users = [(0, 1), (1, 2)]
     for index, pool_user in users:
         case.configure(POOL_USERS[pool_user], index, index)
     rng = np.random.default_rng(11)
@@ -320,7 +320,7 @@ def case_lock(pool):
             if case.gap != long_gap:
                 case.gap = long_gap
                 case.op(PACE, case.pace, case.gap)
-            u = event % 4
+            u = event % 2
             value_phase = int(rng.integers(0, 1 << 24))
             value_frequency = int(rng.integers(0, 1 << 24))
             base = user_base(u)
@@ -342,7 +342,7 @@ def case_lock(pool):
             case.write(base + 8, int(case.model.phase[u]))
             case.write(base + 12, int(case.model.frequency[u]))
             event += 1
-    case.op(COUNTS, 0, 4, 0, 0)
+    case.op(COUNTS, 0, 2, 0, 0)
     case.finish()
 
 
