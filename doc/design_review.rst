@@ -119,8 +119,8 @@ Serious findings
        ``scan_out`` is driven by the lockup latch and timed against the
        falling edge.
      - Scan shift simulation through every chain on the final netlist,
-       starting from an idle partition with its clock gated. Sign-off timing
-       in ``shift``.
+       starting from an idle partition with its clock gated, not yet
+       written. Sign-off timing in ``shift``.
    * - B1
      - The SRAM input hold was sized at the fast corner. The kit's Liberty
        gives about 1.0 ns on DIN and BM and 0.85 ns on ADDR at the slow
@@ -130,14 +130,16 @@ Serious findings
        early at the slow corner and every DIN, BM and ADDR pin that still
        misses gets one delay cell, about 9,000 um2 per partition. Setup at
        these pins is negative, so the delay costs no setup.
-     - Sign-off hold at both corners. Hold-buffer area script at each level.
+     - Sign-off hold at both corners. Hold-buffer area check at each level,
+       not yet written.
    * - B2
      - The SRAM clock advance, counted in a skew limit taken over every
        sink, added to the register spread and exceeded 0.6 ns.
      - Skew is taken over register clock pins, as the sign-off command
        counts it. SRAM clock pins are reported separately with their
        intended advance.
-     - Skew and insertion script, within a partition and across the block.
+     - Skew and insertion check, within a partition and across the block,
+       not yet written.
    * - B3
      - The 116 AXI, ``irq`` and ``idle`` nets could not run 1,000 um along a
        40 um channel. They need 80% of its vertical tracks before repeaters
@@ -153,14 +155,16 @@ Serious findings
      - Every partition pin lies in the inner 150 um of its spine edge, on
        Metal2 and Metal4, and the spine keeps a 30 um routing strip under
        the upper-right partition.
-     - Pin placement script with the window checked in CI. Top global route.
+     - Pin placement script, with the window checked by the floorplan check
+       in CI. Top global route.
    * - B5
      - The top's 53% utilization did not follow from the outline. The area
        left by the partitions gives 43% to 47% with the estimated top cells.
      - Utilization is defined per level. The top's figure is set by the
        spine height from the synthesized area, as near 53% as the SRAM band
        allows, and otherwise recorded with its reason.
-     - Utilization script at the first floorplan of each level.
+     - Utilization printed by each level's outline script and held by the
+       floorplan check in CI.
 
 Minor findings
 ==============
@@ -245,7 +249,7 @@ Minor findings
      - The growth from scan, tree and repair was given as 15 points of
        utilization.
      - About 30% of the cell area, about 6 points.
-     - Utilization script after routing.
+     - Utilization after routing, in the run records.
    * - m13
      - The platform's 40 um macro halo leaves no rows in a 60 um band.
      - Halo at most 10 um on the pin side, and 70 um bands.
