@@ -461,9 +461,9 @@ def partition_register(c, offset):
 
 
 class TopCase:
-    def __init__(self, name, shared=0):
+    def __init__(self, name, stimulus=0):
         self.name = name
-        self.shared = shared
+        self.stimulus = stimulus
         self.model = NolanaUlrx(16)
         self.ops = []
         self.streamed = 0
@@ -538,7 +538,7 @@ class TopCase:
             if lines:
                 write_lines("nolana_ulrx_%s.expect" % self.name, lines)
         header = "%02x%06x%08x%08x%08x" % (T_HEADER, int(2 * self.watchdog_ns / 8.68) // 1024 + 64,
-                                           expected_words, self.shared,
+                                           expected_words, self.stimulus,
                                            int(self.scan_clock) | (int(self.dfe_ns * 1000) << 8))
         write_lines("nolana_ulrx_%s.ops" % self.name, [header] + self.ops)
         print("nolana_ulrx %-14s %3d expected words, watchdog %.0f us" % (self.name, expected_words,
@@ -597,7 +597,7 @@ def setup_heavy(case):
     case.arm(range(4))
 
 
-def shared_expectation(pool, name, setup, dfe_ns):
+def stimulus_expectation(pool, name, setup, dfe_ns):
     case = TopCase(name)
     setup(case)
     case.stream(pool, range(4), 16 * SLOT_SAMPLES, 1, dfe_ns)
@@ -754,7 +754,7 @@ def top_regs(pool):
 
 
 def top_slow_decoder(pool, heavy_words):
-    case = TopCase("slow_decoder", shared=2)
+    case = TopCase("slow_decoder", stimulus=2)
     setup_heavy(case)
 
     # a short stall first, so that the buffer fills and the arbiter must wait for room
@@ -771,7 +771,7 @@ def top_slow_decoder(pool, heavy_words):
 
 
 def top_softbit_full(pool, heavy_words):
-    case = TopCase("softbit_full", shared=2)
+    case = TopCase("softbit_full", stimulus=2)
     setup_heavy(case)
     case.op(T_READY, 2)
     total = 17 * SLOT_SAMPLES + SYMBOL_SAMPLES + 600
@@ -856,7 +856,7 @@ def top_reset_alone(pool, name, which):
 
 
 def top_reset_dec(pool, light_words):
-    case = TopCase("reset_dec", shared=1)
+    case = TopCase("reset_dec", stimulus=1)
     setup_light(case)
     case.op(T_EXPECT_MODE, 2)
     case.op(T_READY, 1)
@@ -892,8 +892,8 @@ def top_reset_min(pool):
 
 
 def top_cases(pool, only):
-    light_words = shared_expectation(pool, "light", setup_light, LIGHT_DFE_NS)
-    heavy_words = shared_expectation(pool, "heavy", setup_heavy, HEAVY_DFE_NS)
+    light_words = stimulus_expectation(pool, "light", setup_light, LIGHT_DFE_NS)
+    heavy_words = stimulus_expectation(pool, "heavy", setup_heavy, HEAVY_DFE_NS)
     lines = []
     for name in ("heavy", "light"):
         with open(os.path.join(CASES, "nolana_ulrx_%s.expect" % name)) as handle:
