@@ -82,7 +82,7 @@ module gold_sequence (
   logic [9:0]  position;
   logic [11:0] target;
   logic [4:0]  tap;
-  logic [30:0] sequence_bits;
+  logic [31:0] sequence_bits;
 
   assign data_symbol = symbol_in_slot < 3'd4 ? symbol_in_slot : symbol_in_slot - 3'd1;
   assign data_index = 7'(({3'd0, seed_slot} << 2) + ({3'd0, seed_slot} << 1)) +
@@ -90,7 +90,7 @@ module gold_sequence (
   assign position = 10'(({6'd0, seed_unit} << 6) + ({6'd0, seed_unit} << 5)) + 10'(data_index);
   assign target = OFFSET + (seed_mod ? {1'b0, position, 1'b0} : {2'd0, position});
   assign tap = distance[4:0];
-  assign sequence_bits = x1 ^ x2;
+  assign sequence_bits = {1'b0, x1 ^ x2};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -129,7 +129,7 @@ module rep_combiner (
   logic [63:0] current;
   logic [31:0] current_half;
 
-  assign current = captured[bank];
+  assign current = bank[1] ? captured[2] : bank[0] ? captured[1] : captured[0];
   assign current_half = upper ? current[63:32] : current[31:0];
   assign summed_i = add(current_half[15:0], value_i);
   assign summed_q = add(current_half[31:16], value_q);
@@ -289,7 +289,7 @@ module rep_combiner (
 
   assign symbol_bank = 2'((send_count - 7'd3) >> 5);
   assign symbol_odd = !send_count[0];
-  assign pair = captured[symbol_bank];
+  assign pair = symbol_bank[1] ? captured[2] : symbol_bank[0] ? captured[1] : captured[0];
   assign pair_low = pair[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
