@@ -824,6 +824,7 @@ def top_reset_core(pool, heavy_words, light_words):
     case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
     case.op(T_WAIT_NS, 20000)
     case.op(T_STREAM_STOP)
+    case.model = NolanaUlrx(16)
     case.read(CTRL)
     case.read(IRQ_STATUS)
     case.watchdog_ns += 2 * 16 * SLOT_SAMPLES * 4 * HEAVY_DFE_NS
