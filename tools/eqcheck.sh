@@ -15,7 +15,10 @@ mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
 
 # scan_out is tied low in the rtl until stitching: it goes from every side,
-# and with it the lockup latches and their ties, which then drive nothing
+# and with it the lockup latches (their ties stay, since repair may share a
+# tie's net with other cells); a latch inside a chain only
+# feeds scan inputs, which scan_en at 0 leaves unread, so its input net takes
+# the place of its output
 strip_scan() {
   python3 - "$1" "$2" <<'PY'
 import re, sys
@@ -26,7 +29,15 @@ head = re.sub(r",\s*scan_out\s*\)", ")", head)
 body, count = re.subn(r"^\s*output\s+\[5:0\]\s+scan_out;", " wire [5:0] scan_out;", body, count=1, flags=re.M)
 if count != 1 or "scan_out" in head:
     sys.exit(f"eqcheck.sh: scan_out not found as expected in {sys.argv[1]}")
-body = re.sub(r"^\s*sg13g2_(dllrq_1|tiehi)\s+scan_lockup_\d+(_tie)?\s*\(.*?\);\n", "", body, flags=re.M | re.S)
+latch = re.compile(r"^\s*sg13g2_dllrq_1\s+scan_lockup_[0-9_]+\s*\((.*?)\);\n", re.M | re.S)
+bypass = []
+for match in latch.finditer(body):
+    pins = dict(re.findall(r"\.(\w+)\((.*?)\)(?=,|\s*$)", match.group(1).replace("\n", " ")))
+    if not pins.get("Q", "").startswith("scan_out["):
+        bypass.append((pins["Q"], pins["D"]))
+body = latch.sub("", body)
+for q, d in bypass:
+    body = body.replace("(" + q + ")", "(" + d + ")")
 open(sys.argv[2], "w").write(head + sep + body)
 PY
 }
