@@ -226,7 +226,8 @@ def main():
                 if pin == "SCD" and component in flops:
                     return component, False
                 if master == LOCKUP and pin == "D":
-                    return component, True
+                    out_net = net_of_pin.get((component, "Q"))
+                    return component, any(c == "PIN" for c, _ in sinks.get(out_net, []))
             for component, pin in sinks[current]:
                 master = components.get(component, ("",))[0]
                 if PASS_THROUGH.match(master) and pin == "A":
@@ -236,6 +237,7 @@ def main():
     for k in range(CHAINS):
         net = net_of_pin.get(("PIN", f"scan_in[{k}]"))
         length = 0
+        latches = 1
         end = None
         while net:
             component, is_latch = next_in_chain(net)
@@ -248,7 +250,10 @@ def main():
                 faults.append(f"scan chain {k} runs into {component} twice")
                 break
             chained.add(component)
-            length += 1
+            if component in flops:
+                length += 1
+            else:
+                latches += 1
             net = net_of_pin.get((component, "Q"))
         if end is None:
             faults.append(f"scan chain {k} does not reach a lockup latch")
@@ -256,8 +261,8 @@ def main():
         out_net = net_of_pin.get((end, "Q"))
         if ("PIN", f"scan_out[{k}]") not in sinks.get(out_net, []):
             faults.append(f"lockup latch {end} does not drive scan_out[{k}] directly")
-        print(f"scan chain {k}: {length} flops, ends on {end}")
-    if chained != flops:
+        print(f"scan chain {k}: {length} flops, {latches} lockup latches, ends on {end}")
+    if not flops <= chained:
         faults.append(f"{len(flops - chained)} scan flops are in no chain")
 
     for fault in faults:

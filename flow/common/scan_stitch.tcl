@@ -3,8 +3,8 @@
 # one half of its sector and back along the other, so that it starts and ends by
 # its pins. A lockup latch ends every chain and drives scan_out with no buffer, so
 # it and the port nets are kept from repair. Inside a chain the flops of one clock
-# net stay together; the steps between gated branches get no latch and are left
-# to hold repair, which sees them because the flow leaves scan_en free.
+# net stay together, and each step to another branch of the tree (a gated
+# register bank) passes a lockup latch too.
 set chain_count [llength [get_ports scan_in*]]
 set no_end_patterns [expr {[info exists ::env(SCAN_NO_CHAIN_END)] ? $::env(SCAN_NO_CHAIN_END) : {*_sync*}}]
 
@@ -144,9 +144,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set crossings 0
   foreach flop $chain {
     if {$previous ne ""} {
-      set source [net_of_output $block $previous Q]
       if {[[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+        set latch [add_lockup $block "scan_lockup_${k}_$crossings" $previous [$previous getLocation]]
+        set source [net_of_output $block $latch Q]
         incr crossings
+        incr latches
+      } else {
+        set source [net_of_output $block $previous Q]
       }
     }
     set si [$flop findITerm SCD]
@@ -165,7 +169,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   [port_net $block "scan_in\[$k\]"] setDoNotTouch 1
   $latch setDoNotTouch 1
   incr latches
-  puts "scan chain $k: [llength $chain] flops, $crossings changes of clock net"
+  puts "scan chain $k: [llength $chain] flops, [expr {$crossings + 1}] lockup latches"
 }
 puts "scan stitch: $total flops in $chain_count chains, $latches lockup latches"
 
