@@ -31,8 +31,14 @@ ORFS_CARRIER = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # check is written from exactly what was synthesized
 CARRIER_SOURCES := $(CARRIER_BUILD)/sources
 
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck openroad; do \
+	  command -v $$tool > /dev/null || { echo "FAULT: $$tool is not on PATH"; exit 1; }; done
+	@test -d "$(FLOW_HOME)" && test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "FAULT: FLOW_HOME or PDK_ROOT is not set"; exit 1; }
+
 .PHONY: carrier-synth
-carrier-synth:
+carrier-synth: tools-present
 	@$(STAGE) $(CARRIER_KEYS)/synth $(CARRIER_FILES) $(CARRIER_SDC) tools/synth.tcl -- sh -c '\
 	  rm -rf $(CARRIER_SOURCES) && mkdir -p $(CARRIER_SOURCES) && \
 	  for file in $(CARRIER_FILES); do mkdir -p $(CARRIER_SOURCES)/$$(dirname $$file) && \
