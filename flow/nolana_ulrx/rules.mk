@@ -1,5 +1,6 @@
 # nolana_ulrx: synthesis with the partitions as black boxes, floorplan and placement
-TOP_FILES ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+# the design's file list without the partition, which enters as its abstract
+TOP_FILES ?= $(filter-out rtl/carrier/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nolana_ulrx.json"))["files"]))'))
 TOP_SDC ?= constraints/nolana_ulrx/flow.sdc
 TOP_BUILD := build/nolana_ulrx
 TOP_KEYS := $(TOP_BUILD)/keys
