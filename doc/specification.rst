@@ -713,9 +713,9 @@ placement, and no chain ends on a synchronizer flip-flop.
 In a partition, the flip-flops are divided into six sectors around the scan
 pins, and each chain runs out and back within its sector. Every partition
 segment ends on a lockup latch (``sg13g2_dllrq_1``) that drives ``scan_out``
-directly, and the shift SDC times that port against the falling edge. Steps
-between the gated branches of one clock inside a partition chain have no
-latch and are repaired for hold. At the top, each chain keeps to one clock
+directly, and the shift SDC times that port against the falling edge. A
+lockup latch also sits at every step between clock tree branches inside a
+chain. At the top, each chain keeps to one clock
 family (``core_clk`` with ``axi_clk``, ``dfe_clk`` or ``dec_clk``), so that
 no shift path runs between clocks that are asynchronous in ``func``, and the
 chains are shared out among the families by size. A lockup latch sits at
