@@ -383,8 +383,8 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
      - IRQ_STATUS
      - RW1C
      - [3:0] done, [7:4] refused, [11:8] packet dropped in a partition,
-       [12] ingress drop, [13] soft-bit drop, [14] overrun, set when the
-       first partition overrun bit rises (0)
+       [12] ingress drop, [13] soft-bit drop, [14] overrun, set when one
+       partition overrun bit is set while no other one is (0)
    * - 0x0010
      - IRQ_ENABLE
      - RW
