@@ -82,6 +82,9 @@ CARRIER_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CA
 CARRIER_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                      $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
                      $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+CARRIER_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
 CARRIER_LEFS := $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 .PHONY: carrier-place
@@ -138,7 +141,11 @@ carrier-abstract: carrier-place
 	@ABSTRACT_DB=$(CARRIER_PLACED) ABSTRACT_SDC=$(CARRIER_ABSTRACT)/carrier_rx.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ABSTRACT_LIBS="$(CARRIER_FAST_LIBS)" ABSTRACT_NAME=carrier_rx_fast ABSTRACT_LIB=$(CARRIER_ABSTRACT)/carrier_rx_fast.lib \
 	  $(LAYOUT) -exit flow/common/abstract.tcl > $(CARRIER_ABSTRACT)/fast.log 2>&1
-	@ls $(CARRIER_ABSTRACT)/carrier_rx.lef $(CARRIER_ABSTRACT)/carrier_rx_slow.lib $(CARRIER_ABSTRACT)/carrier_rx_fast.lib
+	@ABSTRACT_DB=$(CARRIER_PLACED) ABSTRACT_SDC=$(CARRIER_ABSTRACT)/carrier_rx.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ABSTRACT_LIBS="$(CARRIER_TYP_LIBS)" ABSTRACT_NAME=carrier_rx_typ ABSTRACT_LIB=$(CARRIER_ABSTRACT)/carrier_rx_typ.lib \
+	  $(LAYOUT) -exit flow/common/abstract.tcl > $(CARRIER_ABSTRACT)/typ.log 2>&1
+	@ls $(CARRIER_ABSTRACT)/carrier_rx.lef $(CARRIER_ABSTRACT)/carrier_rx_slow.lib $(CARRIER_ABSTRACT)/carrier_rx_typ.lib \
+	  $(CARRIER_ABSTRACT)/carrier_rx_fast.lib
 
 # the router draws no picture: the viewer takes the placed DEF
 .PHONY: carrier-image
