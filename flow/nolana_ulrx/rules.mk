@@ -121,3 +121,8 @@ nolana_ulrx-image: nolana_ulrx-def
 	  IMAGE_PNG=$(abspath $(TOP_VIEWS_DIR)/nolana_ulrx.png) \
 	  $(VIEWER) -exit flow/nolana_ulrx/image.tcl > $(TOP_VIEWS_DIR)/image.log 2>&1
 	@ls $(TOP_VIEWS_DIR)/nolana_ulrx.png
+
+# early sign-off of the placed top: constraints and taps, ideal clocks, the partition's views
+.PHONY: nolana_ulrx-early
+nolana_ulrx-early: nolana_ulrx-def
+	signoff run signoff/nolana_ulrx.toml --early $(TOP_VIEWS_DIR)/nolana_ulrx.def
