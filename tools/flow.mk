@@ -71,7 +71,7 @@ $(eval $(call carrier_stage,2_2_floorplan_macro,carrier-2_1_floorplan,$(CARRIER_
 $(eval $(call carrier_stage,2_3_floorplan_tapcell,carrier-2_2_floorplan_macro,$(CARRIER_RESULTS)/2_2_floorplan_macro.odb,2_3_floorplan_tapcell))
 $(eval $(call carrier_stage,2_4_floorplan_pdn,carrier-2_3_floorplan_tapcell,$(CARRIER_RESULTS)/2_3_floorplan_tapcell.odb flow/carrier_rx/pdn.tcl,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc))
 $(eval $(call carrier_stage,3_1_place_gp_skip_io,carrier-2_4_floorplan_pdn,$(CARRIER_RESULTS)/2_floorplan.odb,3_1_place_gp_skip_io 3_2_place_iop))
-$(eval $(call carrier_stage,3_3_place_gp,carrier-3_1_place_gp_skip_io,$(CARRIER_RESULTS)/3_2_place_iop.odb flow/common/scan_stitch.tcl,3_3_place_gp))
+$(eval $(call carrier_stage,3_3_place_gp,carrier-3_1_place_gp_skip_io,$(CARRIER_RESULTS)/3_2_place_iop.odb flow/common/scan_stitch.tcl flow/common/scan_ends.tcl,3_3_place_gp))
 $(eval $(call carrier_stage,3_4_place_resized,carrier-3_3_place_gp,$(CARRIER_RESULTS)/3_3_place_gp.odb flow/common/repair_setup.tcl,3_4_place_resized))
 $(eval $(call carrier_stage,3_5_place_dp,carrier-3_4_place_resized,$(CARRIER_RESULTS)/3_4_place_resized.odb,3_5_place_dp 3_place 3_place.sdc))
 
