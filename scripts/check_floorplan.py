@@ -25,6 +25,7 @@ GROWTH_POINTS = 10.0
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 LOCKUP = "sg13g2_dllrq_1"
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)_")
+FIRST_STAGE = re.compile(r"_sync\.(meta|stage1)\b")
 
 
 def read_lef_sizes(paths):
@@ -239,10 +240,13 @@ def main():
         length = 0
         latches = 1
         end = None
+        previous = None
         while net:
             component, is_latch = next_in_chain(net)
             if component is None:
                 break
+            if components.get(component, ("",))[0] == LOCKUP and previous and FIRST_STAGE.search(previous):
+                faults.append(f"scan chain {k}: lockup latch {component} follows synchronizer first stage {previous}")
             if is_latch:
                 end = component
                 break
@@ -250,6 +254,7 @@ def main():
                 faults.append(f"scan chain {k} runs into {component} twice")
                 break
             chained.add(component)
+            previous = component
             if component in flops:
                 length += 1
             else:

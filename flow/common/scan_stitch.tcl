@@ -6,7 +6,7 @@
 # net stay together, and each step to another branch of the tree (a gated
 # register bank) passes a lockup latch too.
 set chain_count [llength [get_ports scan_in*]]
-set no_end_patterns [expr {[info exists ::env(SCAN_NO_CHAIN_END)] ? $::env(SCAN_NO_CHAIN_END) : {*_sync*}}]
+source [file join [file dirname [info script]] scan_ends.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -36,13 +36,6 @@ proc port_net {block name} {
     $bterm connect $net
   }
   return $net
-}
-
-proc barred {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} { return 1 }
-  }
-  return 0
 }
 
 # the tie or port buffer that held a scan output low goes, with what only it fed
@@ -128,16 +121,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set flop [lindex $entry 0]
     dict lappend groups [[$flop findITerm CLK] getNet] $flop
   }
-  set chain [concat {*}[dict values $groups]]
-
-  # a chain must not end on a synchronizer's first stage
-  set tail [expr {[llength $chain] - 1}]
-  while {$tail > 0 && [barred [[lindex $chain $tail] getName] $no_end_patterns]} {
-    incr tail -1
-  }
-  if {$tail != [llength $chain] - 1} {
-    set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
-  }
+  set chain [settle_segment_ends [concat {*}[dict values $groups]]]
 
   set source [port_net $block "scan_in\[$k\]"]
   set previous ""

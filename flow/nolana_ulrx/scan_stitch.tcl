@@ -3,7 +3,7 @@
 # netlist. A lockup latch sits at every change of clock net and ends each
 # segment at the partition's pin.
 set chain_count [llength [get_ports scan_in*]]
-set no_end_patterns {*_sync*}
+source [file join [file dirname [info script]] .. common scan_ends.tcl]
 set first_partition u_carrier0
 
 set db [ord::get_db]
@@ -101,16 +101,7 @@ dict for {family insts} $families {
 set partition [$block findInst $first_partition]
 set latches 0
 for {set k 0} {$k < $chain_count} {incr k} {
-  set chain [lindex $chains $k]
-
-  # no segment ends on a synchronizer's first stage
-  set tail [expr {[llength $chain] - 1}]
-  while {$tail > 0 && [string match [lindex $no_end_patterns 0] [[lindex $chain $tail] getName]]} {
-    incr tail -1
-  }
-  if {$tail != [llength $chain] - 1} {
-    set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
-  }
+  set chain [settle_segment_ends [lindex $chains $k]]
 
   # the port's net now feeds the first flop, and the last latch feeds the partition
   set entry [$partition findITerm "scan_in\[$k\]"]
