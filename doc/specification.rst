@@ -708,7 +708,9 @@ Each partition has six chains and the top has six. Chip chain k runs from
 segments k in the order upper-left, upper-right, lower-right, lower-left
 (``u_carrier0``, ``u_carrier1``, ``u_carrier3``, ``u_carrier2``) to
 ``scan_out[k]``. Chains are stitched by location after the first global
-placement, and no chain ends on a synchronizer flip-flop.
+placement. Every run of one clock net in a chain ends on a flip-flop other
+than the first stage of a synchronizer, so that no lockup latch follows a
+synchronizer's first stage.
 
 In a partition, the flip-flops are divided into six sectors around the scan
 pins, and each chain runs out and back within its sector. Every partition
