@@ -64,7 +64,7 @@ $(eval $(call top_stage,2_1_floorplan,nolana_ulrx-1_synth,$(TOP_RESULTS)/1_synth
 $(eval $(call top_stage,2_2_floorplan_macro,nolana_ulrx-2_1_floorplan,$(TOP_RESULTS)/2_1_floorplan.odb flow/nolana_ulrx/macro_place.tcl flow/nolana_ulrx/regions.tcl,2_2_floorplan_macro))
 $(eval $(call top_stage,2_3_floorplan_tapcell,nolana_ulrx-2_2_floorplan_macro,$(TOP_RESULTS)/2_2_floorplan_macro.odb flow/nolana_ulrx/tapcell.tcl,2_3_floorplan_tapcell))
 $(eval $(call top_stage,2_4_floorplan_pdn,nolana_ulrx-2_3_floorplan_tapcell,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/nolana_ulrx/pdn.tcl,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc))
-$(eval $(call top_stage,3_1_place_gp_skip_io,nolana_ulrx-2_4_floorplan_pdn,$(TOP_RESULTS)/2_floorplan.odb flow/nolana_ulrx/scan_stitch.tcl flow/common/scan_ends.tcl,3_1_place_gp_skip_io 3_2_place_iop))
+$(eval $(call top_stage,3_1_place_gp_skip_io,nolana_ulrx-2_4_floorplan_pdn,$(TOP_RESULTS)/2_floorplan.odb flow/nolana_ulrx/scan_stitch.tcl flow/common/scan_ends.tcl flow/nolana_ulrx/scan_enable.tcl,3_1_place_gp_skip_io 3_2_place_iop))
 $(eval $(call top_stage,3_3_place_gp,nolana_ulrx-3_1_place_gp_skip_io,$(TOP_RESULTS)/3_2_place_iop.odb,3_3_place_gp))
 $(eval $(call top_stage,3_4_place_resized,nolana_ulrx-3_3_place_gp,$(TOP_RESULTS)/3_3_place_gp.odb,3_4_place_resized))
 $(eval $(call top_stage,3_5_place_dp,nolana_ulrx-3_4_place_resized,$(TOP_RESULTS)/3_4_place_resized.odb,3_5_place_dp 3_place 3_place.sdc))

@@ -138,3 +138,5 @@ for {set k 0} {$k < $chain_count} {incr k} {
 puts "scan stitch: $total flops in $chain_count chains, $latches lockup latches"
 
 global_connect
+
+source [file join [file dirname [info script]] scan_enable.tcl]
