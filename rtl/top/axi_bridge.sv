@@ -12,6 +12,7 @@ module axi_bridge (
   output logic [31:0] axi_resp_rdata,
   output logic        axi_resp_err,
   output logic        axi_run,
+  output logic        axi_open,
   output logic        core_req,
   output logic        core_we,
   output logic [15:0] core_addr,
@@ -42,6 +43,15 @@ module axi_bridge (
     end
   end
 
+  // synchronized on the faster core_clk, which axi_clk samples as a related clock, so that the
+  // readys are low from the second axi_clk edge after the core reset asserts
+  bit_sync u_core_up_sync (
+    .clk  (core_clk),
+    .rst_n(1'b1),
+    .d    (core_alive),
+    .q    (core_up)
+  );
+
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       axi_alive <= 1'b0;
@@ -49,13 +59,6 @@ module axi_bridge (
       axi_alive <= 1'b1;
     end
   end
-
-  bit_sync u_core_up_sync (
-    .clk  (axi_clk),
-    .rst_n(1'b1),
-    .d    (core_alive),
-    .q    (core_up)
-  );
 
   bit_sync u_axi_up_sync (
     .clk  (axi_clk),
@@ -67,6 +70,9 @@ module axi_bridge (
   always_ff @(posedge axi_clk) begin
     axi_run <= core_up && axi_up;
   end
+
+  // the readys close as soon as the core reset is seen, a cycle ahead of axi_run
+  assign axi_open = axi_run && core_up;
 
   // the core half stays down after its own reset until the axi half has gone down too
   always_ff @(posedge core_clk or negedge core_rst_n) begin

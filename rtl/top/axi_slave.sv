@@ -19,6 +19,7 @@ module axi_slave (
   output logic [31:0] s_axi_rdata,
   output logic [1:0]  s_axi_rresp,
   input  logic        bridge_run,
+  input  logic        bridge_open,
   output logic        req,
   output logic        req_we,
   output logic [15:0] req_addr,
@@ -92,9 +93,9 @@ module axi_slave (
       end else if (issue_read || refuse_read) begin
         have_ar <= 1'b0;
       end
-      s_axi_awready <= bridge_run && !have_aw && !aw_take;
-      s_axi_wready <= bridge_run && !have_w && !w_take;
-      s_axi_arready <= bridge_run && !have_ar && !ar_take;
+      s_axi_awready <= bridge_open && !have_aw && !aw_take;
+      s_axi_wready <= bridge_open && !have_w && !w_take;
+      s_axi_arready <= bridge_open && !have_ar && !ar_take;
     end
   end
 

@@ -163,6 +163,7 @@ module nolana_ulrx (
 
   // registers
   logic        bridge_axi_run;
+  logic        bridge_axi_open;
   logic        bridge_core_run;
   logic        axi_req;
   logic        axi_req_we;
@@ -202,6 +203,7 @@ module nolana_ulrx (
     .s_axi_rdata  (s_axi_rdata),
     .s_axi_rresp  (s_axi_rresp),
     .bridge_run   (bridge_axi_run),
+    .bridge_open  (bridge_axi_open),
     .req          (axi_req),
     .req_we       (axi_req_we),
     .req_addr     (axi_req_addr),
@@ -226,6 +228,7 @@ module nolana_ulrx (
     .axi_resp_rdata(axi_resp_rdata),
     .axi_resp_err  (axi_resp_err),
     .axi_run       (bridge_axi_run),
+    .axi_open      (bridge_axi_open),
     .core_req      (core_req),
     .core_we       (core_we),
     .core_addr     (core_addr),
