@@ -216,7 +216,6 @@ module carrier_rx #(
       .clk          (clk),
       .rst_n        (core_rst_n),
       .enable       (any_active),
-      .test_enable  (scan_en),
       .smp_valid    (smp_valid_q),
       .smp_i        (smp_i_q),
       .smp_q        (smp_q_q),
@@ -325,7 +324,6 @@ module carrier_rx #(
   user_scheduler u_scheduler (
       .clk            (clk),
       .rst_n          (core_rst_n),
-      .test_enable    (scan_en),
       .config_write   (user_write),
       .config_user    (user_index),
       .config_word    (user_word),
@@ -571,7 +569,6 @@ module carrier_rx #(
   packet_queue u_queue (
       .clk             (clk),
       .rst_n           (core_rst_n),
-      .test_enable     (scan_en),
       .finish_mask     (finish_mask),
       .stop_mask       (stop_mask),
       .hold            (scheduler_busy || gold_busy || engine_busy),

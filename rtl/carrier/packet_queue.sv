@@ -1,7 +1,6 @@
 module packet_queue (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_enable,
 
     input  logic [31:0] finish_mask,
     input  logic [31:0] stop_mask,
@@ -208,34 +207,21 @@ module packet_queue (
     end
   end
 
-  // entry and header words, each behind its own clock gate
+  // entry and header words
   for (genvar e = 0; e < 32; e++) begin : g_word
-    logic entry_clk;
-    logic header_clk;
-
-    clock_gate u_entry_gate (
-        .clk        (clk),
-        .enable     (push && write_pointer == 5'(e)),
-        .test_enable(test_enable),
-        .gclk       (entry_clk)
-    );
-
-    clock_gate u_header_gate (
-        .clk        (clk),
-        .enable     (push && push_slot == 5'(e)),
-        .test_enable(test_enable),
-        .gclk       (header_clk)
-    );
-
     logic [4:0]  entry;
     logic [21:0] header_word;
 
-    always_ff @(posedge entry_clk) begin
-      entry <= push_slot;
+    always_ff @(posedge clk) begin
+      if (push && write_pointer == 5'(e)) begin
+        entry <= push_slot;
+      end
     end
 
-    always_ff @(posedge header_clk) begin
-      header_word <= {user_shift, push_combined, user_mod, push_rv, push_unit, user};
+    always_ff @(posedge clk) begin
+      if (push && push_slot == 5'(e)) begin
+        header_word <= {user_shift, push_combined, user_mod, push_rv, push_unit, user};
+      end
     end
 
     assign entries[e] = entry;

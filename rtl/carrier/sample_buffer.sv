@@ -4,7 +4,6 @@ module sample_buffer #(
     input  logic                         clk,
     input  logic                         rst_n,
     input  logic                         enable,
-    input  logic                         test_enable,
 
     input  logic                         smp_valid,
     input  logic [11:0]                  smp_i,
@@ -59,22 +58,15 @@ module sample_buffer #(
   assign write_index = smp_index[IW-1:0];
   assign closes = accept && (write_index == IW'(BLOCK_LEN - 1));
 
-  // sample storage, each word behind its own clock gate in place of a load multiplexer
+  // sample storage
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar n = 0; n < BLOCK_LEN; n++) begin : g_word
-      logic word_clk;
-
-      clock_gate u_word_gate (
-          .clk        (clk),
-          .enable     (accept && write_half == 1'(h) && write_index == IW'(n)),
-          .test_enable(test_enable),
-          .gclk       (word_clk)
-      );
-
       logic [23:0] word;
 
-      always_ff @(posedge word_clk) begin
-        word <= {smp_i, smp_q};
+      always_ff @(posedge clk) begin
+        if (accept && write_half == 1'(h) && write_index == IW'(n)) begin
+          word <= {smp_i, smp_q};
+        end
       end
 
       assign samples[h][n] = word;

@@ -1,7 +1,6 @@
 module user_scheduler (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_enable,
 
     input  logic        config_write,
     input  logic [4:0]  config_user,
@@ -90,40 +89,23 @@ module user_scheduler (
   logic [1:0]  slot_pair [32];
   logic [31:0] occupied;
 
-  // configuration words of the inactive users, each behind its own clock gate
+  // configuration words of the inactive users
   for (genvar u = 0; u < 32; u++) begin : g_user
-    logic word0_clk;
-    logic word1_clk;
-
-    clock_gate u_word0_gate (
-        .clk        (clk),
-        .enable     (config_write && config_user == 5'(u) && !active[u] && !config_word),
-        .test_enable(test_enable),
-        .gclk       (word0_clk)
-    );
-
-    clock_gate u_word1_gate (
-        .clk        (clk),
-        .enable     (config_write && config_user == 5'(u) && !active[u] && config_word),
-        .test_enable(test_enable),
-        .gclk       (word1_clk)
-    );
-
     logic [23:1] word0;
     logic [28:0] word1;
 
-    always_ff @(posedge word0_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         word0 <= '0;
-      end else begin
+      end else if (config_write && config_user == 5'(u) && !active[u] && !config_word) begin
         word0 <= config_wdata[23:1];
       end
     end
 
-    always_ff @(posedge word1_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         word1 <= '0;
-      end else begin
+      end else if (config_write && config_user == 5'(u) && !active[u] && config_word) begin
         word1 <= config_wdata[28:0];
       end
     end
@@ -237,25 +219,19 @@ module user_scheduler (
     end
   end
 
-  // slot counters of each user, behind a clock gate written by the walk or the start
+  // slot counters of each user, written by the walk or the start
   for (genvar u = 0; u < 32; u++) begin : g_counters
-    logic        counter_clk;
     logic [23:0] counters;
 
-    clock_gate u_counter_gate (
-        .clk        (clk),
-        .enable     (starting[u] || (bank_write && walk_user == 5'(u))),
-        .test_enable(test_enable),
-        .gclk       (counter_clk)
-    );
-
-    always_ff @(posedge counter_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counters <= '0;
-      end else if (walking) begin
-        counters <= {next_suspended, next_slot, next_unit, next_repetition, next_gap};
-      end else begin
-        counters <= '0;
+      end else if (starting[u] || (bank_write && walk_user == 5'(u))) begin
+        if (walking) begin
+          counters <= {next_suspended, next_slot, next_unit, next_repetition, next_gap};
+        end else begin
+          counters <= '0;
+        end
       end
     end
 
