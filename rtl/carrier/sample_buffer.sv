@@ -107,6 +107,12 @@ module sample_buffer #(
         served <= 1'b0;
       end
 
+      // a sample written into a half that its pass has not released; in the release cycle the pass
+      // reads only its last two samples, which a new block writes last
+      if (accept && full[write_half] && !(block_release && served == write_half)) begin
+        overrun <= 1'b1;
+      end
+
       if (closes) begin
         if (full[write_half]) begin
           overrun <= 1'b1;
