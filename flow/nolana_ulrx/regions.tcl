@@ -1,6 +1,8 @@
-# regions are closed to all other cells, and they hold only the named registers
-# and cells of their modules, so each is sized from its members' area and leaves
-# rows beside it for their unnamed logic, port buffers and repeaters
+# each region holds its module's named registers and cells and the unnamed logic
+# that only they read, found through the netlist, so that the nets between a
+# register and its logic stay inside. A fence that held the registers alone left
+# that logic piled along its edges and every such net crossing them, which
+# overflowed the spine beside the centre region.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -33,7 +35,6 @@ foreach inst [$block getInsts] {
 proc members {patterns} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         lappend found $inst
@@ -42,6 +43,49 @@ proc members {patterns} {
     }
   }
   return $found
+}
+
+# unnamed logic joins the region whose members read all its outputs, cone by cone
+proc absorb {owners} {
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $owners $inst] || [[$inst getMaster] isBlock]} continue
+    if {[regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$inst getMaster] getName]]} continue
+    lappend free $inst
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set rest {}
+    foreach inst $free {
+      set owner ""
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          set owner none
+          break
+        }
+        foreach reader [$net getITerms] {
+          if {![$reader isInputSignal]} continue
+          set name [expr {[dict exists $owners [$reader getInst]] ? [dict get $owners [$reader getInst]] : "none"}]
+          if {$owner eq "" || $owner eq $name} {
+            set owner $name
+          } else {
+            set owner none
+          }
+        }
+      }
+      if {$owner ne "" && $owner ne "none"} {
+        dict set owners $inst $owner
+        set changed 1
+      } else {
+        lappend rest $inst
+      }
+    }
+    set free $rest
+  }
+  return $owners
 }
 
 proc area_of {insts} {
@@ -73,38 +117,62 @@ proc fence {name insts x0 y0 x1 y1} {
     [expr {$y0 / $dbu}] [expr {100 * $fill}]]
 }
 
+# members by module, then the logic that only they read
+set owners [dict create]
+foreach {name patterns} [list north_column $::env(TOP_NORTH_COLUMN) south_column $::env(TOP_SOUTH_COLUMN) \
+    spine_ingress $::env(TOP_SPINE_INGRESS) spine_centre $::env(TOP_SPINE_CENTRE) \
+    spine_demapper $::env(TOP_SPINE_DEMAPPER) pin_band $::env(TOP_SPINE_BUFFER)] {
+  foreach inst [members $patterns] {
+    if {![dict exists $owners $inst]} {
+      dict set owners $inst $name
+    }
+  }
+}
+set ::region_cells [dict create]
+dict for {inst name} [absorb $owners] {
+  if {![[$inst getMaster] isBlock]} {
+    dict lappend ::region_cells $name $inst
+  }
+}
+proc cells_of {name} {
+  return [expr {[dict exists $::region_cells $name] ? [dict get $::region_cells $name] : {}}]
+}
+
 # upper logic column: axi_slave below a strip for the port buffers
-set insts [members $::env(TOP_NORTH_COLUMN)]
+set insts [cells_of north_column]
 set top [expr {[$core yMax] - [um 30]}]
 set height [expr {max([um 40], [area_of $insts] / $density / $column_w)}]
 fence north_column $insts $column_x0 [expr {$top - $height}] $column_x1 $top
 
 # lower logic column: clock muxes and reset synchronizers by the south pins
-set insts [members $::env(TOP_SOUTH_COLUMN)]
+set insts [cells_of south_column]
 set bottom [expr {[$core yMin] + [um 30]}]
 set height [expr {max([um 20], [area_of $insts] / $density / $column_w)}]
 fence south_column $insts $column_x0 $bottom $column_x1 [expr {$bottom + $height}]
 
 # spine, west end: fe_ingress by the fe_* pins
-set insts [members $::env(TOP_SPINE_INGRESS)]
+set insts [cells_of spine_ingress]
 set west [expr {[$core xMin] + [um 20]}]
-set width [expr {[area_of $insts] / $density / $spine_h}]
-fence spine_ingress $insts $west $spine_y0 [expr {$west + $width}] $spine_y1
-
-# spine, centre: gain, timers, registers and arbiter about the centre line
-set insts [members $::env(TOP_SPINE_CENTRE)]
-set width [expr {[area_of $insts] / $density / $spine_h}]
-set centre_x1 [expr {$spine_mid + $width / 2}]
-fence spine_centre $insts [expr {$spine_mid - $width / 2}] $spine_y0 $centre_x1 $spine_y1
+set ingress_w [expr {[area_of $insts] / $density / $spine_h}]
+fence spine_ingress $insts $west $spine_y0 [expr {$west + $ingress_w}] $spine_y1
 
 # spine, east of the centre: the demapper, short of the sram row
-set insts [members $::env(TOP_SPINE_DEMAPPER)]
+set demapper [cells_of spine_demapper]
+set demapper_w [expr {[area_of $demapper] / $density / $spine_h}]
+
+# spine, centre: gain, timers, registers and arbiter about the centre line,
+# moved west where the demapper would otherwise reach the sram row
+set insts [cells_of spine_centre]
 set width [expr {[area_of $insts] / $density / $spine_h}]
-set demapper_x0 [expr {min($centre_x1 + [um 20], $sram_x0 - $width)}]
-fence spine_demapper $insts $demapper_x0 $spine_y0 [expr {$demapper_x0 + $width}] $spine_y1
+set centre_x1 [expr {min($spine_mid + $width / 2, $sram_x0 - $demapper_w - [um 40])}]
+set centre_x0 [expr {max($centre_x1 - $width, $west + $ingress_w + [um 20])}]
+fence spine_centre $insts $centre_x0 $spine_y0 $centre_x1 $spine_y1
+
+set demapper_x0 [expr {$centre_x1 + [um 20]}]
+fence spine_demapper $demapper $demapper_x0 $spine_y0 [expr {$demapper_x0 + $demapper_w}] $spine_y1
 
 # pin band: the soft-bit buffer's registers along the sram pins, clear of the dec_* port buffers
-set insts [members $::env(TOP_SPINE_BUFFER)]
+set insts [cells_of pin_band]
 set east [expr {[$core xMax] - [um 20]}]
 set height [expr {min($sram_y0 - $spine_y0, [area_of $insts] / $density / ($east - $sram_x0))}]
 fence pin_band $insts $sram_x0 [expr {$sram_y0 - $height}] $east $sram_y0
