@@ -461,7 +461,9 @@ ignore writes, and are acknowledged normally.
      - PSTATUS
      - RO, W1C
      - [0] idle, [1] overrun (W1C), [2] refused (W1C), [15:8] packets
-       dropped, saturating at 255. Every write clears the drop count.
+       dropped, saturating at 255. Every write clears the drop count. The
+       overrun rule is given in the Nolana-ULRX specification, section
+       Schedule and throughput.
    * - 0x00C
      - LANE_CYCLES
      - RO, write clears
@@ -924,7 +926,10 @@ Every reset is asserted asynchronously and released through the
 ``reset_sync`` of its own domain. While the logic behind a port is in reset,
 the port accepts no transfer: ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` stay low, ``dec_valid`` stays low and front-end samples are
-discarded.
+discarded. After ``core_rst_n`` falls, the AXI ready signals are low from the
+second ``axi_clk`` edge on, and they stay low until the core has left reset
+and both halves of the bridge are up again. A request taken before they
+close is answered with SLVERR.
 
 A reset of one domain alone also clears the ingress FIFO, the AXI bridge or
 the soft-bit buffer that it has in common with another domain. The domain in

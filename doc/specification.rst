@@ -359,9 +359,12 @@ run of the top bench (``test=workload``, four carriers of 32 users) prints
 ``FIGURE lane_cycles_per_ksample N``,
 the worst carrier's 1,000 x cycles / user-samples, which must not exceed
 1,000. The same run requires that no pass overran its buffer half and that
-the ingress drop, soft-bit drop and overrun counts stay at zero. A pass has
-overrun when it has not ended 60 x ``BLOCK_LEN`` cycles after its half filled,
-or when a half fills while it is still being read. The overrun bit is sticky.
+the ingress drop, soft-bit drop and overrun counts stay at zero. The sticky
+overrun bit is set when a pass has not ended 60 x ``BLOCK_LEN`` cycles after
+its half filled, when a half fills while it is still being read, or when a
+sample is written into a half that its pass has not yet released. The last
+case catches a pass that starts late and reads samples that the next block
+is already overwriting.
 
 Clocks, resets and modes
 ========================
