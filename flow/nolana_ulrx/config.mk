@@ -35,7 +35,7 @@ export TOP_REGION_DENSITY = 0.5
 export TOP_NORTH_COLUMN = u_axi_slave*
 export TOP_SOUTH_COLUMN = u_*_clk_mux* u_*_rst_sync*
 export TOP_SPINE_INGRESS = u_fe_ingress*
-export TOP_SPINE_CENTRE = u_carrier_gain* g_carrier*u_symbol_timer* u_reg_block* u_sym_arbiter*
+export TOP_SPINE_CENTRE = u_carrier_gain* g_carrier*u_symbol_timer* u_reg_block* u_sym_arbiter* port_*
 export TOP_SPINE_DEMAPPER = u_soft_demapper*
 export TOP_SPINE_BUFFER = u_softbit_buffer*
 
