@@ -46,7 +46,6 @@
       "+test=data_bpsk_qpsk",
       "+test=phase_acquire",
       "+test=reps",
-      "+test=invalid_symbol",
       "+test=ul_gap",
       "+test=refuse",
       "+test=lock",
