@@ -1,5 +1,5 @@
 module carrier_rx #(
-    parameter int BLOCK_LEN = 16
+    parameter int BLOCK_LEN = 8
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
