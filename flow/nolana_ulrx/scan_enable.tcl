@@ -5,7 +5,9 @@
 # 0.261 ns uncertainty. The top's own scan enables branch off at the spine.
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
-set trunk_step 400.0
+# a stage of 300 um spends 0.13 ns in the buffer and 0.025 ns in the wire, so
+# fewer and longer stages are faster up to about 500 um
+set trunk_step 500.0
 
 proc grid_point {x y} {
   set block [ord::get_db_block]
