@@ -90,7 +90,8 @@ macro pins.
 The block length ``BLOCK_LEN`` is the sizing parameter of the partition. It is
 the number of samples that the lane processes for one user before moving to
 the next, and it must divide the 512-sample symbol body. The accepted values
-are 8, 16 and 32, and the design uses 16. The top instantiates the partition
+are 8, 16 and 32, and the design uses 8, the accepted value whose
+synthesized cell count lies nearest the partition's estimate. The top instantiates the partition
 without a parameter override.
 
 Data flow
@@ -281,8 +282,8 @@ finished.
    :header-rows: 1
 
    * - Item
-     - ``BLOCK_LEN`` = 8
-     - 16 (design)
+     - ``BLOCK_LEN`` = 8 (design)
+     - 16
      - 32
    * - block span, 60 x ``BLOCK_LEN``
      - 480
@@ -308,7 +309,8 @@ finished.
 The engine budget of 960 cycles for 32 users leaves 30 cycles per user, in
 which it makes 3 of the 96 state SRAM accesses of a symbol. During the body
 the lane makes two reads and two writes per user and block, which is
-128 accesses in a block span of 960 cycles at the design's block length.
+128 accesses in a block span of 480 cycles at the design's block length of
+8.
 
 The figures of the readout follow from the packet length of 97 beats (a
 header and 96 symbols).
