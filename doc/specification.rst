@@ -725,7 +725,7 @@ lockup latch also sits at every step between clock tree branches inside a
 chain. At the top, each chain keeps to one clock
 family (``core_clk`` with ``axi_clk``, ``dfe_clk`` or ``dec_clk``), so that
 no shift path runs between clocks that are asynchronous in ``func``, and the
-chains are shared out among the families by size. A lockup latch sits at
+chains are divided among the families by size. A lockup latch sits at
 every change of clock net in a top segment and ends the segment at the pin
 of ``u_carrier0``.
 
