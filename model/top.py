@@ -219,7 +219,8 @@ class NolanaUlrx:
         return (self.status >> 9) & 1
 
     def axi_write(self, addr, value, strobe=0xF):
-        addr &= 0xFFFC
+        if addr & 3:
+            return SLVERR
         value &= 0xFFFFFFFF
         if PARTITION_BASE <= addr < PARTITION_BASE + CARRIERS * 0x1000:
             carrier = (addr - PARTITION_BASE) >> 12
@@ -248,7 +249,7 @@ class NolanaUlrx:
                 self.gain[carrier] = strobe_mask(value, strobe, self.gain[carrier]) & 0xFFFF
             elif register == LLR_SCALE:
                 self.llr_scale[carrier] = strobe_mask(value, strobe, self.llr_scale[carrier]) & 0xFF
-            elif register == TIMER_LOAD:
+            elif register == TIMER_LOAD and strobe == 0xF:
                 timer = self.timers[carrier]
                 if value >> 31:
                     timer.arm(value & 0x3FF, (value >> 10) & 7)
@@ -259,7 +260,8 @@ class NolanaUlrx:
         return OKAY
 
     def axi_read_resp(self, addr):
-        addr &= 0xFFFC
+        if addr & 3:
+            return 0, SLVERR
         if PARTITION_BASE <= addr < PARTITION_BASE + CARRIERS * 0x1000:
             carrier = (addr - PARTITION_BASE) >> 12
             return self.carriers[carrier].read(addr & 0xFFF), OKAY

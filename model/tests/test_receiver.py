@@ -278,3 +278,14 @@ def test_watchdog_pads_and_flags():
     assert (top.dec_packets[0][0][0] >> 24) & 1
     assert wrong_signs(values, signs) == [5 * 6 + 1]
     assert top.axi_read(0x010C) & (1 << 17)
+
+
+def test_unaligned_access_and_partial_timer_load():
+    top = NolanaUlrx()
+    assert top.axi_read_resp(0x0002) == (0, 2)
+    assert top.axi_write(0x0006, 0xF) == 2
+    assert top.axi_read(0x0004) == 0
+    assert top.axi_write(0x0108, (1 << 31) | 7, strobe=0x7) == 0
+    assert not top.axi_read(0x010C) >> 16 & 1
+    top.axi_write(0x0108, (1 << 31) | 7)
+    assert top.axi_read(0x010C) >> 16 & 1
