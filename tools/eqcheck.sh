@@ -1,10 +1,10 @@
 #!/bin/sh
-# usage: eqcheck.sh WORK TOP PLACED_NETLIST SYNTH_NETLIST FILE_LIST STAGES LIB..
+# usage: eqcheck.sh WORK TOP PLACED_NETLIST SYNTH_NETLIST FILE_LIST HINTS LIB..
 # proves the placed netlist equal to the rtl in two steps that chain: the
 # synthesized netlist against the rtl, then the placed netlist against the
 # synthesized one, register by register, with scan_en held at 0
 set -e
-work=$1 top=$2 placed=$3 synth=$4 file_list=$5 stages=$6
+work=$1 top=$2 placed=$3 synth=$4 file_list=$5 hints=$6
 shift 6
 
 # the checker refuses a path through a link, and inputs in its own folder
@@ -12,7 +12,7 @@ mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
-cp -r "$stages" "$work/in/stages"
+cp -r "$hints" "$work/in/hints"
 
 # scan_out is tied low in the rtl until stitching: it goes from every side,
 # and with it the lockup latches (their ties stay, since repair may share a
@@ -69,7 +69,7 @@ coarse_cells: true
 clock: ['core_clk']
 constants: {scan_en: 0}
 control_rule: off
-hints: ['in/stages']
+hints: ['in/hints']
 threads: 4
 budget_wall_s: 600
 report_json: 'rtl.json'

@@ -128,7 +128,7 @@ carrier-floorplan-check: carrier-views
 carrier-eqcheck: carrier-views
 	@$(STAGE) $(CARRIER_KEYS)/eqcheck $(CARRIER_VIEWS)/carrier_rx.v $(CARRIER_NETLIST) $(CARRIER_SOURCES) tools/eqcheck.sh -- \
 	  tools/eqcheck.sh $(CARRIER_BUILD)/eqcheck carrier_rx $(CARRIER_VIEWS)/carrier_rx.v $(CARRIER_NETLIST) \
-	  $(CARRIER_BUILD)/files.f $(CARRIER_SYNTH)/stages $(CARRIER_SLOW_LIBS)
+	  $(CARRIER_BUILD)/files.f $(CARRIER_SYNTH)/hints $(CARRIER_SLOW_LIBS)
 
 # abstract for the top: one LEF and a Liberty view a corner, each corner in a session of its own
 .PHONY: carrier-abstract

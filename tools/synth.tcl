@@ -30,6 +30,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# register banks are gated by write enable with the kit's gate, which its library
+# bars: naming it here frees it for this use alone
+set_clock_gating -cells sg13g2_slgcp_1
+
 if {[info exists ::env(SYNTH_RESETS)] && $::env(SYNTH_RESETS) ne ""} {
   set_reset_inputs $::env(SYNTH_RESETS)
 }
@@ -44,6 +48,7 @@ if {[info exists ::env(SYNTH_SDC_DIR)] && $::env(SYNTH_SDC_DIR) ne ""} {
 }
 
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results
 report_design_area > $out/area.rpt
 report_cell_usage -flat > $out/cells.rpt
