@@ -1,10 +1,9 @@
-# chains are stitched by location after the first global placement. The flops are
-# split into sectors of a fan around the scan pins, and each chain runs out along
-# one half of its sector and back along the other, so that it starts and ends by
-# its pins. A lockup latch ends every chain and drives scan_out with no buffer, so
-# it and the port nets are kept from repair. Inside a chain the flops of one clock
-# net stay together, and each step to another branch of the tree (a gated
-# register bank) passes a lockup latch too.
+# chains are stitched by clock branch and location after the first global placement.
+# Each step to another branch of the tree (a gated register bank) passes a lockup
+# latch, so the chains take whole branches, cut into a fan of sectors around the
+# scan pins, and each runs out along one half of its sector and back along the
+# other, so that it starts and ends by its pins. A lockup latch ends every chain and
+# drives scan_out with no buffer, so it and the port nets are kept from repair.
 set chain_count [llength [get_ports scan_in*]]
 source [file join [file dirname [info script]] scan_ends.tcl]
 
@@ -96,32 +95,64 @@ foreach bterm [$block getBTerms] {
 set pin_x [expr {$pin_x / $pin_count}]
 set pin_y [expr {$pin_y / $pin_count}]
 
-# fan of sectors by angle from the pins
-set by_angle {}
+# clock branches by the angle of their centre from the pins, and the flops of a
+# branch by angle, so that the chains cut into a fan of sectors and split a branch
+# only where one chain ends
+set branches [dict create]
 foreach flop $flops {
   lassign [center $flop] x y
   set dx [expr {$x - $pin_x}]
   set dy [expr {$y - $pin_y}]
-  lappend by_angle [list $flop [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}]]
+  dict lappend branches [[$flop findITerm CLK] getNet] [list $flop [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}]]
 }
-set by_angle [lsort -real -index 1 $by_angle]
-set total [llength $by_angle]
+set by_branch {}
+dict for {net entries} $branches {
+  set angle 0.0
+  set distance 0.0
+  foreach entry $entries {
+    set angle [expr {$angle + [lindex $entry 1]}]
+    set distance [expr {$distance + [lindex $entry 2]}]
+  }
+  set count [llength $entries]
+  lappend by_branch [list [lsort -real -index 1 $entries] [expr {$angle / $count}] [expr {$distance / $count}]]
+}
+set ordered {}
+foreach branch [lsort -real -index 1 $by_branch] {
+  lappend ordered {*}[lindex $branch 0]
+}
+set total [llength $ordered]
+
+# each chain runs out along the first half of its branches and back along the other
+proc branch_runs {entries} {
+  set runs [dict create]
+  foreach entry $entries {
+    dict lappend runs [[[lindex $entry 0] findITerm CLK] getNet] $entry
+  }
+  set result {}
+  dict for {net run} $runs {
+    set distance 0.0
+    foreach entry $run {
+      set distance [expr {$distance + [lindex $entry 2]}]
+    }
+    lappend result [list $run [expr {$distance / [llength $run]}]]
+  }
+  return $result
+}
 
 set latches 0
 for {set k 0} {$k < $chain_count} {incr k} {
   set first [expr {$k * $total / $chain_count}]
   set last [expr {($k + 1) * $total / $chain_count - 1}]
-  set sector [lrange $by_angle $first $last]
-  set half [expr {[llength $sector] / 2}]
-  set out [lsort -real -index 2 [lrange $sector 0 [expr {$half - 1}]]]
-  set back [lsort -real -decreasing -index 2 [lrange $sector $half end]]
-
-  set groups [dict create]
-  foreach entry [concat $out $back] {
-    set flop [lindex $entry 0]
-    dict lappend groups [[$flop findITerm CLK] getNet] $flop
+  set runs [branch_runs [lrange $ordered $first $last]]
+  set half [expr {([llength $runs] + 1) / 2}]
+  set sequence {}
+  foreach run [lsort -real -index 1 [lrange $runs 0 [expr {$half - 1}]]] {
+    lappend sequence {*}[lsort -real -index 2 [lindex $run 0]]
   }
-  set chain [settle_segment_ends [concat {*}[dict values $groups]]]
+  foreach run [lsort -real -decreasing -index 1 [lrange $runs $half end]] {
+    lappend sequence {*}[lsort -real -decreasing -index 2 [lindex $run 0]]
+  }
+  set chain [settle_segment_ends [lmap entry $sequence {lindex $entry 0}]]
 
   set source [port_net $block "scan_in\[$k\]"]
   set previous ""

@@ -46,3 +46,28 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan swap: $swapped flops replaced by scan flops"
+
+# synthesis ties the test enable of the clock gates that it infers low; in shift
+# every gate must pass the clock, so each tied one moves to scan_en
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set test [$inst findITerm SCE]
+  set net [$test getNet]
+  if {$net eq $enable} continue
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tielo* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    utl::error FLW 31 "clock gate [$inst getName] has its test enable neither on scan_en nor on a tie"
+  }
+  $test disconnect
+  $test connect $enable
+  incr gates
+}
+puts "scan swap: $gates clock gates moved from a tie to scan_en"
