@@ -29,8 +29,11 @@ set_input_delay {*}$outside -max 5.208 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.000 [get_ports core_rst_n]
 
 # scan ports
-# scan_en is left free, so that repair sees the shift paths as well as the functional ones
-set_input_delay {*}$outside -max 5.208 [get_ports scan_en]
+# scan_en is left free, so that repair sees the shift paths as well as the functional ones. It enters
+# unregistered into the partition's own buffer tree (about 2.2 ns) after the top's trunk (about 1.0 ns
+# from the top's port), so it gets no data port's share: 6.200 ns outside leaves 2.480 ns, 2.219 ns
+# after uncertainty, for the tree
+set_input_delay {*}$outside -max 6.200 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.000 [get_ports scan_en]
 # every segment ends on a lockup latch that opens on the falling edge, so a hop between segments has the
 # half period up to the next rising edge: scan_in counts from the falling edge and scan_out is captured on

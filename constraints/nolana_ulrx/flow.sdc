@@ -48,8 +48,10 @@ set_input_delay {*}$dec -min 0.5 [get_ports dec_ready]
 
 # test controls
 # test_mode and scan_en are left free, so that the functional trees and repair also serve the shift;
-# test_mode selects the clocks and moves only between tests, so it takes no delay
-set_input_delay {*}$core -max 5.208 [get_ports scan_en]
+# test_mode selects the clocks and moves only between tests, so it takes no delay. The partitions count
+# 6.200 ns outside their scan_en pin, of which the trunk up the lower logic column takes about 1.0 ns,
+# so the port gets 5.200 ns
+set_input_delay {*}$core -max 5.200 [get_ports scan_en]
 set_input_delay {*}$core -min 0.000 [get_ports scan_en]
 
 # scan ports
