@@ -99,11 +99,8 @@
       "+test=data",
       "+test=idle",
       "+test=regs",
-      "+test=slow_decoder",
-      "+test=softbit_full",
+      "+test=buffer",
       "+test=reset_axi",
-      "+test=reset_core",
-      "+test=reset_dec",
       "+test=reset_dfe",
       "+test=reset_min"
     ]

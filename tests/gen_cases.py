@@ -461,16 +461,15 @@ def partition_register(c, offset):
 
 
 class TopCase:
-    def __init__(self, name, stimulus=0):
+    def __init__(self, name):
         self.name = name
-        self.stimulus = stimulus
         self.model = NolanaUlrx(16)
         self.ops = []
         self.streamed = 0
         self.carriers = []
         self.watchdog_ns = 200000.0
         self.scan_clock = False
-        self.dfe_ns = 32.552
+        self.dfe_ns = None
 
     def op(self, code, a=0, b=0, c=0, d=0):
         self.ops.append("%02x%06x%08x%08x%08x" % (code, a & 0xFFFFFF, b & ANY, c & ANY, d & ANY))
@@ -505,9 +504,10 @@ class TopCase:
         self.pool = pool
         self.stream_total = samples
         self.streamed = 0
-        self.op(T_STREAM, sum(1 << c for c in carriers), samples, 0, spacing)
+        self.op(T_STREAM, sum(1 << c for c in carriers), samples, round(dfe_ns * 1000), spacing)
         self.dfe_word_ns = spacing * dfe_ns
-        self.dfe_ns = dfe_ns
+        if self.dfe_ns is None:
+            self.dfe_ns = dfe_ns
         self.watchdog_ns += samples * len(carriers) * self.dfe_word_ns
 
     def advance(self, to_sample, wait=True):
@@ -538,8 +538,8 @@ class TopCase:
             if lines:
                 write_lines("nolana_ulrx_%s.expect" % self.name, lines)
         header = "%02x%06x%08x%08x%08x" % (T_HEADER, int(2 * self.watchdog_ns / 8.68) // 1024 + 64,
-                                           expected_words, self.stimulus,
-                                           int(self.scan_clock) | (int(self.dfe_ns * 1000) << 8))
+                                           expected_words, 0,
+                                           int(self.scan_clock) | (round((self.dfe_ns or 32.552) * 1000) << 8))
         write_lines("nolana_ulrx_%s.ops" % self.name, [header] + self.ops)
         print("nolana_ulrx %-14s %3d expected words, watchdog %.0f us" % (self.name, expected_words,
                                                                             2 * self.watchdog_ns / 1000))
@@ -557,7 +557,7 @@ SMALL = {
     0: [(2, 5, 0, True, 1)],
     2: [(1, 30, 1, True, 3)],
 }
-SMALL_DFE_NS = 13.02
+SMALL_DFE_NS = 17.36
 
 
 def setup_small(case):
@@ -568,8 +568,13 @@ def setup_small(case):
     case.write(carrier_register(2, 0x0), 0x0C00)
     case.write(carrier_register(2, 0x4), 0x50)
     case.arm(SMALL)
-HEAVY_USERS = 8
-HEAVY_DFE_NS = 26.04
+BUFFER_USERS = 6
+BUFFER_DFE_NS = 21.7
+DEC_USERS = {
+    0: [(1, 0, 0, 0), (2, 1, 1, 1), (3, 2, 2, 2)],
+    2: [(2, 5, 0, 0), (3, 6, 1, 1), (1, 7, 2, 2)],
+}
+DEC_DFE_NS = 26.04
 
 
 def setup_light(case):
@@ -589,22 +594,28 @@ def heavy_user(c, k):
                 phase=source.phase, frequency=source.frequency)
 
 
-def setup_heavy(case):
+def setup_buffer(case):
     for c in range(4):
         case.write(partition_register(c, CELL), CELL_ID)
-        for k in range(HEAVY_USERS):
+        for k in range(BUFFER_USERS):
             case.configure(c, heavy_user(c, k), 3 * k + c % 2, 2 * k, 1)
     case.arm(range(4))
 
 
-def stimulus_expectation(pool, name, setup, dfe_ns):
-    case = TopCase(name)
-    setup(case)
-    case.stream(pool, range(4), 16 * SLOT_SAMPLES, 1, dfe_ns)
-    case.advance(16 * SLOT_SAMPLES)
-    lines = case.expected_lines()
-    write_lines("nolana_ulrx_%s.expect" % name, lines)
-    return len(lines)
+def dec_user(pool_user, start_slot):
+    source = POOL_USERS[pool_user]
+    return User(subcarrier=source.subcarrier, modulation=source.modulation, rnti=source.rnti,
+                start_frame=0, start_slot=start_slot, phase=source.phase,
+                frequency=source.frequency)
+
+
+def setup_dec(case):
+    for c in DEC_USERS:
+        case.write(partition_register(c, CELL), CELL_ID)
+        for pool_user, index, first, start_slot in DEC_USERS[c]:
+            case.configure(c, dec_user(pool_user, start_slot), index, first, 1)
+    case.write(carrier_register(2, 0x4), 0x50)
+    case.arm(DEC_USERS)
 
 
 def top_data(pool):
@@ -627,15 +638,40 @@ def top_data(pool):
     # a core reset while the decoder reads the second packet, which must still end whole
     case.op(T_WAIT_DEC, 1, 10)
     case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
-    case.op(T_WAIT_PACKETS, 100)
+    case.op(T_WAIT_DEC, 2, 0)
     case.op(T_STREAM_STOP)
     lines = case.expected_lines()
-    write_lines("nolana_ulrx_data.expect", lines)
     case.model = NolanaUlrx(16)
     for addr in (CTRL, IRQ_STATUS, IRQ_ENABLE, carrier_register(2, 0x0), carrier_register(2, 0x4),
                  carrier_register(0, 0xC), partition_register(0, 0x400 + 16 * 5),
                  partition_register(2, PCTRL), STATUS):
         case.read(addr)
+
+    # traffic after the core reset, in three bursts one slot apart, cut by decoder resets
+    setup_dec(case)
+    case.op(T_EXPECT_MODE, 2)
+    samples = 18 * SLOT_SAMPLES
+    case.stream(pool, DEC_USERS, samples, 1, DEC_DFE_NS)
+    case.advance(samples, wait=False)
+    lines += case.expected_lines()
+
+    # mid-packet on the first burst, then between two packets of the second
+    case.op(T_WAIT_DEC, 3, 5)
+    case.op(T_RESET, DEC, MINIMUM_PS[DEC], 1)
+    case.op(T_WAIT_DEC, 4, 0)
+    case.op(T_RESET, DEC, MINIMUM_PS[DEC], 1)
+    case.read(IRQ_ENABLE)
+
+    # a core reset on the word after a header in the third burst
+    case.op(T_WAIT_DEC, 5, 1)
+    case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
+    case.op(T_WAIT_NS, 20000)
+    case.op(T_STREAM_STOP)
+    case.model = NolanaUlrx(16)
+    case.read(CTRL)
+    case.read(IRQ_STATUS)
+    case.read(SB_DROPS)
+    write_lines("nolana_ulrx_data.expect", lines)
     case.finish(len(lines))
 
 
@@ -753,82 +789,48 @@ def top_regs(pool):
     case.finish(0)
 
 
-def top_slow_decoder(pool, heavy_words):
-    case = TopCase("slow_decoder", stimulus=2)
-    setup_heavy(case)
-
-    # a short stall first, so that the buffer fills and the arbiter must wait for room
+def top_buffer(pool):
+    case = TopCase("buffer")
+    setup_buffer(case)
     case.op(T_READY, 2)
-    case.stream(pool, range(4), 16 * SLOT_SAMPLES, 1, HEAVY_DFE_NS)
-    case.advance(16 * SLOT_SAMPLES)
-    case.op(T_WAIT_NS, 15000)
-    case.op(T_READY, 1)
-    case.op(T_WAIT_PACKETS, 600)
+    case.op(T_EXPECT_MODE, 1)
+    total = 16 * SLOT_SAMPLES + SYMBOL_SAMPLES + 200
+    case.stream(pool, range(4), total, 1, BUFFER_DFE_NS)
+
+    # the stalled decoder lets 20 packets fill the buffer, and one packet a carrier waits for room
+    case.advance(15 * SLOT_SAMPLES + 7 * SYMBOL_SAMPLES + 40)
+    lines = case.expected_lines()
+
+    # the next codeword on carriers 0 to 2 writes the waiting packet's slot at frame 3 slot 1
+    for c in range(3):
+        user = heavy_user(c, BUFFER_USERS - 1)
+        user.start_frame, user.start_slot = 3, 1
+        registers = user_registers(user, 3 * (BUFFER_USERS - 1) + c % 2, 2 * (BUFFER_USERS - 1), 1)
+        for offset, value in (registers[0], registers[3]):
+            case.op(T_WRITE, 0, partition_register(c, offset), value, 0xF0)
+            case.watchdog_ns += 1000
+    case.op(T_WAIT_SAMPLE, total)
+    case.op(T_LOSS_CHECK, 1)
     case.read(SB_DROPS)
     for c in range(4):
-        case.read(partition_register(c, PSTATUS), 0xFF06)
-    case.finish(heavy_words)
+        case.read(partition_register(c, PSTATUS), 0x06)
 
-
-def top_softbit_full(pool, heavy_words):
-    case = TopCase("softbit_full", stimulus=2)
-    setup_heavy(case)
-    case.op(T_READY, 2)
-    total = 17 * SLOT_SAMPLES + SYMBOL_SAMPLES + 600
-    case.stream(pool, range(4), total, 1, HEAVY_DFE_NS)
-    case.op(T_WAIT_SAMPLE, 15 * SLOT_SAMPLES + 7 * SYMBOL_SAMPLES + 40)
-
-    # each user's next codeword writes its slots at frame 3 slot 2
-    for c in range(4):
-        for k in range(HEAVY_USERS):
-            user = heavy_user(c, k)
-            user.start_frame, user.start_slot = 3, 2
-            index = 3 * k + c % 2
-            registers = user_registers(user, index, 2 * k, 1)
-            for offset, value in (registers[0], registers[3]):
-                case.op(T_WRITE, 0, partition_register(c, offset), value, 0xF0)
-                case.watchdog_ns += 1000
-    case.op(T_WAIT_SAMPLE, total)
-    case.op(T_READY, 0)
-    case.op(T_WAIT_NS, 40000)
-    case.op(T_EXPECT_MODE, 1)
-    case.op(T_LOSS_CHECK)
-    case.watchdog_ns += total * 4 * HEAVY_DFE_NS
-    case.finish(heavy_words)
-
-
-def top_reset_core(pool, heavy_words, light_words):
-    case = TopCase("reset_core")
-    setup_heavy(case)
+    # a slow decoder frees room for the last waiting packet, and a core reset on its word 30
+    # leaves it to end after the buffer's address wrap at its word 44
     case.op(T_READY, 1)
-    case.op(T_EXPECT_MODE, 2)
-    case.stream(pool, range(4), 16 * SLOT_SAMPLES + 400, 1, HEAVY_DFE_NS)
-
-    # packet 20 holds the buffer's address wrap at its word 44
     case.op(T_WAIT_DEC, 20, 30)
     case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
     case.op(T_WAIT_NS, 20000)
-    case.op(T_STREAM_STOP)
+    case.op(T_LOSS_CHECK, 2)
     case.model = NolanaUlrx(16)
     case.read(CTRL)
     case.read(carrier_register(2, 0x0))
     case.read(carrier_register(1, 0xC))
     case.read(partition_register(0, PCTRL))
     case.read(partition_register(3, 0x400))
-
-    # second position: the word after a header
-    case.op(T_READY, 0)
-    setup_light(case)
-    case.stream(pool, range(4), 16 * SLOT_SAMPLES + 400, 1, HEAVY_DFE_NS)
-    case.op(T_WAIT_DEC, 23, 1)
-    case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
-    case.op(T_WAIT_NS, 20000)
-    case.op(T_STREAM_STOP)
-    case.model = NolanaUlrx(16)
-    case.read(CTRL)
-    case.read(IRQ_STATUS)
-    case.watchdog_ns += 2 * 16 * SLOT_SAMPLES * 4 * HEAVY_DFE_NS
-    case.finish(heavy_words + light_words)
+    case.read(SB_DROPS)
+    write_lines("nolana_ulrx_buffer.expect", lines)
+    case.finish(len(lines))
 
 
 def top_reset_alone(pool, name, which):
@@ -856,23 +858,6 @@ def top_reset_alone(pool, name, which):
     case.finish(0)
 
 
-def top_reset_dec(pool, light_words):
-    case = TopCase("reset_dec", stimulus=1)
-    setup_light(case)
-    case.op(T_EXPECT_MODE, 2)
-    case.op(T_READY, 1)
-    case.stream(pool, range(4), 16 * SLOT_SAMPLES, 1, LIGHT_DFE_NS)
-    case.op(T_WAIT_DEC, 2, 5)
-    case.op(T_RESET, DEC, MINIMUM_PS[DEC], 1)
-    case.op(T_WAIT_DEC, 5, 0)
-    case.op(T_RESET, DEC, MINIMUM_PS[DEC], 1)
-    case.op(T_READY, 0)
-    case.op(T_WAIT_NS, 60000)
-    case.read(IRQ_ENABLE)
-    case.watchdog_ns += 16 * SLOT_SAMPLES * 4 * LIGHT_DFE_NS
-    case.finish(light_words)
-
-
 def top_reset_min(pool):
     case = TopCase("reset_min")
     case.arm(range(4))
@@ -893,24 +878,14 @@ def top_reset_min(pool):
 
 
 def top_cases(pool, only):
-    light_words = stimulus_expectation(pool, "light", setup_light, LIGHT_DFE_NS)
-    heavy_words = stimulus_expectation(pool, "heavy", setup_heavy, HEAVY_DFE_NS)
-    lines = []
-    for name in ("heavy", "light"):
-        with open(os.path.join(CASES, "nolana_ulrx_%s.expect" % name)) as handle:
-            lines += [line.strip() for line in handle if not line.startswith("//")]
-    write_lines("nolana_ulrx_reset_core.expect", lines)
     jobs = [
         ("workload", lambda: top_workload(pool)),
         ("data", lambda: top_data(pool)),
         ("idle", lambda: top_idle(pool)),
         ("regs", lambda: top_regs(pool)),
-        ("slow_decoder", lambda: top_slow_decoder(pool, heavy_words)),
-        ("softbit_full", lambda: top_softbit_full(pool, heavy_words)),
-        ("reset_core", lambda: top_reset_core(pool, heavy_words, light_words)),
+        ("buffer", lambda: top_buffer(pool)),
         ("reset_axi", lambda: top_reset_alone(pool, "reset_axi", AXI)),
         ("reset_dfe", lambda: top_reset_alone(pool, "reset_dfe", DFE)),
-        ("reset_dec", lambda: top_reset_dec(pool, light_words)),
         ("reset_min", lambda: top_reset_min(pool)),
     ]
     for name, job in jobs:
