@@ -126,3 +126,13 @@ nolana_ulrx-image: nolana_ulrx-def
 .PHONY: nolana_ulrx-early
 nolana_ulrx-early: nolana_ulrx-def
 	signoff run signoff/nolana_ulrx.toml --early $(TOP_VIEWS_DIR)/nolana_ulrx.def
+
+# the readme's picture: the placed top with each partition's own placement in its place
+.PHONY: nolana_ulrx-readme-image
+nolana_ulrx-readme-image: nolana_ulrx-def carrier-views
+	@mkdir -p doc/images
+	@klayout -zz -r flow/nolana_ulrx/readme_image.py -rd top_def=$(TOP_VIEWS_DIR)/nolana_ulrx.def \
+	  -rd partition_def=$(CARRIER_VIEWS)/carrier_rx.def -rd png=doc/images/nolana_ulrx_placed.png \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(CARRIER_LEFS)" \
+	  > $(TOP_VIEWS_DIR)/readme_image.log 2>&1
+	@ls doc/images/nolana_ulrx_placed.png
