@@ -1,0 +1,40 @@
+Runs
+====
+
+The runs that decided something in the layout of Nolana-ULRX, oldest first.
+Each has a record of its own beside this table. A commit is the one whose flow
+and RTL the run used. Slacks are in ns, at placement with ideal clocks and
+estimated wires: WNS and TNS for setup at the slow corner, hold WNS at the fast
+corner. Overflow is that of the top's trial global route, in tracks. Cell area
+is the level's own standard cells and SRAMs after placement, in um2, without
+the partitions at the top. No run has reached detailed routing, so there is no
+DRC count yet. A dash is a figure that the run did not record.
+
+==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
+run                                 date        commit   level        stage reached  WNS     TNS      hold WNS  overflow  DRC  cell area
+==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
+001 partition, first placement      2026-12-23  d2592ac  carrier_rx   placement      -0.451  -62.904  \-        \-        \-   1,357,462
+001 partition, setup repair         2026-12-23  d01ac26  carrier_rx   placement      0.000   \-       \-        \-        \-   \-
+002 top, first placement            2026-12-23  c2802ea  nolana_ulrx  global route   -0.101  -0.374   \-        34,054    \-   600,571
+003 top, regions take their logic   2026-12-24  308cab9  nolana_ulrx  global route   \-      \-       \-        3,653     \-   \-
+003 top, port registers fenced      2026-12-24  41ee8f0  nolana_ulrx  global route   \-      \-       \-        219       \-   \-
+004 top, scan_en trunk              2026-12-23  11311fe  nolana_ulrx  placement      \-      \-       \-        \-        \-   \-
+004 top, trunk buffers spaced       2026-12-24  0dc06e8  nolana_ulrx  global route   +0.063  0.000    \-        505       \-   614,730
+005 partition, before clock gating  2026-12-24  0dc06e8  carrier_rx   placement      +0.695  0.000    -0.234    \-        \-   1,246,816
+005 partition, clock gating         2026-12-24  770fdb2  carrier_rx   placement      +0.161  0.000    -0.291    \-        \-   1,235,523
+005 top, clock gating               2026-12-24  770fdb2  nolana_ulrx  global route   +0.153  0.000    +0.013    34        \-   606,009
+==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
+
+Run 002's overflow comes from a report that was not kept, and the stage of the
+second row of run 001 and of the first of run 004 is known from the commit
+message alone (see the records).
+
+===============================  =======================================================================
+record                           decided
+===============================  =======================================================================
+``001_carrier_first_placement``  a setup repair on the placed partition before legalization
+``002_top_first_placement``      the scan_en trunk and the contents of the regions
+``003_top_congestion``           regions that take their own unnamed logic, port registers by the spine
+``004_scan_en_trunk``            a fixed buffer trunk for scan_en, then a wider buffer spacing
+``005_clock_gating``             clock gating in synthesis, chains by clock branch, scan_en's own budget
+===============================  =======================================================================
