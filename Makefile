@@ -8,3 +8,8 @@ include tools/flow.mk
 .PHONY: carrier-early
 carrier-early: carrier-views
 	signoff run signoff/carrier_rx.toml --early $(CARRIER_VIEWS)/carrier_rx.def
+
+# the landing checks, which the README names as the test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

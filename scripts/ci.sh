@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# the landing checks, one after another; a step that fails does not stop the later ones
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# signoff exits 0 on PASS, OPEN and PARTIAL, so a listed miss does not stop a landing
+signoff_only() {
+    local config=$1 checks=$2 out=$3
+    signoff run "$config" --only "$checks" --out "$out" -j 8
+}
+
+step model-tests python3 -m pytest -q model/tests
+step carrier-function signoff_only signoff/carrier_rx.toml lock,design,bench,mutants build/ci/carrier_rx
+step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutants build/ci/nolana_ulrx
+step carrier-flow make --no-print-directory ci-flow
+step carrier-early make --no-print-directory carrier-early
+step carrier-abstract make --no-print-directory carrier-abstract
+step top-placed make --no-print-directory nolana_ulrx-check nolana_ulrx-timing
+step top-early make --no-print-directory nolana_ulrx-early
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
