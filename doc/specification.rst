@@ -31,21 +31,29 @@ Hierarchy and names
    * - Level
      - Module
      - Instances
-     - Estimate
+     - Cells, plan
+     - Cells, synthesis
      - SRAMs
    * - partition
      - ``carrier_rx``
      - ``u_carrier0`` to ``u_carrier3``, one for each carrier tag
-     - 17,000 cells
+     - 17,000
+     - 27,636 (6,495 registers)
      - one 64x64 (state), three 512x64 (repetition)
    * - top
      - ``nolana_ulrx``
      - the block
-     - 14,000 cells of its own
+     - 14,000 of its own
+     - 13,344 of its own (2,759 registers)
      - two two-port 512x32 (soft-bit buffer)
 
-The cell counts are planning estimates. The synthesized counts are measured
-in the run records. The sign-off configuration of each level carries the
+The plan's counts are estimates. The synthesized counts are those of the run
+record 005, Clock gating of register banks, at commit 770fdb2. The whole block
+thus has about 4 x 27,636 + 13,344 = 123,888 cells at synthesis, against the
+requirements' figure of about 82,000 placed cells, or 51% more. The excess
+lies in the partition's registers, which hold the per-user configuration and
+progress registers, the packet header queue and the sample buffer in
+flip-flops, as the plan puts them. None of it is padding. The sign-off configuration of each level carries the
 module name (``signoff/carrier_rx.toml``, ``signoff/nolana_ulrx.toml``) and
 includes the level's limits (``signoff/carrier_rx.limits.toml``,
 ``signoff/nolana_ulrx.limits.toml``).
@@ -90,9 +98,12 @@ macro pins.
 The block length ``BLOCK_LEN`` is the sizing parameter of the partition. It is
 the number of samples that the lane processes for one user before moving to
 the next, and it must divide the 512-sample symbol body. The accepted values
-are 8, 16 and 32, and the design uses 8, the accepted value whose
-synthesized cell count lies nearest the partition's estimate. The top instantiates the partition
-without a parameter override.
+are 8, 16 and 32, and the design uses 8 (commit 83df048), the accepted value
+whose synthesized cell count lies nearest the partition's estimate. Synthesis
+of the partition's RTL at about commit 736a5b8, with clock gating, gave 27,521
+cells at 8, 28,091 at 16 and 30,091 at 32. These counts are given in the
+message of commit 83df048 and have no run record of their own. The top
+instantiates the partition without a parameter override.
 
 Data flow
 =========
@@ -461,26 +472,49 @@ tree branches are either repaired for hold or listed with a written reason.
 Clock gating
 ------------
 
-Every clock gate is a ``clock_gate`` with its test enable on ``scan_en``.
+Every clock gate is an ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``. The gates of the groups below are instantiated as ``clock_gate``
+in the RTL. Register banks are gated by synthesis. The RTL writes them with
+load enables on the clock of their group, and synthesis turns each enable into
+a gate (commit 4e422e9). The gates that synthesis infers come with their test
+enable tied low, and the scan swap after the floorplan moves each of them to
+``scan_en``.
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
+     - Level
      - Open while
    * - partition clock entry
+     - partition
      - any user is active, a pass, engine update, combine or readout is
        pending, or a configuration access runs
    * - state SRAM group
+     - partition
      - the state SRAM is accessed
    * - repetition SRAM group
+     - partition
      - a repetition SRAM is accessed
-   * - top demapper
+   * - demapper
+     - top
      - a packet is demapped
    * - each soft-bit SRAM port
+     - top
      - the port is accessed
    * - register banks
-     - written (inserted by synthesis clock gating)
+     - both
+     - the bank is written (inferred by synthesis)
+
+The partition has the three instantiated gates and 1,160 inferred ones, which
+gate 5,393 of its register bits. The top has the five instantiated gates
+(the demapper and the four soft-bit SRAM ports) and no inferred gate yet,
+because synthesis keeps the enable multiplexers of 516 bits whose enables it
+counts as late or untimed. These figures are from the run record 005, Clock
+gating of register banks, at commit 770fdb2. Gating the top's register banks
+is an open point of the Nolana-ULRX design review, section Review of the grown
+outline. Commit d742dc9 replaced the 192 per-word gates
+that the partition's RTL had instantiated by load enables.
 
 Gated and ungated sinks branch from different points of the tree. The paths
 between them, the 2:1 crossing, every SRAM input and clock pin and the shift
@@ -539,8 +573,10 @@ The partition is drawn in the orientation of the upper-left copy (R0), with
 the spine edge to the south and the centre line to the east. Its core is
 sized from the synthesized area (cells and SRAMs) for 53% utilization, with
 a width-to-height ratio of 1.49, and is never smaller than the SRAM column
-and the logic beside and below it need. The plan's estimate gives an outline
-of about 1,490 by 1,000 um. The die adds a margin of 21 sites (10.08 um) at
+and the logic beside and below it need. The plan's estimate of the cells gave
+an outline of about 1,490 by 1,000 um, which the derivation below keeps as its
+example. The outline follows synthesis, and the landed figures are given after
+the derivation. The die adds a margin of 21 sites (10.08 um) at
 each side and 3 rows (11.34 um) at the top and bottom, and both dimensions
 lie on the site and row grid so that the pins of the mirrored copies stay on
 track. The outline is fixed at RTL freeze.
@@ -586,9 +622,36 @@ and scheduler fill the inner column and the strip along the spine edge.
      - about 6 points
      - 30% of the cell area, 86,700 um2 of 1,490,000 um2
 
-Utilization of the partition is (cells + SRAMs) / core area. It is 53% at
-the first floorplan, and the outline that results is recorded in the run
-records. Every signal pin and the clock pin lie in the inner 150 um of the
+Utilization of the partition is (cells + SRAMs) / core area, and the
+outline is sized for 53% at the first floorplan. At commit 770fdb2 the
+synthesized area is 1,044,982 um2 (run record 005, Clock gating of register
+banks), of which the SRAMs take 500,796 um2 and the cells 544,186 um2, against
+the plan's 288,904 um2 of cells.
+
+.. list-table:: Partition outline as built (commit 770fdb2)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - core
+     - 1,714.08 x 1,152.90 um
+     - 1,044,982 / 0.53 = 1,971,664 um2 at a ratio of 1.49, on the site and
+       row grid
+   * - core area
+     - 1,976,163 um2
+     - 1,714.08 x 1,152.90
+   * - utilization at the floorplan
+     - 52.9%
+     - 1,044,982 / 1,976,163
+   * - die
+     - 1,734.24 x 1,175.58 um
+     - 1,714.08 + 2 x 10.08 by 1,152.90 + 2 x 11.34
+   * - utilization after placement
+     - 62.5%
+     - run record 005
+
+The SRAM column, bands and pin window are those of the plan. Every signal pin and the clock pin lie in the inner 150 um of the
 spine edge, which keeps them clear of the soft-bit SRAMs at the east end of
 the spine. Pins are placed in pairs, one on Metal2 and one on Metal4 a track
 to the east.
@@ -639,10 +702,42 @@ never lower than the soft-bit SRAM row needs. The die adds a margin of
      - 301,300 um2
      - 2 x 685.49 x 219.77
 
-The outline that results from the synthesized netlists, and the utilization
-that the spine gives, are recorded in the run records. Where the SRAM row
-bounds the spine, the utilization is below 53% and the reason is recorded
-with it.
+The figures above are those of the plan's partition size. The outline as
+built follows the partition's synthesized outline and the top's own
+synthesized area, with the same structure (spine, 80.16 um logic columns,
+margins). The top's own cells take 230,461 um2 at commit 770fdb2, as the
+outline script records it. A spine for 53% would be about 230 um high, lower
+than the 329.77 um that the soft-bit SRAM row needs, so the SRAM row bounds
+the spine and the utilization is below 53%.
+
+.. list-table:: Top outline as built (commit 770fdb2)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - core width
+     - 3,548.64 um
+     - 2 x 1,734.24 + 80.16
+   * - core height
+     - 2,683.80 um
+     - 2 x 1,175.58 + 329.77 = 2,680.93, rounded up to 710 rows of 3.78 um,
+       so the spine becomes 332.64 um
+   * - die
+     - 3,588.96 x 2,729.16 um
+     - 3,548.64 + 2 x 20.16 by 2,683.80 + 2 x 22.68
+   * - aspect ratio
+     - 1.32
+     - 3,588.96 / 2,729.16
+   * - core area less the partitions
+     - 1,368,889 um2
+     - 3,548.64 x 2,683.80 - 4 x 1,734.24 x 1,175.58
+   * - utilization at the outline
+     - 38.8%
+     - (230,461 + 301,300) / 1,368,889
+   * - utilization after placement
+     - 44.3%
+     - run record 005, Clock gating of register banks
 
 The upper-left partition (``u_carrier0``) is placed R0, the upper-right
 (``u_carrier1``) MY, the lower-left (``u_carrier2``) MX and the lower-right
@@ -712,22 +807,43 @@ Each partition has six chains and the top has six. Chip chain k runs from
 ``scan_in[k]`` through the top's segment k and then through the partitions'
 segments k in the order upper-left, upper-right, lower-right, lower-left
 (``u_carrier0``, ``u_carrier1``, ``u_carrier3``, ``u_carrier2``) to
-``scan_out[k]``. Chains are stitched by location after the first global
-placement. Every run of one clock net in a chain ends on a flip-flop other
-than the first stage of a synchronizer, so that no lockup latch follows a
-synchronizer's first stage.
+``scan_out[k]``. Chains are stitched after the first global placement.
+Every run of one clock net in a chain ends on a flip-flop other than the first
+stage of a synchronizer, so that no lockup latch follows a synchronizer's
+first stage.
 
-In a partition, the flip-flops are divided into six sectors around the scan
-pins, and each chain runs out and back within its sector. Every partition
-segment ends on a lockup latch (``sg13g2_dllrq_1``) that drives ``scan_out``
-directly, and the shift SDC times that port against the falling edge. A
-lockup latch also sits at every step between clock tree branches inside a
-chain. At the top, each chain keeps to one clock
-family (``core_clk`` with ``axi_clk``, ``dfe_clk`` or ``dec_clk``), so that
-no shift path runs between clocks that are asynchronous in ``func``, and the
-chains are divided among the families by size. A lockup latch sits at
-every change of clock net in a top segment and ends the segment at the pin
-of ``u_carrier0``.
+In a partition, the flip-flops are ordered by clock branch first and location
+second, and the six chains are cut from that order (commit 20a1985). A chain
+thus takes whole branches, and a branch is split only where one chain ends.
+The branches are taken in the order of their angle around the scan pins, so
+that each chain covers a sector and runs out and back within it. A lockup
+latch (``sg13g2_dllrq_1``) sits at every change of clock branch inside a
+chain, and every partition segment ends on a lockup latch that drives
+``scan_out`` directly, which the shift SDC times against the falling edge. At
+the top, each chain keeps to one clock family (``core_clk`` with
+``axi_clk``, ``dfe_clk`` or ``dec_clk``), so that no shift path runs between
+clocks that are asynchronous in ``func``, and the chains are divided among
+the families by size. A lockup latch sits at every change of clock net in a
+top segment and ends the segment at the pin of ``u_carrier0``.
+
+.. list-table:: Scan chains as built (commit 770fdb2)
+   :header-rows: 1
+
+   * - Level
+     - Flip-flops per chain
+     - Lockup latches
+   * - partition
+     - 1,082 or 1,083, 6,495 in all
+     - 1,166, of which 1,160 sit at changes among the 1,162 clock nets of
+       the flip-flops and 6 end the segments
+   * - top
+     - 500, 500, 500, 500 (``core_clk`` family), 268 (``dec_clk``), 491
+       (``dfe_clk``), 2,759 in all
+     - 8
+
+The figures are those of the run record 005, Clock gating of register banks,
+and of the top's stitch at the same commit. Ordered by location alone within
+sectors, the partition's chains would have needed 1,380 latches.
 
 ``core_rst_n`` and ``scan_en`` enter the partition unregistered. A registered
 ``scan_en`` would sit behind the closed entry gate that it must open.
@@ -765,7 +881,8 @@ Budgets
      - standard cells at most 15% of full load, with partitions and SRAM
        groups gated
    * - utilization
-     - 53% at the first floorplan of each level, as defined above
+     - 53% at the first floorplan of each level, as defined above, or lower
+       where the soft-bit SRAM row bounds the top's spine
    * - static IR drop
      - 1.5% per level, 3% per rail in total
    * - throughput
