@@ -201,9 +201,26 @@ input and output delay of 0.6 x 8.680 = 5.208 ns and leaves
 0.4 x 8.680 = 3.472 ns for the path between the port and its register, with
 a minimum delay of 0. ``core_rst_n`` enters unregistered (it is already
 synchronized by the top) and is checked by recovery and removal against
-``core_clk`` with the same 5.208 ns input delay. ``scan_en`` enters
-unregistered with the same budget, and it is held at 0 in ``func`` and at 1
-in ``shift`` by case analysis. In ``shift`` the same 60% and 40% split
+``core_clk`` with the same 5.208 ns input delay. ``scan_en`` is held at 0
+in ``func`` and at 1 in ``shift`` by case analysis. It enters the partition
+unregistered into a buffer tree of about 2.2 ns, so it has a budget of its
+own, which the placement constraints apply (commit 770fdb2).
+
+.. list-table:: ``scan_en`` budget at 8.680 ns
+   :header-rows: 1
+
+   * - Part
+     - Figure
+   * - top port to the top's trunk (input delay at the top)
+     - 5.200 ns
+   * - top trunk up the lower logic column
+     - about 1.0 ns
+   * - outside the partition's pin (5.200 + 1.0, input delay of the partition)
+     - 6.200 ns
+   * - partition tree (8.680 - 6.200, less 0.261 ns uncertainty)
+     - 2.219 ns
+
+In ``shift`` the same 60% and 40% split
 applies to the 40 ns scan period (an input and output delay of 24 ns).
 
 A scan hop between partitions starts at a lockup latch that opens on the
