@@ -40,9 +40,12 @@ Every view of the top level includes the partitions.
      - ``carrier_rx``, ``nolana_ulrx``, ``func`` and ``shift``
      - the constraints under which the block was signed off
 
-The outline of ``nolana_ulrx`` is about 3,100 by 2,380 um, and that of
-``carrier_rx`` about 1,490 by 1,000 um. Both are sized from the synthesized
-area, so the exact figures are those of the LEF views and the run records.
+Both outlines are sized from the synthesized area, so the exact figures are
+those of the LEF views. At commit 770fdb2 the die of ``nolana_ulrx`` is
+3,588.96 by 2,729.16 um and that of ``carrier_rx`` 1,734.24 by 1,175.58 um
+(run record 005, Clock gating of register banks), larger than the plan's
+estimate of about 3,100 by 2,380 um. The derivation is given in the
+Nolana-ULRX specification, section Floorplan.
 
 Pins
 ====
