@@ -94,10 +94,12 @@ Serious findings
      - Both halves of ``axi_bridge`` reset from either reset. The AXI ready
        signals stay low during a core reset, an outstanding request is
        answered with SLVERR and a late partition acknowledge is ignored.
-     - Top bench, runs ``test=reset_axi`` and ``test=reset_core`` (each
-       reset alone, with an AXI read outstanding, and an access in the first
-       cycle after the reset ends) and ``test=reset_min`` (each reset
-       asserted in each core cycle of an AXI write).
+     - Top bench, run ``test=reset_axi`` (``axi_rst_n`` alone twice, with
+       an AXI read outstanding and a read of ID after the release), the core
+       resets of runs ``test=data`` and ``test=buffer`` (each with an AXI
+       read outstanding and a read of ID after the release) and run
+       ``test=reset_min`` (each reset asserted in each core cycle of an AXI
+       write).
    * - L4
      - A reset of the decoder side or the core side alone cut a soft-bit
        packet. The decoder saw a tail without a header ending in
@@ -106,9 +108,11 @@ Serious findings
        reaches the read side at its next packet boundary. A read-side clear
        makes the write side drop the rest of its packet (counted) and resume
        at the next header.
-     - Top bench, runs ``test=reset_dec``, ``test=reset_core`` and
-       ``test=data`` (each reset alone within a packet, with header, length
-       and ``dec_last`` of every packet checked at the decoder port).
+     - Top bench, runs ``test=data`` (a decoder reset within a packet and
+       one between packets, and core resets while the decoder reads a packet
+       and on the word after a header) and ``test=buffer`` (a core reset
+       within a packet), with header, length and ``dec_last`` of every packet
+       checked at the decoder port.
    * - L5
      - Registering ``core_rst_n``, ``scan_en`` and ``scan_out`` at the
        partition boundary broke shift. The registered ``scan_en`` sat behind
@@ -120,7 +124,8 @@ Serious findings
        falling edge.
      - Scan shift simulation through every chain on the final netlist,
        starting from an idle partition with its clock gated, not yet
-       written. Sign-off timing in ``shift``.
+       written. Sign-off timing in ``shift``, not yet run. No run covers
+       this finding now.
    * - B1
      - The SRAM input hold was sized at the fast corner. The kit's Liberty
        gives about 1.0 ns on DIN and BM and 0.85 ns on ADDR at the slow
@@ -130,8 +135,11 @@ Serious findings
        early at the slow corner and every DIN, BM and ADDR pin that still
        misses gets one delay cell, about 9,000 um2 per partition. Setup at
        these pins is negative, so the delay costs no setup.
-     - Sign-off hold at both corners. Hold-buffer area check at each level,
-       not yet written.
+     - Sign-off hold at both corners, not yet run. Hold-buffer area check at
+       each level, not yet written. No run covers this finding now. At
+       placement, with ideal clocks, the partition misses hold by -0.291 ns
+       at the state SRAM's ``A_DIN`` (run record 005, Clock gating of
+       register banks, commit 770fdb2).
    * - B2
      - The SRAM clock advance, counted in a skew limit taken over every
        sink, added to the register spread and exceeded 0.6 ns.
@@ -139,7 +147,7 @@ Serious findings
        counts it. SRAM clock pins are reported separately with their
        intended advance.
      - Skew and insertion check, within a partition and across the block,
-       not yet written.
+       not yet written. No run covers this finding now.
    * - B3
      - The 116 AXI, ``irq`` and ``idle`` nets could not run 1,000 um along a
        40 um channel. They need 80% of its vertical tracks before repeaters
@@ -148,7 +156,9 @@ Serious findings
        holds ``axi_slave``, its port registers and repeaters. The lower gap
        is a matching column for the clock multiplexers, reset synchronizers
        and scan registers.
-     - Top global route without overflow. Floorplan check in CI.
+     - Top global route without overflow, which the trial global route
+       does not yet meet (34 tracks at commit 770fdb2, none above 97%, run
+       record 005, Clock gating of register banks). Floorplan check in CI.
    * - B4
      - The two soft-bit SRAMs and their band filled the spine beneath the
        pin edge of the upper-right partition and left no room for its pins.
@@ -218,18 +228,19 @@ Minor findings
    * - m7
      - The SRAM read delays were taken from the lightest table entries.
      - 6.5, 5.2 and 6.6 ns at real slew and load.
-     - Sign-off setup at the slow corner.
+     - Sign-off setup at the slow corner, not yet run. Not covered now.
    * - m8
      - The partition's shift SDC cannot name its clock after a port that
        the partition does not have.
      - ``scan_clk`` is created on the partition's ``core_clk`` port.
-     - Sign-off timing of the partition in ``shift``.
+     - Sign-off timing of the partition in ``shift``, not yet run. Not
+       covered now.
    * - m9
      - The D and SCD checks of scan flip-flops hold in both modes, so each
        mode must time the other mode's paths between trees.
      - Asynchronous bounds from clock to clock in ``func``. Functional
        crossings in ``shift`` repaired or listed with a reason.
-     - Sign-off timing in both modes.
+     - Sign-off timing in both modes, not yet run. Not covered now.
    * - m10
      - A FIFO clear passed through a bit synchronizer can arrive after the
        pointer jump that it should precede.
@@ -237,19 +248,22 @@ Minor findings
        acknowledged. The partner clears its own pointers on its own clock,
        and the FIFO reopens only when both sides have cleared. Each minimum
        reset length covers three cycles of the slowest partner clock.
-     - Top bench, run ``test=reset_min`` and every reset run, which hold
-       each reset for exactly its minimum length.
+     - Top bench, run ``test=reset_min`` and the resets of runs
+       ``test=reset_axi``, ``test=reset_dfe``, ``test=data`` and
+       ``test=buffer``, which hold each reset for its minimum length.
    * - m11
      - The 2:1 crossing sees 5% OCV on two separate trees, about 0.2 ns at
        the fast corner.
      - A trunk for ``axi_clk`` of the same buffer types as the ``core_clk``
        tree, and the remaining bridge hold repaired at the bridge.
-     - Sign-off hold at the fast corner.
+     - Sign-off hold at the fast corner, not yet run. Not covered now.
    * - m12
      - The growth from scan, tree and repair was given as 15 points of
        utilization.
      - About 30% of the cell area, about 6 points.
-     - Utilization after routing, in the run records.
+     - Utilization after routing, in the run records. No run has reached
+       routing, so this is not covered now. After placement the partition
+       stands at 62.5% against 52.9% at the floorplan (run record 005).
    * - m13
      - The platform's 40 um macro halo leaves no rows in a 60 um band.
      - Halo at most 10 um on the pin side, and 70 um bands.
@@ -321,10 +335,10 @@ Second review
      - The arbiter grants a packet only when the soft-bit buffer has room
        for all of it. A waiting packet is dropped and counted only when its
        accumulator slot is written by the next codeword.
-     - Top bench, runs ``test=slow_decoder`` (decoder at a quarter of the
-       word rate after a stall, no packet may be lost) and
-       ``test=softbit_full`` (next codewords overwrite queued slots while the
-       decoder stalls, every missing packet must be counted). Partition
+     - Top bench, run ``test=buffer`` (20 packets of 24 users behind a
+       stalled decoder, the waiting packets of three carriers dropped when
+       their next codeword writes the slot, then a slow decoder that frees
+       room for the fourth, and every missing packet counted). Partition
        bench, run ``test=readout_drop``. Model test of the drop rule.
    * - R2-4
      - A core reset could leave the decoder stuck in a packet. With 11-bit
@@ -337,10 +351,11 @@ Second review
        read-side register that a core reset leaves unchanged until the
        packet under way ends. No new packet is written until the read side
        has acknowledged the clear.
-     - Top bench, runs ``test=reset_core`` (a core reset within the packet
-       that holds the buffer's address wrap, and one on the word after a
-       header) and ``test=data`` (a core reset while the decoder reads a
-       packet, which must still end whole).
+     - Top bench, runs ``test=buffer`` (a core reset on word 30 of the
+       packet that holds the buffer's address wrap, 14 words ahead of the
+       wrap) and ``test=data`` (a core reset while the decoder reads a
+       packet, which must still end whole, and one on the word after a
+       header).
    * - R2-5
      - A reset of one domain changed signals of running logic in another
        domain asynchronously. ``dfe_rst_n`` cleared the core-side read
