@@ -8,7 +8,9 @@ cases through the plan and recomputed its budgets, and only faults shown by a
 failing case were kept. The findings fall into ordinary operation (O),
 limits, errors and mode changes (L), budgets (B) and minor points (m). The
 plan was fixed as stated below and no requirement was eased. The fixed plan
-was reviewed a second time, which gave the cases R2-1 to R2-5. The
+was reviewed a second time, which gave the cases R2-1 to R2-5, and the
+outline's growth after synthesis was reviewed on its own, which gave the
+cases G1 to G4. The
 Nolana-ULRX specification and the Nolana-ULRX interface specification
 contain every fix.
 
@@ -369,3 +371,74 @@ Second review
      - Top bench, runs ``test=reset_dfe``, ``test=reset_axi`` and
        ``test=reset_min`` (each reset at its minimum length, asserted in each
        core cycle of an AXI write, then all four together).
+
+Review of the grown outline
+===========================
+
+The partition's cell count at synthesis came out well above the plan's
+estimate, so the partition's outline and with it the top's die grew from the
+plan's sizes to those given in the Nolana-ULRX specification, sections
+Hierarchy and names and Floorplan. This change, with the block length of 8
+(commit 83df048) on which it rests, was reviewed independently against the
+requirements and the plan only. The findings and their state are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering run
+   * - G1
+     - The cell count quoted for the change was wrong. The change quoted
+       27,521 cells at a block length of 8, from a synthesis with clock
+       gating, while the flow's synthesis of the same partition then gave
+       38,532 cells (6,495 registers), because it did not yet infer clock
+       gates.
+     - minor
+     - The tool's figures are quoted. With inference (commit 4e422e9) the
+       flow's synthesis gives 27,636 cells and the same 6,495 registers.
+     - Run record 005, Clock gating of register banks (38,532 at commit
+       0dc06e8, 27,636 at commit 770fdb2).
+   * - G2
+     - The top's utilization was quoted as 38.5%, where the top's outline
+       script recorded 37.7% at that time.
+     - minor
+     - The flow's figure is quoted, 38.8% at the outline at commit
+       770fdb2. The reason for a figure below 53% stands. The SRAM row
+       needs 329.77 um of the spine, and 53% would need a spine of about
+       230 um, lower than the SRAM.
+     - The top's outline script at every synthesis. Run record 005 gives
+       44.3% after placement.
+   * - G3
+     - The register banks were not clock-gated in the netlist. The
+       idle-power budget (15% of full load) would then be met only because
+       the full load was inflated by ungated banks, and it would likely fail
+       once the banks were gated, unless the top's own banks were gated too.
+     - serious if left
+     - Fixed in the partition by clock gating in synthesis (commit 4e422e9),
+       which infers 1,160 gates. Still open at the top, where synthesis
+       infers no gate and keeps the enable multiplexers of 516 bits.
+     - An idle-power measurement at both loads, not yet run. Not covered
+       now.
+   * - G4
+     - The functional path from ``u_carrier2/scan_out[3]`` to the top's
+       ``scan_out[3]`` was 0.14 ns short at 8.680 ns in the top's synthesis
+       estimate. The scan outputs have no register at the top, and their
+       wires run about 210 um further than planned.
+     - minor
+     - Open. It is to be settled in the constraints or by a register at the
+       scan port. The scan outputs are timed on ``scan_clk`` in ``shift``
+       under a written budget, and an exception in ``func`` needs a written
+       reason.
+     - Sign-off timing of the top in both modes, not yet run. Not covered
+       now.
+
+No fault was shown for the clock insertion delay and skew, the IR drop, the
+hold-buffer budget, the channel capacity, the partition port budgets or the
+``scan_en`` budget of the grown outline. These were estimates by hand, not
+runs. The ``core_clk`` insertion delay was estimated from the kit's Liberty at
+about 2.0 ns within a partition and about 3.0 ns from the pin, against limits
+of 2.7 ns and 5.1 ns.
