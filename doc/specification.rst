@@ -662,7 +662,8 @@ Top floorplan
 The top core is two partitions wide plus the logic column between them, and
 two partitions high plus the spine between the rows. The logic column is
 80.16 um (167 sites) wide. A plain channel of 40 um could not carry the
-116 AXI, ``irq`` and ``idle`` nets over 1,000 um, so the part of the column
+116 AXI, ``irq`` and ``idle`` nets over the height of a partition (about
+1,000 um in the plan, 1,175.58 um as built), so the part of the column
 above the spine holds ``axi_slave``, the AXI port registers and their
 repeaters, and the part below it holds the clock multiplexers, the reset
 synchronizers and the scan port registers. The spine height is chosen so that
