@@ -12,7 +12,8 @@ was reviewed a second time, which gave the cases R2-1 to R2-5, and the
 outline's growth after synthesis was reviewed on its own, which gave the
 cases G1 to G4. The
 Nolana-ULRX specification and the Nolana-ULRX interface specification
-contain every fix.
+contain every fix that has been made. G3 and G4 are still open, as their rows
+say.
 
 A covering test names the testbench and its run (the ``+test=`` argument),
 or the sign-off or project check that measures the figure. Where no test
