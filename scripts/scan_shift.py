@@ -1,0 +1,115 @@
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+import scan_chains
+
+CELL_MODELS = [
+    "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+]
+
+
+def scan_flops(modules, top):
+    count = 0
+    for master, pins in modules[top].instances.values():
+        if master.startswith("sg13g2_sdf"):
+            count += 1
+        elif master in modules:
+            count += scan_flops(modules, master)
+    return count
+
+
+def run(netlists, top, bench, simulator, work):
+    try:
+        modules = scan_chains.netlist.read(netlists)
+        chains = scan_chains.chains(modules, top)
+    except (ValueError, KeyError) as error:
+        print(f"FAIL: scan trace: {error}")
+        return False
+    if len(chains) != 6:
+        print(f"FAIL: {len(chains)} scan chains, 6 expected")
+        return False
+
+    traced = sum(len(flops) for flops, latches, inverted in chains)
+    total = scan_flops(modules, top)
+    for k, (flops, latches, inverted) in enumerate(chains):
+        print(f"chain {k}: {len(flops)} flops, {latches} lockup latches{', inverting' if inverted else ''}")
+    print(f"{traced} of {total} scan flops on the chains")
+    if traced != total:
+        print("FAIL: scan flops outside every chain")
+        return False
+
+    # simulation
+    os.makedirs(work, exist_ok=True)
+    library = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    files = os.path.join(work, "files.f")
+    with open(files, "w") as handle:
+        for model in CELL_MODELS:
+            handle.write(os.path.join(library, model) + "\n")
+        handle.write(f"+incdir+{os.path.abspath(os.path.dirname(bench))}\n")
+        for path in netlists + [bench]:
+            handle.write(os.path.abspath(path) + "\n")
+    plusargs = []
+    for k, (flops, latches, inverted) in enumerate(chains):
+        plusargs += [f"+length{k}={len(flops)}", f"+inverted{k}={inverted}"]
+    bench_top = os.path.splitext(os.path.basename(bench))[0]
+    result = subprocess.run([simulator, files, bench_top] + plusargs, capture_output=True, text=True)
+    log = result.stdout + result.stderr
+    with open(os.path.join(work, "simulation.log"), "w") as handle:
+        handle.write(log)
+    for line in log.splitlines():
+        if re.match(r"(chain \d+: pattern|entry gate|scan shift)", line) or "rror" in line:
+            print(line)
+    if result.returncode != 0 or "scan shift: all 6 chains pass" not in log:
+        print(f"FAIL: scan shift simulation (exit {result.returncode}), log in {work}/simulation.log")
+        return False
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlists", nargs="+", help="the level's netlist first, then its partitions'")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--self-test", action="store_true")
+    args = parser.parse_args()
+
+    if not args.self_test:
+        passed = run(args.netlists, args.top, args.bench, args.simulator, args.work)
+        print(f"scan shift {args.top}: {'PASS' if passed else 'FAIL'}")
+        return 0 if passed else 1
+
+    # bad input: the entry gate's test enable tied low, so an idle partition stays
+    # gated in shift; the trace still passes and only the simulation can see it
+    os.makedirs(args.work, exist_ok=True)
+    partition = args.netlists[-1]
+    with open(partition) as handle:
+        text = handle.read()
+    broken, count = re.subn(r"(sg13g2_slgcp_1 \\u_entry_gate\.u_cell\s*\((?:[^;]*?))\.SCE\([^)]*\)",
+                            r"\1.SCE(1'b0)", text)
+    if count != 1:
+        print("FAIL: self-test: no entry gate to break in the netlist")
+        return 1
+    broken_path = os.path.join(args.work, "broken_" + os.path.basename(partition))
+    with open(broken_path, "w") as handle:
+        handle.write(broken)
+    netlists = args.netlists[:-1] + [broken_path]
+    if run(netlists, args.top, args.bench, args.simulator, os.path.join(args.work, "broken")):
+        print("FAIL: self-test: the shift passed with the entry gate closed in shift")
+        return 1
+    print("self-test: the check fails on a netlist whose entry gate ignores scan_en")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
