@@ -20,3 +20,17 @@ nolana_ulrx-scan-shift: nolana_ulrx-def carrier-views
 scan-shift-self-test: carrier-views
 	@$(SCAN_SHIFT) $(CARRIER_SCAN_NETLIST) --top carrier_rx --bench tb/scan/carrier_rx_scan_tb.sv \
 	  --work $(CHECKS_BUILD)/scan/self_test --self-test
+
+# no control output unknown after each reset at its minimum length, from X
+RESET_UNKNOWN = python3 scripts/reset_unknown.py --simulator $(CHECK_SIMULATOR)
+
+.PHONY: carrier-reset-unknown nolana_ulrx-reset-unknown reset-unknown-self-test
+carrier-reset-unknown:
+	@$(RESET_UNKNOWN) designs/carrier_rx.json --bench tb/scan/carrier_rx_reset_tb.sv --work $(CHECKS_BUILD)/reset/carrier_rx
+
+nolana_ulrx-reset-unknown:
+	@$(RESET_UNKNOWN) designs/nolana_ulrx.json --bench tb/scan/nolana_ulrx_reset_tb.sv --work $(CHECKS_BUILD)/reset/nolana_ulrx
+
+reset-unknown-self-test:
+	@$(RESET_UNKNOWN) designs/nolana_ulrx.json --bench tb/scan/nolana_ulrx_reset_tb.sv \
+	  --work $(CHECKS_BUILD)/reset/self_test --self-test

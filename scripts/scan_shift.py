@@ -1,20 +1,11 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
+import netlist
 import scan_chains
-
-CELL_MODELS = [
-    "sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-]
+import simulation
 
 
 def scan_flops(modules, top):
@@ -29,7 +20,7 @@ def scan_flops(modules, top):
 
 def run(netlists, top, bench, simulator, work):
     try:
-        modules = scan_chains.netlist.read(netlists)
+        modules = netlist.read(netlists)
         chains = scan_chains.chains(modules, top)
     except (ValueError, KeyError) as error:
         print(f"FAIL: scan trace: {error}")
@@ -47,29 +38,15 @@ def run(netlists, top, bench, simulator, work):
         print("FAIL: scan flops outside every chain")
         return False
 
-    # simulation
-    os.makedirs(work, exist_ok=True)
-    library = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    files = os.path.join(work, "files.f")
-    with open(files, "w") as handle:
-        for model in CELL_MODELS:
-            handle.write(os.path.join(library, model) + "\n")
-        handle.write(f"+incdir+{os.path.abspath(os.path.dirname(bench))}\n")
-        for path in netlists + [bench]:
-            handle.write(os.path.abspath(path) + "\n")
     plusargs = []
     for k, (flops, latches, inverted) in enumerate(chains):
         plusargs += [f"+length{k}={len(flops)}", f"+inverted{k}={inverted}"]
-    bench_top = os.path.splitext(os.path.basename(bench))[0]
-    result = subprocess.run([simulator, files, bench_top] + plusargs, capture_output=True, text=True)
-    log = result.stdout + result.stderr
-    with open(os.path.join(work, "simulation.log"), "w") as handle:
-        handle.write(log)
+    code, log = simulation.run(netlists, bench, simulator, work, plusargs)
     for line in log.splitlines():
-        if re.match(r"(chain \d+: pattern|entry gate|scan shift)", line) or "rror" in line:
+        if re.match(r"(chain \d+: pattern|entry gate|scan shift)", line) or "error" in line.lower():
             print(line)
-    if result.returncode != 0 or "scan shift: all 6 chains pass" not in log:
-        print(f"FAIL: scan shift simulation (exit {result.returncode}), log in {work}/simulation.log")
+    if code != 0 or "scan shift: all 6 chains pass" not in log:
+        print(f"FAIL: scan shift simulation (exit {code}), log in {work}/simulation.log")
         return False
     return True
 
