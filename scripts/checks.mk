@@ -34,3 +34,29 @@ nolana_ulrx-reset-unknown:
 reset-unknown-self-test:
 	@$(RESET_UNKNOWN) designs/nolana_ulrx.json --bench tb/scan/nolana_ulrx_reset_tb.sv \
 	  --work $(CHECKS_BUILD)/reset/self_test --self-test
+
+# a level's DEF: the placed view, or that of a later stage named by CHECK_STAGE (4_1_cts, 6_final)
+CHECK_STAGE ?=
+CARRIER_CHECK_DEF = $(if $(CHECK_STAGE),$(CHECKS_BUILD)/carrier_rx/$(CHECK_STAGE).def,$(CARRIER_VIEWS)/carrier_rx.def)
+TOP_CHECK_DEF = $(if $(CHECK_STAGE),$(CHECKS_BUILD)/nolana_ulrx/$(CHECK_STAGE).def,$(TOP_VIEWS_DIR)/nolana_ulrx.def)
+
+$(CHECKS_BUILD)/carrier_rx/%.def: $(CARRIER_RESULTS)/%.odb
+	@mkdir -p $(dir $@)
+	@VIEW_DB=$< VIEW_DEF=$@ VIEW_NETLIST=$(basename $@).v $(LAYOUT) -exit flow/common/write_views.tcl > $(basename $@).log 2>&1
+
+$(CHECKS_BUILD)/nolana_ulrx/%.def: $(TOP_RESULTS)/%.odb
+	@mkdir -p $(dir $@)
+	@VIEW_DB=$< VIEW_DEF=$@ VIEW_NETLIST=$(basename $@).v $(LAYOUT) -exit flow/common/write_views.tcl > $(basename $@).log 2>&1
+
+# hold repair cells and SRAM input delay cells against 10% of the standard-cell area
+HOLD_AREA = python3 scripts/hold_area.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+.PHONY: carrier-hold-area nolana_ulrx-hold-area hold-area-self-test
+carrier-hold-area: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),carrier-views)
+	@$(HOLD_AREA) $(CARRIER_CHECK_DEF)
+
+nolana_ulrx-hold-area: $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),nolana_ulrx-def)
+	@$(HOLD_AREA) $(TOP_CHECK_DEF)
+
+hold-area-self-test: carrier-views
+	@$(HOLD_AREA) $(CARRIER_VIEWS)/carrier_rx.def --self-test --work $(CHECKS_BUILD)/hold/self_test
