@@ -199,18 +199,24 @@ def check_decoded(case, user_index, signal_user, skip=0):
 
 
 def case_data(pool):
-    case = PartitionCase("data_bpsk_qpsk", pool, users_on_air=4)
+    case = PartitionCase("data_bpsk_qpsk", pool, users_on_air=16)
     case.write(CELL, CELL_ID)
     placement = [(0, 1, 0), (5, 2, 1), (17, 3, 2), (31, 0, 3)]
     for index, pool_user, first in placement:
         case.configure(POOL_USERS[pool_user], index, first, llr_shift=pool_user)
+
+    # twelve users off the pool's tones fill the packet queue past 16 entries and use slot 25
+    for k, (index, first) in enumerate(zip((1, 2, 4, 6, 8, 9, 10, 12, 14, 20, 24, 28),
+                                           (4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 25))):
+        extra = User(subcarrier=(5 + 4 * k) % 48, modulation=k & 1, rnti=0x0100 + k)
+        case.configure(extra, index, first, llr_shift=k % 4)
     case.slots(0, 16)
-    case.op(DRAIN, 20000)
+    case.op(DRAIN, 40000)
     case.read(PSTATUS, 0xFF07)
     for index, pool_user, _ in placement:
         check_decoded(case, index, POOL_USERS[pool_user])
         case.sign_check(index, POOL_USERS[pool_user])
-    case.op(COUNTS, 0, 4, 0, 0)
+    case.op(COUNTS, 0, case.model.done_events, 0, 0)
     case.finish()
 
 
@@ -280,9 +286,18 @@ def case_refuse(pool):
     case.read(PSTATUS, 0x7)
     case.op(COUNTS, 0, 0, 4, 0)
 
-    # stop user 0 and reuse its slots
+    # user 29 starts a frame later, and the writes to users 7 and 16 must leave its start in place
+    case.configure(User(subcarrier=10, start_frame=1, start_slot=0), 29, 17)
+    case.configure(User(subcarrier=11, **late), 7, 15)
+    case.configure(User(subcarrier=12, start_frame=900, start_slot=3), 16, 16)
+    for u in (7, 16, 29):
+        case.read(user_base(u), 1)
+        case.read(user_base(u) + 4)
+
+    # stop user 0 and reuse its slots; no user is on air in frame 0
     case.write(user_base(0), 0)
     case.slots(0, 1)
+    case.read(LANE_SAMPLES)
     case.configure(User(subcarrier=9, **late), 8, 0)
     case.read(user_base(0), 1)
     case.read(user_base(8), 1)
