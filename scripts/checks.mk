@@ -60,3 +60,41 @@ nolana_ulrx-hold-area: $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),nolana_ulrx-def)
 
 hold-area-self-test: carrier-views
 	@$(HOLD_AREA) $(CARRIER_VIEWS)/carrier_rx.def --self-test --work $(CHECKS_BUILD)/hold/self_test
+
+# core_clk skew and insertion over register clock pins with a built tree, SRAM clock
+# pins apart, one corner a session; the block adds each partition's arrivals to its pin's
+CLOCK_STAGE = $(or $(CHECK_STAGE),4_1_cts)
+CARRIER_CLOCK_DB ?= $(CARRIER_RESULTS)/$(CLOCK_STAGE).odb
+TOP_CLOCK_DB ?= $(TOP_RESULTS)/$(CLOCK_STAGE).odb
+CLOCK_CHECKS := $(CHECKS_BUILD)/clock
+
+define clock_arrivals
+	@mkdir -p $(CLOCK_CHECKS)
+	@test -f $(2) || { echo "FAIL: no database $(2)"; exit 1; }
+	@CLOCK_DB=$(2) CLOCK_LIBS="$(3)" CLOCK_SDC=$(4) CLOCK_SPEF=$(wildcard $(basename $(2)).spef) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_OUT=$(CLOCK_CHECKS)/$(1).txt \
+	  $(LAYOUT) -exit scripts/clock_arrivals.tcl > $(CLOCK_CHECKS)/$(1).log 2>&1 || \
+	  { tail -5 $(CLOCK_CHECKS)/$(1).log; echo "FAIL: clock arrivals of $(1)"; exit 1; }
+endef
+
+.PHONY: carrier-clock-arrivals nolana_ulrx-clock-arrivals carrier-clock-tree nolana_ulrx-clock-tree clock-tree-self-test
+carrier-clock-arrivals:
+	$(call clock_arrivals,carrier_rx_slow,$(CARRIER_CLOCK_DB),$(CARRIER_SLOW_LIBS),$(CARRIER_SDC))
+	$(call clock_arrivals,carrier_rx_fast,$(CARRIER_CLOCK_DB),$(CARRIER_FAST_LIBS),$(CARRIER_SDC))
+
+nolana_ulrx-clock-arrivals:
+	$(call clock_arrivals,nolana_ulrx_slow,$(TOP_CLOCK_DB),$(TOP_SLOW_LIBS),$(TOP_SDC))
+	$(call clock_arrivals,nolana_ulrx_fast,$(TOP_CLOCK_DB),$(TOP_FAST_LIBS),$(TOP_SDC))
+
+carrier-clock-tree: carrier-clock-arrivals
+	@status=0; for corner in slow fast; do echo "$$corner corner"; \
+	  python3 scripts/clock_tree.py $(CLOCK_CHECKS)/carrier_rx_$$corner.txt || status=1; done; exit $$status
+
+nolana_ulrx-clock-tree: carrier-clock-arrivals nolana_ulrx-clock-arrivals
+	@status=0; for corner in slow fast; do echo "$$corner corner"; \
+	  python3 scripts/clock_tree.py $(CLOCK_CHECKS)/carrier_rx_$$corner.txt \
+	  --top $(CLOCK_CHECKS)/nolana_ulrx_$$corner.txt || status=1; done; exit $$status
+
+clock-tree-self-test:
+	$(call clock_arrivals,placed_slow,$(CARRIER_PLACED),$(CARRIER_SLOW_LIBS),$(CARRIER_SDC))
+	@python3 scripts/clock_tree.py $(CLOCK_CHECKS)/placed_slow.txt --self-test --work $(CLOCK_CHECKS)/self_test
