@@ -508,9 +508,9 @@ class TopCase:
                                             known_offset):
             self.write(partition_register(c, offset), value)
 
-    def arm(self, carriers):
+    def arm(self, carriers, frame=0, slot=0):
         for c in carriers:
-            self.write(carrier_register(c, 0x8), 1 << 31)
+            self.write(carrier_register(c, 0x8), (1 << 31) | (slot << 10) | frame)
         mask = sum(1 << c for c in carriers)
         self.write(CTRL, mask)
 
@@ -587,8 +587,9 @@ BUFFER_USERS = 6
 BUFFER_DFE_NS = 21.7
 DEC_USERS = {
     0: [(1, 0, 0, 0), (2, 1, 1, 1), (3, 2, 2, 2)],
-    2: [(2, 5, 0, 0), (3, 6, 1, 1), (1, 7, 2, 2)],
+    2: [(2, 5, 0, 0), (3, 6, 1, 1), (1, 19, 2, 2)],
 }
+DEC_GAP = 15 | (1 << 8)
 DEC_DFE_NS = 26.04
 
 
@@ -613,24 +614,26 @@ def setup_buffer(case):
     for c in range(4):
         case.write(partition_register(c, CELL), CELL_ID)
         for k in range(BUFFER_USERS):
-            case.configure(c, heavy_user(c, k), 3 * k + c % 2, 2 * k, 1)
+            first = 29 if c == 0 and k == 0 else 2 * k
+            case.configure(c, heavy_user(c, k), 3 * k + c % 2, first, 1)
     case.arm(range(4))
 
 
 def dec_user(pool_user, start_slot):
     source = POOL_USERS[pool_user]
     return User(subcarrier=source.subcarrier, modulation=source.modulation, rnti=source.rnti,
-                start_frame=0, start_slot=start_slot, phase=source.phase,
+                start_frame=1, start_slot=start_slot, phase=source.phase,
                 frequency=source.frequency)
 
 
 def setup_dec(case):
     for c in DEC_USERS:
         case.write(partition_register(c, CELL), CELL_ID)
+        case.write(partition_register(c, UL_GAP), DEC_GAP)
         for pool_user, index, first, start_slot in DEC_USERS[c]:
             case.configure(c, dec_user(pool_user, start_slot), index, first, 1)
     case.write(carrier_register(2, 0x4), 0x50)
-    case.arm(DEC_USERS)
+    case.arm(DEC_USERS, 1, 0)
 
 
 def top_data(pool):
@@ -662,10 +665,11 @@ def top_data(pool):
                  partition_register(2, PCTRL), STATUS):
         case.read(addr)
 
-    # traffic after the core reset, in three bursts one slot apart, cut by decoder resets
+    # traffic after the core reset from frame 1, in three bursts one slot apart after a gap slot,
+    # cut by decoder resets
     setup_dec(case)
     case.op(T_EXPECT_MODE, 2)
-    samples = 18 * SLOT_SAMPLES
+    samples = 19 * SLOT_SAMPLES
     case.stream(pool, DEC_USERS, samples, 1, DEC_DFE_NS)
     case.advance(samples, wait=False)
     lines += case.expected_lines()
@@ -676,6 +680,10 @@ def top_data(pool):
     case.op(T_WAIT_DEC, 4, 0)
     case.op(T_RESET, DEC, MINIMUM_PS[DEC], 1)
     case.read(IRQ_ENABLE)
+
+    # the reset between packets cuts the next one while it is written, which the buffer counts
+    case.read_value(SB_DROPS, 1)
+    case.read_value(IRQ_STATUS, 1 << 13, 1 << 13)
 
     # a core reset on the word after a header in the third burst
     case.op(T_WAIT_DEC, 5, 1)
@@ -779,6 +787,21 @@ def top_regs(pool):
         case.write(addr, 0xFFFFFFFF)
     case.read(IRQ_ENABLE)
 
+    # configuration words of every user, written inactive, and state words through the arbiter
+    for c in range(4):
+        for u in range(32):
+            case.write(partition_register(c, 0x400 + 16 * u), (0x5A5A5A ^ (u << 9) ^ (c << 3)) & ~1)
+            case.write(partition_register(c, 0x404 + 16 * u), 0x1F00A5C3 ^ (u << 11) ^ c)
+        for u in (3, 19):
+            case.write(partition_register(c, 0x408 + 16 * u), 0x123456 ^ (u << 4) ^ c)
+            case.write(partition_register(c, 0x40C + 16 * u), 0xABCDEF ^ (u << 4) ^ c)
+        for u in range(32):
+            case.read(partition_register(c, 0x400 + 16 * u))
+            case.read(partition_register(c, 0x404 + 16 * u))
+        for u in (3, 19):
+            case.read(partition_register(c, 0x408 + 16 * u))
+            case.read(partition_register(c, 0x40C + 16 * u))
+
     # write and read pending together: the write goes first
     case.model.axi_write(carrier_register(3, 0x0), 0x00002345)
     case.op(T_WRITE_READ, 0, carrier_register(3, 0x0), 0x00002345)
@@ -873,10 +896,16 @@ def top_reset_alone(pool, name, which):
     case.finish(0)
 
 
+TIMER_FRAME = 0x1AB
+
+
 def top_reset_min(pool):
     case = TopCase("reset_min")
-    case.arm(range(4))
+    case.arm(range(4), TIMER_FRAME, 2)
     case.stream(pool, range(4), 4 * SYMBOL_SAMPLES, 4, 32.552)
+    case.advance(300)
+    for c in range(4):
+        case.op(T_TIMER_CHECK, c, 5 * TIMER_FRAME + 2)
     for which in (AXI, CORE, DFE, DEC):
         case.op(T_SWEEP, which, 24, 8680)
         case.watchdog_ns += 24 * 2000
