@@ -98,3 +98,26 @@ nolana_ulrx-clock-tree: carrier-clock-arrivals nolana_ulrx-clock-arrivals
 clock-tree-self-test:
 	$(call clock_arrivals,placed_slow,$(CARRIER_PLACED),$(CARRIER_SLOW_LIBS),$(CARRIER_SDC))
 	@python3 scripts/clock_tree.py $(CLOCK_CHECKS)/placed_slow.txt --self-test --work $(CLOCK_CHECKS)/self_test
+
+# idle against full-load standard-cell power: the top bench's idle and workload runs on
+# the netlists, activity by pin, the typical corner
+POWER_NETLISTS ?= $(TOP_VIEWS_DIR)/nolana_ulrx.v $(CARRIER_VIEWS)/carrier_rx.v
+POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
+IDLE_POWER = python3 scripts/idle_power.py $(POWER_NETLISTS) --activity tools/checks/activity.sh \
+  --layout $(LAYOUT) --libs "$(POWER_LIBS)" --sdc constraints/nolana_ulrx/func.sdc --work $(CHECKS_BUILD)/power
+
+.PHONY: nolana_ulrx-idle-power idle-power-self-test
+nolana_ulrx-idle-power: nolana_ulrx-def carrier-views
+	@$(IDLE_POWER)
+
+idle-power-self-test:
+	@$(IDLE_POWER) --self-test
+
+.PHONY: checks checks-self-test
+checks: carrier-scan-shift nolana_ulrx-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown \
+  carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power
+checks-self-test: scan-shift-self-test reset-unknown-self-test hold-area-self-test clock-tree-self-test \
+  idle-power-self-test
