@@ -3,21 +3,37 @@
 CHECKS_BUILD := build/checks
 CHECK_SIMULATOR := tools/checks/simulate.sh
 
+# a level's DEF and netlist: the placed views, or those of a later stage named by CHECK_STAGE
+# (4_1_cts, 5_1_grt, 6_final)
+CHECK_STAGE ?=
+CARRIER_CHECK_DEF = $(if $(CHECK_STAGE),$(CHECKS_BUILD)/carrier_rx/$(CHECK_STAGE).def,$(CARRIER_VIEWS)/carrier_rx.def)
+TOP_CHECK_DEF = $(if $(CHECK_STAGE),$(CHECKS_BUILD)/nolana_ulrx/$(CHECK_STAGE).def,$(TOP_VIEWS_DIR)/nolana_ulrx.def)
+CARRIER_CHECK_VIEWS = $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),carrier-views)
+TOP_CHECK_VIEWS = $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),nolana_ulrx-def)
+
+$(CHECKS_BUILD)/carrier_rx/%.def: $(CARRIER_RESULTS)/%.odb
+	@mkdir -p $(dir $@)
+	@VIEW_DB=$< VIEW_DEF=$@ VIEW_NETLIST=$(basename $@).v $(LAYOUT) -exit flow/common/write_views.tcl > $(basename $@).log 2>&1
+
+$(CHECKS_BUILD)/nolana_ulrx/%.def: $(TOP_RESULTS)/%.odb
+	@mkdir -p $(dir $@)
+	@VIEW_DB=$< VIEW_DEF=$@ VIEW_NETLIST=$(basename $@).v $(LAYOUT) -exit flow/common/write_views.tcl > $(basename $@).log 2>&1
+
 # scan shift through every chain, from an idle partition with its clock gated
-CARRIER_SCAN_NETLIST ?= $(CARRIER_VIEWS)/carrier_rx.v
-TOP_SCAN_NETLIST ?= $(TOP_VIEWS_DIR)/nolana_ulrx.v
+CARRIER_SCAN_NETLIST ?= $(basename $(CARRIER_CHECK_DEF)).v
+TOP_SCAN_NETLIST ?= $(basename $(TOP_CHECK_DEF)).v
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator $(CHECK_SIMULATOR)
 
 .PHONY: carrier-scan-shift nolana_ulrx-scan-shift scan-shift-self-test
-carrier-scan-shift: carrier-views
+carrier-scan-shift: $(CARRIER_CHECK_VIEWS)
 	@$(SCAN_SHIFT) $(CARRIER_SCAN_NETLIST) --top carrier_rx --bench tb/scan/carrier_rx_scan_tb.sv \
 	  --work $(CHECKS_BUILD)/scan/carrier_rx
 
-nolana_ulrx-scan-shift: nolana_ulrx-def carrier-views
+nolana_ulrx-scan-shift: $(TOP_CHECK_VIEWS) $(CARRIER_CHECK_VIEWS)
 	@$(SCAN_SHIFT) $(TOP_SCAN_NETLIST) $(CARRIER_SCAN_NETLIST) --top nolana_ulrx \
 	  --bench tb/scan/nolana_ulrx_scan_tb.sv --work $(CHECKS_BUILD)/scan/nolana_ulrx
 
-scan-shift-self-test: carrier-views
+scan-shift-self-test: $(CARRIER_CHECK_VIEWS)
 	@$(SCAN_SHIFT) $(CARRIER_SCAN_NETLIST) --top carrier_rx --bench tb/scan/carrier_rx_scan_tb.sv \
 	  --work $(CHECKS_BUILD)/scan/self_test --self-test
 
@@ -35,27 +51,14 @@ reset-unknown-self-test:
 	@$(RESET_UNKNOWN) designs/nolana_ulrx.json --bench tb/scan/nolana_ulrx_reset_tb.sv \
 	  --work $(CHECKS_BUILD)/reset/self_test --self-test
 
-# a level's DEF: the placed view, or that of a later stage named by CHECK_STAGE (4_1_cts, 6_final)
-CHECK_STAGE ?=
-CARRIER_CHECK_DEF = $(if $(CHECK_STAGE),$(CHECKS_BUILD)/carrier_rx/$(CHECK_STAGE).def,$(CARRIER_VIEWS)/carrier_rx.def)
-TOP_CHECK_DEF = $(if $(CHECK_STAGE),$(CHECKS_BUILD)/nolana_ulrx/$(CHECK_STAGE).def,$(TOP_VIEWS_DIR)/nolana_ulrx.def)
-
-$(CHECKS_BUILD)/carrier_rx/%.def: $(CARRIER_RESULTS)/%.odb
-	@mkdir -p $(dir $@)
-	@VIEW_DB=$< VIEW_DEF=$@ VIEW_NETLIST=$(basename $@).v $(LAYOUT) -exit flow/common/write_views.tcl > $(basename $@).log 2>&1
-
-$(CHECKS_BUILD)/nolana_ulrx/%.def: $(TOP_RESULTS)/%.odb
-	@mkdir -p $(dir $@)
-	@VIEW_DB=$< VIEW_DEF=$@ VIEW_NETLIST=$(basename $@).v $(LAYOUT) -exit flow/common/write_views.tcl > $(basename $@).log 2>&1
-
 # hold repair cells and SRAM input delay cells against 10% of the standard-cell area
 HOLD_AREA = python3 scripts/hold_area.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: carrier-hold-area nolana_ulrx-hold-area hold-area-self-test
-carrier-hold-area: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),carrier-views)
+carrier-hold-area: $(CARRIER_CHECK_VIEWS)
 	@$(HOLD_AREA) $(CARRIER_CHECK_DEF)
 
-nolana_ulrx-hold-area: $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),nolana_ulrx-def)
+nolana_ulrx-hold-area: $(TOP_CHECK_VIEWS)
 	@$(HOLD_AREA) $(TOP_CHECK_DEF)
 
 hold-area-self-test: carrier-views
