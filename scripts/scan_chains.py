@@ -12,7 +12,11 @@ def trace(modules, module, output, path=""):
     latches = 0
     inversions = 0
     net = output
+    visited = set()
     while True:
+        if net in visited:
+            raise ValueError(f"{path}{net} closes a loop")
+        visited.add(net)
         if module.ports.get(net) == "input":
             return net, flops, latches, inversions
         if net not in module.drivers:
@@ -31,10 +35,10 @@ def trace(modules, module, output, path=""):
             inversions += 1
             net = pins["A"]
         elif master in modules:
-            inner = modules[master]
-            index = pin[pin.index("["):]
             if not pin.startswith("scan_out["):
                 raise ValueError(f"{path}{net} comes from {instance}.{pin}, not a scan output")
+            inner = modules[master]
+            index = pin[pin.index("["):]
             port, inner_flops, inner_latches, inner_inversions = trace(modules, inner, pin, f"{path}{instance}/")
             if port != f"scan_in{index}":
                 raise ValueError(f"{path}{instance}: {pin} leads back to {port}")
