@@ -3,6 +3,7 @@ CARRIER_SDC ?= constraints/carrier_rx/flow.sdc
 
 include tools/flow.mk
 -include flow/nolana_ulrx/rules.mk
+-include scripts/checks.mk
 
 # early sign-off of the placed partition: constraints and taps, ideal clocks
 .PHONY: carrier-early
