@@ -75,6 +75,16 @@ $(eval $(call carrier_stage,3_3_place_gp,carrier-3_1_place_gp_skip_io,$(CARRIER_
 $(eval $(call carrier_stage,3_4_place_resized,carrier-3_3_place_gp,$(CARRIER_RESULTS)/3_3_place_gp.odb flow/common/repair_setup.tcl,3_4_place_resized))
 $(eval $(call carrier_stage,3_5_place_dp,carrier-3_4_place_resized,$(CARRIER_RESULTS)/3_4_place_resized.odb,3_5_place_dp 3_place 3_place.sdc))
 
+# from the clock tree on: 8 threads, and the tree builder held to a skew bound, since it otherwise
+# spends skew on the data paths
+CARRIER_CTS_LIMITS := -max_skew 0.3
+ORFS_CARRIER_LATE = $(ORFS_CARRIER) NUM_CORES=8 CTS_LIMITS="$(CARRIER_CTS_LIMITS)"
+define carrier_late_stage
+.PHONY: carrier-$(1)
+carrier-$(1): $(2)
+	@$(STAGE) $(CARRIER_KEYS)/$(1) $(CARRIER_SETTINGS) $(3) -- $$(ORFS_CARRIER_LATE) $(foreach step,$(4),do-$(step))
+endef
+
 CARRIER_PLACED := $(CARRIER_RESULTS)/3_place.odb
 CARRIER_VIEWS := $(CARRIER_BUILD)/placed
 CARRIER_ABSTRACT := $(CARRIER_BUILD)/abstract
