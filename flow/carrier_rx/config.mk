@@ -42,10 +42,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_FLOW)/repair_setup.tcl
 
+# clock tree
+# the router's tree builder places its own repeaters: with a buffer every 100 um the tree was 23 to
+# 27 cells deep and 2.9 to 3.2 ns long at the slow corner
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_LIMITS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CARRIER_FLOW)/cts.tcl
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-
-# clock tree, for the later stages
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export PRE_GLOBAL_ROUTE_TCL = $(CARRIER_FLOW)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(CARRIER_FLOW)/fill.tcl

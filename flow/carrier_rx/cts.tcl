@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] clock_figures.tcl]
+
+# constraints against the built tree
+# the port budgets count from the registers' mean arrival once the tree stands
+set ::clock_tree_built 1
+read_sdc $::env(CARRIER_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_figures
+
+# sram clocks ahead of their registers
+# the srams' input hold binds at the slow corner, so each sram group's gate is hung from a higher
+# net of the tree, one buffer up at a time, until its srams see the clock about 0.4 ns before
+# the registers' mean
+set sram_advance 0.4
+set ::register_mean [mean [lmap pin [register_clock_pins] { clock_arrival $pin slow }]]
+set block [ord::get_db_block]
+set gates {}
+foreach sram [$block getInsts] {
+  if {![string match RM_* [[$sram getMaster] getName]]} continue
+  set driver [[[$sram findITerm A_CLK] getNet] getFirstOutput]
+  while {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  dict lappend gates [[$driver getInst] getName] [get_pins "[$sram getName]/A_CLK"]
+}
+# the tree has inverters too, so the gate moves only to nets of the clock's own sense; of the last
+# two nets it keeps the one nearer the advance
+proc sram_lead {srams} {
+  expr {$::register_mean - [mean [lmap pin $srams { clock_arrival $pin slow }]]}
+}
+dict for {gate srams} $gates {
+  set clock_input [$block findITerm "$gate/CLK"]
+  set net [$clock_input getNet]
+  set advance [sram_lead $srams]
+  set inverted 0
+  while {$advance < $sram_advance} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} break
+    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} { set inverted [expr {!$inverted}] }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$inverted} continue
+    set previous [$clock_input getNet]
+    $clock_input disconnect
+    $clock_input connect $net
+    estimate_parasitics -placement
+    set last $advance
+    set advance [sram_lead $srams]
+    if {$advance > $sram_advance && $advance - $sram_advance > $sram_advance - $last} {
+      $clock_input disconnect
+      $clock_input connect $previous
+      estimate_parasitics -placement
+      set advance $last
+      break
+    }
+  }
+  puts [format "sram clock: %s on %s, %.3f ns ahead" $gate [[$clock_input getNet] getName] $advance]
+}
+
+# delay cells on sram inputs that still miss hold
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set delayed 0
+foreach sram [get_cells -filter "ref_name =~ RM_*" *] {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {![regexp {^A_(DIN|BM|ADDR)\[} [get_property $pin lib_pin_name]]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $hold_margin} continue
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name sram_hold -net_name sram_hold
+    incr delayed
+  }
+}
+puts "sram inputs: $delayed delay cells"
+estimate_parasitics -placement
+
+# repair against the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_figures
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+foreach corner {slow fast} {
+  report_checks -path_delay min -scene $corner -group_path_count 5 -format end -digits 3
+}
