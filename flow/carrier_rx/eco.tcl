@@ -1,0 +1,101 @@
+read_db $::env(ECO_DB)
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] global_route.tcl]
+set_thread_count 8
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set block [ord::get_db_block]
+proc connections {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set found [$inst getName] $place
+  }
+  return $found
+}
+proc pins_of_nets {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
+    dict set found [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  }
+  return $found
+}
+
+remove_fillers
+set places [connections $block]
+set wiring [pins_of_nets $block]
+global_route -start_incremental
+
+# buffers at the scan ports
+# the chains are stitched after the flow has buffered its ports, so each scan port still meets its
+# first flop or its last lockup latch directly
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set x [expr {[$box xCenter] / 1000.0}]
+  set y [expr {max([$box yCenter] / 1000.0, 12.0)}]
+  # the stitch keeps these nets and the lockup latches from repair: freed for the edit, kept after it
+  set kept [lmap iterm [$net getITerms] { if {[[$iterm getInst] isDoNotTouch]} { $iterm getInst } else continue }]
+  foreach inst $kept { $inst setDoNotTouch 0 }
+  $net setDoNotTouch 0
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+    -buffer_name scan_port -net_name scan_port
+  foreach inst $kept { $inst setDoNotTouch 1 }
+  puts "scan port buffer: [get_full_name $port]"
+}
+
+# capacitance against the slow corner's extraction
+# sign-off times the slow corner with 1.12 times the nominal capacitance, so loads keep 12 % in hand
+repair_design -cap_margin 12
+
+detailed_placement
+check_placement
+
+# rewire the nets whose cells moved, changed or came
+set touched {}
+set now [pins_of_nets $block]
+dict for {name place} [connections $block] {
+  if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] 1 }
+  }
+}
+dict for {name pins} $now {
+  if {![dict exists $wiring $name] || [dict get $wiring $name] ne $pins} { dict set touched $name 1 }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets rewired"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
+}
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(ECO_OUT_DB)
+write_sdc $::env(ECO_OUT_SDC)
