@@ -1,14 +1,17 @@
 Runs
 ====
 
-The runs that decided something in the layout of Nolana-ULRX, oldest first.
-Each has a record of its own beside this table. A commit is the one whose flow
-and RTL the run used. Slacks are in ns, at placement with ideal clocks and
-estimated wires: WNS and TNS for setup at the slow corner, hold WNS at the fast
-corner. Overflow is that of the top's trial global route, in tracks. Cell area
-is the level's own standard cells and SRAMs after placement, in um2, without
-the partitions at the top. No run has reached detailed routing, so there is no
-DRC count yet. A dash is a figure that the run did not record.
+The runs that decided something in the layout of Nolana-ULRX, oldest first. Each
+has a record of its own beside this table. A commit is the one whose flow and
+RTL the run used. Slacks are in ns, at the stage reached: at placement with
+ideal clocks and estimated wires, after the clock tree and at global route with
+the tree on estimated wires, routed on the flow's extracted wires; WNS and TNS
+for setup at the slow corner, hold WNS at the fast corner (from the clock tree
+on, the worse of both corners). Overflow is that of the global route, in tracks
+over the adjusted capacity (the top's trial route, the partition's own). Cell
+area is the level's own standard cells and SRAMs at the stage reached, in um2,
+without the partitions at the top. DRC is the router's count of violations after
+detailed routing. A dash is a figure that the run did not record.
 
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 run                                 date        commit   level        stage reached  WNS     TNS      hold WNS  overflow  DRC  cell area
@@ -23,6 +26,10 @@ run                                 date        commit   level        stage reac
 005 partition, before clock gating  2026-12-24  0dc06e8  carrier_rx   placement      +0.695  0.000    -0.234    \-        \-   1,246,816
 005 partition, clock gating         2026-12-24  770fdb2  carrier_rx   placement      +0.161  0.000    -0.291    \-        \-   1,235,523
 005 top, clock gating               2026-12-24  770fdb2  nolana_ulrx  global route   +0.153  0.000    +0.013    34        \-   606,009
+006 partition, clock tree           2026-12-24  abb2a44  carrier_rx   clock tree     -0.180  -0.394   +0.100    \-        \-   \-
+006 partition, global route         2026-12-24  abb2a44  carrier_rx   global route   -0.075  -0.075   +0.102    1,346     \-   \-
+006 partition, routed               2026-12-24  abb2a44  carrier_rx   routed         -0.145  -0.145   +0.021    \-        0    1,264,949
+006 partition, ECO                  2026-12-24  075578a  carrier_rx   routed         -0.137  -0.137   +0.021    \-        0    \-
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -37,4 +44,5 @@ record                           decided
 ``003_top_congestion``           regions that take their own unnamed logic, port registers by the spine
 ``004_scan_en_trunk``            a fixed buffer trunk for scan_en, then a wider buffer spacing
 ``005_clock_gating``             clock gating in synthesis, chains by clock branch, scan_en's own budget
+``006_carrier_cts_route``        SRAM clocks 0.4 ns early, layer adjustments at the SRAM bands, ECO stage
 ===============================  =======================================================================
