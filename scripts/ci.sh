@@ -36,7 +36,7 @@ step carrier-early make --no-print-directory carrier-early
 step carrier-abstract make --no-print-directory carrier-abstract
 step top-placed make --no-print-directory nolana_ulrx-check nolana_ulrx-timing
 step top-early make --no-print-directory nolana_ulrx-early
-step own-checks make --no-print-directory checks-self-test carrier-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown
+step own-checks make --no-print-directory scan-shift-self-test reset-unknown-self-test hold-area-self-test clock-tree-self-test carrier-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
