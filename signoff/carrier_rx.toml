@@ -3,8 +3,8 @@ design = "designs/carrier_rx.json"
 
 [files]
 synth = "build/carrier_rx/synth/carrier_rx.v"
-def = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/6_final.def"
-gds = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/6_final.gds"
+def = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/eco/6_final.def"
+gds = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/eco/6_final.gds"
 
 # modes
 
