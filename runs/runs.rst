@@ -30,11 +30,13 @@ run                                 date        commit   level        stage reac
 006 partition, global route         2026-12-24  abb2a44  carrier_rx   global route   -0.075  -0.075   +0.102    1,346     \-   \-
 006 partition, routed               2026-12-24  abb2a44  carrier_rx   routed         -0.145  -0.145   +0.021    \-        0    1,264,949
 006 partition, ECO                  2026-12-24  075578a  carrier_rx   routed         -0.137  -0.137   +0.021    \-        0    \-
+007 partition, first sign-off       2026-12-24  abb2a44  carrier_rx   sign-off       +0.082  \-       +0.065    \-        0    \-
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
 second row of run 001 and of the first of run 004 is known from the commit
-message alone (see the records).
+message alone (see the records). Run 007's slacks are sign-off's, on its own
+extraction at each corner, for the layout before the ECO.
 
 ===============================  =======================================================================
 record                           decided
@@ -45,4 +47,5 @@ record                           decided
 ``004_scan_en_trunk``            a fixed buffer trunk for scan_en, then a wider buffer spacing
 ``005_clock_gating``             clock gating in synthesis, chains by clock branch, scan_en's own budget
 ``006_carrier_cts_route``        SRAM clocks 0.4 ns early, layer adjustments at the SRAM bands, ECO stage
+``007_carrier_first_signoff``    the ECO's two repairs; rtl, mutants and record left open
 ===============================  =======================================================================
