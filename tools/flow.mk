@@ -134,8 +134,8 @@ carrier-floorplan-check: carrier-views
 	@python3 scripts/check_floorplan.py $(CARRIER_VIEWS)/carrier_rx.def --config $(CARRIER_CONFIG) \
 	  --outline $(CARRIER_OUTLINE) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CARRIER_LEFS)
 
-.PHONY: carrier-eqcheck
-carrier-eqcheck: carrier-views
+.PHONY: carrier-equivalence
+carrier-equivalence: carrier-views
 	@$(STAGE) $(CARRIER_KEYS)/eqcheck $(CARRIER_VIEWS)/carrier_rx.v $(CARRIER_NETLIST) $(CARRIER_SOURCES) tools/eqcheck.sh -- \
 	  tools/eqcheck.sh $(CARRIER_BUILD)/eqcheck carrier_rx $(CARRIER_VIEWS)/carrier_rx.v $(CARRIER_NETLIST) \
 	  $(CARRIER_BUILD)/files.f $(CARRIER_SYNTH)/hints $(CARRIER_SLOW_LIBS)
@@ -167,4 +167,4 @@ carrier-image: carrier-views
 	@ls $(CARRIER_VIEWS)/carrier_rx.png
 
 .PHONY: ci-flow
-ci-flow: carrier-check carrier-timing carrier-floorplan-check carrier-eqcheck
+ci-flow: carrier-check carrier-timing carrier-floorplan-check carrier-equivalence
