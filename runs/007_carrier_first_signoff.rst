@@ -17,6 +17,9 @@ latch. The ECO stage of 075578a mends both on the routed database (run 006).
 
 A run of ``electrical`` and ``slack`` alone on the ECO's layout (075578a)
 passed both: 19 of 19 and 42 of 42 items, setup +0.082 ns and hold +0.052 ns.
+A second partial run on it passed placement, grid, antenna, routing, lvs and
+equiv. Its drc, power, ir, clocks and the other checks were not run again, so
+the ECO's layout has no whole run yet.
 
 ``rtl`` and ``mutants`` judge synthesis and the benches, not the layout, and
 ``record`` wants a row in ``runs/signoff.csv`` that only a run with
@@ -49,7 +52,7 @@ port skew (ns)                       0.351               \-                  \-
 clock slew (ps)                      65.8                \-                  150 at typical
 capacitance, slow corner (fF)        304.3               under the limit     300
 ports without a buffer               12                  0                   0
-router violations, DRC markers       0, 0                \-                  0
+router violations, DRC markers       0, 0                0, not run          0
 power (mW), IR drop                  21.413, 0.038%      \-                  \-, 5%
 mutants caught                       83.333%             \-                  85%
 registers differing from the RTL     2,759 of 6,434      \-                  0
