@@ -85,6 +85,7 @@ output after each reset, hold-buffer area, core_clk skew and insertion, and
 idle against full-load power. Flat timing across the hierarchy is not written
 yet.
 
-Open items that the sign-off command lists stand in `tb/pending` (the mutant
-draws that the benches do not yet catch). Items that no check has run yet are
+Open items that the sign-off command lists stand in `tb/pending`: the mutant
+draws that the benches do not yet catch, and the partition's `rtl` and
+`record` items from its first whole sign-off run. Items that no check has run yet are
 listed in the table above.
