@@ -38,7 +38,7 @@ partition's placed abstract and has not been routed. The RTL is not frozen.
 | core_clk skew | 0.6 ns in a partition, 0.8 ns across the block | partition 0.447 ns slow, 0.225 ns fast (own check; sign-off's figure 0.557 ns); block not measured | run record 006 |
 | core_clk insertion delay | 2.7 ns in a partition, 5.1 ns from the pin | partition 1.661 to 2.109 ns slow; from the pin not measured | run record 006 |
 | scan chains | six per partition, six at the top | six and six, stitched by location; the shift simulation passes through all 28,739 flops of the placed netlists | run record 005, own check |
-| lane throughput | at most 1,000 cycles per 1,000 user-samples | 1,000 (sustained workload, four carriers of 32 users) | top bench run `test=workload` in the landing checks |
+| lane throughput | at most 1,000 cycles per 1,000 user-samples | 998 in the top's sustained workload (four carriers of 32 users), 1,000 in the partition's 32-user run | landing checks at 0799bfb (`test=workload`, `test=throughput`) |
 | static IR drop | 1.5% per level | partition 0.038%; top not measured | run record 007 |
 | starting utilization | 53% | partition 52.9%; top 38.8%, bounded by the soft-bit SRAM row (design review B5) | run record 005, 770fdb2 |
 | cell count (estimate) | partition about 17,000, top about 14,000 | partition 27,636 at `BLOCK_LEN` 8, top 13,344 | run record 005, 770fdb2 |
@@ -76,7 +76,7 @@ nothing, macro placement, supply connections, the floorplan and scan check of
 the RTL, the top's flow through placement on the partition's abstract, and
 `signoff run --early` on both placed levels, and the project's own checks
 (each one's self-test on a bad input, the partition's scan shift simulation,
-and the reset check of both levels). It takes about 28 minutes, most of it the
+and the reset check of both levels). It takes about 25 minutes (at 0799bfb), most of it the
 top level's mutants, and closes with a line `N passed, N failed`.
 
 `make checks` runs the project's own checks that the sign-off command does not
