@@ -1,0 +1,489 @@
+"""Top-level cases of tests/cases, written by tests/gen_cases.py."""
+
+from gen_cases import (ANY, CELL, CELL_ID, LANE_CYCLES, LANE_SAMPLES, PCTRL, POOL_USERS, PSTATUS, SLOT_SAMPLES,
+                       SYMBOL_SAMPLES, UL_GAP, write_lines)
+from model.signal import User, user_registers
+from model.top import NolanaUlrx
+
+
+T_END, T_WRITE, T_READ, T_STREAM, T_WAIT_SAMPLE, T_WAIT_PACKETS, T_READY, T_WAIT_NS = range(8)
+T_RESET, T_WAIT_DEC, T_LANE_FIGURE, T_TIME_FIGURE, T_EXPECT_MODE, T_HEADER = range(8, 14)
+T_LOSS_CHECK, T_IDLE_CHECK, T_SWEEP, T_TIMER_CHECK, T_WRITE_READ, T_STREAM_STOP = range(14, 20)
+T_READ_EITHER = 0x14
+CORE, AXI, DFE, DEC = 1, 2, 4, 8
+MINIMUM_PS = {CORE: 97700, AXI: 52100, DFE: 97700, DEC: 30000}
+
+ID_REG, CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE = 0x0000, 0x0004, 0x0008, 0x000C, 0x0010
+FE_DROPS, SB_DROPS, TIMER_ERRORS = 0x0014, 0x0018, 0x001C
+
+
+def carrier_register(c, offset):
+    return 0x0100 + 0x20 * c + offset
+
+
+def partition_register(c, offset):
+    return 0x8000 + 0x1000 * c + offset
+
+
+class TopCase:
+    def __init__(self, name):
+        self.name = name
+        self.model = NolanaUlrx(16)
+        self.ops = []
+        self.streamed = 0
+        self.carriers = []
+        self.watchdog_ns = 200000.0
+        self.scan_clock = False
+        self.dfe_ns = None
+
+    def op(self, code, a=0, b=0, c=0, d=0):
+        self.ops.append("%02x%06x%08x%08x%08x" % (code, a & 0xFFFFFF, b & ANY, c & ANY, d & ANY))
+
+    def write(self, addr, value, strobe=0xF):
+        response = self.model.axi_write(addr, value, strobe)
+        self.op(T_WRITE, 0, addr, value, (strobe << 4) | response)
+        self.watchdog_ns += 1000
+
+    def read(self, addr, mask=ANY):
+        value, response = self.model.axi_read_resp(addr)
+        self.op(T_READ, response, addr, value, mask)
+        self.watchdog_ns += 1000
+
+    def read_value(self, addr, value, mask=ANY, response=0):
+        self.op(T_READ, response, addr, value, mask)
+        self.watchdog_ns += 1000
+
+    def configure(self, c, user, index, first_slot, llr_shift=0, known_offset=True):
+        for offset, value in user_registers(user, index, first_slot, llr_shift, False,
+                                            known_offset):
+            self.write(partition_register(c, offset), value)
+
+    def arm(self, carriers, frame=0, slot=0):
+        for c in carriers:
+            self.write(carrier_register(c, 0x8), (1 << 31) | (slot << 10) | frame)
+        mask = sum(1 << c for c in carriers)
+        self.write(CTRL, mask)
+
+    def stream(self, pool, carriers, samples, spacing, dfe_ns):
+        self.carriers = sorted(carriers)
+        self.pool = pool
+        self.stream_total = samples
+        self.streamed = 0
+        self.op(T_STREAM, sum(1 << c for c in carriers), samples, round(dfe_ns * 1000), spacing)
+        self.dfe_word_ns = spacing * dfe_ns
+        if self.dfe_ns is None:
+            self.dfe_ns = dfe_ns
+        self.watchdog_ns += samples * len(carriers) * self.dfe_word_ns
+
+    def advance(self, to_sample, wait=True):
+        # the model takes the samples in the order of the bench's round robin
+        length = len(self.pool.i)
+        for n in range(self.streamed, min(to_sample, self.stream_total)):
+            i = int(self.pool.i[n % length])
+            q = int(self.pool.q[n % length])
+            start = (n % SLOT_SAMPLES) < 7 * SYMBOL_SAMPLES and (n % SLOT_SAMPLES) % SYMBOL_SAMPLES == 0
+            for c in self.carriers:
+                self.model.fe(c, i, q, start)
+        self.streamed = max(self.streamed, min(to_sample, self.stream_total))
+        if wait:
+            self.op(T_WAIT_SAMPLE, to_sample)
+
+    def expected_lines(self):
+        words = []
+        for c in range(4):
+            for packet in self.model.dec_packets[c]:
+                words.extend(packet)
+        return ["%08x" % w for w in words]
+
+    def finish(self, expected_words=None):
+        self.op(T_END)
+        if expected_words is None:
+            lines = self.expected_lines()
+            expected_words = len(lines)
+            if lines:
+                write_lines("nolana_ulrx_%s.expect" % self.name, lines)
+        header = "%02x%06x%08x%08x%08x" % (T_HEADER, int(2 * self.watchdog_ns / 8.68) // 1024 + 64,
+                                           expected_words, 0,
+                                           int(self.scan_clock) | (round((self.dfe_ns or 32.552) * 1000) << 8))
+        write_lines("nolana_ulrx_%s.ops" % self.name, [header] + self.ops)
+        print("nolana_ulrx %-14s %3d expected words, watchdog %.0f us" % (self.name, expected_words,
+                                                                            2 * self.watchdog_ns / 1000))
+
+
+LIGHT = {
+    0: [(1, 0, 0, True, 0), (2, 7, 1, True, 1), (3, 31, 2, True, 0)],
+    1: [(0, 2, 0, False, 0), (4, 9, 1, False, 2), (1, 20, 2, True, 0)],
+    2: [(2, 5, 0, True, 0), (3, 6, 1, True, 1), (1, 11, 2, True, 3)],
+    3: [(3, 1, 0, True, 0), (4, 4, 1, True, 0), (2, 30, 2, True, 2)],
+}
+LIGHT_GAIN = {1: (0x0C00, 0x30), 3: (0x1800, 0x7F)}
+LIGHT_DFE_NS = 10.85
+SMALL = {
+    0: [(2, 5, 0, True, 1)],
+    2: [(1, 30, 1, True, 3)],
+}
+SMALL_DFE_NS = 17.36
+
+
+def setup_small(case):
+    for c in SMALL:
+        case.write(partition_register(c, CELL), CELL_ID)
+        for pool_user, index, first, known, shift in SMALL[c]:
+            case.configure(c, POOL_USERS[pool_user], index, first, shift, known)
+    case.write(carrier_register(2, 0x0), 0x0C00)
+    case.write(carrier_register(2, 0x4), 0x50)
+    case.arm(SMALL)
+BUFFER_USERS = 6
+BUFFER_DFE_NS = 21.7
+DEC_USERS = {
+    0: [(1, 0, 0, 0), (2, 1, 1, 1), (3, 2, 2, 2)],
+    2: [(2, 5, 0, 0), (3, 6, 1, 1), (1, 19, 2, 2)],
+}
+DEC_GAP = 15 | (1 << 8)
+DEC_DFE_NS = 26.04
+
+
+def setup_light(case):
+    for c in range(4):
+        case.write(partition_register(c, CELL), CELL_ID)
+        if c in LIGHT_GAIN:
+            case.write(carrier_register(c, 0x0), LIGHT_GAIN[c][0])
+            case.write(carrier_register(c, 0x4), LIGHT_GAIN[c][1])
+        for pool_user, index, first, known, shift in LIGHT[c]:
+            case.configure(c, POOL_USERS[pool_user], index, first, shift, known)
+    case.arm(range(4))
+
+
+def heavy_user(c, k):
+    source = POOL_USERS[(c + k) % 5]
+    return User(subcarrier=(source.subcarrier + 6 * k) % 48, modulation=1, rnti=source.rnti + k,
+                phase=source.phase, frequency=source.frequency)
+
+
+def setup_buffer(case):
+    for c in range(4):
+        case.write(partition_register(c, CELL), CELL_ID)
+        for k in range(BUFFER_USERS):
+            first = 29 if c == 0 and k == 0 else 2 * k
+            case.configure(c, heavy_user(c, k), 3 * k + c % 2, first, 1)
+    case.arm(range(4))
+
+
+def dec_user(pool_user, start_slot):
+    source = POOL_USERS[pool_user]
+    return User(subcarrier=source.subcarrier, modulation=source.modulation, rnti=source.rnti,
+                start_frame=1, start_slot=start_slot, phase=source.phase,
+                frequency=source.frequency)
+
+
+def setup_dec(case):
+    for c in DEC_USERS:
+        case.write(partition_register(c, CELL), CELL_ID)
+        case.write(partition_register(c, UL_GAP), DEC_GAP)
+        for pool_user, index, first, start_slot in DEC_USERS[c]:
+            case.configure(c, dec_user(pool_user, start_slot), index, first, 1)
+    case.write(carrier_register(2, 0x4), 0x50)
+    case.arm(DEC_USERS, 1, 0)
+
+
+def top_data(pool):
+    case = TopCase("data")
+    setup_small(case)
+    case.write(IRQ_ENABLE, 0x5)
+    case.op(T_READY, 1)
+    case.stream(pool, SMALL, 16 * SLOT_SAMPLES, 1, SMALL_DFE_NS)
+    case.advance(16 * SLOT_SAMPLES, wait=False)
+    case.op(T_WAIT_DEC, 0, 5)
+    for c in SMALL:
+        case.read(partition_register(c, PSTATUS), 0xFF06)
+    case.read(IRQ_STATUS, 0x7FFF)
+    case.read(FE_DROPS)
+    case.read(SB_DROPS)
+    case.read(TIMER_ERRORS)
+    case.write(IRQ_STATUS, 0x1)
+    case.read(IRQ_STATUS, 0x7FFF)
+
+    # a core reset while the decoder reads the second packet, which must still end whole
+    case.op(T_WAIT_DEC, 1, 10)
+    case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
+    case.op(T_WAIT_DEC, 2, 0)
+    case.op(T_STREAM_STOP)
+    lines = case.expected_lines()
+    case.model = NolanaUlrx(16)
+    for addr in (CTRL, IRQ_STATUS, IRQ_ENABLE, carrier_register(2, 0x0), carrier_register(2, 0x4),
+                 carrier_register(0, 0xC), partition_register(0, 0x400 + 16 * 5),
+                 partition_register(2, PCTRL), STATUS):
+        case.read(addr)
+
+    # traffic after the core reset from frame 1, in three bursts one slot apart after a gap slot,
+    # cut by decoder resets
+    setup_dec(case)
+    case.op(T_EXPECT_MODE, 2)
+    samples = 19 * SLOT_SAMPLES
+    case.stream(pool, DEC_USERS, samples, 1, DEC_DFE_NS)
+    case.advance(samples, wait=False)
+    lines += case.expected_lines()
+
+    # mid-packet on the first burst, then between two packets of the second
+    case.op(T_WAIT_DEC, 3, 5)
+    case.op(T_RESET, DEC, MINIMUM_PS[DEC], 1)
+    case.op(T_WAIT_DEC, 4, 0)
+    case.op(T_RESET, DEC, MINIMUM_PS[DEC], 1)
+    case.read(IRQ_ENABLE)
+
+    # the reset between packets cuts the next one while it is written, which the buffer counts
+    case.read_value(SB_DROPS, 1)
+    case.read_value(IRQ_STATUS, 1 << 13, 1 << 13)
+
+    # a core reset on the word after a header in the third burst
+    case.op(T_WAIT_DEC, 5, 1)
+    case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
+    case.op(T_WAIT_NS, 20000)
+    case.op(T_STREAM_STOP)
+    case.model = NolanaUlrx(16)
+    case.read(CTRL)
+    case.read(IRQ_STATUS)
+    case.read(SB_DROPS)
+    write_lines("nolana_ulrx_data.expect", lines)
+    case.finish(len(lines))
+
+
+def top_workload(pool):
+    case = TopCase("workload")
+    for c in range(4):
+        case.write(partition_register(c, CELL), CELL_ID)
+        for u in range(32):
+            source = POOL_USERS[u % 5]
+            user = User(subcarrier=(source.subcarrier + 3 * u + c) % 48, modulation=u & 1,
+                        rnti=source.rnti + u, phase=source.phase, frequency=source.frequency)
+            registers = user_registers(user, u, u)
+            for offset, value in (registers[2], registers[3]):
+                case.write(partition_register(c, offset), value)
+        case.write(partition_register(c, LANE_CYCLES), 0)
+    case.arm(range(4))
+    samples = WORKLOAD_SAMPLES
+    case.stream(pool, range(4), samples, 4, 32.552)
+    case.advance(samples)
+    case.op(T_LANE_FIGURE, 0xF)
+    case.read(STATUS, 0xF0)
+    case.read(FE_DROPS)
+    case.read(SB_DROPS)
+    case.read(TIMER_ERRORS)
+    for c in range(4):
+        case.read(partition_register(c, PSTATUS), 0xFF06)
+    case.finish(0)
+
+
+WORKLOAD_SAMPLES = SYMBOL_SAMPLES + 120
+
+
+def top_idle(pool):
+    case = TopCase("idle")
+    case.scan_clock = True
+    case.arm(range(4))
+    case.stream(pool, range(4), 640, 4, 32.552)
+    case.advance(100)
+    case.op(T_IDLE_CHECK, 1)
+    case.op(T_TIME_FIGURE, 0)
+    case.advance(630)
+    case.op(T_TIME_FIGURE, 1)
+    case.op(T_IDLE_CHECK, 1)
+    case.read(STATUS)
+    case.finish(0)
+
+
+def top_regs(pool):
+    case = TopCase("regs")
+
+    # reset values
+    for addr in (ID_REG, CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE, FE_DROPS, SB_DROPS, TIMER_ERRORS):
+        case.read(addr)
+    for c in range(4):
+        for offset in (0x0, 0x4, 0x8, 0xC):
+            case.read(carrier_register(c, offset))
+        for offset in (PCTRL, CELL, PSTATUS, LANE_CYCLES, LANE_SAMPLES, UL_GAP, 0x400, 0x404):
+            case.read(partition_register(c, offset))
+
+    # read-write fields and byte strobes
+    case.write(IRQ_ENABLE, 0xFFFFFFFF)
+    case.read(IRQ_ENABLE)
+    case.write(IRQ_ENABLE, 0x00000000, strobe=0x2)
+    case.read(IRQ_ENABLE)
+    case.write(carrier_register(2, 0x0), 0xABCD1234, strobe=0x1)
+    case.read(carrier_register(2, 0x0))
+    case.write(carrier_register(1, 0x4), 0x000000C5)
+    case.read(carrier_register(1, 0x4))
+    case.write(CTRL, 0xFFFFFFF0)
+    case.read(CTRL)
+    case.write(partition_register(3, PCTRL), 0xFFFFFFFF, strobe=0x1)
+    case.read(partition_register(3, PCTRL))
+    case.write(partition_register(1, UL_GAP), 0x0000FFFF)
+    case.read(partition_register(1, UL_GAP))
+    case.write(partition_register(2, 0x400 + 16 * 31 + 8), 0x00ABCDEF)
+    case.read(partition_register(2, 0x400 + 16 * 31 + 8))
+    case.write(partition_register(0, 0x020), 0x12345678)
+    case.read(partition_register(0, 0x020))
+
+    # read-only registers ignore writes
+    for addr in (ID_REG, STATUS):
+        case.write(addr, 0)
+        case.read(addr)
+    case.write(carrier_register(0, 0xC), 0xFFFFFFFF)
+    case.read(carrier_register(0, 0xC))
+
+    # unmapped addresses
+    for addr in (0x0020, 0x00FC, 0x0110, 0x0180, 0x4000, 0x7FFC):
+        case.read(addr)
+        case.write(addr, 0xFFFFFFFF)
+    case.read(IRQ_ENABLE)
+
+    # configuration words of every user, written inactive, and state words through the arbiter
+    for c in range(4):
+        for u in range(32):
+            case.write(partition_register(c, 0x400 + 16 * u), (0x5A5A5A ^ (u << 9) ^ (c << 3)) & ~1)
+            case.write(partition_register(c, 0x404 + 16 * u), 0x1F00A5C3 ^ (u << 11) ^ c)
+        for u in (3, 19):
+            case.write(partition_register(c, 0x408 + 16 * u), 0x123456 ^ (u << 4) ^ c)
+            case.write(partition_register(c, 0x40C + 16 * u), 0xABCDEF ^ (u << 4) ^ c)
+        for u in range(32):
+            case.read(partition_register(c, 0x400 + 16 * u))
+            case.read(partition_register(c, 0x404 + 16 * u))
+        for u in (3, 19):
+            case.read(partition_register(c, 0x408 + 16 * u))
+            case.read(partition_register(c, 0x40C + 16 * u))
+
+    # write and read pending together: the write goes first
+    case.model.axi_write(carrier_register(3, 0x0), 0x00002345)
+    case.op(T_WRITE_READ, 0, carrier_register(3, 0x0), 0x00002345)
+    case.read(carrier_register(3, 0x0))
+
+    # refused activation raises IRQ_STATUS[4 + c] and irq
+    case.write(IRQ_ENABLE, 0x7FFF)
+    late = dict(start_frame=1000, start_slot=0)
+    case.configure(1, User(subcarrier=1, n_ru=4, **late), 0, 0)
+    case.configure(1, User(subcarrier=2, **late), 1, 2)
+    case.op(T_WAIT_NS, 2000)
+    case.read(IRQ_STATUS)
+    case.read(partition_register(1, PSTATUS), 0x7)
+    case.write(IRQ_STATUS, 0x20)
+    case.read(IRQ_STATUS)
+    case.write(IRQ_STATUS, 0x20, strobe=0x2)
+    case.read(IRQ_STATUS)
+    case.write(IRQ_STATUS, 0x20, strobe=0x1)
+    case.read(IRQ_STATUS)
+    case.write(partition_register(1, PSTATUS), 0x4)
+    case.read(partition_register(1, PSTATUS), 0x7)
+    case.write(partition_register(1, 0x400), 0)
+    case.finish(0)
+
+
+def top_buffer(pool):
+    case = TopCase("buffer")
+    setup_buffer(case)
+    case.op(T_READY, 2)
+    case.op(T_EXPECT_MODE, 1)
+    total = 16 * SLOT_SAMPLES + SYMBOL_SAMPLES + 200
+    case.stream(pool, range(4), total, 1, BUFFER_DFE_NS)
+
+    # the stalled decoder lets 20 packets fill the buffer, and one packet a carrier waits for room
+    case.advance(15 * SLOT_SAMPLES + 7 * SYMBOL_SAMPLES + 40)
+    lines = case.expected_lines()
+
+    # the next codeword on carriers 0 to 2 writes the waiting packet's slot at frame 3 slot 1
+    for c in range(3):
+        user = heavy_user(c, BUFFER_USERS - 1)
+        user.start_frame, user.start_slot = 3, 1
+        registers = user_registers(user, 3 * (BUFFER_USERS - 1) + c % 2, 2 * (BUFFER_USERS - 1), 1)
+        for offset, value in (registers[0], registers[3]):
+            case.op(T_WRITE, 0, partition_register(c, offset), value, 0xF0)
+            case.watchdog_ns += 1000
+    case.op(T_WAIT_SAMPLE, total)
+    case.op(T_LOSS_CHECK, 1)
+    case.read(SB_DROPS)
+    for c in range(4):
+        case.read(partition_register(c, PSTATUS), 0x06)
+
+    # a slow decoder frees room for the last waiting packet, and a core reset on its word 30
+    # leaves it to end after the buffer's address wrap at its word 44
+    case.op(T_READY, 1)
+    case.op(T_WAIT_DEC, 20, 30)
+    case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
+    case.op(T_WAIT_NS, 20000)
+    case.op(T_LOSS_CHECK, 2)
+    case.model = NolanaUlrx(16)
+    case.read(CTRL)
+    case.read(carrier_register(2, 0x0))
+    case.read(carrier_register(1, 0xC))
+    case.read(partition_register(0, PCTRL))
+    case.read(partition_register(3, 0x400))
+    case.read(SB_DROPS)
+    write_lines("nolana_ulrx_buffer.expect", lines)
+    case.finish(len(lines))
+
+
+def top_reset_alone(pool, name, which):
+    case = TopCase(name)
+    setup_light(case)
+    case.write(IRQ_ENABLE, 0x1234)
+    carriers = (0, 3) if which == DFE else range(4)
+    samples = 3 * SYMBOL_SAMPLES + 100
+    case.stream(pool, carriers, samples, 4 if which == DFE else 1, LIGHT_DFE_NS)
+    for position in (300, 1100):
+        case.advance(position)
+        case.op(T_RESET, which, MINIMUM_PS[which], 1)
+        case.advance(position + 300)
+        for c in carriers:
+            case.op(T_TIMER_CHECK, c, 0)
+        case.read(IRQ_ENABLE)
+        case.read(carrier_register(1, 0x0))
+        case.read(carrier_register(3, 0x4))
+        case.read(partition_register(2, CELL))
+        case.read(partition_register(0, 0x400 + 16 * 7 + 4))
+        case.read(TIMER_ERRORS)
+        case.write(carrier_register(2, 0x0), 0x0FF0 + position)
+        case.read(carrier_register(2, 0x0))
+    case.advance(samples, wait=True)
+    case.finish(0)
+
+
+TIMER_FRAME = 0x1AB
+
+
+def top_reset_min(pool):
+    case = TopCase("reset_min")
+    case.arm(range(4), TIMER_FRAME, 2)
+    case.stream(pool, range(4), 4 * SYMBOL_SAMPLES, 4, 32.552)
+    case.advance(300)
+    for c in range(4):
+        case.op(T_TIMER_CHECK, c, 5 * TIMER_FRAME + 2)
+    for which in (AXI, CORE, DFE, DEC):
+        case.op(T_SWEEP, which, 24, 8680)
+        case.watchdog_ns += 24 * 2000
+    case.op(T_RESET, CORE | AXI | DFE | DEC, MINIMUM_PS[CORE], 1)
+    case.op(T_WAIT_NS, 2000)
+    case.model = NolanaUlrx(16)
+    for addr in (CTRL, IRQ_ENABLE, IRQ_STATUS, carrier_register(0, 0x0), carrier_register(3, 0xC),
+                 partition_register(1, PCTRL), partition_register(2, UL_GAP)):
+        case.read(addr)
+    case.op(T_IDLE_CHECK, 1)
+    case.write(IRQ_ENABLE, 0x4321)
+    case.read(IRQ_ENABLE)
+    case.finish(0)
+
+
+def top_cases(pool, only):
+    jobs = [
+        ("workload", lambda: top_workload(pool)),
+        ("data", lambda: top_data(pool)),
+        ("idle", lambda: top_idle(pool)),
+        ("regs", lambda: top_regs(pool)),
+        ("buffer", lambda: top_buffer(pool)),
+        ("reset_axi", lambda: top_reset_alone(pool, "reset_axi", AXI)),
+        ("reset_dfe", lambda: top_reset_alone(pool, "reset_dfe", DFE)),
+        ("reset_min", lambda: top_reset_min(pool)),
+    ]
+    for name, job in jobs:
+        if not only or name in only:
+            job()
+
+
