@@ -51,7 +51,8 @@
       "+test=lock",
       "+test=readout_drop",
       "+test=throughput",
-      "+test=reset"
+      "+test=reset",
+      "+test=start"
     ]
   },
   "spec": "doc/specification.rst",

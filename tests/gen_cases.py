@@ -66,6 +66,10 @@ GAP_PERIOD = 2
 GAP_LENGTH = 1
 GAP_SLOTS = 23
 
+# cycles from the stop symbol's last sample to the next symbol, so that the partition's last stop
+# (about 1,150 cycles after that sample with 32 users) finds exactly one block of it in the buffer
+START_STOP_GAP = 700
+
 
 class Pool:
     def __init__(self, stream, name, number):
@@ -431,6 +435,76 @@ def case_reset(pool):
     case.finish()
 
 
+def case_start(pool):
+    case = PartitionCase("start", pool, users_on_air=1)
+    case.write(CELL, CELL_ID)
+
+    def configure_all(frame, slots):
+        for u in range(32):
+            user = User(subcarrier=(3 * u + 1) % 48, modulation=u & 1, rnti=0x2000 + u,
+                        start_frame=frame, start_slot=slots[u % len(slots)])
+            case.configure(user, u, u)
+
+    def probe(frame, slot):
+        case.symbol(0, 0, tag_g=5 * frame + slot)
+
+    # every user waits for frame 0x2AA, and each frame or slot one bit away must leave it waiting
+    frame = 0x2AA
+    configure_all(frame, [0])
+    for bit in range(10):
+        probe(frame ^ (1 << bit), 0)
+    for slot in (1, 2, 4):
+        probe(frame, slot)
+    case.read(LANE_SAMPLES)
+
+    # all 32 start together and are stopped inside that symbol, and the next symbol comes so soon
+    # that its first block lies in the buffer when the last stop leaves the partition disabled
+    case.set_pace(32)
+    case.gap = START_STOP_GAP
+    case.op(PACE, case.pace, case.gap)
+    for u in range(32):
+        case.op(TIMED_WRITE, 100 * case.pace + 8 * u, user_base(u) >> 2, 0)
+    probe(frame, 0)
+    for u in range(32):
+        case.model.write(user_base(u), 0)
+    case.symbol(0, 1, tag_g=5 * frame)
+    case.read(LANE_SAMPLES)
+    case.read(PSTATUS, 0x7)
+
+    # the first symbol after that must start a user on a clean buffer
+    case.configure(User(subcarrier=11, modulation=1, rnti=0x0BEE), 5, 0)
+    case.set_pace(2)
+    case.symbol(0, 0, tag_g=0)
+    case.write(user_base(5), 0)
+    case.read(LANE_SAMPLES)
+
+    # the same with the other value of every frame bit, and start slots 3 and 4
+    frame = 0x155
+    configure_all(frame, [3, 4])
+    case.set_pace(1)
+    for bit in range(10):
+        probe(frame ^ (1 << bit), 3)
+        probe(frame ^ (1 << bit), 4)
+    for slot in (0, 1, 2):
+        probe(frame, slot)
+    case.read(LANE_SAMPLES)
+    for u in range(32):
+        case.write(user_base(u), 0)
+
+    # configuration words of inactive users land in their own user only
+    for u in range(32):
+        case.write(user_base(u) + 4, (0xA000 + 77 * u) | ((37 * u % 1024) << 16) | ((u % 5) << 26))
+        case.write(user_base(u), ((u % 48) << 1) | ((u & 1) << 7) | ((u >> 1 & 1) << 8)
+                   | ((u % 8) << 9) | ((7 - u % 8) << 12) | (((31 - u) & 0x1F) << 15)
+                   | ((u % 16) << 20))
+    for u in range(32):
+        case.read(user_base(u))
+        case.read(user_base(u) + 4)
+    case.read(PSTATUS, 0x7)
+    case.op(COUNTS, 0, 0, 0, 0)
+    case.finish()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     pool = Pool(transmit(POOL_USERS, cell_id=CELL_ID, n_slots=16, seed=21), "signal.hex", 0)
@@ -447,6 +521,7 @@ def main():
         ("ul_gap", case_ul_gap, gap_pool), ("refuse", case_refuse, pool),
         ("lock", case_lock, pool), ("readout_drop", case_readout_drop, pool),
         ("throughput", case_throughput, pool), ("reset", case_reset, pool),
+        ("start", case_start, pool),
     ]
     for name, function, source in cases:
         if not only or name in only:
