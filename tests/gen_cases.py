@@ -238,11 +238,12 @@ def case_phase_acquire(pool):
 
 
 def case_reps(pool):
-    case = PartitionCase("reps", pool, users_on_air=2)
+    case = PartitionCase("reps", pool, users_on_air=3)
     case.write(CELL, CELL_ID)
     plan = [
         (1, User(subcarrier=11, modulation=0, rnti=0x0BEE, n_ru=2, repetitions=2), 0),
         (20, User(subcarrier=3, modulation=1, rnti=0x1234, n_ru=1, repetitions=4), 10),
+        (12, User(subcarrier=30, modulation=1, rnti=0x3456, n_ru=5, repetitions=1), 4),
     ]
     for index, user, first in plan:
         case.configure(user, index, first, llr_shift=1)
@@ -250,7 +251,11 @@ def case_reps(pool):
     # invalid symbols: DMRS and data, in first uses of a slot and in the adds of later repetitions
     invalid = {(2, 4), (3, 1), (5, 0), (19, 2), (20, 4), (36, 3), (40, 4), (50, 6), (63, 5)}
     case.slots(0, 64, invalid=invalid)
-    case.op(COUNTS, 0, 2, 0, 0)
+
+    # the five resource units of user 12 run 16 slots longer, alone
+    case.set_pace(1)
+    case.slots(64, 16)
+    case.op(COUNTS, 0, 3, 0, 0)
     case.finish()
 
 
