@@ -241,8 +241,8 @@ def case_reps(pool):
     case = PartitionCase("reps", pool, users_on_air=3)
     case.write(CELL, CELL_ID)
     plan = [
-        (1, User(subcarrier=11, modulation=0, rnti=0x0BEE, n_ru=2, repetitions=2), 0),
-        (20, User(subcarrier=3, modulation=1, rnti=0x1234, n_ru=1, repetitions=4), 10),
+        (7, User(subcarrier=11, modulation=0, rnti=0x0BEE, n_ru=2, repetitions=2), 0),
+        (5, User(subcarrier=3, modulation=1, rnti=0x1234, n_ru=1, repetitions=4), 10),
         (12, User(subcarrier=30, modulation=1, rnti=0x3456, n_ru=5, repetitions=1), 4),
     ]
     for index, user, first in plan:
