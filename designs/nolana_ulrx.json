@@ -102,7 +102,8 @@
       "+test=buffer",
       "+test=reset_axi",
       "+test=reset_dfe",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=ingress"
     ]
   },
   "spec": "doc/specification.rst",

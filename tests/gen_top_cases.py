@@ -9,7 +9,7 @@ from model.top import NolanaUlrx
 T_END, T_WRITE, T_READ, T_STREAM, T_WAIT_SAMPLE, T_WAIT_PACKETS, T_READY, T_WAIT_NS = range(8)
 T_RESET, T_WAIT_DEC, T_LANE_FIGURE, T_TIME_FIGURE, T_EXPECT_MODE, T_HEADER = range(8, 14)
 T_LOSS_CHECK, T_IDLE_CHECK, T_SWEEP, T_TIMER_CHECK, T_WRITE_READ, T_STREAM_STOP = range(14, 20)
-T_READ_EITHER = 0x14
+T_READ_EITHER, T_STREAM_JUMP, T_STREAM_FROM = 0x14, 0x15, 0x16
 CORE, AXI, DFE, DEC = 1, 2, 4, 8
 MINIMUM_PS = {CORE: 97700, AXI: 52100, DFE: 97700, DEC: 30000}
 
@@ -35,6 +35,8 @@ class TopCase:
         self.watchdog_ns = 200000.0
         self.scan_clock = False
         self.dfe_ns = None
+        self.jumps = {}
+        self.sent = 0
 
     def op(self, code, a=0, b=0, c=0, d=0):
         self.ops.append("%02x%06x%08x%08x%08x" % (code, a & 0xFFFFFF, b & ANY, c & ANY, d & ANY))
@@ -64,27 +66,39 @@ class TopCase:
         mask = sum(1 << c for c in carriers)
         self.write(CTRL, mask)
 
-    def stream(self, pool, carriers, samples, spacing, dfe_ns):
+    def stream(self, pool, carriers, samples, spacing, dfe_ns, first=0):
         self.carriers = sorted(carriers)
         self.pool = pool
         self.stream_total = samples
-        self.streamed = 0
+        self.streamed = first
+        if first:
+            self.op(T_STREAM_FROM, 0, first)
         self.op(T_STREAM, sum(1 << c for c in carriers), samples, round(dfe_ns * 1000), spacing)
         self.dfe_word_ns = spacing * dfe_ns
         if self.dfe_ns is None:
             self.dfe_ns = dfe_ns
-        self.watchdog_ns += samples * len(carriers) * self.dfe_word_ns
+        self.watchdog_ns += (samples - first) * len(carriers) * self.dfe_word_ns
 
-    def advance(self, to_sample, wait=True):
+    def jump(self, at, by):
+        # the stream goes from sample at - 1 to sample at + by
+        self.jumps[at] = by
+        self.op(T_STREAM_JUMP, 0, at, by)
+
+    def advance(self, to_sample, wait=True, feed=True):
         # the model takes the samples in the order of the bench's round robin
         length = len(self.pool.i)
-        for n in range(self.streamed, min(to_sample, self.stream_total)):
+        n = self.streamed
+        while n < min(to_sample, self.stream_total):
             i = int(self.pool.i[n % length])
             q = int(self.pool.q[n % length])
             start = (n % SLOT_SAMPLES) < 7 * SYMBOL_SAMPLES and (n % SLOT_SAMPLES) % SYMBOL_SAMPLES == 0
-            for c in self.carriers:
-                self.model.fe(c, i, q, start)
-        self.streamed = max(self.streamed, min(to_sample, self.stream_total))
+            if feed:
+                for c in self.carriers:
+                    self.model.fe(c, i, q, start)
+            self.sent += len(self.carriers)
+            n += 1
+            n += self.jumps.pop(n, 0)
+        self.streamed = max(self.streamed, n)
         if wait:
             self.op(T_WAIT_SAMPLE, to_sample)
 
@@ -471,6 +485,68 @@ def top_reset_min(pool):
     case.finish(0)
 
 
+INGRESS_DFE_NS = 10.85
+BURST_DFE_NS = 0.4
+
+
+def top_ingress(pool):
+    case = TopCase("ingress")
+    timer = case.model.timers[3]
+
+    # carrier 3 alone, one sample every 1.25 core cycles
+    case.arm([3], TIMER_FRAME, 3)
+    end = 2 * SLOT_SAMPLES + 1000
+    case.stream(pool, [3], end, 1, INGRESS_DFE_NS)
+
+    # a strobe 3 late, 2 early in a body, 10 early and then a stream realigned by 10, and
+    # the last two guards cut short by 2 and 3, the second into a new frame
+    case.jump(2 * SYMBOL_SAMPLES, -3)
+    case.jump(4 * SYMBOL_SAMPLES - 2, 2)
+    case.jump(5 * SYMBOL_SAMPLES - 10, 10)
+    case.jump(5 * SYMBOL_SAMPLES + 100, -10)
+    case.jump(SLOT_SAMPLES - 2, 2)
+    case.jump(2 * SLOT_SAMPLES - 3, 3)
+    case.advance(end)
+    assert timer.errors == 1 and timer.frame == TIMER_FRAME + 1 and timer.slot == 0
+    case.read(TIMER_ERRORS)
+    case.read(carrier_register(3, 0xC), 0x3FFFF)
+    case.write(TIMER_ERRORS, 0)
+
+    # a burst far faster than the core reads fills the 16 words of the ingress FIFO and drops
+    # the other 4, so the next strobe is exactly 4 early; the read pointer stands at 2 modulo 8,
+    # where its Gray code has bit 1 set
+    burst = 600 + (2 - (case.sent + 600)) % 8
+    case.arm([3], TIMER_FRAME, 1)
+    case.stream(pool, [3], burst, 1, INGRESS_DFE_NS)
+    case.advance(burst)
+
+    # the pauses let both pointers settle on either side, which the watchdog takes 90 cycles to see
+    case.op(T_WAIT_NS, 200)
+    case.stream(pool, [3], burst + 20, 1, BURST_DFE_NS, first=burst)
+    case.advance(burst + 16)
+    case.advance(burst + 20, feed=False)
+    case.op(T_WAIT_NS, 100)
+    resume = SLOT_SAMPLES
+    case.stream(pool, [3], resume, 1, INGRESS_DFE_NS, first=burst + 20)
+    case.advance(resume)
+    assert timer.errors == 0
+    case.read(TIMER_ERRORS)
+
+    # a dfe reset of 3 us loses about 270 samples, of which the watchdog pads about 5, so
+    # every later strobe misses the timer by far
+    case.stream(pool, [3], resume + 2000, 1, INGRESS_DFE_NS, first=resume)
+    case.advance(resume + 200)
+    length_ns = 3000.0
+    case.op(T_RESET, DFE, round(length_ns * 1000), 1)
+    lost = round((length_ns + 60.0) / INGRESS_DFE_NS)
+    case.advance(resume + 200 + lost, wait=False, feed=False)
+    case.model.idle_cycles(3, round(length_ns / 8.68))
+    case.advance(resume + 1900)
+    assert timer.errors >= 3
+    case.read(TIMER_ERRORS)
+    case.finish(0)
+
+
 def top_cases(pool, only):
     jobs = [
         ("workload", lambda: top_workload(pool)),
@@ -481,6 +557,7 @@ def top_cases(pool, only):
         ("reset_axi", lambda: top_reset_alone(pool, "reset_axi", AXI)),
         ("reset_dfe", lambda: top_reset_alone(pool, "reset_dfe", DFE)),
         ("reset_min", lambda: top_reset_min(pool)),
+        ("ingress", lambda: top_ingress(pool)),
     ]
     for name, job in jobs:
         if not only or name in only:
