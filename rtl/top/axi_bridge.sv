@@ -3,6 +3,7 @@ module axi_bridge (
   input  logic        axi_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        axi_req,
   input  logic        axi_req_we,
   input  logic [15:0] axi_req_addr,
@@ -33,6 +34,8 @@ module axi_bridge (
   logic core_alive;
   logic axi_alive;
   logic axi_up;
+  logic request_clk;
+  logic response_clk;
 
   // either reset takes both halves down, synchronously in each
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -96,13 +99,18 @@ module axi_bridge (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
-    if (axi_req) begin
-      core_we <= axi_req_we;
-      core_addr <= axi_req_addr;
-      core_wdata <= axi_req_wdata;
-      core_wstrb <= axi_req_wstrb;
-    end
+  clock_gate u_request_gate (
+    .clk        (axi_clk),
+    .enable     (axi_req),
+    .test_enable(scan_en),
+    .gclk       (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    core_we <= axi_req_we;
+    core_addr <= axi_req_addr;
+    core_wdata <= axi_req_wdata;
+    core_wstrb <= axi_req_wstrb;
   end
 
   // request detect, core half
@@ -121,11 +129,16 @@ module axi_bridge (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_resp) begin
-      axi_resp_rdata <= core_rdata;
-      axi_resp_err <= core_err;
-    end
+  clock_gate u_response_gate (
+    .clk        (core_clk),
+    .enable     (core_resp),
+    .test_enable(scan_en),
+    .gclk       (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    axi_resp_rdata <= core_rdata;
+    axi_resp_err <= core_err;
   end
 
   // response detect, axi half

@@ -1,6 +1,7 @@
 module axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        scan_en,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
   input  logic [15:0] s_axi_awaddr,
@@ -52,6 +53,7 @@ module axi_slave (
   logic        refuse_read;
   logic        finish;
   logic        finish_err;
+  logic        transfer_clk;
 
   assign aw_take = s_axi_awvalid && s_axi_awready;
   assign w_take = s_axi_wvalid && s_axi_wready;
@@ -67,6 +69,15 @@ module axi_slave (
   // a request left open by a core reset is answered with an error
   assign finish = busy && (resp || !bridge_run);
   assign finish_err = !resp || resp_err;
+
+  // holding, request and response registers
+  // the gate is open in reset too, since a simulation that starts in reset gives these registers no reset edge
+  clock_gate u_gate (
+    .clk        (axi_clk),
+    .enable     (aw_take || w_take || ar_take || issue_write || issue_read || refuse_write || refuse_read || finish || !axi_rst_n),
+    .test_enable(scan_en),
+    .gclk       (transfer_clk)
+  );
 
   // address and data holding
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
@@ -99,7 +110,7 @@ module axi_slave (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (aw_take) begin
       aw_addr <= s_axi_awaddr;
     end
@@ -116,6 +127,13 @@ module axi_slave (
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       req <= 1'b0;
+    end else begin
+      req <= issue_write || issue_read;
+    end
+  end
+
+  always_ff @(posedge transfer_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       req_we <= 1'b0;
       req_addr <= '0;
       req_wdata <= '0;
@@ -123,7 +141,6 @@ module axi_slave (
       busy <= 1'b0;
       busy_write <= 1'b0;
     end else begin
-      req <= issue_write || issue_read;
       if (issue_write) begin
         req_we <= 1'b1;
         req_addr <= aw_addr;
@@ -148,23 +165,33 @@ module axi_slave (
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= OKAY;
       s_axi_rvalid <= 1'b0;
-      s_axi_rdata <= '0;
-      s_axi_rresp <= OKAY;
     end else begin
       if ((finish && busy_write) || refuse_write) begin
         s_axi_bvalid <= 1'b1;
-        s_axi_bresp <= (refuse_write || finish_err) ? SLVERR : OKAY;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
       if ((finish && !busy_write) || refuse_read) begin
         s_axi_rvalid <= 1'b1;
-        s_axi_rresp <= (refuse_read || finish_err) ? SLVERR : OKAY;
-        s_axi_rdata <= (refuse_read || !resp) ? 32'd0 : resp_rdata;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge transfer_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      s_axi_bresp <= OKAY;
+      s_axi_rdata <= '0;
+      s_axi_rresp <= OKAY;
+    end else begin
+      if ((finish && busy_write) || refuse_write) begin
+        s_axi_bresp <= (refuse_write || finish_err) ? SLVERR : OKAY;
+      end
+      if ((finish && !busy_write) || refuse_read) begin
+        s_axi_rresp <= (refuse_read || finish_err) ? SLVERR : OKAY;
+        s_axi_rdata <= (refuse_read || !resp) ? 32'd0 : resp_rdata;
       end
     end
   end

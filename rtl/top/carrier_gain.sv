@@ -1,6 +1,7 @@
 module carrier_gain (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [1:0]  in_carrier,
   input  logic        in_start,
@@ -36,6 +37,16 @@ module carrier_gain (
   logic        product_start;
   logic signed [28:0] product_i;
   logic signed [28:0] product_q;
+  logic        data_clk;
+
+  // the data stages hold between samples, so a gain written there is taken with the next sample
+  // the gate is open in reset too, since a simulation that starts in reset gives these registers no reset edge
+  clock_gate u_data_gate (
+    .clk        (core_clk),
+    .enable     (in_valid || select_valid || product_valid || !core_rst_n),
+    .test_enable(scan_en),
+    .gclk       (data_clk)
+  );
 
   // gain select
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -46,7 +57,7 @@ module carrier_gain (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge data_clk) begin
     select_carrier <= in_carrier;
     select_start <= in_start;
     select_i <= in_i;
@@ -63,7 +74,7 @@ module carrier_gain (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge data_clk) begin
     product_carrier <= select_carrier;
     product_start <= select_start;
     product_i <= $signed(select_i) * $signed({1'b0, select_gain});
@@ -74,12 +85,18 @@ module carrier_gain (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       out_carrier <= '0;
       out_start <= 1'b0;
       out_i <= '0;
       out_q <= '0;
     end else begin
-      out_valid <= product_valid;
       out_carrier <= product_carrier;
       out_start <= product_start;
       out_i <= round_sat12(product_i);

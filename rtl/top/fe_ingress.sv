@@ -3,6 +3,7 @@ module fe_ingress (
   input  logic        dfe_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        fe_valid,
   input  logic [11:0] fe_i,
   input  logic [11:0] fe_q,
@@ -27,7 +28,10 @@ module fe_ingress (
 
   logic        port_valid;
   logic [26:0] port_word;
+  // every word is written on the clock of its own gate
+  /* verilator lint_off MULTIDRIVEN */
   logic [26:0] fifo_mem [16];
+  /* verilator lint_on MULTIDRIVEN */
   logic [4:0]  write_ptr;
   logic [4:0]  write_ptr_next;
   logic [4:0]  write_gray;
@@ -55,6 +59,8 @@ module fe_ingress (
   logic        drop_stage;
   logic        drop_prev;
   logic [26:0] read_word;
+  logic [15:0] word_clk;
+  logic        sample_clk;
 
   // front-end port registers
   always_ff @(posedge dfe_clk or negedge dfe_rst_n) begin
@@ -136,9 +142,17 @@ module fe_ingress (
     end
   end
 
-  always_ff @(posedge dfe_clk) begin
-    if (write_take) begin
-      fifo_mem[write_ptr[3:0]] <= port_word;
+  // one gate a word, which is its write enable, so that a sample clocks only the word it fills
+  for (genvar k = 0; k < 16; k++) begin : g_word
+    clock_gate u_gate (
+      .clk        (dfe_clk),
+      .enable     (write_take && (write_ptr[3:0] == 4'(k))),
+      .test_enable(scan_en),
+      .gclk       (word_clk[k])
+    );
+
+    always_ff @(posedge word_clk[k]) begin
+      fifo_mem[k] <= port_word;
     end
   end
 
@@ -197,21 +211,33 @@ module fe_ingress (
     end
   end
 
+  // the gate is open in reset too, since a simulation that starts in reset gives these registers no reset edge
+  clock_gate u_sample_gate (
+    .clk        (core_clk),
+    .enable     (read_take || !core_rst_n),
+    .test_enable(scan_en),
+    .gclk       (sample_clk)
+  );
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= read_take;
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       sample_carrier <= '0;
       sample_start <= 1'b0;
       sample_i <= '0;
       sample_q <= '0;
     end else begin
-      sample_valid <= read_take;
-      if (read_take) begin
-        sample_carrier <= read_word[26:25];
-        sample_start <= read_word[24];
-        sample_i <= read_word[23:12];
-        sample_q <= read_word[11:0];
-      end
+      sample_carrier <= read_word[26:25];
+      sample_start <= read_word[24];
+      sample_i <= read_word[23:12];
+      sample_q <= read_word[11:0];
     end
   end
 

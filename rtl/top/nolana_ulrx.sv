@@ -125,6 +125,7 @@ module nolana_ulrx (
     .dfe_rst_n      (dfe_reset_n),
     .core_clk       (core_clk_root),
     .core_rst_n     (core_reset_n),
+    .scan_en        (scan_en),
     .fe_valid       (fe_valid),
     .fe_i           (fe_i),
     .fe_q           (fe_q),
@@ -148,6 +149,7 @@ module nolana_ulrx (
   carrier_gain u_carrier_gain (
     .core_clk   (core_clk_root),
     .core_rst_n (core_reset_n),
+    .scan_en    (scan_en),
     .in_valid   (ingress_valid),
     .in_carrier (ingress_carrier),
     .in_start   (ingress_start),
@@ -185,6 +187,7 @@ module nolana_ulrx (
   axi_slave u_axi_slave (
     .axi_clk      (axi_clk_root),
     .axi_rst_n    (axi_reset_n),
+    .scan_en      (scan_en),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr (s_axi_awaddr),
@@ -219,6 +222,7 @@ module nolana_ulrx (
     .axi_rst_n     (axi_reset_n),
     .core_clk      (core_clk_root),
     .core_rst_n    (core_reset_n),
+    .scan_en       (scan_en),
     .axi_req       (axi_req),
     .axi_req_we    (axi_req_we),
     .axi_req_addr  (axi_req_addr),
@@ -245,10 +249,13 @@ module nolana_ulrx (
   logic [9:0]   cfg_addr;
   logic [31:0]  cfg_wdata;
   logic [3:0]   port_cfg_ack;
-  logic [127:0] port_cfg_rdata;
   logic [3:0]   port_sym_req;
   logic [3:0]   port_sym_valid;
+  // every carrier's word is written on the clock of its own gate
+  /* verilator lint_off MULTIDRIVEN */
+  logic [127:0] port_cfg_rdata;
   logic [127:0] port_sym_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]   port_sym_last;
   logic [3:0]   port_sts_idle;
   logic [3:0]   port_sts_done;
@@ -275,6 +282,7 @@ module nolana_ulrx (
   reg_block u_reg_block (
     .core_clk        (core_clk_root),
     .core_rst_n      (core_reset_n),
+    .scan_en         (scan_en),
     .bridge_run      (bridge_core_run),
     .req             (core_req),
     .req_we          (core_we),
@@ -360,6 +368,7 @@ module nolana_ulrx (
     symbol_timer u_symbol_timer (
       .core_clk       (core_clk_root),
       .core_rst_n     (core_reset_n),
+      .scan_en        (scan_en),
       .enable         (timer_enable[c]),
       .load           (timer_load[c]),
       .load_arm       (timer_load_arm),
@@ -389,10 +398,8 @@ module nolana_ulrx (
     always_ff @(posedge core_clk_root or negedge core_reset_n) begin
       if (!core_reset_n) begin
         port_cfg_ack[c] <= 1'b0;
-        port_cfg_rdata[32 * c +: 32] <= '0;
         port_sym_req[c] <= 1'b0;
         port_sym_valid[c] <= 1'b0;
-        port_sym_data[32 * c +: 32] <= '0;
         port_sym_last[c] <= 1'b0;
         port_sts_idle[c] <= 1'b0;
         port_sts_done[c] <= 1'b0;
@@ -401,16 +408,49 @@ module nolana_ulrx (
         port_sts_overrun[c] <= 1'b0;
       end else begin
         port_cfg_ack[c] <= cfg_ack[c];
-        port_cfg_rdata[32 * c +: 32] <= cfg_rdata[c];
         port_sym_req[c] <= sym_req[c];
         port_sym_valid[c] <= sym_valid[c];
-        port_sym_data[32 * c +: 32] <= sym_data[c];
         port_sym_last[c] <= sym_last[c];
         port_sts_idle[c] <= sts_idle[c];
         port_sts_done[c] <= sts_done[c];
         port_sts_refused[c] <= sts_refused[c];
         port_sts_drop[c] <= sts_drop[c];
         port_sts_overrun[c] <= sts_overrun[c];
+      end
+    end
+
+    // the data words are taken only with their acknowledge or valid, which is all that reads them
+    // the gates are open in reset too, since a simulation that starts in reset gives these registers no reset edge
+    logic cfg_rdata_clk;
+    logic sym_data_clk;
+
+    clock_gate u_cfg_rdata_gate (
+      .clk        (core_clk_root),
+      .enable     (cfg_ack[c] || !core_reset_n),
+      .test_enable(scan_en),
+      .gclk       (cfg_rdata_clk)
+    );
+
+    clock_gate u_sym_data_gate (
+      .clk        (core_clk_root),
+      .enable     (sym_valid[c] || !core_reset_n),
+      .test_enable(scan_en),
+      .gclk       (sym_data_clk)
+    );
+
+    always_ff @(posedge cfg_rdata_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        port_cfg_rdata[32 * c +: 32] <= '0;
+      end else begin
+        port_cfg_rdata[32 * c +: 32] <= cfg_rdata[c];
+      end
+    end
+
+    always_ff @(posedge sym_data_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        port_sym_data[32 * c +: 32] <= '0;
+      end else begin
+        port_sym_data[32 * c +: 32] <= sym_data[c];
       end
     end
   end

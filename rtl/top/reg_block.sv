@@ -1,6 +1,7 @@
 module reg_block (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   input  logic         bridge_run,
   input  logic         req,
   input  logic         req_we,
@@ -83,6 +84,8 @@ module reg_block (
   logic [3:0]  write_gain;
   logic [3:0]  write_llr_scale;
   logic [3:0]  write_timer_load;
+  logic        access_clk;
+  logic        write_clk;
 
   // address decode
   assign in_partition = (access_addr[15:14] == 2'b10) && aligned;
@@ -162,7 +165,15 @@ module reg_block (
   end
 
   // access sequence
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // the gate is open in reset too, since a simulation that starts in reset gives these registers no reset edge
+  clock_gate u_access_gate (
+    .clk        (core_clk),
+    .enable     (req || (state != IDLE) || !core_rst_n),
+    .test_enable(scan_en),
+    .gclk       (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= IDLE;
       access_we <= 1'b0;
@@ -170,16 +181,12 @@ module reg_block (
       access_wdata <= '0;
       access_wstrb <= '0;
       target <= '0;
-      resp <= 1'b0;
       resp_rdata <= '0;
       resp_err <= 1'b0;
-      cfg_req <= '0;
       cfg_we <= 1'b0;
       cfg_addr <= '0;
       cfg_wdata <= '0;
     end else begin
-      resp <= 1'b0;
-      cfg_req <= '0;
       if (!bridge_run) begin
         state <= IDLE;
       end else begin
@@ -205,7 +212,6 @@ module reg_block (
           end
           CFG_ISSUE: begin
             if (!cfg_pending[target]) begin
-              cfg_req[target] <= 1'b1;
               cfg_we <= access_we;
               cfg_addr <= access_addr[11:2];
               cfg_wdata <= access_we ? access_wdata : 32'd0;
@@ -220,10 +226,23 @@ module reg_block (
             end
           end
           default: begin
-            resp <= 1'b1;
             state <= IDLE;
           end
         endcase
+      end
+    end
+  end
+
+  // request and response strobes
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      resp <= 1'b0;
+      cfg_req <= '0;
+    end else begin
+      resp <= bridge_run && (state == RESPOND);
+      cfg_req <= '0;
+      if (bridge_run && (state == CFG_ISSUE) && !cfg_pending[target]) begin
+        cfg_req[target] <= 1'b1;
       end
     end
   end
@@ -243,8 +262,16 @@ module reg_block (
     end
   end
 
+  // register writes, interrupt events and counted errors
+  clock_gate u_write_gate (
+    .clk        (core_clk),
+    .enable     (local_write || (|irq_events) || (|timer_error) || !core_rst_n),
+    .test_enable(scan_en),
+    .gclk       (write_clk)
+  );
+
   // control registers
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       timer_enable <= '0;
       irq_enable <= '0;
@@ -272,11 +299,17 @@ module reg_block (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       timer_load <= '0;
+    end else begin
+      timer_load <= write_timer_load;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       timer_load_arm <= 1'b0;
       timer_load_frame <= '0;
       timer_load_slot <= '0;
     end else begin
-      timer_load <= write_timer_load;
       if (|write_timer_load) begin
         timer_load_arm <= access_wdata[31];
         timer_load_frame <= access_wdata[9:0];
@@ -296,7 +329,7 @@ module reg_block (
 
   assign irq_events = {(|sts_overrun) && !overrun_any, sb_drop, fe_drop, sts_drop, sts_refused, sts_done};
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       irq_status <= '0;
     end else if (write_irq_status) begin
@@ -307,7 +340,7 @@ module reg_block (
   end
 
   // event counters, an event in the clearing cycle is kept
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fe_drops <= '0;
       sb_drops <= '0;
@@ -325,7 +358,7 @@ module reg_block (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       timer_errors <= '0;
     end else begin

@@ -87,7 +87,10 @@ module softbit_buffer (
   logic        capture_sel;
   logic        capture_first;
   logic        capture_last;
+  // every word is written on the clock of its own gate
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] capture_data [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [31:0] capture_word;
   logic [2:0]  stage_count;
   logic [3:0]  stage_valid;
@@ -98,6 +101,9 @@ module softbit_buffer (
   logic [3:0]  stage_last_next;
   logic        stage_pop;
   logic [2:0]  stage_level;
+  logic        write_clk;
+  logic [1:0]  capture_clk;
+  logic        stage_clk;
 
   // link handshake, write side
   bit_sync u_link_sync (
@@ -209,7 +215,14 @@ module softbit_buffer (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  clock_gate u_write_gate (
+    .clk        (core_clk),
+    .enable     (word_valid),
+    .test_enable(scan_en),
+    .gclk       (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (write_word) begin
       port_a_addr <= write_addr[8:0];
       port_a_data <= word_data;
@@ -348,10 +361,15 @@ module softbit_buffer (
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_capture
-    always_ff @(posedge dec_clk) begin
-      if (read_valid && (read_sel == 1'(k))) begin
-        capture_data[k] <= port_b_data[k];
-      end
+    clock_gate u_gate (
+      .clk        (dec_clk),
+      .enable     (read_valid && (read_sel == 1'(k))),
+      .test_enable(scan_en),
+      .gclk       (capture_clk[k])
+    );
+
+    always_ff @(posedge capture_clk[k]) begin
+      capture_data[k] <= port_b_data[k];
     end
   end
 
@@ -380,7 +398,16 @@ module softbit_buffer (
     end
   end
 
-  always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+  // the stage moves only on a pop or a fill, and a pop needs a word at its head
+  // the gate is open in reset too, since a simulation that starts in reset gives these registers no reset edge
+  clock_gate u_stage_gate (
+    .clk        (dec_clk),
+    .enable     (capture_valid || stage_valid[0] || !dec_rst_n),
+    .test_enable(scan_en),
+    .gclk       (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
       stage_count <= '0;
       stage_valid <= '0;

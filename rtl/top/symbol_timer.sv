@@ -1,6 +1,7 @@
 module symbol_timer (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        load,
   input  logic        load_arm,
@@ -55,6 +56,8 @@ module symbol_timer (
   logic [2:0] pad_symbol;
   logic [2:0] pad_slot;
   logic [9:0] pad_frame;
+  logic       body_take;
+  logic       timer_clk;
 
   // watchdog
   assign watchdog_fire = running && enable && !sample_valid && (quiet_cycles == 7'd89);
@@ -107,8 +110,17 @@ module symbol_timer (
     end
   end
 
+  // position, padding and sample registers move only on a load, an event or a pad
+  // the gate is open in reset too, since a simulation that starts in reset gives these registers no reset edge
+  clock_gate u_gate (
+    .clk        (core_clk),
+    .enable     (load || event_valid || (pad_count != 3'd0) || !core_rst_n),
+    .test_enable(scan_en),
+    .gclk       (timer_clk)
+  );
+
   // arm, start and count
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge timer_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       start_frame <= '0;
       start_slot <= '0;
@@ -118,7 +130,7 @@ module symbol_timer (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge timer_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       armed <= 1'b0;
       running <= 1'b0;
@@ -164,7 +176,7 @@ module symbol_timer (
   end
 
   // zero padding after an early strobe
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge timer_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pad_count <= '0;
       pad_index <= '0;
@@ -184,9 +196,20 @@ module symbol_timer (
   end
 
   // body samples to the partition
+  assign body_take = running && !load && event_valid && in_body && !(event_strobe && strobe_early_body);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       smp_valid <= 1'b0;
+      strobe_error <= 1'b0;
+    end else begin
+      strobe_error <= running && !load && strobe_bad;
+      smp_valid <= (pad_count != 3'd0) || body_take;
+    end
+  end
+
+  always_ff @(posedge timer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       smp_i <= '0;
       smp_q <= '0;
       smp_index <= '0;
@@ -194,11 +217,8 @@ module symbol_timer (
       smp_slot <= '0;
       smp_frame <= '0;
       smp_invalid <= 1'b0;
-      strobe_error <= 1'b0;
     end else begin
-      strobe_error <= running && !load && strobe_bad;
       if (pad_count != 3'd0) begin
-        smp_valid <= 1'b1;
         smp_i <= '0;
         smp_q <= '0;
         smp_index <= pad_index;
@@ -206,8 +226,7 @@ module symbol_timer (
         smp_slot <= pad_slot;
         smp_frame <= pad_frame;
         smp_invalid <= pad_index == 9'd511;
-      end else if (running && !load && event_valid && in_body && !(event_strobe && strobe_early_body)) begin
-        smp_valid <= 1'b1;
+      end else if (body_take) begin
         smp_i <= event_inserted ? 12'd0 : sample_i;
         smp_q <= event_inserted ? 12'd0 : sample_q;
         smp_index <= body_index;
@@ -215,8 +234,6 @@ module symbol_timer (
         smp_slot <= position_slot;
         smp_frame <= position_frame;
         smp_invalid <= (body_index == 9'd511) && invalid_now;
-      end else begin
-        smp_valid <= 1'b0;
       end
     end
   end
