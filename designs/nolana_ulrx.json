@@ -103,7 +103,8 @@
       "+test=reset_axi",
       "+test=reset_dfe",
       "+test=reset_min",
-      "+test=ingress"
+      "+test=ingress",
+      "+test=onair"
     ]
   },
   "spec": "doc/specification.rst",

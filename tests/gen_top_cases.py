@@ -547,6 +547,29 @@ def top_ingress(pool):
     case.finish(0)
 
 
+ONAIR_USERS = [(0, 8, 0), (2, 23, 1), (4, 30, 2)]
+
+
+def top_onair(pool):
+    case = TopCase("onair")
+    case.write(partition_register(2, CELL), CELL_ID)
+    for pool_user, index, first in ONAIR_USERS:
+        case.configure(2, POOL_USERS[pool_user], index, first)
+    case.arm([2])
+
+    # two symbols, then a stop in the next prefix; the timer is disarmed before the watchdog pads
+    samples = 2 * SYMBOL_SAMPLES + 8
+    case.stream(pool, [2], samples, 4, 21.7)
+    case.advance(samples)
+    case.write(carrier_register(2, 0x8), 0)
+    case.op(T_WAIT_NS, 2000)
+    for _, index, _ in ONAIR_USERS:
+        case.read(partition_register(2, 0x408 + 16 * index))
+        case.read(partition_register(2, 0x40C + 16 * index))
+    case.read(partition_register(2, PSTATUS), 0x7)
+    case.finish(0)
+
+
 def top_cases(pool, only):
     jobs = [
         ("workload", lambda: top_workload(pool)),
@@ -558,6 +581,7 @@ def top_cases(pool, only):
         ("reset_dfe", lambda: top_reset_alone(pool, "reset_dfe", DFE)),
         ("reset_min", lambda: top_reset_min(pool)),
         ("ingress", lambda: top_ingress(pool)),
+        ("onair", lambda: top_onair(pool)),
     ]
     for name, job in jobs:
         if not only or name in only:
