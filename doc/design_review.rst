@@ -420,10 +420,13 @@ requirements and the plan only. The findings and their state are below.
        once the banks were gated, unless the top's own banks were gated too.
      - serious if left
      - Fixed in the partition by clock gating in synthesis (commit 4e422e9),
-       which infers 1,160 gates. Still open at the top, where synthesis
-       infers no gate and keeps the enable multiplexers of 516 bits.
-     - An idle-power measurement at both loads, not yet run. Not covered
-       now.
+       which infers 1,160 gates. At the top synthesis infers none behind the
+       clock muxes, so the banks are gated by 39 gates in the RTL over 2,135
+       bits (commit 2d803ee). Open until the placed top is measured.
+     - The idle-power check (``make nolana_ulrx-idle-power``). On the
+       synthesized top at commit 2d803ee with the placed partition it gave
+       6.6% (1.99 of 30.33 mW), against 20.2% before the gates. Not yet run
+       on the placed top.
    * - G4
      - The functional path from ``u_carrier2/scan_out[3]`` to the top's
        ``scan_out[3]`` was 0.14 ns short at 8.680 ns in the top's synthesis

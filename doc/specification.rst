@@ -473,12 +473,12 @@ Clock gating
 ------------
 
 Every clock gate is an ``sg13g2_slgcp_1`` with its test enable on
-``scan_en``. The gates of the groups below are instantiated as ``clock_gate``
-in the RTL. Register banks are gated by synthesis. The RTL writes them with
-load enables on the clock of their group, and synthesis turns each enable into
-a gate (commit 4e422e9). The gates that synthesis infers come with their test
-enable tied low, and the scan swap after the floorplan moves each of them to
-``scan_en``.
+``scan_en``. The partition's register banks are gated by synthesis. Its RTL
+writes them with load enables on the clock of their group, and synthesis turns
+each enable into a gate (commit 4e422e9). The gates that synthesis infers come
+with their test enable tied low, and the scan swap after the floorplan moves
+each of them to ``scan_en``. Every other gate is instantiated as
+``clock_gate`` in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -503,22 +503,140 @@ enable tied low, and the scan swap after the floorplan moves each of them to
      - top
      - the port is accessed
    * - register banks
-     - both
+     - partition
      - the bank is written (inferred by synthesis)
+   * - register banks
+     - top
+     - the bank is loaded (instantiated, see the table below)
 
 The partition has the three instantiated gates and 1,160 inferred ones, which
-gate 5,393 of its register bits. The top has the five instantiated gates
-(the demapper and the four soft-bit SRAM ports) and no inferred gate yet,
-because synthesis keeps the enable multiplexers of 516 bits whose enables it
-counts as late or untimed. These figures are from the run record 005, Clock
-gating of register banks, at commit 770fdb2. Gating the top's register banks
-is an open point of the Nolana-ULRX design review, section Review of the grown
-outline. Commit d742dc9 replaced the 192 per-word gates
+gate 5,393 of its register bits (run record 005, Clock gating of register
+banks, at commit 770fdb2). Commit d742dc9 replaced the 192 per-word gates
 that the partition's RTL had instantiated by load enables.
+
+Synthesis infers no gate at the top, because it takes no load enable of a
+register whose clock passes through a clock multiplexer, and every register
+of the top lies behind a ``clock_mux`` at the root of its tree. The top's
+banks are therefore gated in the RTL, one ``clock_gate`` to a bank. A gate's
+enable is the bank's load enable, or a wider condition within which the
+bank's registers keep their own enables, so every register behind a gate is
+written only while the gate is open. The gate's latch takes its enable while
+the clock is low, so every enable is decoded from registers, or from the
+partition's registered outputs and the AXI inputs, early in the cycle.
+
+.. list-table:: Register-bank gates of the top
+   :header-rows: 1
+
+   * - Module
+     - Gate
+     - Clock
+     - Bits
+     - Open while
+   * - ``fe_ingress``
+     - ``g_word[k].u_gate``, one for each of the 16 FIFO words
+     - ``dfe_clk``
+     - 27 each
+     - word k is written
+   * - ``fe_ingress``
+     - ``u_sample_gate``
+     - ``core_clk``
+     - 27
+     - a sample is read from the FIFO
+   * - ``carrier_gain``
+     - ``u_data_gate``
+     - ``core_clk``
+     - 109
+     - a sample enters the pipeline or is in one of its first two stages
+   * - ``symbol_timer``, each carrier
+     - ``u_gate``
+     - ``core_clk``
+     - 120
+     - the timer is loaded, a sample event arrives or padding runs
+   * - ``nolana_ulrx``, each carrier
+     - ``u_cfg_rdata_gate``
+     - ``core_clk``
+     - 32
+     - the partition acknowledges a configuration access (``cfg_ack``)
+   * - ``nolana_ulrx``, each carrier
+     - ``u_sym_data_gate``
+     - ``core_clk``
+     - 32
+     - the partition presents a symbol word (``sym_valid``)
+   * - ``reg_block``
+     - ``u_access_gate``
+     - ``core_clk``
+     - 134
+     - a request arrives or an access is under way
+   * - ``reg_block``
+     - ``u_write_gate``
+     - ``core_clk``
+     - 208
+     - a local register is written, an interrupt event occurs or a timer
+       reports a strobe error
+   * - ``axi_slave``
+     - ``u_gate``
+     - ``axi_clk``
+     - 159
+     - an address or data beat is taken, or a request is issued, refused or
+       answered
+   * - ``axi_bridge``
+     - ``u_request_gate``
+     - ``axi_clk``
+     - 53
+     - a request is passed to the core half
+   * - ``axi_bridge``
+     - ``u_response_gate``
+     - ``core_clk``
+     - 33
+     - a response is passed to the AXI half
+   * - ``softbit_buffer``
+     - ``u_write_gate``
+     - ``core_clk``
+     - 41
+     - the demapper presents a word
+   * - ``softbit_buffer``
+     - ``g_capture[k].u_gate``, one for each SRAM
+     - ``dec_clk``
+     - 32 each
+     - a read of SRAM k returns
+   * - ``softbit_buffer``
+     - ``u_stage_gate``
+     - ``dec_clk``
+     - 139
+     - a read word arrives or the output stage holds a word
+
+These 39 gates hold 2,135 register bits, and with the demapper's gate 2,375
+of the top's 2,759 lie behind a gate (synthesis of the top at commit
+2d803ee). The synchronizers, the reset synchronizers, the FIFO and buffer
+pointers, the handshake and strobe registers, the single-bit partition
+outputs, the symbol arbiter and each timer's watchdog counter, which counts
+in idle, stay on the free clocks. The captured ``cfg_rdata`` and ``sym_data``
+words and the gain pipeline's data registers hold their value between valid
+cycles instead of following their inputs, which nothing reads there. A gain
+written between samples therefore reaches the pipeline with the next sample.
+
+Every gate in front of registers with an asynchronous reset is also open
+while the reset of its domain is asserted. The hardware needs no clock to
+reset them, but a simulation that starts with the reset already low gives
+them no reset edge, and they would keep their start values until the gate
+first opened.
+
+On that netlist the idle-power check gave idle standard-cell power of
+1.99 mW against 30.33 mW at full load (6.6%), where the RTL before the
+top's gates gave 7.15 mW against 35.49 mW (20.2%). Both figures are
+estimates at the typical corner on the synthesized top and the placed
+partition, without the clock tree and parasitics that layout adds.
 
 Gated and ungated sinks branch from different points of the tree. The paths
 between them, the 2:1 crossing, every SRAM input and clock pin and the shift
-paths between partitions are the hold-critical paths of the design.
+paths between partitions are the hold-critical paths of the design. At the
+top a register behind a gate that reads one on the free clock (the timers'
+position registers reading the gain stage's valid, the write bank reading
+the partition status registers) loses hold margin by however much later its
+branch arrives, and the reverse path loses setup margin by the same amount.
+Both payload registers of the 2:1 crossing, the AXI read data and response
+registers and the ``dec_*`` output stage are gated, so the bridge's latency
+match and the port budgets are measured at those gated branches.
 
 SRAM hold and capture
 ---------------------
