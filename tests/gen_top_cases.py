@@ -79,10 +79,10 @@ class TopCase:
             self.dfe_ns = dfe_ns
         self.watchdog_ns += (samples - first) * len(carriers) * self.dfe_word_ns
 
-    def jump(self, at, by):
-        # the stream goes from sample at - 1 to sample at + by
-        self.jumps[at] = by
-        self.op(T_STREAM_JUMP, 0, at, by)
+    def jump(self, at, by, times=1):
+        # the stream goes from sample at - 1 to sample at + by, the given number of times
+        self.jumps[at] = [by, times]
+        self.op(T_STREAM_JUMP, 0, at, by, times - 1)
 
     def advance(self, to_sample, wait=True, feed=True):
         # the model takes the samples in the order of the bench's round robin
@@ -97,7 +97,13 @@ class TopCase:
                     self.model.fe(c, i, q, start)
             self.sent += len(self.carriers)
             n += 1
-            n += self.jumps.pop(n, 0)
+            if n in self.jumps:
+                by, times = self.jumps[n]
+                if times == 1:
+                    del self.jumps[n]
+                else:
+                    self.jumps[n][1] -= 1
+                n += by
         self.streamed = max(self.streamed, n)
         if wait:
             self.op(T_WAIT_SAMPLE, to_sample)
@@ -544,6 +550,20 @@ def top_ingress(pool):
     case.advance(resume + 1900)
     assert timer.errors >= 3
     case.read(TIMER_ERRORS)
+
+    # after a core reset the FIFO's words all hold a strobe of carrier 3, and a second core
+    # reset with dfe_clk at 600 ns reopens the FIFO only after carrier 3 is armed again, which
+    # must then see no sample
+    case.op(T_RESET, CORE, MINIMUM_PS[CORE], 0)
+    case.model = NolanaUlrx(16)
+    case.stream(pool, [3], 1, 1, INGRESS_DFE_NS)
+    case.jump(1, -1, 16)
+    case.advance(1, feed=False)
+    case.stream(pool, [3], 0, 1, 600.0)
+    case.op(T_RESET, CORE, 2000000, 0)
+    case.arm([3])
+    case.op(T_WAIT_NS, 3000)
+    case.read(carrier_register(3, 0xC), 0x30000)
     case.finish(0)
 
 
