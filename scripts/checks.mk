@@ -119,8 +119,33 @@ nolana_ulrx-idle-power: nolana_ulrx-def carrier-views
 idle-power-self-test:
 	@$(IDLE_POWER) --self-test
 
+# flat timing of both levels' netlists and parasitics together, so that the top sees the partitions'
+# own clock trees and paths: setup at the slow corner and hold at both, in both modes
+FLAT_BUILD ?= $(CHECKS_BUILD)/flat
+FLAT_CARRIER_DB ?= $(CARRIER_ECO)/6_final.odb
+FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_SLOW_LIBS = $(CARRIER_SLOW_LIBS) $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
+FLAT_FAST_LIBS = $(CARRIER_FAST_LIBS) $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
+FLAT_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py --layout $(LAYOUT) --carrier-db $(FLAT_CARRIER_DB) \
+  --rules $(PLATFORM_DIR)/rcx_patterns.rules --slow-libs "$(FLAT_SLOW_LIBS)" --fast-libs "$(FLAT_FAST_LIBS)"
+
+# FLAT_TRIAL=1 times the top's latest database before routing on estimated parasitics, and never passes
+FLAT_TRIAL ?=
+FLAT_TRIAL_DB ?= $(or $(lastword $(wildcard $(TOP_PLACED) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/5_1_grt.odb)),$(TOP_PLACED))
+FLAT_TOP = $(if $(FLAT_TRIAL),$(FLAT_TRIAL_DB) --trial,$(FLAT_TOP_DB))
+
+.PHONY: flat-timing flat-timing-self-test
+flat-timing:
+	@$(FLAT_TIMING) --top-db $(FLAT_TOP) --work $(FLAT_BUILD)
+
+# the self-test takes the trial top while the routed one is missing, since it judges only the
+# partition copy whose parasitics it leaves out
+flat-timing-self-test:
+	@$(FLAT_TIMING) --top-db $(if $(wildcard $(FLAT_TOP_DB)),$(FLAT_TOP_DB),$(FLAT_TRIAL_DB) --trial) \
+	  --work $(FLAT_BUILD)/self_test --self-test
+
 .PHONY: checks checks-self-test
 checks: carrier-scan-shift nolana_ulrx-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown \
-  carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power
+  carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power flat-timing
 checks-self-test: scan-shift-self-test reset-unknown-self-test hold-area-self-test clock-tree-self-test \
-  idle-power-self-test
+  idle-power-self-test flat-timing-self-test

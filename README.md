@@ -82,8 +82,22 @@ top level's mutants, and closes with a line `N passed, N failed`.
 `make checks` runs the project's own checks that the sign-off command does not
 make (`scripts/checks.mk`): scan shift through every chain, no unknown control
 output after each reset, hold-buffer area, core_clk skew and insertion, and
-idle against full-load power. Flat timing across the hierarchy is not written
-yet.
+idle against full-load power, and flat timing across the hierarchy.
+
+`make flat-timing` times the whole block flat on its final layout. The top's
+netlist and each of the four partition copies' netlists are read together
+with the parasitics extracted from each level's routed database, so that
+paths across a partition's edge see the partition's own clock tree. Setup is
+checked at the slow corner and hold at the slow and fast corners, in `func`
+and `shift`, with the top's own constraints. The check fails on negative
+slack, and also where it cannot judge, for example on a loaded net without
+parasitics, a cell without a timing view, an unconstrained endpoint or an
+error in the constraints. Until the top is routed, `make flat-timing
+FLAT_TRIAL=1` takes the top's latest database before routing, with wires
+estimated from placement, prints that it is a trial, and never passes.
+`make flat-timing-self-test` leaves out one partition copy's parasitics and
+passes only when the check finds them missing. Both need the routed
+partition, so they stay out of the landing checks.
 
 Open items that the sign-off command lists stand in `tb/pending`: the mutant
 draws that the benches do not yet catch, and the partition's `rtl` and
