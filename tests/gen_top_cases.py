@@ -447,7 +447,8 @@ def top_reset_alone(pool, name, which):
     case.write(IRQ_ENABLE, 0x1234)
     carriers = (0, 3) if which == DFE else range(4)
     samples = 3 * SYMBOL_SAMPLES + 100
-    case.stream(pool, carriers, samples, 4 if which == DFE else 1, LIGHT_DFE_NS)
+    # one sample of each carrier every 10 cycles, which three users on a lane keep up with
+    case.stream(pool, carriers, samples, 8 // len(carriers), LIGHT_DFE_NS)
     for position in (300, 1100):
         case.advance(position)
         case.op(T_RESET, which, MINIMUM_PS[which], 1)
@@ -463,6 +464,11 @@ def top_reset_alone(pool, name, which):
         case.write(carrier_register(2, 0x0), 0x0FF0 + position)
         case.read(carrier_register(2, 0x0))
     case.advance(samples, wait=True)
+
+    # no block pass overran its buffer half, whatever the reset cut
+    for c in range(4):
+        case.read(partition_register(c, PSTATUS), 0x2)
+    case.read(STATUS, 0xF0)
     case.finish(0)
 
 
