@@ -157,6 +157,25 @@ carrier-abstract: carrier-place
 	@ls $(CARRIER_ABSTRACT)/carrier_rx.lef $(CARRIER_ABSTRACT)/carrier_rx_slow.lib $(CARRIER_ABSTRACT)/carrier_rx_typ.lib \
 	  $(CARRIER_ABSTRACT)/carrier_rx_fast.lib
 
+# the same views of the routed partition after its ECO, on its extracted wires and built tree
+CARRIER_FINAL_ABSTRACT := $(CARRIER_BUILD)/final_abstract
+CARRIER_ECO_RESULTS := $(CARRIER_BUILD)/results/ihp-sg13g2/carrier_rx/eco
+.PHONY: carrier-final-abstract
+carrier-final-abstract: carrier-final
+	@mkdir -p $(CARRIER_FINAL_ABSTRACT)
+	@grep -v set_driving_cell $(CARRIER_SDC) > $(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc
+	@$(STAGE) $(CARRIER_KEYS)/final_abstract $(CARRIER_ECO_RESULTS)/6_final.odb $(CARRIER_ECO_RESULTS)/6_final.spef \
+	  $(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc flow/common/abstract.tcl -- sh -c '\
+	  for corner in slow fast typ; do \
+	  case $$corner in slow) libs="$(CARRIER_SLOW_LIBS)";; fast) libs="$(CARRIER_FAST_LIBS)";; typ) libs="$(CARRIER_TYP_LIBS)";; esac; \
+	  ABSTRACT_DB=$(CARRIER_ECO_RESULTS)/6_final.odb ABSTRACT_SPEF=$(CARRIER_ECO_RESULTS)/6_final.spef \
+	  ABSTRACT_SDC=$(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIBS="$$libs" \
+	  ABSTRACT_NAME=carrier_rx_$$corner ABSTRACT_LIB=$(CARRIER_FINAL_ABSTRACT)/carrier_rx_$$corner.lib \
+	  ABSTRACT_LEF=$(CARRIER_FINAL_ABSTRACT)/carrier_rx.lef \
+	  $(LAYOUT) -exit flow/common/abstract.tcl > $(CARRIER_FINAL_ABSTRACT)/$$corner.log 2>&1 || exit 1; done'
+	@ls $(CARRIER_FINAL_ABSTRACT)/carrier_rx.lef $(CARRIER_FINAL_ABSTRACT)/carrier_rx_slow.lib \
+	  $(CARRIER_FINAL_ABSTRACT)/carrier_rx_typ.lib $(CARRIER_FINAL_ABSTRACT)/carrier_rx_fast.lib
+
 # the router draws no picture: the viewer takes the placed DEF
 .PHONY: carrier-image
 carrier-image: carrier-views
