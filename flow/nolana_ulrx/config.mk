@@ -47,3 +47,24 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
+
+# clock tree
+# clusters of 8 for the library's fanout limit; the repair against the built tree runs in the hook
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_LIMITS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/fill.tcl
+
+# gds: the partition's own layout and the soft-bit srams
+export ADDITIONAL_GDS = $(PARTITION_GDS) $(SRAM_DIR)/gds/$(SOFTBIT_SRAM_CELL).gds

@@ -13,8 +13,11 @@ TOP_CONFIG := flow/nolana_ulrx/config.mk
 TOP_SETTINGS := $(TOP_CONFIG) $(TOP_OUTLINE)
 TOP_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# the partition's abstract, written by its own flow from the placed stage
-TOP_PARTITION_VIEWS ?= $(CARRIER_ABSTRACT)
+# the partition's views: those of its routed layout after the ECO, or with TOP_PARTITION_VIEWS set to
+# $(CARRIER_ABSTRACT) those of its placement, as the landing checks take them
+TOP_PARTITION_VIEWS ?= $(CARRIER_FINAL_ABSTRACT)
+TOP_PARTITION_TARGET = $(if $(filter $(CARRIER_ABSTRACT),$(TOP_PARTITION_VIEWS)),carrier-abstract,carrier-final-abstract)
+TOP_PARTITION_GDS ?= $(CARRIER_ECO_RESULTS)/6_final.gds
 TOP_PARTITION_LEF = $(TOP_PARTITION_VIEWS)/carrier_rx.lef
 TOP_PARTITION_SLOW = $(TOP_PARTITION_VIEWS)/carrier_rx_slow.lib
 TOP_PARTITION_FAST = $(TOP_PARTITION_VIEWS)/carrier_rx_fast.lib
@@ -26,6 +29,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
   TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) PARTITION_LEF=$(abspath $(TOP_PARTITION_LEF)) \
   PARTITION_SLOW_LIB=$(abspath $(TOP_PARTITION_SLOW)) PARTITION_FAST_LIB=$(abspath $(TOP_PARTITION_FAST)) \
+  PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=4
 
 # synthesis; the partition RTL stays out, so carrier_rx comes from its timing view
@@ -34,7 +38,7 @@ $(TOP_BUILD)/files.f: $(TOP_FILES)
 	@printf '%s\n' $(abspath $(TOP_FILES)) > $@
 
 .PHONY: nolana_ulrx-synth
-nolana_ulrx-synth: $(TOP_BUILD)/files.f
+nolana_ulrx-synth: $(TOP_BUILD)/files.f $(TOP_PARTITION_TARGET)
 	@$(STAGE) $(TOP_KEYS)/synth $(TOP_FILES) $(TOP_SDC) $(TOP_PARTITION_SLOW) tools/synth.tcl -- \
 	  env SYNTH_TOP=nolana_ulrx SYNTH_FILES=$(TOP_BUILD)/files.f SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_OUT=$(TOP_SYNTH) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
@@ -125,7 +129,7 @@ nolana_ulrx-image: nolana_ulrx-def
 # early sign-off of the placed top: constraints and taps, ideal clocks, the partition's views
 .PHONY: nolana_ulrx-early
 nolana_ulrx-early: nolana_ulrx-def
-	signoff run signoff/nolana_ulrx.toml --early $(TOP_VIEWS_DIR)/nolana_ulrx.def
+	signoff run signoff/nolana_ulrx.toml -D partition_views=$(TOP_PARTITION_VIEWS) --early $(TOP_VIEWS_DIR)/nolana_ulrx.def
 
 # the readme's picture: the placed top with each partition's own placement in its place
 .PHONY: nolana_ulrx-readme-image
@@ -136,3 +140,29 @@ nolana_ulrx-readme-image: nolana_ulrx-def carrier-views
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(CARRIER_LEFS)" \
 	  > $(TOP_VIEWS_DIR)/readme_image.log 2>&1
 	@ls doc/images/nolana_ulrx_placed.png
+
+# from the clock tree on: both corners, 8 threads, and the tree builder held to a skew bound
+TOP_CTS_LIMITS := -max_skew 0.3
+TOP_CORNER_LIBS = CORNER= CORNERS="slow fast" \
+  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" LIB_FILES="$(TOP_SLOW_LIBS)"
+ORFS_TOP_LATE = $(ORFS_TOP) NUM_CORES=8 CTS_LIMITS="$(TOP_CTS_LIMITS)" $(TOP_CORNER_LIBS)
+define top_late_stage
+.PHONY: nolana_ulrx-$(1)
+nolana_ulrx-$(1): $(2)
+	@$(STAGE) $(TOP_KEYS)/$(1) $(TOP_SETTINGS) $(3) -- $$(ORFS_TOP_LATE) $(foreach step,$(4),do-$(step))
+endef
+# the tree starts from the database of the placement's own timing repair
+.PHONY: nolana_ulrx-4_cts
+nolana_ulrx-4_cts: nolana_ulrx-place
+	@$(STAGE) $(TOP_KEYS)/4_cts $(TOP_SETTINGS) $(TOP_PLACED) $(TOP_SDC) flow/nolana_ulrx/cts.tcl flow/nolana_ulrx/clock_figures.tcl -- \
+	  sh -c 'cp $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb && $(ORFS_TOP_LATE) do-4_1_cts do-4_cts'
+$(eval $(call top_late_stage,5_1_grt,nolana_ulrx-4_cts,$(TOP_RESULTS)/4_cts.odb flow/nolana_ulrx/global_route.tcl,5_1_grt))
+$(eval $(call top_late_stage,5_2_route,nolana_ulrx-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb flow/nolana_ulrx/fill.tcl,5_2_route 5_3_fillcell 5_route 5_route.sdc))
+$(eval $(call top_late_stage,6_final,nolana_ulrx-5_2_route,$(TOP_RESULTS)/5_route.odb,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report))
+$(eval $(call top_late_stage,gds,nolana_ulrx-6_final,$(TOP_RESULTS)/6_final.def $(TOP_PARTITION_GDS),gds))
+
+.PHONY: nolana_ulrx-cts nolana_ulrx-grt nolana_ulrx-route nolana_ulrx-final
+nolana_ulrx-cts: nolana_ulrx-4_cts
+nolana_ulrx-grt: nolana_ulrx-5_1_grt
+nolana_ulrx-route: nolana_ulrx-5_2_route
+nolana_ulrx-final: nolana_ulrx-gds

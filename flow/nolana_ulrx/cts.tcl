@@ -1,0 +1,138 @@
+source [file join [file dirname [info script]] clock_figures.tcl]
+
+# constraints against the built tree
+# the port budgets count from the registers' mean arrival once the tree stands
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_figures
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# axi_clk trunk
+# core_clk's tree waits for the partitions' own trees, so it is about 1.8 ns longer than axi_clk's;
+# buffers of the core tree's own types are put in a chain at the axi_clk root until the two halves
+# of the bridge see their clocks together, and of the last two lengths the one nearer at both
+# corners is kept
+proc bridge_gap {corner} {
+  set core [mean [lmap pin [register_clock_pins core_clk u_axi_bridge*] { clock_arrival $pin core_clk $corner }]]
+  set axi [mean [lmap pin [register_clock_pins axi_clk u_axi_bridge*] { clock_arrival $pin axi_clk $corner }]]
+  expr {$axi - $core}
+}
+proc bridge_error {} {
+  tcl::mathfunc::max [expr {abs([bridge_gap slow])}] [expr {abs([bridge_gap fast])}]
+}
+set mux [$block findInst u_axi_clk_mux.u_mux]
+set axi_root [[[$mux findITerm X] getNet] getName]
+lassign [$mux getLocation] mux_x mux_y
+set location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+set trunk {}
+set error [bridge_error]
+while {[bridge_gap slow] < 0 && [llength $trunk] < 40} {
+  set buffer [insert_buffer -net $axi_root -buffer_cell sg13g2_buf_8 -location $location \
+    -buffer_name axi_trunk -net_name axi_trunk]
+  lappend trunk $buffer
+  estimate_parasitics -placement
+  set last $error
+  set error [bridge_error]
+}
+# the last buffer comes out by hand: its loads go back to its input net
+if {[llength $trunk] > 0 && $error > $last} {
+  set buffer [$block findInst [get_name [lindex $trunk end]]]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set trunk [lrange $trunk 0 end-1]
+  estimate_parasitics -placement
+}
+puts [format "axi_clk trunk: %d buffers, bridge axi_clk %+.3f ns slow, %+.3f ns fast from core_clk" \
+  [llength $trunk] [bridge_gap slow] [bridge_gap fast]]
+
+# sram clocks ahead of their registers
+# the srams' input hold binds at the slow corner, so each soft-bit sram port's gate is hung from a
+# higher net of its tree, one buffer up at a time, until the sram sees the clock about 0.4 ns
+# before its clock's registers' mean
+set sram_advance 0.4
+proc sram_lead {pin clock} {
+  set registers [mean [lmap register [register_clock_pins $clock] { clock_arrival $register $clock slow }]]
+  expr {$registers - [clock_arrival $pin $clock slow]}
+}
+foreach item [sram_clock_pins] {
+  lassign $item pin clock
+  set sram_pin [$block findITerm [get_full_name $pin]]
+  set driver [[$sram_pin getNet] getFirstOutput]
+  while {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set gate [$driver getInst]
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+    puts "sram clock: [get_full_name $pin] has no gate of its own, left on its net"
+    continue
+  }
+  # the tree has inverters too, so the gate moves only to nets of the clock's own sense; of the last
+  # two nets it keeps the one nearer the advance
+  set clock_input [$gate findITerm CLK]
+  set net [$clock_input getNet]
+  set advance [sram_lead $pin $clock]
+  set inverted 0
+  while {$advance < $sram_advance} {
+    set up [$net getFirstOutput]
+    if {$up eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$up getInst] getMaster] getName]]} break
+    if {[string match sg13g2_inv_* [[[$up getInst] getMaster] getName]]} { set inverted [expr {!$inverted}] }
+    set net [[[$up getInst] findITerm A] getNet]
+    if {$inverted} continue
+    set previous [$clock_input getNet]
+    $clock_input disconnect
+    $clock_input connect $net
+    estimate_parasitics -placement
+    set last $advance
+    set advance [sram_lead $pin $clock]
+    if {$advance > $sram_advance && $advance - $sram_advance > $sram_advance - $last} {
+      $clock_input disconnect
+      $clock_input connect $previous
+      estimate_parasitics -placement
+      set advance $last
+      break
+    }
+  }
+  puts [format "sram clock: %s by %s on %s, %.3f ns ahead" [get_full_name $pin] [$gate getName] \
+    [[$clock_input getNet] getName] $advance]
+}
+
+# delay cells on sram inputs that still miss hold
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set delayed 0
+foreach sram [get_cells -filter "ref_name =~ RM_*" *] {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {![regexp {^[AB]_(DIN|BM|ADDR)\[} [get_property $pin lib_pin_name]]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $hold_margin} continue
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name sram_hold -net_name sram_hold
+    incr delayed
+  }
+}
+puts "sram inputs: $delayed delay cells"
+estimate_parasitics -placement
+
+# repair against the tree
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_figures
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+foreach corner {slow fast} {
+  report_checks -path_delay max -scene $corner -group_path_count 5 -format end -digits 3
+  report_checks -path_delay min -scene $corner -group_path_count 5 -format end -digits 3
+}
