@@ -49,10 +49,14 @@ set_input_delay {*}$dec -min 0.5 [get_ports dec_ready]
 # test controls
 # test_mode and scan_en are left free, so that the functional trees and repair also serve the shift;
 # test_mode selects the clocks and moves only between tests, so it takes no delay. The partitions count
-# 6.200 ns outside their scan_en pin, of which the trunk up the lower logic column takes about 1.0 ns,
-# so the port gets 5.200 ns
-set_input_delay {*}$core -max 5.200 [get_ports scan_en]
+# 6.200 ns outside their scan_en pin from their own registers' mean arrival. Once the tree stands,
+# that mean lies about 0.35 ns before the top's, and the trunk up the lower logic column takes about
+# 1.2 ns, so the port gets 4.400 ns
+set_input_delay {*}$core -max 4.400 [get_ports scan_en]
 set_input_delay {*}$core -min 0.000 [get_ports scan_en]
+# scan_en is timed here on core_clk alone: it is held in every mode, and the shift SDC times what it
+# reaches on scan_clk, so its way into the front-end and decoder registers is no core crossing
+set_false_path -from [get_ports scan_en] -to [get_clocks {dfe_clk dec_clk}]
 
 # scan ports
 # the tester drives scan_in for the first flop of the top's segment; scan_out comes from the last
@@ -62,6 +66,9 @@ set_input_delay {*}$core -max 5.208 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.000 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 1.736 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.000 [get_ports {scan_out[*]}]
+# a chain segment that starts on a front-end or decoder flop takes scan_in only while shifting, when
+# the shift SDC times it on scan_clk, so the port's core_clk budget makes no crossing into those clocks
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {dfe_clk dec_clk}]
 
 # resets
 set resets [get_ports {core_rst_n axi_rst_n dfe_rst_n dec_rst_n}]
