@@ -34,8 +34,9 @@ step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutant
 step carrier-flow make --no-print-directory ci-flow
 step carrier-early make --no-print-directory carrier-early
 step carrier-abstract make --no-print-directory carrier-abstract
-step top-placed make --no-print-directory nolana_ulrx-check nolana_ulrx-timing
-step top-early make --no-print-directory nolana_ulrx-early
+# the top is placed on the partition's placed views, since the landing checks do not route it
+step top-placed make --no-print-directory nolana_ulrx-check nolana_ulrx-timing TOP_PARTITION_VIEWS=build/carrier_rx/abstract
+step top-early make --no-print-directory nolana_ulrx-early TOP_PARTITION_VIEWS=build/carrier_rx/abstract
 step own-checks make --no-print-directory scan-shift-self-test reset-unknown-self-test hold-area-self-test clock-tree-self-test carrier-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown
 
 if [ "$failed" -gt 0 ]; then

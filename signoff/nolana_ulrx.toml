@@ -5,7 +5,7 @@ design = "designs/nolana_ulrx.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
-partition_views = "build/carrier_rx/abstract"
+partition_views = "build/carrier_rx/final_abstract"
 
 [files]
 synth = "build/nolana_ulrx/synth/nolana_ulrx.v"
@@ -96,7 +96,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "carrier_rx"
 lef = "$partition_views/carrier_rx.lef"
-gds = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/base/6_final.gds"
+gds = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/eco/6_final.gds"
 lib = { slow = "$partition_views/carrier_rx_slow.lib", typical = "$partition_views/carrier_rx_typ.lib", fast = "$partition_views/carrier_rx_fast.lib" }
 
 # crossings
