@@ -84,7 +84,7 @@ def scope(pin, partitions):
 
 
 def parse(name, text, log_text, constraints, checks):
-    session = {"name": name, "faults": [], "slack": {}, "misses": {}, "paths": [], "unannotated": {}}
+    session = {"name": name, "faults": [], "slack": {}, "misses": {}, "paths": [], "unannotated": {}, "scope": {}}
     faults = session["faults"]
     for line in text.splitlines():
         words = line.split() or [""]
@@ -104,6 +104,8 @@ def parse(name, text, log_text, constraints, checks):
             session["slack"][words[1]] = (float(words[2]), float(words[3]))
         elif words[0] == "misses":
             session["misses"][words[1]] = int(words[2])
+        elif words[0] == "scope":
+            session["scope"].setdefault(words[1], {})[words[2]] = float(words[3])
         elif words[0] == "path":
             session["paths"].append((words[1], words[2], float(words[3]), words[4], words[5]))
         elif words[0] != "done":
@@ -117,7 +119,7 @@ def parse(name, text, log_text, constraints, checks):
         faults.append(message.strip())
     if constraints.strip():
         faults.append("check_setup: " + " / ".join(line.strip() for line in constraints.splitlines()[:3] if line.strip()))
-    missing = [check for check in checks if check not in session["slack"]]
+    missing = [check for check in checks if check not in session["slack"] or check not in session["scope"]]
     if missing:
         faults.append(f"no slack for {', '.join(missing)}")
     return session
@@ -138,6 +140,18 @@ def report(sessions, expected, trial, header):
         for check, (worst, total) in session["slack"].items():
             print(f"| {corner:6} | {mode:5} | {check:5} | {worst:8.3f} | {total:11.3f} | "
                   f"{session['misses'][check]:7d} |")
+
+    # the same worst slack by where the path starts and ends
+    print()
+    print(f"| {'corner':6} | {'mode':5} | {'check':5} | {'top ns':>8} | {'partitions ns':>13} | {'across ns':>9} |")
+    print(f"|{'-' * 8}|{'-' * 7}|{'-' * 7}|{'-' * 10}|{'-' * 15}|{'-' * 11}|")
+    for session in sessions:
+        corner, mode = session["name"].split("_")
+        for check, places in session["scope"].items():
+            inside = [slack for where, slack in places.items() if where not in ("top", "across")]
+            cells = [f"{places[where]:.3f}" if where in places else "none" for where in ("top", "across")]
+            partitions = f"{min(inside):.3f}" if inside else "none"
+            print(f"| {corner:6} | {mode:5} | {check:5} | {cells[0]:>8} | {partitions:>13} | {cells[1]:>9} |")
 
     faults = []
     for session in sessions:

@@ -78,6 +78,24 @@ foreach check $::env(FLAT_CHECKS) {
   set misses [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
   puts $out "misses $check [llength $misses]"
 
+  # worst slack inside each partition copy, inside the top, and across a boundary
+  set worst [dict create]
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+    set ends {}
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set head [lindex [split [get_full_name $pin] /] 0]
+      lappend ends [expr {$head in $partition_names && [string first / [get_full_name $pin]] > 0 ? $head : "top"}]
+    }
+    set where [expr {[lindex $ends 0] eq [lindex $ends 1] ? [lindex $ends 0] : "across"}]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $where] || $slack < [dict get $worst $where]} {
+      dict set worst $where $slack
+    }
+  }
+  dict for {where slack} $worst {
+    puts $out "scope $check $where $slack"
+  }
+
   foreach {kind paths} [list worst [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] \
                              boundary [find_timing_paths -path_delay $delay -through $boundary -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]] {
     foreach path $paths {
