@@ -86,7 +86,7 @@ module user_scheduler (
   logic [6:0]  repetition [32];
   logic [7:0]  gap_count [32];
   logic        frame_odd [32];
-  logic [1:0]  slot_pair [32];
+  logic [63:0] slot_pair;
   logic [31:0] occupied;
 
   // configuration words of the inactive users
@@ -259,7 +259,7 @@ module user_scheduler (
         stopping[u] <= 1'b0;
         acquired[u] <= 1'b0;
         frame_odd[u] <= 1'b0;
-        slot_pair[u] <= '0;
+        slot_pair[2 * u +: 2] <= '0;
       end
     end else begin
       refused <= 1'b0;
@@ -310,11 +310,11 @@ module user_scheduler (
             started[u] <= 1'b1;
             acquired[u] <= 1'b0;
             frame_odd[u] <= frame[0];
-            slot_pair[u] <= slot[2:1];
+            slot_pair[2 * u +: 2] <= slot[2:1];
           end else if (active[u] && started[u] && !suspended[u] && symbol == 3'd0 &&
                        slot_in_unit[u] == '0 && unit[u] == '0) begin
             frame_odd[u] <= frame[0];
-            slot_pair[u] <= slot[2:1];
+            slot_pair[2 * u +: 2] <= slot[2:1];
           end
           onair_mask[u] <= starting[u] || (active[u] && started[u] && !stopping[u] && !suspended[u]);
           suspended_mask[u] <= active[u] && started[u] && !stopping[u] && suspended[u];
@@ -381,7 +381,7 @@ module user_scheduler (
 
   assign gold_rnti = rnti[shared_user];
   assign gold_frame_odd = frame_odd[shared_user];
-  assign gold_slot_pair = slot_pair[shared_user];
+  assign gold_slot_pair = slot_pair[2 * shared_user +: 2];
   assign gold_unit = unit[shared_user];
   assign gold_slot = slot_in_unit[shared_user];
   assign gold_mod = mod[shared_user];
