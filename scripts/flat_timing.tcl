@@ -61,7 +61,9 @@ foreach line [split [read $annotation] "\n"] {
 close $annotation
 puts $out "unloaded $unloaded"
 
-# constraints with the tree built, so that port budgets count from the mean register arrival
+# constraints with the tree built, so that port budgets count from the mean register arrival, here over
+# the registers of the whole block with the partitions' own. the 20 SRAM clock pins count among them,
+# since a design linked from Liberty alone has no macros, and move the mean by little.
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
   puts $out "sdc_error [string map {"\n" " "} $message]"
