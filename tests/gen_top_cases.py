@@ -525,14 +525,15 @@ def top_ingress(pool):
     case.write(TIMER_ERRORS, 0)
 
     # a burst far faster than the core reads fills the 16 words of the ingress FIFO and drops
-    # the other 4, so the next strobe is exactly 4 early; the read pointer stands at 2 modulo 8,
-    # where its Gray code has bit 1 set
+    # the other 4, so the next strobe comes exactly 4 early. The read pointer then stands at 2
+    # modulo 8, where its Gray code has bit 1 set.
     burst = 600 + (2 - (case.sent + 600)) % 8
     case.arm([3], TIMER_FRAME, 1)
     case.stream(pool, [3], burst, 1, INGRESS_DFE_NS)
     case.advance(burst)
 
-    # the pauses let both pointers settle on either side, which the watchdog takes 90 cycles to see
+    # short pauses let the pointers settle before and after the burst, well inside the watchdog's
+    # 90 cycles
     case.op(T_WAIT_NS, 200)
     case.stream(pool, [3], burst + 20, 1, BURST_DFE_NS, first=burst)
     case.advance(burst + 16)
@@ -557,9 +558,9 @@ def top_ingress(pool):
     assert timer.errors >= 3
     case.read(TIMER_ERRORS)
 
-    # after a core reset the FIFO's words all hold a strobe of carrier 3, and a second core
-    # reset with dfe_clk at 600 ns reopens the FIFO only after carrier 3 is armed again, which
-    # must then see no sample
+    # after a core reset every FIFO word holds a strobe of carrier 3. A second core reset, held
+    # 2 us with dfe_clk at 600 ns, reopens the FIFO only after carrier 3 is armed again, and the
+    # timer must then see no sample.
     case.op(T_RESET, CORE, MINIMUM_PS[CORE], 0)
     case.model = NolanaUlrx(16)
     case.stream(pool, [3], 1, 1, INGRESS_DFE_NS)
