@@ -50,11 +50,27 @@ puts "scan swap: $swapped flops replaced by scan flops"
 # synthesis ties the test enable of the clock gates that it infers low; in shift
 # every gate must pass the clock, so each tied one moves to scan_en
 set gates 0
+set ties {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set test [$inst findITerm SCE]
   set net [$test getNet]
-  if {$net eq $enable} continue
+  # the floorplan's timing repair may swap the gate's two enable pins, which are alike to it
+  set gate [$inst findITerm GATE]
+  if {[$gate getNet] eq $enable && $net ne $enable} {
+    $gate disconnect
+    $test disconnect
+    $gate connect $net
+    $test connect $enable
+    set net $enable
+  }
+  # the floorplan's timing repair may have buffered scan_en on the way
+  set source $net
+  while {$source ne "NULL" && $source ne $enable && [$source getFirstOutput] ne "NULL" &&
+         [string match sg13g2_buf_* [[[[$source getFirstOutput] getInst] getMaster] getName]]} {
+    set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
+  }
+  if {$source eq $enable} continue
   set tied 0
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
@@ -68,6 +84,23 @@ foreach inst [$block getInsts] {
   }
   $test disconnect
   $test connect $enable
+  lappend ties $net
   incr gates
 }
 puts "scan swap: $gates clock gates moved from a tie to scan_en"
+
+# a tie that now drives nothing goes, with its net
+set removed 0
+foreach net [lsort -unique $ties] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr loads }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "scan swap: $removed ties left without a load removed"
