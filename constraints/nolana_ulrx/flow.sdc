@@ -47,16 +47,12 @@ set_input_delay {*}$dec -max 4.5 [get_ports dec_ready]
 set_input_delay {*}$dec -min 0.5 [get_ports dec_ready]
 
 # test controls
-# test_mode and scan_en are left free, so that the functional trees and repair also serve the shift;
-# test_mode selects the clocks and moves only between tests, so it takes no delay. The partitions count
-# 6.200 ns outside their scan_en pin from their own registers' mean arrival. Once the tree stands,
-# that mean lies about 0.35 ns before the top's, and the trunk up the lower logic column takes about
-# 1.2 ns, so the port gets 4.400 ns
-set_input_delay {*}$core -max 4.400 [get_ports scan_en]
+# test_mode and scan_en are left free, so that the functional trees and repair also serve the shift.
+# Both are held in every mode and move only between tests, so they take no delay: a core_clk budget
+# on scan_en had placement string about 160 repair buffers on its trunk at the mouths of the logic
+# columns, which then overflowed global routing there
+set_input_delay {*}$core -max 0.000 [get_ports scan_en]
 set_input_delay {*}$core -min 0.000 [get_ports scan_en]
-# scan_en is timed here on core_clk alone: it is held in every mode, and the shift SDC times what it
-# reaches on scan_clk, so its way into the front-end and decoder registers is no core crossing
-set_false_path -from [get_ports scan_en] -to [get_clocks {dfe_clk dec_clk}]
 
 # scan ports
 # the tester drives scan_in for the first flop of the top's segment; scan_out comes from the last

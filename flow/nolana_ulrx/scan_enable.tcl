@@ -51,7 +51,26 @@ set spine_y0 [$lower_left yMax]
 set spine_y1 [$upper_left yMin]
 
 # partition pins apart from the top's own loads
+# buffers that earlier repair put on scan_en go, and their loads join the port's net
 set port_net [[$block findBTerm scan_en] getNet]
+set found 1
+while {$found} {
+  set found 0
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] eq $inst} continue
+      $load disconnect
+      $load connect $port_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set found 1
+    break
+  }
+}
 set lower_pins {}
 set upper_pins {}
 set own_pins {}
