@@ -61,6 +61,10 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# repair runs against the built tree on estimated wires; after global routing its buffers overflowed
+# the columns' mouths, so the routed layout's last misses go to the ECO stage
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

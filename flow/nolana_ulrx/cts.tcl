@@ -123,7 +123,10 @@ puts "sram inputs: $delayed delay cells"
 estimate_parasitics -placement
 
 # repair against the tree
+# slew and load first, since no repair follows global routing
 detailed_placement
+estimate_parasitics -placement
+repair_design
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
