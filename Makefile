@@ -53,3 +53,8 @@ carrier-early: carrier-views
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# every level from the checkout to GDS, the sign-off command on each, and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# the whole sign-off: every level rebuilt to GDS from the checkout, the sign-off command on the
+# partition and then the top, and the project's own checks on the final layouts; a step that fails
+# does not stop the later ones
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# only SIGNOFF PASS counts here: the command exits 0 on OPEN and PARTIAL too
+signoff_whole() {
+    local config=$1 log=$2
+    signoff run "$config" -j 8 | tee "$log"
+    grep -q '^SIGNOFF PASS' "$log"
+}
+
+# the final layouts' netlists for the own checks: the partition after its ECO, the top as routed
+final_checks() {
+    make --no-print-directory "$@" CHECK_STAGE=6_final CARRIER_RESULTS=build/carrier_rx/results/ihp-sg13g2/carrier_rx/eco \
+      POWER_NETLISTS="build/checks/nolana_ulrx/6_final.v build/checks/carrier_rx/6_final.v"
+}
+
+mkdir -p build/signoff
+step layout make --no-print-directory carrier-final-abstract nolana_ulrx-final
+step carrier_rx signoff_whole signoff/carrier_rx.toml build/signoff/carrier_rx.log
+step nolana_ulrx signoff_whole signoff/nolana_ulrx.toml build/signoff/nolana_ulrx.log
+step scan-shift final_checks carrier-scan-shift nolana_ulrx-scan-shift
+step reset-unknown final_checks carrier-reset-unknown nolana_ulrx-reset-unknown
+step hold-area final_checks carrier-hold-area nolana_ulrx-hold-area
+step clock-tree final_checks nolana_ulrx-clock-tree
+step idle-power final_checks nolana_ulrx-idle-power
+step flat-timing make --no-print-directory flat-timing
+step self-tests make --no-print-directory checks-self-test
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
