@@ -254,6 +254,8 @@ def top_data(pool):
     # the reset between packets cuts the next one while it is written, which the buffer counts
     case.read_value(SB_DROPS, 1)
     case.read_value(IRQ_STATUS, 1 << 13, 1 << 13)
+    case.write(SB_DROPS, 0)
+    case.read_value(SB_DROPS, 0)
 
     # a core reset on the word after a header in the third burst
     case.op(T_WAIT_DEC, 5, 1)
