@@ -15,6 +15,7 @@ report_clock_figures
 set sram_advance 0.4
 set ::register_mean [mean [lmap pin [register_clock_pins] { clock_arrival $pin slow }]]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set gates {}
 foreach sram [$block getInsts] {
   if {![string match RM_* [[$sram getMaster] getName]]} continue
@@ -24,6 +25,49 @@ foreach sram [$block getInsts] {
   }
   dict lappend gates [[$driver getInst] getName] [get_pins "[$sram getName]/A_CLK"]
 }
+# below its gate, each sram group gets one strong buffer in place of the tree's own, which the tree
+# builder drew of weak inverters to balance the srams with the registers: behind it the repetition
+# srams saw the clock 0.29 ns after the registers even with their gate at the tree's root
+dict for {gate srams} $gates {
+  set output [[$block findInst $gate] findITerm GCLK]
+  set net [$output getNet]
+  set queue [list [list $net 0]]
+  set cells {}
+  set nets {}
+  set others 0
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] current inverted
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+        if {![string match RM_* $master] || $inverted} { incr others }
+        continue
+      }
+      set inverter [string match sg13g2_inv_* $master]
+      lappend cells $inst
+      set next [[$inst findITerm [expr {$inverter ? "Y" : "X"}]] getNet]
+      lappend nets $next
+      lappend queue [list $next [expr {$inverted ^ $inverter}]]
+    }
+  }
+  if {$others > 0 || [llength $cells] == 0} continue
+  set pins [lmap pin $srams { $block findITerm [get_full_name $pin] }]
+  foreach pin $pins { $pin disconnect }
+  foreach inst $cells { odb::dbInst_destroy $inst }
+  foreach old_net $nets { odb::dbNet_destroy $old_net }
+  foreach pin $pins { $pin connect $net }
+  # the gate is a weak cell, so the buffer stands beside it and drives the long way to the srams
+  lassign [[$block findInst $gate] getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -location $location \
+    -buffer_name sram_clock -net_name sram_clock
+  puts "sram clock: $gate drives [llength $pins] srams through one buffer, [llength $cells] tree cells removed"
+}
+estimate_parasitics -placement
+
 # the tree has inverters too, so the gate moves only to nets of the clock's own sense; of the last
 # two nets it keeps the one nearer the advance
 proc sram_lead {srams} {
