@@ -650,9 +650,28 @@ Each DIN, BM and ADDR pin that still misses hold gets one
 ``sg13g2_dlygate4sd3_1`` in its band. Every SRAM read is captured at once by
 flip-flops beside the macro pins.
 
+In the partition, the clock below each SRAM group's gate is one
+``sg13g2_buf_16`` beside the gate, which drives every SRAM of the group. The
+gate is then hung from a higher net of the tree until its SRAMs lead the
+registers' mean by about 0.4 ns. At the top, each soft-bit SRAM port's gate
+is hung the same way in its own tree.
+
+Clock trees across the hierarchy
+--------------------------------
+
+The partition's timing views carry its own insertion delay as minimum and
+maximum clock tree paths, so the top's tree is balanced against the
+partitions' registers, not their clock pins. The four partition clock pins
+are reached early in the top's tree and the top's own ``core_clk`` registers
+late, so that both sets of registers see the clock at about the same time.
+The skew and insertion across the block are measured by the project's own
+clock check, which adds each partition's arrivals to the top's arrival at its
+clock pin.
+
 ``axi_clk`` gets a trunk built of the same buffer types as the ``core_clk``
 tree, so that its latency at ``axi_bridge`` matches that of ``core_clk``
-within 0.1 ns at both corners. The remaining hold misses on the bridge, about
+within 0.1 ns at both corners. The trunk is a chain of ``sg13g2_buf_8`` at the
+``axi_clk`` root, as long as the two halves of the bridge need. The remaining hold misses on the bridge, about
 0.2 ns at the fast corner from 5% OCV on two separate trees, are repaired at
 the bridge.
 
