@@ -146,6 +146,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch ends every scan chain and sits wherever a chain changes clock net, so the next flop takes the data half a period later"
 
+# decks
+# the top's main rules only: over its 3.6 x 2.7 mm core the extra rules take over an hour, and a
+# release leaves them out at this size; the partition's own run keeps them
+
+[decks]
+extra_rules = false
+
 # power
 
 [power]
