@@ -23,12 +23,12 @@ CARRIER_ECO := $(CARRIER_BUILD)/results/ihp-sg13g2/carrier_rx/eco
 .PHONY: carrier-eco
 carrier-eco: carrier-5_2_route
 	@mkdir -p $(CARRIER_ECO) $(CARRIER_BUILD)/logs/ihp-sg13g2/carrier_rx/eco
-	@$(STAGE) $(CARRIER_KEYS)/eco $(CARRIER_RESULTS)/5_route.odb $(CARRIER_RESULTS)/5_route.sdc flow/carrier_rx/eco.tcl flow/carrier_rx/global_route.tcl -- sh -c '\
+	@$(STAGE) $(CARRIER_KEYS)/eco $(CARRIER_RESULTS)/5_route.odb $(CARRIER_RESULTS)/5_route.sdc flow/common/eco.tcl flow/carrier_rx/global_route.tcl -- sh -c '\
 	  ECO_DB=$(CARRIER_RESULTS)/5_route.odb ECO_SDC=$(CARRIER_RESULTS)/5_route.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" ECO_DRC=$(CARRIER_ECO)/5_route_drc.rpt \
 	  ECO_OUT_DB=$(CARRIER_ECO)/5_route.odb ECO_OUT_SDC=$(CARRIER_ECO)/5_route.sdc \
-	  $(LAYOUT) -exit flow/carrier_rx/eco.tcl > $(CARRIER_BUILD)/logs/ihp-sg13g2/carrier_rx/eco/5_eco.log 2>&1'
+	  ECO_LAYERS=flow/carrier_rx/global_route.tcl $(LAYOUT) -exit flow/common/eco.tcl > $(CARRIER_BUILD)/logs/ihp-sg13g2/carrier_rx/eco/5_eco.log 2>&1'
 	@grep -E '^(scan port|eco:)|DRT-0199|ANT-000' $(CARRIER_BUILD)/logs/ihp-sg13g2/carrier_rx/eco/5_eco.log | tail -8
 
 .PHONY: carrier-eco-final

@@ -8,7 +8,7 @@ foreach corner {slow fast} {
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] global_route.tcl]
+source $::env(ECO_LAYERS)
 set_thread_count 8
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -63,6 +63,10 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # capacitance against the slow corner's extraction
 # sign-off times the slow corner with 1.12 times the nominal capacitance, so loads keep 12 % in hand
 repair_design -cap_margin 12
+
+# hold against both corners' extraction
+# sign-off reads the fast corner with 0.88 times the nominal capacitance, which the margin covers
+repair_timing -hold -hold_margin 0.03
 
 detailed_placement
 check_placement
