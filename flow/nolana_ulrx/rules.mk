@@ -158,11 +158,29 @@ nolana_ulrx-4_cts: nolana_ulrx-place
 	  sh -c 'cp $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb && $(ORFS_TOP_LATE) do-4_1_cts do-4_cts'
 $(eval $(call top_late_stage,5_1_grt,nolana_ulrx-4_cts,$(TOP_RESULTS)/4_cts.odb flow/nolana_ulrx/global_route.tcl,5_1_grt))
 $(eval $(call top_late_stage,5_2_route,nolana_ulrx-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb flow/nolana_ulrx/fill.tcl,5_2_route 5_3_fillcell 5_route 5_route.sdc))
-$(eval $(call top_late_stage,6_final,nolana_ulrx-5_2_route,$(TOP_RESULTS)/5_route.odb,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report))
-$(eval $(call top_late_stage,gds,nolana_ulrx-6_final,$(TOP_RESULTS)/6_final.def $(TOP_PARTITION_GDS),gds))
+
+# ECO on the routed top, whose result the flow finishes as the variant eco
+TOP_ECO := $(TOP_BUILD)/results/ihp-sg13g2/nolana_ulrx/eco
+TOP_ECO_LOGS := $(TOP_BUILD)/logs/ihp-sg13g2/nolana_ulrx/eco
+.PHONY: nolana_ulrx-eco
+nolana_ulrx-eco: nolana_ulrx-5_2_route
+	@mkdir -p $(TOP_ECO) $(TOP_ECO_LOGS)
+	@$(STAGE) $(TOP_KEYS)/eco $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_VIEWS) flow/common/eco.tcl \
+	  flow/nolana_ulrx/global_route.tcl -- sh -c '\
+	  ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_RESULTS)/5_route.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" ECO_DRC=$(TOP_ECO)/5_route_drc.rpt \
+	  ECO_OUT_DB=$(TOP_ECO)/5_route.odb ECO_OUT_SDC=$(TOP_ECO)/5_route.sdc ECO_LAYERS=flow/nolana_ulrx/global_route.tcl \
+	  $(LAYOUT) -exit flow/common/eco.tcl > $(TOP_ECO_LOGS)/5_eco.log 2>&1'
+	@grep -E '^(scan port|eco:)|DRT-0199|ANT-000' $(TOP_ECO_LOGS)/5_eco.log | tail -8
+
+.PHONY: nolana_ulrx-eco-final
+nolana_ulrx-eco-final: nolana_ulrx-eco
+	@$(STAGE) $(TOP_KEYS)/eco_final $(TOP_SETTINGS) $(TOP_ECO)/5_route.odb $(TOP_ECO)/5_route.sdc $(TOP_PARTITION_GDS) -- \
+	  $(ORFS_TOP_LATE) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 .PHONY: nolana_ulrx-cts nolana_ulrx-grt nolana_ulrx-route nolana_ulrx-final
 nolana_ulrx-cts: nolana_ulrx-4_cts
 nolana_ulrx-grt: nolana_ulrx-5_1_grt
 nolana_ulrx-route: nolana_ulrx-5_2_route
-nolana_ulrx-final: nolana_ulrx-gds
+nolana_ulrx-final: nolana_ulrx-eco-final
