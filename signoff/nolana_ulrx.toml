@@ -9,8 +9,8 @@ partition_views = "build/carrier_rx/final_abstract"
 
 [files]
 synth = "build/nolana_ulrx/synth/nolana_ulrx.v"
-def = "build/nolana_ulrx/results/ihp-sg13g2/nolana_ulrx/base/6_final.def"
-gds = "build/nolana_ulrx/results/ihp-sg13g2/nolana_ulrx/base/6_final.gds"
+def = "build/nolana_ulrx/results/ihp-sg13g2/nolana_ulrx/eco/6_final.def"
+gds = "build/nolana_ulrx/results/ihp-sg13g2/nolana_ulrx/eco/6_final.gds"
 
 # modes
 
@@ -71,11 +71,14 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 8.0]
 
+# while shifting, the tester holds its inputs and reads no output for 1 ns after each edge, since the
+# ports' registers sit on branches up to 2.7 ns from the core_clk branch that dominates the mean
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 24.0]
-output_ns = [0.0, 24.0]
+input_ns = [1.0, 24.0]
+output_ns = [1.0, 24.0]
 
 [[timing.port]]
 name = "*"

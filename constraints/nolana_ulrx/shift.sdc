@@ -32,20 +32,22 @@ set scan [at_mean_arrival scan_clk]
 
 # functional ports
 # every register is on scan_clk while shifting and the tester holds these pins, so all of them take
-# the scan period with 60% of it outside
+# the scan period with 60% of it outside. The tester holds its inputs, and reads no output, for 1 ns
+# after each edge: the registers at these ports sit on the front-end, AXI and decoder branches, up to
+# 2.7 ns from the mean arrival of the core_clk branch that dominates the reference
 set data_in [get_ports {fe_* s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready dec_ready}]
 set data_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq idle dec_valid dec_data[*] dec_last}]
 set_input_delay {*}$scan -max 24.0 $data_in
-set_input_delay {*}$scan -min 0.0 $data_in
+set_input_delay {*}$scan -min 1.0 $data_in
 set_output_delay {*}$scan -max 24.0 $data_out
-set_output_delay {*}$scan -min 0.0 $data_out
+set_output_delay {*}$scan -min 1.0 $data_out
 
 # scan ports
 # the tester drives scan_in for the first flop of the top's segment; scan_out comes from the last
 # partition's lockup latch, which opens on the falling edge, so it is captured on the next rising edge
 # with 40% of the half period left outside after the partition's 40% and the wire's 20%
 set_input_delay {*}$scan -max 24.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan -min 1.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0.0 [get_ports {scan_out[*]}]
 
@@ -56,3 +58,12 @@ set resets [get_ports {core_rst_n axi_rst_n dfe_rst_n dec_rst_n}]
 set_max_delay 8.680 -from $resets
 # no hold check on pins that follow no clock
 set_false_path -hold -from $resets
+
+# functional crossings between tree branches
+# while shifting, scan_en 1 has every scan flop take SCD, so the D pins of the crossings' capture flops
+# take nothing; their hold against the launch on another branch, up to 2.7 ns apart, is no shift path.
+# The scan shift check on the final netlist shifts a pattern through each of these flops with scan_en
+# high, which it would not survive if D were taken
+set crossing_ends [get_pins -of_objects [get_cells {*sync*meta* u_fe_ingress.sample_*}] -filter "lib_pin_name == D"]
+set_false_path -hold -to $crossing_ends
+
