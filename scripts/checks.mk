@@ -104,7 +104,7 @@ clock-tree-self-test:
 
 # idle against full-load standard-cell power: the top bench's idle and workload runs on
 # the netlists, activity by pin, the typical corner
-POWER_NETLISTS ?= $(TOP_VIEWS_DIR)/nolana_ulrx.v $(CARRIER_VIEWS)/carrier_rx.v
+POWER_NETLISTS ?= $(basename $(TOP_CHECK_DEF)).v $(basename $(CARRIER_CHECK_DEF)).v
 POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
@@ -113,7 +113,7 @@ IDLE_POWER = python3 scripts/idle_power.py $(POWER_NETLISTS) --activity tools/ch
   --layout $(LAYOUT) --libs "$(POWER_LIBS)" --sdc constraints/nolana_ulrx/func.sdc --work $(CHECKS_BUILD)/power
 
 .PHONY: nolana_ulrx-idle-power idle-power-self-test
-nolana_ulrx-idle-power: nolana_ulrx-def carrier-views
+nolana_ulrx-idle-power: $(TOP_CHECK_VIEWS) $(CARRIER_CHECK_VIEWS)
 	@$(IDLE_POWER)
 
 idle-power-self-test:
@@ -123,7 +123,7 @@ idle-power-self-test:
 # own clock trees and paths: setup at the slow corner and hold at both, in both modes
 FLAT_BUILD ?= $(CHECKS_BUILD)/flat
 FLAT_CARRIER_DB ?= $(CARRIER_ECO)/6_final.odb
-FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_TOP_DB ?= $(TOP_ECO)/6_final.odb
 FLAT_SLOW_LIBS = $(CARRIER_SLOW_LIBS) $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
 FLAT_FAST_LIBS = $(CARRIER_FAST_LIBS) $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
 FLAT_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py --layout $(LAYOUT) --carrier-db $(FLAT_CARRIER_DB) \

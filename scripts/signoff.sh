@@ -31,10 +31,10 @@ signoff_whole() {
     grep -q '^SIGNOFF PASS' "$log"
 }
 
-# the final layouts' netlists for the own checks: the partition after its ECO, the top as routed
+# the final layouts' netlists for the own checks: both levels after their ECO
 final_checks() {
     make --no-print-directory "$@" CHECK_STAGE=6_final CARRIER_RESULTS=build/carrier_rx/results/ihp-sg13g2/carrier_rx/eco \
-      POWER_NETLISTS="build/checks/nolana_ulrx/6_final.v build/checks/carrier_rx/6_final.v"
+      TOP_RESULTS=build/nolana_ulrx/results/ihp-sg13g2/nolana_ulrx/eco
 }
 
 mkdir -p build/signoff
