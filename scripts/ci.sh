@@ -29,8 +29,8 @@ signoff_only() {
 }
 
 step model-tests python3 -m pytest -q model/tests
-step carrier-function signoff_only signoff/carrier_rx.toml lock,design,bench,mutants build/ci/carrier_rx
-step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutants build/ci/nolana_ulrx
+step carrier-function signoff_only signoff/carrier_rx.toml lock,design,bench,mutants,coverage build/ci/carrier_rx
+step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutants,coverage build/ci/nolana_ulrx
 step carrier-flow make --no-print-directory ci-flow
 step carrier-early make --no-print-directory carrier-early
 step carrier-abstract make --no-print-directory carrier-abstract
