@@ -128,7 +128,7 @@ reason = "single-bit levels and toggles of the clear, drop, link and commit hand
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fe_ingress.fifo_mem", "u_softbit_buffer.u_commit.held_value"]
+from = ["u_fe_ingress.g_word", "u_softbit_buffer.u_commit.held_value"]
 reason = "ingress FIFO words, read only below the synchronized Gray write pointer, and the committed soft-bit pointer, held while its request toggle is synchronized"
 
 [[crossing]]

@@ -28,10 +28,7 @@ module fe_ingress (
 
   logic        port_valid;
   logic [26:0] port_word;
-  // every word is written on the clock of its own gate
-  /* verilator lint_off MULTIDRIVEN */
-  logic [26:0] fifo_mem [16];
-  /* verilator lint_on MULTIDRIVEN */
+  logic [26:0] fifo_words [16];
   logic [4:0]  write_ptr;
   logic [4:0]  write_ptr_next;
   logic [4:0]  write_gray;
@@ -151,9 +148,13 @@ module fe_ingress (
       .gclk       (word_clk[k])
     );
 
+    logic [26:0] word;
+
     always_ff @(posedge word_clk[k]) begin
-      fifo_mem[k] <= port_word;
+      word <= port_word;
     end
+
+    assign fifo_words[k] = word;
   end
 
   // write-side state into the read domain
@@ -196,7 +197,7 @@ module fe_ingress (
   // read side
   assign read_take = read_open && (gray_to_bin(write_stage) != read_ptr);
   assign read_ptr_next = read_ptr + 5'(read_take);
-  assign read_word = fifo_mem[read_ptr[3:0]];
+  assign read_word = fifo_words[read_ptr[3:0]];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -87,10 +87,7 @@ module softbit_buffer (
   logic        capture_sel;
   logic        capture_first;
   logic        capture_last;
-  // every word is written on the clock of its own gate
-  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] capture_data [2];
-  /* verilator lint_on MULTIDRIVEN */
   logic [31:0] capture_word;
   logic [2:0]  stage_count;
   logic [3:0]  stage_valid;
@@ -368,9 +365,13 @@ module softbit_buffer (
       .gclk       (capture_clk[k])
     );
 
+    logic [31:0] data;
+
     always_ff @(posedge capture_clk[k]) begin
-      capture_data[k] <= port_b_data[k];
+      data <= port_b_data[k];
     end
+
+    assign capture_data[k] = data;
   end
 
   assign capture_word = capture_sel ? capture_data[1] : capture_data[0];
