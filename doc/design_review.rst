@@ -10,7 +10,7 @@ limits, errors and mode changes (L), budgets (B) and minor points (m). The
 plan was fixed as stated below and no requirement was eased. The fixed plan
 was reviewed a second time, which gave the cases R2-1 to R2-5, and the
 outline's growth after synthesis was reviewed on its own, which gave the
-cases G1 to G4. The
+cases G1 to G4, and the top's layout added G5. The
 Nolana-ULRX specification and the Nolana-ULRX interface specification
 contain every fix that has been made. G3 and G4 are still open, as their rows
 say.
@@ -439,6 +439,32 @@ requirements and the plan only. The findings and their state are below.
        reason.
      - Sign-off timing of the top in both modes, not yet run. Not covered
        now.
+
+The layout of the top later showed a case of its own, which is listed here
+with the others of the grown outline, as it changes the outline. It was found
+by the router, not by a reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering run
+   * - G5
+     - With logic columns of 80.16 um, the columns' mouths, where the
+       spine's nets turn north and south beside the partitions' pin rows,
+       held the bridge, the port registers and the clock leaves at up to
+       90% density. Detailed routing of the top left 880 violations there
+       after 18 passes, and the ECO's edits 1,567.
+     - serious
+     - The columns are 120.00 um (250 sites) wide, which makes the die
+       3,628.80 um wide. The routed top then closes with no violation in
+       28 s.
+     - Run record 010; the router's count and sign-off ``routing`` and
+       ``drc`` of the top.
 
 No fault was shown for the clock insertion delay and skew, the IR drop, the
 hold-buffer budget, the channel capacity, the partition port budgets or the

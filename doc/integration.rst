@@ -41,9 +41,10 @@ Every view of the top level includes the partitions.
      - the constraints under which the block was signed off
 
 Both outlines are sized from the synthesized area, so the exact figures are
-those of the LEF views. At commit 770fdb2 the die of ``nolana_ulrx`` is
-3,588.96 by 2,729.16 um and that of ``carrier_rx`` 1,734.24 by 1,175.58 um
-(run record 005, Clock gating of register banks), larger than the plan's
+those of the LEF views. The die of ``nolana_ulrx`` is 3,628.80 by
+2,729.16 um (commit a75e64b, with logic columns of 120 um, run record 010)
+and that of ``carrier_rx`` 1,734.24 by 1,175.58 um (run record 005, Clock
+gating of register banks), larger than the plan's
 estimate of about 3,100 by 2,380 um. The derivation is given in the
 Nolana-ULRX specification, section Floorplan.
 

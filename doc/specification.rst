@@ -798,7 +798,7 @@ Top floorplan
 
 The top core is two partitions wide plus the logic column between them, and
 two partitions high plus the spine between the rows. The logic column is
-80.16 um (167 sites) wide. A plain channel of 40 um could not carry the
+120.00 um (250 sites) wide. A plain channel of 40 um could not carry the
 116 AXI, ``irq`` and ``idle`` nets over the height of a partition (about
 1,000 um in the plan, 1,175.58 um as built), so the part of the column
 above the spine holds ``axi_slave``, the AXI port registers and their
@@ -842,40 +842,40 @@ never lower than the soft-bit SRAM row needs. The die adds a margin of
 
 The figures above are those of the plan's partition size. The outline as
 built follows the partition's synthesized outline and the top's own
-synthesized area, with the same structure (spine, 80.16 um logic columns,
-margins). The top's own cells take 230,461 um2 at commit 770fdb2, as the
-outline script records it. A spine for 53% would be about 230 um high, lower
-than the 329.77 um that the soft-bit SRAM row needs, so the SRAM row bounds
-the spine and the utilization is below 53%.
+synthesized area, with the same structure (spine, logic columns, margins).
+The plan's columns of 80.16 um (167 sites) were widened to 120.00 um, because
+the columns' mouths, where the spine's nets turn north and south beside the
+partitions' pin rows, did not route (run record 010). The top's own cells
+take 219,796 um2 at commit a75e64b, as the outline script records it. A spine
+for 53% would be about 195 um high, lower than the 329.77 um that the
+soft-bit SRAM row needs, so the SRAM row bounds the spine and the utilization
+is below 53%.
 
-.. list-table:: Top outline as built (commit 770fdb2)
+.. list-table:: Top outline as built (commit a75e64b, columns of 120 um)
    :header-rows: 1
 
    * - Item
      - Figure
      - Derivation
    * - core width
-     - 3,548.64 um
-     - 2 x 1,734.24 + 80.16
+     - 3,588.48 um
+     - 2 x 1,734.24 + 120.00
    * - core height
      - 2,683.80 um
      - 2 x 1,175.58 + 329.77 = 2,680.93, rounded up to 710 rows of 3.78 um,
        so the spine becomes 332.64 um
    * - die
-     - 3,588.96 x 2,729.16 um
-     - 3,548.64 + 2 x 20.16 by 2,683.80 + 2 x 22.68
+     - 3,628.80 x 2,729.16 um
+     - 3,588.48 + 2 x 20.16 by 2,683.80 + 2 x 22.68
    * - aspect ratio
-     - 1.32
-     - 3,588.96 / 2,729.16
+     - 1.33
+     - 3,628.80 / 2,729.16
    * - core area less the partitions
-     - 1,368,889 um2
-     - 3,548.64 x 2,683.80 - 4 x 1,734.24 x 1,175.58
+     - 1,475,811 um2
+     - 3,588.48 x 2,683.80 - 4 x 1,734.24 x 1,175.58
    * - utilization at the outline
-     - 38.8%
-     - (230,461 + 301,300) / 1,368,889
-   * - utilization after placement
-     - 44.3%
-     - run record 005, Clock gating of register banks
+     - 35.3%
+     - (219,796 + 301,300) / 1,475,811
 
 The upper-left partition (``u_carrier0``) is placed R0, the upper-right
 (``u_carrier1``) MY, the lower-left (``u_carrier2``) MX and the lower-right
