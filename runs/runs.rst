@@ -31,11 +31,17 @@ run                                 date        commit   level        stage reac
 006 partition, routed               2026-12-24  abb2a44  carrier_rx   routed         -0.145  -0.145   +0.021    \-        0    1,264,949
 006 partition, ECO                  2026-12-24  075578a  carrier_rx   routed         -0.137  -0.137   +0.021    \-        0    \-
 007 partition, first sign-off       2026-12-24  abb2a44  carrier_rx   sign-off       +0.082  \-       +0.065    \-        0    \-
+008 top, tree on routed views       2026-12-24  a9554a2  nolana_ulrx  clock tree     +0.109  0.000    +0.100    \-        \-   \-
+008 top, scan_en without delay      2026-12-24  71985e0  nolana_ulrx  routed         +1.208  0.000    +0.105    320       0    \-
+009 partition, tree before buffer   2026-12-24  38a1522  carrier_rx   clock tree     -0.898  \-       +0.102    \-        \-   \-
+009 partition, SRAM group buffer    2026-12-24  f00ba24  carrier_rx   clock tree     -0.071  \-       +0.100    \-        \-   \-
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
 second row of run 001 and of the first of run 004 is known from the commit
-message alone (see the records). Run 007's slacks are sign-off's, on its own
+message alone (see the records). Run 008's rows are trials; its second gives
+the slack after the tree beside the overflow of its global route and the
+router's count after detailed routing. Run 007's slacks are sign-off's, on its own
 extraction at each corner, for the layout before the ECO.
 
 ===============================  =======================================================================
@@ -48,4 +54,6 @@ record                           decided
 ``005_clock_gating``             clock gating in synthesis, chains by clock branch, scan_en's own budget
 ``006_carrier_cts_route``        SRAM clocks 0.4 ns early, layer adjustments at the SRAM bands, ECO stage
 ``007_carrier_first_signoff``    the ECO's two repairs; rtl, mutants and record left open
+``008_top_tree_route``           the top's tree on the routed views, clock trunks, scan_en without delay
+``009_carrier_second_pass``      packed slot pairs, ties removed, one buffer below each SRAM gate, hold ECO
 ===============================  =======================================================================
