@@ -54,6 +54,8 @@ puts $out "tree $buffers $largest"
 foreach pin [all_registers -clock core_clk -clock_pins] {
   if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
   set master [get_property [get_property $pin instance] ref_name]
+  # a partition's view times its clock pin like a register's; its pin is listed below instead
+  if {$master eq "carrier_rx"} continue
   set kind [expr {[string match RM_IHPSG13* $master] ? "sram" : "register"}]
   puts $out "$kind [get_full_name $pin] [get_property $pin arrival_max_rise]"
 }
