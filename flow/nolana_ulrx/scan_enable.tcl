@@ -22,7 +22,8 @@ proc grid_point {x y} {
 proc trunk_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  # the net takes a name of its own: parasitics files share one name space for nets and instances
+  set output [odb::dbNet_create $block ${name}_out]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
   lassign [grid_point $x $y] x y
