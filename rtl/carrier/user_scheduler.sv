@@ -64,7 +64,7 @@ module user_scheduler (
   endfunction
 
   // configuration
-  logic        active [32];
+  logic [31:0] active;
   logic [5:0]  subcarrier [32];
   logic        mod [32];
   logic        dmrs_only [32];
@@ -77,15 +77,15 @@ module user_scheduler (
   logic [2:0]  start_slot [32];
 
   // progress
-  logic        started [32];
+  logic [31:0] started;
   logic        suspended [32];
-  logic        stopping [32];
-  logic        acquired [32];
+  logic [31:0] stopping;
+  logic [31:0] acquired;
   logic [3:0]  slot_in_unit [32];
   logic [3:0]  unit [32];
   logic [6:0]  repetition [32];
   logic [7:0]  gap_count [32];
-  logic        frame_odd [32];
+  logic [31:0] frame_odd;
   logic [63:0] slot_pair;
   logic [31:0] occupied;
 
