@@ -11,50 +11,61 @@ report_clock_figures
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# axi_clk trunk
-# core_clk's tree waits for the partitions' own trees, so it is about 1.8 ns longer than axi_clk's;
-# buffers of the core tree's own types are put in a chain at the axi_clk root until the two halves
-# of the bridge see their clocks together, and of the last two lengths the one nearer at both
+# clock trunks
+# core_clk's tree waits for the partitions' own trees, so it is about 2 ns longer than the others.
+# Buffers of the core tree's own types are put in a chain at another clock's root until its registers
+# meet core_clk's: axi_clk at the bridge, whose two halves share the 2:1 crossing, and dfe_clk and
+# dec_clk over all their registers, since in shift every tree runs on scan_clk and their port
+# registers stood up to 1.34 ns from the mean. Of the last two lengths the one nearer at both
 # corners is kept
-proc bridge_gap {corner} {
-  set core [mean [lmap pin [register_clock_pins core_clk u_axi_bridge*] { clock_arrival $pin core_clk $corner }]]
-  set axi [mean [lmap pin [register_clock_pins axi_clk u_axi_bridge*] { clock_arrival $pin axi_clk $corner }]]
-  expr {$axi - $core}
+proc gap {clock pattern corner} {
+  set core [mean [lmap pin [register_clock_pins core_clk $pattern] { clock_arrival $pin core_clk $corner }]]
+  set other [mean [lmap pin [register_clock_pins $clock $pattern] { clock_arrival $pin $clock $corner }]]
+  expr {$other - $core}
 }
-proc bridge_error {} {
-  tcl::mathfunc::max [expr {abs([bridge_gap slow])}] [expr {abs([bridge_gap fast])}]
+proc gap_error {clock pattern} {
+  tcl::mathfunc::max [expr {abs([gap $clock $pattern slow])}] [expr {abs([gap $clock $pattern fast])}]
 }
-set mux [$block findInst u_axi_clk_mux.u_mux]
-set axi_root [[[$mux findITerm X] getNet] getName]
-lassign [$mux getLocation] mux_x mux_y
-set location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
-set trunk {}
-set error [bridge_error]
-while {[bridge_gap slow] < 0 && [llength $trunk] < 40} {
-  set buffer [insert_buffer -net $axi_root -buffer_cell sg13g2_buf_8 -location $location \
-    -buffer_name axi_trunk -net_name axi_trunk]
-  lappend trunk $buffer
-  estimate_parasitics -placement
+proc build_trunk {clock pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mux [$block findInst u_${clock}_mux.u_mux]
+  set root [[[$mux findITerm X] getNet] getName]
+  lassign [$mux getLocation] mux_x mux_y
+  set trunk {}
+  set error [gap_error $clock $pattern]
   set last $error
-  set error [bridge_error]
-}
-# the last buffer comes out by hand: its loads go back to its input net
-if {[llength $trunk] > 0 && $error > $last} {
-  set buffer [$block findInst [get_name [lindex $trunk end]]]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $buffer} continue
-    $iterm disconnect
-    $iterm connect $input
+  # the chain climbs the lower logic column from its mux, a row every buffer, so that the three
+  # trunks leave room for each other there
+  while {[gap $clock $pattern slow] < 0 && [llength $trunk] < 40} {
+    set location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 3.78 * ([llength $trunk] + 1)}]]
+    lappend trunk [insert_buffer -net $root -buffer_cell sg13g2_buf_8 -location $location \
+      -buffer_name ${clock}_trunk -net_name ${clock}_trunk]
+    estimate_parasitics -placement
+    set last $error
+    set error [gap_error $clock $pattern]
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  set trunk [lrange $trunk 0 end-1]
-  estimate_parasitics -placement
+  # the last buffer comes out by hand: its loads go back to its input net
+  if {[llength $trunk] > 0 && $error > $last} {
+    set buffer [$block findInst [get_name [lindex $trunk end]]]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    set trunk [lrange $trunk 0 end-1]
+    estimate_parasitics -placement
+  }
+  puts [format "%s trunk: %d buffers, %s %+.3f ns slow, %+.3f ns fast from core_clk" $clock [llength $trunk] \
+    $pattern [gap $clock $pattern slow] [gap $clock $pattern fast]]
 }
-puts [format "axi_clk trunk: %d buffers, bridge axi_clk %+.3f ns slow, %+.3f ns fast from core_clk" \
-  [llength $trunk] [bridge_gap slow] [bridge_gap fast]]
+build_trunk axi_clk u_axi_bridge*
+build_trunk dfe_clk *
+build_trunk dec_clk *
 
 # sram clocks ahead of their registers
 # the srams' input hold binds at the slow corner, so each soft-bit sram port's gate is hung from a
