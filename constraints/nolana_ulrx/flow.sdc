@@ -63,8 +63,10 @@ set_input_delay {*}$core -min 0.000 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 1.736 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.000 [get_ports {scan_out[*]}]
 # a chain segment that starts on a front-end or decoder flop takes scan_in only while shifting, when
-# the shift SDC times it on scan_clk, so the port's core_clk budget makes no crossing into those clocks
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {dfe_clk dec_clk}]
+# the shift SDC times it on scan_clk; in func the crossing is bounded by the capturing clock's period,
+# since the port's core_clk budget counts the tree's latency and the core bound would fail by it
+set_max_delay 32.552 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks dfe_clk]
+set_max_delay 10.000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks dec_clk]
 
 # resets
 set resets [get_ports {core_rst_n axi_rst_n dfe_rst_n dec_rst_n}]
