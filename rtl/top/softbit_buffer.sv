@@ -91,7 +91,7 @@ module softbit_buffer (
   logic [31:0] capture_word;
   logic [2:0]  stage_count;
   logic [3:0]  stage_valid;
-  logic [31:0] stage_data [4];
+  logic [127:0] stage_data;
   logic [3:0]  stage_last;
   logic [3:0]  stage_valid_next;
   logic [31:0] stage_data_next [4];
@@ -384,11 +384,11 @@ module softbit_buffer (
     for (int i = 0; i < 4; i++) begin
       if (stage_pop) begin
         stage_valid_next[i] = (i < 3) ? stage_valid[(i + 1) % 4] : 1'b0;
-        stage_data_next[i] = stage_data[(i + 1) % 4];
+        stage_data_next[i] = stage_data[32 * ((i + 1) % 4) +: 32];
         stage_last_next[i] = stage_last[(i + 1) % 4];
       end else begin
         stage_valid_next[i] = stage_valid[i];
-        stage_data_next[i] = stage_data[i];
+        stage_data_next[i] = stage_data[32 * i +: 32];
         stage_last_next[i] = stage_last[i];
       end
       if (capture_valid && (stage_level == 3'(i))) begin
@@ -413,21 +413,19 @@ module softbit_buffer (
       stage_count <= '0;
       stage_valid <= '0;
       stage_last <= '0;
-      for (int i = 0; i < 4; i++) begin
-        stage_data[i] <= '0;
-      end
+      stage_data <= '0;
     end else begin
       stage_count <= stage_level + 3'(capture_valid);
       stage_valid <= stage_valid_next;
       stage_last <= stage_last_next;
       for (int i = 0; i < 4; i++) begin
-        stage_data[i] <= stage_data_next[i];
+        stage_data[32 * i +: 32] <= stage_data_next[i];
       end
     end
   end
 
   assign dec_valid = stage_valid[0];
-  assign dec_data = stage_data[0];
+  assign dec_data = stage_data[31:0];
   assign dec_last = stage_last[0];
 
   // SRAMs and their port clocks
