@@ -64,6 +64,29 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # sign-off times the slow corner with 1.12 times the nominal capacitance, so loads keep 12 % in hand
 repair_design -cap_margin 12
 
+# setup against the slow corner's extraction
+# sign-off reads the slow corner with 1.12 times the nominal capacitance, which set a partition path
+# 0.35 ns later than this session's extraction, so the repair reads a copy of the parasitics with the
+# capacitance unit scaled so. scan_en is held, as every sign-off mode holds it: the flow's
+# constraints leave it free, and its paths would otherwise take the repair from the functional ones
+set nominal [file rootname $::env(ECO_OUT_DB)]_nominal.spef
+set scaled [file rootname $::env(ECO_OUT_DB)]_slow.spef
+write_spef $nominal
+set in [open $nominal]
+set text [read $in]
+close $in
+if {![regsub -line {^\*C_UNIT 1 (\w+)$} $text {*C_UNIT 1.12 \1} text]} {
+  error "eco: no capacitance unit in $nominal"
+}
+set out [open $scaled w]
+puts -nonewline $out $text
+close $out
+read_spef $scaled
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05
+unset_case_analysis [get_ports scan_en]
+read_spef $nominal
+
 # hold against both corners' extraction
 # sign-off reads the fast corner with 0.88 times the nominal capacitance, which the margin covers
 repair_timing -hold -hold_margin 0.03
