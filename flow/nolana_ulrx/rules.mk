@@ -131,15 +131,17 @@ nolana_ulrx-image: nolana_ulrx-def
 nolana_ulrx-early: nolana_ulrx-def
 	signoff run signoff/nolana_ulrx.toml -D partition_views=$(TOP_PARTITION_VIEWS) --early $(TOP_VIEWS_DIR)/nolana_ulrx.def
 
-# the readme's picture: the placed top with each partition's own placement in its place
+# the readme's picture: the final top with each partition's own layout in its place
+README_TOP_DEF ?= $(TOP_ECO)/6_final.def
+README_PARTITION_DEF ?= $(CARRIER_ECO_RESULTS)/6_final.def
 .PHONY: nolana_ulrx-readme-image
-nolana_ulrx-readme-image: nolana_ulrx-def carrier-views
+nolana_ulrx-readme-image: nolana_ulrx-final
 	@mkdir -p doc/images
-	@klayout -zz -r flow/nolana_ulrx/readme_image.py -rd top_def=$(TOP_VIEWS_DIR)/nolana_ulrx.def \
-	  -rd partition_def=$(CARRIER_VIEWS)/carrier_rx.def -rd png=doc/images/nolana_ulrx_placed.png \
+	@klayout -zz -r flow/nolana_ulrx/readme_image.py -rd top_def=$(README_TOP_DEF) \
+	  -rd partition_def=$(README_PARTITION_DEF) -rd png=doc/images/nolana_ulrx_final.png \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(CARRIER_LEFS)" \
-	  > $(TOP_VIEWS_DIR)/readme_image.log 2>&1
-	@ls doc/images/nolana_ulrx_placed.png
+	  > $(TOP_BUILD)/readme_image.log 2>&1
+	@ls doc/images/nolana_ulrx_final.png
 
 # from the clock tree on: both corners, 8 threads, and the tree builder held to a skew bound
 TOP_CTS_LIMITS := -max_skew 0.3
