@@ -60,6 +60,31 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   puts "scan port buffer: [get_full_name $port]"
 }
 
+# antenna diodes at the hardened blocks' inputs
+# the blocks' abstracts carry no gate area, so the router's antenna check passes nets that end at
+# their pins, while sign-off counts the gates inside (a ratio of 214 against 200 on a Metal4 run to
+# u_carrier3/cfg_wdata[27]); each input but the clock gets a diode just outside the block's edge
+if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(ECO_DIODE_BLOCKS)} continue
+    set edge [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "core_clk"} continue
+      set box [$iterm getBBox]
+      set y [expr {abs([$box yMax] - [$edge yMax]) < abs([$box yMin] - [$edge yMin]) ? [$edge yMax] + 1000 : [$edge yMin] - 5000}]
+      set diode [odb::dbInst_create $block $diode_master "[$inst getName]_diode_[[$iterm getMTerm] getName]"]
+      [$diode findITerm A] connect [$iterm getNet]
+      $diode setLocation [$box xCenter] $y
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+  puts "eco: $diodes antenna diodes at block inputs"
+}
+
 # capacitance against the slow corner's extraction
 # sign-off times the slow corner with 1.12 times the nominal capacitance, so loads keep 12 % in hand
 repair_design -cap_margin 12
@@ -67,7 +92,7 @@ repair_design -cap_margin 12
 # setup against the slow corner's extraction
 # sign-off reads the slow corner with 1.12 times the nominal capacitance, which set a partition path
 # 0.35 ns later than this session's extraction, so the repair reads a copy of the parasitics with the
-# capacitance unit scaled so. scan_en is held, as every sign-off mode holds it: the flow's
+# capacitance unit scaled so, and keeps 0.2 ns, since that copy still read one path 0.1 ns early. scan_en is held, as every sign-off mode holds it: the flow's
 # constraints leave it free, and its paths would otherwise take the repair from the functional ones
 set nominal [file rootname $::env(ECO_OUT_DB)]_nominal.spef
 set scaled [file rootname $::env(ECO_OUT_DB)]_slow.spef
@@ -83,7 +108,7 @@ puts -nonewline $out $text
 close $out
 read_spef $scaled
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.2
 unset_case_analysis [get_ports scan_en]
 read_spef $nominal
 

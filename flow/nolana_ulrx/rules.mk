@@ -173,6 +173,7 @@ nolana_ulrx-eco: nolana_ulrx-5_2_route
 	  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" ECO_DRC=$(TOP_ECO)/5_route_drc.rpt \
 	  ECO_OUT_DB=$(TOP_ECO)/5_route.odb ECO_OUT_SDC=$(TOP_ECO)/5_route.sdc ECO_LAYERS=flow/nolana_ulrx/global_route.tcl \
+	  ECO_DIODE_BLOCKS=carrier_rx \
 	  $(LAYOUT) -exit flow/common/eco.tcl > $(TOP_ECO_LOGS)/5_eco.log 2>&1'
 	@grep -E '^(scan port|eco:)|DRT-0199|ANT-000' $(TOP_ECO_LOGS)/5_eco.log | tail -8
 
