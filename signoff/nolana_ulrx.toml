@@ -128,19 +128,19 @@ reason = "single-bit levels and toggles of the clear, drop, link and commit hand
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fe_ingress.g_word", "u_softbit_buffer.u_commit.held_value"]
+from = ["u_fe_ingress.g_word[*].word", "u_softbit_buffer.u_commit.held_value"]
 reason = "ingress FIFO words, read only below the synchronized Gray write pointer, and the committed soft-bit pointer, held while its request toggle is synchronized"
 
 [[crossing]]
 scheme = "other"
-from = ["u_carrier2.scan_out"]
-reason = "scan data from the last partition's lockup latch; it is read only while shifting, when scan_clk times every stage of the chain"
+from = ["scan_lockup_*"]
+reason = "scan data from the lockup latch that ends a chain segment on a front-end or decoder branch, into a partition's scan_in; it is read only while shifting, when scan_clk times every stage of the chain"
 
 # scan
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_carrier*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the ports stand in the RTL, outputs tied low"
 
