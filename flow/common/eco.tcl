@@ -73,6 +73,8 @@ if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       if {[[$iterm getNet] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "core_clk"} continue
+      # the scan_en trunk is fixed, and short at the pins
+      if {[[$iterm getNet] isDoNotTouch]} continue
       set box [$iterm getBBox]
       set y [expr {abs([$box yMax] - [$edge yMax]) < abs([$box yMin] - [$edge yMin]) ? [$edge yMax] + 1000 : [$edge yMin] - 5000}]
       set diode [odb::dbInst_create $block $diode_master "[$inst getName]_diode_[[$iterm getMTerm] getName]"]
@@ -92,7 +94,9 @@ repair_design -cap_margin 12
 # setup against the slow corner's extraction
 # sign-off reads the slow corner with 1.12 times the nominal capacitance, which set a partition path
 # 0.35 ns later than this session's extraction, so the repair reads a copy of the parasitics with the
-# capacitance unit scaled so, and keeps 0.2 ns, since that copy still read one path 0.1 ns early. scan_en is held, as every sign-off mode holds it: the flow's
+# capacitance unit scaled so, and keeps 0.4 ns, since the nets that the repair changes are timed on
+# estimated wires until they are routed again, and sign-off found paths up to 0.29 ns later than the
+# copy had them. scan_en is held, as every sign-off mode holds it: the flow's
 # constraints leave it free, and its paths would otherwise take the repair from the functional ones
 set nominal [file rootname $::env(ECO_OUT_DB)]_nominal.spef
 set scaled [file rootname $::env(ECO_OUT_DB)]_slow.spef
@@ -108,7 +112,7 @@ puts -nonewline $out $text
 close $out
 read_spef $scaled
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.2
+repair_timing -setup -setup_margin 0.4
 unset_case_analysis [get_ports scan_en]
 read_spef $nominal
 
