@@ -25,12 +25,25 @@ step() {
 # signoff exits 0 on PASS, OPEN and PARTIAL, so a listed miss does not stop a landing
 signoff_only() {
     local config=$1 checks=$2 out=$3
-    signoff run "$config" --only "$checks" --out "$out" -j 8
+    signoff run "$config" --only "$checks" --out "$out" -j 7
+}
+
+# a step that ran in the background: its log, then its status
+background() {
+    local pid=$1 log=$2
+    local status=0
+    wait "$pid" || status=$?
+    cat "$log"
+    return $status
 }
 
 step model-tests python3 -m pytest -q model/tests
-step carrier-function signoff_only signoff/carrier_rx.toml lock,design,bench,mutants,coverage build/ci/carrier_rx
+# the two levels' function checks run side by side, since the top's mutants take most of the time
+mkdir -p build/ci
+signoff_only signoff/carrier_rx.toml lock,design,bench,mutants,coverage build/ci/carrier_rx > build/ci/carrier_function.log 2>&1 &
+carrier_function=$!
 step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutants,coverage build/ci/nolana_ulrx
+step carrier-function background "$carrier_function" build/ci/carrier_function.log
 step carrier-flow make --no-print-directory ci-flow
 step carrier-early make --no-print-directory carrier-early
 step carrier-abstract make --no-print-directory carrier-abstract
