@@ -63,7 +63,8 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # antenna diodes at the hardened blocks' inputs
 # the blocks' abstracts carry no gate area, so the router's antenna check passes nets that end at
 # their pins, while sign-off counts the gates inside (a ratio of 214 against 200 on a Metal4 run to
-# u_carrier3/cfg_wdata[27]); each input but the clock gets a diode just outside the block's edge
+# u_carrier3/cfg_wdata[27]); each long net's input but the clock gets a diode just outside the
+# block's edge
 if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
@@ -75,9 +76,15 @@ if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
       if {[[$iterm getNet] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "core_clk"} continue
       # the scan_en trunk is fixed, and short at the pins
       if {[[$iterm getNet] isDoNotTouch]} continue
+      # only nets that span more than 500 um gather a long run on one layer; a diode on every input
+      # left the router 11 violations that it did not clear
+      set span [[$iterm getNet] getTermBBox]
+      if {[$span dx] + [$span dy] < 500000} continue
       set box [$iterm getBBox]
       set y [expr {abs([$box yMax] - [$edge yMax]) < abs([$box yMin] - [$edge yMin]) ? [$edge yMax] + 1000 : [$edge yMin] - 5000}]
-      set diode [odb::dbInst_create $block $diode_master "[$inst getName]_diode_[[$iterm getMTerm] getName]"]
+      # no brackets in the name, which readers of the netlist would take for a bus bit
+      set pin [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+      set diode [odb::dbInst_create $block $diode_master "[$inst getName]_diode_$pin"]
       [$diode findITerm A] connect [$iterm getNet]
       $diode setLocation [$box xCenter] $y
       $diode setPlacementStatus PLACED
