@@ -140,7 +140,7 @@ reason = "scan data from the lockup latch that ends a chain segment on a front-e
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_carrier*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the ports stand in the RTL, outputs tied low"
 

@@ -1,0 +1,30 @@
+name,figure,value
+carrier_rx,bench_lane_cycles_per_ksample,1000
+carrier_rx,cell_area_um2,775937
+carrier_rx,core_area_um2,1.97672e+06
+carrier_rx,die_area_um2,2.0393e+06
+carrier_rx,excepted_endpoints,0
+carrier_rx,exceptions,2
+carrier_rx,hold_slack_ns,0.077267
+carrier_rx,period_ns,8.68
+carrier_rx,power_mw,22.1123
+carrier_rx,setup_slack_ns,-0.327665
+carrier_rx,synth_cells,27744
+carrier_rx,timed_endpoints,39896
+carrier_rx,wire_length_um,3.04802e+06
+nolana_ulrx,bench_idle_end_ns,328939
+nolana_ulrx,bench_idle_start_ns,52898
+nolana_ulrx,bench_lane_cycles_per_ksample,998
+nolana_ulrx,cell_area_um2,311224
+nolana_ulrx,core_area_um2,9.63334e+06
+nolana_ulrx,die_area_um2,9.9062e+06
+nolana_ulrx,excepted_endpoints,235
+nolana_ulrx,exceptions,19
+nolana_ulrx,hold_slack_ns,0.087601
+nolana_ulrx,max_delays_ns,51.232
+nolana_ulrx,period_ns,8.68
+nolana_ulrx,power_mw,92.6658
+nolana_ulrx,setup_slack_ns,0.244378
+nolana_ulrx,synth_cells,11946
+nolana_ulrx,timed_endpoints,14347
+nolana_ulrx,wire_length_um,1.38086e+06
