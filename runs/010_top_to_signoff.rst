@@ -53,7 +53,7 @@ layout                         setup     hold     overflow   sign-off
 dc2c458, first routed top      +1.362    -1.123   258        slack and electrical fail
 f3c1110, ECO                   +0.750    +0.074   \-         clocks fails (port skew)
 c6b1da5, columns of 120 um     +1.044    +0.047   378        slack, electrical, clocks pass
-7c72b94, ECO with diodes         +0.244    +0.088   \-         26 pass; levels, equiv, rtl fail
+7c72b94, ECO with diodes       +0.244    +0.088   \-         26 pass; equiv, rtl, levels
 =============================  ========  =======  =========  ==============================
 
 Slacks are sign-off's, in ns, the worst over its corners and modes; the
