@@ -35,13 +35,18 @@ run                                 date        commit   level        stage reac
 008 top, scan_en without delay      2026-12-24  71985e0  nolana_ulrx  routed         +1.208  0.000    +0.105    320       0    \-
 009 partition, tree before buffer   2026-12-24  38a1522  carrier_rx   clock tree     -0.898  \-       +0.102    \-        \-   \-
 009 partition, SRAM group buffer    2026-12-24  f00ba24  carrier_rx   clock tree     -0.071  \-       +0.100    \-        \-   \-
+009 partition, sign-off after ECO   2026-12-24  bf0e826  carrier_rx   sign-off       -0.328  \-       +0.077    \-        0    775,937
+010 top, first routed               2026-12-24  dc2c458  nolana_ulrx  sign-off       +1.362  \-       -1.123    258       0    \-
+010 top, columns of 120 um          2026-12-24  c6b1da5  nolana_ulrx  sign-off       +1.044  \-       +0.047    378       0    \-
+010 top, whole sign-off             2026-12-24  7c72b94  nolana_ulrx  sign-off       +0.244  \-       +0.088    \-        0    311,220
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
 second row of run 001 and of the first of run 004 is known from the commit
 message alone (see the records). Run 008's rows are trials; its second gives
 the slack after the tree beside the overflow of its global route and the
-router's count after detailed routing. Run 007's slacks are sign-off's, on its own
+router's count after detailed routing. From run 009 on, sign-off rows give
+sign-off's own slacks and cell area. Run 007's slacks are sign-off's, on its own
 extraction at each corner, for the layout before the ECO.
 
 ===============================  =======================================================================
@@ -56,4 +61,5 @@ record                           decided
 ``007_carrier_first_signoff``    the ECO's two repairs; rtl, mutants and record left open
 ``008_top_tree_route``           the top's tree on the routed views, clock trunks, scan_en without delay
 ``009_carrier_second_pass``      packed slot pairs, ties removed, one buffer below each SRAM gate, hold ECO
+``010_top_to_signoff``          shift budgets and trunks, wider columns, ECO diodes, the whole runs
 ===============================  =======================================================================
