@@ -119,6 +119,26 @@ puts -nonewline $out $text
 close $out
 read_spef $scaled
 set_case_analysis 0 [get_ports scan_en]
+
+# weak drivers of long routed wires
+# a net that crosses the SRAM column runs round its end, which estimated wires do not show: the
+# partition's one setup miss (-0.33 ns at sign-off) was a buf_2 driving 297 fF of such a detour, and
+# repair_timing left it. Each buffer or inverter of drive 1 to 2 whose output slews over 0.5 ns on the
+# extracted wires, on a path with under 0.4 ns to spare, takes drive 8; its net keeps its extraction
+set upsized 0
+foreach inst [get_cells *] {
+  if {![regexp {^sg13g2_(buf|inv)_(1|2)$} [get_property $inst ref_name] -> kind]} continue
+  set out [get_pins -of_objects $inst -filter "direction == output"]
+  set slew [get_property $out slew_max]
+  set slack [get_property $out slack_max]
+  if {$slew eq "" || $slack eq "" || $slew <= 0.5 || $slack >= 0.4} continue
+  if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
+  replace_cell $inst sg13g2_${kind}_8
+  puts "eco: upsized [get_full_name $inst] to sg13g2_${kind}_8 (slew $slew ns, slack $slack ns)"
+  incr upsized
+}
+puts "eco: $upsized weak drivers of long wires upsized"
+
 repair_timing -setup -setup_margin 0.4
 unset_case_analysis [get_ports scan_en]
 read_spef $nominal
