@@ -139,10 +139,10 @@ reason = "scan data from the lockup latch that ends a chain segment on a front-e
 # scan
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_carrier*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the ports stand in the RTL, outputs tied low"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the ports stand in the RTL, outputs tied low. The stitch feeds each partition's scan inputs from a lockup latch of the top's chains where the RTL joins them to the ports; a partition reads them only while shifting, which its own equiv and rtl items compare with scan_en held at 0, so they are held here too"
 
 [[allow]]
 what = "latch"
