@@ -76,10 +76,11 @@ if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
       if {[[$iterm getNet] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "core_clk"} continue
       # the scan_en trunk is fixed, and short at the pins
       if {[[$iterm getNet] isDoNotTouch]} continue
-      # only nets that span more than 500 um gather a long run on one layer; a diode on every input
-      # left the router 11 violations that it did not clear
+      # the rule allows 200 times the gate area, about 36 um2 of metal on a buffer's input, which a
+      # net that spans under 150 um does not reach; a diode on every input left the router 11
+      # violations that it did not clear, and a span of 500 um left five nets over the rule
       set span [[$iterm getNet] getTermBBox]
-      if {[$span dx] + [$span dy] < 500000} continue
+      if {[$span dx] + [$span dy] < 150000} continue
       set box [$iterm getBBox]
       set y [expr {abs([$box yMax] - [$edge yMax]) < abs([$box yMin] - [$edge yMin]) ? [$edge yMax] + 1000 : [$edge yMin] - 5000}]
       # no brackets in the name, which readers of the netlist would take for a bus bit
@@ -88,6 +89,17 @@ if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
       [$diode findITerm A] connect [$iterm getNet]
       $diode setLocation [$box xCenter] $y
       $diode setPlacementStatus PLACED
+      # a diode that lands in a fenced region joins its group, or legalization takes it out of the
+      # fence, 75 to 200 um from its pin, where it no longer guards the run into the block
+      foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach fence [$region getBoundaries] {
+          if {[$fence xMin] <= [$box xCenter] && [$box xCenter] <= [$fence xMax] && [$fence yMin] <= $y && $y <= [$fence yMax]} {
+            $group addInst $diode
+          }
+        }
+      }
       incr diodes
     }
   }
