@@ -1,17 +1,17 @@
 name,figure,value
 carrier_rx,bench_lane_cycles_per_ksample,1000
-carrier_rx,cell_area_um2,775937
+carrier_rx,cell_area_um2,776208
 carrier_rx,core_area_um2,1.97672e+06
 carrier_rx,die_area_um2,2.0393e+06
 carrier_rx,excepted_endpoints,0
 carrier_rx,exceptions,2
-carrier_rx,hold_slack_ns,0.077267
+carrier_rx,hold_slack_ns,0.071942
 carrier_rx,period_ns,8.68
-carrier_rx,power_mw,22.1123
-carrier_rx,setup_slack_ns,-0.327665
+carrier_rx,power_mw,22.1126
+carrier_rx,setup_slack_ns,0.642694
 carrier_rx,synth_cells,27744
 carrier_rx,timed_endpoints,39896
-carrier_rx,wire_length_um,3.04802e+06
+carrier_rx,wire_length_um,3.04991e+06
 nolana_ulrx,bench_idle_end_ns,328939
 nolana_ulrx,bench_idle_start_ns,52898
 nolana_ulrx,bench_lane_cycles_per_ksample,998
