@@ -61,10 +61,10 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 }
 
 # antenna diodes at the hardened blocks' inputs
-# the blocks' abstracts carry no gate area, so the router's antenna check passes nets that end at
-# their pins, while sign-off counts the gates inside (a ratio of 214 against 200 on a Metal4 run to
-# u_carrier3/cfg_wdata[27]); each long net's input but the clock gets a diode just outside the
-# block's edge
+# the router's own antenna check passes nets that end at the blocks' pins where sign-off counts the
+# gates inside over the rule (a ratio of 214 against 200 on a Metal4 run to u_carrier3/cfg_wdata[27]),
+# though the abstracts give those pins their gate area; each long net's input but the clock gets a
+# diode just outside the block's edge
 if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
