@@ -12,8 +12,8 @@ was reviewed a second time, which gave the cases R2-1 to R2-5, and the
 outline's growth after synthesis was reviewed on its own, which gave the
 cases G1 to G4, and the top's layout added G5. The
 Nolana-ULRX specification and the Nolana-ULRX interface specification
-contain every fix that has been made. G3 and G4 are still open, as their rows
-say.
+contain every fix that has been made. G3 and G4 are closed by the runs that
+their rows name.
 
 A covering test names the testbench and its run (the ``+test=`` argument),
 or the sign-off or project check that measures the figure. Where no test
@@ -422,23 +422,25 @@ requirements and the plan only. The findings and their state are below.
      - Fixed in the partition by clock gating in synthesis (commit 4e422e9),
        which infers 1,160 gates. At the top synthesis infers none behind the
        clock muxes, so the banks are gated by 39 gates in the RTL over 2,135
-       bits (commit 2d803ee). Open until the placed top is measured.
+       bits (commit 2d803ee). Closed: the final layouts meet the budget.
      - The idle-power check (``make nolana_ulrx-idle-power``). On the
        synthesized top at commit 2d803ee with the placed partition it gave
-       6.6% (1.99 of 30.33 mW), against 20.2% before the gates. Not yet run
-       on the placed top.
+       6.6% (1.99 of 30.33 mW), against 20.2% before the gates; on the final
+       netlists of both levels at commit 314bf6c, 8.3% (4.13 of 49.80 mW,
+       run record 011).
    * - G4
      - The functional path from ``u_carrier2/scan_out[3]`` to the top's
        ``scan_out[3]`` was 0.14 ns short at 8.680 ns in the top's synthesis
        estimate. The scan outputs have no register at the top, and their
        wires run about 210 um further than planned.
      - minor
-     - Open. It is to be settled in the constraints or by a register at the
-       scan port. The scan outputs are timed on ``scan_clk`` in ``shift``
-       under a written budget, and an exception in ``func`` needs a written
-       reason.
-     - Sign-off timing of the top in both modes, not yet run. Not covered
-       now.
+     - Closed without an exception or a register: on the routed layout the
+       path meets its budget. The scan outputs are timed on ``scan_clk`` in
+       ``shift`` under a written budget and on ``core_clk`` in ``func``.
+     - Sign-off ``slack`` of the top in both modes (whole run on the layout
+       of commit 314bf6c, run record 011), and flat timing across the
+       partition edge on the same layouts: the worst path into a
+       ``scan_out`` port has +1.230 ns of setup at the slow corner.
 
 The layout of the top later showed a case of its own, which is listed here
 with the others of the grown outline, as it changes the outline. It was found

@@ -39,6 +39,8 @@ run                                 date        commit   level        stage reac
 010 top, first routed               2026-12-24  dc2c458  nolana_ulrx  sign-off       +1.362  \-       -1.123    258       0    \-
 010 top, columns of 120 um          2026-12-24  c6b1da5  nolana_ulrx  sign-off       +1.044  \-       +0.047    378       0    \-
 010 top, whole sign-off             2026-12-24  7c72b94  nolana_ulrx  sign-off       +0.244  \-       +0.088    \-        0    311,220
+011 partition, drive-8 ECO          2026-12-24  314bf6c  carrier_rx   sign-off       +0.643  \-       +0.072    \-        0    776,208
+011 top, diodes in the fences       2026-12-24  314bf6c  nolana_ulrx  sign-off       +0.714  \-       +0.052    \-        0    301,243
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -61,5 +63,6 @@ record                           decided
 ``007_carrier_first_signoff``    the ECO's two repairs; rtl, mutants and record left open
 ``008_top_tree_route``           the top's tree on the routed views, clock trunks, scan_en without delay
 ``009_carrier_second_pass``      packed slot pairs, ties removed, one buffer below each SRAM gate, hold ECO
-``010_top_to_signoff``          shift budgets and trunks, wider columns, ECO diodes, the whole runs
+``010_top_to_signoff``           shift budgets and trunks, wider columns, ECO diodes, the whole runs
+``011_closing_both_levels``      drive 8 on long routed wires, scan inputs held, diodes in the fences
 ===============================  =======================================================================

@@ -15,16 +15,16 @@ carrier_rx,wire_length_um,3.04991e+06
 nolana_ulrx,bench_idle_end_ns,328939
 nolana_ulrx,bench_idle_start_ns,52898
 nolana_ulrx,bench_lane_cycles_per_ksample,998
-nolana_ulrx,cell_area_um2,311224
+nolana_ulrx,cell_area_um2,301243
 nolana_ulrx,core_area_um2,9.63334e+06
 nolana_ulrx,die_area_um2,9.9062e+06
 nolana_ulrx,excepted_endpoints,235
 nolana_ulrx,exceptions,19
-nolana_ulrx,hold_slack_ns,0.087601
+nolana_ulrx,hold_slack_ns,0.051485
 nolana_ulrx,max_delays_ns,51.232
 nolana_ulrx,period_ns,8.68
-nolana_ulrx,power_mw,92.6658
-nolana_ulrx,setup_slack_ns,0.244378
-nolana_ulrx,synth_cells,11946
+nolana_ulrx,power_mw,4.54913
+nolana_ulrx,setup_slack_ns,0.714318
+nolana_ulrx,synth_cells,11952
 nolana_ulrx,timed_endpoints,14347
-nolana_ulrx,wire_length_um,1.38086e+06
+nolana_ulrx,wire_length_um,1.27786e+06
