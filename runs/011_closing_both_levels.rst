@@ -106,7 +106,12 @@ started before the partition's run had ended:
   SIGNOFF FAIL nolana_ulrx (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
 
 A run of ``levels`` alone on the same layouts, after the partition's run had
-ended, passed (``PASS  levels  1 of 1 items passed``).
+ended, passed (``PASS  levels  1 of 1 items passed``), and a second whole run
+of the top on the same layouts then passed:
+
+::
+
+  SIGNOFF PASS nolana_ulrx: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The own checks (``make checks`` targets on the final layouts):
 

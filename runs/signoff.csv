@@ -23,7 +23,7 @@ nolana_ulrx,exceptions,19
 nolana_ulrx,hold_slack_ns,0.051485
 nolana_ulrx,max_delays_ns,51.232
 nolana_ulrx,period_ns,8.68
-nolana_ulrx,power_mw,4.54913
+nolana_ulrx,power_mw,92.9996
 nolana_ulrx,setup_slack_ns,0.714318
 nolana_ulrx,synth_cells,11952
 nolana_ulrx,timed_endpoints,14347
