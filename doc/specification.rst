@@ -718,14 +718,27 @@ each side and 3 rows (11.34 um) at the top and bottom, and both dimensions
 lie on the site and row grid so that the pins of the mirrored copies stay on
 track. The outline is fixed at RTL freeze.
 
-The four SRAMs stand in one column against the west (outer) edge, starting
-at the north edge of the core. Their pins face each other in pairs across
-70 um bands: repetition SRAM 0 (R0) over repetition SRAM 1 (MX), then
-repetition SRAM 2 (R0) over the state SRAM (MX). The backs of the two pairs
-are 4 um apart. The keep-out is 10 um on the pin side of an SRAM and 2 um on
-its other sides, so each band holds the read capture flip-flops, the write
-and address registers and the delay cells of both SRAMs. The lane, engine
-and scheduler fill the inner column and the strip along the spine edge.
+The four SRAMs stand in one column on the west (outer) side, starting at
+the north edge of the core. Repetition SRAM 0 (R0) and repetition SRAM 1
+(MX) face each other across a 70 um band. Repetition SRAM 2 (R0) faces down
+into a second 70 um band, and the state SRAM (R0) at the foot of the column
+faces south, to the lane, engine and arbiter that use it. The backs of
+repetition SRAMs 1 and 2 are 4 um apart. The keep-out is 10 um on the pin
+side of an SRAM and 2 um on its other sides, so each band holds the read
+capture flip-flops, the write and address registers and the delay cells of
+its SRAMs. The column stands 30 um from the west edge of the core, and that
+channel is kept free of cells from the state SRAM's keep-out to the north
+edge. The lane, engine and scheduler fill the inner column and the strip
+along the spine edge.
+
+The SRAMs block Metal1 to Metal4 and Metal5 runs east to west, so no
+route crosses the column from north to south. In the plan's arrangement
+the state SRAM faced up into the second band, and its data and the nets
+between the bands and the logic south of the column went round the
+column's east end, up to 1.5 mm out of the way. The state SRAM's
+orientation and the west channel cut the wire that such nets route beyond
+their pins' span from 211 mm to 45 mm, and the partition's routed wire by
+6% (run record 012, section Partition floorplan).
 
 .. list-table:: Partition floorplan arithmetic
    :header-rows: 1
@@ -744,8 +757,8 @@ and scheduler fill the inner column and the strip along the spine edge.
      - 638.38 + 2 x 70 + 2 x 3.78 (two rows allowed between the backs)
        + 150 (strip along the spine edge)
    * - minimum core width
-     - 1,284.48 um
-     - 784.48 (SRAM width) + 500 (inner column)
+     - 1,314.48 um
+     - 30 (west channel) + 784.48 (SRAM width) + 500 (inner column)
    * - core area at the planned outline
      - 1,490,000 um2
      - 1,490 x 1,000
@@ -788,7 +801,8 @@ the plan's 288,904 um2 of cells.
      - 62.5%
      - run record 005
 
-The SRAM column, bands and pin window are those of the plan. Every signal pin and the clock pin lie in the inner 150 um of the
+The bands and pin window are those of the plan, and the SRAM column differs
+from it as described above. Every signal pin and the clock pin lie in the inner 150 um of the
 spine edge, which keeps them clear of the soft-bit SRAMs at the east end of
 the spine. Pins are placed in pairs, one on Metal2 and one on Metal4 a track
 to the east.

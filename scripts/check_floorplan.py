@@ -13,8 +13,9 @@ SRAM_COLUMN = [
     ("RM_IHPSG13_1P_512x64_c2_bm_bist", "N"),
     ("RM_IHPSG13_1P_512x64_c2_bm_bist", "FS"),
     ("RM_IHPSG13_1P_512x64_c2_bm_bist", "N"),
-    ("RM_IHPSG13_1P_64x64_c2_bm_bist", "FS"),
+    ("RM_IHPSG13_1P_64x64_c2_bm_bist", "N"),
 ]
+WEST_CHANNEL = 30.0
 BAND = 70.0
 HALO_PINS_MAX = 10.0
 PIN_WINDOW = 150.0
@@ -137,7 +138,7 @@ def main():
     if utilization > target + GROWTH_POINTS:
         faults.append(f"placed utilization {utilization:.1f}% exceeds the target by more than {GROWTH_POINTS} points")
 
-    # srams: one column on the west side, pins facing in pairs across the bands
+    # srams: one column beside the west channel, pins facing across the bands and the state SRAM's south
     srams = sorted(
         ((location[1], name, master, orient) for name, (master, status, location, orient) in components.items()
          if master.startswith("RM_IHPSG13")),
@@ -147,8 +148,15 @@ def main():
                       ", ".join(f"{name} {master} {orient}" for _, name, master, orient in srams))
     else:
         column_x = {components[name][2][0] for _, name, _, _ in srams}
-        if len(column_x) != 1 or min(column_x) - core[0] > 1.0:
-            faults.append(f"SRAMs are not in one column at the west core edge: x = {sorted(column_x)}")
+        if len(column_x) != 1 or abs(min(column_x) - core[0] - WEST_CHANNEL) > 1.0:
+            faults.append(f"SRAMs are not in one column {WEST_CHANNEL} um from the west core edge: x = {sorted(column_x)}")
+        else:
+            # the channel west of the column is kept free of cells over the column's height
+            foot = srams[-1][0]
+            head = srams[0][0] + sizes[srams[0][2]][1]
+            if not any(bx1 <= core[0] + 0.01 and bx2 >= core[0] + WEST_CHANNEL - 0.01 and by1 <= foot and by2 >= head
+                       for bx1, by1, bx2, by2 in design["blockages"]):
+                faults.append(f"no blockage keeps the {WEST_CHANNEL} um channel west of the SRAM column free of cells")
         for status in {components[name][1] for _, name, _, _ in srams}:
             if status != "FIXED":
                 faults.append(f"an SRAM is {status}, not fixed")

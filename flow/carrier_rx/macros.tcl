@@ -1,6 +1,9 @@
-# the four SRAMs stand in one column on the west side, pins facing each other
-# across 70 um bands: repetition 0 (R0) over repetition 1 (MX), then
-# repetition 2 (R0) over the state SRAM (MX)
+# the four SRAMs stand in one column on the west side: repetition 0 (R0) over
+# repetition 1 (MX) with their pins facing across a 70 um band, then repetition 2
+# (R0) with its pins down into the second band, and the state SRAM (R0) at the
+# foot of the column with its pins facing south, to the lane and the arbiter
+# that use it. The SRAMs block Metal1 to Metal4, so a net between the bands and
+# the logic south of the column otherwise detours round the column's east end.
 set band 70.0
 set back_gap 4.0
 set halo_pins 10.0
@@ -34,6 +37,10 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 set rep_height [expr {[[[lindex $repetition 0] getMaster] getHeight] / double($dbu)}]
 set state_height [expr {[[[lindex $state 0] getMaster] getHeight] / double($dbu)}]
 
+# a channel between the core's west edge and the column, kept free of cells,
+# lets nets between the bands cross at both ends of the column
+set west_channel 30.0
+
 # from the north edge down
 set y0 [expr {$core_uy - $rep_height}]
 set y1 [expr {$y0 - $band - $rep_height}]
@@ -43,11 +50,11 @@ set column [list \
   [lindex $repetition 0] $y0 R0 \
   [lindex $repetition 1] $y1 MX \
   [lindex $repetition 2] $y2 R0 \
-  [lindex $state 0] $y3 MX]
+  [lindex $state 0] $y3 R0]
 
 foreach {inst y orient} $column {
   $inst setPlacementStatus PLACED
-  place_macro -macro_name [$inst getName] -location [list $core_lx $y] -orientation $orient
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_lx + $west_channel}] $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
@@ -69,3 +76,7 @@ foreach {inst y orient} $column {
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2
   puts "[$inst getName] [[$inst getMaster] getName] $orient at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])"
 }
+
+# the channel, from the state SRAM's keep-out to the core's north edge
+odb::dbBlockage_create $block [$core xMin] [expr {round(($y3 - $halo_pins) * $dbu)}] \
+  [expr {[$core xMin] + round($west_channel * $dbu)}] [$core yMax]
