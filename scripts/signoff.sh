@@ -5,6 +5,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# extra arguments of both sign-off runs, e.g. SIGNOFF_ARGS=--record after a change that moves the figures
+SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
+
 passed=0
 failed=0
 failures=()
@@ -26,9 +29,19 @@ step() {
 
 # only SIGNOFF PASS counts here: the command exits 0 on OPEN and PARTIAL too
 signoff_whole() {
-    local config=$1 log=$2
-    signoff run "$config" -j 8 | tee "$log"
+    local config=$1 log=$2 threads=$3
+    # shellcheck disable=SC2086
+    signoff run "$config" -j "$threads" $SIGNOFF_ARGS > "$log" 2>&1
     grep -q '^SIGNOFF PASS' "$log"
+}
+
+# a sign-off run in the background, then its log and verdict
+background_whole() {
+    local pid=$1 log=$2
+    local status=0
+    wait "$pid" || status=$?
+    cat "$log"
+    return $status
 }
 
 # the final layouts' netlists for the own checks: both levels after their ECO
@@ -38,9 +51,13 @@ final_checks() {
 }
 
 mkdir -p build/signoff
-step layout make --no-print-directory carrier-final-abstract nolana_ulrx-final
-step carrier_rx signoff_whole signoff/carrier_rx.toml build/signoff/carrier_rx.log
-step nolana_ulrx signoff_whole signoff/nolana_ulrx.toml build/signoff/nolana_ulrx.log
+step layout-partition make --no-print-directory carrier-final-abstract
+
+# the partition's run starts once its layout is done, on 7 threads beside the top's layout
+# and the own checks; the top's run needs the partition's verdict and follows it
+signoff_whole signoff/carrier_rx.toml build/signoff/carrier_rx.log 7 &
+carrier_run=$!
+step layout-top make --no-print-directory nolana_ulrx-final
 step scan-shift final_checks carrier-scan-shift nolana_ulrx-scan-shift
 step reset-unknown final_checks carrier-reset-unknown nolana_ulrx-reset-unknown
 step hold-area final_checks carrier-hold-area nolana_ulrx-hold-area
@@ -48,6 +65,9 @@ step clock-tree final_checks nolana_ulrx-clock-tree
 step idle-power final_checks nolana_ulrx-idle-power
 step flat-timing make --no-print-directory flat-timing
 step self-tests make --no-print-directory checks-self-test
+step carrier_rx background_whole "$carrier_run" build/signoff/carrier_rx.log
+step nolana_ulrx signoff_whole signoff/nolana_ulrx.toml build/signoff/nolana_ulrx.log 10
+cat build/signoff/nolana_ulrx.log
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
