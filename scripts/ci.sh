@@ -24,33 +24,73 @@ step() {
 
 # signoff exits 0 on PASS, OPEN and PARTIAL, so a listed miss does not stop a landing
 signoff_only() {
-    local config=$1 checks=$2 out=$3
-    signoff run "$config" --only "$checks" --out "$out" -j 7
+    local config=$1 checks=$2 out=$3 threads=$4
+    signoff run "$config" --only "$checks" --out "$out" -j "$threads"
 }
 
-# a step that ran in the background: its log, then its status
-background() {
-    local pid=$1 log=$2
-    local status=0
-    wait "$pid" || status=$?
+# a step in a lane that runs in the background: its result goes to the lane's file
+lane_step() {
+    local results=$1 name=$2
+    shift 2
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        echo "$name passed" >> "$results"
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        echo "$name FAILED" >> "$results"
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# a lane's log, then its steps' results; a lane that ended without a result fails
+collect_lane() {
+    local pid=$1 log=$2 results=$3 expected=$4
+    wait "$pid" || true
     cat "$log"
-    return $status
+    local count=0
+    if [ -f "$results" ]; then
+        while read -r name verdict; do
+            count=$((count + 1))
+            if [ "$verdict" = passed ]; then
+                passed=$((passed + 1))
+            else
+                failed=$((failed + 1))
+                failures+=("$name")
+            fi
+        done < "$results"
+    fi
+    if [ "$count" -ne "$expected" ]; then
+        failed=$((failed + 1))
+        failures+=("$(basename "$log" .log): $count of $expected steps reported")
+    fi
+}
+
+flow_lane() {
+    local results=$1
+    lane_step "$results" carrier-flow make --no-print-directory ci-flow
+    lane_step "$results" carrier-early make --no-print-directory carrier-early
+    lane_step "$results" carrier-abstract make --no-print-directory carrier-abstract
+    # the top is placed on the partition's placed views, since the landing checks do not route it
+    lane_step "$results" top-placed make --no-print-directory nolana_ulrx-check nolana_ulrx-timing TOP_PARTITION_VIEWS=build/carrier_rx/abstract
+    lane_step "$results" top-early make --no-print-directory nolana_ulrx-early TOP_PARTITION_VIEWS=build/carrier_rx/abstract
+    lane_step "$results" own-checks make --no-print-directory scan-shift-self-test reset-unknown-self-test hold-area-self-test clock-tree-self-test carrier-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown
 }
 
 step model-tests python3 -m pytest -q model/tests
-# the two levels' function checks run side by side, since the top's mutants take most of the time
+
+# three lanes side by side on 15 cores: the top's function checks, whose mutants take
+# longest, on 9 threads; the partition's on 4; the flow and the own checks beside them
 mkdir -p build/ci
-signoff_only signoff/carrier_rx.toml lock,design,bench,mutants,coverage build/ci/carrier_rx > build/ci/carrier_function.log 2>&1 &
+rm -f build/ci/*.results
+lane_step build/ci/carrier_function.results carrier-function \
+  signoff_only signoff/carrier_rx.toml lock,design,bench,mutants,coverage build/ci/carrier_rx 4 > build/ci/carrier_function.log 2>&1 &
 carrier_function=$!
-step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutants,coverage build/ci/nolana_ulrx
-step carrier-function background "$carrier_function" build/ci/carrier_function.log
-step carrier-flow make --no-print-directory ci-flow
-step carrier-early make --no-print-directory carrier-early
-step carrier-abstract make --no-print-directory carrier-abstract
-# the top is placed on the partition's placed views, since the landing checks do not route it
-step top-placed make --no-print-directory nolana_ulrx-check nolana_ulrx-timing TOP_PARTITION_VIEWS=build/carrier_rx/abstract
-step top-early make --no-print-directory nolana_ulrx-early TOP_PARTITION_VIEWS=build/carrier_rx/abstract
-step own-checks make --no-print-directory scan-shift-self-test reset-unknown-self-test hold-area-self-test clock-tree-self-test carrier-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown
+flow_lane build/ci/flow.results > build/ci/flow.log 2>&1 &
+flow=$!
+step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutants,coverage build/ci/nolana_ulrx 9
+collect_lane "$carrier_function" build/ci/carrier_function.log build/ci/carrier_function.results 1
+collect_lane "$flow" build/ci/flow.log build/ci/flow.results 6
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
