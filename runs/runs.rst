@@ -40,6 +40,7 @@ run                                 date        commit   level        stage reac
 010 top, columns of 120 um          2026-12-24  c6b1da5  nolana_ulrx  sign-off       +1.044  \-       +0.047    378       0    \-
 010 top, whole sign-off             2026-12-24  7c72b94  nolana_ulrx  sign-off       +0.244  \-       +0.088    \-        0    311,220
 011 partition, drive-8 ECO          2026-12-24  314bf6c  carrier_rx   sign-off       +0.643  \-       +0.072    \-        0    776,208
+011 top, first whole run            2026-12-24  314bf6c  nolana_ulrx  sign-off       \-      \-       \-        \-        \-   \-
 011 top, diodes in the fences       2026-12-24  314bf6c  nolana_ulrx  sign-off       +0.714  \-       +0.052    \-        0    301,243
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
@@ -49,7 +50,10 @@ message alone (see the records). Run 008's rows are trials; its second gives
 the slack after the tree beside the overflow of its global route and the
 router's count after detailed routing. From run 009 on, sign-off rows give
 sign-off's own slacks and cell area. Run 007's slacks are sign-off's, on its own
-extraction at each corner, for the layout before the ECO.
+extraction at each corner, for the layout before the ECO. The first whole run
+of the top in run 011 failed ``levels`` alone, since it started before the
+partition's run had ended, and its figures were not kept: the second run on the
+same layouts emptied its folder (see the record).
 
 ===============================  =======================================================================
 record                           decided
