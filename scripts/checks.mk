@@ -144,6 +144,32 @@ flat-timing-self-test:
 	@$(FLAT_TIMING) --top-db $(if $(wildcard $(FLAT_TOP_DB)),$(FLAT_TOP_DB),$(FLAT_TRIAL_DB) --trial) \
 	  --work $(FLAT_BUILD)/self_test --self-test
 
+# hold closure by class on the final layouts, with the sign-off command's parasitics: worst hold slack of
+# each class of paths in both modes at both corners, its endpoints and its hold cells, held to the
+# hold-buffer figure and to the sign-off command's worst hold slack. The sign-off run's layouts are read by
+# default, and with CHECK_STAGE the stage's databases of CARRIER_RESULTS and TOP_RESULTS.
+HOLD_SIGNOFF ?= build/signoff
+HOLD_CLASSES_BUILD ?= build/hold_classes
+HOLD_TIMER ?= $(if $(CHECK_STAGE),$(LAYOUT),openroad)
+HOLD_CARRIER_DB ?= $(if $(CHECK_STAGE),$(CARRIER_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/carrier_rx/layout/final.odb)
+HOLD_TOP_DB ?= $(if $(CHECK_STAGE),$(TOP_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/nolana_ulrx/layout/final.odb)
+HOLD_CARRIER_DEF ?= $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),$(HOLD_SIGNOFF)/carrier_rx/layout/final.def)
+HOLD_TOP_DEF ?= $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),$(HOLD_SIGNOFF)/nolana_ulrx/layout/final.def)
+HOLD_CLASSES = python3 scripts/hold_classes.py --timer $(HOLD_TIMER) --jobs 2 \
+  --signoff $(HOLD_SIGNOFF) --flat $(FLAT_BUILD) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --carrier-db $(HOLD_CARRIER_DB) --carrier-def $(HOLD_CARRIER_DEF) --top-db $(HOLD_TOP_DB) --top-def $(HOLD_TOP_DEF) \
+  --carrier-slow-libs "$(CARRIER_SLOW_LIBS)" --carrier-fast-libs "$(CARRIER_FAST_LIBS)" \
+  --top-slow-libs "$(TOP_SLOW_LIBS)" --top-fast-libs "$(TOP_FAST_LIBS)"
+
+.PHONY: hold-classes hold-classes-self-test
+hold-classes: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF))
+	@$(HOLD_CLASSES) --work $(HOLD_CLASSES_BUILD)
+
+# the partition's run without its fast parasitics, and one session on cut parasitics without the input
+# ports' paths, must both fail
+hold-classes-self-test: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF))
+	@$(HOLD_CLASSES) --work $(HOLD_CLASSES_BUILD)/self_test --self-test
+
 .PHONY: checks checks-self-test
 checks: carrier-scan-shift nolana_ulrx-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown \
   carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power flat-timing

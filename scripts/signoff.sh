@@ -69,6 +69,10 @@ step carrier_rx background_whole "$carrier_run" build/signoff/carrier_rx.log
 step nolana_ulrx signoff_whole signoff/nolana_ulrx.toml build/signoff/nolana_ulrx.log 10
 cat build/signoff/nolana_ulrx.log
 
+# hold by class reads both sign-off runs' layouts and parasitics
+step hold-classes make --no-print-directory hold-classes
+step hold-classes-self-test make --no-print-directory hold-classes-self-test
+
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
