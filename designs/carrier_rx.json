@@ -51,7 +51,7 @@
       "+test=lock",
       "+test=readout_drop",
       "+test=throughput",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2",
       "+test=start"
     ]
   },

@@ -102,7 +102,7 @@
       "+test=buffer",
       "+test=reset_axi",
       "+test=reset_dfe",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=ingress",
       "+test=onair"
     ]

@@ -26,6 +26,7 @@ END, WRITE, READ, SYMBOL, PACE, TIMED_WRITE, TIMED_READ, PHASE_CHECK = range(8)
 WAIT, GRANTS, COUNTS = 0x08, 0x09, 0x0A
 RESET, HEADER, SIGNS = 0x0C, 0x0D, 0x0E
 THROUGHPUT, TIMED_RESET, DRAIN, READ_NEAR = 0x10, 0x11, 0x12, 0x13
+RESET_SYMBOL, RESET_BEAT = 0x14, 0x15
 ANY = 0xFFFFFFFF
 
 PCTRL, CELL, PSTATUS, LANE_CYCLES, LANE_SAMPLES, UL_GAP = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014
@@ -101,6 +102,7 @@ class PartitionCase:
         self.signs = []
         self.expected = []
         self.cycles = 2000
+        self.power_up = 0
         self.pace = 4
         self.gap = 400
         self.set_pace(users_on_air)
@@ -165,7 +167,7 @@ class PartitionCase:
         self.op(END, 200000, int(overrun_expected))
         self.cycles += 200000 + 100 * 97 * len(self.expected)
         header = "%02x%06x%08x%08x%08x" % (HEADER, (2 * self.cycles >> 10) + 64,
-                                           len(self.expected), self.pool.number, 0)
+                                           len(self.expected), self.pool.number, self.power_up)
         write_lines("carrier_rx_%s.ops" % self.name, [header] + self.ops)
         if self.expected:
             words = []
@@ -409,34 +411,53 @@ def case_throughput(pool):
     case.finish()
 
 
+# the shortest reset of a domain that has core_clk alone: three of its cycles
+RESET_CYCLES = 3
+PCTRL_RESET = 2 | (12 << 8)
+
+
 def case_reset(pool):
     case = PartitionCase("reset", pool, users_on_air=2)
+    case.power_up = RESET_CYCLES
     case.write(CELL, CELL_ID)
     case.write(PCTRL, 3 | (10 << 8))
     case.configure(POOL_USERS[1], 4, 0)
     case.configure(POOL_USERS[2], 6, 1)
     case.slots(0, 1)
-    case.op(TIMED_RESET, 200 * case.pace, 5, PCTRL >> 2, 2 | (12 << 8))
+
+    # a reset in the middle of a symbol, after which the next symbol starts in the first cycle
+    case.op(RESET_SYMBOL, 0, pool.body_offset(1, 1), 1 | (1 << 3))
+    case.op(TIMED_RESET, 200 * case.pace + 2, RESET_CYCLES, PCTRL >> 2, PCTRL_RESET)
     case.op(SYMBOL, 0, pool.body_offset(1, 0), (1 << 3))
-    case.cycles += 512 * case.pace
+    case.cycles += 2 * 512 * case.pace
 
     # registers are back at their reset values
     case.model = CarrierRx(16)
+    case.model.symbol(pool.body(1, 1), 1, 1, 0)
     for offset in (CELL, PSTATUS, UL_GAP, LANE_SAMPLES, user_base(4), user_base(4) + 4,
                    user_base(6)):
         case.read(offset, 0x1FFFFFFF if offset != PSTATUS else 0xFF07)
     case.op(COUNTS, 0, 0, 0, 0)
 
-    # a codeword from frame 2 decodes with the pool's scrambling
+    # two codewords from frame 2 decode with the pool's scrambling, and a reset cuts the second
+    # packet of the readout
     case.write(CELL, CELL_ID)
-    again = POOL_USERS[2]
-    user = User(subcarrier=again.subcarrier, modulation=again.modulation, rnti=again.rnti,
-                start_frame=2, start_slot=0, phase=again.phase, frequency=again.frequency)
-    case.configure(user, 6, 0)
-    case.set_pace(1)
+    users = [(6, POOL_USERS[2], 0), (4, POOL_USERS[1], 1)]
+    for index, source, first in users:
+        user = User(subcarrier=source.subcarrier, modulation=source.modulation, rnti=source.rnti,
+                    start_frame=2, start_slot=0, phase=source.phase, frequency=source.frequency)
+        case.configure(user, index, first)
+    case.set_pace(2)
     case.slots(0, 16, tag_offset=10)
-    check_decoded(case, 6, again)
-    case.sign_check(6, again)
+    for index, source, _ in users:
+        check_decoded(case, index, source)
+        case.sign_check(index, source)
+    case.collect()
+    assert len(case.expected) == 2
+    case.op(RESET_BEAT, 40 | (1 << 8), RESET_CYCLES, PCTRL >> 2, PCTRL_RESET)
+    case.model = CarrierRx(16)
+    case.read(CELL)
+    case.op(COUNTS, 0, 0, 0, 0)
     case.finish()
 
 

@@ -10,6 +10,7 @@ T_END, T_WRITE, T_READ, T_STREAM, T_WAIT_SAMPLE, T_WAIT_PACKETS, T_READY, T_WAIT
 T_RESET, T_WAIT_DEC, T_LANE_FIGURE, T_TIME_FIGURE, T_EXPECT_MODE, T_HEADER = range(8, 14)
 T_LOSS_CHECK, T_IDLE_CHECK, T_SWEEP, T_TIMER_CHECK, T_WRITE_READ, T_STREAM_STOP = range(14, 20)
 T_READ_EITHER, T_STREAM_JUMP, T_STREAM_FROM = 0x14, 0x15, 0x16
+T_SWEEP_SAMPLE, T_SWEEP_PAIR = 0x17, 0x18
 CORE, AXI, DFE, DEC = 1, 2, 4, 8
 MINIMUM_PS = {CORE: 97700, AXI: 52100, DFE: 97700, DEC: 30000}
 
@@ -34,6 +35,7 @@ class TopCase:
         self.carriers = []
         self.watchdog_ns = 200000.0
         self.scan_clock = False
+        self.minimum_power_up = False
         self.dfe_ns = None
         self.jumps = {}
         self.sent = 0
@@ -123,7 +125,7 @@ class TopCase:
             if lines:
                 write_lines("nolana_ulrx_%s.expect" % self.name, lines)
         header = "%02x%06x%08x%08x%08x" % (T_HEADER, int(2 * self.watchdog_ns / 8.68) // 1024 + 64,
-                                           expected_words, 0,
+                                           expected_words, int(self.minimum_power_up),
                                            int(self.scan_clock) | (round((self.dfe_ns or 32.552) * 1000) << 8))
         write_lines("nolana_ulrx_%s.ops" % self.name, [header] + self.ops)
         print("nolana_ulrx %-14s %3d expected words, watchdog %.0f us" % (self.name, expected_words,
@@ -234,6 +236,13 @@ def top_data(pool):
                  carrier_register(0, 0xC), partition_register(0, 0x400 + 16 * 5),
                  partition_register(2, PCTRL), STATUS):
         case.read(addr)
+
+    # a core reset in each core cycle during and after a decoder reset, and the reverse; the
+    # traffic that follows shows the soft-bit buffer open again
+    case.op(T_SWEEP_PAIR, DEC | (CORE << 4), 20, 8680)
+    case.op(T_SWEEP_PAIR, CORE | (DEC << 4), 20, 8680)
+    case.watchdog_ns += 40 * 4000
+    case.model = NolanaUlrx(16)
 
     # traffic after the core reset from frame 1, in three bursts one slot apart after a gap slot,
     # cut by decoder resets
@@ -479,13 +488,44 @@ TIMER_FRAME = 0x1AB
 
 def top_reset_min(pool):
     case = TopCase("reset_min")
+    case.minimum_power_up = True
+
+    # a core reset in each core cycle after a front-end sample is taken, over one sample period;
+    # then a stream from a slot start, which the timers armed again must follow
+    case.stream(pool, range(4), 4 * SYMBOL_SAMPLES, 4, 32.552)
+    case.advance(8)
+    case.op(T_SWEEP_SAMPLE, CORE, 16, 8680, 0)
+    case.watchdog_ns += 16 * 4000
+    case.op(T_STREAM_STOP)
+    case.op(T_WAIT_NS, 1000)
+    case.model = NolanaUlrx(16)
+    case.read(FE_DROPS)
     case.arm(range(4), TIMER_FRAME, 2)
     case.stream(pool, range(4), 4 * SYMBOL_SAMPLES, 4, 32.552)
-    case.advance(300)
+    case.advance(40)
     for c in range(4):
         case.op(T_TIMER_CHECK, c, 5 * TIMER_FRAME + 2)
+
+    # a front-end reset the same way, with every timer's position checked after each. The
+    # watchdog's padding keeps the position without samples, so the timers of carriers 0 and 1
+    # are loaded again, which only a strobe that passes applies, and those of carriers 2 and 3
+    # must find their next strobe within the correction window.
+    case.op(T_SWEEP_SAMPLE, DFE, 16, 8680, (0xF << 16) | (5 * TIMER_FRAME + 2))
+    case.watchdog_ns += 16 * 4000
+    case.read(FE_DROPS)
+    for c in (0, 1):
+        case.write(carrier_register(c, 0x8), (1 << 31) | (TIMER_FRAME + 5))
+    case.advance(SYMBOL_SAMPLES + 40)
+    for c in range(4):
+        case.read(carrier_register(c, 0xC))
+    case.read(TIMER_ERRORS)
+
+    # each reset in each core cycle of an AXI write, and the AXI and core resets in each of a read
     for which in (AXI, CORE, DFE, DEC):
         case.op(T_SWEEP, which, 24, 8680)
+        case.watchdog_ns += 24 * 2000
+    for which in (AXI, CORE):
+        case.op(T_SWEEP, which, 24, 8680, 1)
         case.watchdog_ns += 24 * 2000
     case.op(T_RESET, CORE | AXI | DFE | DEC, MINIMUM_PS[CORE], 1)
     case.op(T_WAIT_NS, 2000)

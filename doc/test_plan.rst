@@ -1,0 +1,337 @@
+=====================
+Nolana-ULRX test plan
+=====================
+
+Nolana-ULRX is verified at both of its levels, the carrier partition
+``carrier_rx`` and the top ``nolana_ulrx``, by a self-checking testbench of
+each level. Both testbenches are written from the Nolana-ULRX specification
+and the Nolana-ULRX interface specification. The expected results come from
+the Python reference model in ``model/``, which is bit-exact at ``sym_*`` and
+``dec_*``. The testbenches run on the RTL in the sign-off command's ``bench``
+check and on the netlists in its ``gatesim`` check. The project's own checks
+cover what the sign-off command does not measure.
+
+Testbenches
+===========
+
+Each run of a testbench is selected by ``+test=NAME`` and reads its case from
+``tests/cases``. A case is an operation list (``*.ops``) and, where packets
+are compared, the expected words (``*.expect``). Both are written by
+``tests/gen_cases.py`` (with ``tests/gen_top_cases.py`` for the top), which
+drives the reference model through the same operations. A run ends with
+``BENCH PASS`` only when every compared word, register read and port rule
+held, and a watchdog ends a run that hangs. The runs of each level are listed
+in its design file (``designs/carrier_rx.json``, ``designs/nolana_ulrx.json``).
+In the bench run named below they took 25 s (partition) and 51 s (top)
+together.
+
+The partition testbench compares every ``sym_data`` beat with the model,
+checks the ``sym_*`` and ``cfg_*`` handshakes of the Nolana-ULRX interface
+specification, section Handshakes, on every cycle, and counts the ``sts_*``
+pulses. The top testbench compares every packet at ``dec_*`` with the model,
+checks that ``dec_valid``, ``dec_data`` and ``dec_last`` hold until taken,
+that no AXI response comes without a request, and that the AXI ready signals
+stay low while the core or AXI domain is in reset.
+
+Partition runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``data_bpsk_qpsk``
+     - 16 users over 16 slots, four of them on the tones of the sample
+       stream and twelve more that fill the packet queue. Every beat,
+       PSTATUS and the ``sts_done`` count against the model, and the decoded
+       signs of the four users.
+     - interface specification, sections Rotator lane, Loop engine,
+       Repetition combiner and Packet formats; design review O1
+   * - ``phase_acquire``
+     - two users started with an unknown phase and offset, acquired by the
+       loop from the DMRS
+     - interface specification, section Loop engine
+   * - ``reps``
+     - repetitions (2 and 4), five resource units, and invalid DMRS and data
+       symbols in first writes and in later adds
+     - interface specification, sections Repetition combiner and Gold
+       sequence; design review O2, O3 and L2
+   * - ``ul_gap``
+     - two users suspended by the uplink gap and resumed
+     - interface specification, section User scheduler and uplink gap
+   * - ``refuse``
+     - overlapping and oversized activations refused and flagged, and a
+       stopped user's slots reused
+     - interface specification, section Partition registers; design review
+       O3
+   * - ``lock``
+     - UPHASE and UFREQ written during the engine's update and during the
+       lane's pass of the same user, and read back
+     - interface specification, section Concurrent requests; design review
+       L1
+   * - ``readout_drop``
+     - grants withheld until the next codeword writes a waiting packet's
+       slot, which is dropped and counted
+     - interface specification, sections Handshakes and Concurrent requests
+   * - ``throughput``
+     - 32 users for one slot, the figure ``lane_cycles_per_ksample`` against
+       1,000, and the lane counters cleared by writes
+     - specification, section Schedule and throughput
+   * - ``reset`` (random start)
+     - the reset runs below
+     - interface specification, section Resets
+   * - ``start``
+     - every bit of the start frame and slot, 32 users stopped within one
+       symbol, and configuration words that land in their own user
+     - interface specification, section User scheduler and uplink gap
+
+Top runs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``workload``
+     - four carriers of 32 users at the front end's rate for one symbol, the
+       figure ``lane_cycles_per_ksample`` against 1,000, no overrun and no
+       ingress, soft-bit or timer error. It is the activity of the
+       sign-off power check.
+     - specification, section Schedule and throughput
+   * - ``data``
+     - two carriers over 16 slots with a slow decoder, every packet against
+       the model, and IRQ_STATUS. A core reset while the decoder reads a
+       packet, the reset sweeps of pairs below, then three bursts of packets
+       cut by decoder resets (within a packet and between packets) and by a
+       core reset on the word after a header, with SB_DROPS read.
+     - interface specification, sections Soft demapper, Packet formats and
+       Resets; design review L4
+   * - ``idle``
+     - no user, the timers armed, ``idle`` high, and the window of the idle
+       power check
+     - specification, section Clock gating
+   * - ``regs``
+     - reset values, byte strobes, read-only and unmapped addresses, every
+       user's configuration words, a write and a read pending together, and
+       a refused activation raising ``irq``
+     - interface specification, sections Registers and Concurrent requests
+   * - ``buffer``
+     - 24 users fill the soft-bit buffer against a stalled decoder, packets
+       wait for room, a waiting packet's slot is written again and the
+       missing packets equal the drop counts. A core reset on word 30 of a
+       packet that wraps the buffer's address.
+     - interface specification, section Concurrent requests; design review
+       L4
+   * - ``reset_axi``
+     - ``axi_rst_n`` alone twice during traffic, each with an AXI read
+       outstanding
+     - interface specification, section Resets; design review L3
+   * - ``reset_dfe``
+     - ``dfe_rst_n`` alone twice during traffic on carriers 0 and 3, the
+       timers' positions and the registers after each
+     - interface specification, section Resets; design review L2
+   * - ``reset_min`` (random start)
+     - the reset sweeps below
+     - interface specification, section Resets
+   * - ``ingress``
+     - strobes late, early and out of the window, a full ingress FIFO, a
+       long front-end reset padded by the watchdog, and a core reset with
+       strobes left in the FIFO
+     - interface specification, sections Ingress and gain and Symbol timer
+   * - ``onair``
+     - three users on one carrier stopped in a cyclic prefix, with their
+       state words read
+     - interface specification, section User scheduler and uplink gap
+
+Resets
+======
+
+The minimum length of each top reset is taken from the Nolana-ULRX interface
+specification, section Resets (``core_rst_n`` and ``dfe_rst_n`` 97.7 ns,
+``axi_rst_n`` 52.1 ns, ``dec_rst_n`` 30.0 ns). Every pulse of one reset in
+the top testbench has that length, except two long ones of the run
+``ingress``, and a pulse of all four together holds each for 97.7 ns.
+The partition has ``core_rst_n`` alone, which clears ``core_clk`` alone, so
+its minimum by the same rule is three ``core_clk`` cycles. The partition's
+resets last exactly three cycles, shorter than the 97.7 ns that the top's
+``reset_sync`` passes on to it.
+
+A random start state is given by the simulator's option
+``+verilator+rand+reset+2`` in the runs ``reset`` and ``reset_min``, which
+fills every register and SRAM of the design with random values before the
+power-up reset. In these runs the power-up reset has the minimum length:
+three cycles in the partition, and at the top the four resets asserted
+together and each released at its own minimum.
+
+In the partition run ``reset``, each reset is asserted asynchronously while a
+configuration write is outstanding, so that its acknowledge must never come.
+During the reset a write of CELL and a grant are offered and the samples go
+on. In the first cycle after the release a read and a grant with no request
+arrive. The read must return the register's reset value, the write of CELL
+must be lost and the grant ignored. The first reset falls in the middle of a
+symbol with two users on air, and the first sample of the next symbol comes
+in the first cycle after it. Two codewords then run, and the second reset
+cuts the second packet of their readout at beat 42, after its first beats
+have been compared with the model.
+
+At the top, every pulse of ``core_rst_n`` or ``axi_rst_n`` that a case asks
+for outside the sweeps is followed at once by an AXI write and read of ID,
+presented together from the release on. The write must be
+answered OKAY before the read, which must return ID. The run ``reset_min``
+sweeps the resets over the transfers between clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Transfer
+     - Resets
+     - Sweep and check
+   * - sample through the ingress FIFO, ``dfe_clk`` to ``core_clk``
+     - ``core_rst_n``, ``dfe_rst_n``
+     - the reset asserted in each of 16 ``core_clk`` cycles after the edge
+       that takes a sample, one sample period of the front end's rate. After
+       every front-end reset the four timers' positions are checked, FE_DROPS
+       stays 0 and, at the next strobe, TIMER_ERRORS is 0. Carriers 0 and 1
+       are then loaded again, which only a strobe that passes the FIFO
+       applies. After the core resets the timers are armed again and must
+       start from a stream that begins on a slot.
+   * - AXI write through ``axi_bridge``
+     - each of the four
+     - the reset asserted in each of 24 ``core_clk`` cycles from AWVALID. The
+       write is answered OKAY or SLVERR or abandoned, and a write and read of
+       IRQ_ENABLE follow.
+   * - AXI read through ``axi_bridge``
+     - ``axi_rst_n``, ``core_rst_n``
+     - the same over a read, which is answered OKAY with the value written
+       last (or the reset value after a core reset), SLVERR, or abandoned
+   * - clear handshake of the soft-bit buffer
+     - ``core_rst_n``, ``dec_rst_n``
+     - in run ``data``, a core reset asserted in each of 20 ``core_clk``
+       cycles from the start of a decoder reset, and the reverse, both at
+       their minimum lengths. IRQ_ENABLE, the bridge and STATUS[9:8] are
+       checked after each, and the packets of the following traffic are
+       compared with the model.
+
+The run ``reset_min`` then asserts all four resets together for 97.7 ns and
+reads the registers' reset values.
+
+Own checks
+==========
+
+The project's own checks are make targets in ``scripts/checks.mk``. Each one
+has a self-test that must see it fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Target
+     - Checks
+     - Runs in
+   * - ``carrier-scan-shift``, ``nolana_ulrx-scan-shift``
+     - a shift through every scan chain of the final netlists, from an idle
+       partition with its clock gated
+     - CI (partition), ``make signoff``
+   * - ``carrier-reset-unknown``, ``nolana_ulrx-reset-unknown``
+     - a four-state simulation of the RTL from X in which every reset is held
+       for its minimum length. No output but ``scan_out`` may be unknown in
+       2 us sampled every 1 ns from 100 ns (partition) or 200 ns (top) after
+       the last release. A data output is judged only while its valid is
+       high.
+     - CI, ``make signoff``
+   * - ``carrier-hold-area``, ``nolana_ulrx-hold-area``
+     - hold repair and SRAM input delay cells against 10% of the
+       standard-cell area
+     - ``make signoff``
+   * - ``nolana_ulrx-clock-tree``
+     - ``core_clk`` skew and insertion delay within a partition and across
+       the block, SRAM clock pins apart
+     - ``make signoff``
+   * - ``nolana_ulrx-idle-power``
+     - idle standard-cell power of the run ``idle`` against the run
+       ``workload`` on the final netlists
+     - ``make signoff``
+   * - ``flat-timing``
+     - setup and hold of both levels' netlists and parasitics together, in
+       ``func`` and ``shift``
+     - ``make signoff``
+
+CI also runs the model's unit tests and ``scripts/check_floorplan.py`` on the
+placed partition.
+
+Sign-off checks
+===============
+
+The sign-off command runs, at each level: lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement,
+macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels,
+goals, faults and record. CI runs lock, design, bench, mutants and coverage,
+and ``signoff run --early`` on the placed levels. ``make signoff`` runs the
+whole command on both levels.
+
+Reset requirements
+==================
+
+The table maps the reset items of the block's requirements to the runs that
+cover them. The results are those of the bench run of the working tree at
+625de5b, made with ``signoff run signoff/carrier_rx.toml --only design,bench``
+and ``signoff run signoff/nolana_ulrx.toml --only design,bench``, and of
+``make carrier-reset-unknown nolana_ulrx-reset-unknown`` on the same tree.
+The bench check passed 13 of 13 items at the partition and 17 of 17 at the
+top, and both reset checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Item
+     - Runs
+     - Result
+   * - each reset alone in mid-traffic
+     - partition ``reset`` (``core_rst_n`` in a symbol and in a packet);
+       top ``data`` and ``buffer`` (``core_rst_n``, ``dec_rst_n``),
+       ``reset_axi``, ``reset_dfe`` and ``ingress``
+     - pass
+   * - an access in the first cycle after each reset
+     - partition ``reset`` (read, grant and sample); top ``data``,
+       ``buffer``, ``reset_axi``, ``ingress`` and ``reset_min`` (AXI write
+       and read after ``core_rst_n`` and ``axi_rst_n``), ``reset_min`` (a
+       sample on the first ``dfe_clk`` edge after 5 of its 16 front-end
+       resets), ``data`` (``dec_ready`` high from the first ``dec_clk``
+       cycle after each decoder reset)
+     - pass
+   * - each reset at its minimum length, alone and together, from a random
+       start state
+     - partition ``reset``; top ``reset_min`` (random start, power-up and
+       every reset at the minimum), ``data`` (pairs), and the own reset
+       check from X
+     - pass
+   * - each reset in each cycle of a transfer between clocks
+     - top ``reset_min`` (ingress FIFO, AXI bridge) and ``data`` (clear
+       handshake of the soft-bit buffer)
+     - pass, with the gap below
+   * - no control output unknown after reset, in four states
+     - ``carrier-reset-unknown``, ``nolana_ulrx-reset-unknown``
+     - pass
+
+Not covered
+-----------
+
+The transfer of a packet through the soft-bit buffer is cut by a reset at
+fixed points only: a decoder reset within a packet and between two packets,
+and core resets on words 1 and 10 (run ``data``) and 30 (run ``buffer``). A
+sweep over every cycle of a packet's commit would need one codeword for each
+step, about 2 ms of simulation each, which the bench's time does not allow.
+The reset checks sample the outputs after the release only, with the inputs
+idle and the resets together, and run on the RTL alone. The random start
+state of the RTL runs is one draw (the sign-off command's seed 1); the
+``gatesim`` check repeats every run on the netlists from three more random
+starts and from all ones.
