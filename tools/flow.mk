@@ -187,3 +187,41 @@ carrier-image: carrier-views
 
 .PHONY: ci-flow
 ci-flow: carrier-check carrier-timing carrier-floorplan-check carrier-equivalence
+
+# pictures of the final layouts for a run record, e.g. make run-pictures RUN_PICTURES=runs/NAME; they
+# take the layouts in build/ as they stand and never start a stage, so build both levels first
+RUN_PICTURES ?= build/pictures
+PICTURES_WORK := build/pictures/work
+
+.PHONY: carrier-routed-picture
+carrier-routed-picture:
+	@mkdir -p $(RUN_PICTURES) $(PICTURES_WORK)
+	@test -f $(CARRIER_ECO_RESULTS)/6_final.def || { echo "FAULT: $(CARRIER_ECO_RESULTS)/6_final.def is missing"; exit 1; }
+	@klayout -zz -r flow/common/routed_image.py -rd def_file=$(CARRIER_ECO_RESULTS)/6_final.def \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CARRIER_LEFS)" \
+	  -rd png=$(RUN_PICTURES)/carrier_rx_routed.png -rd title="carrier_rx, final layout after the ECO" \
+	  > $(PICTURES_WORK)/carrier_rx_routed.log 2>&1 || { grep -v '^Warning' $(PICTURES_WORK)/carrier_rx_routed.log | tail -5; exit 1; }
+	@tail -1 $(PICTURES_WORK)/carrier_rx_routed.log
+
+# the global route leaves each tile's usage and capacity in the database: the router writes them out and
+# KLayout draws them, since the viewer reads no database of the router's and refuses labels without a display
+define congestion_picture
+.PHONY: $(1)-congestion-picture
+$(1)-congestion-picture:
+	@mkdir -p $$(RUN_PICTURES) $$(PICTURES_WORK)
+	@test -f $(3) || { echo "FAULT: $(3) is missing"; exit 1; }
+	@CONGESTION_DB=$(3) CONGESTION_MAP=$$(PICTURES_WORK)/$(2).map $$(LAYOUT) -exit flow/common/congestion_map.tcl \
+	  > $$(PICTURES_WORK)/$(2)_map.log 2>&1 || { tail -5 $$(PICTURES_WORK)/$(2)_map.log; exit 1; }
+	@klayout -zz -r flow/common/congestion_image.py -rd congestion=$$(PICTURES_WORK)/$(2).map \
+	  -rd png=$$(RUN_PICTURES)/$(2)_congestion.png -rd title="$(2), final layout after the ECO" \
+	  -rd hotspots=$$(PICTURES_WORK)/$(2)_hotspots.txt > $$(PICTURES_WORK)/$(2)_image.log 2>&1 || \
+	  { tail -5 $$(PICTURES_WORK)/$(2)_image.log; exit 1; }
+	@sed 's/^/$(2): /' $$(PICTURES_WORK)/$(2)_hotspots.txt
+endef
+$(eval $(call congestion_picture,carrier,carrier_rx,$(CARRIER_ECO_RESULTS)/6_final.odb))
+$(eval $(call congestion_picture,nolana_ulrx,nolana_ulrx,$$(TOP_ECO)/6_final.odb))
+
+.PHONY: run-pictures
+run-pictures: carrier-routed-picture carrier-congestion-picture nolana_ulrx-congestion-picture
+	@ls -l $(RUN_PICTURES)/carrier_rx_routed.png $(RUN_PICTURES)/carrier_rx_congestion.png \
+	  $(RUN_PICTURES)/nolana_ulrx_congestion.png
