@@ -27,7 +27,9 @@ digest() {
   echo "$*"
 }
 
-key=$(digest "$@" | sha256sum | cut -d' ' -f1) || exit 2
+# the listing first, since a pipeline's status would be that of its last command
+listing=$(digest "$@") || exit 2
+key=$(printf '%s\n' "$listing" | sha256sum | cut -d' ' -f1)
 name=$(basename "$key_file")
 if [ -f "$key_file" ] && [ "$(cat "$key_file")" = "$key" ]; then
   echo "$name: inputs unchanged, kept"
