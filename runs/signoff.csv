@@ -1,30 +1,30 @@
 name,figure,value
 carrier_rx,bench_lane_cycles_per_ksample,1000
-carrier_rx,cell_area_um2,776208
+carrier_rx,cell_area_um2,777848
 carrier_rx,core_area_um2,1.97672e+06
 carrier_rx,die_area_um2,2.0393e+06
 carrier_rx,excepted_endpoints,0
 carrier_rx,exceptions,2
-carrier_rx,hold_slack_ns,0.071942
+carrier_rx,hold_slack_ns,0.086148
 carrier_rx,period_ns,8.68
-carrier_rx,power_mw,22.1126
-carrier_rx,setup_slack_ns,0.642694
+carrier_rx,power_mw,21.3935
+carrier_rx,setup_slack_ns,0.606188
 carrier_rx,synth_cells,27744
-carrier_rx,timed_endpoints,39896
-carrier_rx,wire_length_um,3.04991e+06
+carrier_rx,timed_endpoints,39894
+carrier_rx,wire_length_um,2.86315e+06
 nolana_ulrx,bench_idle_end_ns,328939
 nolana_ulrx,bench_idle_start_ns,52898
 nolana_ulrx,bench_lane_cycles_per_ksample,998
-nolana_ulrx,cell_area_um2,301243
+nolana_ulrx,cell_area_um2,299826
 nolana_ulrx,core_area_um2,9.63334e+06
 nolana_ulrx,die_area_um2,9.9062e+06
 nolana_ulrx,excepted_endpoints,235
 nolana_ulrx,exceptions,19
-nolana_ulrx,hold_slack_ns,0.051485
+nolana_ulrx,hold_slack_ns,0.070023
 nolana_ulrx,max_delays_ns,51.232
 nolana_ulrx,period_ns,8.68
-nolana_ulrx,power_mw,92.9996
-nolana_ulrx,setup_slack_ns,0.714318
-nolana_ulrx,synth_cells,11952
+nolana_ulrx,power_mw,90.0509
+nolana_ulrx,setup_slack_ns,0.696983
+nolana_ulrx,synth_cells,11938
 nolana_ulrx,timed_endpoints,14347
-nolana_ulrx,wire_length_um,1.27786e+06
+nolana_ulrx,wire_length_um,1.26896e+06
