@@ -42,6 +42,10 @@ run                                 date        commit   level        stage reac
 011 partition, drive-8 ECO          2026-12-24  314bf6c  carrier_rx   sign-off       +0.643  \-       +0.072    \-        0    776,208
 011 top, first whole run            2026-12-24  314bf6c  nolana_ulrx  sign-off       \-      \-       \-        \-        \-   \-
 011 top, diodes in the fences       2026-12-24  314bf6c  nolana_ulrx  sign-off       +0.714  \-       +0.052    \-        0    301,243
+012 partition, state SRAM turned    2026-12-24  625de5b  carrier_rx   sign-off       +0.324  \-       +0.107    \-        0    778,563
+012 partition, west channel         2026-12-24  625de5b  carrier_rx   sign-off       +0.606  \-       +0.086    \-        0    777,848
+012 partition, clean make signoff   2026-12-24  3c1fb2d  carrier_rx   sign-off       +0.606  \-       +0.086    \-        0    777,848
+012 top, clean make signoff         2026-12-24  3c1fb2d  nolana_ulrx  sign-off       +0.697  \-       +0.070    \-        0    299,826
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -53,7 +57,9 @@ sign-off's own slacks and cell area. Run 007's slacks are sign-off's, on its own
 extraction at each corner, for the layout before the ECO. The first whole run
 of the top in run 011 failed ``levels`` alone, since it started before the
 partition's run had ended, and its figures were not kept: the second run on the
-same layouts emptied its folder (see the record).
+same layouts emptied its folder (see the record). Run 012's first two rows are
+trials on uncommitted copies of 625de5b, timed by the sign-off command's
+slack, clock, electrical and layout checks alone.
 
 ===============================  =======================================================================
 record                           decided
@@ -69,4 +75,5 @@ record                           decided
 ``009_carrier_second_pass``      packed slot pairs, ties removed, one buffer below each SRAM gate, hold ECO
 ``010_top_to_signoff``           shift budgets and trunks, wider columns, ECO diodes, the whole runs
 ``011_closing_both_levels``      drive 8 on long routed wires, scan inputs held, diodes in the fences
+``012_clean_run``                the state SRAM facing south and a west channel, one clean make signoff
 ===============================  =======================================================================
