@@ -102,7 +102,9 @@ Serious findings
        resets of runs ``test=data`` and ``test=buffer`` (each with an AXI
        read outstanding and a read of ID after the release) and run
        ``test=reset_min`` (each reset asserted in each core cycle of an AXI
-       write).
+       write, and AXI and core resets over an AXI read). Every core or AXI
+       reset is followed by a write and a read of ID from the release's
+       first cycle (Nolana-ULRX test plan).
    * - L4
      - A reset of the decoder side or the core side alone cut a soft-bit
        packet. The decoder saw a tail without a header ending in
@@ -370,8 +372,10 @@ Second review
        FIFO or bridge outputs are masked before the cleared pointer or
        toggle arrives. The minimum reset lengths cover this.
      - Top bench, runs ``test=reset_dfe``, ``test=reset_axi`` and
-       ``test=reset_min`` (each reset at its minimum length, asserted in each
-       core cycle of an AXI write, then all four together).
+       ``test=reset_min`` (each reset at its minimum length from a random
+       start state, asserted in each core cycle of an AXI write, core and
+       front-end resets in each of 16 core cycles of a sample crossing, then
+       all four together).
 
 Review of the grown outline
 ===========================
