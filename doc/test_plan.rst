@@ -286,7 +286,9 @@ cover them. The results are those of the bench run of the working tree at
 and ``signoff run signoff/nolana_ulrx.toml --only design,bench``, and of
 ``make carrier-reset-unknown nolana_ulrx-reset-unknown`` on the same tree.
 The bench check passed 13 of 13 items at the partition and 17 of 17 at the
-top, and both reset checks passed.
+top, and both reset checks passed. The same runs then passed in the release
+runs at 3dfacb6 (run record 012), on the RTL in ``bench`` and on both levels'
+synthesized and final netlists in ``gatesim``.
 
 .. list-table::
    :header-rows: 1
