@@ -103,7 +103,7 @@ the project's own checks (each one's self-test on a bad input, the
 partition's scan shift simulation, and the reset check of both levels). It
 runs in three lanes side by side, the top's function checks on 9 threads, the
 partition's on 4 and the flow with the own checks beside them, and closes with
-a line `N passed, N failed`. At d9d2ca6 it took 15 minutes from a clean
+a line `N passed, N failed`. At 6e659b8 it took 15 minutes from a clean
 checkout.
 
 `make signoff` rebuilds both levels from the checkout to GDS, each with its
