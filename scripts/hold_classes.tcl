@@ -284,40 +284,18 @@ if {$::env(HOLD_STRUCTURE) eq "1"} {
     dict set sequential $name 1
   }
 
-  # the first timing endpoints after a net, through combinational cells
-  proc endpoints_after {nets} {
-    set found {}
-    set seen [dict create]
-    while {[llength $nets] > 0} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-          lappend found [plain [$bterm getName]]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set name [plain [$inst getName]]
-        if {[dict exists $::sequential $name] || [[$inst getMaster] getType] ne "CORE"} {
-          lappend found $name/[[$iterm getMTerm] getName]
-          continue
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
+  # the first timing points next to a net through combinational cells, downstream (endpoints, as
+  # instance/pin) or upstream (startpoints, as instances)
+  proc timing_points {nets direction} {
+    if {$direction eq "after"} {
+      set port_type OUTPUT
+      set reads isInputSignal
+      set passes isOutputSignal
+    } else {
+      set port_type INPUT
+      set reads isOutputSignal
+      set passes isInputSignal
     }
-    return [lsort -unique $found]
-  }
-
-  # the first timing startpoints before a net, through combinational cells
-  proc startpoints_before {nets} {
     set found {}
     set seen [dict create]
     while {[llength $nets] > 0} {
@@ -326,21 +304,25 @@ if {$::env(HOLD_STRUCTURE) eq "1"} {
       if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
       dict set seen [$net getName] 1
       foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
+        if {[$bterm getIoType] eq $port_type} {
           lappend found [plain [$bterm getName]]
         }
       }
       foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
+        if {![$iterm $reads]} continue
         set inst [$iterm getInst]
         set name [plain [$inst getName]]
         if {[dict exists $::sequential $name] || [[$inst getMaster] getType] ne "CORE"} {
-          lappend found $name
+          if {$direction eq "after"} {
+            lappend found $name/[[$iterm getMTerm] getName]
+          } else {
+            lappend found $name
+          }
           continue
         }
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} {
-            lappend nets [$input getNet]
+        foreach next [$inst getITerms] {
+          if {[$next $passes]} {
+            lappend nets [$next getNet]
           }
         }
       }
@@ -390,17 +372,17 @@ if {$::env(HOLD_STRUCTURE) eq "1"} {
       }
     }
     emit holdcell [plain $name] [$master getName] [format %.4f $area] $kind
-    emit holdend [plain $name] {*}[endpoints_after $outputs]
-    emit holdstart [plain $name] {*}[startpoints_before $inputs]
+    emit holdend [plain $name] {*}[timing_points $outputs after]
+    emit holdstart [plain $name] {*}[timing_points $inputs before]
   }
 
   # the registers behind each of the level's own data ports, for the level above
   foreach bterm [$block getBTerms] {
     set type [$bterm getIoType]
     if {$type eq "INPUT"} {
-      set neighbours [lmap pin [endpoints_after [list [$bterm getNet]]] {lindex [split $pin /] 0}]
+      set neighbours [lmap pin [timing_points [list [$bterm getNet]] after] {lindex [split $pin /] 0}]
     } elseif {$type eq "OUTPUT"} {
-      set neighbours [startpoints_before [list [$bterm getNet]]]
+      set neighbours [timing_points [list [$bterm getNet]] before]
     } else {
       continue
     }
