@@ -46,6 +46,8 @@ run                                 date        commit   level        stage reac
 012 partition, west channel         2026-12-24  625de5b  carrier_rx   sign-off       +0.606  \-       +0.086    \-        0    777,848
 012 partition, clean make signoff   2026-12-24  3c1fb2d  carrier_rx   sign-off       +0.606  \-       +0.086    \-        0    777,848
 012 top, clean make signoff         2026-12-24  3c1fb2d  nolana_ulrx  sign-off       +0.697  \-       +0.070    \-        0    299,826
+012 partition, release run         2026-12-24  3dfacb6  carrier_rx   sign-off       +0.606  \-       +0.086    \-        0    777,848
+012 top, release run               2026-12-24  3dfacb6  nolana_ulrx  sign-off       +0.697  \-       +0.070    \-        0    299,826
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -59,7 +61,9 @@ of the top in run 011 failed ``levels`` alone, since it started before the
 partition's run had ended, and its figures were not kept: the second run on the
 same layouts emptied its folder (see the record). Run 012's first two rows are
 trials on uncommitted copies of 625de5b, timed by the sign-off command's
-slack, clock, electrical and layout checks alone.
+slack, clock, electrical and layout checks alone. Its release rows are
+``signoff run --release`` on the clean run's layouts at 3dfacb6 (see the
+record).
 
 ===============================  =======================================================================
 record                           decided
