@@ -152,8 +152,8 @@ checks.
 
 Open items that the sign-off command lists stand in `tb/pending`, one line an
 item with its figure and cause; an own check or target that misses is listed
-there under a key without a colon. At 3dfacb6 it holds the top's utilization
-alone.
+there under a key without a colon. It holds two such rows: the top's
+utilization and the soft-bit buffer's reset sweep.
 
 Two notes of the sign-off runs stand beside their passes. The top's `rtl`
 item proves every compare point but 72 product registers of
