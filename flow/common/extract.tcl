@@ -1,8 +1,8 @@
-read_db $::env(HANDOFF_DB)
+read_db $::env(EXTRACT_DB)
 
 # the flow's wire estimate leaves its own via resistances in the database; extraction takes the
 # technology LEF's values instead
-set lef [open $::env(HANDOFF_TECH_LEF)]
+set lef [open $::env(EXTRACT_TECH_LEF)]
 set layer ""
 foreach line [split [read $lef] "\n"] {
   if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
@@ -21,15 +21,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef $::env(HANDOFF_SPEF).nominal
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF).nominal
 
 # the kit's rules are nominal; its maximum and minimum rule sets give about 1.115 and 0.884 times the
 # capacitance of its nominal set on the routed partition, so the slow and fast corners scale the
 # capacitance unit by as much and keep the nominal resistance, as the flat timing check does
-set scale [dict get {slow 1.115 typ 1 fast 0.884} $::env(HANDOFF_CORNER)]
-set in [open $::env(HANDOFF_SPEF).nominal]
-set out [open $::env(HANDOFF_SPEF) w]
+set scale [dict get {slow 1.115 typ 1 fast 0.884} $::env(EXTRACT_CORNER)]
+set in [open $::env(EXTRACT_SPEF).nominal]
+set out [open $::env(EXTRACT_SPEF) w]
 set pending 1
 while {[gets $in line] >= 0} {
   if {$pending && $line eq "*C_UNIT 1 PF"} {
@@ -40,7 +40,7 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $out
-file delete $::env(HANDOFF_SPEF).nominal
+file delete $::env(EXTRACT_SPEF).nominal
 if {$pending} {
   error "no capacitance unit of 1 PF in the extracted parasitics"
 }
