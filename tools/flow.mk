@@ -157,22 +157,31 @@ carrier-abstract: carrier-place
 	@ls $(CARRIER_ABSTRACT)/carrier_rx.lef $(CARRIER_ABSTRACT)/carrier_rx_slow.lib $(CARRIER_ABSTRACT)/carrier_rx_typ.lib \
 	  $(CARRIER_ABSTRACT)/carrier_rx_fast.lib
 
-# the same views of the routed partition after its ECO, on its extracted wires and built tree
+# the same views of the routed partition after its ECO, on its built tree: each corner's parasitics
+# extracted from the routed database, then that corner's Liberty in a session of its own, as the
+# hand-off takes them
 CARRIER_FINAL_ABSTRACT := $(CARRIER_BUILD)/final_abstract
 CARRIER_ECO_RESULTS := $(CARRIER_BUILD)/results/ihp-sg13g2/carrier_rx/eco
+EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+EXTRACT_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 .PHONY: carrier-final-abstract
 carrier-final-abstract: carrier-final
 	@mkdir -p $(CARRIER_FINAL_ABSTRACT)
 	@grep -v set_driving_cell $(CARRIER_SDC) > $(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc
-	@$(STAGE) $(CARRIER_KEYS)/final_abstract $(CARRIER_ECO_RESULTS)/6_final.odb $(CARRIER_ECO_RESULTS)/6_final.spef \
-	  $(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc flow/common/abstract.tcl -- sh -c '\
-	  for corner in slow fast typ; do \
+	@$(STAGE) $(CARRIER_KEYS)/final_abstract $(CARRIER_ECO_RESULTS)/6_final.odb $(EXTRACT_RULES) $(EXTRACT_TECH_LEF) \
+	  $(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc flow/common/extract.tcl flow/common/abstract.tcl -- sh -c '\
+	  rm -f $(CARRIER_FINAL_ABSTRACT)/failed_*; for corner in slow fast typ; do \
 	  case $$corner in slow) libs="$(CARRIER_SLOW_LIBS)";; fast) libs="$(CARRIER_FAST_LIBS)";; typ) libs="$(CARRIER_TYP_LIBS)";; esac; \
-	  ABSTRACT_DB=$(CARRIER_ECO_RESULTS)/6_final.odb ABSTRACT_SPEF=$(CARRIER_ECO_RESULTS)/6_final.spef \
-	  ABSTRACT_SDC=$(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIBS="$$libs" \
-	  ABSTRACT_NAME=carrier_rx_$$corner ABSTRACT_LIB=$(CARRIER_FINAL_ABSTRACT)/carrier_rx_$$corner.lib \
-	  ABSTRACT_LEF=$(CARRIER_FINAL_ABSTRACT)/carrier_rx.lef \
-	  $(LAYOUT) -exit flow/common/abstract.tcl > $(CARRIER_FINAL_ABSTRACT)/$$corner.log 2>&1 || exit 1; done'
+	  lef=; [ $$corner = slow ] && lef=$(CARRIER_FINAL_ABSTRACT)/carrier_rx.lef; \
+	  { env EXTRACT_DB=$(CARRIER_ECO_RESULTS)/6_final.odb EXTRACT_TECH_LEF=$(EXTRACT_TECH_LEF) EXTRACT_RULES=$(EXTRACT_RULES) \
+	    EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(CARRIER_FINAL_ABSTRACT)/carrier_rx_$$corner.spef \
+	    $(LAYOUT) -exit flow/common/extract.tcl > $(CARRIER_FINAL_ABSTRACT)/extract_$$corner.log 2>&1 && \
+	  env ABSTRACT_DB=$(CARRIER_ECO_RESULTS)/6_final.odb ABSTRACT_SPEF=$(CARRIER_FINAL_ABSTRACT)/carrier_rx_$$corner.spef \
+	    ABSTRACT_SDC=$(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIBS="$$libs" \
+	    ABSTRACT_NAME=carrier_rx_$$corner ABSTRACT_LIB=$(CARRIER_FINAL_ABSTRACT)/carrier_rx_$$corner.lib \
+	    $${lef:+ABSTRACT_LEF=$$lef} $(LAYOUT) -exit flow/common/abstract.tcl > $(CARRIER_FINAL_ABSTRACT)/$$corner.log 2>&1 || \
+	    echo $$corner > $(CARRIER_FINAL_ABSTRACT)/failed_$$corner; } & done; wait; \
+	  if ls $(CARRIER_FINAL_ABSTRACT)/failed_* > /dev/null 2>&1; then rm -f $(CARRIER_FINAL_ABSTRACT)/failed_*; exit 1; fi'
 	@ls $(CARRIER_FINAL_ABSTRACT)/carrier_rx.lef $(CARRIER_FINAL_ABSTRACT)/carrier_rx_slow.lib \
 	  $(CARRIER_FINAL_ABSTRACT)/carrier_rx_typ.lib $(CARRIER_FINAL_ABSTRACT)/carrier_rx_fast.lib
 

@@ -7,8 +7,6 @@ HANDOFF_KEYS := $(HANDOFF)/keys
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_LEVELS := carrier_rx nolana_ulrx
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 HANDOFF_CHECKER := $(VIEWER) -no_splash -no_init -threads 1 -exit
 
 # the final databases and layouts
@@ -25,8 +23,8 @@ HANDOFF_nolana_ulrx_typ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.
   $(SRAM_VIEWS)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(HANDOFF)/carrier_rx/carrier_rx_typ.lib
 HANDOFF_nolana_ulrx_fast_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(HANDOFF)/carrier_rx/carrier_rx_fast.lib
-HANDOFF_carrier_rx_LEFS = $(HANDOFF_TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CARRIER_LEFS)
-HANDOFF_nolana_ulrx_LEFS = $(HANDOFF_TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+HANDOFF_carrier_rx_LEFS = $(EXTRACT_TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CARRIER_LEFS)
+HANDOFF_nolana_ulrx_LEFS = $(EXTRACT_TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_VIEWS)/lef/$(TOP_SRAM).lef $(HANDOFF)/carrier_rx/carrier_rx.lef
 
 # one step: KEY, OUTPUTS, INPUTS, COMMAND; a missing output or record clears the key, so the step runs
@@ -80,18 +78,23 @@ $(call handoff_step,$(1)_reference_$(3)_$(2),,\
   HANDOFF_SDC=constraints/$(1)/$(3).sdc $(HANDOFF_CHECKER) flow/handoff/read_check.tcl)
 endef
 
-# one level at one corner: parasitics, then Liberty from a copy of the flow's constraints without the
-# port driver (kept beside the stage keys), one corner a session, then each mode's constraints
-define handoff_corner
-.PHONY: handoff-$(1)-$(2)
-handoff-$(1)-$(2): $(3)
-	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_KEYS)
+# the partition's parasitics and Liberty at one corner are those that the top was signed off with
+define handoff_views_carrier_rx
+$(call handoff_step,$(1)_spef_$(2),$(HANDOFF)/$(1)/$(1)_$(2).spef,$(CARRIER_FINAL_ABSTRACT)/$(1)_$(2).spef,\
+  cp $(CARRIER_FINAL_ABSTRACT)/$(1)_$(2).spef $(HANDOFF)/$(1)/$(1)_$(2).spef)
+$(call handoff_step,$(1)_lib_$(2),$(HANDOFF)/$(1)/$(1)_$(2).lib,$(CARRIER_FINAL_ABSTRACT)/$(1)_$(2).lib,\
+  cp $(CARRIER_FINAL_ABSTRACT)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).lib)
+endef
+
+# the top's parasitics, then Liberty from a copy of the flow's constraints without the port driver
+# (kept beside the stage keys), one corner a session
+define handoff_views_nolana_ulrx
 $(call handoff_step,$(1)_spef_$(2),$(HANDOFF)/$(1)/$(1)_$(2).spef,\
-  $(HANDOFF_$(1)_RESULTS)/6_final.odb $(HANDOFF_RULES) $(HANDOFF_TECH_LEF) flow/handoff/extract.tcl,\
-  env HANDOFF_DB=$(HANDOFF_$(1)_RESULTS)/6_final.odb HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) \
-  HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
-  $(LAYOUT) -exit flow/handoff/extract.tcl)
-	@grep -v set_driving_cell $(4) > $(HANDOFF_KEYS)/$(1)_liberty_$(2).sdc
+  $(HANDOFF_$(1)_RESULTS)/6_final.odb $(EXTRACT_RULES) $(EXTRACT_TECH_LEF) flow/common/extract.tcl,\
+  env EXTRACT_DB=$(HANDOFF_$(1)_RESULTS)/6_final.odb EXTRACT_TECH_LEF=$(EXTRACT_TECH_LEF) \
+  EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_CORNER=$(2) EXTRACT_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+  $(LAYOUT) -exit flow/common/extract.tcl)
+	@grep -v set_driving_cell $(3) > $(HANDOFF_KEYS)/$(1)_liberty_$(2).sdc
 $(call handoff_step,$(1)_lib_$(2),$(HANDOFF)/$(1)/$(1)_$(2).lib,\
   $(HANDOFF_$(1)_RESULTS)/6_final.odb $(HANDOFF)/$(1)/$(1)_$(2).spef $(HANDOFF_KEYS)/$(1)_liberty_$(2).sdc \
   $(HANDOFF_$(1)_$(2)_LIBS) flow/common/abstract.tcl,\
@@ -99,6 +102,14 @@ $(call handoff_step,$(1)_lib_$(2),$(HANDOFF)/$(1)/$(1)_$(2).lib,\
   ABSTRACT_SDC=$(HANDOFF_KEYS)/$(1)_liberty_$(2).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
   ABSTRACT_LIBS="$(HANDOFF_$(1)_$(2)_LIBS)" ABSTRACT_NAME=$(1)_$(2) ABSTRACT_LIB=$(HANDOFF)/$(1)/$(1)_$(2).lib \
   $(LAYOUT) -exit flow/common/abstract.tcl)
+endef
+
+# one level at one corner: parasitics and Liberty, then each mode's constraints
+define handoff_corner
+.PHONY: handoff-$(1)-$(2)
+handoff-$(1)-$(2): $(3)
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_KEYS)
+$(call handoff_views_$(1),$(1),$(2),$(4))
 $(call handoff_sdc,$(1),$(2),func)
 $(call handoff_sdc,$(1),$(2),shift)
 
