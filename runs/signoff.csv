@@ -15,16 +15,16 @@ carrier_rx,wire_length_um,2.86315e+06
 nolana_ulrx,bench_idle_end_ns,328939
 nolana_ulrx,bench_idle_start_ns,52898
 nolana_ulrx,bench_lane_cycles_per_ksample,998
-nolana_ulrx,cell_area_um2,299826
+nolana_ulrx,cell_area_um2,302460
 nolana_ulrx,core_area_um2,9.63334e+06
 nolana_ulrx,die_area_um2,9.9062e+06
 nolana_ulrx,excepted_endpoints,235
 nolana_ulrx,exceptions,19
-nolana_ulrx,hold_slack_ns,0.070023
+nolana_ulrx,hold_slack_ns,0.009135
 nolana_ulrx,max_delays_ns,51.232
 nolana_ulrx,period_ns,8.68
-nolana_ulrx,power_mw,90.0509
-nolana_ulrx,setup_slack_ns,0.696983
+nolana_ulrx,power_mw,90.0681
+nolana_ulrx,setup_slack_ns,0.362096
 nolana_ulrx,synth_cells,11938
 nolana_ulrx,timed_endpoints,14347
-nolana_ulrx,wire_length_um,1.26896e+06
+nolana_ulrx,wire_length_um,1.28019e+06
