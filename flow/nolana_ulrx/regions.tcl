@@ -8,9 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set density $::env(TOP_REGION_DENSITY)
 
-proc um {value} {
-  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
+source [file join [file dirname [info script]] region_procs.tcl]
 
 # the placed partitions and srams bound the spine, the columns and the pin band
 set upper_left [[$block findInst u_carrier0] getBBox]
@@ -32,111 +30,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc members {patterns} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
-}
-
-# unnamed logic joins the region whose members read all its outputs, cone by cone
-proc absorb {owners} {
-  set free {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $owners $inst] || [[$inst getMaster] isBlock]} continue
-    if {[regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$inst getMaster] getName]]} continue
-    lappend free $inst
-  }
-  set changed 1
-  while {$changed} {
-    set changed 0
-    set rest {}
-    foreach inst $free {
-      set owner ""
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        if {[llength [$net getBTerms]] > 0} {
-          set owner none
-          break
-        }
-        foreach reader [$net getITerms] {
-          if {![$reader isInputSignal]} continue
-          set name [expr {[dict exists $owners [$reader getInst]] ? [dict get $owners [$reader getInst]] : "none"}]
-          if {$owner eq "" || $owner eq $name} {
-            set owner $name
-          } else {
-            set owner none
-          }
-        }
-      }
-      if {$owner ne "" && $owner ne "none"} {
-        dict set owners $inst $owner
-        set changed 1
-      } else {
-        lappend rest $inst
-      }
-    }
-    set free $rest
-  }
-  return $owners
-}
-
-proc area_of {insts} {
-  set area 0
-  foreach inst $insts {
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
-  }
-  return $area
-}
-
-proc fence {name insts x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  if {$insts eq ""} {
-    utl::warn FLW 10 "region $name: no instance matches"
-    return
-  }
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($x0)}] [expr {round($y0)}] [expr {round($x1)}] [expr {round($y1)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $insts {
-    $group addInst $inst
-  }
-  set fill [expr {[area_of $insts] / (($x1 - $x0) * double($y1 - $y0))}]
-  utl::info FLW 11 [format "region %s: %d instances, %.0f x %.0f um at (%.0f, %.0f), %.0f%% full" $name \
-    [llength $insts] [expr {($x1 - $x0) / $dbu}] [expr {($y1 - $y0) / $dbu}] [expr {$x0 / $dbu}] \
-    [expr {$y0 / $dbu}] [expr {100 * $fill}]]
-}
-
-# members by module, then the logic that only they read
-set owners [dict create]
-foreach {name patterns} [list north_column $::env(TOP_NORTH_COLUMN) south_column $::env(TOP_SOUTH_COLUMN) \
-    spine_ingress $::env(TOP_SPINE_INGRESS) spine_centre $::env(TOP_SPINE_CENTRE) \
-    spine_demapper $::env(TOP_SPINE_DEMAPPER) pin_band $::env(TOP_SPINE_BUFFER)] {
-  foreach inst [members $patterns] {
-    if {![dict exists $owners $inst]} {
-      dict set owners $inst $name
-    }
-  }
-}
-set ::region_cells [dict create]
-dict for {inst name} [absorb $owners] {
-  if {![[$inst getMaster] isBlock]} {
-    dict lappend ::region_cells $name $inst
-  }
-}
-proc cells_of {name} {
-  return [expr {[dict exists $::region_cells $name] ? [dict get $::region_cells $name] : {}}]
-}
+gather_regions [list north_column $::env(TOP_NORTH_COLUMN) south_column $::env(TOP_SOUTH_COLUMN) \
+  spine_ingress $::env(TOP_SPINE_INGRESS) spine_centre $::env(TOP_SPINE_CENTRE) \
+  spine_demapper $::env(TOP_SPINE_DEMAPPER) pin_band $::env(TOP_SPINE_BUFFER)]
 
 # upper logic column: axi_slave below a strip for the port buffers
 set insts [cells_of north_column]
