@@ -7,8 +7,16 @@ SIGNOFF_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# the outline: base (release 1.0) or compact, each built in folders of its own
+OUTLINE ?= base
+ifeq ($(filter base compact,$(OUTLINE)),)
+$(error OUTLINE is $(OUTLINE), not base or compact)
+endif
+COMPACT := $(filter compact,$(OUTLINE))
+OUTLINE_SUFFIX := $(if $(COMPACT),-compact)
+
 # carrier_rx
-CARRIER_BUILD := build/carrier_rx
+CARRIER_BUILD := build/carrier_rx$(OUTLINE_SUFFIX)
 CARRIER_KEYS := $(CARRIER_BUILD)/keys
 CARRIER_SYNTH := $(CARRIER_BUILD)/synth
 CARRIER_NETLIST := $(CARRIER_SYNTH)/carrier_rx.v
@@ -16,8 +24,9 @@ CARRIER_OUTLINE := $(CARRIER_BUILD)/outline.mk
 CARRIER_RESULTS := $(CARRIER_BUILD)/results/ihp-sg13g2/carrier_rx/base
 CARRIER_LOGS := $(CARRIER_BUILD)/logs/ihp-sg13g2/carrier_rx/base
 CARRIER_REPORTS := $(CARRIER_BUILD)/reports/ihp-sg13g2/carrier_rx/base
-CARRIER_CONFIG := flow/carrier_rx/config.mk
-CARRIER_SETTINGS := $(CARRIER_CONFIG) $(CARRIER_OUTLINE)
+CARRIER_CONFIG := flow/carrier_rx/$(if $(COMPACT),compact.mk,config.mk)
+CARRIER_PINS := flow/carrier_rx/$(if $(COMPACT),compact_pins.tcl,pins.tcl)
+CARRIER_SETTINGS := $(CARRIER_CONFIG) $(if $(COMPACT),flow/carrier_rx/config.mk) $(CARRIER_OUTLINE)
 CARRIER_MACRO_LIBS := $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                       $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -52,7 +61,7 @@ carrier-synth: tools-present
 .PHONY: carrier-outline
 carrier-outline: carrier-synth
 	@$(STAGE) $(CARRIER_KEYS)/outline $(CARRIER_SYNTH)/area.rpt flow/carrier_rx/outline.py -- \
-	  python3 flow/carrier_rx/outline.py $(CARRIER_SYNTH)/area.rpt $(CARRIER_OUTLINE)
+	  python3 flow/carrier_rx/outline.py $(CARRIER_SYNTH)/area.rpt $(CARRIER_OUTLINE) $(if $(COMPACT),--outline compact)
 
 # layout stages, each redone only when its inputs' content changed
 define carrier_stage
@@ -66,7 +75,7 @@ carrier-1_synth: carrier-outline
 	@$(STAGE) $(CARRIER_KEYS)/1_synth $(CARRIER_SETTINGS) $(CARRIER_NETLIST) $(CARRIER_SDC) -- sh -c '\
 	  mkdir -p $(CARRIER_RESULTS) && cp $(CARRIER_NETLIST) $(CARRIER_RESULTS)/1_2_yosys.v && \
 	  cp $(CARRIER_SDC) $(CARRIER_RESULTS)/1_2_yosys.sdc && $(ORFS_CARRIER) do-1_synth'
-$(eval $(call carrier_stage,2_1_floorplan,carrier-1_synth,$(CARRIER_RESULTS)/1_synth.odb flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/carrier_rx/pins.tcl,2_1_floorplan))
+$(eval $(call carrier_stage,2_1_floorplan,carrier-1_synth,$(CARRIER_RESULTS)/1_synth.odb flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl $(CARRIER_PINS),2_1_floorplan))
 $(eval $(call carrier_stage,2_2_floorplan_macro,carrier-2_1_floorplan,$(CARRIER_RESULTS)/2_1_floorplan.odb flow/carrier_rx/macros.tcl,2_2_floorplan_macro))
 $(eval $(call carrier_stage,2_3_floorplan_tapcell,carrier-2_2_floorplan_macro,$(CARRIER_RESULTS)/2_2_floorplan_macro.odb,2_3_floorplan_tapcell))
 $(eval $(call carrier_stage,2_4_floorplan_pdn,carrier-2_3_floorplan_tapcell,$(CARRIER_RESULTS)/2_3_floorplan_tapcell.odb flow/carrier_rx/pdn.tcl,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc))
@@ -129,10 +138,16 @@ carrier-timing: carrier-place
 	  $(LAYOUT) -exit flow/common/report_timing.tcl > $(CARRIER_VIEWS)/timing.rpt 2>&1
 	@grep -E '^(wns|tns)' $(CARRIER_VIEWS)/timing.rpt
 
-.PHONY: carrier-floorplan-check
+CARRIER_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(CARRIER_VIEWS)/carrier_rx.def \
+  --config flow/carrier_rx/config.mk $(if $(COMPACT),flow/carrier_rx/compact.mk) --variant $(OUTLINE) \
+  --outline $(CARRIER_OUTLINE) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CARRIER_LEFS)
+
+.PHONY: carrier-floorplan-check carrier-floorplan-self-test
 carrier-floorplan-check: carrier-views
-	@python3 scripts/check_floorplan.py $(CARRIER_VIEWS)/carrier_rx.def --config $(CARRIER_CONFIG) \
-	  --outline $(CARRIER_OUTLINE) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CARRIER_LEFS)
+	@$(CARRIER_FLOORPLAN_CHECK)
+
+carrier-floorplan-self-test: carrier-views
+	@$(CARRIER_FLOORPLAN_CHECK) --self-test $(CARRIER_BUILD)/floorplan_self_test
 
 .PHONY: carrier-equivalence
 carrier-equivalence: carrier-views

@@ -1,6 +1,6 @@
 # hand-off views of both levels from their final databases after the ECO, each step redone only when
 # its inputs changed; make -j 3 runs the corners side by side
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(OUTLINE_SUFFIX)
 HANDOFF_RUN ?= unnamed run
 export HANDOFF_RUN
 HANDOFF_KEYS := $(HANDOFF)/keys
@@ -125,7 +125,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,carrier_rx,$(co
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,nolana_ulrx,$(corner),handoff-carrier_rx-$(corner),$(TOP_SDC),handoff-carrier_rx-layout)))
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),handoff-$(level)-$(corner)-check))
-HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=build/signoff/$(level)/report.json)
+HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=build/signoff/$(level)$(OUTLINE_SUFFIX)/report.json)
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),--input $(HANDOFF_$(level)_RESULTS)/6_final.odb \
   --input $(HANDOFF_$(level)_RESULTS)/6_final.gds)
 
@@ -143,7 +143,8 @@ handoff-self-test:
 	@python3 flow/handoff/check.py $(HANDOFF) $(HANDOFF_LEVELS) --self-test $(HANDOFF)/self_test
 
 # the pin order table from both levels' final layouts and func constraints
-PIN_ORDER := build/pin_order
+PIN_ORDER := build/pin_order$(OUTLINE_SUFFIX)
+PIN_ORDER_DOC := doc/pin_order$(if $(COMPACT),_compact).rst
 PIN_ORDER_INPUTS = --level carrier_rx $(CARRIER_ECO_RESULTS)/6_final.def $(PIN_ORDER)/carrier_rx.pins \
   $(PIN_ORDER)/carrier_rx_func.sdc $(PIN_ORDER)/carrier_rx_shift.sdc signoff/carrier_rx.toml \
   --level nolana_ulrx $(TOP_ECO)/6_final.def $(PIN_ORDER)/nolana_ulrx.pins \
@@ -162,8 +163,8 @@ pin-order-inputs:
 	  $(LAYOUT) -exit scripts/pin_order.tcl || exit 1; done
 
 pin-order: pin-order-inputs
-	@python3 scripts/pin_order.py --run "$(HANDOFF_RUN)" --out doc/pin_order.rst $(PIN_ORDER_INPUTS)
+	@python3 scripts/pin_order.py --run "$(HANDOFF_RUN)" --out $(PIN_ORDER_DOC) $(PIN_ORDER_INPUTS)
 
 pin-order-self-test: pin-order-inputs
-	@python3 scripts/pin_order.py --run "$(HANDOFF_RUN)" --out doc/pin_order.rst $(PIN_ORDER_INPUTS) \
+	@python3 scripts/pin_order.py --run "$(HANDOFF_RUN)" --out $(PIN_ORDER_DOC) $(PIN_ORDER_INPUTS) \
 	  --self-test $(PIN_ORDER)/self_test
