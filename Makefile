@@ -48,7 +48,7 @@ carrier-routed-timing: carrier-final
 # early sign-off of the placed partition: constraints and taps, ideal clocks
 .PHONY: carrier-early
 carrier-early: carrier-views
-	signoff run signoff/carrier_rx.toml --early $(CARRIER_VIEWS)/carrier_rx.def
+	signoff run signoff/carrier_rx.toml -D outline=$(OUTLINE_SUFFIX) --early $(CARRIER_VIEWS)/carrier_rx.def
 
 # the landing checks, which the README names as the test command
 .PHONY: ci

@@ -1,6 +1,6 @@
 # the project's own checks beside the sign-off command; each has a self-test that
 # must see it fail on a bad input
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := build/checks$(OUTLINE_SUFFIX)
 CHECK_SIMULATOR := tools/checks/simulate.sh
 
 # a level's DEF and netlist: the placed views, or those of a later stage named by CHECK_STAGE
@@ -149,14 +149,14 @@ flat-timing-self-test:
 # hold-buffer figure and to the sign-off command's worst hold slack. The sign-off run's layouts are read by
 # default, and with CHECK_STAGE the stage's databases of CARRIER_RESULTS and TOP_RESULTS.
 HOLD_SIGNOFF ?= build/signoff
-HOLD_CLASSES_BUILD ?= build/hold_classes
+HOLD_CLASSES_BUILD ?= build/hold_classes$(OUTLINE_SUFFIX)
 HOLD_TIMER ?= $(if $(CHECK_STAGE),$(LAYOUT),openroad)
-HOLD_CARRIER_DB ?= $(if $(CHECK_STAGE),$(CARRIER_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/carrier_rx/layout/final.odb)
-HOLD_TOP_DB ?= $(if $(CHECK_STAGE),$(TOP_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/nolana_ulrx/layout/final.odb)
-HOLD_CARRIER_DEF ?= $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),$(HOLD_SIGNOFF)/carrier_rx/layout/final.def)
-HOLD_TOP_DEF ?= $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),$(HOLD_SIGNOFF)/nolana_ulrx/layout/final.def)
+HOLD_CARRIER_DB ?= $(if $(CHECK_STAGE),$(CARRIER_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/carrier_rx$(OUTLINE_SUFFIX)/layout/final.odb)
+HOLD_TOP_DB ?= $(if $(CHECK_STAGE),$(TOP_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/nolana_ulrx$(OUTLINE_SUFFIX)/layout/final.odb)
+HOLD_CARRIER_DEF ?= $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),$(HOLD_SIGNOFF)/carrier_rx$(OUTLINE_SUFFIX)/layout/final.def)
+HOLD_TOP_DEF ?= $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),$(HOLD_SIGNOFF)/nolana_ulrx$(OUTLINE_SUFFIX)/layout/final.def)
 HOLD_CLASSES = python3 scripts/hold_classes.py --timer $(HOLD_TIMER) --jobs 2 \
-  --signoff $(HOLD_SIGNOFF) --flat $(FLAT_BUILD) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --signoff $(HOLD_SIGNOFF) $(if $(COMPACT),--suffix $(OUTLINE_SUFFIX)) --flat $(FLAT_BUILD) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   --carrier-db $(HOLD_CARRIER_DB) --carrier-def $(HOLD_CARRIER_DEF) --top-db $(HOLD_TOP_DB) --top-def $(HOLD_TOP_DEF) \
   --carrier-slow-libs "$(CARRIER_SLOW_LIBS)" --carrier-fast-libs "$(CARRIER_FAST_LIBS)" \
   --top-slow-libs "$(TOP_SLOW_LIBS)" --top-fast-libs "$(TOP_FAST_LIBS)"

@@ -539,7 +539,7 @@ def build_levels(args):
         clocks = mode_clocks["func"]
         pair, crossings = clock_relations(clocks, exceptions["func"])
         level = {"name": name, "db": db, "def": definition, "libs": {"slow": slow, "fast": fast}, "sdc": sdc,
-                 "spef": {}, "signoff": os.path.join(args.signoff, name), "clocks": clocks, "mode_clocks": mode_clocks,
+                 "spef": {}, "signoff": os.path.join(args.signoff, name + args.suffix), "clocks": clocks, "mode_clocks": mode_clocks,
                  "exceptions": exceptions, "pair": pair, "crossings": crossings, "partitions": partitions}
         levels.append(level)
     return levels
@@ -557,6 +557,7 @@ def main():
     parser.add_argument("--top-slow-libs", required=True)
     parser.add_argument("--top-fast-libs", required=True)
     parser.add_argument("--signoff", required=True, help="the sign-off command's output folder")
+    parser.add_argument("--suffix", default="", help="the outline's suffix of the sign-off runs' names, e.g. -compact")
     parser.add_argument("--flat", required=True, help="the flat timing check's output folder")
     parser.add_argument("--lef", required=True, help="the standard-cell LEF")
     parser.add_argument("--constraints", default="constraints")
@@ -627,7 +628,7 @@ def self_test(args):
     bad_signoff = os.path.join(args.work, "signoff", PARTITION)
     shutil.rmtree(os.path.join(args.work, "signoff"), ignore_errors=True)
     os.makedirs(os.path.join(bad_signoff, "parasitics"))
-    source = os.path.join(args.signoff, PARTITION)
+    source = os.path.join(args.signoff, PARTITION + args.suffix)
     for entry in os.listdir(source):
         if entry != "parasitics":
             os.symlink(os.path.abspath(os.path.join(source, entry)), os.path.join(bad_signoff, entry))

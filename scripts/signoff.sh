@@ -8,6 +8,15 @@ cd "$(dirname "$0")/.."
 # extra arguments of both sign-off runs, e.g. SIGNOFF_ARGS=--record after a change that moves the figures
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 
+# the outline: base for release 1.0, compact for the compact outline, each in build folders of its own
+OUTLINE=${OUTLINE:-base}
+case $OUTLINE in
+    base) suffix= ;;
+    compact) suffix=-compact ;;
+    *) echo "OUTLINE is $OUTLINE, not base or compact"; exit 2 ;;
+esac
+export OUTLINE
+
 passed=0
 failed=0
 failures=()
@@ -31,7 +40,8 @@ step() {
 signoff_whole() {
     local config=$1 log=$2 threads=$3
     # shellcheck disable=SC2086
-    signoff run "$config" -j "$threads" $SIGNOFF_ARGS > "$log" 2>&1
+    signoff run "$config" -j "$threads" -D outline=$suffix -D partition_views=build/carrier_rx$suffix/final_abstract \
+      $SIGNOFF_ARGS > "$log" 2>&1
     grep -q '^SIGNOFF PASS' "$log"
 }
 
@@ -46,8 +56,8 @@ background_whole() {
 
 # the final layouts' netlists for the own checks: both levels after their ECO
 final_checks() {
-    make --no-print-directory "$@" CHECK_STAGE=6_final CARRIER_RESULTS=build/carrier_rx/results/ihp-sg13g2/carrier_rx/eco \
-      TOP_RESULTS=build/nolana_ulrx/results/ihp-sg13g2/nolana_ulrx/eco
+    make --no-print-directory "$@" CHECK_STAGE=6_final CARRIER_RESULTS=build/carrier_rx$suffix/results/ihp-sg13g2/carrier_rx/eco \
+      TOP_RESULTS=build/nolana_ulrx$suffix/results/ihp-sg13g2/nolana_ulrx/eco
 }
 
 mkdir -p build/signoff
@@ -55,7 +65,7 @@ step layout-partition make --no-print-directory carrier-final-abstract
 
 # the partition's run starts once its layout is done, on 7 threads beside the top's layout
 # and the own checks; the top's run needs the partition's verdict and follows it
-signoff_whole signoff/carrier_rx.toml build/signoff/carrier_rx.log 7 &
+signoff_whole signoff/carrier_rx.toml build/signoff/carrier_rx$suffix.log 7 &
 carrier_run=$!
 step layout-top make --no-print-directory nolana_ulrx-final
 step scan-shift final_checks carrier-scan-shift nolana_ulrx-scan-shift
@@ -65,9 +75,9 @@ step clock-tree final_checks nolana_ulrx-clock-tree
 step idle-power final_checks nolana_ulrx-idle-power
 step flat-timing make --no-print-directory flat-timing
 step self-tests make --no-print-directory checks-self-test
-step carrier_rx background_whole "$carrier_run" build/signoff/carrier_rx.log
-step nolana_ulrx signoff_whole signoff/nolana_ulrx.toml build/signoff/nolana_ulrx.log 10
-cat build/signoff/nolana_ulrx.log
+step carrier_rx$suffix background_whole "$carrier_run" build/signoff/carrier_rx$suffix.log
+step nolana_ulrx$suffix signoff_whole signoff/nolana_ulrx.toml build/signoff/nolana_ulrx$suffix.log 10
+cat build/signoff/nolana_ulrx$suffix.log
 
 # hold by class reads both sign-off runs' layouts and parasitics
 step hold-classes make --no-print-directory hold-classes

@@ -1,10 +1,15 @@
 include = "signoff/carrier_rx.limits.toml"
+name = "carrier_rx$outline"
 design = "designs/carrier_rx.json"
 
+# the outline's build: empty for release 1.0, -compact for the compact outline
+[vars]
+outline = ""
+
 [files]
-synth = "build/carrier_rx/synth/carrier_rx.v"
-def = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/eco/6_final.def"
-gds = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/eco/6_final.gds"
+synth = "build/carrier_rx$outline/synth/carrier_rx.v"
+def = "build/carrier_rx$outline/results/ihp-sg13g2/carrier_rx/eco/6_final.def"
+gds = "build/carrier_rx$outline/results/ihp-sg13g2/carrier_rx/eco/6_final.gds"
 
 # modes
 

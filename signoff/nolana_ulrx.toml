@@ -1,16 +1,20 @@
 include = "signoff/nolana_ulrx.limits.toml"
+name = "nolana_ulrx$outline"
 design = "designs/nolana_ulrx.json"
 
 # axi_clk is core_clk halved in the same unit, edges aligned at the pins
 related_clocks = [["core_clk", "axi_clk"]]
 
+# the outline's build (empty for release 1.0, -compact for the compact outline) and the partition's
+# views, which a run of the compact outline names with -D as well
 [vars]
+outline = ""
 partition_views = "build/carrier_rx/final_abstract"
 
 [files]
-synth = "build/nolana_ulrx/synth/nolana_ulrx.v"
-def = "build/nolana_ulrx/results/ihp-sg13g2/nolana_ulrx/eco/6_final.def"
-gds = "build/nolana_ulrx/results/ihp-sg13g2/nolana_ulrx/eco/6_final.gds"
+synth = "build/nolana_ulrx$outline/synth/nolana_ulrx.v"
+def = "build/nolana_ulrx$outline/results/ihp-sg13g2/nolana_ulrx/eco/6_final.def"
+gds = "build/nolana_ulrx$outline/results/ihp-sg13g2/nolana_ulrx/eco/6_final.gds"
 
 # modes
 
@@ -99,7 +103,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "carrier_rx"
 lef = "$partition_views/carrier_rx.lef"
-gds = "build/carrier_rx/results/ihp-sg13g2/carrier_rx/eco/6_final.gds"
+gds = "build/carrier_rx$outline/results/ihp-sg13g2/carrier_rx/eco/6_final.gds"
+report = "build/signoff/carrier_rx$outline/report.json"
 lib = { slow = "$partition_views/carrier_rx_slow.lib", typical = "$partition_views/carrier_rx_typ.lib", fast = "$partition_views/carrier_rx_fast.lib" }
 
 # crossings
