@@ -1,7 +1,9 @@
 """Write DIE_AREA and CORE_AREA for a target (cells + SRAMs) / core.
 
 The core keeps an aspect of 1.49 and never shrinks below what the SRAM
-column and the strip along the spine edge need.
+column and the strip along the spine edge need. The compact outline keeps
+the area and takes a fixed height of 343 rows, so that four copies, the
+top's centre column and its channel make a die of about 1.27:1.
 """
 import argparse
 import math
@@ -19,6 +21,7 @@ SRAM_WIDTH = 784.48
 COLUMN_HEIGHT = 3 * 191.34 + 64.36 + 2 * 70.0 + 2 * ROW_Y
 MIN_CORE_WIDTH = SRAM_WIDTH + 500.0
 MIN_CORE_HEIGHT = COLUMN_HEIGHT + 150.0
+COMPACT_ROWS = 343
 
 
 def up(value, step):
@@ -30,6 +33,7 @@ def main():
     parser.add_argument("area_report")
     parser.add_argument("output")
     parser.add_argument("--utilization", type=float, default=0.53)
+    parser.add_argument("--outline", choices=["base", "compact"], default="base")
     args = parser.parse_args()
 
     text = open(args.area_report).read()
@@ -39,8 +43,12 @@ def main():
     area = float(match.group(1))
 
     core_area = area / args.utilization
-    height = math.sqrt(core_area / ASPECT)
-    width = height * ASPECT
+    if args.outline == "compact":
+        height = COMPACT_ROWS * ROW_Y
+        width = core_area / height
+    else:
+        height = math.sqrt(core_area / ASPECT)
+        width = height * ASPECT
     bound = []
     if width < MIN_CORE_WIDTH:
         bound.append("sram column width")
@@ -56,7 +64,8 @@ def main():
     utilization = area / (core_width * core_height)
 
     with open(args.output, "w") as out:
-        out.write(f"# written by outline.py from {args.area_report}\n")
+        outline = ", compact outline" if args.outline == "compact" else ""
+        out.write(f"# written by outline.py from {args.area_report}{outline}\n")
         out.write(f"# synthesized area {area:.0f} um2, utilization {100 * utilization:.1f}%")
         out.write(f", bound by {' and '.join(bound)}\n" if bound else "\n")
         out.write(f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}\n")
