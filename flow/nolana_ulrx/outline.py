@@ -5,6 +5,11 @@ partitions wide plus the logic column, and two partitions high plus the
 spine. The spine is sized so that (own cells + own SRAMs) / (core less the
 partitions) is the target, but never lower than the soft-bit SRAM row with
 its pin band and the routing strip above it.
+
+The compact outline puts the top's logic in one centre column between the
+partition columns, as narrow as a soft-bit SRAM turned on its side and the
+strip beside its pins allow, and a channel of whole rows between the
+partition rows.
 """
 import argparse
 import math
@@ -17,6 +22,12 @@ MARGIN_Y = 6 * ROW_Y
 COLUMN = 250 * SITE_X
 STRIP = 30.0
 BAND = 80.0
+# compact outline: a turned SRAM's back keep-out, its pin-side keep-out and the strip beside its pins
+# for its own nets and the trunks; the channel is the most whole rows under 40 um
+HALO_BACK = 2.0
+HALO_PINS = 10.0
+PIN_STRIP = 88.0
+CHANNEL = math.floor(40.0 / ROW_Y) * ROW_Y
 
 
 def up(value, step):
@@ -44,6 +55,7 @@ def main():
     parser.add_argument("--partition", default="carrier_rx")
     parser.add_argument("--sram", default="RM_IHPSG13_2P_512x32_c2_bm_bist")
     parser.add_argument("--utilization", type=float, default=0.53)
+    parser.add_argument("--outline", choices=["base", "compact"], default="base")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -73,8 +85,11 @@ def main():
     sram_area = 2 * sram_w * sram_h
     own = cell_area + sram_area
 
-    core_width = up(2 * part_w + COLUMN, SITE_X)
     partitions = 4 * part_w * part_h
+    if args.outline == "compact":
+        compact(args, part_w, part_h, sram_h, partitions, cells, cell_area, sram_area)
+        return
+    core_width = up(2 * part_w + COLUMN, SITE_X)
     spine_target = (own / args.utilization + partitions) / core_width - 2 * part_h
     spine_floor = STRIP + sram_h + BAND
     spine = max(spine_target, spine_floor)
@@ -101,6 +116,32 @@ def main():
         out.write(f"export TOP_SRAM_STRIP = {STRIP:.2f}\n")
     print(f"outline {die_width:.2f} x {die_height:.2f} um, spine {spine:.2f} um, "
           f"own cells {cells} ({cell_area:.0f} um2), utilization {100 * utilization:.1f}%")
+
+
+def compact(args, part_w, part_h, sram_h, partitions, cells, cell_area, sram_area):
+    own = cell_area + sram_area
+    column = up(sram_h + HALO_BACK + HALO_PINS + PIN_STRIP, SITE_X)
+    core_width = up(2 * part_w + column, SITE_X)
+    core_height = up(2 * part_h + CHANNEL, ROW_Y)
+    free = core_width * core_height - partitions
+    utilization = own / free
+    die_width = core_width + 2 * MARGIN_X
+    die_height = core_height + 2 * MARGIN_Y
+    with open(args.output, "w") as out:
+        out.write(f"# written by outline.py from {args.netlist}, compact outline\n")
+        out.write(f"# own cells {cells}, {cell_area:.0f} um2, own SRAMs {sram_area:.0f} um2\n")
+        out.write(f"# centre column {column:.2f} um, channel {CHANNEL:.2f} um, aspect {die_width / die_height:.2f}, "
+                  f"utilization {100 * utilization:.1f}% of {free:.0f} um2\n")
+        out.write(f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}\n")
+        out.write(f"export CORE_AREA = {MARGIN_X:.2f} {MARGIN_Y:.2f} "
+                  f"{MARGIN_X + core_width:.2f} {MARGIN_Y + core_height:.2f}\n")
+        out.write(f"export TOP_COLUMN_WIDTH = {column:.2f}\n")
+        out.write(f"export TOP_CHANNEL_HEIGHT = {CHANNEL:.2f}\n")
+        out.write(f"export TOP_SRAM_HALO = {HALO_BACK:.2f} {HALO_PINS:.2f}\n")
+    print(f"outline {die_width:.2f} x {die_height:.2f} um, centre column {column:.2f} um, channel {CHANNEL:.2f} um, "
+          f"own cells {cells} ({cell_area:.0f} um2), utilization {100 * utilization:.1f}%")
+    if utilization < args.utilization:
+        print(f"utilization {100 * utilization:.1f}% is under the target of {100 * args.utilization:.0f}%")
 
 
 if __name__ == "__main__":

@@ -2,15 +2,21 @@
 # the design's file list without the partition, which enters as its abstract
 TOP_FILES ?= $(filter-out rtl/carrier/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nolana_ulrx.json"))["files"]))'))
 TOP_SDC ?= constraints/nolana_ulrx/flow.sdc
-TOP_BUILD := build/nolana_ulrx
+TOP_BUILD := build/nolana_ulrx$(OUTLINE_SUFFIX)
 TOP_KEYS := $(TOP_BUILD)/keys
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/nolana_ulrx.v
 TOP_OUTLINE := $(TOP_BUILD)/outline.mk
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/nolana_ulrx/base
 TOP_REPORTS := $(TOP_BUILD)/reports/ihp-sg13g2/nolana_ulrx/base
-TOP_CONFIG := flow/nolana_ulrx/config.mk
-TOP_SETTINGS := $(TOP_CONFIG) $(TOP_OUTLINE)
+TOP_CONFIG := flow/nolana_ulrx/$(if $(COMPACT),compact.mk,config.mk)
+TOP_SETTINGS := $(TOP_CONFIG) $(if $(COMPACT),flow/nolana_ulrx/config.mk) $(TOP_OUTLINE)
+# the floorplan scripts of the outline
+TOP_FLOORPLAN := $(if $(COMPACT),compact_pins.tcl compact_macro_place.tcl compact_regions.tcl compact_pdn.tcl,\
+  pins.tcl macro_place.tcl regions.tcl pdn.tcl)
+TOP_PINS := flow/nolana_ulrx/$(word 1,$(TOP_FLOORPLAN))
+TOP_MACROS := $(addprefix flow/nolana_ulrx/,$(wordlist 2,3,$(TOP_FLOORPLAN)) region_procs.tcl)
+TOP_PDN := flow/nolana_ulrx/$(word 4,$(TOP_FLOORPLAN))
 TOP_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # the partition's views: those of its routed layout after the ECO, or with TOP_PARTITION_VIEWS set to
@@ -50,7 +56,7 @@ nolana_ulrx-outline: nolana_ulrx-synth
 	@$(STAGE) $(TOP_KEYS)/outline $(TOP_NETLIST) $(TOP_PARTITION_LEF) flow/nolana_ulrx/outline.py -- \
 	  python3 flow/nolana_ulrx/outline.py $(TOP_NETLIST) $(TOP_OUTLINE) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(TOP_PARTITION_LEF) \
-	  --lef $(SRAM_VIEWS)/lef/$(TOP_SRAM).lef
+	  --lef $(SRAM_VIEWS)/lef/$(TOP_SRAM).lef $(if $(COMPACT),--outline compact)
 
 # layout stages, each redone only when its inputs' content changed
 define top_stage
@@ -64,10 +70,10 @@ nolana_ulrx-1_synth: nolana_ulrx-outline
 	@$(STAGE) $(TOP_KEYS)/1_synth $(TOP_SETTINGS) $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) -- sh -c '\
 	  mkdir -p $(TOP_RESULTS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
 	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(ORFS_TOP) do-1_synth'
-$(eval $(call top_stage,2_1_floorplan,nolana_ulrx-1_synth,$(TOP_RESULTS)/1_synth.odb flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/nolana_ulrx/pins.tcl,2_1_floorplan))
-$(eval $(call top_stage,2_2_floorplan_macro,nolana_ulrx-2_1_floorplan,$(TOP_RESULTS)/2_1_floorplan.odb flow/nolana_ulrx/macro_place.tcl flow/nolana_ulrx/regions.tcl,2_2_floorplan_macro))
+$(eval $(call top_stage,2_1_floorplan,nolana_ulrx-1_synth,$(TOP_RESULTS)/1_synth.odb flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl $(TOP_PINS),2_1_floorplan))
+$(eval $(call top_stage,2_2_floorplan_macro,nolana_ulrx-2_1_floorplan,$(TOP_RESULTS)/2_1_floorplan.odb $(TOP_MACROS),2_2_floorplan_macro))
 $(eval $(call top_stage,2_3_floorplan_tapcell,nolana_ulrx-2_2_floorplan_macro,$(TOP_RESULTS)/2_2_floorplan_macro.odb flow/nolana_ulrx/tapcell.tcl,2_3_floorplan_tapcell))
-$(eval $(call top_stage,2_4_floorplan_pdn,nolana_ulrx-2_3_floorplan_tapcell,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/nolana_ulrx/pdn.tcl,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc))
+$(eval $(call top_stage,2_4_floorplan_pdn,nolana_ulrx-2_3_floorplan_tapcell,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_PDN),2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc))
 $(eval $(call top_stage,3_1_place_gp_skip_io,nolana_ulrx-2_4_floorplan_pdn,$(TOP_RESULTS)/2_floorplan.odb flow/nolana_ulrx/scan_stitch.tcl flow/common/scan_ends.tcl flow/nolana_ulrx/scan_enable.tcl,3_1_place_gp_skip_io 3_2_place_iop))
 $(eval $(call top_stage,3_3_place_gp,nolana_ulrx-3_1_place_gp_skip_io,$(TOP_RESULTS)/3_2_place_iop.odb,3_3_place_gp))
 $(eval $(call top_stage,3_4_place_resized,nolana_ulrx-3_3_place_gp,$(TOP_RESULTS)/3_3_place_gp.odb,3_4_place_resized))
@@ -116,6 +122,20 @@ nolana_ulrx-timing: nolana_ulrx-place
 	  $(LAYOUT) -exit flow/nolana_ulrx/report.tcl > $(TOP_VIEWS_DIR)/timing.rpt 2>&1
 	@grep -E '^(wns|tns|functional wns|utilization|cells)' $(TOP_VIEWS_DIR)/timing.rpt
 
+# the compact outline's placed top held to its floorplan and scan targets
+TOP_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(TOP_VIEWS_DIR)/nolana_ulrx.def --level top --variant compact \
+  --config flow/nolana_ulrx/config.mk flow/nolana_ulrx/compact.mk --outline $(TOP_OUTLINE) \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS)
+
+.PHONY: nolana_ulrx-floorplan-check nolana_ulrx-floorplan-self-test
+nolana_ulrx-floorplan-check: nolana_ulrx-def
+	@test -n "$(COMPACT)" || { echo "FAIL: the top's floorplan check holds the compact outline; set OUTLINE=compact"; exit 1; }
+	@$(TOP_FLOORPLAN_CHECK)
+
+nolana_ulrx-floorplan-self-test: nolana_ulrx-def
+	@test -n "$(COMPACT)" || { echo "FAIL: the top's floorplan check holds the compact outline; set OUTLINE=compact"; exit 1; }
+	@$(TOP_FLOORPLAN_CHECK) --self-test $(TOP_BUILD)/floorplan_self_test
+
 # the router draws no picture: the viewer takes the placed DEF
 .PHONY: nolana_ulrx-image
 nolana_ulrx-image: nolana_ulrx-def
@@ -129,7 +149,8 @@ nolana_ulrx-image: nolana_ulrx-def
 # early sign-off of the placed top: constraints and taps, ideal clocks, the partition's views
 .PHONY: nolana_ulrx-early
 nolana_ulrx-early: nolana_ulrx-def
-	signoff run signoff/nolana_ulrx.toml -D partition_views=$(TOP_PARTITION_VIEWS) --early $(TOP_VIEWS_DIR)/nolana_ulrx.def
+	signoff run signoff/nolana_ulrx.toml -D outline=$(OUTLINE_SUFFIX) -D partition_views=$(TOP_PARTITION_VIEWS) \
+	  --early $(TOP_VIEWS_DIR)/nolana_ulrx.def
 
 # the readme's picture: the final top with each partition's own layout in its place
 README_TOP_DEF ?= $(TOP_ECO)/6_final.def

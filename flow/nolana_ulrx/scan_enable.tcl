@@ -48,6 +48,10 @@ set lower_left [[$block findInst u_carrier2] getBBox]
 set lower_right [[$block findInst u_carrier3] getBBox]
 set upper_left [[$block findInst u_carrier0] getBBox]
 set column_x [expr {([$lower_left xMax] + [$lower_right xMin]) / 2}]
+# where the column's middle is taken by an sram, the trunk keeps to a strip at a set offset
+if {[info exists ::env(TOP_TRUNK_OFFSET)]} {
+  set column_x [expr {[$lower_left xMax] + round($::env(TOP_TRUNK_OFFSET) * $dbu)}]
+}
 set spine_y0 [$lower_left yMax]
 set spine_y1 [$upper_left yMin]
 
