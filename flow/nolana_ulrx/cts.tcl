@@ -37,7 +37,8 @@ proc build_trunk {clock pattern} {
   set last $error
   # the chain climbs the lower logic column from its mux, a row every buffer, so that the three
   # trunks leave room for each other there
-  while {[gap $clock $pattern slow] < 0 && [llength $trunk] < 40} {
+  set limit [expr {[info exists ::env(TOP_TRUNK_LIMIT)] ? $::env(TOP_TRUNK_LIMIT) : 40}]
+  while {[gap $clock $pattern slow] < 0 && [llength $trunk] < $limit} {
     set location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 3.78 * ([llength $trunk] + 1)}]]
     lappend trunk [insert_buffer -net $root -buffer_cell sg13g2_buf_8 -location $location \
       -buffer_name ${clock}_trunk -net_name ${clock}_trunk]
