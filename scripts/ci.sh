@@ -77,10 +77,23 @@ flow_lane() {
     lane_step "$results" own-checks make --no-print-directory scan-shift-self-test reset-unknown-self-test hold-area-self-test clock-tree-self-test carrier-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown
 }
 
+# the compact outline's partition and top through placement on the partition's placed views, each held
+# to its floorplan by the floorplan check, which must also fail on broken copies of both
+compact_lane() {
+    local results=$1
+    lane_step "$results" compact-partition make --no-print-directory OUTLINE=compact carrier-floorplan-check \
+      carrier-floorplan-self-test carrier-check
+    lane_step "$results" compact-top make --no-print-directory OUTLINE=compact nolana_ulrx-floorplan-check \
+      nolana_ulrx-floorplan-self-test nolana_ulrx-check TOP_PARTITION_VIEWS=build/carrier_rx-compact/abstract
+    lane_step "$results" compact-early make --no-print-directory OUTLINE=compact carrier-early nolana_ulrx-early \
+      TOP_PARTITION_VIEWS=build/carrier_rx-compact/abstract
+}
+
 step model-tests python3 -m pytest -q model/tests
 
-# three lanes side by side on 15 cores: the top's function checks, whose mutants take
-# longest, on 9 threads; the partition's on 4; the flow and the own checks beside them
+# four lanes side by side on 15 cores: the top's function checks, whose mutants take
+# longest, on 9 threads; the partition's on 4; the flow and the own checks, and the compact
+# outline's flow, beside them
 mkdir -p build/ci
 rm -f build/ci/*.results
 lane_step build/ci/carrier_function.results carrier-function \
@@ -88,9 +101,12 @@ lane_step build/ci/carrier_function.results carrier-function \
 carrier_function=$!
 flow_lane build/ci/flow.results > build/ci/flow.log 2>&1 &
 flow=$!
+compact_lane build/ci/compact.results > build/ci/compact.log 2>&1 &
+compact=$!
 step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutants,coverage build/ci/nolana_ulrx 9
 collect_lane "$carrier_function" build/ci/carrier_function.log build/ci/carrier_function.results 1
 collect_lane "$flow" build/ci/flow.log build/ci/flow.results 6
+collect_lane "$compact" build/ci/compact.log build/ci/compact.results 3
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
