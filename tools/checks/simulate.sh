@@ -5,5 +5,6 @@ set -euo pipefail
 files=$1
 top=$2
 shift 2
+threads=${SIMULATE_THREADS:-4}
 exec poppy sim -f "$files" --top "$top" --seed "${SIMULATE_SEED:-1}" -nospecify \
-  --threads 4 --build-threads 4 "$@"
+  --threads "$threads" --build-threads "$threads" "$@"
