@@ -222,6 +222,162 @@ sweeps the resets over the transfers between clocks:
 The run ``reset_min`` then asserts all four resets together for 97.7 ns and
 reads the registers' reset values.
 
+Soft-bit buffer sweep
+---------------------
+
+The transfer of a packet through the soft-bit buffer is swept on the buffer
+alone by the own check ``softbit-reset``, with the testbench
+``tb/units/softbit_buffer_reset_tb.sv``. The buffer runs behind the top's
+``reset_sync`` of each of its two domains, with ``core_clk`` at 8.680 ns and
+``dec_clk`` at 10.000 ns, so the phase between the clocks moves by 1.32 ns
+each core cycle. The testbench writes packets as ``sym_arbiter`` and the
+demapper would. A packet is granted only while ``room`` is high, its header
+comes 9 cycles after the grant, and a word follows every 2 core cycles
+(π/4-QPSK) or every 4 (π/2-BPSK). Each packet carries its number in its
+header fields and a hash of it in its LLR words. The decoder is ready in 3
+cycles of 4 (profile steady) or in 1 of 3, which leaves packets waiting in the
+buffer (profile backlog). It is also ready in the first four cycles after
+each decoder reset.
+
+Each step writes a π/4-QPSK packet behind one other packet (steady) or three
+(backlog), and asserts ``core_rst_n``, ``dec_rst_n`` or both at their
+minimum lengths of 97.7 and 30.0 ns, 1 ns after one ``core_clk`` edge of the
+crossing. The start cycles run from 4 cycles before the edge that writes the
+header to 4 cycles after the packet's last word is read. A core cycle is
+shorter than a decoder cycle, so every decoder cycle of the crossing also
+takes at least one start. After a core reset, a header is presented in the
+first core cycle after the release, whatever ``room`` says. The writer goes on
+until three packets have been granted after the release, and the step ends
+when they have been read and ``empty`` and ``room`` are high. Every packet of
+the step is then accounted for. The buffer's rules are those of the
+Nolana-ULRX interface specification, sections Handshakes, Concurrent requests
+and Resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Where
+     - Rule checked
+   * - decoder port
+     - ``dec_valid`` is low while the read side is in reset. A word that is
+       not taken holds ``dec_valid``, ``dec_data`` and ``dec_last``.
+       ``dec_valid`` stays high from a packet's header to its last word. The
+       first word after a reset or after ``dec_last`` is the header of a
+       packet that was written whole, the packet has the length that header
+       bit 12 gives, and ``dec_last`` marks its last word only. Every word
+       equals the word written. Packets are read in the order written, each
+       at most once.
+   * - after a core reset
+     - The packet being read ends whole. Of the packets written before the
+       reset, at most the next one starts after it, and no later one is read.
+   * - after a decoder reset
+     - No packet whose last word was written before the reset is read after
+       it.
+   * - write side
+     - Each ``drop_event`` pulse falls within a packet or in the two cycles
+       after it, and that packet is never read. A packet granted with room,
+       with no reset within 4 core cycles of it, is never dropped. A packet
+       that is neither read nor counted must have a reset asserted at most 4
+       core cycles before its last word or later. These 4 cycles allow for the
+       write side's two-stage synchronizer.
+   * - after the resets
+     - The three packets granted after the release are read within 40 us,
+       and the buffer returns to empty with room.
+
+The figures below are those of ``make softbit-reset`` on the working tree at
+4b0f550 with this check added. A crossing takes 181 core cycles in the steady
+profile and 392 in the backlog profile. The six sweeps took 23 s with two
+simulations side by side, and the check's self-test 4 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Sweep
+     - Start cycles
+     - Packets read whole
+     - Dropped and counted
+     - Of these, in the first cycle after the release
+     - Cleared by a reset
+     - Cut at the decoder port
+     - Cut at the write side
+   * - core, steady
+     - 190
+     - 852
+     - 190
+     - 190
+     - 3
+     - 0
+     - 185
+   * - core, backlog
+     - 401
+     - 2,671
+     - 401
+     - 401
+     - 315
+     - 0
+     - 386
+   * - dec, steady
+     - 190
+     - 712
+     - 185
+     - 0
+     - 13
+     - 132
+     - 0
+   * - dec, backlog
+     - 401
+     - 2,250
+     - 386
+     - 0
+     - 353
+     - 389
+     - 0
+   * - both, steady
+     - 190
+     - 717
+     - 190
+     - 190
+     - 12
+     - 126
+     - 185
+   * - both, backlog
+     - 401
+     - 2,240
+     - 401
+     - 401
+     - 356
+     - 390
+     - 386
+
+Every one of the 1,773 steps passed. The self-test runs five copies of the
+buffer, each with one rule of its clears broken, and each must fail its
+sweep:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Copy of the buffer
+     - Sweep
+     - First error reported
+   * - a write-side clear taken at once, not at the packet boundary
+     - core, steady
+     - ``dec_valid`` low within a packet
+   * - a read-side clear drops the packet under way without a count
+     - dec, steady
+     - packet lost without a drop count
+   * - the read pointer kept through a write-side clear
+     - core, steady
+     - header of no packet written (unknown words)
+   * - the write side keeps its committed pointer through a read-side clear
+     - dec, steady
+     - packet read twice or out of order
+   * - the read side reads out every committed packet before it clears
+     - core, backlog
+     - packet committed but not under way at the core reset read after it
+
 Own checks
 ==========
 
@@ -239,6 +395,11 @@ has a self-test that must see it fail on a bad input.
      - a shift through every scan chain of the final netlists, from an idle
        partition with its clock gated
      - CI (partition), ``make signoff``
+   * - ``softbit-reset``
+     - core and decoder resets at their minimum lengths, alone and
+       together, in each core cycle of a packet crossing the soft-bit buffer
+       (section Soft-bit buffer sweep)
+     - CI, ``make checks``
    * - ``carrier-reset-unknown``, ``nolana_ulrx-reset-unknown``
      - a four-state simulation of the RTL from X in which every reset is held
        for its minimum length. No output but ``scan_out`` may be unknown in
@@ -288,7 +449,9 @@ and ``signoff run signoff/nolana_ulrx.toml --only design,bench``, and of
 The bench check passed 13 of 13 items at the partition and 17 of 17 at the
 top, and both reset checks passed. The same runs then passed in the release
 runs at 3dfacb6 (run record 012), on the RTL in ``bench`` and on both levels'
-synthesized and final netlists in ``gatesim``.
+synthesized and final netlists in ``gatesim``. The soft-bit buffer sweep
+passed all 1,773 of its steps in ``make softbit-reset`` on the working tree at
+4b0f550 with the check added.
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +481,10 @@ synthesized and final netlists in ``gatesim``.
      - pass
    * - each reset in each cycle of a transfer between clocks
      - top ``reset_min`` (ingress FIFO, AXI bridge) and ``data`` (clear
-       handshake of the soft-bit buffer)
-     - pass, with the gap below
+       handshake of the soft-bit buffer), and the own check
+       ``softbit-reset`` (a packet through the soft-bit buffer, core and
+       decoder resets alone and together, 1,773 start cycles)
+     - pass
    * - no control output unknown after reset, in four states
      - ``carrier-reset-unknown``, ``nolana_ulrx-reset-unknown``
      - pass
@@ -327,11 +492,16 @@ synthesized and final netlists in ``gatesim``.
 Not covered
 -----------
 
-The transfer of a packet through the soft-bit buffer is cut by a reset at
-fixed points only: a decoder reset within a packet and between two packets,
-and core resets on words 1 and 10 (run ``data``) and 30 (run ``buffer``). A
-sweep over every cycle of a packet's commit would need one codeword for each
-step, about 2 ms of simulation each, which the bench's time does not allow.
+The soft-bit buffer sweep runs on the buffer's RTL alone, from the state
+that the power-up reset leaves, and not on the netlists. Its writer stands in
+for ``sym_arbiter`` and the demapper, and each start cycle is taken at one
+point, 1 ns after the core edge. It asserts the resets at their minimum lengths
+only. In the top testbench a packet through the buffer is still cut at fixed
+points only (runs ``data`` and ``buffer``). One change to the buffer is not
+seen by the sweep: a read side that takes a committed pointer before its
+link is up again. At the minimum length of ``dec_rst_n``, the write side
+has taken its half down before the read side's ``reset_sync`` releases it,
+and it sends no pointer until the link is up, so the change has no effect.
 The reset checks sample the outputs after the release only, with the inputs
 idle and the resets together, and run on the RTL alone. The random start
 state of the RTL runs is one draw (the sign-off command's seed 1); the

@@ -51,6 +51,17 @@ reset-unknown-self-test:
 	@$(RESET_UNKNOWN) designs/nolana_ulrx.json --bench tb/scan/nolana_ulrx_reset_tb.sv \
 	  --work $(CHECKS_BUILD)/reset/self_test --self-test
 
+# core and decoder resets at their minimum length in each cycle of a packet crossing the soft-bit
+# buffer, alone and together; two simulations at a time on one thread each
+SOFTBIT_RESET = SIMULATE_THREADS=1 python3 scripts/softbit_reset.py --simulator $(CHECK_SIMULATOR) --jobs 2
+
+.PHONY: softbit-reset softbit-reset-self-test
+softbit-reset:
+	@$(SOFTBIT_RESET) --work $(CHECKS_BUILD)/softbit_reset
+
+softbit-reset-self-test:
+	@$(SOFTBIT_RESET) --work $(CHECKS_BUILD)/softbit_reset/self_test --self-test
+
 # hold repair cells and SRAM input delay cells against 10% of the standard-cell area
 HOLD_AREA = python3 scripts/hold_area.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
@@ -172,6 +183,6 @@ hold-classes-self-test: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF
 
 .PHONY: checks checks-self-test
 checks: carrier-scan-shift nolana_ulrx-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown \
-  carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power flat-timing
-checks-self-test: scan-shift-self-test reset-unknown-self-test hold-area-self-test clock-tree-self-test \
-  idle-power-self-test flat-timing-self-test
+  softbit-reset carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power flat-timing
+checks-self-test: scan-shift-self-test reset-unknown-self-test softbit-reset-self-test hold-area-self-test \
+  clock-tree-self-test idle-power-self-test flat-timing-self-test

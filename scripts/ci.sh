@@ -74,7 +74,7 @@ flow_lane() {
     # the top is placed on the partition's placed views, since the landing checks do not route it
     lane_step "$results" top-placed make --no-print-directory nolana_ulrx-check nolana_ulrx-timing TOP_PARTITION_VIEWS=build/carrier_rx/abstract
     lane_step "$results" top-early make --no-print-directory nolana_ulrx-early TOP_PARTITION_VIEWS=build/carrier_rx/abstract
-    lane_step "$results" own-checks make --no-print-directory scan-shift-self-test reset-unknown-self-test hold-area-self-test clock-tree-self-test carrier-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown
+    lane_step "$results" own-checks make --no-print-directory scan-shift-self-test reset-unknown-self-test softbit-reset-self-test hold-area-self-test clock-tree-self-test carrier-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown softbit-reset
 }
 
 # the compact outline's partition and top through placement on the partition's placed views, each held
