@@ -70,6 +70,7 @@ carrier_run=$!
 step layout-top make --no-print-directory nolana_ulrx-final
 step scan-shift final_checks carrier-scan-shift nolana_ulrx-scan-shift
 step reset-unknown final_checks carrier-reset-unknown nolana_ulrx-reset-unknown
+step softbit-reset make --no-print-directory softbit-reset
 step hold-area final_checks carrier-hold-area nolana_ulrx-hold-area
 step clock-tree final_checks nolana_ulrx-clock-tree
 step idle-power final_checks nolana_ulrx-idle-power
