@@ -30,7 +30,8 @@ def load(def_file):
     frames = layout.layer(pya.LayerInfo(1003, 0))
     layout.top_cell().move(outline, frames)
 
-    # macros come without an outline, so the reader places a flipped one as if it had no size
+    # macros come without an outline, so the reader places a flipped one as if it had no size; a
+    # turned one it places by the LEF's size
     empty = set()
     for cell in layout.each_cell():
         if cell.name in sizes and cell.bbox().empty():
@@ -39,7 +40,7 @@ def load(def_file):
             empty.add(cell.cell_index())
     for cell in layout.each_cell():
         for instance in cell.each_inst():
-            if instance.cell_index in empty:
+            if instance.cell_index in empty and instance.trans.rot % 2 == 0:
                 trans = instance.trans
                 corner = pya.Trans(trans.rot, trans.is_mirror(), 0, 0) * instance.cell.bbox()
                 instance.trans = pya.Trans(trans.rot, trans.is_mirror(), trans.disp - pya.Vector(corner.p1))

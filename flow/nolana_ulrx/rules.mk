@@ -156,13 +156,14 @@ nolana_ulrx-early: nolana_ulrx-def
 README_TOP_DEF ?= $(TOP_ECO)/6_final.def
 README_PARTITION_DEF ?= $(CARRIER_ECO_RESULTS)/6_final.def
 .PHONY: nolana_ulrx-readme-image
+README_IMAGE := doc/images/nolana_ulrx$(OUTLINE_SUFFIX)_final.png
 nolana_ulrx-readme-image: nolana_ulrx-final
 	@mkdir -p doc/images
 	@klayout -zz -r flow/nolana_ulrx/readme_image.py -rd top_def=$(README_TOP_DEF) \
-	  -rd partition_def=$(README_PARTITION_DEF) -rd png=doc/images/nolana_ulrx_final.png \
+	  -rd partition_def=$(README_PARTITION_DEF) -rd png=$(README_IMAGE) \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(CARRIER_LEFS)" \
 	  > $(TOP_BUILD)/readme_image.log 2>&1
-	@ls doc/images/nolana_ulrx_final.png
+	@ls $(README_IMAGE)
 
 # from the clock tree on: both corners, 8 threads, and the tree builder held to a skew bound
 TOP_CTS_LIMITS := -max_skew 0.3
