@@ -82,12 +82,19 @@ if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
       set span [[$iterm getNet] getTermBBox]
       if {[$span dx] + [$span dy] < 150000} continue
       set box [$iterm getBBox]
+      set x [$box xCenter]
       set y [expr {abs([$box yMax] - [$edge yMax]) < abs([$box yMin] - [$edge yMin]) ? [$edge yMax] + 1000 : [$edge yMin] - 5000}]
+      # a pin on a side edge gets its diode beside that edge, at the pin's height
+      set side [expr {min([$box xMin] - [$edge xMin], [$edge xMax] - [$box xMax])}]
+      if {$side < min([$box yMin] - [$edge yMin], [$edge yMax] - [$box yMax])} {
+        set x [expr {[$box xMax] - [$edge xMax] > [$edge xMin] - [$box xMin] ? [$edge xMax] + 1000 : [$edge xMin] - 5000}]
+        set y [$box yCenter]
+      }
       # no brackets in the name, which readers of the netlist would take for a bus bit
       set pin [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
       set diode [odb::dbInst_create $block $diode_master "[$inst getName]_diode_$pin"]
       [$diode findITerm A] connect [$iterm getNet]
-      $diode setLocation [$box xCenter] $y
+      $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       # a diode that lands in a fenced region joins its group, or legalization takes it out of the
       # fence, 75 to 200 um from its pin, where it no longer guards the run into the block
@@ -95,7 +102,7 @@ if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
         set region [$group getRegion]
         if {$region eq "NULL"} continue
         foreach fence [$region getBoundaries] {
-          if {[$fence xMin] <= [$box xCenter] && [$box xCenter] <= [$fence xMax] && [$fence yMin] <= $y && $y <= [$fence yMax]} {
+          if {[$fence xMin] <= $x && $x <= [$fence xMax] && [$fence yMin] <= $y && $y <= [$fence yMax]} {
             $group addInst $diode
           }
         }
