@@ -10,8 +10,9 @@ limits, errors and mode changes (L), budgets (B) and minor points (m). The
 plan was fixed as stated below and no requirement was eased. The fixed plan
 was reviewed a second time, which gave the cases R2-1 to R2-5, and the
 outline's growth after synthesis was reviewed on its own, which gave the
-cases G1 to G4, and the top's layout added G5. The
-Nolana-ULRX specification and the Nolana-ULRX interface specification
+cases G1 to G4, and the top's layout added G5. The compact outline of the
+derivative was reviewed before any work on it, which gave the cases D1 to
+D6. The Nolana-ULRX specification and the Nolana-ULRX interface specification
 contain every fix that has been made. G3 and G4 are closed by the runs that
 their rows name.
 
@@ -125,12 +126,14 @@ Serious findings
        missed a 60% budget by about 4.5 ns at 40 ns.
      - Only ``smp_*``, ``cfg_*``, ``sym_*`` and ``sts_*`` are registered at
        the boundary. ``core_rst_n`` and ``scan_en`` enter unregistered, and
-       ``scan_out`` is driven by the lockup latch and timed against the
-       falling edge.
-     - Scan shift simulation through every chain on the final netlist,
-       starting from an idle partition with its clock gated, not yet
-       written. Sign-off timing in ``shift``, not yet run. No run covers
-       this finding now.
+       ``scan_out`` is launched by the lockup latch that ends the segment,
+       with no register after it, and timed against the falling edge. In the
+       layout one port buffer at each level stands between that latch and
+       the pin.
+     - The own scan shift check, which shifts a pattern through every chain
+       of the final netlists with the partitions idle, so that only
+       ``scan_en`` opens their entry gates, and sign-off timing in ``shift``
+       at both levels. Both passed in run record 012.
    * - B1
      - The SRAM input hold was sized at the fast corner. The kit's Liberty
        gives about 1.0 ns on DIN and BM and 0.85 ns on ADDR at the slow
@@ -466,9 +469,10 @@ by the router, not by a reviewer.
        90% density. Detailed routing of the top left 880 violations there
        after 18 passes, and the ECO's edits 1,567.
      - serious
-     - The columns are 120.00 um (250 sites) wide, which makes the die
-       3,628.80 um wide. The routed top then closes with no violation in
-       28 s.
+     - The columns are 120.00 um (250 sites) wide, which made the die
+       3,628.80 um wide with the partition of that time, and 3,629.76 um in
+       release 1.0 (run record 012). The routed top then closes with no
+       violation in 28 s.
      - Run record 010; the router's count and sign-off ``routing`` and
        ``drc`` of the top.
 
@@ -478,3 +482,101 @@ hold-buffer budget, the channel capacity, the partition port budgets or the
 runs. The ``core_clk`` insertion delay was estimated from the kit's Liberty at
 about 2.0 ns within a partition and about 3.0 ns from the pin, against limits
 of 2.7 ns and 5.1 ns.
+
+Review of the compact outline
+=============================
+
+Release 1.0 leaves the top's own utilization at 35.3%, because the spine must
+be as high as the soft-bit SRAM row with its pin band and routing strip. The
+derivative keeps the RTL, memories, clocks, modes, ports and every target of
+release 1.0, and changes only the outlines, the macro and pin placement, the
+power grid, the clock tree and the scan stitch, to reach 53% at the top
+(Nolana-ULRX specification, section Compact outline). Before any work on it,
+the derivative's plan was reviewed against the requirements, the kit's SRAM
+and technology views and the layouts and run records of release 1.0. Two
+floorplans were worked through: A, the spine of release 1.0 cut down to the
+SRAM height with narrower logic columns, and B, a centre column holding both
+soft-bit SRAMs turned R90 and stacked in its southern half. B was kept with
+the fixes below, and no requirement was eased. The covering runs are run
+record 014, the trials of the compact outline at placement and global route,
+and run record 015, its closure and clean sign-off. Neither has been made
+yet, so no run covers these findings now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - D1
+     - In A, the SRAM nets leave the row's west end through a strip of 20 um
+       under a 240 um spine. The strip has 96 horizontal tracks on Metal3
+       and Metal5 for about 176 SRAM nets, 183% of its capacity before the
+       tied inputs are counted. The read data pins (``B_DOUT``) of the
+       eastern SRAM lie 685 to 1,371 um from their logic, while each may
+       drive only 0.064 pF, about 350 um of Metal3.
+     - serious
+     - A is dropped. A band that can carry the nets needs at least 55 um,
+       and with the 120 um columns that routed in release 1.0 the top then
+       reaches 41%, or 38% with the 30 um strip kept.
+     - The arithmetic of the Nolana-ULRX specification, section Compact
+       outline.
+   * - D2
+     - For 53%, A needs logic columns of about 55 um. In release 1.0, columns
+       of 80 um left 880 routing violations at their mouths and only 120 um
+       routed (G5).
+     - serious
+     - A is dropped. With 120 um columns even its 240 um spine stays near
+       45%.
+     - As D1.
+   * - D3
+     - In B, the two turned SRAMs stacked are about 1,379 um tall, while the
+       distance from the south core edge to the channel is about 1,321 um.
+       The pin windows of both lower partitions then face an SRAM, and the
+       88 um of column beside the stack has 366 vertical tracks for the
+       lower partitions' 368 nets, the SRAMs' 176 nets and the trunks.
+     - serious
+     - One turned SRAM stands in each half of the column, in its outer
+       part and at least 150 um clear of the channel. The register block and
+       the partition port registers hold the middle of the column, facing
+       the pin windows, and each SRAM's capture flip-flops stand beside its
+       pins.
+     - Run record 014: global route of the compact top without overflow.
+       Floorplan check of the compact variant (``scripts/check_floorplan.py``),
+       which holds the SRAM places and the pin windows.
+   * - D4
+     - B's die was given as 3,430 x 2,700 um (1.27:1), while the plan's own
+       inputs give 3,448.3 x 2,729.2 um.
+     - minor
+     - Every figure recomputed on the site and row grid.
+     - The derivative's outline scripts, and run record 014.
+   * - D5
+     - Rounded as in release 1.0, B's channel came out at 41.8 um, over the
+       40 um limit, or else the partition at 2,042,924 um2, over the goal of
+       2,040,000 um2.
+     - minor
+     - Partition 1,544.16 x 1,319.22 um (343 core rows, 2,037,087 um2),
+       centre column 320.16 um, channel 37.8 um (10 rows), which gives
+       53.5% and a die of 3,448.8 x 2,721.6 um (1.27:1).
+     - Sign-off goal ``die_area_um2`` at both levels, run record 015.
+       Floorplan check of the compact variant (``scripts/check_floorplan.py``)
+       on the channel width.
+   * - D6
+     - The plan placed the SRAM signal pins on Metal2 and Metal3. The kit's
+       LEF has every signal pin on Metal2, so a turned SRAM's pins are
+       reached from Metal3 through Via2.
+     - minor
+     - Corrected in the plan.
+     - Routing and DRC of the compact top, run record 015.
+
+No fault was found in the ``fe_*`` and ``dec_*`` budgets over the channel of
+about 1.5 mm, where the ``dec_*`` nets (about 0.29 pF each) need a drive-2
+register or a buffer. The AXI, ``irq`` and ``idle`` budgets, the scan hops
+between partitions, the Metal5 stripes laid over a turned SRAM's supply pins
+and the ``core_clk`` insertion delay were also worked through without a fault.
+The farthest partition clock pin lies no farther from the south pins than in
+release 1.0 (about 1.5 mm), so the tree does not grow. These were
+checks by hand, which run records 014 and 015 are to measure.

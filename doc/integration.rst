@@ -105,12 +105,10 @@ Outline and pins
      - 3,589.44 x 2,683.80
      - 9,906,196
 
-The LEF views, the DEF of the final layouts and the GDS give the same dies.
-The Nolana-ULRX specification, section Floorplan, derives the dies as
-1,734.24 by 1,175.58 um and 3,628.80 by 2,729.16 um, while the final layouts
-are one site (0.48 um) wider at the partition and 0.96 um wider at the top,
-which holds two partitions side by side. The figures of the layouts are the
-ones to use.
+The LEF views, the DEF of the final layouts and the GDS give the same dies,
+and the Nolana-ULRX specification, section Floorplan, derives them from the
+synthesized areas of the same run. Both dies are within the sign-off goals of
+2,040,000 um2 and 9,910,000 um2.
 
 The top's signal pins stand on all four edges, in the positions that the data
 flow gives them.

@@ -18,10 +18,12 @@ Phase is held in 24-bit units, where 2^24 is one turn.
 Top ports
 =========
 
-Every functional output of ``nolana_ulrx`` is driven directly by a
-flip-flop, and ``scan_out`` by the lockup latch that ends its chain. The AXI
-port has no AWPROT or ARPROT, so the north side carries 114 AXI nets and
-``irq`` and ``idle``.
+Every functional output of ``nolana_ulrx`` is launched by a flip-flop with
+no logic between it and the pin, and ``scan_out`` by the lockup latch that
+ends its chain. In the layout the flow puts a port buffer before every output
+pin, and its timing repair can add buffers, or a pair of inverters, between
+the flip-flop and that buffer. The AXI port has no AWPROT or ARPROT, so the
+north side carries 114 AXI nets and ``irq`` and ``idle``.
 
 .. list-table::
    :header-rows: 1
@@ -178,16 +180,33 @@ block's registers.
      - ``dec_clk``
      - 4.5 / 0.5 ns
      -
-   * - ``scan_in``, ``scan_out`` in ``shift``
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - ``core_clk``
+     - 5.208 / 0 ns
+     - 1.736 / 0 ns
+   * - ``fe_*``, ``s_axi_*``, ``irq``, ``idle``, ``dec_*`` and ``scan_in``
+       in ``shift``
      - ``scan_clk``
-     - 24.0 / 0 ns
+     - 24.0 / 1.0 ns
+     - 24.0 / 1.0 ns
+   * - ``scan_out`` in ``shift``
+     - ``scan_clk``
+     -
      - 8.0 / 0 ns
 
 In ``shift`` every register runs on ``scan_clk`` and the tester holds the
 functional pins, so they take 60% of the 40 ns period outside (24 ns in and
-out). ``scan_out`` comes from the lockup latch of the last partition segment,
-which opens on the falling edge, so it keeps 40% of the 20 ns half period
-outside (8.0 ns). The reset pins are bounded by one ``core_clk`` period
+out). Their minimum of 1.0 ns requires the tester to hold its inputs, and
+to read no output, for 1 ns after each edge. This is because the registers
+at these ports sit on the front-end, AXI and decoder branches, up to 2.7 ns
+from the ``core_clk`` branch that dominates the mean arrival from which the
+budgets count. ``scan_out`` is launched by the lockup latch that ends the
+segment of ``u_carrier2``, which opens on the falling edge, and reaches the
+pin through the partition's port buffer (``sg13g2_buf_2``) and the top's
+(``sg13g2_buf_8``). It keeps 40% of the 20 ns half period outside (8.0 ns),
+with a minimum of 0. In ``func`` the scan
+ports are timed on ``core_clk``, ``scan_out`` with 40% of the half period
+outside (1.736 ns). The reset pins are bounded by one ``core_clk`` period
 (8.680 ns) to every first synchronizer stage and have no hold check.
 
 Partition ports
@@ -220,15 +239,16 @@ own, which the placement constraints apply (commit 770fdb2).
    * - partition tree (8.680 - 6.200, less 0.261 ns uncertainty)
      - 2.219 ns
 
-In ``shift`` the same 60% and 40% split
-applies to the 40 ns scan period (an input and output delay of 24 ns).
+In ``shift`` the same 60% and 40% split applies to the 40 ns scan period,
+which gives the data ports, ``core_rst_n`` and ``scan_en`` an input or output
+delay of 24 ns, with a minimum delay of 0 as in ``func``.
 
 A scan hop between partitions starts at a lockup latch that opens on the
 falling edge, so it has the half period up to the next rising edge. Each
 partition keeps 40% of that half period at its end of the hop and the wire
 between them 20%. ``scan_in`` therefore has an input delay of 60% of the half
 period, counted from the falling edge, and ``scan_out`` an output delay of
-60% of it.
+60% of it, both with a minimum delay of 0.
 
 .. list-table:: Partition scan port delays
    :header-rows: 1
@@ -269,7 +289,8 @@ period, counted from the falling edge, and ``scan_out`` an output delay of
    * - ``scan_in``, ``scan_out``
      - in, out
      - 6
-     - chain segments, ``scan_out`` driven by the lockup latch
+     - chain segments, ``scan_out`` launched by the lockup latch through
+       one port buffer
    * - ``smp_valid``
      - in
      - 1

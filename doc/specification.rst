@@ -778,28 +778,49 @@ synthesized area is 1,044,982 um2 (run record 005, Clock gating of register
 banks), of which the SRAMs take 500,796 um2 and the cells 544,186 um2, against
 the plan's 288,904 um2 of cells.
 
-.. list-table:: Partition outline as built (commit 770fdb2)
+The outline script sizes the core from the synthesized area of each build, so
+the outline of release 1.0 follows from the synthesis of its clean run at
+commit 3c1fb2d (run record 012), 1,045,668 um2, which is 686 um2 more than
+at commit 770fdb2. The core is the rectangle of ratio 1.49 that holds the
+area at 53%, with its width rounded up to whole sites (0.48 um) and its
+height to whole rows (3.78 um).
+
+.. list-table:: Partition outline of release 1.0 (run record 012)
    :header-rows: 1
 
    * - Item
      - Figure
      - Derivation
+   * - core for 53%
+     - 1,972,959 um2
+     - 1,045,668 / 0.53
+   * - core at the ratio of 1.49
+     - 1,714.558 x 1,150.710 um
+     - width 1.49 times the height
    * - core
-     - 1,714.08 x 1,152.90 um
-     - 1,044,982 / 0.53 = 1,971,664 um2 at a ratio of 1.49, on the site and
-       row grid
+     - 1,714.56 x 1,152.90 um
+     - rounded up to 3,572 sites and 305 rows
    * - core area
-     - 1,976,163 um2
-     - 1,714.08 x 1,152.90
+     - 1,976,716 um2
+     - 1,714.56 x 1,152.90
    * - utilization at the floorplan
      - 52.9%
-     - 1,044,982 / 1,976,163
+     - 1,045,668 / 1,976,716
    * - die
-     - 1,734.24 x 1,175.58 um
-     - 1,714.08 + 2 x 10.08 by 1,152.90 + 2 x 11.34
+     - 1,734.72 x 1,175.58 um
+     - 1,714.56 + 2 x 10.08 by 1,152.90 + 2 x 11.34
+   * - die area
+     - 2,039,302 um2
+     - under the goal of 2,040,000 um2
    * - utilization after placement
-     - 62.5%
-     - run record 005
+     - 61.7%
+     - 1,220,416 um2 of cells and SRAMs after detailed placement, over
+       1,976,716 um2
+
+At commit 770fdb2 the same rule gave a core width of 1,713.995 um, which
+rounds up to 3,571 sites (1,714.08 um) and a die of 1,734.24 um. The area of
+release 1.0 puts the width 0.558 um past the 3,571st site, so the core takes
+one site more and the die is 1,734.72 um wide. The height is 305 rows in both.
 
 The bands and pin window are those of the plan, and the SRAM column differs
 from it as described above. Every signal pin and the clock pin lie in the inner 150 um of the
@@ -859,37 +880,43 @@ built follows the partition's synthesized outline and the top's own
 synthesized area, with the same structure (spine, logic columns, margins).
 The plan's columns of 80.16 um (167 sites) were widened to 120.00 um, because
 the columns' mouths, where the spine's nets turn north and south beside the
-partitions' pin rows, did not route (run record 010). The top's own cells
-take 219,796 um2 at commit a75e64b, as the outline script records it. A spine
-for 53% would be about 195 um high, lower than the 329.77 um that the
-soft-bit SRAM row needs, so the SRAM row bounds the spine and the utilization
-is below 53%.
+partitions' pin rows, did not route (run record 010). In release 1.0 the
+top's own cells take 219,836 um2, as the outline script of the clean run at
+commit 3c1fb2d records it (run record 012). A spine for 53% would be about
+195 um high, lower than the 329.77 um that the soft-bit SRAM row needs, so
+the SRAM row bounds the spine and the utilization is below 53%.
 
-.. list-table:: Top outline as built (commit a75e64b, columns of 120 um)
+.. list-table:: Top outline of release 1.0 (run record 012, columns of 120 um)
    :header-rows: 1
 
    * - Item
      - Figure
      - Derivation
    * - core width
-     - 3,588.48 um
-     - 2 x 1,734.24 + 120.00
+     - 3,589.44 um
+     - 2 x 1,734.72 + 120.00
    * - core height
      - 2,683.80 um
      - 2 x 1,175.58 + 329.77 = 2,680.93, rounded up to 710 rows of 3.78 um,
        so the spine becomes 332.64 um
    * - die
-     - 3,628.80 x 2,729.16 um
-     - 3,588.48 + 2 x 20.16 by 2,683.80 + 2 x 22.68
+     - 3,629.76 x 2,729.16 um
+     - 3,589.44 + 2 x 20.16 by 2,683.80 + 2 x 22.68
+   * - die area
+     - 9,906,196 um2
+     - under the goal of 9,910,000 um2
    * - aspect ratio
      - 1.33
-     - 3,628.80 / 2,729.16
+     - 3,629.76 / 2,729.16
    * - core area less the partitions
-     - 1,475,811 um2
-     - 3,588.48 x 2,683.80 - 4 x 1,734.24 x 1,175.58
+     - 1,476,131 um2
+     - 3,589.44 x 2,683.80 - 4 x 1,734.72 x 1,175.58
    * - utilization at the outline
      - 35.3%
-     - (219,796 + 301,300) / 1,475,811
+     - (219,836 + 301,300) / 1,476,131
+
+The partition's extra site counts twice in the core width, so the die is
+0.96 um wider than the 3,628.80 um that the partition of commit 770fdb2 gave.
 
 The upper-left partition (``u_carrier0``) is placed R0, the upper-right
 (``u_carrier1``) MY, the lower-left (``u_carrier2``) MX and the lower-right
@@ -906,6 +933,242 @@ edge across the top of the upper logic column. The clock, reset and scan
 pins are on the south edge across the bottom of the lower column, and their
 trunks run up to the centre of the spine. The ``fe_*`` pins are on the west
 edge and the ``dec_*`` pins on the east edge, both within the spine.
+
+Compact outline
+===============
+
+The compact outline is a derivative of release 1.0 that recovers the area
+which the spine leaves unused at the top. It keeps the RTL, memories, clocks,
+modes, port names, pin edges and every target of release 1.0, and adds a
+utilization of 53% for the top's own content at the first floorplan. Only the
+outlines, the macro and pin placement, the power grid, the clock tree and the
+scan stitch change. Release 1.0 stays buildable beside it. The derivative is
+selected by one make variable and by the sign-off variant ``compact``
+(``carrier_rx-compact`` and ``nolana_ulrx-compact``), which keeps the limits
+and area goals of release 1.0.
+
+Every figure in this section is planned. It is derived by hand from the
+kit's LEF sizes, the platform's site of 0.48 by 3.78 um and the synthesized
+areas of run record 012 (1,045,668 um2 for the partition, 219,836 um2 for the
+top's own cells). The derivative's outline scripts compute the same figures
+from each build's own synthesis, and the final figures will be taken from
+run record 015.
+
+Centre column
+-------------
+
+The top's logic stands in one vertical column, 320.16 um wide, between the
+two columns of partitions. It runs from the south edge of the core to the
+north edge. A plain channel of 37.8 um (10 rows) divides the two rows of
+partitions and meets the column in the middle of the core. The partitions
+fill the four corners of the core and are placed as in release 1.0:
+``u_carrier0`` upper left (R0), ``u_carrier1`` upper right (MY),
+``u_carrier2`` lower left (MX) and ``u_carrier3`` lower right (R180).
+
+The column holds the top logic by the pins and partition ports that it
+serves, from north to south:
+
+#. ``axi_slave``, ``axi_bridge`` and the AXI port registers, by the AXI,
+   ``irq`` and ``idle`` pins on the north edge.
+#. The upper soft-bit SRAM.
+#. The middle of the column, which faces the partitions' pin windows. It
+   holds ``reg_block``, the partition port registers, ``carrier_gain``, the
+   symbol timers, ``sym_arbiter``, ``soft_demapper`` and the write side of
+   ``softbit_buffer``. The write side of ``fe_ingress`` stands at the
+   column's west mouth of the channel, and the ``softbit_buffer`` output
+   stage with the decoder port registers at its east mouth.
+#. The lower soft-bit SRAM.
+#. The clock multiplexers, the reset synchronizers and the scan port
+   registers, by the clock, reset, test and scan pins on the south edge.
+
+Each soft-bit SRAM is turned R90, so it stands 219.77 um wide and 685.49 um
+high against one side of the column, with its signal pins facing the rest of
+the column. It lies in the outer part of its half, with the end nearer the
+channel at least 150 um from it, so that it faces none of the partitions' pin
+windows. Its read capture flip-flops stand beside its pins.
+
+The ``fe_*`` pins are on the west edge and the ``dec_*`` pins on the east
+edge, both within the channel. In release 1.0 the 35 ``dec_*`` pins span
+28.56 um of the east edge, which fits in the 37.8 um of the channel.
+
+Partition
+---------
+
+The partition is re-shaped to 1,544.16 by 1,319.22 um and is drawn, as
+before, as its R0 copy. The SRAM column stays on the outer (west) side with
+the bands, orientations and west channel of release 1.0, and the lane,
+engine and scheduler fill the logic east and south of it. The signal pins
+and the clock pin move to the edge that faces the centre column (east in the
+R0 copy) and lie in its inner 150 um, next to the channel. They are placed
+in pairs on the horizontal layers, Metal3 and Metal5. The four orientations
+bring every pin window onto an edge of the centre column within 150 um of
+the channel.
+
+Outline arithmetic
+------------------
+
+The partition core must hold the synthesized area at 53%, and the partition
+die must stay within the goal of 2,040,000 um2. With 343 core rows these two
+bounds allow a core width from 3,171 to 3,179 sites, and the plan takes
+3,175. The height is a choice within the goal, since a taller partition makes
+the block narrower and the column's share of the core larger. The channel is
+the largest whole number of rows within 40 um. The area outside the
+partitions is then mostly column (88%), so the column's width sets the top's
+utilization. A width of 323.79 um would give exactly 53%. The plan takes
+320.16 um, which gives 53.5% and leaves a strip of 88.39 um beside a turned
+SRAM and its keep-outs.
+
+.. list-table:: Compact outline arithmetic (planned)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - turned soft-bit SRAM
+     - 219.77 x 685.49 um
+     - the LEF's 685.49 x 219.77 um turned R90
+   * - channel
+     - 37.8 um (10 rows)
+     - 11 rows would be 41.58 um
+   * - partition core for 53%
+     - 1,972,959 um2
+     - 1,045,668 / 0.53
+   * - partition core height
+     - 1,296.54 um
+     - 343 rows of 3.78 um
+   * - partition core width
+     - 1,524.00 um (3,175 sites)
+     - at least 1,972,959 / 1,296.54 = 1,521.72 um (3,171 sites), at most
+       2,040,000 / 1,319.22 - 20.16 = 1,526.21 um (3,179 sites)
+   * - partition core area
+     - 1,975,927 um2
+     - 1,524.00 x 1,296.54
+   * - partition utilization at the floorplan
+     - 52.9%
+     - 1,045,668 / 1,975,927
+   * - partition die
+     - 1,544.16 x 1,319.22 um
+     - 1,524.00 + 2 x 10.08 by 1,296.54 + 2 x 11.34 (349 rows)
+   * - partition die area
+     - 2,037,087 um2
+     - under the goal of 2,040,000 um2
+   * - centre column
+     - 320.16 um (667 sites)
+     - 53.5% at the floorplan, below
+   * - strip beside a turned SRAM
+     - 88.39 um
+     - 320.16 - 219.77 - 2 (keep-out at the back) - 10 (keep-out at the
+       pins)
+   * - top core
+     - 3,408.48 x 2,676.24 um
+     - 2 x 1,544.16 + 320.16 by 2 x 1,319.22 + 37.8 (708 rows)
+   * - core less the partitions
+     - 973,563 um2
+     - 320.16 x 2,676.24 (column) + 2 x 1,544.16 x 37.8 (channel)
+   * - top's own content
+     - 521,136 um2
+     - 219,836 (own cells) + 2 x 685.49 x 219.77 (soft-bit SRAMs)
+   * - top utilization at the floorplan
+     - 53.5%
+     - 521,136 / 973,563. Exactly 53% would need 983,276 um2.
+   * - top die
+     - 3,448.80 x 2,721.60 um
+     - 3,408.48 + 2 x 20.16 by 2,676.24 + 2 x 22.68
+   * - aspect ratio
+     - 1.27
+     - 3,448.80 / 2,721.60
+   * - top die area
+     - 9,386,254 um2
+     - 5.2% less than the 9,906,196 um2 of release 1.0, under the goal of
+       9,910,000 um2
+
+Routing beside a turned SRAM
+----------------------------
+
+Of the signal layers only Metal5 crosses an SRAM, and Metal5 runs east to
+west, so every vertical net in a half of the column passes the SRAM in the strip beside it.
+The strip has 184 tracks on each of Metal2 and Metal4 at the 0.48 um pitch,
+368 in all. In the upper half they carry the SRAM's nets and the AXI trunk
+between the north end and the middle (at most the 116 AXI, ``irq`` and
+``idle`` nets), about 55% of the tracks. In the lower half they carry the
+SRAM's nets and the 23 clock, reset, test and scan nets, about 30%.
+
+Each soft-bit SRAM has 88 nets. Port A (write) uses 9 address bits, 32 data
+bits, its clock and its write and memory enables. Port B (read) uses 9
+address bits, 32 read data bits, its clock and its read and memory enables.
+The bit masks and BIST inputs are tied and ``A_DOUT`` is not read. Every
+signal pin of the kit's SRAMs is on Metal2 along one long edge, so on a
+turned SRAM the pins stand on a vertical edge and are reached from Metal3
+through Via2.
+
+The read data pins (``B_DOUT``) may drive at most 0.064 pF by the kit's
+Liberty. On the platform's Metal3 at 0.183 fF/um that is 350 um of wire at
+nominal capacitance and about 310 um at the slow corner, whose capacitance
+is about 12% higher, less the capture flip-flop's pin. The capture flip-flops therefore stand in the
+strip beside the pins, and the captured words go on through registers to the
+output stage.
+
+Channel nets
+------------
+
+The channel carries the 27 ``fe_*`` nets from the west pins to the
+ingress FIFO's write side and the 35 ``dec_*`` nets from the output stage to
+the east pins. Each runs about 1,564 um, from the die edge to the column. The
+channel has 90 Metal3 tracks.
+
+The ``fe_*`` inputs keep their budget of 14.6 / 1.0 ns against ``dfe_clk``,
+counted from its mean arrival at the FIFO's write side. This leaves about
+17 ns of the 32.552 ns period inside the block, and the wire's delay of about
+0.35 ns only adds to the hold margin.
+
+A ``dec_*`` net has about 0.29 pF of wire (1,564 um at 0.183 fF/um) and
+10 fF of load, about 0.33 pF at the slow corner. This is more than the
+0.3 pF that a drive-1 flip-flop may drive, so each ``dec_*`` output is driven
+by a drive-2 register or by a buffer beside its register. The output budget
+of 5.0 / 0.5 ns at 100 MHz leaves 4.7 ns inside the block after the setup
+uncertainty, against a wire delay of about 0.35 ns. ``dec_ready``
+(4.5 / 0.5 ns) feeds only the output stage at the east mouth of the channel.
+
+Power grid over the turned SRAMs
+--------------------------------
+
+The partition's grid is that of release 1.0, because its SRAMs are not
+turned. At the top, the Metal5, TopMetal1 and TopMetal2 stripes and rings of
+release 1.0 cover the column and the channel, and TopMetal2 runs over the
+whole block joined to the partitions' TopMetal1. A turned SRAM's Metal4
+supply straps (4.42 um wide, across its 219.77 um width) run east to west,
+parallel to Metal5. The top's grid therefore lays one Metal5 stripe along
+each strap, found from the macro's pin shapes, instead of stripes across
+them, and joins them to the TopMetal1 stripes that cross above. The IR-drop
+shares stay at 1.5% for each level.
+
+Scan and clocks
+---------------
+
+The scan order is that of release 1.0. Chip chain k runs from ``scan_in[k]``
+through the top's segment k and then through the partitions' segments k in
+the order ``u_carrier0``, ``u_carrier1``, ``u_carrier3``, ``u_carrier2``, to
+``scan_out[k]``, with the same lockup latch rule. The hops between
+partitions cross the column (about 320 um) or the channel between two pin
+windows (at most about 340 um), and ``scan_out`` runs down the lower half of
+the column from the window of ``u_carrier2``.
+
+The clock trunks run up the column from the south pins. The highest
+partition clock pin lies at most 1,530 um above the south edge (the top of
+the upper pin windows), no farther than the 1,531 um of release 1.0, so the
+insertion delay of 5.1 ns and the skew of 0.8 ns across the block keep their
+margins.
+
+Why a shorter spine is not enough
+---------------------------------
+
+A spine of release 1.0 cut down to the soft-bit SRAM height cannot reach 53%.
+The SRAM nets need a pin band of at least 55 um, and the logic columns at
+least the 120 um that routed. With the partitions of release 1.0 such a
+spine is 275.94 um high on the row grid, and the top reaches 41.0%, or 37.7%
+with the 30 um routing strip kept. A spine of 240 um, whose 20 um pin strip
+has 96 tracks for the two SRAMs' 176 nets, would still give only 45.3%. For
+53% the 275.94 um spine would need logic columns of about 10 um.
 
 Power grid and IR drop
 ======================
@@ -964,38 +1227,58 @@ Every run of one clock net in a chain ends on a flip-flop other than the first
 stage of a synchronizer, so that no lockup latch follows a synchronizer's
 first stage.
 
+At both levels a lockup latch (``sg13g2_dllrq_1``) ends every segment and
+sits wherever a chain changes clock net, that is, at each step from the net
+of one clock gate or tree root to another. The latch is enabled while the
+clock of the flip-flop before it is low, so the next stage takes the data
+half a period later.
+
 In a partition, the flip-flops are ordered by clock branch first and location
 second, and the six chains are cut from that order (commit 20a1985). A chain
 thus takes whole branches, and a branch is split only where one chain ends.
 The branches are taken in the order of their angle around the scan pins, so
-that each chain covers a sector and runs out and back within it. A lockup
-latch (``sg13g2_dllrq_1``) sits at every change of clock branch inside a
-chain, and every partition segment ends on a lockup latch that drives
-``scan_out`` directly, which the shift SDC times against the falling edge. At
-the top, each chain keeps to one clock family (``core_clk`` with
+that each chain covers a sector and runs out and back within it. The latch
+that ends a partition segment launches ``scan_out`` on the falling edge, and
+the shift SDC times it so. One ``sg13g2_buf_2`` stands between that latch
+and the pin. The flow buffers the ports before the chains are stitched, so
+the ECO stage adds this buffer at every scan port, because the sign-off
+command requires a buffer between each port and the logic (run record 007).
+
+At the top, each chain keeps to one clock family (``core_clk`` with
 ``axi_clk``, ``dfe_clk`` or ``dec_clk``), so that no shift path runs between
 clocks that are asynchronous in ``func``, and the chains are divided among
-the families by size. A lockup latch sits at every change of clock net in a
-top segment and ends the segment at the pin of ``u_carrier0``.
+the families by size. The latch that ends a top segment feeds
+``scan_in[k]`` of ``u_carrier0``. The chip's ``scan_out[k]`` is
+``scan_out[k]`` of ``u_carrier2``, through the partition's port buffer and
+one ``sg13g2_buf_8`` at the top. The flow places the top's port buffers at
+global placement, and its timing repair sized up or replaced the six on the
+scan outputs.
 
-.. list-table:: Scan chains as built (commit 770fdb2)
+.. list-table:: Scan chains of release 1.0 (final netlists of run record 012)
    :header-rows: 1
 
    * - Level
      - Flip-flops per chain
-     - Lockup latches
+     - Lockup latches per chain
+     - Lockup latches in all
    * - partition
      - 1,082 or 1,083, 6,495 in all
+     - 231, 245, 10, 227, 234, 219
      - 1,166, of which 1,160 sit at changes among the 1,162 clock nets of
        the flip-flops and 6 end the segments
    * - top
      - 500, 500, 500, 500 (``core_clk`` family), 268 (``dec_clk``), 491
        (``dfe_clk``), 2,759 in all
-     - 8
+     - 4, 5, 7, 10, 4, 17
+     - 47, of which 41 sit at changes among the 44 clock nets of the
+       flip-flops and 6 end the segments
 
-The figures are those of the run record 005, Clock gating of register banks,
-and of the top's stitch at the same commit. Ordered by location alone within
-sectors, the partition's chains would have needed 1,380 latches.
+At the top the changes of clock net follow the register-bank gates. The
+``dfe_clk`` chain passes the 16 FIFO word gates and the free ``dfe_clk`` net,
+the ``dec_clk`` chain the two capture gates, the output stage gate and the
+free net, and the four ``core_clk`` chains share 23 nets, of which three are
+split between two chains. Ordered by location alone within sectors, the
+partition's chains would have needed 1,380 latches (run record 005).
 
 ``core_rst_n`` and ``scan_en`` enter the partition unregistered. A registered
 ``scan_en`` would sit behind the closed entry gate that it must open.
