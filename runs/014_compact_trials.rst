@@ -50,7 +50,7 @@ The outline script gives a centre column as narrow as a turned soft-bit SRAM
 88 um strip beside its pins allow, 320.16 um on the site grid, and a channel of
 the most whole rows under 40 um, 37.80 um. With the compact partition that is
 a die of 3,444.96 x 2,721.60 um, 1.27:1, 9,375,803 um2 against 9,906,196 um2 in
-1.0, and the top's own cells and SRAMs take 53.5% to 53.8% of the 973,418 um2
+1.0, and the top's own cells and SRAMs take 53.6% to 53.8% of the 973,418 um2
 outside the partitions, by the synthesized netlist of each trial.
 
 1. Trial 1, 6f45e11: partitions in the corners, soft-bit SRAMs turned R90
@@ -68,7 +68,7 @@ outside the partitions, by the synthesized netlist of each trial.
 =======================================  ===========  ===========  ===========  ===========
 figure                                   1.0 (012)    trial 1      trial 2      trial 3
 =======================================  ===========  ===========  ===========  ===========
-own utilization at the outline           35.3%        53.8%        53.5%        53.5%
+own utilization at the outline           35.3%        53.8%        53.6%        53.6%
 aspect                                   1.33         1.27         1.27         1.27
 channel                                  (spine)      37.80 um     37.80 um     37.80 um
 partition's utilization at its outline   52.9%        53.0%        53.0%        53.0%
