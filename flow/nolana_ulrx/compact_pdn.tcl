@@ -22,12 +22,12 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 # soft-bit srams, turned R90: their Metal4 supply pins run east to west, 4.42 um wide and 17.68 um
 # apart a net, in two arrays of 16 pairs whose pitch does not carry across the middle. Metal5 is
 # laid over each pin of both arrays, along it, and joined to it down its length and to TopMetal1
-# where that crosses
+# where that crosses; a stripe's offset is its centre line, the pin's centre
 define_pdn_grid -name softbit_sram -macro -cells $::env(SOFTBIT_SRAM_CELL) -orient R90 \
   -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid softbit_sram -layer Metal5 -width 4.42 -spacing 4.42 -pitch 17.68 -offset 6.145 \
+add_pdn_stripe -grid softbit_sram -layer Metal5 -width 4.42 -spacing 4.42 -pitch 17.68 -offset 8.355 \
   -number_of_straps 16 -starts_with POWER
-add_pdn_stripe -grid softbit_sram -layer Metal5 -width 4.42 -spacing 4.42 -pitch 17.68 -offset 400.885 \
+add_pdn_stripe -grid softbit_sram -layer Metal5 -width 4.42 -spacing 4.42 -pitch 17.68 -offset 403.095 \
   -number_of_straps 16 -starts_with GROUND
 add_pdn_connect -grid softbit_sram -layers {Metal4 Metal5}
 add_pdn_connect -grid softbit_sram -layers {Metal5 TopMetal1}
