@@ -64,6 +64,35 @@ proc build_trunk {clock pattern} {
   puts [format "%s trunk: %d buffers, %s %+.3f ns slow, %+.3f ns fast from core_clk" $clock [llength $trunk] \
     $pattern [gap $clock $pattern slow] [gap $clock $pattern fast]]
 }
+# the tree builder may clone a clock mux and hang part of the clock's tree on the clone, which would
+# keep those registers off the trunk: the clone's loads go back to the mux, and the mux is held
+proc merge_clones {clock} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_${clock}_mux.u_mux]
+  set root [[$mux findITerm X] getNet]
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {![string match "clone_*_u_${clock}_mux_u_mux" [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $root
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr clones
+  }
+  if {$clones > 0} {
+    $mux setDoNotTouch 1
+    puts "$clock mux: $clones clones merged back"
+  }
+}
+foreach clock {core_clk axi_clk dfe_clk dec_clk} {
+  merge_clones $clock
+}
+estimate_parasitics -placement
+
 build_trunk axi_clk u_axi_bridge*
 build_trunk dfe_clk *
 build_trunk dec_clk *
