@@ -60,6 +60,32 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   puts "scan port buffer: [get_full_name $port]"
 }
 
+# inputs whose net meets a logic gate beside the port's buffer: the gate moves behind the buffer;
+# antenna diodes and delay cells stay on the port's net
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set buffer ""
+  set others {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(antenna|dlygate)} $master]} continue
+    if {![string match sg13g2_buf_* $master]} {
+      lappend others $iterm
+    } elseif {$buffer eq ""} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || $others eq ""} continue
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "eco: port [$bterm getName] meets [llength $others] gates beside its buffer, moved behind it"
+}
+
 # antenna diodes at the hardened blocks' inputs
 # the router's own antenna check passes nets that end at the blocks' pins where sign-off counts the
 # gates inside over the rule (a ratio of 214 against 200 on a Metal4 run to u_carrier3/cfg_wdata[27]),
