@@ -9,6 +9,5 @@ export PDN_TCL = $(TOP_FLOW_DIR)/compact_pdn.tcl
 # the scan enable trunk climbs the strip beside the srams' pins
 export TOP_TRUNK_OFFSET = 275.77
 
-# the top's core_clk registers spread over the whole column, so its tree is longer than in release 1.0
-# and the other clocks' trunks need up to twice the buffers to meet it
-export TOP_TRUNK_LIMIT = 80
+# repair cloned the clock muxes after the trunks were built, which took registers off them
+export TOP_HOLD_CLOCK_MUXES = 1

@@ -37,8 +37,7 @@ proc build_trunk {clock pattern} {
   set last $error
   # the chain climbs the lower logic column from its mux, a row every buffer, so that the three
   # trunks leave room for each other there
-  set limit [expr {[info exists ::env(TOP_TRUNK_LIMIT)] ? $::env(TOP_TRUNK_LIMIT) : 40}]
-  while {[gap $clock $pattern slow] < 0 && [llength $trunk] < $limit} {
+  while {[gap $clock $pattern slow] < 0 && [llength $trunk] < 40} {
     set location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 3.78 * ([llength $trunk] + 1)}]]
     lappend trunk [insert_buffer -net $root -buffer_cell sg13g2_buf_8 -location $location \
       -buffer_name ${clock}_trunk -net_name ${clock}_trunk]
@@ -64,8 +63,9 @@ proc build_trunk {clock pattern} {
   puts [format "%s trunk: %d buffers, %s %+.3f ns slow, %+.3f ns fast from core_clk" $clock [llength $trunk] \
     $pattern [gap $clock $pattern slow] [gap $clock $pattern fast]]
 }
-# the tree builder may clone a clock mux and hang part of the clock's tree on the clone, which would
-# keep those registers off the trunk: the clone's loads go back to the mux, and the mux is held
+# the tree builder and repair may clone a clock mux and hang part of the clock's tree on the clone,
+# which keeps those registers off the trunk: the clone's loads go back to the mux, and with
+# TOP_HOLD_CLOCK_MUXES the muxes are held once the trunks stand
 proc merge_clones {clock} {
   set block [ord::get_db_block]
   set mux [$block findInst u_${clock}_mux.u_mux]
@@ -84,7 +84,6 @@ proc merge_clones {clock} {
     incr clones
   }
   if {$clones > 0} {
-    $mux setDoNotTouch 1
     puts "$clock mux: $clones clones merged back"
   }
 }
@@ -96,6 +95,11 @@ estimate_parasitics -placement
 build_trunk axi_clk u_axi_bridge*
 build_trunk dfe_clk *
 build_trunk dec_clk *
+if {[info exists ::env(TOP_HOLD_CLOCK_MUXES)] && $::env(TOP_HOLD_CLOCK_MUXES)} {
+  foreach clock {core_clk axi_clk dfe_clk dec_clk} {
+    [$block findInst u_${clock}_mux.u_mux] setDoNotTouch 1
+  }
+}
 
 # sram clocks ahead of their registers
 # the srams' input hold binds at the slow corner, so each soft-bit sram port's gate is hung from a
