@@ -143,19 +143,25 @@ Serious findings
        early at the slow corner and every DIN, BM and ADDR pin that still
        misses gets one delay cell, about 9,000 um2 per partition. Setup at
        these pins is negative, so the delay costs no setup.
-     - Sign-off hold at both corners, not yet run. Hold-buffer area check at
-       each level, not yet written. No run covers this finding now. At
-       placement, with ideal clocks, the partition misses hold by -0.291 ns
-       at the state SRAM's ``A_DIN`` (run record 005, Clock gating of
-       register banks, commit 770fdb2).
+     - Run record 012. Sign-off hold passed at both corners in both modes,
+       at worst +0.086 ns in the partition and +0.070 ns at the top (fast
+       corner). The hold-buffer area check passed with 4,079 um2 (0.52% of
+       the standard-cell area) in the partition and 3,110 um2 (1.05%) at the
+       top, against 10%. By class, the partition's SRAM inputs hold
+       +0.251 ns or more at the slow corner and +0.110 ns or more at the fast
+       corner with 169 hold cells (2,674 um2), and the top's +0.434 and
+       +0.070 ns with 54 (691 um2).
    * - B2
      - The SRAM clock advance, counted in a skew limit taken over every
        sink, added to the register spread and exceeded 0.6 ns.
      - Skew is taken over register clock pins, as the sign-off command
        counts it. SRAM clock pins are reported separately with their
        intended advance.
-     - Skew and insertion check, within a partition and across the block,
-       not yet written. No run covers this finding now.
+     - The clock skew and insertion check, which takes skew over register
+       clock pins and lists each SRAM clock pin with its advance on the
+       register mean. In run record 012 it passed with 0.311 ns over 7,661
+       register clock pins in the partition (limit 0.6 ns) and 0.435 ns over
+       32,437 across the block (limit 0.8 ns).
    * - B3
      - The 116 AXI, ``irq`` and ``idle`` nets could not run 1,000 um along a
        40 um channel. They need 80% of its vertical tracks before repeaters
@@ -236,19 +242,24 @@ Minor findings
    * - m7
      - The SRAM read delays were taken from the lightest table entries.
      - 6.5, 5.2 and 6.6 ns at real slew and load.
-     - Sign-off setup at the slow corner, not yet run. Not covered now.
+     - Sign-off setup at the slow corner in run record 012, +0.606 ns in
+       the partition and +0.697 ns at the top.
    * - m8
      - The partition's shift SDC cannot name its clock after a port that
        the partition does not have.
      - ``scan_clk`` is created on the partition's ``core_clk`` port.
-     - Sign-off timing of the partition in ``shift``, not yet run. Not
-       covered now.
+     - Sign-off timing of the partition in ``shift``, which passed in run
+       record 012 (worst hold in ``shift`` +0.086 ns at the fast corner).
    * - m9
      - The D and SCD checks of scan flip-flops hold in both modes, so each
        mode must time the other mode's paths between trees.
      - Asynchronous bounds from clock to clock in ``func``. Functional
        crossings in ``shift`` repaired or listed with a reason.
-     - Sign-off timing in both modes, not yet run. Not covered now.
+     - Sign-off timing in both modes at both levels, which passed in run
+       record 012. By its hold table, the top's paths between unrelated
+       trees hold +0.101 ns in ``shift`` at the fast corner, and the
+       asynchronous crossings meet their bounds in ``func`` by +0.697 ns or
+       more at the slow corner.
    * - m10
      - A FIFO clear passed through a bit synchronizer can arrive after the
        pointer jump that it should precede.
@@ -264,14 +275,22 @@ Minor findings
        the fast corner.
      - A trunk for ``axi_clk`` of the same buffer types as the ``core_clk``
        tree, and the remaining bridge hold repaired at the bridge.
-     - Sign-off hold at the fast corner, not yet run. Not covered now.
+     - Sign-off hold at the fast corner, run record 012 (+0.070 ns at the
+       top). By class, ``core_clk`` to ``axi_clk`` holds +0.297 ns and
+       ``axi_clk`` to ``core_clk`` +0.160 ns at the fast corner, with 2 hold
+       cells (14.5 um2) on the crossing.
    * - m12
      - The growth from scan, tree and repair was given as 15 points of
        utilization.
      - About 30% of the cell area, about 6 points.
-     - Utilization after routing, in the run records. No run has reached
-       routing, so this is not covered now. After placement the partition
-       stands at 62.5% against 52.9% at the floorplan (run record 005).
+     - Run record 012 measures it and does not bear the fix out. The
+       partition stands at 52.9% at the floorplan, 61.7% after placement and
+       64.7% after routing ((777,848 + 500,796) / 1,976,716 um2, with the
+       sign-off standard-cell area). The growth is 11.8 points, 43% of the
+       synthesized cell area of 544,872 um2, about twice the fix's figure. The
+       top's own cells grew by 36% (219,836 to 299,826 um2). The floorplan
+       check fails a placed utilization more than 10 points over the
+       target.
    * - m13
      - The platform's 40 um macro halo leaves no rows in a 60 um band.
      - Halo at most 10 um on the pin side, and 70 um bands.
@@ -497,10 +516,9 @@ and technology views and the layouts and run records of release 1.0. Two
 floorplans were worked through: A, the spine of release 1.0 cut down to the
 SRAM height with narrower logic columns, and B, a centre column holding both
 soft-bit SRAMs turned R90 and stacked in its southern half. B was kept with
-the fixes below, and no requirement was eased. The covering runs are run
-record 014, the trials of the compact outline at placement and global route,
-and run record 015, its closure and clean sign-off. Neither has been made
-yet, so no run covers these findings now.
+the fixes below, and no requirement was eased. Run record 014 holds the
+trials of the compact outline at placement and global route, and run record
+015 its closure and clean sign-off. Each row names what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +541,7 @@ yet, so no run covers these findings now.
        and with the 120 um columns that routed in release 1.0 the top then
        reaches 41%, or 38% with the 30 um strip kept.
      - The arithmetic of the Nolana-ULRX specification, section Compact
-       outline.
+       outline, subsection Why a shorter spine is not enough.
    * - D2
      - For 53%, A needs logic columns of about 55 um. In release 1.0, columns
        of 80 um left 880 routing violations at their mouths and only 120 um
@@ -544,15 +562,24 @@ yet, so no run covers these findings now.
        the partition port registers hold the middle of the column, facing
        the pin windows, and each SRAM's capture flip-flops stand beside its
        pins.
-     - Run record 014: global route of the compact top without overflow.
-       Floorplan check of the compact variant (``scripts/check_floorplan.py``),
-       which holds the SRAM places and the pin windows.
+     - Run record 014. The global route of the compact top ran 1 track over
+       after trial 3, and its detailed route ended with no violation. The
+       column's logic is placed freely there, since trial 2's fences in the
+       plan's order overflowed by 57,545 tracks. The floorplan check of the
+       compact variant (``scripts/check_floorplan.py``) holds each SRAM R90
+       in the column, pins east and at least 150 um clear of the channel,
+       and the partitions' pin windows.
    * - D4
      - B's die was given as 3,430 x 2,700 um (1.27:1), while the plan's own
        inputs give 3,448.3 x 2,729.2 um.
      - minor
      - Every figure recomputed on the site and row grid.
-     - The derivative's outline scripts, and run record 014.
+     - The outline scripts give 1,542.24 x 1,319.22 um for the partition
+       and 3,444.96 x 2,721.60 um for the top (1.27:1), run record 014. The
+       heights are the plan's. The partition is 1.92 um narrower than the
+       plan's 1,544.16 um, since the script keeps release 1.0's rule of the
+       fewest whole sites for 53% (3,171, where the plan took 3,175), and the
+       top 3.84 um narrower than the plan's 3,448.80 um.
    * - D5
      - Rounded as in release 1.0, B's channel came out at 41.8 um, over the
        40 um limit, or else the partition at 2,042,924 um2, over the goal of
@@ -561,16 +588,21 @@ yet, so no run covers these findings now.
      - Partition 1,544.16 x 1,319.22 um (343 core rows, 2,037,087 um2),
        centre column 320.16 um, channel 37.8 um (10 rows), which gives
        53.5% and a die of 3,448.8 x 2,721.6 um (1.27:1).
-     - Sign-off goal ``die_area_um2`` at both levels, run record 015.
-       Floorplan check of the compact variant (``scripts/check_floorplan.py``)
-       on the channel width.
+     - Sign-off goal ``die_area_um2`` at both levels in run record 015, on
+       2,034,554 um2 (goal 2,040,000 um2) and 9,375,803 um2 (goal
+       9,910,000 um2), which the outline scripts give against the plan's
+       2,037,087 and 9,386,254 um2 (D4). The channel and column are as
+       planned. Floorplan check of the compact variant
+       (``scripts/check_floorplan.py``) on the channel's height (37.80 um,
+       limit 40 um).
    * - D6
      - The plan placed the SRAM signal pins on Metal2 and Metal3. The kit's
        LEF has every signal pin on Metal2, so a turned SRAM's pins are
        reached from Metal3 through Via2.
      - minor
      - Corrected in the plan.
-     - Routing and DRC of the compact top, run record 015.
+     - Routing and DRC of the compact top, run record 015. The router's
+       detailed route of trial 3 ended with no violation (run record 014).
 
 No fault was found in the ``fe_*`` and ``dec_*`` budgets over the channel of
 about 1.5 mm, where the ``dec_*`` nets (about 0.29 pF each) need a drive-2
@@ -579,4 +611,7 @@ between partitions, the Metal5 stripes laid over a turned SRAM's supply pins
 and the ``core_clk`` insertion delay were also worked through without a fault.
 The farthest partition clock pin lies no farther from the south pins than in
 release 1.0 (about 1.5 mm), so the tree does not grow. These were
-checks by hand, which run records 014 and 015 are to measure.
+checks by hand. The budgets, the insertion delay and skew and the IR drop of
+the built outline are measured in run record 015. Built, the top's
+``core_clk`` registers spread over the whole column, and the ``dfe_clk`` and
+``dec_clk`` trunks needed up to 80 buffers to meet them (run record 014).

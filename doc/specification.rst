@@ -943,155 +943,209 @@ modes, port names, pin edges and every target of release 1.0, and adds a
 utilization of 53% for the top's own content at the first floorplan. Only the
 outlines, the macro and pin placement, the power grid, the clock tree and the
 scan stitch change. Release 1.0 stays buildable beside it. The derivative is
-selected by one make variable and by the sign-off variant ``compact``
-(``carrier_rx-compact`` and ``nolana_ulrx-compact``), which keeps the limits
-and area goals of release 1.0.
+selected by the make variable ``OUTLINE`` (``base`` or ``compact``) and by the
+sign-off variant ``compact`` (``carrier_rx-compact`` and
+``nolana_ulrx-compact``), which keeps the limits and area goals of release
+1.0.
 
-Every figure in this section is planned. It is derived by hand from the
-kit's LEF sizes, the platform's site of 0.48 by 3.78 um and the synthesized
-areas of run record 012 (1,045,668 um2 for the partition, 219,836 um2 for the
-top's own cells). The derivative's outline scripts compute the same figures
-from each build's own synthesis, and the final figures will be taken from
-run record 015.
+The figures below are those that the outline and floorplan scripts derive
+from the kit's LEF sizes, the platform's site of 0.48 by 3.78 um and the
+synthesized areas. The partition's synthesized area is that of release 1.0,
+1,045,668 um2 (run record 012). The top's own cells take 219,971 um2 in
+11,964 cells, in the netlist that was synthesized against the routed
+partition's views (run record 014, trial 3). The slack, power and IR drop of
+the final layouts are given in run record 015.
 
 Centre column
 -------------
 
 The top's logic stands in one vertical column, 320.16 um wide, between the
 two columns of partitions. It runs from the south edge of the core to the
-north edge. A plain channel of 37.8 um (10 rows) divides the two rows of
+north edge. A plain channel of 37.80 um (10 rows) divides the two rows of
 partitions and meets the column in the middle of the core. The partitions
 fill the four corners of the core and are placed as in release 1.0:
 ``u_carrier0`` upper left (R0), ``u_carrier1`` upper right (MY),
-``u_carrier2`` lower left (MX) and ``u_carrier3`` lower right (R180).
-
-The column holds the top logic by the pins and partition ports that it
-serves, from north to south:
-
-#. ``axi_slave``, ``axi_bridge`` and the AXI port registers, by the AXI,
-   ``irq`` and ``idle`` pins on the north edge.
-#. The upper soft-bit SRAM.
-#. The middle of the column, which faces the partitions' pin windows. It
-   holds ``reg_block``, the partition port registers, ``carrier_gain``, the
-   symbol timers, ``sym_arbiter``, ``soft_demapper`` and the write side of
-   ``softbit_buffer``. The write side of ``fe_ingress`` stands at the
-   column's west mouth of the channel, and the ``softbit_buffer`` output
-   stage with the decoder port registers at its east mouth.
-#. The lower soft-bit SRAM.
-#. The clock multiplexers, the reset synchronizers and the scan port
-   registers, by the clock, reset, test and scan pins on the south edge.
+``u_carrier2`` lower left (MX) and ``u_carrier3`` lower right (R180). Every
+partition's pin window then lies on an edge of the column, beside the
+channel.
 
 Each soft-bit SRAM is turned R90, so it stands 219.77 um wide and 685.49 um
-high against one side of the column, with its signal pins facing the rest of
-the column. It lies in the outer part of its half, with the end nearer the
-channel at least 150 um from it, so that it faces none of the partitions' pin
-windows. Its read capture flip-flops stand beside its pins.
-
-The ``fe_*`` pins are on the west edge and the ``dec_*`` pins on the east
-edge, both within the channel. In release 1.0 the 35 ``dec_*`` pins span
-28.56 um of the east edge, which fits in the 37.8 um of the channel.
+high against the west side of the column, with its signal pins facing east
+into the column's logic. One stands at the north end of the column and one
+at the south end, each about 600 um clear of the channel, so neither faces a
+partition's pin window. The rest of the column is placed without fences. The
+AXI, ``irq`` and ``idle`` pins on the north edge, the clock, reset, test and
+scan pins on the south edge, the channel's pins and the partitions' pin
+windows are left to draw each group of logic towards them. The plan's order
+of fences (clock multiplexers and reset synchronizers under the south SRAM,
+``axi_slave`` under the north one, the register block, timers, gain, arbiter
+and partition port registers about the channel, the ingress FIFO under them
+and the soft-bit buffer beside both SRAMs' pins) overflowed the column at
+global route by 57,545 tracks, while the same floorplan placed freely
+overflowed by 1 track and routed with no violation (run record 014, trials 2
+and 3).
 
 Partition
 ---------
 
-The partition is re-shaped to 1,544.16 by 1,319.22 um and is drawn, as
-before, as its R0 copy. The SRAM column stays on the outer (west) side with
-the bands, orientations and west channel of release 1.0, and the lane,
-engine and scheduler fill the logic east and south of it. The signal pins
-and the clock pin move to the edge that faces the centre column (east in the
-R0 copy) and lie in its inner 150 um, next to the channel. They are placed
-in pairs on the horizontal layers, Metal3 and Metal5. The four orientations
-bring every pin window onto an edge of the centre column within 150 um of
-the channel.
+The partition keeps the rule of release 1.0 for its core area, the
+synthesized area over 0.53 with the width rounded up to whole sites, but
+takes a fixed height of 343 rows. Four copies, the centre column and the
+channel then make a die of about 1.27:1. The SRAM column stays on the outer
+(west) side of the R0 copy with the bands, orientations and west channel of
+release 1.0, and the lane, engine and scheduler fill the logic east and south
+of it. The die adds a margin of 21 sites (10.08 um) at each side and 3 rows
+(11.34 um) at the top and bottom, as in release 1.0. Built through routing,
+the partition's global route ran 956 tracks over, in the west channel at the
+foot of the SRAM column, and the router closed it with no violation (run
+record 014).
 
-Outline arithmetic
-------------------
-
-The partition core must hold the synthesized area at 53%, and the partition
-die must stay within the goal of 2,040,000 um2. With 343 core rows these two
-bounds allow a core width from 3,171 to 3,179 sites, and the plan takes
-3,175. The height is a choice within the goal, since a taller partition makes
-the block narrower and the column's share of the core larger. The channel is
-the largest whole number of rows within 40 um. The area outside the
-partitions is then mostly column (88%), so the column's width sets the top's
-utilization. A width of 323.79 um would give exactly 53%. The plan takes
-320.16 um, which gives 53.5% and leaves a strip of 88.39 um beside a turned
-SRAM and its keep-outs.
-
-.. list-table:: Compact outline arithmetic (planned)
+.. list-table:: Partition outline of the compact derivative
    :header-rows: 1
 
    * - Item
      - Figure
      - Derivation
-   * - turned soft-bit SRAM
-     - 219.77 x 685.49 um
-     - the LEF's 685.49 x 219.77 um turned R90
-   * - channel
-     - 37.8 um (10 rows)
-     - 11 rows would be 41.58 um
-   * - partition core for 53%
-     - 1,972,959 um2
+   * - core for 53%
+     - 1,972,958 um2
      - 1,045,668 / 0.53
-   * - partition core height
+   * - core height
      - 1,296.54 um
      - 343 rows of 3.78 um
-   * - partition core width
-     - 1,524.00 um (3,175 sites)
-     - at least 1,972,959 / 1,296.54 = 1,521.72 um (3,171 sites), at most
-       2,040,000 / 1,319.22 - 20.16 = 1,526.21 um (3,179 sites)
-   * - partition core area
-     - 1,975,927 um2
-     - 1,524.00 x 1,296.54
-   * - partition utilization at the floorplan
-     - 52.9%
-     - 1,045,668 / 1,975,927
-   * - partition die
-     - 1,544.16 x 1,319.22 um
-     - 1,524.00 + 2 x 10.08 by 1,296.54 + 2 x 11.34 (349 rows)
-   * - partition die area
-     - 2,037,087 um2
-     - under the goal of 2,040,000 um2
+   * - core width
+     - 1,522.08 um (3,171 sites)
+     - 1,972,958 / 1,296.54 = 1,521.71 um, rounded up to whole sites
+   * - core area
+     - 1,973,438 um2
+     - 1,522.08 x 1,296.54
+   * - utilization at the floorplan
+     - 53.0%
+     - 1,045,668 / 1,973,438
+   * - die
+     - 1,542.24 x 1,319.22 um
+     - 1,522.08 + 2 x 10.08 by 1,296.54 + 2 x 11.34
+   * - die area
+     - 2,034,554 um2
+     - under the goal of 2,040,000 um2, which allows a core of at most
+       3,179 sites at this height
+
+Every signal pin and the clock pin lie in the inner 150 um of the east edge
+of the R0 copy, the edge that faces the centre column, at its south end next
+to the channel. The 184 pins are taken from south to north in data-flow
+order: the sample inputs (``smp_*``), the configuration port (``cfg_*``), the
+symbol stream (``sym_*``), the status outputs (``sts_*``), then
+``core_rst_n``, ``scan_en``, ``core_clk``, ``scan_in`` and ``scan_out``, each
+bus from bit 0 up. They are placed in pairs, one pin on Metal3 and the next
+on Metal5 a track (0.42 um) to the north, in slots of 1.26 um (3 tracks), so
+every pin lies on a horizontal track in each of the four orientations. The
+92 slots fill 115.92 um, centred in the window and rounded to the track, from
+y = 17.22 to 133.14 um of the die. ``core_clk`` is at y = 124.74 um. The four
+orientations bring every pin window onto an edge of the centre column within
+150 um of the channel.
+
+Top outline
+-----------
+
+The column is as wide as a turned soft-bit SRAM, its keep-outs and a strip
+beside its pins allow. The strip of 88 um carries the SRAM's nets and the
+trunks past it (section Routing beside a turned SRAM). The channel is the
+largest whole number of rows under 40 um. The die adds a margin of 42 sites
+(20.16 um) at each side and 6 rows (22.68 um) at the top and bottom, as in
+release 1.0.
+
+.. list-table:: Top outline of the compact derivative
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
    * - centre column
      - 320.16 um (667 sites)
-     - 53.5% at the floorplan, below
-   * - strip beside a turned SRAM
-     - 88.39 um
-     - 320.16 - 219.77 - 2 (keep-out at the back) - 10 (keep-out at the
-       pins)
-   * - top core
-     - 3,408.48 x 2,676.24 um
-     - 2 x 1,544.16 + 320.16 by 2 x 1,319.22 + 37.8 (708 rows)
-   * - core less the partitions
-     - 973,563 um2
-     - 320.16 x 2,676.24 (column) + 2 x 1,544.16 x 37.8 (channel)
-   * - top's own content
-     - 521,136 um2
-     - 219,836 (own cells) + 2 x 685.49 x 219.77 (soft-bit SRAMs)
-   * - top utilization at the floorplan
-     - 53.5%
-     - 521,136 / 973,563. Exactly 53% would need 983,276 um2.
-   * - top die
-     - 3,448.80 x 2,721.60 um
-     - 3,408.48 + 2 x 20.16 by 2,676.24 + 2 x 22.68
+     - 219.77 (turned SRAM) + 2 (keep-out at the back) + 10 (keep-out at the
+       pins) + 88 (strip) = 319.77, rounded up to whole sites
+   * - channel
+     - 37.80 um (10 rows)
+     - 11 rows would be 41.58 um
+   * - core
+     - 3,404.64 x 2,676.24 um
+     - 2 x 1,542.24 + 320.16 by 2 x 1,319.22 + 37.80 (708 rows)
+   * - die
+     - 3,444.96 x 2,721.60 um
+     - 3,404.64 + 2 x 20.16 by 2,676.24 + 2 x 22.68
    * - aspect ratio
      - 1.27
-     - 3,448.80 / 2,721.60
-   * - top die area
-     - 9,386,254 um2
-     - 5.2% less than the 9,906,196 um2 of release 1.0, under the goal of
+     - 3,444.96 / 2,721.60
+   * - die area
+     - 9,375,803 um2
+     - 5.4% less than the 9,906,196 um2 of release 1.0, under the goal of
        9,910,000 um2
+   * - core less the partitions
+     - 973,418 um2
+     - 320.16 x 2,676.24 (column) + 2 x 1,542.24 x 37.80 (channel)
+   * - top's own content
+     - 521,271 um2
+     - 219,971 (own cells) + 2 x 685.49 x 219.77 (soft-bit SRAMs, 301,300)
+   * - utilization at the floorplan
+     - 53.6%
+     - 521,271 / 973,418. Exactly 53% would need a column of 323.94 um.
+
+The own cells are those of the synthesized netlist, before scan, the clock
+tree and timing repair add theirs.
+
+Macro placement
+---------------
+
+The partitions are placed at the core's corners and fixed. The soft-bit
+SRAMs are placed R90 with their west side on the first site at least 2 um
+(the keep-out at the back) east of the column's west edge. The north SRAM
+keeps at least 8 rows (30.24 um) between its top and the core's north edge,
+snapped down to a row, and the south SRAM stands 8 rows above the core's
+south edge. These bands leave room for the escape of the pins on the north
+and south edges. The core runs from (20.16, 22.68) to (3,424.80, 2,698.92) um,
+the column from x = 1,562.40 to 1,882.56 um and the channel from
+y = 1,341.90 to 1,379.70 um.
+
+.. list-table:: Soft-bit SRAMs of the compact top
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner (um)
+     - North end (um)
+     - Clear of the channel
+   * - ``u_softbit_buffer.g_sram[0].u_sram.u_macro``
+     - (1,564.80, 1,980.72)
+     - 2,666.21, 32.71 um under the core's north edge
+     - 601.02 um
+   * - ``u_softbit_buffer.g_sram[1].u_sram.u_macro``
+     - (1,564.80, 52.92)
+     - 738.41
+     - 603.49 um
+
+Each SRAM has a placement blockage of 2 um round it and of 10 um on its pin
+(east) side, which keeps the capture flip-flops off the pins' vias. The strip
+between that keep-out and the column's east edge is 87.99 um wide, since the
+SRAM stands 2.40 um from the column's edge on the site grid. The channel
+outside the column, on both sides, is covered by soft placement blockages,
+which keep cells out at placement and still let timing repair put repeaters
+on the channel's nets.
+
+The top's pins lie across the column and the channel. The AXI, ``irq`` and
+``idle`` pins are on the north edge and the clock, reset, test and scan pins
+on the south edge, both within the column's width less 10 um at each side.
+The ``fe_*`` pins are on the west edge and the ``dec_*`` pins on the east
+edge, each side as one group in order, within the channel's height less 2 um
+at each side.
 
 Routing beside a turned SRAM
 ----------------------------
 
 Of the signal layers only Metal5 crosses an SRAM, and Metal5 runs east to
-west, so every vertical net in a half of the column passes the SRAM in the strip beside it.
-The strip has 184 tracks on each of Metal2 and Metal4 at the 0.48 um pitch,
-368 in all. In the upper half they carry the SRAM's nets and the AXI trunk
-between the north end and the middle (at most the 116 AXI, ``irq`` and
-``idle`` nets), about 55% of the tracks. In the lower half they carry the
-SRAM's nets and the 23 clock, reset, test and scan nets, about 30%.
+west, so every vertical net in a half of the column passes the SRAM in the
+strip beside it. The strip of 87.99 um has 183 tracks on each of Metal2 and
+Metal4 at the 0.48 um pitch, 366 in all. In the upper half they carry the
+SRAM's nets and the AXI nets between the north edge and the middle (at most
+the 116 AXI, ``irq`` and ``idle`` nets). In the lower half they carry the
+SRAM's nets and the 23 clock, reset, test and scan nets.
 
 Each soft-bit SRAM has 88 nets. Port A (write) uses 9 address bits, 32 data
 bits, its clock and its write and memory enables. Port B (read) uses 9
@@ -1103,61 +1157,148 @@ through Via2.
 
 The read data pins (``B_DOUT``) may drive at most 0.064 pF by the kit's
 Liberty. On the platform's Metal3 at 0.183 fF/um that is 350 um of wire at
-nominal capacitance and about 310 um at the slow corner, whose capacitance
-is about 12% higher, less the capture flip-flop's pin. The capture flip-flops therefore stand in the
-strip beside the pins, and the captured words go on through registers to the
-output stage.
+nominal capacitance and about 310 um at the slow corner, whose capacitance is
+about 12% higher, less the capture flip-flop's pin. Each capture flip-flop
+must therefore stand in the strip beside its pin. No fence holds it there.
+The placer is left to draw it to the SRAM pin that it reads, and the routed
+loads are judged in run record 015.
 
 Channel nets
 ------------
 
-The channel carries the 27 ``fe_*`` nets from the west pins to the
-ingress FIFO's write side and the 35 ``dec_*`` nets from the output stage to
-the east pins. Each runs about 1,564 um, from the die edge to the column. The
-channel has 90 Metal3 tracks.
+The channel carries the 28 ``fe_*`` nets from the west pins to the ingress
+FIFO and the 35 ``dec_*`` nets from the output stage to the east pins. Each
+runs about 1,560 um, from the die edge to the column. The channel has 90
+Metal3 tracks.
 
 The ``fe_*`` inputs keep their budget of 14.6 / 1.0 ns against ``dfe_clk``,
 counted from its mean arrival at the FIFO's write side. This leaves about
 17 ns of the 32.552 ns period inside the block, and the wire's delay of about
 0.35 ns only adds to the hold margin.
 
-A ``dec_*`` net has about 0.29 pF of wire (1,564 um at 0.183 fF/um) and
-10 fF of load, about 0.33 pF at the slow corner. This is more than the
-0.3 pF that a drive-1 flip-flop may drive, so each ``dec_*`` output is driven
-by a drive-2 register or by a buffer beside its register. The output budget
-of 5.0 / 0.5 ns at 100 MHz leaves 4.7 ns inside the block after the setup
-uncertainty, against a wire delay of about 0.35 ns. ``dec_ready``
-(4.5 / 0.5 ns) feeds only the output stage at the east mouth of the channel.
+A ``dec_*`` net has about 0.29 pF of wire (1,560 um at 0.183 fF/um) and
+10 fF of load, about 0.33 pF at the slow corner. This is more than the 0.3 pF
+that a drive-1 cell may drive, so each ``dec_*`` net needs a stronger driver
+or a repeater in the channel, which the soft blockage allows. The output
+budget of 5.0 / 0.5 ns at 100 MHz leaves 4.7 ns inside the block after the
+setup uncertainty, against a wire delay of about 0.35 ns. ``dec_ready``
+(4.5 / 0.5 ns) feeds only the output stage.
 
 Power grid over the turned SRAMs
 --------------------------------
 
 The partition's grid is that of release 1.0, because its SRAMs are not
-turned. At the top, the Metal5, TopMetal1 and TopMetal2 stripes and rings of
-release 1.0 cover the column and the channel, and TopMetal2 runs over the
-whole block joined to the partitions' TopMetal1. A turned SRAM's Metal4
-supply straps (4.42 um wide, across its 219.77 um width) run east to west,
-parallel to Metal5. The top's grid therefore lays one Metal5 stripe along
-each strap, found from the macro's pin shapes, instead of stripes across
-them, and joins them to the TopMetal1 stripes that cross above. The IR-drop
-shares stay at 1.5% for each level.
+turned. At the top, the Metal1 rails, the Metal5 stripes of 2.0 um at a
+75.6 um pitch, the TopMetal1 and TopMetal2 stripes of 2.2 um at a 75.6 um
+pitch and the rings of release 1.0 cover the column and the channel, and
+TopMetal2 runs over the whole block joined to the partitions' TopMetal1.
 
-Scan and clocks
----------------
+A turned SRAM's Metal4 supply pins run east to west, parallel to Metal5. The
+wide pins are 4.42 um wide and 17.68 um apart within a net, with a pin of the
+other net midway between. They form two arrays of 16 pairs whose pitch does
+not carry across the middle of the SRAM. Measured along the SRAM's length
+(685.49 um), the lower array starts with ``VDD`` at 6.145 um and the upper
+array with ``VSS`` at 400.885 um. Between the arrays stand 16 narrower pins
+of 2.81 um, which get no stripe.
+
+The top's grid lays a Metal5 stripe of 4.42 um along each wide pin, 16 pairs
+per array and 64 stripes per SRAM, joins it to the pin down its whole length
+by Via4 and to TopMetal1 by Via5 where that crosses. The grid takes a
+stripe's offset as its centre line, so the offsets of the two arrays are the
+centres of their first pins, 8.355 and 403.095 um. The stripes of the two
+nets are 4.42 um apart, and no stripe lies over a pin of the other net.
+The IR-drop
+shares stay at 1.5% for each level, and the drops of the final layouts are
+in run record 015.
+
+Clocks, scan enable and scan
+----------------------------
+
+The clock trunks and the clock tree are built as in release 1.0, with two
+additions. The tree builder and the repair after it may clone a clock mux
+and hang part of its clock's tree on the clone, which keeps those registers
+off the trunk. Before the trunks are built, every clone's loads go back to
+its mux, and once the trunks stand the four muxes are held from repair. The
+``axi_clk``, ``dfe_clk`` and ``dec_clk`` trunks then take 13, 18 and 17
+buffers, as in release 1.0.
+
+The highest partition clock pin, that of ``u_carrier0``, lies 1,504.44 um
+above the die's south edge (1,379.70 + 124.74), against 1,531 um in release
+1.0, so the insertion delay of 5.1 ns and the skew of 0.8 ns across the
+block keep their margins.
+
+``scan_en`` runs on the fixed trunk of ``sg13g2_buf_16`` of release 1.0. In
+the compact outline the trunk stands 275.77 um east of the column's west
+edge (2 + 219.77 + 10 + 88 / 2), in the middle of the strip beside the south
+SRAM's pins. It climbs from the south edge to the channel in 3 stages of at
+most 500 um, and two more buffers, 2 rows below and 1 row above the channel,
+drive the lower and upper partitions, which is 5 trunk buffers in all. The
+top's own scan enables branch off 4 rows below the channel.
 
 The scan order is that of release 1.0. Chip chain k runs from ``scan_in[k]``
 through the top's segment k and then through the partitions' segments k in
 the order ``u_carrier0``, ``u_carrier1``, ``u_carrier3``, ``u_carrier2``, to
-``scan_out[k]``, with the same lockup latch rule. The hops between
-partitions cross the column (about 320 um) or the channel between two pin
-windows (at most about 340 um), and ``scan_out`` runs down the lower half of
-the column from the window of ``u_carrier2``.
+``scan_out[k]``, with the same lockup latch rule. The hops between partitions
+cross the column (about 320 um) or the channel between two pin windows (at
+most about 340 um), and ``scan_out`` runs down the lower half of the column
+from the window of ``u_carrier2``.
 
-The clock trunks run up the column from the south pins. The highest
-partition clock pin lies at most 1,530 um above the south edge (the top of
-the upper pin windows), no farther than the 1,531 um of release 1.0, so the
-insertion delay of 5.1 ns and the skew of 0.8 ns across the block keep their
-margins.
+Antenna diodes
+--------------
+
+The ECO puts an antenna diode (``sg13g2_antennanp``) at each partition input
+whose net spans 150 um or more, except ``core_clk`` and the fixed
+``scan_en`` trunk. A diode stands just outside the partition's edge. For a
+pin on a side edge it stands beside that edge at the pin's height, and for a
+pin on the north or south edge above or below the pin. Every pin of the
+compact partition is on a side edge, so its diodes stand in the column,
+level with their pins.
+
+Differences from the plan
+-------------------------
+
+.. list-table:: Compact outline as planned and as built
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Built
+     - Reason
+   * - partition core width
+     - 1,524.00 um (3,175 sites)
+     - 1,522.08 um (3,171 sites)
+     - The outline script keeps release 1.0's rule, the fewest whole sites
+       that hold the synthesized area at 53%. The plan took 4 sites more,
+       within the 3,179 that the area goal allows.
+   * - partition die
+     - 1,544.16 x 1,319.22 um (2,037,087 um2)
+     - 1,542.24 x 1,319.22 um (2,034,554 um2)
+     - As the core width.
+   * - top die
+     - 3,448.80 x 2,721.60 um (9,386,254 um2)
+     - 3,444.96 x 2,721.60 um (9,375,803 um2)
+     - The partition's 1.92 um counts twice in the core width.
+   * - top's own content
+     - 521,136 um2 over 973,563 um2, 53.5%
+     - 521,271 um2 over 973,418 um2, 53.6%
+     - Own cells of the synthesis of run record 014 (219,971 um2, against
+       219,836 um2 in run record 012), over the narrower core.
+   * - strip beside a turned SRAM
+     - 88.39 um
+     - 87.99 um
+     - The SRAM stands on the site grid, 2.40 um from the column's edge.
+   * - logic in the column
+     - fenced in the plan's order
+     - placed freely
+     - The fences overflowed at global route (run record 014, trial 2).
+   * - ``dfe_clk`` and ``dec_clk`` trunks
+     - at most 40 buffers, as in release 1.0
+     - at most 80 buffers
+     - The ``core_clk`` registers spread over the whole column.
+   * - highest partition clock pin
+     - at most about 1,530 um above the south edge
+     - 1,504.44 um
+     - The pin's place in the window.
 
 Why a shorter spine is not enough
 ---------------------------------

@@ -100,14 +100,14 @@ the pin windows (peak 1,186% at the lower-right partition's window).
 Trial 3 kept trial 1's free placement and read the routed partition's views
 as the final build does: 1 track over on one edge, 333 tiles at or over 100%
 against 4,376 (``014_top_trial3_grt.png``), placed slack +0.602 ns. Its
-detailed route finished with 0 violations. It was kept. The clock tree of
-trial 3 then showed that the ``dfe_clk`` and ``dec_clk`` trunks stopped at
-their 40-buffer limit 0.41 and 0.60 ns ahead of the ``core_clk`` registers'
-mean, because the top's ``core_clk`` registers now spread over the whole
-2.7 mm column. The limit was raised to 80 for the compact outline (60 and 70
-buffers were then used, +0.015 and -0.007 ns at the slow corner), which moves
-the tree and routing but not the floorplan. Closure from there is in record
-015.
+detailed route finished with 0 violations. It was kept. Its clock tree then showed the ``dfe_clk`` and ``dec_clk``
+trunks stopped at their 40-buffer limit 0.41 and 0.60 ns ahead of the
+``core_clk`` registers' mean. The cause, found on the routed trial, was that
+the tree builder and the repair after the trunks had cloned the clock muxes
+(two ``dfe_clk`` clones, up to five ``dec_clk`` clones), so that most of those
+clocks' registers hung on clones and never saw the trunk, while the trunk
+kept growing for a mean that barely moved. Closure from there, with the
+clones merged back before the trunks are built, is in record 015.
 
 Not judged here: the port budgets of the interface specification other than
 through the placed slack (the sign-off runs of record 015 judge them), and
