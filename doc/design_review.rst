@@ -612,6 +612,6 @@ and the ``core_clk`` insertion delay were also worked through without a fault.
 The farthest partition clock pin lies no farther from the south pins than in
 release 1.0 (about 1.5 mm), so the tree does not grow. These were
 checks by hand. The budgets, the insertion delay and skew and the IR drop of
-the built outline are measured in run record 015. Built, the top's
-``core_clk`` registers spread over the whole column, and the ``dfe_clk`` and
-``dec_clk`` trunks needed up to 80 buffers to meet them (run record 014).
+the built outline are measured in run record 015. Built, the tree builder
+and the repair cloned the clock muxes, which kept registers off the trunks
+until the clones were merged back (run record 014).

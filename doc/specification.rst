@@ -1291,10 +1291,11 @@ Differences from the plan
      - fenced in the plan's order
      - placed freely
      - The fences overflowed at global route (run record 014, trial 2).
-   * - ``dfe_clk`` and ``dec_clk`` trunks
-     - at most 40 buffers, as in release 1.0
-     - at most 80 buffers
-     - The ``core_clk`` registers spread over the whole column.
+   * - clock muxes
+     - as in release 1.0
+     - clones merged back before the trunks, muxes held after them
+     - The tree builder and the repair cloned the muxes, which kept
+       registers off the trunks (run record 014).
    * - highest partition clock pin
      - at most about 1,530 um above the south edge
      - 1,504.44 um
