@@ -333,11 +333,13 @@ def paragraph(text):
     return textwrap.fill(text, width=100)
 
 
-def write(levels, run, out_path):
+def write(levels, run, out_path, outline="base"):
     header = ["pin", "pins", "direction", "edge", "layer", "position (um)", "clock", "budget (ns, max / min)", "note"]
+    title = "Pin order" if outline == "base" else f"Pin order, {outline} outline"
+    command = "make pin-order" if outline == "base" else f"make pin-order OUTLINE={outline}"
     text = [".. Written by scripts/pin_order.py from the final layouts and the func constraints of both levels.",
-            "   Do not edit: regenerate it with make pin-order.", "",
-            "=========", "Pin order", "=========", ""]
+            f"   Do not edit: regenerate it with {command}.", "",
+            "=" * len(title), title, "=" * len(title), ""]
     text.append(paragraph(
         "Every pin of ``carrier_rx`` and ``nolana_ulrx`` is listed below as it stands in the final layout of "
         f"each level ({run}). Positions are the centres of the pin shapes in microns from the lower left corner "
@@ -369,14 +371,14 @@ def write(levels, run, out_path):
         handle.write("\n".join(text) + "\n")
 
 
-def build(levels_args, run, out):
+def build(levels_args, run, out, outline="base"):
     levels = []
     for name, def_path, list_path, func_path, shift_path, config_path in levels_args:
         rows, supplies, die, count = level_rows(name, def_path, list_path, func_path, shift_path, config_path)
         levels.append((name, rows, supplies, die, count, def_path))
         print(f"{name}: {count} pins in the database, {sum(len(row['ports']) for row in rows) + len(supplies)} "
               f"in {len(rows) + len(supplies)} rows")
-    write(levels, run, out)
+    write(levels, run, out, outline)
 
 
 def edit(path, work, change):
@@ -434,13 +436,14 @@ def main():
     parser.add_argument("--run", required=True, help="the run whose layouts are read")
     parser.add_argument("--out", required=True)
     parser.add_argument("--self-test", metavar="WORK", help="run on broken copies of the inputs in WORK")
+    parser.add_argument("--outline", default="base", help="the outline that the layouts were built with")
     args = parser.parse_args()
     try:
         if args.self_test:
             failures = self_test(args.level, args.self_test)
             print(f"self-test: {'FAIL' if failures else 'pass'}")
             return 1 if failures else 0
-        build(args.level, args.run, args.out)
+        build(args.level, args.run, args.out, args.outline)
     except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL: {error}")
         return 1
