@@ -163,7 +163,7 @@ pin-order-inputs:
 	  $(LAYOUT) -exit scripts/pin_order.tcl || exit 1; done
 
 pin-order: pin-order-inputs
-	@python3 scripts/pin_order.py --run "$(HANDOFF_RUN)" --out $(PIN_ORDER_DOC) $(PIN_ORDER_INPUTS)
+	@python3 scripts/pin_order.py --run "$(HANDOFF_RUN)" --out $(PIN_ORDER_DOC) --outline $(OUTLINE) $(PIN_ORDER_INPUTS)
 
 pin-order-self-test: pin-order-inputs
 	@python3 scripts/pin_order.py --run "$(HANDOFF_RUN)" --out $(PIN_ORDER_DOC) $(PIN_ORDER_INPUTS) \
