@@ -64,41 +64,75 @@ proc build_trunk {clock pattern} {
     $pattern [gap $clock $pattern slow] [gap $clock $pattern fast]]
 }
 # the tree builder and repair may clone a clock mux and hang part of the clock's tree on the clone,
-# which keeps those registers off the trunk: the clone's loads go back to the mux, and with
-# TOP_HOLD_CLOCK_MUXES the muxes are held once the trunks stand
-proc merge_clones {clock} {
+# which keeps those registers off the trunk: each clone becomes a buffer driven by its mux, so that the
+# trunk, built on the mux's own net, leads every branch. With TOP_HOLD_CLOCK_MUXES the muxes and
+# scan_clk's net to them are held once the trunks stand
+proc unclone {clock} {
   set block [ord::get_db_block]
   set mux [$block findInst u_${clock}_mux.u_mux]
   set root [[$mux findITerm X] getNet]
+  set buffer [[ord::get_db] findMaster sg13g2_buf_8]
   set clones 0
   foreach inst [$block getInsts] {
     if {![string match "clone_*_u_${clock}_mux_u_mux" [$inst getName]]} continue
     set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] eq $inst} continue
-      $iterm disconnect
-      $iterm connect $root
-    }
+    lassign [$inst getLocation] x y
+    set name [string map {clone_ unclone_} [$inst getName]]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    set stage [odb::dbInst_create $block $buffer $name]
+    [$stage findITerm A] connect $root
+    [$stage findITerm X] connect $output
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
     incr clones
   }
   if {$clones > 0} {
-    puts "$clock mux: $clones clones merged back"
+    puts "$clock mux: $clones clones turned into buffers on its net"
   }
 }
 foreach clock {core_clk axi_clk dfe_clk dec_clk} {
-  merge_clones $clock
+  unclone $clock
 }
+global_connect
 estimate_parasitics -placement
 
 build_trunk axi_clk u_axi_bridge*
 build_trunk dfe_clk *
 build_trunk dec_clk *
-if {[info exists ::env(TOP_HOLD_CLOCK_MUXES)] && $::env(TOP_HOLD_CLOCK_MUXES)} {
+# in shift every tree starts at scan_clk's input buffer, so a repair buffer on the way to one mux
+# skews that clock's registers against the others: the muxes take the input buffer's net again
+proc hold_clock_muxes {} {
+  set block [ord::get_db_block]
+  set port [[$block findBTerm scan_clk] getNet]
+  set input [lindex [lmap iterm [$port getITerms] { $iterm getInst }] 0]
+  set scan_root [[$input findITerm X] getNet]
   foreach clock {core_clk axi_clk dfe_clk dec_clk} {
-    [$block findInst u_${clock}_mux.u_mux] setDoNotTouch 1
+    set mux [$block findInst u_${clock}_mux.u_mux]
+    set pin [$mux findITerm A1]
+    set net [$pin getNet]
+    while {$net ne $scan_root} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        utl::error FLW 60 "$clock mux: scan_clk reaches it through more than buffers"
+      }
+      set previous $net
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {[llength [$previous getITerms]] == 2} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $previous
+      }
+    }
+    if {[$pin getNet] ne $scan_root} {
+      $pin disconnect
+      $pin connect $scan_root
+    }
+    $mux setDoNotTouch 1
   }
+  $scan_root setDoNotTouch 1
+}
+if {[info exists ::env(TOP_HOLD_CLOCK_MUXES)] && $::env(TOP_HOLD_CLOCK_MUXES)} {
+  hold_clock_muxes
+  estimate_parasitics -placement
 }
 
 # sram clocks ahead of their registers
