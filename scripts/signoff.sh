@@ -39,9 +39,9 @@ step() {
 # only SIGNOFF PASS counts here: the command exits 0 on OPEN and PARTIAL too
 signoff_whole() {
     local config=$1 log=$2 threads=$3
+    shift 3
     # shellcheck disable=SC2086
-    signoff run "$config" -j "$threads" -D outline=$suffix -D partition_views=build/carrier_rx$suffix/final_abstract \
-      $SIGNOFF_ARGS > "$log" 2>&1
+    signoff run "$config" -j "$threads" -D outline=$suffix "$@" $SIGNOFF_ARGS > "$log" 2>&1
     grep -q '^SIGNOFF PASS' "$log"
 }
 
@@ -77,7 +77,8 @@ step idle-power final_checks nolana_ulrx-idle-power
 step flat-timing make --no-print-directory flat-timing
 step self-tests make --no-print-directory checks-self-test
 step carrier_rx$suffix background_whole "$carrier_run" build/signoff/carrier_rx$suffix.log
-step nolana_ulrx$suffix signoff_whole signoff/nolana_ulrx.toml build/signoff/nolana_ulrx$suffix.log 10
+step nolana_ulrx$suffix signoff_whole signoff/nolana_ulrx.toml build/signoff/nolana_ulrx$suffix.log 10 \
+  -D partition_views=build/carrier_rx$suffix/final_abstract
 cat build/signoff/nolana_ulrx$suffix.log
 
 # hold by class reads both sign-off runs' layouts and parasitics
