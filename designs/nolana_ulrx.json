@@ -104,7 +104,8 @@
       "+test=reset_dfe",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=ingress",
-      "+test=onair"
+      "+test=onair",
+      "+test=codeword"
     ]
   },
   "spec": "doc/specification.rst",

@@ -639,6 +639,46 @@ def top_onair(pool):
     case.finish(0)
 
 
+CODEWORD_INDEX = 12
+CODEWORD_DFE_NS = 34.72
+
+
+def top_codeword(pool):
+    case = TopCase("codeword")
+
+    # a stopped user of two resource units frees both of its slots, which the next user takes
+    case.configure(3, User(subcarrier=5, n_ru=2, rnti=0x0321), 4, 10)
+    case.read(partition_register(3, 0x400 + 16 * 4))
+    case.write(partition_register(3, 0x400 + 16 * 4), 0)
+    case.configure(3, User(subcarrier=9, rnti=0x0654), 9, 11)
+    case.read(partition_register(3, 0x400 + 16 * 4))
+    case.read(partition_register(3, 0x400 + 16 * 9))
+    case.read(partition_register(3, PSTATUS), 0x6)
+    case.read(IRQ_STATUS, 0xF0)
+    case.write(partition_register(3, 0x400 + 16 * 9), 0)
+
+    # two repetitions from frame 0, so that the second is seeded from frame 3, an odd one
+    source = POOL_USERS[1]
+    user = User(subcarrier=source.subcarrier, modulation=source.modulation, rnti=source.rnti,
+                repetitions=2, phase=source.phase, frequency=source.frequency)
+    case.write(partition_register(2, CELL), CELL_ID)
+    case.configure(2, user, CODEWORD_INDEX, 20)
+    case.arm([2])
+
+    # one sample every four core cycles: at three and a quarter, the engine run and slot walk at
+    # each symbol end make a pass overrun its buffer half
+    samples = 2 * 16 * SLOT_SAMPLES
+    case.stream(pool, [2], samples, 1, CODEWORD_DFE_NS)
+    case.advance(samples)
+    case.write(carrier_register(2, 0x8), 0)
+    case.op(T_WAIT_PACKETS, 16)
+    case.read(partition_register(2, PSTATUS), 0xFF07)
+    case.read(partition_register(2, 0x400 + 16 * CODEWORD_INDEX))
+    case.read(STATUS, 0xF0)
+    case.read(IRQ_STATUS, 0x7FFF)
+    case.finish()
+
+
 def top_cases(pool, only):
     jobs = [
         ("workload", lambda: top_workload(pool)),
@@ -651,6 +691,7 @@ def top_cases(pool, only):
         ("reset_min", lambda: top_reset_min(pool)),
         ("ingress", lambda: top_ingress(pool)),
         ("onair", lambda: top_onair(pool)),
+        ("codeword", lambda: top_codeword(pool)),
     ]
     for name, job in jobs:
         if not only or name in only:
