@@ -148,6 +148,15 @@ Top runs
      - three users on one carrier stopped in a cyclic prefix, with their
        state words read
      - interface specification, section User scheduler and uplink gap
+   * - ``codeword``
+     - on carrier 3, a user of two resource units stopped before its start
+       slot and a second user activated on its second accumulator slot; on
+       carrier 2, user 12 with two repetitions from frame 0, so that the
+       second repetition is seeded from frame 3, over 32 slots at one sample
+       every four core cycles, both packets against the model, PSTATUS,
+       STATUS and IRQ_STATUS
+     - interface specification, sections Partition registers, User
+       scheduler and uplink gap, and Gold sequence
 
 Resets
 ======
@@ -437,6 +446,176 @@ slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels,
 goals, faults and record. CI runs lock, design, bench, mutants and coverage,
 and ``signoff run --early`` on the placed levels. ``make signoff`` runs the
 whole command on both levels.
+
+Mutants
+=======
+
+The ``mutants`` check of the release runs of release 1.0 (run record 012)
+left three mutants of ``carrier_rx`` alive, 28 of the draw ``all`` and 94 and
+105 of the draw ``control``. Each was made by hand on a copy of the RTL and
+run against every partition run, and each passed, as in the check. None of
+them changes a port or a register at the sample timing of the Nolana-ULRX
+specification, section Schedule and throughput (60 core cycles a sample), so
+none has a run of its own, and the reasons follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Mutant
+     - Line
+     - Reason
+   * - 28
+     - ``rtl/carrier/pass_sequencer.sv:83``
+     - The sequencer keeps a block that is not the first of its symbol when
+       no symbol is open, where it should release it. Such a block is met
+       only when no user is active while the first two blocks of a symbol
+       are complete and unopened, and a user is activated in the two cycles
+       after the idle sequencer has released the first of them. A stop or
+       finish at the end of a symbol takes effect in the scheduler's walk
+       over the 32 users after the engine, at most 256 + 960 + 32 = 1,248
+       cycles after the last body sample, and the next symbol's second block
+       is complete (16 + 2 x 8) x 60 = 1,920 cycles after it. At that rate,
+       32 users with activations swept over 1,000 cycles in steps of 4
+       (292 runs) passed on the RTL and the mutant alike.
+   * - 94
+     - ``rtl/carrier/packet_queue.sv:146``
+     - ``send_start`` is a one-cycle strobe that loads its next value on
+       every edge, and that value is 0 while the reset holds the readout
+       state idle. The entry gate is open while the reset is asserted, so
+       the strobe is low by the third edge of the shortest reset (three
+       ``core_clk`` cycles), and until then the combiner that reads it is in
+       reset too. A copy with and without the reset, compared on every
+       partition run and on the ``reset`` run from 12 random starts, differed
+       only while the reset was asserted.
+   * - 105
+     - ``rtl/carrier/rotator_lane.sv:123``
+     - The lane takes the first-block flag of a queued pass when the pass is
+       queued instead of at the end of the running pass. The flags of the two
+       passes differ only when the running pass is the first block of its
+       symbol. That pass starts as soon as its block is complete, because the
+       previous symbol has retired before, and ends 32 x 8 = 256 cycles
+       later, while the next block is complete 480 cycles after the first.
+       No pass is ever queued behind it.
+
+The partition runs feed samples faster than the front end does, every
+users + 2 cycles, with a gap of 30 x users + 200 cycles between symbols. A
+probe past that rate found two settings at which the RTL itself stops, both
+outside the specification's sample timing and listed here as weaknesses:
+
+- With 31 users at 34 cycles a sample, a user activated after the partition
+  went idle but before the sequencer leaves its retire state, while block 0
+  of the next symbol is already full, has the sequencer open that symbol,
+  whose remaining samples were dropped while idle. It never finishes, the
+  user never starts, and the overrun bit is set (activation 532 to 626
+  cycles after the gap's start).
+- With 2 users at 4 cycles a sample, a pass that starts on the last cycle of
+  the lane's final slot is queued in the cycle that the lane's running flag
+  drops, so it never runs, and the sequencer waits in its pass state (gaps of
+  55 to 92 and 94 cycles).
+
+Mutants 28 and 105 change the outcome only at single settings beside these
+(activation 627 or 628, and gap 93), so no run was added at those rates.
+
+At the top, the same check left eight survivors. The run ``codeword``
+answers two of them. The other six change nothing at a port or in a register
+that the specifications describe, for the reasons below. Each survivor was
+also made by hand in a copy of the RTL, in its own partition copy only, and
+put through every top run: ``codeword`` fails on 16 and 100, and every run
+passes on the other six. A checker of each of those six, bound to the
+unchanged RTL over all eleven runs, found no cycle in which the mutated
+register would differ where it is used. With ``codeword`` the mutants check
+of the working tree with the run added (``--only mutants``, same draw as the
+release run) caught 28 of 30 mutants and 16 of 20 in control logic, against
+27 and 15 before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Mutant
+     - Place
+     - Answer
+   * - 0 (all)
+     - ``user_scheduler.sv:314``, ``frame_odd`` of ``u_carrier1``
+     - No test. Dropping ``active``, ``started`` and ``!suspended`` from
+       the condition only rewrites the frame bit of a user that is not on
+       air: inactive, active before its start slot, or suspended at the
+       first slot of a repetition. The Gold sequence loads the bit only for
+       users on air. A start writes it in the branch ahead of the changed
+       one. A suspended user comes back on air at symbol 0 of a slot, where
+       the unchanged condition holds and writes the same value before the
+       seed is loaded. The symbol timer delivers every symbol while it runs,
+       so that symbol 0 is never skipped. Checker: 3,604 seed loads, none
+       different.
+   * - 16 (all)
+     - ``packet_queue.sv:132``, ``walk_index`` of ``u_carrier3``
+     - Run ``codeword``. The walk that frees a stopped user's slots stays on
+       the first slot, so the activation of a user on the second slot is
+       refused.
+   * - 27 (all)
+     - ``lane_monitor.sv:33``, ``lane_cycles`` of ``u_carrier0``
+     - No test. The removed term adds the idle cycles since the last
+       user-sample when another sample follows in the same block pass. The
+       lane walks the users of a pass back to back, and the first sample of
+       every pass carries ``span_start``, so the term is zero in every cycle
+       that counts a sample, and LANE_CYCLES equals LANE_SAMPLES with or
+       without the mutant, as in the reference model. Checker: 2,063,184
+       counted user-samples, none with a gap term.
+   * - 98 (control)
+     - ``value_handshake.sv:35``, ``u_softbit_buffer.u_commit.held_value``
+     - No test. The held pointer follows ``commit_ptr`` in every cycle
+       instead of only when the pointer is sent. It can differ from the sent
+       pointer only if ``commit_ptr`` changes while a handshake is open.
+       Packets reach the buffer at most once every 100 core cycles and a
+       handshake closes within about 10, so a later commit cannot land inside
+       one. A core reset can clear ``commit_ptr`` inside a handshake, which
+       then decides only whether the packet just committed is started or
+       discarded, as the interface specification, section Resets, leaves to
+       the timing of the reset. In silicon the change would break the rule
+       that the value stays stable while its request crosses, which no
+       simulation shows. Checker: 30 pointer transfers, none different.
+   * - 100 (control)
+     - ``user_scheduler.sv:314``, ``started[12]`` of ``u_carrier2``
+     - Run ``codeword``. User 12 of carrier 2 keeps the frame bit of its
+       start, so its second repetition is descrambled with an even frame's
+       seed and its second packet differs from the model.
+   * - 104 (control)
+     - ``loop_engine.sv:303``, ``iteration`` of ``u_carrier1``
+     - No test, equivalent. ``iteration`` is 0 in every state but ROTATE:
+       ROTATE_INIT clears it, it wraps from 15 to 0 as ROTATE ends, and reset
+       clears it. The mutant clears it in every state but ROTATE_INIT and
+       ROTATE, and holds it in ROTATE_INIT, where it is already 0, so the
+       register has the same value in every cycle. The sign-off command's
+       proof did not finish on the whole top. Checker: about 4.7 million
+       cycles after reset, none with ``iteration`` other than 0 outside
+       ROTATE.
+   * - 108 (control)
+     - ``loop_engine.sv:344``, ``derotated_q`` of ``u_carrier3``
+     - No test. ``derotated_q`` is used only at ROTATE_INIT and at the item
+       send in WRITE. The mutant loads it in every cycle instead of at the
+       two state SRAM reads. Before the first read of a user on air, that
+       read overwrites the loads. After it, the register can only be loaded
+       again with the π/4 value, which is fixed after the first read and
+       depends only on the parity and modulation of the engine's own user,
+       which do not change during its update. A suspended user's update
+       sends no item. Checker: 7,454 uses, none different.
+   * - 110 (control)
+     - ``lane_monitor.sv:22``, ``seen`` of ``u_carrier0``
+     - No test, for the reason given for 27. Without ``seen`` the gap term
+       is never added, and it is already zero wherever a sample is counted.
+
+A probe written while answering mutant 16 found one more weakness of the
+RTL. A stop in an otherwise idle partition raises the stop mask for one
+cycle, in which the queue is already idle, so the entry clock gate closes
+and the stopped user's accumulator slots are freed only when the next
+register access wakes the partition. An activation over those slots written
+as a lone UCFG0 write is then refused (PSTATUS[2] set), where the model
+accepts it. The interface specification, section Partition registers, asks
+software to write UPHASE and UFREQ before it activates a user, and the
+first of those writes wakes the partition, so the runs, which keep that
+order, do not meet it. No run of the lone write was added, and the RTL was
+not changed.
 
 Reset requirements
 ==================
