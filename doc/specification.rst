@@ -778,28 +778,49 @@ synthesized area is 1,044,982 um2 (run record 005, Clock gating of register
 banks), of which the SRAMs take 500,796 um2 and the cells 544,186 um2, against
 the plan's 288,904 um2 of cells.
 
-.. list-table:: Partition outline as built (commit 770fdb2)
+The outline script sizes the core from the synthesized area of each build, so
+the outline of release 1.0 follows from the synthesis of its clean run at
+commit 3c1fb2d (run record 012), 1,045,668 um2, which is 686 um2 more than
+at commit 770fdb2. The core is the rectangle of ratio 1.49 that holds the
+area at 53%, with its width rounded up to whole sites (0.48 um) and its
+height to whole rows (3.78 um).
+
+.. list-table:: Partition outline of release 1.0 (run record 012)
    :header-rows: 1
 
    * - Item
      - Figure
      - Derivation
+   * - core for 53%
+     - 1,972,959 um2
+     - 1,045,668 / 0.53
+   * - core at the ratio of 1.49
+     - 1,714.558 x 1,150.710 um
+     - width 1.49 times the height
    * - core
-     - 1,714.08 x 1,152.90 um
-     - 1,044,982 / 0.53 = 1,971,664 um2 at a ratio of 1.49, on the site and
-       row grid
+     - 1,714.56 x 1,152.90 um
+     - rounded up to 3,572 sites and 305 rows
    * - core area
-     - 1,976,163 um2
-     - 1,714.08 x 1,152.90
+     - 1,976,716 um2
+     - 1,714.56 x 1,152.90
    * - utilization at the floorplan
      - 52.9%
-     - 1,044,982 / 1,976,163
+     - 1,045,668 / 1,976,716
    * - die
-     - 1,734.24 x 1,175.58 um
-     - 1,714.08 + 2 x 10.08 by 1,152.90 + 2 x 11.34
+     - 1,734.72 x 1,175.58 um
+     - 1,714.56 + 2 x 10.08 by 1,152.90 + 2 x 11.34
+   * - die area
+     - 2,039,302 um2
+     - under the goal of 2,040,000 um2
    * - utilization after placement
-     - 62.5%
-     - run record 005
+     - 61.7%
+     - 1,220,416 um2 of cells and SRAMs after detailed placement, over
+       1,976,716 um2
+
+At commit 770fdb2 the same rule gave a core width of 1,713.995 um, which
+rounds up to 3,571 sites (1,714.08 um) and a die of 1,734.24 um. The area of
+release 1.0 puts the width 0.558 um past the 3,571st site, so the core takes
+one site more and the die is 1,734.72 um wide. The height is 305 rows in both.
 
 The bands and pin window are those of the plan, and the SRAM column differs
 from it as described above. Every signal pin and the clock pin lie in the inner 150 um of the
@@ -859,37 +880,43 @@ built follows the partition's synthesized outline and the top's own
 synthesized area, with the same structure (spine, logic columns, margins).
 The plan's columns of 80.16 um (167 sites) were widened to 120.00 um, because
 the columns' mouths, where the spine's nets turn north and south beside the
-partitions' pin rows, did not route (run record 010). The top's own cells
-take 219,796 um2 at commit a75e64b, as the outline script records it. A spine
-for 53% would be about 195 um high, lower than the 329.77 um that the
-soft-bit SRAM row needs, so the SRAM row bounds the spine and the utilization
-is below 53%.
+partitions' pin rows, did not route (run record 010). In release 1.0 the
+top's own cells take 219,836 um2, as the outline script of the clean run at
+commit 3c1fb2d records it (run record 012). A spine for 53% would be about
+195 um high, lower than the 329.77 um that the soft-bit SRAM row needs, so
+the SRAM row bounds the spine and the utilization is below 53%.
 
-.. list-table:: Top outline as built (commit a75e64b, columns of 120 um)
+.. list-table:: Top outline of release 1.0 (run record 012, columns of 120 um)
    :header-rows: 1
 
    * - Item
      - Figure
      - Derivation
    * - core width
-     - 3,588.48 um
-     - 2 x 1,734.24 + 120.00
+     - 3,589.44 um
+     - 2 x 1,734.72 + 120.00
    * - core height
      - 2,683.80 um
      - 2 x 1,175.58 + 329.77 = 2,680.93, rounded up to 710 rows of 3.78 um,
        so the spine becomes 332.64 um
    * - die
-     - 3,628.80 x 2,729.16 um
-     - 3,588.48 + 2 x 20.16 by 2,683.80 + 2 x 22.68
+     - 3,629.76 x 2,729.16 um
+     - 3,589.44 + 2 x 20.16 by 2,683.80 + 2 x 22.68
+   * - die area
+     - 9,906,196 um2
+     - under the goal of 9,910,000 um2
    * - aspect ratio
      - 1.33
-     - 3,628.80 / 2,729.16
+     - 3,629.76 / 2,729.16
    * - core area less the partitions
-     - 1,475,811 um2
-     - 3,588.48 x 2,683.80 - 4 x 1,734.24 x 1,175.58
+     - 1,476,131 um2
+     - 3,589.44 x 2,683.80 - 4 x 1,734.72 x 1,175.58
    * - utilization at the outline
      - 35.3%
-     - (219,796 + 301,300) / 1,475,811
+     - (219,836 + 301,300) / 1,476,131
+
+The partition's extra site counts twice in the core width, so the die is
+0.96 um wider than the 3,628.80 um that the partition of commit 770fdb2 gave.
 
 The upper-left partition (``u_carrier0``) is placed R0, the upper-right
 (``u_carrier1``) MY, the lower-left (``u_carrier2``) MX and the lower-right
@@ -906,6 +933,384 @@ edge across the top of the upper logic column. The clock, reset and scan
 pins are on the south edge across the bottom of the lower column, and their
 trunks run up to the centre of the spine. The ``fe_*`` pins are on the west
 edge and the ``dec_*`` pins on the east edge, both within the spine.
+
+Compact outline
+===============
+
+The compact outline is a derivative of release 1.0 that recovers the area
+which the spine leaves unused at the top. It keeps the RTL, memories, clocks,
+modes, port names, pin edges and every target of release 1.0, and adds a
+utilization of 53% for the top's own content at the first floorplan. Only the
+outlines, the macro and pin placement, the power grid, the clock tree and the
+scan stitch change. Release 1.0 stays buildable beside it. The derivative is
+selected by the make variable ``OUTLINE`` (``base`` or ``compact``) and by the
+sign-off variant ``compact`` (``carrier_rx-compact`` and
+``nolana_ulrx-compact``), which keeps the limits and area goals of release
+1.0.
+
+The figures below are those that the outline and floorplan scripts derive
+from the kit's LEF sizes, the platform's site of 0.48 by 3.78 um and the
+synthesized areas. The partition's synthesized area is that of release 1.0,
+1,045,668 um2 (run record 012). The top's own cells take 219,971 um2 in
+11,964 cells, in the netlist that was synthesized against the routed
+partition's views (run record 014, trial 3). The slack, power and IR drop of
+the final layouts are given in run record 015.
+
+Centre column
+-------------
+
+The top's logic stands in one vertical column, 320.16 um wide, between the
+two columns of partitions. It runs from the south edge of the core to the
+north edge. A plain channel of 37.80 um (10 rows) divides the two rows of
+partitions and meets the column in the middle of the core. The partitions
+fill the four corners of the core and are placed as in release 1.0:
+``u_carrier0`` upper left (R0), ``u_carrier1`` upper right (MY),
+``u_carrier2`` lower left (MX) and ``u_carrier3`` lower right (R180). Every
+partition's pin window then lies on an edge of the column, beside the
+channel.
+
+Each soft-bit SRAM is turned R90, so it stands 219.77 um wide and 685.49 um
+high against the west side of the column, with its signal pins facing east
+into the column's logic. One stands at the north end of the column and one
+at the south end, each about 600 um clear of the channel, so neither faces a
+partition's pin window. The rest of the column is placed without fences. The
+AXI, ``irq`` and ``idle`` pins on the north edge, the clock, reset, test and
+scan pins on the south edge, the channel's pins and the partitions' pin
+windows are left to draw each group of logic towards them. The plan's order
+of fences (clock multiplexers and reset synchronizers under the south SRAM,
+``axi_slave`` under the north one, the register block, timers, gain, arbiter
+and partition port registers about the channel, the ingress FIFO under them
+and the soft-bit buffer beside both SRAMs' pins) overflowed the column at
+global route by 57,545 tracks, while the same floorplan placed freely
+overflowed by 1 track and routed with no violation (run record 014, trials 2
+and 3).
+
+Partition
+---------
+
+The partition keeps the rule of release 1.0 for its core area, the
+synthesized area over 0.53 with the width rounded up to whole sites, but
+takes a fixed height of 343 rows. Four copies, the centre column and the
+channel then make a die of about 1.27:1. The SRAM column stays on the outer
+(west) side of the R0 copy with the bands, orientations and west channel of
+release 1.0, and the lane, engine and scheduler fill the logic east and south
+of it. The die adds a margin of 21 sites (10.08 um) at each side and 3 rows
+(11.34 um) at the top and bottom, as in release 1.0. Built through routing,
+the partition's global route ran 956 tracks over, in the west channel at the
+foot of the SRAM column, and the router closed it with no violation (run
+record 014).
+
+.. list-table:: Partition outline of the compact derivative
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - core for 53%
+     - 1,972,958 um2
+     - 1,045,668 / 0.53
+   * - core height
+     - 1,296.54 um
+     - 343 rows of 3.78 um
+   * - core width
+     - 1,522.08 um (3,171 sites)
+     - 1,972,958 / 1,296.54 = 1,521.71 um, rounded up to whole sites
+   * - core area
+     - 1,973,438 um2
+     - 1,522.08 x 1,296.54
+   * - utilization at the floorplan
+     - 53.0%
+     - 1,045,668 / 1,973,438
+   * - die
+     - 1,542.24 x 1,319.22 um
+     - 1,522.08 + 2 x 10.08 by 1,296.54 + 2 x 11.34
+   * - die area
+     - 2,034,554 um2
+     - under the goal of 2,040,000 um2, which allows a core of at most
+       3,179 sites at this height
+
+Every signal pin and the clock pin lie in the inner 150 um of the east edge
+of the R0 copy, the edge that faces the centre column, at its south end next
+to the channel. The 184 pins are taken from south to north in data-flow
+order: the sample inputs (``smp_*``), the configuration port (``cfg_*``), the
+symbol stream (``sym_*``), the status outputs (``sts_*``), then
+``core_rst_n``, ``scan_en``, ``core_clk``, ``scan_in`` and ``scan_out``, each
+bus from bit 0 up. They are placed in pairs, one pin on Metal3 and the next
+on Metal5 a track (0.42 um) to the north, in slots of 1.26 um (3 tracks), so
+every pin lies on a horizontal track in each of the four orientations. The
+92 slots fill 115.92 um, centred in the window and rounded to the track, from
+y = 17.22 to 133.14 um of the die. ``core_clk`` is at y = 124.74 um. The four
+orientations bring every pin window onto an edge of the centre column within
+150 um of the channel.
+
+Top outline
+-----------
+
+The column is as wide as a turned soft-bit SRAM, its keep-outs and a strip
+beside its pins allow. The strip of 88 um carries the SRAM's nets and the
+trunks past it (section Routing beside a turned SRAM). The channel is the
+largest whole number of rows under 40 um. The die adds a margin of 42 sites
+(20.16 um) at each side and 6 rows (22.68 um) at the top and bottom, as in
+release 1.0.
+
+.. list-table:: Top outline of the compact derivative
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - centre column
+     - 320.16 um (667 sites)
+     - 219.77 (turned SRAM) + 2 (keep-out at the back) + 10 (keep-out at the
+       pins) + 88 (strip) = 319.77, rounded up to whole sites
+   * - channel
+     - 37.80 um (10 rows)
+     - 11 rows would be 41.58 um
+   * - core
+     - 3,404.64 x 2,676.24 um
+     - 2 x 1,542.24 + 320.16 by 2 x 1,319.22 + 37.80 (708 rows)
+   * - die
+     - 3,444.96 x 2,721.60 um
+     - 3,404.64 + 2 x 20.16 by 2,676.24 + 2 x 22.68
+   * - aspect ratio
+     - 1.27
+     - 3,444.96 / 2,721.60
+   * - die area
+     - 9,375,803 um2
+     - 5.4% less than the 9,906,196 um2 of release 1.0, under the goal of
+       9,910,000 um2
+   * - core less the partitions
+     - 973,418 um2
+     - 320.16 x 2,676.24 (column) + 2 x 1,542.24 x 37.80 (channel)
+   * - top's own content
+     - 521,271 um2
+     - 219,971 (own cells) + 2 x 685.49 x 219.77 (soft-bit SRAMs, 301,300)
+   * - utilization at the floorplan
+     - 53.6%
+     - 521,271 / 973,418. Exactly 53% would need a column of 323.94 um.
+
+The own cells are those of the synthesized netlist, before scan, the clock
+tree and timing repair add theirs.
+
+Macro placement
+---------------
+
+The partitions are placed at the core's corners and fixed. The soft-bit
+SRAMs are placed R90 with their west side on the first site at least 2 um
+(the keep-out at the back) east of the column's west edge. The north SRAM
+keeps at least 8 rows (30.24 um) between its top and the core's north edge,
+snapped down to a row, and the south SRAM stands 8 rows above the core's
+south edge. These bands leave room for the escape of the pins on the north
+and south edges. The core runs from (20.16, 22.68) to (3,424.80, 2,698.92) um,
+the column from x = 1,562.40 to 1,882.56 um and the channel from
+y = 1,341.90 to 1,379.70 um.
+
+.. list-table:: Soft-bit SRAMs of the compact top
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner (um)
+     - North end (um)
+     - Clear of the channel
+   * - ``u_softbit_buffer.g_sram[0].u_sram.u_macro``
+     - (1,564.80, 1,980.72)
+     - 2,666.21, 32.71 um under the core's north edge
+     - 601.02 um
+   * - ``u_softbit_buffer.g_sram[1].u_sram.u_macro``
+     - (1,564.80, 52.92)
+     - 738.41
+     - 603.49 um
+
+Each SRAM has a placement blockage of 2 um round it and of 10 um on its pin
+(east) side, which keeps the capture flip-flops off the pins' vias. The strip
+between that keep-out and the column's east edge is 87.99 um wide, since the
+SRAM stands 2.40 um from the column's edge on the site grid. The channel
+outside the column, on both sides, is covered by soft placement blockages,
+which keep cells out at placement and still let timing repair put repeaters
+on the channel's nets.
+
+The top's pins lie across the column and the channel. The AXI, ``irq`` and
+``idle`` pins are on the north edge and the clock, reset, test and scan pins
+on the south edge, both within the column's width less 10 um at each side.
+The ``fe_*`` pins are on the west edge and the ``dec_*`` pins on the east
+edge, each side as one group in order, within the channel's height less 2 um
+at each side.
+
+Routing beside a turned SRAM
+----------------------------
+
+Of the signal layers only Metal5 crosses an SRAM, and Metal5 runs east to
+west, so every vertical net in a half of the column passes the SRAM in the
+strip beside it. The strip of 87.99 um has 183 tracks on each of Metal2 and
+Metal4 at the 0.48 um pitch, 366 in all. In the upper half they carry the
+SRAM's nets and the AXI nets between the north edge and the middle (at most
+the 116 AXI, ``irq`` and ``idle`` nets). In the lower half they carry the
+SRAM's nets and the 23 clock, reset, test and scan nets.
+
+Each soft-bit SRAM has 88 nets. Port A (write) uses 9 address bits, 32 data
+bits, its clock and its write and memory enables. Port B (read) uses 9
+address bits, 32 read data bits, its clock and its read and memory enables.
+The bit masks and BIST inputs are tied and ``A_DOUT`` is not read. Every
+signal pin of the kit's SRAMs is on Metal2 along one long edge, so on a
+turned SRAM the pins stand on a vertical edge and are reached from Metal3
+through Via2.
+
+The read data pins (``B_DOUT``) may drive at most 0.064 pF by the kit's
+Liberty. On the platform's Metal3 at 0.183 fF/um that is 350 um of wire at
+nominal capacitance and about 310 um at the slow corner, whose capacitance is
+about 12% higher, less the capture flip-flop's pin. Each capture flip-flop
+must therefore stand in the strip beside its pin. No fence holds it there.
+The placer is left to draw it to the SRAM pin that it reads, and the routed
+loads are judged in run record 015.
+
+Channel nets
+------------
+
+The channel carries the 28 ``fe_*`` nets from the west pins to the ingress
+FIFO and the 35 ``dec_*`` nets from the output stage to the east pins. Each
+runs about 1,560 um, from the die edge to the column. The channel has 90
+Metal3 tracks.
+
+The ``fe_*`` inputs keep their budget of 14.6 / 1.0 ns against ``dfe_clk``,
+counted from its mean arrival at the FIFO's write side. This leaves about
+17 ns of the 32.552 ns period inside the block, and the wire's delay of about
+0.35 ns only adds to the hold margin.
+
+A ``dec_*`` net has about 0.29 pF of wire (1,560 um at 0.183 fF/um) and
+10 fF of load, about 0.33 pF at the slow corner. This is more than the 0.3 pF
+that a drive-1 cell may drive, so each ``dec_*`` net needs a stronger driver
+or a repeater in the channel, which the soft blockage allows. The output
+budget of 5.0 / 0.5 ns at 100 MHz leaves 4.7 ns inside the block after the
+setup uncertainty, against a wire delay of about 0.35 ns. ``dec_ready``
+(4.5 / 0.5 ns) feeds only the output stage.
+
+Power grid over the turned SRAMs
+--------------------------------
+
+The partition's grid is that of release 1.0, because its SRAMs are not
+turned. At the top, the Metal1 rails, the Metal5 stripes of 2.0 um at a
+75.6 um pitch, the TopMetal1 and TopMetal2 stripes of 2.2 um at a 75.6 um
+pitch and the rings of release 1.0 cover the column and the channel, and
+TopMetal2 runs over the whole block joined to the partitions' TopMetal1.
+
+A turned SRAM's Metal4 supply pins run east to west, parallel to Metal5. The
+wide pins are 4.42 um wide and 17.68 um apart within a net, with a pin of the
+other net midway between. They form two arrays of 16 pairs whose pitch does
+not carry across the middle of the SRAM. Measured along the SRAM's length
+(685.49 um), the lower array starts with ``VDD`` at 6.145 um and the upper
+array with ``VSS`` at 400.885 um. Between the arrays stand 16 narrower pins
+of 2.81 um, which get no stripe.
+
+The top's grid lays a Metal5 stripe of 4.42 um along each wide pin, 16 pairs
+per array and 64 stripes per SRAM, joins it to the pin down its whole length
+by Via4 and to TopMetal1 by Via5 where that crosses. The grid takes a
+stripe's offset as its centre line, so the offsets of the two arrays are the
+centres of their first pins, 8.355 and 403.095 um. The stripes of the two
+nets are 4.42 um apart, and no stripe lies over a pin of the other net.
+The IR-drop
+shares stay at 1.5% for each level, and the drops of the final layouts are
+in run record 015.
+
+Clocks, scan enable and scan
+----------------------------
+
+The clock trunks and the clock tree are built as in release 1.0, with two
+additions. The tree builder and the repair after it may clone a clock mux
+and hang part of its clock's tree on the clone, which keeps those registers
+off the trunk. Before the trunks are built, every clone's loads go back to
+its mux, and once the trunks stand the four muxes are held from repair. The
+``axi_clk``, ``dfe_clk`` and ``dec_clk`` trunks then take 13, 18 and 17
+buffers, as in release 1.0.
+
+The highest partition clock pin, that of ``u_carrier0``, lies 1,504.44 um
+above the die's south edge (1,379.70 + 124.74), against 1,531 um in release
+1.0, so the insertion delay of 5.1 ns and the skew of 0.8 ns across the
+block keep their margins.
+
+``scan_en`` runs on the fixed trunk of ``sg13g2_buf_16`` of release 1.0. In
+the compact outline the trunk stands 275.77 um east of the column's west
+edge (2 + 219.77 + 10 + 88 / 2), in the middle of the strip beside the south
+SRAM's pins. It climbs from the south edge to the channel in 3 stages of at
+most 500 um, and two more buffers, 2 rows below and 1 row above the channel,
+drive the lower and upper partitions, which is 5 trunk buffers in all. The
+top's own scan enables branch off 4 rows below the channel.
+
+The scan order is that of release 1.0. Chip chain k runs from ``scan_in[k]``
+through the top's segment k and then through the partitions' segments k in
+the order ``u_carrier0``, ``u_carrier1``, ``u_carrier3``, ``u_carrier2``, to
+``scan_out[k]``, with the same lockup latch rule. The hops between partitions
+cross the column (about 320 um) or the channel between two pin windows (at
+most about 340 um), and ``scan_out`` runs down the lower half of the column
+from the window of ``u_carrier2``.
+
+Antenna diodes
+--------------
+
+The ECO puts an antenna diode (``sg13g2_antennanp``) at each partition input
+whose net spans 150 um or more, except ``core_clk`` and the fixed
+``scan_en`` trunk. A diode stands just outside the partition's edge. For a
+pin on a side edge it stands beside that edge at the pin's height, and for a
+pin on the north or south edge above or below the pin. Every pin of the
+compact partition is on a side edge, so its diodes stand in the column,
+level with their pins.
+
+Differences from the plan
+-------------------------
+
+.. list-table:: Compact outline as planned and as built
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Built
+     - Reason
+   * - partition core width
+     - 1,524.00 um (3,175 sites)
+     - 1,522.08 um (3,171 sites)
+     - The outline script keeps release 1.0's rule, the fewest whole sites
+       that hold the synthesized area at 53%. The plan took 4 sites more,
+       within the 3,179 that the area goal allows.
+   * - partition die
+     - 1,544.16 x 1,319.22 um (2,037,087 um2)
+     - 1,542.24 x 1,319.22 um (2,034,554 um2)
+     - As the core width.
+   * - top die
+     - 3,448.80 x 2,721.60 um (9,386,254 um2)
+     - 3,444.96 x 2,721.60 um (9,375,803 um2)
+     - The partition's 1.92 um counts twice in the core width.
+   * - top's own content
+     - 521,136 um2 over 973,563 um2, 53.5%
+     - 521,271 um2 over 973,418 um2, 53.6%
+     - Own cells of the synthesis of run record 014 (219,971 um2, against
+       219,836 um2 in run record 012), over the narrower core.
+   * - strip beside a turned SRAM
+     - 88.39 um
+     - 87.99 um
+     - The SRAM stands on the site grid, 2.40 um from the column's edge.
+   * - logic in the column
+     - fenced in the plan's order
+     - placed freely
+     - The fences overflowed at global route (run record 014, trial 2).
+   * - clock muxes
+     - as in release 1.0
+     - clones merged back before the trunks, muxes held after them
+     - The tree builder and the repair cloned the muxes, which kept
+       registers off the trunks (run record 014).
+   * - highest partition clock pin
+     - at most about 1,530 um above the south edge
+     - 1,504.44 um
+     - The pin's place in the window.
+
+Why a shorter spine is not enough
+---------------------------------
+
+A spine of release 1.0 cut down to the soft-bit SRAM height cannot reach 53%.
+The SRAM nets need a pin band of at least 55 um, and the logic columns at
+least the 120 um that routed. With the partitions of release 1.0 such a
+spine is 275.94 um high on the row grid, and the top reaches 41.0%, or 37.7%
+with the 30 um routing strip kept. A spine of 240 um, whose 20 um pin strip
+has 96 tracks for the two SRAMs' 176 nets, would still give only 45.3%. For
+53% the 275.94 um spine would need logic columns of about 10 um.
 
 Power grid and IR drop
 ======================
@@ -964,38 +1369,58 @@ Every run of one clock net in a chain ends on a flip-flop other than the first
 stage of a synchronizer, so that no lockup latch follows a synchronizer's
 first stage.
 
+At both levels a lockup latch (``sg13g2_dllrq_1``) ends every segment and
+sits wherever a chain changes clock net, that is, at each step from the net
+of one clock gate or tree root to another. The latch is enabled while the
+clock of the flip-flop before it is low, so the next stage takes the data
+half a period later.
+
 In a partition, the flip-flops are ordered by clock branch first and location
 second, and the six chains are cut from that order (commit 20a1985). A chain
 thus takes whole branches, and a branch is split only where one chain ends.
 The branches are taken in the order of their angle around the scan pins, so
-that each chain covers a sector and runs out and back within it. A lockup
-latch (``sg13g2_dllrq_1``) sits at every change of clock branch inside a
-chain, and every partition segment ends on a lockup latch that drives
-``scan_out`` directly, which the shift SDC times against the falling edge. At
-the top, each chain keeps to one clock family (``core_clk`` with
+that each chain covers a sector and runs out and back within it. The latch
+that ends a partition segment launches ``scan_out`` on the falling edge, and
+the shift SDC times it so. One ``sg13g2_buf_2`` stands between that latch
+and the pin. The flow buffers the ports before the chains are stitched, so
+the ECO stage adds this buffer at every scan port, because the sign-off
+command requires a buffer between each port and the logic (run record 007).
+
+At the top, each chain keeps to one clock family (``core_clk`` with
 ``axi_clk``, ``dfe_clk`` or ``dec_clk``), so that no shift path runs between
 clocks that are asynchronous in ``func``, and the chains are divided among
-the families by size. A lockup latch sits at every change of clock net in a
-top segment and ends the segment at the pin of ``u_carrier0``.
+the families by size. The latch that ends a top segment feeds
+``scan_in[k]`` of ``u_carrier0``. The chip's ``scan_out[k]`` is
+``scan_out[k]`` of ``u_carrier2``, through the partition's port buffer and
+one ``sg13g2_buf_8`` at the top. The flow places the top's port buffers at
+global placement, and its timing repair sized up or replaced the six on the
+scan outputs.
 
-.. list-table:: Scan chains as built (commit 770fdb2)
+.. list-table:: Scan chains of release 1.0 (final netlists of run record 012)
    :header-rows: 1
 
    * - Level
      - Flip-flops per chain
-     - Lockup latches
+     - Lockup latches per chain
+     - Lockup latches in all
    * - partition
      - 1,082 or 1,083, 6,495 in all
+     - 231, 245, 10, 227, 234, 219
      - 1,166, of which 1,160 sit at changes among the 1,162 clock nets of
        the flip-flops and 6 end the segments
    * - top
      - 500, 500, 500, 500 (``core_clk`` family), 268 (``dec_clk``), 491
        (``dfe_clk``), 2,759 in all
-     - 8
+     - 4, 5, 7, 10, 4, 17
+     - 47, of which 41 sit at changes among the 44 clock nets of the
+       flip-flops and 6 end the segments
 
-The figures are those of the run record 005, Clock gating of register banks,
-and of the top's stitch at the same commit. Ordered by location alone within
-sectors, the partition's chains would have needed 1,380 latches.
+At the top the changes of clock net follow the register-bank gates. The
+``dfe_clk`` chain passes the 16 FIFO word gates and the free ``dfe_clk`` net,
+the ``dec_clk`` chain the two capture gates, the output stage gate and the
+free net, and the four ``core_clk`` chains share 23 nets, of which three are
+split between two chains. Ordered by location alone within sectors, the
+partition's chains would have needed 1,380 latches (run record 005).
 
 ``core_rst_n`` and ``scan_en`` enter the partition unregistered. A registered
 ``scan_en`` would sit behind the closed entry gate that it must open.

@@ -148,6 +148,15 @@ Top runs
      - three users on one carrier stopped in a cyclic prefix, with their
        state words read
      - interface specification, section User scheduler and uplink gap
+   * - ``codeword``
+     - on carrier 3, a user of two resource units stopped before its start
+       slot and a second user activated on its second accumulator slot; on
+       carrier 2, user 12 with two repetitions from frame 0, so that the
+       second repetition is seeded from frame 3, over 32 slots at one sample
+       every four core cycles, both packets against the model, PSTATUS,
+       STATUS and IRQ_STATUS
+     - interface specification, sections Partition registers, User
+       scheduler and uplink gap, and Gold sequence
 
 Resets
 ======
@@ -222,6 +231,162 @@ sweeps the resets over the transfers between clocks:
 The run ``reset_min`` then asserts all four resets together for 97.7 ns and
 reads the registers' reset values.
 
+Soft-bit buffer sweep
+---------------------
+
+The transfer of a packet through the soft-bit buffer is swept on the buffer
+alone by the own check ``softbit-reset``, with the testbench
+``tb/units/softbit_buffer_reset_tb.sv``. The buffer runs behind the top's
+``reset_sync`` of each of its two domains, with ``core_clk`` at 8.680 ns and
+``dec_clk`` at 10.000 ns, so the phase between the clocks moves by 1.32 ns
+each core cycle. The testbench writes packets as ``sym_arbiter`` and the
+demapper would. A packet is granted only while ``room`` is high, its header
+comes 9 cycles after the grant, and a word follows every 2 core cycles
+(π/4-QPSK) or every 4 (π/2-BPSK). Each packet carries its number in its
+header fields and a hash of it in its LLR words. The decoder is ready in 3
+cycles of 4 (profile steady) or in 1 of 3, which leaves packets waiting in the
+buffer (profile backlog). It is also ready in the first four cycles after
+each decoder reset.
+
+Each step writes a π/4-QPSK packet behind one other packet (steady) or three
+(backlog), and asserts ``core_rst_n``, ``dec_rst_n`` or both at their
+minimum lengths of 97.7 and 30.0 ns, 1 ns after one ``core_clk`` edge of the
+crossing. The start cycles run from 4 cycles before the edge that writes the
+header to 4 cycles after the packet's last word is read. A core cycle is
+shorter than a decoder cycle, so every decoder cycle of the crossing also
+takes at least one start. After a core reset, a header is presented in the
+first core cycle after the release, whatever ``room`` says. The writer goes on
+until three packets have been granted after the release, and the step ends
+when they have been read and ``empty`` and ``room`` are high. Every packet of
+the step is then accounted for. The buffer's rules are those of the
+Nolana-ULRX interface specification, sections Handshakes, Concurrent requests
+and Resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Where
+     - Rule checked
+   * - decoder port
+     - ``dec_valid`` is low while the read side is in reset. A word that is
+       not taken holds ``dec_valid``, ``dec_data`` and ``dec_last``.
+       ``dec_valid`` stays high from a packet's header to its last word. The
+       first word after a reset or after ``dec_last`` is the header of a
+       packet that was written whole, the packet has the length that header
+       bit 12 gives, and ``dec_last`` marks its last word only. Every word
+       equals the word written. Packets are read in the order written, each
+       at most once.
+   * - after a core reset
+     - The packet being read ends whole. Of the packets written before the
+       reset, at most the next one starts after it, and no later one is read.
+   * - after a decoder reset
+     - No packet whose last word was written before the reset is read after
+       it.
+   * - write side
+     - Each ``drop_event`` pulse falls within a packet or in the two cycles
+       after it, and that packet is never read. A packet granted with room,
+       with no reset within 4 core cycles of it, is never dropped. A packet
+       that is neither read nor counted must have a reset asserted at most 4
+       core cycles before its last word or later. These 4 cycles allow for the
+       write side's two-stage synchronizer.
+   * - after the resets
+     - The three packets granted after the release are read within 40 us,
+       and the buffer returns to empty with room.
+
+The figures below are those of ``make softbit-reset`` on the working tree at
+4b0f550 with this check added. A crossing takes 181 core cycles in the steady
+profile and 392 in the backlog profile. The six sweeps took 23 s with two
+simulations side by side, and the check's self-test 4 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Sweep
+     - Start cycles
+     - Packets read whole
+     - Dropped and counted
+     - Of these, in the first cycle after the release
+     - Cleared by a reset
+     - Cut at the decoder port
+     - Cut at the write side
+   * - core, steady
+     - 190
+     - 852
+     - 190
+     - 190
+     - 3
+     - 0
+     - 185
+   * - core, backlog
+     - 401
+     - 2,671
+     - 401
+     - 401
+     - 315
+     - 0
+     - 386
+   * - dec, steady
+     - 190
+     - 712
+     - 185
+     - 0
+     - 13
+     - 132
+     - 0
+   * - dec, backlog
+     - 401
+     - 2,250
+     - 386
+     - 0
+     - 353
+     - 389
+     - 0
+   * - both, steady
+     - 190
+     - 717
+     - 190
+     - 190
+     - 12
+     - 126
+     - 185
+   * - both, backlog
+     - 401
+     - 2,240
+     - 401
+     - 401
+     - 356
+     - 390
+     - 386
+
+Every one of the 1,773 steps passed. The self-test runs five copies of the
+buffer, each with one rule of its clears broken, and each must fail its
+sweep:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Copy of the buffer
+     - Sweep
+     - First error reported
+   * - a write-side clear taken at once, not at the packet boundary
+     - core, steady
+     - ``dec_valid`` low within a packet
+   * - a read-side clear drops the packet under way without a count
+     - dec, steady
+     - packet lost without a drop count
+   * - the read pointer kept through a write-side clear
+     - core, steady
+     - header of no packet written (unknown words)
+   * - the write side keeps its committed pointer through a read-side clear
+     - dec, steady
+     - packet read twice or out of order
+   * - the read side reads out every committed packet before it clears
+     - core, backlog
+     - packet committed but not under way at the core reset read after it
+
 Own checks
 ==========
 
@@ -239,6 +404,11 @@ has a self-test that must see it fail on a bad input.
      - a shift through every scan chain of the final netlists, from an idle
        partition with its clock gated
      - CI (partition), ``make signoff``
+   * - ``softbit-reset``
+     - core and decoder resets at their minimum lengths, alone and
+       together, in each core cycle of a packet crossing the soft-bit buffer
+       (section Soft-bit buffer sweep)
+     - CI, ``make checks``
    * - ``carrier-reset-unknown``, ``nolana_ulrx-reset-unknown``
      - a four-state simulation of the RTL from X in which every reset is held
        for its minimum length. No output but ``scan_out`` may be unknown in
@@ -277,6 +447,176 @@ goals, faults and record. CI runs lock, design, bench, mutants and coverage,
 and ``signoff run --early`` on the placed levels. ``make signoff`` runs the
 whole command on both levels.
 
+Mutants
+=======
+
+The ``mutants`` check of the release runs of release 1.0 (run record 012)
+left three mutants of ``carrier_rx`` alive, 28 of the draw ``all`` and 94 and
+105 of the draw ``control``. Each was made by hand on a copy of the RTL and
+run against every partition run, and each passed, as in the check. None of
+them changes a port or a register at the sample timing of the Nolana-ULRX
+specification, section Schedule and throughput (60 core cycles a sample), so
+none has a run of its own, and the reasons follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Mutant
+     - Line
+     - Reason
+   * - 28
+     - ``rtl/carrier/pass_sequencer.sv:83``
+     - The sequencer keeps a block that is not the first of its symbol when
+       no symbol is open, where it should release it. Such a block is met
+       only when no user is active while the first two blocks of a symbol
+       are complete and unopened, and a user is activated in the two cycles
+       after the idle sequencer has released the first of them. A stop or
+       finish at the end of a symbol takes effect in the scheduler's walk
+       over the 32 users after the engine, at most 256 + 960 + 32 = 1,248
+       cycles after the last body sample, and the next symbol's second block
+       is complete (16 + 2 x 8) x 60 = 1,920 cycles after it. At that rate,
+       32 users with activations swept over 1,000 cycles in steps of 4
+       (292 runs) passed on the RTL and the mutant alike.
+   * - 94
+     - ``rtl/carrier/packet_queue.sv:146``
+     - ``send_start`` is a one-cycle strobe that loads its next value on
+       every edge, and that value is 0 while the reset holds the readout
+       state idle. The entry gate is open while the reset is asserted, so
+       the strobe is low by the third edge of the shortest reset (three
+       ``core_clk`` cycles), and until then the combiner that reads it is in
+       reset too. A copy with and without the reset, compared on every
+       partition run and on the ``reset`` run from 12 random starts, differed
+       only while the reset was asserted.
+   * - 105
+     - ``rtl/carrier/rotator_lane.sv:123``
+     - The lane takes the first-block flag of a queued pass when the pass is
+       queued instead of at the end of the running pass. The flags of the two
+       passes differ only when the running pass is the first block of its
+       symbol. That pass starts as soon as its block is complete, because the
+       previous symbol has retired before, and ends 32 x 8 = 256 cycles
+       later, while the next block is complete 480 cycles after the first.
+       No pass is ever queued behind it.
+
+The partition runs feed samples faster than the front end does, every
+users + 2 cycles, with a gap of 30 x users + 200 cycles between symbols. A
+probe past that rate found two settings at which the RTL itself stops, both
+outside the specification's sample timing and listed here as weaknesses:
+
+- With 31 users at 34 cycles a sample, a user activated after the partition
+  went idle but before the sequencer leaves its retire state, while block 0
+  of the next symbol is already full, has the sequencer open that symbol,
+  whose remaining samples were dropped while idle. It never finishes, the
+  user never starts, and the overrun bit is set (activation 532 to 626
+  cycles after the gap's start).
+- With 2 users at 4 cycles a sample, a pass that starts on the last cycle of
+  the lane's final slot is queued in the cycle that the lane's running flag
+  drops, so it never runs, and the sequencer waits in its pass state (gaps of
+  55 to 92 and 94 cycles).
+
+Mutants 28 and 105 change the outcome only at single settings beside these
+(activation 627 or 628, and gap 93), so no run was added at those rates.
+
+At the top, the same check left eight survivors. The run ``codeword``
+answers two of them. The other six change nothing at a port or in a register
+that the specifications describe, for the reasons below. Each survivor was
+also made by hand in a copy of the RTL, in its own partition copy only, and
+put through every top run: ``codeword`` fails on 16 and 100, and every run
+passes on the other six. A checker of each of those six, bound to the
+unchanged RTL over all eleven runs, found no cycle in which the mutated
+register would differ where it is used. With ``codeword`` the mutants check
+of the working tree with the run added (``--only mutants``, same draw as the
+release run) caught 28 of 30 mutants and 16 of 20 in control logic, against
+27 and 15 before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Mutant
+     - Place
+     - Answer
+   * - 0 (all)
+     - ``user_scheduler.sv:314``, ``frame_odd`` of ``u_carrier1``
+     - No test. Dropping ``active``, ``started`` and ``!suspended`` from
+       the condition only rewrites the frame bit of a user that is not on
+       air: inactive, active before its start slot, or suspended at the
+       first slot of a repetition. The Gold sequence loads the bit only for
+       users on air. A start writes it in the branch ahead of the changed
+       one. A suspended user comes back on air at symbol 0 of a slot, where
+       the unchanged condition holds and writes the same value before the
+       seed is loaded. The symbol timer delivers every symbol while it runs,
+       so that symbol 0 is never skipped. Checker: 3,604 seed loads, none
+       different.
+   * - 16 (all)
+     - ``packet_queue.sv:132``, ``walk_index`` of ``u_carrier3``
+     - Run ``codeword``. The walk that frees a stopped user's slots stays on
+       the first slot, so the activation of a user on the second slot is
+       refused.
+   * - 27 (all)
+     - ``lane_monitor.sv:33``, ``lane_cycles`` of ``u_carrier0``
+     - No test. The removed term adds the idle cycles since the last
+       user-sample when another sample follows in the same block pass. The
+       lane walks the users of a pass back to back, and the first sample of
+       every pass carries ``span_start``, so the term is zero in every cycle
+       that counts a sample, and LANE_CYCLES equals LANE_SAMPLES with or
+       without the mutant, as in the reference model. Checker: 2,063,184
+       counted user-samples, none with a gap term.
+   * - 98 (control)
+     - ``value_handshake.sv:35``, ``u_softbit_buffer.u_commit.held_value``
+     - No test. The held pointer follows ``commit_ptr`` in every cycle
+       instead of only when the pointer is sent. It can differ from the sent
+       pointer only if ``commit_ptr`` changes while a handshake is open.
+       Packets reach the buffer at most once every 100 core cycles and a
+       handshake closes within about 10, so a later commit cannot land inside
+       one. A core reset can clear ``commit_ptr`` inside a handshake, which
+       then decides only whether the packet just committed is started or
+       discarded, as the interface specification, section Resets, leaves to
+       the timing of the reset. In silicon the change would break the rule
+       that the value stays stable while its request crosses, which no
+       simulation shows. Checker: 30 pointer transfers, none different.
+   * - 100 (control)
+     - ``user_scheduler.sv:314``, ``started[12]`` of ``u_carrier2``
+     - Run ``codeword``. User 12 of carrier 2 keeps the frame bit of its
+       start, so its second repetition is descrambled with an even frame's
+       seed and its second packet differs from the model.
+   * - 104 (control)
+     - ``loop_engine.sv:303``, ``iteration`` of ``u_carrier1``
+     - No test, equivalent. ``iteration`` is 0 in every state but ROTATE:
+       ROTATE_INIT clears it, it wraps from 15 to 0 as ROTATE ends, and reset
+       clears it. The mutant clears it in every state but ROTATE_INIT and
+       ROTATE, and holds it in ROTATE_INIT, where it is already 0, so the
+       register has the same value in every cycle. The sign-off command's
+       proof did not finish on the whole top. Checker: about 4.7 million
+       cycles after reset, none with ``iteration`` other than 0 outside
+       ROTATE.
+   * - 108 (control)
+     - ``loop_engine.sv:344``, ``derotated_q`` of ``u_carrier3``
+     - No test. ``derotated_q`` is used only at ROTATE_INIT and at the item
+       send in WRITE. The mutant loads it in every cycle instead of at the
+       two state SRAM reads. Before the first read of a user on air, that
+       read overwrites the loads. After it, the register can only be loaded
+       again with the π/4 value, which is fixed after the first read and
+       depends only on the parity and modulation of the engine's own user,
+       which do not change during its update. A suspended user's update
+       sends no item. Checker: 7,454 uses, none different.
+   * - 110 (control)
+     - ``lane_monitor.sv:22``, ``seen`` of ``u_carrier0``
+     - No test, for the reason given for 27. Without ``seen`` the gap term
+       is never added, and it is already zero wherever a sample is counted.
+
+A probe written while answering mutant 16 found one more weakness of the
+RTL. A stop in an otherwise idle partition raises the stop mask for one
+cycle, in which the queue is already idle, so the entry clock gate closes
+and the stopped user's accumulator slots are freed only when the next
+register access wakes the partition. An activation over those slots written
+as a lone UCFG0 write is then refused (PSTATUS[2] set), where the model
+accepts it. The interface specification, section Partition registers, asks
+software to write UPHASE and UFREQ before it activates a user, and the
+first of those writes wakes the partition, so the runs, which keep that
+order, do not meet it. No run of the lone write was added, and the RTL was
+not changed.
+
 Reset requirements
 ==================
 
@@ -288,7 +628,9 @@ and ``signoff run signoff/nolana_ulrx.toml --only design,bench``, and of
 The bench check passed 13 of 13 items at the partition and 17 of 17 at the
 top, and both reset checks passed. The same runs then passed in the release
 runs at 3dfacb6 (run record 012), on the RTL in ``bench`` and on both levels'
-synthesized and final netlists in ``gatesim``.
+synthesized and final netlists in ``gatesim``. The soft-bit buffer sweep
+passed all 1,773 of its steps in ``make softbit-reset`` on the working tree at
+4b0f550 with the check added.
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +660,10 @@ synthesized and final netlists in ``gatesim``.
      - pass
    * - each reset in each cycle of a transfer between clocks
      - top ``reset_min`` (ingress FIFO, AXI bridge) and ``data`` (clear
-       handshake of the soft-bit buffer)
-     - pass, with the gap below
+       handshake of the soft-bit buffer), and the own check
+       ``softbit-reset`` (a packet through the soft-bit buffer, core and
+       decoder resets alone and together, 1,773 start cycles)
+     - pass
    * - no control output unknown after reset, in four states
      - ``carrier-reset-unknown``, ``nolana_ulrx-reset-unknown``
      - pass
@@ -327,11 +671,16 @@ synthesized and final netlists in ``gatesim``.
 Not covered
 -----------
 
-The transfer of a packet through the soft-bit buffer is cut by a reset at
-fixed points only: a decoder reset within a packet and between two packets,
-and core resets on words 1 and 10 (run ``data``) and 30 (run ``buffer``). A
-sweep over every cycle of a packet's commit would need one codeword for each
-step, about 2 ms of simulation each, which the bench's time does not allow.
+The soft-bit buffer sweep runs on the buffer's RTL alone, from the state
+that the power-up reset leaves, and not on the netlists. Its writer stands in
+for ``sym_arbiter`` and the demapper, and each start cycle is taken at one
+point, 1 ns after the core edge. It asserts the resets at their minimum lengths
+only. In the top testbench a packet through the buffer is still cut at fixed
+points only (runs ``data`` and ``buffer``). One change to the buffer is not
+seen by the sweep: a read side that takes a committed pointer before its
+link is up again. At the minimum length of ``dec_rst_n``, the write side
+has taken its half down before the read side's ``reset_sync`` releases it,
+and it sends no pointer until the link is up, so the change has no effect.
 The reset checks sample the outputs after the release only, with the inputs
 idle and the resets together, and run on the RTL alone. The random start
 state of the RTL runs is one draw (the sign-off command's seed 1); the

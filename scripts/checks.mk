@@ -1,6 +1,6 @@
 # the project's own checks beside the sign-off command; each has a self-test that
 # must see it fail on a bad input
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := build/checks$(OUTLINE_SUFFIX)
 CHECK_SIMULATOR := tools/checks/simulate.sh
 
 # a level's DEF and netlist: the placed views, or those of a later stage named by CHECK_STAGE
@@ -50,6 +50,17 @@ nolana_ulrx-reset-unknown:
 reset-unknown-self-test:
 	@$(RESET_UNKNOWN) designs/nolana_ulrx.json --bench tb/scan/nolana_ulrx_reset_tb.sv \
 	  --work $(CHECKS_BUILD)/reset/self_test --self-test
+
+# core and decoder resets at their minimum length in each cycle of a packet crossing the soft-bit
+# buffer, alone and together; two simulations at a time on one thread each
+SOFTBIT_RESET = SIMULATE_THREADS=1 python3 scripts/softbit_reset.py --simulator $(CHECK_SIMULATOR) --jobs 2
+
+.PHONY: softbit-reset softbit-reset-self-test
+softbit-reset:
+	@$(SOFTBIT_RESET) --work $(CHECKS_BUILD)/softbit_reset
+
+softbit-reset-self-test:
+	@$(SOFTBIT_RESET) --work $(CHECKS_BUILD)/softbit_reset/self_test --self-test
 
 # hold repair cells and SRAM input delay cells against 10% of the standard-cell area
 HOLD_AREA = python3 scripts/hold_area.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -149,14 +160,14 @@ flat-timing-self-test:
 # hold-buffer figure and to the sign-off command's worst hold slack. The sign-off run's layouts are read by
 # default, and with CHECK_STAGE the stage's databases of CARRIER_RESULTS and TOP_RESULTS.
 HOLD_SIGNOFF ?= build/signoff
-HOLD_CLASSES_BUILD ?= build/hold_classes
+HOLD_CLASSES_BUILD ?= build/hold_classes$(OUTLINE_SUFFIX)
 HOLD_TIMER ?= $(if $(CHECK_STAGE),$(LAYOUT),openroad)
-HOLD_CARRIER_DB ?= $(if $(CHECK_STAGE),$(CARRIER_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/carrier_rx/layout/final.odb)
-HOLD_TOP_DB ?= $(if $(CHECK_STAGE),$(TOP_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/nolana_ulrx/layout/final.odb)
-HOLD_CARRIER_DEF ?= $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),$(HOLD_SIGNOFF)/carrier_rx/layout/final.def)
-HOLD_TOP_DEF ?= $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),$(HOLD_SIGNOFF)/nolana_ulrx/layout/final.def)
+HOLD_CARRIER_DB ?= $(if $(CHECK_STAGE),$(CARRIER_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/carrier_rx$(OUTLINE_SUFFIX)/layout/final.odb)
+HOLD_TOP_DB ?= $(if $(CHECK_STAGE),$(TOP_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/nolana_ulrx$(OUTLINE_SUFFIX)/layout/final.odb)
+HOLD_CARRIER_DEF ?= $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),$(HOLD_SIGNOFF)/carrier_rx$(OUTLINE_SUFFIX)/layout/final.def)
+HOLD_TOP_DEF ?= $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),$(HOLD_SIGNOFF)/nolana_ulrx$(OUTLINE_SUFFIX)/layout/final.def)
 HOLD_CLASSES = python3 scripts/hold_classes.py --timer $(HOLD_TIMER) --jobs 2 \
-  --signoff $(HOLD_SIGNOFF) --flat $(FLAT_BUILD) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --signoff $(HOLD_SIGNOFF) $(if $(COMPACT),--suffix $(OUTLINE_SUFFIX)) --flat $(FLAT_BUILD) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   --carrier-db $(HOLD_CARRIER_DB) --carrier-def $(HOLD_CARRIER_DEF) --top-db $(HOLD_TOP_DB) --top-def $(HOLD_TOP_DEF) \
   --carrier-slow-libs "$(CARRIER_SLOW_LIBS)" --carrier-fast-libs "$(CARRIER_FAST_LIBS)" \
   --top-slow-libs "$(TOP_SLOW_LIBS)" --top-fast-libs "$(TOP_FAST_LIBS)"
@@ -172,6 +183,6 @@ hold-classes-self-test: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF
 
 .PHONY: checks checks-self-test
 checks: carrier-scan-shift nolana_ulrx-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown \
-  carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power flat-timing
-checks-self-test: scan-shift-self-test reset-unknown-self-test hold-area-self-test clock-tree-self-test \
-  idle-power-self-test flat-timing-self-test
+  softbit-reset carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power flat-timing
+checks-self-test: scan-shift-self-test reset-unknown-self-test softbit-reset-self-test hold-area-self-test \
+  clock-tree-self-test idle-power-self-test flat-timing-self-test

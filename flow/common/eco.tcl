@@ -60,6 +60,32 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   puts "scan port buffer: [get_full_name $port]"
 }
 
+# inputs whose net meets a logic gate beside the port's buffer: the gate moves behind the buffer;
+# antenna diodes and delay cells stay on the port's net
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set buffer ""
+  set others {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(antenna|dlygate)} $master]} continue
+    if {![string match sg13g2_buf_* $master]} {
+      lappend others $iterm
+    } elseif {$buffer eq ""} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || $others eq ""} continue
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "eco: port [$bterm getName] meets [llength $others] gates beside its buffer, moved behind it"
+}
+
 # antenna diodes at the hardened blocks' inputs
 # the router's own antenna check passes nets that end at the blocks' pins where sign-off counts the
 # gates inside over the rule (a ratio of 214 against 200 on a Metal4 run to u_carrier3/cfg_wdata[27]),
@@ -82,12 +108,19 @@ if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
       set span [[$iterm getNet] getTermBBox]
       if {[$span dx] + [$span dy] < 150000} continue
       set box [$iterm getBBox]
+      set x [$box xCenter]
       set y [expr {abs([$box yMax] - [$edge yMax]) < abs([$box yMin] - [$edge yMin]) ? [$edge yMax] + 1000 : [$edge yMin] - 5000}]
+      # a pin on a side edge gets its diode beside that edge, at the pin's height
+      set side [expr {min([$box xMin] - [$edge xMin], [$edge xMax] - [$box xMax])}]
+      if {$side < min([$box yMin] - [$edge yMin], [$edge yMax] - [$box yMax])} {
+        set x [expr {[$box xMax] - [$edge xMax] > [$edge xMin] - [$box xMin] ? [$edge xMax] + 1000 : [$edge xMin] - 5000}]
+        set y [$box yCenter]
+      }
       # no brackets in the name, which readers of the netlist would take for a bus bit
       set pin [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
       set diode [odb::dbInst_create $block $diode_master "[$inst getName]_diode_$pin"]
       [$diode findITerm A] connect [$iterm getNet]
-      $diode setLocation [$box xCenter] $y
+      $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       # a diode that lands in a fenced region joins its group, or legalization takes it out of the
       # fence, 75 to 200 um from its pin, where it no longer guards the run into the block
@@ -95,7 +128,7 @@ if {[info exists ::env(ECO_DIODE_BLOCKS)] && $::env(ECO_DIODE_BLOCKS) ne ""} {
         set region [$group getRegion]
         if {$region eq "NULL"} continue
         foreach fence [$region getBoundaries] {
-          if {[$fence xMin] <= [$box xCenter] && [$box xCenter] <= [$fence xMax] && [$fence yMin] <= $y && $y <= [$fence yMax]} {
+          if {[$fence xMin] <= $x && $x <= [$fence xMax] && [$fence yMin] <= $y && $y <= [$fence yMax]} {
             $group addInst $diode
           }
         }
