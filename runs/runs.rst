@@ -46,8 +46,14 @@ run                                 date        commit   level        stage reac
 012 partition, west channel         2026-12-24  625de5b  carrier_rx   sign-off       +0.606  \-       +0.086    \-        0    777,848
 012 partition, clean make signoff   2026-12-24  3c1fb2d  carrier_rx   sign-off       +0.606  \-       +0.086    \-        0    777,848
 012 top, clean make signoff         2026-12-24  3c1fb2d  nolana_ulrx  sign-off       +0.697  \-       +0.070    \-        0    299,826
-012 partition, release run         2026-12-24  3dfacb6  carrier_rx   sign-off       +0.606  \-       +0.086    \-        0    777,848
-012 top, release run               2026-12-24  3dfacb6  nolana_ulrx  sign-off       +0.697  \-       +0.070    \-        0    299,826
+012 partition, release run          2026-12-24  3dfacb6  carrier_rx   sign-off       +0.606  \-       +0.086    \-        0    777,848
+012 top, release run                2026-12-24  3dfacb6  nolana_ulrx  sign-off       +0.697  \-       +0.070    \-        0    299,826
+013 partition, views by corner      2026-12-24  4b0f550  carrier_rx   sign-off       +0.606  \-       +0.086    \-        0    777,848
+013 top, views by corner            2026-12-24  4b0f550  nolana_ulrx  sign-off       +0.362  \-       +0.009    \-        0    302,460
+014 partition, compact outline      2026-12-24  f899a85  carrier_rx   global route   -0.003  \-       +0.100    956       0    \-
+014 top, compact trial 1            2026-12-24  6f45e11  nolana_ulrx  global route   +0.920  0.000    +0.103    49        \-   283,591
+014 top, compact trial 2            2026-12-24  a3b6e5e  nolana_ulrx  global route   \-      \-       \-        57,545    \-   \-
+014 top, compact trial 3            2026-12-24  177de5f  nolana_ulrx  global route   +0.602  0.000    +0.102    1         0    279,683
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -63,21 +69,27 @@ same layouts emptied its folder (see the record). Run 012's first two rows are
 trials on uncommitted copies of 625de5b, timed by the sign-off command's
 slack, clock, electrical and layout checks alone. Its release rows are
 ``signoff run --release`` on the clean run's layouts at 3dfacb6 (see the
-record).
+record). Run 013's rows are the whole sign-off runs of ``make signoff`` at
+4b0f550. Run 014's rows are the compact outline's trials, judged at global
+route: the partition's WNS and hold are those after its clock tree, the top's
+WNS is the placed slack and its hold that after the tree, and the top's cell
+area is its own cells at placement.
 
-===============================  =======================================================================
-record                           decided
-===============================  =======================================================================
-``001_carrier_first_placement``  a setup repair on the placed partition before legalization
-``002_top_first_placement``      the scan_en trunk and the contents of the regions
-``003_top_congestion``           regions that take their own unnamed logic, port registers by the spine
-``004_scan_en_trunk``            a fixed buffer trunk for scan_en, then a wider buffer spacing
-``005_clock_gating``             clock gating in synthesis, chains by clock branch, scan_en's own budget
-``006_carrier_cts_route``        SRAM clocks 0.4 ns early, layer adjustments at the SRAM bands, ECO stage
-``007_carrier_first_signoff``    the ECO's two repairs; rtl, mutants and record left open
-``008_top_tree_route``           the top's tree on the routed views, clock trunks, scan_en without delay
-``009_carrier_second_pass``      packed slot pairs, ties removed, one buffer below each SRAM gate, hold ECO
-``010_top_to_signoff``           shift budgets and trunks, wider columns, ECO diodes, the whole runs
-``011_closing_both_levels``      drive 8 on long routed wires, scan inputs held, diodes in the fences
-``012_clean_run``                the state SRAM facing south and a west channel, one clean make signoff
-===============================  =======================================================================
+=================================  =======================================================================
+record                             decided
+=================================  =======================================================================
+``001_carrier_first_placement``    a setup repair on the placed partition before legalization
+``002_top_first_placement``        the scan_en trunk and the contents of the regions
+``003_top_congestion``             regions that take their own unnamed logic, port registers by the spine
+``004_scan_en_trunk``              a fixed buffer trunk for scan_en, then a wider buffer spacing
+``005_clock_gating``               clock gating in synthesis, chains by clock branch, scan_en's own budget
+``006_carrier_cts_route``          SRAM clocks 0.4 ns early, layer adjustments at the SRAM bands, ECO stage
+``007_carrier_first_signoff``      the ECO's two repairs; rtl, mutants and record left open
+``008_top_tree_route``             the top's tree on the routed views, clock trunks, scan_en without delay
+``009_carrier_second_pass``        packed slot pairs, ties removed, one buffer below each SRAM gate, hold ECO
+``010_top_to_signoff``             shift budgets and trunks, wider columns, ECO diodes, the whole runs
+``011_closing_both_levels``        drive 8 on long routed wires, scan inputs held, diodes in the fences
+``012_clean_run``                  the state SRAM facing south and a west channel, one clean make signoff
+``013_partition_views_by_corner``  the partition's views extracted and written by corner, release 1.0 again
+``014_compact_trials``             the compact outline's three trials at placement and global route
+=================================  =======================================================================
