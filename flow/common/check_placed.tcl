@@ -35,8 +35,9 @@ foreach inst [$block getInsts] {
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     fault "macro [$inst getName] leaves the core"
   }
-  if {[$inst getOrient] ni {R0 MX MY R180}} {
-    fault "macro [$inst getName] is rotated ([$inst getOrient])"
+  # a quarter turn only where the macro's view allows it
+  if {[$inst getOrient] ni {R0 MX MY R180} && ![[$inst getMaster] getSymmetryR90]} {
+    fault "macro [$inst getName] is rotated ([$inst getOrient]), which its view does not allow"
   }
 }
 foreach a $macros {
