@@ -12,6 +12,19 @@ carrier_rx,setup_slack_ns,0.606188
 carrier_rx,synth_cells,27744
 carrier_rx,timed_endpoints,39894
 carrier_rx,wire_length_um,2.86315e+06
+carrier_rx-compact,bench_lane_cycles_per_ksample,1000
+carrier_rx-compact,cell_area_um2,764459
+carrier_rx-compact,core_area_um2,1.97344e+06
+carrier_rx-compact,die_area_um2,2.03455e+06
+carrier_rx-compact,excepted_endpoints,0
+carrier_rx-compact,exceptions,2
+carrier_rx-compact,hold_slack_ns,0.0762
+carrier_rx-compact,period_ns,8.68
+carrier_rx-compact,power_mw,21.9539
+carrier_rx-compact,setup_slack_ns,0.448274
+carrier_rx-compact,synth_cells,27744
+carrier_rx-compact,timed_endpoints,39892
+carrier_rx-compact,wire_length_um,2.74721e+06
 nolana_ulrx,bench_idle_end_ns,328939
 nolana_ulrx,bench_idle_start_ns,52898
 nolana_ulrx,bench_lane_cycles_per_ksample,998
