@@ -167,7 +167,7 @@ HOLD_TOP_DB ?= $(if $(CHECK_STAGE),$(TOP_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGN
 HOLD_CARRIER_DEF ?= $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),$(HOLD_SIGNOFF)/carrier_rx$(OUTLINE_SUFFIX)/layout/final.def)
 HOLD_TOP_DEF ?= $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),$(HOLD_SIGNOFF)/nolana_ulrx$(OUTLINE_SUFFIX)/layout/final.def)
 HOLD_CLASSES = python3 scripts/hold_classes.py --timer $(HOLD_TIMER) --jobs 2 \
-  --signoff $(HOLD_SIGNOFF) $(if $(COMPACT),--suffix $(OUTLINE_SUFFIX)) --flat $(FLAT_BUILD) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --signoff $(HOLD_SIGNOFF) $(if $(COMPACT),--suffix=$(OUTLINE_SUFFIX)) --flat $(FLAT_BUILD) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   --carrier-db $(HOLD_CARRIER_DB) --carrier-def $(HOLD_CARRIER_DEF) --top-db $(HOLD_TOP_DB) --top-def $(HOLD_TOP_DEF) \
   --carrier-slow-libs "$(CARRIER_SLOW_LIBS)" --carrier-fast-libs "$(CARRIER_FAST_LIBS)" \
   --top-slow-libs "$(TOP_SLOW_LIBS)" --top-fast-libs "$(TOP_FAST_LIBS)"
