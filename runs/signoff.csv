@@ -41,3 +41,19 @@ nolana_ulrx,setup_slack_ns,0.362096
 nolana_ulrx,synth_cells,11938
 nolana_ulrx,timed_endpoints,14347
 nolana_ulrx,wire_length_um,1.28019e+06
+nolana_ulrx-compact,bench_idle_end_ns,328939
+nolana_ulrx-compact,bench_idle_start_ns,52898
+nolana_ulrx-compact,bench_lane_cycles_per_ksample,998
+nolana_ulrx-compact,cell_area_um2,295644
+nolana_ulrx-compact,core_area_um2,9.11163e+06
+nolana_ulrx-compact,die_area_um2,9.3758e+06
+nolana_ulrx-compact,excepted_endpoints,235
+nolana_ulrx-compact,exceptions,19
+nolana_ulrx-compact,hold_slack_ns,0.07358
+nolana_ulrx-compact,max_delays_ns,51.232
+nolana_ulrx-compact,period_ns,8.68
+nolana_ulrx-compact,power_mw,91.8397
+nolana_ulrx-compact,setup_slack_ns,0.675858
+nolana_ulrx-compact,synth_cells,11964
+nolana_ulrx-compact,timed_endpoints,14347
+nolana_ulrx-compact,wire_length_um,1.26194e+06
