@@ -312,6 +312,8 @@ if {$::env(HOLD_STRUCTURE) eq "1"} {
         if {![$iterm $reads]} continue
         set inst [$iterm getInst]
         set name [plain [$inst getName]]
+        # an antenna diode on the net neither passes nor takes data
+        if {[string match *ANTENNA* [[$inst getMaster] getType]]} continue
         if {[dict exists $::sequential $name] || [[$inst getMaster] getType] ne "CORE"} {
           if {$direction eq "after"} {
             lappend found $name/[[$iterm getMTerm] getName]
