@@ -4,11 +4,14 @@ import re
 import pya
 
 sizes = {}
+blocks = set()
 for lef in lefs.split():
     for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", open(lef).read(), re.M | re.S):
         size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
         if size:
             sizes[name] = (float(size.group(1)), float(size.group(2)))
+        if re.search(r"CLASS\s+BLOCK", body):
+            blocks.add(name)
 
 def outline_layer(layout):
     return [index for index in layout.layer_indexes() if layout.get_info(index).name == "OUTLINE"][0]
@@ -30,20 +33,33 @@ def load(def_file):
     frames = layout.layer(pya.LayerInfo(1003, 0))
     layout.top_cell().move(outline, frames)
 
-    # macros come without an outline, so the reader places a flipped one as if it had no size; a
-    # turned one it places by the LEF's size
+    # macros come without an outline, and the reader places some as if they had no size: each one is
+    # moved so that its lower left corner stands where the DEF places it
     empty = set()
     for cell in layout.each_cell():
         if cell.name in sizes and cell.bbox().empty():
             width, height = sizes[cell.name]
             cell.shapes(outline).insert(pya.DBox(0, 0, width, height))
             empty.add(cell.cell_index())
+    names = {layout.cell(index).name for index in empty} & blocks
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = units * layout.dbu
+    corners = set()
+    for master, x, y in re.findall(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+        if master in names:
+            corners.add((round(int(x) / scale), round(int(y) / scale)))
     for cell in layout.each_cell():
         for instance in cell.each_inst():
-            if instance.cell_index in empty and instance.trans.rot % 2 == 0:
-                trans = instance.trans
-                corner = pya.Trans(trans.rot, trans.is_mirror(), 0, 0) * instance.cell.bbox()
-                instance.trans = pya.Trans(trans.rot, trans.is_mirror(), trans.disp - pya.Vector(corner.p1))
+            if instance.cell_index not in empty or instance.cell.name not in blocks:
+                continue
+            box = instance.bbox()
+            if (box.left, box.bottom) in corners:
+                continue
+            trans = instance.trans
+            if (trans.disp.x, trans.disp.y) not in corners:
+                raise SystemExit(f"{instance.cell.name} at {trans}: no DEF place matches it")
+            instance.trans = pya.Trans(trans.rot, trans.is_mirror(), trans.disp + pya.Vector(trans.disp.x - box.left, trans.disp.y - box.bottom))
     return layout
 
 top = load(top_def)
