@@ -3,27 +3,40 @@ Nolana-ULRX integration notes
 =============================
 
 Nolana-ULRX is delivered as one hard block, ``nolana_ulrx``, built in IHP
-SG13G2 with a core clock of 115.2 MHz. The block contains its own logic along
-a central spine, two two-port soft-bit SRAMs and four placed copies of the
+SG13G2 with a core clock of 115.2 MHz. The block contains its own logic in a
+centre column, two two-port soft-bit SRAMs and four placed copies of the
 hardened carrier partition ``carrier_rx``, each with four SRAMs of its own.
 Its function, ports and registers are given in the Nolana-ULRX interface
 specification, and its architecture, floorplan and budgets in the Nolana-ULRX
 specification.
 
-The figures in these notes are those of the clean make signoff run at commit
-3c1fb2d (run record 012), in which both levels reached SIGNOFF PASS and every
-own check passed, and of the hand-off views built from that run's layouts.
+The block handed to chip integration is release 1.1, the compact outline
+(Nolana-ULRX specification, section Compact outline). It has the RTL, ports,
+clocks, modes, pin edges and constraints of release 1.0 in a die 5.4% smaller,
+with new outlines, macro and pin places, power grid, clock tree and scan
+stitch. Release 1.0, whose top logic runs along a central spine, stays
+buildable from the same checkout. These notes describe release 1.1. Section
+Release 1.0 at the end gives the outline, pins and figures in which release
+1.0 differs.
+
+The figures of release 1.1 are those of the clean make signoff run of the
+compact outline at commit 471954b (run record 015) and of the hand-off views
+built from that run's layouts. In that run both levels reached SIGNOFF PASS,
+and every own check passed on its layouts. Hold by class stopped at its own
+command line in that run and was run again on the same layouts once that
+was mended (run record 015).
 
 Design and hand-off views
 =========================
 
 The hand-off views are built by ``make handoff`` from the final layouts of a
-sign-off run, after the ECO, and are never committed. The views described
-here were built from the layouts of the clean make signoff run at commit
-3c1fb2d (run record 012). ``make handoff`` writes one folder for each level
-under ``build/handoff`` with a manifest beside them. The manifest lists every
-file with its size and checksum, the step and command that wrote it, and the
-run and commit of that step.
+sign-off run, after the ECO, and are never committed. ``make handoff
+OUTLINE=compact`` writes those of release 1.1 into ``build/handoff-compact``,
+and ``make handoff`` those of release 1.0 into ``build/handoff``. Each holds
+one folder for each level with a manifest beside them. The manifest lists
+every file with its size and checksum, the step and command that wrote it,
+and the run and commit of that step. The file names are the same in both
+releases.
 
 .. list-table:: Hand-off views of each level (``LEVEL`` is ``carrier_rx`` or ``nolana_ulrx``)
    :header-rows: 1
@@ -79,17 +92,13 @@ run and commit of that step.
 ``make handoff`` ends with a check of the views. It reads each level's
 netlist and SPEF with the stand-alone constraints of every mode and corner,
 each in a session of its own, and compares the worst slacks with those of the
-committed constraints read in the same way. For the views of run record 012
-they agree within 0.017 ns at the partition and 0.003 ns at the top. The
-netlist and the LEF have the same 184 signal ports (``carrier_rx``) and 202
-signal ports (``nolana_ulrx``), the LEF and the GDS give the same die, and
-every Liberty view has the netlist's pins, with clock-to-output arcs on 73
-outputs of the partition and 77 of the top.
+committed constraints read in the same way. The results of that check for the
+views of run record 015 are not given here.
 
 Outline and pins
 ================
 
-.. list-table:: Outline of the final layouts, clean make signoff run at 3c1fb2d (run record 012)
+.. list-table:: Outline of the final layouts, release 1.1 (run record 015)
    :header-rows: 1
 
    * - Level
@@ -97,95 +106,100 @@ Outline and pins
      - Core (um)
      - Die area (um2)
    * - ``carrier_rx``
-     - 1,734.72 x 1,175.58
-     - 1,714.56 x 1,152.90
-     - 2,039,302
+     - 1,542.24 x 1,319.22
+     - 1,522.08 x 1,296.54
+     - 2,034,554
    * - ``nolana_ulrx``
-     - 3,629.76 x 2,729.16
-     - 3,589.44 x 2,683.80
-     - 9,906,196
+     - 3,444.96 x 2,721.60
+     - 3,404.64 x 2,676.24
+     - 9,375,803
 
-The LEF views, the DEF of the final layouts and the GDS give the same dies,
-and the Nolana-ULRX specification, section Floorplan, derives them from the
-synthesized areas of the same run. Both dies are within the sign-off goals of
-2,040,000 um2 and 9,910,000 um2.
+The DEF of the final layouts and the LEF views give these dies, and the
+Nolana-ULRX specification, section Compact outline, derives them from the
+synthesized areas. Both dies are within the sign-off goals of 2,040,000 um2
+and 9,910,000 um2.
 
 The top's signal pins stand on all four edges, in the positions that the data
-flow gives them.
+flow gives them. The AXI and status pins face the north end of the centre
+column, the clock, reset and scan pins its south end, and the front-end and
+decoder pins the two ends of the channel between the partition rows.
 
-.. list-table:: Pin edges of ``nolana_ulrx`` (202 signal pins)
+.. list-table:: Pin edges of ``nolana_ulrx``, release 1.1 (202 signal pins)
    :header-rows: 1
    :widths: 10 44 16 30
 
    * - Edge
      - Pins
      - Layers
-     - Span (um)
+     - Span of pin centres (um)
    * - north
      - ``s_axi_*`` (114), ``irq``, ``idle``
      - Metal2, Metal4
-     - x 1,769.76 to 1,860.96, over the upper logic column
+     - x 1,706.40 to 1,867.68
    * - east
      - ``dec_valid``, ``dec_data[31:0]``, ``dec_last``, ``dec_ready``
      - Metal3
-     - y 1,231.86 to 1,260.42, within the spine
+     - y 1,344.42 to 1,372.98
    * - south
      - ``core_clk``, ``axi_clk``, ``dfe_clk``, ``dec_clk``, ``scan_clk``, the
        four resets, ``test_mode``, ``scan_en``, ``scan_in[5:0]``,
        ``scan_out[5:0]``
      - Metal2, Metal4
-     - x 1,755.36 to 1,874.40, under the lower logic column
+     - x 1,572.96 to 1,849.44
    * - west
      - ``fe_valid``, ``fe_symbol_start``, ``fe_carrier[1:0]``,
        ``fe_i[11:0]``, ``fe_q[11:0]``
      - Metal3
-     - y 1,372.14 to 1,394.82, within the spine
+     - y 1,344.42 to 1,367.10
 
 The position, layer, clock and budget of every pin of both levels are given in
-the pin order table (Pin order, generated by ``make pin-order`` from the final
-layouts of run record 012).
+the pin order table of release 1.1 (Pin order, compact outline, generated by
+``make pin-order OUTLINE=compact`` from the final layouts of run record 015).
 
 The four partitions fill the corners of the top's core. Between them lie the
-spine, 332.64 um high (y 1,198.26 to 1,530.90 um), and the logic column,
-120.00 um wide (x 1,754.88 to 1,874.88 um).
+centre column, 320.16 um wide (x 1,562.40 to 1,882.56 um), and the channel,
+37.80 um high (y 1,341.90 to 1,379.70 um). The soft-bit SRAMs are turned R90
+against the column's west side, one at each end, with their pins facing east
+into the column (lower-left corners at (1,564.80, 1,980.72) and (1,564.80,
+52.92) um).
 
-.. list-table:: Partition placement in ``nolana_ulrx``
+.. list-table:: Partition placement in ``nolana_ulrx``, release 1.1
    :header-rows: 1
 
    * - Instance
      - Place
      - Orientation
-     - Origin (um)
+     - Lower-left corner (um)
      - Pin edge in the top
    * - ``u_carrier0``
      - upper left
      - R0
-     - (20.16, 1,530.90)
-     - south
+     - (20.16, 1,379.70)
+     - east
    * - ``u_carrier1``
      - upper right
      - MY
-     - (1,874.88, 1,530.90)
-     - south
+     - (1,882.56, 1,379.70)
+     - west
    * - ``u_carrier2``
      - lower left
      - MX
      - (20.16, 22.68)
-     - north
+     - east
    * - ``u_carrier3``
      - lower right
      - R180
-     - (1,874.88, 22.68)
-     - north
+     - (1,882.56, 22.68)
+     - west
 
-The partition is drawn as its R0 copy, with all 184 signal pins on its south
-edge in pairs on Metal2 and Metal4. The pin centres lie between 9.60 and
-141.12 um from the partition's east edge. The orientations bring this edge
-onto the spine in every copy, with the pins at the end beside the logic
-column, so every partition pin faces the spine within 141.12 um of the column.
-The mirrored copies reverse the pin order along the edge. Because both die
-dimensions of the partition lie on the site and row grid, the pins of every
-copy stay on the routing tracks of the top.
+The partition is drawn as its R0 copy, with all 184 signal pins on its east
+edge in pairs on Metal3 and Metal5. The pin centres lie between 17.22 and
+132.30 um from the partition's south edge. The orientations bring this edge
+onto the centre column in every copy, with the pins at the end beside the
+channel, so every partition pin faces the column within 132.30 um of the
+channel. The mirrored copies reverse the pin order along the edge. Because
+both die dimensions of the partition lie on the site and row grid, the pins
+of every copy stay on the routing tracks of the top.
 
 Power hookup
 ============
@@ -194,7 +208,7 @@ The block has one supply, ``VDD`` and ``VSS``. The SRAMs' array supply is
 joined to ``VDD`` inside the block at both levels. The supply pins of
 ``nolana_ulrx`` are its core ring and its TopMetal1 and TopMetal2 stripes.
 
-.. list-table:: Supply pins of ``nolana_ulrx`` (LEF view)
+.. list-table:: Supply pins of ``nolana_ulrx``, release 1.1
    :header-rows: 1
    :widths: 14 34 12 20 20
 
@@ -204,10 +218,16 @@ joined to ``VDD`` inside the block at both levels. The supply pins of
      - Pitch of each net
      - Shapes, VDD / VSS
    * - TopMetal2
-     - horizontal stripes across the whole block, x 3.66 to 3,626.10 um
+     - horizontal stripes across the whole block, x 3.66 to 3,441.30 um
      - 2.2 um
      - 75.6 um
      - 35 / 36
+   * - TopMetal2
+     - one more ``VSS`` stripe along the channel (y 1,364.90 to
+       1,367.10 um), in two parts west and east of the column
+     - 2.2 um
+     -
+     - 0 / 2
    * - TopMetal2
      - north and south sides of the core ring
      - 5.0 um
@@ -219,11 +239,11 @@ joined to ``VDD`` inside the block at both levels. The supply pins of
      -
      - 2 / 2
    * - TopMetal1
-     - vertical stripes in the spine, the logic column and the margins,
-       clear of the partitions
+     - vertical stripes, full height in the column and in pieces in the
+       channel and the north and south margins, clear of the partitions
      - 2.2 um
      - 75.6 um
-     - 139 / 140
+     - 127 / 127
 
 ``VDD`` and ``VSS`` stripes alternate 37.8 um apart. The lowest TopMetal2
 stripes have their lower edges at y 35.18 um (``VSS``) and 72.98 um
@@ -232,21 +252,24 @@ stripes have their lower edges at y 35.18 um (``VSS``) and 72.98 um
 its outer edge 3.66 um from the west and east die edges and 6.18 um from the
 south and north edges, and the ``VSS`` loop lies 2.0 um inside it. The LEF
 view obstructs every layer from Metal1 to TopMetal2 over the whole die, so no
-chip wire crosses the block, and the chip grid must connect to the pin
-shapes. The top's IR-drop figure below holds the supply ideal at every
-TopMetal2 shape of both nets, so the chip grid must feed every TopMetal2
-stripe and not only the ring.
+chip wire crosses the block, and the chip grid must connect to the pin shapes.
+The top's IR-drop figure below holds the supply ideal at every TopMetal2
+shape of both nets, so the chip grid must feed every TopMetal2 stripe, both
+parts of the channel stripe included, and not only the ring.
 
 Inside the block the top's TopMetal2 stripes run over the partitions and are
 joined by vias to each partition's supply pins. These are TopMetal1 stripes
 of 3.2 um at 50.16 um for each net, ``VDD`` and ``VSS`` 25.08 um apart, over
-the whole partition (105 ``VDD`` and 102 ``VSS`` shapes). The cell rails are
+the whole partition (93 ``VDD`` and 93 ``VSS`` shapes). The cell rails are
 Metal1 of 0.44 um at both levels and are joined to TopMetal1. At the top,
-Metal5 stripes of 2.0 um at 75.6 um in the spine and the logic column, each
-over a rail of its own net, are joined to TopMetal1 as well. Every SRAM is
-fed by Metal5 stripes of 2.0 um across its Metal4 supply pins, at a 12.6 um
-pitch in the partition and 15.12 um at the soft-bit SRAMs, which are joined
-to TopMetal1.
+Metal5 stripes of 2.0 um at 75.6 um in the column and the channel, each over
+a rail of its own net, are joined to TopMetal1 as well. The partition's SRAMs
+are fed by Metal5 stripes of 2.0 um at a 12.6 um pitch across their Metal4
+supply pins. The turned soft-bit SRAMs have their Metal4 supply pins running
+east to west, and each of their 64 wide pins has a Metal5 stripe of 4.42 um
+laid along it and joined to it down its length (Nolana-ULRX specification,
+section Power grid over the turned SRAMs). All of these are joined to
+TopMetal1.
 
 The static IR-drop limit of 3% per rail is divided between the levels, 1.5%
 for the partition and 1.5% for the top (Nolana-ULRX specification, section
@@ -254,7 +277,7 @@ Power grid and IR drop). Each level's drop is measured with ideal supplies at
 its own pins. The drop of the chip grid up to the block's pins is outside
 these figures and belongs to the chip's budget.
 
-.. list-table:: Static IR drop, sign-off ir check, clean make signoff run at 3c1fb2d (run record 012)
+.. list-table:: Static IR drop, sign-off ir check, release 1.1 (run record 015)
    :header-rows: 1
 
    * - Level
@@ -263,14 +286,14 @@ these figures and belongs to the chip's budget.
      - ``VSS``
      - Limit
    * - ``carrier_rx``
-     - 105 ``VDD`` and 102 ``VSS`` pin shapes on TopMetal1
-     - 0.025% (0.301 mV)
-     - 0.029% (0.347 mV)
+     - 93 ``VDD`` and 93 ``VSS`` pin shapes on TopMetal1
+     - 0.035% (0.416 mV)
+     - 0.026% (0.310 mV)
      - 1.5%
    * - ``nolana_ulrx``
-     - 37 ``VDD`` and 38 ``VSS`` pin shapes on TopMetal2
-     - 0.250% (3.0 mV)
-     - 0.063% (0.759 mV)
+     - 37 ``VDD`` and 40 ``VSS`` pin shapes on TopMetal2
+     - 0.098% (1.17 mV)
+     - 0.093% (1.11 mV)
      - 1.5%
 
 Clocks
@@ -306,21 +329,18 @@ rising edges aligned. Inside the block, ``axi_clk`` has a trunk of the same
 buffer types as the ``core_clk`` tree, so that its latency at ``axi_bridge``
 matches that of ``core_clk`` (Nolana-ULRX specification, section Clock trees
 across the hierarchy). The block assumes no offset between the two clocks at
-its pins, so an offset there moves straight into the crossing's margins. The
-crossing's worst hold slack at the fast corner in ``func`` is 0.160 ns from
-``axi_clk`` to ``core_clk`` and 0.297 ns from ``core_clk`` to ``axi_clk``
-(hold table by class of run record 012). ``dfe_clk`` and ``dec_clk`` need no
-relation to any clock.
+its pins, so an offset there moves straight into the crossing's margins.
+``dfe_clk`` and ``dec_clk`` need no relation to any clock.
 
 The top's ``core_clk`` tree reaches the four partition clock pins early, at
-0.612 to 0.625 ns from the pin at the slow corner and 0.269 to 0.281 ns at the
+0.822 to 0.826 ns from the pin at the slow corner and 0.359 to 0.362 ns at the
 fast corner, so that the partitions' registers and the top's own registers see
 the clock at about the same time. The own clock check adds each partition's
 arrivals to the top's arrival at its clock pin and measures ``core_clk`` over
 every register clock pin. SRAM clock pins are reported apart, with their
 intended advance on the register mean.
 
-.. list-table:: ``core_clk`` tree, own clock check, clean make signoff run at 3c1fb2d (run record 012)
+.. list-table:: ``core_clk`` tree, own clock check, release 1.1 (run record 015)
    :header-rows: 1
 
    * - Scope
@@ -331,23 +351,23 @@ intended advance on the register mean.
      - Skew, fast
      - Limits
    * - within ``carrier_rx``
-     - 7,661
-     - 1.842 to 2.153 ns
-     - 0.311 ns
-     - 0.796 to 0.903 ns
-     - 0.106 ns
+     - 7,660
+     - 1.681 to 1.880 ns
+     - 0.199 ns
+     - 0.738 to 0.827 ns
+     - 0.089 ns
      - 2.7 ns insertion, 0.6 ns skew
    * - across the block, from the pin
-     - 32,437
-     - 2.454 to 2.889 ns
-     - 0.435 ns
-     - 1.066 to 1.243 ns
-     - 0.177 ns
+     - 32,433
+     - 2.503 to 3.121 ns
+     - 0.618 ns
+     - 1.097 to 1.320 ns
+     - 0.223 ns
      - 5.1 ns insertion, 0.8 ns skew
 
-The SRAM clock pins lead the register mean by 0.364 to 0.470 ns in the
-partition and by 0.250 and 0.314 ns at the soft-bit SRAMs at the slow corner,
-and by 0.152 to 0.203 ns and 0.098 and 0.131 ns at the fast corner.
+The SRAM clock pins lead the register mean by 0.343 to 0.425 ns in the
+partition and by 0.075 and 0.247 ns at the soft-bit SRAMs at the slow corner,
+and by 0.133 to 0.181 ns and 0.067 and 0.132 ns at the fast corner.
 
 Every port budget is an input or output delay counted from the mean arrival
 of its clock at the level's registers, not from the clock pin (Nolana-ULRX
@@ -357,10 +377,10 @@ their views. The stand-alone constraints write the mean arrival as a number
 for each corner, the late one for a maximum delay and the early one for a
 minimum delay. An input delay is the budget plus the arrival, and an output
 delay the budget less the arrival. For example, the ``fe_*`` budget of 14.6 ns
-becomes an input delay of 14.6 + 3.048 = 17.648 ns at the slow corner, and the
-``s_axi_*`` output budget of 6.9 ns an output delay of 6.9 - 2.896 = 4.004 ns.
+becomes an input delay of 14.6 + 3.058 = 17.658 ns at the slow corner, and the
+``s_axi_*`` output budget of 6.9 ns an output delay of 6.9 - 3.012 = 3.888 ns.
 
-.. list-table:: Mean arrival at the registers in the stand-alone constraints, rising edge, early / late (ns)
+.. list-table:: Mean arrival at the registers in the stand-alone constraints, rising edge, early / late (ns), release 1.1 (run record 015)
    :header-rows: 1
 
    * - Level
@@ -370,34 +390,34 @@ becomes an input delay of 14.6 + 3.048 = 17.648 ns at the slow corner, and the
      - fast
    * - ``nolana_ulrx``
      - ``core_clk``
-     - 2.749 / 3.038
-     - 1.736 / 1.918
-     - 1.158 / 1.280
+     - 2.737 / 3.025
+     - 1.723 / 1.905
+     - 1.146 / 1.266
    * - ``nolana_ulrx``
      - ``axi_clk``
-     - 2.620 / 2.896
-     - 1.677 / 1.854
-     - 1.165 / 1.287
+     - 2.725 / 3.012
+     - 1.771 / 1.957
+     - 1.241 / 1.372
    * - ``nolana_ulrx``
      - ``dfe_clk``
-     - 2.758 / 3.048
-     - 1.781 / 1.968
-     - 1.248 / 1.379
+     - 2.766 / 3.058
+     - 1.738 / 1.920
+     - 1.182 / 1.306
    * - ``nolana_ulrx``
      - ``dec_clk``
-     - 2.838 / 3.137
-     - 1.782 / 1.970
-     - 1.205 / 1.332
+     - 2.782 / 3.075
+     - 1.770 / 1.957
+     - 1.224 / 1.352
    * - ``nolana_ulrx``
      - ``scan_clk`` (``shift``)
-     - 2.957 / 3.268
-     - 1.873 / 2.070
-     - 1.262 / 1.394
+     - 3.258 / 3.601
+     - 2.121 / 2.345
+     - 1.472 / 1.627
    * - ``carrier_rx``
      - ``core_clk``
-     - 1.974 / 2.182
-     - 1.246 / 1.377
-     - 0.828 / 0.915
+     - 1.793 / 1.982
+     - 1.149 / 1.270
+     - 0.780 / 0.862
 
 The chip's clock tree must treat each clock pin of the block as a sink with
 the insertion delay of the Liberty view, so that the chip's registers are
@@ -489,8 +509,11 @@ segment k and then through segment k of each partition in the order
 ``scan_out[k]``. Each top segment keeps to one clock family, so that no shift
 path runs between clocks that are asynchronous in ``func``. Chains 0 to 3 take
 ``core_clk`` with ``axi_clk``, chain 4 ``dec_clk`` and chain 5 ``dfe_clk``.
+Every segment holds as many flops as in release 1.0. The chains are stitched by
+location after placement, so the order of the flops in a partition segment,
+and with it the number of lockup latches, differs from release 1.0.
 
-.. list-table:: Scan chains of the final netlists, clean make signoff run at 3c1fb2d (run record 012)
+.. list-table:: Scan chains of the final netlists, release 1.1 (run record 015)
    :header-rows: 1
 
    * - Chain
@@ -502,62 +525,62 @@ path runs between clocks that are asynchronous in ``func``. Chains 0 to 3 take
      - 500
      - 1,082
      - 4,828
-     - 4 / 231 / 928
+     - 4 / 137 / 552
    * - 1
      - 500
      - 1,083
      - 4,832
-     - 5 / 245 / 985
+     - 5 / 91 / 369
    * - 2
      - 500
      - 1,082
      - 4,828
-     - 7 / 10 / 47
+     - 7 / 245 / 987
    * - 3
      - 500
      - 1,083
      - 4,832
-     - 10 / 227 / 918
+     - 10 / 235 / 950
    * - 4
      - 268
      - 1,082
      - 4,596
-     - 4 / 234 / 940
+     - 4 / 231 / 928
    * - 5
      - 491
      - 1,083
      - 4,823
-     - 17 / 219 / 893
+     - 17 / 226 / 921
    * - all
      - 2,759
      - 6,495
      - 28,739
-     - 47 / 1,166 / 4,711
+     - 47 / 1,165 / 4,707
 
 A full shift takes 4,832 ``scan_clk`` cycles, the length of the longest chain,
-or 193.3 us at 25 MHz. The own scan shift check of run record 012 shifted a
+or 193.3 us at 25 MHz. The own scan shift check of run record 015 shifted a
 pattern through each of the six chains of the final netlists and saw it at
 ``scan_out`` after exactly the chain's length, with all 28,739 scan flops on
 the chains.
 
 Every lockup latch is an ``sg13g2_dllrq_1`` with its enable on the clock of
 the flop before it, so it passes data while that clock is low. In a partition
-a latch sits at every change of clock branch inside a chain (1,160) and at the
+a latch sits at every change of clock branch inside a chain (1,159) and at the
 end of every segment (6). At the top a latch sits at every change of clock net
 inside a segment (41) and at the end of every segment, before
 ``u_carrier0``'s ``scan_in[k]`` (6).
 
 ``scan_out[k]`` is launched by the lockup latch that ends segment k of
 ``u_carrier2`` and reaches the pin through one buffer inside the partition
-(``sg13g2_buf_2``) and one at the top (``sg13g2_buf_8``). The latch opens on
-the falling edge of ``scan_clk``, so ``scan_out`` changes after the falling
-edge and is captured by the tester on the next rising edge. The shift
-constraints leave 8.0 ns of the 20 ns half period outside the block for
-``scan_out`` (minimum 0 ns). Every other pin, ``scan_in`` included, has
-24.0 ns of the 40 ns period outside, with a minimum of 1.0 ns. The tester must
-hold its inputs, and read no output, for 1 ns after each edge, because the
-registers at the functional ports lie on other branches than the ``core_clk``
-branch that dominates the mean arrival.
+(``sg13g2_buf_2``) and the top's output buffer. The latch opens on the falling
+edge of ``scan_clk``, so ``scan_out`` changes after the falling edge and is
+captured by the tester on the next rising edge. The shift constraints leave
+8.0 ns of the 20 ns half period outside the block for ``scan_out`` (minimum
+0 ns). Every other pin, ``scan_in`` included, has 24.0 ns of the 40 ns period
+outside, with a minimum of 1.0 ns. The tester must hold its inputs, and read
+no output, for 1 ns after each edge, because the registers at the functional
+ports lie on other branches than the ``core_clk`` branch that dominates the
+mean arrival.
 
 Hold
 ====
@@ -566,7 +589,7 @@ The hold-buffer figure of each level counts the hold repair cells and the
 SRAM input delay cells against the level's standard-cell area on the final
 layout. The limit is 10% at each level.
 
-.. list-table:: Hold buffers, own hold-area check, clean make signoff run at 3c1fb2d (run record 012)
+.. list-table:: Hold buffers, own hold-area check, release 1.1 (run record 015)
    :header-rows: 1
 
    * - Level
@@ -576,170 +599,30 @@ layout. The limit is 10% at each level.
      - Standard cells
      - Share
    * - ``carrier_rx``
-     - 127 (1,517 um2)
-     - 157 (2,562 um2) at 545 SRAM input pins
-     - 4,079 um2
-     - 777,848 um2
-     - 0.52%
+     - 136 (1,588 um2)
+     - 175 (2,849 um2) at 545 SRAM input pins
+     - 4,436 um2
+     - 764,410 um2
+     - 0.58%
    * - ``nolana_ulrx``
-     - 204 (2,587 um2)
-     - 34 (523 um2) at 292 SRAM input pins
-     - 3,110 um2
-     - 297,589 um2
-     - 1.05%
+     - 185 (2,083 um2)
+     - 34 (543 um2) at 292 SRAM input pins
+     - 2,625 um2
+     - 293,330 um2
+     - 0.90%
 
-The hold table by class (written by ``make hold-classes`` on the layouts of
-run record 012) classes each endpoint's worst hold path by where it starts and
-ends, counts an endpoint once and gives each hold cell to the class of the
-endpoints that it leads to, so the classes add up to the hold-buffer figure.
-The condensed tables below give the fast corner, where hold binds. The level's
-worst slack equals that of the sign-off run in every mode and corner.
-
-.. list-table:: Hold by class, ``carrier_rx``, fast corner (run record 012)
-   :header-rows: 1
-
-   * - Class
-     - ``func`` (ns)
-     - ``shift`` (ns)
-     - Endpoints
-     - Hold cells
-     - Area (um2)
-   * - SRAM inputs, ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-     - 0.133
-     - 0.133
-     - 420
-     - 105
-     - 1,640.2
-   * - SRAM inputs, ``RM_IHPSG13_1P_64x64_c2_bm_bist``
-     - 0.110
-     - 0.110
-     - 105
-     - 64
-     - 1,034.2
-   * - shift inside the level
-     - 0.109
-     - 0.109
-     - 7,661
-     - 2
-     - 14.5
-   * - port paths
-     - 0.086
-     - 0.086
-     - 4,215
-     - 112
-     - 1,382.6
-   * - gated and free-running sinks
-     - 0.186
-     - 0.186
-     - 628
-     - 0
-     - 0.0
-   * - remainder
-     - 0.133
-     - 0.133
-     - 6,918
-     - 1
-     - 7.3
-   * - level
-     - 0.086
-     - 0.086
-     - 19,947
-     - 284
-     - 4,078.8
-
-.. list-table:: Hold by class, ``nolana_ulrx``, fast corner (run record 012)
-   :header-rows: 1
-
-   * - Class
-     - ``func`` (ns)
-     - ``shift`` (ns)
-     - Endpoints
-     - Hold cells
-     - Area (um2)
-   * - SRAM inputs, ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 0.070
-     - 0.070
-     - 108
-     - 54
-     - 691.3
-   * - shift into and between partition instances
-     - 0.344
-     - 20.166
-     - 24
-     - 0
-     - 0.0
-   * - shift inside the level
-     - 0.102
-     - 0.102
-     - 2,806
-     - 0
-     - 0.0
-   * - port paths
-     - 0.389
-     - 0.894
-     - 327
-     - 0
-     - 0.0
-   * - ``core_clk`` to ``axi_clk``
-     - 0.297
-     - 0.297
-     - 39
-     - 0
-     - 0.0
-   * - ``axi_clk`` to ``core_clk``
-     - 0.160
-     - 0.158
-     - 60
-     - 2
-     - 14.5
-   * - between unrelated clock trees
-     - no hold check
-     - 0.101
-     - 11
-     - 0
-     - 0.0
-   * - gated and free-running sinks
-     - 0.103
-     - 0.103
-     - 3,296
-     - 150
-     - 2,053.9
-   * - remainder
-     - 0.149
-     - 0.149
-     - 1,441
-     - 32
-     - 350.2
-   * - level
-     - 0.070
-     - 0.070
-     - 8,112
-     - 238
-     - 3,109.9
+The hold table by class (``make hold-classes``) classes each endpoint's
+worst hold path by where it starts and ends. For release 1.1 it was run on
+the layouts and sign-off runs of run record 015 after its command line was
+mended, and passed: each level's classes add up to its hold-buffer figure,
+and the worst hold slack equals the sign-off command's at every mode and
+corner (func 0.319 and 0.118 ns, shift 0.231 and 0.074 ns at the slow and fast
+corners of the top).
 
 The asynchronous crossings carry no hold check by their constraints
 (``set_false_path -hold``). Each is bounded instead by ``set_max_delay 8.680
 -ignore_clock_latency``, one ``core_clk`` period, as the crossing schemes of
 the Nolana-ULRX specification, section Clocks, require.
-
-.. list-table:: Asynchronous crossings, bound of 8.680 ns, slow corner (run record 012)
-   :header-rows: 1
-
-   * - Crossing
-     - Endpoints
-     - Slack against the bound
-   * - ``dfe_clk`` to ``core_clk``
-     - 35
-     - 6.571 ns
-   * - ``core_clk`` to ``dfe_clk``
-     - 7
-     - 7.781 ns
-   * - ``core_clk`` to ``dec_clk``
-     - 14
-     - 0.697 ns
-   * - ``dec_clk`` to ``core_clk``
-     - 15
-     - 7.754 ns
 
 The reset pins are bounded by ``set_max_delay 8.680`` in both modes, with no
 hold check. In ``func`` the paths from ``scan_in`` to ``dfe_clk`` and
@@ -753,8 +636,8 @@ Idle power
 ==========
 
 Idle power is measured by the own check ``nolana_ulrx-idle-power``. In the
-clean make signoff run at 3c1fb2d (run record 012) the standard cells took
-4.03 mW in idle against 48.10 mW at full load, a ratio of 8.4% against the
+clean make signoff run of release 1.1 (run record 015) the standard cells took
+3.79 mW in idle against 49.73 mW at full load, a ratio of 7.6% against the
 limit of 15%.
 
 The conditions of the figure are these:
@@ -784,19 +667,19 @@ The sign-off power check reports each level's total power, SRAMs included, on
 the workload of its own testbench. Its activity comes from a run without cell
 delays, so glitch power is left out.
 
-.. list-table:: Sign-off power, typical corner, ``func``, clean make signoff run at 3c1fb2d (run record 012)
+.. list-table:: Sign-off power, typical corner, ``func``, release 1.1 (run record 015)
    :header-rows: 1
 
    * - Level
      - Power
      - Workload
    * - ``carrier_rx``
-     - 21.39 mW
+     - 21.95 mW
      - partition testbench run ``throughput``, 32 users for one slot
    * - ``nolana_ulrx``
-     - 90.05 mW
+     - 91.84 mW
      - top testbench run ``workload``, four carriers of 32 users, with each
-       partition counted at the 21.39 mW of its own run
+       partition counted at the 21.95 mW of its own run
 
 Timing views
 ============
@@ -814,27 +697,24 @@ only the boundary paths, from port to register and from register to port,
 with the clock insertion delays as clock tree paths. Paths from register to
 register inside the block are not in it, and were timed at sign-off at each
 level and flat across the hierarchy. The Liberty views of the top give
-clock-to-output delays of 3.297 to 6.075 ns at the slow corner, 2.084 to
-3.865 ns at the typ corner and 1.423 to 2.558 ns at the fast corner.
+clock-to-output delays from rising clock edges of 3.239 to 7.135 ns at the
+slow corner, 2.091 to 4.469 ns at the typ corner and 1.454 to 2.919 ns at the
+fast corner.
 
 The stand-alone constraints of each mode and corner source nothing and set
 every clock propagated. They drive every input with an ``sg13g2_buf_4`` and
 load every output with 10 fF, as the sign-off did, and in chip timing the
-chip's own drivers and wires take their place. Their ``check_setup`` warnings
-are those of the committed constraints. In ``func`` they name the four resets,
-which carry a max-delay bound instead of an input delay, and ``scan_clk``,
-which is unused there. In ``shift`` they name the four resets and 2,814
-register and latch pins with several clocks.
+chip's own drivers and wires take their place.
 
 For flat timing, read the partition's netlist and the top's netlist, link
 ``nolana_ulrx``, and read the top's SPEF of the corner and the partition's
 SPEF of the same corner once for each instance (``u_carrier0`` to
-``u_carrier3``). The own flat timing check of run record 012 times the block
+``u_carrier3``). The own flat timing check of run record 015 times the block
 in this way, on parasitics extracted from the same layouts with the same
 scaling and with the top's committed constraints. It checks setup at the slow
 corner and hold at the slow and fast corners, and it passed.
 
-.. list-table:: Flat timing, own check, clean make signoff run at 3c1fb2d (run record 012), worst slack (ns)
+.. list-table:: Flat timing, own check, release 1.1 (run record 015), worst slack (ns)
    :header-rows: 1
 
    * - Corner, mode, check
@@ -842,37 +722,34 @@ corner and hold at the slow and fast corners, and it passed.
      - Partitions
      - Across a partition's edge
    * - slow, ``func``, setup
-     - 0.953
-     - 0.487
-     - 1.171
+     - 0.691
+     - 0.415
+     - 0.557
    * - slow, ``func``, hold
-     - 0.280
-     - 0.244
-     - 0.816
+     - 0.296
+     - 0.233
+     - 0.697
    * - slow, ``shift``, setup
-     - 9.782
-     - 16.395
-     - 9.666
+     - 8.634
+     - 16.229
+     - 9.029
    * - slow, ``shift``, hold
-     - 0.277
-     - 0.244
-     - 0.816
+     - 0.223
+     - 0.233
+     - 0.697
    * - fast, ``func``, hold
-     - 0.043
-     - 0.102
-     - 0.270
+     - 0.127
+     - 0.088
+     - 0.236
    * - fast, ``shift``, hold
-     - 0.082
-     - 0.103
-     - 0.270
+     - 0.085
+     - 0.088
+     - 0.236
 
-The flat check's worst hold, 0.043 ns on ``scan_in[3]`` to a scan input at
-the top, counts the port budget from the whole block's mean arrival. The
-hold table by class, which counts it from the top's own registers as the
-sign-off does, gives the top's port paths 0.389 ns. At sign-off the partition
-had a worst setup slack of 0.606 ns (slow, ``func``) and a worst hold slack of
-0.086 ns (fast), and the top, with the partitions by their views, 0.697 ns and
-0.070 ns.
+At sign-off the partition had a worst setup slack of 0.448 ns (slow,
+``func``) and a worst hold slack of 0.076 ns (fast, ``func``), and the top,
+with the partitions by their views, 0.676 ns (slow, ``func``) and 0.074 ns
+(fast, ``shift``).
 
 What the integrator must balance
 ================================
@@ -890,3 +767,228 @@ What the integrator must balance
   with its own drop up to the pins within the chip's budget.
 * ``test_mode`` and ``scan_en`` static in each mode, and the tester's timing
   in ``shift`` within the budgets of the shift constraints.
+
+Release 1.0
+===========
+
+Release 1.0 is built with ``OUTLINE=base`` (the default) and signed off under
+the plain configurations ``carrier_rx`` and ``nolana_ulrx``. Its ports, pin
+edges, clocks, resets, modes, constraints, port budgets and scan order are
+those of release 1.1 above. Its outline, pin places, supply pins and measured
+figures differ and are given here. Its partition is that of the clean make
+signoff run at 3c1fb2d (run record 012). Its top was laid out again and
+signed off on the partition's views by corner at 4b0f550 (run record 013),
+and the top's figures below are from that run where it changed them.
+
+.. list-table:: Outline of release 1.0 (run record 012; the top's die is unchanged in run record 013)
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+   * - ``carrier_rx``
+     - 1,734.72 x 1,175.58
+     - 1,714.56 x 1,152.90
+     - 2,039,302
+   * - ``nolana_ulrx``
+     - 3,629.76 x 2,729.16
+     - 3,589.44 x 2,683.80
+     - 9,906,196
+
+The partitions fill the corners of the top's core. Between them lie the
+spine, 332.64 um high (y 1,198.26 to 1,530.90 um), which holds the top's
+logic and both soft-bit SRAMs (R0, lower-left corners at (2,227.68,
+1,281.00) and (2,923.68, 1,281.00) um), and the logic column, 120.00 um wide
+(x 1,754.88 to 1,874.88 um).
+
+.. list-table:: Pin edges of ``nolana_ulrx``, release 1.0 (run record 013)
+   :header-rows: 1
+   :widths: 10 44 16 30
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span of pin centres (um)
+   * - north
+     - ``s_axi_*`` (114), ``irq``, ``idle``
+     - Metal2, Metal4
+     - x 1,766.88 to 1,859.04, over the upper logic column
+   * - east
+     - ``dec_*`` (35)
+     - Metal3
+     - y 1,230.18 to 1,258.74, within the spine
+   * - south
+     - clocks, resets, test controls and scan pins (23)
+     - Metal2, Metal4
+     - x 1,755.36 to 1,874.40, under the lower logic column
+   * - west
+     - ``fe_*`` (28)
+     - Metal3
+     - y 1,347.78 to 1,370.46, within the spine
+
+The pin order table of release 1.0 (Pin order) was generated from the layouts
+of run record 012. The top of run record 013 has every pin on the same edge,
+but its pins stand up to 55.68 um from those positions along the edge, and
+53 of the north and south pins have changed between Metal2 and Metal4, so
+that table does not give the top's pin positions of run record 013.
+
+.. list-table:: Partition placement in ``nolana_ulrx``, release 1.0
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Lower-left corner (um)
+     - Pin edge in the top
+   * - ``u_carrier0``
+     - upper left
+     - R0
+     - (20.16, 1,530.90)
+     - south
+   * - ``u_carrier1``
+     - upper right
+     - MY
+     - (1,874.88, 1,530.90)
+     - south
+   * - ``u_carrier2``
+     - lower left
+     - MX
+     - (20.16, 22.68)
+     - north
+   * - ``u_carrier3``
+     - lower right
+     - R180
+     - (1,874.88, 22.68)
+     - north
+
+The partition of release 1.0 has all 184 signal pins on the south edge of its
+R0 copy, in pairs on Metal2 and Metal4, with their centres between 9.60 and
+141.12 um from its east edge. Every copy thus faces the spine with its pins
+beside the logic column.
+
+The supply pins of release 1.0 follow the same rules as those of release
+1.1, with the same ring, widths, pitches and first stripes. The TopMetal2
+stripes run from x 3.66 to 3,626.10 um (35 ``VDD`` and 36 ``VSS``), and the
+TopMetal1 stripes stand in the spine, the logic column and the margins (139
+``VDD`` and 140 ``VSS`` shapes). The partition's TopMetal1 supply pins are 105
+``VDD`` and 102 ``VSS`` shapes. The soft-bit SRAMs are not turned and are fed
+by Metal5 stripes of 2.0 um at a 15.12 um pitch across their Metal4 supply
+pins.
+
+.. list-table:: Figures of release 1.0
+   :header-rows: 1
+   :widths: 30 25 30 15
+
+   * - Figure
+     - ``carrier_rx``
+     - ``nolana_ulrx``
+     - Run record
+   * - worst setup slack, sign-off (slow, ``func``)
+     - 0.606 ns
+     - 0.362 ns
+     - 012, 013
+   * - worst hold slack, sign-off (fast)
+     - 0.086 ns
+     - 0.009 ns (``shift``), 0.080 ns (``func``)
+     - 012, 013
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 0.025% / 0.029%
+     - 0.133% (1.59 mV) / 0.084% (1.00 mV)
+     - 012, 013
+   * - ``core_clk`` register clock pins
+     - 7,661
+     - 32,437
+     - 012, 013
+   * - ``core_clk`` insertion, slow / fast
+     - 1.842 to 2.153 ns / 0.796 to 0.903 ns
+     - 2.657 to 3.210 ns / 1.145 to 1.362 ns from the pin
+     - 012, 013
+   * - ``core_clk`` skew, slow / fast
+     - 0.311 ns / 0.106 ns
+     - 0.553 ns / 0.216 ns
+     - 012, 013
+   * - arrival at the partition clock pins, slow / fast
+     -
+     - 0.815 to 0.816 ns / 0.349 to 0.353 ns
+     - 013
+   * - SRAM clock advance on the register mean, slow / fast
+     - 0.364 to 0.470 ns / 0.152 to 0.203 ns
+     - 0.041 and 0.110 ns / 0.033 and 0.052 ns
+     - 012, 013
+   * - mean arrival at the top's registers, slow, sign-off
+     -
+     - ``core_clk`` 3.228, ``axi_clk`` 3.029, ``dfe_clk`` 3.122,
+       ``dec_clk`` 3.336 ns
+     - 013
+   * - hold buffers
+     - 4,079 um2, 0.52% (127 repair cells, 157 SRAM input delay cells)
+     - 3,879 um2, 1.29% (265 repair cells, 34 SRAM input delay cells)
+     - 012, 013
+   * - ``axi_clk`` to ``core_clk`` and ``core_clk`` to ``axi_clk``, hold,
+       fast, ``func``
+     -
+     - 0.215 ns and 0.158 ns
+     - 013
+   * - asynchronous crossings against the 8.680 ns bound, slow
+     -
+     - ``dfe_clk`` to ``core_clk`` 6.468 ns, ``core_clk`` to ``dfe_clk``
+       7.847 ns, ``core_clk`` to ``dec_clk`` 0.362 ns, ``dec_clk`` to
+       ``core_clk`` 7.770 ns
+     - 013
+   * - lockup latches
+     - 1,166
+     - 47 (4,711 on the chip chains)
+     - 012, 013
+   * - idle power, standard cells
+     -
+     - 4.04 mW against 48.11 mW, 8.4%
+     - 013
+   * - sign-off power, typical corner
+     - 21.39 mW
+     - 90.07 mW
+     - 012, 013
+
+The own flat timing check of run record 013 failed. At the fast corner in
+``func`` it misses hold by 0.037 ns on one path inside the top, from
+``scan_in[3]`` to the scan input of ``port_cfg_rdata[42]``. Flat timing
+counts the port budget from the whole block's mean arrival, while sign-off
+counts it from the top's own registers, where the same path holds with
+0.080 ns. The miss is listed as open and has not been repaired.
+
+.. list-table:: Flat timing, own check, release 1.0 (run record 013), worst slack (ns)
+   :header-rows: 1
+
+   * - Corner, mode, check
+     - Top
+     - Partitions
+     - Across a partition's edge
+   * - slow, ``func``, setup
+     - 0.763
+     - 0.487
+     - 0.927
+   * - slow, ``func``, hold
+     - 0.061
+     - 0.244
+     - 0.624
+   * - slow, ``shift``, setup
+     - 9.990
+     - 16.392
+     - 9.417
+   * - slow, ``shift``, hold
+     - 0.277
+     - 0.244
+     - 0.860
+   * - fast, ``func``, hold
+     - -0.037
+     - 0.102
+     - 0.273
+   * - fast, ``shift``, hold
+     - 0.026
+     - 0.103
+     - 0.273
+
+The hand-off views of release 1.0 were last built from the layouts of run
+record 012, before the top was laid out again, and have not been built from
+those of run record 013. The top's Liberty views and stand-alone constraints
+of release 1.0 are therefore not described here.
