@@ -159,3 +159,10 @@ Not checked here: the kit's extra DRC rules at the top, which a release of
 this size leaves out, as in release 1.0; the partition's run kept them and
 passed. The landing checks and the release runs are recorded in the runs
 table and the README.
+
+Pictures of the clean run's final layouts, drawn by ``OUTLINE=compact make
+run-pictures``: the routed partition (``runs/images/015_carrier_rx_routed.png``)
+and the congestion of both levels' final global routes
+(``015_carrier_rx_congestion.png``, ``015_nolana_ulrx_congestion.png``), whose
+hottest tiles at the top reach 100% in the strip beside the soft-bit SRAMs'
+pins.

@@ -54,6 +54,10 @@ run                                 date        commit   level        stage reac
 014 top, compact trial 1            2026-12-24  6f45e11  nolana_ulrx  global route   +0.920  0.000    +0.103    49        \-   283,591
 014 top, compact trial 2            2026-12-24  a3b6e5e  nolana_ulrx  global route   \-      \-       \-        57,545    \-   \-
 014 top, compact trial 3            2026-12-24  177de5f  nolana_ulrx  global route   +0.602  0.000    +0.102    1         0    279,683
+015 partition, clean make signoff   2026-12-25  471954b  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    764,459
+015 top, clean make signoff         2026-12-25  471954b  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
+015 partition, release run          2026-12-25  78067f1  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    764,459
+015 top, release run                2026-12-25  affb38d  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -73,7 +77,8 @@ record). Run 013's rows are the whole sign-off runs of ``make signoff`` at
 4b0f550. Run 014's rows are the compact outline's trials, judged at global
 route: the partition's WNS and hold are those after its clock tree, the top's
 WNS is the placed slack and its hold that after the tree, and the top's cell
-area is its own cells at placement.
+area is its own cells at placement. Run 015's rows are the compact outline's
+whole sign-off runs and release runs, on the same layouts.
 
 =================================  =======================================================================
 record                             decided
@@ -92,4 +97,5 @@ record                             decided
 ``012_clean_run``                  the state SRAM facing south and a west channel, one clean make signoff
 ``013_partition_views_by_corner``  the partition's views extracted and written by corner, release 1.0 again
 ``014_compact_trials``             the compact outline's three trials at placement and global route
+``015_compact_signoff``            the compact outline's closure, clock mux clones, one clean make signoff
 =================================  =======================================================================
