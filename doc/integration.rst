@@ -988,7 +988,8 @@ counts it from the top's own registers, where the same path holds with
      - 0.103
      - 0.273
 
-The hand-off views of release 1.0 were last built from the layouts of run
-record 012, before the top was laid out again, and have not been built from
-those of run record 013. The top's Liberty views and stand-alone constraints
-of release 1.0 are therefore not described here.
+The hand-off views of release 1.0 were built again from the layouts of run
+record 013 by ``make handoff`` (138 files, every view check passed). The
+top's Liberty views give clock-to-output delays of 3.592 to 6.205 ns at the
+slow corner, 2.276 to 3.954 ns at the typ corner and 1.548 to 2.731 ns at
+the fast corner.

@@ -434,7 +434,11 @@ has a self-test that must see it fail on a bad input.
      - ``make signoff``
 
 CI also runs the model's unit tests and ``scripts/check_floorplan.py`` on the
-placed partition.
+placed partition of release 1.0 and on the placed partition and top of the
+compact outline (release 1.1), each with a self-test that must see the check
+fail on broken copies of the DEF (an SRAM turned the wrong way, a wider
+channel, a pin off its edge or window, a pin on the wrong layer, a wider die,
+a cut or reordered scan chain).
 
 Sign-off checks
 ===============
