@@ -46,7 +46,7 @@ same layouts and sign-off runs once it was mended. The release runs, `signoff
 run --release` on the same layouts, the partition's at 78067f1 and the top's
 at affb38d (which differ only in the top's recorded figures and that make
 rule), gave SIGNOFF PASS at `carrier_rx-compact` (30 checks) and at
-`nolana_ulrx-compact` (@TREL@ checks), with `lock` and `record` among them.
+`nolana_ulrx-compact` (31 checks), with `lock` and `record` among them.
 The hand-off views of release 1.1 are built by `make handoff OUTLINE=compact`
 (138 files, from the layouts of run record 015) and its pin order is in
 `doc/pin_order_compact.rst`.
@@ -144,7 +144,7 @@ placement with the floorplan check and its self-test at both levels and
 `signoff run --early` on both. It runs in four lanes side by side, the top's
 function checks on 9 threads, the partition's on 4, the flow with the own
 checks, and the compact outline's flow, and closes with a line `N passed, N
-failed`. @CITIME@
+failed`.
 
 `make signoff` rebuilds both levels of the outline from the checkout to GDS,
 each with its ECO, starts the whole sign-off run of the partition as soon as
