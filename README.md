@@ -144,7 +144,8 @@ placement with the floorplan check and its self-test at both levels and
 `signoff run --early` on both. It runs in four lanes side by side, the top's
 function checks on 9 threads, the partition's on 4, the flow with the own
 checks, and the compact outline's flow, and closes with a line `N passed, N
-failed`.
+failed`. At ebe9a96 it took 14.5 minutes from a clean checkout (`12 passed,
+0 failed`).
 
 `make signoff` rebuilds both levels of the outline from the checkout to GDS,
 each with its ECO, starts the whole sign-off run of the partition as soon as
