@@ -1,4 +1,4 @@
 # compact outline: the partition of release 1.0, re-shaped to face the top's centre column
 include $(dir $(DESIGN_CONFIG))config.mk
 
-export IO_CONSTRAINTS = $(CARRIER_FLOW)/compact_pins.tcl
+export LAYOUT_OUTLINE = compact

@@ -12,11 +12,10 @@ TOP_REPORTS := $(TOP_BUILD)/reports/ihp-sg13g2/nolana_ulrx/base
 TOP_CONFIG := flow/nolana_ulrx/$(if $(COMPACT),compact.mk,config.mk)
 TOP_SETTINGS := $(TOP_CONFIG) $(if $(COMPACT),flow/nolana_ulrx/config.mk) $(TOP_OUTLINE)
 # the floorplan scripts of the outline
-TOP_FLOORPLAN := $(if $(COMPACT),compact_pins.tcl compact_macro_place.tcl compact_regions.tcl compact_pdn.tcl,\
-  pins.tcl macro_place.tcl regions.tcl pdn.tcl)
-TOP_PINS := flow/nolana_ulrx/$(word 1,$(TOP_FLOORPLAN))
-TOP_MACROS := $(addprefix flow/nolana_ulrx/,$(wordlist 2,3,$(TOP_FLOORPLAN)) region_procs.tcl)
-TOP_PDN := flow/nolana_ulrx/$(word 4,$(TOP_FLOORPLAN))
+TOP_PINS := flow/nolana_ulrx/pins.tcl
+TOP_MACROS := $(addprefix flow/nolana_ulrx/,$(if $(COMPACT),compact_macro_place.tcl compact_regions.tcl,\
+  macro_place.tcl regions.tcl) region_procs.tcl)
+TOP_PDN := flow/nolana_ulrx/pdn.tcl
 TOP_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # the partition's views: those of its routed layout after the ECO, or with TOP_PARTITION_VIEWS set to
