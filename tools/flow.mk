@@ -25,7 +25,6 @@ CARRIER_RESULTS := $(CARRIER_BUILD)/results/ihp-sg13g2/carrier_rx/base
 CARRIER_LOGS := $(CARRIER_BUILD)/logs/ihp-sg13g2/carrier_rx/base
 CARRIER_REPORTS := $(CARRIER_BUILD)/reports/ihp-sg13g2/carrier_rx/base
 CARRIER_CONFIG := flow/carrier_rx/$(if $(COMPACT),compact.mk,config.mk)
-CARRIER_PINS := flow/carrier_rx/$(if $(COMPACT),compact_pins.tcl,pins.tcl)
 CARRIER_SETTINGS := $(CARRIER_CONFIG) $(if $(COMPACT),flow/carrier_rx/config.mk) $(CARRIER_OUTLINE)
 CARRIER_MACRO_LIBS := $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                       $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -75,7 +74,7 @@ carrier-1_synth: carrier-outline
 	@$(STAGE) $(CARRIER_KEYS)/1_synth $(CARRIER_SETTINGS) $(CARRIER_NETLIST) $(CARRIER_SDC) -- sh -c '\
 	  mkdir -p $(CARRIER_RESULTS) && cp $(CARRIER_NETLIST) $(CARRIER_RESULTS)/1_2_yosys.v && \
 	  cp $(CARRIER_SDC) $(CARRIER_RESULTS)/1_2_yosys.sdc && $(ORFS_CARRIER) do-1_synth'
-$(eval $(call carrier_stage,2_1_floorplan,carrier-1_synth,$(CARRIER_RESULTS)/1_synth.odb flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl $(CARRIER_PINS),2_1_floorplan))
+$(eval $(call carrier_stage,2_1_floorplan,carrier-1_synth,$(CARRIER_RESULTS)/1_synth.odb flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/carrier_rx/pins.tcl,2_1_floorplan))
 $(eval $(call carrier_stage,2_2_floorplan_macro,carrier-2_1_floorplan,$(CARRIER_RESULTS)/2_1_floorplan.odb flow/carrier_rx/macros.tcl,2_2_floorplan_macro))
 $(eval $(call carrier_stage,2_3_floorplan_tapcell,carrier-2_2_floorplan_macro,$(CARRIER_RESULTS)/2_2_floorplan_macro.odb,2_3_floorplan_tapcell))
 $(eval $(call carrier_stage,2_4_floorplan_pdn,carrier-2_3_floorplan_tapcell,$(CARRIER_RESULTS)/2_3_floorplan_tapcell.odb flow/carrier_rx/pdn.tcl,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc))
