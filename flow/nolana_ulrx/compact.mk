@@ -2,7 +2,6 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 export LAYOUT_OUTLINE = compact
-export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/compact_macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/compact_regions.tcl
 
 # the scan enable trunk climbs the strip beside the srams' pins

@@ -13,8 +13,8 @@ TOP_CONFIG := flow/nolana_ulrx/$(if $(COMPACT),compact.mk,config.mk)
 TOP_SETTINGS := $(TOP_CONFIG) $(if $(COMPACT),flow/nolana_ulrx/config.mk) $(TOP_OUTLINE)
 # the floorplan scripts of the outline
 TOP_PINS := flow/nolana_ulrx/pins.tcl
-TOP_MACROS := $(addprefix flow/nolana_ulrx/,$(if $(COMPACT),compact_macro_place.tcl compact_regions.tcl,\
-  macro_place.tcl regions.tcl) region_procs.tcl)
+TOP_MACROS := $(addprefix flow/nolana_ulrx/,macro_place.tcl $(if $(COMPACT),compact_regions.tcl,regions.tcl) \
+  region_procs.tcl)
 TOP_PDN := flow/nolana_ulrx/pdn.tcl
 TOP_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 
