@@ -23,6 +23,14 @@ UL_GAP = 0x014
 USER_BASE = 0x400
 UCFG0, UCFG1, UPHASE, UFREQ = range(4)
 
+# register timing in core_clk cycles: a write that needs no state SRAM access is taken two cycles
+# after its cfg_req, and a stop taken outside a symbol applies one cycle later. The packet queue then
+# frees the stopped user's S accumulator slots one a cycle, and an activation over them is accepted
+# only when it is taken RELEASE_CYCLES + S or more cycles after the stop applied.
+TAKE_CYCLES = 2
+STOP_CYCLES = 1
+RELEASE_CYCLES = 5
+
 
 def sat16(value):
     if value > 32767:
@@ -146,6 +154,7 @@ class CarrierRx:
         self.slot_saturated = [False] * ACCUMULATOR_SLOTS
 
         self.auto_readout = True
+        self.releasing = []
         self.queue = []
         self.packets = []
         self.done_events = 0
@@ -155,11 +164,18 @@ class CarrierRx:
 
     # registers
 
-    def write(self, offset, value):
+    def write(self, offset, value, cycle=None):
+        # cycle is the write's cfg_req, in a count of core_clk cycles that the caller keeps. A write
+        # without one comes long after every earlier write, when every release has ended.
         offset &= 0xFFC
         value &= 0xFFFFFFFF
+        if cycle is None:
+            self.releasing = []
+            taken = None
+        else:
+            taken = cycle + TAKE_CYCLES
         if offset >= USER_BASE and offset < USER_BASE + 16 * USERS:
-            self._write_user((offset - USER_BASE) >> 4, (offset >> 2) & 3, value)
+            self._write_user((offset - USER_BASE) >> 4, (offset >> 2) & 3, value, taken)
         elif offset == PCTRL:
             self.kp = value & 0x1F
             self.kf = (value >> 8) & 0x1F
@@ -205,7 +221,7 @@ class CarrierRx:
             return self.gap_period | (self.gap_length << 8)
         return 0
 
-    def _write_user(self, u, field, value):
+    def _write_user(self, u, field, value, taken=None):
         user = self.users[u]
         if field == UPHASE:
             self.phase[u] = value & MASK24
@@ -216,13 +232,13 @@ class CarrierRx:
                 user.ucfg1 = value & 0x1FFFFFFF
         elif user.active:
             if not value & 1:
-                self._stop(u)
+                self._stop(u, taken)
         else:
             user.ucfg0 = value & 0xFFFFFE
             if value & 1:
-                self._activate(u)
+                self._activate(u, taken)
 
-    def _activate(self, u):
+    def _activate(self, u, taken=None):
         user = self.users[u]
         first = user.first_slot
         end = first + user.slots_used
@@ -230,6 +246,10 @@ class CarrierRx:
             other.active and first < other.first_slot + other.slots_used and other.first_slot < end
             for other in self.users
         )
+        if taken is not None:
+            self.releasing = [entry for entry in self.releasing if entry[2] > taken]
+            overlap |= any(first < stop_end and stop_first < end
+                           for stop_first, stop_end, _ in self.releasing)
         if end > ACCUMULATOR_SLOTS or overlap:
             self.refused = True
             self.refused_events += 1
@@ -243,11 +263,14 @@ class CarrierRx:
         user.slots_tx = 0
         user.acquired = False
 
-    def _stop(self, u):
+    def _stop(self, u, taken=None):
         user = self.users[u]
         user.active = False
         user.on_air = False
         user.suspended = False
+        if taken is not None:
+            free = taken + STOP_CYCLES + RELEASE_CYCLES + user.slots_used
+            self.releasing.append((user.first_slot, user.first_slot + user.slots_used, free))
 
     @property
     def idle(self):
@@ -266,6 +289,10 @@ class CarrierRx:
         if samples.shape[0] != 512:
             raise ValueError("a symbol body has 512 samples")
         self.symbols_seen += 1
+
+        # a symbol takes far longer than any release
+        self.releasing = []
+
         if symbol == 0:
             self._slot_decisions(frame, slot)
 

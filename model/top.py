@@ -218,13 +218,14 @@ class NolanaUlrx:
     def idle(self):
         return (self.status >> 9) & 1
 
-    def axi_write(self, addr, value, strobe=0xF):
+    def axi_write(self, addr, value, strobe=0xF, cycle=None):
+        # cycle is the cfg_req of a partition write, as CarrierRx.write takes it
         if addr & 3:
             return SLVERR
         value &= 0xFFFFFFFF
         if PARTITION_BASE <= addr < PARTITION_BASE + CARRIERS * 0x1000:
             carrier = (addr - PARTITION_BASE) >> 12
-            self.carriers[carrier].write(addr & 0xFFF, value)
+            self.carriers[carrier].write(addr & 0xFFF, value, cycle)
             self._collect(carrier)
             return OKAY
         if addr == CTRL:

@@ -115,10 +115,15 @@ class PartitionCase:
         self.gap = 30 * users + 200
         self.op(PACE, self.pace, self.gap)
 
-    def write(self, offset, value):
-        self.model.write(offset, value)
+    def write(self, offset, value, cycle=None):
+        self.model.write(offset, value, cycle)
         self.op(WRITE, 0, offset >> 2, value)
         self.cycles += 40
+
+    def wait(self, cycles):
+        if cycles:
+            self.op(WAIT, cycles)
+            self.cycles += cycles
 
     def read(self, offset, mask=ANY):
         self.op(READ, 0, offset >> 2, self.model.read(offset), mask)
@@ -531,6 +536,115 @@ def case_start(pool):
     case.finish()
 
 
+# stop and reuse of accumulator slots
+
+# stopped user, reusing user, their pool users, first slot, resource units and repetitions, which
+# give 1, 2 and 20 slots
+REUSE_GROUPS = [
+    (0, 1, 1, 0, 0, 1, 1),
+    (2, 3, 2, 3, 1, 2, 1),
+    (4, 5, 4, 2, 4, 10, 2),
+]
+REUSE_WAITS = range(41)
+REUSE_READ_WAITS = range(31)
+REUSE_SETTLE = 64
+
+# index, first slot and a start frame that never comes, of the user that keeps a partition busy
+REUSE_BUSY_USER = (31, 31, 900)
+
+# the bench starts each access on the falling edge after the previous cfg_ack, so the cfg_req of
+# two accesses that need no state SRAM access are five cycles apart, and WAIT n adds n
+ACCESS_CYCLES = 5
+
+
+def reuse_user(pool_user, n_ru, repetitions, start_frame=0):
+    source = POOL_USERS[pool_user]
+    return User(subcarrier=source.subcarrier, modulation=source.modulation, rnti=source.rnti,
+                n_ru=n_ru, repetitions=repetitions, start_frame=start_frame, phase=source.phase,
+                frequency=source.frequency)
+
+
+def reuse_words(write):
+    # identity and state of every user first, so that each activation is a lone UCFG0 write
+    words = {}
+    for stopped, reusing, stopped_pool, reusing_pool, first, n_ru, repetitions in REUSE_GROUPS:
+        for index, pool_user in ((stopped, stopped_pool), (reusing, reusing_pool)):
+            registers = user_registers(reuse_user(pool_user, n_ru, repetitions), index, first)
+            for offset, value in registers[:3]:
+                write(offset, value)
+            words[index] = registers[3][1]
+    return words
+
+
+def reuse_sweeps(read_between):
+    # (stopped, activated, its pool user), by a different user and then by the stopped user again.
+    # A read between the stop and the activation outlasts the release of 1 or 2 slots, so only the
+    # users of 20 slots are swept with one.
+    for stopped, reusing, stopped_pool, reusing_pool, _, n_ru, repetitions in REUSE_GROUPS:
+        if read_between and n_ru * (1 if repetitions == 1 else 2) < 20:
+            continue
+        yield stopped, reusing, reusing_pool
+        yield stopped, stopped, stopped_pool
+
+
+def reuse_step(case, words, stopped, reusing, wait, read_between):
+    case.write(user_base(stopped), words[stopped])
+    case.write(user_base(stopped), words[stopped] & ~1, cycle=0)
+    cycle = ACCESS_CYCLES
+    if read_between:
+        case.read(user_base(stopped))
+        cycle += ACCESS_CYCLES
+    case.wait(wait)
+    case.write(user_base(reusing), words[reusing], cycle=cycle + wait)
+    case.read(PSTATUS, 0x6)
+    case.write(PSTATUS, 0x4)
+    case.read(user_base(reusing))
+    case.op(COUNTS, 0, case.model.done_events, case.model.refused_events, case.model.drop_events)
+    return case.model.users[reusing].active
+
+
+def reuse_on_air(case, user_index, pool_user, slots):
+    case.slots(0, slots)
+    case.wait(2000)
+    if slots == 16:
+        case.op(DRAIN, 40000)
+        check_decoded(case, user_index, POOL_USERS[pool_user])
+        case.sign_check(user_index, POOL_USERS[pool_user])
+    case.read(user_base(user_index) + 8)
+    case.read(user_base(user_index) + 12)
+    case.read(LANE_SAMPLES)
+
+
+def case_stop_reuse(pool, name, busy):
+    case = PartitionCase(name, pool, users_on_air=1)
+    case.write(CELL, CELL_ID)
+    words = reuse_words(case.write)
+    if busy:
+        index, first, start_frame = REUSE_BUSY_USER
+        case.configure(reuse_user(3, 1, 1, start_frame), index, first)
+    case.wait(REUSE_SETTLE)
+
+    # the activated user goes on air for a slot at the first accepted step of each sweep and at its
+    # last step, the first time for a whole codeword
+    codeword = True
+    for read_between in (False, True):
+        waits = REUSE_READ_WAITS if read_between else REUSE_WAITS
+        for stopped, reusing, pool_user in reuse_sweeps(read_between):
+            accepted_before = False
+            for wait in waits:
+                accepted = reuse_step(case, words, stopped, reusing, wait, read_between)
+                if not read_between and accepted and (not accepted_before or wait == waits[-1]):
+                    reuse_on_air(case, reusing, pool_user, 16 if codeword else 1)
+                    codeword = False
+                accepted_before |= accepted
+                case.write(user_base(reusing), words[reusing] & ~1)
+                case.read(PSTATUS, 0x6)
+                case.wait(REUSE_SETTLE)
+    case.read(PSTATUS, 0x7)
+    case.op(COUNTS, 0, case.model.done_events, case.model.refused_events, case.model.drop_events)
+    case.finish()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     pool = Pool(transmit(POOL_USERS, cell_id=CELL_ID, n_slots=16, seed=21), "signal.hex", 0)
@@ -548,6 +662,8 @@ def main():
         ("lock", case_lock, pool), ("readout_drop", case_readout_drop, pool),
         ("throughput", case_throughput, pool), ("reset", case_reset, pool),
         ("start", case_start, pool),
+        ("stop_idle_reuse", lambda source: case_stop_reuse(source, "stop_idle_reuse", False), pool),
+        ("stop_busy_reuse", lambda source: case_stop_reuse(source, "stop_busy_reuse", True), pool),
     ]
     for name, function, source in cases:
         if not only or name in only:

@@ -1,7 +1,8 @@
 """Top-level cases of tests/cases, written by tests/gen_cases.py."""
 
-from gen_cases import (ANY, CELL, CELL_ID, LANE_CYCLES, LANE_SAMPLES, PCTRL, POOL_USERS, PSTATUS, SLOT_SAMPLES,
-                       SYMBOL_SAMPLES, UL_GAP, write_lines)
+from gen_cases import (ANY, CELL, CELL_ID, LANE_CYCLES, LANE_SAMPLES, PCTRL, POOL_USERS, PSTATUS, REUSE_BUSY_USER,
+                       REUSE_SETTLE, SLOT_SAMPLES, SYMBOL_SAMPLES, UL_GAP, reuse_sweeps, reuse_user, reuse_words,
+                       user_base, write_lines)
 from model.signal import User, user_registers
 from model.top import NolanaUlrx
 
@@ -43,8 +44,8 @@ class TopCase:
     def op(self, code, a=0, b=0, c=0, d=0):
         self.ops.append("%02x%06x%08x%08x%08x" % (code, a & 0xFFFFFF, b & ANY, c & ANY, d & ANY))
 
-    def write(self, addr, value, strobe=0xF):
-        response = self.model.axi_write(addr, value, strobe)
+    def write(self, addr, value, strobe=0xF, cycle=None):
+        response = self.model.axi_write(addr, value, strobe, cycle)
         self.op(T_WRITE, 0, addr, value, (strobe << 4) | response)
         self.watchdog_ns += 1000
 
@@ -679,6 +680,90 @@ def top_codeword(pool):
     case.finish()
 
 
+REUSE_CARRIER = 1
+REUSE_AXI_WAITS = range(11)
+REUSE_DFE_NS = CODEWORD_DFE_NS
+
+# the bench's AXI master puts the cfg_req of two partition accesses 22 core cycles apart at the
+# partition, and a wait moves the next access to a later falling edge of axi_clk (two core cycles)
+TOP_ACCESS_CYCLES = 22
+AXI_NS = 17.36
+
+
+def reuse_register(offset):
+    return partition_register(REUSE_CARRIER, offset)
+
+
+def top_reuse_step(case, words, stopped, reusing, axi_cycles, read_between):
+    case.write(reuse_register(user_base(stopped)), words[stopped])
+    case.write(reuse_register(user_base(stopped)), words[stopped] & ~1, cycle=0)
+    cycle = TOP_ACCESS_CYCLES
+    if read_between:
+        case.read(reuse_register(user_base(stopped)))
+        cycle += TOP_ACCESS_CYCLES
+
+    # half an axi_clk period past the edges, so that a wait never ends on one
+    if axi_cycles:
+        case.op(T_WAIT_NS, round(AXI_NS * (axi_cycles + 0.5)))
+        case.watchdog_ns += AXI_NS * (axi_cycles + 1)
+    case.write(reuse_register(user_base(reusing)), words[reusing], cycle=cycle + 2 * axi_cycles)
+    case.read(reuse_register(PSTATUS), 0x6)
+    case.read(IRQ_STATUS, 0x10 << REUSE_CARRIER)
+    case.write(reuse_register(PSTATUS), 0x4)
+    case.write(IRQ_STATUS, 0x10 << REUSE_CARRIER)
+    case.read(reuse_register(user_base(reusing)))
+    return case.model.carriers[REUSE_CARRIER].users[reusing].active
+
+
+def top_reuse_on_air(case, pool, user_index, slots):
+    # the timer starts at frame 0 slot 0 each time and is stopped in the guard of the last slot
+    case.arm([REUSE_CARRIER])
+    samples = (slots - 1) * SLOT_SAMPLES + 7 * SYMBOL_SAMPLES + 4
+    case.stream(pool, [REUSE_CARRIER], samples, 1, REUSE_DFE_NS)
+    case.advance(samples)
+    case.write(carrier_register(REUSE_CARRIER, 0x8), 0)
+    case.op(T_WAIT_NS, 20000)
+    case.watchdog_ns += 20000
+    if slots == 16:
+        case.op(T_WAIT_PACKETS, 16)
+    case.read(reuse_register(user_base(user_index) + 8))
+    case.read(reuse_register(user_base(user_index) + 12))
+    case.read(reuse_register(LANE_SAMPLES))
+
+
+def top_stop_reuse(pool):
+    case = TopCase("stop_reuse")
+    case.write(reuse_register(CELL), CELL_ID)
+
+    # the partition idle between the steps, then kept busy by a user that starts late, each part
+    # from the same state words. A different user goes on air at the first accepted step of its
+    # sweep, the first time for a whole codeword.
+    codeword = True
+    for busy in (False, True):
+        words = reuse_words(lambda offset, value: case.write(reuse_register(offset), value))
+        case.write(reuse_register(LANE_SAMPLES), 0)
+        if busy:
+            index, first, start_frame = REUSE_BUSY_USER
+            case.configure(REUSE_CARRIER, reuse_user(3, 1, 1, start_frame), index, first)
+        for read_between in (False, True):
+            for stopped, reusing, _ in reuse_sweeps(read_between):
+                accepted_before = False
+                for axi_cycles in REUSE_AXI_WAITS:
+                    accepted = top_reuse_step(case, words, stopped, reusing, axi_cycles, read_between)
+                    if not read_between and accepted and not accepted_before and reusing != stopped:
+                        top_reuse_on_air(case, pool, reusing, 16 if codeword else 1)
+                        codeword = False
+                    accepted_before |= accepted
+                    case.write(reuse_register(user_base(reusing)), words[reusing] & ~1)
+                    case.read(reuse_register(PSTATUS), 0x6)
+                    case.op(T_WAIT_NS, round(REUSE_SETTLE * 8.68))
+                    case.watchdog_ns += REUSE_SETTLE * 8.68
+        case.read(reuse_register(PSTATUS), 0x7)
+        case.read(IRQ_STATUS, 0x7FFF)
+        case.write(IRQ_STATUS, 0x7FFF)
+    case.finish()
+
+
 def top_cases(pool, only):
     jobs = [
         ("workload", lambda: top_workload(pool)),
@@ -692,6 +777,7 @@ def top_cases(pool, only):
         ("ingress", lambda: top_ingress(pool)),
         ("onair", lambda: top_onair(pool)),
         ("codeword", lambda: top_codeword(pool)),
+        ("stop_reuse", lambda: top_stop_reuse(pool)),
     ]
     for name, job in jobs:
         if not only or name in only:

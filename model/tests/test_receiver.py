@@ -126,6 +126,26 @@ def test_overlapping_activation_is_refused():
     assert rx.refused_events == 2
 
 
+def test_stopped_slots_are_free_after_the_release():
+    rx = CarrierRx()
+    wide = User(subcarrier=3, n_ru=10, repetitions=2)
+    rx.write(0x400, ucfg0(wide, 4))
+    rx.write(0x400, ucfg0(wide, 4, active=False), cycle=0)
+
+    # 20 slots: the stop applies at cycle 3 and the last slot is free for a write taken at 28
+    rx.write(0x410, ucfg0(wide, 4), cycle=25)
+    assert not rx.read(0x410) & 1
+    assert rx.refused_events == 1
+    rx.write(0x410, ucfg0(wide, 4), cycle=26)
+    assert rx.read(0x410) & 1
+
+    # a stop without a cycle leaves the slots free for the next write
+    rx.write(0x410, ucfg0(wide, 4, active=False))
+    rx.write(0x400, ucfg0(wide, 4), cycle=0)
+    assert rx.read(0x400) & 1
+    assert rx.refused_events == 1
+
+
 def test_ul_gap_suspends_and_decodes():
     user = User(subcarrier=20, modulation=0, rnti=300, seed=12, frequency=-400.0, phase=0.3)
     stream = transmit([user], cell_id=CELL_ID, n_slots=24, gap_period=2, gap_length=1)
