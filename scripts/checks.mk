@@ -1,6 +1,6 @@
 # the project's own checks beside the sign-off command; each has a self-test that
 # must see it fail on a bad input
-CHECKS_BUILD := build/checks$(OUTLINE_SUFFIX)
+CHECKS_BUILD := build/checks$(RELEASE_SUFFIX)
 CHECK_SIMULATOR := tools/checks/simulate.sh
 
 # a level's DEF and netlist: the placed views, or those of a later stage named by CHECK_STAGE
@@ -42,10 +42,10 @@ RESET_UNKNOWN = python3 scripts/reset_unknown.py --simulator $(CHECK_SIMULATOR)
 
 .PHONY: carrier-reset-unknown nolana_ulrx-reset-unknown reset-unknown-self-test
 carrier-reset-unknown:
-	@$(RESET_UNKNOWN) designs/carrier_rx.json --bench tb/scan/carrier_rx_reset_tb.sv --work $(CHECKS_BUILD)/reset/carrier_rx
+	@$(RESET_UNKNOWN) $(CARRIER_DESIGN) --bench tb/scan/carrier_rx_reset_tb.sv --work $(CHECKS_BUILD)/reset/carrier_rx
 
 nolana_ulrx-reset-unknown:
-	@$(RESET_UNKNOWN) designs/nolana_ulrx.json --bench tb/scan/nolana_ulrx_reset_tb.sv --work $(CHECKS_BUILD)/reset/nolana_ulrx
+	@$(RESET_UNKNOWN) $(TOP_DESIGN) --bench tb/scan/nolana_ulrx_reset_tb.sv --work $(CHECKS_BUILD)/reset/nolana_ulrx
 
 reset-unknown-self-test:
 	@$(RESET_UNKNOWN) designs/nolana_ulrx.json --bench tb/scan/nolana_ulrx_reset_tb.sv \
@@ -133,8 +133,8 @@ idle-power-self-test:
 # flat timing of both levels' netlists and parasitics together, so that the top sees the partitions'
 # own clock trees and paths: setup at the slow corner and hold at both, in both modes
 FLAT_BUILD ?= $(CHECKS_BUILD)/flat
-FLAT_CARRIER_DB ?= $(CARRIER_ECO)/6_final.odb
-FLAT_TOP_DB ?= $(TOP_ECO)/6_final.odb
+FLAT_CARRIER_DB ?= $(CARRIER_RELEASE_RESULTS)/6_final.odb
+FLAT_TOP_DB ?= $(TOP_RELEASE_RESULTS)/6_final.odb
 FLAT_SLOW_LIBS = $(CARRIER_SLOW_LIBS) $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
 FLAT_FAST_LIBS = $(CARRIER_FAST_LIBS) $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
 FLAT_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py --layout $(LAYOUT) --carrier-db $(FLAT_CARRIER_DB) \
@@ -160,14 +160,14 @@ flat-timing-self-test:
 # hold-buffer figure and to the sign-off command's worst hold slack. The sign-off run's layouts are read by
 # default, and with CHECK_STAGE the stage's databases of CARRIER_RESULTS and TOP_RESULTS.
 HOLD_SIGNOFF ?= build/signoff
-HOLD_CLASSES_BUILD ?= build/hold_classes$(OUTLINE_SUFFIX)
+HOLD_CLASSES_BUILD ?= build/hold_classes$(RELEASE_SUFFIX)
 HOLD_TIMER ?= $(if $(CHECK_STAGE),$(LAYOUT),openroad)
-HOLD_CARRIER_DB ?= $(if $(CHECK_STAGE),$(CARRIER_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/carrier_rx$(OUTLINE_SUFFIX)/layout/final.odb)
-HOLD_TOP_DB ?= $(if $(CHECK_STAGE),$(TOP_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/nolana_ulrx$(OUTLINE_SUFFIX)/layout/final.odb)
-HOLD_CARRIER_DEF ?= $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),$(HOLD_SIGNOFF)/carrier_rx$(OUTLINE_SUFFIX)/layout/final.def)
-HOLD_TOP_DEF ?= $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),$(HOLD_SIGNOFF)/nolana_ulrx$(OUTLINE_SUFFIX)/layout/final.def)
+HOLD_CARRIER_DB ?= $(if $(CHECK_STAGE),$(CARRIER_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/carrier_rx$(RELEASE_SUFFIX)/layout/final.odb)
+HOLD_TOP_DB ?= $(if $(CHECK_STAGE),$(TOP_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/nolana_ulrx$(RELEASE_SUFFIX)/layout/final.odb)
+HOLD_CARRIER_DEF ?= $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),$(HOLD_SIGNOFF)/carrier_rx$(RELEASE_SUFFIX)/layout/final.def)
+HOLD_TOP_DEF ?= $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),$(HOLD_SIGNOFF)/nolana_ulrx$(RELEASE_SUFFIX)/layout/final.def)
 HOLD_CLASSES = python3 scripts/hold_classes.py --timer $(HOLD_TIMER) --jobs 2 \
-  --signoff $(HOLD_SIGNOFF) $(if $(COMPACT),--suffix=$(OUTLINE_SUFFIX)) --flat $(FLAT_BUILD) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --signoff $(HOLD_SIGNOFF) $(if $(RELEASE_SUFFIX),--suffix=$(RELEASE_SUFFIX)) --flat $(FLAT_BUILD) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   --carrier-db $(HOLD_CARRIER_DB) --carrier-def $(HOLD_CARRIER_DEF) --top-db $(HOLD_TOP_DB) --top-def $(HOLD_TOP_DEF) \
   --carrier-slow-libs "$(CARRIER_SLOW_LIBS)" --carrier-fast-libs "$(CARRIER_FAST_LIBS)" \
   --top-slow-libs "$(TOP_SLOW_LIBS)" --top-fast-libs "$(TOP_FAST_LIBS)"

@@ -68,13 +68,13 @@ collect_lane() {
 
 flow_lane() {
     local results=$1
-    lane_step "$results" carrier-flow make --no-print-directory ci-flow
-    lane_step "$results" carrier-early make --no-print-directory carrier-early
-    lane_step "$results" carrier-abstract make --no-print-directory carrier-abstract
+    lane_step "$results" carrier-flow make --no-print-directory OUTLINE=base ci-flow
+    lane_step "$results" carrier-early make --no-print-directory OUTLINE=base carrier-early
+    lane_step "$results" carrier-abstract make --no-print-directory OUTLINE=base carrier-abstract
     # the top is placed on the partition's placed views, since the landing checks do not route it
-    lane_step "$results" top-placed make --no-print-directory nolana_ulrx-check nolana_ulrx-timing TOP_PARTITION_VIEWS=build/carrier_rx/abstract
-    lane_step "$results" top-early make --no-print-directory nolana_ulrx-early TOP_PARTITION_VIEWS=build/carrier_rx/abstract
-    lane_step "$results" own-checks make --no-print-directory scan-shift-self-test reset-unknown-self-test softbit-reset-self-test hold-area-self-test clock-tree-self-test carrier-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown softbit-reset
+    lane_step "$results" top-placed make --no-print-directory OUTLINE=base nolana_ulrx-check nolana_ulrx-timing TOP_PARTITION_VIEWS=build/carrier_rx/abstract
+    lane_step "$results" top-early make --no-print-directory OUTLINE=base nolana_ulrx-early TOP_PARTITION_VIEWS=build/carrier_rx/abstract
+    lane_step "$results" own-checks make --no-print-directory OUTLINE=base scan-shift-self-test reset-unknown-self-test softbit-reset-self-test hold-area-self-test clock-tree-self-test carrier-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown softbit-reset
 }
 
 # the compact outline's partition and top through placement on the partition's placed views, each held
@@ -89,11 +89,20 @@ compact_lane() {
       TOP_PARTITION_VIEWS=build/carrier_rx-compact/abstract
 }
 
+# release 1.2's function: the ECO's patch applied to a copy of the RTL, and both levels' runs on it, the
+# new cases among them
+eco_lane() {
+    local results=$1
+    lane_step "$results" eco1-sources make --no-print-directory RELEASE=1.2 eco1-sources
+    lane_step "$results" eco1-function signoff_only signoff/carrier_rx-eco1.toml lock,design,bench build/ci/carrier_rx-eco1 2
+    lane_step "$results" eco1-top-function signoff_only signoff/nolana_ulrx-eco1.toml lock,design,bench build/ci/nolana_ulrx-eco1 2
+}
+
 step model-tests python3 -m pytest -q model/tests
 
-# four lanes side by side on 15 cores: the top's function checks, whose mutants take
-# longest, on 9 threads; the partition's on 4; the flow and the own checks, and the compact
-# outline's flow, beside them
+# five lanes side by side on 15 cores: the top's function checks, whose mutants take
+# longest, on 9 threads; the partition's on 4; the flow and the own checks, the compact
+# outline's flow, and release 1.2's function beside them
 mkdir -p build/ci
 rm -f build/ci/*.results
 lane_step build/ci/carrier_function.results carrier-function \
@@ -103,10 +112,13 @@ flow_lane build/ci/flow.results > build/ci/flow.log 2>&1 &
 flow=$!
 compact_lane build/ci/compact.results > build/ci/compact.log 2>&1 &
 compact=$!
+eco_lane build/ci/eco.results > build/ci/eco.log 2>&1 &
+eco=$!
 step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutants,coverage build/ci/nolana_ulrx 9
 collect_lane "$carrier_function" build/ci/carrier_function.log build/ci/carrier_function.results 1
 collect_lane "$flow" build/ci/flow.log build/ci/flow.results 6
 collect_lane "$compact" build/ci/compact.log build/ci/compact.results 3
+collect_lane "$eco" build/ci/eco.log build/ci/eco.results 3
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

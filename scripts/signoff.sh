@@ -8,14 +8,28 @@ cd "$(dirname "$0")/.."
 # extra arguments of both sign-off runs, e.g. SIGNOFF_ARGS=--record after a change that moves the figures
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 
-# the outline: base for release 1.0, compact for the compact outline, each in build folders of its own
-OUTLINE=${OUTLINE:-base}
-case $OUTLINE in
-    base) suffix= ;;
-    compact) suffix=-compact ;;
-    *) echo "OUTLINE is $OUTLINE, not base or compact"; exit 2 ;;
+# the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1 with ECO 1, each in
+# build folders of its own; make passes its RELEASE
+case ${RELEASE:-}/${OUTLINE:-} in
+    /base) RELEASE=1.0 ;;
+    /compact) RELEASE=1.1 ;;
+    /) RELEASE=1.2 ;;
 esac
-export OUTLINE
+case $RELEASE in
+    1.0) suffix= ; carrier_config=signoff/carrier_rx.toml ; top_config=signoff/nolana_ulrx.toml ;;
+    1.1) suffix=-compact ; carrier_config=signoff/carrier_rx.toml ; top_config=signoff/nolana_ulrx.toml ;;
+    1.2) suffix=-compact-eco1 ; carrier_config=signoff/carrier_rx-eco1.toml ; top_config=signoff/nolana_ulrx-eco1.toml ;;
+    *) echo "RELEASE is $RELEASE, not 1.0, 1.1 or 1.2"; exit 2 ;;
+esac
+export RELEASE
+unset OUTLINE
+
+# the outline's build folders in the sign-off configurations of releases 1.0 and 1.1; release 1.2's
+# configurations name their own
+case $RELEASE in
+    1.2) outline_vars=() ; views_vars=() ;;
+    *) outline_vars=(-D "outline=$suffix") ; views_vars=(-D "partition_views=build/carrier_rx$suffix/final_abstract") ;;
+esac
 
 passed=0
 failed=0
@@ -41,7 +55,7 @@ signoff_whole() {
     local config=$1 log=$2 threads=$3
     shift 3
     # shellcheck disable=SC2086
-    signoff run "$config" -j "$threads" -D outline=$suffix "$@" $SIGNOFF_ARGS > "$log" 2>&1
+    signoff run "$config" -j "$threads" "${outline_vars[@]}" "$@" $SIGNOFF_ARGS > "$log" 2>&1
     grep -q '^SIGNOFF PASS' "$log"
 }
 
@@ -61,13 +75,13 @@ final_checks() {
 }
 
 mkdir -p build/signoff
-step layout-partition make --no-print-directory carrier-final-abstract
+step layout-partition make --no-print-directory release-partition
 
 # the partition's run starts once its layout is done, on 7 threads beside the top's layout
 # and the own checks; the top's run needs the partition's verdict and follows it
-signoff_whole signoff/carrier_rx.toml build/signoff/carrier_rx$suffix.log 7 &
+signoff_whole $carrier_config build/signoff/carrier_rx$suffix.log 7 &
 carrier_run=$!
-step layout-top make --no-print-directory nolana_ulrx-final
+step layout-top make --no-print-directory release-top
 step scan-shift final_checks carrier-scan-shift nolana_ulrx-scan-shift
 step reset-unknown final_checks carrier-reset-unknown nolana_ulrx-reset-unknown
 step softbit-reset make --no-print-directory softbit-reset
@@ -77,8 +91,7 @@ step idle-power final_checks nolana_ulrx-idle-power
 step flat-timing make --no-print-directory flat-timing
 step self-tests make --no-print-directory checks-self-test
 step carrier_rx$suffix background_whole "$carrier_run" build/signoff/carrier_rx$suffix.log
-step nolana_ulrx$suffix signoff_whole signoff/nolana_ulrx.toml build/signoff/nolana_ulrx$suffix.log 10 \
-  -D partition_views=build/carrier_rx$suffix/final_abstract
+step nolana_ulrx$suffix signoff_whole $top_config build/signoff/nolana_ulrx$suffix.log 10 "${views_vars[@]}"
 cat build/signoff/nolana_ulrx$suffix.log
 
 # hold by class reads both sign-off runs' layouts and parasitics

@@ -152,11 +152,11 @@ nolana_ulrx-early: nolana_ulrx-def
 	  --early $(TOP_VIEWS_DIR)/nolana_ulrx.def
 
 # the readme's picture: the final top with each partition's own layout in its place
-README_TOP_DEF ?= $(TOP_ECO)/6_final.def
-README_PARTITION_DEF ?= $(CARRIER_ECO_RESULTS)/6_final.def
+README_TOP_DEF ?= $(TOP_RELEASE_RESULTS)/6_final.def
+README_PARTITION_DEF ?= $(CARRIER_RELEASE_RESULTS)/6_final.def
 .PHONY: nolana_ulrx-readme-image
-README_IMAGE := doc/images/nolana_ulrx$(OUTLINE_SUFFIX)_final.png
-nolana_ulrx-readme-image: nolana_ulrx-final
+README_IMAGE := doc/images/nolana_ulrx$(RELEASE_SUFFIX)_final.png
+nolana_ulrx-readme-image: release-top
 	@mkdir -p doc/images
 	@klayout -zz -r flow/nolana_ulrx/readme_image.py -rd top_def=$(README_TOP_DEF) \
 	  -rd partition_def=$(README_PARTITION_DEF) -rd png=$(README_IMAGE) \
