@@ -7,13 +7,40 @@ SIGNOFF_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# the outline: base (release 1.0) or compact, each built in folders of its own
-OUTLINE ?= base
+# the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1's layout with ECO 1.
+# OUTLINE alone selects the release first built on it; each outline is built in folders of its own
+RELEASE_OF_base := 1.0
+RELEASE_OF_compact := 1.1
+OUTLINE_OF_1.0 := base
+OUTLINE_OF_1.1 := compact
+OUTLINE_OF_1.2 := compact
+ifneq ($(origin OUTLINE),undefined)
 ifeq ($(filter base compact,$(OUTLINE)),)
 $(error OUTLINE is $(OUTLINE), not base or compact)
 endif
+RELEASE ?= $(RELEASE_OF_$(OUTLINE))
+endif
+RELEASE ?= 1.2
+ifeq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1 or 1.2)
+endif
+OUTLINE ?= $(OUTLINE_OF_$(RELEASE))
+ifneq ($(OUTLINE),$(OUTLINE_OF_$(RELEASE)))
+$(error release $(RELEASE) is built on the $(OUTLINE_OF_$(RELEASE)) outline, not on $(OUTLINE))
+endif
 COMPACT := $(filter compact,$(OUTLINE))
 OUTLINE_SUFFIX := $(if $(COMPACT),-compact)
+
+# a functional ECO on the outline's routed layout, and the folders of the release's final layouts, views
+# and checks
+ECO := $(if $(filter 1.2,$(RELEASE)),eco1)
+RELEASE_SUFFIX := $(OUTLINE_SUFFIX)$(if $(ECO),-$(ECO))
+CARRIER_DESIGN := designs/carrier_rx$(if $(ECO),_$(ECO)).json
+TOP_DESIGN := designs/nolana_ulrx$(if $(ECO),_$(ECO)).json
+CARRIER_RELEASE := build/carrier_rx$(RELEASE_SUFFIX)
+CARRIER_RELEASE_RESULTS := $(CARRIER_RELEASE)/results/ihp-sg13g2/carrier_rx/eco
+CARRIER_RELEASE_VIEWS := $(CARRIER_RELEASE)/final_abstract
+TOP_RELEASE_RESULTS := build/nolana_ulrx$(RELEASE_SUFFIX)/results/ihp-sg13g2/nolana_ulrx/eco
 
 # carrier_rx
 CARRIER_BUILD := build/carrier_rx$(OUTLINE_SUFFIX)
@@ -178,26 +205,30 @@ CARRIER_FINAL_ABSTRACT := $(CARRIER_BUILD)/final_abstract
 CARRIER_ECO_RESULTS := $(CARRIER_BUILD)/results/ihp-sg13g2/carrier_rx/eco
 EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 EXTRACT_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-.PHONY: carrier-final-abstract
-carrier-final-abstract: carrier-final
-	@mkdir -p $(CARRIER_FINAL_ABSTRACT)
-	@grep -v set_driving_cell $(CARRIER_SDC) > $(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc
-	@$(STAGE) $(CARRIER_KEYS)/final_abstract $(CARRIER_ECO_RESULTS)/6_final.odb $(EXTRACT_RULES) $(EXTRACT_TECH_LEF) \
-	  $(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc flow/common/extract.tcl flow/common/abstract.tcl -- sh -c '\
-	  rm -f $(CARRIER_FINAL_ABSTRACT)/failed_*; for corner in slow fast typ; do \
-	  case $$corner in slow) libs="$(CARRIER_SLOW_LIBS)";; fast) libs="$(CARRIER_FAST_LIBS)";; typ) libs="$(CARRIER_TYP_LIBS)";; esac; \
-	  lef=; [ $$corner = slow ] && lef=$(CARRIER_FINAL_ABSTRACT)/carrier_rx.lef; \
-	  { env EXTRACT_DB=$(CARRIER_ECO_RESULTS)/6_final.odb EXTRACT_TECH_LEF=$(EXTRACT_TECH_LEF) EXTRACT_RULES=$(EXTRACT_RULES) \
-	    EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(CARRIER_FINAL_ABSTRACT)/carrier_rx_$$corner.spef \
-	    $(LAYOUT) -exit flow/common/extract.tcl > $(CARRIER_FINAL_ABSTRACT)/extract_$$corner.log 2>&1 && \
-	  env ABSTRACT_DB=$(CARRIER_ECO_RESULTS)/6_final.odb ABSTRACT_SPEF=$(CARRIER_FINAL_ABSTRACT)/carrier_rx_$$corner.spef \
-	    ABSTRACT_SDC=$(CARRIER_FINAL_ABSTRACT)/carrier_rx.sdc PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIBS="$$libs" \
-	    ABSTRACT_NAME=carrier_rx_$$corner ABSTRACT_LIB=$(CARRIER_FINAL_ABSTRACT)/carrier_rx_$$corner.lib \
-	    $${lef:+ABSTRACT_LEF=$$lef} $(LAYOUT) -exit flow/common/abstract.tcl > $(CARRIER_FINAL_ABSTRACT)/$$corner.log 2>&1 || \
-	    echo $$corner > $(CARRIER_FINAL_ABSTRACT)/failed_$$corner; } & done; wait; \
-	  if ls $(CARRIER_FINAL_ABSTRACT)/failed_* > /dev/null 2>&1; then rm -f $(CARRIER_FINAL_ABSTRACT)/failed_*; exit 1; fi'
-	@ls $(CARRIER_FINAL_ABSTRACT)/carrier_rx.lef $(CARRIER_FINAL_ABSTRACT)/carrier_rx_slow.lib \
-	  $(CARRIER_FINAL_ABSTRACT)/carrier_rx_typ.lib $(CARRIER_FINAL_ABSTRACT)/carrier_rx_fast.lib
+
+# TARGET, PREREQUISITE, KEY, RESULTS, VIEWS: the views of RESULTS/6_final.odb written into VIEWS
+define final_abstract
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(5)
+	@grep -v set_driving_cell $(CARRIER_SDC) > $(5)/carrier_rx.sdc
+	@$(STAGE) $(3) $(4)/6_final.odb $(EXTRACT_RULES) $(EXTRACT_TECH_LEF) \
+	  $(5)/carrier_rx.sdc flow/common/extract.tcl flow/common/abstract.tcl -- sh -c '\
+	  rm -f $(5)/failed_*; for corner in slow fast typ; do \
+	  case $$$$corner in slow) libs="$(CARRIER_SLOW_LIBS)";; fast) libs="$(CARRIER_FAST_LIBS)";; typ) libs="$(CARRIER_TYP_LIBS)";; esac; \
+	  lef=; [ $$$$corner = slow ] && lef=$(5)/carrier_rx.lef; \
+	  { env EXTRACT_DB=$(4)/6_final.odb EXTRACT_TECH_LEF=$(EXTRACT_TECH_LEF) EXTRACT_RULES=$(EXTRACT_RULES) \
+	    EXTRACT_CORNER=$$$$corner EXTRACT_SPEF=$(5)/carrier_rx_$$$$corner.spef \
+	    $(LAYOUT) -exit flow/common/extract.tcl > $(5)/extract_$$$$corner.log 2>&1 && \
+	  env ABSTRACT_DB=$(4)/6_final.odb ABSTRACT_SPEF=$(5)/carrier_rx_$$$$corner.spef \
+	    ABSTRACT_SDC=$(5)/carrier_rx.sdc PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIBS="$$$$libs" \
+	    ABSTRACT_NAME=carrier_rx_$$$$corner ABSTRACT_LIB=$(5)/carrier_rx_$$$$corner.lib \
+	    $$$${lef:+ABSTRACT_LEF=$$$$lef} $(LAYOUT) -exit flow/common/abstract.tcl > $(5)/$$$$corner.log 2>&1 || \
+	    echo $$$$corner > $(5)/failed_$$$$corner; } & done; wait; \
+	  if ls $(5)/failed_* > /dev/null 2>&1; then rm -f $(5)/failed_*; exit 1; fi'
+	@ls $(5)/carrier_rx.lef $(5)/carrier_rx_slow.lib $(5)/carrier_rx_typ.lib $(5)/carrier_rx_fast.lib
+endef
+$(eval $(call final_abstract,carrier-final-abstract,carrier-final,$(CARRIER_KEYS)/final_abstract,$(CARRIER_ECO_RESULTS),$(CARRIER_FINAL_ABSTRACT)))
 
 # the router draws no picture: the viewer takes the placed DEF
 .PHONY: carrier-image
@@ -219,8 +250,8 @@ PICTURES_WORK := build/pictures/work
 .PHONY: carrier-routed-picture
 carrier-routed-picture:
 	@mkdir -p $(RUN_PICTURES) $(PICTURES_WORK)
-	@test -f $(CARRIER_ECO_RESULTS)/6_final.def || { echo "FAULT: $(CARRIER_ECO_RESULTS)/6_final.def is missing"; exit 1; }
-	@klayout -zz -r flow/common/routed_image.py -rd def_file=$(CARRIER_ECO_RESULTS)/6_final.def \
+	@test -f $(CARRIER_RELEASE_RESULTS)/6_final.def || { echo "FAULT: $(CARRIER_RELEASE_RESULTS)/6_final.def is missing"; exit 1; }
+	@klayout -zz -r flow/common/routed_image.py -rd def_file=$(CARRIER_RELEASE_RESULTS)/6_final.def \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CARRIER_LEFS)" \
 	  -rd png=$(RUN_PICTURES)/carrier_rx_routed.png -rd title="carrier_rx, final layout after the ECO" \
 	  > $(PICTURES_WORK)/carrier_rx_routed.log 2>&1 || { grep -v '^Warning' $(PICTURES_WORK)/carrier_rx_routed.log | tail -5; exit 1; }
@@ -241,8 +272,8 @@ $(1)-congestion-picture:
 	  { tail -5 $$(PICTURES_WORK)/$(2)_image.log; exit 1; }
 	@sed 's/^/$(2): /' $$(PICTURES_WORK)/$(2)_hotspots.txt
 endef
-$(eval $(call congestion_picture,carrier,carrier_rx,$(CARRIER_ECO_RESULTS)/6_final.odb))
-$(eval $(call congestion_picture,nolana_ulrx,nolana_ulrx,$$(TOP_ECO)/6_final.odb))
+$(eval $(call congestion_picture,carrier,carrier_rx,$(CARRIER_RELEASE_RESULTS)/6_final.odb))
+$(eval $(call congestion_picture,nolana_ulrx,nolana_ulrx,$(TOP_RELEASE_RESULTS)/6_final.odb))
 
 .PHONY: run-pictures
 run-pictures: carrier-routed-picture carrier-congestion-picture nolana_ulrx-congestion-picture

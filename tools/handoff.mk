@@ -1,6 +1,6 @@
 # hand-off views of both levels from their final databases after the ECO, each step redone only when
 # its inputs changed; make -j 3 runs the corners side by side
-HANDOFF := build/handoff$(OUTLINE_SUFFIX)
+HANDOFF := build/handoff$(RELEASE_SUFFIX)
 HANDOFF_RUN ?= unnamed run
 export HANDOFF_RUN
 HANDOFF_KEYS := $(HANDOFF)/keys
@@ -10,8 +10,8 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_CHECKER := $(VIEWER) -no_splash -no_init -threads 1 -exit
 
 # the final databases and layouts
-HANDOFF_carrier_rx_RESULTS ?= $(CARRIER_ECO_RESULTS)
-HANDOFF_nolana_ulrx_RESULTS ?= $(TOP_ECO)
+HANDOFF_carrier_rx_RESULTS ?= $(CARRIER_RELEASE_RESULTS)
+HANDOFF_nolana_ulrx_RESULTS ?= $(TOP_RELEASE_RESULTS)
 
 # timing views by corner; the top takes the partition's own hand-off Liberty
 HANDOFF_carrier_rx_slow_LIBS = $(CARRIER_SLOW_LIBS)
@@ -80,10 +80,10 @@ endef
 
 # the partition's parasitics and Liberty at one corner are those that the top was signed off with
 define handoff_views_carrier_rx
-$(call handoff_step,$(1)_spef_$(2),$(HANDOFF)/$(1)/$(1)_$(2).spef,$(CARRIER_FINAL_ABSTRACT)/$(1)_$(2).spef,\
-  cp $(CARRIER_FINAL_ABSTRACT)/$(1)_$(2).spef $(HANDOFF)/$(1)/$(1)_$(2).spef)
-$(call handoff_step,$(1)_lib_$(2),$(HANDOFF)/$(1)/$(1)_$(2).lib,$(CARRIER_FINAL_ABSTRACT)/$(1)_$(2).lib,\
-  cp $(CARRIER_FINAL_ABSTRACT)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).lib)
+$(call handoff_step,$(1)_spef_$(2),$(HANDOFF)/$(1)/$(1)_$(2).spef,$(CARRIER_RELEASE_VIEWS)/$(1)_$(2).spef,\
+  cp $(CARRIER_RELEASE_VIEWS)/$(1)_$(2).spef $(HANDOFF)/$(1)/$(1)_$(2).spef)
+$(call handoff_step,$(1)_lib_$(2),$(HANDOFF)/$(1)/$(1)_$(2).lib,$(CARRIER_RELEASE_VIEWS)/$(1)_$(2).lib,\
+  cp $(CARRIER_RELEASE_VIEWS)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).lib)
 endef
 
 # the top's parasitics, then Liberty from a copy of the flow's constraints without the port driver
@@ -125,7 +125,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,carrier_rx,$(co
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,nolana_ulrx,$(corner),handoff-carrier_rx-$(corner),$(TOP_SDC),handoff-carrier_rx-layout)))
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),handoff-$(level)-$(corner)-check))
-HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=build/signoff/$(level)$(OUTLINE_SUFFIX)/report.json)
+HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=build/signoff/$(level)$(RELEASE_SUFFIX)/report.json)
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),--input $(HANDOFF_$(level)_RESULTS)/6_final.odb \
   --input $(HANDOFF_$(level)_RESULTS)/6_final.gds)
 
@@ -143,22 +143,22 @@ handoff-self-test:
 	@python3 flow/handoff/check.py $(HANDOFF) $(HANDOFF_LEVELS) --self-test $(HANDOFF)/self_test
 
 # the pin order table from both levels' final layouts and func constraints
-PIN_ORDER := build/pin_order$(OUTLINE_SUFFIX)
-PIN_ORDER_DOC := doc/pin_order$(if $(COMPACT),_compact).rst
-PIN_ORDER_INPUTS = --level carrier_rx $(CARRIER_ECO_RESULTS)/6_final.def $(PIN_ORDER)/carrier_rx.pins \
-  $(PIN_ORDER)/carrier_rx_func.sdc $(PIN_ORDER)/carrier_rx_shift.sdc signoff/carrier_rx.toml \
-  --level nolana_ulrx $(TOP_ECO)/6_final.def $(PIN_ORDER)/nolana_ulrx.pins \
-  $(PIN_ORDER)/nolana_ulrx_func.sdc $(PIN_ORDER)/nolana_ulrx_shift.sdc signoff/nolana_ulrx.toml
+PIN_ORDER := build/pin_order$(RELEASE_SUFFIX)
+PIN_ORDER_DOC ?= doc/pin_order$(if $(COMPACT),_compact).rst
+PIN_ORDER_INPUTS = --level carrier_rx $(CARRIER_RELEASE_RESULTS)/6_final.def $(PIN_ORDER)/carrier_rx.pins \
+  $(PIN_ORDER)/carrier_rx_func.sdc $(PIN_ORDER)/carrier_rx_shift.sdc signoff/carrier_rx.common.toml \
+  --level nolana_ulrx $(TOP_RELEASE_RESULTS)/6_final.def $(PIN_ORDER)/nolana_ulrx.pins \
+  $(PIN_ORDER)/nolana_ulrx_func.sdc $(PIN_ORDER)/nolana_ulrx_shift.sdc signoff/nolana_ulrx.common.toml
 
 .PHONY: pin-order-inputs pin-order pin-order-self-test
 pin-order-inputs:
 	@for mode in func shift; do \
 	  tools/handoff_run.sh $(PIN_ORDER) carrier_rx_$$mode $(PIN_ORDER)/carrier_rx_$$mode.sdc -- \
-	  env PIN_DB=$(CARRIER_ECO_RESULTS)/6_final.odb PIN_LIBS="$(CARRIER_SLOW_LIBS)" PIN_LIST=$(PIN_ORDER)/carrier_rx.pins \
+	  env PIN_DB=$(CARRIER_RELEASE_RESULTS)/6_final.odb PIN_LIBS="$(CARRIER_SLOW_LIBS)" PIN_LIST=$(PIN_ORDER)/carrier_rx.pins \
 	  PIN_SDC=constraints/carrier_rx/$$mode.sdc PIN_SDC_OUT=$(PIN_ORDER)/carrier_rx_$$mode.sdc \
 	  $(LAYOUT) -exit scripts/pin_order.tcl || exit 1; \
 	  tools/handoff_run.sh $(PIN_ORDER) nolana_ulrx_$$mode $(PIN_ORDER)/nolana_ulrx_$$mode.sdc -- \
-	  env PIN_DB=$(TOP_ECO)/6_final.odb PIN_LIBS="$(TOP_SLOW_LIBS)" PIN_LIST=$(PIN_ORDER)/nolana_ulrx.pins \
+	  env PIN_DB=$(TOP_RELEASE_RESULTS)/6_final.odb PIN_LIBS="$(TOP_SLOW_LIBS)" PIN_LIST=$(PIN_ORDER)/nolana_ulrx.pins \
 	  PIN_SDC=constraints/nolana_ulrx/$$mode.sdc PIN_SDC_OUT=$(PIN_ORDER)/nolana_ulrx_$$mode.sdc \
 	  $(LAYOUT) -exit scripts/pin_order.tcl || exit 1; done
 
