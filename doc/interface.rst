@@ -551,6 +551,43 @@ fields stored, PSTATUS[2] is set and ``sts_refused`` pulses. Writes to UCFG0 and
 ignored, except a write to UCFG0 with [0] = 0, which stops the user at the
 next symbol boundary without any packet for the codeword under way.
 
+A stopped user stays active until its stop applies, and its accumulator
+slots are freed after that by the packet queue, one a cycle. A write to a
+partition register is taken 2 ``core_clk`` cycles after its ``cfg_req`` is
+sampled. A stop taken outside a symbol applies one cycle later, and a stop
+taken inside a symbol applies during the scheduler's walk over the users at
+the symbol's end, 1 + u cycles after the walk starts for user u. The queue
+frees slot k of the stopped user's S slots 5 + k cycles after the stop
+applies, so an activation over them is accepted when it is taken 5 + S or
+more cycles after the stop applied and refused before. The queue waits
+while the scheduler's walk, the Gold sequence or the loop engine is busy. After
+a stop inside a symbol it starts when the walk ends, 32 cycles after it
+started, and users stopped at the same symbol end are freed one after
+another in increasing index, 3 + S cycles each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stopped user's slots S
+     - First accepted lone activation, ``cfg_req`` after the stop's ``cfg_req`` (partition port)
+     - At the top, where successive accesses reach a partition 22 cycles apart
+   * - 1 or 2
+     - 7 or 8 cycles
+     - the next access
+   * - 20
+     - 26 cycles
+     - an access 26 or more cycles after the stop, so not the next access at the shortest spacing
+
+Release 1.2 frees the slots at these cycles whether or not other registers
+are accessed. Releases 1.0 and 1.1 do so only while the partition has other
+work. In an otherwise idle partition (no other user active, and no pass,
+update, combine or readout pending) their entry clock gate closes in the
+cycle of the stop, and the slots are freed only after the next register
+access opens it, from 5 cycles after that access's ``cfg_req``. A lone
+activation over the slots is then refused whenever it comes, and one that
+follows another access, such as a read of the stopped user's UCFG0, is
+accepted 2 cycles later than in release 1.2.
+
 Receive path
 ============
 

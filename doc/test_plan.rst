@@ -87,6 +87,21 @@ Partition runs
      - every bit of the start frame and slot, 32 users stopped within one
        symbol, and configuration words that land in their own user
      - interface specification, section User scheduler and uplink gap
+   * - ``stop_idle_reuse`` (release 1.2)
+     - in an otherwise idle partition, the only active user stopped outside
+       a symbol and its slots taken by a lone UCFG0 activation of another
+       user and of the same user again, for users of 1, 2 and 20 slots, with
+       the activation's ``cfg_req`` swept from 5 to 45 cycles after the
+       stop's (and for 20 slots also with a read of UCFG0 between). Each
+       point checks PSTATUS, the activated user's UCFG0 and the ``sts_*``
+       counts against the model; at the first accepted point and the last
+       of each sweep the user goes on air for a slot, and the first runs a
+       whole codeword whose packet is compared
+     - interface specification, section Partition registers
+   * - ``stop_busy_reuse`` (release 1.2)
+     - the same sweeps with user 31 active all through, so that the
+       partition is never idle: the control, which passes on every release
+     - interface specification, section Partition registers
 
 Top runs
 --------
@@ -157,6 +172,14 @@ Top runs
        STATUS and IRQ_STATUS
      - interface specification, sections Partition registers, User
        scheduler and uplink gap, and Gold sequence
+   * - ``stop_reuse`` (release 1.2)
+     - on carrier 1, a user stopped in an idle partition and then in a busy
+       one, and its slots taken by a lone activation over AXI, with the
+       activation swept from 22 to 42 core cycles after the stop at the
+       partition (and from 44 with a read between), for users of 1, 2 and
+       20 slots. PSTATUS, IRQ_STATUS and UCFG0 against the model at each
+       point, and a user on air for a codeword and five more slots
+     - interface specification, section Partition registers
 
 Resets
 ======
@@ -609,17 +632,21 @@ release run) caught 28 of 30 mutants and 16 of 20 in control logic, against
      - No test, for the reason given for 27. Without ``seen`` the gap term
        is never added, and it is already zero wherever a sample is counted.
 
-A probe written while answering mutant 16 found one more weakness of the
-RTL. A stop in an otherwise idle partition raises the stop mask for one
-cycle, in which the queue is already idle, so the entry clock gate closes
+A probe written while answering mutant 16 found a fault of releases 1.0
+and 1.1. A stop in an otherwise idle partition raises the stop mask for one
+cycle, in which the queue reports no work, so the entry clock gate closes
 and the stopped user's accumulator slots are freed only when the next
-register access wakes the partition. An activation over those slots written
-as a lone UCFG0 write is then refused (PSTATUS[2] set), where the model
-accepts it. The interface specification, section Partition registers, asks
-software to write UPHASE and UFREQ before it activates a user, and the
-first of those writes wakes the partition, so the runs, which keep that
-order, do not meet it. No run of the lone write was added, and the RTL was
-not changed.
+register access opens it. An activation over those slots written as a lone
+UCFG0 write is then refused (PSTATUS[2] set), where the model accepts it.
+Release 1.2 mends it by ECO 1, and the runs ``stop_idle_reuse``,
+``stop_busy_reuse`` and ``stop_reuse`` of release 1.2's design descriptions
+cover it, with the release times given in the interface specification,
+section Partition registers. On release 1.1's RTL, ``stop_idle_reuse`` fails
+with 1,048 errors (refused at waits 2 to 40 for 1 slot, 3 to 40 for 2 slots
+and 21 to 40 for 20 slots, and at waits 16 and 17 for 20 slots with a read
+between) and ``stop_reuse`` with 203, all in its idle part, while
+``stop_busy_reuse`` passes (run record 016). The runs are not in the design
+descriptions of releases 1.0 and 1.1, whose RTL keeps the fault.
 
 Reset requirements
 ==================
