@@ -186,3 +186,25 @@ checks: carrier-scan-shift nolana_ulrx-scan-shift carrier-reset-unknown nolana_u
   softbit-reset carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power flat-timing
 checks-self-test: scan-shift-self-test reset-unknown-self-test softbit-reset-self-test hold-area-self-test \
   clock-tree-self-test idle-power-self-test flat-timing-self-test
+
+# release 1.2's top is release 1.1's with the partition's GDS merged again. The sign-off command refuses a
+# start DEF equal to the final one, so this check shows that the top's layout is unchanged and that the top
+# carries the ECO partition. It reads the layouts as they stand.
+UNCHANGED_BASE_TOP := build/nolana_ulrx-compact/results/ihp-sg13g2/nolana_ulrx/eco
+UNCHANGED_BASE_CARRIER := build/carrier_rx-compact/results/ihp-sg13g2/carrier_rx/eco
+UNCHANGED_BUILD := $(CHECKS_BUILD)/top_unchanged
+TOP_UNCHANGED = python3 scripts/top_unchanged.py \
+  --old-def $(UNCHANGED_BASE_TOP)/6_final.def --new-def $(TOP_RELEASE_RESULTS)/6_final.def \
+  --old-netlist $(UNCHANGED_BASE_TOP)/6_final.v --new-netlist $(TOP_RELEASE_RESULTS)/6_final.v \
+  --old-top $(UNCHANGED_BASE_TOP)/6_final.gds --new-top $(TOP_RELEASE_RESULTS)/6_final.gds \
+  --old-partition $(UNCHANGED_BASE_CARRIER)/6_final.gds --new-partition $(CARRIER_RELEASE_RESULTS)/6_final.gds
+UNCHANGED_RELEASE = test "$(RELEASE)" = 1.2 || { echo "FAIL: the top is compared only in release 1.2, not $(RELEASE)"; exit 1; }
+
+.PHONY: nolana_ulrx-eco1-unchanged nolana_ulrx-eco1-unchanged-self-test
+nolana_ulrx-eco1-unchanged:
+	@$(UNCHANGED_RELEASE)
+	@$(TOP_UNCHANGED)
+
+nolana_ulrx-eco1-unchanged-self-test:
+	@$(UNCHANGED_RELEASE)
+	@$(TOP_UNCHANGED) --self-test $(UNCHANGED_BUILD)/self_test

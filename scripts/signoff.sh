@@ -89,6 +89,9 @@ step hold-area final_checks carrier-hold-area nolana_ulrx-hold-area
 step clock-tree final_checks nolana_ulrx-clock-tree
 step idle-power final_checks nolana_ulrx-idle-power
 step flat-timing make --no-print-directory flat-timing
+if [ "$RELEASE" = 1.2 ]; then
+    step top-unchanged make --no-print-directory nolana_ulrx-eco1-unchanged
+fi
 step self-tests make --no-print-directory checks-self-test
 step carrier_rx$suffix background_whole "$carrier_run" build/signoff/carrier_rx$suffix.log
 step nolana_ulrx$suffix signoff_whole $top_config build/signoff/nolana_ulrx$suffix.log 10 "${views_vars[@]}"
