@@ -25,6 +25,19 @@ carrier_rx-compact,setup_slack_ns,0.448274
 carrier_rx-compact,synth_cells,27744
 carrier_rx-compact,timed_endpoints,39892
 carrier_rx-compact,wire_length_um,2.74721e+06
+carrier_rx-compact-eco1,bench_lane_cycles_per_ksample,1000
+carrier_rx-compact-eco1,cell_area_um2,764770
+carrier_rx-compact-eco1,core_area_um2,1.97344e+06
+carrier_rx-compact-eco1,die_area_um2,2.03455e+06
+carrier_rx-compact-eco1,excepted_endpoints,0
+carrier_rx-compact-eco1,exceptions,2
+carrier_rx-compact-eco1,hold_slack_ns,0.076217
+carrier_rx-compact-eco1,period_ns,8.68
+carrier_rx-compact-eco1,power_mw,21.9547
+carrier_rx-compact-eco1,setup_slack_ns,0.448279
+carrier_rx-compact-eco1,synth_cells,27701
+carrier_rx-compact-eco1,timed_endpoints,39892
+carrier_rx-compact-eco1,wire_length_um,2.75052e+06
 nolana_ulrx,bench_idle_end_ns,328939
 nolana_ulrx,bench_idle_start_ns,52898
 nolana_ulrx,bench_lane_cycles_per_ksample,998
@@ -57,3 +70,19 @@ nolana_ulrx-compact,setup_slack_ns,0.675858
 nolana_ulrx-compact,synth_cells,11964
 nolana_ulrx-compact,timed_endpoints,14347
 nolana_ulrx-compact,wire_length_um,1.26194e+06
+nolana_ulrx-compact-eco1,bench_idle_end_ns,328939
+nolana_ulrx-compact-eco1,bench_idle_start_ns,52898
+nolana_ulrx-compact-eco1,bench_lane_cycles_per_ksample,998
+nolana_ulrx-compact-eco1,cell_area_um2,295644
+nolana_ulrx-compact-eco1,core_area_um2,9.11163e+06
+nolana_ulrx-compact-eco1,die_area_um2,9.3758e+06
+nolana_ulrx-compact-eco1,excepted_endpoints,235
+nolana_ulrx-compact-eco1,exceptions,19
+nolana_ulrx-compact-eco1,hold_slack_ns,0.07358
+nolana_ulrx-compact-eco1,max_delays_ns,51.232
+nolana_ulrx-compact-eco1,period_ns,8.68
+nolana_ulrx-compact-eco1,power_mw,91.8429
+nolana_ulrx-compact-eco1,setup_slack_ns,0.675858
+nolana_ulrx-compact-eco1,synth_cells,11964
+nolana_ulrx-compact-eco1,timed_endpoints,14347
+nolana_ulrx-compact-eco1,wire_length_um,1.26194e+06
