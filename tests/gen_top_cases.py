@@ -731,6 +731,26 @@ def top_reuse_on_air(case, pool, user_index, slots):
     case.read(reuse_register(LANE_SAMPLES))
 
 
+# index and pool user of the users that wait for frame 1 slot 0
+START_FRAME_USERS = [(22, 1), (25, 2), (29, 4)]
+
+
+def top_start_frame_symbols(case, pool, frame):
+    # two symbols from slot 0 of the frame, then a stop in the next prefix. One sample every 16
+    # core cycles, because at 4 the passes of three users overrun their buffer half.
+    case.arm([REUSE_CARRIER], frame, 0)
+    samples = 2 * SYMBOL_SAMPLES + 8
+    case.stream(pool, [REUSE_CARRIER], samples, 4, REUSE_DFE_NS)
+    case.advance(samples)
+    case.write(carrier_register(REUSE_CARRIER, 0x8), 0)
+    case.op(T_WAIT_NS, 2000)
+    case.watchdog_ns += 2000
+    for index, _ in START_FRAME_USERS:
+        case.read(reuse_register(user_base(index) + 8))
+        case.read(reuse_register(user_base(index) + 12))
+    case.read(reuse_register(LANE_SAMPLES))
+
+
 def top_stop_reuse(pool):
     case = TopCase("stop_reuse")
     case.write(reuse_register(CELL), CELL_ID)
@@ -761,6 +781,15 @@ def top_stop_reuse(pool):
         case.read(reuse_register(PSTATUS), 0x7)
         case.read(IRQ_STATUS, 0x7FFF)
         case.write(IRQ_STATUS, 0x7FFF)
+
+    # start frame at the top: the symbols of frame 0 must leave the users off air, and those of
+    # frame 1 start them
+    case.write(reuse_register(LANE_SAMPLES), 0)
+    for index, pool_user in START_FRAME_USERS:
+        case.configure(REUSE_CARRIER, reuse_user(pool_user, 1, 1, 1), index, index)
+    for frame in (0, 1):
+        top_start_frame_symbols(case, pool, frame)
+    case.read(reuse_register(PSTATUS), 0x7)
     case.finish()
 
 
