@@ -10,29 +10,35 @@ Its function, ports and registers are given in the Nolana-ULRX interface
 specification, and its architecture, floorplan and budgets in the Nolana-ULRX
 specification.
 
-The block handed to chip integration is release 1.1, the compact outline
-(Nolana-ULRX specification, section Compact outline). It has the RTL, ports,
-clocks, modes, pin edges and constraints of release 1.0 in a die 5.4% smaller,
-with new outlines, macro and pin places, power grid, clock tree and scan
-stitch. Release 1.0, whose top logic runs along a central spine, stays
-buildable from the same checkout. These notes describe release 1.1. Section
-Release 1.0 at the end gives the outline, pins and figures in which release
-1.0 differs.
+The block handed to chip integration is release 1.2. It is release 1.1, the
+compact outline (Nolana-ULRX specification, section Compact outline), with
+ECO 1, a functional change inside the partition that frees a stopped user's
+accumulator slots in an idle partition (Nolana-ULRX interface specification,
+section Partition registers). Release 1.1 has the RTL, ports, clocks, modes,
+pin edges and constraints of release 1.0 in a die 5.4% smaller, with new
+outlines, macro and pin places, power grid, clock tree and scan stitch.
+Releases 1.0 and 1.1 stay buildable from the same checkout. These notes
+describe release 1.1's layout, which release 1.2 keeps. Section Release 1.2
+gives what ECO 1 changed in the views, and section Release 1.0 at the end the
+outline, pins and figures in which release 1.0 differs.
 
 The figures of release 1.1 are those of the clean make signoff run of the
 compact outline at commit 471954b (run record 015) and of the hand-off views
 built from that run's layouts. In that run both levels reached SIGNOFF PASS,
 and every own check passed on its layouts. Hold by class stopped at its own
 command line in that run and was run again on the same layouts once that
-was mended (run record 015).
+was mended (run record 015). The figures of release 1.2 are those of its
+clean make signoff run (run record 016), and where section Release 1.2 gives
+none, they equal release 1.1's.
 
 Design and hand-off views
 =========================
 
 The hand-off views are built by ``make handoff`` from the final layouts of a
-sign-off run, after the ECO, and are never committed. ``make handoff
-OUTLINE=compact`` writes those of release 1.1 into ``build/handoff-compact``,
-and ``make handoff`` those of release 1.0 into ``build/handoff``. Each holds
+sign-off run, after the ECO, and are never committed. ``make handoff`` writes
+those of release 1.2 into ``build/handoff-compact-eco1``, ``make handoff
+OUTLINE=compact`` those of release 1.1 into ``build/handoff-compact``, and
+``make handoff OUTLINE=base`` those of release 1.0 into ``build/handoff``. Each holds
 one folder for each level with a manifest beside them. The manifest lists
 every file with its size and checksum, the step and command that wrote it,
 and the run and commit of that step. The file names are the same in both
@@ -768,10 +774,66 @@ What the integrator must balance
 * ``test_mode`` and ``scan_en`` static in each mode, and the tester's timing
   in ``shift`` within the budgets of the shift constraints.
 
+Release 1.2
+===========
+
+Release 1.2 is built by ``make`` with no variable (or ``RELEASE=1.2``) and
+signed off under the configurations ``carrier_rx-compact-eco1`` and
+``nolana_ulrx-compact-eco1``. Its hand-off views are written by ``make
+handoff`` into ``build/handoff-compact-eco1``, with the same file names as
+those of release 1.1.
+
+ECO 1 adds 30 cells to each partition's routed layout and removes, moves and
+resizes none. The new cells stand in rows of the core where fill cells stood,
+so the base layers change there. The views change as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Change against release 1.1
+   * - partition netlist
+     - 30 new cells (``eco1_*``) in the cone of the entry clock gate's enable,
+       the idle flag and bit 0 of the register read data
+   * - partition GDS
+     - the new cells, 102 nets routed again, fill cells displaced by the new
+       cells, and metal fill made again
+   * - partition Liberty, SPEF
+     - written again from the ECO'd layout by corner, as for release 1.1
+   * - partition LEF, pins
+     - unchanged: the outline, pins and obstructions are release 1.1's, and
+       ``make pin-order RELEASE=1.2`` gives the pin order table of release
+       1.1 row for row
+   * - top netlist, DEF, LEF, placement
+     - unchanged, byte for byte (own check ``nolana_ulrx-eco1-unchanged``)
+   * - top GDS
+     - every cell outside the partition unchanged; the partition cell holds
+       the ECO'd partition's layout
+   * - top Liberty, SPEF, SDC
+     - the top's SPEF and SDC are those of release 1.1's layout; its Liberty
+       is written again, since it takes the partition's new Liberty
+
+In the clean make signoff run of release 1.2 (run record 016) both levels
+reached SIGNOFF PASS with the figures of release 1.1: the partition's worst
+setup slack is 0.448 ns and its worst hold slack 0.076 ns, the top's 0.676 ns
+and 0.074 ns, flat timing holds +0.415 ns of setup and +0.085 ns of hold, and
+idle power is 3.79 mW against 49.73 mW at full load. The partition's clock
+arrivals at its pins, and with them every port budget of the stand-alone
+constraints, are those of release 1.1. Chip integration that took release
+1.1's views needs release 1.2's partition netlist, GDS, Liberty and SPEF and
+the top's GDS and Liberty, and keeps every other view.
+
+The register behaviour that ECO 1 changes is given in the Nolana-ULRX
+interface specification, section Partition registers: a stopped user's
+slots are free at the same cycles whether or not other registers are
+accessed, where releases 1.0 and 1.1 freed them in an otherwise idle
+partition only after the next register access.
+
 Release 1.0
 ===========
 
-Release 1.0 is built with ``OUTLINE=base`` (the default) and signed off under
+Release 1.0 is built with ``OUTLINE=base`` and signed off under
 the plain configurations ``carrier_rx`` and ``nolana_ulrx``. Its ports, pin
 edges, clocks, resets, modes, constraints, port budgets and scan order are
 those of release 1.1 above. Its outline, pin places, supply pins and measured

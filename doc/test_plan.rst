@@ -178,8 +178,16 @@ Top runs
        activation swept from 22 to 42 core cycles after the stop at the
        partition (and from 44 with a read between), for users of 1, 2 and
        20 slots. PSTATUS, IRQ_STATUS and UCFG0 against the model at each
-       point, and a user on air for a codeword and five more slots
-     - interface specification, section Partition registers
+       point, and a user on air for a codeword and five more slots. Then
+       users 22, 25 and 29 are activated with start frame 1 and start slot
+       0, and the timer is loaded at slot 0 of frame 0 and then of frame 1.
+       After two symbols of each frame, UPHASE, UFREQ and LANE_SAMPLES are
+       read against the model, which keeps the users off air in frame 0 and
+       starts them in frame 1. Samples come every 16 core cycles in this
+       part, because at 4 the passes of three users overrun their buffer
+       half.
+     - interface specification, sections Partition registers and User
+       scheduler and uplink gap
 
 Resets
 ======
@@ -471,8 +479,16 @@ mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement,
 macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
 slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels,
 goals, faults and record. CI runs lock, design, bench, mutants and coverage,
-and ``signoff run --early`` on the placed levels. ``make signoff`` runs the
-whole command on both levels.
+and ``signoff run --early`` on the placed levels. It also applies release
+1.2's patch to a clean copy of the RTL and runs lock, design and bench of
+both ECO configurations on it, the new runs among them. ``make signoff`` runs
+the whole command on both levels of the release. For release 1.2 the
+partition's ``frozen`` item holds ports, pins, pin order, outline, clock
+tree and placement against release 1.1's final layout, and the top's holds
+ports, netlist, clock tree and logic against release 1.1's final netlist,
+because the command refuses a start layout equal to the final one. The own
+check ``nolana_ulrx-eco1-unchanged`` compares the top's layouts of both
+releases in its place.
 
 Mutants
 =======
@@ -483,7 +499,9 @@ left three mutants of ``carrier_rx`` alive, 28 of the draw ``all`` and 94 and
 run against every partition run, and each passed, as in the check. None of
 them changes a port or a register at the sample timing of the Nolana-ULRX
 specification, section Schedule and throughput (60 core cycles a sample), so
-none has a run of its own, and the reasons follow.
+none has a run of its own, and the reasons follow. Release 1.2's check at
+the partition, drawn from the patched copy of the RTL, left the same three
+(run record 016).
 
 .. list-table::
    :header-rows: 1
@@ -556,6 +574,14 @@ of the working tree with the run added (``--only mutants``, same draw as the
 release run) caught 28 of 30 mutants and 16 of 20 in control logic, against
 27 and 15 before.
 
+Release 1.2's check draws from the patched copy of the RTL, which stands in
+another folder, so its draw at the top differs in one mutant. Mutant 27 of
+release 1.1's draw was set aside by rule and redrawn, and the new mutant 32
+survived the clean run of record 016. It was answered by a closing part of
+the run ``stop_reuse``, which fails on it when made by hand, and the release
+run of release 1.2 at e477b83 checks it (row 32 below). The other survivors
+of release 1.2's draw are 0, 98, 104, 108 and 110, answered below.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 24 66
@@ -589,6 +615,16 @@ release run) caught 28 of 30 mutants and 16 of 20 in control logic, against
        that counts a sample, and LANE_CYCLES equals LANE_SAMPLES with or
        without the mutant, as in the reference model. Checker: 2,063,184
        counted user-samples, none with a gap term.
+   * - 32 (all, release 1.2)
+     - ``user_scheduler.sv:217``, ``starting`` of ``u_carrier1``
+     - Run ``stop_reuse``. With the frame comparison inverted for user 25,
+       the user starts at symbol 0 of its start slot in frame 0, a frame
+       ahead of its start frame 1. After two symbols of frame 0, LANE_SAMPLES
+       reads 1,024 where the model gives 0 and the user's UPHASE has moved.
+       After two symbols of frame 1, LANE_SAMPLES reads 4,096 against 3,072
+       and UPHASE still differs. ``workload``, the only other run that
+       activates the user, does so at its own start (frame 0, slot 0), where
+       the mutant does not change the comparison's outcome.
    * - 98 (control)
      - ``value_handshake.sv:35``, ``u_softbit_buffer.u_commit.held_value``
      - No test. The held pointer follows ``commit_ptr`` in every cycle

@@ -58,6 +58,11 @@ run                                 date        commit   level        stage reac
 015 top, clean make signoff         2026-12-25  471954b  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
 015 partition, release run          2026-12-25  78067f1  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    764,459
 015 top, release run                2026-12-25  affb38d  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
+016 partition, ECO 1 clean run      2026-12-25  11878ae  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    764,770
+016 top, ECO 1 clean run            2026-12-25  ad56f9d  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
+016 partition, release run          2026-12-25  e2b4bfd  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    764,770
+016 top, release run                2026-12-25  e2b4bfd  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
+016 top, release run, stop_reuse    2026-12-25  e477b83  nolana_ulrx  sign-off       @T1     \-       @T2       \-        0    295,644
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -78,7 +83,10 @@ record). Run 013's rows are the whole sign-off runs of ``make signoff`` at
 route: the partition's WNS and hold are those after its clock tree, the top's
 WNS is the placed slack and its hold that after the tree, and the top's cell
 area is its own cells at placement. Run 015's rows are the compact outline's
-whole sign-off runs and release runs, on the same layouts.
+whole sign-off runs and release runs, on the same layouts. Run 016's rows are
+release 1.2's clean make signoff run, whose top sign-off ran after the top's
+configuration was mended at ad56f9d, and its release runs on the same layouts,
+the last with the extended run ``stop_reuse``.
 
 =================================  =======================================================================
 record                             decided
@@ -98,4 +106,5 @@ record                             decided
 ``013_partition_views_by_corner``  the partition's views extracted and written by corner, release 1.0 again
 ``014_compact_trials``             the compact outline's three trials at placement and global route
 ``015_compact_signoff``            the compact outline's closure, clock mux clones, one clean make signoff
+``016_eco1``                       ECO 1 on release 1.1's routed layouts (release 1.2), one clean make signoff
 =================================  =======================================================================
