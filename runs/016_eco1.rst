@@ -271,7 +271,10 @@ configuration                     commit    verdict
                                             them (15 of 15 figures within 2%)
 ``nolana_ulrx-compact-eco1``      e2b4bfd   SIGNOFF PASS, 32 checks, ``record`` among
                                             them (18 of 18); the same survivor 32
-``nolana_ulrx-compact-eco1``      e477b83   @TOPB
+``nolana_ulrx-compact-eco1``      e477b83   SIGNOFF PASS, 32 checks (18 of 18 figures);
+                                            mutant 32 killed, 29 of 30 mutants and 16
+                                            of 20 in control logic, line and branch
+                                            coverage 98.0% and 96.8%
 ================================  ========  ============================================
 
 The second top run takes the extended ``stop_reuse``; the two commits differ

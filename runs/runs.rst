@@ -62,7 +62,7 @@ run                                 date        commit   level        stage reac
 016 top, ECO 1 clean run            2026-12-25  ad56f9d  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
 016 partition, release run          2026-12-25  e2b4bfd  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    764,770
 016 top, release run                2026-12-25  e2b4bfd  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
-016 top, release run, stop_reuse    2026-12-25  e477b83  nolana_ulrx  sign-off       @T1     \-       @T2       \-        0    295,644
+016 top, release run, stop_reuse    2026-12-25  e477b83  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
