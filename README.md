@@ -201,8 +201,8 @@ function lanes of release 1.0 name `OUTLINE=base`, since the default is
 release 1.2. It runs in five lanes side by side, the top's function checks on
 9 threads, the partition's on 4, the flow with the own checks, the compact
 outline's flow, and release 1.2's benches, and closes with a line `N passed,
-N failed`. At e2b4bfd it took 12.8 minutes from a clean checkout with an empty
-HOME (`15 passed, 0 failed`), beside a sign-off run of the top.
+N failed`. At f04519d it took 15.2 minutes from a clean checkout with an empty
+HOME (`15 passed, 0 failed`), alone on the machine.
 
 `make signoff` rebuilds both levels of the release from the checkout to GDS,
 each with its ECO (for release 1.2, release 1.1's layouts and then ECO 1),
