@@ -5,8 +5,6 @@ ECO1_CARRIER := $(CARRIER_BUILD)-eco1
 ECO1_CARRIER_KEYS := $(ECO1_CARRIER)/keys
 ECO1_CARRIER_SYNTH := $(ECO1_CARRIER)/synth
 ECO1_CARRIER_NETLIST := $(ECO1_CARRIER_SYNTH)/carrier_rx.v
-ECO1_CARRIER_SOURCES := $(ECO1_CARRIER)/sources
-ECO1_CARRIER_FILES := $(addprefix $(ECO1)/,$(CARRIER_FILES))
 ECO1_CARRIER_RESULTS := $(ECO1_CARRIER)/results/ihp-sg13g2/carrier_rx/eco
 ECO1_CARRIER_LOGS := $(ECO1_CARRIER)/logs/ihp-sg13g2/carrier_rx/eco
 ECO1_CARRIER_CONE := $(ECO1_CARRIER)/cone
@@ -29,19 +27,7 @@ eco1-sources: eco1-outline
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1) < $(ECO1_PATCH)'
 
 # synthesis of the patched RTL with the script, settings and constraints of release 1.1
-.PHONY: carrier-eco1-synth
-carrier-eco1-synth: tools-present eco1-sources
-	@mkdir -p $(ECO1_CARRIER)
-	@$(STAGE) $(ECO1_CARRIER_KEYS)/synth $(ECO1_CARRIER_FILES) $(CARRIER_SDC) tools/synth.tcl -- sh -c '\
-	  rm -rf $(ECO1_CARRIER_SOURCES) && mkdir -p $(ECO1_CARRIER_SOURCES) && \
-	  for file in $(CARRIER_FILES); do mkdir -p $(ECO1_CARRIER_SOURCES)/$$(dirname $$file) && \
-	  cp $(ECO1)/$$file $(ECO1_CARRIER_SOURCES)/$$file && echo $(abspath $(ECO1_CARRIER_SOURCES))/$$file; \
-	  done > $(ECO1_CARRIER)/files.f && \
-	  SYNTH_TOP=carrier_rx SYNTH_FILES=$(ECO1_CARRIER)/files.f SYNTH_SDC=$(CARRIER_SDC) \
-	  SYNTH_OUT=$(ECO1_CARRIER_SYNTH) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_RESETS=core_rst_n \
-	  SYNTH_MACRO_LIBS="$(CARRIER_MACRO_LIBS)" $(SYNTHESIS) tools/synth.tcl > $(ECO1_CARRIER_SYNTH).log 2>&1 || \
-	  { tail -20 $(ECO1_CARRIER_SYNTH).log; exit 1; }'
-	@grep -E 'FLOW-040' $(ECO1_CARRIER_SYNTH).log
+$(eval $(call carrier_synth,carrier-eco1-synth,tools-present eco1-sources,$(ECO1_CARRIER),$(ECO1)/))
 
 # changed cones, and the edits that copy them into release 1.1's routed partition; the estimate is
 # the goal that the layout stage reports against. Three endpoints are expected, since the idle term

@@ -72,17 +72,23 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "FAULT: $$tool is not on PATH"; exit 1; }; done
 	@test -d "$(FLOW_HOME)" && test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "FAULT: FLOW_HOME or PDK_ROOT is not set"; exit 1; }
 
-.PHONY: carrier-synth
-carrier-synth: tools-present
-	@$(STAGE) $(CARRIER_KEYS)/synth $(CARRIER_FILES) $(CARRIER_SDC) tools/synth.tcl -- sh -c '\
-	  rm -rf $(CARRIER_SOURCES) && mkdir -p $(CARRIER_SOURCES) && \
-	  for file in $(CARRIER_FILES); do mkdir -p $(CARRIER_SOURCES)/$$(dirname $$file) && \
-	  cp $$file $(CARRIER_SOURCES)/$$file && echo $(abspath $(CARRIER_SOURCES))/$$file; done > $(CARRIER_BUILD)/files.f && \
-	  SYNTH_TOP=carrier_rx SYNTH_FILES=$(CARRIER_BUILD)/files.f SYNTH_SDC=$(CARRIER_SDC) \
-	  SYNTH_OUT=$(CARRIER_SYNTH) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_RESETS=core_rst_n \
-	  SYNTH_MACRO_LIBS="$(CARRIER_MACRO_LIBS)" $(SYNTHESIS) tools/synth.tcl > $(CARRIER_SYNTH).log 2>&1 || \
-	  { tail -20 $(CARRIER_SYNTH).log; exit 1; }'
-	@grep -E 'FLOW-040' $(CARRIER_SYNTH).log
+# TARGET, PREREQUISITES, BUILD, SOURCE_ROOT: the partition's RTL under SOURCE_ROOT synthesized into BUILD/synth,
+# one script and one set of settings for release 1.1 and for ECO 1's patched copy
+define carrier_synth
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(3)
+	@$(STAGE) $(3)/keys/synth $(addprefix $(4),$(CARRIER_FILES)) $(CARRIER_SDC) tools/synth.tcl -- sh -c '\
+	  rm -rf $(3)/sources && mkdir -p $(3)/sources && \
+	  for file in $(CARRIER_FILES); do mkdir -p $(3)/sources/$$$$(dirname $$$$file) && \
+	  cp $(4)$$$$file $(3)/sources/$$$$file && echo $(abspath $(3)/sources)/$$$$file; done > $(3)/files.f && \
+	  SYNTH_TOP=carrier_rx SYNTH_FILES=$(3)/files.f SYNTH_SDC=$(CARRIER_SDC) \
+	  SYNTH_OUT=$(3)/synth SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_RESETS=core_rst_n \
+	  SYNTH_MACRO_LIBS="$(CARRIER_MACRO_LIBS)" $(SYNTHESIS) tools/synth.tcl > $(3)/synth.log 2>&1 || \
+	  { tail -20 $(3)/synth.log; exit 1; }'
+	@grep -E 'FLOW-040' $(3)/synth.log
+endef
+$(eval $(call carrier_synth,carrier-synth,tools-present,$(CARRIER_BUILD)))
 
 .PHONY: carrier-outline
 carrier-outline: carrier-synth
