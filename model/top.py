@@ -19,6 +19,8 @@ IRQ_ENABLE = 0x0010
 FE_DROPS = 0x0014
 SB_DROPS = 0x0018
 TIMER_ERRORS = 0x001C
+REVISION = 0x0020
+RELEASES = ("1.0", "1.1", "1.2", "1.3")
 CARRIER_BASE = 0x0100
 GAIN, LLR_SCALE, TIMER_LOAD, TIMER_STATUS = 0x0, 0x4, 0x8, 0xC
 PARTITION_BASE = 0x8000
@@ -136,8 +138,20 @@ class SymbolTimer:
                 | (int(self.running) << 17))
 
 
+def revision_value(release):
+    if release not in RELEASES:
+        raise ValueError("unknown release %s" % release)
+    major, minor = (int(part) for part in release.split("."))
+
+    # releases 1.0 to 1.2 leave the address unmapped
+    if (major, minor) < (1, 3):
+        return None
+    return (major << 8) | minor
+
+
 class NolanaUlrx:
-    def __init__(self, block_len=16):
+    def __init__(self, block_len=16, release="1.2"):
+        self.revision = revision_value(release)
         self.carriers = [CarrierRx(block_len) for _ in range(CARRIERS)]
         self.timers = [SymbolTimer(c, self.carriers[c]) for c in range(CARRIERS)]
         for timer in self.timers:
@@ -243,6 +257,8 @@ class NolanaUlrx:
                 timer.errors = 0
         elif addr in (ID, STATUS):
             pass
+        elif addr == REVISION and self.revision is not None:
+            pass
         elif CARRIER_BASE <= addr < CARRIER_BASE + 0x20 * CARRIERS and addr & 0x1F < 0x10:
             carrier = (addr - CARRIER_BASE) >> 5
             register = addr & 0xF
@@ -280,6 +296,8 @@ class NolanaUlrx:
             return self.fe_drops, OKAY
         if addr == SB_DROPS:
             return self.sb_drops, OKAY
+        if addr == REVISION and self.revision is not None:
+            return self.revision, OKAY
         if addr == TIMER_ERRORS:
             value = 0
             for c, timer in enumerate(self.timers):

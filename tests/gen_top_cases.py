@@ -17,6 +17,7 @@ MINIMUM_PS = {CORE: 97700, AXI: 52100, DFE: 97700, DEC: 30000}
 
 ID_REG, CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE = 0x0000, 0x0004, 0x0008, 0x000C, 0x0010
 FE_DROPS, SB_DROPS, TIMER_ERRORS = 0x0014, 0x0018, 0x001C
+REVISION = 0x0020
 
 
 def carrier_register(c, offset):
@@ -28,9 +29,9 @@ def partition_register(c, offset):
 
 
 class TopCase:
-    def __init__(self, name):
+    def __init__(self, name, release="1.2"):
         self.name = name
-        self.model = NolanaUlrx(16)
+        self.model = NolanaUlrx(16, release)
         self.ops = []
         self.streamed = 0
         self.carriers = []
@@ -324,11 +325,15 @@ def top_idle(pool):
     case.finish(0)
 
 
-def top_regs(pool):
-    case = TopCase("regs")
+def top_regs(pool, name="regs", release="1.2"):
+    case = TopCase(name, release)
+    revision = case.model.revision is not None
 
     # reset values
-    for addr in (ID_REG, CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE, FE_DROPS, SB_DROPS, TIMER_ERRORS):
+    registers = [ID_REG, CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE, FE_DROPS, SB_DROPS, TIMER_ERRORS]
+    if revision:
+        registers.append(REVISION)
+    for addr in registers:
         case.read(addr)
     for c in range(4):
         for offset in (0x0, 0x4, 0x8, 0xC):
@@ -363,8 +368,16 @@ def top_regs(pool):
     case.write(carrier_register(0, 0xC), 0xFFFFFFFF)
     case.read(carrier_register(0, 0xC))
 
-    # unmapped addresses
-    for addr in (0x0020, 0x00FC, 0x0110, 0x0180, 0x4000, 0x7FFC):
+    # REVISION under each strobe. The bench drives a strobe field of 0 as all four bytes, so the
+    # empty strobe is left out.
+    if revision:
+        for strobe in range(1, 16):
+            case.write(REVISION, ~case.model.revision, strobe)
+            case.read(REVISION)
+
+    # unmapped addresses, the first of them next to the last top register
+    first = 0x0024 if revision else 0x0020
+    for addr in (first, 0x00FC, 0x0110, 0x0180, 0x4000, 0x7FFC):
         case.read(addr)
         case.write(addr, 0xFFFFFFFF)
     case.read(IRQ_ENABLE)
@@ -799,6 +812,7 @@ def top_cases(pool, only):
         ("data", lambda: top_data(pool)),
         ("idle", lambda: top_idle(pool)),
         ("regs", lambda: top_regs(pool)),
+        ("regs_revision", lambda: top_regs(pool, "regs_revision", "1.3")),
         ("buffer", lambda: top_buffer(pool)),
         ("reset_axi", lambda: top_reset_alone(pool, "reset_axi", AXI)),
         ("reset_dfe", lambda: top_reset_alone(pool, "reset_dfe", DFE)),

@@ -309,3 +309,23 @@ def test_unaligned_access_and_partial_timer_load():
     assert not top.axi_read(0x010C) >> 16 & 1
     top.axi_write(0x0108, (1 << 31) | 7)
     assert top.axi_read(0x010C) >> 16 & 1
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1", "1.2"])
+def test_revision_unmapped_before_release_1_3(release):
+    top = NolanaUlrx(release=release)
+    assert top.axi_read_resp(0x0020) == (0, 2)
+    assert top.axi_write(0x0020, 0xFFFFFFFF) == 2
+    assert top.axi_read_resp(0x0024) == (0, 2)
+
+
+def test_revision_of_release_1_3():
+    top = NolanaUlrx(release="1.3")
+    assert top.axi_read_resp(0x0020) == (0x0103, 0)
+    for strobe in range(16):
+        assert top.axi_write(0x0020, 0xFFFFFEFC, strobe=strobe) == 0
+        assert top.axi_read_resp(0x0020) == (0x0103, 0)
+    assert top.axi_read_resp(0x0024) == (0, 2)
+    assert top.axi_write(0x0024, 0xFFFFFFFF) == 2
+    with pytest.raises(ValueError):
+        NolanaUlrx(release="1.4")
