@@ -3,6 +3,7 @@
 routed database lacks for them, and the gates that rewiring leaves without a reader."""
 import argparse
 import collections
+import fnmatch
 import random
 import re
 from pathlib import Path
@@ -127,7 +128,7 @@ def canonical(master, pins):
 
 
 class Design:
-    def __init__(self, path, library, shapes):
+    def __init__(self, path, library, shapes, free=()):
         modules = netlist.read([path])
         if len(modules) != 1:
             raise SystemExit(f"{path}: {len(modules)} modules, expected one flat netlist")
@@ -135,7 +136,11 @@ class Design:
         self.module = next(iter(modules.values()))
         self.library = library
         self.shapes = shapes
+        self.free = free
         self.idents = {}
+
+    def is_free(self, inst):
+        return any(fnmatch.fnmatchcase(inst, pattern) for pattern in self.free)
 
     def master(self, inst):
         return self.module.instances[inst][0]
@@ -184,6 +189,8 @@ class Design:
                 return shapes.intern(("port", net)), []
             return shapes.intern(("floating", net)), []
         inst, pin = self.module.drivers[net]
+        if self.is_free(inst):
+            return shapes.intern(("free", inst, pin)), []
         kind = self.kind(inst)
         if kind == "leaf":
             return shapes.intern(("leaf", inst, pin)), []
@@ -205,7 +212,7 @@ class Design:
             if net in known:
                 continue
             inst, _ = self.module.drivers.get(net, (None, None))
-            if inst is None or self.kind(inst) in ("leaf", "tie"):
+            if inst is None or self.kind(inst) in ("leaf", "tie") or self.is_free(inst):
                 known[net] = self.ident(net)
                 continue
             inputs = self.inputs(inst)
@@ -228,7 +235,7 @@ class Design:
             seen.add(current)
             nets.append(current)
             inst, _ = self.module.drivers.get(current, (None, None))
-            if inst is not None and self.kind(inst) not in ("leaf", "tie"):
+            if inst is not None and self.kind(inst) not in ("leaf", "tie") and not self.is_free(inst):
                 stack.extend(self.inputs(inst).values())
         return sorted(nets)
 
@@ -311,7 +318,7 @@ class Simulator:
                 stack.pop()
                 continue
             node = self.shapes.nodes[current]
-            if node[0] in ("leaf", "port", "floating"):
+            if node[0] in ("leaf", "port", "floating", "free"):
                 values[current] = self.leaf(current, index)
             elif node[0] == "const":
                 values[current] = MASK if node[1] else 0
@@ -354,7 +361,7 @@ class Simulator:
                 continue
             seen.add(current)
             node = self.shapes.nodes[current]
-            if node[0] in ("leaf", "port", "floating"):
+            if node[0] in ("leaf", "port", "floating", "free"):
                 found.add(current)
             elif node[0] == "not":
                 stack.append(node[1])
@@ -424,14 +431,29 @@ def main():
     parser.add_argument("--edits", required=True, help="Tcl edits to write")
     parser.add_argument("--report", required=True, help="report to write")
     parser.add_argument("--seed", default="eco", help="seed of the random vectors")
+    parser.add_argument("--free", action="append", default=[],
+                        help="cells (a pattern) whose outputs count as free inputs; they are created under their "
+                             "own names, and each such cell that nothing reads is listed beside its partner")
+    parser.add_argument("--hold", action="append", default=[],
+                        help="REGISTER=VALUE: the register's bits are held at the value in extra rounds of every bias, "
+                             "for a patch that only a rare state reaches, such as a read of one address")
+    parser.add_argument("--keep-database", action="store_true",
+                        help="no cell of the routed database may be left without a reader: an endpoint's cone is "
+                             "copied only where no joining gate serves")
+    parser.add_argument("--select", action="store_true",
+                        help="the registers that --hold names form the patch's select term, built once from their "
+                             "outputs in the database; an endpoint whose new cone reads a free cell then takes "
+                             "one gate that adds the free cell under the select, and another may join the select")
+    parser.add_argument("--pairs", help="list to write of the free cells that nothing reads, each with the free cell "
+                                        "of the same group that its group's loads read")
     arguments = parser.parse_args()
 
     library = Library(arguments.liberty)
     check_repairs(library)
     shapes = Shapes()
     final = Design(arguments.final, library, shapes)
-    before = Design(arguments.synthesized, library, shapes)
-    after = Design(arguments.patched, library, shapes)
+    before = Design(arguments.synthesized, library, shapes, arguments.free)
+    after = Design(arguments.patched, library, shapes, arguments.free)
     lines = []
 
     def say(text=""):
@@ -459,6 +481,26 @@ def main():
 
     # function of the differing cones, on shared random leaves
     simulator = Simulator(shapes, library, arguments.seed)
+    held = {}
+    if arguments.hold:
+        rules = {}
+        for rule in arguments.hold:
+            register, value = rule.rsplit("=", 1)
+            rules[register] = int(value, 0)
+        found = set()
+        for ident, node in enumerate(shapes.nodes):
+            if node[0] != "leaf":
+                continue
+            bit = re.fullmatch(r"(.*?)(?:\[(\d+)\])?\$.*", node[1])
+            if bit and bit.group(1) in rules:
+                held[ident] = MASK if (rules[bit.group(1)] >> int(bit.group(2) or 0)) & 1 else 0
+                found.add(bit.group(1))
+        for register in rules:
+            if register not in found:
+                raise SystemExit(f"--hold {register} matches no register output in the compared cones")
+        say(f"register outputs held in {len(Simulator.BIASES)} extra rounds: {len(held)}")
+        for bias in Simulator.BIASES:
+            simulator.add_round(bias, held)
     changed = [key for key in differing if simulator.witness(*pair(key))]
     guided = set()
     while len(guided) < len(changed):
@@ -534,6 +576,9 @@ def main():
             ident = after.ident(current)
             if ident in needed or counterpart(ident) is not None:
                 continue
+            if shapes.nodes[ident][0] == "free":
+                needed.add(ident)
+                continue
             inst = driver_of(current)
             if after.kind(inst) != "buffer":
                 needed.add(ident)
@@ -544,9 +589,9 @@ def main():
     cells = []
     readers = collections.defaultdict(list)
 
-    def add_cell(master, pins):
-        name = f"{arguments.prefix}cell_{len(cells)}"
-        output = f"{arguments.prefix}net_{len(cells)}"
+    def add_cell(master, pins, name=None, output=None):
+        name = name or f"{arguments.prefix}cell_{len(cells)}"
+        output = output or f"{arguments.prefix}net_{len(cells)}"
         cells.append((name, master, library.output(master), output, pins))
         for pin, source in pins.items():
             readers[source].append((name, pin))
@@ -557,6 +602,10 @@ def main():
         found = counterpart(ident, note=True)
         if found is not None:
             return found
+        if shapes.nodes[ident][0] == "free":
+            inst = shapes.nodes[ident][1]
+            created[ident] = add_cell(after.master(inst), {}, inst, net)
+            return created[ident]
         inst = driver_of(net)
         if after.kind(inst) == "buffer":
             return build(next(iter(after.inputs(inst).values())))
@@ -574,6 +623,57 @@ def main():
             return after.ident(new_endpoints[key])
         return final.ident(final.net_of(*key) if key[0] != "port" else key[1])
 
+    # the select term: the AND of the held register outputs, in NOR4 groups of the zeros and AND4 of the rest
+    select = []
+
+    def select_net():
+        if select:
+            return select[0]
+        if not held:
+            raise SystemExit("--select needs registers named by --hold")
+        literals = {}
+        for ident, word in sorted(held.items()):
+            net = counterpart(ident)
+            if net is None:
+                raise SystemExit(f"held register output {shapes.nodes[ident][1]} has no net in the routed database")
+            literals[ident] = (net, word != 0)
+        zeros = [ident for ident, (_, high) in literals.items() if not high]
+        terms = [(literals[ident][0], ident) for ident, (_, high) in literals.items() if high]
+        for start in range(0, len(zeros), 4):
+            group = zeros[start:start + 4]
+            master = f"sg13g2_nor{len(group)}_1" if len(group) > 1 else "sg13g2_inv_1"
+            pins = dict(zip("ABCD", group))
+            ident = compose(shapes, library, master, pins)
+            created[ident] = add_cell(master, {pin: literals[i][0] for pin, i in pins.items()})
+            terms.append((created[ident], ident))
+        while len(terms) > 1:
+            group, terms = terms[:4], terms[4:]
+            master = f"sg13g2_and{len(group)}_1"
+            pins = dict(zip("ABCD", (ident for _, ident in group)))
+            ident = compose(shapes, library, master, pins)
+            created[ident] = add_cell(master, dict(zip("ABCD", (net for net, _ in group))))
+            terms.append((created[ident], ident))
+        select.extend(terms[0])
+        say(f"edit: select term {select[0]} from {len(literals)} held register outputs, {len(cells)} cells")
+        return select[0]
+
+    def select_edit(key, current, target):
+        """one gate: the old net joined with the select, or a free cell added under it"""
+        select_net()
+        old = final.ident(current)
+        for free in sorted(f for f in simulator.support(target) if shapes.nodes[f][0] == "free"):
+            pins = {"A1": free, "A2": select[1], "B1": old}
+            if same(compose(shapes, library, "sg13g2_a21o_1", pins), target):
+                inst, pin = shapes.nodes[free][1:]
+                level = build(after.net_of(inst, pin))
+                say(f"edit: {'/'.join(key)}: sg13g2_a21o_1 adds {level} under the select to its old net {current}")
+                return add_cell("sg13g2_a21o_1", {"A1": level, "A2": select[0], "B1": current})
+        for master, _, (f_pin, h_pin) in REPAIRS:
+            if same(compose(shapes, library, master, {f_pin: old, h_pin: select[1]}), target):
+                say(f"edit: {'/'.join(key)}: {master} joins its old net {current} with the select")
+                return add_cell(master, {f_pin: current, h_pin: select[0]})
+        return None
+
     # each endpoint takes the cheapest of three edits: a copy of its whole new cone; one gate at the
     # endpoint that joins its old net with a net of the new cone; or, with a net that an earlier edit
     # made, one gate that joins that net with a net inside the endpoint's old cone and takes over all
@@ -587,8 +687,14 @@ def main():
             continue
         current = final.net_of(*key) if key[0] != "port" else key[1]
         target = after.ident(new_endpoints[key])
+        if arguments.select:
+            output = select_edit(key, current, target)
+            if output is not None:
+                rewired.append((key, current, output))
+                fixed.add(key)
+                continue
         # the order of choice: fewest cells, then most endpoints mended, then fewest loads moved
-        best = (len(plan(new_endpoints[key])), 0, 0, "copy", None)
+        best = (len(plan(new_endpoints[key])) + (1 << 20 if arguments.keep_database else 0), 0, 0, "copy", None)
         for net in after.cone(new_endpoints[key]):
             for repair in REPAIRS:
                 joined = compose(shapes, library, repair[0], dict(zip(repair[2], (final.ident(current), after.ident(net)))))
@@ -668,8 +774,25 @@ def main():
                 live[source].remove((inst, pin))
                 work.append(source)
 
+    # free cells that nothing reads, such as the unused cell of a pair, beside the created one of their group
+    used = {name: master for name, master, _, _, pins in cells if not pins and after.is_free(name)}
+    unread = []
+    for inst, (master, _) in sorted(after.module.instances.items()):
+        if not after.is_free(inst) or inst in used:
+            continue
+        group = inst.rsplit(".", 1)[0]
+        partners = [name for name in used if name.rsplit(".", 1)[0] == group]
+        if len(partners) != 1:
+            raise SystemExit(f"{inst}: no single created free cell of its group {group}")
+        unread.append((inst, master, partners[0]))
+
     # report
     say()
+    if arguments.free:
+        say(f"free cells created under their own names: {len(used)}")
+        say(f"free cells that nothing reads, placed beside their partner by a later stage: {len(unread)}")
+        for inst, master, partner in unread:
+            say(f"  {inst} ({master}) beside {partner}")
     say(f"endpoints rewired: {len(rewired)}")
     for key, current, target in rewired:
         say(f"  {'/'.join(key)}: {current} -> {target}")
@@ -705,16 +828,18 @@ def main():
            "set eco_released {}",
            "set eco_moved {}",
            ""]
+    def own(name):
+        return name if name.startswith(arguments.prefix) else odb_name(name, module)
+
     for name, master, output, net, _ in cells:
-        out.append(f"set cell [odb::dbInst_create $block [$db findMaster {master}] {name}]")
-        out.append(f"[$cell findITerm {output}] connect [odb::dbNet_create $block {net}]")
+        out.append(f"set cell [odb::dbInst_create $block [$db findMaster {master}] {tcl_word(own(name))}]")
+        out.append(f"[$cell findITerm {output}] connect [odb::dbNet_create $block {tcl_word(own(net))}]")
         out.append("lappend eco_cells $cell")
     for name, _, _, _, pins in cells:
         for pin, source in pins.items():
-            source_name = source if source.startswith(arguments.prefix) else odb_name(source, module)
-            out.append(f"[[$block findInst {name}] findITerm {pin}] connect [$block findNet {tcl_word(source_name)}]")
+            out.append(f"[[$block findInst {tcl_word(own(name))}] findITerm {pin}] connect [$block findNet {tcl_word(own(source))}]")
     for key, current, target in rewired:
-        target_name = target if target.startswith(arguments.prefix) else odb_name(target, module)
+        target_name = own(target)
         if key[0] == "port":
             out.append(f"set bterm [$block findBTerm {tcl_word(odb_name(key[1], module))}]")
             out.append("lappend eco_released [[$bterm getNet] getName]")
@@ -734,6 +859,9 @@ def main():
         if key[0] != "port":
             out.append(f"lappend eco_endpoints [[$block findInst {tcl_word(odb_name(key[0], module))}] findITerm {key[1]}]")
     Path(arguments.edits).write_text("\n".join(out) + "\n")
+    if arguments.pairs:
+        Path(arguments.pairs).write_text("".join(f"{tcl_word(own(inst))} {master} {tcl_word(own(partner))}\n"
+                                                 for inst, master, partner in unread))
 
 
 if __name__ == "__main__":
