@@ -53,7 +53,7 @@
       "+test=throughput",
       "+test=reset +verilator+rand+reset+2",
       "+test=start",
-      "+test=stop_idle_reuse",
+      "+test=stop_idle_reuse_symbol",
       "+test=stop_busy_reuse"
     ]
   },

@@ -440,6 +440,11 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
      - RO, write clears
      - [7:0] carrier 0 to [31:24] carrier 3, strobe errors, each saturating
        at 255 (0)
+   * - 0x0020
+     - REVISION
+     - RO
+     - [15:8] major release, [7:0] minor release, [31:16] zero. Release 1.3
+       reads 0x0000_0103.
    * - 0x0100 + 0x20 x c
      - GAIN
      - RW
@@ -471,6 +476,22 @@ IRQ_STATUS. TIMER_LOAD takes a write only when all four byte strobes are
 set. Partition registers are always written as whole
 words and ignore ``s_axi_wstrb``. Every address in the partition windows is
 answered with OKAY.
+
+REVISION exists from release 1.3. Its value is wired in tie cells and has
+no reset. In releases 1.0 to 1.2 its address is unmapped.
+
+.. list-table:: Answer at 0x0020 by release
+   :header-rows: 1
+
+   * - Release
+     - Read
+     - Write
+   * - 1.0, 1.1, 1.2
+     - 0 with SLVERR
+     - ignored, SLVERR
+   * - 1.3
+     - 0x0000_0103 with OKAY
+     - ignored, OKAY, as for the other read-only registers
 
 Partition registers
 -------------------
@@ -560,10 +581,17 @@ the symbol's end, 1 + u cycles after the walk starts for user u. The queue
 frees slot k of the stopped user's S slots 5 + k cycles after the stop
 applies, so an activation over them is accepted when it is taken 5 + S or
 more cycles after the stop applied and refused before. The queue waits
-while the scheduler's walk, the Gold sequence or the loop engine is busy. After
-a stop inside a symbol it starts when the walk ends, 32 cycles after it
-started, and users stopped at the same symbol end are freed one after
-another in increasing index, 3 + S cycles each.
+while the scheduler's walk, the Gold sequence or the loop engine is busy.
+For stops inside a symbol, with the Gold sequence and the loop engine idle,
+it starts after the walk's last cycle, cycle 32 counted from the walk's
+start, and frees the users stopped at the same symbol end one after another
+in increasing index. Slot k of the first of them is freed at cycle 36 + k.
+User 31 stopped alone is the exception: its stop applies in cycle 32, so
+its slot k is freed 5 + k cycles later, at cycle 37 + k. Slot k of each
+later user is freed 2 + S + k cycles after the first slot of the user
+before it, where S is that user's slot count. In every case an activation
+is accepted when it is taken after the cycle in which the last of its
+slots is freed.
 
 .. list-table::
    :header-rows: 1
@@ -578,15 +606,15 @@ another in increasing index, 3 + S cycles each.
      - 26 cycles
      - an access 26 or more cycles after the stop, so not the next access at the shortest spacing
 
-Release 1.2 frees the slots at these cycles whether or not other registers
-are accessed. Releases 1.0 and 1.1 do so only while the partition has other
-work. In an otherwise idle partition (no other user active, and no pass,
+Releases 1.2 and 1.3 free the slots at these cycles whether or not other
+registers are accessed. Releases 1.0 and 1.1 do so only while the partition
+has other work. In an otherwise idle partition (no other user active, and no pass,
 update, combine or readout pending) their entry clock gate closes in the
 cycle of the stop, and the slots are freed only after the next register
 access opens it, from 5 cycles after that access's ``cfg_req``. A lone
 activation over the slots is then refused whenever it comes, and one that
 follows another access, such as a read of the stopped user's UCFG0, is
-accepted 2 cycles later than in release 1.2.
+accepted 2 cycles later than in releases 1.2 and 1.3.
 
 Receive path
 ============

@@ -102,6 +102,20 @@ Partition runs
      - the same sweeps with user 31 active all through, so that the
        partition is never idle: the control, which passes on every release
      - interface specification, section Partition registers
+   * - ``stop_idle_reuse_symbol`` (release 1.3)
+     - the run ``stop_idle_reuse``, then users stopped inside a symbol of
+       the otherwise idle partition: users 31, 30, 9 (2 slots) and 0 (20
+       slots) alone, and users 3 and 20 (20 and 1 slots) and users 5 and 31
+       (2 and 4 slots) at one symbol end. A lone activation over some of
+       their slots comes at the model's first accepted cycle and one cycle
+       earlier, and each point checks PSTATUS, the activated user's UCFG0
+       and the ``sts_*`` counts against the model. The case takes the
+       walk's start as 10 cycles after body sample 511 at the port, as the
+       RTL has it. It replaces ``stop_idle_reuse`` in release 1.3's design
+       description, and it fails on the RTL made by hand with one more queue
+       cycle per user or with user 31's stop taken a cycle early, where
+       ``stop_idle_reuse`` passes
+     - interface specification, section Partition registers
 
 Top runs
 --------

@@ -24,12 +24,19 @@ USER_BASE = 0x400
 UCFG0, UCFG1, UPHASE, UFREQ = range(4)
 
 # register timing in core_clk cycles: a write that needs no state SRAM access is taken two cycles
-# after its cfg_req, and a stop taken outside a symbol applies one cycle later. The packet queue then
-# frees the stopped user's S accumulator slots one a cycle, and an activation over them is accepted
-# only when it is taken RELEASE_CYCLES + S or more cycles after the stop applied.
+# after its cfg_req, and a stop taken outside a symbol applies one cycle later. A stop taken inside
+# a symbol applies 1 + u cycles after the scheduler's walk at the symbol's end starts, for user u.
 TAKE_CYCLES = 2
 STOP_CYCLES = 1
-RELEASE_CYCLES = 5
+WALK_CYCLES = 32
+
+# the packet queue takes a stopped user QUEUE_TAKE cycles after its stop applies, but not before
+# the walk has ended, and one user at a time, the lowest index first. It spends QUEUE_USER + S
+# cycles on a user of S slots and frees slot k QUEUE_FREE + k cycles after taking it. An activation
+# over a slot is accepted only when it is taken after the cycle in which the slot is freed.
+QUEUE_TAKE = 2
+QUEUE_USER = 2
+QUEUE_FREE = 3
 
 
 def sat16(value):
@@ -164,18 +171,18 @@ class CarrierRx:
 
     # registers
 
-    def write(self, offset, value, cycle=None):
+    def write(self, offset, value, cycle=None, walk=None):
         # cycle is the write's cfg_req, in a count of core_clk cycles that the caller keeps. A write
-        # without one comes long after every earlier write, when every release has ended.
+        # without one comes long after every earlier write, when every release has ended. A stop
+        # taken inside a symbol is written after that symbol with walk, the cycle in which the
+        # scheduler's walk at the symbol's end starts, in the same count.
         offset &= 0xFFC
         value &= 0xFFFFFFFF
-        if cycle is None:
+        if cycle is None and walk is None:
             self.releasing = []
-            taken = None
-        else:
-            taken = cycle + TAKE_CYCLES
+        taken = None if cycle is None else cycle + TAKE_CYCLES
         if offset >= USER_BASE and offset < USER_BASE + 16 * USERS:
-            self._write_user((offset - USER_BASE) >> 4, (offset >> 2) & 3, value, taken)
+            self._write_user((offset - USER_BASE) >> 4, (offset >> 2) & 3, value, taken, walk)
         elif offset == PCTRL:
             self.kp = value & 0x1F
             self.kf = (value >> 8) & 0x1F
@@ -221,7 +228,7 @@ class CarrierRx:
             return self.gap_period | (self.gap_length << 8)
         return 0
 
-    def _write_user(self, u, field, value, taken=None):
+    def _write_user(self, u, field, value, taken=None, walk=None):
         user = self.users[u]
         if field == UPHASE:
             self.phase[u] = value & MASK24
@@ -232,7 +239,7 @@ class CarrierRx:
                 user.ucfg1 = value & 0x1FFFFFFF
         elif user.active:
             if not value & 1:
-                self._stop(u, taken)
+                self._stop(u, taken, walk)
         else:
             user.ucfg0 = value & 0xFFFFFE
             if value & 1:
@@ -247,9 +254,8 @@ class CarrierRx:
             for other in self.users
         )
         if taken is not None:
-            self.releasing = [entry for entry in self.releasing if entry[2] > taken]
-            overlap |= any(first < stop_end and stop_first < end
-                           for stop_first, stop_end, _ in self.releasing)
+            overlap |= any(first <= slot < end and taken <= freed
+                           for slot, freed in self._released())
         if end > ACCUMULATOR_SLOTS or overlap:
             self.refused = True
             self.refused_events += 1
@@ -263,14 +269,34 @@ class CarrierRx:
         user.slots_tx = 0
         user.acquired = False
 
-    def _stop(self, u, taken=None):
+    def _stop(self, u, taken=None, walk=None):
         user = self.users[u]
         user.active = False
         user.on_air = False
         user.suspended = False
-        if taken is not None:
-            free = taken + STOP_CYCLES + RELEASE_CYCLES + user.slots_used
-            self.releasing.append((user.first_slot, user.first_slot + user.slots_used, free))
+        if walk is not None:
+            ready = max(walk + 1 + u + QUEUE_TAKE, walk + WALK_CYCLES + 1)
+        elif taken is not None:
+            ready = taken + STOP_CYCLES + QUEUE_TAKE
+        else:
+            return
+        self.releasing.append((u, user.first_slot, user.slots_used, ready))
+
+    def _released(self):
+        # (slot, cycle in which the queue frees it) for each stop given with a cycle or a walk
+        freed = []
+        waiting = list(self.releasing)
+        idle = None
+        while waiting:
+            start = min(ready for _, _, _, ready in waiting)
+            if idle is not None:
+                start = max(start, idle)
+            entry = min(entry for entry in waiting if entry[3] <= start)
+            waiting.remove(entry)
+            _, first, count, _ = entry
+            freed.extend((first + k, start + QUEUE_FREE + k) for k in range(count))
+            idle = start + QUEUE_USER + count
+        return freed
 
     @property
     def idle(self):

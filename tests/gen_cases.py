@@ -4,6 +4,7 @@
 Run from the repository root: python3 tests/gen_cases.py
 """
 
+import copy
 import os
 import sys
 
@@ -615,7 +616,84 @@ def reuse_on_air(case, user_index, pool_user, slots):
     case.read(LANE_SAMPLES)
 
 
-def case_stop_reuse(pool, name, busy):
+# stops inside a symbol of an otherwise idle partition: the users stopped at one symbol end (index,
+# first slot, resource units, repetitions) in the order of their stops, and the user then activated
+# over some of their slots
+SYMBOL_END_GROUPS = [
+    ([(31, 0, 1, 1)], (12, 0, 1, 1)),
+    ([(30, 0, 1, 1)], (12, 0, 1, 1)),
+    ([(9, 4, 1, 2)], (12, 5, 1, 1)),
+    ([(0, 8, 10, 2)], (12, 8, 10, 2)),
+    ([(20, 24, 1, 1), (3, 0, 10, 2)], (12, 24, 1, 1)),
+    ([(5, 0, 1, 2), (31, 2, 2, 2)], (12, 2, 4, 1)),
+]
+
+# The interface specification times these releases from the start of the scheduler's walk at the
+# symbol's end, which no port shows. The case takes the RTL's start, 10 cycles after body sample 511
+# is at the port, as given, so a wrong start fails every group alike, and a wrong order or spacing
+# of the releases only the groups that depend on it. A timed write of delay 511 * pace + c has its
+# cfg_req c cycles after body sample 511.
+WALK_START = 10
+
+
+def symbol_end_word(index, first, n_ru, repetitions):
+    return user_registers(reuse_user(3, n_ru, repetitions, 900), index, first)
+
+
+def symbol_end_accepted(model, index, word, cycle):
+    trial = copy.deepcopy(model)
+    trial.write(user_base(index), word, cycle=cycle)
+    return trial.users[index].active
+
+
+def symbol_end_step(case, stopped, activated, early):
+    # cycles count from body sample 511 at the port
+    for user in stopped:
+        case.write(user_base(user[0]), symbol_end_word(*user)[3][1])
+    index = activated[0]
+    word = symbol_end_word(*activated)[3][1]
+
+    trial = copy.deepcopy(case.model)
+    for user in stopped:
+        trial.write(user_base(user[0]), 0, walk=WALK_START)
+    cycle = next(c for c in range(WALK_START, WALK_START + 100)
+                 if symbol_end_accepted(trial, index, word, c))
+    cycle -= int(early)
+
+    for k, user in enumerate(stopped):
+        case.op(TIMED_WRITE, 100 * case.pace + 10 * k, user_base(user[0]) >> 2, 0)
+    case.op(TIMED_WRITE, 511 * case.pace + cycle, user_base(index) >> 2, word)
+    case.symbol(0, 1)
+    for user in stopped:
+        case.model.write(user_base(user[0]), 0, walk=WALK_START)
+    case.model.write(user_base(index), word, cycle=cycle)
+    assert case.model.users[index].active != early
+
+    case.read(PSTATUS, 0x6)
+    case.write(PSTATUS, 0x4)
+    case.read(user_base(index))
+    case.op(COUNTS, 0, case.model.done_events, case.model.refused_events, case.model.drop_events)
+    case.write(user_base(index), 0)
+    case.wait(REUSE_SETTLE)
+
+
+def reuse_after_symbol_end(case):
+    users = {}
+    for stopped, activated in SYMBOL_END_GROUPS:
+        for user in stopped + [activated]:
+            users.setdefault(user[0], user)
+    for user in users.values():
+        for offset, value in symbol_end_word(*user)[:3]:
+            case.write(offset, value)
+
+    # each group one cycle ahead of the model's first accepted activation, and at it
+    for stopped, activated in SYMBOL_END_GROUPS:
+        for early in (True, False):
+            symbol_end_step(case, stopped, activated, early)
+    case.read(PSTATUS, 0x7)
+
+
+def case_stop_reuse(pool, name, busy, symbol_end=False):
     case = PartitionCase(name, pool, users_on_air=1)
     case.write(CELL, CELL_ID)
     words = reuse_words(case.write)
@@ -642,6 +720,8 @@ def case_stop_reuse(pool, name, busy):
                 case.wait(REUSE_SETTLE)
     case.read(PSTATUS, 0x7)
     case.op(COUNTS, 0, case.model.done_events, case.model.refused_events, case.model.drop_events)
+    if symbol_end:
+        reuse_after_symbol_end(case)
     case.finish()
 
 
@@ -664,6 +744,8 @@ def main():
         ("start", case_start, pool),
         ("stop_idle_reuse", lambda source: case_stop_reuse(source, "stop_idle_reuse", False), pool),
         ("stop_busy_reuse", lambda source: case_stop_reuse(source, "stop_busy_reuse", True), pool),
+        ("stop_idle_reuse_symbol",
+         lambda source: case_stop_reuse(source, "stop_idle_reuse_symbol", False, True), pool),
     ]
     for name, function, source in cases:
         if not only or name in only:
