@@ -181,11 +181,30 @@ hold-classes: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF))
 hold-classes-self-test: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF))
 	@$(HOLD_CLASSES) --work $(HOLD_CLASSES_BUILD)/self_test --self-test
 
+# from release 1.3 on, every REVISION bit of the final top netlist is read through the register block
+# from one cell of its tie pair, with both cells kept, and the bits give the release's value
+REVISION_OF_1.3 := 0x0103
+REVISION_NETLIST ?= $(TOP_RELEASE_RESULTS)/6_final.v
+REVISION_CHECK = python3 scripts/revision_check.py $(REVISION_NETLIST) \
+  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --expected $(REVISION_OF_$(RELEASE))
+REVISION_RELEASE = test -n "$(REVISION_OF_$(RELEASE))" || { echo "FAIL: release $(RELEASE) has no REVISION register"; exit 1; }
+REVISION_TARGETS = $(if $(REVISION_OF_$(RELEASE)),$(1))
+
+.PHONY: nolana_ulrx-revision nolana_ulrx-revision-self-test
+nolana_ulrx-revision:
+	@$(REVISION_RELEASE)
+	@$(REVISION_CHECK)
+
+nolana_ulrx-revision-self-test:
+	@$(REVISION_RELEASE)
+	@$(REVISION_CHECK) --self-test --work $(CHECKS_BUILD)/revision/self_test
+
 .PHONY: checks checks-self-test
 checks: carrier-scan-shift nolana_ulrx-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown \
-  softbit-reset carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power flat-timing
+  softbit-reset carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power flat-timing \
+  $(call REVISION_TARGETS,nolana_ulrx-revision)
 checks-self-test: scan-shift-self-test reset-unknown-self-test softbit-reset-self-test hold-area-self-test \
-  clock-tree-self-test idle-power-self-test flat-timing-self-test
+  clock-tree-self-test idle-power-self-test flat-timing-self-test $(call REVISION_TARGETS,nolana_ulrx-revision-self-test)
 
 # release 1.2's top is release 1.1's with the partition's GDS merged again. The sign-off command refuses a
 # start DEF equal to the final one, so this check shows that the top's layout is unchanged and that the top

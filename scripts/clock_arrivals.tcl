@@ -64,4 +64,17 @@ foreach inst [$block getInsts] {
   set pin [get_pins [$inst getName]/core_clk]
   puts $out "partition [get_full_name $pin] [get_property $pin arrival_max_rise]"
 }
+
+# spare flops with their clock on a tie-low cell are off the tree; one that a metal change clocks is
+# listed as a register above
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      puts $out "spare [$inst getName]/CLK"
+    }
+  }
+}
 close $out

@@ -13,12 +13,14 @@ TREE_FANOUT = 64
 
 def read(path):
     tree = None
-    sinks = {"register": {}, "sram": {}, "partition": {}}
+    sinks = {"register": {}, "sram": {}, "partition": {}, "spare": {}}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
             if words[:1] == ["tree"] and len(words) == 3:
                 tree = (int(words[1]), int(words[2]))
+            elif words[:1] == ["spare"] and len(words) == 2:
+                sinks["spare"][words[1]] = None
             elif len(words) == 3 and words[0] in sinks:
                 sinks[words[0]][words[1]] = float(words[2])
             else:
@@ -57,10 +59,16 @@ def srams(name, sinks, registers):
         print(f"  {name} SRAM {pin}: {arrival:.3f} ns, {mean - arrival:+.3f} ns advance on the register mean")
 
 
+def spares(name, sinks):
+    if sinks["spare"]:
+        print(f"{name}: {len(sinks['spare'])} spare flops with their clock tied low, not sinks of the tree")
+
+
 def judge(partition_path, top_path):
     tree, sinks = read(partition_path)
     passed = tree_built("carrier_rx", tree)
     passed &= spread("carrier_rx", sinks["register"], PARTITION_SKEW, PARTITION_INSERTION)
+    spares("carrier_rx", sinks)
     srams("carrier_rx", sinks, sinks["register"])
     if not top_path:
         return passed
@@ -78,6 +86,7 @@ def judge(partition_path, top_path):
         for register, arrival in sinks["register"].items():
             block[f"{instance}/{register}"] = offset + arrival
     passed &= spread("nolana_ulrx", block, BLOCK_SKEW, BLOCK_INSERTION)
+    spares("nolana_ulrx", top_sinks)
     srams("nolana_ulrx", top_sinks, block)
     return passed
 

@@ -83,8 +83,28 @@ def scope(pin, partitions):
     return head if "/" in pin and head in partitions else "top"
 
 
+def without_spares(constraints, spares):
+    """the constraint check's report less the spare flops in its list of unclocked register pins"""
+    blocks = []
+    for line in constraints.splitlines():
+        if line[:1].isspace() and blocks:
+            blocks[-1].append(line)
+        elif line.strip():
+            blocks.append([line])
+    kept = []
+    for block in blocks:
+        if re.search(r"unclocked register/latch pins?\.", block[0]):
+            pins = [line for line in block[1:] if line.strip() not in spares]
+            if not pins:
+                continue
+            block = block[:1] + pins
+        kept.extend(block)
+    return "\n".join(kept)
+
+
 def parse(name, text, log_text, constraints, checks):
-    session = {"name": name, "faults": [], "slack": {}, "misses": {}, "paths": [], "unannotated": {}, "scope": {}}
+    session = {"name": name, "faults": [], "slack": {}, "misses": {}, "paths": [], "unannotated": {}, "scope": {},
+               "spares": set()}
     faults = session["faults"]
     for line in text.splitlines():
         words = line.split() or [""]
@@ -108,6 +128,8 @@ def parse(name, text, log_text, constraints, checks):
             session["scope"].setdefault(words[1], {})[words[2]] = float(words[3])
         elif words[0] == "path":
             session["paths"].append((words[1], words[2], float(words[3]), words[4], words[5]))
+        elif words[0] == "spare" and len(words) == 2:
+            session["spares"].add(words[1])
         elif words[0] != "done":
             raise ValueError(f"{name}: unparsed line: {line}")
     for where, count in sorted(session["unannotated"].items()):
@@ -117,6 +139,8 @@ def parse(name, text, log_text, constraints, checks):
         faults.append(f"{mismatches} nodes of the parasitics that the netlist lacks")
     for message in re.findall(r"^.*(?:\[ERROR|\[WARNING STA-\d+\].*not found).*$", log_text, re.M):
         faults.append(message.strip())
+    if session["spares"]:
+        constraints = without_spares(constraints, session["spares"])
     if constraints.strip():
         faults.append("check_setup: " + " / ".join(line.strip() for line in constraints.splitlines()[:3] if line.strip()))
     missing = [check for check in checks if check not in session["slack"] or check not in session["scope"]]
@@ -157,8 +181,9 @@ def report(sessions, expected, trial, header):
     for session in sessions:
         partitions = session.get("partitions", [])
         print()
+        spares = f", {len(session['spares'])} spare flops with their clock tied low" if session["spares"] else ""
         print(f"{session['name']}: partitions {' '.join(partitions)}, "
-              f"{session.get('unloaded', 0)} unloaded drivers without parasitics")
+              f"{session.get('unloaded', 0)} unloaded drivers without parasitics{spares}")
         for check in session["slack"]:
             for kind, title in (("worst", "worst"), ("boundary", "worst across a partition boundary")):
                 paths = sorted((path for path in session["paths"] if path[0] == check and path[1] == kind),

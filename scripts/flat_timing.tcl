@@ -71,6 +71,17 @@ if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
 set_propagated_clock [all_clocks]
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $::env(FLAT_OUT).constraints
 
+# spare flops with their clock on a tie-low cell, which the check above lists as unclocked
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] > 0} continue
+  set cell [get_cells -of_objects $pin]
+  if {![string match spare_* [lindex [split [get_full_name $cell] /] end]]} continue
+  set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[lmap driver $drivers {get_property [get_cells -of_objects $driver] ref_name}] eq "sg13g2_tielo"} {
+    puts $out "spare [get_full_name $pin]"
+  }
+}
+
 # slack, misses, the worst endpoints and the worst paths across a partition's boundary
 set boundary [get_pins -of_objects $partitions]
 foreach check $::env(FLAT_CHECKS) {

@@ -5,6 +5,7 @@ import sys
 
 LIMIT = 0.10
 HOLD_NAME = re.compile(r"hold\d+$")
+SPARE_NAME = re.compile(r"spare_\d+_")
 SRAM_INPUT = re.compile(r"[AB]_(DIN|BM|ADDR)\b")
 PHYSICAL_ONLY = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 
@@ -31,9 +32,7 @@ def section(text, name):
     return match.group(1)
 
 
-def measure(def_path, sizes):
-    with open(def_path) as handle:
-        text = handle.read()
+def components_of(text):
     components = {}
     for entry in section(text, "COMPONENTS").split(";"):
         words = entry.split()
@@ -42,6 +41,22 @@ def measure(def_path, sizes):
         if words[0] != "-" or len(words) < 3:
             raise ValueError(f"unparsed component: {entry.strip()[:80]}")
         components[words[1]] = words[2]
+    return components
+
+
+def spares(def_path, sizes):
+    """area and count of the spare cells, which stand among the standard cells"""
+    with open(def_path) as handle:
+        components = components_of(handle.read())
+    found = [sizes[master] for instance, master in components.items()
+             if SPARE_NAME.match(instance) and master in sizes]
+    return sum(found), len(found)
+
+
+def measure(def_path, sizes):
+    with open(def_path) as handle:
+        text = handle.read()
+    components = components_of(text)
 
     # drivers of the SRAM inputs, through chains of delay cells
     drivers = {}
@@ -95,6 +110,9 @@ def report(def_path, sizes):
     print(f"{os.path.basename(def_path)}: standard cells {standard:.0f} um2 ({cells} cells)")
     print(f"  hold repair cells elsewhere {hold:.0f} um2 ({hold_count} cells)")
     print(f"  SRAM input delay cells {delay:.0f} um2 ({delay_count} cells at {sram_pins} SRAM input pins)")
+    spare_area, spare_count = spares(def_path, sizes)
+    if spare_count:
+        print(f"  spare cells {spare_area:.0f} um2 ({spare_count} cells), standard cells and no hold buffers")
     print(f"  hold buffers {hold + delay:.0f} um2, {100 * share:.2f}% of standard-cell area (limit {100 * LIMIT:.0f}%)")
     return share <= LIMIT
 

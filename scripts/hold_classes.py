@@ -155,7 +155,7 @@ def run_session(args, level, corner, mode, work, variables):
 
 def parse(name, text, log_text):
     session = {"name": name, "faults": [], "ends": {}, "froms": {}, "groups": {}, "sinks": {}, "clocks": {},
-               "hold_cells": {}, "ports": {}, "crossings": [], "unannotated": 0}
+               "hold_cells": {}, "ports": {}, "crossings": [], "unannotated": 0, "spares": []}
     faults = session["faults"]
     for line in text.splitlines():
         words = line.split()
@@ -178,6 +178,8 @@ def parse(name, text, log_text):
             session["sinks"].setdefault(words[1], []).append((words[2], words[3], words[4], words[5]))
         elif key == "stray":
             faults.append(f"the clock of {words[2]} reaches {words[1]}, which is neither a tree cell nor a clock pin")
+        elif key == "spare" and len(words) == 2:
+            session["spares"].append(words[1])
         elif key == "unreached":
             faults.append(f"register clock pin {words[1]} is on no functional clock tree")
         elif key == "clock_mismatch":
@@ -424,6 +426,10 @@ def level_report(level, sessions, homes, cells, reference, signoff, flat, corner
                      f"{', '.join(pins)} pins from {', '.join(starts)}, which have no hold check in either mode "
                      f"because both modes hold {', '.join(starts)} constant. They are counted with the ports, "
                      f"where their paths start.")
+    spares = sessions[SESSIONS[0]]["spares"]
+    if spares:
+        notes.append(f"{len(spares)} spare flops have their clock tied low, so they stand on no clock tree and "
+                     f"have no hold path.")
     if level["pair"]:
         notes.append(f"{level['pair'][0]} and {level['pair'][1]} are related as 2:1 by their periods, with no "
                      f"clock group or false path between them, so their crossing is timed.")

@@ -131,6 +131,24 @@ dict for {name entries} $sinks {
     emit sink $name $pin $domain [lindex {free gated} $gated] $master
   }
 }
+
+# a spare flop whose clock a tie-low cell holds; one that a metal change clocks is reached like any other
+proc tied_spare {name} {
+  set inst [$::block findInst $name]
+  if {![string match spare_* $name] || $inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
 dict for {pin _} $clock_pins {
   set split [string last / $pin]
   set name [string range $pin 0 [expr {$split - 1}]]
@@ -140,7 +158,9 @@ dict for {pin _} $clock_pins {
       if {[lindex $entry 0] eq [string range $pin [expr {$split + 1}] end]} { set found 1 }
     }
   }
-  if {!$found} {
+  if {!$found && [tied_spare $name]} {
+    emit spare $pin
+  } elseif {!$found} {
     emit unreached $pin
   }
 }

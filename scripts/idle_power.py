@@ -48,6 +48,18 @@ def standard_cell_power(report):
     return float(groups["Total"]) - float(groups["Macro"]) - float(groups["Pad"])
 
 
+def spare_toggles(pins):
+    """spare cells in an activity file by pin, and the toggles on their pins"""
+    with open(pins) as handle:
+        text = handle.read()
+    cells = 0
+    toggles = 0
+    for match in re.finditer(r"^\(INSTANCE spare_\d+_\w+\n\(NET\n(.*?)^\)\n\)", text, re.M | re.S):
+        cells += 1
+        toggles += sum(int(count) for count in re.findall(r"\(TC (\d+)\)", match.group(1)))
+    return cells, toggles
+
+
 def judge(idle_report, full_report):
     idle = standard_cell_power(idle_report)
     full = standard_cell_power(full_report)
@@ -127,6 +139,9 @@ def main():
             with open(report) as handle:
                 annotated = re.search(r"Annotated (\d+) pin activities", handle.read())
             print(f"{name}: {nets} nets on {cells} cells, {annotated.group(1) if annotated else 'no'} pin activities")
+            spares, toggles = spare_toggles(pins)
+            if spares:
+                print(f"{name}: {spares} spare cells, {toggles} toggles on their pins")
             if not annotated or int(annotated.group(1)) < cells:
                 raise ValueError(f"{name}: activity did not reach the cells")
         passed = judge(idle_report, full_report)

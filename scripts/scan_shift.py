@@ -18,6 +18,25 @@ def scan_flops(modules, top):
     return count
 
 
+def tied_low(module, net):
+    if net == "1'b0":
+        return True
+    driver = module.drivers.get(net)
+    return driver is not None and module.instances[driver[0]][0] == "sg13g2_tielo"
+
+
+def spare_flops(modules, top, path=""):
+    """spare flops by instance path, with whether their clock and reset are tied low"""
+    found = {}
+    module = modules[top]
+    for name, (master, pins) in module.instances.items():
+        if master.startswith("sg13g2_sdf") and name.startswith("spare_"):
+            found[path + name] = tied_low(module, pins.get("CLK")) and tied_low(module, pins.get("RESET_B"))
+        elif master in modules:
+            found.update(spare_flops(modules, master, f"{path}{name}/"))
+    return found
+
+
 def run(netlists, top, bench, simulator, work):
     try:
         modules = netlist.read(netlists)
@@ -33,8 +52,25 @@ def run(netlists, top, bench, simulator, work):
     total = scan_flops(modules, top)
     for k, (flops, latches, inverted) in enumerate(chains):
         print(f"chain {k}: {len(flops)} flops, {latches} lockup latches{', inverting' if inverted else ''}")
-    print(f"{traced} of {total} scan flops on the chains")
-    if traced != total:
+
+    # spare flops stay off the chains until a metal change uses one, and then it must join a chain
+    on_chains = {flop for flops, latches, inverted in chains for flop in flops}
+    spares = {name: tied for name, tied in spare_flops(modules, top).items() if name not in on_chains}
+    if spares:
+        scopes = {}
+        for name in spares:
+            scope = name.rsplit("/", 1)[0] if "/" in name else top
+            scopes[scope] = scopes.get(scope, 0) + 1
+        counts = ", ".join(f"{count} in {scope}" for scope, count in scopes.items())
+        print(f"{len(spares)} spare flops off the chains: {counts}")
+        loose = sorted(name for name, tied in spares.items() if not tied)
+        if loose:
+            print(f"FAIL: {len(loose)} spare flops off the chains without their clock and reset tied low: "
+                  f"{', '.join(loose[:5])}")
+            return False
+        print("  clock and reset of each tied low, so each is held in reset and shifts nothing")
+    print(f"{traced} of {total - len(spares)} scan flops on the chains{', the spare flops apart' if spares else ''}")
+    if traced != total - len(spares):
         print("FAIL: scan flops outside every chain")
         return False
 

@@ -8,26 +8,27 @@ cd "$(dirname "$0")/.."
 # extra arguments of both sign-off runs, e.g. SIGNOFF_ARGS=--record after a change that moves the figures
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 
-# the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1 with ECO 1, each in
-# build folders of its own; make passes its RELEASE
+# the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1 with ECO 1, 1.3
+# release 1.2 with ECO 2, each in build folders of its own; make passes its RELEASE
 case ${RELEASE:-}/${OUTLINE:-} in
     /base) RELEASE=1.0 ;;
     /compact) RELEASE=1.1 ;;
-    /) RELEASE=1.2 ;;
+    /) RELEASE=1.3 ;;
 esac
 case $RELEASE in
     1.0) suffix= ; carrier_config=signoff/carrier_rx.toml ; top_config=signoff/nolana_ulrx.toml ;;
     1.1) suffix=-compact ; carrier_config=signoff/carrier_rx.toml ; top_config=signoff/nolana_ulrx.toml ;;
     1.2) suffix=-compact-eco1 ; carrier_config=signoff/carrier_rx-eco1.toml ; top_config=signoff/nolana_ulrx-eco1.toml ;;
-    *) echo "RELEASE is $RELEASE, not 1.0, 1.1 or 1.2"; exit 2 ;;
+    1.3) suffix=-compact-eco2 ; carrier_config=signoff/carrier_rx-eco2.toml ; top_config=signoff/nolana_ulrx-eco2.toml ;;
+    *) echo "RELEASE is $RELEASE, not 1.0, 1.1, 1.2 or 1.3"; exit 2 ;;
 esac
 export RELEASE
 unset OUTLINE
 
-# the outline's build folders in the sign-off configurations of releases 1.0 and 1.1; release 1.2's
+# the outline's build folders in the sign-off configurations of releases 1.0 and 1.1; the ECO releases'
 # configurations name their own
 case $RELEASE in
-    1.2) outline_vars=() ; views_vars=() ;;
+    1.2|1.3) outline_vars=() ; views_vars=() ;;
     *) outline_vars=(-D "outline=$suffix") ; views_vars=(-D "partition_views=build/carrier_rx$suffix/final_abstract") ;;
 esac
 
@@ -91,6 +92,9 @@ step idle-power final_checks nolana_ulrx-idle-power
 step flat-timing make --no-print-directory flat-timing
 if [ "$RELEASE" = 1.2 ]; then
     step top-unchanged make --no-print-directory nolana_ulrx-eco1-unchanged
+fi
+if [ "$RELEASE" = 1.3 ]; then
+    step revision make --no-print-directory nolana_ulrx-revision
 fi
 step self-tests make --no-print-directory checks-self-test
 step carrier_rx$suffix background_whole "$carrier_run" build/signoff/carrier_rx$suffix.log
