@@ -7,22 +7,24 @@ SIGNOFF_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1's layout with ECO 1.
-# OUTLINE alone selects the release first built on it; each outline is built in folders of its own
+# the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1's layout with ECO 1,
+# 1.3 release 1.2's layout with ECO 2. OUTLINE alone selects the release first built on it; each outline
+# is built in folders of its own
 RELEASE_OF_base := 1.0
 RELEASE_OF_compact := 1.1
 OUTLINE_OF_1.0 := base
 OUTLINE_OF_1.1 := compact
 OUTLINE_OF_1.2 := compact
+OUTLINE_OF_1.3 := compact
 ifneq ($(origin OUTLINE),undefined)
 ifeq ($(filter base compact,$(OUTLINE)),)
 $(error OUTLINE is $(OUTLINE), not base or compact)
 endif
 RELEASE ?= $(RELEASE_OF_$(OUTLINE))
 endif
-RELEASE ?= 1.2
-ifeq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
-$(error RELEASE is $(RELEASE), not 1.0, 1.1 or 1.2)
+RELEASE ?= 1.3
+ifeq ($(filter 1.0 1.1 1.2 1.3,$(RELEASE)),)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2 or 1.3)
 endif
 OUTLINE ?= $(OUTLINE_OF_$(RELEASE))
 ifneq ($(OUTLINE),$(OUTLINE_OF_$(RELEASE)))
@@ -33,7 +35,9 @@ OUTLINE_SUFFIX := $(if $(COMPACT),-compact)
 
 # a functional ECO on the outline's routed layout, and the folders of the release's final layouts, views
 # and checks
-ECO := $(if $(filter 1.2,$(RELEASE)),eco1)
+ECO_OF_1.2 := eco1
+ECO_OF_1.3 := eco2
+ECO := $(ECO_OF_$(RELEASE))
 RELEASE_SUFFIX := $(OUTLINE_SUFFIX)$(if $(ECO),-$(ECO))
 CARRIER_DESIGN := designs/carrier_rx$(if $(ECO),_$(ECO)).json
 TOP_DESIGN := designs/nolana_ulrx$(if $(ECO),_$(ECO)).json

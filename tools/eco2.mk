@@ -1,0 +1,149 @@
+# ECO 2, release 1.3, on release 1.2's layouts
+ECO2 := build/eco2
+ECO2_PATCHES := $(ECO1_PATCH) eco/eco2.patch
+ECO2_CARRIER := $(CARRIER_BUILD)-eco2
+ECO2_CARRIER_KEYS := $(ECO2_CARRIER)/keys
+ECO2_CARRIER_RESULTS := $(ECO2_CARRIER)/results/ihp-sg13g2/carrier_rx/eco
+ECO2_CARRIER_LOGS := $(ECO2_CARRIER)/logs/ihp-sg13g2/carrier_rx/eco
+ECO2_FINAL_ABSTRACT := $(ECO2_CARRIER)/final_abstract
+ECO2_TOP := $(TOP_BUILD)-eco2
+ECO2_TOP_KEYS := $(ECO2_TOP)/keys
+ECO2_TOP_SYNTH := $(ECO2_TOP)/synth
+ECO2_TOP_NETLIST := $(ECO2_TOP_SYNTH)/nolana_ulrx.v
+ECO2_TOP_CONE := $(ECO2_TOP)/cone
+ECO2_TOP_RESULTS := $(ECO2_TOP)/results/ihp-sg13g2/nolana_ulrx/eco
+ECO2_TOP_LOGS := $(ECO2_TOP)/logs/ihp-sg13g2/nolana_ulrx/eco
+
+# patched copy of the RTL, both patches in order, which release 1.3's design descriptions name
+.PHONY: eco2-sources
+eco2-sources: eco1-outline
+	@$(STAGE) $(ECO2)/keys/sources rtl $(ECO2_PATCHES) -- sh -c '\
+	  mkdir -p $(ECO2) && rm -rf $(ECO2)/rtl && cp -r rtl $(ECO2)/ && \
+	  for patch in $(ECO2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO2) < $$patch || exit 1; done'
+
+# the top's patched RTL synthesized with release 1.1's script, settings, constraints and partition view
+ECO2_TOP_FILES := $(addprefix $(ECO2)/,$(TOP_FILES)) $(ECO2)/rtl/lib/metal_revision.sv
+.PHONY: nolana_ulrx-eco2-synth
+nolana_ulrx-eco2-synth: tools-present eco2-sources carrier-final-abstract
+	@mkdir -p $(ECO2_TOP_SYNTH)
+	@printf '%s\n' $(abspath $(ECO2_TOP_FILES)) > $(ECO2_TOP)/files.f
+	@$(STAGE) $(ECO2_TOP_KEYS)/synth $(ECO2_TOP_FILES) $(TOP_SDC) $(TOP_PARTITION_SLOW) tools/synth.tcl -- \
+	  env SYNTH_TOP=nolana_ulrx SYNTH_FILES=$(ECO2_TOP)/files.f SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_OUT=$(ECO2_TOP_SYNTH) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  SYNTH_RESETS="core_rst_n axi_rst_n dfe_rst_n dec_rst_n" \
+	  sh -c '$(SYNTHESIS) tools/synth.tcl > $(ECO2_TOP_SYNTH).log 2>&1 || { tail -20 $(ECO2_TOP_SYNTH).log; exit 1; }'
+	@grep -E 'FLOW-040' $(ECO2_TOP_SYNTH).log
+
+# spare cells: clusters of ten gates and a scan flop, every input tied low by the cluster's own tie cell
+ECO2_FILL := FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" ECO_FILL_PREFIX=eco2_fill_ ECO_THREADS=4
+ECO2_CARRIER_SPARES := SPARE_CLUSTERS=40 SPARE_PITCH=190 SPARE_DENSE="u_lane u_engine u_scheduler"
+ECO2_TOP_SPARES := SPARE_CLUSTERS=15 SPARE_PITCH=190 SPARE_PORTS="s_axi_* dec_*"
+
+# the partition: spares alone on release 1.2's final database
+.PHONY: carrier-eco2-layout
+carrier-eco2-layout: carrier-eco1
+	@mkdir -p $(ECO2_CARRIER_RESULTS) $(ECO2_CARRIER_LOGS)
+	@$(STAGE) $(ECO2_CARRIER_KEYS)/eco $(ECO1_CARRIER_RESULTS)/6_final.odb $(ECO1_CARRIER_RESULTS)/6_final.sdc \
+	  flow/eco/spare_cells.tcl flow/carrier_rx/global_route.tcl -- sh -c '\
+	  ECO_DB=$(ECO1_CARRIER_RESULTS)/6_final.odb ECO_SDC=$(ECO1_CARRIER_RESULTS)/6_final.sdc \
+	  ECO_LAYERS=flow/carrier_rx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" $(ECO2_FILL) $(ECO2_CARRIER_SPARES) \
+	  ECO_DRC=$(ECO2_CARRIER_RESULTS)/5_route_drc.rpt ECO_OUT_DB=$(ECO2_CARRIER_RESULTS)/5_route.odb \
+	  ECO_OUT_DEF=$(ECO2_CARRIER_RESULTS)/5_route.def ECO_OUT_VERILOG=$(ECO2_CARRIER_RESULTS)/5_route.v \
+	  ECO_OUT_SDC=$(ECO2_CARRIER_RESULTS)/5_route.sdc \
+	  $(LAYOUT) -exit flow/eco/spare_cells.tcl > $(ECO2_CARRIER_LOGS)/5_eco2.log 2>&1 || \
+	  { grep -E "^spare cells|ERROR" $(ECO2_CARRIER_LOGS)/5_eco2.log | tail -20; exit 1; }'
+	@grep -E '^spare cells: [a-z]' $(ECO2_CARRIER_LOGS)/5_eco2.log
+
+# the flow's own last steps, as for ECO 1; the partition's netlist is ECO 1's, since its RTL is unchanged
+ORFS_ECO2_CARRIER = $(ORFS_CARRIER_LATE) WORK_HOME=$(abspath $(ECO2_CARRIER)) \
+  CARRIER_NETLIST=$(abspath $(ECO1_CARRIER_NETLIST)) FLOW_VARIANT=eco
+.PHONY: carrier-eco2
+carrier-eco2: carrier-eco2-layout
+	@$(STAGE) $(ECO2_CARRIER_KEYS)/eco_final $(CARRIER_SETTINGS) $(ECO2_CARRIER_RESULTS)/5_route.odb \
+	  $(ECO2_CARRIER_RESULTS)/5_route.sdc -- \
+	  $(ORFS_ECO2_CARRIER) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(eval $(call final_abstract,carrier-eco2-final-abstract,carrier-eco2,$(ECO2_CARRIER_KEYS)/final_abstract,$(ECO2_CARRIER_RESULTS),$(ECO2_FINAL_ABSTRACT)))
+
+# the top's revision cone against release 1.2's final netlist (release 1.1's). The wrapper's tie cells count
+# as free inputs, since as constants 13 bits read 0 in both releases; the select term is a read of 0x0020
+# in DECODE with the bridge running, which random vectors seldom reach
+ECO2_TOP_HOLD := --hold u_reg_block.access_addr=0x0020 --hold u_reg_block.state=1 --hold u_reg_block.access_we=0 \
+  --hold u_axi_bridge.core_run=1
+.PHONY: nolana_ulrx-eco2-cone
+nolana_ulrx-eco2-cone: nolana_ulrx-eco2-synth nolana_ulrx-eco1
+	@mkdir -p $(ECO2_TOP_CONE)
+	@$(STAGE) $(ECO2_TOP_KEYS)/cone $(ECO1_TOP_RESULTS)/6_final.v $(TOP_NETLIST) $(ECO2_TOP_NETLIST) \
+	  $(ECO1_LIBERTY) scripts/eco_cone.py scripts/netlist.py -- sh -c '\
+	  python3 scripts/eco_cone.py $(ECO1_TOP_RESULTS)/6_final.v $(TOP_NETLIST) $(ECO2_TOP_NETLIST) \
+	  --liberty $(ECO1_LIBERTY) --prefix eco2_ --expected 17 --free "u_reg_block.u_revision.*" --keep-database \
+	  --select $(ECO2_TOP_HOLD) --edits $(ECO2_TOP_CONE)/edits.tcl --pairs $(ECO2_TOP_CONE)/pairs.txt \
+	  --report $(ECO2_TOP_CONE)/cone.rpt > $(ECO2_TOP_CONE)/cone.log 2>&1 || { tail -5 $(ECO2_TOP_CONE)/cone.log; exit 1; }'
+	@sed -n '/^endpoints compared/,/^endpoints restructured/p;/^edit/p;/^free cells/p;/^estimate/p;/^note/p' \
+	  $(ECO2_TOP_CONE)/cone.rpt
+
+# the top: the revision cone on release 1.2's final database, then the spares and the unused tie cell of
+# each bit beside its partner, each a session of its own
+ECO2_TOP_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(ECO2_FINAL_ABSTRACT)/carrier_rx_slow.lib
+ECO2_TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(ECO2_FINAL_ABSTRACT)/carrier_rx_fast.lib
+ECO2_TOP_ENV := ECO_LAYERS=flow/nolana_ulrx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+  SLOW_LIB_FILES="$(ECO2_TOP_SLOW_LIBS)" FAST_LIB_FILES="$(ECO2_TOP_FAST_LIBS)" $(ECO2_FILL)
+.PHONY: nolana_ulrx-eco2-revision
+nolana_ulrx-eco2-revision: nolana_ulrx-eco2-cone carrier-eco2-final-abstract
+	@mkdir -p $(ECO2_TOP_RESULTS) $(ECO2_TOP_LOGS)
+	@$(STAGE) $(ECO2_TOP_KEYS)/revision $(ECO1_TOP_RESULTS)/6_final.odb $(ECO1_TOP_RESULTS)/6_final.sdc \
+	  $(ECO2_TOP_CONE)/edits.tcl $(ECO2_FINAL_ABSTRACT) flow/eco/functional_eco.tcl flow/nolana_ulrx/global_route.tcl -- sh -c '\
+	  ECO_DB=$(ECO1_TOP_RESULTS)/6_final.odb ECO_SDC=$(ECO1_TOP_RESULTS)/6_final.sdc ECO_EDITS=$(ECO2_TOP_CONE)/edits.tcl \
+	  $(ECO2_TOP_ENV) ECO_DRC=$(ECO2_TOP_RESULTS)/5_2_route_drc.rpt ECO_OUT_DB=$(ECO2_TOP_RESULTS)/5_2_route.odb \
+	  ECO_OUT_DEF=$(ECO2_TOP_RESULTS)/5_2_route.def ECO_OUT_VERILOG=$(ECO2_TOP_RESULTS)/5_2_route.v \
+	  ECO_OUT_SDC=$(ECO2_TOP_RESULTS)/5_2_route.sdc \
+	  $(LAYOUT) -exit flow/eco/functional_eco.tcl > $(ECO2_TOP_LOGS)/5_eco2_revision.log 2>&1 || \
+	  { grep -E "^functional eco|ERROR" $(ECO2_TOP_LOGS)/5_eco2_revision.log | tail -20; exit 1; }'
+	@grep -E '^functional eco: [a-z]' $(ECO2_TOP_LOGS)/5_eco2_revision.log
+
+.PHONY: nolana_ulrx-eco2-layout
+nolana_ulrx-eco2-layout: nolana_ulrx-eco2-revision
+	@$(STAGE) $(ECO2_TOP_KEYS)/eco $(ECO2_TOP_RESULTS)/5_2_route.odb $(ECO2_TOP_RESULTS)/5_2_route.sdc \
+	  $(ECO2_TOP_CONE)/pairs.txt $(ECO2_FINAL_ABSTRACT) flow/eco/spare_cells.tcl flow/nolana_ulrx/global_route.tcl -- sh -c '\
+	  ECO_DB=$(ECO2_TOP_RESULTS)/5_2_route.odb ECO_SDC=$(ECO2_TOP_RESULTS)/5_2_route.sdc SPARE_PAIRS=$(ECO2_TOP_CONE)/pairs.txt \
+	  $(ECO2_TOP_ENV) $(ECO2_TOP_SPARES) ECO_DRC=$(ECO2_TOP_RESULTS)/5_route_drc.rpt \
+	  ECO_OUT_DB=$(ECO2_TOP_RESULTS)/5_route.odb ECO_OUT_DEF=$(ECO2_TOP_RESULTS)/5_route.def \
+	  ECO_OUT_VERILOG=$(ECO2_TOP_RESULTS)/5_route.v ECO_OUT_SDC=$(ECO2_TOP_RESULTS)/5_route.sdc \
+	  $(LAYOUT) -exit flow/eco/spare_cells.tcl > $(ECO2_TOP_LOGS)/5_eco2.log 2>&1 || \
+	  { grep -E "^spare cells|ERROR" $(ECO2_TOP_LOGS)/5_eco2.log | tail -20; exit 1; }'
+	@grep -E '^spare cells: [a-z]' $(ECO2_TOP_LOGS)/5_eco2.log
+
+# the flow's own last steps on the edited top, on the partition's views after ECO 2. Its GDS is written
+# without the partition and the soft-bit SRAMs, which the merge then adds, each cell that they share with
+# the top once and only after its flattened shapes were found equal
+ORFS_ECO2_TOP = $(ORFS_TOP_LATE) WORK_HOME=$(abspath $(ECO2_TOP)) FLOW_VARIANT=eco \
+  SLOW_LIB_FILES="$(ECO2_TOP_SLOW_LIBS)" FAST_LIB_FILES="$(ECO2_TOP_FAST_LIBS)" LIB_FILES="$(ECO2_TOP_SLOW_LIBS)" \
+  PARTITION_LEF=$(abspath $(ECO2_FINAL_ABSTRACT)/carrier_rx.lef) \
+  PARTITION_SLOW_LIB=$(abspath $(ECO2_FINAL_ABSTRACT)/carrier_rx_slow.lib) \
+  PARTITION_FAST_LIB=$(abspath $(ECO2_FINAL_ABSTRACT)/carrier_rx_fast.lib) \
+  PARTITION_GDS=$(abspath $(ECO2_CARRIER_RESULTS)/6_final.gds)
+ECO2_MERGE_INPUTS := $(SRAM_VIEWS)/gds/$(TOP_SRAM).gds $(ECO2_CARRIER_RESULTS)/6_final.gds
+.PHONY: nolana_ulrx-eco2
+nolana_ulrx-eco2: nolana_ulrx-eco2-layout
+	@$(STAGE) $(ECO2_TOP_KEYS)/eco_final $(TOP_SETTINGS) $(ECO2_TOP_RESULTS)/5_route.odb $(ECO2_TOP_RESULTS)/5_route.sdc \
+	  $(ECO2_FINAL_ABSTRACT) -- $(ORFS_ECO2_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@$(STAGE) $(ECO2_TOP_KEYS)/gds $(TOP_SETTINGS) $(ECO2_TOP_RESULTS)/6_final.def $(ECO2_MERGE_INPUTS) \
+	  flow/nolana_ulrx/merge_gds.py -- sh -c '\
+	  rm -f $(ECO2_TOP_RESULTS)/6_final.gds && \
+	  $(ORFS_ECO2_TOP) ADDITIONAL_GDS= GDS_ALLOW_EMPTY="carrier_rx|$(TOP_SRAM)" \
+	    do-klayout_tech do-klayout do-klayout_wrap do-gds-merged && \
+	  python3 flow/nolana_ulrx/merge_gds.py $(ECO2_TOP_RESULTS)/6_1_merged.gds $(ECO2_MERGE_INPUTS) --top nolana_ulrx \
+	    --out $(ECO2_TOP_RESULTS)/6_final.gds > $(ECO2_TOP_LOGS)/6_merge.log 2>&1 || \
+	  { grep -E "^(differ|FAIL|FAULT)" $(ECO2_TOP_LOGS)/6_merge.log; exit 1; }'
+	@grep -E '^(shared cells|shapes in|merged)' $(ECO2_TOP_LOGS)/6_merge.log
+	@ls $(addprefix $(ECO2_TOP_RESULTS)/6_final.,odb def v sdc gds)
+
+# the merge must fail on a partition whose copy of a shared cell differs, on an altered label and
+# without an input
+.PHONY: nolana_ulrx-eco2-merge-self-test
+nolana_ulrx-eco2-merge-self-test:
+	@python3 flow/nolana_ulrx/merge_gds.py $(ECO2_TOP_RESULTS)/6_1_merged.gds $(ECO2_MERGE_INPUTS) --top nolana_ulrx \
+	  --self-test $(ECO2_TOP)/merge_self_test
