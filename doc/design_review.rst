@@ -12,8 +12,10 @@ was reviewed a second time, which gave the cases R2-1 to R2-5, and the
 outline's growth after synthesis was reviewed on its own, which gave the
 cases G1 to G4, and the top's layout added G5. The compact outline of the
 derivative was reviewed before any work on it, which gave the cases D1 to
-D6. The Nolana-ULRX specification and the Nolana-ULRX interface specification
-contain every fix that has been made. G3 and G4 are closed by the runs that
+D6. Release 1.3, the revision register and spare cells of ECO 2, was reviewed
+before any work on it, which gave the cases E1 to E5. The Nolana-ULRX
+specification and the Nolana-ULRX interface specification contain every fix
+that has been made. G3 and G4 are closed by the runs that
 their rows name.
 
 A covering test names the testbench and its run (the ``+test=`` argument),
@@ -615,3 +617,100 @@ checks by hand. The budgets, the insertion delay and skew and the IR drop of
 the built outline are measured in run record 015. Built, the tree builder
 and the repair cloned the clock muxes, which kept registers off the trunks
 until the clones were merged back (run record 014).
+
+Review of ECO 2
+===============
+
+Release 1.3 adds a read-only REVISION register at 0x0020 and spare cells at
+both levels to release 1.2's routed layouts, so that a later fix can be made
+in metal alone and seen by software (Nolana-ULRX specification, section
+Revision register and spare cells (ECO 2)). Before any work on it, the plan
+was reviewed against the requirements, release 1.2's scripts, checks, cases
+and run records, the kit's views and the sign-off command's notes. The plan
+was fixed as stated below, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - E1
+     - The cone comparison of ECO 1 takes tie cells as constants. With
+       REVISION at 0x0103 only bits 0, 1 and 8 change function. The other
+       13 bits read 0 in both releases, so they look unchanged and get no
+       read path, and the unused cell of each pair has no load. No tie pair
+       then reaches the layout, and a later value such as 0x0104 needs new
+       gates for bit 2, which metal alone cannot give. The sign-off
+       command's ``equiv`` still passes, since every bit is a constant
+       either way.
+     - serious
+     - The top's stage places the wrapper's 32 tie cells by name, in pairs
+       beside the read multiplexer, and copies the read term of all 16
+       bits. The cone comparison takes the wrapper's outputs as free
+       inputs.
+     - Own check ``nolana_ulrx-revision``: every REVISION bit of the final
+       top netlist is followed through the read path to one cell of its
+       pair, with both cells present, and the value read through. Its
+       self-test sees it fail on netlists with a bit folded to a constant,
+       with a pair's unused cell removed and with a bit moved.
+   * - E2
+     - The ``clock_tree`` item under ``[frozen]`` counts every added flop as
+       a change of the tree, so each spare flop fails it, about 40 in the
+       partition and 15 at the top.
+     - serious
+     - ``except = ["spare_*"]`` under ``[frozen]`` of both ECO 2
+       configurations, with its reason.
+     - ``frozen`` passing at both levels (``carrier_rx-compact-eco2``,
+       ``nolana_ulrx-compact-eco2``) in the clean make signoff run of
+       release 1.3.
+   * - E3
+     - Release 1.2's register run reads 0x0020 and expects 0 with SLVERR,
+       and writes it and expects SLVERR. On the patched RTL the read returns
+       0x0103 with OKAY and the write is ignored with OKAY, so ``bench``
+       fails.
+     - serious
+     - Release 1.3's model and register run take REVISION at 0x0020 and
+       probe the unmapped space at 0x0024. Releases 1.0 to 1.2 keep their
+       runs.
+     - Top bench, run ``test=regs_revision`` of release 1.3 on the patched
+       RTL (REVISION read and written under each byte strobe at 0x0020, the
+       unmapped probe at 0x0024), which fails on release 1.2's RTL with 47
+       errors.
+   * - E4
+     - The plan's 40 clusters on a 150 um grid disagree. Over the 1.47 mm2
+       of partition core that the SRAMs leave, a 150 um grid gives about 65
+       clusters (715 cells), while 40 clusters give a pitch of about 190 um
+       (440 cells). A ``cells_added`` goal taken from one figure fails a
+       layout built from the other.
+     - minor
+     - About 40 clusters on a grid of about 190 um.
+     - Sign-off goal ``cells_added`` of ``carrier_rx-compact-eco2``.
+   * - E5
+     - A spare flop that a fix clocks from its nearest leaf net can be that
+       net's ninth sink, over the kit's fanout limit of 8. A plain
+       ``sg13g2_dfrbpq_1`` spare has no scan input, so a register added
+       from it sits on no chain.
+     - minor
+     - The spare flop takes its clock from the nearest leaf net with fewer
+       than 8 sinks, and it is an ``sg13g2_sdfrbpq_1``, which joins a chain
+       in metal through its scan input and enable.
+     - The metal-only procedure of the Nolana-ULRX integration notes,
+       section Release 1.3, and the scan table of the Nolana-ULRX
+       specification, section Scan, which lists the spare flops apart.
+
+No fault was found in the register map at 0x0020 and a write to a read-only
+register, in ``equiv`` and ``rtl`` with cells that drive no load, in one tie
+cell driving every input of a cluster, in spare flops with a tied clock
+under the crossing and unclocked-register checks, in ``placement`` under
+``[frozen]`` with the fill removed and put back, in the own checks with
+spares that drive no load (hold buffers are found by name and by delay
+chain), in idle power and IR drop, which the spares raise by leakage alone,
+or in the shapes of the cells that the SRAM libraries share. These were
+checks by hand. The review took a cluster as about 171 um2, which is its
+area with a plain ``sg13g2_dfrbpq_1``. With the scan flop of E5 the kit's
+LEF gives 185.07 um2, so 40 clusters add 0.38 points of partition
+utilization, not 0.35.

@@ -90,6 +90,9 @@ wrappers:
    * - ``bit_sync``
      - two flip-flops
      - single-bit and Gray-code crossings
+   * - ``metal_revision``
+     - ``sg13g2_tiehi`` and ``sg13g2_tielo``, 16 pairs
+     - bits of the REVISION register, from release 1.3
 
 The BIST pins of the SRAMs are tied inactive inside the wrappers. Every SRAM
 read takes one cycle and is captured at once by flip-flops placed beside the
@@ -1312,6 +1315,232 @@ with the 30 um routing strip kept. A spine of 240 um, whose 20 um pin strip
 has 96 tracks for the two SRAMs' 176 nets, would still give only 45.3%. For
 53% the 275.94 um spine would need logic columns of about 10 um.
 
+Revision register and spare cells (ECO 2)
+=========================================
+
+Release 1.2 is release 1.1 with ECO 1, which added 30 cells to the routed
+partition (Nolana-ULRX integration notes, section Release 1.2). Neither level
+held spare cells, so the new cells stood where fill had stood and the
+partition's base layers changed for a fix of 30 cells. Release 1.3 is a
+second ECO on release 1.2's routed layouts, whose top is that of release 1.1.
+It adds a register from which software reads the release, and spare cells at
+both levels, so that a later fix can be made in metal alone and seen by
+software. It keeps release 1.2's RTL behaviour, memories, clocks, modes,
+ports, pins, outlines, clock trees, the place of every existing cell and
+every target. Release 1.3 is built with ``RELEASE=1.3`` and signed off under
+``carrier_rx-compact-eco2`` and ``nolana_ulrx-compact-eco2``, with the limits
+and area goals of every release.
+
+Revision register
+-----------------
+
+REVISION is a read-only top register. Its address, fields and the answer of
+earlier releases at its address are given in the Nolana-ULRX interface
+specification, section Top registers. Its 16 bits come from the wrapper
+``metal_revision`` in ``rtl/lib``. Each bit has one ``sg13g2_tiehi`` and one
+``sg13g2_tielo``, and both are kept, with the bit's net on the cell that its
+value names. The decode and read path in ``reg_block`` on ``core_clk`` are
+the only logic change. The RTL change is the patch ``eco/eco2.patch``,
+applied after ``eco/eco1.patch``.
+
+Synthesis must keep the 32 tie cells as instances and must not fold the
+value into the read multiplexer. The comparison of fan-in cones that found
+ECO 1's edit takes tie cells as constants. It would then see only bits 0, 1
+and 8 change, give the 13 bits that read 0 in both releases no read path,
+and leave the unused cell of each pair without a load, so no pair would
+reach the layout and the next value could not be set in metal. The cone
+comparison of ECO 2 therefore takes the wrapper's outputs as free inputs.
+The top's stage places the 32 tie cells by name, in pairs beside the read
+multiplexer, and copies the read term of all 16 bits.
+
+Spare cell mix
+--------------
+
+Spares stand in clusters of ten cells and one tie cell. The widths are those
+of the kit's LEF, and every cell is one row (3.78 um) high.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Cell
+     - Width (um)
+     - Use in a fix
+   * - ``sg13g2_inv_2``
+     - 1.92
+     - inverted input of a joining gate, delay with a buffer
+   * - ``sg13g2_buf_4``
+     - 3.84
+     - hold repair at an SRAM input or a crossing, drive of a long net
+   * - ``sg13g2_nand2_2``
+     - 2.88
+     - joining gate
+   * - ``sg13g2_nor2_2``
+     - 2.88
+     - joining gate
+   * - ``sg13g2_and2_2``
+     - 2.88
+     - joining gate
+   * - ``sg13g2_or2_2``
+     - 2.88
+     - joining gate
+   * - ``sg13g2_xor2_1``
+     - 3.84
+     - comparison of two bits, inversion under control
+   * - ``sg13g2_mux2_2``
+     - 5.28
+     - load enable of a register, selection
+   * - ``sg13g2_a21oi_2``
+     - 3.84
+     - decode of an enable
+   * - ``sg13g2_sdfrbpq_1``
+     - 16.80
+     - added register, which can join a scan chain
+   * - ``sg13g2_tielo``
+     - 1.92
+     - ties every input of the cluster
+   * - cluster
+     - 48.96
+     - 185.07 um2, 102 sites
+
+The mix follows the edits that a fix needs. ECO 1's edit was one
+``sg13g2_nor2b_1`` that joined an existing net with a copy of the patched
+logic in front of it (the OR of the stop and finish masks), 30 cells in all,
+so a cluster has the four two-input joining gates and an inverter for an
+inverted input. Hold and setup repairs at the SRAM pins and the crossings
+need buffers and inverters, and buffers or pairs of inverters in series give
+a hold repair its delay. Enables and decodes take the multiplexer and the
+AND-OR-invert. An added register needs a flip-flop with a scan input, so
+that it can join a chain in metal. A plain ``sg13g2_dfrbpq_1`` would leave
+it on no chain.
+
+Spare count and grid
+--------------------
+
+The spares are about 1% of each level's placed cells. In the partition they
+stand on a grid over the core that the SRAMs leave to standard cells.
+
+.. list-table:: Spare cells of the partition
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - placed cells of release 1.2
+     - 39,835
+     - run record 016
+   * - spare cells at 1%
+     - about 400
+     - 0.01 x 39,835 = 398
+   * - clusters
+     - about 40
+     - 400 cells in clusters of ten
+   * - core left to standard cells
+     - 1,472,642 um2 (1.47 mm2)
+     - 1,973,438 (core) - 500,796 (SRAMs)
+   * - grid pitch
+     - about 190 um
+     - square root of 1,472,642 / 40 = 191.9
+   * - area of the spares
+     - 7,403 um2
+     - 40 x 185.07
+   * - utilization
+     - +0.38 points
+     - 7,403 / 1,973,438
+   * - cells added
+     - about 440
+     - 40 x (10 + 1 tie cell)
+
+The grid is denser where the lane, engine and scheduler stand, east and
+south of the SRAM column, and each of the two SRAM bands holds one cluster
+beside its capture flip-flops and delay cells. The west channel stays free
+of cells.
+
+At the top about 15 clusters stand in the centre column, about 1% of the
+top's 15,737 placed cells of release 1.2. One stands near the pins of each soft-bit SRAM,
+one near the AXI port registers and one near the decoder port registers,
+and the others are spread over the column.
+
+.. list-table:: Spare and revision cells of the top
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - clusters
+     - about 15
+     - 1% of the top's placed cells
+   * - spare cells
+     - about 165
+     - 15 x (10 + 1 tie cell)
+   * - area of the spares
+     - 2,776 um2
+     - 15 x 185.07
+   * - revision tie cells
+     - 32 cells, 232 um2
+     - 16 x (1.92 + 1.92) x 3.78
+   * - utilization of the top's own content
+     - +0.31 points
+     - (2,776 + 232) / 973,418
+   * - cells added
+     - 232
+     - 165 spare cells, 16 unused tie cells, and the read term's 51 cells
+       with the 16 tie cells that the bits read
+
+The layouts of run record 017 hold 40 clusters in the partition, three of
+them at the SRAM bands and the state SRAM's pins, and 15 at the top, four of
+them at the soft-bit SRAMs' pins, the AXI port registers and the decoder port
+registers.
+
+Names, ties and placement
+-------------------------
+
+The cells of cluster n are named ``spare_<n>_<kind>``, with n in two digits
+and the kind ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``,
+``xor2``, ``mux2``, ``a21oi`` or ``flop`` (``spare_07_nand2``,
+``spare_07_flop``), and its tie cell ``spare_<n>_tie`` on the net
+``spare_<n>_tie_lo``. The tie cell
+drives every input of the cluster, the flop's clock (``CLK``), data
+(``D``), scan input (``SCD``), scan enable (``SCE``) and reset
+(``RESET_B``) included, so the flop is held in reset. Every output is left
+open. Spares are on no scan chain and off the clock tree, are not hold
+buffers, and switch neither at idle nor at full load, so they add leakage
+alone to the power and the IR drop.
+
+The spares are placed into the routed databases of release 1.2. The fill
+cells are removed, every existing cell is locked, and each cluster is placed
+on free sites near its grid point, at least one site from any cell with
+signal pins, because a spare beside such a cell in an SRAM band or along a
+pin edge could take the access points of its pins. Only the tie nets are
+routed, and fill goes back into the gaps that remain.
+
+Both levels keep ports, pins, pin order, outline, clock tree and placement
+under the sign-off command's ``frozen`` item, against release 1.2's final
+layouts. Every added flop counts as a change of the clock tree, so the clock
+tree is held with ``except = ["spare_*"]`` and that reason. The goals allow
+the cells added (the spares, and at the top the revision cells and the read
+term) and no cell removed, moved or resized.
+
+Use in a metal-only change
+--------------------------
+
+A fix made in metal takes the spares nearest its logic. Each input that it
+uses is cut from the tie net and joined to its signal, each output it uses
+is wired to its loads, and the inputs left over stay on the tie.
+
+A spare flop takes its clock from the nearest leaf net of the ``core_clk``
+tree that drives fewer than 8 sinks, because 8 is the fanout limit of the
+kit's Liberty, and its reset from the reset net of its domain. It joins a
+scan chain in metal through its scan input and scan enable (``SCD`` from
+the flop before it, ``SCE`` from ``scan_en``), beside a flop of the same leaf
+net, so that no lockup latch is needed. The project's clock check then
+measures its skew and insertion with the other registers, and the scan
+table gains its flop.
+
+A bit of REVISION is changed by moving the bit's net to the other cell of
+its pair in Metal1 and Metal2. A value of 0x0104, for example, moves bits 0
+and 1 to their ``sg13g2_tielo`` cells and bit 2 to its ``sg13g2_tiehi`` cell.
+
 Power grid and IR drop
 ======================
 
@@ -1421,6 +1650,35 @@ the ``dec_clk`` chain the two capture gates, the output stage gate and the
 free net, and the four ``core_clk`` chains share 23 nets, of which three are
 split between two chains. Ordered by location alone within sectors, the
 partition's chains would have needed 1,380 latches (run record 005).
+
+From release 1.3 each spare cluster holds one ``sg13g2_sdfrbpq_1``
+(section Revision register and spare cells (ECO 2)). These spare flops are
+scan flops on no chain, and they are counted apart from the chains above.
+
+.. list-table:: Spare flip-flops of release 1.3, on no chain
+   :header-rows: 1
+
+   * - Level
+     - Spare flops
+     - Planned
+   * - partition, each of the four copies
+     - 40
+     - about 40
+   * - top, own
+     - 15
+     - about 15
+   * - block
+     - 175
+     - about 175 (4 x 40 + 15)
+
+A spare flop's clock, scan enable, scan input, data and reset are tied low,
+so it is held in reset and never shifts. Stitched into a chain as it stands,
+it would stop that chain's shift, and given a clock for the chain it would
+add a sink to the clock tree, which ECO 2 keeps as release 1.2 built it. It
+therefore joins a chain in metal only when a change uses it, and the chain
+and this table then count it. The chains, their lengths and their lockup latches are
+otherwise those of release 1.2. Every check that counts scan flops finds
+the spares by their names (``spare_*``) and counts them apart.
 
 ``core_rst_n`` and ``scan_en`` enter the partition unregistered. A registered
 ``scan_en`` would sit behind the closed entry gate that it must open.
