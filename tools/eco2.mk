@@ -147,3 +147,15 @@ nolana_ulrx-eco2: nolana_ulrx-eco2-layout
 nolana_ulrx-eco2-merge-self-test:
 	@python3 flow/nolana_ulrx/merge_gds.py $(ECO2_TOP_RESULTS)/6_1_merged.gds $(ECO2_MERGE_INPUTS) --top nolana_ulrx \
 	  --self-test $(ECO2_TOP)/merge_self_test
+
+# the partition's spares over the outlines of its cells, for a run record
+.PHONY: carrier-eco2-spare-picture
+carrier-eco2-spare-picture:
+	@mkdir -p $(RUN_PICTURES) $(PICTURES_WORK)/runtime
+	@test -f $(ECO2_CARRIER_RESULTS)/6_final.def || { echo "FAULT: $(ECO2_CARRIER_RESULTS)/6_final.def is missing"; exit 1; }
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PICTURES_WORK)/runtime) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IMAGE_LEFS="$(CARRIER_LEFS)" IMAGE_DEF=$(ECO2_CARRIER_RESULTS)/6_final.def IMAGE_RESOLUTION=1 \
+	  IMAGE_PNG=$(abspath $(RUN_PICTURES))/carrier_rx_spares.png \
+	  $(VIEWER) -exit flow/eco/spare_image.tcl > $(PICTURES_WORK)/carrier_rx_spares.log 2>&1 || \
+	  { tail -5 $(PICTURES_WORK)/carrier_rx_spares.log; exit 1; }
+	@grep '^spare image' $(PICTURES_WORK)/carrier_rx_spares.log
