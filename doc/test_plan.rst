@@ -150,6 +150,15 @@ Top runs
        user's configuration words, a write and a read pending together, and
        a refused activation raising ``irq``
      - interface specification, sections Registers and Concurrent requests
+   * - ``regs_revision`` (release 1.3)
+     - the run ``regs`` with REVISION read at 0x0020 after reset and after a
+       write under each byte strobe from 0x1 to 0xF (each answered OKAY),
+       and the unmapped probe at 0x0024 in place of 0x0020. The testbench
+       drives a strobe field of 0 as all four bytes, so the empty strobe is
+       checked in the model's tests only. It replaces ``regs`` in release
+       1.3's design description, and it fails on release 1.2's RTL with 47
+       errors
+     - interface specification, section Top registers
    * - ``buffer``
      - 24 users fill the soft-bit buffer against a stalled decoder, packets
        wait for room, a waiting packet's slot is written again and the
@@ -477,6 +486,19 @@ has a self-test that must see it fail on a bad input.
      - setup and hold of both levels' netlists and parasitics together, in
        ``func`` and ``shift``
      - ``make signoff``
+   * - ``nolana_ulrx-revision`` (release 1.3)
+     - every REVISION bit of the final top netlist read through the register
+       block from one cell of its tie pair, both cells present, and the
+       value 0x0103 read through rather than folded
+     - ``make signoff``
+
+From release 1.3 the checks take the spare cells apart by their names
+(``spare_*``). Scan shift counts the spare flops off the chains and requires
+each to have its clock and reset tied low. Hold area reports the spares'
+area and never counts them as hold cells. The clock tree, flat timing and
+hold-by-class checks list the spare flops as registers with a tied clock
+rather than as unclocked registers, and fail on a spare flop whose clock is
+not tied. Idle power counts the spares' toggles, which must be zero.
 
 CI also runs the model's unit tests and ``scripts/check_floorplan.py`` on the
 placed partition of release 1.0 and on the placed partition and top of the
@@ -493,16 +515,26 @@ mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement,
 macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
 slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels,
 goals, faults and record. CI runs lock, design, bench, mutants and coverage,
-and ``signoff run --early`` on the placed levels. It also applies release
-1.2's patch to a clean copy of the RTL and runs lock, design and bench of
-both ECO configurations on it, the new runs among them. ``make signoff`` runs
-the whole command on both levels of the release. For release 1.2 the
+and ``signoff run --early`` on the placed levels. It also applies the patches
+of releases 1.2 and 1.3 to clean copies of the RTL and runs lock, design and
+bench of both levels' ECO configurations on each, the new runs among them.
+``make signoff`` runs the whole command on both levels of the release. For release 1.2 the
 partition's ``frozen`` item holds ports, pins, pin order, outline, clock
 tree and placement against release 1.1's final layout, and the top's holds
 ports, netlist, clock tree and logic against release 1.1's final netlist,
 because the command refuses a start layout equal to the final one. The own
 check ``nolana_ulrx-eco1-unchanged`` compares the top's layouts of both
-releases in its place.
+releases in its place. For release 1.3 both levels' ``frozen`` items hold
+ports, pins, pin order, outline, clock tree and placement against release
+1.2's final layouts, with the spare cells (``spare_*``) excepted, since each
+spare flop counts as a change of the clock tree. The own check
+``nolana_ulrx-revision`` reads every REVISION bit of the final top netlist
+through the register block's read path to one cell of its tie pair, with both
+cells present, and its self-test sees it fail on a folded bit, a missing
+unused cell and a moved bit. The merge of the top's GDS fails on a shared
+cell whose shapes or labels differ between its inputs, and its self-test
+(``make nolana_ulrx-eco2-merge-self-test``) sees that on an altered shape, an
+altered label and a missing input.
 
 Mutants
 =======
