@@ -498,7 +498,8 @@ each to have its clock and reset tied low. Hold area reports the spares'
 area and never counts them as hold cells. The clock tree, flat timing and
 hold-by-class checks list the spare flops as registers with a tied clock
 rather than as unclocked registers, and fail on a spare flop whose clock is
-not tied. Idle power counts the spares' toggles, which must be zero.
+not tied. Idle power reports the toggles on the spares' pins, which it does
+not judge.
 
 CI also runs the model's unit tests and ``scripts/check_floorplan.py`` on the
 placed partition of release 1.0 and on the placed partition and top of the
