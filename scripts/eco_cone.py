@@ -13,6 +13,7 @@ import netlist
 SYMMETRIC = re.compile(r"^sg13g2_(n?and|n?or|xn?or)\d$")
 AND_OR = re.compile(r"^sg13g2_[ao]\d+(oi|ai|o|a)?$")
 VECTORS = 4096
+FANOUT = 8
 MASK = (1 << VECTORS) - 1
 
 
@@ -744,6 +745,16 @@ def main():
                 f"{', '.join('/'.join(e) for e in sorted(reached))}")
         fixed.add(key)
     rewired = [(key, current, target) for key, current, target in rewired if target != current]
+
+    # the select's loads in groups of at most the kit's fanout, each behind a buffer of its own
+    if select:
+        loads = [(pins, pin) for _, _, _, _, pins in cells for pin, source in pins.items() if source == select[0]]
+        if len(loads) > FANOUT:
+            for start in range(0, len(loads), FANOUT):
+                tap = add_cell("sg13g2_buf_2", {"A": select[0]})
+                for pins, pin in loads[start:start + FANOUT]:
+                    pins[pin] = tap
+            say(f"edit: the select's {len(loads)} loads behind {(len(loads) + FANOUT - 1) // FANOUT} buffers")
 
     # gates left without a reader once the endpoints are rewired
     live = {net: [r for r in final.module.readers.get(net, []) if final.kind(r[0]) != "diode"]

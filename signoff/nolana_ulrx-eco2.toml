@@ -21,12 +21,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["spare_*"]
 reason = "ECO 2 adds REVISION's read cone and 15 spare clusters on free sites of release 1.2's routed top; the spare flops are tied off the clock tree and held in reset"
 
-# the ECO's own targets: the revision cone that the cone stage estimates (51 cells, the 16 used tie cells
+# the ECO's own targets: the revision cone that the cone stage estimates (53 cells, the 16 used tie cells
 # among them), the 16 unused tie cells and the 15 spare clusters of 11 cells, and no other cell added,
 # removed, moved or resized
 [[goal]]
 figure = "cells_added"
-max = 232
+max = 234
 
 [[goal]]
 figure = "cells_removed"
