@@ -39,9 +39,10 @@ ECO2_FILL := FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 ECO2_CARRIER_SPARES := SPARE_CLUSTERS=40 SPARE_PITCH=190 SPARE_DENSE="u_lane u_engine u_scheduler"
 ECO2_TOP_SPARES := SPARE_CLUSTERS=15 SPARE_PITCH=190 SPARE_PORTS="s_axi_* dec_*"
 
-# the partition: spares alone on release 1.2's final database
+# the partition: spares alone on release 1.2's final database. The patched copy of the RTL comes first,
+# since the partition's sign-off starts with its layout and reads the design's files from it
 .PHONY: carrier-eco2-layout
-carrier-eco2-layout: carrier-eco1
+carrier-eco2-layout: carrier-eco1 eco2-sources
 	@mkdir -p $(ECO2_CARRIER_RESULTS) $(ECO2_CARRIER_LOGS)
 	@$(STAGE) $(ECO2_CARRIER_KEYS)/eco $(ECO1_CARRIER_RESULTS)/6_final.odb $(ECO1_CARRIER_RESULTS)/6_final.sdc \
 	  flow/eco/spare_cells.tcl flow/carrier_rx/global_route.tcl -- sh -c '\
