@@ -25,7 +25,9 @@ foreach line [split [read $annotation] "\n"] {
   if {$bterm ne "NULL"} {
     set loads [llength [[$bterm getNet] getITerms]]
   } else {
-    set loads [expr {[llength [get_pins -of_objects [get_nets -of_objects [get_pins $name]]]] - 1}]
+    # an output that no net takes, as a spare cell's, reads as the net NULL
+    set net [get_nets -of_objects [get_pins $name]]
+    set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -of_objects $net]] - 1}]
   }
   if {$loads > 0} {
     emit unannotated $name
