@@ -38,6 +38,19 @@ carrier_rx-compact-eco1,setup_slack_ns,0.448279
 carrier_rx-compact-eco1,synth_cells,27701
 carrier_rx-compact-eco1,timed_endpoints,39892
 carrier_rx-compact-eco1,wire_length_um,2.75052e+06
+carrier_rx-compact-eco2,bench_lane_cycles_per_ksample,1000
+carrier_rx-compact-eco2,cell_area_um2,772172
+carrier_rx-compact-eco2,core_area_um2,1.97344e+06
+carrier_rx-compact-eco2,die_area_um2,2.03455e+06
+carrier_rx-compact-eco2,excepted_endpoints,0
+carrier_rx-compact-eco2,exceptions,2
+carrier_rx-compact-eco2,hold_slack_ns,0.076227
+carrier_rx-compact-eco2,period_ns,8.68
+carrier_rx-compact-eco2,power_mw,21.9557
+carrier_rx-compact-eco2,setup_slack_ns,0.448117
+carrier_rx-compact-eco2,synth_cells,27701
+carrier_rx-compact-eco2,timed_endpoints,39892
+carrier_rx-compact-eco2,wire_length_um,2.75369e+06
 nolana_ulrx,bench_idle_end_ns,328939
 nolana_ulrx,bench_idle_start_ns,52898
 nolana_ulrx,bench_lane_cycles_per_ksample,998
@@ -86,3 +99,19 @@ nolana_ulrx-compact-eco1,setup_slack_ns,0.675858
 nolana_ulrx-compact-eco1,synth_cells,11964
 nolana_ulrx-compact-eco1,timed_endpoints,14347
 nolana_ulrx-compact-eco1,wire_length_um,1.26194e+06
+nolana_ulrx-compact-eco2,bench_idle_end_ns,328939
+nolana_ulrx-compact-eco2,bench_idle_start_ns,52898
+nolana_ulrx-compact-eco2,bench_lane_cycles_per_ksample,998
+nolana_ulrx-compact-eco2,cell_area_um2,299049
+nolana_ulrx-compact-eco2,core_area_um2,9.11163e+06
+nolana_ulrx-compact-eco2,die_area_um2,9.3758e+06
+nolana_ulrx-compact-eco2,excepted_endpoints,235
+nolana_ulrx-compact-eco2,exceptions,19
+nolana_ulrx-compact-eco2,hold_slack_ns,0.074462
+nolana_ulrx-compact-eco2,max_delays_ns,51.232
+nolana_ulrx-compact-eco2,period_ns,8.68
+nolana_ulrx-compact-eco2,power_mw,91.8481
+nolana_ulrx-compact-eco2,setup_slack_ns,0.675692
+nolana_ulrx-compact-eco2,synth_cells,12357
+nolana_ulrx-compact-eco2,timed_endpoints,14347
+nolana_ulrx-compact-eco2,wire_length_um,1.26826e+06
