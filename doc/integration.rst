@@ -10,17 +10,21 @@ Its function, ports and registers are given in the Nolana-ULRX interface
 specification, and its architecture, floorplan and budgets in the Nolana-ULRX
 specification.
 
-The block handed to chip integration is release 1.2. It is release 1.1, the
-compact outline (Nolana-ULRX specification, section Compact outline), with
-ECO 1, a functional change inside the partition that frees a stopped user's
-accumulator slots in an idle partition (Nolana-ULRX interface specification,
-section Partition registers). Release 1.1 has the RTL, ports, clocks, modes,
+The block handed to chip integration is release 1.3. It is release 1.2 with
+ECO 2, which adds the read-only REVISION register and spare cells at both
+levels, so that a later fix can be made in metal alone and seen by software.
+Release 1.2 is release 1.1, the compact outline (Nolana-ULRX specification,
+section Compact outline), with ECO 1, a functional change inside the
+partition that frees a stopped user's accumulator slots in an idle partition
+(Nolana-ULRX interface specification, section Partition registers). Release 1.1 has the RTL, ports, clocks, modes,
 pin edges and constraints of release 1.0 in a die 5.4% smaller, with new
 outlines, macro and pin places, power grid, clock tree and scan stitch.
 Releases 1.0 and 1.1 stay buildable from the same checkout. These notes
-describe release 1.1's layout, which release 1.2 keeps. Section Release 1.2
-gives what ECO 1 changed in the views, and section Release 1.0 at the end the
-outline, pins and figures in which release 1.0 differs.
+describe release 1.1's layout, which releases 1.2 and 1.3 keep. Section
+Release 1.3 gives what ECO 2 changed in the views and how a metal-only
+change uses the spares, section Release 1.2 what ECO 1 changed, and section
+Release 1.0 at the end the outline, pins and figures in which release 1.0
+differs.
 
 The figures of release 1.1 are those of the clean make signoff run of the
 compact outline at commit 471954b (run record 015) and of the hand-off views
@@ -29,15 +33,17 @@ and every own check passed on its layouts. Hold by class stopped at its own
 command line in that run and was run again on the same layouts once that
 was mended (run record 015). The figures of release 1.2 are those of its
 clean make signoff run (run record 016), and where section Release 1.2 gives
-none, they equal release 1.1's.
+none, they equal release 1.1's. Those of release 1.3 are from its clean make
+signoff run (run record 017).
 
 Design and hand-off views
 =========================
 
 The hand-off views are built by ``make handoff`` from the final layouts of a
 sign-off run, after the ECO, and are never committed. ``make handoff`` writes
-those of release 1.2 into ``build/handoff-compact-eco1``, ``make handoff
-OUTLINE=compact`` those of release 1.1 into ``build/handoff-compact``, and
+those of release 1.3 into ``build/handoff-compact-eco2``, ``make handoff
+RELEASE=1.2`` those of release 1.2 into ``build/handoff-compact-eco1``, ``make
+handoff OUTLINE=compact`` those of release 1.1 into ``build/handoff-compact``, and
 ``make handoff OUTLINE=base`` those of release 1.0 into ``build/handoff``. Each holds
 one folder for each level with a manifest beside them. The manifest lists
 every file with its size and checksum, the step and command that wrote it,
@@ -774,10 +780,119 @@ What the integrator must balance
 * ``test_mode`` and ``scan_en`` static in each mode, and the tester's timing
   in ``shift`` within the budgets of the shift constraints.
 
+Release 1.3
+===========
+
+Release 1.3 is built by ``make`` with no variable (or ``RELEASE=1.3``) and
+signed off under the configurations ``carrier_rx-compact-eco2`` and
+``nolana_ulrx-compact-eco2``. Its hand-off views are written by ``make
+handoff`` into ``build/handoff-compact-eco2``, with the same file names as
+those of release 1.2. It keeps release 1.2's RTL behaviour, memories, clocks,
+modes, ports, pins, outlines and clock trees, and every cell of release 1.2
+stands where it stood.
+
+REVISION at 0x0020 reads 0x0000_0103 ([15:8] major, [7:0] minor release).
+In releases 1.0 to 1.2 that address is unmapped (Nolana-ULRX interface
+specification, section Top registers), so software that reads it can tell
+release 1.3 and later from the earlier ones, and the slot release timing of
+section Partition registers by release follows from it.
+
+ECO 2 adds cells on free sites of release 1.2's routed layouts and moves,
+resizes and removes none. The views change as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Change against release 1.2
+   * - partition netlist
+     - 440 spare cells, 40 clusters named ``spare_NN_*``, each with its own
+       tie cell; no other cell
+   * - partition GDS
+     - the spares and their tie nets, fill displaced by them, and the wires
+       of 101 other nets that the router touched while it routed the tie
+       nets (4 of them clock nets), with metal fill made again
+   * - partition Liberty, SPEF
+     - written again from the layout by corner, as for release 1.2
+   * - partition LEF, pins
+     - unchanged, byte for byte, and ``make pin-order`` gives the pin order
+       table of release 1.1 row for row
+   * - top netlist
+     - the REVISION read cone (53 cells, ``eco2_*``), its 32 tie cells
+       (``u_reg_block.u_revision.g_bit[i].u_high`` and ``u_low``) and 165
+       spare cells in 15 clusters
+   * - top GDS
+     - the same additions, and each cell that the top, the soft-bit SRAMs
+       and the partition share taken once, after the merge has compared
+       their flattened shapes (releases 1.1 and 1.2 repeat their shapes)
+   * - top Liberty, SPEF, SDC
+     - written again from the top's layout, on the partition's new views
+   * - top LEF, pins
+     - unchanged
+
+Chip integration that took release 1.2's views needs release 1.3's netlists,
+GDS, Liberty and SPEF of both levels, and keeps the LEFs, the pin order and
+the constraints.
+
+In the clean make signoff run of release 1.3 (run record 017) both levels
+reached SIGNOFF PASS with release 1.2's timing: the partition's worst setup
+slack is 0.448 ns and its worst hold slack 0.076 ns, the top's 0.676 ns and
+0.074 ns, and flat timing holds +0.413 ns of setup and +0.086 ns of hold.
+Idle power is 3.79 mW against 49.73 mW at full load, since the spares switch
+nothing. The ``core_clk`` skew is 0.199 ns in the partition and 0.620 ns
+across the block, 2 ps more than in release 1.2, because the router touched
+the wires of four partition clock nets while it routed the tie nets. The
+spares take 7,403 um2 of the partition (+0.38 points of its core) and 2,776
+um2 of the top.
+
+Metal-only change on release 1.3
+--------------------------------
+
+A later fix is made on release 1.3's final databases with every existing cell
+kept in its place and its base layers unchanged. It takes spare cells near
+its logic, cuts each input that it uses from the cluster's tie net and wires
+it to its signal, and wires the outputs that it uses to their loads. Inputs
+that it leaves stay on the tie net, and clusters that it does not touch stay
+whole. The kinds in a cluster and their use are given in the Nolana-ULRX
+specification, section Spare cell mix.
+
+A spare flip-flop (``spare_NN_flop``, ``sg13g2_sdfrbpq_1``) takes its clock
+from the nearest leaf net of the ``core_clk`` tree that drives fewer than 8
+sinks, since 8 is the fanout limit of the kit's Liberty, and its reset from
+the reset net of its domain. It joins a scan chain in metal: its scan enable
+goes to the scan enable net of its neighbours, its scan input to the output
+of the flop before it in the chain, and its output to the scan input of the
+flop after it, next to a flop of the same leaf net so that no lockup latch is
+needed. The scan shift check then counts it on the chain, and the clock check
+measures its skew and insertion.
+
+A bit of REVISION is changed by moving the bit's net
+(``u_reg_block.u_revision.g_bit[i].level``) from the output of one cell of its
+pair to the other, in Metal1 and Metal2. Release 1.4 (0x0104) would move bits
+0 and 1 to their ``u_low`` cells and bit 2 to its ``u_high`` cell. The own
+check ``nolana_ulrx-revision`` then reads the new value with the expected
+value changed.
+
+The sign-off configuration of such a change holds it to metal with the
+``base_layers`` kind of ``[frozen]``, against release 1.3's final layout:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/nolana_ulrx-compact-eco2/results/ihp-sg13g2/nolana_ulrx/eco/6_final.def"
+   keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+   except = ["spare_NN_flop"]
+   reason = "the used spare flop joins a leaf net of the clock tree"
+
+The ``except`` entry names only the spare flops that the change clocks. A
+change that needs more than the spares give is a change of the base layers
+and is made as ECO 1 and ECO 2 were.
+
 Release 1.2
 ===========
 
-Release 1.2 is built by ``make`` with no variable (or ``RELEASE=1.2``) and
+Release 1.2 is built with ``RELEASE=1.2`` and
 signed off under the configurations ``carrier_rx-compact-eco1`` and
 ``nolana_ulrx-compact-eco1``. Its hand-off views are written by ``make
 handoff`` into ``build/handoff-compact-eco1``, with the same file names as
