@@ -107,4 +107,5 @@ record                             decided
 ``014_compact_trials``             the compact outline's three trials at placement and global route
 ``015_compact_signoff``            the compact outline's closure, clock mux clones, one clean make signoff
 ``016_eco1``                       ECO 1 on release 1.1's routed layouts (release 1.2), one clean make signoff
+``017_eco2``                       ECO 2 on release 1.2's routed layouts (release 1.3), one clean make signoff
 =================================  =======================================================================

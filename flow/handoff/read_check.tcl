@@ -18,6 +18,11 @@ foreach line [split [read $file] "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set net [get_nets -of_objects [get_pins $name]]
+  # an output that no net takes, as a spare cell's, reads as the net NULL
+  if {$net in {"" NULL}} {
+    incr unloaded
+    continue
+  }
   if {[llength [get_pins -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
     puts "unannotated $name"
   } else {
