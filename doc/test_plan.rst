@@ -627,7 +627,11 @@ release 1.1's draw was set aside by rule and redrawn, and the new mutant 32
 survived the clean run of record 016. It was answered by a closing part of
 the run ``stop_reuse``, which fails on it when made by hand, and the release
 run of release 1.2 at e477b83 checks it (row 32 below). The other survivors
-of release 1.2's draw are 0, 98, 104, 108 and 110, answered below.
+of release 1.2's draw are 0, 98, 104, 108 and 110, answered below. Release
+1.3's check draws from the copy under ``build/eco2`` and left survivors 0, 27,
+98, 104, 108 and 110 at the top, as release 1.1's draw did, and 28, 94 and 105
+in the partition, each answered here (run record 017); mutant 32 was not
+drawn, and ``stop_reuse`` still checks it.
 
 .. list-table::
    :header-rows: 1

@@ -63,6 +63,10 @@ run                                 date        commit   level        stage reac
 016 partition, release run          2026-12-25  e2b4bfd  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    764,770
 016 top, release run                2026-12-25  e2b4bfd  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
 016 top, release run, stop_reuse    2026-12-25  e477b83  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
+017 partition, ECO 2 clean run      2026-12-25  d63e563  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    772,172
+017 top, ECO 2 clean run            2026-12-25  d63e563  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+017 partition, release run          2026-12-25  ad2521f  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    772,172
+017 top, release run                2026-12-25  ad2521f  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -86,7 +90,8 @@ area is its own cells at placement. Run 015's rows are the compact outline's
 whole sign-off runs and release runs, on the same layouts. Run 016's rows are
 release 1.2's clean make signoff run, whose top sign-off ran after the top's
 configuration was mended at ad56f9d, and its release runs on the same layouts,
-the last with the extended run ``stop_reuse``.
+the last with the extended run ``stop_reuse``. Run 017's rows are release
+1.3's clean make signoff run and its release runs on the same layouts.
 
 =================================  =======================================================================
 record                             decided
