@@ -829,11 +829,17 @@ resizes and removes none. The views change as follows:
    * - top Liberty, SPEF, SDC
      - written again from the top's layout, on the partition's new views
    * - top LEF, pins
-     - unchanged
+     - outline, pins and obstructions unchanged. The antenna metal area of
+       ``dfe_rst_n`` grows from 8.760 to 8.952 um2 on Metal2, since the
+       router moved that net's wire while it routed the tie nets; no other
+       line differs
 
 Chip integration that took release 1.2's views needs release 1.3's netlists,
-GDS, Liberty and SPEF of both levels, and keeps the LEFs, the pin order and
-the constraints.
+GDS, Liberty and SPEF of both levels and the top's LEF (for its antenna
+figure), and keeps the partition's LEF, the pin order and the constraints.
+The hand-off constraints, like the committed ones, leave the spare flops
+unclocked, so that ``check_setup`` counts 40 unclocked register pins in the
+partition and 15 at the top.
 
 In the clean make signoff run of release 1.3 (run record 017) both levels
 reached SIGNOFF PASS with release 1.2's timing: the partition's worst setup

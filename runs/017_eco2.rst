@@ -277,7 +277,10 @@ configuration                     commit    verdict
 The hand-off views of release 1.3 (``make handoff``) were built from the
 clean run's layouts. Their view check failed at first on the fault that hold
 by class had, an unconnected spare output read as the net NULL, and passed
-once the check counted such an output as unloaded (99fc90e). ``make
+once the check counted such an output as unloaded (99fc90e): 138 files. The
+partition's LEF equals release 1.2's byte for byte. The top's differs in one
+line, the antenna metal area of ``dfe_rst_n`` on Metal2 (8.760 to 8.952 um2),
+since the router moved that net's wire while it routed the tie nets. ``make
 pin-order`` on release 1.3's layouts gives the table of
 ``doc/pin_order_compact.rst`` row for row; only the DEF checksums and the run
 named in its text differ.
