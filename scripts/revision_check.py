@@ -39,10 +39,7 @@ class Cone:
         master = self.module.instances[inst][0]
         return inst, pin, master, self.library.kind(master)
 
-    def inputs(self, inst):
-        _, pins = self.module.instances[inst]
-        return {pin: net for pin, net in pins.items()
-                if isinstance(net, str) and pin.split("[")[0] not in netlist.CELL_OUTPUTS}
+    inputs = eco_cone.Design.inputs
 
     def level(self, master, pin):
         outputs, _ = self.library.cells[master]
