@@ -63,6 +63,9 @@ run                                 date        commit   level        stage reac
 016 partition, release run          2026-12-25  e2b4bfd  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    764,770
 016 top, release run                2026-12-25  e2b4bfd  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
 016 top, release run, stop_reuse    2026-12-25  e477b83  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    295,644
+017 partition, trial (stopped)      2026-12-25  d6e5073  carrier_rx   sign-off       \-      \-       \-        \-        \-   \-
+017 top, trial                      2026-12-25  69dce88  nolana_ulrx  sign-off       \-      \-       \-        \-        \-   \-
+017 first clean run (stopped)       2026-12-25  9cc56e7  carrier_rx   sign-off       \-      \-       \-        \-        \-   \-
 017 partition, ECO 2 clean run      2026-12-25  d63e563  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    772,172
 017 top, ECO 2 clean run            2026-12-25  d63e563  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 017 partition, release run          2026-12-25  ad2521f  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    772,172
@@ -90,8 +93,17 @@ area is its own cells at placement. Run 015's rows are the compact outline's
 whole sign-off runs and release runs, on the same layouts. Run 016's rows are
 release 1.2's clean make signoff run, whose top sign-off ran after the top's
 configuration was mended at ad56f9d, and its release runs on the same layouts,
-the last with the extended run ``stop_reuse``. Run 017's rows are release
-1.3's clean make signoff run and its release runs on the same layouts.
+the last with the extended run ``stop_reuse``. Run 017's first three rows
+are trials whose figures were not kept: whole sign-off runs of both levels on
+builds of the working tree (at d6e5073 with its make rules and sign-off
+configurations not yet committed, and at 69dce88), the partition's stopped during DRC after ``frozen`` and
+``equiv`` had passed, the top's failing ``electrical`` (fanout of the select
+gate, mended in 9cc56e7) and, without the partition's report, ``power``,
+``ir``, ``drc``, ``lvs`` and ``levels``; and the first clean run, stopped
+after the partition's sign-off failed ``design``, ``bench``, ``mutants`` and
+``coverage`` on missing patched files (mended in d63e563). The other rows are
+release 1.3's clean make signoff run and its release runs on the same
+layouts.
 
 =================================  =======================================================================
 record                             decided
