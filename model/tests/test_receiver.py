@@ -319,13 +319,17 @@ def test_revision_unmapped_before_release_1_3(release):
     assert top.axi_read_resp(0x0024) == (0, 2)
 
 
-def test_revision_of_release_1_3():
-    top = NolanaUlrx(release="1.3")
-    assert top.axi_read_resp(0x0020) == (0x0103, 0)
+@pytest.mark.parametrize("release, value", [("1.3", 0x0103), ("1.4", 0x0104)])
+def test_revision_from_release_1_3(release, value):
+    top = NolanaUlrx(release=release)
+    assert top.axi_read_resp(0x0020) == (value, 0)
     for strobe in range(16):
-        assert top.axi_write(0x0020, 0xFFFFFEFC, strobe=strobe) == 0
-        assert top.axi_read_resp(0x0020) == (0x0103, 0)
+        assert top.axi_write(0x0020, ~value & 0xFFFFFFFF, strobe=strobe) == 0
+        assert top.axi_read_resp(0x0020) == (value, 0)
     assert top.axi_read_resp(0x0024) == (0, 2)
     assert top.axi_write(0x0024, 0xFFFFFFFF) == 2
+
+
+def test_unknown_release():
     with pytest.raises(ValueError):
-        NolanaUlrx(release="1.4")
+        NolanaUlrx(release="1.5")
