@@ -1,0 +1,29 @@
+# fill of the edited layouts
+ECO_FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ECO 1: the cone finder's Liberty, its cells' prefix and the endpoints it expects. Three are expected,
+# since the idle term also reaches PSTATUS bit 0 through the register read mux (u_regs.reply_rdata[0])
+ECO1_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO1_CONE_OPTIONS := --prefix eco1_ --expected 3
+ECO1_FILL := FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PREFIX=eco1_fill_
+
+# ECO 2: spare clusters of ten gates and a scan flop, every input tied low by the cluster's own tie cell
+ECO2_FILL := FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PREFIX=eco2_fill_ ECO_THREADS=4
+ECO2_CARRIER_SPARES := SPARE_CLUSTERS=40 SPARE_PITCH=190 SPARE_DENSE="u_lane u_engine u_scheduler"
+ECO2_TOP_SPARES := SPARE_CLUSTERS=15 SPARE_PITCH=190 SPARE_PORTS="s_axi_* dec_*"
+
+# the top's revision cone against release 1.2's final netlist (release 1.1's). The wrapper's tie cells
+# count as free inputs, since as constants 13 bits read 0 in both releases; the select term is a read of
+# 0x0020 in DECODE with the bridge running, which random vectors seldom reach
+ECO2_TOP_CONE_OPTIONS := --prefix eco2_ --expected 17 --free "u_reg_block.u_revision.*" --keep-database
+ECO2_TOP_HOLD := --hold u_reg_block.access_addr=0x0020 --hold u_reg_block.state=1 --hold u_reg_block.access_we=0 \
+  --hold u_axi_bridge.core_run=1
+
+# the top's views, with the partition's after ECO 2
+ECO2_TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(ECO2_FINAL_ABSTRACT)/carrier_rx_slow.lib
+ECO2_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(ECO2_FINAL_ABSTRACT)/carrier_rx_fast.lib
+
+# the top's GDS is written without the partition and the soft-bit SRAMs, which the merge then adds
+ECO2_TOP_GDS = ADDITIONAL_GDS= GDS_ALLOW_EMPTY="carrier_rx|$(TOP_SRAM)"
