@@ -1,10 +1,13 @@
 CARRIER_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/carrier_rx.json"))["files"]))')
 CARRIER_SDC ?= constraints/carrier_rx/flow.sdc
 
+include flow/common/settings.mk
+include flow/carrier_rx/settings.mk
 include tools/flow.mk
 -include flow/nolana_ulrx/rules.mk
 -include scripts/checks.mk
 include tools/handoff.mk
+include flow/eco/settings.mk
 include tools/eco.mk
 include tools/eco2.mk
 
