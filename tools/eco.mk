@@ -30,16 +30,14 @@ eco1-sources: eco1-outline
 $(eval $(call carrier_synth,carrier-eco1-synth,tools-present eco1-sources,$(ECO1_CARRIER),$(ECO1)/))
 
 # changed cones, and the edits that copy them into release 1.1's routed partition; the estimate is
-# the goal that the layout stage reports against. Three endpoints are expected, since the idle term
-# also reaches PSTATUS bit 0 through the register read mux (u_regs.reply_rdata[0])
-ECO1_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# the goal that the layout stage reports against
 .PHONY: carrier-eco1-cone
 carrier-eco1-cone: carrier-eco1-synth carrier-final
 	@mkdir -p $(ECO1_CARRIER_CONE)
 	@$(STAGE) $(ECO1_CARRIER_KEYS)/cone $(CARRIER_ECO_RESULTS)/6_final.v $(CARRIER_NETLIST) $(ECO1_CARRIER_NETLIST) \
 	  $(ECO1_LIBERTY) scripts/eco_cone.py scripts/netlist.py -- sh -c '\
 	  python3 scripts/eco_cone.py $(CARRIER_ECO_RESULTS)/6_final.v $(CARRIER_NETLIST) $(ECO1_CARRIER_NETLIST) \
-	  --liberty $(ECO1_LIBERTY) --prefix eco1_ --expected 3 --edits $(ECO1_CARRIER_CONE)/edits.tcl \
+	  --liberty $(ECO1_LIBERTY) $(ECO1_CONE_OPTIONS) --edits $(ECO1_CARRIER_CONE)/edits.tcl \
 	  --report $(ECO1_CARRIER_CONE)/cone.rpt > $(ECO1_CARRIER_CONE)/cone.log 2>&1 || { tail -5 $(ECO1_CARRIER_CONE)/cone.log; exit 1; }'
 	@sed -n '/^endpoints compared/,/^endpoints restructured/p;/^edit/p;/^estimate/p;/^note/p' $(ECO1_CARRIER_CONE)/cone.rpt
 
@@ -52,7 +50,7 @@ carrier-eco1-layout: carrier-eco1-cone
 	  ECO_DB=$(CARRIER_ECO_RESULTS)/6_final.odb ECO_SDC=$(CARRIER_ECO_RESULTS)/6_final.sdc \
 	  ECO_EDITS=$(ECO1_CARRIER_CONE)/edits.tcl ECO_LAYERS=flow/carrier_rx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" ECO_FILL_PREFIX=eco1_fill_ \
+	  $(ECO1_FILL) \
 	  ECO_DRC=$(ECO1_CARRIER_RESULTS)/5_route_drc.rpt ECO_OUT_DB=$(ECO1_CARRIER_RESULTS)/5_route.odb \
 	  ECO_OUT_DEF=$(ECO1_CARRIER_RESULTS)/5_route.def ECO_OUT_VERILOG=$(ECO1_CARRIER_RESULTS)/5_route.v \
 	  ECO_OUT_SDC=$(ECO1_CARRIER_RESULTS)/5_route.sdc \

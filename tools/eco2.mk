@@ -34,11 +34,6 @@ nolana_ulrx-eco2-synth: tools-present eco2-sources carrier-final-abstract
 	  sh -c '$(SYNTHESIS) tools/synth.tcl > $(ECO2_TOP_SYNTH).log 2>&1 || { tail -20 $(ECO2_TOP_SYNTH).log; exit 1; }'
 	@grep -E 'FLOW-040' $(ECO2_TOP_SYNTH).log
 
-# spare cells: clusters of ten gates and a scan flop, every input tied low by the cluster's own tie cell
-ECO2_FILL := FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" ECO_FILL_PREFIX=eco2_fill_ ECO_THREADS=4
-ECO2_CARRIER_SPARES := SPARE_CLUSTERS=40 SPARE_PITCH=190 SPARE_DENSE="u_lane u_engine u_scheduler"
-ECO2_TOP_SPARES := SPARE_CLUSTERS=15 SPARE_PITCH=190 SPARE_PORTS="s_axi_* dec_*"
-
 # the partition: spares alone on release 1.2's final database. The patched copy of the RTL comes first,
 # since the partition's sign-off starts with its layout and reads the design's files from it
 .PHONY: carrier-eco2-layout
@@ -67,18 +62,14 @@ carrier-eco2: carrier-eco2-layout
 
 $(eval $(call final_abstract,carrier-eco2-final-abstract,carrier-eco2,$(ECO2_CARRIER_KEYS)/final_abstract,$(ECO2_CARRIER_RESULTS),$(ECO2_FINAL_ABSTRACT)))
 
-# the top's revision cone against release 1.2's final netlist (release 1.1's). The wrapper's tie cells count
-# as free inputs, since as constants 13 bits read 0 in both releases; the select term is a read of 0x0020
-# in DECODE with the bridge running, which random vectors seldom reach
-ECO2_TOP_HOLD := --hold u_reg_block.access_addr=0x0020 --hold u_reg_block.state=1 --hold u_reg_block.access_we=0 \
-  --hold u_axi_bridge.core_run=1
+# the top's revision cone against release 1.2's final netlist
 .PHONY: nolana_ulrx-eco2-cone
 nolana_ulrx-eco2-cone: nolana_ulrx-eco2-synth nolana_ulrx-eco1
 	@mkdir -p $(ECO2_TOP_CONE)
 	@$(STAGE) $(ECO2_TOP_KEYS)/cone $(ECO1_TOP_RESULTS)/6_final.v $(TOP_NETLIST) $(ECO2_TOP_NETLIST) \
 	  $(ECO1_LIBERTY) scripts/eco_cone.py scripts/netlist.py -- sh -c '\
 	  python3 scripts/eco_cone.py $(ECO1_TOP_RESULTS)/6_final.v $(TOP_NETLIST) $(ECO2_TOP_NETLIST) \
-	  --liberty $(ECO1_LIBERTY) --prefix eco2_ --expected 17 --free "u_reg_block.u_revision.*" --keep-database \
+	  --liberty $(ECO1_LIBERTY) $(ECO2_TOP_CONE_OPTIONS) \
 	  --select $(ECO2_TOP_HOLD) --edits $(ECO2_TOP_CONE)/edits.tcl --pairs $(ECO2_TOP_CONE)/pairs.txt \
 	  --report $(ECO2_TOP_CONE)/cone.rpt > $(ECO2_TOP_CONE)/cone.log 2>&1 || { tail -5 $(ECO2_TOP_CONE)/cone.log; exit 1; }'
 	@sed -n '/^endpoints compared/,/^endpoints restructured/p;/^edit/p;/^free cells/p;/^estimate/p;/^note/p' \
@@ -86,10 +77,6 @@ nolana_ulrx-eco2-cone: nolana_ulrx-eco2-synth nolana_ulrx-eco1
 
 # the top: the revision cone on release 1.2's final database, then the spares and the unused tie cell of
 # each bit beside its partner, each a session of its own
-ECO2_TOP_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(ECO2_FINAL_ABSTRACT)/carrier_rx_slow.lib
-ECO2_TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(ECO2_FINAL_ABSTRACT)/carrier_rx_fast.lib
 ECO2_TOP_ENV := ECO_LAYERS=flow/nolana_ulrx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
   SLOW_LIB_FILES="$(ECO2_TOP_SLOW_LIBS)" FAST_LIB_FILES="$(ECO2_TOP_FAST_LIBS)" $(ECO2_FILL)
 .PHONY: nolana_ulrx-eco2-revision
@@ -134,7 +121,7 @@ nolana_ulrx-eco2: nolana_ulrx-eco2-layout
 	@$(STAGE) $(ECO2_TOP_KEYS)/gds $(TOP_SETTINGS) $(ECO2_TOP_RESULTS)/6_final.def $(ECO2_MERGE_INPUTS) \
 	  flow/nolana_ulrx/merge_gds.py -- sh -c '\
 	  rm -f $(ECO2_TOP_RESULTS)/6_final.gds && \
-	  $(ORFS_ECO2_TOP) ADDITIONAL_GDS= GDS_ALLOW_EMPTY="carrier_rx|$(TOP_SRAM)" \
+	  $(ORFS_ECO2_TOP) $(ECO2_TOP_GDS) \
 	    do-klayout_tech do-klayout do-klayout_wrap do-gds-merged && \
 	  python3 flow/nolana_ulrx/merge_gds.py $(ECO2_TOP_RESULTS)/6_1_merged.gds $(ECO2_MERGE_INPUTS) --top nolana_ulrx \
 	    --out $(ECO2_TOP_RESULTS)/6_final.gds > $(ECO2_TOP_LOGS)/6_merge.log 2>&1 || \

@@ -4,8 +4,6 @@ LAYOUT := $(shell command -v laypnr)
 VIEWER := openroad
 STAGE := tools/stage.sh
 SIGNOFF_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1's layout with ECO 1,
 # 1.3 release 1.2's layout with ECO 2. OUTLINE alone selects the release first built on it; each outline
@@ -57,14 +55,12 @@ CARRIER_LOGS := $(CARRIER_BUILD)/logs/ihp-sg13g2/carrier_rx/base
 CARRIER_REPORTS := $(CARRIER_BUILD)/reports/ihp-sg13g2/carrier_rx/base
 CARRIER_CONFIG := flow/carrier_rx/$(if $(COMPACT),compact.mk,config.mk)
 CARRIER_SETTINGS := $(CARRIER_CONFIG) $(if $(COMPACT),flow/carrier_rx/config.mk) $(CARRIER_OUTLINE)
-CARRIER_MACRO_LIBS := $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-                      $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
 ORFS_CARRIER = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CARRIER_CONFIG)) WORK_HOME=$(abspath $(CARRIER_BUILD)) \
   CARRIER_NETLIST=$(abspath $(CARRIER_NETLIST)) CARRIER_SDC=$(abspath $(CARRIER_SDC)) \
   CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE)) \
-  OPENROAD_EXE=$(LAYOUT) NUM_CORES=4
+  OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(CARRIER_THREADS)
 
 # synthesis from a copy of the sources, so that the reference of the equivalence
 # check is written from exactly what was synthesized
@@ -120,10 +116,8 @@ $(eval $(call carrier_stage,3_3_place_gp,carrier-3_1_place_gp_skip_io,$(CARRIER_
 $(eval $(call carrier_stage,3_4_place_resized,carrier-3_3_place_gp,$(CARRIER_RESULTS)/3_3_place_gp.odb flow/common/repair_setup.tcl,3_4_place_resized))
 $(eval $(call carrier_stage,3_5_place_dp,carrier-3_4_place_resized,$(CARRIER_RESULTS)/3_4_place_resized.odb,3_5_place_dp 3_place 3_place.sdc))
 
-# from the clock tree on: 8 threads, and the tree builder held to a skew bound, since it otherwise
-# spends skew on the data paths
-CARRIER_CTS_LIMITS := -max_skew 0.3
-ORFS_CARRIER_LATE = $(ORFS_CARRIER) NUM_CORES=8 CTS_LIMITS="$(CARRIER_CTS_LIMITS)"
+# from the clock tree on
+ORFS_CARRIER_LATE = $(ORFS_CARRIER) NUM_CORES=$(CARRIER_LATE_THREADS) CTS_LIMITS="$(CARRIER_CTS_LIMITS)"
 define carrier_late_stage
 .PHONY: carrier-$(1)
 carrier-$(1): $(2)
@@ -133,14 +127,6 @@ endef
 CARRIER_PLACED := $(CARRIER_RESULTS)/3_place.odb
 CARRIER_VIEWS := $(CARRIER_BUILD)/placed
 CARRIER_ABSTRACT := $(CARRIER_BUILD)/abstract
-CARRIER_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CARRIER_MACRO_LIBS)
-CARRIER_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                     $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-                     $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
-CARRIER_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                    $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-                    $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
-CARRIER_LEFS := $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 .PHONY: carrier-place
 carrier-place: carrier-3_5_place_dp
@@ -213,8 +199,6 @@ carrier-abstract: carrier-place
 # hand-off takes them
 CARRIER_FINAL_ABSTRACT := $(CARRIER_BUILD)/final_abstract
 CARRIER_ECO_RESULTS := $(CARRIER_BUILD)/results/ihp-sg13g2/carrier_rx/eco
-EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-EXTRACT_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
 # TARGET, PREREQUISITE, KEY, RESULTS, VIEWS: the views of RESULTS/6_final.odb written into VIEWS
 define final_abstract
