@@ -76,8 +76,15 @@ $(eval $(call top_stage,2_4_floorplan_pdn,nolana_ulrx-2_3_floorplan_tapcell,$(TO
 $(eval $(call top_stage,3_1_place_gp_skip_io,nolana_ulrx-2_4_floorplan_pdn,$(TOP_RESULTS)/2_floorplan.odb flow/nolana_ulrx/scan_stitch.tcl flow/common/scan_ends.tcl flow/nolana_ulrx/scan_enable.tcl,3_1_place_gp_skip_io 3_2_place_iop))
 $(eval $(call top_stage,3_3_place_gp,nolana_ulrx-3_1_place_gp_skip_io,$(TOP_RESULTS)/3_2_place_iop.odb,3_3_place_gp))
 $(eval $(call top_stage,3_4_place_resized,nolana_ulrx-3_3_place_gp,$(TOP_RESULTS)/3_3_place_gp.odb,3_4_place_resized))
-$(eval $(call top_stage,3_5_place_dp,nolana_ulrx-3_4_place_resized,$(TOP_RESULTS)/3_4_place_resized.odb,3_5_place_dp 3_place 3_place.sdc))
-$(eval $(call top_stage,3_6_place_repair_timing,nolana_ulrx-3_5_place_dp,$(TOP_RESULTS)/3_place.odb,3_6_place_repair_timing))
+$(eval $(call top_stage,3_5_place_dp,nolana_ulrx-3_4_place_resized,$(TOP_RESULTS)/3_4_place_resized.odb,3_5_place_dp 3_place.sdc))
+
+# the placement's own timing repair reads 3_5_place_dp.odb, and its result is the 3_place.odb that the
+# clock tree reads, so this stage alone writes that file
+.PHONY: nolana_ulrx-3_6_place_repair_timing
+nolana_ulrx-3_6_place_repair_timing: nolana_ulrx-3_5_place_dp
+	@$(STAGE) $(TOP_KEYS)/3_6_place_repair_timing $(TOP_SETTINGS) $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_RESULTS)/3_place.sdc -- \
+	  sh -c '$(ORFS_TOP) do-3_6_place_repair_timing && \
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb'
 
 .PHONY: nolana_ulrx-floorplan nolana_ulrx-place
 nolana_ulrx-floorplan: nolana_ulrx-2_4_floorplan_pdn
@@ -174,11 +181,7 @@ define top_late_stage
 nolana_ulrx-$(1): $(2)
 	@$(STAGE) $(TOP_KEYS)/$(1) $(TOP_SETTINGS) $(3) -- $$(ORFS_TOP_LATE) $(foreach step,$(4),do-$(step))
 endef
-# the tree starts from the database of the placement's own timing repair
-.PHONY: nolana_ulrx-4_cts
-nolana_ulrx-4_cts: nolana_ulrx-place
-	@$(STAGE) $(TOP_KEYS)/4_cts $(TOP_SETTINGS) $(TOP_PLACED) $(TOP_SDC) flow/nolana_ulrx/cts.tcl flow/nolana_ulrx/clock_figures.tcl -- \
-	  sh -c 'cp $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb && $(ORFS_TOP_LATE) do-4_1_cts do-4_cts'
+$(eval $(call top_late_stage,4_cts,nolana_ulrx-place,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) flow/nolana_ulrx/cts.tcl flow/nolana_ulrx/clock_figures.tcl,4_1_cts 4_cts))
 $(eval $(call top_late_stage,5_1_grt,nolana_ulrx-4_cts,$(TOP_RESULTS)/4_cts.odb flow/nolana_ulrx/global_route.tcl,5_1_grt))
 $(eval $(call top_late_stage,5_2_route,nolana_ulrx-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb flow/nolana_ulrx/fill.tcl,5_2_route 5_3_fillcell 5_route 5_route.sdc))
 
