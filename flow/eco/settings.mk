@@ -27,3 +27,20 @@ ECO2_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # the top's GDS is written without the partition and the soft-bit SRAMs, which the merge then adds
 ECO2_TOP_GDS = ADDITIONAL_GDS= GDS_ALLOW_EMPTY="carrier_rx|$(TOP_SRAM)"
+
+# ECO 3: clock buffers of the partition's core_clk tree resized, each to the smallest size that keeps the
+# limits, 150 ps of clock-pin slew at typical with 25 fF more on a leaf for a later spare flop, the hold and
+# setup floors, and registers on port paths within 15 ps of their arrival; the 5 ps left of the
+# specification's 20 ps are for the rerouted clock nets
+ECO3_RESIZE := RESIZE_SIZES="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+  RESIZE_CLOCK_SLEW=0.150 RESIZE_SPARE_LOAD=0.025 RESIZE_WINDOW=0.015 RESIZE_HOLD_FLOOR=0.050 RESIZE_SETUP_FLOOR=0.300
+ECO3_FILL := FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PREFIX=eco3_fill_ ECO_THREADS=4
+
+# the top's REVISION, moved in metal
+ECO3_REVISION := ECO_REVISION=0x0104 ECO_THREADS=2
+
+# the top's views, with the partition's after ECO 3
+ECO3_TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(ECO3_FINAL_ABSTRACT)/carrier_rx_slow.lib
+ECO3_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(ECO3_FINAL_ABSTRACT)/carrier_rx_fast.lib

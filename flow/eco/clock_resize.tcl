@@ -1,0 +1,542 @@
+read_db $::env(ECO_DB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set_thread_count $::env(ECO_THREADS)
+set work $::env(ECO_WORK)
+file mkdir $work
+
+set sizes $::env(RESIZE_SIZES)
+set clock_slew $::env(RESIZE_CLOCK_SLEW)
+set window $::env(RESIZE_WINDOW)
+set hold_floor $::env(RESIZE_HOLD_FLOOR)
+set setup_floor $::env(RESIZE_SETUP_FLOOR)
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc is_tree_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc tree_below {net} {
+  set found {}
+  set queue [list $net 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net level]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![is_tree_cell $inst]} continue
+      set next [output_net $inst]
+      if {$next eq "NULL"} continue
+      dict set found [$inst getName] [expr {$level + 1}]
+      lappend queue $next [expr {$level + 1}]
+    }
+  }
+  return $found
+}
+
+# main tree: the buffers below the entry clock gate
+set root NULL
+set tree {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set below [tree_below [output_net $inst]]
+  if {[dict size $below] > [dict size $tree]} {
+    set tree $below
+    set root $inst
+  }
+}
+if {$root eq "NULL"} { error "clock resize: no clock gate with a tree below it" }
+
+# leaves, their sinks and the sinks' registers behind clock gates and their own trees
+set leaves {}
+set sram_leaves {}
+dict for {name level} $tree {
+  set inst [$block findInst $name]
+  set net [output_net $inst]
+  set sinks {}
+  set branch 0
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[dict exists $tree [$load getName]]} { set branch 1 }
+    if {[[$load getMaster] isBlock]} { set macro 1 }
+    lappend sinks [$load getName]
+  }
+  if {$branch} continue
+  if {$macro} {
+    lappend sram_leaves $name
+    continue
+  }
+  dict set leaves $name $sinks
+}
+set upper [expr {[dict size $tree] - [dict size $leaves] - [llength $sram_leaves]}]
+puts "clock resize: entry gate [$root getName], [dict size $tree] tree cells, $upper upper, [dict size $leaves] leaves, [llength $sram_leaves] leaves to SRAM clock pins kept"
+
+proc size_index {master} {
+  return [lsearch -exact $::sizes $master]
+}
+
+set candidates {}
+set original {}
+foreach name [dict keys $leaves] {
+  set master [[[$block findInst $name] getMaster] getName]
+  dict set original $name $master
+  if {[size_index $master] > 0} { lappend candidates $name }
+}
+puts "clock resize: [llength $candidates] leaves above the smallest size"
+
+# timing: the three corners, and typical again with the spare-flop load on every candidate's net
+set spare_nets [open $work/spare_nets.txt w]
+foreach name $candidates { puts $spare_nets [[output_net [$block findInst $name]] getName] }
+close $spare_nets
+exec python3 [file dirname [info script]]/spare_load_spef.py $::env(ECO_SPEF_DIR)/carrier_rx_typ.spef \
+  $work/spare_nets.txt $work/carrier_rx_spare.spef --cap $::env(RESIZE_SPARE_LOAD) >@ stdout
+
+define_corners slow fast typ spare
+foreach corner {slow fast typ} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
+}
+foreach lib $::env(TYP_LIB_FILES) { read_liberty -corner spare $lib }
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast typ} { read_spef -corner $corner $::env(ECO_SPEF_DIR)/carrier_rx_$corner.spef }
+read_spef -corner spare $work/carrier_rx_spare.spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ECO_LAYERS)
+# the scan enable is a constant in both modes of sign-off, but free in the flow's constraints
+set_false_path -from [get_ports scan_en]
+
+# registers on port paths, functional mode: every port but the clocks and the scan enable
+set clock_ports [get_ports {core_clk scan_clk}]
+set port_pins {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {core_clk scan_clk scan_en}} continue
+  lappend port_pins $port
+}
+set port_registers {}
+foreach pin [get_fanout -from $port_pins -endpoints_only] {
+  dict set port_registers [get_full_name [get_property $pin instance]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+  if {[get_property $pin is_port]} continue
+  dict set port_registers [get_full_name [get_property $pin instance]] 1
+}
+
+# each leaf's registers, also those behind its clock gates
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name [get_property $pin instance]] [get_full_name $pin]
+}
+proc registers_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_tree_cell $inst] || [string match sg13g2_slgcp* $master]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} { lappend queue $next }
+      } elseif {[dict exists $::clock_pins [$inst getName]]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+set leaf_registers {}
+set register_leaf {}
+dict for {name sinks} $leaves {
+  set registers [registers_below [output_net [$block findInst $name]]]
+  dict set leaf_registers $name $registers
+  foreach register $registers { dict set register_leaf $register $name }
+}
+set port_count 0
+dict for {register _} $port_registers {
+  if {[dict exists $clock_pins $register]} { incr port_count }
+}
+puts "clock resize: [dict size $clock_pins] registers, $port_count on port paths"
+
+# arrivals, slacks and power before
+proc arrivals {} {
+  return [arrivals_of [dict keys $::clock_pins]]
+}
+proc arrivals_of {registers} {
+  set result {}
+  foreach register $registers {
+    set pin [get_pins [dict get $::clock_pins $register]]
+    dict set result $register [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $result
+}
+proc endpoint_slacks {} {
+  set result {}
+  foreach pin [concat [all_registers -data_pins] [all_registers -async_pins] [all_outputs]] {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup eq "INF" || $hold eq "INF"} continue
+    set owner [expr {[get_property $pin is_port] ? "" : [get_full_name [get_property $pin instance]]}]
+    dict set result [get_full_name $pin] [list $setup $hold $owner]
+  }
+  return $result
+}
+proc group_power {name} {
+  set corner [sta::find_corner typ]
+  set total [lindex [sta::instance_power [get_cells $name] $corner] 3]
+  foreach sink [dict get $::leaves $name] {
+    set total [expr {$total + [lindex [sta::instance_power [get_cells $sink] $corner] 3]}]
+  }
+  return $total
+}
+set arrival_before [arrivals]
+set design_before [lindex [sta::design_power [sta::find_corner typ]] 3]
+set slack_before [endpoint_slacks]
+set power_before {}
+foreach name $candidates { dict set power_before $name [group_power $name] }
+set worst_setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "clock resize: before, worst setup [format %.3f $worst_setup_before] ns, hold [format %.3f $worst_hold_before] ns"
+
+proc resize {name master} {
+  set inst [$::block findInst $name]
+  if {[[$inst getMaster] getName] eq $master} return
+  $inst swapMaster [$::db findMaster $master]
+}
+
+# violations of one report of report_check_types, as pins
+proc violators {args} {
+  set file $::work/violators.rpt
+  report_check_types {*}$args -violators -digits 4 > $file
+  set pins {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit value slack]} {
+      lappend pins [list $pin $limit]
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# the leaf whose pins or net a pin belongs to
+set pin_leaf {}
+foreach name $candidates {
+  set inst [$block findInst $name]
+  foreach net [list [output_net $inst]] {
+    foreach iterm [$net getITerms] {
+      dict set pin_leaf "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $name
+    }
+  }
+  dict set pin_leaf "$name/A" $name
+}
+
+# sizes: every candidate from the smallest up, one size a round, until the limits hold
+set_max_transition $clock_slew -clock_path [get_clocks core_clk]
+set size {}
+foreach name $candidates {
+  dict set size $name 0
+  resize $name [lindex $sizes 0]
+}
+set kept {}
+for {set round 0} {$round < [llength $sizes]} {incr round} {
+  set grow {}
+  # Liberty's and the SDC's limits at every corner; rows at the clock-slew limit belong to the spare corner
+  foreach corner {slow fast typ} {
+    foreach row [violators -max_slew -max_capacitance -max_fanout -corner $corner] {
+      lassign $row pin limit
+      if {abs($limit - $clock_slew) < 1e-6} continue
+      if {[dict exists $pin_leaf $pin]} { dict set grow [dict get $pin_leaf $pin] limits }
+    }
+  }
+  foreach row [violators -max_slew -corner spare] {
+    lassign $row pin limit
+    if {[dict exists $pin_leaf $pin]} { dict set grow [dict get $pin_leaf $pin] spare }
+  }
+  if {![dict size $grow]} break
+  dict for {name reason} $grow {
+    set next [expr {[dict get $size $name] + 1}]
+    if {$next >= [size_index [dict get $original $name]]} {
+      resize $name [dict get $original $name]
+      dict unset size $name
+      dict set kept $name $reason
+      set candidates [lsearch -all -inline -not -exact $candidates $name]
+    } else {
+      dict set size $name $next
+      resize $name [lindex $sizes $next]
+    }
+  }
+  puts "clock resize: limits round $round, [dict size $grow] leaves grown"
+}
+
+# one leaf at a time, from the largest power of a leaf with its sinks: the smallest size that the limits
+# allow and that keeps the port-register window, the hold and setup floors and a lower power of the group
+proc revert {name reason} {
+  if {![dict exists $::size $name]} return
+  resize $name [dict get $::original $name]
+  dict unset ::size $name
+  dict set ::reverted $name $reason
+}
+proc window_fault {} {
+  set arrival_now [arrivals_of $::port_list]
+  foreach register $::port_list {
+    lassign [dict get $::arrival_before $register] late early
+    lassign [dict get $arrival_now $register] late_now early_now
+    if {abs($late_now - $late) > $::window || abs($early_now - $early) > $::window} { return 1 }
+  }
+  return 0
+}
+proc low_ends {delay floor} {
+  set result {}
+  foreach end [find_timing_paths -path_delay $delay -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
+    dict set result [get_full_name [get_property $end endpoint]] [get_property $end slack]
+  }
+  return $result
+}
+proc floor_fault {delay floor} {
+  dict for {pin slack} [low_ends $delay $floor] {
+    if {![dict exists $::low_before $delay $pin] || $slack < [dict get $::low_before $delay $pin] - 0.0005} { return 1 }
+  }
+  return 0
+}
+proc trial_fault {name} {
+  if {[group_power $name] >= [dict get $::power_before $name]} { return power }
+  if {[window_fault]} { return window }
+  if {[floor_fault min $::hold_floor]} { return hold }
+  if {[floor_fault max $::setup_floor]} { return setup }
+  return ""
+}
+set port_list {}
+dict for {register _} $port_registers {
+  if {[dict exists $clock_pins $register]} { lappend port_list $register }
+}
+set smallest $size
+dict for {name _} $smallest { resize $name [dict get $original $name] }
+set low_before [dict create min [low_ends min $hold_floor] max [low_ends max $setup_floor]]
+puts "clock resize: [dict size [dict get $low_before min]] endpoints under the hold floor,\
+  [dict size [dict get $low_before max]] under the setup floor"
+set size {}
+set reverted {}
+set order [lsort -real -decreasing -index 1 [lmap name [dict keys $smallest] { list $name [dict get $power_before $name] }]]
+foreach entry $order {
+  set name [lindex $entry 0]
+  set fault ""
+  for {set index [dict get $smallest $name]} {$index < [size_index [dict get $original $name]]} {incr index} {
+    resize $name [lindex $sizes $index]
+    set fault [trial_fault $name]
+    if {$fault eq ""} break
+  }
+  if {$fault eq ""} {
+    dict set size $name $index
+  } else {
+    resize $name [dict get $original $name]
+    dict set reverted $name $fault
+  }
+}
+puts "clock resize: [dict size $size] leaves resized one at a time, [dict size $reverted] kept"
+
+# upper levels, deepest first: the same trial, with every limit read again and the power of the whole
+# partition in place of the group's
+proc limit_rows {} {
+  set rows {}
+  foreach corner {slow fast typ} {
+    foreach row [violators -max_slew -max_capacitance -max_fanout -corner $corner] {
+      lassign $row pin limit
+      if {abs($limit - $::clock_slew) < 1e-6} continue
+      dict set rows "$corner $pin" 1
+    }
+  }
+  foreach row [violators -max_slew -corner spare] {
+    if {[dict exists $::pin_leaf [lindex $row 0]]} { dict set rows "spare [lindex $row 0]" 1 }
+  }
+  return $rows
+}
+proc design_power {} {
+  return [lindex [sta::design_power [sta::find_corner typ]] 3]
+}
+set limit_before [limit_rows]
+set power_now [design_power]
+set uppers {}
+dict for {name level} $tree {
+  if {[dict exists $leaves $name] || $name in $sram_leaves} continue
+  set master [[[$block findInst $name] getMaster] getName]
+  if {[size_index $master] <= 0} continue
+  dict set original $name $master
+  lappend uppers [list $name $level]
+}
+set upper_resized 0
+foreach entry [lsort -integer -decreasing -index 1 $uppers] {
+  set name [lindex $entry 0]
+  set fault ""
+  for {set index 0} {$index < [size_index [dict get $original $name]]} {incr index} {
+    resize $name [lindex $sizes $index]
+    set fault ""
+    dict for {row _} [limit_rows] {
+      if {![dict exists $limit_before $row]} { set fault limits; break }
+    }
+    if {$fault eq ""} {
+      set power [design_power]
+      if {$power >= $power_now} { set fault power }
+    }
+    if {$fault eq "" && [window_fault]} { set fault window }
+    if {$fault eq "" && [floor_fault min $hold_floor]} { set fault hold }
+    if {$fault eq "" && [floor_fault max $setup_floor]} { set fault setup }
+    if {$fault eq ""} break
+  }
+  if {$fault eq ""} {
+    dict set size $name $index
+    set power_now $power
+    incr upper_resized
+  } else {
+    resize $name [dict get $original $name]
+    dict set reverted $name "$fault (upper)"
+  }
+}
+puts "clock resize: [llength $uppers] upper buffers tried, $upper_resized resized"
+
+# antenna rule on the leaves' input nets with the smaller gates
+for {set round 0} {$round < 4} {incr round} {
+  set antennas [check_antennas -report_file $work/antenna_$round.rpt]
+  if {!$antennas} break
+  set channel [open $work/antenna_$round.rpt]
+  set nets {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Net:?\s+(\S+)} $line -> net]} { dict set nets $net 1 }
+  }
+  close $channel
+  if {![dict size $nets]} { error "clock resize: $antennas antenna violations, no net read from the report" }
+  dict for {name _} $size {
+    set inst [$block findInst $name]
+    if {[dict exists $nets [[input_net $inst] getName]] || [dict exists $nets [[output_net $inst] getName]]} {
+      revert $name antenna
+    }
+  }
+}
+if {$antennas} { error "clock resize: $antennas antenna violations left before routing" }
+
+# estimate
+set changes {}
+dict for {name index} $size {
+  dict incr changes "[dict get $original $name] [lindex $sizes $index]"
+}
+set report [open $work/resize.rpt w]
+puts "clock resize: estimate, cells resized [dict size $size], cells added 0"
+dict for {change count} [lsort -stride 2 $changes] {
+  puts "clock resize:   [lindex $change 0] to [lindex $change 1] $count"
+}
+dict for {name reason} $kept { puts $report "kept $name [dict get $original $name] $reason" }
+dict for {name reason} $reverted { puts $report "reverted $name [dict get $original $name] $reason" }
+set saved 0.0
+dict for {name index} $size {
+  if {![dict exists $power_before $name]} {
+    puts $report "resized $name [dict get $original $name] [lindex $sizes $index] upper"
+    continue
+  }
+  set after [group_power $name]
+  set before [dict get $power_before $name]
+  set saved [expr {$saved + $before - $after}]
+  puts $report "resized $name [dict get $original $name] [lindex $sizes $index]\
+    [format %.3f [expr {$before * 1e6}]] [format %.3f [expr {$after * 1e6}]] uW"
+}
+close $report
+set reasons {}
+dict for {name reason} $reverted { dict incr reasons $reason }
+dict for {name reason} $kept { dict incr reasons "kept: $reason" }
+dict for {reason count} $reasons { puts "clock resize:   not resized, $reason: $count" }
+set design_after [lindex [sta::design_power [sta::find_corner typ]] 3]
+puts "clock resize: estimated saving [format %.3f [expr {($design_before - $design_after) * 1e3}]] mW of\
+  [format %.3f [expr {$design_before * 1e3}]] mW at typical, the whole partition at the timer's default activity"
+puts "clock resize: estimated saving [format %.3f [expr {$saved * 1e3}]] mW at typical, resized leaves with their sinks"
+set arrival_after [arrivals]
+set late_min 1e9
+set late_max 0
+dict for {register pair} $arrival_after {
+  set late [lindex $pair 0]
+  if {![string is double -strict $late] || abs($late) > 1e3} continue
+  set late_min [expr {min($late_min, $late)}]
+  set late_max [expr {max($late_max, $late)}]
+}
+puts "clock resize: insertion [format %.3f $late_min] to [format %.3f $late_max] ns, worst setup\
+  [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+set list [open $work/port_registers.txt w]
+dict for {register _} $port_registers { if {[dict exists $clock_pins $register]} { puts $list [dict get $clock_pins $register] } }
+close $list
+
+# layout: every cell stays where it stood; the nets of the resized cells are routed again
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+set rerouted {}
+dict for {name _} $size {
+  set inst [$block findInst $name]
+  foreach net [list [input_net $inst] [output_net $inst]] {
+    if {[dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+global_route -end_incremental
+# antennas are cured by metal bridges alone, since the stage adds no cell
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -bridge_antennas -verbose 1
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $work/antenna_routed.rpt]
+
+# fill in the gaps that the smaller cells leave
+set before_fill [llength [$block getInsts]]
+filler_placement -prefix $::env(ECO_FILL_PREFIX) $::env(FILL_CELLS)
+set filled [expr {[llength [$block getInsts]] - $before_fill}]
+global_connect
+check_placement
+
+# report
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} { incr added }
+    continue
+  }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $places $name]} { incr moved }
+  if {[dict exists $original $name] && [[$inst getMaster] getName] ne [dict get $original $name]} { incr resized }
+}
+puts "clock resize: cells resized $resized, added $added, moved $moved"
+puts "clock resize: nets rerouted [dict size $rerouted]"
+puts "clock resize: router violations $violations"
+puts "clock resize: antenna violations $antennas"
+puts "clock resize: fill cells added $filled"
+
+write_db $::env(ECO_OUT_DB)
+write_def $::env(ECO_OUT_DEF)
+set physical {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $::env(ECO_OUT_VERILOG)
+write_sdc $::env(ECO_OUT_SDC)
+
+if {$added || $moved || $violations || $antennas || $resized != [dict size $size]} {
+  error "clock resize: $added cells added, $moved moved, $violations router and $antennas antenna violations"
+}
