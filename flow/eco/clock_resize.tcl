@@ -410,6 +410,9 @@ foreach entry [lsort -integer -decreasing -index 1 $uppers] {
 }
 puts "clock resize: [llength $uppers] upper buffers tried, $upper_resized resized"
 
+set leaf_input {}
+dict for {name _} $size { dict lappend leaf_input [[input_net [$block findInst $name]] getName] $name }
+
 # antenna rule on the leaves' input nets with the smaller gates
 for {set round 0} {$round < 4} {incr round} {
   set antennas [check_antennas -report_file $work/antenna_$round.rpt]
@@ -483,21 +486,134 @@ set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
-global_route -start_incremental
-set rerouted {}
-dict for {name _} $size {
-  set inst [$block findInst $name]
-  foreach net [list [input_net $inst] [output_net $inst]] {
-    if {[dict exists $rerouted [$net getName]]} continue
-    dict set rerouted [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# a register's clock path: the nets from its clock pin up to the entry gate
+proc path_nets {register} {
+  set nets {}
+  set pin_name [lindex [split [dict get $::clock_pins $register] /] end]
+  set net [[[$::block findInst $register] findITerm $pin_name] getNet]
+  while {$net ne "NULL"} {
+    lappend nets [$net getName]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || $driver eq $::root} break
+    if {![is_tree_cell $driver] && ![string match sg13g2_slgcp* [[$driver getMaster] getName]]} break
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set net [$iterm getNet] }
+    }
+  }
+  return $nets
+}
+
+proc route_nets {cells} {
+  global_route -start_incremental
+  foreach name $cells {
+    set inst [$::block findInst $name]
+    foreach net [list [input_net $inst] [output_net $inst]] {
+      dict set ::rerouted [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental
+  # antennas are cured by metal bridges alone, since the stage adds no cell
+  detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -bridge_antennas -verbose 1
+  return [detailed_route_num_drvs]
+}
+
+# the routed nets' own parasitics, by corner as the partition's views take them: the technology LEF's via
+# resistances for the extraction alone, the nominal rules, and the capacitance scaled for slow and fast
+set cut_layers {}
+set channel [open $::env(EXTRACT_TECH_LEF)]
+set layer ""
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^LAYER\s+(\S+)} $line -> layer_name]} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+  } elseif {[regexp {^END\s} $line]} {
+    set layer ""
+  } elseif {$layer ne "" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    dict set cut_layers $layer $ohms
   }
 }
-global_route -end_incremental
-# antennas are cured by metal bridges alone, since the stage adds no cell
-detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -bridge_antennas -verbose 1
-set violations [detailed_route_num_drvs]
+close $channel
+define_process_corner -ext_model_index 0 X
+proc extract_corners {} {
+  set kept {}
+  dict for {layer ohms} $::cut_layers {
+    dict set kept $layer [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+  dict for {layer ohms} $kept { $layer setResistance $ohms }
+  write_spef $::work/routed.spef
+  foreach {corner scale} {slow 1.115 fast 0.884 typ 1} {
+    set in [open $::work/routed.spef]
+    set out [open $::work/routed_$corner.spef w]
+    while {[gets $in line] >= 0} {
+      if {$line eq "*C_UNIT 1 PF"} { set line "*C_UNIT $scale PF" }
+      puts $out $line
+    }
+    close $in
+    close $out
+    read_spef -corner $corner $::work/routed_$corner.spef
+  }
+}
+
+# registers on port paths that left the window once routed take back the resizes on their clock path:
+# first the cells on it, then those that load it
+set routed_window $::env(RESIZE_ROUTED_WINDOW)
+set rerouted {}
+set violations [route_nets [dict keys $size]]
+set missed {}
+for {set round 0} {$round < 5} {incr round} {
+  extract_corners
+  set arrival_now [arrivals_of $port_list]
+  set outside {}
+  set worst 0.0
+  foreach register $port_list {
+    lassign [dict get $arrival_before $register] late early
+    lassign [dict get $arrival_now $register] late_now early_now
+    set shift [expr {max(abs($late_now - $late), abs($early_now - $early))}]
+    set worst [expr {max($worst, $shift)}]
+    if {$shift > $routed_window} { lappend outside $register }
+  }
+  set hold_low [floor_fault min $hold_floor]
+  puts "clock resize: routed round $round, worst port-register shift [format %.4f $worst] ns,\
+    [llength $outside] registers outside [format %.3f $routed_window] ns, hold floor [expr {$hold_low ? "missed" : "kept"}]"
+  if {![llength $outside] && !$hold_low} break
+  set back {}
+  foreach register $outside {
+    set nets [path_nets $register]
+    foreach net $nets {
+      set driver [lindex [lmap iterm [[$block findNet $net] getITerms] { if {[$iterm isOutputSignal]} { [$iterm getInst] getName } else continue }] 0]
+      if {[dict exists $size $driver]} { dict set back $driver "routed window" }
+      if {[dict exists $missed $register] && [dict exists $leaf_input $net]} {
+        foreach cell [dict get $leaf_input $net] { if {[dict exists $size $cell]} { dict set back $cell "routed window (load)" } }
+      }
+    }
+    dict set missed $register 1
+  }
+  if {$hold_low} {
+    foreach end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      if {[get_property $pin is_port]} continue
+      set register [get_full_name [get_property $pin instance]]
+      if {![dict exists $clock_pins $register]} continue
+      foreach net [path_nets $register] {
+        if {![dict exists $leaf_input $net]} continue
+        foreach cell [dict get $leaf_input $net] { if {[dict exists $size $cell]} { dict set back $cell "routed hold" } }
+      }
+    }
+  }
+  if {![dict size $back]} { error "clock resize: registers outside the window or under the hold floor with no resize on their clock paths" }
+  dict for {name reason} $back { revert $name $reason }
+  set violations [route_nets [dict keys $back]]
+}
+if {[llength $outside] || $hold_low} {
+  error "clock resize: [llength $outside] registers on port paths outside the window after routing"
+}
 set antennas [check_antennas -report_file $work/antenna_routed.rpt]
 
 # fill in the gaps that the smaller cells leave
@@ -520,7 +636,9 @@ foreach inst [$block getInsts] {
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $places $name]} { incr moved }
   if {[dict exists $original $name] && [[$inst getMaster] getName] ne [dict get $original $name]} { incr resized }
 }
-puts "clock resize: cells resized $resized, added $added, moved $moved"
+set after_routing 0
+dict for {name reason} $reverted { if {[string match routed* $reason]} { incr after_routing } }
+puts "clock resize: cells resized $resized, added $added, moved $moved, $after_routing resizes taken back after routing"
 puts "clock resize: nets rerouted [dict size $rerouted]"
 puts "clock resize: router violations $violations"
 puts "clock resize: antenna violations $antennas"

@@ -30,10 +30,12 @@ ECO2_TOP_GDS = ADDITIONAL_GDS= GDS_ALLOW_EMPTY="carrier_rx|$(TOP_SRAM)"
 
 # ECO 3: clock buffers of the partition's core_clk tree resized, each to the smallest size that keeps the
 # limits, 150 ps of clock-pin slew at typical with 25 fF more on a leaf for a later spare flop, the hold and
-# setup floors, and registers on port paths within 15 ps of their arrival; the 5 ps left of the
-# specification's 20 ps are for the rerouted clock nets
+# setup floors, and registers on port paths within 15 ps of their arrival on release 1.3's parasitics. Once
+# routed and extracted, registers outside 19 ps take back the resizes on their clock path; 1 ps of the
+# specification's 20 ps is left to the extraction of the views
 ECO3_RESIZE := RESIZE_SIZES="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
-  RESIZE_CLOCK_SLEW=0.150 RESIZE_SPARE_LOAD=0.025 RESIZE_WINDOW=0.015 RESIZE_HOLD_FLOOR=0.050 RESIZE_SETUP_FLOOR=0.300
+  RESIZE_CLOCK_SLEW=0.150 RESIZE_SPARE_LOAD=0.025 RESIZE_WINDOW=0.015 RESIZE_ROUTED_WINDOW=0.019 \
+  RESIZE_HOLD_FLOOR=0.050 RESIZE_SETUP_FLOOR=0.300
 ECO3_FILL := FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PREFIX=eco3_fill_ ECO_THREADS=4
 
 # the top's REVISION, moved in metal
