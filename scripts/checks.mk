@@ -228,3 +228,30 @@ nolana_ulrx-eco1-unchanged:
 nolana_ulrx-eco1-unchanged-self-test:
 	@$(UNCHANGED_RELEASE)
 	@$(TOP_UNCHANGED) --self-test $(UNCHANGED_BUILD)/self_test
+
+# release 1.4: the clock arrival at every partition register on a port path against release 1.3's, at the
+# slow and fast corners, each layout timed on its own extracted views
+WINDOW_BUILD := build/checks-compact-eco3/window
+WINDOW_LIMIT := 0.020
+define window_arrivals
+	@test -f $(2)/6_final.odb || { echo "FAIL: no database $(2)/6_final.odb"; exit 1; }
+	@CLOCK_DB=$(2)/6_final.odb CLOCK_LIBS="$(4)" CLOCK_SDC=$(CARRIER_SDC) CLOCK_SPEF=$(3) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_OUT=$(WINDOW_BUILD)/$(1).txt \
+	  $(LAYOUT) -exit scripts/clock_arrivals.tcl > $(WINDOW_BUILD)/$(1).log 2>&1 || \
+	  { tail -5 $(WINDOW_BUILD)/$(1).log; echo "FAIL: clock arrivals of $(1)"; exit 1; }
+endef
+PORT_WINDOW = python3 scripts/port_window.py --ports $(ECO3_CARRIER)/resize/port_registers.txt --limit $(WINDOW_LIMIT) \
+  --corner slow $(WINDOW_BUILD)/start_slow.txt $(WINDOW_BUILD)/result_slow.txt \
+  --corner fast $(WINDOW_BUILD)/start_fast.txt $(WINDOW_BUILD)/result_fast.txt
+.PHONY: carrier-port-window carrier-port-window-self-test
+carrier-port-window:
+	@test "$(RELEASE)" = 1.4 || { echo "FAIL: the port window compares release 1.4 with 1.3, not $(RELEASE)"; exit 1; }
+	@mkdir -p $(WINDOW_BUILD)
+	$(call window_arrivals,start_slow,$(ECO2_CARRIER_RESULTS),$(ECO2_FINAL_ABSTRACT)/carrier_rx_slow.spef,$(CARRIER_SLOW_LIBS))
+	$(call window_arrivals,start_fast,$(ECO2_CARRIER_RESULTS),$(ECO2_FINAL_ABSTRACT)/carrier_rx_fast.spef,$(CARRIER_FAST_LIBS))
+	$(call window_arrivals,result_slow,$(ECO3_CARRIER_RESULTS),$(ECO3_FINAL_ABSTRACT)/carrier_rx_slow.spef,$(CARRIER_SLOW_LIBS))
+	$(call window_arrivals,result_fast,$(ECO3_CARRIER_RESULTS),$(ECO3_FINAL_ABSTRACT)/carrier_rx_fast.spef,$(CARRIER_FAST_LIBS))
+	@$(PORT_WINDOW)
+
+carrier-port-window-self-test: carrier-port-window
+	@$(PORT_WINDOW) --self-test $(WINDOW_BUILD)/self_test
