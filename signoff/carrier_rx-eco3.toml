@@ -19,14 +19,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
 reason = "ECO 3 resizes clock buffers of release 1.3's routed partition to lower its power; no cell is moved or removed and the function is unchanged"
 
 # the ECO's own targets: partition power at the workload 5% below release 1.3's 21.96 mW, no more
-# resized and added cells than the resize stage estimates before the layout, and none removed or moved
+# resized and added cells than the resize stage estimates before the layout (209 resized, none added), and
+# none removed or moved
 [[goal]]
 figure = "power_mw"
 max = 20.8
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 209
 
 [[goal]]
 figure = "cells_added"

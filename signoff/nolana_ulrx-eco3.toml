@@ -18,6 +18,8 @@ gds = "build/nolana_ulrx$outline/results/ihp-sg13g2/nolana_ulrx/eco/6_final.gds"
 start = "build/nolana_ulrx-compact-eco2/results/ihp-sg13g2/nolana_ulrx/eco/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 3 moves REVISION bits 0 and 1 to their tielo and bit 2 to its tiehi on release 1.3's routed top, in metal alone"
+# the three bit nets' old and new wires use Metal1 to Metal3 with Via1 and Via2; every layer above stays
+layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
 
 # the block's power at the workload with the resized partitions
 [[goal]]
