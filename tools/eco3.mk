@@ -40,9 +40,10 @@ carrier-eco3-layout: carrier-eco2-final-abstract eco3-sources
 	@mkdir -p $(ECO3_CARRIER_RESULTS) $(ECO3_CARRIER_LOGS)
 	@$(STAGE) $(ECO3_CARRIER_KEYS)/eco $(ECO2_CARRIER_RESULTS)/6_final.odb $(ECO2_CARRIER_RESULTS)/6_final.sdc \
 	  $(addprefix $(ECO2_FINAL_ABSTRACT)/carrier_rx_,slow.spef fast.spef typ.spef) flow/eco/clock_resize.tcl \
-	  flow/eco/spare_load_spef.py flow/carrier_rx/global_route.tcl -- sh -c '\
+	  flow/eco/spare_load_spef.py flow/carrier_rx/global_route.tcl $(EXTRACT_RULES) $(EXTRACT_TECH_LEF) -- sh -c '\
 	  ECO_DB=$(ECO2_CARRIER_RESULTS)/6_final.odb ECO_SDC=$(ECO2_CARRIER_RESULTS)/6_final.sdc \
 	  ECO_SPEF_DIR=$(ECO2_FINAL_ABSTRACT) ECO_WORK=$(ECO3_CARRIER)/resize \
+	  EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_TECH_LEF=$(EXTRACT_TECH_LEF) \
 	  ECO_LAYERS=flow/carrier_rx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" TYP_LIB_FILES="$(CARRIER_TYP_LIBS)" \
 	  $(ECO3_FILL) $(ECO3_RESIZE) \
@@ -87,8 +88,9 @@ nolana_ulrx-eco3-layout: nolana_ulrx-eco2 carrier-eco3-final-abstract
 	    { grep -E "^(metal revision|compare)|ERROR|Error" $(ECO3_TOP_LOGS)/6_1_eco3.log | tail -20; exit 1; }'
 	@grep -E '^(metal revision|compare)' $(ECO3_TOP_LOGS)/6_1_eco3.log
 
-# the flow's report and final views on the partition's views after ECO 3, with the fill kept as it was;
-# the GDS merge then takes the partition after ECO 3
+# the flow's report and final views on the partition's views after ECO 3, with the fill kept as it was, so
+# its constraints stand in for those of the routing stage that this release does not run; the GDS merge
+# then takes the partition after ECO 3
 ORFS_ECO3_TOP = $(ORFS_TOP_LATE) WORK_HOME=$(abspath $(ECO3_TOP)) FLOW_VARIANT=eco \
   SLOW_LIB_FILES="$(ECO3_TOP_SLOW_LIBS)" FAST_LIB_FILES="$(ECO3_TOP_FAST_LIBS)" LIB_FILES="$(ECO3_TOP_SLOW_LIBS)" \
   PARTITION_LEF=$(abspath $(ECO3_FINAL_ABSTRACT)/carrier_rx.lef) \
@@ -97,9 +99,10 @@ ORFS_ECO3_TOP = $(ORFS_TOP_LATE) WORK_HOME=$(abspath $(ECO3_TOP)) FLOW_VARIANT=e
   PARTITION_GDS=$(abspath $(ECO3_CARRIER_RESULTS)/6_final.gds)
 ECO3_MERGE_INPUTS := $(SRAM_VIEWS)/gds/$(TOP_SRAM).gds $(ECO3_CARRIER_RESULTS)/6_final.gds
 .PHONY: nolana_ulrx-eco3
-nolana_ulrx-eco3: nolana_ulrx-eco3-layout
+nolana_ulrx-eco3: nolana_ulrx-eco3-layout nolana_ulrx-eco3-synth
 	@$(STAGE) $(ECO3_TOP_KEYS)/eco_final $(TOP_SETTINGS) $(ECO3_TOP_RESULTS)/6_1_fill.odb $(ECO3_TOP_RESULTS)/6_1_fill.sdc \
-	  $(ECO3_FINAL_ABSTRACT) -- $(ORFS_ECO3_TOP) do-6_final.sdc do-6_report
+	  $(ECO3_FINAL_ABSTRACT) -- sh -c 'cp $(ECO3_TOP_RESULTS)/6_1_fill.sdc $(ECO3_TOP_RESULTS)/5_route.sdc && \
+	  $(ORFS_ECO3_TOP) do-6_final.sdc do-6_report'
 	@$(STAGE) $(ECO3_TOP_KEYS)/gds $(TOP_SETTINGS) $(ECO3_TOP_RESULTS)/6_final.def $(ECO3_MERGE_INPUTS) \
 	  flow/nolana_ulrx/merge_gds.py -- sh -c '\
 	  rm -f $(ECO3_TOP_RESULTS)/6_final.gds && \
