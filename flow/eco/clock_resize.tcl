@@ -235,6 +235,66 @@ proc violators {args} {
   return $pins
 }
 
+# checks shared by the choice of sizes and the routed layout
+proc revert {name reason} {
+  if {![dict exists $::size $name]} return
+  resize $name [dict get $::original $name]
+  dict unset ::size $name
+  dict set ::reverted $name $reason
+}
+proc window_fault {} {
+  set arrival_now [arrivals_of $::port_list]
+  foreach register $::port_list {
+    lassign [dict get $::arrival_before $register] late early
+    lassign [dict get $arrival_now $register] late_now early_now
+    if {abs($late_now - $late) > $::window || abs($early_now - $early) > $::window} { return 1 }
+  }
+  return 0
+}
+proc low_ends {delay floor} {
+  set result {}
+  foreach end [find_timing_paths -path_delay $delay -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
+    dict set result [get_full_name [get_property $end endpoint]] [get_property $end slack]
+  }
+  return $result
+}
+proc floor_fault {delay floor} {
+  dict for {pin slack} [low_ends $delay $floor] {
+    if {![dict exists $::low_before $delay $pin] || $slack < [dict get $::low_before $delay $pin] - 0.0005} { return 1 }
+  }
+  return 0
+}
+proc trial_fault {name} {
+  if {[group_power $name] >= [dict get $::power_before $name]} { return power }
+  if {[window_fault]} { return window }
+  if {[floor_fault min $::hold_floor]} { return hold }
+  if {[floor_fault max $::setup_floor]} { return setup }
+  return ""
+}
+set port_list {}
+dict for {register _} $port_registers {
+  if {[dict exists $clock_pins $register]} { lappend port_list $register }
+}
+set list [open $work/port_registers.txt w]
+foreach register $port_list { puts $list [dict get $clock_pins $register] }
+close $list
+set low_before [dict create min [low_ends min $hold_floor] max [low_ends max $setup_floor]]
+puts "clock resize: [dict size [dict get $low_before min]] endpoints under the hold floor,\
+  [dict size [dict get $low_before max]] under the setup floor"
+
+# the sizes are chosen once; a later session takes them from the plan, less the resizes that the routed
+# check took back
+set plan_file $work/plan.txt
+set back_file $work/taken_back.txt
+set taken_back {}
+if {[file exists $back_file]} {
+  set channel [open $back_file]
+  while {[gets $channel line] >= 0} { dict set taken_back [lindex $line 0] [lrange $line 1 end] }
+  close $channel
+}
+set reverted {}
+set kept {}
+if {![file exists $plan_file]} {
 # the leaf whose pins or net a pin belongs to
 set pin_leaf {}
 foreach name $candidates {
@@ -287,50 +347,8 @@ for {set round 0} {$round < [llength $sizes]} {incr round} {
 
 # one leaf at a time, from the largest power of a leaf with its sinks: the smallest size that the limits
 # allow and that keeps the port-register window, the hold and setup floors and a lower power of the group
-proc revert {name reason} {
-  if {![dict exists $::size $name]} return
-  resize $name [dict get $::original $name]
-  dict unset ::size $name
-  dict set ::reverted $name $reason
-}
-proc window_fault {} {
-  set arrival_now [arrivals_of $::port_list]
-  foreach register $::port_list {
-    lassign [dict get $::arrival_before $register] late early
-    lassign [dict get $arrival_now $register] late_now early_now
-    if {abs($late_now - $late) > $::window || abs($early_now - $early) > $::window} { return 1 }
-  }
-  return 0
-}
-proc low_ends {delay floor} {
-  set result {}
-  foreach end [find_timing_paths -path_delay $delay -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
-    dict set result [get_full_name [get_property $end endpoint]] [get_property $end slack]
-  }
-  return $result
-}
-proc floor_fault {delay floor} {
-  dict for {pin slack} [low_ends $delay $floor] {
-    if {![dict exists $::low_before $delay $pin] || $slack < [dict get $::low_before $delay $pin] - 0.0005} { return 1 }
-  }
-  return 0
-}
-proc trial_fault {name} {
-  if {[group_power $name] >= [dict get $::power_before $name]} { return power }
-  if {[window_fault]} { return window }
-  if {[floor_fault min $::hold_floor]} { return hold }
-  if {[floor_fault max $::setup_floor]} { return setup }
-  return ""
-}
-set port_list {}
-dict for {register _} $port_registers {
-  if {[dict exists $clock_pins $register]} { lappend port_list $register }
-}
 set smallest $size
 dict for {name _} $smallest { resize $name [dict get $original $name] }
-set low_before [dict create min [low_ends min $hold_floor] max [low_ends max $setup_floor]]
-puts "clock resize: [dict size [dict get $low_before min]] endpoints under the hold floor,\
-  [dict size [dict get $low_before max]] under the setup floor"
 set size {}
 set reverted {}
 set order [lsort -real -decreasing -index 1 [lmap name [dict keys $smallest] { list $name [dict get $power_before $name] }]]
@@ -410,9 +428,6 @@ foreach entry [lsort -integer -decreasing -index 1 $uppers] {
 }
 puts "clock resize: [llength $uppers] upper buffers tried, $upper_resized resized"
 
-set leaf_input {}
-dict for {name _} $size { dict lappend leaf_input [[input_net [$block findInst $name]] getName] $name }
-
 # antenna rule on the leaves' input nets with the smaller gates
 for {set round 0} {$round < 4} {incr round} {
   set antennas [check_antennas -report_file $work/antenna_$round.rpt]
@@ -477,9 +492,27 @@ dict for {register pair} $arrival_after {
 }
 puts "clock resize: insertion [format %.3f $late_min] to [format %.3f $late_max] ns, worst setup\
   [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
-set list [open $work/port_registers.txt w]
-dict for {register _} $port_registers { if {[dict exists $clock_pins $register]} { puts $list [dict get $clock_pins $register] } }
-close $list
+set channel [open $plan_file w]
+dict for {name index} $size { puts $channel "$name [dict get $original $name] [lindex $sizes $index]" }
+close $channel
+} else {
+  set size {}
+  set channel [open $plan_file]
+  while {[gets $channel line] >= 0} {
+    lassign $line name master target
+    dict set original $name $master
+    if {[dict exists $taken_back $name]} {
+      dict set reverted $name [dict get $taken_back $name]
+      continue
+    }
+    dict set size $name [size_index $target]
+    resize $name $target
+  }
+  close $channel
+  puts "clock resize: plan read again, [dict size $size] resized, [dict size $taken_back] taken back after routing"
+}
+set leaf_input {}
+dict for {name _} $size { dict lappend leaf_input [[input_net [$block findInst $name]] getName] $name }
 
 # layout: every cell stays where it stood; the nets of the resized cells are routed again
 set places {}
@@ -507,21 +540,21 @@ proc path_nets {register} {
   return $nets
 }
 
-proc route_nets {cells} {
-  global_route -start_incremental
-  foreach name $cells {
-    set inst [$::block findInst $name]
-    foreach net [list [input_net $inst] [output_net $inst]] {
-      dict set ::rerouted [$net getName] 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+# the resized cells' nets routed anew, every other wire as it was
+global_route -start_incremental
+set rerouted {}
+dict for {name _} $size {
+  set inst [$block findInst $name]
+  foreach net [list [input_net $inst] [output_net $inst]] {
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental
-  # antennas are cured by metal bridges alone, since the stage adds no cell
-  detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -bridge_antennas -verbose 1
-  return [detailed_route_num_drvs]
 }
+global_route -end_incremental
+# antennas are cured by metal bridges alone, since the stage adds no cell
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -bridge_antennas -verbose 1
+set violations [detailed_route_num_drvs]
 
 # the routed nets' own parasitics, by corner as the partition's views take them: the technology LEF's via
 # resistances for the extraction alone, the nominal rules, and the capacitance scaled for slow and fast
@@ -561,58 +594,51 @@ proc extract_corners {} {
   }
 }
 
-# registers on port paths that left the window once routed take back the resizes on their clock path:
-# first the cells on it, then those that load it
+# registers on port paths outside the window once routed, or under the hold floor, take back the resizes
+# on their clock paths, the cells on them and those that load them. A clock net routed again around the
+# others comes out longer, so the next session starts again from release 1.3's wires
 set routed_window $::env(RESIZE_ROUTED_WINDOW)
-set rerouted {}
-set violations [route_nets [dict keys $size]]
-set missed {}
-for {set round 0} {$round < 5} {incr round} {
-  extract_corners
-  set arrival_now [arrivals_of $port_list]
-  set outside {}
-  set worst 0.0
-  foreach register $port_list {
-    lassign [dict get $arrival_before $register] late early
-    lassign [dict get $arrival_now $register] late_now early_now
-    set shift [expr {max(abs($late_now - $late), abs($early_now - $early))}]
-    set worst [expr {max($worst, $shift)}]
-    if {$shift > $routed_window} { lappend outside $register }
-  }
-  set hold_low [floor_fault min $hold_floor]
-  puts "clock resize: routed round $round, worst port-register shift [format %.4f $worst] ns,\
-    [llength $outside] registers outside [format %.3f $routed_window] ns, hold floor [expr {$hold_low ? "missed" : "kept"}]"
-  if {![llength $outside] && !$hold_low} break
+extract_corners
+set arrival_now [arrivals_of $port_list]
+set outside {}
+set worst 0.0
+foreach register $port_list {
+  lassign [dict get $arrival_before $register] late early
+  lassign [dict get $arrival_now $register] late_now early_now
+  set shift [expr {max(abs($late_now - $late), abs($early_now - $early))}]
+  set worst [expr {max($worst, $shift)}]
+  if {$shift > $routed_window} { lappend outside $register }
+}
+set hold_low [floor_fault min $hold_floor]
+puts "clock resize: routed, worst port-register shift [format %.4f $worst] ns, [llength $outside] registers outside\
+  [format %.3f $routed_window] ns, hold floor [expr {$hold_low ? "missed" : "kept"}]"
+if {[llength $outside] || $hold_low} {
   set back {}
-  foreach register $outside {
-    set nets [path_nets $register]
-    foreach net $nets {
-      set driver [lindex [lmap iterm [[$block findNet $net] getITerms] { if {[$iterm isOutputSignal]} { [$iterm getInst] getName } else continue }] 0]
-      if {[dict exists $size $driver]} { dict set back $driver "routed window" }
-      if {[dict exists $missed $register] && [dict exists $leaf_input $net]} {
-        foreach cell [dict get $leaf_input $net] { if {[dict exists $size $cell]} { dict set back $cell "routed window (load)" } }
-      }
-    }
-    dict set missed $register 1
-  }
+  set suspects $outside
   if {$hold_low} {
     foreach end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_property $end endpoint]
       if {[get_property $pin is_port]} continue
       set register [get_full_name [get_property $pin instance]]
-      if {![dict exists $clock_pins $register]} continue
-      foreach net [path_nets $register] {
-        if {![dict exists $leaf_input $net]} continue
-        foreach cell [dict get $leaf_input $net] { if {[dict exists $size $cell]} { dict set back $cell "routed hold" } }
+      if {[dict exists $clock_pins $register]} { lappend suspects $register }
+    }
+  }
+  foreach register $suspects {
+    foreach net [path_nets $register] {
+      foreach iterm [[$block findNet $net] getITerms] {
+        set cell [[$iterm getInst] getName]
+        if {[dict exists $size $cell]} { dict set back $cell [expr {$register in $outside ? "routed window" : "routed hold"}] }
       }
     }
   }
-  if {![dict size $back]} { error "clock resize: registers outside the window or under the hold floor with no resize on their clock paths" }
-  dict for {name reason} $back { revert $name $reason }
-  set violations [route_nets [dict keys $back]]
-}
-if {[llength $outside] || $hold_low} {
-  error "clock resize: [llength $outside] registers on port paths outside the window after routing"
+  if {![dict size $back]} {
+    error "clock resize: [llength $suspects] registers outside the window or under the hold floor with no resize on their clock paths"
+  }
+  set channel [open $back_file a]
+  dict for {name reason} $back { puts $channel [list $name $reason] }
+  close $channel
+  puts "clock resize: [dict size $back] resizes taken back, the layout is made again from the plan"
+  exit 0
 }
 set antennas [check_antennas -report_file $work/antenna_routed.rpt]
 
@@ -636,9 +662,7 @@ foreach inst [$block getInsts] {
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $places $name]} { incr moved }
   if {[dict exists $original $name] && [[$inst getMaster] getName] ne [dict get $original $name]} { incr resized }
 }
-set after_routing 0
-dict for {name reason} $reverted { if {[string match routed* $reason]} { incr after_routing } }
-puts "clock resize: cells resized $resized, added $added, moved $moved, $after_routing resizes taken back after routing"
+puts "clock resize: cells resized $resized, added $added, moved $moved, [dict size $taken_back] resizes taken back after routing"
 puts "clock resize: nets rerouted [dict size $rerouted]"
 puts "clock resize: router violations $violations"
 puts "clock resize: antenna violations $antennas"
