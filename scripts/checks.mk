@@ -255,3 +255,10 @@ carrier-port-window:
 
 carrier-port-window-self-test: carrier-port-window
 	@$(PORT_WINDOW) --self-test $(WINDOW_BUILD)/self_test
+
+# the partition's power at the workload by group and clock-tree level, from its sign-off run's instance
+# power; figures only, for triage
+.PHONY: carrier-power-breakdown
+carrier-power-breakdown:
+	@python3 scripts/power_breakdown.py build/signoff/carrier_rx$(RELEASE_SUFFIX)/power/instances.tsv \
+	  $(CARRIER_RELEASE_RESULTS)/6_final.v --def $(CARRIER_RELEASE_RESULTS)/6_final.def
