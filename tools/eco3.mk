@@ -33,25 +33,32 @@ nolana_ulrx-eco3-synth: tools-present eco3-sources carrier-final-abstract
 	  sh -c '$(SYNTHESIS) tools/synth.tcl > $(ECO3_TOP_SYNTH).log 2>&1 || { tail -20 $(ECO3_TOP_SYNTH).log; exit 1; }'
 	@grep -E 'FLOW-040' $(ECO3_TOP_SYNTH).log
 
-# the partition: clock buffers resized on release 1.3's final database, timed on its extracted views. The
-# patched copy of the RTL comes first, since the partition's sign-off reads the design's files from it
+# the partition: clock buffers resized on release 1.3's final database, timed on its extracted views, in
+# sessions that each start from that database until the routed layout keeps the port-register window.
+# The patched copy of the RTL comes first, since the partition's sign-off reads the design's files from it
 .PHONY: carrier-eco3-layout
 carrier-eco3-layout: carrier-eco2-final-abstract eco3-sources
 	@mkdir -p $(ECO3_CARRIER_RESULTS) $(ECO3_CARRIER_LOGS)
 	@$(STAGE) $(ECO3_CARRIER_KEYS)/eco $(ECO2_CARRIER_RESULTS)/6_final.odb $(ECO2_CARRIER_RESULTS)/6_final.sdc \
 	  $(addprefix $(ECO2_FINAL_ABSTRACT)/carrier_rx_,slow.spef fast.spef typ.spef) flow/eco/clock_resize.tcl \
 	  flow/eco/spare_load_spef.py flow/carrier_rx/global_route.tcl $(EXTRACT_RULES) $(EXTRACT_TECH_LEF) -- sh -c '\
-	  ECO_DB=$(ECO2_CARRIER_RESULTS)/6_final.odb ECO_SDC=$(ECO2_CARRIER_RESULTS)/6_final.sdc \
-	  ECO_SPEF_DIR=$(ECO2_FINAL_ABSTRACT) ECO_WORK=$(ECO3_CARRIER)/resize \
-	  EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_TECH_LEF=$(EXTRACT_TECH_LEF) \
-	  ECO_LAYERS=flow/carrier_rx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" TYP_LIB_FILES="$(CARRIER_TYP_LIBS)" \
-	  $(ECO3_FILL) $(ECO3_RESIZE) \
-	  ECO_DRC=$(ECO3_CARRIER_RESULTS)/5_route_drc.rpt ECO_OUT_DB=$(ECO3_CARRIER_RESULTS)/5_route.odb \
-	  ECO_OUT_DEF=$(ECO3_CARRIER_RESULTS)/5_route.def ECO_OUT_VERILOG=$(ECO3_CARRIER_RESULTS)/5_route.v \
-	  ECO_OUT_SDC=$(ECO3_CARRIER_RESULTS)/5_route.sdc \
-	  $(LAYOUT) -exit flow/eco/clock_resize.tcl > $(ECO3_CARRIER_LOGS)/5_eco3.log 2>&1 || \
-	  { grep -E "^clock resize|ERROR|Error" $(ECO3_CARRIER_LOGS)/5_eco3.log | tail -20; exit 1; }'
+	  rm -rf $(ECO3_CARRIER)/resize $(ECO3_CARRIER_RESULTS)/5_route.odb $(ECO3_CARRIER_LOGS)/5_eco3.log && \
+	  for session in 1 2 3 4 5 6; do \
+	    env ECO_DB=$(ECO2_CARRIER_RESULTS)/6_final.odb ECO_SDC=$(ECO2_CARRIER_RESULTS)/6_final.sdc \
+	    ECO_SPEF_DIR=$(ECO2_FINAL_ABSTRACT) ECO_WORK=$(ECO3_CARRIER)/resize \
+	    EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_TECH_LEF=$(EXTRACT_TECH_LEF) \
+	    ECO_LAYERS=flow/carrier_rx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" TYP_LIB_FILES="$(CARRIER_TYP_LIBS)" \
+	    $(ECO3_FILL) $(ECO3_RESIZE) \
+	    ECO_DRC=$(ECO3_CARRIER_RESULTS)/5_route_drc.rpt ECO_OUT_DB=$(ECO3_CARRIER_RESULTS)/5_route.odb \
+	    ECO_OUT_DEF=$(ECO3_CARRIER_RESULTS)/5_route.def ECO_OUT_VERILOG=$(ECO3_CARRIER_RESULTS)/5_route.v \
+	    ECO_OUT_SDC=$(ECO3_CARRIER_RESULTS)/5_route.sdc \
+	    $(LAYOUT) -exit flow/eco/clock_resize.tcl > $(ECO3_CARRIER_LOGS)/5_eco3_$$session.log 2>&1 || \
+	    { grep -E "^clock resize|ERROR|Error" $(ECO3_CARRIER_LOGS)/5_eco3_$$session.log | tail -20; exit 1; }; \
+	    grep -h "^clock resize: " $(ECO3_CARRIER_LOGS)/5_eco3_$$session.log >> $(ECO3_CARRIER_LOGS)/5_eco3.log; \
+	    test -f $(ECO3_CARRIER_RESULTS)/5_route.odb && break; \
+	  done; \
+	  test -f $(ECO3_CARRIER_RESULTS)/5_route.odb || { echo "FAIL: the window was not met in 6 sessions"; exit 1; }'
 	@grep -E '^clock resize: ' $(ECO3_CARRIER_LOGS)/5_eco3.log
 
 # the flow's own last steps; the partition's netlist is ECO 1's, since its function is unchanged
