@@ -99,8 +99,7 @@ eco_lane() {
     lane_step "$results" eco2-sources make --no-print-directory RELEASE=1.3 eco2-sources
     lane_step "$results" eco2-function signoff_only signoff/carrier_rx-eco2.toml lock,design,bench build/ci/carrier_rx-eco2 2
     lane_step "$results" eco2-top-function signoff_only signoff/nolana_ulrx-eco2.toml lock,design,bench build/ci/nolana_ulrx-eco2 2
-    # make builds releases up to 1.3, on whose outline release 1.4's copy of the RTL is made
-    lane_step "$results" eco3-sources make --no-print-directory RELEASE=1.3 eco3-sources
+    lane_step "$results" eco3-sources make --no-print-directory RELEASE=1.4 eco3-sources
     lane_step "$results" eco3-function signoff_only signoff/carrier_rx-eco3.toml lock,design,bench build/ci/carrier_rx-eco3 2
     lane_step "$results" eco3-top-function signoff_only signoff/nolana_ulrx-eco3.toml lock,design,bench build/ci/nolana_ulrx-eco3 2
 }
