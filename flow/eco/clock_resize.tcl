@@ -235,6 +235,24 @@ proc violators {args} {
   return $pins
 }
 
+# the slew at every leaf's loads at typical with the spare flop's load on the leaf
+proc spare_headroom {} {
+  set worst {0 none}
+  dict for {name _} $::leaves {
+    foreach iterm [[output_net [$::block findInst $name]] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      sta::redirect_string_begin
+      report_slews -corner spare -digits 4 [get_pins $pin]
+      set text [sta::redirect_string_end]
+      foreach value [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+        if {[string is double -strict $value] && $value > [lindex $worst 0]} { set worst [list $value $pin] }
+      }
+    }
+  }
+  return $worst
+}
+
 # checks shared by the choice of sizes and the routed layout
 proc revert {name reason} {
   if {![dict exists $::size $name]} return
@@ -455,6 +473,8 @@ dict for {name index} $size {
 }
 set report [open $work/resize.rpt w]
 puts "clock resize: estimate, cells resized [dict size $size], cells added 0"
+lassign [spare_headroom] slew pin
+puts "clock resize: worst leaf load slew at typical with the spare flop's [format %.0f [expr {$::env(RESIZE_SPARE_LOAD) * 1000}]] fF, [format %.1f [expr {$slew * 1000}]] ps at $pin"
 dict for {change count} [lsort -stride 2 $changes] {
   puts "clock resize:   [lindex $change 0] to [lindex $change 1] $count"
 }
