@@ -1538,8 +1538,392 @@ measures its skew and insertion with the other registers, and the scan
 table gains its flop.
 
 A bit of REVISION is changed by moving the bit's net to the other cell of
-its pair in Metal1 and Metal2. A value of 0x0104, for example, moves bits 0
-and 1 to their ``sg13g2_tielo`` cells and bit 2 to its ``sg13g2_tiehi`` cell.
+its pair in metal. Release 1.4 moves bits 0 and 1 to their ``sg13g2_tielo``
+cells and bit 2 to its ``sg13g2_tiehi`` cell, on Metal1 to Metal3 with
+their vias (section Clock power recovery and REVISION in metal (ECO 3)).
+
+Clock power recovery and REVISION in metal (ECO 3)
+==================================================
+
+Release 1.4 is a third ECO, on release 1.3's routed layouts. In the
+partition it resizes buffers of the ``core_clk`` tree to lower the
+partition's power, and at the top it moves REVISION from 0x0103 to 0x0104 in
+metal alone. It keeps release 1.3's RTL behaviour, memories, clocks, modes,
+ports, pins, outlines, the place of every cell and every target. Release 1.4
+is built with ``RELEASE=1.4``, the default, and signed off under
+``carrier_rx-compact-eco3`` and ``nolana_ulrx-compact-eco3``, with the
+limits and area goals of every release. Its own goals are a partition power
+at the workload of at most 20.8 mW (5% below release 1.3's 21.96 mW, so
+1.16 mW less), a block power of at most 87.8 mW, and idle power within 15%
+of full load.
+
+Partition power at the workload
+-------------------------------
+
+The sign-off's power check gives release 1.3's partition 21.956 mW at the
+workload. The table divides that figure by group from the check's instance
+power, as ``make carrier-power-breakdown RELEASE=1.3`` prints it for the
+sign-off run of release 1.3's layouts (run record 017). The main tree is
+the part of the ``core_clk`` tree below the entry gate
+``u_entry_gate.u_cell``, with its depth counted from the gate's output. A
+leaf is a buffer that drives a register, latch or clock gate.
+
+.. list-table:: Power of release 1.3's partition at the workload
+   :header-rows: 1
+   :widths: 40 12 34 14
+
+   * - Group
+     - Cells
+     - Sizes
+     - Power (mW)
+   * - main tree, depth 1
+     - 1
+     - 1 ``buf_16``
+     - 0.062
+   * - main tree, depth 2
+     - 3
+     - 1 ``buf_16``, 2 ``buf_8``
+     - 0.118
+   * - main tree, depth 3
+     - 10
+     - 8 ``buf_16``, 2 ``buf_8``
+     - 0.346
+   * - main tree, depth 4
+     - 32
+     - 15 ``buf_16``, 17 ``buf_8``
+     - 0.790
+   * - main tree, depth 5
+     - 5
+     - one each of ``buf_16`` to ``buf_1``
+     - 0.076
+   * - main tree, depth 6
+     - 42
+     - 2 ``buf_16``, 18 ``buf_8``, 3 ``buf_4``, 18 ``buf_2``, 1 ``buf_1``
+     - 0.517
+   * - main tree, upper levels
+     - 93
+     -
+     - 1.908
+   * - main tree, leaves
+     - 394
+     - 22 ``buf_16``, 204 ``buf_8``, 148 ``buf_4``, 11 ``buf_2``, 9
+       ``buf_1``
+     - 5.557
+   * - main tree
+     - 487
+     -
+     - 7.465
+   * - rest of the clock tree (the pin to the entry gate, the entry gate,
+       the ungated tree and the cells below the clock gates)
+     - 3,975
+     -
+     - 0.594
+   * - clock gates
+     - 1,162
+     -
+     - 2.176
+   * - registers
+     - 6,495
+     -
+     - 7.548
+   * - latches
+     - 1,165
+     -
+     - 0.217
+   * - logic
+     - 26,542
+     -
+     - 2.734
+   * - SRAMs
+     - 4
+     -
+     - 1.222
+   * - spare cells
+     - 440
+     -
+     - 0.000
+   * - fill, taps and antenna cells
+     - 62,295
+     -
+     - 0.000
+   * - total
+     - 102,565
+     -
+     - 21.956
+
+The rest of the clock tree is the clock tree's 4,462 cells and 8.059 mW less
+the main tree. The clock network (the tree, the entry gate and the clock
+gates) takes 10.235 mW, 46.6% of the total, and with the registers and
+latches 17.999 mW, 82.0%. The architecture plan's 417 leaves at 5.66 mW
+counted the buffers named as leaves anywhere on ``core_clk``, 23 of which
+stand outside the main tree.
+
+.. list-table:: Leaves of release 1.3's main tree with their sinks
+   :header-rows: 1
+
+   * - Cell
+     - Leaves
+     - Sinks
+     - Leaves (mW)
+     - Sinks (mW)
+     - Leaf alone (uW)
+     - Leaf with sinks (uW)
+   * - ``sg13g2_buf_16``
+     - 22
+     - 65
+     - 0.712
+     - 0.189
+     - 32.38
+     - 40.98
+   * - ``sg13g2_buf_8``
+     - 204
+     - 1,150
+     - 3.319
+     - 3.012
+     - 16.27
+     - 31.03
+   * - ``sg13g2_buf_4``
+     - 148
+     - 953
+     - 1.430
+     - 4.755
+     - 9.66
+     - 41.79
+   * - ``sg13g2_buf_2``
+     - 11
+     - 40
+     - 0.075
+     - 0.102
+     - 6.78
+     - 16.05
+   * - ``sg13g2_buf_1``
+     - 9
+     - 9
+     - 0.020
+     - 0.025
+     - 2.23
+     - 5.04
+
+The sinks are the registers, latches and clock gates on a leaf's output. A
+``buf_8`` leaf takes 16.3 uW alone and 31.0 uW with its sinks, a ``buf_4``
+leaf 9.7 uW and 41.8 uW. A smaller leaf slows its sinks' clock edges and raises their internal power,
+so a resize is judged by the power of the leaf with its sinks and never by
+the buffer alone.
+
+Resized buffers
+---------------
+
+The candidates are the 487 buffers of the main tree. The 346 that drive
+only sinks are taken as leaves. The other 141 drive at least one buffer of
+the tree and are tried as upper levels. They are the 93 upper buffers of
+the table and 48 leaves that also drive buffers. No leaf of the main tree
+drives an SRAM clock pin. The SRAMs are clocked through two clock gates and
+the buffer below them, which are no candidates, so the SRAM branches keep
+their sizes and their intended advance. The sizes are ``sg13g2_buf_1``,
+``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16``. A resized cell keeps its
+place, and no cell is added, removed or moved.
+
+A register is on a port path when, in ``func``, it is reached from an input
+other than ``core_clk``, ``scan_clk`` and ``scan_en``, or when it reaches an
+output. The partition has 4,081 of them among the timer's 7,704 registers,
+the same count that the sign-off's clocks item takes. They include every
+register with an asynchronous reset, since ``core_rst_n`` reaches each one
+through its recovery and removal checks. The top takes only a metal change,
+so its timing at the partition pins rests on the partition's views. The
+clock arrival at every register on a port path must therefore stay within
+20 ps of release 1.3's at the slow and fast corners, so that the top's hold
+(+0.074 ns in release 1.3) and setup at the partition pins hold with its
+base layers unchanged.
+
+.. list-table:: Rules for a resized buffer
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Rule
+     - Limit
+     - Corner
+   * - Liberty's and the SDC's slew, capacitance and fanout limits
+     - as the views give them
+     - slow, fast and typ
+   * - clock-pin slew with a spare flop
+     - 150 ps at every load of the leaf with 25 fF added at the leaf's
+       driver, the pin and wire of a spare flop at the spare grid's reach
+     - spare (typical Liberty, typical SPEF with the load added)
+   * - power
+     - the leaf with its sinks below release 1.3's; for an upper buffer the
+       whole partition
+     - typ, at the timer's clock activity
+   * - clock arrival at the registers on port paths
+     - within 15 ps of release 1.3's on release 1.3's parasitics, and 19 ps
+       once routed and extracted, which leaves 1 ps of the 20 ps window to
+       the extraction of the views
+     - late arrival at slow, early arrival at fast
+   * - hold floor
+     - no endpoint under 50 ps of hold slack that was not under it in
+       release 1.3, and none of those worse
+     - every corner
+   * - setup floor
+     - the same at 300 ps of setup slack
+     - every corner
+   * - antenna rule
+     - no violation on the resized database before routing. A resize on a
+       violating net is taken back, since a diode would be an added cell.
+     - the resized database
+
+Paths from ``scan_en`` are false in the resize stage, because ``scan_en``
+is a constant in both modes of sign-off. Every candidate leaf first takes
+``sg13g2_buf_1`` and grows one size a round until the limits and the
+spare-flop rule hold. A leaf that would grow back to its own size keeps it.
+The leaves are then taken one at a time, from the largest power of a leaf
+with its sinks down, each at the smallest size from that floor up that keeps
+the power, window and floor rules. The upper buffers follow, deepest level
+first, and each trial is judged by every limit again, the window, the
+floors and the whole partition's power at typical. The skew and insertion
+budgets are those of section Budgets, and the sign-off's clocks item and
+the own clock check measure them.
+
+The layout is made in sessions. Each one starts from release 1.3's final
+database, applies the chosen sizes less the resizes taken back, and routes
+again only the input and output nets of the resized cells, with antenna
+repair by metal bridges alone, every other wire kept. The routed nets are
+extracted by corner as the views are. A register on a port path outside
+19 ps, or an endpoint that falls under the hold floor, takes back the
+resizes on its clock path (the cells on its clock nets and their loads) for
+the next session, and the build fails after six sessions. A session starts
+from release 1.3's database and never from the last one, because nets
+routed a second time came out longer than release 1.3's wires. The gaps
+that smaller cells leave are filled.
+
+Estimate of the recovery
+------------------------
+
+The resize stage prints its estimate before the layout. In the build of run
+record 018 it gives the following.
+
+.. list-table:: Resizes of the estimate, run record 018
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cells
+   * - ``sg13g2_buf_16``
+     - ``sg13g2_buf_8``
+     - 10
+   * - ``sg13g2_buf_8``
+     - ``sg13g2_buf_4``
+     - 23
+   * - ``sg13g2_buf_8``
+     - ``sg13g2_buf_2``
+     - 36
+   * - ``sg13g2_buf_8``
+     - ``sg13g2_buf_1``
+     - 8
+   * - ``sg13g2_buf_4``
+     - ``sg13g2_buf_2``
+     - 125
+   * - ``sg13g2_buf_4``
+     - ``sg13g2_buf_1``
+     - 3
+   * - ``sg13g2_buf_2``
+     - ``sg13g2_buf_1``
+     - 4
+   * - total
+     -
+     - 209, none added
+
+.. list-table:: Candidates of the estimate, run record 018
+   :header-rows: 1
+
+   * - Candidates
+     - Tried
+     - Resized
+     - Kept by the window
+     - Kept by another rule
+   * - leaves
+     - 337 (above ``sg13g2_buf_1``)
+     - 183
+     - 138
+     - 16 (spare-flop slew)
+   * - upper buffers
+     - 139
+     - 26
+     - 111
+     - 1 (limits), 1 (hold floor)
+
+The estimated saving is 0.847 mW of 76.959 mW for the whole partition at
+typical with the timer's default activity, 0.604 mW of it on the resized
+leaves with their sinks. That activity is not the workload's, so the
+estimate compares sizes, and the sign-off's power check at the workload
+measures the result. In the stage's timing the insertion delay runs from 1.505 to
+2.526 ns against the budget of 2.7 ns, and the worst slacks are 0.329 ns of
+setup and 0.055 ns of hold. The worst clock-pin slew at the spare corner is
+150.0 ps, the rule's limit, so every leaf stands at the smallest size that
+the rule allows. ``check_antennas`` on the resized database gives no
+violation, and no resize is taken back for it. The sign-off goals of the
+partition are at most 209 cells resized, from this estimate, and none
+added, removed or moved. The cells that the sessions take back, and the
+partition's power at the workload, are given in run record 018.
+
+The power goal of 20.8 mW is not reached in release 1.4. The port-register
+window binds on the 4,081 registers on port paths, which include every
+register on ``core_rst_n``, and 138 of the 337 leaves and 111 of the 139
+upper buffers keep their sizes for it. With the window left out, the stage
+estimates 2.397 mW with 436 buffers resized, but the insertion delay then
+reaches 2.749 ns, over the 2.7 ns budget (run record 018). The architecture
+plan's estimate of about 1.9 mW counted the leaves as free of the window.
+
+REVISION in metal at the top
+----------------------------
+
+The patch ``eco/eco3.patch``, applied after ``eco/eco1.patch`` and
+``eco/eco2.patch``, sets REVISION's value to 0x0104 and changes nothing
+else. In the layout three bits move to the other cell of their tie pair
+(``u_reg_block.u_revision.g_bit[i].u_high``, pin ``L_HI``, and ``u_low``,
+pin ``L_LO``).
+
+.. list-table:: REVISION bits moved in release 1.4
+   :header-rows: 1
+
+   * - Bit
+     - Release 1.3
+     - Release 1.4
+     - Layers of the old wire
+     - Layers of the new wire
+   * - 0
+     - ``u_high``
+     - ``u_low``
+     - Metal1, Metal2, Via1
+     - Metal1 to Metal3, Via1, Via2
+   * - 1
+     - ``u_high``
+     - ``u_low``
+     - Metal1 to Metal3, Via1, Via2
+     - Metal1 to Metal3, Via1, Via2
+   * - 2
+     - ``u_low``
+     - ``u_high``
+     - Metal1 to Metal3, Via1, Via2
+     - Metal1, Metal2, Via1
+
+The three nets are routed with every other net held as it was, from Metal1
+up to Metal3, the highest layer that their old wires use. On Metal1 and
+Metal2 alone the router left 6 violations at bits 0 and 1. No cell is added,
+removed, moved or resized at the top, fill included, and the fill stays as
+it was. The router adds no antenna diode, and ``check_antennas`` on the
+whole top gives no violation. Metal4, Metal5, TopMetal1, TopMetal2, Via3,
+Via4, TopVia1 and TopVia2 do not change. The procedure is given in the
+Nolana-ULRX integration notes, section Metal-only change on release 1.3.
+
+The top's ``frozen`` item keeps base layers, ports, pins, pin order,
+outline, placement and clock tree against release 1.3's final top, and its
+``layers`` entry lists the eight layers above. The sign-off command counts a
+cell only while one of its pins has a net. The move therefore counts the
+three tie cells that gain a net as added and the three that lose theirs as
+removed, so the top's goals allow 3 cells added and 3 removed, with that
+reason, and none resized or moved. The partition's ``frozen`` item keeps
+ports, pins, pin order, outline, placement and logic against release 1.3's
+final partition, since sizes differ. The top is timed on the partition's
+new views, and its GDS takes the new partition.
 
 Power grid and IR drop
 ======================
