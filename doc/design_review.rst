@@ -13,8 +13,9 @@ outline's growth after synthesis was reviewed on its own, which gave the
 cases G1 to G4, and the top's layout added G5. The compact outline of the
 derivative was reviewed before any work on it, which gave the cases D1 to
 D6. Release 1.3, the revision register and spare cells of ECO 2, was reviewed
-before any work on it, which gave the cases E1 to E5. The Nolana-ULRX
-specification and the Nolana-ULRX interface specification contain every fix
+before any work on it, which gave the cases E1 to E5, and release 1.4, the
+clock power recovery and REVISION in metal of ECO 3, gave the cases F1 to
+F4. The Nolana-ULRX specification and the Nolana-ULRX interface specification contain every fix
 that has been made. G3 and G4 are closed by the runs that
 their rows name.
 
@@ -714,3 +715,99 @@ checks by hand. The review took a cluster as about 171 um2, which is its
 area with a plain ``sg13g2_dfrbpq_1``. With the scan flop of E5 the kit's
 LEF gives 185.07 um2, so 40 clusters add 0.38 points of partition
 utilization, not 0.35.
+
+Review of ECO 3
+===============
+
+Release 1.4 resizes buffers of the partition's ``core_clk`` tree on release
+1.3's routed layout to lower its power, and moves REVISION to 0x0104 at the
+top in metal alone (Nolana-ULRX specification, section Clock power recovery
+and REVISION in metal (ECO 3)). Before any work on it, the plan was
+reviewed against the requirements, release 1.3's scripts, configurations
+and run records, the partition's sign-off power report of release 1.3, the
+kit's views and the sign-off command's notes. The plan was fixed as stated
+below, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - F1
+     - Moving bits 0 and 1 to their ``sg13g2_tielo`` and bit 2 to its
+       ``sg13g2_tiehi`` leaves three tie cells without a net and gives three
+       others their first one. The sign-off command counts a cell only
+       while one of its pins has a net (run record 017 counts 218 of the 234
+       cells added, the 16 unconnected tie cells left out), so the top's
+       ``frozen`` item gives 3 cells added and 3 removed against goals of 0,
+       and the top fails.
+     - serious
+     - The top's goals allow 3 cells added and 3 removed, with that reason,
+       and none resized or moved. ``base_layers`` under ``[frozen]`` shows
+       that the change is metal-only.
+     - ``frozen`` and ``goals`` at the top (``nolana_ulrx-compact-eco3``) in
+       the clean make signoff run of release 1.4, run record 018.
+   * - F2
+     - The incremental router of the ECO 2 stage changed 291 nets at the
+       top, four partition clock nets and the Metal2 wire of ``dfe_rst_n``
+       among them. The top's ``[frozen]`` compares no wire layers, so a
+       metal-only release could change upper masks and partition clock
+       arrivals unseen.
+     - medium
+     - The three nets are routed with every other net held. ``layers``
+       under ``[frozen]`` lists every routing and via layer that their old
+       and new wires do not use.
+     - ``frozen`` with ``layers`` at the top, run record 018. The metal
+       stage's compare of the written DEF against release 1.3's final DEF,
+       in which 3 of the 15,943 nets have new pins and wiring and no other
+       net, component, pin or special net differs. Its self-test (``make
+       nolana_ulrx-eco3-compare-self-test``) sees it fail on a moved cell, a
+       removed fill cell, a held net's wire moved, a via taken off a held
+       net, a moved supply wire, a held net with an extra pin and a moved
+       net whose wire is not the routed one.
+   * - F3
+     - A leaf with 7 sinks sized down to ``sg13g2_buf_2`` has about 106 ps
+       of clock-pin slew at typical. A spare flop hung on it later adds
+       about 23 fF and takes it to about 152 ps, over the sign-off's
+       150 ps, and 78 of the 293 leaves off port paths with fewer than 8
+       sinks would exceed it if sized to 135 ps. The repair would be a
+       resize, which is not metal-only.
+     - medium
+     - Each leaf keeps 150 ps at typical with one more sink at the spare
+       grid's reach (25 fF). The integration notes state that margin.
+     - The resize stage's spare corner, typical with 25 fF added at every
+       candidate leaf's driver, which keeps 16 leaves at their size, and
+       its worst slew there of 150.0 ps (run record 018). The sign-off's
+       ``clocks`` item.
+   * - F4
+     - Smaller leaf gates raise the antenna ratio of upper clock wires that
+       do not change. A Metal4 drop of 250 um and 0.2 um width has a ratio
+       of 69 on ``sg13g2_buf_8``, 159 on ``buf_4`` and 235 on ``buf_2``,
+       over the rule's 200, so ``antenna`` fails or the repair adds diodes
+       outside the estimate.
+     - medium
+     - A resize that would need a diode is not made. ``check_antennas``
+       runs on the resized database before routing, and any diode would
+       count in the estimate.
+     - The resize stage's ``check_antennas`` before routing, with 0
+       violations and no resize taken back (run record 018). ``antenna`` at
+       the partition (``carrier_rx-compact-eco3``).
+
+The review also corrected the window of the sign-off's ``clocks`` item for
+registers on port paths in a partition with macros, which is 3% of the
+period or 500 ps of the mean arrival, not 2%. No fault was found in the
+block's skew, which falls because slower leaves in the partitions move the
+earliest arrival later, in the 20 ps window against the hold margins at the
+partition pins (flat timing at least +0.236 ns there, ``core_rst_n``
+removal 1.34 ns), in the shift hops between partitions through the lockup
+latches, in the SRAM clock advance, or in the power goal, where leaves
+sized to 150 ps could save about 1.9 mW against the 1.16 mW needed and the
+registers' clock-pin power barely changes with slew. These were checks by
+hand. Built, the port-register window kept 138 of the 337 candidate leaves
+at their size, and release 1.4 does not reach the power goal (Nolana-ULRX
+specification, section Clock power recovery and REVISION in metal
+(ECO 3)).
