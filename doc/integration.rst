@@ -19,12 +19,16 @@ partition that frees a stopped user's accumulator slots in an idle partition
 (Nolana-ULRX interface specification, section Partition registers). Release 1.1 has the RTL, ports, clocks, modes,
 pin edges and constraints of release 1.0 in a die 5.4% smaller, with new
 outlines, macro and pin places, power grid, clock tree and scan stitch.
-Releases 1.0 and 1.1 stay buildable from the same checkout. These notes
-describe release 1.1's layout, which releases 1.2 and 1.3 keep. Section
-Release 1.3 gives what ECO 2 changed in the views and how a metal-only
-change uses the spares, section Release 1.2 what ECO 1 changed, and section
-Release 1.0 at the end the outline, pins and figures in which release 1.0
-differs.
+Releases 1.0 and 1.1 stay buildable from the same checkout. Release 1.4 is
+release 1.3 with ECO 3, which resizes buffers of the partition's clock tree
+to lower its power and moves REVISION to 0x0104 at the top in metal alone,
+and it misses its partition power goal. These notes describe release 1.1's
+layout, which releases 1.2 and 1.3 keep, as release 1.4 does but for the
+sizes of the partition's clock buffers. Section Release 1.4 gives what ECO
+3 changed in the views, section Release 1.3 what ECO 2 changed and how a
+metal-only change is made, section Release 1.2 what ECO 1 changed, and
+section Release 1.0 at the end the outline, pins and figures in which
+release 1.0 differs.
 
 The figures of release 1.1 are those of the clean make signoff run of the
 compact outline at commit 471954b (run record 015) and of the hand-off views
@@ -34,14 +38,16 @@ command line in that run and was run again on the same layouts once that
 was mended (run record 015). The figures of release 1.2 are those of its
 clean make signoff run (run record 016), and where section Release 1.2 gives
 none, they equal release 1.1's. Those of release 1.3 are from its clean make
-signoff run (run record 017).
+signoff run (run record 017), and those of release 1.4 from its clean make
+signoff run (run record 018).
 
 Design and hand-off views
 =========================
 
 The hand-off views are built by ``make handoff`` from the final layouts of a
 sign-off run, after the ECO, and are never committed. ``make handoff`` writes
-those of release 1.3 into ``build/handoff-compact-eco2``, ``make handoff
+those of release 1.4 into ``build/handoff-compact-eco3``, ``make handoff
+RELEASE=1.3`` those of release 1.3 into ``build/handoff-compact-eco2``, ``make handoff
 RELEASE=1.2`` those of release 1.2 into ``build/handoff-compact-eco1``, ``make
 handoff OUTLINE=compact`` those of release 1.1 into ``build/handoff-compact``, and
 ``make handoff OUTLINE=base`` those of release 1.0 into ``build/handoff``. Each holds
@@ -780,10 +786,87 @@ What the integrator must balance
 * ``test_mode`` and ``scan_en`` static in each mode, and the tester's timing
   in ``shift`` within the budgets of the shift constraints.
 
+Release 1.4
+===========
+
+Release 1.4 is built by ``make`` with no variable (or ``RELEASE=1.4``), and
+the default ``make signoff`` builds and signs it off under the
+configurations ``carrier_rx-compact-eco3`` and
+``nolana_ulrx-compact-eco3``. Its hand-off views are written by ``make
+handoff`` into ``build/handoff-compact-eco3``, with the same file names as
+those of release 1.3. It keeps release 1.3's RTL behaviour, memories,
+clocks, modes, ports, pins and outlines, and every cell of release 1.3
+stands where it stood. In the partition ECO 3 resizes buffers of the
+``core_clk`` tree to lower its power, and at the top it moves REVISION in
+metal alone (Nolana-ULRX specification, section Clock power recovery and
+REVISION in metal (ECO 3)).
+
+REVISION at 0x0020 reads 0x0000_0104, so software can tell release 1.4 from
+release 1.3, which reads 0x0000_0103.
+
+ECO 3 adds, removes and moves no cell at either level. The views change as
+follows (run record 018):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Change against release 1.3
+   * - partition netlist
+     - 203 clock buffers of the ``core_clk`` tree resized; no cell added,
+       removed or moved
+   * - partition GDS
+     - the resized cells, the 254 nets on their inputs and outputs routed
+       again, and fill in the gaps that the smaller cells leave
+   * - partition Liberty, SPEF
+     - written again from the layout by corner, as for release 1.3
+   * - partition LEF, pins
+     - outline, pins and obstructions unchanged. Any change of the pins'
+       antenna figures is given in run record 018.
+   * - top netlist
+     - the three REVISION nets (``u_reg_block.u_revision.g_bit[i].level``,
+       bits 0 to 2) on their new tie cells; no cell added, removed, moved
+       or resized
+   * - top GDS
+     - the three nets' wires on Metal1 to Metal3 and Via1 to Via2; the
+       partition cell holds the partition of release 1.4
+   * - top Liberty, SPEF, SDC
+     - written again from the top's layout, on the partition's new views
+   * - top LEF, placement, fill
+     - unchanged
+
+Chip integration that took release 1.3's views needs release 1.4's
+netlists, GDS, Liberty, SPEF and constraints of both levels, and keeps the
+LEFs and the pin order.
+
+The clock arrival at each of the partition's 4,081 registers on port paths
+stays within 20 ps of release 1.3's at the slow and fast corners, so the
+top's timing at the partition pins holds with its base layers unchanged. In
+run record 018 the own check ``carrier-port-window`` reads the largest
+shift at slow as +17.6 ps (``u_combiner.mem_din[0]``) and at fast as
+-6.0 ps (``u_engine.iteration[0]``), and no register over 20 ps.
+
+Every leaf of the partition's main tree keeps the clock-pin slew of its
+loads at most 150 ps at typical with 25 fF more on its net, the pin and
+wire of one spare flop at the spare grid's reach. A spare flop that a
+metal-only fix hangs on the nearest leaf with fewer than 8 sinks therefore
+keeps the sign-off's limit. The worst leaf stands at the limit (150.0 ps in
+the resize stage, run record 018), so the margin covers one spare flop
+within 25 fF of pin and wire and no more.
+
+In the clean make signoff run of release 1.4 (run record 018) the
+partition's power at the workload is 21.143 mW, 0.813 mW (3.7%) below
+release 1.3's 21.956 mW. The goal of 20.8 mW is not met, so the partition's
+``goals`` item fails on ``power_mw``. The main tree below the entry gate
+takes 6.706 mW against release 1.3's 7.465 mW. Idle power is 3.79 mW against
+46.60 mW at full load (8.1%, limit 15%), where release 1.3 gave 49.73 mW at
+full load. The timing figures of both levels are given in run record 018.
+
 Release 1.3
 ===========
 
-Release 1.3 is built by ``make`` with no variable (or ``RELEASE=1.3``) and
+Release 1.3 is built with ``RELEASE=1.3`` and
 signed off under the configurations ``carrier_rx-compact-eco2`` and
 ``nolana_ulrx-compact-eco2``. Its hand-off views are written by ``make
 handoff`` into ``build/handoff-compact-eco2``, with the same file names as
@@ -871,25 +954,77 @@ goes to the scan enable net of its neighbours, its scan input to the output
 of the flop before it in the chain, and its output to the scan input of the
 flop after it, next to a flop of the same leaf net so that no lockup latch is
 needed. The scan shift check then counts it on the chain, and the clock check
-measures its skew and insertion.
+measures its skew and insertion. From release 1.4 the partition's leaves
+keep room for one spare flop each within 25 fF of pin and wire (section
+Release 1.4).
 
 A bit of REVISION is changed by moving the bit's net
-(``u_reg_block.u_revision.g_bit[i].level``) from the output of one cell of its
-pair to the other, in Metal1 and Metal2. Release 1.4 (0x0104) would move bits
-0 and 1 to their ``u_low`` cells and bit 2 to its ``u_high`` cell. The own
-check ``nolana_ulrx-revision`` then reads the new value with the expected
-value changed.
+(``u_reg_block.u_revision.g_bit[i].level``) from the output of one cell of
+its pair to the other. Release 1.4 (0x0104) moved bits 0 and 1 to their
+``u_low`` cells and bit 2 to its ``u_high`` cell, and the own check
+``nolana_ulrx-revision`` reads the new value with the expected value
+changed.
+
+The rewiring is made in two sessions on release 1.3's final layout, as it
+was for release 1.4.
+
+#. A routing session reads the final DEF with the LEFs of the kit, the
+   soft-bit SRAM and the partition of release 1.3. It moves each changed net
+   to its new pins and drops its old wire. Every other net is held as
+   special wiring, its wire turned into special shapes, so that the router
+   takes it as fixed. The changed nets are routed from Metal1 up to the
+   highest routing layer that their old wires use. The three REVISION nets
+   of release 1.4 needed Metal3 and Via2 as well, because on Metal1 and
+   Metal2 alone the router left 6 violations at bits 0 and 1, whose tie
+   cells stand among crowded Metal2 tracks.
+#. A database session reads the final database, which keeps the
+   ``dont_touch`` flags and block properties that a DEF drops, and splices
+   the routed pins and wiring of the changed nets into it. The REVISION tie
+   cells and their nets are ``dont_touch``, so the flag is lifted for the
+   edit and set again as it was. No cell is added, removed or moved, and the
+   fill stays as it was, so the flow's fill step is not run. The routing
+   rules are checked in a box 20 um around the changed nets' pins and
+   ``check_antennas`` runs on the whole top, and both must give no
+   violation, because a diode would be an added cell. The session writes
+   the database, DEF, netlist and constraints, from which the flow's final
+   report and the GDS merge run.
+
+The written DEF is then compared with the final DEF of release 1.3. No
+component, pin or special net may differ, only the changed nets may have
+new pins and wiring, and the cells whose connections change must be those
+of the change (the six tie cells in release 1.4). The compare reports the
+layers that the changed nets' old and new wires use. Every routing and via
+layer that they do not use goes into the ``layers`` entry of ``[frozen]``,
+so that the sign-off shows which masks change. In release 1.4 the wires use
+Metal1 to Metal3, Via1 and Via2.
 
 The sign-off configuration of such a change holds it to metal with the
-``base_layers`` kind of ``[frozen]``, against release 1.3's final layout:
+``base_layers`` kind of ``[frozen]`` and the frozen layers, against release
+1.3's final layout. That of release 1.4's top is:
 
 .. code-block:: toml
 
    [frozen]
    start = "build/nolana_ulrx-compact-eco2/results/ihp-sg13g2/nolana_ulrx/eco/6_final.def"
-   keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-   except = ["spare_NN_flop"]
-   reason = "the used spare flop joins a leaf net of the clock tree"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+   layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
+   reason = "ECO 3 moves REVISION bits 0 and 1 to their tielo and bit 2 to its tiehi on release 1.3's routed top, in metal alone"
+
+   [[goal]]
+   figure = "cells_added"
+   max = 3
+
+   [[goal]]
+   figure = "cells_removed"
+   max = 3
+
+The sign-off command counts a cell only while one of its pins has a net. A
+bit moved to the other cell of its pair therefore counts the cell that gains
+the net as added and the one that loses it as removed, so the goals allow
+one of each for every moved bit, with that reason written beside them,
+and no cell resized or moved (Nolana-ULRX design review, case F1). A change that clocks a spare
+flop also sets ``except = ["spare_NN_flop"]`` under ``[frozen]``, with the
+reason that the used spare flop joins a leaf net of the clock tree.
 
 The ``except`` entry names only the spare flops that the change clocks. A
 change that needs more than the spares give is a change of the base layers
