@@ -159,6 +159,13 @@ Top runs
        1.3's design description, and it fails on release 1.2's RTL with 47
        errors
      - interface specification, section Top registers
+   * - ``regs_revision_0104`` (release 1.4)
+     - the run ``regs_revision`` with REVISION expected at 0x0000_0104. It
+       replaces ``regs_revision`` in release 1.4's design description. On
+       release 1.3's RTL it fails with 16 errors (the read of 0x0020 gives
+       0x0000_0103, once after reset and once after each byte strobe from
+       0x1 to 0xF), and on release 1.4's it passes
+     - interface specification, section Top registers
    * - ``buffer``
      - 24 users fill the soft-bit buffer against a stalled decoder, packets
        wait for room, a waiting packet's slot is written again and the
@@ -211,6 +218,10 @@ Top runs
        half.
      - interface specification, sections Partition registers and User
        scheduler and uplink gap
+
+Release 1.4 changes no function of the partition, so its partition runs are
+those of release 1.3. Its top runs are release 1.3's too, with
+``regs_revision_0104`` in place of ``regs_revision``.
 
 Resets
 ======
@@ -486,10 +497,19 @@ has a self-test that must see it fail on a bad input.
      - setup and hold of both levels' netlists and parasitics together, in
        ``func`` and ``shift``
      - ``make signoff``
-   * - ``nolana_ulrx-revision`` (release 1.3)
+   * - ``nolana_ulrx-revision`` (releases 1.3 and 1.4)
      - every REVISION bit of the final top netlist read through the register
        block from one cell of its tie pair, both cells present, and the
-       value 0x0103 read through rather than folded
+       release's value (0x0103, 0x0104) read through rather than folded
+     - ``make signoff``
+   * - ``carrier-port-window`` (release 1.4)
+     - the clock arrival at each of the partition's 4,081 registers on port
+       paths against release 1.3's, late at slow and early at fast, each
+       layout timed on its own extracted views, within 20 ps
+     - ``make signoff``
+   * - ``nolana_ulrx-eco3-compare-self-test`` (release 1.4)
+     - the self-test of the metal stage's compare of the top's written DEF
+       against release 1.3's final DEF, which the stage runs on every build
      - ``make signoff``
 
 From release 1.3 the checks take the spare cells apart by their names
@@ -500,6 +520,16 @@ hold-by-class checks list the spare flops as registers with a tied clock
 rather than as unclocked registers, and fail on a spare flop whose clock is
 not tied. Idle power reports the toggles on the spares' pins, which it does
 not judge.
+
+For release 1.4 the revision check expects 0x0104, and on release 1.3's
+final netlist it fails, reading 0x0103. The port window's self-test sees it
+fail on a register shifted past the limit and on a register left out. The
+metal compare's self-test sees the compare fail on a moved cell, a removed
+fill cell, a held net's wire moved, a via taken off a held net, a moved
+supply wire, a held net with an extra pin and a moved net whose wire is not
+the routed one. ``make carrier-power-breakdown`` prints the partition's
+power at the workload by group and clock-tree level from the release's
+sign-off run and judges nothing.
 
 CI also runs the model's unit tests and ``scripts/check_floorplan.py`` on the
 placed partition of release 1.0 and on the placed partition and top of the
@@ -517,7 +547,7 @@ macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
 slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels,
 goals, faults and record. CI runs lock, design, bench, mutants and coverage,
 and ``signoff run --early`` on the placed levels. It also applies the patches
-of releases 1.2 and 1.3 to clean copies of the RTL and runs lock, design and
+of releases 1.2 to 1.4 to clean copies of the RTL and runs lock, design and
 bench of both levels' ECO configurations on each, the new runs among them.
 ``make signoff`` runs the whole command on both levels of the release. For release 1.2 the
 partition's ``frozen`` item holds ports, pins, pin order, outline, clock
@@ -532,7 +562,12 @@ spare flop counts as a change of the clock tree. The own check
 ``nolana_ulrx-revision`` reads every REVISION bit of the final top netlist
 through the register block's read path to one cell of its tie pair, with both
 cells present, and its self-test sees it fail on a folded bit, a missing
-unused cell and a moved bit. The merge of the top's GDS fails on a shared
+unused cell and a moved bit. For release 1.4 the partition's ``frozen`` item
+holds ports, pins, pin order, outline, placement and logic against release
+1.3's final layout, since sizes differ, and the top's holds base layers,
+ports, pins, pin order, outline, placement and clock tree with the layers
+that the three REVISION nets do not use (Metal4, Metal5, TopMetal1,
+TopMetal2, Via3, Via4, TopVia1 and TopVia2). The merge of the top's GDS fails on a shared
 cell whose shapes or labels differ between its inputs, and its self-test
 (``make nolana_ulrx-eco2-merge-self-test``) sees that on an altered shape, an
 altered label and a missing input.
