@@ -444,7 +444,7 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
      - REVISION
      - RO
      - [15:8] major release, [7:0] minor release, [31:16] zero. Release 1.3
-       reads 0x0000_0103.
+       reads 0x0000_0103 and release 1.4 0x0000_0104.
    * - 0x0100 + 0x20 x c
      - GAIN
      - RW
@@ -491,6 +491,9 @@ no reset. In releases 1.0 to 1.2 its address is unmapped.
      - ignored, SLVERR
    * - 1.3
      - 0x0000_0103 with OKAY
+     - ignored, OKAY, as for the other read-only registers
+   * - 1.4
+     - 0x0000_0104 with OKAY
      - ignored, OKAY, as for the other read-only registers
 
 Partition registers
