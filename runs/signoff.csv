@@ -51,6 +51,19 @@ carrier_rx-compact-eco2,setup_slack_ns,0.448117
 carrier_rx-compact-eco2,synth_cells,27701
 carrier_rx-compact-eco2,timed_endpoints,39892
 carrier_rx-compact-eco2,wire_length_um,2.75369e+06
+carrier_rx-compact-eco3,bench_lane_cycles_per_ksample,1000
+carrier_rx-compact-eco3,cell_area_um2,770465
+carrier_rx-compact-eco3,core_area_um2,1.97344e+06
+carrier_rx-compact-eco3,die_area_um2,2.03455e+06
+carrier_rx-compact-eco3,excepted_endpoints,0
+carrier_rx-compact-eco3,exceptions,2
+carrier_rx-compact-eco3,hold_slack_ns,0.060213
+carrier_rx-compact-eco3,period_ns,8.68
+carrier_rx-compact-eco3,power_mw,21.1431
+carrier_rx-compact-eco3,setup_slack_ns,0.390257
+carrier_rx-compact-eco3,synth_cells,27701
+carrier_rx-compact-eco3,timed_endpoints,39892
+carrier_rx-compact-eco3,wire_length_um,2.75398e+06
 nolana_ulrx,bench_idle_end_ns,328939
 nolana_ulrx,bench_idle_start_ns,52898
 nolana_ulrx,bench_lane_cycles_per_ksample,998
@@ -115,3 +128,19 @@ nolana_ulrx-compact-eco2,setup_slack_ns,0.675692
 nolana_ulrx-compact-eco2,synth_cells,12357
 nolana_ulrx-compact-eco2,timed_endpoints,14347
 nolana_ulrx-compact-eco2,wire_length_um,1.26826e+06
+nolana_ulrx-compact-eco3,bench_idle_end_ns,328939
+nolana_ulrx-compact-eco3,bench_idle_start_ns,52898
+nolana_ulrx-compact-eco3,bench_lane_cycles_per_ksample,998
+nolana_ulrx-compact-eco3,cell_area_um2,299049
+nolana_ulrx-compact-eco3,core_area_um2,9.11163e+06
+nolana_ulrx-compact-eco3,die_area_um2,9.3758e+06
+nolana_ulrx-compact-eco3,excepted_endpoints,235
+nolana_ulrx-compact-eco3,exceptions,19
+nolana_ulrx-compact-eco3,hold_slack_ns,0.074459
+nolana_ulrx-compact-eco3,max_delays_ns,51.232
+nolana_ulrx-compact-eco3,period_ns,8.68
+nolana_ulrx-compact-eco3,power_mw,88.5976
+nolana_ulrx-compact-eco3,setup_slack_ns,0.675692
+nolana_ulrx-compact-eco3,synth_cells,11951
+nolana_ulrx-compact-eco3,timed_endpoints,14347
+nolana_ulrx-compact-eco3,wire_length_um,1.26828e+06
