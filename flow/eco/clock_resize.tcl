@@ -121,7 +121,6 @@ source $::env(ECO_LAYERS)
 set_false_path -from [get_ports scan_en]
 
 # registers on port paths, functional mode: every port but the clocks and the scan enable
-set clock_ports [get_ports {core_clk scan_clk}]
 set port_pins {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
@@ -137,36 +136,10 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
   dict set port_registers [get_full_name [get_property $pin instance]] 1
 }
 
-# each leaf's registers, also those behind its clock gates
+# register clock pins
 set clock_pins {}
 foreach pin [all_registers -clock_pins] {
   dict set clock_pins [get_full_name [get_property $pin instance]] [get_full_name $pin]
-}
-proc registers_below {net} {
-  set found {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[is_tree_cell $inst] || [string match sg13g2_slgcp* $master]} {
-        set next [output_net $inst]
-        if {$next ne "NULL"} { lappend queue $next }
-      } elseif {[dict exists $::clock_pins [$inst getName]]} {
-        lappend found [$inst getName]
-      }
-    }
-  }
-  return $found
-}
-set leaf_registers {}
-set register_leaf {}
-dict for {name sinks} $leaves {
-  set registers [registers_below [output_net [$block findInst $name]]]
-  dict set leaf_registers $name $registers
-  foreach register $registers { dict set register_leaf $register $name }
 }
 set port_count 0
 dict for {register _} $port_registers {
@@ -186,17 +159,6 @@ proc arrivals_of {registers} {
   }
   return $result
 }
-proc endpoint_slacks {} {
-  set result {}
-  foreach pin [concat [all_registers -data_pins] [all_registers -async_pins] [all_outputs]] {
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    if {$setup eq "INF" || $hold eq "INF"} continue
-    set owner [expr {[get_property $pin is_port] ? "" : [get_full_name [get_property $pin instance]]}]
-    dict set result [get_full_name $pin] [list $setup $hold $owner]
-  }
-  return $result
-}
 proc group_power {name} {
   set corner [sta::find_corner typ]
   set total [lindex [sta::instance_power [get_cells $name] $corner] 3]
@@ -207,7 +169,6 @@ proc group_power {name} {
 }
 set arrival_before [arrivals]
 set design_before [lindex [sta::design_power [sta::find_corner typ]] 3]
-set slack_before [endpoint_slacks]
 set power_before {}
 foreach name $candidates { dict set power_before $name [group_power $name] }
 set worst_setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -313,208 +274,205 @@ if {[file exists $back_file]} {
 set reverted {}
 set kept {}
 if {![file exists $plan_file]} {
-# the leaf whose pins or net a pin belongs to
-set pin_leaf {}
-foreach name $candidates {
-  set inst [$block findInst $name]
-  foreach net [list [output_net $inst]] {
-    foreach iterm [$net getITerms] {
+  # the leaf whose pins or net a pin belongs to
+  set pin_leaf {}
+  foreach name $candidates {
+    foreach iterm [[output_net [$block findInst $name]] getITerms] {
       dict set pin_leaf "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $name
     }
+    dict set pin_leaf "$name/A" $name
   }
-  dict set pin_leaf "$name/A" $name
-}
 
-# sizes: every candidate from the smallest up, one size a round, until the limits hold
-set_max_transition $clock_slew -clock_path [get_clocks core_clk]
-set size {}
-foreach name $candidates {
-  dict set size $name 0
-  resize $name [lindex $sizes 0]
-}
-set kept {}
-for {set round 0} {$round < [llength $sizes]} {incr round} {
-  set grow {}
-  # Liberty's and the SDC's limits at every corner; rows at the clock-slew limit belong to the spare corner
-  foreach corner {slow fast typ} {
-    foreach row [violators -max_slew -max_capacitance -max_fanout -corner $corner] {
+  # sizes: every candidate from the smallest up, one size a round, until the limits hold
+  set_max_transition $clock_slew -clock_path [get_clocks core_clk]
+  set size {}
+  foreach name $candidates {
+    dict set size $name 0
+    resize $name [lindex $sizes 0]
+  }
+  set kept {}
+  for {set round 0} {$round < [llength $sizes]} {incr round} {
+    set grow {}
+    # Liberty's and the SDC's limits at every corner; rows at the clock-slew limit belong to the spare corner
+    foreach corner {slow fast typ} {
+      foreach row [violators -max_slew -max_capacitance -max_fanout -corner $corner] {
+        lassign $row pin limit
+        if {abs($limit - $clock_slew) < 1e-6} continue
+        if {[dict exists $pin_leaf $pin]} { dict set grow [dict get $pin_leaf $pin] limits }
+      }
+    }
+    foreach row [violators -max_slew -corner spare] {
       lassign $row pin limit
-      if {abs($limit - $clock_slew) < 1e-6} continue
-      if {[dict exists $pin_leaf $pin]} { dict set grow [dict get $pin_leaf $pin] limits }
+      if {[dict exists $pin_leaf $pin]} { dict set grow [dict get $pin_leaf $pin] spare }
     }
-  }
-  foreach row [violators -max_slew -corner spare] {
-    lassign $row pin limit
-    if {[dict exists $pin_leaf $pin]} { dict set grow [dict get $pin_leaf $pin] spare }
-  }
-  if {![dict size $grow]} break
-  dict for {name reason} $grow {
-    set next [expr {[dict get $size $name] + 1}]
-    if {$next >= [size_index [dict get $original $name]]} {
-      resize $name [dict get $original $name]
-      dict unset size $name
-      dict set kept $name $reason
-      set candidates [lsearch -all -inline -not -exact $candidates $name]
-    } else {
-      dict set size $name $next
-      resize $name [lindex $sizes $next]
+    if {![dict size $grow]} break
+    dict for {name reason} $grow {
+      set next [expr {[dict get $size $name] + 1}]
+      if {$next >= [size_index [dict get $original $name]]} {
+        resize $name [dict get $original $name]
+        dict unset size $name
+        dict set kept $name $reason
+        set candidates [lsearch -all -inline -not -exact $candidates $name]
+      } else {
+        dict set size $name $next
+        resize $name [lindex $sizes $next]
+      }
     }
+    puts "clock resize: limits round $round, [dict size $grow] leaves grown"
   }
-  puts "clock resize: limits round $round, [dict size $grow] leaves grown"
-}
 
-# one leaf at a time, from the largest power of a leaf with its sinks: the smallest size that the limits
-# allow and that keeps the port-register window, the hold and setup floors and a lower power of the group
-set smallest $size
-dict for {name _} $smallest { resize $name [dict get $original $name] }
-set size {}
-set reverted {}
-set order [lsort -real -decreasing -index 1 [lmap name [dict keys $smallest] { list $name [dict get $power_before $name] }]]
-foreach entry $order {
-  set name [lindex $entry 0]
-  set fault ""
-  for {set index [dict get $smallest $name]} {$index < [size_index [dict get $original $name]]} {incr index} {
-    resize $name [lindex $sizes $index]
-    set fault [trial_fault $name]
-    if {$fault eq ""} break
-  }
-  if {$fault eq ""} {
-    dict set size $name $index
-  } else {
-    resize $name [dict get $original $name]
-    dict set reverted $name $fault
-  }
-}
-puts "clock resize: [dict size $size] leaves resized one at a time, [dict size $reverted] kept"
-
-# upper levels, deepest first: the same trial, with every limit read again and the power of the whole
-# partition in place of the group's
-proc limit_rows {} {
-  set rows {}
-  foreach corner {slow fast typ} {
-    foreach row [violators -max_slew -max_capacitance -max_fanout -corner $corner] {
-      lassign $row pin limit
-      if {abs($limit - $::clock_slew) < 1e-6} continue
-      dict set rows "$corner $pin" 1
-    }
-  }
-  foreach row [violators -max_slew -corner spare] {
-    if {[dict exists $::pin_leaf [lindex $row 0]]} { dict set rows "spare [lindex $row 0]" 1 }
-  }
-  return $rows
-}
-proc design_power {} {
-  return [lindex [sta::design_power [sta::find_corner typ]] 3]
-}
-set limit_before [limit_rows]
-set power_now [design_power]
-set uppers {}
-dict for {name level} $tree {
-  if {[dict exists $leaves $name] || $name in $sram_leaves} continue
-  set master [[[$block findInst $name] getMaster] getName]
-  if {[size_index $master] <= 0} continue
-  dict set original $name $master
-  lappend uppers [list $name $level]
-}
-set upper_resized 0
-foreach entry [lsort -integer -decreasing -index 1 $uppers] {
-  set name [lindex $entry 0]
-  set fault ""
-  for {set index 0} {$index < [size_index [dict get $original $name]]} {incr index} {
-    resize $name [lindex $sizes $index]
+  # one leaf at a time, from the largest power of a leaf with its sinks: the smallest size that the limits
+  # allow and that keeps the port-register window, the hold and setup floors and a lower power of the group
+  set smallest $size
+  dict for {name _} $smallest { resize $name [dict get $original $name] }
+  set size {}
+  set reverted {}
+  set order [lsort -real -decreasing -index 1 [lmap name [dict keys $smallest] { list $name [dict get $power_before $name] }]]
+  foreach entry $order {
+    set name [lindex $entry 0]
     set fault ""
-    dict for {row _} [limit_rows] {
-      if {![dict exists $limit_before $row]} { set fault limits; break }
+    for {set index [dict get $smallest $name]} {$index < [size_index [dict get $original $name]]} {incr index} {
+      resize $name [lindex $sizes $index]
+      set fault [trial_fault $name]
+      if {$fault eq ""} break
     }
     if {$fault eq ""} {
-      set power [design_power]
-      if {$power >= $power_now} { set fault power }
+      dict set size $name $index
+    } else {
+      resize $name [dict get $original $name]
+      dict set reverted $name $fault
     }
-    if {$fault eq "" && [window_fault]} { set fault window }
-    if {$fault eq "" && [floor_fault min $hold_floor]} { set fault hold }
-    if {$fault eq "" && [floor_fault max $setup_floor]} { set fault setup }
-    if {$fault eq ""} break
   }
-  if {$fault eq ""} {
-    dict set size $name $index
-    set power_now $power
-    incr upper_resized
-  } else {
-    resize $name [dict get $original $name]
-    dict set reverted $name "$fault (upper)"
-  }
-}
-puts "clock resize: [llength $uppers] upper buffers tried, $upper_resized resized"
+  puts "clock resize: [dict size $size] leaves resized one at a time, [dict size $reverted] kept"
 
-# antenna rule on the leaves' input nets with the smaller gates
-for {set round 0} {$round < 4} {incr round} {
-  set antennas [check_antennas -report_file $work/antenna_$round.rpt]
-  if {!$antennas} break
-  set channel [open $work/antenna_$round.rpt]
-  set nets {}
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*Net:?\s+(\S+)} $line -> net]} { dict set nets $net 1 }
+  # upper levels, deepest first: the same trial, with every limit read again and the power of the whole
+  # partition in place of the group's
+  proc limit_rows {} {
+    set rows {}
+    foreach corner {slow fast typ} {
+      foreach row [violators -max_slew -max_capacitance -max_fanout -corner $corner] {
+        lassign $row pin limit
+        if {abs($limit - $::clock_slew) < 1e-6} continue
+        dict set rows "$corner $pin" 1
+      }
+    }
+    foreach row [violators -max_slew -corner spare] {
+      if {[dict exists $::pin_leaf [lindex $row 0]]} { dict set rows "spare [lindex $row 0]" 1 }
+    }
+    return $rows
   }
+  proc design_power {} {
+    return [lindex [sta::design_power [sta::find_corner typ]] 3]
+  }
+  set limit_before [limit_rows]
+  set power_now [design_power]
+  set uppers {}
+  dict for {name level} $tree {
+    if {[dict exists $leaves $name] || $name in $sram_leaves} continue
+    set master [[[$block findInst $name] getMaster] getName]
+    if {[size_index $master] <= 0} continue
+    dict set original $name $master
+    lappend uppers [list $name $level]
+  }
+  set upper_resized 0
+  foreach entry [lsort -integer -decreasing -index 1 $uppers] {
+    set name [lindex $entry 0]
+    set fault ""
+    for {set index 0} {$index < [size_index [dict get $original $name]]} {incr index} {
+      resize $name [lindex $sizes $index]
+      set fault ""
+      dict for {row _} [limit_rows] {
+        if {![dict exists $limit_before $row]} { set fault limits; break }
+      }
+      if {$fault eq ""} {
+        set power [design_power]
+        if {$power >= $power_now} { set fault power }
+      }
+      if {$fault eq "" && [window_fault]} { set fault window }
+      if {$fault eq "" && [floor_fault min $hold_floor]} { set fault hold }
+      if {$fault eq "" && [floor_fault max $setup_floor]} { set fault setup }
+      if {$fault eq ""} break
+    }
+    if {$fault eq ""} {
+      dict set size $name $index
+      set power_now $power
+      incr upper_resized
+    } else {
+      resize $name [dict get $original $name]
+      dict set reverted $name "$fault (upper)"
+    }
+  }
+  puts "clock resize: [llength $uppers] upper buffers tried, $upper_resized resized"
+
+  # antenna rule on the leaves' input nets with the smaller gates
+  for {set round 0} {$round < 4} {incr round} {
+    set antennas [check_antennas -report_file $work/antenna_$round.rpt]
+    if {!$antennas} break
+    set channel [open $work/antenna_$round.rpt]
+    set nets {}
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*Net:?\s+(\S+)} $line -> net]} { dict set nets $net 1 }
+    }
+    close $channel
+    if {![dict size $nets]} { error "clock resize: $antennas antenna violations, no net read from the report" }
+    dict for {name _} $size {
+      set inst [$block findInst $name]
+      if {[dict exists $nets [[input_net $inst] getName]] || [dict exists $nets [[output_net $inst] getName]]} {
+        revert $name antenna
+      }
+    }
+  }
+  if {$antennas} { error "clock resize: $antennas antenna violations left before routing" }
+
+  # estimate
+  set changes {}
+  dict for {name index} $size {
+    dict incr changes "[dict get $original $name] [lindex $sizes $index]"
+  }
+  set report [open $work/resize.rpt w]
+  puts "clock resize: estimate, cells resized [dict size $size], cells added 0"
+  lassign [spare_headroom] slew pin
+  puts "clock resize: worst leaf load slew at typical with the spare flop's [format %.0f [expr {$::env(RESIZE_SPARE_LOAD) * 1000}]] fF, [format %.1f [expr {$slew * 1000}]] ps at $pin"
+  dict for {change count} [lsort -stride 2 $changes] {
+    puts "clock resize:   [lindex $change 0] to [lindex $change 1] $count"
+  }
+  dict for {name reason} $kept { puts $report "kept $name [dict get $original $name] $reason" }
+  dict for {name reason} $reverted { puts $report "reverted $name [dict get $original $name] $reason" }
+  set saved 0.0
+  dict for {name index} $size {
+    if {![dict exists $power_before $name]} {
+      puts $report "resized $name [dict get $original $name] [lindex $sizes $index] upper"
+      continue
+    }
+    set after [group_power $name]
+    set before [dict get $power_before $name]
+    set saved [expr {$saved + $before - $after}]
+    puts $report "resized $name [dict get $original $name] [lindex $sizes $index]\
+      [format %.3f [expr {$before * 1e6}]] [format %.3f [expr {$after * 1e6}]] uW"
+  }
+  close $report
+  set reasons {}
+  dict for {name reason} $reverted { dict incr reasons $reason }
+  dict for {name reason} $kept { dict incr reasons "kept: $reason" }
+  dict for {reason count} $reasons { puts "clock resize:   not resized, $reason: $count" }
+  set design_after [lindex [sta::design_power [sta::find_corner typ]] 3]
+  puts "clock resize: estimated saving [format %.3f [expr {($design_before - $design_after) * 1e3}]] mW of\
+    [format %.3f [expr {$design_before * 1e3}]] mW at typical, the whole partition at the timer's default activity"
+  puts "clock resize: estimated saving [format %.3f [expr {$saved * 1e3}]] mW at typical, resized leaves with their sinks"
+  set arrival_after [arrivals]
+  set late_min 1e9
+  set late_max 0
+  dict for {register pair} $arrival_after {
+    set late [lindex $pair 0]
+    if {![string is double -strict $late] || abs($late) > 1e3} continue
+    set late_min [expr {min($late_min, $late)}]
+    set late_max [expr {max($late_max, $late)}]
+  }
+  puts "clock resize: insertion [format %.3f $late_min] to [format %.3f $late_max] ns, worst setup\
+    [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+  set channel [open $plan_file w]
+  dict for {name index} $size { puts $channel "$name [dict get $original $name] [lindex $sizes $index]" }
   close $channel
-  if {![dict size $nets]} { error "clock resize: $antennas antenna violations, no net read from the report" }
-  dict for {name _} $size {
-    set inst [$block findInst $name]
-    if {[dict exists $nets [[input_net $inst] getName]] || [dict exists $nets [[output_net $inst] getName]]} {
-      revert $name antenna
-    }
-  }
-}
-if {$antennas} { error "clock resize: $antennas antenna violations left before routing" }
-
-# estimate
-set changes {}
-dict for {name index} $size {
-  dict incr changes "[dict get $original $name] [lindex $sizes $index]"
-}
-set report [open $work/resize.rpt w]
-puts "clock resize: estimate, cells resized [dict size $size], cells added 0"
-lassign [spare_headroom] slew pin
-puts "clock resize: worst leaf load slew at typical with the spare flop's [format %.0f [expr {$::env(RESIZE_SPARE_LOAD) * 1000}]] fF, [format %.1f [expr {$slew * 1000}]] ps at $pin"
-dict for {change count} [lsort -stride 2 $changes] {
-  puts "clock resize:   [lindex $change 0] to [lindex $change 1] $count"
-}
-dict for {name reason} $kept { puts $report "kept $name [dict get $original $name] $reason" }
-dict for {name reason} $reverted { puts $report "reverted $name [dict get $original $name] $reason" }
-set saved 0.0
-dict for {name index} $size {
-  if {![dict exists $power_before $name]} {
-    puts $report "resized $name [dict get $original $name] [lindex $sizes $index] upper"
-    continue
-  }
-  set after [group_power $name]
-  set before [dict get $power_before $name]
-  set saved [expr {$saved + $before - $after}]
-  puts $report "resized $name [dict get $original $name] [lindex $sizes $index]\
-    [format %.3f [expr {$before * 1e6}]] [format %.3f [expr {$after * 1e6}]] uW"
-}
-close $report
-set reasons {}
-dict for {name reason} $reverted { dict incr reasons $reason }
-dict for {name reason} $kept { dict incr reasons "kept: $reason" }
-dict for {reason count} $reasons { puts "clock resize:   not resized, $reason: $count" }
-set design_after [lindex [sta::design_power [sta::find_corner typ]] 3]
-puts "clock resize: estimated saving [format %.3f [expr {($design_before - $design_after) * 1e3}]] mW of\
-  [format %.3f [expr {$design_before * 1e3}]] mW at typical, the whole partition at the timer's default activity"
-puts "clock resize: estimated saving [format %.3f [expr {$saved * 1e3}]] mW at typical, resized leaves with their sinks"
-set arrival_after [arrivals]
-set late_min 1e9
-set late_max 0
-dict for {register pair} $arrival_after {
-  set late [lindex $pair 0]
-  if {![string is double -strict $late] || abs($late) > 1e3} continue
-  set late_min [expr {min($late_min, $late)}]
-  set late_max [expr {max($late_max, $late)}]
-}
-puts "clock resize: insertion [format %.3f $late_min] to [format %.3f $late_max] ns, worst setup\
-  [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
-set channel [open $plan_file w]
-dict for {name index} $size { puts $channel "$name [dict get $original $name] [lindex $sizes $index]" }
-close $channel
 } else {
   set size {}
   set channel [open $plan_file]
@@ -531,14 +489,13 @@ close $channel
   close $channel
   puts "clock resize: plan read again, [dict size $size] resized, [dict size $taken_back] taken back after routing"
 }
-set leaf_input {}
-dict for {name _} $size { dict lappend leaf_input [[input_net [$block findInst $name]] getName] $name }
 
 # layout: every cell stays where it stood; the nets of the resized cells are routed again
 set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
+
 # a register's clock path: the nets from its clock pin up to the entry gate
 proc path_nets {register} {
   set nets {}
