@@ -70,6 +70,12 @@ run                                 date        commit   level        stage reac
 017 top, ECO 2 clean run            2026-12-25  d63e563  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 017 partition, release run          2026-12-25  ad2521f  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    772,172
 017 top, release run                2026-12-25  ad2521f  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+018 partition, one routing pass     2026-12-25  557bfb0  carrier_rx   route          \-      \-       \-        \-        0    \-
+018 partition, trial                2026-12-25  c397f99  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
+018 partition, ECO 3 clean run      2026-12-25  1909c7f  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
+018 top, ECO 3 clean run            2026-12-25  1909c7f  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+018 partition, release run          2026-12-25  cdc65d1  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
+018 top, release run                2026-12-25  cdc65d1  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -103,7 +109,13 @@ gate, mended in 9cc56e7) and, without the partition's report, ``power``,
 after the partition's sign-off failed ``design``, ``bench``, ``mutants`` and
 ``coverage`` on missing patched files (mended in d63e563). The other rows are
 release 1.3's clean make signoff run and its release runs on the same
-layouts.
+layouts. Run 018's first row is the partition's first ECO 3 layout, routed
+once, whose port window check failed (9 registers up to 36 ps late); its
+second is a whole sign-off run of the partition on the trial build, which
+failed ``goals`` on power and ``record``, since its figures were not yet
+recorded. The others are release 1.4's clean make signoff run, both ending
+SIGNOFF OPEN on their power goals, and its release runs on the same layouts,
+which take no pending row and so end SIGNOFF FAIL on the same items.
 
 =================================  =======================================================================
 record                             decided
@@ -125,4 +137,6 @@ record                             decided
 ``015_compact_signoff``            the compact outline's closure, clock mux clones, one clean make signoff
 ``016_eco1``                       ECO 1 on release 1.1's routed layouts (release 1.2), one clean make signoff
 ``017_eco2``                       ECO 2 on release 1.2's routed layouts (release 1.3), one clean make signoff
+``018_eco3``                       ECO 3 on release 1.3's routed layouts (release 1.4), routed sessions until the
+                                   port window holds, one clean make signoff, the power goal left open
 =================================  =======================================================================
