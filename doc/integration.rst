@@ -10,25 +10,28 @@ Its function, ports and registers are given in the Nolana-ULRX interface
 specification, and its architecture, floorplan and budgets in the Nolana-ULRX
 specification.
 
-The block handed to chip integration is release 1.3. It is release 1.2 with
-ECO 2, which adds the read-only REVISION register and spare cells at both
-levels, so that a later fix can be made in metal alone and seen by software.
-Release 1.2 is release 1.1, the compact outline (Nolana-ULRX specification,
-section Compact outline), with ECO 1, a functional change inside the
-partition that frees a stopped user's accumulator slots in an idle partition
-(Nolana-ULRX interface specification, section Partition registers). Release 1.1 has the RTL, ports, clocks, modes,
-pin edges and constraints of release 1.0 in a die 5.4% smaller, with new
-outlines, macro and pin places, power grid, clock tree and scan stitch.
-Releases 1.0 and 1.1 stay buildable from the same checkout. Release 1.4 is
-release 1.3 with ECO 3, which resizes buffers of the partition's clock tree
-to lower its power and moves REVISION to 0x0104 at the top in metal alone,
-and it misses its partition power goal. These notes describe release 1.1's
-layout, which releases 1.2 and 1.3 keep, as release 1.4 does but for the
-sizes of the partition's clock buffers. Section Release 1.4 gives what ECO
-3 changed in the views, section Release 1.3 what ECO 2 changed and how a
-metal-only change is made, section Release 1.2 what ECO 1 changed, and
-section Release 1.0 at the end the outline, pins and figures in which
-release 1.0 differs.
+The block handed to chip integration is release 1.4, which is not signed
+off: both levels end SIGNOFF OPEN on the power goals of its ECO 3 alone, and
+every other check passed (run record 018). Release 1.3, the last release
+signed off at both levels, stays buildable with ``RELEASE=1.3``. Release 1.4
+is release 1.3 with ECO 3, which resizes buffers of the partition's clock
+tree to lower its power and moves REVISION to 0x0104 at the top in metal
+alone. Release 1.3 is release 1.2 with ECO 2, which adds the read-only
+REVISION register and spare cells at both levels, so that a later fix can be
+made in metal alone and seen by software. Release 1.2 is release 1.1, the
+compact outline (Nolana-ULRX specification, section Compact outline), with
+ECO 1, a functional change inside the partition that frees a stopped user's
+accumulator slots in an idle partition (Nolana-ULRX interface
+specification, section Partition registers). Release 1.1 has the RTL, ports,
+clocks, modes, pin edges and constraints of release 1.0 in a die 5.4%
+smaller, with new outlines, macro and pin places, power grid, clock tree and
+scan stitch. Releases 1.0 and 1.1 stay buildable from the same checkout.
+These notes describe release 1.1's layout, which releases 1.2 and 1.3 keep,
+as release 1.4 does but for the sizes of the partition's clock buffers.
+Section Release 1.4 gives what ECO 3 changed in the views, section Release
+1.3 what ECO 2 changed and how a metal-only change is made, section Release
+1.2 what ECO 1 changed, and section Release 1.0 at the end the outline, pins
+and figures in which release 1.0 differs.
 
 The figures of release 1.1 are those of the clean make signoff run of the
 compact outline at commit 471954b (run record 015) and of the hand-off views
@@ -790,7 +793,7 @@ Release 1.4
 ===========
 
 Release 1.4 is built by ``make`` with no variable (or ``RELEASE=1.4``), and
-the default ``make signoff`` builds and signs it off under the
+the default ``make signoff`` builds it and runs its sign-off under the
 configurations ``carrier_rx-compact-eco3`` and
 ``nolana_ulrx-compact-eco3``. Its hand-off views are written by ``make
 handoff`` into ``build/handoff-compact-eco3``, with the same file names as
@@ -822,8 +825,7 @@ follows (run record 018):
    * - partition Liberty, SPEF
      - written again from the layout by corner, as for release 1.3
    * - partition LEF, pins
-     - outline, pins and obstructions unchanged. Any change of the pins'
-       antenna figures is given in run record 018.
+     - unchanged, the hand-off LEF equal to release 1.3's byte for byte
    * - top netlist
      - the three REVISION nets (``u_reg_block.u_revision.g_bit[i].level``,
        bits 0 to 2) on their new tie cells; no cell added, removed, moved
@@ -834,7 +836,7 @@ follows (run record 018):
    * - top Liberty, SPEF, SDC
      - written again from the top's layout, on the partition's new views
    * - top LEF, placement, fill
-     - unchanged
+     - unchanged, the hand-off LEF equal to release 1.3's byte for byte
 
 Chip integration that took release 1.3's views needs release 1.4's
 netlists, GDS, Liberty, SPEF and constraints of both levels, and keeps the
@@ -857,11 +859,19 @@ within 25 fF of pin and wire and no more.
 
 In the clean make signoff run of release 1.4 (run record 018) the
 partition's power at the workload is 21.143 mW, 0.813 mW (3.7%) below
-release 1.3's 21.956 mW. The goal of 20.8 mW is not met, so the partition's
-``goals`` item fails on ``power_mw``. The main tree below the entry gate
+release 1.3's 21.956 mW, and the block's 88.60 mW against 91.85 mW. The
+goals of 20.8 and 87.8 mW are not met, so both levels end SIGNOFF OPEN with
+``goals`` open on ``power_mw`` and every other check passed. The
+partition's worst setup slack is 0.390 ns and its worst hold slack 0.060 ns
+(release 1.3 0.448 and 0.076 ns), the top's 0.676 and 0.074 ns as in release
+1.3, and flat timing holds +0.342 ns of setup and +0.062 ns of hold. The
+partition's ``core_clk`` skew is 0.556 ns at the slow corner (budget 0.6
+ns), against 0.199 ns in release 1.3, since the registers behind the smaller
+leaves take their edge later while those on port paths keep theirs. The main tree below the entry gate
 takes 6.706 mW against release 1.3's 7.465 mW. Idle power is 3.79 mW against
 46.60 mW at full load (8.1%, limit 15%), where release 1.3 gave 49.73 mW at
-full load. The timing figures of both levels are given in run record 018.
+full load. ``make pin-order`` on release 1.4's layouts gives the table of
+the Pin order, compact outline row for row.
 
 Release 1.3
 ===========
