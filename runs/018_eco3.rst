@@ -353,9 +353,9 @@ The hand-off views of release 1.4 (``make handoff``, ``HANDOFF_RUN="run
 record 018, make signoff at 1909c7f"``) were built from the clean run's
 layouts: 138 files in 53 steps. Both LEFs equal release 1.3's byte for byte,
 so the resizes and the metal change leave every pin and its antenna figures
-as they were. ``make pin-order`` on release 1.4's layouts gives the table of
-``doc/pin_order_compact.rst`` row for row; only the DEF checksums and the
-run named in its text differ.
+as they were. ``make pin-order`` on release 1.4's layouts gives the table
+of the Pin order, compact outline row for row; only the DEF checksums and
+the run named in its text differ.
 
 Not checked
 -----------
