@@ -168,7 +168,10 @@ Those of releases 1.1 (partition 6ccd33d87eb7, top 8ebef31bf26c), 1.2 and
 still builds release 1.3 as signed off. Release 1.4's equal those of the
 trial build at c397f99. The layout steps of ``make signoff`` (``make
 release-partition release-top``), run again right after the clean run, kept
-all 59 stages and ran none (10 s).
+all 59 stages and ran none (10 s). After the resize stage lost code left from
+its earlier in-session take-back (ba8bdb3), that stage ran again on the
+trial build and gave the same routed DEF (abf1154057ca) and the same final
+DEFs of both levels, so every later stage kept its output.
 
 Partition
 ---------
