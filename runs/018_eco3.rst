@@ -360,6 +360,11 @@ as they were. ``make pin-order`` on release 1.4's layouts gives the table
 of the Pin order, compact outline row for row; only the DEF checksums and
 the run named in its text differ.
 
+The landing checks (``.ci/run``, ``make ci``) passed at fa44e8a from a
+clean checkout with an empty HOME: ``21 passed, 0 failed`` in 13.2 minutes,
+the patch lane with lock, design and bench of both ECO 3 configurations
+among them.
+
 Not checked
 -----------
 
