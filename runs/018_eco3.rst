@@ -80,8 +80,8 @@ release 1.3's parasitics. Taking the resizes back in the same session did
 not cure it, since the nets routed again came out longer than release 1.3's
 wires. The stage now extracts its routed nets by corner, as the views do,
 and a miss of 19 ps or of the hold floor takes back the resizes on the
-registers' clock paths for a new session from release 1.3's database (46f1d87,
-c397f99). In this run three sessions gave::
+registers' clock paths for a new session from release 1.3's database (ee47f03,
+fee02e6). In this run three sessions gave::
 
    clock resize: routed, worst port-register shift 0.0378 ns, 9 registers outside 0.019 ns, hold floor kept
    clock resize: 5 resizes taken back, the layout is made again from the plan
@@ -145,7 +145,7 @@ merge follow (100 shared cells compared, all equal).
 Clean run
 ---------
 
-One ``make signoff SIGNOFF_ARGS=--record`` ran at 1909c7f from a clean
+One ``make signoff SIGNOFF_ARGS=--record`` ran at b2c0a49 from a clean
 checkout with ``build/`` linked to an empty folder. It rebuilt releases 1.1
 to 1.3, made ECO 3 (partition 418 s with the layouts before it, top 278 s),
 ran the own checks beside the partition's whole sign-off run, then the
@@ -166,10 +166,10 @@ top                         8ebef31bf26c     b5a4bc57cb58     33b3baa2e44d
 Those of releases 1.1 (partition 6ccd33d87eb7, top 8ebef31bf26c), 1.2 and
 1.3 are byte-identical to run record 017's, so ``make signoff RELEASE=1.3``
 still builds release 1.3 as signed off. Release 1.4's equal those of the
-trial build at c397f99. The layout steps of ``make signoff`` (``make
+trial build at fee02e6. The layout steps of ``make signoff`` (``make
 release-partition release-top``), run again right after the clean run, kept
 all 59 stages and ran none (10 s). After the resize stage lost code left from
-its earlier in-session take-back (ba8bdb3), that stage ran again on the
+its earlier in-session take-back (3a505da), that stage ran again on the
 trial build and gave the same routed DEF (abf1154057ca) and the same final
 DEFs of both levels, so every later stage kept its output.
 
@@ -332,7 +332,7 @@ and release 1.4 goes on from this run's layouts.
 Release runs and hand-off
 -------------------------
 
-``signoff run --release`` on the clean run's layouts at cdc65d1 (the clean
+``signoff run --release`` on the clean run's layouts at e422573 (the clean
 run's commit with its sign-off records and pictures), each with an ``--out``
 of its own so that the clean run's reports stay in place for the top's
 ``levels`` item. A release run takes no pending row, so the open items of
@@ -341,11 +341,11 @@ the clean run fail there:
 ================================  ========  ============================================
 configuration                     commit    verdict
 ================================  ========  ============================================
-``carrier_rx-compact-eco3``       cdc65d1   SIGNOFF FAIL, 30 checks passed, ``record``
+``carrier_rx-compact-eco3``       e422573   SIGNOFF FAIL, 30 checks passed, ``record``
                                             among them (15 of 15 figures); ``goals``
                                             failed on ``power_mw`` (21.143); survivors
                                             28, 94 and 105
-``nolana_ulrx-compact-eco3``      cdc65d1   SIGNOFF FAIL, 30 checks passed, ``record``
+``nolana_ulrx-compact-eco3``      e422573   SIGNOFF FAIL, 30 checks passed, ``record``
                                             among them (18 of 18); ``goals`` failed on
                                             ``power_mw`` (88.598) and ``levels`` on the
                                             partition's open verdict; survivors 0, 27,
@@ -353,14 +353,14 @@ configuration                     commit    verdict
 ================================  ========  ============================================
 
 The hand-off views of release 1.4 (``make handoff``, ``HANDOFF_RUN="run
-record 018, make signoff at 1909c7f"``) were built from the clean run's
+record 018, make signoff at b2c0a49"``) were built from the clean run's
 layouts: 138 files in 53 steps. Both LEFs equal release 1.3's byte for byte,
 so the resizes and the metal change leave every pin and its antenna figures
 as they were. ``make pin-order`` on release 1.4's layouts gives the table
 of the Pin order, compact outline row for row; only the DEF checksums and
 the run named in its text differ.
 
-The landing checks (``.ci/run``, ``make ci``) passed at fa44e8a from a
+The landing checks (``.ci/run``, ``make ci``) passed at 201ab2d from a
 clean checkout with an empty HOME: ``21 passed, 0 failed`` in 13.2 minutes,
 the patch lane with lock, design and bench of both ECO 3 configurations
 among them.

@@ -70,12 +70,12 @@ run                                 date        commit   level        stage reac
 017 top, ECO 2 clean run            2026-12-25  d63e563  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 017 partition, release run          2026-12-25  ad2521f  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    772,172
 017 top, release run                2026-12-25  ad2521f  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
-018 partition, one routing pass     2026-12-25  557bfb0  carrier_rx   route          \-      \-       \-        \-        0    \-
-018 partition, trial                2026-12-25  c397f99  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
-018 partition, ECO 3 clean run      2026-12-25  1909c7f  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
-018 top, ECO 3 clean run            2026-12-25  1909c7f  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
-018 partition, release run          2026-12-25  cdc65d1  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
-018 top, release run                2026-12-25  cdc65d1  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+018 partition, one routing pass     2026-12-25  83dd3ab  carrier_rx   route          \-      \-       \-        \-        0    \-
+018 partition, trial                2026-12-25  fee02e6  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
+018 partition, ECO 3 clean run      2026-12-25  b2c0a49  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
+018 top, ECO 3 clean run            2026-12-25  b2c0a49  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+018 partition, release run          2026-12-25  e422573  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
+018 top, release run                2026-12-25  e422573  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the

@@ -16,12 +16,12 @@ The routed top of release 1.4 with each partition's layout (run record 018).
 
 ## Status
 
-This is **release 1.4**, at commit cdc65d1, release 1.3 with ECO 3. It
+This is **release 1.4**, at commit e422573, release 1.3 with ECO 3. It
 resizes 203 buffers of the partition's `core_clk` tree to lower its power,
 with no cell added, removed or moved, and moves REVISION to 0x0000_0104 in
-metal alone. The clean `make signoff SIGNOFF_ARGS=--record` at 1909c7f (run
+metal alone. The clean `make signoff SIGNOFF_ARGS=--record` at b2c0a49 (run
 record 018) gave **SIGNOFF OPEN** at `carrier_rx-compact-eco3` and
-`nolana_ulrx-compact-eco3`, and the release runs at cdc65d1, which take no
+`nolana_ulrx-compact-eco3`, and the release runs at e422573, which take no
 pending row, SIGNOFF FAIL on the same items: every check of both
 levels passed but the power goals of ECO 3 (and the top's `levels`, which
 reads the partition's open verdict), and every own check passed, so release
@@ -52,7 +52,7 @@ give what the sign-off leaves to random cycles or to other runs.
 The limits are the specification's. The release notes, section Targets and
 measured figures, give the figures of every release.
 
-| target | limit | release 1.4 (run record 018, 1909c7f) | source |
+| target | limit | release 1.4 (run record 018, b2c0a49) | source |
 |---|---|---|---|
 | setup, partition (slow corner) | no negative slack | +0.390 ns | sign-off, whole run |
 | hold, partition | no negative slack | +0.060 ns | sign-off, whole run |
@@ -88,7 +88,7 @@ Test command: ``make ci``
 `make ci` runs the model's tests, both levels' function checks and early
 sign-off, the flow of both outlines through placement, the own checks and the
 benches of releases 1.2 to 1.4 in five lanes, and closes with a line
-`N passed, N failed`. At fa44e8a it took 13.2 minutes from a clean checkout
+`N passed, N failed`. At 201ab2d it took 13.2 minutes from a clean checkout
 with an empty HOME (`21 passed, 0 failed`).
 
 The make variable `RELEASE` selects the release, and `make signoff` with no
