@@ -645,16 +645,7 @@ puts "clock resize: router violations $violations"
 puts "clock resize: antenna violations $antennas"
 puts "clock resize: fill cells added $filled"
 
-write_db $::env(ECO_OUT_DB)
-write_def $::env(ECO_OUT_DEF)
-set physical {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "CORE_SPACER"} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $::env(ECO_OUT_VERILOG)
-write_sdc $::env(ECO_OUT_SDC)
+source [file join [file dirname [info script]] write_outputs.tcl]
 
 if {$added || $moved || $violations || $antennas || $resized != [dict size $size]} {
   error "clock resize: $added cells added, $moved moved, $violations router and $antennas antenna violations"

@@ -218,16 +218,7 @@ puts "functional eco: router violations $violations"
 puts "functional eco: antenna violations $antennas"
 puts "functional eco: fillers restored $restored, displaced [llength $displaced], new $filled"
 
-write_db $::env(ECO_OUT_DB)
-write_def $::env(ECO_OUT_DEF)
-set physical {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "CORE_SPACER"} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $::env(ECO_OUT_VERILOG)
-write_sdc $::env(ECO_OUT_SDC)
+source [file join [file dirname [info script]] write_outputs.tcl]
 
 # timing on this session's extraction; sign-off times the layout again on its own
 define_process_corner -ext_model_index 0 X

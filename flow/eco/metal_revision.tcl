@@ -10,7 +10,6 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 2}]
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set splice [file join [file dirname [info script]] splice_def.py]
 file mkdir $::env(ECO_WORK)
@@ -61,16 +60,7 @@ puts "metal revision: cells before $cells_before, after $cells_after"
 puts "metal revision: router violations $violations within 20 um of the moved nets' pins"
 puts "metal revision: antenna violations $antennas"
 
-write_db $::env(ECO_OUT_DB)
-write_def $::env(ECO_OUT_DEF)
-set physical {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "CORE_SPACER"} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $::env(ECO_OUT_VERILOG)
-write_sdc $::env(ECO_OUT_SDC)
+source [file join [file dirname [info script]] write_outputs.tcl]
 
 # the written DEF against the start
 set compared [catch {exec python3 $splice compare $::env(ECO_DEF) $::env(ECO_OUT_DEF) --lef {*}$::env(ECO_LEFS) \
