@@ -46,7 +46,7 @@ carrier-eco1-cone: carrier-eco1-synth carrier-final
 carrier-eco1-layout: carrier-eco1-cone
 	@mkdir -p $(ECO1_CARRIER_RESULTS) $(ECO1_CARRIER_LOGS)
 	@$(STAGE) $(ECO1_CARRIER_KEYS)/eco $(CARRIER_ECO_RESULTS)/6_final.odb $(CARRIER_ECO_RESULTS)/6_final.sdc \
-	  $(ECO1_CARRIER_CONE)/edits.tcl flow/eco/functional_eco.tcl flow/carrier_rx/global_route.tcl -- sh -c '\
+	  $(ECO1_CARRIER_CONE)/edits.tcl flow/eco/functional_eco.tcl flow/eco/write_outputs.tcl flow/carrier_rx/global_route.tcl -- sh -c '\
 	  ECO_DB=$(CARRIER_ECO_RESULTS)/6_final.odb ECO_SDC=$(CARRIER_ECO_RESULTS)/6_final.sdc \
 	  ECO_EDITS=$(ECO1_CARRIER_CONE)/edits.tcl ECO_LAYERS=flow/carrier_rx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" \

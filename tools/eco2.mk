@@ -14,25 +14,36 @@ ECO2_TOP_CONE := $(ECO2_TOP)/cone
 ECO2_TOP_RESULTS := $(ECO2_TOP)/results/ihp-sg13g2/nolana_ulrx/eco
 ECO2_TOP_LOGS := $(ECO2_TOP)/logs/ihp-sg13g2/nolana_ulrx/eco
 
-# patched copy of the RTL, both patches in order, which release 1.3's design descriptions name
-.PHONY: eco2-sources
-eco2-sources: eco1-outline
-	@$(STAGE) $(ECO2)/keys/sources rtl $(ECO2_PATCHES) -- sh -c '\
-	  mkdir -p $(ECO2) && rm -rf $(ECO2)/rtl && cp -r rtl $(ECO2)/ && \
-	  for patch in $(ECO2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO2) < $$patch || exit 1; done'
+# TARGET, FOLDER, PATCHES: a copy of the RTL in FOLDER with the patches applied in order
+define patched_sources
+.PHONY: $(1)
+$(1): eco1-outline
+	@$$(STAGE) $(2)/keys/sources rtl $(3) -- sh -c '\
+	  mkdir -p $(2) && rm -rf $(2)/rtl && cp -r rtl $(2)/ && \
+	  for patch in $(3); do patch -p1 -s --no-backup-if-mismatch -d $(2) < $$$$patch || exit 1; done'
+endef
 
-# the top's patched RTL synthesized with release 1.1's script, settings, constraints and partition view
-ECO2_TOP_FILES := $(addprefix $(ECO2)/,$(TOP_FILES)) $(ECO2)/rtl/lib/metal_revision.sv
-.PHONY: nolana_ulrx-eco2-synth
-nolana_ulrx-eco2-synth: tools-present eco2-sources carrier-final-abstract
-	@mkdir -p $(ECO2_TOP_SYNTH)
-	@printf '%s\n' $(abspath $(ECO2_TOP_FILES)) > $(ECO2_TOP)/files.f
-	@$(STAGE) $(ECO2_TOP_KEYS)/synth $(ECO2_TOP_FILES) $(TOP_SDC) $(TOP_PARTITION_SLOW) tools/synth.tcl -- \
-	  env SYNTH_TOP=nolana_ulrx SYNTH_FILES=$(ECO2_TOP)/files.f SYNTH_SDC=$(TOP_SDC) \
-	  SYNTH_OUT=$(ECO2_TOP_SYNTH) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+# patched copy of the RTL, both patches in order, which release 1.3's design descriptions name
+$(eval $(call patched_sources,eco2-sources,$(ECO2),$(ECO2_PATCHES)))
+
+# TARGET, PREREQUISITES, BUILD, FILES: the top's patched RTL FILES synthesized into BUILD/synth with
+# release 1.1's script, settings, constraints and partition view
+define top_patched_synth
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(3)/synth
+	@printf '%s\n' $$(abspath $(4)) > $(3)/files.f
+	@$$(STAGE) $(3)/keys/synth $(4) $$(TOP_SDC) $$(TOP_PARTITION_SLOW) tools/synth.tcl -- \
+	  env SYNTH_TOP=nolana_ulrx SYNTH_FILES=$(3)/files.f SYNTH_SDC=$$(TOP_SDC) \
+	  SYNTH_OUT=$(3)/synth SYNTH_SDC_DIR=$$(SIGNOFF_DIR) SYNTH_MACRO_LIBS="$$(TOP_MACRO_LIBS)" \
 	  SYNTH_RESETS="core_rst_n axi_rst_n dfe_rst_n dec_rst_n" \
-	  sh -c '$(SYNTHESIS) tools/synth.tcl > $(ECO2_TOP_SYNTH).log 2>&1 || { tail -20 $(ECO2_TOP_SYNTH).log; exit 1; }'
-	@grep -E 'FLOW-040' $(ECO2_TOP_SYNTH).log
+	  sh -c '$$(SYNTHESIS) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }'
+	@grep -E 'FLOW-040' $(3)/synth.log
+endef
+
+# the top's patched RTL of release 1.3
+ECO2_TOP_FILES := $(addprefix $(ECO2)/,$(TOP_FILES)) $(ECO2)/rtl/lib/metal_revision.sv
+$(eval $(call top_patched_synth,nolana_ulrx-eco2-synth,tools-present eco2-sources carrier-final-abstract,$(ECO2_TOP),$(ECO2_TOP_FILES)))
 
 # the partition: spares alone on release 1.2's final database. The patched copy of the RTL comes first,
 # since the partition's sign-off starts with its layout and reads the design's files from it
@@ -40,7 +51,7 @@ nolana_ulrx-eco2-synth: tools-present eco2-sources carrier-final-abstract
 carrier-eco2-layout: carrier-eco1 eco2-sources
 	@mkdir -p $(ECO2_CARRIER_RESULTS) $(ECO2_CARRIER_LOGS)
 	@$(STAGE) $(ECO2_CARRIER_KEYS)/eco $(ECO1_CARRIER_RESULTS)/6_final.odb $(ECO1_CARRIER_RESULTS)/6_final.sdc \
-	  flow/eco/spare_cells.tcl flow/carrier_rx/global_route.tcl -- sh -c '\
+	  flow/eco/spare_cells.tcl flow/eco/write_outputs.tcl flow/carrier_rx/global_route.tcl -- sh -c '\
 	  ECO_DB=$(ECO1_CARRIER_RESULTS)/6_final.odb ECO_SDC=$(ECO1_CARRIER_RESULTS)/6_final.sdc \
 	  ECO_LAYERS=flow/carrier_rx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" $(ECO2_FILL) $(ECO2_CARRIER_SPARES) \
@@ -83,7 +94,7 @@ ECO2_TOP_ENV := ECO_LAYERS=flow/nolana_ulrx/global_route.tcl PLATFORM_DIR=$(PLAT
 nolana_ulrx-eco2-revision: nolana_ulrx-eco2-cone carrier-eco2-final-abstract
 	@mkdir -p $(ECO2_TOP_RESULTS) $(ECO2_TOP_LOGS)
 	@$(STAGE) $(ECO2_TOP_KEYS)/revision $(ECO1_TOP_RESULTS)/6_final.odb $(ECO1_TOP_RESULTS)/6_final.sdc \
-	  $(ECO2_TOP_CONE)/edits.tcl $(ECO2_FINAL_ABSTRACT) flow/eco/functional_eco.tcl flow/nolana_ulrx/global_route.tcl -- sh -c '\
+	  $(ECO2_TOP_CONE)/edits.tcl $(ECO2_FINAL_ABSTRACT) flow/eco/functional_eco.tcl flow/eco/write_outputs.tcl flow/nolana_ulrx/global_route.tcl -- sh -c '\
 	  ECO_DB=$(ECO1_TOP_RESULTS)/6_final.odb ECO_SDC=$(ECO1_TOP_RESULTS)/6_final.sdc ECO_EDITS=$(ECO2_TOP_CONE)/edits.tcl \
 	  $(ECO2_TOP_ENV) ECO_DRC=$(ECO2_TOP_RESULTS)/5_2_route_drc.rpt ECO_OUT_DB=$(ECO2_TOP_RESULTS)/5_2_route.odb \
 	  ECO_OUT_DEF=$(ECO2_TOP_RESULTS)/5_2_route.def ECO_OUT_VERILOG=$(ECO2_TOP_RESULTS)/5_2_route.v \
@@ -95,7 +106,7 @@ nolana_ulrx-eco2-revision: nolana_ulrx-eco2-cone carrier-eco2-final-abstract
 .PHONY: nolana_ulrx-eco2-layout
 nolana_ulrx-eco2-layout: nolana_ulrx-eco2-revision
 	@$(STAGE) $(ECO2_TOP_KEYS)/eco $(ECO2_TOP_RESULTS)/5_2_route.odb $(ECO2_TOP_RESULTS)/5_2_route.sdc \
-	  $(ECO2_TOP_CONE)/pairs.txt $(ECO2_FINAL_ABSTRACT) flow/eco/spare_cells.tcl flow/nolana_ulrx/global_route.tcl -- sh -c '\
+	  $(ECO2_TOP_CONE)/pairs.txt $(ECO2_FINAL_ABSTRACT) flow/eco/spare_cells.tcl flow/eco/write_outputs.tcl flow/nolana_ulrx/global_route.tcl -- sh -c '\
 	  ECO_DB=$(ECO2_TOP_RESULTS)/5_2_route.odb ECO_SDC=$(ECO2_TOP_RESULTS)/5_2_route.sdc SPARE_PAIRS=$(ECO2_TOP_CONE)/pairs.txt \
 	  $(ECO2_TOP_ENV) $(ECO2_TOP_SPARES) ECO_DRC=$(ECO2_TOP_RESULTS)/5_route_drc.rpt \
 	  ECO_OUT_DB=$(ECO2_TOP_RESULTS)/5_route.odb ECO_OUT_DEF=$(ECO2_TOP_RESULTS)/5_route.def \

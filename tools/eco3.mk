@@ -3,11 +3,8 @@ ECO3 := build/eco3
 ECO3_PATCHES := $(ECO2_PATCHES) eco/eco3.patch
 
 # patched copy of the RTL, all three patches in order, which release 1.4's design descriptions name
-.PHONY: eco3-sources
-eco3-sources: eco1-outline
-	@$(STAGE) $(ECO3)/keys/sources rtl $(ECO3_PATCHES) -- sh -c '\
-	  mkdir -p $(ECO3) && rm -rf $(ECO3)/rtl && cp -r rtl $(ECO3)/ && \
-	  for patch in $(ECO3_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO3) < $$patch || exit 1; done'
+$(eval $(call patched_sources,eco3-sources,$(ECO3),$(ECO3_PATCHES)))
+
 ECO3_CARRIER := $(CARRIER_BUILD)-eco3
 ECO3_CARRIER_KEYS := $(ECO3_CARRIER)/keys
 ECO3_CARRIER_RESULTS := $(ECO3_CARRIER)/results/ihp-sg13g2/carrier_rx/eco
@@ -22,16 +19,7 @@ ECO3_METAL := $(ECO3_TOP)/metal
 
 # the top's patched RTL synthesized as release 1.3's, the reference of the equivalence check
 ECO3_TOP_FILES := $(addprefix $(ECO3)/,$(TOP_FILES)) $(ECO3)/rtl/lib/metal_revision.sv
-.PHONY: nolana_ulrx-eco3-synth
-nolana_ulrx-eco3-synth: tools-present eco3-sources carrier-final-abstract
-	@mkdir -p $(ECO3_TOP_SYNTH)
-	@printf '%s\n' $(abspath $(ECO3_TOP_FILES)) > $(ECO3_TOP)/files.f
-	@$(STAGE) $(ECO3_TOP_KEYS)/synth $(ECO3_TOP_FILES) $(TOP_SDC) $(TOP_PARTITION_SLOW) tools/synth.tcl -- \
-	  env SYNTH_TOP=nolana_ulrx SYNTH_FILES=$(ECO3_TOP)/files.f SYNTH_SDC=$(TOP_SDC) \
-	  SYNTH_OUT=$(ECO3_TOP_SYNTH) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
-	  SYNTH_RESETS="core_rst_n axi_rst_n dfe_rst_n dec_rst_n" \
-	  sh -c '$(SYNTHESIS) tools/synth.tcl > $(ECO3_TOP_SYNTH).log 2>&1 || { tail -20 $(ECO3_TOP_SYNTH).log; exit 1; }'
-	@grep -E 'FLOW-040' $(ECO3_TOP_SYNTH).log
+$(eval $(call top_patched_synth,nolana_ulrx-eco3-synth,tools-present eco3-sources carrier-final-abstract,$(ECO3_TOP),$(ECO3_TOP_FILES)))
 
 # the partition: clock buffers resized on release 1.3's final database, timed on its extracted views, in
 # sessions that each start from that database until the routed layout keeps the port-register window.
@@ -40,7 +28,7 @@ nolana_ulrx-eco3-synth: tools-present eco3-sources carrier-final-abstract
 carrier-eco3-layout: carrier-eco2-final-abstract eco3-sources
 	@mkdir -p $(ECO3_CARRIER_RESULTS) $(ECO3_CARRIER_LOGS)
 	@$(STAGE) $(ECO3_CARRIER_KEYS)/eco $(ECO2_CARRIER_RESULTS)/6_final.odb $(ECO2_CARRIER_RESULTS)/6_final.sdc \
-	  $(addprefix $(ECO2_FINAL_ABSTRACT)/carrier_rx_,slow.spef fast.spef typ.spef) flow/eco/clock_resize.tcl \
+	  $(addprefix $(ECO2_FINAL_ABSTRACT)/carrier_rx_,slow.spef fast.spef typ.spef) flow/eco/clock_resize.tcl flow/eco/write_outputs.tcl \
 	  flow/eco/spare_load_spef.py flow/carrier_rx/global_route.tcl $(EXTRACT_RULES) $(EXTRACT_TECH_LEF) -- sh -c '\
 	  rm -rf $(ECO3_CARRIER)/resize $(ECO3_CARRIER_RESULTS)/5_route.odb $(ECO3_CARRIER_LOGS)/5_eco3.log && \
 	  for session in 1 2 3 4 5 6; do \
@@ -82,7 +70,7 @@ nolana_ulrx-eco3-layout: nolana_ulrx-eco2 carrier-eco3-final-abstract
 	@mkdir -p $(ECO3_TOP_RESULTS) $(ECO3_TOP_LOGS) $(ECO3_METAL)
 	@$(STAGE) $(ECO3_TOP_KEYS)/metal $(addprefix $(ECO2_TOP_RESULTS)/6_final.,odb def sdc) $(ECO2_FINAL_ABSTRACT)/carrier_rx.lef \
 	  $(ECO3_FINAL_ABSTRACT)/carrier_rx_slow.lib $(ECO3_FINAL_ABSTRACT)/carrier_rx_fast.lib \
-	  flow/eco/revision_route.tcl flow/eco/metal_revision.tcl flow/eco/splice_def.py -- sh -c '\
+	  flow/eco/revision_route.tcl flow/eco/metal_revision.tcl flow/eco/write_outputs.tcl flow/eco/splice_def.py -- sh -c '\
 	  $(ECO3_METAL_ENV) ECO_DRC=$(ECO3_METAL)/route_drc.rpt \
 	    $(LAYOUT) -exit flow/eco/revision_route.tcl > $(ECO3_TOP_LOGS)/5_eco3_route.log 2>&1 || \
 	    { grep -E "^metal revision|ERROR|Error" $(ECO3_TOP_LOGS)/5_eco3_route.log | tail -20; exit 1; }; \

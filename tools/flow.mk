@@ -7,8 +7,7 @@ SIGNOFF_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))
 
 # the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1's layout with ECO 1,
 # 1.3 release 1.2's layout with ECO 2, 1.4 release 1.3's layout with ECO 3. OUTLINE alone selects the
-# release first built on it; each outline
-# is built in folders of its own
+# release first built on it; each outline is built in folders of its own
 RELEASE_OF_base := 1.0
 RELEASE_OF_compact := 1.1
 OUTLINE_OF_1.0 := base
