@@ -70,7 +70,10 @@ run                                 date        commit   level        stage reac
 017 top, ECO 2 clean run            2026-12-25  d63e563  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 017 partition, release run          2026-12-25  ad2521f  carrier_rx   sign-off       +0.448  \-       +0.076    \-        0    772,172
 017 top, release run                2026-12-25  ad2521f  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+018 partition, attempt 1, leaves    2026-12-25  \-       carrier_rx   resize plan    \-      \-       \-        \-        \-   \-
+018 partition, probe, no window     2026-12-25  \-       carrier_rx   resize plan    \-      \-       \-        \-        \-   \-
 018 partition, one routing pass     2026-12-25  83dd3ab  carrier_rx   route          \-      \-       \-        \-        0    \-
+018 partition, attempt 3, 19 ps     2026-12-25  fee02e6  carrier_rx   route          \-      \-       \-        \-        0    \-
 018 partition, trial                2026-12-25  fee02e6  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
 018 partition, ECO 3 clean run      2026-12-25  b2c0a49  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
 018 top, ECO 3 clean run            2026-12-25  b2c0a49  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
@@ -109,11 +112,16 @@ gate, mended in 9cc56e7) and, without the partition's report, ``power``,
 after the partition's sign-off failed ``design``, ``bench``, ``mutants`` and
 ``coverage`` on missing patched files (mended in d63e563). The other rows are
 release 1.3's clean make signoff run and its release runs on the same
-layouts. Run 018's first row is the partition's first ECO 3 layout, routed
-once, whose port window check failed (9 registers up to 36 ps late); its
-second is a whole sign-off run of the partition on the trial build, which
-failed ``goals`` on power and ``record``, since its figures were not yet
-recorded. The others are release 1.4's clean make signoff run, both ending
+layouts. Run 018's first two rows are resize plans of the stage on the working tree
+before b5d005b, not routed: leaves alone (183 resized, 0.68 mW estimated)
+and a probe with the window left out (436 resized, 2.40 mW estimated,
+insertion 2.749 ns over its budget). The third is the partition's first
+ECO 3 layout, routed once, whose port window check failed (9 registers up
+to 36 ps late). The fourth is attempt 3, the window before routing at 19 ps,
+which routed in three sessions with 197 resized, fewer than the release, and
+was not kept. The fifth is a whole sign-off run of the partition on the
+trial build, which failed ``goals`` on power and ``record``, since its
+figures were not yet recorded. The others are release 1.4's clean make signoff run, both ending
 SIGNOFF OPEN on their power goals, and its release runs on the same layouts,
 which take no pending row and so end SIGNOFF FAIL on the same items.
 
