@@ -171,7 +171,11 @@ release-partition release-top``), run again right after the clean run, kept
 all 59 stages and ran none (10 s). After the resize stage lost code left from
 its earlier in-session take-back (3a505da), that stage ran again on the
 trial build and gave the same routed DEF (abf1154057ca) and the same final
-DEFs of both levels, so every later stage kept its output.
+DEFs of both levels, so every later stage kept its output. The same holds after the four ECO
+stages came to write their outputs through one shared piece and the patched
+copies and the top's patched synthesis through one make macro each (84e48c2,
+6befcbe): the ECO stages of releases 1.2 to 1.4 ran again on the trial build
+and gave the final DEFs above, and every later stage kept its output.
 
 Partition
 ---------
