@@ -814,6 +814,7 @@ def top_cases(pool, only):
         ("regs", lambda: top_regs(pool)),
         ("regs_revision", lambda: top_regs(pool, "regs_revision", "1.3")),
         ("regs_revision_0104", lambda: top_regs(pool, "regs_revision_0104", "1.4")),
+        ("regs_revision_0105", lambda: top_regs(pool, "regs_revision_0105", "1.5")),
         ("buffer", lambda: top_buffer(pool)),
         ("reset_axi", lambda: top_reset_alone(pool, "reset_axi", AXI)),
         ("reset_dfe", lambda: top_reset_alone(pool, "reset_dfe", DFE)),

@@ -319,7 +319,7 @@ def test_revision_unmapped_before_release_1_3(release):
     assert top.axi_read_resp(0x0024) == (0, 2)
 
 
-@pytest.mark.parametrize("release, value", [("1.3", 0x0103), ("1.4", 0x0104)])
+@pytest.mark.parametrize("release, value", [("1.3", 0x0103), ("1.4", 0x0104), ("1.5", 0x0105)])
 def test_revision_from_release_1_3(release, value):
     top = NolanaUlrx(release=release)
     assert top.axi_read_resp(0x0020) == (value, 0)
@@ -332,4 +332,4 @@ def test_revision_from_release_1_3(release, value):
 
 def test_unknown_release():
     with pytest.raises(ValueError):
-        NolanaUlrx(release="1.5")
+        NolanaUlrx(release="1.6")
