@@ -5,6 +5,7 @@ import subprocess
 import sys
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
+RESET_PORT = "core_rst_n"
 
 # setup at the slow corner, hold at both, in both modes
 SESSIONS = [("slow", "func", ["setup", "hold"]), ("slow", "shift", ["setup", "hold"]),
@@ -63,7 +64,7 @@ def prepare(args, work, level, database, rules):
     return text.splitlines()[0]
 
 
-def run_session(args, work, corner, mode, checks, skip=""):
+def run_session(args, work, corner, mode, checks, skip="", constraints=None):
     name = f"{corner}_{mode}"
     text, log_text = layout(args.layout, work, name, {
         "FLAT_LIBS": args.slow_libs if corner == "slow" else args.fast_libs,
@@ -71,8 +72,8 @@ def run_session(args, work, corner, mode, checks, skip=""):
         "FLAT_TOP_NETLIST": os.path.join(work, "nolana_ulrx.v"),
         "FLAT_CARRIER_SPEF": os.path.join(work, f"carrier_rx_{corner}.spef"),
         "FLAT_TOP_SPEF": os.path.join(work, f"nolana_ulrx_{corner}.spef"),
-        "FLAT_SDC": os.path.join(args.constraints, f"{mode}.sdc"),
-        "FLAT_CHECKS": " ".join(checks), "FLAT_SKIP_PATHS": skip})
+        "FLAT_SDC": constraints or os.path.join(args.constraints, f"{mode}.sdc"),
+        "FLAT_CHECKS": " ".join(checks), "FLAT_SKIP_PATHS": skip, "FLAT_RESET": RESET_PORT})
     with open(os.path.join(work, f"{name}.txt.constraints")) as handle:
         constraints = handle.read()
     return parse(name, text, log_text, constraints, checks)
@@ -104,7 +105,7 @@ def without_spares(constraints, spares):
 
 def parse(name, text, log_text, constraints, checks):
     session = {"name": name, "faults": [], "slack": {}, "misses": {}, "paths": [], "unannotated": {}, "scope": {},
-               "spares": set()}
+               "spares": set(), "removal": {}, "reset_pins": {}, "reset_from": []}
     faults = session["faults"]
     for line in text.splitlines():
         words = line.split() or [""]
@@ -130,6 +131,12 @@ def parse(name, text, log_text, constraints, checks):
             session["paths"].append((words[1], words[2], float(words[3]), words[4], words[5]))
         elif words[0] == "spare" and len(words) == 2:
             session["spares"].add(words[1])
+        elif words[0] == "reset_pin" and len(words) == 3:
+            session["reset_pins"][words[1]] = words[2]
+        elif words[0] == "reset_from" and len(words) == 2:
+            session["reset_from"].append(words[1])
+        elif words[0] == "removal" and len(words) == 3:
+            session["removal"][words[1]] = float(words[2])
         elif words[0] != "done":
             raise ValueError(f"{name}: unparsed line: {line}")
     for where, count in sorted(session["unannotated"].items()):
@@ -147,6 +154,37 @@ def parse(name, text, log_text, constraints, checks):
     if missing:
         faults.append(f"no slack for {', '.join(missing)}")
     return session
+
+
+def removal_figure(session):
+    """the worst removal check on the reset that reaches the partitions, inside them and at the top"""
+    partitions = session.get("partitions", [])
+    ends = session["removal"]
+    faults = []
+    reached = {scope(pin, partitions) for pin in session["reset_pins"]}
+    for partition in partitions:
+        if partition not in reached:
+            faults.append(f"no pin behind {partition}/{RESET_PORT}")
+    if not ends:
+        if session["reset_pins"] and set(session["reset_pins"].values()) == {"1"}:
+            # a reset held released by the mode's constraints has no removal check to time
+            return {"held": True}, faults
+        return None, faults + [f"no removal endpoint on the reset that reaches {RESET_PORT}"]
+    endpoint = min(ends, key=ends.get)
+    figure = {"slack": ends[endpoint], "endpoint": endpoint, "count": len(ends), "where": {}}
+    places = {pin: scope(pin, partitions) for pin in ends}
+    for where in ("partitions", "top"):
+        pins = [pin for pin, place in places.items() if (place == "top") == (where == "top")]
+        if pins:
+            worst = min(pins, key=ends.get)
+            figure["where"][where] = (ends[worst], worst, len(pins))
+    inside = set(places.values())
+    for partition in partitions:
+        if partition not in inside:
+            faults.append(f"no removal endpoint inside {partition}")
+    if figure["slack"] < 0:
+        faults.append(f"removal slack {figure['slack']:.3f} ns at {endpoint}")
+    return figure, faults
 
 
 def report(sessions, expected, trial, header):
@@ -177,7 +215,34 @@ def report(sessions, expected, trial, header):
             partitions = f"{min(inside):.3f}" if inside else "none"
             print(f"| {corner:6} | {mode:5} | {check:5} | {cells[0]:>8} | {partitions:>13} | {cells[1]:>9} |")
 
+    # removal on the reset into the partitions and the top
     faults = []
+    print()
+    print(f"removal on the reset that reaches the partitions' {RESET_PORT}")
+    print(f"| {'corner':6} | {'mode':5} | {'where':10} | {'removal ns':>10} | {'endpoints':>9} | worst endpoint")
+    print(f"|{'-' * 8}|{'-' * 7}|{'-' * 12}|{'-' * 12}|{'-' * 11}|{'-' * 16}")
+    held = []
+    for session in sessions:
+        corner, mode = session["name"].split("_")
+        figure, removal_faults = removal_figure(session)
+        faults.extend(f"{session['name']}: {fault}" for fault in removal_faults)
+        if figure is None or figure.get("held"):
+            if figure:
+                held.append(session["name"])
+            text = "held" if figure else "none"
+            print(f"| {corner:6} | {mode:5} | {'all':10} | {text:>10} | {0:9d} |")
+            continue
+        print(f"| {corner:6} | {mode:5} | {'all':10} | {figure['slack']:10.3f} | {figure['count']:9d} | {figure['endpoint']}")
+        for where in ("partitions", "top"):
+            if where in figure["where"]:
+                slack, pin, count = figure["where"][where]
+                print(f"| {corner:6} | {mode:5} | {where:10} | {slack:10.3f} | {count:9d} | {pin}")
+    if held:
+        print(f"held: {RESET_PORT} is a constant 1 inside every partition in {', '.join(held)}, "
+              f"so there is no removal check to time")
+    starts = sorted({start for session in sessions for start in session["reset_from"]})
+    print(f"removal paths start at {', '.join(starts) or 'nothing'}")
+
     for session in sessions:
         partitions = session.get("partitions", [])
         print()
@@ -246,8 +311,13 @@ def main():
 
 
 def self_test(args):
-    """the slow functional session with one partition copy's parasitics left out must fail on them"""
+    """the slow functional session with one partition copy's parasitics left out, and with the removal checks
+    of the reset into the partitions waived, must fail on both"""
     good = run_session(args, args.work, "slow", "func", ["setup"])
+    good_removal, good_faults = removal_figure(good)
+    if not good_removal or good_removal.get("held") or good_faults:
+        print(f"FAIL: self-test: no removal row on the good layout: {'; '.join(good_faults) or 'held'}")
+        return 1
     bad_work = os.path.join(args.work, "self_test")
     os.makedirs(bad_work, exist_ok=True)
     for name in os.listdir(args.work):
@@ -255,14 +325,34 @@ def self_test(args):
             target = os.path.join(bad_work, name)
             if not os.path.exists(target):
                 os.symlink(os.path.abspath(os.path.join(args.work, name)), target)
+
+    # a hold waiver on the reset synchronizer's output takes its removal checks with it
+    with open(os.path.join(args.constraints, "func.sdc")) as handle:
+        waived = handle.read()
+    waived += f"set_false_path -hold -from [get_pins {{{' '.join(good['reset_from'])}}}]\n"
+    waived_path = os.path.join(bad_work, "removal_waived.sdc")
+    with open(waived_path, "w") as handle:
+        handle.write(waived)
+
     left_out = good["partitions"][-1] if good.get("partitions") else ""
-    bad = run_session(args, bad_work, "slow", "func", ["setup"], skip=left_out)
+    bad = run_session(args, bad_work, "slow", "func", ["setup"], skip=left_out, constraints=waived_path)
+    status = 0
     found = [fault for fault in bad["faults"] if fault.endswith(f"parasitics in {left_out}")]
     if not left_out or good["unannotated"].get(left_out) or not found:
         print(f"FAIL: self-test: parasitics left out of {left_out or 'a partition'} were not found")
-        return 1
-    print(f"self-test: {found[0]}, and none there with every copy read, so the check fails as it should")
-    return 0
+        status = 1
+    else:
+        print(f"self-test, parasitics left out: {found[0]}, and none there with every copy read, so the check fails")
+    bad_removal, bad_faults = removal_figure(bad)
+    missing = [fault for fault in bad_faults if fault.startswith("no removal endpoint")]
+    if bad_removal or not missing:
+        print(f"FAIL: self-test: the removal row survived a waiver of {', '.join(good['reset_from'])}")
+        status = 1
+    else:
+        print(f"self-test, removal waived: {missing[0]}, against {good_removal['count']} removal endpoints "
+              f"(worst {good_removal['slack']:.3f} ns) without the waiver, so the check fails")
+    print(f"flat timing self-test: {'FAIL' if status else 'PASS'}")
+    return status
 
 
 if __name__ == "__main__":

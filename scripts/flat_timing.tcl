@@ -128,5 +128,49 @@ foreach check $::env(FLAT_CHECKS) {
   report_checks -path_delay $delay -through $boundary -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
     -fields {capacitance slew fanout} -digits 3 > $::env(FLAT_OUT).$check.boundary
 }
+
+# removal on the reset that reaches the partitions' reset port, from the register that drives it into the
+# partitions and the top. The pins inside the partitions stand for the port, whose hierarchical pin has
+# no logic value.
+if {$::env(FLAT_RESET) ne ""} {
+  set register_clocks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set register_clocks [get_full_name $pin] 1
+  }
+  set reset_loads {}
+  foreach name $partition_names {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/$::env(FLAT_RESET)]] {
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+        lappend reset_loads $pin
+        puts $out "reset_pin [get_full_name $pin] [sta::pin_sim_logic_value $pin]"
+      }
+    }
+  }
+  set reset_from {}
+  if {[llength $reset_loads] > 0} {
+    foreach pin [get_fanin -flat -to $reset_loads -startpoints_only] {
+      if {[$pin is_top_level_port] || [dict exists $register_clocks [get_full_name $pin]]} {
+        lappend reset_from $pin
+        puts $out "reset_from [get_full_name $pin]"
+      }
+    }
+  }
+  set worst_end ""
+  if {[llength $reset_from] > 0} {
+    foreach path [find_timing_paths -path_delay min -from $reset_from -group_path_count 100000000 -endpoint_path_count 1] {
+      if {[$path check_role] ne "removal"} continue
+      set slack [get_property $path slack]
+      puts $out "removal [get_full_name [get_property $path endpoint]] $slack"
+      if {$worst_end eq "" || $slack < $worst_slack} {
+        set worst_end [get_property $path endpoint]
+        set worst_slack $slack
+      }
+    }
+  }
+  if {$worst_end ne ""} {
+    report_checks -path_delay min -from $reset_from -to $worst_end -fields {capacitance slew fanout} -digits 3 \
+      > $::env(FLAT_OUT).removal
+  }
+}
 puts $out "done"
 close $out

@@ -18,6 +18,7 @@ CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 SESSIONS = [(corner, mode) for mode in MODES for corner in CORNERS]
 PARTITION = "carrier_rx"
+RESET_PORT = "core_rst_n"
 
 # the sign-off command's worst hold slack and ours must agree to this much
 AGREEMENT_NS = 0.005
@@ -124,8 +125,8 @@ def clock_relations(func_clocks, exceptions):
 
 # timing sessions
 
-def run_session(args, level, corner, mode, work, variables):
-    name = f"{level['name']}_{corner}_{mode}"
+def run_session(args, level, corner, mode, work, variables, tag=""):
+    name = f"{level['name']}_{corner}_{mode}{tag}"
     out = os.path.join(work, f"{name}.txt")
     if os.path.exists(out):
         os.remove(out)
@@ -134,7 +135,7 @@ def run_session(args, level, corner, mode, work, variables):
                HOLD_SDC=level["sdc"][mode], HOLD_MODE=mode, HOLD_PARTITION=PARTITION,
                HOLD_CLOCKS=" ".join(f"{clock}:{port}" for clock, (_, port) in level["clocks"].items()),
                HOLD_CROSSINGS=" ".join(f"{a}:{b}" for a, b, _ in level["crossings"]) if mode == "func" else "",
-               HOLD_PARTITION_PORTS=level.get("partition_ports", ""), HOLD_SKIP_GROUPS="",
+               HOLD_PARTITION_PORTS=level.get("partition_ports", ""), HOLD_SKIP_GROUPS="", HOLD_RESET=RESET_PORT,
                HOLD_STRUCTURE="1" if (corner, mode) == SESSIONS[0] else "0")
     env.update(variables)
     log_path = os.path.join(work, f"{name}.log")
@@ -155,7 +156,8 @@ def run_session(args, level, corner, mode, work, variables):
 
 def parse(name, text, log_text):
     session = {"name": name, "faults": [], "ends": {}, "froms": {}, "groups": {}, "sinks": {}, "clocks": {},
-               "hold_cells": {}, "ports": {}, "crossings": [], "unannotated": 0, "spares": []}
+               "hold_cells": {}, "ports": {}, "crossings": [], "unannotated": 0, "spares": [],
+               "removal": {}, "reset_pins": {}, "reset_from": []}
     faults = session["faults"]
     for line in text.splitlines():
         words = line.split()
@@ -201,6 +203,12 @@ def parse(name, text, log_text):
             session["hold_cells"][words[1]][key[4:]] = words[2:]
         elif key == "port" and len(words) == 4:
             session["ports"][words[1]] = (words[2], words[3])
+        elif key == "reset_pin" and len(words) == 3:
+            session["reset_pins"][words[1]] = words[2]
+        elif key == "reset_from" and len(words) == 2:
+            session["reset_from"].append(words[1])
+        elif key == "removal" and len(words) == 4:
+            session["removal"][words[1]] = (float(words[2]), words[3])
         elif key != "done":
             raise Fault(f"{name}: unparsed line: {line[:120]}")
     if session["unannotated"]:
@@ -321,6 +329,33 @@ def hold_cell_classes(level, structure, homes, faults):
     return cells
 
 
+# removal on the core reset
+
+def removal_figures(level, sessions):
+    """the worst removal check on the core reset in each session, with its endpoint and the endpoint count"""
+    figures = {}
+    faults = []
+    for (corner, mode), session in sessions.items():
+        label = f"{mode} {corner}"
+        ends = session["removal"]
+        if level["partitions"] and not session["reset_pins"]:
+            faults.append(f"{label}: no partition pin {RESET_PORT}")
+        if ends:
+            pin = min(ends, key=lambda name: ends[name][0])
+            slack = ends[pin][0]
+            figures[(corner, mode)] = {"slack": slack, "endpoint": pin, "count": len(ends)}
+            if slack < 0:
+                faults.append(f"{label}: removal slack on {RESET_PORT} {slack:.3f} ns at {pin}")
+            if slack < session["worst"] - SAME_SLACK_NS:
+                faults.append(f"{label}: removal slack {slack:.6f} ns below the level's worst {session['worst']:.6f} ns")
+        elif session["reset_pins"] and set(session["reset_pins"].values()) == {"1"}:
+            # a reset held released by the mode's constraints has no removal check to time
+            figures[(corner, mode)] = {"held": True, "count": 0}
+        else:
+            faults.append(f"{label}: no removal endpoint on {RESET_PORT}")
+    return figures, faults
+
+
 # the level's figures against the sign-off command's
 
 def signoff_figures(level, corner_names):
@@ -384,7 +419,13 @@ def table(rows, header):
     return lines + [rule]
 
 
-def level_report(level, sessions, homes, cells, reference, signoff, flat, corner_names):
+def removal_text(figure):
+    if figure is None:
+        return "none"
+    return "held" if figure.get("held") else f"{figure['slack']:.3f}"
+
+
+def level_report(level, sessions, homes, cells, reference, signoff, flat, corner_names, removal):
     header = ["class", "func slow ns", "func fast ns", "shift slow ns", "shift fast ns", "endpoints",
               "hold cells", "hold cell area um2"]
     rows = []
@@ -397,6 +438,13 @@ def level_report(level, sessions, homes, cells, reference, signoff, flat, corner
         rows.append([title(name)] + [slack_text(value) for value in slacks] + [ends, len(members), f"{area:.1f}"])
         csv_rows.append([level["name"], name] + ["" if value is None else f"{value:.6f}" for value in slacks]
                         + [ends, len(members), f"{area:.4f}"])
+        if name == "ports":
+            figures = [removal.get((corner, mode)) for mode in MODES for corner in CORNERS]
+            removal_ends = set().union(*(session["removal"] for session in sessions.values()))
+            rows.append(["removal"] + [removal_text(figure) for figure in figures] + [len(removal_ends), "-", "-"])
+            csv_rows.append([level["name"], "removal"]
+                            + ["" if figure is None else "held" if figure.get("held") else f"{figure['slack']:.6f}"
+                               for figure in figures] + [len(removal_ends), "", ""])
     worst = [sessions[(corner, mode)]["worst"] for mode in MODES for corner in CORNERS]
     area = sum(cell["area"] for cell in cells.values())
     rows.append(["level"] + [f"{value:.3f}" for value in worst] + [len(homes), len(cells), f"{area:.1f}"])
@@ -407,6 +455,16 @@ def level_report(level, sessions, homes, cells, reference, signoff, flat, corner
               f"each, and the hold cells with their area ({os.path.basename(level['db'])}, parasitics of "
               f"{', '.join(corner_names[corner] for corner in CORNERS)}).", ""]
     lines += table(rows, header) + [""]
+
+    removal_rows = []
+    for corner, mode in SESSIONS:
+        figure = removal.get((corner, mode))
+        endpoint = "" if figure is None or figure.get("held") else figure["endpoint"]
+        removal_rows.append([mode, corner_names[corner], removal_text(figure), endpoint,
+                             0 if figure is None else figure["count"]])
+    lines += [f"Worst removal check on {RESET_PORT} by mode and corner, with its endpoint and the removal endpoints "
+              f"of the session:", ""]
+    lines += table(removal_rows, ["mode", "corner", "slack ns", "endpoint", "endpoints"]) + [""]
 
     standard, _, hold, hold_count, delay, delay_count, _ = reference
     split = sum(1 for cell in cells.values() if len(cell["classes"]) > 1)
@@ -419,6 +477,19 @@ def level_report(level, sessions, homes, cells, reference, signoff, flat, corner
              f"The hold cells are the hold-buffer figure's: {hold_count} repair cells ({hold:.1f} um2) and "
              f"{delay_count} SRAM input delay cells ({delay:.1f} um2), {100 * (hold + delay) / standard:.2f}% "
              f"of {standard:.0f} um2 of standard cells."]
+    if level["partitions"]:
+        drivers = sorted({name for session in sessions.values() for name in session["reset_from"]})
+        notes.append(f"The removal row holds the removal checks on the reset that reaches the partitions' "
+                     f"{RESET_PORT}, from {', '.join(drivers) or 'no driver'} to the level's own reset pins and to "
+                     f"the partitions' {RESET_PORT} pins, whose hold check in the partition's view stands for the "
+                     f"removal checks inside.")
+    else:
+        notes.append(f"The removal row holds the removal checks whose path starts at the port {RESET_PORT}.")
+    notes.append("Its endpoints are counted in their classes as well, so the row adds nothing to the level's "
+                 "count. It fails below 0 ns and where a session has no removal endpoint.")
+    if any(figure.get("held") for figure in removal.values()):
+        notes.append(f"Held: every partition pin {RESET_PORT} is a constant 1 in that mode's constraints, so "
+                     f"there is no removal check to time.")
     if untimed:
         pins = sorted({pin.split("/")[-1] for cell in untimed for pin in cell["end"]})
         starts = sorted({start for cell in untimed for start in cell["start"]})
@@ -524,9 +595,11 @@ def check_level(level, args, flat, work):
         if abs(worst - figure) > AGREEMENT_NS or abs(worst - reported) > AGREEMENT_NS:
             faults.append(f"{key[1]} {key[0]}: worst hold {worst:.4f} ns, the sign-off command {figure:.4f} ns "
                           f"(report {reported:.4f} ns)")
+    removal, removal_faults = removal_figures(level, sessions)
+    faults += removal_faults
 
     lines, csv_rows = level_report(level, sessions, homes, cells, reference, signoff,
-                                   flat if level["partitions"] else None, corner_names)
+                                   flat if level["partitions"] else None, corner_names, removal)
     seconds = ", ".join(f"{session['name']} {session['seconds']:.0f} s" for session in sessions.values())
     return lines, csv_rows, faults, structure, seconds
 
@@ -627,8 +700,9 @@ def write_ports(structure, work, faults):
 
 
 def self_test(args):
-    """the partition's run with its fast parasitics missing must fail before timing, and one session with
-    a cut SPEF and the input ports' paths left out must fail on both"""
+    """the partition's run with its fast parasitics missing must fail before timing, one session with a cut
+    SPEF and the input ports' paths left out must fail on both, and the removal row must fail on constraints
+    that waive the reset's removal checks or put its minimum delay 1 ns early"""
     levels = build_levels(args)
     carrier = levels[0]
     bad_signoff = os.path.join(args.work, "signoff", PARTITION)
@@ -661,26 +735,63 @@ def self_test(args):
     cut_spef = os.path.join(args.work, "cut.spef")
     with open(cut_spef, "w") as handle:
         handle.write(text[:cut_at])
-    carrier["spef"] = {"slow": cut_spef}
-    try:
-        session = run_session(args, carrier, "slow", "func", args.work, {"HOLD_SKIP_GROUPS": "port"})
-        carrier["order"] = class_order(carrier, session)
-        classify(carrier, session)
-        found = [fault for fault in session["faults"] if "without parasitics" in fault or "falls into no class" in fault]
-        kinds = {"parasitics": any("without parasitics" in fault for fault in found),
-                 "class": any("falls into no class" in fault for fault in found)}
-    except Fault as error:
-        print(f"FAIL: self-test: the cut session did not run: {error}")
+
+    # the core reset's removal checks: waived like the top's reset ports, and with the port's minimum
+    # delay taken 1 ns early
+    with open(carrier["sdc"]["func"]) as handle:
+        constraints = handle.read()
+    reset_cases = {"waived": constraints + f"set_false_path -hold -from [get_ports {RESET_PORT}]\n"}
+    early, count = re.subn(rf"(-min )0\.0+( \[get_ports {RESET_PORT}\])", r"\g<1>-1.000\2", constraints)
+    if count != 1:
+        print(f"FAIL: self-test: no single minimum delay of 0 on {RESET_PORT} in {carrier['sdc']['func']}")
         return 1
+    reset_cases["early"] = early
+    for case, content in reset_cases.items():
+        with open(os.path.join(args.work, f"removal_{case}.sdc"), "w") as handle:
+            handle.write(content)
+
+    cut_level = dict(carrier, spef={"slow": cut_spef})
+    reset_level = dict(carrier, spef={"slow": slow[0]})
+    try:
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            cut = pool.submit(run_session, args, cut_level, "slow", "func", args.work, {"HOLD_SKIP_GROUPS": "port"}, "_cut")
+            resets = {case: pool.submit(run_session, args, reset_level, "slow", "func", args.work,
+                                        {"HOLD_SDC": os.path.join(args.work, f"removal_{case}.sdc"),
+                                         "HOLD_STRUCTURE": "0"}, f"_removal_{case}")
+                      for case in reset_cases}
+            session = cut.result()
+            reset_sessions = {case: future.result() for case, future in resets.items()}
+    except Fault as error:
+        print(f"FAIL: self-test: a session did not run: {error}")
+        return 1
+
+    cut_level["order"] = class_order(cut_level, session)
+    classify(cut_level, session)
+    found = [fault for fault in session["faults"] if "without parasitics" in fault or "falls into no class" in fault]
+    kinds = {"parasitics": any("without parasitics" in fault for fault in found),
+             "class": any("falls into no class" in fault for fault in found)}
     for kind, seen in kinds.items():
         if not seen:
             print(f"FAIL: self-test: the cut session found no {kind} fault")
             failures += 1
+    if all(kinds.values()):
+        print(f"cut session: {next(fault for fault in found if 'parasitics' in fault)}; "
+              f"{sum('falls into no class' in fault for fault in found)} endpoints in no class without the port paths")
+
+    expected = {"waived": "no removal endpoint", "early": "removal slack on"}
+    for case, reset_session in reset_sessions.items():
+        _, faults = removal_figures(reset_level, {("slow", "func"): reset_session})
+        seen = [fault for fault in faults if expected[case] in fault]
+        if seen:
+            print(f"removal, {case}: fails as it should: {seen[0]} ({len(reset_session['removal'])} removal endpoints)")
+        else:
+            print(f"FAIL: self-test: removal, {case}: no fault '{expected[case]}' "
+                  f"({len(reset_session['removal'])} removal endpoints, faults: {'; '.join(faults) or 'none'})")
+            failures += 1
     if failures:
         return 1
-    print(f"cut session: {next(fault for fault in found if 'parasitics' in fault)}; "
-          f"{sum('falls into no class' in fault for fault in found)} endpoints in no class without the port paths")
-    print("self-test: the check fails on missing and cut parasitics and on endpoints outside every class")
+    print("self-test: the check fails on missing and cut parasitics, on endpoints outside every class and on a "
+          "removal row that is missing or below zero")
     return 0
 
 

@@ -295,6 +295,43 @@ if {$::env(HOLD_CROSSINGS) ne ""} {
   }
 }
 
+# removal on the core reset: from the port in the partition, and at the top from whatever drives the
+# partitions' reset pins. The partition's view models its removal checks as a hold check on its pin, so
+# those pins count with the top's own removal endpoints.
+set reset_port $::env(HOLD_RESET)
+set reset_pins {}
+set partition_cells [get_cells -quiet -filter "ref_name == $partition_master" *]
+if {[llength $partition_cells] > 0} {
+  set reset_pins [get_pins -of_objects $partition_cells -filter "lib_pin_name == $reset_port"]
+}
+set reset_names [lmap pin $reset_pins {get_full_name $pin}]
+if {[llength $reset_pins] == 0} {
+  set reset_from [get_ports -quiet $reset_port]
+} else {
+  # registers and ports only, since a pin that a constant holds is a startpoint of its own
+  set reset_from {}
+  foreach pin [get_fanin -flat -to $reset_pins -startpoints_only] {
+    if {[$pin is_top_level_port] || [dict exists $clock_pins [get_full_name $pin]]} {
+      lappend reset_from $pin
+    }
+  }
+}
+foreach pin $reset_pins {
+  emit reset_pin [get_full_name $pin] [sta::pin_sim_logic_value $pin]
+}
+foreach object $reset_from {
+  emit reset_from [get_full_name $object]
+}
+if {[llength $reset_from] > 0} {
+  foreach path [find_timing_paths -path_delay min -from $reset_from -group_path_count 100000000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set role [$path check_role]
+    if {$role eq "removal" || $pin in $reset_names} {
+      emit removal $pin [get_property $path slack] $role
+    }
+  }
+}
+
 # the structure below is the same in every session, so one session of a level writes it
 if {$::env(HOLD_STRUCTURE) eq "1"} {
   set dbu [$block getDbUnitsPerMicron]
