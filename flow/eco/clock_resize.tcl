@@ -111,10 +111,23 @@ foreach corner {slow fast typ} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
 }
 foreach lib $::env(TYP_LIB_FILES) { read_liberty -corner spare $lib }
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast typ} { read_spef -corner $corner $::env(ECO_SPEF_DIR)/carrier_rx_$corner.spef }
-read_spef -corner spare $work/carrier_rx_spare.spef
+
+# split windows: the port budgets count from the register nearest the mean arrival, which moves with the
+# resizes, so the committed constraints are read with the tree built, as sign-off reads them, and read
+# again as the mean moves
+set split [info exists ::env(RESIZE_CONSTRAINTS)]
+if {$split} {
+  foreach corner {slow fast typ} { read_spef -corner $corner $::env(ECO_SPEF_DIR)/carrier_rx_$corner.spef }
+  read_spef -corner spare $work/carrier_rx_spare.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(RESIZE_CONSTRAINTS)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast typ} { read_spef -corner $corner $::env(ECO_SPEF_DIR)/carrier_rx_$corner.spef }
+  read_spef -corner spare $work/carrier_rx_spare.spef
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ECO_LAYERS)
 # the scan enable is a constant in both modes of sign-off, but free in the flow's constraints
@@ -147,6 +160,48 @@ dict for {register _} $port_registers {
 }
 puts "clock resize: [dict size $clock_pins] registers, $port_count on port paths"
 
+# the window of each register on a port path: one for all, or with split windows one for the registers on
+# data ports and a wider one for those that the reset alone reaches
+set window_of {}
+if {!$split} {
+  dict for {register _} $port_registers {
+    if {[dict exists $clock_pins $register]} { dict set window_of $register $window }
+  }
+} else {
+  set reset_window $::env(RESIZE_RESET_WINDOW)
+  set data_pins {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk scan_clk scan_en core_rst_n}} { lappend data_pins $port }
+  }
+  set data_registers {}
+  foreach pin [get_fanout -from $data_pins -endpoints_only] {
+    dict set data_registers [get_full_name [get_property $pin instance]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin is_port]} continue
+    dict set data_registers [get_full_name [get_property $pin instance]] 1
+  }
+  set reset_registers {}
+  set reset_pins {}
+  foreach pin [get_fanout -from [get_ports core_rst_n] -endpoints_only] {
+    if {[get_property $pin lib_pin_name] eq "RESET_B"} { lappend reset_pins $pin }
+    set register [get_full_name [get_property $pin instance]]
+    if {![dict exists $data_registers $register]} { dict set reset_registers $register 1 }
+  }
+  foreach {name registers limit} [list data $data_registers $window reset $reset_registers $reset_window] {
+    set channel [open $work/${name}_registers.txt w]
+    set count 0
+    dict for {register _} $registers {
+      if {![dict exists $clock_pins $register]} continue
+      dict set window_of $register $limit
+      puts $channel [dict get $clock_pins $register]
+      incr count
+    }
+    close $channel
+    puts "clock resize: $count registers on $name ports, window [format %.3f $limit] ns"
+  }
+}
+
 # arrivals, slacks and power before
 proc arrivals {} {
   return [arrivals_of [dict keys $::clock_pins]]
@@ -168,6 +223,34 @@ proc group_power {name} {
   return $total
 }
 set arrival_before [arrivals]
+if {$split} {
+  # the windows count from release 1.3's arrivals, the skew cap from the own clock check's measure of the
+  # start, which is slow and without derates on the final extraction, moved by the stage's own shifts
+  set start_arrival $arrival_before
+  set arrival_before {}
+  set pin_register {}
+  dict for {register pin} $clock_pins { dict set pin_register $pin $register }
+  set channel [open $::env(RESIZE_REFERENCE)]
+  while {[gets $channel line] >= 0} {
+    lassign $line pin late early
+    if {[dict exists $pin_register $pin]} { dict set arrival_before [dict get $pin_register $pin] [list $late $early] }
+  }
+  close $channel
+  set skew_base {}
+  set channel [open $::env(RESIZE_SKEW_BASE)]
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] ne "register"} continue
+    set pin [lindex $line 1]
+    if {![dict exists $pin_register $pin]} { error "clock resize: $pin of the clock check is no register here" }
+    dict set skew_base [dict get $pin_register $pin] [lindex $line 2]
+  }
+  close $channel
+  dict for {register _} $window_of {
+    if {![dict exists $arrival_before $register]} { error "clock resize: no reference arrival for $register" }
+  }
+  set late_derate $::env(RESIZE_LATE_DERATE)
+  set early_derate $::env(RESIZE_EARLY_DERATE)
+}
 set design_before [lindex [sta::design_power [sta::find_corner typ]] 3]
 set power_before {}
 foreach name $candidates { dict set power_before $name [group_power $name] }
@@ -224,11 +307,71 @@ proc revert {name reason} {
 proc window_fault {} {
   set arrival_now [arrivals_of $::port_list]
   foreach register $::port_list {
+    set limit [dict get $::window_of $register]
     lassign [dict get $::arrival_before $register] late early
     lassign [dict get $arrival_now $register] late_now early_now
-    if {abs($late_now - $late) > $::window || abs($early_now - $early) > $::window} { return 1 }
+    if {abs($late_now - $late) > $limit || abs($early_now - $early) > $limit} { return 1 }
   }
   return 0
+}
+
+# split windows: the clock check's spread and latest register, and the mean's shift at slow and fast, from
+# the arrivals without the derates
+proc clock_figures {} {
+  set arrival_now [arrivals_of [dict keys $::skew_base]]
+  set earliest 1e9
+  set latest -1e9
+  set late_sum 0.0
+  set early_sum 0.0
+  dict for {register base} $::skew_base {
+    lassign [dict get $::start_arrival $register] late early
+    lassign [dict get $arrival_now $register] late_now early_now
+    set late_shift [expr {($late_now - $late) / $::late_derate}]
+    set arrival [expr {$base + $late_shift}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+    set late_sum [expr {$late_sum + $late_shift}]
+    set early_sum [expr {$early_sum + ($early_now - $early) / $::early_derate}]
+  }
+  set count [dict size $::skew_base]
+  return [list $earliest $latest [expr {$late_sum / $count}] [expr {$early_sum / $count}]]
+}
+proc clock_fault {} {
+  lassign [clock_figures] earliest latest slow fast
+  if {$latest > $::latest_cap || $latest - $earliest > $::spread_cap} { return skew }
+  if {abs($slow) > $::mean_limit || abs($fast) > $::mean_limit} { return mean }
+  return ""
+}
+
+# the committed constraints read again: the port budgets then count from the register now nearest the mean
+proc port_slacks {} {
+  set removal [find_timing_paths -path_delay min -corner fast -from [get_ports core_rst_n] -to $::reset_pins]
+  set removal_slack [get_property [lindex $removal 0] slack]
+  set port_slack 1e9
+  foreach path [concat [find_timing_paths -path_delay min -corner fast -from $::data_pins] \
+    [find_timing_paths -path_delay min -corner fast -from [get_ports core_rst_n]] \
+    [find_timing_paths -path_delay min -corner fast -to [all_outputs]]] {
+    set port_slack [expr {min($port_slack, [get_property $path slack])}]
+  }
+  return [list $removal_slack $port_slack]
+}
+proc read_constraints {label} {
+  read_sdc $::env(RESIZE_CONSTRAINTS)
+  set_propagated_clock [all_clocks]
+  if {$::clock_slew_set} { set_max_transition $::clock_slew -clock_path [get_clocks core_clk] }
+  lassign [clock_figures] earliest latest slow fast
+  set ::read_shift [list $slow $fast]
+  if {$label eq ""} return
+  lassign [port_slacks] removal port
+  puts "clock resize: constraints read $label, reference [get_full_name [lindex $::outside 3]],\
+    mean [format %.4f [mean_clock_arrival core_clk slow]] ns at slow and [format %.4f [mean_clock_arrival core_clk fast]] ns\
+    at fast (shift [format %+.4f $slow] and [format %+.4f $fast] ns), worst removal [format %.4f $removal] ns and\
+    port-path hold [format %.4f $port] ns at fast, clock check [format %.3f $earliest] to [format %.3f $latest] ns"
+}
+proc reference_drifted {} {
+  lassign [clock_figures] earliest latest slow fast
+  lassign $::read_shift read_slow read_fast
+  return [expr {abs($slow - $read_slow) > $::reread_shift || abs($fast - $read_fast) > $::reread_shift}]
 }
 proc low_ends {delay floor} {
   set result {}
@@ -246,6 +389,10 @@ proc floor_fault {delay floor} {
 proc trial_fault {name} {
   if {[group_power $name] >= [dict get $::power_before $name]} { return power }
   if {[window_fault]} { return window }
+  if {$::split} {
+    set fault [clock_fault]
+    if {$fault ne ""} { return $fault }
+  }
   if {[floor_fault min $::hold_floor]} { return hold }
   if {[floor_fault max $::setup_floor]} { return setup }
   return ""
@@ -257,6 +404,66 @@ dict for {register _} $port_registers {
 set list [open $work/port_registers.txt w]
 foreach register $port_list { puts $list [dict get $clock_pins $register] }
 close $list
+set clock_slew_set 0
+if {$split} {
+  set port_list [dict keys $window_of]
+  set reread_shift $::env(RESIZE_REREAD_SHIFT)
+  set mean_bound 1e9
+  set mean_limit 1e9
+  set latest_cap 1e9
+  set spread_cap 1e9
+  read_constraints "at the start"
+  lassign [port_slacks] removal port
+  set mean_bound [expr {min($removal, $port) - $hold_floor}]
+  set mean_limit [expr {$mean_bound - $::env(RESIZE_MEAN_MARGIN)}]
+  puts "clock resize: the mean may move by [format %.4f $mean_bound] ns at slow and fast, by\
+    [format %.4f $mean_limit] ns before routing"
+  lassign [spare_headroom] slew pin
+  puts "clock resize: worst leaf load slew of the start at typical with the spare flop's load, [format %.1f [expr {$slew * 1000}]] ps at $pin"
+
+  # the room in each set after the start's shifts, and the clock check's figures of the start
+  foreach name {data reset} limit [list $window $reset_window] {
+    set worst 0.0
+    set count 0
+    dict for {register own} $window_of {
+      if {$own != $limit} continue
+      lassign [dict get $arrival_before $register] late early
+      lassign [dict get $start_arrival $register] late_now early_now
+      set worst [expr {max($worst, abs($late_now - $late), abs($early_now - $early))}]
+      incr count
+    }
+    puts "clock resize: $name set, $count registers, worst shift from the reference [format %.4f $worst] ns,\
+      room [format %.4f [expr {$limit - $worst}]] ns"
+  }
+  # skew must not grow: the caps are the start's figures, which must be those of the clock check
+  lassign [clock_figures] earliest latest
+  set latest_cap $latest
+  set spread_cap [expr {$latest - $earliest}]
+  if {abs($latest_cap - $::env(RESIZE_LATEST)) > 0.0005 || abs($spread_cap - $::env(RESIZE_SPREAD)) > 0.0005} {
+    error "clock resize: the clock check of the start gives [format %.4f $latest_cap] and [format %.4f $spread_cap] ns,\
+      not $::env(RESIZE_LATEST) and $::env(RESIZE_SPREAD) ns"
+  }
+  set direct_min 1e9
+  set direct_max -1e9
+  dict for {register _} $skew_base {
+    set late [expr {[lindex [dict get $start_arrival $register] 0] / $late_derate}]
+    set direct_min [expr {min($direct_min, $late)}]
+    set direct_max [expr {max($direct_max, $late)}]
+  }
+  puts "clock resize: clock check of the start [format %.4f $earliest] to [format %.4f $latest] ns, spread\
+    [format %.4f [expr {$latest - $earliest}]] ns, the caps;\
+    the stage's own extraction without derates gives [format %.4f $direct_min] to [format %.4f $direct_max] ns"
+
+  # removal checks among the minimum-delay endpoints
+  set ends 0
+  set removals 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6] {
+    incr ends
+    set pin [get_property $end endpoint]
+    if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "RESET_B"} { incr removals }
+  }
+  puts "clock resize: $ends minimum-delay endpoints, $removals of them removal checks at reset pins"
+}
 set low_before [dict create min [low_ends min $hold_floor] max [low_ends max $setup_floor]]
 puts "clock resize: [dict size [dict get $low_before min]] endpoints under the hold floor,\
   [dict size [dict get $low_before max]] under the setup floor"
@@ -285,6 +492,7 @@ if {![file exists $plan_file]} {
 
   # sizes: every candidate from the smallest up, one size a round, until the limits hold
   set_max_transition $clock_slew -clock_path [get_clocks core_clk]
+  set clock_slew_set 1
   set size {}
   foreach name $candidates {
     dict set size $name 0
@@ -307,6 +515,7 @@ if {![file exists $plan_file]} {
     }
     if {![dict size $grow]} break
     dict for {name reason} $grow {
+      if {![dict exists $size $name]} continue
       set next [expr {[dict get $size $name] + 1}]
       if {$next >= [size_index [dict get $original $name]]} {
         resize $name [dict get $original $name]
@@ -336,6 +545,18 @@ if {![file exists $plan_file]} {
       set fault [trial_fault $name]
       if {$fault eq ""} break
     }
+    if {$fault eq "" && $split && [reference_drifted]} {
+      read_constraints ""
+      if {[floor_fault min $hold_floor]} {
+        set fault "hold (reference)"
+      } elseif {[floor_fault max $setup_floor]} {
+        set fault "setup (reference)"
+      }
+      if {$fault ne ""} {
+        resize $name [dict get $original $name]
+        read_constraints ""
+      }
+    }
     if {$fault eq ""} {
       dict set size $name $index
     } else {
@@ -344,6 +565,12 @@ if {![file exists $plan_file]} {
     }
   }
   puts "clock resize: [dict size $size] leaves resized one at a time, [dict size $reverted] kept"
+  if {$split} {
+    read_constraints "after the leaves"
+    if {[floor_fault min $hold_floor] || [floor_fault max $setup_floor]} {
+      error "clock resize: a floor is missed once the constraints are read again after the leaves"
+    }
+  }
 
   # upper levels, deepest first: the same trial, with every limit read again and the power of the whole
   # partition in place of the group's
@@ -389,8 +616,22 @@ if {![file exists $plan_file]} {
         if {$power >= $power_now} { set fault power }
       }
       if {$fault eq "" && [window_fault]} { set fault window }
+      if {$fault eq "" && $split} { set fault [clock_fault] }
       if {$fault eq "" && [floor_fault min $hold_floor]} { set fault hold }
       if {$fault eq "" && [floor_fault max $setup_floor]} { set fault setup }
+      if {$fault eq "" && $split} {
+        read_constraints "after $name"
+        if {[floor_fault min $hold_floor]} {
+          set fault "hold (reference)"
+        } elseif {[floor_fault max $setup_floor]} {
+          set fault "setup (reference)"
+        }
+        if {$fault ne ""} {
+          resize $name [dict get $original $name]
+          read_constraints ""
+          break
+        }
+      }
       if {$fault eq ""} break
     }
     if {$fault eq ""} {
@@ -576,19 +817,49 @@ proc extract_corners {} {
 # others comes out longer, so the next session starts again from release 1.3's wires
 set routed_window $::env(RESIZE_ROUTED_WINDOW)
 extract_corners
+# the constraints' own variable outside is the list of registers below, so they are read first
+if {$split} { read_constraints "once routed" }
 set arrival_now [arrivals_of $port_list]
 set outside {}
 set worst 0.0
+set worst_of {}
 foreach register $port_list {
+  set limit $routed_window
+  set name port
+  if {$split} {
+    set name data
+    if {[dict get $window_of $register] == $reset_window} {
+      set limit $::env(RESIZE_RESET_ROUTED_WINDOW)
+      set name reset
+    }
+  }
   lassign [dict get $arrival_before $register] late early
   lassign [dict get $arrival_now $register] late_now early_now
   set shift [expr {max(abs($late_now - $late), abs($early_now - $early))}]
   set worst [expr {max($worst, $shift)}]
-  if {$shift > $routed_window} { lappend outside $register }
+  if {![dict exists $worst_of $name] || $shift > [lindex [dict get $worst_of $name] 0]} {
+    dict set worst_of $name [list $shift $limit]
+  }
+  if {$shift > $limit} { lappend outside $register }
+}
+if {$split} {
+  dict for {name pair} $worst_of {
+    lassign $pair shift limit
+    puts "clock resize: routed, $name set, worst shift [format %.4f $shift] ns against [format %.3f $limit] ns"
+  }
+  lassign [clock_figures] earliest latest slow fast
+  if {abs($slow) > $mean_bound || abs($fast) > $mean_bound} {
+    error "clock resize: the mean moved by [format %.4f $slow] ns at slow and [format %.4f $fast] ns at fast once routed"
+  }
+  set arrival_all [arrivals_of [dict keys $skew_base]]
+  dict for {register base} $skew_base {
+    set arrival [expr {$base + ([lindex [dict get $arrival_all $register] 0] - [lindex [dict get $start_arrival $register] 0]) / $late_derate}]
+    if {$arrival > $latest_cap || $arrival > $earliest + $spread_cap} { lappend outside $register }
+  }
 }
 set hold_low [floor_fault min $hold_floor]
 puts "clock resize: routed, worst port-register shift [format %.4f $worst] ns, [llength $outside] registers outside\
-  [format %.3f $routed_window] ns, hold floor [expr {$hold_low ? "missed" : "kept"}]"
+  [expr {$split ? "their windows or the skew cap" : "[format %.3f $routed_window] ns"}], hold floor [expr {$hold_low ? "missed" : "kept"}]"
 if {[llength $outside] || $hold_low} {
   set back {}
   set suspects $outside

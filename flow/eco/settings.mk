@@ -46,3 +46,24 @@ ECO3_TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(ECO3_FINAL_ABSTRACT)/carrier_rx_slow.lib
 ECO3_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(ECO3_FINAL_ABSTRACT)/carrier_rx_fast.lib
+
+# ECO 4: ECO 3's rules on release 1.4's layout with split windows against release 1.3's arrivals,
+# registers on data ports within 15 ps before routing and 19 ps once routed, those that the reset alone
+# reaches within 140 and 149 ps. The clock check's latest register and spread must not grow from release
+# 1.4's 2.232 and 0.556 ns. The constraints are read again once the mean has moved 2 ps. Routing moved the
+# mean 4 ps later than the estimate before it, so the estimate keeps 6 ps of the mean's bound
+ECO4_RESIZE := RESIZE_SIZES="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+  RESIZE_CLOCK_SLEW=0.150 RESIZE_SPARE_LOAD=0.025 RESIZE_WINDOW=0.015 RESIZE_ROUTED_WINDOW=0.019 \
+  RESIZE_RESET_WINDOW=0.140 RESIZE_RESET_ROUTED_WINDOW=0.149 RESIZE_HOLD_FLOOR=0.050 RESIZE_SETUP_FLOOR=0.300 \
+  RESIZE_LATEST=2.232 RESIZE_SPREAD=0.556 RESIZE_LATE_DERATE=1.05 RESIZE_EARLY_DERATE=0.95 RESIZE_REREAD_SHIFT=0.002 \
+  RESIZE_MEAN_MARGIN=0.006
+ECO4_FILL := FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PREFIX=eco4_fill_ ECO_THREADS=4
+
+# the top's REVISION, moved in metal
+ECO4_REVISION := ECO_REVISION=0x0105 ECO_THREADS=2
+
+# the top's views, with the partition's after ECO 4
+ECO4_TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(ECO4_FINAL_ABSTRACT)/carrier_rx_slow.lib
+ECO4_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(ECO4_FINAL_ABSTRACT)/carrier_rx_fast.lib
