@@ -166,11 +166,14 @@ HOLD_CARRIER_DB ?= $(if $(CHECK_STAGE),$(CARRIER_RESULTS)/$(CHECK_STAGE).odb,$(H
 HOLD_TOP_DB ?= $(if $(CHECK_STAGE),$(TOP_RESULTS)/$(CHECK_STAGE).odb,$(HOLD_SIGNOFF)/nolana_ulrx$(RELEASE_SUFFIX)/layout/final.odb)
 HOLD_CARRIER_DEF ?= $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF),$(HOLD_SIGNOFF)/carrier_rx$(RELEASE_SUFFIX)/layout/final.def)
 HOLD_TOP_DEF ?= $(if $(CHECK_STAGE),$(TOP_CHECK_DEF),$(HOLD_SIGNOFF)/nolana_ulrx$(RELEASE_SUFFIX)/layout/final.def)
+# the top is timed on the release's own partition views, as its sign-off run is
+HOLD_TOP_SLOW_LIBS = $(subst $(TOP_PARTITION_SLOW),$(CARRIER_RELEASE_VIEWS)/carrier_rx_slow.lib,$(TOP_SLOW_LIBS))
+HOLD_TOP_FAST_LIBS = $(subst $(TOP_PARTITION_FAST),$(CARRIER_RELEASE_VIEWS)/carrier_rx_fast.lib,$(TOP_FAST_LIBS))
 HOLD_CLASSES = python3 scripts/hold_classes.py --timer $(HOLD_TIMER) --jobs 2 \
   --signoff $(HOLD_SIGNOFF) $(if $(RELEASE_SUFFIX),--suffix=$(RELEASE_SUFFIX)) --flat $(FLAT_BUILD) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   --carrier-db $(HOLD_CARRIER_DB) --carrier-def $(HOLD_CARRIER_DEF) --top-db $(HOLD_TOP_DB) --top-def $(HOLD_TOP_DEF) \
   --carrier-slow-libs "$(CARRIER_SLOW_LIBS)" --carrier-fast-libs "$(CARRIER_FAST_LIBS)" \
-  --top-slow-libs "$(TOP_SLOW_LIBS)" --top-fast-libs "$(TOP_FAST_LIBS)"
+  --top-slow-libs "$(HOLD_TOP_SLOW_LIBS)" --top-fast-libs "$(HOLD_TOP_FAST_LIBS)"
 
 .PHONY: hold-classes hold-classes-self-test
 hold-classes: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF))
@@ -185,6 +188,7 @@ hold-classes-self-test: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF
 # from one cell of its tie pair, with both cells kept, and the bits give the release's value
 REVISION_OF_1.3 := 0x0103
 REVISION_OF_1.4 := 0x0104
+REVISION_OF_1.5 := 0x0105
 REVISION_NETLIST ?= $(TOP_RELEASE_RESULTS)/6_final.v
 REVISION_CHECK = python3 scripts/revision_check.py $(REVISION_NETLIST) \
   --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --expected $(REVISION_OF_$(RELEASE))
@@ -229,10 +233,13 @@ nolana_ulrx-eco1-unchanged-self-test:
 	@$(UNCHANGED_RELEASE)
 	@$(TOP_UNCHANGED) --self-test $(UNCHANGED_BUILD)/self_test
 
-# release 1.4: the clock arrival at every partition register on a port path against release 1.3's, at the
-# slow and fast corners, each layout timed on its own extracted views
-WINDOW_BUILD := build/checks-compact-eco3/window
-WINDOW_LIMIT := 0.020
+# releases 1.4 and 1.5: the clock arrival at every partition register on a port path against release 1.3's,
+# at the slow and fast corners, each layout timed on its own extracted views. Release 1.4 holds every such
+# register to 20 ps; release 1.5 those on data ports to 20 ps and those that the reset alone reaches to 150
+WINDOW_BUILD := build/checks$(RELEASE_SUFFIX)/window
+WINDOW_SETS_1.4 := --ports $(ECO3_CARRIER)/resize/port_registers.txt --limit 0.020
+WINDOW_SETS_1.5 := --set data 0.020 $(ECO4_CARRIER)/resize/data_registers.txt \
+  --set reset 0.150 $(ECO4_CARRIER)/resize/reset_registers.txt
 define window_arrivals
 	@test -f $(2)/6_final.odb || { echo "FAIL: no database $(2)/6_final.odb"; exit 1; }
 	@CLOCK_DB=$(2)/6_final.odb CLOCK_LIBS="$(4)" CLOCK_SDC=$(CARRIER_SDC) CLOCK_SPEF=$(3) \
@@ -240,17 +247,17 @@ define window_arrivals
 	  $(LAYOUT) -exit scripts/clock_arrivals.tcl > $(WINDOW_BUILD)/$(1).log 2>&1 || \
 	  { tail -5 $(WINDOW_BUILD)/$(1).log; echo "FAIL: clock arrivals of $(1)"; exit 1; }
 endef
-PORT_WINDOW = python3 scripts/port_window.py --ports $(ECO3_CARRIER)/resize/port_registers.txt --limit $(WINDOW_LIMIT) \
+PORT_WINDOW = python3 scripts/port_window.py $(WINDOW_SETS_$(RELEASE)) \
   --corner slow $(WINDOW_BUILD)/start_slow.txt $(WINDOW_BUILD)/result_slow.txt \
   --corner fast $(WINDOW_BUILD)/start_fast.txt $(WINDOW_BUILD)/result_fast.txt
 .PHONY: carrier-port-window carrier-port-window-self-test
 carrier-port-window:
-	@test "$(RELEASE)" = 1.4 || { echo "FAIL: the port window compares release 1.4 with 1.3, not $(RELEASE)"; exit 1; }
+	@test -n "$(WINDOW_SETS_$(RELEASE))" || { echo "FAIL: release $(RELEASE) has no port window against release 1.3"; exit 1; }
 	@mkdir -p $(WINDOW_BUILD)
 	$(call window_arrivals,start_slow,$(ECO2_CARRIER_RESULTS),$(ECO2_FINAL_ABSTRACT)/carrier_rx_slow.spef,$(CARRIER_SLOW_LIBS))
 	$(call window_arrivals,start_fast,$(ECO2_CARRIER_RESULTS),$(ECO2_FINAL_ABSTRACT)/carrier_rx_fast.spef,$(CARRIER_FAST_LIBS))
-	$(call window_arrivals,result_slow,$(ECO3_CARRIER_RESULTS),$(ECO3_FINAL_ABSTRACT)/carrier_rx_slow.spef,$(CARRIER_SLOW_LIBS))
-	$(call window_arrivals,result_fast,$(ECO3_CARRIER_RESULTS),$(ECO3_FINAL_ABSTRACT)/carrier_rx_fast.spef,$(CARRIER_FAST_LIBS))
+	$(call window_arrivals,result_slow,$(CARRIER_RELEASE_RESULTS),$(CARRIER_RELEASE_VIEWS)/carrier_rx_slow.spef,$(CARRIER_SLOW_LIBS))
+	$(call window_arrivals,result_fast,$(CARRIER_RELEASE_RESULTS),$(CARRIER_RELEASE_VIEWS)/carrier_rx_fast.spef,$(CARRIER_FAST_LIBS))
 	@$(PORT_WINDOW)
 
 carrier-port-window-self-test: carrier-port-window

@@ -9,12 +9,12 @@ cd "$(dirname "$0")/.."
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 
 # the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1 with ECO 1, 1.3
-# release 1.2 with ECO 2, 1.4 release 1.3 with ECO 3, each in build folders of its own; make passes its
-# RELEASE
+# release 1.2 with ECO 2, 1.4 release 1.3 with ECO 3, 1.5 release 1.4 with ECO 4, each in build folders of
+# its own; make passes its RELEASE
 case ${RELEASE:-}/${OUTLINE:-} in
     /base) RELEASE=1.0 ;;
     /compact) RELEASE=1.1 ;;
-    /) RELEASE=1.4 ;;
+    /) RELEASE=1.5 ;;
 esac
 case $RELEASE in
     1.0) suffix= ; carrier_config=signoff/carrier_rx.toml ; top_config=signoff/nolana_ulrx.toml ;;
@@ -22,7 +22,8 @@ case $RELEASE in
     1.2) suffix=-compact-eco1 ; carrier_config=signoff/carrier_rx-eco1.toml ; top_config=signoff/nolana_ulrx-eco1.toml ;;
     1.3) suffix=-compact-eco2 ; carrier_config=signoff/carrier_rx-eco2.toml ; top_config=signoff/nolana_ulrx-eco2.toml ;;
     1.4) suffix=-compact-eco3 ; carrier_config=signoff/carrier_rx-eco3.toml ; top_config=signoff/nolana_ulrx-eco3.toml ;;
-    *) echo "RELEASE is $RELEASE, not 1.0, 1.1, 1.2, 1.3 or 1.4"; exit 2 ;;
+    1.5) suffix=-compact-eco4 ; carrier_config=signoff/carrier_rx-eco4.toml ; top_config=signoff/nolana_ulrx-eco4.toml ;;
+    *) echo "RELEASE is $RELEASE, not 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5"; exit 2 ;;
 esac
 export RELEASE
 unset OUTLINE
@@ -30,7 +31,7 @@ unset OUTLINE
 # the outline's build folders in the sign-off configurations of releases 1.0 and 1.1; the ECO releases'
 # configurations name their own
 case $RELEASE in
-    1.2|1.3|1.4) outline_vars=() ; views_vars=() ;;
+    1.2|1.3|1.4|1.5) outline_vars=() ; views_vars=() ;;
     *) outline_vars=(-D "outline=$suffix") ; views_vars=(-D "partition_views=build/carrier_rx$suffix/final_abstract") ;;
 esac
 
@@ -95,13 +96,14 @@ step flat-timing make --no-print-directory flat-timing
 if [ "$RELEASE" = 1.2 ]; then
     step top-unchanged make --no-print-directory nolana_ulrx-eco1-unchanged
 fi
-if [ "$RELEASE" = 1.3 ] || [ "$RELEASE" = 1.4 ]; then
-    step revision make --no-print-directory nolana_ulrx-revision
-fi
-if [ "$RELEASE" = 1.4 ]; then
-    step port-window make --no-print-directory carrier-port-window-self-test
-    step metal-compare-self-test make --no-print-directory nolana_ulrx-eco3-compare-self-test
-fi
+case $RELEASE in
+    1.3|1.4|1.5) step revision make --no-print-directory nolana_ulrx-revision ;;
+esac
+case $RELEASE in
+    1.4|1.5)
+        step port-window make --no-print-directory carrier-port-window-self-test
+        step metal-compare-self-test make --no-print-directory "nolana_ulrx-eco${suffix##*-eco}-compare-self-test" ;;
+esac
 step self-tests make --no-print-directory checks-self-test
 step carrier_rx$suffix background_whole "$carrier_run" build/signoff/carrier_rx$suffix.log
 step nolana_ulrx$suffix signoff_whole $top_config build/signoff/nolana_ulrx$suffix.log 10 "${views_vars[@]}"
