@@ -15,7 +15,11 @@ derivative was reviewed before any work on it, which gave the cases D1 to
 D6. Release 1.3, the revision register and spare cells of ECO 2, was reviewed
 before any work on it, which gave the cases E1 to E5, and release 1.4, the
 clock power recovery and REVISION in metal of ECO 3, gave the cases F1 to
-F4. The Nolana-ULRX specification and the Nolana-ULRX interface specification contain every fix
+F4. Release 1.5, which completes the clock power recovery under split port
+windows and moves REVISION to 0x0105 (ECO 4), gave five cases that its
+section names G1 to G5, as the review of the plan names them. They are apart
+from the outline review's G1 to G5, and are cited as the ECO 4 cases. The
+Nolana-ULRX specification and the Nolana-ULRX interface specification contain every fix
 that has been made. G3 and G4 are closed by the runs that
 their rows name.
 
@@ -811,3 +815,118 @@ hand. Built, the port-register window kept 138 of the 337 candidate leaves
 at their size, and release 1.4 does not reach the power goal (Nolana-ULRX
 specification, section Clock power recovery and REVISION in metal
 (ECO 3)).
+
+Review of ECO 4
+===============
+
+Release 1.5 resizes buffers of the partition's ``core_clk`` tree again on
+release 1.4's routed layout, with the port-register window split into one
+for the registers on data ports and one for those that the reset alone
+reaches, and moves REVISION to 0x0105 at the top in metal alone
+(Nolana-ULRX specification, section Clock power recovery completed and
+REVISION 0x0105 (ECO 4)). Before any work on it, the plan was reviewed
+against the requirements, release 1.4's scripts, constraints,
+configurations and records, and the sign-off command's notes and its
+procedures for port budgets. The plan was fixed as stated below, and no
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - G1
+     - Every port budget of the partition, the minimum delay of 0 on
+       ``core_rst_n`` among them, counts from the register nearest the mean
+       clock arrival (``at_mean_arrival``). The sign-off derives that
+       register afresh on each layout, but the resize stage of release 1.4
+       read the previous release's written constraints, which keep the
+       register chosen when the tree was built. ECO 3 already moved the mean
+       about 29 ps later at slow, and ECO 4 could move it about 75 ps more.
+       The stage would then judge port hold, input setup and removal against
+       a reference that the sign-off no longer uses.
+     - serious
+     - The stage reads the committed constraints with the tree built, and
+       again after the leaf pass, after each accepted upper-level resize and
+       whenever the mean has moved 2 ps. The mean may move by no more than
+       the worst fast-corner port-path hold and removal slacks less the
+       50 ps floor. The stage prints the reference register, the mean and
+       those slacks before and after.
+     - The resize stage's printout (run record 019). Setup and hold of the
+       partition in ``func`` and ``shift`` at sign-off; the port row of
+       hold by class, release 1.5 against 1.4.
+   * - G2
+     - The skew cap (latest 2.232 ns, earliest 1.676 ns) is the own clock
+       check's measure, at slow without derates and with the SRAM pins
+       apart. The stage read late arrivals with the 5% derate on every
+       clock pin, SRAMs included, and printed 1.505 to 2.526 ns for ECO 3.
+       A cap in that form rejects every trial or cannot be checked, and a
+       fixed floor of 1.676 ns also rejects resizes that move the earliest
+       register a little earlier while room remains.
+     - medium
+     - The cap is the own check's measure: the latest register by 2.232 ns
+       and the spread at most 0.556 ns, the earliest free to move. The stage
+       takes the own check's arrivals of release 1.4 and adds its own shifts
+       without the derate, and stops when the start does not give release
+       1.4's figures.
+     - The own clock check at slow and fast on release 1.5. The stage's
+       figures of the start against the own check's on release 1.4.
+   * - G3
+     - The 150 ps window for the registers on the reset alone rests on the
+       top's removal slack of 1.34 ns, a figure found by hand in the review
+       of ECO 3 and printed by no run or check. The binding removal check is
+       the partition's own, against a minimum delay of 0 on ``core_rst_n``,
+       and its worst slack was recorded nowhere.
+     - medium
+     - The specification states, from runs on release 1.4, the partition's
+       worst removal slack on ``core_rst_n`` at slow and fast in ``func``
+       and ``shift``, and the top's flat removal slack at both corners.
+       Every removal endpoint keeps the hold floor, and the stage counts
+       the removal checks among its minimum-delay endpoints.
+     - The removal rows of hold by class and flat timing, release 1.5
+       against 1.4, and their self-tests. The stage's count of 4,025 removal
+       checks among 19,946 minimum-delay endpoints.
+   * - G4
+     - The top's ``layers`` were defined as those that bit 0's old and new
+       wires do not use, so a route that climbed to Metal4 would shrink the
+       list and still pass.
+     - minor
+     - ``layers`` is fixed in advance as Metal4, Metal5, TopMetal1,
+       TopMetal2, Via3, Via4, TopVia1 and TopVia2, from bit 0's wire in
+       release 1.4 (Metal1 to Metal3, Via1 and Via2).
+     - ``frozen`` at the top (``nolana_ulrx-compact-eco4``); the metal
+       stage's compare and its printed layers.
+   * - G5
+     - Release 1.4's resize stage is keyed on its script and settings, so
+       editing the shared script for two windows, a fresh reference or the
+       skew cap would run ECO 3 again and could change release 1.4. The
+       plan also quoted +0.074 ns, the top's worst hold inside the top, as
+       the margin at the data ports, and said that a 20 ps window kept the
+       138 leaves where the stage's 15 ps window before routing did.
+     - minor
+     - ECO 4's sets, windows and caps come in through settings of its own,
+       and ECO 3's settings are unchanged. The clean run compares release
+       1.4's rebuilt DEFs with run record 018's. The margin at the
+       partition pins is flat timing's +0.236 ns. The stage prints the room
+       left in each set before it resizes.
+     - The sha256 of release 1.4's final DEFs in run record 019. The
+       stage's printout.
+
+
+No fault was found in these, which were checks by hand: bit 0 alone
+changes from 0x0104 to 0x0105, and the top's goals of 1 cell added and 1
+removed follow the counting rule of run records 017 and 018. Bit 0's wire
+reaches Metal3 as the corrected procedure routes it. The timer checks
+recovery and removal by default, and the stage's floor reads
+minimum-delay paths. In ``shift`` the stage's constraints time both the data
+and the scan inputs. The sign-off's port skew limit is 0.5 ns, and the
+registers on the reset alone end by about 2.03 ns, inside the 2.232 ns cap.
+Partition and block insertion and block skew stay in budget, a later
+capture clock only adds recovery slack at the top, and idle power,
+clock-pin slew and the antenna rule are unchanged. The power goal needs
+0.343 mW more than release 1.4's 21.14 mW, and the block goal needs each
+partition at 20.94 mW or less.

@@ -444,7 +444,8 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
      - REVISION
      - RO
      - [15:8] major release, [7:0] minor release, [31:16] zero. Release 1.3
-       reads 0x0000_0103 and release 1.4 0x0000_0104.
+       reads 0x0000_0103, release 1.4 0x0000_0104 and release 1.5
+       0x0000_0105.
    * - 0x0100 + 0x20 x c
      - GAIN
      - RW
@@ -494,6 +495,9 @@ no reset. In releases 1.0 to 1.2 its address is unmapped.
      - ignored, OKAY, as for the other read-only registers
    * - 1.4
      - 0x0000_0104 with OKAY
+     - ignored, OKAY, as for the other read-only registers
+   * - 1.5
+     - 0x0000_0105 with OKAY
      - ignored, OKAY, as for the other read-only registers
 
 Partition registers

@@ -1550,7 +1550,7 @@ partition it resizes buffers of the ``core_clk`` tree to lower the
 partition's power, and at the top it moves REVISION from 0x0103 to 0x0104 in
 metal alone. It keeps release 1.3's RTL behaviour, memories, clocks, modes,
 ports, pins, outlines, the place of every cell and every target. Release 1.4
-is built with ``RELEASE=1.4``, the default, and signed off under
+is built with ``RELEASE=1.4`` and signed off under
 ``carrier_rx-compact-eco3`` and ``nolana_ulrx-compact-eco3``, with the
 limits and area goals of every release. Its own goals are a partition power
 at the workload of at most 20.8 mW (5% below release 1.3's 21.96 mW, so
@@ -1924,6 +1924,208 @@ reason, and none resized or moved. The partition's ``frozen`` item keeps
 ports, pins, pin order, outline, placement and logic against release 1.3's
 final partition, since sizes differ. The top is timed on the partition's
 new views, and its GDS takes the new partition.
+
+Clock power recovery completed and REVISION 0x0105 (ECO 4)
+===========================================================
+
+Release 1.5 is a fourth ECO, on release 1.4's routed layouts. In the
+partition it resizes buffers of the ``core_clk`` tree again, with the
+port-register window of release 1.4 split by what each register sees at the
+partition pins, and at the top it moves REVISION from 0x0104 to 0x0105 in
+metal alone. It keeps release 1.4's RTL behaviour, memories, clocks, modes,
+ports, pins, outlines, the place of every cell and every target. Release 1.5
+is built with ``RELEASE=1.5``, the default, and signed off under
+``carrier_rx-compact-eco4`` and ``nolana_ulrx-compact-eco4``. Its goals are
+those of release 1.4: a partition power at the workload of at most 20.8 mW,
+a block power of at most 87.8 mW, and idle power within 15% of full load.
+Release 1.4 draws 21.143 mW in the partition (run record 018), so release
+1.5 must save 0.343 mW more.
+
+Two register sets
+-----------------
+
+Release 1.4 held all 4,081 registers on port paths within 20 ps of release
+1.3's clock arrival, and those include every register with an asynchronous
+reset. That window protects the top's timing at the partition pins, which a
+metal-only top cannot repair. It is needed at the data ports. For
+``core_rst_n``, which enters already synchronized and is checked by recovery
+and removal, a later clock at a reset register only adds recovery slack at
+the top, and the binding check is the partition's own removal check.
+Release 1.5 therefore splits the registers on port paths in two.
+
+.. list-table:: Register sets of release 1.5
+   :header-rows: 1
+   :widths: 28 36 12 24
+
+   * - Set
+     - Members
+     - Registers
+     - Window against release 1.3
+   * - data ports
+     - reached in ``func`` from an input other than ``core_clk``,
+       ``scan_clk``, ``scan_en`` and ``core_rst_n``, or reaching an output
+     - 177
+     - 20 ps at slow and fast
+   * - reset alone
+     - reached from ``core_rst_n`` and from no other input, and reaching no
+       output
+     - 3,904
+     - 150 ps at slow and fast
+
+The windows count from release 1.3's arrival, because the top's base layers
+and clock tree are still release 1.3's. A 150 ps window keeps the
+sign-off's port skew (0.116 ns in release 1.4) well inside the 500 ps of its
+``clocks`` item. The room left after release 1.4's shifts, from the port
+window check on release 1.4 (no derates, the views' extraction), is 8.0 ps
+in the data set (worst shift +12.0 ps at slow) and 132.4 ps in the reset
+set (worst +17.6 ps at slow). The resize stage measures arrivals with the
+derates, and there the data set has 2.4 ps left under its 15 ps window
+before routing.
+
+Removal on the reset
+--------------------
+
+The partition's constraints give ``core_rst_n`` a minimum input delay of 0
+from the reference register, so a later clock at a reset register takes
+from its removal slack one for one, unless the reference moves with it.
+Hold by class and flat timing print removal on ``core_rst_n`` as a row of
+its own. On release 1.4 (the layouts of run record 018) they give the
+following.
+
+.. list-table:: Removal slack on core_rst_n, release 1.4
+   :header-rows: 1
+
+   * - Where
+     - Slow (ns)
+     - Fast (ns)
+     - Worst endpoint
+   * - partition, ``func`` and ``shift``
+     - +0.370
+     - +0.101
+     - ``u_scheduler.g_user[11].word1[28]$_DFFE_PN0P_/RESET_B``
+   * - flat, into the partitions
+     - +3.649
+     - +1.339
+     - the same register in ``u_carrier2``
+   * - flat, the whole block
+     - +0.964
+     - +0.343
+     - ``u_softbit_buffer.commit_ptr[8]$_DFFE_PP0P_/RESET_B``
+
+The partition has 4,025 removal endpoints, all on ``RESET_B`` pins. Its
+removal check binds well before the 150 ps window: at fast the worst
+register has 51 ps above the hold floor of 50 ps. At the top, ``shift``
+holds the reset synchronizer released, so the partitions' reset pins are
+constant and no removal check exists there.
+
+Reference register
+------------------
+
+The partition's constraints set every port budget from the register
+nearest the mean clock arrival (``at_mean_arrival``), which the sign-off
+derives afresh on each layout. A written constraints file keeps the
+register chosen when the tree was built, and ECO 3 already moved the mean
+about 29 ps later at slow. The resize stage of release 1.5 therefore reads
+the committed constraints with the tree marked built, and reads them again
+after the leaf pass, after each accepted upper-level resize and whenever
+the mean has moved 2 ps, each time with the hold and setup floors checked.
+The mean register arrival at slow and at fast may move from release 1.4's by
+no more than the worst port-path hold and removal slacks at fast, less the
+50 ps floor. On release 1.4 the stage finds the reference register
+``u_queue.g_word[23].entry[4]$_DFFE_PP_/CLK``, a mean of 1.919 ns at slow
+and 0.832 ns at fast, a worst removal slack of 0.102 ns and a worst
+port-path hold slack of 0.089 ns at fast. The mean may thus move by
+38.8 ps, and the stage keeps 6 ps of that for routing, since the routed
+nets moved the mean about 4 ps later than the estimate before routing.
+
+Skew cap
+--------
+
+Skew must not grow. The cap is stated in the own clock check's measure:
+the slow corner without derates, the flow's final extraction, and the
+clock pins of registers and latches, with the SRAM pins reported apart. In that measure the latest register of release 1.4 arrives
+at 2.232 ns and the spread is 0.556 ns against the budget of 0.6 ns. The
+latest register may arrive no later and the spread may grow no wider, while
+the earliest register is free to move. The stage starts from the own
+check's arrivals of release 1.4 and adds its own shifts with the derate
+taken out, so its figures of the start are the own check's (1.676 to
+2.232 ns), and the stage stops if they are not. Its own arrivals on the
+views' slow extraction, without the derate, lie 81 to 173 ps later (1.782
+to 2.396 ns), since that extraction scales the capacitance for the slow
+corner and the flow's final one does not. The 44 ps left under the budget
+stay free for a later metal-only fix, and insertion stays inside 2.7 ns.
+
+Resizes
+-------
+
+The stage starts from release 1.4's final partition, whose sizes are now
+the starting ones, including the 203 that ECO 3 changed. It takes release
+1.4's rules (section Resized buffers), with the windows, the reference, the
+skew cap and the mean's bound above added, and the settings of ECO 4 apart
+from those of ECO 3. The frozen comparison and the goals count against
+release 1.4, and the windows and the power goal against release 1.3. The
+layout is made in sessions from release 1.4's database, as in release 1.4,
+with 19 ps once routed for the data set and 149 ps for the reset set.
+
+The stage prints its estimate before the layout. In the trial build of run
+record 019 it gives the following.
+
+.. list-table:: Resizes of the estimate, release 1.5
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cells
+   * - ``sg13g2_buf_16``
+     - ``sg13g2_buf_8``
+     - 2
+   * - ``sg13g2_buf_16``
+     - ``sg13g2_buf_4``
+     - 2
+   * - ``sg13g2_buf_8``
+     - ``sg13g2_buf_4``
+     - 67
+   * - ``sg13g2_buf_8``
+     - ``sg13g2_buf_2``
+     - 45
+   * - ``sg13g2_buf_4``
+     - ``sg13g2_buf_2``
+     - 14
+   * - ``sg13g2_buf_4``
+     - ``sg13g2_buf_1``
+     - 3
+   * - ``sg13g2_buf_2``
+     - ``sg13g2_buf_1``
+     - 8
+   * - total
+     -
+     - 141, none added
+
+Of the leaves, 123 are resized and 24 kept by a rule (8 by the skew cap,
+14 by the data window, 2 by the setup floor), and 190 already stand at the
+smallest size that the spare-flop slew allows. Of 124 upper buffers, 19 are
+resized, and 57 are kept by the window, 34 by the mean's bound, 9 by the
+skew cap and 5 by the limits. The estimated saving is 0.773 mW of
+76.172 mW for the whole partition at typical with the timer's default
+activity. The sign-off goals of the partition are at most 141 cells
+resized and none added, removed or moved, counted against release 1.4.
+
+REVISION 0x0105 at the top
+--------------------------
+
+The patch ``eco/eco4.patch``, applied after the other three, sets
+REVISION's value to 0x0105 and changes nothing else. In the layout bit 0
+moves from its ``sg13g2_tielo`` back to its ``sg13g2_tiehi``, by release
+1.4's procedure from release 1.4's final top, with every other net held.
+Bit 0's wire of release 1.4 uses Metal1 to Metal3 with Via1 and Via2, and
+the new wire goes no higher. The top's ``frozen`` item keeps base layers,
+ports, pins, pin order, outline, placement and clock tree against release
+1.4's final top, and its ``layers`` entry is fixed in advance as Metal4,
+Metal5, TopMetal1, TopMetal2, Via3, Via4, TopVia1 and TopVia2, so that a
+route that climbs higher fails. Following the counting rule of release 1.4,
+the top's goals allow 1 cell added and 1 removed and none resized or moved.
+The top is timed on the partition's new views, and its GDS takes the new
+partition.
 
 Power grid and IR drop
 ======================

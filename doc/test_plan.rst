@@ -166,6 +166,12 @@ Top runs
        0x0000_0103, once after reset and once after each byte strobe from
        0x1 to 0xF), and on release 1.4's it passes
      - interface specification, section Top registers
+   * - ``regs_revision_0105`` (release 1.5)
+     - the run ``regs_revision`` with REVISION expected at 0x0000_0105. It
+       replaces ``regs_revision_0104`` in release 1.5's design description.
+       On release 1.4's RTL it fails with 16 errors (the read of 0x0020
+       gives 0x0000_0104), and on release 1.5's it passes
+     - interface specification, section Top registers
    * - ``buffer``
      - 24 users fill the soft-bit buffer against a stalled decoder, packets
        wait for room, a waiting packet's slot is written again and the
@@ -221,7 +227,9 @@ Top runs
 
 Release 1.4 changes no function of the partition, so its partition runs are
 those of release 1.3. Its top runs are release 1.3's too, with
-``regs_revision_0104`` in place of ``regs_revision``.
+``regs_revision_0104`` in place of ``regs_revision``. Release 1.5 keeps
+release 1.4's runs at both levels, with ``regs_revision_0105`` in place of
+``regs_revision_0104``.
 
 Resets
 ======
@@ -495,21 +503,33 @@ has a self-test that must see it fail on a bad input.
      - ``make signoff``
    * - ``flat-timing``
      - setup and hold of both levels' netlists and parasitics together, in
-       ``func`` and ``shift``
+       ``func`` and ``shift``, with removal on ``core_rst_n`` in a row of its
+       own (into the partitions and at the top)
      - ``make signoff``
-   * - ``nolana_ulrx-revision`` (releases 1.3 and 1.4)
+   * - ``hold-classes``
+     - each level's hold by class of path on the sign-off runs' layouts,
+       with removal on ``core_rst_n`` in a row of its own (the partition's
+       4,025 removal endpoints; at the top the partitions' reset pins and the
+       top's own)
+     - ``make signoff``
+   * - ``nolana_ulrx-revision`` (releases 1.3 to 1.5)
      - every REVISION bit of the final top netlist read through the register
        block from one cell of its tie pair, both cells present, and the
-       release's value (0x0103, 0x0104) read through rather than folded
+       release's value (0x0103, 0x0104, 0x0105) read through rather than
+       folded
      - ``make signoff``
-   * - ``carrier-port-window`` (release 1.4)
-     - the clock arrival at each of the partition's 4,081 registers on port
-       paths against release 1.3's, late at slow and early at fast, each
-       layout timed on its own extracted views, within 20 ps
+   * - ``carrier-port-window`` (releases 1.4 and 1.5)
+     - the clock arrival at the partition's registers on port paths against
+       release 1.3's, at slow and fast, each layout timed on its own
+       extracted views. Release 1.4 holds all 4,081 within 20 ps. Release 1.5
+       holds the 177 on data ports within 20 ps and the 3,904 that the reset
+       alone reaches within 150 ps, and prints the room left in each set
      - ``make signoff``
-   * - ``nolana_ulrx-eco3-compare-self-test`` (release 1.4)
+   * - ``nolana_ulrx-eco3-compare-self-test`` (release 1.4),
+       ``nolana_ulrx-eco4-compare-self-test`` (release 1.5)
      - the self-test of the metal stage's compare of the top's written DEF
-       against release 1.3's final DEF, which the stage runs on every build
+       against the previous release's final DEF, which the stage runs on
+       every build
      - ``make signoff``
 
 From release 1.3 the checks take the spare cells apart by their names
@@ -531,6 +551,16 @@ the routed one. ``make carrier-power-breakdown`` prints the partition's
 power at the workload by group and clock-tree level from the release's
 sign-off run and judges nothing.
 
+For release 1.5 the revision check expects 0x0105, and on release 1.4's
+final netlist it fails, reading 0x0104. The port window's self-test with
+two sets sees it fail on a data-port register shifted 21 ps, a reset-only
+register shifted 151 ps, a register left out of the result, a register in
+both sets and an empty set, and pass on the start against itself. The
+removal rows of hold by class fail on a hold waiver on ``core_rst_n``
+(no removal endpoint) and on a minimum input delay of -1 ns (-0.630 ns),
+and that of flat timing on a session whose removal endpoints are lost, each
+in its check's self-test.
+
 CI also runs the model's unit tests and ``scripts/check_floorplan.py`` on the
 placed partition of release 1.0 and on the placed partition and top of the
 compact outline (release 1.1), each with a self-test that must see the check
@@ -547,7 +577,7 @@ macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
 slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels,
 goals, faults and record. CI runs lock, design, bench, mutants and coverage,
 and ``signoff run --early`` on the placed levels. It also applies the patches
-of releases 1.2 to 1.4 to clean copies of the RTL and runs lock, design and
+of releases 1.2 to 1.5 to clean copies of the RTL and runs lock, design and
 bench of both levels' ECO configurations on each, the new runs among them.
 ``make signoff`` runs the whole command on both levels of the release. For release 1.2 the
 partition's ``frozen`` item holds ports, pins, pin order, outline, clock
@@ -567,7 +597,9 @@ holds ports, pins, pin order, outline, placement and logic against release
 1.3's final layout, since sizes differ, and the top's holds base layers,
 ports, pins, pin order, outline, placement and clock tree with the layers
 that the three REVISION nets do not use (Metal4, Metal5, TopMetal1,
-TopMetal2, Via3, Via4, TopVia1 and TopVia2). The merge of the top's GDS fails on a shared
+TopMetal2, Via3, Via4, TopVia1 and TopVia2). Release 1.5's items are
+those of release 1.4 against release 1.4's final layouts, with the top's
+layers fixed in advance to the same eight. The merge of the top's GDS fails on a shared
 cell whose shapes or labels differ between its inputs, and its self-test
 (``make nolana_ulrx-eco2-merge-self-test``) sees that on an altered shape, an
 altered label and a missing input.
