@@ -237,8 +237,8 @@ nolana_ulrx-eco1-unchanged-self-test:
 # at the slow and fast corners, each layout timed on its own extracted views. Release 1.4 holds every such
 # register to 20 ps; release 1.5 those on data ports to 20 ps and those that the reset alone reaches to 150
 WINDOW_BUILD := build/checks$(RELEASE_SUFFIX)/window
-WINDOW_SETS_1.4 := --ports $(ECO3_CARRIER)/resize/port_registers.txt --limit 0.020
-WINDOW_SETS_1.5 := --set data 0.020 $(ECO4_CARRIER)/resize/data_registers.txt \
+WINDOW_SETS_1.4 = --ports $(ECO3_CARRIER)/resize/port_registers.txt --limit 0.020
+WINDOW_SETS_1.5 = --set data 0.020 $(ECO4_CARRIER)/resize/data_registers.txt \
   --set reset 0.150 $(ECO4_CARRIER)/resize/reset_registers.txt
 define window_arrivals
 	@test -f $(2)/6_final.odb || { echo "FAIL: no database $(2)/6_final.odb"; exit 1; }
