@@ -64,6 +64,19 @@ carrier_rx-compact-eco3,setup_slack_ns,0.390257
 carrier_rx-compact-eco3,synth_cells,27701
 carrier_rx-compact-eco3,timed_endpoints,39892
 carrier_rx-compact-eco3,wire_length_um,2.75398e+06
+carrier_rx-compact-eco4,bench_lane_cycles_per_ksample,1000
+carrier_rx-compact-eco4,cell_area_um2,769097
+carrier_rx-compact-eco4,core_area_um2,1.97344e+06
+carrier_rx-compact-eco4,die_area_um2,2.03455e+06
+carrier_rx-compact-eco4,excepted_endpoints,0
+carrier_rx-compact-eco4,exceptions,2
+carrier_rx-compact-eco4,hold_slack_ns,0.060212
+carrier_rx-compact-eco4,period_ns,8.68
+carrier_rx-compact-eco4,power_mw,20.4394
+carrier_rx-compact-eco4,setup_slack_ns,0.372724
+carrier_rx-compact-eco4,synth_cells,27701
+carrier_rx-compact-eco4,timed_endpoints,39892
+carrier_rx-compact-eco4,wire_length_um,2.75426e+06
 nolana_ulrx,bench_idle_end_ns,328939
 nolana_ulrx,bench_idle_start_ns,52898
 nolana_ulrx,bench_lane_cycles_per_ksample,998
@@ -144,3 +157,19 @@ nolana_ulrx-compact-eco3,setup_slack_ns,0.675692
 nolana_ulrx-compact-eco3,synth_cells,11951
 nolana_ulrx-compact-eco3,timed_endpoints,14347
 nolana_ulrx-compact-eco3,wire_length_um,1.26828e+06
+nolana_ulrx-compact-eco4,bench_idle_end_ns,328939
+nolana_ulrx-compact-eco4,bench_idle_start_ns,52898
+nolana_ulrx-compact-eco4,bench_lane_cycles_per_ksample,998
+nolana_ulrx-compact-eco4,cell_area_um2,299049
+nolana_ulrx-compact-eco4,core_area_um2,9.11163e+06
+nolana_ulrx-compact-eco4,die_area_um2,9.3758e+06
+nolana_ulrx-compact-eco4,excepted_endpoints,235
+nolana_ulrx-compact-eco4,exceptions,19
+nolana_ulrx-compact-eco4,hold_slack_ns,0.074462
+nolana_ulrx-compact-eco4,max_delays_ns,51.232
+nolana_ulrx-compact-eco4,period_ns,8.68
+nolana_ulrx-compact-eco4,power_mw,85.7828
+nolana_ulrx-compact-eco4,setup_slack_ns,0.675692
+nolana_ulrx-compact-eco4,synth_cells,12348
+nolana_ulrx-compact-eco4,timed_endpoints,14347
+nolana_ulrx-compact-eco4,wire_length_um,1.26827e+06
