@@ -10,28 +10,31 @@ Its function, ports and registers are given in the Nolana-ULRX interface
 specification, and its architecture, floorplan and budgets in the Nolana-ULRX
 specification.
 
-The block handed to chip integration is release 1.4, which is not signed
-off: both levels end SIGNOFF OPEN on the power goals of its ECO 3 alone, and
-every other check passed (run record 018). Release 1.3, the last release
-signed off at both levels, stays buildable with ``RELEASE=1.3``. Release 1.4
-is release 1.3 with ECO 3, which resizes buffers of the partition's clock
-tree to lower its power and moves REVISION to 0x0104 at the top in metal
-alone. Release 1.3 is release 1.2 with ECO 2, which adds the read-only
-REVISION register and spare cells at both levels, so that a later fix can be
-made in metal alone and seen by software. Release 1.2 is release 1.1, the
-compact outline (Nolana-ULRX specification, section Compact outline), with
-ECO 1, a functional change inside the partition that frees a stopped user's
+The block to integrate is the newest release with SIGNOFF PASS at both
+levels, which is release 1.5 (run record 019). Release 1.5 is release 1.4
+with ECO 4, which resizes buffers of the partition's clock tree again under
+split port windows to complete its power recovery and moves REVISION to
+0x0105 at the top in metal alone. Release 1.4 is release 1.3 with ECO 3,
+which began that recovery and moved REVISION to 0x0104. It is not signed
+off: both levels end SIGNOFF OPEN on the power goals of ECO 3 alone (run
+record 018), and it stays buildable with ``RELEASE=1.4``. Release 1.3 is
+release 1.2 with ECO 2, which adds the read-only REVISION register and spare
+cells at both levels, so that a later fix can be made in metal alone and
+seen by software. Release 1.2 is release 1.1, the compact outline
+(Nolana-ULRX specification, section Compact outline), with ECO 1, a
+functional change inside the partition that frees a stopped user's
 accumulator slots in an idle partition (Nolana-ULRX interface
-specification, section Partition registers). Release 1.1 has the RTL, ports,
-clocks, modes, pin edges and constraints of release 1.0 in a die 5.4%
-smaller, with new outlines, macro and pin places, power grid, clock tree and
-scan stitch. Releases 1.0 and 1.1 stay buildable from the same checkout.
-These notes describe release 1.1's layout, which releases 1.2 and 1.3 keep,
-as release 1.4 does but for the sizes of the partition's clock buffers.
-Section Release 1.4 gives what ECO 3 changed in the views, section Release
-1.3 what ECO 2 changed and how a metal-only change is made, section Release
-1.2 what ECO 1 changed, and section Release 1.0 at the end the outline, pins
-and figures in which release 1.0 differs.
+specification, section Partition registers). Release 1.1 has the RTL,
+ports, clocks, modes, pin edges and constraints of release 1.0 in a die
+5.4% smaller, with new outlines, macro and pin places, power grid, clock
+tree and scan stitch. Releases 1.0 to 1.4 stay buildable from the same
+checkout. These notes describe release 1.1's layout, which releases 1.2 to
+1.5 keep but for the sizes of the partition's clock buffers from release
+1.4 on. Section Release 1.5 gives what ECO 4 changed in the views, section
+Release 1.4 what ECO 3 changed, section Release 1.3 what ECO 2 changed and
+how a metal-only change is made, section Release 1.2 what ECO 1 changed, and
+section Release 1.0 at the end the outline, pins and figures in which
+release 1.0 differs.
 
 The figures of release 1.1 are those of the clean make signoff run of the
 compact outline at commit 471954b (run record 015) and of the hand-off views
@@ -41,8 +44,9 @@ command line in that run and was run again on the same layouts once that
 was mended (run record 015). The figures of release 1.2 are those of its
 clean make signoff run (run record 016), and where section Release 1.2 gives
 none, they equal release 1.1's. Those of release 1.3 are from its clean make
-signoff run (run record 017), and those of release 1.4 from its clean make
-signoff run (run record 018).
+signoff run (run record 017), those of release 1.4 from its clean make
+signoff run (run record 018), and those of release 1.5 from its clean make
+signoff run (run record 019).
 
 Design and hand-off views
 =========================
@@ -789,12 +793,98 @@ What the integrator must balance
 * ``test_mode`` and ``scan_en`` static in each mode, and the tester's timing
   in ``shift`` within the budgets of the shift constraints.
 
+Release 1.5
+===========
+
+Release 1.5 is built by ``make`` with no variable (or ``RELEASE=1.5``), and
+the default ``make signoff`` builds it and runs its sign-off under the
+configurations ``carrier_rx-compact-eco4`` and
+``nolana_ulrx-compact-eco4``. Its hand-off views are written by ``make
+handoff`` into ``build/handoff-compact-eco4``, with the same file names as
+those of release 1.4. It keeps release 1.4's RTL behaviour, memories,
+clocks, modes, ports, pins and outlines, and every cell of release 1.4
+stands where it stood. In the partition ECO 4 resizes buffers of the
+``core_clk`` tree again, and at the top it moves REVISION bit 0 in metal
+alone (Nolana-ULRX specification, section Clock power recovery completed
+and REVISION 0x0105 (ECO 4)).
+
+REVISION at 0x0020 reads 0x0000_0105, so software can tell release 1.5 from
+release 1.4, which reads 0x0000_0104.
+
+ECO 4 adds, removes and moves no cell at either level. The views change as
+follows (run record 019):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Change against release 1.4
+   * - partition netlist
+     - 131 clock buffers of the ``core_clk`` tree resized (some of them
+       resized by ECO 3 before); no cell added, removed or moved
+   * - partition GDS
+     - the resized cells, the 184 nets on their inputs and outputs routed
+       again, and fill in the gaps that the smaller cells leave
+   * - partition Liberty, SPEF
+     - written again from the layout by corner
+   * - partition LEF, pins
+     - unchanged, the hand-off LEF equal to release 1.4's byte for byte
+   * - top netlist
+     - REVISION bit 0 (``u_reg_block.u_revision.g_bit[0].level``) on its
+       ``u_high`` cell again; no cell added, removed, moved or resized
+   * - top GDS
+     - the bit's new wire on Metal1 and Metal2 with Via1, its old one on
+       Metal1 to Metal3 gone; the partition cell holds the partition of
+       release 1.5
+   * - top Liberty, SPEF, SDC
+     - written again from the top's layout, on the partition's new views
+   * - top LEF, placement, fill
+     - unchanged, the hand-off LEF equal to release 1.4's byte for byte
+
+Chip integration that took release 1.4's views needs release 1.5's
+netlists, GDS, Liberty, SPEF and constraints of both levels, and keeps the
+LEFs and the pin order. ``make pin-order`` on release 1.5's layouts gives
+the table of the Pin order, compact outline row for row.
+
+The registers on the partition's port paths are split in two sets. The 177
+on data ports keep their clock arrival within 20 ps of release 1.3's at the
+slow and fast corners, as in release 1.4, so the top's timing at the data
+pins holds with its base layers unchanged. The 3,904 that ``core_rst_n``
+alone reaches may move up to 150 ps, since a later clock there only adds
+recovery slack at the top, and the partition's own removal check binds
+them. In run record 019 the own check ``carrier-port-window`` reads the data
+set's worst shift as -11.5 ps at slow and -6.7 ps at fast (8.5 and 13.3 ps
+left) and the reset set's as +133.5 ps and +45.9 ps (16.5 and 104.1 ps
+left). The removal slack on ``core_rst_n`` into the partitions in flat
+timing is +3.638 ns at slow and +1.343 ns at fast, against +3.649 and +1.339 ns in release 1.4.
+
+The partition's ``core_clk`` skew is 0.554 ns at the slow corner (0.556 ns
+in release 1.4, budget 0.6 ns) and its insertion 1.678 to 2.232 ns, so the
+latest register arrives no later than in release 1.4. That leaves 46 ps of
+skew for a later metal-only fix. Each leaf still keeps the clock-pin slew
+of its loads within 150 ps at typical with 25 fF more on its net, but for
+one leaf that release 1.4 left at 151.4 ps (below ``clockgate$_64``), which
+ECO 4 does not change. A spare flop that a metal-only fix hangs on that
+leaf needs a leaf with more room.
+
+In the clean make signoff run of release 1.5 (run record 019) both
+levels reached SIGNOFF PASS. The partition's power at the workload is
+20.439 mW, 0.704 mW below release 1.4's 21.143 mW and 1.517 mW (6.9%) below
+release 1.3's, and the block's 85.78 mW against 88.60 mW. The partition's
+worst setup slack is 0.373 ns and its worst hold slack 0.060 ns (release 1.4
+0.390 and 0.060 ns), its worst removal slack on ``core_rst_n`` 0.117 ns at
+fast (0.101 ns), and the top's 0.676 and 0.074 ns as in release 1.4. Flat
+timing holds +0.324 ns of setup and +0.062 ns of hold, +0.237 ns across the
+partition edges. The main tree below the entry gate takes 6.028 mW against
+release 1.4's 6.706 mW. Idle power is 3.79 mW against 43.78 mW at full load
+(8.7%, limit 15%).
+
 Release 1.4
 ===========
 
-Release 1.4 is built by ``make`` with no variable (or ``RELEASE=1.4``), and
-the default ``make signoff`` builds it and runs its sign-off under the
-configurations ``carrier_rx-compact-eco3`` and
+Release 1.4 is built with ``RELEASE=1.4``, and ``make signoff
+RELEASE=1.4`` builds it and runs its sign-off under the configurations ``carrier_rx-compact-eco3`` and
 ``nolana_ulrx-compact-eco3``. Its hand-off views are written by ``make
 handoff`` into ``build/handoff-compact-eco3``, with the same file names as
 those of release 1.3. It keeps release 1.3's RTL behaviour, memories,
@@ -1039,6 +1129,17 @@ reason that the used spare flop joins a leaf net of the clock tree.
 The ``except`` entry names only the spare flops that the change clocks. A
 change that needs more than the spares give is a change of the base layers
 and is made as ECO 1 and ECO 2 were.
+
+Release 1.5 was made by this procedure from release 1.4's final layouts:
+bit 0 moved back from its ``u_low`` to its ``u_high`` cell, routed from
+Metal1 up to Metal3 with every other net held, and came out on Metal1,
+Metal2 and Via1. The compare found 1 of the 15,943 nets with new pins and
+wiring, the 2 tie cells of bit 0 as the only cells whose connections
+changed, and no other difference. Its ``layers`` entry was fixed before the
+route as the eight layers above Metal3 and Via2, so that a route that
+climbed higher would fail ``frozen`` rather than shorten the list, and its
+goals allow 1 cell added and 1 removed. A later change starts from the
+final layouts of the release that it follows, in the same way.
 
 Release 1.2
 ===========

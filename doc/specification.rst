@@ -2108,7 +2108,10 @@ resized, and 57 are kept by the window, 34 by the mean's bound, 9 by the
 skew cap and 5 by the limits. The estimated saving is 0.773 mW of
 76.172 mW for the whole partition at typical with the timer's default
 activity. The sign-off goals of the partition are at most 141 cells
-resized and none added, removed or moved, counted against release 1.4.
+resized and none added, removed or moved, counted against release 1.4. Once
+routed, 10 resizes were taken back for registers of the reset set over
+149 ps, and the sign-off's power check gives 20.439 mW at the workload for
+the 131 that remain, and 85.78 mW for the block (run record 019).
 
 REVISION 0x0105 at the top
 --------------------------

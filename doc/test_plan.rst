@@ -699,7 +699,9 @@ of release 1.2's draw are 0, 98, 104, 108 and 110, answered below. Release
 98, 104, 108 and 110 at the top, as release 1.1's draw did, and 28, 94 and 105
 in the partition, each answered here (run record 017); mutant 32 was not
 drawn, and ``stop_reuse`` still checks it. Release 1.4's check draws from the copy under
-``build/eco3`` and left the same survivors at both levels (run record 018).
+``build/eco3`` and left the same survivors at both levels (run record 018),
+and release 1.5's, from the copy under ``build/eco4``, left them again (run
+record 019).
 
 .. list-table::
    :header-rows: 1
