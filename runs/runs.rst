@@ -79,6 +79,17 @@ run                                 date        commit   level        stage reac
 018 top, ECO 3 clean run            2026-12-25  b2c0a49  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 018 partition, release run          2026-12-25  e422573  carrier_rx   sign-off       +0.390  \-       +0.060    \-        0    770,465
 018 top, release run                2026-12-25  e422573  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+019 partition, first routed pass    2026-12-25  \-       carrier_rx   route          \-      \-       \-        \-        0    \-
+019 partition, second pass          2026-12-25  \-       carrier_rx   route          \-      \-       \-        \-        0    \-
+019 partition, trial                2026-12-25  96b2294  carrier_rx   route          \-      \-       \-        \-        0    \-
+019 partition, trial (stopped)      2026-12-25  2350ed7  carrier_rx   sign-off       \-      \-       \-        \-        \-   \-
+019 top, trial (stopped)            2026-12-25  2350ed7  nolana_ulrx  sign-off       \-      \-       \-        \-        \-   \-
+019 partition, first clean run      2026-12-25  64ca8ce  carrier_rx   sign-off       +0.373  \-       +0.060    \-        0    769,097
+019 top, first clean run            2026-12-25  64ca8ce  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+019 partition, ECO 4 clean run      2026-12-26  620d6f8  carrier_rx   sign-off       +0.373  \-       +0.060    \-        0    769,097
+019 top, ECO 4 clean run            2026-12-26  620d6f8  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+019 partition, release run          2026-12-26  5f73413 carrier_rx   sign-off       +0.373  \-       +0.060    \-        0    769,097
+019 top, release run                2026-12-26  5f73413 nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -123,7 +134,18 @@ was not kept. The fifth is a whole sign-off run of the partition on the
 trial build, which failed ``goals`` on power and ``record``, since its
 figures were not yet recorded. The others are release 1.4's clean make signoff run, both ending
 SIGNOFF OPEN on their power goals, and its release runs on the same layouts,
-which take no pending row and so end SIGNOFF FAIL on the same items.
+which take no pending row and so end SIGNOFF FAIL on the same items. Run
+019's first two rows are ECO 4 layouts on the working tree before 96b2294:
+the first routed once and stopped because the routed nets moved the mean
+clock arrival past its bound (41.6 against 38.8 ps), the second stopped on
+a fault of the stage once routed. The third is the trial build of release
+1.5's partition, routed in two sessions with 131 resized. The fourth and
+fifth are whole sign-off runs on the trial build, stopped once the
+partition's power (20.439 mW) and the top's ``frozen`` item had passed. The
+first clean run ended SIGNOFF PASS at both levels but failed the port
+window check on its make rule. The others are release 1.5's second clean
+make signoff run, SIGNOFF PASS at both levels with every own check passed,
+and its release runs on the same layouts.
 
 =================================  =======================================================================
 record                             decided
@@ -147,4 +169,6 @@ record                             decided
 ``017_eco2``                       ECO 2 on release 1.2's routed layouts (release 1.3), one clean make signoff
 ``018_eco3``                       ECO 3 on release 1.3's routed layouts (release 1.4), routed sessions until the
                                    port window holds, one clean make signoff, the power goal left open
+``019_eco4``                       ECO 4 on release 1.4's routed layouts (release 1.5), split port windows,
+                                   the constraints read again as the mean moves, two clean make signoff runs
 =================================  =======================================================================
