@@ -382,7 +382,8 @@ for row; only the DEF checksums and the run named in its text differ.
 The landing checks (``.ci/run``, ``make ci``) passed at 64ca8ce from a
 clean checkout with an empty HOME: ``24 passed, 0 failed`` in 13.7 minutes,
 the ECO lane with lock, design and bench of both ECO 4 configurations among
-them.
+them, and again at 44c96f6, the commit with this record: ``24 passed, 0
+failed`` in 12.8 minutes.
 
 Not checked
 -----------
