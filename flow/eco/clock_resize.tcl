@@ -116,38 +116,40 @@ foreach lib $::env(TYP_LIB_FILES) { read_liberty -corner spare $lib }
 # resizes, so the committed constraints are read with the tree built, as sign-off reads them, and read
 # again as the mean moves
 set split [info exists ::env(RESIZE_CONSTRAINTS)]
+foreach corner {slow fast typ} { read_spef -corner $corner $::env(ECO_SPEF_DIR)/carrier_rx_$corner.spef }
+read_spef -corner spare $work/carrier_rx_spare.spef
 if {$split} {
-  foreach corner {slow fast typ} { read_spef -corner $corner $::env(ECO_SPEF_DIR)/carrier_rx_$corner.spef }
-  read_spef -corner spare $work/carrier_rx_spare.spef
   set ::clock_tree_built 1
   read_sdc $::env(RESIZE_CONSTRAINTS)
-  set_propagated_clock [all_clocks]
 } else {
   read_sdc $::env(ECO_SDC)
-  set_propagated_clock [all_clocks]
-  foreach corner {slow fast typ} { read_spef -corner $corner $::env(ECO_SPEF_DIR)/carrier_rx_$corner.spef }
-  read_spef -corner spare $work/carrier_rx_spare.spef
 }
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ECO_LAYERS)
 # the scan enable is a constant in both modes of sign-off, but free in the flow's constraints
 set_false_path -from [get_ports scan_en]
 
-# registers on port paths, functional mode: every port but the clocks and the scan enable
-set port_pins {}
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {$name in {core_clk scan_clk scan_en}} continue
-  lappend port_pins $port
+# registers on port paths, functional mode: reached from the inputs given, or reaching an output
+proc inputs_but {skipped} {
+  set pins {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $skipped} { lappend pins $port }
+  }
+  return $pins
 }
-set port_registers {}
-foreach pin [get_fanout -from $port_pins -endpoints_only] {
-  dict set port_registers [get_full_name [get_property $pin instance]] 1
+proc port_path_registers {pins} {
+  set registers {}
+  foreach pin [get_fanout -from $pins -endpoints_only] {
+    dict set registers [get_full_name [get_property $pin instance]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin is_port]} continue
+    dict set registers [get_full_name [get_property $pin instance]] 1
+  }
+  return $registers
 }
-foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
-  if {[get_property $pin is_port]} continue
-  dict set port_registers [get_full_name [get_property $pin instance]] 1
-}
+set port_registers [port_path_registers [inputs_but {core_clk scan_clk scan_en}]]
 
 # register clock pins
 set clock_pins {}
@@ -169,18 +171,8 @@ if {!$split} {
   }
 } else {
   set reset_window $::env(RESIZE_RESET_WINDOW)
-  set data_pins {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {core_clk scan_clk scan_en core_rst_n}} { lappend data_pins $port }
-  }
-  set data_registers {}
-  foreach pin [get_fanout -from $data_pins -endpoints_only] {
-    dict set data_registers [get_full_name [get_property $pin instance]] 1
-  }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
-    if {[get_property $pin is_port]} continue
-    dict set data_registers [get_full_name [get_property $pin instance]] 1
-  }
+  set data_pins [inputs_but {core_clk scan_clk scan_en core_rst_n}]
+  set data_registers [port_path_registers $data_pins]
   set reset_registers {}
   set reset_pins {}
   foreach pin [get_fanout -from [get_ports core_rst_n] -endpoints_only] {
@@ -397,16 +389,12 @@ proc trial_fault {name} {
   if {[floor_fault max $::setup_floor]} { return setup }
   return ""
 }
-set port_list {}
-dict for {register _} $port_registers {
-  if {[dict exists $clock_pins $register]} { lappend port_list $register }
-}
+set port_list [dict keys $window_of]
 set list [open $work/port_registers.txt w]
 foreach register $port_list { puts $list [dict get $clock_pins $register] }
 close $list
 set clock_slew_set 0
 if {$split} {
-  set port_list [dict keys $window_of]
   set reread_shift $::env(RESIZE_REREAD_SHIFT)
   set mean_bound 1e9
   set mean_limit 1e9

@@ -33,9 +33,9 @@ ECO2_TOP_GDS = ADDITIONAL_GDS= GDS_ALLOW_EMPTY="carrier_rx|$(TOP_SRAM)"
 # setup floors, and registers on port paths within 15 ps of their arrival on release 1.3's parasitics. Once
 # routed and extracted, registers outside 19 ps take back the resizes on their clock path; 1 ps of the
 # specification's 20 ps is left to the extraction of the views
-ECO3_RESIZE := RESIZE_SIZES="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
-  RESIZE_CLOCK_SLEW=0.150 RESIZE_SPARE_LOAD=0.025 RESIZE_WINDOW=0.015 RESIZE_ROUTED_WINDOW=0.019 \
-  RESIZE_HOLD_FLOOR=0.050 RESIZE_SETUP_FLOOR=0.300
+ECO_RESIZE_RULES := RESIZE_SIZES="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+  RESIZE_CLOCK_SLEW=0.150 RESIZE_SPARE_LOAD=0.025 RESIZE_HOLD_FLOOR=0.050 RESIZE_SETUP_FLOOR=0.300
+ECO3_RESIZE := $(ECO_RESIZE_RULES) RESIZE_WINDOW=0.015 RESIZE_ROUTED_WINDOW=0.019
 ECO3_FILL := FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PREFIX=eco3_fill_ ECO_THREADS=4
 
 # the top's REVISION, moved in metal
@@ -52,10 +52,8 @@ ECO3_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # reaches within 140 and 149 ps. The clock check's latest register and spread must not grow from release
 # 1.4's 2.232 and 0.556 ns. The constraints are read again once the mean has moved 2 ps. Routing moved the
 # mean 4 ps later than the estimate before it, so the estimate keeps 6 ps of the mean's bound
-ECO4_RESIZE := RESIZE_SIZES="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
-  RESIZE_CLOCK_SLEW=0.150 RESIZE_SPARE_LOAD=0.025 RESIZE_WINDOW=0.015 RESIZE_ROUTED_WINDOW=0.019 \
-  RESIZE_RESET_WINDOW=0.140 RESIZE_RESET_ROUTED_WINDOW=0.149 RESIZE_HOLD_FLOOR=0.050 RESIZE_SETUP_FLOOR=0.300 \
-  RESIZE_LATEST=2.232 RESIZE_SPREAD=0.556 RESIZE_LATE_DERATE=1.05 RESIZE_EARLY_DERATE=0.95 RESIZE_REREAD_SHIFT=0.002 \
+ECO4_RESIZE := $(ECO_RESIZE_RULES) RESIZE_WINDOW=0.015 RESIZE_ROUTED_WINDOW=0.019 \
+  RESIZE_RESET_WINDOW=0.140 RESIZE_RESET_ROUTED_WINDOW=0.149 RESIZE_LATEST=2.232 RESIZE_SPREAD=0.556 RESIZE_LATE_DERATE=1.05 RESIZE_EARLY_DERATE=0.95 RESIZE_REREAD_SHIFT=0.002 \
   RESIZE_MEAN_MARGIN=0.006
 ECO4_FILL := FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PREFIX=eco4_fill_ ECO_THREADS=4
 
