@@ -193,7 +193,14 @@ Those of releases 1.1 (partition 6ccd33d87eb7, top 8ebef31bf26c) to 1.4 are
 byte-identical to run record 018's, so ``make signoff RELEASE=1.4`` still
 builds release 1.4 as recorded. ECO 3's resize stage ran with the shared
 script changed for ECO 4 and gave its routed DEF (abf1154057ca). Both clean
-runs and the trial build gave the same final DEFs of release 1.5.
+runs and the trial build gave the same final DEFs of release 1.5. After the
+clean runs, the stage's two copies of the port-path search and of the
+parasitics reads became one each, the shared resize settings one list
+(22165d2), and the resize and metal rules of releases 1.4 and 1.5 one make
+macro each (bf15795). The ECO 3 and ECO 4 stages then ran again on the
+trial build and gave the same final DEFs of releases 1.4 and 1.5 as above,
+and every later stage kept its output; this was not checked by a third
+clean run.
 
 Partition
 ---------
