@@ -86,7 +86,7 @@ Test command: ``make ci``
 `make ci` runs the model's tests, both levels' function checks and early
 sign-off, the flow of both outlines through placement, the own checks and the
 benches of releases 1.2 to 1.5 in five lanes, and closes with a line
-`N passed, N failed`. At 44c96f6 it took 12.8 minutes from a clean checkout
+`N passed, N failed`. At 3fab91b it took 12.9 minutes from a clean checkout
 with an empty HOME (`24 passed, 0 failed`).
 
 The make variable `RELEASE` selects the release, and `make signoff` with no
