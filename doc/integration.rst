@@ -491,8 +491,11 @@ that it must clear through, the partner domains included.
 
 After ``core_rst_n`` the state SRAM is not cleared, so software must write
 UPHASE and UFREQ of a user before it activates the user. In ``shift``
-``test_mode`` holds the output of every reset synchronizer released, so a
-reset pin has no effect there.
+``test_mode`` holds the output of every reset synchronizer released, but the
+synchronizer's two flops are still cleared by the reset pin itself, and they
+are scan flops on the top's chains. All four reset pins must therefore be
+held high for the whole of a scan shift. A pin held low keeps its two flops
+cleared and breaks the chain that holds them.
 
 The Nolana-ULRX test plan, sections Resets and Reset requirements, lists the
 runs that cover the resets. They hold each reset at its minimum length, alone
@@ -524,9 +527,9 @@ Test mode and scan
        each of the four functional trees
 
 Only these two modes are signed off, and both test controls must be held
-static in each. In ``shift`` every clock gate is held open and every reset
-synchronizer is held released. The partition has no ``scan_clk`` port and
-receives ``scan_clk`` on its ``core_clk`` pin.
+static in each. In ``shift`` every clock gate is held open and the output of
+every reset synchronizer is held released. The partition has no ``scan_clk``
+port and receives ``scan_clk`` on its ``core_clk`` pin.
 
 There are six chip chains. Chain k runs from ``scan_in[k]`` through the top's
 segment k and then through segment k of each partition in the order

@@ -52,7 +52,10 @@ north side carries 114 AXI nets and ``irq`` and ``idle``.
      - 1
      -
      - south
-     - 1 in ``shift``: scan clock selected, reset synchronizers released
+     - 1 in ``shift``: scan clock selected, reset synchronizer outputs
+       released. The four reset pins must be held high for the whole of a
+       shift, because each pin still clears the two scan flops of its
+       synchronizer.
    * - ``scan_en``
      - in
      - 1
