@@ -536,8 +536,11 @@ ignore writes, and are acknowledged normally.
    * - 0x00C
      - LANE_CYCLES
      - RO, write clears
-     - cycles of all block passes, 32-bit wrapping. A write clears both
-       counters.
+     - cycles of all block passes, 32-bit wrapping. Each pass adds the
+       cycles from its first to its last user-sample, both counted (n for
+       a pass of n user-samples without a bubble). The lane takes the
+       user-samples of a pass back to back, so LANE_CYCLES equals
+       LANE_SAMPLES in every cycle. A write clears both counters.
    * - 0x010
      - LANE_SAMPLES
      - RO, write clears

@@ -63,7 +63,7 @@ measured figures, give the figures of every release.
 | core_clk skew | 0.6 ns in a partition, 0.8 ns across the block | 0.554 ns, 0.623 ns | own check, slow corner |
 | core_clk insertion delay | 2.7 ns in a partition, 5.1 ns from the pin | 1.678 to 2.232 ns, 2.500 to 3.123 ns | own check, slow corner |
 | scan chains | six per partition, six at the top | six and six, all 28,739 flops shifted, 175 spare flops off the chains | own check |
-| lane throughput | at most 1,000 cycles per 1,000 user-samples | 998 (top), 1,000 (partition) | sign-off, bench figures |
+| lane throughput | at most 1,000 cycles per 1,000 user-samples | 1,000 (partition), 998 (top). LANE_CYCLES equals LANE_SAMPLES in every cycle. The top bench reads LANE_CYCLES and then LANE_SAMPLES while passes run, so its quotient is low by the user-samples taken between the two reads. | sign-off, bench figures |
 | static IR drop | 1.5% per level | partition 0.034%, top 0.098% (VDD) | sign-off |
 | outline | partition at most 2,040,000 um2, top at most 9,910,000 um2 | 2,034,554 and 9,375,803 um2 | sign-off, goals |
 | starting utilization | 53% | as release 1.1 (layout kept) | outline scripts |
