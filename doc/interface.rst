@@ -478,8 +478,8 @@ word aligned is unmapped. Writes to read-only top registers are ignored with
 OKAY. ``s_axi_wstrb`` applies per byte to the read-write top registers and to
 IRQ_STATUS. TIMER_LOAD takes a write only when all four byte strobes are
 set. Partition registers are always written as whole
-words and ignore ``s_axi_wstrb``. Every address in the partition windows is
-answered with OKAY.
+words and ignore ``s_axi_wstrb``. Every word-aligned address in the
+partition windows is answered with OKAY.
 
 REVISION exists from release 1.3. Its value is wired in tie cells and has
 no reset. In releases 1.0 to 1.2 its address is unmapped.
@@ -606,18 +606,29 @@ before it, where S is that user's slot count. In every case an activation
 is accepted when it is taken after the cycle in which the last of its
 slots is freed.
 
+At the top, two successive accesses reach one partition at least 18
+``core_clk`` cycles apart. This shortest spacing is reached when the master
+hands over the next access while the one before it is under way and accepts
+every response at once. With AW and W presented in the first ``axi_clk``
+cycle after the previous write's response, the spacing is 20 cycles. A lone
+activation after a stop outside a symbol is accepted from 6 + S cycles after
+the stop's ``cfg_req``, so as the next access it is accepted for S up to 12.
+
 .. list-table::
    :header-rows: 1
 
    * - Stopped user's slots S
      - First accepted lone activation, ``cfg_req`` after the stop's ``cfg_req`` (partition port)
-     - At the top, where successive accesses reach a partition 22 cycles apart
+     - At the top, at the shortest spacing of 18 cycles
    * - 1 or 2
      - 7 or 8 cycles
      - the next access
-   * - 20
-     - 26 cycles
-     - an access 26 or more cycles after the stop, so not the next access at the shortest spacing
+   * - 12
+     - 18 cycles
+     - the next access, the largest S for which it is accepted
+   * - 16 or 20
+     - 22 or 26 cycles
+     - a later access, 22 or 26 or more cycles after the stop
 
 Releases 1.2 and 1.3 free the slots at these cycles whether or not other
 registers are accessed. Releases 1.0 and 1.1 do so only while the partition
