@@ -369,7 +369,8 @@ period, counted from the falling edge, and ``scan_out`` an output delay of
    * - ``sts_idle``
      - out
      - 1
-     - level, no active user and no work pending
+     - level, no active user and no work pending. A packet that waits for
+       readout or is being read out is work pending.
    * - ``sts_done``
      - out
      - 1
@@ -389,6 +390,8 @@ period, counted from the falling edge, and ``scan_out`` an output delay of
 
 Registers
 =========
+
+Bits outside the fields listed in the tables below read 0 and ignore writes.
 
 Top registers
 -------------
@@ -417,9 +420,9 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
    * - 0x0008
      - STATUS
      - RO
-     - [3:0] partition idle, [7:4] partition overrun, [8] soft-bit buffer
-       empty, [9] all idle (every partition idle, soft-bit buffer empty,
-       demapper idle)
+     - [3:0] partition idle (``sts_idle``), [7:4] partition overrun,
+       [8] soft-bit buffer empty, [9] all idle (every partition idle,
+       soft-bit buffer empty, demapper idle)
    * - 0x000C
      - IRQ_STATUS
      - RW1C
@@ -529,10 +532,10 @@ ignore writes, and are acknowledged normally.
    * - 0x008
      - PSTATUS
      - RO, W1C
-     - [0] idle, [1] overrun (W1C), [2] refused (W1C), [15:8] packets
-       dropped, saturating at 255. Every write clears the drop count. The
-       overrun rule is given in the Nolana-ULRX specification, section
-       Schedule and throughput.
+     - [0] idle (as ``sts_idle``), [1] overrun (W1C), [2] refused (W1C),
+       [15:8] packets dropped, saturating at 255. Every write clears the
+       drop count. The overrun rule is given in the Nolana-ULRX
+       specification, section Schedule and throughput.
    * - 0x00C
      - LANE_CYCLES
      - RO, write clears
@@ -583,7 +586,9 @@ from the first accumulator slot) run past slot 31 or overlap those of
 another active user. A refused user stays inactive with the other UCFG0
 fields stored, PSTATUS[2] is set and ``sts_refused`` pulses. Writes to UCFG0 and UCFG1 of an active user are
 ignored, except a write to UCFG0 with [0] = 0, which stops the user at the
-next symbol boundary without any packet for the codeword under way.
+next symbol boundary without any packet for the codeword under way. That
+write changes no other field, and UCFG0 keeps the values stored at the
+activation.
 
 A stopped user stays active until its stop applies, and its accumulator
 slots are freed after that by the packet queue, one a cycle. A write to a
@@ -814,7 +819,15 @@ User scheduler and uplink gap
 -----------------------------
 
 A user that is active starts at the first symbol 0 whose frame and slot equal
-its start frame and start slot. Its transmitted slot t counts 0, 1 and on.
+its start frame and start slot, and it never runs part of a slot. An
+activation is in time for symbol 0 of a slot when the ``cfg_req`` of its
+UCFG0 write is sampled at the partition port 2 or more cycles ahead of body
+sample 0 of that symbol. While another user is active, it can come as late
+as the cycle in which body sample 7 (the last of the symbol's first block)
+is sampled. A later activation starts the user at the next match, 1,024
+frames (10.24 s) later.
+
+The transmitted slot t of a started user counts 0, 1 and on.
 Repetition r = t / (16N), resource unit i = (t / 16) mod N, slot in the
 resource unit j = t mod 16, and the data index in the resource unit is
 d = 6j + symbol for symbols 0 to 3 and 6j + symbol - 1 for symbols 5 and 6.
@@ -957,7 +970,12 @@ Handshakes
    * - ``fe_*``
      - No backpressure. A sample is taken on every ``dfe_clk`` edge with
        ``fe_valid`` high. Four carriers at 1.92 Msps give one sample every
-       four ``dfe_clk`` cycles on average.
+       four ``dfe_clk`` cycles on average. The samples of each carrier must
+       keep to a grid of 16 ``dfe_clk`` cycles, each within 3 cycles of its
+       grid point. The symbol timer's watchdog inserts a zero sample when a
+       carrier has had none for 90 ``core_clk`` cycles (24 ``dfe_clk``
+       cycles), and a burst of one carrier can fill a block half before the
+       lane has finished the other.
    * - ``s_axi_*``
      - AXI4-Lite. One transaction is served at a time. AW and W can arrive
        in either order or together, and the write is served when both have
