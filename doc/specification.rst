@@ -86,7 +86,8 @@ wrappers:
      - scan clock selection at each tree root
    * - ``reset_sync``
      - two flip-flops
-     - asynchronous assertion, synchronous release, held released in test mode
+     - asynchronous assertion, synchronous release, output held released in test
+       mode
    * - ``bit_sync``
      - two flip-flops
      - single-bit and Gray-code crossings
@@ -463,9 +464,10 @@ Modes
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, a
 ``clock_mux`` at the root of each of the four functional trees selects
-``scan_clk``, and every ``reset_sync`` is held released. The partition has no
-``scan_clk`` port, so its shift SDC creates ``scan_clk`` on its ``core_clk``
-port.
+``scan_clk``, and the output of every ``reset_sync`` is held released. Its two
+flip-flops are scan flops that the reset pin still clears, so all four reset
+pins are held high during a shift. The partition has no ``scan_clk`` port, so
+its shift SDC creates ``scan_clk`` on its ``core_clk`` port.
 
 The scan flip-flops' D and SCD timing checks apply in both modes, so each
 mode's SDC bounds the other mode's paths. In ``func`` the asynchronous bounds
