@@ -1,29 +1,36 @@
 ECO 5 (release 1.6): whole packets at a grant that meets the next codeword's write, the DMRS
-reference sequence run on across the transmission, a disarm or load inside a symbol body that
-leaves no symbol open, and REVISION 0x0106
+reference sequence run on over the whole transmission, a closing sample for a symbol body that a
+timer load cuts short, a retire walk that keeps off the shared read port, and REVISION 0x0106
 
 Reason: three faults of release 1.5 give wrong data or a stalled partition in a system built as the
-documents say, each shown by a run of the testbench that fails on release 1.5's RTL.
+documents say, each shown by a run of the testbench that fails on release 1.5's RTL, and the review
+of this change found a fourth on the read port that the Gold unit now holds at every DMRS symbol.
 
 - A grant taken while the repetition combiner held an item for the slot of the packet at the head
-  of the queue let that item write the slot before the readout's first read, so the packet carried
-  symbol 0 of the next codeword and no drop was counted. The packet queue now does not take a grant
-  while the combiner holds an item for the head's slot; the item's write then drops the packet.
+  of the queue let that item write the slot, or its invalid and saturation flags, before the
+  readout had read them, so the packet carried part of the next codeword and no drop was counted.
+  The combiner now keeps an item for the slot being read out in DECIDE or WRITE from the cycle in
+  which the queue takes the grant until the header has been formed and the slot's first word read,
+  so every grant still gives the whole packet.
 - The DMRS reference bit came from c(0) to c(15) of c_init = 35, indexed by slots_tx mod 16, where
   3GPP TS 36.211 runs c(n) on over the whole transmission, so every codeword of more than 16 slots
-  from a standard UE lost its second half. The Gold unit now walks the users on air at the DMRS
-  symbol too and gives each c(slots_tx), computed as z^(slots_tx + 1600) modulo each register's
-  polynomial by square and multiply, one exponent bit a cycle, with no register added.
-- A TIMER_LOAD inside a symbol body cut the body short, and the partition held that symbol open for
-  good. A disarm inside a body now stops the timer only after body sample 511. A load with [31] = 1
-  still cuts the body, and the partition ends a symbol whose body was cut when the next symbol's
-  first block arrives, as an invalid symbol, serving the halves of the sample buffer in order again.
+  from a standard UE lost its second half. The Gold unit now also walks the users on air at the
+  DMRS symbol and gives each c(slots_tx), computed as z^(slots_tx + 1600) modulo each register's
+  polynomial by square and multiply, one exponent bit a cycle.
+- A TIMER_LOAD inside a symbol body stopped the timer and left the body short of sample 511, so the
+  partition held that symbol open for good. The timer now sends one zero sample tagged invalid at
+  the next body index when a load stops it inside a body, and the partition's sample buffer ends
+  the symbol at any sample tagged invalid, closing that block as the symbol's last.
+- A retire walk that started in the cycle in which the sequencer opened a symbol read the user's
+  configuration through the shared read port after the Gold unit had taken it, and freed the wrong
+  accumulator slots. The walk now pauses while the port is held.
 
-REVISION_VALUE becomes 0x0106; in the layout bits 0 and 1 move between their tie cells in metal.
-No register is added or removed at either level.
+REVISION_VALUE becomes 0x0106. In the layout, bits 0 and 1 move between their tie cells in metal,
+and the symbol timer's change is a change of logic at the top. No register is added or removed at
+either level.
 
 diff --git a/rtl/carrier/carrier_rx.sv b/rtl/carrier/carrier_rx.sv
-index 46892a9..b721773 100644
+index 46892a9..f4a5736 100644
 --- a/rtl/carrier/carrier_rx.sv
 +++ b/rtl/carrier/carrier_rx.sv
 @@ -440,6 +440,8 @@ module carrier_rx #(
@@ -39,26 +46,26 @@ index 46892a9..b721773 100644
    logic [4:0]  queue_user;
    logic        slot_write;
    logic [4:0]  slot_write_index;
-+  logic        slot_pending;
-+  logic [4:0]  slot_pending_index;
++  logic        send_grant;
++  logic [4:0]  send_grant_slot;
    logic        send_start;
    logic [4:0]  send_slot;
    logic [21:0] send_header;
-@@ -583,6 +587,8 @@ module carrier_rx #(
-       .done            (done_event),
-       .slot_write      (slot_write),
-       .slot_write_index(slot_write_index),
-+      .slot_pending    (slot_pending),
-+      .slot_pending_index(slot_pending_index),
+@@ -586,6 +590,8 @@ module carrier_rx #(
        .drop            (drop_event),
        .grant           (sym_grant_q),
        .request         (sym_req),
++      .send_grant      (send_grant),
++      .send_grant_slot (send_grant_slot),
+       .send_start      (send_start),
+       .send_slot       (send_slot),
+       .send_header     (send_header),
 @@ -612,6 +618,8 @@ module carrier_rx #(
        .item_first      (item_first),
        .slot_write      (slot_write),
        .slot_write_index(slot_write_index),
-+      .slot_pending    (slot_pending),
-+      .slot_pending_index(slot_pending_index),
++      .send_grant      (send_grant),
++      .send_grant_slot (send_grant_slot),
        .send_start      (send_start),
        .send_slot       (send_slot),
        .send_header     (send_header),
@@ -195,71 +202,77 @@ index 79fc7cc..97bce35 100644
  
    always_comb begin
 diff --git a/rtl/carrier/packet_queue.sv b/rtl/carrier/packet_queue.sv
-index 5876c81..665f703 100644
+index 5876c81..1ed4e97 100644
 --- a/rtl/carrier/packet_queue.sv
 +++ b/rtl/carrier/packet_queue.sv
-@@ -17,6 +17,8 @@ module packet_queue (
- 
-     input  logic        slot_write,
-     input  logic [4:0]  slot_write_index,
-+    input  logic        slot_pending,
-+    input  logic [4:0]  slot_pending_index,
-     output logic        drop,
+@@ -21,6 +21,8 @@ module packet_queue (
  
      input  logic        grant,
-@@ -82,6 +84,8 @@ module packet_queue (
-   logic        pop;
-   logic [4:0]  head;
-   logic        start_send;
-+  logic        head_written;
-+  logic        head_pending;
- 
-   assign pending = pending_finish | pending_stop;
-   assign push_slot = user_first + walk_index;
-@@ -90,7 +94,9 @@ module packet_queue (
+     output logic        request,
++    output logic        send_grant,
++    output logic [4:0]  send_grant_slot,
+     output logic        send_start,
+     output logic [4:0]  send_slot,
+     output logic [21:0] send_header,
+@@ -88,10 +90,12 @@ module packet_queue (
+   assign push_unit = user_reps == 3'd0 ? walk_index[3:0] : walk_index[4:1];
+   assign push_rv = user_reps != 3'd0 && walk_index[0];
    assign push_combined = user_reps == 3'd0 ? 7'd1 : 7'd1 << (user_reps - 3'd1);
-   assign push = walk == WALK_PUSH && walk_finish && count != 6'd32;
+-  assign push = walk == WALK_PUSH && walk_finish && count != 6'd32;
++  assign push = walk == WALK_PUSH && !hold && walk_finish && count != 6'd32;
    assign head = entries[read_pointer];
--  assign start_send = read == READ_REQUEST && grant && queued[head] && !(slot_write && slot_write_index == head);
-+  assign head_written = slot_write && slot_write_index == head;
-+  assign head_pending = slot_pending && slot_pending_index == head;
-+  assign start_send = read == READ_REQUEST && grant && queued[head] && !head_written && !head_pending;
+   assign start_send = read == READ_REQUEST && grant && queued[head] && !(slot_write && slot_write_index == head);
    assign pop = (read == READ_IDLE && count != '0 && !queued[head]) || start_send;
++  assign send_grant = start_send;
++  assign send_grant_slot = head;
  
    // retire walk
-@@ -183,10 +189,12 @@ module packet_queue (
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -118,21 +122,27 @@ module packet_queue (
+             walk <= WALK_LOAD;
            end
          end
-         READ_REQUEST: begin
--          if (!queued[head] || (slot_write && slot_write_index == head)) begin
-+          // a combiner item for the head's slot writes it before the readout's first read, so a grant
-+          // in that window is not taken and the write drops the packet
-+          if (!queued[head] || head_written) begin
-             request <= 1'b0;
-             read <= READ_IDLE;
--          end else if (grant) begin
-+          end else if (grant && !head_pending) begin
-             request <= 1'b0;
-             queued[head] <= 1'b0;
-             send_start <= 1'b1;
++        // the walk reads the user's configuration on the shared read port, so it pauses while the
++        // Gold unit, the engine or the scheduler holds that port
+         WALK_LOAD: begin
+-          walk_finish <= pending_finish[user];
+-          pending_finish[user] <= finish_mask[user];
+-          pending_stop[user] <= stop_mask[user];
+-          walk_index <= '0;
+-          walk_count <= user_reps == 3'd0 ? {1'b0, unit_count(user_units_code)} : {unit_count(user_units_code), 1'b0};
+-          walk <= WALK_PUSH;
++          if (!hold) begin
++            walk_finish <= pending_finish[user];
++            pending_finish[user] <= finish_mask[user];
++            pending_stop[user] <= stop_mask[user];
++            walk_index <= '0;
++            walk_count <= user_reps == 3'd0 ? {1'b0, unit_count(user_units_code)} : {unit_count(user_units_code), 1'b0};
++            walk <= WALK_PUSH;
++          end
+         end
+         WALK_PUSH: begin
+-          release_slot <= 1'b1;
+-          release_index <= push_slot;
+-          walk_index <= walk_index + 1'b1;
+-          if (walk_index == walk_count - 5'd1) begin
+-            done <= walk_finish;
+-            walk <= WALK_IDLE;
++          if (!hold) begin
++            release_slot <= 1'b1;
++            release_index <= push_slot;
++            walk_index <= walk_index + 1'b1;
++            if (walk_index == walk_count - 5'd1) begin
++              done <= walk_finish;
++              walk <= WALK_IDLE;
++            end
+           end
+         end
+         default: begin
 diff --git a/rtl/carrier/pass_sequencer.sv b/rtl/carrier/pass_sequencer.sv
-index ec5319f..2681339 100644
+index ec5319f..aeacef8 100644
 --- a/rtl/carrier/pass_sequencer.sv
 +++ b/rtl/carrier/pass_sequencer.sv
-@@ -88,6 +88,12 @@ module pass_sequencer (
-                 symbol_open <= 1'b1;
-                 symbol_start <= 1'b1;
-                 state <= LIST;
-+              end else if (symbol_open) begin
-+                // the open symbol's body was cut short, so it ends here as an invalid symbol
-+                // and the new symbol's first block waits until it is retired
-+                engine_symbol <= symbol;
-+                engine_invalid <= 1'b1;
-+                state <= LANE_END;
-               end
-             end else if (symbol_open) begin
-               state <= START;
-@@ -155,7 +161,7 @@ module pass_sequencer (
+@@ -155,7 +155,7 @@ module pass_sequencer (
    end
  
    // the on-air list is read a cycle after the symbol start, once the scheduler has made it
@@ -269,44 +282,89 @@ index ec5319f..2681339 100644
    assign busy = state != IDLE || symbol_start || symbol_end || lane_start || gold_start ||
                  engine_start || block_release;
 diff --git a/rtl/carrier/rep_combiner.sv b/rtl/carrier/rep_combiner.sv
-index 8843ccb..8889b8f 100644
+index 8843ccb..b3043b4 100644
 --- a/rtl/carrier/rep_combiner.sv
 +++ b/rtl/carrier/rep_combiner.sv
-@@ -17,6 +17,8 @@ module rep_combiner (
-     input  logic [4:0]  item_first,
+@@ -18,6 +18,8 @@ module rep_combiner (
      output logic        slot_write,
      output logic [4:0]  slot_write_index,
-+    output logic        slot_pending,
-+    output logic [4:0]  slot_pending_index,
  
++    input  logic        send_grant,
++    input  logic [4:0]  send_grant_slot,
      input  logic        send_start,
      input  logic [4:0]  send_slot,
-@@ -279,6 +281,8 @@ module rep_combiner (
-   end
+     input  logic [21:0] send_header,
+@@ -114,6 +116,13 @@ module rep_combiner (
+   assign send_read = send_active && !send_count[0] && send_count <= 7'd94;
+   assign port_free = !send_read;
  
-   assign item_ready = state == IDLE;
-+  assign slot_pending = state != IDLE;
-+  assign slot_pending_index = slot;
++  // an item for the slot whose packet is being read waits until the header has been formed and the
++  // slot's first word read, because the next codeword's first write is data symbol 0 of the slot
++  logic slot_reading;
++
++  assign slot_reading = (send_grant && send_grant_slot == slot) || (send_start && send_slot == slot) ||
++                        (send_active && send_count < 7'd3 && send_slot_q == slot);
++
+   // repetition memories
+   logic [2:0]  mem_en;
+   logic        mem_we;
+@@ -138,7 +147,7 @@ module rep_combiner (
+   logic combine_write;
  
-   // packet output
-   logic [31:0] held;
+   assign combine_read = state == READ && port_free;
+-  assign combine_write = state == WRITE && port_free;
++  assign combine_write = state == WRITE && port_free && !slot_reading;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -226,7 +235,9 @@ module rep_combiner (
+           end
+         end
+         DECIDE: begin
+-          if (first_use) begin
++          if (slot_reading) begin
++            state <= DECIDE;
++          end else if (first_use) begin
+             if (leading) begin
+               inv_seen[slot] <= invalid;
+               sat_seen[slot] <= clamped;
+@@ -265,7 +276,7 @@ module rep_combiner (
+           state <= WRITE;
+         end
+         WRITE: begin
+-          if (port_free) begin
++          if (combine_write) begin
+             slot_write <= 1'b1;
+             slot_write_index <= slot;
+             state <= IDLE;
 diff --git a/rtl/carrier/sample_buffer.sv b/rtl/carrier/sample_buffer.sv
-index 97db941..57413d7 100644
+index 97db941..efc5afe 100644
 --- a/rtl/carrier/sample_buffer.sv
 +++ b/rtl/carrier/sample_buffer.sv
-@@ -98,9 +98,12 @@ module sample_buffer #(
-         synced <= 1'b1;
+@@ -56,7 +56,8 @@ module sample_buffer #(
+   assign accept = enable && smp_valid && (synced || smp_index == 9'd0);
+   assign write_half = smp_index[IW];
+   assign write_index = smp_index[IW-1:0];
+-  assign closes = accept && (write_index == IW'(BLOCK_LEN - 1));
++  // a sample tagged invalid ends the symbol, at sample 511 or where the top cut the body short
++  assign closes = accept && (write_index == IW'(BLOCK_LEN - 1) || smp_invalid);
+ 
+   // sample storage
+   for (genvar h = 0; h < 2; h++) begin : g_half
+@@ -118,11 +119,11 @@ module sample_buffer #(
+           overrun <= 1'b1;
+         end
+         full[write_half] <= 1'b1;
+-        block[write_half] <= smp_index[8:IW];
++        block[write_half] <= smp_invalid ? '1 : smp_index[8:IW];
+         symbol[write_half] <= smp_symbol;
+         slot[write_half] <= smp_slot;
+         frame[write_half] <= smp_frame;
+-        invalid[write_half] <= smp_invalid && (smp_index == 9'd511);
++        invalid[write_half] <= smp_invalid;
+         age[write_half] <= '0;
        end
  
-+      // a cut symbol leaves its last block unfilled, so the next full half is served next
-       if (block_release) begin
-         full[served] <= 1'b0;
-         served <= ~served;
-+      end else if (!full[served] && full[~served]) begin
-+        served <= ~served;
-       end
- 
-       if (!enable && !full[0] && !full[1]) begin
 diff --git a/rtl/top/reg_block.sv b/rtl/top/reg_block.sv
 index 61acd37..973a430 100644
 --- a/rtl/top/reg_block.sv
@@ -321,119 +379,38 @@ index 61acd37..973a430 100644
    typedef enum logic [2:0] {
      IDLE,
 diff --git a/rtl/top/symbol_timer.sv b/rtl/top/symbol_timer.sv
-index 8e1c759..2a2260e 100644
+index 8e1c759..f529811 100644
 --- a/rtl/top/symbol_timer.sv
 +++ b/rtl/top/symbol_timer.sv
-@@ -58,6 +58,9 @@ module symbol_timer (
-   logic [9:0] pad_frame;
-   logic       body_take;
-   logic       timer_clk;
-+  logic       disarm_late;
-+  logic       load_now;
-+  logic       body_end;
- 
-   // watchdog
-   assign watchdog_fire = running && enable && !sample_valid && (quiet_cycles == 7'd89);
-@@ -93,6 +96,12 @@ module symbol_timer (
- 
-   assign invalid_now = symbol_invalid || (event_inserted && in_body) || (strobe_bad && in_symbol);
- 
-+  // a disarm inside a symbol body stops the timer only after body sample 511, because the partition
-+  // holds a symbol open until its last sample; the sample of the load's cycle is still taken
-+  assign disarm_late = load && !load_arm && running && in_body;
-+  assign load_now = load && !disarm_late;
-+  assign body_end = (in_symbol && (offset == 10'd527)) || (event_strobe && strobe_early_body);
-+
-   // next position for a plain advance
-   always_comb begin
-     next_symbol = position_symbol;
-@@ -139,7 +148,7 @@ module symbol_timer (
-       position_slot <= '0;
-       position_frame <= '0;
-       symbol_invalid <= 1'b0;
--    end else if (load) begin
-+    end else if (load_now) begin
-       armed <= load_arm;
-       running <= 1'b0;
-     end else if (!running) begin
-@@ -151,26 +160,34 @@ module symbol_timer (
-         position_frame <= start_frame;
-         symbol_invalid <= 1'b0;
-       end
--    end else if (event_valid) begin
--      if (event_strobe && strobe_late) begin
--        offset <= 10'd1;
--        symbol_invalid <= 1'b0;
--      end else if (event_strobe && strobe_early_body) begin
--        position_symbol <= position_symbol + 3'd1;
--        offset <= 10'd1;
--        symbol_invalid <= 1'b0;
--      end else if (event_strobe && strobe_early_guard) begin
--        position_symbol <= '0;
--        offset <= 10'd1;
--        position_slot <= (position_slot == 3'd4) ? 3'd0 : position_slot + 3'd1;
--        position_frame <= (position_slot == 3'd4) ? position_frame + 10'd1 : position_frame;
--        symbol_invalid <= 1'b0;
--      end else begin
--        position_symbol <= next_symbol;
--        offset <= next_offset;
--        position_slot <= next_slot;
--        position_frame <= next_frame;
--        symbol_invalid <= strobe_start ? 1'b0 : invalid_now;
-+    end else begin
-+      if (disarm_late) begin
-+        armed <= 1'b0;
-+      end
-+      if (event_valid) begin
-+        if ((disarm_late || !armed) && body_end) begin
-+          running <= 1'b0;
-+        end
-+        if (event_strobe && strobe_late) begin
-+          offset <= 10'd1;
-+          symbol_invalid <= 1'b0;
-+        end else if (event_strobe && strobe_early_body) begin
-+          position_symbol <= position_symbol + 3'd1;
-+          offset <= 10'd1;
-+          symbol_invalid <= 1'b0;
-+        end else if (event_strobe && strobe_early_guard) begin
-+          position_symbol <= '0;
-+          offset <= 10'd1;
-+          position_slot <= (position_slot == 3'd4) ? 3'd0 : position_slot + 3'd1;
-+          position_frame <= (position_slot == 3'd4) ? position_frame + 10'd1 : position_frame;
-+          symbol_invalid <= 1'b0;
-+        end else begin
-+          position_symbol <= next_symbol;
-+          offset <= next_offset;
-+          position_slot <= next_slot;
-+          position_frame <= next_frame;
-+          symbol_invalid <= strobe_start ? 1'b0 : invalid_now;
-+        end
-       end
+@@ -175,7 +175,8 @@ module symbol_timer (
      end
    end
-@@ -183,7 +200,7 @@ module symbol_timer (
-       pad_symbol <= '0;
-       pad_slot <= '0;
-       pad_frame <= '0;
--    end else if (running && event_valid && event_strobe && strobe_early_body && !load) begin
-+    end else if (running && event_valid && event_strobe && strobe_early_body && !load_now) begin
-       pad_count <= 3'(10'd528 - offset);
-       pad_index <= body_index;
-       pad_symbol <= position_symbol;
-@@ -196,14 +213,14 @@ module symbol_timer (
-   end
  
-   // body samples to the partition
--  assign body_take = running && !load && event_valid && in_body && !(event_strobe && strobe_early_body);
-+  assign body_take = running && !load_now && event_valid && in_body && !(event_strobe && strobe_early_body);
- 
-   always_ff @(posedge core_clk or negedge core_rst_n) begin
+-  // zero padding after an early strobe
++  // zero padding after an early strobe, and one closing sample for a body that a load cuts short,
++  // because the partition holds a symbol open until a sample tagged invalid or sample 511 ends it
+   always_ff @(posedge timer_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-       smp_valid <= 1'b0;
-       strobe_error <= 1'b0;
-     end else begin
--      strobe_error <= running && !load && strobe_bad;
-+      strobe_error <= running && !load_now && strobe_bad;
-       smp_valid <= (pad_count != 3'd0) || body_take;
-     end
-   end
+       pad_count <= '0;
+@@ -189,6 +190,12 @@ module symbol_timer (
+       pad_symbol <= position_symbol;
+       pad_slot <= position_slot;
+       pad_frame <= position_frame;
++    end else if (running && load && in_body && (offset > 10'd16)) begin
++      pad_count <= 3'd1;
++      pad_index <= body_index;
++      pad_symbol <= position_symbol;
++      pad_slot <= position_slot;
++      pad_frame <= position_frame;
+     end else if (pad_count != 3'd0) begin
+       pad_count <= pad_count - 3'd1;
+       pad_index <= pad_index + 9'd1;
+@@ -225,7 +232,7 @@ module symbol_timer (
+         smp_symbol <= pad_symbol;
+         smp_slot <= pad_slot;
+         smp_frame <= pad_frame;
+-        smp_invalid <= pad_index == 9'd511;
++        smp_invalid <= pad_count == 3'd1;
+       end else if (body_take) begin
+         smp_i <= event_inserted ? 12'd0 : sample_i;
+         smp_q <= event_inserted ? 12'd0 : sample_q;
