@@ -321,7 +321,8 @@ period, counted from the falling edge, and ``scan_out`` an output delay of
    * - ``smp_invalid``
      - in
      - 1
-     - on the sample with index 511 only: the symbol is invalid
+     - the symbol is invalid. Set on body sample 511, or on a closing sample
+       at a lower index, which ends the symbol
    * - ``cfg_req``
      - in
      - 1
@@ -388,6 +389,17 @@ period, counted from the falling edge, and ``scan_out`` an output delay of
      - 1
      - level, the sticky overrun bit
 
+The body samples of a symbol must arrive on ``smp_*`` in index order from 0,
+and the partition holds the symbol open until a sample ends it. Body sample
+511 ends it. A sample tagged invalid at a lower index also ends it, as the
+symbol timer's closing sample of a body that a load cut short: that sample
+closes the block that holds its index as the symbol's last block, and the
+symbol is processed as invalid. Body sample 0 of the next symbol must then
+come at least two lane passes and their start-up, 2 x (32 x ``BLOCK_LEN`` +
+8) cycles, after the closing sample. The symbol timer discards at least the
+16 cyclic-prefix samples in between (1,020 cycles at the front end's rate),
+which meets this for ``BLOCK_LEN`` up to 15, the design's 8 among them.
+
 Registers
 =========
 
@@ -416,7 +428,10 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
      - RW
      - [3:0] timer enable per carrier (0). Samples of a disabled carrier are
        discarded ahead of its symbol timer, which neither starts nor
-       advances.
+       advances. A carrier must be disabled only while its timer is stopped
+       (TIMER_STATUS[17] = 0, for example after a TIMER_LOAD with [31] = 0),
+       because a body left short without its closing sample holds the
+       partition's symbol open.
    * - 0x0008
      - STATUS
      - RO
@@ -450,8 +465,8 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
      - REVISION
      - RO
      - [15:8] major release, [7:0] minor release, [31:16] zero. Release 1.3
-       reads 0x0000_0103, release 1.4 0x0000_0104 and release 1.5
-       0x0000_0105.
+       reads 0x0000_0103, release 1.4 0x0000_0104, release 1.5 0x0000_0105
+       and release 1.6 0x0000_0106.
    * - 0x0100 + 0x20 x c
      - GAIN
      - RW
@@ -504,6 +519,9 @@ no reset. In releases 1.0 to 1.2 its address is unmapped.
      - ignored, OKAY, as for the other read-only registers
    * - 1.5
      - 0x0000_0105 with OKAY
+     - ignored, OKAY, as for the other read-only registers
+   * - 1.6
+     - 0x0000_0106 with OKAY
      - ignored, OKAY, as for the other read-only registers
 
 Partition registers
@@ -669,10 +687,13 @@ reset. A write to TIMER_LOAD with [31] = 1 arms it, and the next sample of
 that carrier with ``fe_symbol_start`` set becomes cyclic-prefix sample 0 of
 symbol 0 of the loaded slot and frame. From then on every sample advances
 the position by one, and the armed bit stays set. A load while the timer runs
-takes effect at the next strobe in the same way, and the symbol body that it
-cuts short is not delivered. Body samples are sent to the partition with their
-index, symbol, slot and frame, and cyclic-prefix and guard samples are
-discarded.
+stops it, and with [31] = 1 it starts again at the next strobe in the same
+way. A load that stops the timer after body sample 0 and before body sample
+511 of a symbol has been sent cuts that body short. The timer then sends one
+closing sample, zero and tagged invalid, with the next body index, so that
+the partition ends the symbol and processes it as invalid (section Partition
+ports). Body samples are sent to the partition with their index, symbol,
+slot and frame, and cyclic-prefix and guard samples are discarded.
 
 While the timer runs, a strobe on a sample at position p is compared with
 the nearest symbol start, d = p - start. The start of the next slot counts
@@ -784,13 +805,11 @@ with A = 2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
 10430, 5215, 2608, 1304, 652, 326, 163, 81, and theta = wrap24(th).
 
 Symbol 4 of every slot is the DMRS. Its reference bit is
-b = G[s] XOR parity(h AND s), with s = slots_tx mod 16, h = cell identity
-mod 16 and G[s] = c(s) of the Gold sequence below with c_init = 35
-(3GPP TS 36.211, NPUSCH demodulation reference signal). The reference angle
-is 2^21 (45 degrees) for b = 0 and 5 x 2^21 (225 degrees) for b = 1. Note
-that the standard runs the DMRS sequence on across resource units, while
-this design repeats it every 16 slots. The model and the RTL implement the
-same rule.
+b = c(n) XOR parity(h AND (n mod 16)), with n = slots_tx, h = cell identity
+mod 16 and c(n) the Gold sequence below with c_init = 35, which runs on over
+the whole transmission (3GPP TS 36.211, NPUSCH demodulation reference
+signal). The reference angle is 2^21 (45 degrees) for b = 0 and
+5 x 2^21 (225 degrees) for b = 1.
 
 On a data symbol the reference is the hard decision. For π/2-BPSK,
 d = bit 23 of wrap24(theta + 2^21) and the reference is 2^21 + d x 2^23. For
@@ -874,6 +893,13 @@ scrambling seed is c_init = RNTI x 2^14 + (nf mod 2) x 2^13 +
 floor(ns / 2) x 2^9 + cell identity (3GPP TS 36.211, NPUSCH scrambling),
 where nf and ns (0 to 4) are the frame and slot of the first slot of the
 current repetition. The sequence is seeded again at every repetition.
+
+When the first block of a symbol has filled, the Gold unit walks the users on
+air in increasing user index. On a data symbol it steps both registers 28 bits a
+cycle to the user's position. On the DMRS symbol it gives each user
+c(slots_tx) of c_init = 35 as z^(slots_tx + 1600) modulo the two registers'
+characteristic polynomials, by square and multiply over the 15 bits of the
+exponent, 18 cycles a user. The engine's run of a symbol waits for the walk.
 
 Soft demapper
 -------------
@@ -995,7 +1021,10 @@ Handshakes
        ``sym_req`` rises again after the packet if another one is queued.
        The arbiter must not grant again before ``sym_last``. ``sym_req``
        also falls without a grant when the waiting packet is dropped. A
-       grant when no request is raised is ignored.
+       grant when no request is raised is ignored, and so is a grant that
+       meets the drop of its packet: no header follows, ``sym_req`` is low
+       from edge n + 2 as after a taken grant, and ``sym_arbiter`` gives the
+       grant up 64 cycles after it.
    * - ``dec_*``
      - A word is transferred on a ``dec_clk`` edge with ``dec_valid`` and
        ``dec_ready`` both high. Once ``dec_valid`` is high, it stays high and
@@ -1038,7 +1067,11 @@ Concurrent requests
        signalled on ``sts_drop`` only when the user's next codeword writes
        the slot (a first write or an add) before the packet is read. This
        also applies to the packet whose request is raised, which then
-       withdraws ``sym_req`` without a grant.
+       withdraws ``sym_req`` without a grant. Once a grant is taken the
+       packet is read whole: an item of the repetition combiner for that
+       slot waits in the combiner from the cycle in which the grant is taken
+       until the header has been formed and the slot's first word read, at
+       most 5 cycles, and then writes the next codeword's data with no drop.
    * - packet arriving at a full soft-bit buffer
      - The buffer checks the room at the header. A packet that does not fit
        whole is dropped, counted in SB_DROPS and flagged in IRQ_STATUS[13].
