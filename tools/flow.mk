@@ -7,7 +7,8 @@ SIGNOFF_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))
 
 # the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1's layout with ECO 1,
 # 1.3 release 1.2's layout with ECO 2, 1.4 release 1.3's layout with ECO 3, 1.5 release 1.4's layout with
-# ECO 4. OUTLINE alone selects the release first built on it; each outline is built in folders of its own
+# ECO 4, 1.6 release 1.5's layout with ECO 5. OUTLINE alone selects the release first built on it; each
+# outline is built in folders of its own
 RELEASE_OF_base := 1.0
 RELEASE_OF_compact := 1.1
 OUTLINE_OF_1.0 := base
@@ -16,15 +17,16 @@ OUTLINE_OF_1.2 := compact
 OUTLINE_OF_1.3 := compact
 OUTLINE_OF_1.4 := compact
 OUTLINE_OF_1.5 := compact
+OUTLINE_OF_1.6 := compact
 ifneq ($(origin OUTLINE),undefined)
 ifeq ($(filter base compact,$(OUTLINE)),)
 $(error OUTLINE is $(OUTLINE), not base or compact)
 endif
 RELEASE ?= $(RELEASE_OF_$(OUTLINE))
 endif
-RELEASE ?= 1.5
-ifeq ($(filter 1.0 1.1 1.2 1.3 1.4 1.5,$(RELEASE)),)
-$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
+RELEASE ?= 1.6
+ifeq ($(filter 1.0 1.1 1.2 1.3 1.4 1.5 1.6,$(RELEASE)),)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
 endif
 OUTLINE ?= $(OUTLINE_OF_$(RELEASE))
 ifneq ($(OUTLINE),$(OUTLINE_OF_$(RELEASE)))
@@ -39,6 +41,7 @@ ECO_OF_1.2 := eco1
 ECO_OF_1.3 := eco2
 ECO_OF_1.4 := eco3
 ECO_OF_1.5 := eco4
+ECO_OF_1.6 := eco5
 ECO := $(ECO_OF_$(RELEASE))
 RELEASE_SUFFIX := $(OUTLINE_SUFFIX)$(if $(ECO),-$(ECO))
 CARRIER_DESIGN := designs/carrier_rx$(if $(ECO),_$(ECO)).json
