@@ -12,6 +12,7 @@ include tools/eco.mk
 include tools/eco2.mk
 include tools/eco3.mk
 include tools/eco4.mk
+include tools/eco5.mk
 
 # clock tree, routing, gds and the final views, each stage redone only when its inputs changed
 $(eval $(call carrier_late_stage,4_cts,carrier-place,$(CARRIER_PLACED) $(CARRIER_SDC) flow/carrier_rx/cts.tcl flow/carrier_rx/clock_figures.tcl,4_1_cts 4_cts))
