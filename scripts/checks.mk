@@ -189,6 +189,7 @@ hold-classes-self-test: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF
 REVISION_OF_1.3 := 0x0103
 REVISION_OF_1.4 := 0x0104
 REVISION_OF_1.5 := 0x0105
+REVISION_OF_1.6 := 0x0106
 REVISION_NETLIST ?= $(TOP_RELEASE_RESULTS)/6_final.v
 REVISION_CHECK = python3 scripts/revision_check.py $(REVISION_NETLIST) \
   --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --expected $(REVISION_OF_$(RELEASE))
