@@ -73,8 +73,9 @@ ECO5_CONE_OPTIONS := --prefix eco5_ --expected 245 --hold u_gold.state=4 --hold 
   --hold u_gold.distance=0
 ECO5_FILL := FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PREFIX=eco5_fill_
 
-# the top's timer cones against release 1.5's netlist, with REVISION left at 0x0105 in the reference
-ECO5_TOP_CONE_OPTIONS := --prefix eco5_ --expected 380
+# the top's timer cones against release 1.5's netlist, with REVISION left at 0x0105 in the reference; a cone
+# is copied only where no joining gate serves, which left 77 more of the database's cells in the trial
+ECO5_TOP_CONE_OPTIONS := --prefix eco5_ --expected 380 --keep-database
 
 # the top's REVISION, moved in metal
 ECO5_REVISION := ECO_REVISION=0x0106 ECO_THREADS=2
