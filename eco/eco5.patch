@@ -1,6 +1,6 @@
 ECO 5 (release 1.6): whole packets at a grant that meets the next codeword's write, the DMRS
-reference sequence run on over the whole transmission, a closing sample for a symbol body that a
-timer load cuts short, a retire walk that keeps off the shared read port, and REVISION 0x0106
+reference sequence run on over the whole transmission, whole symbol bodies after a timer load, a
+retire walk that keeps off the shared read port, and REVISION 0x0106
 
 Reason: three faults of release 1.5 give wrong data or a stalled partition in a system built as the
 documents say, each shown by a run of the testbench that fails on release 1.5's RTL, and the review
@@ -11,16 +11,18 @@ of this change found a fourth on the read port that the Gold unit now holds at e
   readout had read them, so the packet carried part of the next codeword and no drop was counted.
   The combiner now keeps an item for the slot being read out in DECIDE or WRITE from the cycle in
   which the queue takes the grant until the header has been formed and the slot's first word read,
-  so every grant still gives the whole packet.
+  and a first write sets the slot's flags in the cycle of its data write, so every grant gives the
+  whole packet.
 - The DMRS reference bit came from c(0) to c(15) of c_init = 35, indexed by slots_tx mod 16, where
   3GPP TS 36.211 runs c(n) on over the whole transmission, so every codeword of more than 16 slots
   from a standard UE lost its second half. The Gold unit now also walks the users on air at the
   DMRS symbol and gives each c(slots_tx), computed as z^(slots_tx + 1600) modulo each register's
   polynomial by square and multiply, one exponent bit a cycle.
 - A TIMER_LOAD inside a symbol body stopped the timer and left the body short of sample 511, so the
-  partition held that symbol open for good. The timer now sends one zero sample tagged invalid at
-  the next body index when a load stops it inside a body, and the partition's sample buffer ends
-  the symbol at any sample tagged invalid, closing that block as the symbol's last.
+  partition held that symbol open for good. A load still stops the timer at once, but the body
+  under way is now sent to sample 511, with the carrier's samples or, while the carrier is
+  disabled, with the watchdog's zero samples; a stopped, armed timer starts at a strobe only after
+  that body, or in its last four samples after padding them. The partition is unchanged.
 - A retire walk that started in the cycle in which the sequencer opened a symbol read the user's
   configuration through the shared read port after the Gold unit had taken it, and freed the wrong
   accumulator slots. The walk now pauses while the port is held.
@@ -282,7 +284,7 @@ index ec5319f..aeacef8 100644
    assign busy = state != IDLE || symbol_start || symbol_end || lane_start || gold_start ||
                  engine_start || block_release;
 diff --git a/rtl/carrier/rep_combiner.sv b/rtl/carrier/rep_combiner.sv
-index 8843ccb..b3043b4 100644
+index 8843ccb..20157f9 100644
 --- a/rtl/carrier/rep_combiner.sv
 +++ b/rtl/carrier/rep_combiner.sv
 @@ -18,6 +18,8 @@ module rep_combiner (
@@ -317,54 +319,41 @@ index 8843ccb..b3043b4 100644
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -226,7 +235,9 @@ module rep_combiner (
+@@ -226,14 +235,9 @@ module rep_combiner (
            end
          end
          DECIDE: begin
 -          if (first_use) begin
+-            if (leading) begin
+-              inv_seen[slot] <= invalid;
+-              sat_seen[slot] <= clamped;
+-            end else begin
+-              inv_seen[slot] <= inv_seen[slot] | invalid;
+-              sat_seen[slot] <= sat_seen[slot] | clamped;
+-            end
 +          if (slot_reading) begin
 +            state <= DECIDE;
 +          end else if (first_use) begin
-             if (leading) begin
-               inv_seen[slot] <= invalid;
-               sat_seen[slot] <= clamped;
-@@ -265,7 +276,7 @@ module rep_combiner (
+             state <= WRITE;
+           end else if (invalid) begin
+             inv_seen[slot] <= 1'b1;
+@@ -265,7 +269,15 @@ module rep_combiner (
            state <= WRITE;
          end
          WRITE: begin
 -          if (port_free) begin
++          // a first write takes the slot's flags with its data, so a packet being read keeps its own
 +          if (combine_write) begin
++            if (first_use && leading) begin
++              inv_seen[slot] <= invalid;
++              sat_seen[slot] <= clamped;
++            end else if (first_use) begin
++              inv_seen[slot] <= inv_seen[slot] | invalid;
++              sat_seen[slot] <= sat_seen[slot] | clamped;
++            end
              slot_write <= 1'b1;
              slot_write_index <= slot;
              state <= IDLE;
-diff --git a/rtl/carrier/sample_buffer.sv b/rtl/carrier/sample_buffer.sv
-index 97db941..efc5afe 100644
---- a/rtl/carrier/sample_buffer.sv
-+++ b/rtl/carrier/sample_buffer.sv
-@@ -56,7 +56,8 @@ module sample_buffer #(
-   assign accept = enable && smp_valid && (synced || smp_index == 9'd0);
-   assign write_half = smp_index[IW];
-   assign write_index = smp_index[IW-1:0];
--  assign closes = accept && (write_index == IW'(BLOCK_LEN - 1));
-+  // a sample tagged invalid ends the symbol, at sample 511 or where the top cut the body short
-+  assign closes = accept && (write_index == IW'(BLOCK_LEN - 1) || smp_invalid);
- 
-   // sample storage
-   for (genvar h = 0; h < 2; h++) begin : g_half
-@@ -118,11 +119,11 @@ module sample_buffer #(
-           overrun <= 1'b1;
-         end
-         full[write_half] <= 1'b1;
--        block[write_half] <= smp_index[8:IW];
-+        block[write_half] <= smp_invalid ? '1 : smp_index[8:IW];
-         symbol[write_half] <= smp_symbol;
-         slot[write_half] <= smp_slot;
-         frame[write_half] <= smp_frame;
--        invalid[write_half] <= smp_invalid && (smp_index == 9'd511);
-+        invalid[write_half] <= smp_invalid;
-         age[write_half] <= '0;
-       end
- 
 diff --git a/rtl/top/reg_block.sv b/rtl/top/reg_block.sv
 index 61acd37..973a430 100644
 --- a/rtl/top/reg_block.sv
@@ -379,38 +368,129 @@ index 61acd37..973a430 100644
    typedef enum logic [2:0] {
      IDLE,
 diff --git a/rtl/top/symbol_timer.sv b/rtl/top/symbol_timer.sv
-index 8e1c759..f529811 100644
+index 8e1c759..2d7b4f1 100644
 --- a/rtl/top/symbol_timer.sv
 +++ b/rtl/top/symbol_timer.sv
-@@ -175,7 +175,8 @@ module symbol_timer (
-     end
+@@ -58,14 +58,24 @@ module symbol_timer (
+   logic [9:0] pad_frame;
+   logic       body_take;
+   logic       timer_clk;
++  logic       sample_taken;
++  logic       moving;
++  logic       restart;
++  logic       pad_start;
++
++  // a load stops the timer at once, but the symbol body under way is still sent whole, with inserted
++  // zero samples while the carrier is disabled, because the partition holds a symbol open until its
++  // body sample 511
++  assign sample_taken = sample_valid && enable;
++  assign moving = running || in_body;
+ 
+   // watchdog
+-  assign watchdog_fire = running && enable && !sample_valid && (quiet_cycles == 7'd89);
++  assign watchdog_fire = moving && (enable || in_body) && !sample_taken && (quiet_cycles == 7'd89);
+ 
+   always_ff @(posedge core_clk or negedge core_rst_n) begin
+     if (!core_rst_n) begin
+       quiet_cycles <= '0;
+-    end else if (!running || !enable || sample_valid) begin
++    end else if (!moving || !(enable || in_body) || sample_taken) begin
+       quiet_cycles <= '0;
+     end else if (watchdog_fire) begin
+       quiet_cycles <= 7'd30;
+@@ -75,9 +85,9 @@ module symbol_timer (
    end
  
--  // zero padding after an early strobe
-+  // zero padding after an early strobe, and one closing sample for a body that a load cuts short,
-+  // because the partition holds a symbol open until a sample tagged invalid or sample 511 ends it
-   always_ff @(posedge timer_clk or negedge core_rst_n) begin
+   // sample events
+-  assign event_valid = (sample_valid && enable) || watchdog_fire;
+-  assign event_strobe = sample_valid && enable && sample_start;
+-  assign event_inserted = !sample_valid;
++  assign event_valid = sample_taken || watchdog_fire;
++  assign event_strobe = sample_taken && sample_start;
++  assign event_inserted = !sample_taken;
+ 
+   // position of this event
+   assign in_symbol = position_symbol != GUARD;
+@@ -93,6 +103,11 @@ module symbol_timer (
+ 
+   assign invalid_now = symbol_invalid || (event_inserted && in_body) || (strobe_bad && in_symbol);
+ 
++  // a stopped timer that is armed starts at a strobe, but inside a body still being sent only in its
++  // last four samples, which are then padded as after an early strobe
++  assign restart = !running && !load && armed && event_strobe && !(in_body && (offset < 10'd524));
++  assign pad_start = event_strobe && !load && ((running && strobe_early_body) || (restart && in_body));
++
+   // next position for a plain advance
+   always_comb begin
+     next_symbol = position_symbol;
+@@ -134,32 +149,36 @@ module symbol_timer (
      if (!core_rst_n) begin
-       pad_count <= '0;
-@@ -189,6 +190,12 @@ module symbol_timer (
+       armed <= 1'b0;
+       running <= 1'b0;
++    end else if (load) begin
++      armed <= load_arm;
++      running <= 1'b0;
++    end else if (restart) begin
++      running <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge timer_clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
+       position_symbol <= '0;
+       offset <= '0;
+       position_slot <= '0;
+       position_frame <= '0;
+       symbol_invalid <= 1'b0;
+-    end else if (load) begin
+-      armed <= load_arm;
+-      running <= 1'b0;
+-    end else if (!running) begin
+-      if (armed && event_strobe) begin
+-        running <= 1'b1;
+-        position_symbol <= '0;
+-        offset <= 10'd1;
+-        position_slot <= start_slot;
+-        position_frame <= start_frame;
+-        symbol_invalid <= 1'b0;
+-      end
+-    end else if (event_valid) begin
+-      if (event_strobe && strobe_late) begin
++    end else if (restart) begin
++      position_symbol <= '0;
++      offset <= 10'd1;
++      position_slot <= start_slot;
++      position_frame <= start_frame;
++      symbol_invalid <= 1'b0;
++    end else if (event_valid && (in_body || (running && !load))) begin
++      if (running && !load && event_strobe && strobe_late) begin
+         offset <= 10'd1;
+         symbol_invalid <= 1'b0;
+-      end else if (event_strobe && strobe_early_body) begin
++      end else if (running && !load && event_strobe && strobe_early_body) begin
+         position_symbol <= position_symbol + 3'd1;
+         offset <= 10'd1;
+         symbol_invalid <= 1'b0;
+-      end else if (event_strobe && strobe_early_guard) begin
++      end else if (running && !load && event_strobe && strobe_early_guard) begin
+         position_symbol <= '0;
+         offset <= 10'd1;
+         position_slot <= (position_slot == 3'd4) ? 3'd0 : position_slot + 3'd1;
+@@ -183,7 +202,7 @@ module symbol_timer (
+       pad_symbol <= '0;
+       pad_slot <= '0;
+       pad_frame <= '0;
+-    end else if (running && event_valid && event_strobe && strobe_early_body && !load) begin
++    end else if (pad_start) begin
+       pad_count <= 3'(10'd528 - offset);
+       pad_index <= body_index;
        pad_symbol <= position_symbol;
-       pad_slot <= position_slot;
-       pad_frame <= position_frame;
-+    end else if (running && load && in_body && (offset > 10'd16)) begin
-+      pad_count <= 3'd1;
-+      pad_index <= body_index;
-+      pad_symbol <= position_symbol;
-+      pad_slot <= position_slot;
-+      pad_frame <= position_frame;
-     end else if (pad_count != 3'd0) begin
-       pad_count <= pad_count - 3'd1;
-       pad_index <= pad_index + 9'd1;
-@@ -225,7 +232,7 @@ module symbol_timer (
-         smp_symbol <= pad_symbol;
-         smp_slot <= pad_slot;
-         smp_frame <= pad_frame;
--        smp_invalid <= pad_index == 9'd511;
-+        smp_invalid <= pad_count == 3'd1;
-       end else if (body_take) begin
-         smp_i <= event_inserted ? 12'd0 : sample_i;
-         smp_q <= event_inserted ? 12'd0 : sample_q;
+@@ -196,7 +215,7 @@ module symbol_timer (
+   end
+ 
+   // body samples to the partition
+-  assign body_take = running && !load && event_valid && in_body && !(event_strobe && strobe_early_body);
++  assign body_take = event_valid && in_body && !pad_start;
+ 
+   always_ff @(posedge core_clk or negedge core_rst_n) begin
+     if (!core_rst_n) begin
