@@ -321,8 +321,7 @@ period, counted from the falling edge, and ``scan_out`` an output delay of
    * - ``smp_invalid``
      - in
      - 1
-     - the symbol is invalid. Set on body sample 511, or on a closing sample
-       at a lower index, which ends the symbol
+     - on the sample with index 511 only: the symbol is invalid
    * - ``cfg_req``
      - in
      - 1
@@ -389,16 +388,10 @@ period, counted from the falling edge, and ``scan_out`` an output delay of
      - 1
      - level, the sticky overrun bit
 
-The body samples of a symbol must arrive on ``smp_*`` in index order from 0,
-and the partition holds the symbol open until a sample ends it. Body sample
-511 ends it. A sample tagged invalid at a lower index also ends it, as the
-symbol timer's closing sample of a body that a load cut short: that sample
-closes the block that holds its index as the symbol's last block, and the
-symbol is processed as invalid. Body sample 0 of the next symbol must then
-come at least two lane passes and their start-up, 2 x (32 x ``BLOCK_LEN`` +
-8) cycles, after the closing sample. The symbol timer discards at least the
-16 cyclic-prefix samples in between (1,020 cycles at the front end's rate),
-which meets this for ``BLOCK_LEN`` up to 15, the design's 8 among them.
+Every symbol on ``smp_*`` must carry body samples 0 to 511 in index order.
+The partition holds a symbol open until body sample 511 has filled its last
+block, so a body that stops short leaves the partition waiting. The symbol
+timer always sends whole bodies (section Symbol timer).
 
 Registers
 =========
@@ -428,10 +421,8 @@ parentheses. Carrier c (0 to 3) has its registers at 0x0100 + 0x20 x c.
      - RW
      - [3:0] timer enable per carrier (0). Samples of a disabled carrier are
        discarded ahead of its symbol timer, which neither starts nor
-       advances. A carrier must be disabled only while its timer is stopped
-       (TIMER_STATUS[17] = 0, for example after a TIMER_LOAD with [31] = 0),
-       because a body left short without its closing sample holds the
-       partition's symbol open.
+       advances, except that a symbol body under way is completed with
+       inserted zero samples (section Symbol timer).
    * - 0x0008
      - STATUS
      - RO
@@ -617,7 +608,11 @@ the symbol's end, 1 + u cycles after the walk starts for user u. The queue
 frees slot k of the stopped user's S slots 5 + k cycles after the stop
 applies, so an activation over them is accepted when it is taken 5 + S or
 more cycles after the stop applied and refused before. The queue waits
-while the scheduler's walk, the Gold sequence or the loop engine is busy.
+while the scheduler's walk, the Gold sequence or the loop engine is busy,
+and pauses its walk over a user while one of them is. A stop that applies
+outside a symbol in the cycle in which the partition opens the next one
+therefore frees its slots only after that symbol's Gold walk, which takes
+up to about 2,000 cycles for 32 users.
 For stops inside a symbol, with the Gold sequence and the loop engine idle,
 it starts after the walk's last cycle, cycle 32 counted from the walk's
 start, and frees the users stopped at the same symbol end one after another
@@ -688,11 +683,12 @@ that carrier with ``fe_symbol_start`` set becomes cyclic-prefix sample 0 of
 symbol 0 of the loaded slot and frame. From then on every sample advances
 the position by one, and the armed bit stays set. A load while the timer runs
 stops it, and with [31] = 1 it starts again at the next strobe in the same
-way. A load that stops the timer after body sample 0 and before body sample
-511 of a symbol has been sent cuts that body short. The timer then sends one
-closing sample, zero and tagged invalid, with the next body index, so that
-the partition ends the symbol and processes it as invalid (section Partition
-ports). Body samples are sent to the partition with their index, symbol,
+way. A symbol body under way at the load is still sent whole: the stopped
+timer advances with the carrier's samples to body sample 511 and sends it,
+and only then waits for the strobe. A strobe within that body starts the
+timer only in its last four samples, which are padded as after an early
+strobe below. An earlier strobe there is ignored and tags the symbol
+invalid. Body samples are sent to the partition with their index, symbol,
 slot and frame, and cyclic-prefix and guard samples are discarded.
 
 While the timer runs, a strobe on a sample at position p is compared with
@@ -718,9 +714,10 @@ no symbol.
      - the strobe is ignored, the symbol that contains p is tagged invalid
        and TIMER_ERRORS of the carrier is incremented
 
-While the timer is armed and running, a carrier that delivers no sample for
-90 core cycles receives an inserted zero sample, and another every 60 cycles
-until samples resume. Every symbol that receives an inserted body sample is
+While the timer runs, and while it completes a body after a load or with the
+carrier disabled, a carrier that delivers no sample for 90 core cycles
+receives an inserted zero sample, and another every 60 cycles until samples
+resume. Every symbol that receives an inserted body sample is
 tagged invalid. The invalid tag travels on ``smp_invalid`` with body sample
 511. The timer counts through a ``dfe_rst_n`` reset in this way. A core reset
 disarms it.

@@ -159,10 +159,10 @@ east.
    only corrects the timer phase within a window of four samples. The timer
    removes the cyclic prefix and the guard and tags every body sample with its
    index, symbol, slot and frame. A symbol whose body does not contain exactly
-   512 received samples is padded or cut to 512 and tagged invalid, except a
-   body that a timer load stops, which ends with a closing sample tagged
-   invalid at its next index. The body samples of carrier c are sent to
-   ``u_carrier<c>`` only, on its ``smp_*`` port.
+   512 received samples is padded or cut to 512 and tagged invalid. A body
+   under way when software loads or disables the timer is still sent whole.
+   The body samples of carrier c are sent to ``u_carrier<c>`` only, on its
+   ``smp_*`` port.
 #. ``axi_slave`` on ``axi_clk``, ``axi_bridge`` and ``reg_block`` on
    ``core_clk`` implement the AXI4-Lite registers and the interrupt. The
    bridge is the only crossing between the two synchronous clocks.
