@@ -608,11 +608,10 @@ the symbol's end, 1 + u cycles after the walk starts for user u. The queue
 frees slot k of the stopped user's S slots 5 + k cycles after the stop
 applies, so an activation over them is accepted when it is taken 5 + S or
 more cycles after the stop applied and refused before. The queue waits
-while the scheduler's walk, the Gold sequence or the loop engine is busy,
-and pauses its walk over a user while one of them is. A stop that applies
-outside a symbol in the cycle in which the partition opens the next one
-therefore frees its slots only after that symbol's Gold walk, which takes
-up to about 2,000 cycles for 32 users.
+while the scheduler's walk, the Gold sequence or the loop engine is busy.
+A stop that applies outside a symbol in the cycle in which the partition
+opens the next one frees its slots at the cycles above, and that symbol's
+Gold walk and first pass wait until the queue has freed them.
 For stops inside a symbol, with the Gold sequence and the loop engine idle,
 it starts after the walk's last cycle, cycle 32 counted from the walk's
 start, and frees the users stopped at the same symbol end one after another

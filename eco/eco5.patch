@@ -25,7 +25,8 @@ of this change found a fourth on the read port that the Gold unit now holds at e
   that body, or in its last four samples after padding them. The partition is unchanged.
 - A retire walk that started in the cycle in which the sequencer opened a symbol read the user's
   configuration through the shared read port after the Gold unit had taken it, and freed the wrong
-  accumulator slots. The walk now pauses while the port is held.
+  accumulator slots. The sequencer now starts the symbol's Gold walk only once the retire walk
+  has ended.
 
 REVISION_VALUE becomes 0x0106. In the layout, bits 0 and 1 move between their tie cells in metal,
 and the symbol timer's change is a change of logic at the top. No register is added or removed at
@@ -204,7 +205,7 @@ index 79fc7cc..97bce35 100644
  
    always_comb begin
 diff --git a/rtl/carrier/packet_queue.sv b/rtl/carrier/packet_queue.sv
-index 5876c81..1ed4e97 100644
+index 5876c81..1073a55 100644
 --- a/rtl/carrier/packet_queue.sv
 +++ b/rtl/carrier/packet_queue.sv
 @@ -21,6 +21,8 @@ module packet_queue (
@@ -216,12 +217,7 @@ index 5876c81..1ed4e97 100644
      output logic        send_start,
      output logic [4:0]  send_slot,
      output logic [21:0] send_header,
-@@ -88,10 +90,12 @@ module packet_queue (
-   assign push_unit = user_reps == 3'd0 ? walk_index[3:0] : walk_index[4:1];
-   assign push_rv = user_reps != 3'd0 && walk_index[0];
-   assign push_combined = user_reps == 3'd0 ? 7'd1 : 7'd1 << (user_reps - 3'd1);
--  assign push = walk == WALK_PUSH && walk_finish && count != 6'd32;
-+  assign push = walk == WALK_PUSH && !hold && walk_finish && count != 6'd32;
+@@ -92,6 +94,8 @@ module packet_queue (
    assign head = entries[read_pointer];
    assign start_send = read == READ_REQUEST && grant && queued[head] && !(slot_write && slot_write_index == head);
    assign pop = (read == READ_IDLE && count != '0 && !queued[head]) || start_send;
@@ -230,51 +226,29 @@ index 5876c81..1ed4e97 100644
  
    // retire walk
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -118,21 +122,27 @@ module packet_queue (
-             walk <= WALK_LOAD;
-           end
-         end
-+        // the walk reads the user's configuration on the shared read port, so it pauses while the
-+        // Gold unit, the engine or the scheduler holds that port
-         WALK_LOAD: begin
--          walk_finish <= pending_finish[user];
--          pending_finish[user] <= finish_mask[user];
--          pending_stop[user] <= stop_mask[user];
--          walk_index <= '0;
--          walk_count <= user_reps == 3'd0 ? {1'b0, unit_count(user_units_code)} : {unit_count(user_units_code), 1'b0};
--          walk <= WALK_PUSH;
-+          if (!hold) begin
-+            walk_finish <= pending_finish[user];
-+            pending_finish[user] <= finish_mask[user];
-+            pending_stop[user] <= stop_mask[user];
-+            walk_index <= '0;
-+            walk_count <= user_reps == 3'd0 ? {1'b0, unit_count(user_units_code)} : {unit_count(user_units_code), 1'b0};
-+            walk <= WALK_PUSH;
-+          end
-         end
-         WALK_PUSH: begin
--          release_slot <= 1'b1;
--          release_index <= push_slot;
--          walk_index <= walk_index + 1'b1;
--          if (walk_index == walk_count - 5'd1) begin
--            done <= walk_finish;
--            walk <= WALK_IDLE;
-+          if (!hold) begin
-+            release_slot <= 1'b1;
-+            release_index <= push_slot;
-+            walk_index <= walk_index + 1'b1;
-+            if (walk_index == walk_count - 5'd1) begin
-+              done <= walk_finish;
-+              walk <= WALK_IDLE;
-+            end
-           end
-         end
-         default: begin
 diff --git a/rtl/carrier/pass_sequencer.sv b/rtl/carrier/pass_sequencer.sv
-index ec5319f..aeacef8 100644
+index ec5319f..dc6e256 100644
 --- a/rtl/carrier/pass_sequencer.sv
 +++ b/rtl/carrier/pass_sequencer.sv
-@@ -155,7 +155,7 @@ module pass_sequencer (
+@@ -96,10 +96,14 @@ module pass_sequencer (
+             end
+           end
+         end
++        // a stop applied as the symbol opened starts the queue's walk over the read port that the
++        // Gold unit shares, so the Gold walk waits for it
+         LIST: begin
+-          gold_start <= 1'b1;
+-          lane_slot_first <= symbol == 3'd0;
+-          state <= START;
++          if (!retire_busy) begin
++            gold_start <= 1'b1;
++            lane_slot_first <= symbol == 3'd0;
++            state <= START;
++          end
+         end
+         START: begin
+           if (onair_mask == '0) begin
+@@ -155,7 +159,7 @@ module pass_sequencer (
    end
  
    // the on-air list is read a cycle after the symbol start, once the scheduler has made it
