@@ -6,6 +6,8 @@ from .cordic import cordic, decision_reference, derotate, dmrs_reference, phase_
 from .gold import dmrs_bit, gold, scrambling_init
 from .nco import MASK24, integrate_symbol, nominal_word, wrap24
 
+RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4", "1.5", "1.6")
+
 N_RU = (1, 2, 3, 4, 5, 6, 8, 10)
 REPETITIONS = (1, 2, 4, 8, 16, 32, 64, 128)
 USERS = 32
@@ -37,6 +39,13 @@ WALK_CYCLES = 32
 QUEUE_TAKE = 2
 QUEUE_USER = 2
 QUEUE_FREE = 3
+
+
+def release_number(release):
+    if release not in RELEASES:
+        raise ValueError("unknown release %s" % release)
+    major, minor = (int(part) for part in release.split("."))
+    return major, minor
 
 
 def sat16(value):
@@ -77,7 +86,7 @@ class User:
     started: bool = False
     on_air: bool = False
     suspended: bool = False
-    previous_on_air: bool = False
+    slot_ended: bool = False
     gap_left: int = 0
     slots_tx: int = 0
     acquired: bool = False
@@ -134,10 +143,13 @@ class User:
 
 
 class CarrierRx:
-    def __init__(self, block_len=16):
+    def __init__(self, block_len=16, release="1.2"):
         if block_len not in (8, 16, 32):
             raise ValueError("block length must be 8, 16 or 32")
         self.block_len = block_len
+
+        # release 1.6 runs the DMRS sequence on over the whole transmission
+        self.dmrs_run_on = release_number(release) >= (1, 6)
         self.kp = 2
         self.kf = 12
         self.cell_id = 0
@@ -264,7 +276,7 @@ class CarrierRx:
         user.started = False
         user.on_air = False
         user.suspended = False
-        user.previous_on_air = False
+        user.slot_ended = False
         user.gap_left = 0
         user.slots_tx = 0
         user.acquired = False
@@ -338,6 +350,7 @@ class CarrierRx:
             for u in on_air:
                 user = self.users[u]
                 user.slots_tx += 1
+                user.slot_ended = True
                 if user.slots_tx == user.total_slots:
                     finished.append(u)
             for u in finished:
@@ -354,18 +367,15 @@ class CarrierRx:
                     user.on_air = False
                     continue
                 user.started = True
-                user.previous_on_air = False
-            elif (user.previous_on_air and self.gap_period
-                    and user.slots_tx % self.gap_period == 0):
+            elif user.slot_ended and self.gap_period and user.slots_tx % self.gap_period == 0:
                 user.gap_left = self.gap_length
+            user.slot_ended = False
             if user.gap_left:
                 user.gap_left -= 1
                 user.on_air = False
                 user.suspended = True
-                user.previous_on_air = False
                 continue
             user.on_air = True
-            user.previous_on_air = True
             if user.slots_tx % (16 * user.n_ru) == 0:
                 user.repetition_frame = frame
                 user.repetition_slot = slot
@@ -394,7 +404,7 @@ class CarrierRx:
 
         dmrs = symbol == DMRS_SYMBOL
         if dmrs:
-            reference = dmrs_reference(dmrs_bit(user.slots_tx, self.cell_id))
+            reference = dmrs_reference(dmrs_bit(user.slots_tx, self.cell_id, self.dmrs_run_on))
         else:
             reference = decision_reference(theta, modulation)
         error = phase_error(theta, reference)

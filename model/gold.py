@@ -33,10 +33,16 @@ def scrambling_init(rnti, frame, slot, cell_id):
     return (rnti << 14) + ((frame & 1) << 13) + ((slot >> 1) << 9) + cell_id
 
 
-DMRS_GOLD = tuple(gold(35, 16))
+DMRS_C_INIT = 35
+DMRS_GOLD = tuple(gold(DMRS_C_INIT, 16))
+
+# slots_tx runs to 16 x 10 resource units x 128 repetitions
+DMRS_SLOTS = 16 * 10 * 128
 
 
-def dmrs_bit(slots_tx, cell_id):
+def dmrs_bit(slots_tx, cell_id, run_on=False):
+    # run_on takes c(n) of the whole transmission (3GPP TS 36.211), else c(n mod 16)
     s = slots_tx % 16
     h = cell_id % 16
-    return DMRS_GOLD[s] ^ (bin(h & s).count("1") & 1)
+    c = _gold(DMRS_C_INIT, DMRS_SLOTS)[slots_tx] if run_on else DMRS_GOLD[s]
+    return c ^ (bin(h & s).count("1") & 1)

@@ -158,7 +158,7 @@ def symbol_values(user, cell_id, t, repetition_start, codeword):
     values = []
     for symbol in range(7):
         if symbol == 4:
-            value = (1 - 2 * dmrs_bit(t, cell_id)) * diagonal
+            value = (1 - 2 * dmrs_bit(t, cell_id, run_on=True)) * diagonal
         else:
             d = 6 * j + (symbol if symbol < 4 else symbol - 1)
             if user.modulation == 0:

@@ -1,6 +1,6 @@
 import numpy as np
 
-from .carrier import CarrierRx
+from .carrier import RELEASES, CarrierRx, release_number
 from .demapper import demap
 
 CARRIERS = 4
@@ -20,7 +20,6 @@ FE_DROPS = 0x0014
 SB_DROPS = 0x0018
 TIMER_ERRORS = 0x001C
 REVISION = 0x0020
-RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4", "1.5")
 CARRIER_BASE = 0x0100
 GAIN, LLR_SCALE, TIMER_LOAD, TIMER_STATUS = 0x0, 0x4, 0x8, 0xC
 PARTITION_BASE = 0x8000
@@ -45,11 +44,13 @@ def strobe_mask(value, strobe, old):
 
 
 class SymbolTimer:
-    def __init__(self, carrier, partition):
+    def __init__(self, carrier, partition, whole_bodies=False):
         self.carrier = carrier
         self.partition = partition
+        self.whole_bodies = whole_bodies
         self.armed = False
         self.running = False
+        self.completing = False
         self.load = None
         self.frame = 0
         self.slot = 0
@@ -62,19 +63,57 @@ class SymbolTimer:
     def arm(self, frame, slot):
         self.armed = True
         self.load = (frame, slot)
-        if not self.running:
+        if self.running and self.whole_bodies:
+            self._stop()
+        if not self.running and not self.completing:
             self.frame, self.slot, self.position = frame, slot, 0
 
     def disarm(self):
         self.armed = False
-        self.running = False
         self.load = None
+        if self.running and self.whole_bodies:
+            self._stop()
+            return
+        self.running = False
         self.body = []
         self.tagged = [False] * 7
 
+    def _in_body(self):
+        return self.position < GUARD_START and self.position % SYMBOL_SAMPLES >= PREFIX
+
+    def _stop(self):
+        # a body under way is still sent whole, with the carrier's samples
+        self.running = False
+        self.completing = self._in_body()
+        if not self.completing:
+            self.body = []
+            self.tagged = [False] * 7
+
+    def fill_body(self):
+        # a disabled carrier's body under way is completed with inserted zero samples
+        while (self.running or self.completing) and self._in_body():
+            self._advance(0, 0, padded=True)
+
+    def _complete(self, i, q, strobe):
+        if strobe:
+            p = self.position
+            start = (p // SYMBOL_SAMPLES + 1) * SYMBOL_SAMPLES
+            if start - p > 4:
+                self.tagged[p // SYMBOL_SAMPLES] = True
+            else:
+                # in the last four body samples the strobe pads the body, and may start the load
+                while self.completing:
+                    self._advance(0, 0, padded=True)
+                self.sample(i, q, strobe)
+                return
+        self._advance(i, q, padded=False)
+
     def sample(self, i, q, strobe):
+        if self.completing:
+            self._complete(i, q, strobe)
+            return
         if strobe and self.load is not None:
-            # a reload cuts the body under way, which the partition never sees
+            # the loaded slot starts here, and the rest of a body under way is not delivered
             self.frame, self.slot = self.load
             self.load = None
             self.position = 0
@@ -104,9 +143,10 @@ class SymbolTimer:
                 self.tagged[p // SYMBOL_SAMPLES] = True
 
     def pad(self, count):
-        if self.running:
-            for _ in range(count):
-                self._advance(0, 0, padded=True)
+        for _ in range(count):
+            if not (self.running or self.completing):
+                break
+            self._advance(0, 0, padded=True)
 
     def _advance(self, i, q, padded):
         p = self.position
@@ -121,6 +161,7 @@ class SymbolTimer:
                     self.tagged[symbol] = False
                     body, self.body = self.body, []
                     self.partition.symbol(body, symbol, self.slot, self.frame, invalid)
+                    self.completing = False
                     if self.on_body is not None:
                         self.on_body(self.carrier)
         self.position = p + 1
@@ -139,9 +180,7 @@ class SymbolTimer:
 
 
 def revision_value(release):
-    if release not in RELEASES:
-        raise ValueError("unknown release %s" % release)
-    major, minor = (int(part) for part in release.split("."))
+    major, minor = release_number(release)
 
     # releases 1.0 to 1.2 leave the address unmapped
     if (major, minor) < (1, 3):
@@ -152,8 +191,9 @@ def revision_value(release):
 class NolanaUlrx:
     def __init__(self, block_len=16, release="1.2"):
         self.revision = revision_value(release)
-        self.carriers = [CarrierRx(block_len) for _ in range(CARRIERS)]
-        self.timers = [SymbolTimer(c, self.carriers[c]) for c in range(CARRIERS)]
+        self.carriers = [CarrierRx(block_len, release) for _ in range(CARRIERS)]
+        whole = release_number(release) >= (1, 6)
+        self.timers = [SymbolTimer(c, self.carriers[c], whole) for c in range(CARRIERS)]
         for timer in self.timers:
             timer.on_body = self._collect
         self.ctrl = 0
@@ -243,7 +283,11 @@ class NolanaUlrx:
             self._collect(carrier)
             return OKAY
         if addr == CTRL:
+            enabled = self.ctrl
             self.ctrl = strobe_mask(value, strobe, self.ctrl) & 0xF
+            for c, timer in enumerate(self.timers):
+                if timer.whole_bodies and enabled >> c & 1 and not self.ctrl >> c & 1:
+                    timer.fill_body()
         elif addr == IRQ_STATUS:
             self.irq_status &= ~strobe_mask(value, strobe, 0) & 0x7FFF
         elif addr == IRQ_ENABLE:

@@ -159,6 +159,12 @@ def setup_small(case):
     case.arm(SMALL)
 BUFFER_USERS = 6
 BUFFER_DFE_NS = 21.7
+
+# The decoder is ready for about ten words, which makes room for one packet. It starts so that the
+# arbiter grants carrier 0's waiting packet four cycles before the combiner's write of its slot at
+# symbol 0 of frame 3 slot 1 would drop it.
+TAKE_NS = 100
+BUFFER_TAKE = (16 * SLOT_SAMPLES + SYMBOL_SAMPLES - 16, 1868)
 DEC_USERS = {
     0: [(1, 0, 0, 0), (2, 1, 1, 1), (3, 2, 2, 2)],
     2: [(2, 5, 0, 0), (3, 6, 1, 1), (1, 19, 2, 2)],
@@ -422,8 +428,8 @@ def top_regs(pool, name="regs", release="1.2"):
     case.finish(0)
 
 
-def top_buffer(pool):
-    case = TopCase("buffer")
+def top_buffer(pool, name="buffer", release="1.2", take=None):
+    case = TopCase(name, release)
     setup_buffer(case)
     case.op(T_READY, 2)
     case.op(T_EXPECT_MODE, 1)
@@ -434,14 +440,23 @@ def top_buffer(pool):
     case.advance(15 * SLOT_SAMPLES + 7 * SYMBOL_SAMPLES + 40)
     lines = case.expected_lines()
 
-    # the next codeword on carriers 0 to 2 writes the waiting packet's slot at frame 3 slot 1
-    for c in range(3):
+    # The next codeword on carriers 0 to 2 writes the waiting packet's slot at frame 3 slot 1. With
+    # a short take by the decoder, carrier 0's waiting packet is read instead, and carrier 3's slot
+    # is written too.
+    for c in range(3 if take is None else 4):
         user = heavy_user(c, BUFFER_USERS - 1)
         user.start_frame, user.start_slot = 3, 1
         registers = user_registers(user, 3 * (BUFFER_USERS - 1) + c % 2, 2 * (BUFFER_USERS - 1), 1)
         for offset, value in (registers[0], registers[3]):
             case.op(T_WRITE, 0, partition_register(c, offset), value, 0xF0)
             case.watchdog_ns += 1000
+    if take is not None:
+        sample, delay_ns = take
+        case.op(T_WAIT_SAMPLE, sample)
+        case.op(T_WAIT_NS, delay_ns)
+        case.op(T_READY, 0)
+        case.op(T_WAIT_NS, TAKE_NS)
+        case.op(T_READY, 2)
     case.op(T_WAIT_SAMPLE, total)
     case.op(T_LOSS_CHECK, 1)
     case.read(SB_DROPS)
@@ -455,14 +470,14 @@ def top_buffer(pool):
     case.op(T_RESET, CORE, MINIMUM_PS[CORE], 1)
     case.op(T_WAIT_NS, 20000)
     case.op(T_LOSS_CHECK, 2)
-    case.model = NolanaUlrx(16)
+    case.model = NolanaUlrx(16, release)
     case.read(CTRL)
     case.read(carrier_register(2, 0x0))
     case.read(carrier_register(1, 0xC))
     case.read(partition_register(0, PCTRL))
     case.read(partition_register(3, 0x400))
     case.read(SB_DROPS)
-    write_lines("nolana_ulrx_buffer.expect", lines)
+    write_lines("nolana_ulrx_%s.expect" % name, lines)
     case.finish(len(lines))
 
 
@@ -557,8 +572,8 @@ INGRESS_DFE_NS = 10.85
 BURST_DFE_NS = 0.4
 
 
-def top_ingress(pool):
-    case = TopCase("ingress")
+def top_ingress(pool, name="ingress", release="1.2"):
+    case = TopCase(name, release)
     timer = case.model.timers[3]
 
     # carrier 3 alone, one sample every 1.25 core cycles
@@ -618,7 +633,7 @@ def top_ingress(pool):
     # 2 us with dfe_clk at 600 ns, reopens the FIFO only after carrier 3 is armed again, and the
     # timer must then see no sample.
     case.op(T_RESET, CORE, MINIMUM_PS[CORE], 0)
-    case.model = NolanaUlrx(16)
+    case.model = NolanaUlrx(16, release)
     case.stream(pool, [3], 1, 1, INGRESS_DFE_NS)
     case.jump(1, -1, 16)
     case.advance(1, feed=False)
@@ -633,8 +648,8 @@ def top_ingress(pool):
 ONAIR_USERS = [(0, 8, 0), (2, 23, 1), (4, 30, 2)]
 
 
-def top_onair(pool):
-    case = TopCase("onair")
+def top_onair(pool, name="onair", release="1.2", timer_loads=False):
+    case = TopCase(name, release)
     case.write(partition_register(2, CELL), CELL_ID)
     for pool_user, index, first in ONAIR_USERS:
         case.configure(2, POOL_USERS[pool_user], index, first)
@@ -650,15 +665,102 @@ def top_onair(pool):
         case.read(partition_register(2, 0x408 + 16 * index))
         case.read(partition_register(2, 0x40C + 16 * index))
     case.read(partition_register(2, PSTATUS), 0x7)
-    case.finish(0)
+    if not timer_loads:
+        case.finish(0)
+        return
+
+    # a disarm in the body of symbol 2 stops the timer, which still sends that body whole
+    stop_onair_users(case)
+    onair_start(case, pool)
+    case.advance(2 * SYMBOL_SAMPLES + PREFIX + BODY_SAMPLES)
+    case.write(carrier_register(2, 0x8), 0)
+    case.read(carrier_register(2, 0xC), 0x30000)
+    case.advance(3 * SYMBOL_SAMPLES + 8)
+    onair_state(case)
+
+    # a load of frame 7 slot 3 in the body of symbol 0, which is sent whole before the next strobe
+    # starts the loaded slot, and a disarm in the prefix after two of its symbols
+    onair_start(case, pool)
+    case.advance(PREFIX + BODY_SAMPLES)
+    case.write(carrier_register(2, 0x8), (1 << 31) | (3 << 10) | 7)
+    case.read(carrier_register(2, 0xC), 0x30000)
+    case.advance(3 * SYMBOL_SAMPLES + 8)
+    case.write(carrier_register(2, 0x8), 0)
+    onair_state(case)
+
+    # The carrier disabled in the body of symbol 1: the watchdog completes the body with zero
+    # samples, one every 60 cycles, and the symbol comes invalid.
+    onair_start(case, pool)
+    case.advance(SYMBOL_SAMPLES + PREFIX + BODY_SAMPLES)
+    case.write(CTRL, 0)
+    case.advance(3 * SYMBOL_SAMPLES + 8, feed=False)
+    case.op(T_WAIT_NS, FILL_NS)
+    case.watchdog_ns += FILL_NS
+    case.write(carrier_register(2, 0x8), 0)
+    onair_state(case)
+
+    # a whole codeword after a new load
+    pool_user, index, first = ONAIR_USERS[0]
+    case.configure(2, POOL_USERS[pool_user], index, first)
+    case.arm([2])
+    samples = 15 * SLOT_SAMPLES + 7 * SYMBOL_SAMPLES + 4
+    case.stream(pool, [2], samples, 1, CODEWORD_DFE_NS)
+    case.advance(samples)
+    case.write(carrier_register(2, 0x8), 0)
+    case.op(T_WAIT_NS, 20000)
+    case.watchdog_ns += 20000
+    case.op(T_WAIT_PACKETS, 16)
+    case.read(partition_register(2, PSTATUS), 0xFF07)
+    case.read(partition_register(2, 0x400 + 16 * index), 0x1)
+    case.finish()
+
+
+# body samples sent before each load and the disable of the run onair_0106, and the time that the
+# watchdog takes to fill the rest of a body (212 samples at 60 cycles)
+BODY_SAMPLES = 300
+PREFIX = 16
+FILL_NS = 120000
+
+
+def onair_start(case, pool):
+    for pool_user, index, first in ONAIR_USERS:
+        case.configure(2, POOL_USERS[pool_user], index, first)
+    case.arm([2])
+    case.stream(pool, [2], 3 * SYMBOL_SAMPLES + 40, 4, 21.7)
+
+
+def onair_state(case):
+    # the state words against the model, then stops, with no user active and no overrun
+    case.op(T_WAIT_NS, 2000)
+    case.watchdog_ns += 2000
+    case.read(carrier_register(2, 0xC), 0x30000)
+    for _, index, _ in ONAIR_USERS:
+        case.read(partition_register(2, 0x408 + 16 * index))
+        case.read(partition_register(2, 0x40C + 16 * index))
+    case.read(partition_register(2, LANE_SAMPLES))
+    stop_onair_users(case)
+
+
+def stop_onair_users(case):
+    # stops, then no user active and no overrun
+    for _, index, _ in ONAIR_USERS:
+        case.write(partition_register(2, 0x400 + 16 * index), 0)
+    case.op(T_WAIT_NS, 2000)
+    case.watchdog_ns += 2000
+    for _, index, _ in ONAIR_USERS:
+        case.read(partition_register(2, 0x400 + 16 * index), 0x1)
+    case.read(partition_register(2, PSTATUS), 0x7)
+
+    # the overrun bit is sticky, so it is cleared for the next part
+    case.write(partition_register(2, PSTATUS), 0x2)
 
 
 CODEWORD_INDEX = 12
 CODEWORD_DFE_NS = 34.72
 
 
-def top_codeword(pool):
-    case = TopCase("codeword")
+def top_codeword(pool, name="codeword", release="1.2"):
+    case = TopCase(name, release)
 
     # a stopped user of two resource units frees both of its slots, which the next user takes
     case.configure(3, User(subcarrier=5, n_ru=2, rnti=0x0321), 4, 10)
@@ -815,13 +917,18 @@ def top_cases(pool, only):
         ("regs_revision", lambda: top_regs(pool, "regs_revision", "1.3")),
         ("regs_revision_0104", lambda: top_regs(pool, "regs_revision_0104", "1.4")),
         ("regs_revision_0105", lambda: top_regs(pool, "regs_revision_0105", "1.5")),
+        ("regs_revision_0106", lambda: top_regs(pool, "regs_revision_0106", "1.6")),
         ("buffer", lambda: top_buffer(pool)),
+        ("buffer_0106", lambda: top_buffer(pool, "buffer_0106", "1.6", BUFFER_TAKE)),
         ("reset_axi", lambda: top_reset_alone(pool, "reset_axi", AXI)),
         ("reset_dfe", lambda: top_reset_alone(pool, "reset_dfe", DFE)),
         ("reset_min", lambda: top_reset_min(pool)),
         ("ingress", lambda: top_ingress(pool)),
+        ("ingress_0106", lambda: top_ingress(pool, "ingress_0106", "1.6")),
         ("onair", lambda: top_onair(pool)),
+        ("onair_0106", lambda: top_onair(pool, "onair_0106", "1.6", True)),
         ("codeword", lambda: top_codeword(pool)),
+        ("codeword_0106", lambda: top_codeword(pool, "codeword_0106", "1.6")),
         ("stop_reuse", lambda: top_stop_reuse(pool)),
     ]
     for name, job in jobs:

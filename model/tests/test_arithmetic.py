@@ -2,7 +2,7 @@ import math
 import random
 
 from model.cordic import ANGLES, cordic
-from model.gold import DMRS_GOLD, gold
+from model.gold import DMRS_GOLD, DMRS_SLOTS, dmrs_bit, gold
 from model.nco import SINE_TABLE, cosine, nominal_word, signed24, sine
 
 C35_FIRST_BITS = [1, 0, 1, 1, 1, 0, 1, 0, 0, 1, 1, 0, 1, 1, 1, 0,
@@ -70,6 +70,21 @@ def test_gold_long_sequences():
         expected = recurrence(c_init, 1920)
         assert gold(c_init, 1920) == expected
         assert state_stepper(c_init, 300) == expected[:300]
+
+
+def test_dmrs_bit_runs_on_over_the_transmission():
+    c = recurrence(35, DMRS_SLOTS)
+    assert DMRS_SLOTS == 20480
+    for cell_id in (0, 7, 17, 503):
+        for n in list(range(64)) + [4095, 4096, 10239, 16383, 20479]:
+            parity = bin((cell_id % 16) & (n % 16)).count("1") & 1
+            assert dmrs_bit(n, cell_id, run_on=True) == c[n] ^ parity
+            assert dmrs_bit(n, cell_id) == c[n % 16] ^ parity
+    assert [dmrs_bit(n, 0, run_on=True) for n in range(DMRS_SLOTS)] == c
+    assert state_stepper(35, 1024) == c[:1024]
+
+    # for c_init = 35 the two rules differ in 9 of slots 16 to 31
+    assert sum(c[n] != c[n % 16] for n in range(16, 32)) == 9
 
 
 def test_cordic_against_atan2():

@@ -76,7 +76,7 @@ def test_two_resource_units_two_repetitions():
     user = User(subcarrier=40, modulation=1, rnti=0x1111, n_ru=2, repetitions=2, seed=21,
                 frequency=150.0, phase=0.2, start_frame=1, start_slot=3)
     stream = transmit([user], cell_id=CELL_ID, frame=1, slot=2, n_slots=65)
-    rx = CarrierRx()
+    rx = CarrierRx(release="1.6")
     configure(rx, [user], [10])
     run_carrier(rx, stream)
 
@@ -95,7 +95,7 @@ def test_two_resource_units_two_repetitions():
 def test_repetitions_add_up():
     user = User(subcarrier=12, modulation=0, rnti=5, repetitions=4, seed=2)
     stream = transmit([user], cell_id=CELL_ID, n_slots=64)
-    rx = CarrierRx()
+    rx = CarrierRx(release="1.6")
     configure(rx, [user], [0])
     run_carrier(rx, stream)
 
@@ -103,6 +103,23 @@ def test_repetitions_add_up():
     for header, symbols in rx.packets:
         magnitude = np.mean([abs(i) + abs(q) for i, q in symbols])
         assert 2 * 2896 * 0.95 < magnitude < 2 * 2896 * 1.05
+
+
+@pytest.mark.parametrize("release, wrong_rv2", [("1.5", 48), ("1.6", 0)])
+def test_dmrs_reference_after_slot_15(release, wrong_rv2):
+    # a UE runs c(n) on into the second repetition, which release 1.5's reference c(n mod 16) loses
+    user = User(subcarrier=21, modulation=1, rnti=0x0321, repetitions=2, seed=33, frequency=0.5,
+                phase=0.1)
+    stream = transmit([user], cell_id=CELL_ID, n_slots=32)
+    rx = CarrierRx(release=release)
+    configure(rx, [user], [4])
+    run_carrier(rx, stream)
+
+    signs = expected_signs(user)
+    wrong = [len(wrong_signs(llr_values(packet), signs[(0, header_fields(packet[0])["rv"])]))
+             for packet in rx.packets]
+    assert wrong[0] == 0
+    assert wrong[1] >= wrong_rv2 if wrong_rv2 else wrong[1] == 0
 
 
 def test_overlapping_activation_is_refused():
@@ -319,7 +336,8 @@ def test_revision_unmapped_before_release_1_3(release):
     assert top.axi_read_resp(0x0024) == (0, 2)
 
 
-@pytest.mark.parametrize("release, value", [("1.3", 0x0103), ("1.4", 0x0104), ("1.5", 0x0105)])
+@pytest.mark.parametrize("release, value", [("1.3", 0x0103), ("1.4", 0x0104), ("1.5", 0x0105),
+                                            ("1.6", 0x0106)])
 def test_revision_from_release_1_3(release, value):
     top = NolanaUlrx(release=release)
     assert top.axi_read_resp(0x0020) == (value, 0)
@@ -332,4 +350,103 @@ def test_revision_from_release_1_3(release, value):
 
 def test_unknown_release():
     with pytest.raises(ValueError):
-        NolanaUlrx(release="1.6")
+        NolanaUlrx(release="1.7")
+
+
+
+def load_run(release, load, body_samples, end=None):
+    # one user on carrier 0, and a TIMER_LOAD after body_samples samples of the body of symbol 2
+    user = User(subcarrier=33, modulation=0, rnti=4, seed=8)
+    stream = transmit([user], cell_id=CELL_ID, n_slots=2)
+    top = NolanaUlrx(release=release)
+    top.axi_write(0x0004, 0x1)
+    top.axi_write(0x8004, CELL_ID)
+    for offset, value in user_registers(user, 0, 0):
+        top.axi_write(0x8000 + offset, value)
+    top.axi_write(0x0108, 1 << 31)
+    cut = 2 * 528 + 16 + body_samples
+    top.fe_stream(0, stream.i[:cut], stream.q[:cut], stream.start[:cut])
+    top.axi_write(0x0108, load)
+    status = top.axi_read(0x010C)
+    top.fe_stream(0, stream.i[cut:end], stream.q[cut:end], stream.start[cut:end])
+    return top, status
+
+
+@pytest.mark.parametrize("body_samples", [0, 1, 300, 511])
+def test_disarm_in_body_sends_the_body_whole(body_samples):
+    top, status = load_run("1.6", 0, body_samples)
+    partition = top.carriers[0]
+    assert (status >> 16) & 3 == 0
+    assert partition.symbols_seen == 3
+    assert partition.lane_samples == 3 * 512
+
+    # the user stops at once, since no symbol is open
+    top.axi_write(0x8400, 0)
+    assert partition.idle and not partition.overrun
+
+
+def test_disarm_in_body_before_release_1_6():
+    top, status = load_run("1.5", 0, 300)
+    assert (status >> 16) & 3 == 0
+    assert top.carriers[0].symbols_seen == 2
+
+
+def test_load_in_body_starts_the_loaded_slot_after_the_body():
+    top, status = load_run("1.6", (1 << 31) | (3 << 10) | 7, 100, 5 * 528)
+    partition = top.carriers[0]
+    assert (status >> 16) & 3 == 1
+
+    # symbol 2 whole, and the strobe of symbol 3 starts symbol 0 of slot 3 of frame 7
+    assert partition.symbols_seen == 3 + 2
+    assert partition.lane_samples == 5 * 512
+    status = top.axi_read(0x010C)
+    assert status & 0x3FF == 7 and (status >> 10) & 7 == 3 and (status >> 13) & 7 == 2
+    assert (status >> 16) & 3 == 3
+
+
+def test_strobe_in_the_last_body_samples_after_a_load():
+    # a strobe two samples ahead of the end of the body pads it and starts the loaded slot
+    user = User(subcarrier=33, modulation=0, rnti=4, seed=8)
+    stream = transmit([user], cell_id=CELL_ID, n_slots=2)
+    start = stream.start.copy()
+    start[3 * 528] = False
+    start[3 * 528 - 2] = True
+    top = NolanaUlrx(release="1.6")
+    top.axi_write(0x0004, 0x1)
+    top.axi_write(0x0108, 1 << 31)
+    top.fe_stream(0, stream.i[:2 * 528 + 300], stream.q[:2 * 528 + 300], start[:2 * 528 + 300])
+    top.axi_write(0x0108, (1 << 31) | 5)
+    end = 3 * 528 + 100
+    top.fe_stream(0, stream.i[2 * 528 + 300:end], stream.q[2 * 528 + 300:end],
+                  start[2 * 528 + 300:end])
+    timer = top.timers[0]
+    assert timer.frame == 5 and timer.slot == 0 and timer.running
+    assert timer.position == 102
+    assert timer.errors == 0
+    assert top.carriers[0].symbols_seen == 3
+
+
+def test_disable_in_body_fills_the_body():
+    top, _ = load_run("1.6", 1 << 31, 0, 2 * 528 + 16 + 300)
+    partition = top.carriers[0]
+    assert partition.symbols_seen == 2
+    top.axi_write(0x0004, 0)
+    assert partition.symbols_seen == 3
+    assert partition.lane_samples == 3 * 512
+
+    # the filled symbol is invalid, so the loop keeps its state
+    assert top.timers[0].position == 3 * 528
+
+
+def test_slot_without_symbol_6_starts_no_uplink_gap():
+    # a slot that never reaches symbol 6 adds no transmitted slot and starts no gap
+    user = User(subcarrier=20, modulation=0, rnti=300, seed=12)
+    stream = transmit([user], cell_id=CELL_ID, n_slots=2)
+    bodies = list(stream.bodies())
+    rx = CarrierRx(release="1.6")
+    rx.write(0x014, 1 | (1 << 8))
+    configure(rx, [user], [3])
+    for body, symbol, slot, frame in bodies[:2] + bodies[7:8]:
+        rx.symbol(body, symbol, slot, frame)
+    assert rx.users[0].on_air and not rx.users[0].suspended
+    assert rx.users[0].slots_tx == 0
