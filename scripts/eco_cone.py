@@ -14,6 +14,8 @@ SYMMETRIC = re.compile(r"^sg13g2_(n?and|n?or|xn?or)\d$")
 AND_OR = re.compile(r"^sg13g2_[ao]\d+(oi|ai|o|a)?$")
 VECTORS = 4096
 FANOUT = 8
+# words of the simulation held at once, about 15 GB, beyond which all are dropped and computed again
+HELD_WORDS = 24_000_000
 MASK = (1 << VECTORS) - 1
 
 
@@ -139,6 +141,7 @@ class Design:
         self.shapes = shapes
         self.free = free
         self.idents = {}
+        self.reached = {}
 
     def is_free(self, inst):
         return any(fnmatch.fnmatchcase(inst, pattern) for pattern in self.free)
@@ -204,16 +207,34 @@ class Design:
             return None, pending
         return compose(shapes, self.library, master, {pin: self.idents[n] for pin, n in inputs.items()}), []
 
+    def downstream(self, net):
+        """nets whose logic reads a net, through gates, buffers and inverters"""
+        if net not in self.reached:
+            found = {net}
+            stack = [net]
+            while stack:
+                current = stack.pop()
+                for inst, _ in self.module.readers.get(current, []):
+                    if self.kind(inst) in ("gate", "buffer", "inverter") and not self.is_free(inst):
+                        output = self.module.instances[inst][1][self.library.output(self.master(inst))]
+                        if output not in found:
+                            found.add(output)
+                            stack.append(output)
+            self.reached[net] = found
+        return self.reached[net]
+
     def substitute(self, root, target, replacement):
-        """identity of a net once the net target has the identity replacement"""
+        """identity of a net once the net target has the identity replacement; nets that do not read the
+        target keep their own"""
         known = {target: replacement}
+        reading = self.downstream(target)
         stack = [(root, False)]
         while stack:
             net, expanded = stack.pop()
             if net in known:
                 continue
             inst, _ = self.module.drivers.get(net, (None, None))
-            if inst is None or self.kind(inst) in ("leaf", "tie") or self.is_free(inst):
+            if net not in reading or inst is None or self.kind(inst) in ("leaf", "tie") or self.is_free(inst):
                 known[net] = self.ident(net)
                 continue
             inputs = self.inputs(inst)
@@ -291,6 +312,7 @@ class Simulator:
             self.representative.setdefault(family(master), master)
         self.rounds = []
         self.values = []
+        self.held = 0
         for bias in self.BIASES:
             self.add_round(bias, {})
 
@@ -311,6 +333,9 @@ class Simulator:
         return ~word & MASK if inverted else word
 
     def value(self, ident, index):
+        if self.held > HELD_WORDS:
+            self.values = [{} for _ in self.rounds]
+            self.held = 0
         values = self.values[index]
         stack = [ident]
         while stack:
@@ -335,6 +360,7 @@ class Simulator:
                     continue
                 master = self.representative[node[0]]
                 values[current] = self.library.evaluate(master, {p: values[i] for p, i in node[1]})
+            self.held += 1
             stack.pop()
         return values[ident]
 
@@ -342,7 +368,20 @@ class Simulator:
         return [self.value(ident, index) for index in range(len(self.rounds))]
 
     def signature(self, ident):
-        return tuple(hash(word) for word in self.words(ident))
+        code = 0
+        for word in self.words(ident):
+            code = hash((code, hash(word)))
+        return code
+
+    def signatures(self, idents):
+        """the signatures of many identities, a round at a time, holding one round's values at once"""
+        codes = dict.fromkeys(idents, 0)
+        for index in range(len(self.rounds)):
+            for ident in codes:
+                codes[ident] = hash((codes[ident], hash(self.value(ident, index))))
+            self.held -= len(self.values[index])
+            self.values[index] = {}
+        return codes
 
     def witness(self, first, second):
         """round and vector at which two identities differ, or None"""
@@ -445,6 +484,9 @@ def main():
                         help="the registers that --hold names form the patch's select term, built once from their "
                              "outputs in the database; an endpoint whose new cone reads a free cell then takes "
                              "one gate that adds the free cell under the select, and another may join the select")
+    parser.add_argument("--guide-once", action="store_true",
+                        help="guided rounds once for each set of leaves on which changed cones rest, for a patch whose "
+                             "changed endpoints share their leaves by the hundred")
     parser.add_argument("--pairs", help="list to write of the free cells that nothing reads, each with the free cell "
                                         "of the same group that its group's loads read")
     arguments = parser.parse_args()
@@ -504,11 +546,17 @@ def main():
             simulator.add_round(bias, held)
     changed = [key for key in differing if simulator.witness(*pair(key))]
     guided = set()
+    supports = set()
     while len(guided) < len(changed):
         for key in changed:
             if key not in guided:
-                simulator.guide(*pair(key))
                 guided.add(key)
+                if arguments.guide_once:
+                    support = frozenset(simulator.support(pair(key)[0]) | simulator.support(pair(key)[1]))
+                    if support in supports:
+                        continue
+                    supports.add(support)
+                simulator.guide(*pair(key))
         changed += [key for key in differing if key not in changed and simulator.witness(*pair(key))]
     restructured = [key for key in differing if key not in changed]
     say(f"endpoints whose function changed: {len(changed)}" + "".join(f"\n  {'/'.join(key)}" for key in changed))
@@ -539,9 +587,10 @@ def main():
     # nets of the routed database by their values on the simulator's vectors; constants are left out,
     # since a rare term that no vector sets would otherwise match a tie cell
     by_value = {}
-    for net in sorted(final.module.drivers):
-        if final.kind(final.module.drivers[net][0]) != "buffer":
-            by_value.setdefault(simulator.signature(final.ident(net)), net)
+    nets = [net for net in sorted(final.module.drivers) if final.kind(final.module.drivers[net][0]) != "buffer"]
+    codes = simulator.signatures([final.ident(net) for net in nets])
+    for net in nets:
+        by_value.setdefault(codes[final.ident(net)], net)
     constants = {simulator.signature(shapes.intern(("const", level))) for level in (0, 1)}
     created = {}
     same_structure = set()
