@@ -116,6 +116,37 @@ Partition runs
        cycle per user or with user 31's stop taken a cycle early, where
        ``stop_idle_reuse`` passes
      - interface specification, section Partition registers
+   * - ``reps_0106`` (release 1.6)
+     - the run ``reps`` under release 1.6's DMRS rule, with user 7 on slots
+       28 to 31, so that the invalid flag of slot 28 must outlast the adds
+       of user 5's later repetitions. Then users 2 (π/2-BPSK) and 9
+       (π/4-QPSK) of one resource unit and two repetitions. The sample
+       stream holds 16 slots, so their second repetition replays it: a
+       UPHASE write at slot 16 takes out the replay's phase step, and over
+       the DMRS of the nine slots of 16 to 31 where c(n) and c(n mod 16)
+       differ the NCO is turned half a turn and back. The partition thus
+       receives what a UE sends by 3GPP TS 36.211. Every beat against the
+       model and the signs of user 2's packets. It replaces ``reps`` in
+       release 1.6's design description. On release 1.5's RTL it fails with
+       960 errors (the first at packet 0 beat 1), its closing part alone on
+       148 beats of the two second-repetition packets; on release 1.6's it
+       passes
+     - interface specification, sections Loop engine, Repetition combiner
+       and Gold sequence
+   * - ``readout_drop_0106`` (release 1.6)
+     - the run ``readout_drop`` (waiting 2,000 cycles where it drains),
+       then users 3 and 10 on slots 28 and 0 finish a codeword with the
+       grants withheld and data symbol 0 invalid, and start the next one on
+       the same slots. One grant comes 60 cycles after the feed of the next
+       codeword's symbol 0, a few cycles before the combiner writes data
+       symbol 0 into slot 28, whose packet heads the queue. That packet must
+       come out whole with its invalid flag, and user 10's is dropped and
+       counted. It replaces ``readout_drop`` in release 1.6's design
+       description. On release 1.5's RTL it fails with 2 errors (the
+       packet's header without the invalid flag, and its symbol 0 from the
+       next codeword); on release 1.6's it passes
+     - interface specification, sections Handshakes and Concurrent
+       requests
 
 Top runs
 --------
@@ -224,12 +255,82 @@ Top runs
        half.
      - interface specification, sections Partition registers and User
        scheduler and uplink gap
+   * - ``regs_revision_0106`` (release 1.6)
+     - the run ``regs_revision`` with REVISION expected at 0x0000_0106. It
+       replaces ``regs_revision_0105`` in release 1.6's design description.
+       On release 1.5's RTL it fails with 16 errors (the read of 0x0020
+       gives 0x0000_0105), and on release 1.6's it passes
+     - interface specification, section Top registers
+   * - ``buffer_0106`` (release 1.6)
+     - the run ``buffer`` with the next codeword on all four carriers and a
+       decoder ready for 100 ns (about ten words) 1,868 ns after stream
+       sample 61,952. That makes room for one packet, and the arbiter
+       grants carrier 0's waiting packet four cycles before the write of its
+       slot at symbol 0 of frame 3 slot 1 would drop it. The packet must
+       arrive whole, the waiting packets of carriers 1 to 3 are dropped and
+       counted, and the core reset falls on word 30 of carrier 0's packet,
+       which wraps the buffer's address at its word 44. It replaces
+       ``buffer`` in release 1.6's design description. On release 1.5's RTL
+       it fails with 1 error (carrier 0's packet differs from the model,
+       its first LLR word from the next codeword); on release 1.6's it
+       passes
+     - interface specification, sections Handshakes and Concurrent
+       requests
+   * - ``ingress_0106`` (release 1.6)
+     - the run ``ingress`` under release 1.6's symbol timer, which completes
+       a body under way at a load, so that TIMER_ERRORS after the
+       front-end reset reads 4 where release 1.5 reads 3. It replaces
+       ``ingress`` in release 1.6's design description. Each of the two
+       runs fails on the other release's RTL with that one read
+     - interface specification, sections Ingress and gain and Symbol timer
+   * - ``onair_0106`` (release 1.6)
+     - the run ``onair``, then three times three users started afresh on
+       carrier 2 and stopped inside a body: by a disarm after body sample
+       300 of symbol 2, by a load of frame 7 slot 3 after body sample 300 of
+       symbol 0, and by a carrier disable after body sample 300 of symbol
+       1. Each body must still reach the partition whole, the last one
+       filled with zero samples by the watchdog and invalid. After each,
+       TIMER_STATUS, UPHASE, UFREQ and LANE_SAMPLES against the model, then
+       the users stopped, inactive, with PSTATUS idle and no overrun. A whole
+       codeword after a new load ends the run. It replaces ``onair`` in
+       release 1.6's design description. On release 1.5's RTL it fails with
+       23 errors: the state words differ, the stopped users stay active
+       (PSTATUS 0x0) after the disarm and the disable, PSTATUS reads 0x3
+       after the load, and the codeword never comes. On release 1.6's RTL
+       it passes
+     - interface specification, sections Symbol timer, Partition ports and
+       Partition registers
+   * - ``codeword_0106`` (release 1.6)
+     - the run ``codeword`` under release 1.6's DMRS rule. It replaces
+       ``codeword`` in release 1.6's design description. On release 1.5's
+       RTL it fails with 1 error (the packet of the second repetition
+       differs from the model); on release 1.6's it passes
+     - interface specification, sections Loop engine and Gold sequence
 
 Release 1.4 changes no function of the partition, so its partition runs are
 those of release 1.3. Its top runs are release 1.3's too, with
 ``regs_revision_0104`` in place of ``regs_revision``. Release 1.5 keeps
 release 1.4's runs at both levels, with ``regs_revision_0105`` in place of
 ``regs_revision_0104``.
+
+Release 1.6's partition runs are release 1.5's with ``reps_0106`` and
+``readout_drop_0106`` in place of ``reps`` and ``readout_drop``. Its top runs
+are release 1.5's with ``regs_revision_0106``, ``buffer_0106``,
+``ingress_0106``, ``onair_0106`` and ``codeword_0106`` in place of
+``regs_revision_0105``, ``buffer``, ``ingress``, ``onair`` and ``codeword``.
+The bench takes at most twelve runs a level, so release 1.6's checks are
+parts of these runs rather than runs of their own. In the sign-off command's
+bench item on release 1.6's RTL at 5c70a07, the partition runs took 20.9 s
+together and the top runs 34.8 s.
+
+Two of release 1.6's rules cannot be written as partition cases. The
+partition testbench sends every symbol as body samples 0 to 511, so a body
+under way at a timer load is checked at the top, through the symbol timer
+(``onair_0106``). Its grant agent reports a grant that no header follows
+within 40 cycles as a lost packet, so a grant that meets the drop of its
+packet, which brings no header, cannot pass there. That outcome is not run at
+the top either: ``buffer_0106`` gives its grant four cycles ahead of it and
+``readout_drop_0106`` two.
 
 Resets
 ======
@@ -788,6 +889,62 @@ record 019).
      - ``lane_monitor.sv:22``, ``seen`` of ``u_carrier0``
      - No test, for the reason given for 27. Without ``seen`` the gap term
        is never added, and it is already zero wherever a sample is counted.
+
+Release 1.6's checks were run as the sign-off command's coverage and
+mutants items on release 1.6's RTL (ECO 5 patch at 63f7a2b) with release
+1.6's runs at 5c70a07, drawn from that RTL, whose line numbers differ from
+the patched copies above. Coverage reached 96.6% of lines (1,383 of 1,431)
+and 95.9% of branches (751 of 783) in the partition, and 98.0% of lines
+(2,308 of 2,355) and 96.8% of branches (1,106 of 1,143) at the top. The
+partition caught 29 of 30 mutants of the draw ``all`` and 18 of 20 in
+control logic, and the top 28 of 30 and 14 of 20, which is the top's bar in
+control logic exactly. An earlier draw on release 1.6's RTL left a mutant of
+the combiner's invalid flag of slot 28 (cleared by any later repetition's
+add) alive, which ``reps_0106`` now catches with user 7 on slots 28 to 31.
+The survivors and their answers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Mutant
+     - Place
+     - Answer
+   * - 31 (all, partition)
+     - ``pass_sequencer.sv:83``, ``block_release``
+     - The change of mutant 28 of the partition above, answered there.
+   * - 94 (control, partition)
+     - ``packet_queue.sv:150``, ``send_start``
+     - The change of mutant 94 of the partition above, answered there.
+   * - 108 (control, partition)
+     - ``rotator_lane.sv:123``, ``block0``
+     - No test. The lane keeps the running pass's first-block flag when it
+       takes a queued pass, as with mutant 105 of the partition above on
+       the same line, and for the reason given there no pass is ever queued
+       behind the first block of a symbol.
+   * - 0, 27 (all, top)
+     - ``user_scheduler.sv:314``, ``lane_monitor.sv:33``
+     - The changes of mutants 0 and 27 of the table above, answered there.
+   * - 97, 103, 107, 109 (control, top)
+     - ``value_handshake.sv:35``, ``loop_engine.sv:301``,
+       ``loop_engine.sv:342``, ``lane_monitor.sv:22``
+     - The changes of mutants 98, 104, 108 and 110 of the table above,
+       answered there.
+   * - 91 (control, top)
+     - ``rep_combiner.sv:223``, ``clamped`` of ``u_carrier0``
+     - No test. The combiner loads ``clamped`` in every cycle of the state
+       that takes an item instead of only with the item. It leaves that
+       state in the cycle in which it takes the item, so the decision that
+       reads ``clamped`` sees the value taken with the item.
+   * - 110 (control, top)
+     - ``symbol_timer.sv:70``, ``moving`` of carrier 2's timer
+     - No test. The watchdog also runs while the timer is stopped outside a
+       body. The samples that it inserts there neither move the timer nor
+       reach the partition, which only a running timer or one completing a
+       body does, so no port or register changes.
+
+The answers of mutants 91, 108 and 110 rest on the lines that the check
+names, and none was made by hand or proved.
 
 A probe written while answering mutant 16 found a fault of releases 1.0
 and 1.1. A stop in an otherwise idle partition raises the stop mask for one
