@@ -484,6 +484,9 @@ def main():
                         help="the registers that --hold names form the patch's select term, built once from their "
                              "outputs in the database; an endpoint whose new cone reads a free cell then takes "
                              "one gate that adds the free cell under the select, and another may join the select")
+    parser.add_argument("--whole", action="append", default=[],
+                        help="endpoints (a pattern of their cells) whose new cones are copied down to registers and "
+                             "ports, sharing no logic of the database, where its logic on their paths comes late")
     parser.add_argument("--guide-once", action="store_true",
                         help="guided rounds once for each set of leaves on which changed cones rest, for a patch whose "
                              "changed endpoints share their leaves by the hundred")
@@ -647,9 +650,16 @@ def main():
             readers[source].append((name, pin))
         return output
 
-    def build(net):
+    def build(net, whole=False):
         ident = after.ident(net)
-        found = counterpart(ident, note=True)
+        node = shapes.nodes[ident]
+        if whole and node[0] == "leaf" and node[1] in final.module.instances and final.net_of(node[1], node[2]):
+            # a register's own output, not a net that a buffer chain or inverter pair gives it later
+            found = final.net_of(node[1], node[2])
+        elif whole and node[0] not in ("leaf", "port", "floating", "const"):
+            found = created.get(ident)
+        else:
+            found = counterpart(ident, note=True)
         if found is not None:
             return found
         if shapes.nodes[ident][0] == "free":
@@ -658,8 +668,8 @@ def main():
             return created[ident]
         inst = driver_of(net)
         if after.kind(inst) == "buffer":
-            return build(next(iter(after.inputs(inst).values())))
-        pins = {pin: build(source) for pin, source in sorted(after.inputs(inst).items())}
+            return build(next(iter(after.inputs(inst).values())), whole)
+        pins = {pin: build(source, whole) for pin, source in sorted(after.inputs(inst).items())}
         created[ident] = add_cell(after.master(inst), pins)
         return created[ident]
 
@@ -732,7 +742,11 @@ def main():
     moved = []
     joins = []
     fixed = set()
-    for key in changed:
+    def copied_whole(key):
+        return any(fnmatch.fnmatchcase(key[0], pattern) for pattern in arguments.whole)
+
+    # the whole copies first, so that no other edit has made a cell of theirs from the database's logic
+    for key in sorted(changed, key=lambda key: not copied_whole(key)):
         if key in fixed:
             continue
         current = final.net_of(*key) if key[0] != "port" else key[1]
@@ -743,6 +757,11 @@ def main():
                 rewired.append((key, current, output))
                 fixed.add(key)
                 continue
+        if copied_whole(key):
+            rewired.append((key, current, build(new_endpoints[key], whole=True)))
+            say(f"edit: {'/'.join(key)}: its new cone is copied whole")
+            fixed.add(key)
+            continue
         # the order of choice: fewest cells, then most endpoints mended, then fewest loads moved
         best = (len(plan(new_endpoints[key])) + (1 << 20 if arguments.keep_database else 0), 0, 0, "copy", None)
         for net in after.cone(new_endpoints[key]):
