@@ -127,6 +127,68 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement
 
+# new cells placed and repaired
+# with ECO_PLACE_DENSITY set, the new cells are placed again by the global placer among the locked ones. With
+# ECO_REPAIR_MARGIN set, the new cells and the nets that they touch are repaired for slew, load and setup
+# against this margin on estimated wires, in ECO_REPAIR_ROUNDS rounds, by buffers, sizes and new logic, every
+# other cell and net being held; the cells that the repair adds count as added
+if {[info exists ::env(ECO_PLACE_DENSITY)]} {
+  global_placement -incremental -skip_io -density $::env(ECO_PLACE_DENSITY)
+  detailed_placement
+  check_placement
+}
+if {[info exists ::env(ECO_REPAIR_MARGIN)]} {
+  set sizes {}
+  foreach cell $eco_cells { dict set sizes [$cell getName] [[$cell getMaster] getName] }
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_cells [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+      }
+    } else {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+  }
+  set before_repair [llength [$block getInsts]]
+  estimate_parasitics -placement
+  puts "functional eco: before repair, worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns on estimated wires"
+  repair_design
+  for {set round 0} {$round < $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+    if {$round} {
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_REPAIR_MARGIN)
+  }
+  foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+  foreach net [$block getNets] { $net setDoNotTouch 0 }
+  detailed_placement
+  check_placement
+
+  # the cone's cells that the repair rebuilt are gone; those that it added are new cells too
+  set eco_cells {}
+  set sized 0
+  dict for {name master} $sizes {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lappend eco_cells $inst
+    if {[[$inst getMaster] getName] ne $master} { incr sized }
+  }
+  set repaired 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $places [$inst getName]] && ![dict exists $sizes [$inst getName]]} {
+      incr repaired
+      dict set new_cells [$inst getName] 1
+    }
+  }
+  puts "functional eco: repair cells added $repaired, cone cells taken out [expr {[dict size $sizes] - [llength $eco_cells]}], sized $sized"
+  puts "functional eco: after repair, worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns on estimated wires"
+}
+
 # nets whose pins changed
 set now [pins_of_nets $block]
 set rerouted 0
@@ -206,6 +268,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} { incr diodes }
 }
 puts "functional eco: cells added [llength $eco_cells] (estimate $eco_goal_added)"
+if {[info exists repaired]} {
+  puts "functional eco: cells added with the repair's [expr {[llength $eco_cells] + $repaired}]"
+}
 dict for {master count} [lsort -stride 2 $added] { puts "functional eco:   $master $count" }
 puts "functional eco: cells removed [llength $removed] (estimate $eco_goal_removed)"
 foreach cell $removed { puts "functional eco:   [lindex $cell 0] ([lindex $cell 1])" }
