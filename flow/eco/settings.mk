@@ -68,11 +68,17 @@ ECO4_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # ECO 5: the partition's cones against ECO 1's netlist. The Gold unit writes a user's DMRS bit only in
 # STEP_BITS at symbol 4 once the exponent is spent, which random vectors reach for a few users alone, so
-# extra rounds hold that state. Hundreds of changed endpoints share their leaves (the queue's entry
-# enables, the combiner's flags), so the guided rounds are made once for each set of leaves
-ECO5_CONE_OPTIONS := --prefix eco5_ --expected 648 --hold u_gold.state=4 --hold u_gold.symbol_in_slot=4 \
-  --hold u_gold.distance=0 --guide-once
+# extra rounds hold that state. Changed endpoints share their leaves by the dozen (the Gold unit's bits,
+# the combiner's flags), so the guided rounds are made once for each set of leaves
+ECO5_CONE_OPTIONS := --prefix eco5_ --expected 274 --hold u_gold.state=4 --hold u_gold.symbol_in_slot=4 \
+  --hold u_gold.distance=0 --guide-once --whole "u_gold.*"
 ECO5_FILL := FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PREFIX=eco5_fill_
+
+# the Gold unit's DMRS bit runs some 50 gates from the engine's state to the bit registers, so its cones are
+# copied whole from the registers, placed again among the locked cells and repaired for setup. Copied onto
+# the database's own decode of the sequence step, which arrives 7.6 ns after the clock at slow, they missed by
+# 7.06 ns in the sign-off's timing; the margin covers the sign-off's own extraction and derates
+ECO5_REPAIR := ECO_PLACE_DENSITY=0.55 ECO_REPAIR_MARGIN=2.0 ECO_REPAIR_ROUNDS=3
 
 # the top's timer cones against release 1.5's netlist, with REVISION left at 0x0105 in the reference; a cone
 # is copied only where no joining gate serves, which left 77 more of the database's cells in the trial
