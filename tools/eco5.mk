@@ -23,9 +23,9 @@ ECO5_METAL := $(ECO5_TOP)/metal
 # the partition's patched RTL synthesized with release 1.1's script, settings and constraints
 $(eval $(call carrier_synth,carrier-eco5-synth,tools-present eco5-sources,$(ECO5_CARRIER),$(ECO5)/))
 
-# changed cones against release 1.5's final partition, whose logic is ECO 1's synthesis. Synthesis names and
-# chooses the inferred clock gates anew, so the patched netlist's gates first take the names of ECO 1's gates
-# that clock the same registers; a fault of the cone stage is printed from its log
+# changed cones against release 1.5's final partition, whose logic is ECO 1's synthesis. Synthesis numbers
+# and groups the inferred clock gates anew, so the patched netlist's gates are first regrouped as ECO 1's,
+# each with the enable that its registers take in the patched netlist
 .PHONY: carrier-eco5-cone
 carrier-eco5-cone: carrier-eco5-synth carrier-eco4
 	@mkdir -p $(ECO5_CARRIER_CONE)
@@ -43,9 +43,9 @@ carrier-eco5-cone: carrier-eco5-synth carrier-eco4
 	@sed -n '/^endpoints compared/p;/^endpoints whose function/p;/^endpoints restructured/p;/^estimate/p;/^note/p' \
 	  $(ECO5_CARRIER_CONE)/cone.rpt
 
-# the edits on release 1.5's final partition, by ECO 1's stage: new cells placed and routed, every other
-# cell kept. The patched copy of the RTL is made by the synthesis before it, so the partition's sign-off,
-# which starts with the layout, finds the design's files
+# the edits on release 1.5's final partition, by ECO 1's stage: new cells placed, repaired for setup and
+# routed, every other cell kept. The patched copy of the RTL is made by the synthesis before it, so the
+# partition's sign-off, which starts with the layout, finds the design's files
 .PHONY: carrier-eco5-layout
 carrier-eco5-layout: carrier-eco5-cone
 	@mkdir -p $(ECO5_CARRIER_RESULTS) $(ECO5_CARRIER_LOGS)
@@ -53,7 +53,7 @@ carrier-eco5-layout: carrier-eco5-cone
 	  $(ECO5_CARRIER_CONE)/edits.tcl flow/eco/functional_eco.tcl flow/eco/write_outputs.tcl flow/carrier_rx/global_route.tcl -- sh -c '\
 	  ECO_DB=$(ECO4_CARRIER_RESULTS)/6_final.odb ECO_SDC=$(ECO4_CARRIER_RESULTS)/6_final.sdc \
 	  ECO_EDITS=$(ECO5_CARRIER_CONE)/edits.tcl ECO_LAYERS=flow/carrier_rx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" $(ECO5_FILL) \
+	  SLOW_LIB_FILES="$(CARRIER_SLOW_LIBS)" FAST_LIB_FILES="$(CARRIER_FAST_LIBS)" $(ECO5_FILL) $(ECO5_REPAIR) \
 	  ECO_DRC=$(ECO5_CARRIER_RESULTS)/5_route_drc.rpt ECO_OUT_DB=$(ECO5_CARRIER_RESULTS)/5_route.odb \
 	  ECO_OUT_DEF=$(ECO5_CARRIER_RESULTS)/5_route.def ECO_OUT_VERILOG=$(ECO5_CARRIER_RESULTS)/5_route.v \
 	  ECO_OUT_SDC=$(ECO5_CARRIER_RESULTS)/5_route.sdc \
