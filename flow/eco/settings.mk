@@ -82,7 +82,11 @@ ECO5_REPAIR := ECO_PLACE_DENSITY=0.55 ECO_REPAIR_MARGIN=2.0 ECO_REPAIR_ROUNDS=3
 
 # the top's timer cones against release 1.5's netlist, with REVISION left at 0x0105 in the reference; a cone
 # is copied only where no joining gate serves, which left 77 more of the database's cells in the trial
-ECO5_TOP_CONE_OPTIONS := --prefix eco5_ --expected 116 --keep-database
+ECO5_TOP_CONE_OPTIONS := --prefix eco5_ --expected 460 --keep-database
+
+# the timer cones placed again and repaired for setup: placed at their pins' centre alone they missed by
+# 1.49 ns at the samples' registers, in the stage's own timing
+ECO5_TOP_REPAIR := ECO_PLACE_DENSITY=0.8 ECO_REPAIR_MARGIN=2.0 ECO_REPAIR_ROUNDS=3
 
 # the top's REVISION, moved in metal
 ECO5_REVISION := ECO_REVISION=0x0106 ECO_THREADS=2
