@@ -104,8 +104,8 @@ nolana_ulrx-eco5-cone: nolana_ulrx-eco5-cone-synth nolana_ulrx-eco4-synth nolana
 	@sed -n '/^endpoints compared/p;/^endpoints whose function/p;/^endpoints restructured/p;/^estimate/p;/^note/p' \
 	  $(ECO5_TOP_CONE)/cone.rpt
 
-# the timer edits on release 1.5's final top, on the partition's views after ECO 5, then the flow's own last
-# steps but the GDS, as the variant functional of the release's build folder
+# the timer edits on release 1.5's final top, placed, repaired for setup and routed on the partition's views
+# after ECO 5, then the flow's own last steps but the GDS, as the variant functional of the release's folder
 ECO5_FUNCTIONAL_TOP_RESULTS := $(ECO5_TOP)/results/ihp-sg13g2/nolana_ulrx/functional
 ECO5_FUNCTIONAL_TOP_LOGS := $(ECO5_TOP)/logs/ihp-sg13g2/nolana_ulrx/functional
 ECO5_FUNCTIONAL_FINAL_ABSTRACT := $(ECO5_FINAL_ABSTRACT)
@@ -117,7 +117,7 @@ nolana_ulrx-eco5-functional-layout: nolana_ulrx-eco5-cone carrier-eco5-final-abs
 	  flow/nolana_ulrx/global_route.tcl -- sh -c '\
 	  ECO_DB=$(ECO4_TOP_RESULTS)/6_final.odb ECO_SDC=$(ECO4_TOP_RESULTS)/6_final.sdc ECO_EDITS=$(ECO5_TOP_CONE)/edits.tcl \
 	  ECO_LAYERS=flow/nolana_ulrx/global_route.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SLOW_LIB_FILES="$(ECO5_TOP_SLOW_LIBS)" FAST_LIB_FILES="$(ECO5_TOP_FAST_LIBS)" $(ECO5_FILL) \
+	  SLOW_LIB_FILES="$(ECO5_TOP_SLOW_LIBS)" FAST_LIB_FILES="$(ECO5_TOP_FAST_LIBS)" $(ECO5_FILL) $(ECO5_TOP_REPAIR) \
 	  ECO_DRC=$(ECO5_FUNCTIONAL_TOP_RESULTS)/5_route_drc.rpt ECO_OUT_DB=$(ECO5_FUNCTIONAL_TOP_RESULTS)/5_route.odb \
 	  ECO_OUT_DEF=$(ECO5_FUNCTIONAL_TOP_RESULTS)/5_route.def ECO_OUT_VERILOG=$(ECO5_FUNCTIONAL_TOP_RESULTS)/5_route.v \
 	  ECO_OUT_SDC=$(ECO5_FUNCTIONAL_TOP_RESULTS)/5_route.sdc \
