@@ -66,7 +66,12 @@ ECO4_TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO4_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(ECO4_FINAL_ABSTRACT)/carrier_rx_fast.lib
 
-# ECO 5: the partition's cones against ECO 1's netlist. The Gold unit writes a user's DMRS bit only in
+# ECO 5: the partition's patched RTL is synthesized for 6.0 ns, where the Gold unit's DMRS bit reaches its
+# registers in 4.97 ns on ideal wires at slow against 5.96 ns for the constraints' 8.68 ns; the copy of the
+# longer form missed the sign-off's setup by 0.304 ns once placed and repaired
+ECO5_SYNTH_PERIOD := 6.0
+
+# the partition's cones against ECO 1's netlist. The Gold unit writes a user's DMRS bit only in
 # STEP_BITS at symbol 4 once the exponent is spent, which random vectors reach for a few users alone, so
 # extra rounds hold that state. Changed endpoints share their leaves by the dozen (the Gold unit's bits,
 # the combiner's flags), so the guided rounds are made once for each set of leaves
