@@ -20,8 +20,9 @@ ECO5_TOP_RESULTS := $(ECO5_TOP)/results/ihp-sg13g2/nolana_ulrx/eco
 ECO5_TOP_LOGS := $(ECO5_TOP)/logs/ihp-sg13g2/nolana_ulrx/eco
 ECO5_METAL := $(ECO5_TOP)/metal
 
-# the partition's patched RTL synthesized with release 1.1's script, settings and constraints
-$(eval $(call carrier_synth,carrier-eco5-synth,tools-present eco5-sources,$(ECO5_CARRIER),$(ECO5)/))
+# the partition's patched RTL synthesized with release 1.1's script, settings and constraints, at the
+# shorter period of ECO 5's settings
+$(eval $(call carrier_synth,carrier-eco5-synth,tools-present eco5-sources,$(ECO5_CARRIER),$(ECO5)/,tools/eco5_synth.tcl $(ECO5_SYNTH_PERIOD)))
 
 # changed cones against release 1.5's final partition, whose logic is ECO 1's synthesis. Synthesis numbers
 # and groups the inferred clock gates anew, so the patched netlist's gates are first regrouped as ECO 1's,

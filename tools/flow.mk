@@ -79,19 +79,20 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "FAULT: $$tool is not on PATH"; exit 1; }; done
 	@test -d "$(FLOW_HOME)" && test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "FAULT: FLOW_HOME or PDK_ROOT is not set"; exit 1; }
 
-# TARGET, PREREQUISITES, BUILD, SOURCE_ROOT: the partition's RTL under SOURCE_ROOT synthesized into BUILD/synth,
-# one script and one set of settings for release 1.1 and for ECO 1's patched copy
+# TARGET, PREREQUISITES, BUILD, SOURCE_ROOT, SCRIPT: the partition's RTL under SOURCE_ROOT synthesized into
+# BUILD/synth, one script and one set of settings for release 1.1 and for ECO 1's patched copy; SCRIPT with
+# its words, if given, in place of tools/synth.tcl
 define carrier_synth
 .PHONY: $(1)
 $(1): $(2)
 	@mkdir -p $(3)
-	@$(STAGE) $(3)/keys/synth $(addprefix $(4),$(CARRIER_FILES)) $(CARRIER_SDC) tools/synth.tcl -- sh -c '\
+	@$(STAGE) $(3)/keys/synth $(addprefix $(4),$(CARRIER_FILES)) $(CARRIER_SDC) tools/synth.tcl $(firstword $(5)) -- sh -c '\
 	  rm -rf $(3)/sources && mkdir -p $(3)/sources && \
 	  for file in $(CARRIER_FILES); do mkdir -p $(3)/sources/$$$$(dirname $$$$file) && \
 	  cp $(4)$$$$file $(3)/sources/$$$$file && echo $(abspath $(3)/sources)/$$$$file; done > $(3)/files.f && \
 	  SYNTH_TOP=carrier_rx SYNTH_FILES=$(3)/files.f SYNTH_SDC=$(CARRIER_SDC) \
 	  SYNTH_OUT=$(3)/synth SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_RESETS=core_rst_n \
-	  SYNTH_MACRO_LIBS="$(CARRIER_MACRO_LIBS)" $(SYNTHESIS) tools/synth.tcl > $(3)/synth.log 2>&1 || \
+	  SYNTH_MACRO_LIBS="$(CARRIER_MACRO_LIBS)" $(SYNTHESIS) $(or $(5),tools/synth.tcl) > $(3)/synth.log 2>&1 || \
 	  { tail -20 $(3)/synth.log; exit 1; }'
 	@grep -E 'FLOW-040' $(3)/synth.log
 endef
