@@ -89,7 +89,7 @@ compact_lane() {
       TOP_PARTITION_VIEWS=build/carrier_rx-compact/abstract
 }
 
-# the function of releases 1.2 to 1.5: each release's patches applied to a copy of the RTL, and both
+# the function of releases 1.2 to 1.6: each release's patches applied to a copy of the RTL, and both
 # levels' runs on it, the new cases among them
 eco_lane() {
     local results=$1
@@ -105,13 +105,16 @@ eco_lane() {
     lane_step "$results" eco4-sources make --no-print-directory RELEASE=1.5 eco4-sources
     lane_step "$results" eco4-function signoff_only signoff/carrier_rx-eco4.toml lock,design,bench build/ci/carrier_rx-eco4 2
     lane_step "$results" eco4-top-function signoff_only signoff/nolana_ulrx-eco4.toml lock,design,bench build/ci/nolana_ulrx-eco4 2
+    lane_step "$results" eco5-sources make --no-print-directory RELEASE=1.6 eco5-sources
+    lane_step "$results" eco5-function signoff_only signoff/carrier_rx-eco5.toml lock,design,bench build/ci/carrier_rx-eco5 2
+    lane_step "$results" eco5-top-function signoff_only signoff/nolana_ulrx-eco5.toml lock,design,bench build/ci/nolana_ulrx-eco5 2
 }
 
 step model-tests python3 -m pytest -q model/tests
 
 # five lanes side by side on 15 cores: the top's function checks, whose mutants take
 # longest, on 9 threads; the partition's on 4; the flow and the own checks, the compact
-# outline's flow, and the function of releases 1.2 to 1.5 beside them
+# outline's flow, and the function of releases 1.2 to 1.6 beside them
 mkdir -p build/ci
 rm -f build/ci/*.results
 lane_step build/ci/carrier_function.results carrier-function \
@@ -127,7 +130,7 @@ step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutant
 collect_lane "$carrier_function" build/ci/carrier_function.log build/ci/carrier_function.results 1
 collect_lane "$flow" build/ci/flow.log build/ci/flow.results 6
 collect_lane "$compact" build/ci/compact.log build/ci/compact.results 3
-collect_lane "$eco" build/ci/eco.log build/ci/eco.results 12
+collect_lane "$eco" build/ci/eco.log build/ci/eco.results 15
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
