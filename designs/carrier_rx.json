@@ -45,14 +45,16 @@
     "plusargs": [
       "+test=data_bpsk_qpsk",
       "+test=phase_acquire",
-      "+test=reps",
+      "+test=reps_0106",
       "+test=ul_gap",
       "+test=refuse",
       "+test=lock",
-      "+test=readout_drop",
+      "+test=readout_drop_0106",
       "+test=throughput",
       "+test=reset +verilator+rand+reset+2",
-      "+test=start"
+      "+test=start",
+      "+test=stop_idle_reuse_symbol",
+      "+test=stop_busy_reuse"
     ]
   },
   "spec": "doc/specification.rst",

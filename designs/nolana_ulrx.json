@@ -3,6 +3,7 @@
   "files": [
     "rtl/lib/bit_sync.sv",
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/metal_revision.sv",
     "rtl/lib/sram_512x64.sv",
     "rtl/lib/sram_64x64.sv",
     "rtl/lib/clock_mux.sv",
@@ -98,14 +99,15 @@
       "+test=workload",
       "+test=data",
       "+test=idle",
-      "+test=regs",
-      "+test=buffer",
+      "+test=regs_revision_0106",
+      "+test=buffer_0106",
       "+test=reset_axi",
       "+test=reset_dfe",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=ingress",
-      "+test=onair",
-      "+test=codeword"
+      "+test=ingress_0106",
+      "+test=onair_0106",
+      "+test=codeword_0106",
+      "+test=stop_reuse"
     ]
   },
   "spec": "doc/specification.rst",

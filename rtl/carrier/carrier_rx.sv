@@ -440,6 +440,8 @@ module carrier_rx #(
       .user_unit     (gold_unit),
       .user_slot     (gold_slot),
       .user_mod      (gold_mod),
+      .user_repetition(view_repetition),
+      .user_units_code(view_units_code),
       .lookup_user   (engine_user),
       .lookup_bits   (engine_gold)
   );
@@ -558,6 +560,8 @@ module carrier_rx #(
   logic [4:0]  queue_user;
   logic        slot_write;
   logic [4:0]  slot_write_index;
+  logic        send_grant;
+  logic [4:0]  send_grant_slot;
   logic        send_start;
   logic [4:0]  send_slot;
   logic [21:0] send_header;
@@ -586,6 +590,8 @@ module carrier_rx #(
       .drop            (drop_event),
       .grant           (sym_grant_q),
       .request         (sym_req),
+      .send_grant      (send_grant),
+      .send_grant_slot (send_grant_slot),
       .send_start      (send_start),
       .send_slot       (send_slot),
       .send_header     (send_header),
@@ -612,6 +618,8 @@ module carrier_rx #(
       .item_first      (item_first),
       .slot_write      (slot_write),
       .slot_write_index(slot_write_index),
+      .send_grant      (send_grant),
+      .send_grant_slot (send_grant_slot),
       .send_start      (send_start),
       .send_slot       (send_slot),
       .send_header     (send_header),

@@ -53,8 +53,6 @@ module loop_engine (
     input  logic        combiner_busy
 );
 
-  localparam logic [15:0] DMRS_GOLD = 16'h765D;
-
   function automatic logic [4:0] lowest_user(input logic [31:0] mask);
     lowest_user = 5'd0;
     for (int i = 31; i >= 0; i--) begin
@@ -150,7 +148,7 @@ module loop_engine (
   logic [23:0] theta_reference;
   logic        decision;
 
-  assign reference_bit = DMRS_GOLD[user_slot] ^ (^(cell_low & user_slot));
+  assign reference_bit = user_gold[0] ^ (^(cell_low & user_slot));
   assign decision = 1'((theta + 24'h200000) >> 23);
 
   always_comb begin

@@ -21,6 +21,8 @@ module packet_queue (
 
     input  logic        grant,
     output logic        request,
+    output logic        send_grant,
+    output logic [4:0]  send_grant_slot,
     output logic        send_start,
     output logic [4:0]  send_slot,
     output logic [21:0] send_header,
@@ -92,6 +94,8 @@ module packet_queue (
   assign head = entries[read_pointer];
   assign start_send = read == READ_REQUEST && grant && queued[head] && !(slot_write && slot_write_index == head);
   assign pop = (read == READ_IDLE && count != '0 && !queued[head]) || start_send;
+  assign send_grant = start_send;
+  assign send_grant_slot = head;
 
   // retire walk
   always_ff @(posedge clk or negedge rst_n) begin
@@ -229,7 +233,9 @@ module packet_queue (
   end
 
   assign retire_busy = walk != WALK_IDLE || (|pending) || (|finish_mask) || (|stop_mask);
-  assign busy = walk != WALK_IDLE || (|pending) || count != '0 || read != READ_IDLE ||
-                done || drop || release_slot || send_start;
+  // a finish or stop mask is work from the cycle it arrives: it stands for one cycle only, and with the
+  // rest of the partition idle the entry gate would otherwise close before the mask is taken
+  assign busy = walk != WALK_IDLE || (|pending) || (|finish_mask) || (|stop_mask) || count != '0 ||
+                read != READ_IDLE || done || drop || release_slot || send_start;
 
 endmodule

@@ -96,10 +96,14 @@ module pass_sequencer (
             end
           end
         end
+        // a stop applied as the symbol opened starts the queue's walk over the read port that the
+        // Gold unit shares, so the Gold walk waits for it
         LIST: begin
-          gold_start <= 1'b1;
-          lane_slot_first <= symbol == 3'd0;
-          state <= START;
+          if (!retire_busy) begin
+            gold_start <= 1'b1;
+            lane_slot_first <= symbol == 3'd0;
+            state <= START;
+          end
         end
         START: begin
           if (onair_mask == '0) begin
@@ -155,7 +159,7 @@ module pass_sequencer (
   end
 
   // the on-air list is read a cycle after the symbol start, once the scheduler has made it
-  assign gold_mask = symbol == 3'd4 ? '0 : onair_mask;
+  assign gold_mask = onair_mask;
 
   assign busy = state != IDLE || symbol_start || symbol_end || lane_start || gold_start ||
                 engine_start || block_release;

@@ -18,6 +18,8 @@ module rep_combiner (
     output logic        slot_write,
     output logic [4:0]  slot_write_index,
 
+    input  logic        send_grant,
+    input  logic [4:0]  send_grant_slot,
     input  logic        send_start,
     input  logic [4:0]  send_slot,
     input  logic [21:0] send_header,
@@ -114,6 +116,13 @@ module rep_combiner (
   assign send_read = send_active && !send_count[0] && send_count <= 7'd94;
   assign port_free = !send_read;
 
+  // an item for the slot whose packet is being read waits until the header has been formed and the
+  // slot's first word read, because the next codeword's first write is data symbol 0 of the slot
+  logic slot_reading;
+
+  assign slot_reading = (send_grant && send_grant_slot == slot) || (send_start && send_slot == slot) ||
+                        (send_active && send_count < 7'd3 && send_slot_q == slot);
+
   // repetition memories
   logic [2:0]  mem_en;
   logic        mem_we;
@@ -138,7 +147,7 @@ module rep_combiner (
   logic combine_write;
 
   assign combine_read = state == READ && port_free;
-  assign combine_write = state == WRITE && port_free;
+  assign combine_write = state == WRITE && port_free && !slot_reading;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,14 +235,9 @@ module rep_combiner (
           end
         end
         DECIDE: begin
-          if (first_use) begin
-            if (leading) begin
-              inv_seen[slot] <= invalid;
-              sat_seen[slot] <= clamped;
-            end else begin
-              inv_seen[slot] <= inv_seen[slot] | invalid;
-              sat_seen[slot] <= sat_seen[slot] | clamped;
-            end
+          if (slot_reading) begin
+            state <= DECIDE;
+          end else if (first_use) begin
             state <= WRITE;
           end else if (invalid) begin
             inv_seen[slot] <= 1'b1;
@@ -265,7 +269,15 @@ module rep_combiner (
           state <= WRITE;
         end
         WRITE: begin
-          if (port_free) begin
+          // a first write takes the slot's flags with its data, so a packet being read keeps its own
+          if (combine_write) begin
+            if (first_use && leading) begin
+              inv_seen[slot] <= invalid;
+              sat_seen[slot] <= clamped;
+            end else if (first_use) begin
+              inv_seen[slot] <= inv_seen[slot] | invalid;
+              sat_seen[slot] <= sat_seen[slot] | clamped;
+            end
             slot_write <= 1'b1;
             slot_write_index <= slot;
             state <= IDLE;

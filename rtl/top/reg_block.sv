@@ -44,6 +44,7 @@ module reg_block (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4E4C5258;
+  localparam logic [15:0] REVISION_VALUE = 16'h0106;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -86,6 +87,14 @@ module reg_block (
   logic [3:0]  write_timer_load;
   logic        access_clk;
   logic        write_clk;
+  logic [15:0] revision;
+
+  // release number, held in the tie cells' wiring
+  metal_revision #(
+    .VALUE(REVISION_VALUE)
+  ) u_revision (
+    .value(revision)
+  );
 
   // address decode
   assign in_partition = (access_addr[15:14] == 2'b10) && aligned;
@@ -130,6 +139,10 @@ module reg_block (
         8'h07: begin
           local_hit = 1'b1;
           local_rdata = timer_errors;
+        end
+        8'h08: begin
+          local_hit = 1'b1;
+          local_rdata = {16'd0, revision};
         end
         default: begin
           if (local_word[7:5] == 3'b010) begin

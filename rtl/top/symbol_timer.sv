@@ -58,14 +58,24 @@ module symbol_timer (
   logic [9:0] pad_frame;
   logic       body_take;
   logic       timer_clk;
+  logic       sample_taken;
+  logic       moving;
+  logic       restart;
+  logic       pad_start;
+
+  // a load stops the timer at once, but the symbol body under way is still sent whole, with inserted
+  // zero samples while the carrier is disabled, because the partition holds a symbol open until its
+  // body sample 511
+  assign sample_taken = sample_valid && enable;
+  assign moving = running || in_body;
 
   // watchdog
-  assign watchdog_fire = running && enable && !sample_valid && (quiet_cycles == 7'd89);
+  assign watchdog_fire = moving && (enable || in_body) && !sample_taken && (quiet_cycles == 7'd89);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       quiet_cycles <= '0;
-    end else if (!running || !enable || sample_valid) begin
+    end else if (!moving || !(enable || in_body) || sample_taken) begin
       quiet_cycles <= '0;
     end else if (watchdog_fire) begin
       quiet_cycles <= 7'd30;
@@ -75,9 +85,9 @@ module symbol_timer (
   end
 
   // sample events
-  assign event_valid = (sample_valid && enable) || watchdog_fire;
-  assign event_strobe = sample_valid && enable && sample_start;
-  assign event_inserted = !sample_valid;
+  assign event_valid = sample_taken || watchdog_fire;
+  assign event_strobe = sample_taken && sample_start;
+  assign event_inserted = !sample_taken;
 
   // position of this event
   assign in_symbol = position_symbol != GUARD;
@@ -92,6 +102,11 @@ module symbol_timer (
   assign strobe_bad = event_strobe && !(strobe_start || strobe_late || strobe_early_body || strobe_early_guard);
 
   assign invalid_now = symbol_invalid || (event_inserted && in_body) || (strobe_bad && in_symbol);
+
+  // a stopped timer that is armed starts at a strobe, but inside a body still being sent only in its
+  // last four samples, which are then padded as after an early strobe
+  assign restart = !running && !load && armed && event_strobe && !(in_body && (offset < 10'd524));
+  assign pad_start = event_strobe && !load && ((running && strobe_early_body) || (restart && in_body));
 
   // next position for a plain advance
   always_comb begin
@@ -134,32 +149,36 @@ module symbol_timer (
     if (!core_rst_n) begin
       armed <= 1'b0;
       running <= 1'b0;
+    end else if (load) begin
+      armed <= load_arm;
+      running <= 1'b0;
+    end else if (restart) begin
+      running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge timer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       position_symbol <= '0;
       offset <= '0;
       position_slot <= '0;
       position_frame <= '0;
       symbol_invalid <= 1'b0;
-    end else if (load) begin
-      armed <= load_arm;
-      running <= 1'b0;
-    end else if (!running) begin
-      if (armed && event_strobe) begin
-        running <= 1'b1;
-        position_symbol <= '0;
-        offset <= 10'd1;
-        position_slot <= start_slot;
-        position_frame <= start_frame;
-        symbol_invalid <= 1'b0;
-      end
-    end else if (event_valid) begin
-      if (event_strobe && strobe_late) begin
+    end else if (restart) begin
+      position_symbol <= '0;
+      offset <= 10'd1;
+      position_slot <= start_slot;
+      position_frame <= start_frame;
+      symbol_invalid <= 1'b0;
+    end else if (event_valid && (in_body || (running && !load))) begin
+      if (running && !load && event_strobe && strobe_late) begin
         offset <= 10'd1;
         symbol_invalid <= 1'b0;
-      end else if (event_strobe && strobe_early_body) begin
+      end else if (running && !load && event_strobe && strobe_early_body) begin
         position_symbol <= position_symbol + 3'd1;
         offset <= 10'd1;
         symbol_invalid <= 1'b0;
-      end else if (event_strobe && strobe_early_guard) begin
+      end else if (running && !load && event_strobe && strobe_early_guard) begin
         position_symbol <= '0;
         offset <= 10'd1;
         position_slot <= (position_slot == 3'd4) ? 3'd0 : position_slot + 3'd1;
@@ -183,7 +202,7 @@ module symbol_timer (
       pad_symbol <= '0;
       pad_slot <= '0;
       pad_frame <= '0;
-    end else if (running && event_valid && event_strobe && strobe_early_body && !load) begin
+    end else if (pad_start) begin
       pad_count <= 3'(10'd528 - offset);
       pad_index <= body_index;
       pad_symbol <= position_symbol;
@@ -196,7 +215,7 @@ module symbol_timer (
   end
 
   // body samples to the partition
-  assign body_take = running && !load && event_valid && in_body && !(event_strobe && strobe_early_body);
+  assign body_take = event_valid && in_body && !pad_start;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
