@@ -5,47 +5,24 @@ VIEWER := openroad
 STAGE := tools/stage.sh
 SIGNOFF_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
 
-# the release: 1.0 on the base outline, 1.1 on the compact outline, 1.2 release 1.1's layout with ECO 1,
-# 1.3 release 1.2's layout with ECO 2, 1.4 release 1.3's layout with ECO 3, 1.5 release 1.4's layout with
-# ECO 4, 1.6 release 1.5's layout with ECO 5. OUTLINE alone selects the release first built on it; each
-# outline is built in folders of its own
-RELEASE_OF_base := 1.0
-RELEASE_OF_compact := 1.1
-OUTLINE_OF_1.0 := base
-OUTLINE_OF_1.1 := compact
-OUTLINE_OF_1.2 := compact
-OUTLINE_OF_1.3 := compact
-OUTLINE_OF_1.4 := compact
-OUTLINE_OF_1.5 := compact
-OUTLINE_OF_1.6 := compact
-ifneq ($(origin OUTLINE),undefined)
+# the release: 1.6, laid out afresh on the compact outline from the RTL in rtl/. Releases 1.0 to 1.5 and
+# their ECO stages build at commit 04bbb17. OUTLINE=base lays the same RTL out on release 1.0's outline,
+# which the landing checks place
+RELEASE ?= 1.6
+ifneq ($(RELEASE),1.6)
+$(error RELEASE is $(RELEASE): this checkout builds release 1.6; releases 1.0 to 1.5 build at commit 04bbb17)
+endif
+OUTLINE ?= compact
 ifeq ($(filter base compact,$(OUTLINE)),)
 $(error OUTLINE is $(OUTLINE), not base or compact)
-endif
-RELEASE ?= $(RELEASE_OF_$(OUTLINE))
-endif
-RELEASE ?= 1.6
-ifeq ($(filter 1.0 1.1 1.2 1.3 1.4 1.5 1.6,$(RELEASE)),)
-$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
-endif
-OUTLINE ?= $(OUTLINE_OF_$(RELEASE))
-ifneq ($(OUTLINE),$(OUTLINE_OF_$(RELEASE)))
-$(error release $(RELEASE) is built on the $(OUTLINE_OF_$(RELEASE)) outline, not on $(OUTLINE))
 endif
 COMPACT := $(filter compact,$(OUTLINE))
 OUTLINE_SUFFIX := $(if $(COMPACT),-compact)
 
-# a functional ECO on the outline's routed layout, and the folders of the release's final layouts, views
-# and checks
-ECO_OF_1.2 := eco1
-ECO_OF_1.3 := eco2
-ECO_OF_1.4 := eco3
-ECO_OF_1.5 := eco4
-ECO_OF_1.6 := eco5
-ECO := $(ECO_OF_$(RELEASE))
-RELEASE_SUFFIX := $(OUTLINE_SUFFIX)$(if $(ECO),-$(ECO))
-CARRIER_DESIGN := designs/carrier_rx$(if $(ECO),_$(ECO)).json
-TOP_DESIGN := designs/nolana_ulrx$(if $(ECO),_$(ECO)).json
+# the folders of the release's final layouts, views and checks
+RELEASE_SUFFIX := $(OUTLINE_SUFFIX)
+CARRIER_DESIGN := designs/carrier_rx.json
+TOP_DESIGN := designs/nolana_ulrx.json
 CARRIER_RELEASE := build/carrier_rx$(RELEASE_SUFFIX)
 CARRIER_RELEASE_RESULTS := $(CARRIER_RELEASE)/results/ihp-sg13g2/carrier_rx/eco
 CARRIER_RELEASE_VIEWS := $(CARRIER_RELEASE)/final_abstract
@@ -57,6 +34,8 @@ CARRIER_KEYS := $(CARRIER_BUILD)/keys
 CARRIER_SYNTH := $(CARRIER_BUILD)/synth
 CARRIER_NETLIST := $(CARRIER_SYNTH)/carrier_rx.v
 CARRIER_OUTLINE := $(CARRIER_BUILD)/outline.mk
+# the synthesized area from which release 1.1 fixed the compact outline; later RTL keeps that outline
+CARRIER_FROZEN_AREA := 1045668
 CARRIER_RESULTS := $(CARRIER_BUILD)/results/ihp-sg13g2/carrier_rx/base
 CARRIER_LOGS := $(CARRIER_BUILD)/logs/ihp-sg13g2/carrier_rx/base
 CARRIER_REPORTS := $(CARRIER_BUILD)/reports/ihp-sg13g2/carrier_rx/base
@@ -80,7 +59,7 @@ tools-present:
 	@test -d "$(FLOW_HOME)" && test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "FAULT: FLOW_HOME or PDK_ROOT is not set"; exit 1; }
 
 # TARGET, PREREQUISITES, BUILD, SOURCE_ROOT: the partition's RTL under SOURCE_ROOT synthesized into BUILD/synth,
-# one script and one set of settings for release 1.1 and for ECO 1's patched copy
+# with the one script and set of settings of every level
 define carrier_synth
 .PHONY: $(1)
 $(1): $(2)
@@ -100,7 +79,8 @@ $(eval $(call carrier_synth,carrier-synth,tools-present,$(CARRIER_BUILD)))
 .PHONY: carrier-outline
 carrier-outline: carrier-synth
 	@$(STAGE) $(CARRIER_KEYS)/outline $(CARRIER_SYNTH)/area.rpt flow/carrier_rx/outline.py -- \
-	  python3 flow/carrier_rx/outline.py $(CARRIER_SYNTH)/area.rpt $(CARRIER_OUTLINE) $(if $(COMPACT),--outline compact)
+	  python3 flow/carrier_rx/outline.py $(CARRIER_SYNTH)/area.rpt $(CARRIER_OUTLINE) $(if $(COMPACT),--outline compact) \
+	  --frozen-area $(CARRIER_FROZEN_AREA)
 
 # layout stages, each redone only when its inputs' content changed
 define carrier_stage

@@ -40,6 +40,13 @@ if {[info exists ::env(SYNTH_RESETS)] && $::env(SYNTH_RESETS) ne ""} {
 
 read_rtl -top $top -unit_per_file {*}$sources
 link_design $top
+
+# the revision register's tie pairs stay whole, so that a metal-only change can move a bit
+set revision [get_cells -hierarchical -quiet *u_revision]
+if {[llength $revision]} {
+  set_dont_touch $revision
+}
+
 # the constraints may source procedures from the sign-off folder, which the confined reader must be given
 if {[info exists ::env(SYNTH_SDC_DIR)] && $::env(SYNTH_SDC_DIR) ne ""} {
   read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
