@@ -7,12 +7,6 @@ include tools/flow.mk
 -include flow/nolana_ulrx/rules.mk
 -include scripts/checks.mk
 include tools/handoff.mk
-include flow/eco/settings.mk
-include tools/eco.mk
-include tools/eco2.mk
-include tools/eco3.mk
-include tools/eco4.mk
-include tools/eco5.mk
 
 # clock tree, routing, gds and the final views, each stage redone only when its inputs changed
 $(eval $(call carrier_late_stage,4_cts,carrier-place,$(CARRIER_PLACED) $(CARRIER_SDC) flow/carrier_rx/cts.tcl flow/carrier_rx/clock_figures.tcl,4_1_cts 4_cts))
@@ -63,10 +57,10 @@ carrier-early: carrier-views
 ci:
 	scripts/ci.sh
 
-# the release's final layouts: the outline's own for releases 1.0 and 1.1, those after ECO 1 for 1.2
+# the release's final layouts
 .PHONY: release-partition release-top
-release-partition: $(if $(ECO),carrier-$(ECO)-final-abstract,carrier-final-abstract)
-release-top: $(if $(ECO),nolana_ulrx-$(ECO),nolana_ulrx-final)
+release-partition: carrier-final-abstract
+release-top: nolana_ulrx-final
 
 # every level from the checkout to GDS, the sign-off command on each, and the project's own checks
 .PHONY: signoff

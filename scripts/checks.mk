@@ -184,85 +184,26 @@ hold-classes: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF))
 hold-classes-self-test: $(if $(CHECK_STAGE),$(CARRIER_CHECK_DEF) $(TOP_CHECK_DEF))
 	@$(HOLD_CLASSES) --work $(HOLD_CLASSES_BUILD)/self_test --self-test
 
-# from release 1.3 on, every REVISION bit of the final top netlist is read through the register block
-# from one cell of its tie pair, with both cells kept, and the bits give the release's value
-REVISION_OF_1.3 := 0x0103
-REVISION_OF_1.4 := 0x0104
-REVISION_OF_1.5 := 0x0105
-REVISION_OF_1.6 := 0x0106
+# every REVISION bit of the final top netlist is read through the register block from one cell of its
+# tie pair, with both cells kept, and the bits give the release's value
+REVISION_VALUE := 0x0106
 REVISION_NETLIST ?= $(TOP_RELEASE_RESULTS)/6_final.v
 REVISION_CHECK = python3 scripts/revision_check.py $(REVISION_NETLIST) \
-  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --expected $(REVISION_OF_$(RELEASE))
-REVISION_RELEASE = test -n "$(REVISION_OF_$(RELEASE))" || { echo "FAIL: release $(RELEASE) has no REVISION register"; exit 1; }
-REVISION_TARGETS = $(if $(REVISION_OF_$(RELEASE)),$(1))
+  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --expected $(REVISION_VALUE)
 
 .PHONY: nolana_ulrx-revision nolana_ulrx-revision-self-test
 nolana_ulrx-revision:
-	@$(REVISION_RELEASE)
 	@$(REVISION_CHECK)
 
 nolana_ulrx-revision-self-test:
-	@$(REVISION_RELEASE)
 	@$(REVISION_CHECK) --self-test --work $(CHECKS_BUILD)/revision/self_test
 
 .PHONY: checks checks-self-test
 checks: carrier-scan-shift nolana_ulrx-scan-shift carrier-reset-unknown nolana_ulrx-reset-unknown \
   softbit-reset carrier-hold-area nolana_ulrx-hold-area nolana_ulrx-clock-tree nolana_ulrx-idle-power flat-timing \
-  $(call REVISION_TARGETS,nolana_ulrx-revision)
+  nolana_ulrx-revision
 checks-self-test: scan-shift-self-test reset-unknown-self-test softbit-reset-self-test hold-area-self-test \
-  clock-tree-self-test idle-power-self-test flat-timing-self-test $(call REVISION_TARGETS,nolana_ulrx-revision-self-test)
-
-# release 1.2's top is release 1.1's with the partition's GDS merged again. The sign-off command refuses a
-# start DEF equal to the final one, so this check shows that the top's layout is unchanged and that the top
-# carries the ECO partition. It reads the layouts as they stand.
-UNCHANGED_BASE_TOP := build/nolana_ulrx-compact/results/ihp-sg13g2/nolana_ulrx/eco
-UNCHANGED_BASE_CARRIER := build/carrier_rx-compact/results/ihp-sg13g2/carrier_rx/eco
-UNCHANGED_BUILD := $(CHECKS_BUILD)/top_unchanged
-TOP_UNCHANGED = python3 scripts/top_unchanged.py \
-  --old-def $(UNCHANGED_BASE_TOP)/6_final.def --new-def $(TOP_RELEASE_RESULTS)/6_final.def \
-  --old-netlist $(UNCHANGED_BASE_TOP)/6_final.v --new-netlist $(TOP_RELEASE_RESULTS)/6_final.v \
-  --old-top $(UNCHANGED_BASE_TOP)/6_final.gds --new-top $(TOP_RELEASE_RESULTS)/6_final.gds \
-  --old-partition $(UNCHANGED_BASE_CARRIER)/6_final.gds --new-partition $(CARRIER_RELEASE_RESULTS)/6_final.gds
-UNCHANGED_RELEASE = test "$(RELEASE)" = 1.2 || { echo "FAIL: the top is compared only in release 1.2, not $(RELEASE)"; exit 1; }
-
-.PHONY: nolana_ulrx-eco1-unchanged nolana_ulrx-eco1-unchanged-self-test
-nolana_ulrx-eco1-unchanged:
-	@$(UNCHANGED_RELEASE)
-	@$(TOP_UNCHANGED)
-
-nolana_ulrx-eco1-unchanged-self-test:
-	@$(UNCHANGED_RELEASE)
-	@$(TOP_UNCHANGED) --self-test $(UNCHANGED_BUILD)/self_test
-
-# releases 1.4 and 1.5: the clock arrival at every partition register on a port path against release 1.3's,
-# at the slow and fast corners, each layout timed on its own extracted views. Release 1.4 holds every such
-# register to 20 ps; release 1.5 those on data ports to 20 ps and those that the reset alone reaches to 150
-WINDOW_BUILD := build/checks$(RELEASE_SUFFIX)/window
-WINDOW_SETS_1.4 = --ports $(ECO3_CARRIER)/resize/port_registers.txt --limit 0.020
-WINDOW_SETS_1.5 = --set data 0.020 $(ECO4_CARRIER)/resize/data_registers.txt \
-  --set reset 0.150 $(ECO4_CARRIER)/resize/reset_registers.txt
-define window_arrivals
-	@test -f $(2)/6_final.odb || { echo "FAIL: no database $(2)/6_final.odb"; exit 1; }
-	@CLOCK_DB=$(2)/6_final.odb CLOCK_LIBS="$(4)" CLOCK_SDC=$(CARRIER_SDC) CLOCK_SPEF=$(3) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_OUT=$(WINDOW_BUILD)/$(1).txt \
-	  $(LAYOUT) -exit scripts/clock_arrivals.tcl > $(WINDOW_BUILD)/$(1).log 2>&1 || \
-	  { tail -5 $(WINDOW_BUILD)/$(1).log; echo "FAIL: clock arrivals of $(1)"; exit 1; }
-endef
-PORT_WINDOW = python3 scripts/port_window.py $(WINDOW_SETS_$(RELEASE)) \
-  --corner slow $(WINDOW_BUILD)/start_slow.txt $(WINDOW_BUILD)/result_slow.txt \
-  --corner fast $(WINDOW_BUILD)/start_fast.txt $(WINDOW_BUILD)/result_fast.txt
-.PHONY: carrier-port-window carrier-port-window-self-test
-carrier-port-window:
-	@test -n "$(WINDOW_SETS_$(RELEASE))" || { echo "FAIL: release $(RELEASE) has no port window against release 1.3"; exit 1; }
-	@mkdir -p $(WINDOW_BUILD)
-	$(call window_arrivals,start_slow,$(ECO2_CARRIER_RESULTS),$(ECO2_FINAL_ABSTRACT)/carrier_rx_slow.spef,$(CARRIER_SLOW_LIBS))
-	$(call window_arrivals,start_fast,$(ECO2_CARRIER_RESULTS),$(ECO2_FINAL_ABSTRACT)/carrier_rx_fast.spef,$(CARRIER_FAST_LIBS))
-	$(call window_arrivals,result_slow,$(CARRIER_RELEASE_RESULTS),$(CARRIER_RELEASE_VIEWS)/carrier_rx_slow.spef,$(CARRIER_SLOW_LIBS))
-	$(call window_arrivals,result_fast,$(CARRIER_RELEASE_RESULTS),$(CARRIER_RELEASE_VIEWS)/carrier_rx_fast.spef,$(CARRIER_FAST_LIBS))
-	@$(PORT_WINDOW)
-
-carrier-port-window-self-test: carrier-port-window
-	@$(PORT_WINDOW) --self-test $(WINDOW_BUILD)/self_test
+  clock-tree-self-test idle-power-self-test flat-timing-self-test nolana_ulrx-revision-self-test
 
 # the partition's power at the workload by group and clock-tree level, from its sign-off run's instance
 # power; figures only, for triage

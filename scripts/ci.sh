@@ -89,29 +89,11 @@ compact_lane() {
       TOP_PARTITION_VIEWS=build/carrier_rx-compact/abstract
 }
 
-# the function of releases 1.2 to 1.5: each release's patches applied to a copy of the RTL, and both
-# levels' runs on it, the new cases among them
-eco_lane() {
-    local results=$1
-    lane_step "$results" eco1-sources make --no-print-directory RELEASE=1.2 eco1-sources
-    lane_step "$results" eco1-function signoff_only signoff/carrier_rx-eco1.toml lock,design,bench build/ci/carrier_rx-eco1 2
-    lane_step "$results" eco1-top-function signoff_only signoff/nolana_ulrx-eco1.toml lock,design,bench build/ci/nolana_ulrx-eco1 2
-    lane_step "$results" eco2-sources make --no-print-directory RELEASE=1.3 eco2-sources
-    lane_step "$results" eco2-function signoff_only signoff/carrier_rx-eco2.toml lock,design,bench build/ci/carrier_rx-eco2 2
-    lane_step "$results" eco2-top-function signoff_only signoff/nolana_ulrx-eco2.toml lock,design,bench build/ci/nolana_ulrx-eco2 2
-    lane_step "$results" eco3-sources make --no-print-directory RELEASE=1.4 eco3-sources
-    lane_step "$results" eco3-function signoff_only signoff/carrier_rx-eco3.toml lock,design,bench build/ci/carrier_rx-eco3 2
-    lane_step "$results" eco3-top-function signoff_only signoff/nolana_ulrx-eco3.toml lock,design,bench build/ci/nolana_ulrx-eco3 2
-    lane_step "$results" eco4-sources make --no-print-directory RELEASE=1.5 eco4-sources
-    lane_step "$results" eco4-function signoff_only signoff/carrier_rx-eco4.toml lock,design,bench build/ci/carrier_rx-eco4 2
-    lane_step "$results" eco4-top-function signoff_only signoff/nolana_ulrx-eco4.toml lock,design,bench build/ci/nolana_ulrx-eco4 2
-}
-
 step model-tests python3 -m pytest -q model/tests
 
-# five lanes side by side on 15 cores: the top's function checks, whose mutants take
-# longest, on 9 threads; the partition's on 4; the flow and the own checks, the compact
-# outline's flow, and the function of releases 1.2 to 1.5 beside them
+# four lanes side by side on 15 cores: the top's function checks, whose mutants take
+# longest, on 9 threads; the partition's on 4; the flow and the own checks, and the compact
+# outline's flow beside them
 mkdir -p build/ci
 rm -f build/ci/*.results
 lane_step build/ci/carrier_function.results carrier-function \
@@ -121,13 +103,10 @@ flow_lane build/ci/flow.results > build/ci/flow.log 2>&1 &
 flow=$!
 compact_lane build/ci/compact.results > build/ci/compact.log 2>&1 &
 compact=$!
-eco_lane build/ci/eco.results > build/ci/eco.log 2>&1 &
-eco=$!
 step top-function signoff_only signoff/nolana_ulrx.toml lock,design,bench,mutants,coverage build/ci/nolana_ulrx 9
 collect_lane "$carrier_function" build/ci/carrier_function.log build/ci/carrier_function.results 1
 collect_lane "$flow" build/ci/flow.log build/ci/flow.results 6
 collect_lane "$compact" build/ci/compact.log build/ci/compact.results 3
-collect_lane "$eco" build/ci/eco.log build/ci/eco.results 12
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -2,9 +2,9 @@ include = ["signoff/carrier_rx.limits.toml", "signoff/carrier_rx.common.toml"]
 name = "carrier_rx$outline"
 design = "designs/carrier_rx.json"
 
-# the outline's build: empty for release 1.0, -compact for the compact outline
+# the compact outline's build
 [vars]
-outline = ""
+outline = "-compact"
 
 [files]
 synth = "build/carrier_rx$outline/synth/carrier_rx.v"

@@ -2,11 +2,10 @@ include = ["signoff/nolana_ulrx.limits.toml", "signoff/nolana_ulrx.common.toml"]
 name = "nolana_ulrx$outline"
 design = "designs/nolana_ulrx.json"
 
-# the outline's build (empty for release 1.0, -compact for the compact outline) and the partition's
-# views, which a run of the compact outline names with -D as well
+# the compact outline's build and the partition's final views
 [vars]
-outline = ""
-partition_views = "build/carrier_rx/final_abstract"
+outline = "-compact"
+partition_views = "build/carrier_rx-compact/final_abstract"
 
 [files]
 synth = "build/nolana_ulrx$outline/synth/nolana_ulrx.v"

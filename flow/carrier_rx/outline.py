@@ -34,6 +34,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--outline", choices=["base", "compact"], default="base")
+    parser.add_argument("--frozen-area", type=float,
+                        help="the synthesized area from which the outline was fixed, in place of the report's")
     args = parser.parse_args()
 
     text = open(args.area_report).read()
@@ -41,8 +43,9 @@ def main():
     if not match:
         raise SystemExit(f"{args.area_report}: no area figure")
     area = float(match.group(1))
+    basis = args.frozen_area if args.frozen_area else area
 
-    core_area = area / args.utilization
+    core_area = basis / args.utilization
     if args.outline == "compact":
         height = COMPACT_ROWS * ROW_Y
         width = core_area / height
@@ -66,7 +69,8 @@ def main():
     with open(args.output, "w") as out:
         outline = ", compact outline" if args.outline == "compact" else ""
         out.write(f"# written by outline.py from {args.area_report}{outline}\n")
-        out.write(f"# synthesized area {area:.0f} um2, utilization {100 * utilization:.1f}%")
+        frozen = f" (outline fixed from {basis:.0f} um2)" if args.frozen_area else ""
+        out.write(f"# synthesized area {area:.0f} um2{frozen}, utilization {100 * utilization:.1f}%")
         out.write(f", bound by {' and '.join(bound)}\n" if bound else "\n")
         out.write(f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}\n")
         out.write(f"export CORE_AREA = {MARGIN_X:.2f} {MARGIN_Y:.2f} "

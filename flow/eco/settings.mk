@@ -65,23 +65,3 @@ ECO4_TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(ECO4_FINAL_ABSTRACT)/carrier_rx_slow.lib
 ECO4_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(ECO4_FINAL_ABSTRACT)/carrier_rx_fast.lib
-
-# ECO 5: the partition's cones against ECO 1's netlist. The Gold unit writes a user's DMRS bit only in
-# STEP_BITS at symbol 4 once the exponent is spent, which random vectors reach for a few users alone, so
-# extra rounds hold that state
-ECO5_CONE_OPTIONS := --prefix eco5_ --expected 245 --hold u_gold.state=4 --hold u_gold.symbol_in_slot=4 \
-  --hold u_gold.distance=0
-ECO5_FILL := FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PREFIX=eco5_fill_
-
-# the top's timer cones against release 1.5's netlist, with REVISION left at 0x0105 in the reference; a cone
-# is copied only where no joining gate serves, which left 77 more of the database's cells in the trial
-ECO5_TOP_CONE_OPTIONS := --prefix eco5_ --expected 380 --keep-database
-
-# the top's REVISION, moved in metal
-ECO5_REVISION := ECO_REVISION=0x0106 ECO_THREADS=2
-
-# the top's views, with the partition's after ECO 5
-ECO5_TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(ECO5_FINAL_ABSTRACT)/carrier_rx_slow.lib
-ECO5_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(ECO5_FINAL_ABSTRACT)/carrier_rx_fast.lib

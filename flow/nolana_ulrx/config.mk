@@ -20,6 +20,7 @@ export NUM_CORES = 4
 include $(TOP_OUTLINE)
 export MAKE_TRACKS = $(TOP_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(TOP_ROOT)/flow/common/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_ROOT)/flow/nolana_ulrx/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3

@@ -2,6 +2,7 @@
 # the design's file list without the partition, which enters as its abstract
 TOP_FILES ?= $(filter-out rtl/carrier/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nolana_ulrx.json"))["files"]))'))
 TOP_SDC ?= constraints/nolana_ulrx/flow.sdc
+TOP_SHIFT_SDC := constraints/nolana_ulrx/shift.sdc
 TOP_BUILD := build/nolana_ulrx$(OUTLINE_SUFFIX)
 TOP_KEYS := $(TOP_BUILD)/keys
 TOP_SYNTH := $(TOP_BUILD)/synth
@@ -69,7 +70,7 @@ nolana_ulrx-1_synth: nolana_ulrx-outline
 	@$(STAGE) $(TOP_KEYS)/1_synth $(TOP_SETTINGS) $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) -- sh -c '\
 	  mkdir -p $(TOP_RESULTS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
 	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(ORFS_TOP) do-1_synth'
-$(eval $(call top_stage,2_1_floorplan,nolana_ulrx-1_synth,$(TOP_RESULTS)/1_synth.odb flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl $(TOP_PINS),2_1_floorplan))
+$(eval $(call top_stage,2_1_floorplan,nolana_ulrx-1_synth,$(TOP_RESULTS)/1_synth.odb flow/nolana_ulrx/revision_ties.tcl flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl $(TOP_PINS),2_1_floorplan))
 $(eval $(call top_stage,2_2_floorplan_macro,nolana_ulrx-2_1_floorplan,$(TOP_RESULTS)/2_1_floorplan.odb $(TOP_MACROS),2_2_floorplan_macro))
 $(eval $(call top_stage,2_3_floorplan_tapcell,nolana_ulrx-2_2_floorplan_macro,$(TOP_RESULTS)/2_2_floorplan_macro.odb flow/nolana_ulrx/tapcell.tcl,2_3_floorplan_tapcell))
 $(eval $(call top_stage,2_4_floorplan_pdn,nolana_ulrx-2_3_floorplan_tapcell,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_PDN),2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc))
@@ -196,13 +197,31 @@ nolana_ulrx-eco: nolana_ulrx-5_2_route
 	  ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_RESULTS)/5_route.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" ECO_DRC=$(TOP_ECO)/5_route_drc.rpt \
-	  ECO_OUT_DB=$(TOP_ECO)/5_route.odb ECO_OUT_SDC=$(TOP_ECO)/5_route.sdc ECO_LAYERS=flow/nolana_ulrx/global_route.tcl \
+	  ECO_OUT_DB=$(TOP_ECO)/5_eco.odb ECO_OUT_SDC=$(TOP_ECO)/5_eco.sdc ECO_LAYERS=flow/nolana_ulrx/global_route.tcl \
 	  ECO_DIODE_BLOCKS=carrier_rx \
 	  $(LAYOUT) -exit flow/common/eco.tcl > $(TOP_ECO_LOGS)/5_eco.log 2>&1'
 	@grep -E '^(scan port|eco:)|DRT-0199|ANT-000' $(TOP_ECO_LOGS)/5_eco.log | tail -8
 
+# hold in shift on the routed top, by the functional ECO stage with the shift constraints; the layout
+# keeps the functional constraints
+.PHONY: nolana_ulrx-shift-hold
+nolana_ulrx-shift-hold: nolana_ulrx-eco
+	@$(STAGE) $(TOP_KEYS)/shift_hold $(TOP_ECO)/5_eco.odb $(TOP_ECO)/5_eco.sdc $(TOP_VIEWS) $(TOP_SHIFT_SDC) \
+	  flow/nolana_ulrx/shift_hold.tcl flow/eco/functional_eco.tcl flow/eco/write_outputs.tcl flow/nolana_ulrx/global_route.tcl -- sh -c '\
+	  ECO_DB=$(TOP_ECO)/5_eco.odb ECO_SDC=$(TOP_SHIFT_SDC) ECO_EDITS=flow/nolana_ulrx/shift_hold.tcl \
+	  SHIFT_HOLD_MARGIN=0.030 SHIFT_HOLD_CELL=sg13g2_dlygate4sd1_1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" ECO_FILL_PREFIX=shift_fill_ \
+	  ECO_LAYERS=flow/nolana_ulrx/global_route.tcl ECO_DRC=$(TOP_ECO)/5_shift_hold_drc.rpt \
+	  ECO_OUT_DB=$(TOP_ECO)/5_route.odb ECO_OUT_DEF=$(TOP_ECO)/5_route.def ECO_OUT_VERILOG=$(TOP_ECO)/5_route.v \
+	  ECO_OUT_SDC=$(TOP_ECO)/5_shift_hold.sdc \
+	  $(LAYOUT) -exit flow/eco/functional_eco.tcl > $(TOP_ECO_LOGS)/5_shift_hold.log 2>&1 || \
+	  { grep -E "^(shift hold|functional eco)|ERROR" $(TOP_ECO_LOGS)/5_shift_hold.log | tail -20; exit 1; } ; \
+	  cp $(TOP_ECO)/5_eco.sdc $(TOP_ECO)/5_route.sdc'
+	@grep -E '^(shift hold: [0-9]|functional eco: (cells|router|antenna|worst))' $(TOP_ECO_LOGS)/5_shift_hold.log
+
 .PHONY: nolana_ulrx-eco-final
-nolana_ulrx-eco-final: nolana_ulrx-eco
+nolana_ulrx-eco-final: nolana_ulrx-shift-hold
 	@$(STAGE) $(TOP_KEYS)/eco_final $(TOP_SETTINGS) $(TOP_ECO)/5_route.odb $(TOP_ECO)/5_route.sdc $(TOP_PARTITION_GDS) -- \
 	  $(ORFS_TOP_LATE) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
