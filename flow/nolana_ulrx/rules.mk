@@ -163,7 +163,7 @@ nolana_ulrx-early: nolana_ulrx-def
 README_TOP_DEF ?= $(TOP_RELEASE_RESULTS)/6_final.def
 README_PARTITION_DEF ?= $(CARRIER_RELEASE_RESULTS)/6_final.def
 .PHONY: nolana_ulrx-readme-image
-README_IMAGE := doc/images/nolana_ulrx$(RELEASE_SUFFIX)_final.png
+README_IMAGE := doc/images/nolana_ulrx-release$(RELEASE)_final.png
 nolana_ulrx-readme-image: release-top
 	@mkdir -p doc/images
 	@klayout -zz -r flow/nolana_ulrx/readme_image.py -rd top_def=$(README_TOP_DEF) \
