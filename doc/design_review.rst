@@ -18,7 +18,9 @@ clock power recovery and REVISION in metal of ECO 3, gave the cases F1 to
 F4. Release 1.5, which completes the clock power recovery under split port
 windows and moves REVISION to 0x0105 (ECO 4), gave five cases that its
 section names G1 to G5, as the review of the plan names them. They are apart
-from the outline review's G1 to G5, and are cited as the ECO 4 cases. The
+from the outline review's G1 to G5, and are cited as the ECO 4 cases.
+Release 1.6, the receive-path mends, was reviewed twice before its layout,
+which gave the cases H1 to H9. The
 Nolana-ULRX specification and the Nolana-ULRX interface specification contain every fix
 that has been made. G3 and G4 are closed by the runs that
 their rows name.
@@ -930,3 +932,106 @@ capture clock only adds recovery slack at the top, and idle power,
 clock-pin slew and the antenna rule are unchanged. The power goal needs
 0.343 mW more than release 1.4's 21.14 mW, and the block goal needs each
 partition at 20.94 mW or less.
+
+Review of release 1.6
+=====================
+
+Release 1.6 mends three faults of release 1.5 at the ports (Nolana-ULRX
+specification, section Release 1.6: receive-path mends laid out afresh). The
+change was reviewed against the requirements, the plan and release 1.5's
+RTL, first as a functional ECO that refused a grant meeting the combiner's
+item and ended a cut symbol at the next symbol's first block, and again once
+those parts were redesigned. Each case was worked on a partition bench of
+the review's own or by cycle tables. The change was fixed as stated below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - H1
+     - A grant taken while the combiner's item for the head slot was past
+       DECIDE still let that item set the slot's invalid and saturation
+       flags before the header was formed (header 0x00000800 where the old
+       codeword had bit 22 set), with the old data beats.
+     - high
+     - A first write sets the flags in the cycle of its data write, and the
+       combiner holds an item for the slot being read in DECIDE and WRITE
+       until the header and the first word are read.
+     - ``readout_drop_0106`` (partition), ``buffer_0106`` (top). The
+       review's bench gave no wrong beat or flag at 131 grant offsets.
+   * - H2
+     - Refusing a grant that meets the combiner's item broke the ``sym_*``
+       rule that a grant brings a header, which the partition testbench
+       counts as a lost packet, and held the top's arbiter for 67 cycles.
+     - medium
+     - Every grant is taken and the combiner waits instead, at most 5
+       cycles. A grant that meets the drop itself brings no header, as the
+       Handshakes row states.
+     - ``readout_drop_0106``, ``buffer_0106``.
+   * - H3
+     - A symbol cut by a load and ended at the next symbol's first block
+       ran its engine after that block had filled: with 14 users or more at
+       ``BLOCK_LEN`` 8 the block's deadline passed (PSTATUS 0x2) and a block
+       was lost.
+     - high
+     - The partition is unchanged, and the timer sends every body whole.
+     - ``onair_0106`` (top).
+   * - H4
+     - The stated margin before the next symbol's sample 0 was wrong at
+       ``BLOCK_LEN`` 32.
+     - high
+     - No cut body reaches the partition, so no margin is needed.
+     - ``onair_0106``.
+   * - H5
+     - A carrier disabled in CTRL inside a body left the body short and the
+       partition's symbol open, as in release 1.5.
+     - high
+     - The watchdog fills the rest of the body with zero samples while the
+       carrier is disabled.
+     - ``onair_0106`` (a disable after body sample 300).
+   * - H6
+     - A closing sample tagged invalid, the second design, left the sample
+       buffer serving the wrong half after a last block in half 0, overran
+       at full load for cuts at block boundaries, lost the next symbol for
+       early cuts and could strand a lane pass started in its stopping
+       cycle.
+     - high
+     - The closing sample was dropped with the cut, so the partition keeps
+       release 1.5's buffer and lane.
+     - ``onair_0106``.
+   * - H7
+     - A stop that applied outside a symbol in the cycle in which the
+       partition opened the next one started the packet queue's walk, and
+       the Gold unit then took the shared read port from it, freeing the
+       wrong slots (occupied 0x3 instead of 0x20), in release 1.5 as well.
+       The DMRS walk made the window longer at every DMRS symbol.
+     - high
+     - The sequencer starts a symbol's Gold walk only once the queue's walk
+       has ended.
+     - The review's bench (offsets 40 to 55). No run of the testbench: its
+       stop writes cannot be timed to the cycle of a symbol's opening.
+   * - H8
+     - The documents left out REVISION 0x0106 and kept the data flow's "cut
+       to 512" beside the new rule.
+     - medium
+     - Both are stated.
+     - ``regs_revision_0106`` (top).
+   * - H9
+     - The slot-freeing figures of the stop table did not hold for a held
+       walk.
+     - low
+     - With the Gold walk waiting for the queue's walk, the figures hold;
+       the Partition registers section says so.
+     - None.
+
+
+The DMRS arithmetic was checked in full, c(n) against the recurrence for
+every n up to 20,479 and 6,400 random cases of the Gold unit, with the walk's
+577 cycles for 32 users against the schedule. The view port's values are
+steady during the walk. No combinational loop was found, and the combiner's
+wait lasts at most 5 cycles. Timing, synthesis and layout were not reviewed.

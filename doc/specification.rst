@@ -2133,6 +2133,80 @@ the top's goals allow 1 cell added and 1 removed and none resized or moved.
 The top is timed on the partition's new views, and its GDS takes the new
 partition.
 
+Release 1.6: receive-path mends laid out afresh
+===============================================
+
+Release 1.6 mends three faults of release 1.5 at the ports (a packet mixed
+with the next codeword, the DMRS reference after slot 15, a partition that a
+timer load left waiting) and a race on the partition's shared read port. Its
+RTL is release 1.5's with these mends, in ``rtl/``, and it is laid out
+afresh by the flow of release 1.1 on the compact outline, with its memories,
+clocks, modes, ports, pins, pin order and outlines. The layout run took
+minutes, where a functional ECO on release 1.5's partition would have changed
+about 650 endpoints. It is built with no make variable and signed off under
+``carrier_rx-compact`` and ``nolana_ulrx-compact``.
+
+DMRS reference over the transmission
+------------------------------------
+
+The reference bit of the DMRS symbol is c(slots_tx) of c_init = 35, with
+slots_tx up to 16 x 10 x 128 - 1 = 20,479 (Nolana-ULRX interface
+specification, section Loop engine). The Gold unit computes it when the
+symbol's first block has filled, for each user on air, as z^m modulo the
+characteristic polynomial of each register, m = slots_tx + 1600 < 2^15,
+by square and multiply from the top exponent bit. The two registers and the
+step counter of the scrambling walk hold the state, so no register is added.
+A user takes 18 cycles, 32 users 577 cycles, against the 30,240 cycles from
+the first block's fill to the symbol's last block at the design's
+``BLOCK_LEN`` of 8. The engine's run waits for the walk, as it does on data
+symbols, whose walk for 32 users takes up to about 2,000 cycles.
+
+Whole packets
+-------------
+
+A packet is read whole once its grant is taken. An item of the repetition
+combiner for the slot being read waits in DECIDE or WRITE from the grant's
+cycle until the header has been formed and the slot's first word read, at
+most 5 cycles, and a first write sets the slot's invalid and saturation flags
+in the cycle of its data write. The next codeword's first write of a slot is
+always its data symbol 0, the slot's first word, so nothing later in the
+packet can be overwritten during its 97 beats. With 32 users finishing with
+grants withheld and restarting on the same slots, 131 grant offsets gave no
+wrong beat or flag, and the engine's longest run was 939 cycles against its
+budget of 960, as in release 1.5.
+
+Whole symbol bodies
+-------------------
+
+The partition holds a symbol open until its body sample 511, so the symbol
+timer always sends whole bodies. A load stops the timer at once, but the
+body under way is still sent to sample 511 with the carrier's samples, or
+with the watchdog's zero samples while the carrier is disabled, and an armed
+timer starts at a strobe only after that body or in its last four samples,
+which are padded. With the front end's symbol grid unchanged, the first
+strobe after a load comes after the body, as in release 1.5.
+
+Layout
+------
+
+The compact outline stays as release 1.1 fixed it from a synthesized area of
+1,045,668 um2 (1,542.24 x 1,319.22 um for the partition), so release 1.6's
+synthesized area of 1,052,211 um2 takes 53.3% of the partition's core. Two
+steps join the flow at the top. A hook before the floorplan's tie repair
+keeps the 32 tie cells of the revision register under their names, and a
+stage after the top's ECO times the routed top in ``shift`` and puts a delay
+cell in front of each register data input that keeps less than 30 ps of
+hold. In ``shift`` every functional tree hangs from ``scan_clk``, so crossings
+that no functional mode checks for hold, such as the soft-bit buffer's from
+``core_clk`` to ``dec_clk``, meet the trees' different insertion delays. In
+``func`` these paths are crossings bounded by a maximum delay.
+
+The spare cells of release 1.3 and the clock buffers that releases 1.4 and
+1.5 resized belong to those releases' ECO stages, which run at commit
+04bbb17. Release 1.6 has no spare clusters, its unused revision tie cells
+stand where the placer put them, and its partition's clock tree is the
+flow's own.
+
 Power grid and IR drop
 ======================
 
