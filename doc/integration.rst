@@ -11,30 +11,21 @@ specification, and its architecture, floorplan and budgets in the Nolana-ULRX
 specification.
 
 The block to integrate is the newest release with SIGNOFF PASS at both
-levels, which is release 1.5 (run record 019). Release 1.5 is release 1.4
-with ECO 4, which resizes buffers of the partition's clock tree again under
-split port windows to complete its power recovery and moves REVISION to
-0x0105 at the top in metal alone. Release 1.4 is release 1.3 with ECO 3,
-which began that recovery and moved REVISION to 0x0104. It is not signed
-off: both levels end SIGNOFF OPEN on the power goals of ECO 3 alone (run
-record 018), and it stays buildable with ``RELEASE=1.4``. Release 1.3 is
-release 1.2 with ECO 2, which adds the read-only REVISION register and spare
-cells at both levels, so that a later fix can be made in metal alone and
-seen by software. Release 1.2 is release 1.1, the compact outline
-(Nolana-ULRX specification, section Compact outline), with ECO 1, a
-functional change inside the partition that frees a stopped user's
-accumulator slots in an idle partition (Nolana-ULRX interface
-specification, section Partition registers). Release 1.1 has the RTL,
-ports, clocks, modes, pin edges and constraints of release 1.0 in a die
-5.4% smaller, with new outlines, macro and pin places, power grid, clock
-tree and scan stitch. Releases 1.0 to 1.4 stay buildable from the same
-checkout. These notes describe release 1.1's layout, which releases 1.2 to
-1.5 keep but for the sizes of the partition's clock buffers from release
-1.4 on. Section Release 1.5 gives what ECO 4 changed in the views, section
-Release 1.4 what ECO 3 changed, section Release 1.3 what ECO 2 changed and
-how a metal-only change is made, section Release 1.2 what ECO 1 changed, and
-section Release 1.0 at the end the outline, pins and figures in which
-release 1.0 differs.
+levels, which is release 1.6 (run record 020). Release 1.6 is release 1.5's
+RTL with three mends at its ports and a read-port race mended, laid out
+afresh on the compact outline (Nolana-ULRX specification, section Release
+1.6: receive-path mends laid out afresh). Section Release 1.6 gives what
+changes for integration against release 1.5. Releases 1.2 to 1.5 were ECOs on
+release 1.1's layouts: release 1.2 freed a stopped user's slots in an idle
+partition (ECO 1), release 1.3 added the read-only REVISION register and
+spare cells at both levels (ECO 2), and releases 1.4 and 1.5 resized buffers
+of the partition's clock tree to recover clock power (ECO 3 and ECO 4);
+they build at commit 04bbb17. Release 1.1 has the RTL, ports, clocks, modes,
+pin edges and constraints of release 1.0 in a die 5.4% smaller. These notes
+describe release 1.1's layout, which releases 1.2 to 1.6 keep in outline,
+pins and floorplan. Sections Release 1.5 to Release 1.2 give what each ECO
+changed, and section Release 1.0 at the end the outline, pins and figures
+in which release 1.0 differs.
 
 The figures of release 1.1 are those of the clean make signoff run of the
 compact outline at commit 471954b (run record 015) and of the hand-off views
@@ -45,19 +36,18 @@ was mended (run record 015). The figures of release 1.2 are those of its
 clean make signoff run (run record 016), and where section Release 1.2 gives
 none, they equal release 1.1's. Those of release 1.3 are from its clean make
 signoff run (run record 017), those of release 1.4 from its clean make
-signoff run (run record 018), and those of release 1.5 from its clean make
-signoff run (run record 019).
+signoff run (run record 018), those of release 1.5 from its clean make
+signoff run (run record 019), and those of release 1.6 from its clean make
+signoff run (run record 020).
 
 Design and hand-off views
 =========================
 
 The hand-off views are built by ``make handoff`` from the final layouts of a
 sign-off run, after the ECO, and are never committed. ``make handoff`` writes
-those of release 1.4 into ``build/handoff-compact-eco3``, ``make handoff
-RELEASE=1.3`` those of release 1.3 into ``build/handoff-compact-eco2``, ``make handoff
-RELEASE=1.2`` those of release 1.2 into ``build/handoff-compact-eco1``, ``make
-handoff OUTLINE=compact`` those of release 1.1 into ``build/handoff-compact``, and
-``make handoff OUTLINE=base`` those of release 1.0 into ``build/handoff``. Each holds
+those of release 1.6 into ``build/handoff-compact``, and at commit 04bbb17
+``make handoff RELEASE=1.2`` to ``1.5`` and ``OUTLINE=base`` those of the
+earlier releases. Each holds
 one folder for each level with a manifest beside them. The manifest lists
 every file with its size and checksum, the step and command that wrote it,
 and the run and commit of that step. The file names are the same in both
@@ -795,6 +785,55 @@ What the integrator must balance
   with its own drop up to the pins within the chip's budget.
 * ``test_mode`` and ``scan_en`` static in each mode, and the tester's timing
   in ``shift`` within the budgets of the shift constraints.
+
+Release 1.6
+===========
+
+Release 1.6 is built by ``make`` with no variable, and ``make signoff``
+builds it and runs its sign-off under ``carrier_rx-compact`` and
+``nolana_ulrx-compact``. Its hand-off views are written by ``make handoff``
+into ``build/handoff-compact``. It keeps release 1.5's memories, clocks,
+modes, ports, outlines, partition pins and pin edges. REVISION at 0x0020
+reads 0x0000_0106.
+
+Every view of both levels is new, since both levels were laid out again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Change against release 1.5
+   * - netlists, GDS, Liberty, SPEF, SDC
+     - new at both levels (28,349 partition cells and 12,010 top cells at
+       synthesis)
+   * - partition LEF, pins
+     - the same outline and pin positions (Pin order, compact outline)
+   * - top LEF, pins
+     - the same outline and edges, with the north edge's pins in a new order
+       (Pin order, compact outline)
+   * - spare cells
+     - none; the procedure of section Metal-only change on release 1.3
+       applies to releases 1.3 to 1.5 alone
+   * - revision tie cells
+     - both cells of every bit kept, the unused one where the placer put it
+
+Software sees these changes of behaviour (Nolana-ULRX interface
+specification): a granted packet is always read whole, the DMRS reference
+follows 3GPP TS 36.211 over the whole transmission, and a timer load or a
+carrier disable inside a symbol body lets that body finish before the timer
+stops, so an armed timer starts at the first strobe after it. A UE that
+follows the standard decodes codewords of more than 16 slots only on release
+1.6.
+
+In the clean make signoff run (run record 020) both levels reached SIGNOFF
+PASS and every own check passed. The partition draws 22.164 mW at the
+workload and the block 92.88 mW (release 1.5: 20.439 and 85.78 mW), since
+the clock buffers that releases 1.4 and 1.5 resized are not carried over.
+The partition's worst setup and hold slacks are 0.430 and 0.071 ns and the
+top's 0.496 and 0.022 ns. Its ``core_clk`` skew is 0.255 ns in a partition
+and 0.475 ns across the block at the slow corner, with insertion 1.812 to
+2.067 ns and 2.737 to 3.213 ns.
 
 Release 1.5
 ===========

@@ -90,6 +90,11 @@ run                                 date        commit   level        stage reac
 019 top, ECO 4 clean run            2026-12-26  620d6f8  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 019 partition, release run          2026-12-26  5f73413 carrier_rx   sign-off       +0.373  \-       +0.060    \-        0    769,097
 019 top, release run                2026-12-26  5f73413 nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+020 partition, ECO 5 trial          2026-12-26  \-       carrier_rx   sign-off       -0.304  \-       \-        \-        \-   \-
+020 partition, layout trial         2026-12-26  \-       carrier_rx   sign-off       \-      \-       \-        \-        \-   \-
+020 top, layout trial               2026-12-26  \-       nolana_ulrx  sign-off       +0.003  \-       -0.033    \-        \-   303,940
+020 partition, clean run            2026-12-26  ad690ee  carrier_rx   sign-off       +0.430  \-       +0.071    \-        0    792,180
+020 top, clean run                  2026-12-26  ad690ee  nolana_ulrx  sign-off       +0.496  \-       +0.022    \-        0    301,110
 ==================================  ==========  =======  ===========  =============  ======  =======  ========  ========  ===  =========
 
 Run 002's overflow comes from a report that was not kept, and the stage of the
@@ -145,7 +150,14 @@ partition's power (20.439 mW) and the top's ``frozen`` item had passed. The
 first clean run ended SIGNOFF PASS at both levels but failed the port
 window check on its make rule. The others are release 1.5's second clean
 make signoff run, SIGNOFF PASS at both levels with every own check passed,
-and its release runs on the same layouts.
+and its release runs on the same layouts. Run 020's first row is the slack
+of a sign-off run on a scratch functional ECO of release 1.5's partition,
+not committed. The second and third are whole sign-off runs on the first
+layout of release 1.6 from an uncommitted tree, whose partition passed every
+item it reached before the run was stopped, and whose top failed hold in
+``shift``, with ``power``, ``ir``, ``drc``, ``lvs`` and ``levels`` unrun for
+want of the partition's report. The last two are release 1.6's clean make
+signoff run.
 
 =================================  =======================================================================
 record                             decided
@@ -171,4 +183,6 @@ record                             decided
                                    port window holds, one clean make signoff, the power goal left open
 ``019_eco4``                       ECO 4 on release 1.4's routed layouts (release 1.5), split port windows,
                                    the constraints read again as the mean moves, two clean make signoff runs
+``020_release16``                  release 1.6's mends laid out afresh rather than as an ECO, the outline
+                                   kept, the top's hold in shift and the revision ties, one clean make signoff
 =================================  =======================================================================

@@ -13,18 +13,18 @@ carrier_rx,synth_cells,27744
 carrier_rx,timed_endpoints,39894
 carrier_rx,wire_length_um,2.86315e+06
 carrier_rx-compact,bench_lane_cycles_per_ksample,1000
-carrier_rx-compact,cell_area_um2,764459
+carrier_rx-compact,cell_area_um2,792180
 carrier_rx-compact,core_area_um2,1.97344e+06
 carrier_rx-compact,die_area_um2,2.03455e+06
 carrier_rx-compact,excepted_endpoints,0
 carrier_rx-compact,exceptions,2
-carrier_rx-compact,hold_slack_ns,0.0762
+carrier_rx-compact,hold_slack_ns,0.071344
 carrier_rx-compact,period_ns,8.68
-carrier_rx-compact,power_mw,21.9539
-carrier_rx-compact,setup_slack_ns,0.448274
-carrier_rx-compact,synth_cells,27744
-carrier_rx-compact,timed_endpoints,39892
-carrier_rx-compact,wire_length_um,2.74721e+06
+carrier_rx-compact,power_mw,22.1644
+carrier_rx-compact,setup_slack_ns,0.430166
+carrier_rx-compact,synth_cells,28349
+carrier_rx-compact,timed_endpoints,39888
+carrier_rx-compact,wire_length_um,3.04985e+06
 carrier_rx-compact-eco1,bench_lane_cycles_per_ksample,1000
 carrier_rx-compact-eco1,cell_area_um2,764770
 carrier_rx-compact-eco1,core_area_um2,1.97344e+06
@@ -96,19 +96,19 @@ nolana_ulrx,wire_length_um,1.28019e+06
 nolana_ulrx-compact,bench_idle_end_ns,328939
 nolana_ulrx-compact,bench_idle_start_ns,52898
 nolana_ulrx-compact,bench_lane_cycles_per_ksample,998
-nolana_ulrx-compact,cell_area_um2,295644
+nolana_ulrx-compact,cell_area_um2,301114
 nolana_ulrx-compact,core_area_um2,9.11163e+06
 nolana_ulrx-compact,die_area_um2,9.3758e+06
 nolana_ulrx-compact,excepted_endpoints,235
 nolana_ulrx-compact,exceptions,19
-nolana_ulrx-compact,hold_slack_ns,0.07358
+nolana_ulrx-compact,hold_slack_ns,0.022342
 nolana_ulrx-compact,max_delays_ns,51.232
 nolana_ulrx-compact,period_ns,8.68
-nolana_ulrx-compact,power_mw,91.8397
-nolana_ulrx-compact,setup_slack_ns,0.675858
-nolana_ulrx-compact,synth_cells,11964
+nolana_ulrx-compact,power_mw,92.8832
+nolana_ulrx-compact,setup_slack_ns,0.496102
+nolana_ulrx-compact,synth_cells,12010
 nolana_ulrx-compact,timed_endpoints,14347
-nolana_ulrx-compact,wire_length_um,1.26194e+06
+nolana_ulrx-compact,wire_length_um,1.27606e+06
 nolana_ulrx-compact-eco1,bench_idle_end_ns,328939
 nolana_ulrx-compact-eco1,bench_idle_start_ns,52898
 nolana_ulrx-compact-eco1,bench_lane_cycles_per_ksample,998
