@@ -127,6 +127,11 @@ partitions), the revision check at 0x0106, the self-tests and hold by class.
 
    The top's global-route congestion of release 1.6.
 
+``make handoff`` on the clean run's layouts wrote the hand-off views of both
+levels, 138 files in 53 steps, and every view check passed. The landing
+checks at 63ac3e2, from a clean checkout with an empty HOME, closed with
+``12 passed, 0 failed`` in 13.5 minutes.
+
 Not run: the release runs (``signoff run --release``) and the spare-cell,
 clock-resize and metal stages of releases 1.3 to 1.5, which stay at commit
 04bbb17.
