@@ -838,9 +838,9 @@ its start frame and start slot, and it never runs part of a slot. An
 activation is in time for symbol 0 of a slot when the ``cfg_req`` of its
 UCFG0 write is sampled at the partition port 2 or more cycles ahead of body
 sample 0 of that symbol. While another user is active, it can come as late
-as the cycle in which body sample 7 (the last of the symbol's first block)
-is sampled. A later activation starts the user at the next match, 1,024
-frames (10.24 s) later.
+as the cycle in which the last body sample of the symbol's first block
+(body sample ``BLOCK_LEN`` - 1) is sampled. A later activation starts the
+user at the next match, 1,024 frames (10.24 s) later.
 
 The transmitted slot t of a started user counts 0, 1 and on.
 Repetition r = t / (16N), resource unit i = (t / 16) mod N, slot in the
@@ -1018,9 +1018,10 @@ Handshakes
        The arbiter must not grant again before ``sym_last``. ``sym_req``
        also falls without a grant when the waiting packet is dropped. A
        grant when no request is raised is ignored, and so is a grant that
-       meets the drop of its packet: no header follows, ``sym_req`` is low
-       from edge n + 2 as after a taken grant, and ``sym_arbiter`` gives the
-       grant up 64 cycles after it.
+       meets the drop of its packet: no header follows, edge n + 2 samples
+       ``sym_req`` low, ``sym_req`` rises again from edge n + 2 or n + 3 if
+       another packet waits, and ``sym_arbiter`` gives the grant up 64
+       cycles after it.
    * - ``dec_*``
      - A word is transferred on a ``dec_clk`` edge with ``dec_valid`` and
        ``dec_ready`` both high. Once ``dec_valid`` is high, it stays high and
