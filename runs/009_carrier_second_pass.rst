@@ -37,15 +37,15 @@ A first sign-off run on that layout failed hold by 0.03 ps on the state SRAM's
 repairs hold on extracted wires with 30 ps in hand and padded 35 endpoints
 (53f0aac).
 
-=====================================  ==================  ==================  ==============
-figure                                 tree before f00ba24  routed after ECO    limit
-=====================================  ==================  ==================  ==============
-setup after the tree, worst (ns)       -0.898               \-                  0
-repetition SRAMs' advance, slow (ns)   -0.287               +0.335              about 0.4
-register insertion, slow (ns)          1.882 to 2.763       1.705 to 2.190      2.7
-register skew, slow / fast (ns)        0.881 / 0.387        0.486 / 0.243       0.6
-hold buffers and SRAM delay cells      \-                   3,723 um2, 0.48%    10%
-=====================================  ==================  ==================  ==============
+=====================================  ===================  ==================  ==============
+figure                                 tree before f00ba24   routed after ECO    limit
+=====================================  ===================  ==================  ==============
+setup after the tree, worst (ns)       -0.898                \-                  0
+repetition SRAMs' advance, slow (ns)   -0.287                +0.335              about 0.4
+register insertion, slow (ns)          1.882 to 2.763        1.705 to 2.190      2.7
+register skew, slow / fast (ns)        0.881 / 0.387         0.486 / 0.243       0.6
+hold buffers and SRAM delay cells      \-                    3,723 um2, 0.48%    10%
+=====================================  ===================  ==================  ==============
 
 The routed figures are the project's own clock and hold-area checks on the
 layout after the ECO; the clock figures are on the flow's extraction. The six

@@ -1,5 +1,5 @@
 011 both levels: the partition's setup miss, the top's scan inputs and antennas
-==============================================================================
+===============================================================================
 
 The whole runs of record 009 and 010 left four items open: the partition's
 setup at the slow corner, the top's equiv and rtl, one antenna net at the top,

@@ -196,25 +196,25 @@ patched synthesized netlist, ``rtl`` against the patched RTL, ``bench`` with
 ``coverage``, DRC, LVS and the goals among them), on the partition's new
 views by corner. Against release 1.2's top of run record 016:
 
-=====================================  ==============  ==============
-figure                                 release 1.2     release 1.3
-=====================================  ==============  ==============
-setup, slow                            +0.676 ns       +0.676 ns
-hold, fast                             +0.074 ns       +0.074 ns
-cells at synthesis                     11,964          12,357
-placed cells                           15,737          15,971
-cell area                              295,644 um2     299,049 um2
-routed wire                            1,262 mm        1,268 mm
-power at the workload (with the four   91.84 mW        91.85 mW
+=====================================  ===============  ==============
+figure                                 release 1.2      release 1.3
+=====================================  ===============  ==============
+setup, slow                            +0.676 ns        +0.676 ns
+hold, fast                             +0.074 ns        +0.074 ns
+cells at synthesis                     11,964           12,357
+placed cells                           15,737           15,971
+cell area                              295,644 um2      299,049 um2
+routed wire                            1,262 mm         1,268 mm
+power at the workload (with the four   91.84 mW         91.85 mW
 partitions)
-static IR drop (VDD)                   0.098%          0.098%
-clock skew (sign-off's measure)        0.691 ns        0.698 ns
-port skew                              0.438 ns        0.441 ns
-cells added, removed, resized, moved   0, 0, 0, (none) 218, 0, 0, 0
-nets rerouted                          (none)          291
-line and branch coverage               97.8%, 96.5%    98.0%, 96.8%
-mutants killed (all, control)          93.3%, 80.0%    93.3%, 80.0%
-=====================================  ==============  ==============
+static IR drop (VDD)                   0.098%           0.098%
+clock skew (sign-off's measure)        0.691 ns         0.698 ns
+port skew                              0.438 ns         0.441 ns
+cells added, removed, resized, moved   0, 0, 0, (none)  218, 0, 0, 0
+nets rerouted                          (none)           291
+line and branch coverage               97.8%, 96.5%     98.0%, 96.8%
+mutants killed (all, control)          93.3%, 80.0%     93.3%, 80.0%
+=====================================  ===============  ==============
 
 The stages added 234 cells at the top. The sign-off command counts 218, 16
 fewer, as many as the unused tie cells, which connect to no net. Its
@@ -244,7 +244,7 @@ core_clk insertion, slow            1.681 to 1.880 ns, 2.503 to 3.123 ns        
 idle against full load              7.6% (3.79 of 49.73 mW), 0 toggles on the       the same
                                     pins of 1,925 spare cells
 flat timing                         setup +0.413 ns, hold +0.086 ns                 +0.415 ns, +0.085 ns
-revision                            all 16 bits read through from one cell of      (new)
+revision                            all 16 bits read through from one cell of       (new)
                                     their pair, both present, 0x00000103
 hold by class                       passed when run again after a96147d, on the     passed
                                     same layouts (above)

@@ -88,8 +88,8 @@ run                                 date        commit   level        stage reac
 019 top, first clean run            2026-12-25  64ca8ce  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 019 partition, ECO 4 clean run      2026-12-26  620d6f8  carrier_rx   sign-off       +0.373  \-       +0.060    \-        0    769,097
 019 top, ECO 4 clean run            2026-12-26  620d6f8  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
-019 partition, release run          2026-12-26  5f73413 carrier_rx   sign-off       +0.373  \-       +0.060    \-        0    769,097
-019 top, release run                2026-12-26  5f73413 nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
+019 partition, release run          2026-12-26  5f73413  carrier_rx   sign-off       +0.373  \-       +0.060    \-        0    769,097
+019 top, release run                2026-12-26  5f73413  nolana_ulrx  sign-off       +0.676  \-       +0.074    \-        0    299,049
 020 partition, ECO 5 trial          2026-12-26  \-       carrier_rx   sign-off       -0.304  \-       \-        \-        \-   \-
 020 partition, layout trial         2026-12-26  \-       carrier_rx   sign-off       \-      \-       \-        \-        \-   \-
 020 top, layout trial               2026-12-26  \-       nolana_ulrx  sign-off       +0.003  \-       -0.033    \-        \-   303,940
@@ -186,3 +186,23 @@ record                             decided
 ``020_release16``                  release 1.6's mends laid out afresh rather than as an ECO, the outline
                                    kept, the top's hold in shift and the revision ties, one clean make signoff
 =================================  =======================================================================
+
+Landing checks
+--------------
+
+The landing checks (``make ci``, through the CI script) decide no layout, and
+are listed here from release 1.6 on: each run from a clean clone with an empty
+HOME, on this project's machine.
+
+==========  =======  ======================================================  =========
+date        commit   result                                                  time
+==========  =======  ======================================================  =========
+2026-12-26  63ac3e2  ``12 passed, 0 failed`` (run record 020)                13.5 min
+2026-12-26  739e053  no check ran: the clean environment's search path        0.7 s
+                     named the system Python, whose package installer
+                     refuses system-wide installs, so the script stopped
+                     at its first step; the invocation, not the checkout,
+                     was at fault
+2026-12-26  739e053  ``12 passed, 0 failed``, with the search path of the     11.9 min
+                     machine's own Python
+==========  =======  ======================================================  =========

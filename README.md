@@ -86,9 +86,9 @@ Test command: ``make ci``
 
 `make ci` runs the model's tests, both levels' function checks and early
 sign-off, the flow of both outlines through placement and the own checks in
-four lanes, and closes with a line `N passed, N failed`. At 63ac3e2 it took
-13.5 minutes from a clean checkout with an empty HOME (`12 passed, 0
-failed`).
+four lanes, and closes with a line `N passed, N failed`. At 739e053 it took
+11.9 minutes from a clean checkout with an empty HOME (`12 passed, 0
+failed`); the runs table, section Landing checks, lists each such run.
 
 `make signoff` builds release 1.6 in `build/carrier_rx-compact` and
 `build/nolana_ulrx-compact` and signs it off under `signoff/carrier_rx.toml`
