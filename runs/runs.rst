@@ -205,4 +205,5 @@ date        commit   result                                                  tim
                      was at fault
 2026-12-26  739e053  ``12 passed, 0 failed``, with the search path of the     11.9 min
                      machine's own Python
+2026-12-26  d0f1070  ``12 passed, 0 failed``                                  12.0 min
 ==========  =======  ======================================================  =========
